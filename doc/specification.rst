@@ -1,0 +1,175 @@
+Finlay-VENC specification
+=========================
+
+Finlay-VENC is the region-of-interest video encoder of an endoscope
+transmitter. It takes 1280x720 4:2:2 8-bit video and a tissue mask with one
+bit per 16x8 macroblock (MB). Masked MBs are coded near-lossless in the style
+of JPEG-LS (median prediction, context bias correction and Golomb-Rice codes,
+error bound NEAR from 0 to 3). The other MBs are coded with an 8x8 integer DCT,
+scaled standard quantization tables and the standard Huffman tables. Both
+paths feed one bit stream that must fit a 250 Mb/s link.
+
+The block is one hard macro, level ``venc`` with top module ``venc``, on IHP
+SG13G2 with eight SRAMs and about 31,000 cells. It runs at 117.5 MHz
+(8.51 ns) and sustains one sample per cycle, which is one pixel every two
+cycles. 720p50 loads it to 78%.
+
+This document is the bit-exact definition of the output. The reference model
+in ``model/`` implements it, and the testbench compares the RTL with the model
+word for word. Ports and registers are in the interface description
+(``doc/interface.rst``).
+
+Video input
+-----------
+
+A frame is ``FRAME_STRIPES`` stripes of 8 lines of 1280 pixels.
+``FRAME_STRIPES`` is a register (1 to 90, default 90), so that benches can run
+short frames. Pixels arrive in raster order, one per transfer on the pixel
+port, and ``pix_sof`` marks the first pixel of a frame.
+
+=============  ==============================================
+bits           content
+=============  ==============================================
+``[7:0]``      luma sample Y of the pixel
+``[15:8]``     chroma sample, Cb on even columns, Cr on odd
+=============  ==============================================
+
+A stripe has 80 MBs. MB ``m`` covers luma columns ``16m`` to ``16m+15`` and
+chroma columns ``8m`` to ``8m+7`` of each component, on the stripe's 8 lines.
+Its four 8x8 blocks are Y0 (luma columns ``16m`` to ``16m+7``), Y1 (luma
+columns ``16m+8`` to ``16m+15``), Cb and Cr.
+
+Mask input
+----------
+
+The mask of a stripe is three 32-bit words on the mask port, in stripe order.
+Bit ``b`` of word ``w`` is the mask bit of MB ``32w+b``. Bits 16 to 31 of the
+third word are not used. ``msk_sof`` marks the first word of a frame's mask.
+A mask bit of 1 selects predictive coding for that MB, and 0 selects transform
+coding. Every MB goes to exactly one path.
+
+The mask of frame ``n+1`` may be sent while the pixels of frame ``n`` are
+still arriving, but each ``msk_sof`` must be transferred after the
+``pix_sof`` of the previous frame and before the ``pix_sof`` of its own frame.
+After a core reset the intake discards mask words until ``msk_sof``, and
+discards pixels until a ``pix_sof`` that follows an accepted ``msk_sof``. This
+pairs every frame with its own mask even when the reset falls between the two
+start-of-frame marks.
+
+Output stream
+-------------
+
+The stream is a sequence of bits sent most significant bit first. The first bit
+of a frame is bit 31 of its first word on ``out_data``. ``out_eof`` is 1 on
+the last word of every frame. Each stripe contributes, in order:
+
+1. a stripe header of 128 bits;
+2. the codes of MB 0 to MB 79, in MB order;
+3. zero bits up to the next multiple of 64 bits.
+
+Every stripe therefore starts on an even word, and a frame is an even number
+of words.
+
+Stripe header
+~~~~~~~~~~~~~
+
+==========  ============  =====================================================
+word        bits          content
+==========  ============  =====================================================
+0           ``[31:24]``   ``8'hA5``
+0           ``[23:17]``   stripe index within the frame
+0           ``[16]``      1 on the last stripe of the frame
+0           ``[15:14]``   NEAR of the stripe
+0           ``[13:8]``    zero
+0           ``[7:0]``     quantizer scale of the stripe
+1 to 3      ``[31:0]``    the stripe's three mask words as received, with bits
+                          16 to 31 of word 3 set to zero
+==========  ============  =====================================================
+
+MB codes
+~~~~~~~~
+
+A transform MB is coded as four blocks, Y0, Y1, Cb and Cr, each with its DC
+difference and AC codes as in baseline sequential JPEG (ITU-T T.81, Annex F.1.2),
+with the luma tables for Y0 and Y1 and the chroma tables for Cb and Cr. The
+transform, quantizer and Huffman rules are in the sections below.
+
+A predictive MB is coded as 256 Golomb-Rice codes, line by line. Within a line
+the samples go in arrival order, ``Y[0] Cb[0] Y[1] Cr[0] Y[2] Cb[1] ...``:
+luma sample ``p`` of the MB's line is followed by chroma sample ``p/2`` of Cb
+for even ``p`` and of Cr for odd ``p``.
+
+Stripe settings
+---------------
+
+Each stripe has a NEAR (0 to 3) and a quantizer scale (1 to 255), which
+together form its stripe tag. Stripes 0 and 1 of a frame use the base values
+of the rate registers. The tag of stripe ``k+1`` (``k`` at least 1) is decided
+from the bit count at the end of stripe ``k-1``, so the decision never waits for
+codes still in flight. The rule is in the rate control section. APB can force
+either value for every stripe.
+
+Both coding paths take the tag from the data of the stripe. A path switches to
+the new NEAR or scale with the first sample of the stripe that enters it.
+Statistics of the predictive path and DC predictors of the transform path
+restart at every stripe.
+
+.. include:: spec/linestore.rst
+.. include:: spec/predictive.rst
+.. include:: spec/transform.rst
+.. include:: spec/output.rst
+.. include:: spec/control.rst
+
+Internal interfaces
+-------------------
+
+These interfaces connect the units inside ``venc``. Their types are in
+``rtl/venc_pkg.sv``. Every unit runs on ``clk`` and the synchronized core
+reset.
+
+Lock step
+~~~~~~~~~
+
+``advance`` is the inverted output of one register, the hold. The hold is set
+by the rate buffer's almost-full level, by the code FIFO's high level and by
+the SRAM test entry. While ``advance`` is 0 every lock-step register keeps its
+value: the slot counter, the line-store writer, both read streams and every
+stage of both coding paths up to the code FIFO. The code FIFO, the packer and
+the rate buffer keep running. No ready signal passes combinationally through a
+unit.
+
+Slots and schedule
+~~~~~~~~~~~~~~~~~~
+
+The line store works in slots of 8 advance cycles. The sequencer schedules
+whole MBs, 32 consecutive slots each, in MB order. When the next MB's data or
+mask is not yet in the line store, or the transform has no credit for it, the
+sequencer inserts one empty slot and tries again. The transform stream reads
+one word per slot of a transform MB. The predictive stream replays the same
+schedule delayed by ``PRED_LAG`` cycles and reads one word per slot of a
+predictive MB.
+
+With ``PRED_LAG`` equal to the transform path's latency minus the predictive
+path's, every MB's codes leave its path at its scheduled time plus the same
+latency. Codes of both paths therefore reach the code FIFO in MB order, and
+never two in one cycle.
+
+Path timing
+~~~~~~~~~~~
+
+==================  =========================================================
+stream              timing
+==================  =========================================================
+transform words     word ``w`` of an MB (block ``w/8``, line ``w%8``) in
+                    advance cycle ``S + 8w``, where ``S`` is the MB's start
+predictive words    word ``w`` of an MB (line ``w/4``, block ``w%4``) in
+                    advance cycle ``S + PRED_LAG + 8w``
+transform entries   the entry of zigzag index ``z`` of block ``b`` in advance
+                    cycle ``S + LAT_TRANSFORM + 64b + z``, or none
+predictive entries  the entry of sample ``s`` (0 to 255) in advance cycle
+                    ``S + PRED_LAG + LAT_PREDICT + s``
+==================  =========================================================
+
+``LAT_TRANSFORM`` and ``LAT_PREDICT`` are constants of the two paths, counted
+from the cycle in which the first word is presented to the cycle in which the
+entry is presented to the code FIFO. ``PRED_LAG`` is their difference.
