@@ -1,0 +1,3 @@
+# SIMULATOR
+SIM := poppy sim
+SIM_THREADS ?= 1
