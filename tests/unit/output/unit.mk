@@ -1,0 +1,25 @@
+# OUTPUT PATH UNIT TEST
+OUTPUT_CELLS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+OUTPUT_SRAMS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+OUTPUT_BUILD := build/unit-output
+
+OUTPUT_FILES := rtl/venc_pkg.sv rtl/venc_clock_gate.sv rtl/venc_sram_1p.sv \
+                rtl/venc_huffman_table.sv rtl/venc_huffman.sv rtl/venc_packer.sv \
+                rtl/venc_ratebuf.sv rtl/venc_ratectl.sv \
+                model/venc_model_pkg.sv tests/unit/output/tb_output.sv \
+                $(OUTPUT_CELLS)/sg13g2_stdcell.v $(OUTPUT_CELLS)/sg13g2_udp.v \
+                $(OUTPUT_SRAMS)/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
+                $(OUTPUT_SRAMS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+
+.PHONY: unit-output unit-output-verilator
+
+unit-output:
+	$(SIM) --top tb_output -Imodel -nospecify --seed 1 $(OUTPUT_FILES)
+
+unit-output-verilator:
+	mkdir -p $(OUTPUT_BUILD)
+	verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN \
+	  --timescale 1ns/1ps --top-module tb_output -Imodel -j 2 \
+	  -Mdir $(OUTPUT_BUILD)/verilator $(OUTPUT_FILES) > $(OUTPUT_BUILD)/verilator.log 2>&1 \
+	  || { tail -30 $(OUTPUT_BUILD)/verilator.log; exit 1; }
+	$(OUTPUT_BUILD)/verilator/Vtb_output
