@@ -28,9 +28,16 @@ module tb_output;
     end
   endfunction
 
+  // Drivers change inputs 1 ns after the edge, so that no input moves in the
+  // time step of the edge that the gated clocks of the units see.
+  task automatic tick();
+    @(posedge clk);
+    #1;
+  endtask
+
   initial begin
-    repeat (3) @(posedge clk);
-    rst_n <= 1'b1;
+    repeat (3) tick();
+    rst_n = 1'b1;
   end
 
   // HUFFMAN CODER
@@ -112,13 +119,14 @@ module tb_output;
     bit stripe_last;
     bit frame_last;
     int n;
+    bit sampled;
     expected_entry_t item;
 
     coef <= '0;
     coef_valid <= 1'b0;
     dc_pred = '{0, 0, 0};
-    @(posedge rst_n);
-    @(posedge clk);
+    wait (rst_n);
+    tick();
     for (int b = 0; b < HUFFMAN_BLOCKS; b++) begin
       kind = $urandom_range(0, 6);
       block = $urandom_range(0, 3);
@@ -140,7 +148,7 @@ module tb_output;
         coef.stripe_first <= stripe_first && k == 0;
         coef.stripe_last <= stripe_last && k == 63;
         coef.frame_last <= frame_last && k == 63;
-        do @(posedge clk); while (!huffman_advance);
+        do begin @(negedge clk); sampled = huffman_advance; tick(); end while (!sampled);
         if (k == 0 || level[k] != 0 || k == 63) begin
           item.code = codes[n];
           item.stripe_first = stripe_first && k == 0;
@@ -153,10 +161,10 @@ module tb_output;
       end
       check(n == codes.size(), $sformatf("huffman block %0d: %0d model entries, %0d coded coefficients", b, codes.size(), n));
       coef_valid <= 1'b0;
-      repeat ($urandom_range(0, 3)) @(posedge clk);
+      repeat ($urandom_range(0, 3)) tick();
     end
     coef_valid <= 1'b0;
-    repeat (40) @(posedge clk);
+    repeat (40) tick();
     check(huffman_expected.size() == 0, $sformatf("huffman: %0d entries never came", huffman_expected.size()));
     $display("huffman: %0d entries checked", huffman_entries);
     done++;
@@ -165,7 +173,7 @@ module tb_output;
   initial begin : huffman_advance_driver
     huffman_advance <= 1'b1;
     forever begin
-      @(posedge clk);
+      tick();
       huffman_advance <= ($urandom_range(0, 9) < 8);
     end
   end
@@ -184,8 +192,9 @@ module tb_output;
                         huffman_entry.length, huffman_entry.bits, item.code.length, item.code.bits));
         check(huffman_entry.stripe_first == item.stripe_first && huffman_entry.stripe_last == item.stripe_last &&
               huffman_entry.frame_last == item.frame_last, $sformatf("huffman entry %0d: flags", huffman_entries));
-        check(advance_cycle == item.taken + u_huffman.LATENCY,
-              $sformatf("huffman entry %0d: latency %0d", huffman_entries, advance_cycle - item.taken));
+        // the edge in progress is advance edge advance_cycle + 1
+        check(advance_cycle + 1 == item.taken + u_huffman.LATENCY,
+              $sformatf("huffman entry %0d: latency %0d", huffman_entries, advance_cycle + 1 - item.taken));
       end
     end
   end
@@ -294,6 +303,7 @@ module tb_output;
     entry_t entry;
     entry_t entries[$];
     bit sources[$];
+    bit sampled;
 
     transform_entry <= '0;
     transform_entry_valid <= 1'b0;
@@ -305,8 +315,8 @@ module tb_output;
     next_mask = {$urandom, $urandom, $urandom};
     hdr_tag <= next_tag;
     hdr_mask <= next_mask;
-    @(posedge rst_n);
-    @(posedge clk);
+    wait (rst_n);
+    tick();
     for (int s = 0; s < PACKER_STRIPES; s++) begin
       // the last 20 stripes carry an entry every cycle with the rate buffer never full
       packer_saturate = (s >= PACKER_STRIPES - 20);
@@ -345,7 +355,7 @@ module tb_output;
         while (!packer_saturate && $urandom_range(0, 3) == 0) begin
           transform_entry_valid <= 1'b0;
           predict_entry_valid <= 1'b0;
-          @(posedge clk);
+          tick();
         end
         transform_entry <= entries[e];
         predict_entry <= entries[e];
@@ -354,7 +364,7 @@ module tb_output;
         // garbage on the idle input
         if (sources[e]) transform_entry.bits <= {$urandom, $urandom};
         else predict_entry.bits <= {$urandom, $urandom};
-        do @(posedge clk); while (!packer_advance);
+        do begin @(negedge clk); sampled = packer_advance; tick(); end while (!sampled);
         if (e == 0) begin
           hdr_tag <= next_tag;
           hdr_mask <= next_mask;
@@ -363,7 +373,7 @@ module tb_output;
     end
     transform_entry_valid <= 1'b0;
     predict_entry_valid <= 1'b0;
-    repeat (40) @(posedge clk);
+    repeat (40) tick();
     check(packer_words_expected.size() == 0, $sformatf("packer: %0d words never came", packer_words_expected.size()));
     check(packer_stripes_expected.size() == 0, $sformatf("packer: %0d stripe reports never came", packer_stripes_expected.size()));
     $display("packer: %0d words checked, %0d hold cycles over the last 20 stripes at one entry a cycle",
@@ -375,7 +385,7 @@ module tb_output;
     rbuf_almost_full <= 1'b0;
     test_stop <= 1'b0;
     forever begin
-      @(posedge clk);
+      tick();
       if (packer_saturate) begin
         rbuf_almost_full <= 1'b0;
         test_stop <= 1'b0;
@@ -498,15 +508,16 @@ module tb_output;
     rb_pack_frame_last <= 1'b0;
     owed = 9;
     frame_words = 0;
-    @(posedge rst_n);
-    @(posedge clk);
+    wait (rst_n);
+    tick();
     sent = 0;
     while (sent < RATEBUF_WORDS) begin
       if (!rb_almost_full) owed = 9;
       if ((!rb_almost_full || owed > 0) && ($urandom_range(0, 2) != 0 || sent > RATEBUF_WORDS - 400)) begin
         word = {$urandom, $urandom};
         frame_words++;
-        frame_last = (frame_words >= 22) && ($urandom_range(0, 15) == 0);
+        // short frames first, then frames long enough to fill RBUF
+        frame_last = (frame_words >= 22) && ($urandom_range(0, (sent < RATEBUF_WORDS / 4) ? 15 : 1500) == 0);
         if (frame_last) frame_words = 0;
         rb_pack_valid <= 1'b1;
         rb_pack_word <= word;
@@ -522,11 +533,11 @@ module tb_output;
       end else begin
         rb_pack_valid <= 1'b0;
       end
-      @(posedge clk);
+      tick();
     end
     rb_pack_valid <= 1'b0;
     wait (rb_expected.size() == 0);
-    repeat (10) @(posedge clk);
+    repeat (10) tick();
     check(rb_max_level <= 505, $sformatf("ratebuf: level reached %0d", rb_max_level));
     check(!out_valid, "ratebuf: output still valid after the last word");
     // drain at full rate with no writes
@@ -542,7 +553,7 @@ module tb_output;
       half.data = word[31:0];
       half.eof = (i == 299);
       rb_expected.push_back(half);
-      @(posedge clk);
+      tick();
     end
     rb_pack_valid <= 1'b0;
     wait (out_valid);
@@ -559,7 +570,7 @@ module tb_output;
     forever begin
       phase = $urandom_range(0, 3);
       repeat ($urandom_range(50, 3000)) begin
-        @(posedge clk);
+        tick();
         if (rb_streaming) out_ready <= 1'b1;
         else if (phase == 0) out_ready <= 1'b1;
         else if (phase == 1) out_ready <= $urandom_range(0, 1);
@@ -628,8 +639,7 @@ module tb_output;
     int near;
     int scale;
     tag_stripe <= 7'(stripe);
-    @(posedge clk);
-    #1;
+    tick();
     rate_tag(stripe, near, scale);
     check(tag_near == 2'(near) && tag_scale == 8'(scale),
           $sformatf("ratectl stripe %0d: NEAR %0d scale %0d, model %0d %0d", stripe, tag_near, tag_scale, near, scale));
@@ -643,8 +653,8 @@ module tb_output;
     rc_stripe_index <= '0;
     rc_stripe_last <= 1'b0;
     tag_stripe <= '0;
-    @(posedge rst_n);
-    @(posedge clk);
+    wait (rst_n);
+    tick();
     for (int f = 0; f < RATECTL_FRAMES; f++) begin
       // settings of the frame, defaults first
       if (f == 0) begin
@@ -682,10 +692,10 @@ module tb_output;
         rc_stripe_bits <= 20'(bits);
         rc_stripe_index <= 7'(s);
         rc_stripe_last <= (s == stripes - 1);
-        @(posedge clk);
+        tick();
         rc_stripe_done <= 1'b0;
         rate_stripe_done(s, bits);
-        repeat (5) @(posedge clk);
+        repeat (5) tick();
         if (s + 2 < stripes) check_tag(s + 2);
       end
     end
