@@ -1,3 +1,14 @@
 # SIMULATOR
 SIM := poppy sim
 SIM_THREADS ?= 1
+
+# SYNTHESIS
+SYNTH := gatesyn
+SYNTH_RUN = $(SYNTH) --run-record $(SYNTH_DIR)/run.json tools/synth.tcl
+
+# PLACE AND ROUTE
+export PNR_EXE := /usr/local/bin/laypnr
+PNR = $(PNR_EXE) -no_splash -exit
+
+# EQUIVALENCE
+EQUIV_RUN = tools/eqcheck.sh
