@@ -45,6 +45,7 @@ module venc_ratebuf (
   logic [1:0]  eof_count_next;
   logic        eof_push;
   logic        eof_match;
+  logic [8:0]  eof_head;
 
   logic        read_sent;       // read issued at the last edge, captured at the next
   logic        read_sent_eof;
@@ -117,7 +118,8 @@ module venc_ratebuf (
 
   // FRAME ENDS
   assign eof_push = pack_valid & pack_frame_last;
-  assign eof_match = read_issue && (eof_count != 2'd0) && (eof_address[eof_read] == read_pointer);
+  assign eof_head = (eof_read == 2'd2) ? eof_address[2] : (eof_read == 2'd1) ? eof_address[1] : eof_address[0];
+  assign eof_match = read_issue && (eof_count != 2'd0) && (eof_head == read_pointer);
   assign eof_count_next = eof_count + 2'(eof_push) - 2'(eof_match);
 
   always_ff @(posedge gclk or negedge rst_n) begin
