@@ -215,8 +215,9 @@ counted. ``out_eof`` is 1 on the second 32-bit half of a word that the packer
 marked with ``pack_frame_last``. The buffer keeps the address of each such
 word, up to 3 of them.
 
-**Almost full.** ``almost_full`` is registered and is 1 in the cycle after the
-level reaches 496, or while 2 or more frame ends are waiting in RBUF. We sized
+**Almost full.** ``almost_full`` is a register loaded from the next level, so
+it is 1 exactly while ``level`` is 496 or more, or while 2 or more frame ends
+are waiting in RBUF. We sized
 the margin of 16 words from the worst case of what the packer can still write
 once ``almost_full`` has risen:
 
