@@ -1,0 +1,152 @@
+// One transform lane: a multiplier feeding a carry-save accumulator.
+module venc_dct_lane (
+  input  logic               clk,
+  input  logic               rst_n,
+  input  logic               advance,
+  input  logic               load,         // operands of a product this cycle
+  input  logic               first,        // first product of a dot product
+  input  logic               last,         // fourth product of a dot product
+  input  logic               column,       // column pass, else row pass
+  input  logic signed [13:0] data,
+  input  logic signed [7:0]  coefficient,
+  output logic signed [12:0] result
+);
+
+  localparam int WIDTH = 23;
+
+  // OPERANDS
+  logic signed [13:0] operand_data;
+  logic signed [7:0]  operand_coefficient;
+  logic               operand_valid;
+  logic               operand_first;
+  logic               operand_last;
+  logic               operand_column;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      operand_data <= '0;
+      operand_coefficient <= '0;
+      operand_first <= 1'b0;
+      operand_last <= 1'b0;
+      operand_column <= 1'b0;
+    end else if (advance && load) begin
+      operand_data <= data;
+      operand_coefficient <= coefficient;
+      operand_first <= first;
+      operand_last <= last;
+      operand_column <= column;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      operand_valid <= 1'b0;
+    else if (advance && (load || operand_valid))
+      operand_valid <= load;
+  end
+
+  // PARTIAL PRODUCTS
+  // The coefficient bit of weight -128 adds the inverted data row, and its
+  // +1 goes into the free low bit of the final carry vector.
+  logic [WIDTH-1:0] extended;
+  logic [WIDTH-1:0] partial [8];
+  logic             correction;
+
+  assign extended = WIDTH'(operand_data);
+
+  always_comb begin
+    for (int i = 0; i < 7; i++)
+      partial[i] = operand_coefficient[i] ? (extended << i) : '0;
+    partial[7] = operand_coefficient[7] ? ~(extended << 7) : '0;
+  end
+
+  assign correction = operand_coefficient[7];
+
+  // ACCUMULATOR INPUTS
+  // A new dot product starts from its rounding constant instead of the sum.
+  logic [WIDTH-1:0] accumulator_sum;
+  logic [WIDTH-1:0] accumulator_carry;
+  logic [WIDTH-1:0] rounding;
+  logic [WIDTH-1:0] previous_sum;
+  logic [WIDTH-1:0] previous_carry;
+
+  assign rounding = operand_column ? WIDTH'(1024) : WIDTH'(8);
+  assign previous_sum = operand_first ? rounding : accumulator_sum;
+  assign previous_carry = operand_first ? '0 : accumulator_carry;
+
+  // CARRY-SAVE TREE
+  function automatic logic [2*WIDTH-1:0] compress(
+    input logic [WIDTH-1:0] a,
+    input logic [WIDTH-1:0] b,
+    input logic [WIDTH-1:0] c
+  );
+    logic [WIDTH-1:0] sum;
+    logic [WIDTH-1:0] carry;
+
+    sum = a ^ b ^ c;
+    carry = ((a & b) | (a & c) | (b & c)) << 1;
+    return {sum, carry};
+  endfunction
+
+  logic [WIDTH-1:0] level1_sum [3];
+  logic [WIDTH-1:0] level1_carry [3];
+  logic [WIDTH-1:0] level2_sum [2];
+  logic [WIDTH-1:0] level2_carry [2];
+  logic [WIDTH-1:0] level3_sum;
+  logic [WIDTH-1:0] level3_carry;
+  logic [WIDTH-1:0] level4_sum;
+  logic [WIDTH-1:0] level4_carry;
+  logic [WIDTH-1:0] level5_sum;
+  logic [WIDTH-1:0] level5_carry;
+
+  assign {level1_sum[0], level1_carry[0]} = compress(partial[0], partial[1], partial[2]);
+  assign {level1_sum[1], level1_carry[1]} = compress(partial[3], partial[4], partial[5]);
+  assign {level1_sum[2], level1_carry[2]} = compress(partial[6], partial[7], previous_sum);
+
+  assign {level2_sum[0], level2_carry[0]} = compress(level1_sum[0], level1_carry[0], level1_sum[1]);
+  assign {level2_sum[1], level2_carry[1]} = compress(level1_carry[1], level1_sum[2], level1_carry[2]);
+
+  assign {level3_sum, level3_carry} = compress(level2_sum[0], level2_carry[0], level2_sum[1]);
+  assign {level4_sum, level4_carry} = compress(level3_sum, level3_carry, level2_carry[1]);
+  assign {level5_sum, level5_carry} = compress(level4_sum, level4_carry, previous_carry);
+
+  // ACCUMULATOR
+  logic complete;
+  logic complete_column;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      accumulator_sum <= '0;
+      accumulator_carry <= '0;
+      complete_column <= 1'b0;
+    end else if (advance && operand_valid) begin
+      accumulator_sum <= level5_sum;
+      accumulator_carry <= {level5_carry[WIDTH-1:1], correction};
+      complete_column <= operand_column;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      complete <= 1'b0;
+    else if (advance && (operand_valid || complete))
+      complete <= operand_valid && operand_last;
+  end
+
+  // RESOLVE
+  logic [WIDTH-1:0] total;
+
+  assign total = accumulator_sum + accumulator_carry;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      result <= '0;
+    else if (advance && complete) begin
+      if (complete_column)
+        result <= {total[WIDTH-1], total[WIDTH-1:11]};
+      else
+        result <= total[16:4];
+    end
+  end
+
+endmodule
