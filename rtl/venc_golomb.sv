@@ -34,6 +34,11 @@ module venc_golomb
   logic [13:0] code_bits;
   logic [6:0]  code_length;
   logic        load;
+  logic [13:0] entry_bits;
+  logic [6:0]  entry_length;
+  logic        entry_stripe_first;
+  logic        entry_stripe_last;
+  logic        entry_frame_last;
 
   // UNIT CLOCK GATE
   venc_clock_gate u_unit_gate (
@@ -77,16 +82,27 @@ module venc_golomb
     end
   end
 
+  // No code reaches bit 14, so the upper bits are tied off
   always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
-      entry <= '0;
+      entry_bits <= '0;
+      entry_length <= '0;
+      entry_stripe_first <= 1'b0;
+      entry_stripe_last <= 1'b0;
+      entry_frame_last <= 1'b0;
     end else if (load) begin
-      entry.bits <= 64'(code_bits);
-      entry.length <= code_length;
-      entry.stripe_first <= code_stripe_first;
-      entry.stripe_last <= code_stripe_last;
-      entry.frame_last <= code_frame_last;
+      entry_bits <= code_bits;
+      entry_length <= code_length;
+      entry_stripe_first <= code_stripe_first;
+      entry_stripe_last <= code_stripe_last;
+      entry_frame_last <= code_frame_last;
     end
   end
+
+  assign entry.bits = 64'(entry_bits);
+  assign entry.length = entry_length;
+  assign entry.stripe_first = entry_stripe_first;
+  assign entry.stripe_last = entry_stripe_last;
+  assign entry.frame_last = entry_frame_last;
 
 endmodule

@@ -327,20 +327,47 @@ module venc_predict
   logic       rx_valid;
   logic [7:0] rx_index;
   logic [7:0] rx_value;
-  logic [1:0] rx_plane;
-  logic [3:0] rx_column;
-  logic       rx_last_column;
+  logic       hold_valid;
+  logic [7:0] hold_index;
+  logic [7:0] hold_value;
+  logic [1:0] hold_plane;
+  logic [3:0] hold_column;
+  logic       hold_last_column;
 
-  assign rx_plane = rx_index[0] ? (rx_index[1] ? 2'd2 : 2'd1) : 2'd0;
-  assign rx_column = rx_index[0] ? {1'b0, rx_index[4:2]} : rx_index[4:1];
-  assign rx_last_column = rx_index[0] ? rx_index[4:2] == 3'd7 : rx_index[4:1] == 4'd15;
+  // Reconstructions reach the storage one cycle late, which keeps the wide
+  // fan-out off the reconstruction loop. Every reader is far enough behind.
+  always_ff @(posedge unit_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      hold_valid <= 1'b0;
+    end else if (advance) begin
+      hold_valid <= rx_valid;
+    end
+  end
+
+  always_ff @(posedge unit_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      hold_index <= '0;
+      hold_value <= '0;
+    end else if (rx_valid) begin
+      hold_index <= rx_index;
+      hold_value <= rx_value;
+    end
+  end
+
+  assign hold_plane = hold_index[0] ? (hold_index[1] ? 2'd2 : 2'd1) : 2'd0;
+  assign hold_column = hold_index[0] ? {1'b0, hold_index[4:2]} : hold_index[4:1];
+  assign hold_last_column = hold_index[0] ? hold_index[4:2] == 3'd7 : hold_index[4:1] == 4'd15;
+
+  logic store;
+
+  assign store = advance & hold_valid;
 
   for (genvar column = 0; column < 16; column++) begin : g_line_y
     always_ff @(posedge unit_clk or negedge rst_n) begin
       if (!rst_n) begin
         line_y[column] <= '0;
-      end else if (rx_valid && rx_plane == 2'd0 && rx_column == 4'(column)) begin
-        line_y[column] <= rx_value;
+      end else if (store && hold_plane == 2'd0 && hold_column == 4'(column)) begin
+        line_y[column] <= hold_value;
       end
     end
   end
@@ -349,16 +376,16 @@ module venc_predict
     always_ff @(posedge unit_clk or negedge rst_n) begin
       if (!rst_n) begin
         line_cb[column] <= '0;
-      end else if (rx_valid && rx_plane == 2'd1 && rx_column == 4'(column)) begin
-        line_cb[column] <= rx_value;
+      end else if (store && hold_plane == 2'd1 && hold_column == 4'(column)) begin
+        line_cb[column] <= hold_value;
       end
     end
 
     always_ff @(posedge unit_clk or negedge rst_n) begin
       if (!rst_n) begin
         line_cr[column] <= '0;
-      end else if (rx_valid && rx_plane == 2'd2 && rx_column == 4'(column)) begin
-        line_cr[column] <= rx_value;
+      end else if (store && hold_plane == 2'd2 && hold_column == 4'(column)) begin
+        line_cr[column] <= hold_value;
       end
     end
   end
@@ -367,24 +394,24 @@ module venc_predict
     always_ff @(posedge unit_clk or negedge rst_n) begin
       if (!rst_n) begin
         left_y[row] <= '0;
-      end else if (rx_valid && rx_last_column && rx_plane == 2'd0 && rx_index[7:5] == 3'(row)) begin
-        left_y[row] <= rx_value;
+      end else if (store && hold_last_column && hold_plane == 2'd0 && hold_index[7:5] == 3'(row)) begin
+        left_y[row] <= hold_value;
       end
     end
 
     always_ff @(posedge unit_clk or negedge rst_n) begin
       if (!rst_n) begin
         left_cb[row] <= '0;
-      end else if (rx_valid && rx_last_column && rx_plane == 2'd1 && rx_index[7:5] == 3'(row)) begin
-        left_cb[row] <= rx_value;
+      end else if (store && hold_last_column && hold_plane == 2'd1 && hold_index[7:5] == 3'(row)) begin
+        left_cb[row] <= hold_value;
       end
     end
 
     always_ff @(posedge unit_clk or negedge rst_n) begin
       if (!rst_n) begin
         left_cr[row] <= '0;
-      end else if (rx_valid && rx_last_column && rx_plane == 2'd2 && rx_index[7:5] == 3'(row)) begin
-        left_cr[row] <= rx_value;
+      end else if (store && hold_last_column && hold_plane == 2'd2 && hold_index[7:5] == 3'(row)) begin
+        left_cr[row] <= hold_value;
       end
     end
   end
@@ -663,7 +690,7 @@ module venc_predict
     end
   end
 
-  assign work_pending = word_active | sample_valid | f1_valid | code_busy | write_tail != 2'd0;
+  assign work_pending = word_active | sample_valid | f1_valid | code_busy | hold_valid | write_tail != 2'd0;
 
   // A read and a write never share a cycle, by the slot phases above
   assert property (@(posedge clk) disable iff (!rst_n) !(rec_read && rec_write));

@@ -200,6 +200,7 @@ module venc_predict_code (
 
   // READ STAGE
   logic [81:0] context_valid;   // context written since the restart
+  logic [127:0] valid_lookup;
   logic        epoch;           // flips at every restart
   logic        read_epoch;
   logic        read_hit;
@@ -214,7 +215,8 @@ module venc_predict_code (
   assign ctx_rd_addr = {1'b0, f2_addr};
   assign restart = advance & f2_valid & f2_restart;
   assign read_epoch = f2_restart ? ~epoch : epoch;
-  assign read_hit = context_valid[f2_addr] & ~f2_restart;
+  assign valid_lookup = 128'(context_valid);
+  assign read_hit = valid_lookup[f2_addr] & ~f2_restart;
 
   // Writes of the previous stripe still in flight are dropped after a restart.
   assign write = advance & wb_valid & (wb_epoch == epoch);
@@ -234,7 +236,7 @@ module venc_predict_code (
     if (!rst_n) begin
       context_valid <= '0;
     end else if (restart || write) begin
-      context_valid <= restart ? '0 : context_valid | (82'd1 << wb_addr);
+      context_valid <= restart ? '0 : context_valid | 82'(128'd1 << wb_addr);
     end
   end
 
@@ -586,8 +588,15 @@ module venc_predict_code (
   logic              wrap_low;
   logic              wrap_high;
 
-  assign delta_select = 2'($unsigned(fin_delta) + 2'd1);
-  assign px = l2_pending ? l2_prediction[delta_select] : l2_prediction[1];
+  assign delta_select = l2_pending ? 2'($unsigned(fin_delta) + 2'd1) : 2'd1;
+
+  always_comb begin
+    case (delta_select)
+      2'd0:    px = l2_prediction[0];
+      2'd2:    px = l2_prediction[2];
+      default: px = l2_prediction[1];
+    endcase
+  end
   assign l2_plane = l2_tag.index[0] ? (l2_tag.index[1] ? 2'd2 : 2'd1) : 2'd0;
   assign px_residue = residue(px, l2_tag.near);
   assign near_signed = $signed({2'b0, l2_tag.near});
