@@ -172,7 +172,6 @@ module venc_dct
 
   // COLUMN SEQUENCER
   logic       block_complete;
-  logic       orientation_read;
   logic [2:0] column_next;
   logic [2:0] column_loaded;
   logic       column_load;
@@ -194,9 +193,22 @@ module venc_dct
       column_next <= block_complete ? 3'd0 : column_next + 3'd1;
   end
 
+  // One-hot column selects, split by orientation, keep the buffer read flat.
+  logic [7:0] select_normal;
+  logic [7:0] select_swapped;
+
   always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
-      orientation_read <= 1'b0;
+      select_normal <= '0;
+      select_swapped <= '0;
+    end else if (block_complete || column_load) begin
+      select_normal <= block_complete ? {7'd0, !orientation_write} : {select_normal[6:0], 1'b0};
+      select_swapped <= block_complete ? {7'd0, orientation_write} : {select_swapped[6:0], 1'b0};
+    end
+  end
+
+  always_ff @(posedge unit_clk or negedge rst_n) begin
+    if (!rst_n) begin
       column_block <= '0;
       column_scale <= '0;
       column_path_first <= 1'b0;
@@ -204,7 +216,6 @@ module venc_dct
       column_stripe_last <= 1'b0;
       column_frame_last <= 1'b0;
     end else if (block_complete) begin
-      orientation_read <= orientation_write;
       column_block <= row_block;
       column_scale <= row_scale;
       column_path_first <= row_path_first;
@@ -220,8 +231,11 @@ module venc_dct
   logic signed [13:0] column_odd [4];
 
   always_comb begin
-    for (int r = 0; r < 8; r++)
-      column_read[r] = orientation_read ? transpose[column_next][r] : transpose[r][column_next];
+    for (int r = 0; r < 8; r++) begin
+      column_read[r] = '0;
+      for (int c = 0; c < 8; c++)
+        column_read[r] = column_read[r] | ({13{select_normal[c]}} & transpose[r][c]) | ({13{select_swapped[c]}} & transpose[c][r]);
+    end
   end
 
   always_ff @(posedge unit_clk or negedge rst_n) begin

@@ -46,32 +46,30 @@ module venc_dct_lane (
   end
 
   // PARTIAL PRODUCTS
-  // The coefficient bit of weight -128 adds the inverted data row, and its
-  // +1 goes into the free low bit of the final carry vector.
-  logic [WIDTH-1:0] extended;
+  // Rows are 14 bits wide with the sign extension replaced by an inverted
+  // sign bit. The constants this leaves, and the +1 of the row of weight
+  // -128, add up to 33280 over the four products of a dot product, so they
+  // go into the starting value once.
+  logic [13:0]      gated [8];
   logic [WIDTH-1:0] partial [8];
-  logic             correction;
-
-  assign extended = WIDTH'(operand_data);
 
   always_comb begin
+    for (int i = 0; i < 8; i++)
+      gated[i] = operand_coefficient[i] ? operand_data : '0;
     for (int i = 0; i < 7; i++)
-      partial[i] = operand_coefficient[i] ? (extended << i) : '0;
-    partial[7] = operand_coefficient[7] ? ~(extended << 7) : '0;
+      partial[i] = WIDTH'({!gated[i][13], gated[i][12:0]}) << i;
+    partial[7] = WIDTH'({gated[7][13], ~gated[7][12:0]}) << 7;
   end
 
-  assign correction = operand_coefficient[7];
-
   // ACCUMULATOR INPUTS
-  // A new dot product starts from its rounding constant instead of the sum.
   logic [WIDTH-1:0] accumulator_sum;
   logic [WIDTH-1:0] accumulator_carry;
-  logic [WIDTH-1:0] rounding;
+  logic [WIDTH-1:0] start_value;
   logic [WIDTH-1:0] previous_sum;
   logic [WIDTH-1:0] previous_carry;
 
-  assign rounding = operand_column ? WIDTH'(1024) : WIDTH'(8);
-  assign previous_sum = operand_first ? rounding : accumulator_sum;
+  assign start_value = operand_column ? WIDTH'(1024 + 33280) : WIDTH'(8 + 33280);
+  assign previous_sum = operand_first ? start_value : accumulator_sum;
   assign previous_carry = operand_first ? '0 : accumulator_carry;
 
   // CARRY-SAVE TREE
@@ -121,7 +119,7 @@ module venc_dct_lane (
       complete_column <= 1'b0;
     end else if (advance && operand_valid) begin
       accumulator_sum <= level5_sum;
-      accumulator_carry <= {level5_carry[WIDTH-1:1], correction};
+      accumulator_carry <= level5_carry;
       complete_column <= operand_column;
     end
   end
