@@ -160,6 +160,11 @@ above-left sample comes from a register that kept the last column of the
 previous MB's row above, since that MB has already written its own line 7 to
 REC by then.
 
+Counted in advance cycles from the MB's first word, the reads fall on cycles
+2, 6, 8 and 10 (own words) and 14, 16 and 18 (words of MB ``m+1``), and the
+line 7 writes on cycles 275, 283, 284 and 285. MB starts are a whole number of
+8-cycle slots apart, so a read and a write never meet in one cycle.
+
 CTX holds one word per context, at the context index:
 
 ==========  =========================================
