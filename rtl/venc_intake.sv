@@ -1,0 +1,436 @@
+// Pixel and mask intake that aligns both ports to frames and packs samples into line-store words.
+module venc_intake (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        scan_en,
+
+  // PIXEL PORT
+  input  logic        pix_valid,
+  output logic        pix_ready,
+  input  logic        pix_sof,
+  input  logic [15:0] pix_data,
+
+  // MASK PORT
+  input  logic        msk_valid,
+  output logic        msk_ready,
+  input  logic        msk_sof,
+  input  logic [31:0] msk_data,
+
+  input  logic [6:0]  cfg_frame_stripes,
+
+  // LINE STORE
+  output logic        word_valid,
+  output logic [63:0] word_data,
+  input  logic        word_take,
+  output logic        mask_valid,
+  output logic [79:0] mask_bits,
+  output logic        mask_first,
+  output logic        mask_last,
+  input  logic        mask_take,
+
+  // STATUS
+  output logic        sof_error,
+  output logic        input_stall
+);
+
+  // PIXEL SKID STAGE
+  logic        pix_ready_q;
+  logic        main_valid_q;
+  logic        main_sof_q;
+  logic [15:0] main_data_q;
+  logic [6:0]  main_stripes_q;
+  logic        skid_valid_q;
+  logic        skid_sof_q;
+  logic [15:0] skid_data_q;
+  logic [6:0]  skid_stripes_q;
+  logic        pixel_transfer;
+  logic        pixel_take;
+  logic        main_free;
+  logic        main_valid_d;
+  logic        skid_valid_d;
+
+  assign pixel_transfer = pix_valid & pix_ready_q;
+  assign main_free = ~main_valid_q | pixel_take;
+  assign main_valid_d = main_free ? (skid_valid_q | pixel_transfer) : 1'b1;
+  assign skid_valid_d = ~main_free & (skid_valid_q | pixel_transfer);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      main_valid_q <= 1'b0;
+      skid_valid_q <= 1'b0;
+      pix_ready_q <= 1'b0;
+    end else begin
+      main_valid_q <= main_valid_d;
+      skid_valid_q <= skid_valid_d;
+      pix_ready_q <= ~skid_valid_d;
+    end
+  end
+
+  // The frame height travels with each pixel, so it is sampled in the cycle of the transfer.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      main_sof_q <= 1'b0;
+      main_data_q <= '0;
+      main_stripes_q <= '0;
+    end else if (main_free & skid_valid_q) begin
+      main_sof_q <= skid_sof_q;
+      main_data_q <= skid_data_q;
+      main_stripes_q <= skid_stripes_q;
+    end else if (main_free & pixel_transfer) begin
+      main_sof_q <= pix_sof;
+      main_data_q <= pix_data;
+      main_stripes_q <= cfg_frame_stripes;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      skid_sof_q <= 1'b0;
+      skid_data_q <= '0;
+      skid_stripes_q <= '0;
+    end else if (~main_free & pixel_transfer) begin
+      skid_sof_q <= pix_sof;
+      skid_data_q <= pix_data;
+      skid_stripes_q <= cfg_frame_stripes;
+    end
+  end
+
+  assign pix_ready = pix_ready_q;
+
+  // MASK BOUNDARY REGISTER
+  logic        msk_ready_q;
+  logic        mask_in_valid_q;
+  logic        mask_in_sof_q;
+  logic [31:0] mask_in_data_q;
+  logic [6:0]  mask_in_stripes_q;
+  logic        mask_transfer;
+
+  assign mask_transfer = msk_valid & msk_ready_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      mask_in_valid_q <= 1'b0;
+    end else begin
+      mask_in_valid_q <= mask_transfer;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      mask_in_sof_q <= 1'b0;
+      mask_in_data_q <= '0;
+      mask_in_stripes_q <= '0;
+    end else if (mask_transfer) begin
+      mask_in_sof_q <= msk_sof;
+      mask_in_data_q <= msk_data;
+      mask_in_stripes_q <= cfg_frame_stripes;
+    end
+  end
+
+  assign msk_ready = msk_ready_q;
+
+  // MASK ALIGNMENT
+  logic       mask_synced_q;
+  logic       mask_keep;
+  logic [1:0] mask_word_q;
+  logic [6:0] mask_stripe_q;
+  logic [6:0] mask_frame_stripes_q;
+  logic       mask_frame_start;
+  logic [6:0] mask_stripes;
+  logic       mask_stripe_last;
+  logic       mask_entry_done;
+
+  assign mask_keep = mask_in_valid_q & (mask_synced_q | mask_in_sof_q);
+  assign mask_frame_start = (mask_word_q == 2'd0) & (mask_stripe_q == 7'd0);
+  assign mask_stripes = mask_frame_start ? mask_in_stripes_q : mask_frame_stripes_q;
+  assign mask_stripe_last = (mask_stripe_q == mask_stripes - 7'd1);
+  assign mask_entry_done = mask_keep & (mask_word_q == 2'd2);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      mask_synced_q <= 1'b0;
+    end else if (mask_in_valid_q & mask_in_sof_q) begin
+      mask_synced_q <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      mask_frame_stripes_q <= '0;
+    end else if (mask_keep & mask_frame_start) begin
+      mask_frame_stripes_q <= mask_in_stripes_q;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      mask_word_q <= '0;
+    end else if (mask_keep) begin
+      mask_word_q <= mask_entry_done ? 2'd0 : mask_word_q + 2'd1;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      mask_stripe_q <= '0;
+    end else if (mask_entry_done) begin
+      mask_stripe_q <= mask_stripe_last ? 7'd0 : mask_stripe_q + 7'd1;
+    end
+  end
+
+  // MASK DOUBLE BUFFER
+  logic [1:0][79:0] entry_bits_q;
+  logic [1:0]       entry_first_q;
+  logic [1:0]       entry_last_q;
+  logic [1:0]       entry_full_q;
+  logic [1:0]       entry_full_d;
+  logic             fill_index_q;
+  logic             fill_index_d;
+  logic             read_index_q;
+
+  logic [1:0] fill_here;
+
+  for (genvar e = 0; e < 2; e++) begin : g_entry
+    assign fill_here[e] = mask_keep & (fill_index_q == e);
+    assign entry_full_d[e] = (entry_full_q[e] & ~(mask_take & (read_index_q == e))) | (fill_here[e] & mask_entry_done);
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      entry_bits_q <= '0;
+      entry_first_q <= '0;
+      entry_last_q <= '0;
+    end else begin
+      for (int e = 0; e < 2; e++) begin
+        if (fill_here[e] & (mask_word_q == 2'd0)) begin
+          entry_bits_q[e][31:0] <= mask_in_data_q;
+          entry_first_q[e] <= mask_frame_start;
+          entry_last_q[e] <= mask_stripe_last;
+        end
+        if (fill_here[e] & (mask_word_q == 2'd1)) begin
+          entry_bits_q[e][63:32] <= mask_in_data_q;
+        end
+        if (fill_here[e] & (mask_word_q == 2'd2)) begin
+          entry_bits_q[e][79:64] <= mask_in_data_q[15:0];
+        end
+      end
+    end
+  end
+
+  assign fill_index_d = fill_index_q ^ mask_entry_done;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      entry_full_q <= '0;
+      fill_index_q <= 1'b0;
+      read_index_q <= 1'b0;
+      msk_ready_q <= 1'b0;
+    end else begin
+      entry_full_q <= entry_full_d;
+      fill_index_q <= fill_index_d;
+      read_index_q <= read_index_q ^ mask_take;
+      msk_ready_q <= ~mask_transfer & ~entry_full_d[fill_index_d];
+    end
+  end
+
+  assign mask_valid = entry_full_q[read_index_q];
+  assign mask_bits = entry_bits_q[read_index_q];
+  assign mask_first = entry_first_q[read_index_q];
+  assign mask_last = entry_last_q[read_index_q];
+
+  // UNIT CLOCK GATE
+  logic       unit_on_q;
+  logic       unit_clk;
+  logic [2:0] queue_count_q;
+  logic [2:0] queue_count_d;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      unit_on_q <= 1'b0;
+    end else begin
+      unit_on_q <= main_valid_d | (queue_count_d != 3'd0);
+    end
+  end
+
+  venc_clock_gate u_unit_gate (
+    .clk     (clk),
+    .enable  (unit_on_q),
+    .scan_en (scan_en),
+    .gclk    (unit_clk)
+  );
+
+  // PIXEL ALIGNMENT
+  logic        pixel_synced_q;
+  logic        pixel_keep;
+  logic        pixel_accept;
+  logic        pixel_room;
+  logic [10:0] column_q;
+  logic [2:0]  line_q;
+  logic [6:0]  stripe_q;
+  logic [6:0]  frame_stripes_q;
+  logic        frame_start;
+  logic [6:0]  frame_stripes;
+  logic        stripe_last;
+  logic        line_end;
+  logic [3:0]  position;
+  logic        luma_done;
+  logic        chroma_done;
+
+  assign pixel_keep = pixel_synced_q | (main_sof_q & (mask_synced_q | (mask_in_valid_q & mask_in_sof_q)));
+  assign position = column_q[3:0];
+  assign luma_done = (position[2:0] == 3'd7);
+  assign chroma_done = (position == 4'd15);
+  assign pixel_room = chroma_done ? (queue_count_q <= 3'd1) : (queue_count_q <= 3'd3);
+  assign pixel_take = main_valid_q & (~pixel_keep | pixel_room);
+  assign pixel_accept = main_valid_q & pixel_keep & pixel_room;
+
+  assign frame_start = (column_q == 11'd0) & (line_q == 3'd0) & (stripe_q == 7'd0);
+  assign frame_stripes = frame_start ? main_stripes_q : frame_stripes_q;
+  assign stripe_last = (stripe_q == frame_stripes - 7'd1);
+  assign line_end = (column_q == 11'd1279);
+
+  always_ff @(posedge unit_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pixel_synced_q <= 1'b0;
+    end else if (pixel_accept) begin
+      pixel_synced_q <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge unit_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      frame_stripes_q <= '0;
+    end else if (pixel_accept & frame_start) begin
+      frame_stripes_q <= main_stripes_q;
+    end
+  end
+
+  always_ff @(posedge unit_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      column_q <= '0;
+    end else if (pixel_accept) begin
+      column_q <= line_end ? 11'd0 : column_q + 11'd1;
+    end
+  end
+
+  always_ff @(posedge unit_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      line_q <= '0;
+    end else if (pixel_accept & line_end) begin
+      line_q <= line_q + 3'd1;
+    end
+  end
+
+  always_ff @(posedge unit_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stripe_q <= '0;
+    end else if (pixel_accept & line_end & (line_q == 3'd7)) begin
+      stripe_q <= stripe_last ? 7'd0 : stripe_q + 7'd1;
+    end
+  end
+
+  // SAMPLE PACKING
+  logic [6:0][7:0] luma_q;
+  logic [7:0][7:0] blue_q;
+  logic [6:0][7:0] red_q;
+  logic [63:0]     luma_word;
+  logic [63:0]     blue_word;
+  logic [63:0]     red_word;
+
+  always_ff @(posedge unit_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      luma_q <= '0;
+      blue_q <= '0;
+      red_q <= '0;
+    end else begin
+      for (int i = 0; i < 8; i++) begin
+        if (pixel_accept & ~position[0] & (position[3:1] == 3'(i))) begin
+          blue_q[i] <= main_data_q[15:8];
+        end
+      end
+      for (int i = 0; i < 7; i++) begin
+        if (pixel_accept & (position[2:0] == 3'(i))) begin
+          luma_q[i] <= main_data_q[7:0];
+        end
+        if (pixel_accept & position[0] & (position[3:1] == 3'(i))) begin
+          red_q[i] <= main_data_q[15:8];
+        end
+      end
+    end
+  end
+
+  assign luma_word = {main_data_q[7:0], luma_q};
+  assign blue_word = blue_q;
+  assign red_word = {main_data_q[15:8], red_q};
+
+  // WORD QUEUE
+  // Y1, Cb and Cr of an MB complete on the same pixel, so three words can enter in one cycle.
+  logic [3:0][63:0] queue_q;
+  logic             push_luma;
+  logic             push_chroma;
+  logic [2:0]       queue_base;
+
+  assign push_luma = pixel_accept & luma_done;
+  assign push_chroma = pixel_accept & chroma_done;
+  assign queue_base = queue_count_q - {2'b00, word_take};
+  assign queue_count_d = queue_base + (push_chroma ? 3'd3 : {2'b00, push_luma});
+
+  logic [3:0] shift_here;
+  logic [3:0] luma_here;
+  logic [3:0] blue_here;
+  logic [3:0] red_here;
+
+  for (genvar i = 0; i < 4; i++) begin : g_queue
+    assign shift_here[i] = word_take & (queue_count_q > 3'(i + 1));
+    assign luma_here[i] = push_luma & (queue_base == 3'(i));
+    assign blue_here[i] = push_chroma & (queue_base + 3'd1 == 3'(i));
+    assign red_here[i] = push_chroma & (queue_base + 3'd2 == 3'(i));
+  end
+
+  always_ff @(posedge unit_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      queue_q <= '0;
+    end else begin
+      for (int i = 0; i < 4; i++) begin
+        if (shift_here[i]) begin
+          queue_q[i] <= queue_q[(i + 1) % 4];
+        end else if (luma_here[i]) begin
+          queue_q[i] <= luma_word;
+        end else if (blue_here[i]) begin
+          queue_q[i] <= blue_word;
+        end else if (red_here[i]) begin
+          queue_q[i] <= red_word;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge unit_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      queue_count_q <= '0;
+    end else begin
+      queue_count_q <= queue_count_d;
+    end
+  end
+
+  assign word_valid = (queue_count_q != 3'd0);
+  assign word_data = queue_q[0];
+
+  // STATUS
+  logic sof_error_q;
+  logic input_stall_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sof_error_q <= 1'b0;
+      input_stall_q <= 1'b0;
+    end else begin
+      sof_error_q <= pixel_accept & (main_sof_q ^ frame_start);
+      input_stall_q <= pix_valid & ~pix_ready_q;
+    end
+  end
+
+  assign sof_error = sof_error_q;
+  assign input_stall = input_stall_q;
+
+endmodule
