@@ -82,7 +82,9 @@
   function automatic int transform_quantize(int coefficient, int step);
     longint magnitude;
 
-    magnitude = (coefficient < 0) ? -coefficient : coefficient;
+    magnitude = coefficient;
+    if (magnitude < 0)
+      magnitude = -magnitude;
     magnitude = (magnitude * transform_reciprocal(step) + 32768) >>> 16;
     return (coefficient < 0) ? -int'(magnitude) : int'(magnitude);
   endfunction
@@ -100,10 +102,10 @@
     for (int r = 0; r < 8; r++) begin
       for (int c = 0; c < 8; c++) begin
         case (block)
-          0: sample[r][c] = pic_y[8 * stripe + r][16 * mb + c];
-          1: sample[r][c] = pic_y[8 * stripe + r][16 * mb + 8 + c];
-          2: sample[r][c] = pic_cb[8 * stripe + r][8 * mb + c];
-          default: sample[r][c] = pic_cr[8 * stripe + r][8 * mb + c];
+          0: sample[r][c] = int'(pic_y[8 * stripe + r][16 * mb + c]);
+          1: sample[r][c] = int'(pic_y[8 * stripe + r][16 * mb + 8 + c]);
+          2: sample[r][c] = int'(pic_cb[8 * stripe + r][8 * mb + c]);
+          default: sample[r][c] = int'(pic_cr[8 * stripe + r][8 * mb + c]);
         endcase
       end
     end
