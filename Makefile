@@ -1,0 +1,179 @@
+include tools/tools.mk
+
+.PHONY: all synth floorplan place cts route final views ci-flow flow-check check-cases eqcheck early image clean FORCE
+all: final
+
+# SETTINGS
+TOP := venc
+THREADS := 8
+BUILD := build/$(TOP)
+SYNTH_DIR := $(BUILD)/synth
+STAMPS := $(BUILD)/stamps
+FLOW_WORK := $(abspath $(BUILD)/flow)
+RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/$(TOP)/base
+REPORTS := $(FLOW_WORK)/reports/ihp-sg13g2/$(TOP)/base
+NETLIST := $(SYNTH_DIR)/$(TOP).v
+SDC_FUNC := constraints/venc_func.sdc
+SDC_SHIFT := constraints/venc_shift.sdc
+RTL_FILES ?= rtl/venc_pkg.sv $(filter-out rtl/venc_pkg.sv,$(wildcard rtl/*.sv))
+
+PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAM_1P := RM_IHPSG13_1P_512x64_c2_bm_bist
+SRAM_2P := RM_IHPSG13_2P_256x32_c2_bm_bist
+UNITS := venc_intake venc_linestore venc_predict venc_golomb venc_dct venc_quant venc_huffman \
+         venc_packer venc_ratebuf venc_ratectl venc_apb venc_sramtest
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+       WORK_HOME=$(FLOW_WORK) OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(THREADS)
+
+# CONTENT STAMPS
+# A stage reruns when the content of its inputs changes, not their dates. Its
+# stamp lists the checksums of its files and the words given, and is rewritten
+# only when that list differs.
+define content_stamp
+	@mkdir -p $(dir $@)
+	@{ echo '$(strip $(2))'; sha256sum $(1); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "Inputs of $(notdir $(basename $@)) changed"; fi
+endef
+
+# The settings of one section of flow/config.mk, by its heading, and one
+# setting by its name.
+config_section = $(shell sed -n '/^\# $(1)$$/,/^$$/p' flow/config.mk)
+config_value = $(shell sed -n 's/^export $(1) = //p' flow/config.mk)
+
+FORCE:
+
+# SYNTHESIS
+export VENC_TOP := $(TOP)
+export VENC_SYNTH_DIR := $(SYNTH_DIR)
+export VENC_RTL := $(RTL_FILES)
+export VENC_SDC := $(SDC_FUNC)
+export VENC_UNITS := $(UNITS)
+export VENC_THREADS := $(THREADS)
+export VENC_CELL_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+export VENC_MACRO_LIBS := $(SRAM_DIR)/lib/$(SRAM_1P)_slow_1p08V_125C.lib $(SRAM_DIR)/lib/$(SRAM_2P)_slow_1p08V_125C.lib
+export VENC_TECH_LEF := $(PLATFORM_DIR)/lef/sg13g2_tech.lef
+export VENC_CELL_LEFS := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
+export VENC_MACRO_LEFS := $(SRAM_DIR)/lef/$(SRAM_1P).lef $(SRAM_DIR)/lef/$(SRAM_2P).lef
+export VENC_DONT_USE := sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2
+
+
+$(STAMPS)/synth.sum: FORCE
+	$(call content_stamp,$(RTL_FILES) $(SDC_FUNC) tools/synth.tcl tools/tools.mk,$(UNITS) $(VENC_DONT_USE))
+
+$(NETLIST): $(STAMPS)/synth.sum
+	mkdir -p $(SYNTH_DIR)
+	VENC_SCAN_FREE=1 $(SYNTH_RUN) > $(SYNTH_DIR).log 2>&1 || { tail -20 $(SYNTH_DIR).log; exit 1; }
+	python3 scripts/unit_report.py --netlist $@ --lib $(VENC_CELL_LIBS) --top $(TOP) > $(SYNTH_DIR)/units.txt
+	cat $(SYNTH_DIR)/units.txt
+
+synth: $(NETLIST)
+
+# FLOORPLAN
+FLOORPLAN_SCRIPTS := flow/floorplan_outline.tcl flow/scan_swap.tcl flow/macro_place.tcl flow/rows.tcl \
+                     flow/tracks.tcl flow/routing_layers.tcl flow/pdn.tcl
+
+$(STAMPS)/floorplan.sum: FORCE $(NETLIST)
+	$(call content_stamp,$(NETLIST) $(SDC_FUNC) $(FLOORPLAN_SCRIPTS),$(foreach s,DESIGN SRAM VIEWS CORNERS FLOORPLAN POWER GRID,$(call config_section,$(s))))
+
+$(RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan.sum
+	mkdir -p $(RESULTS)
+	cp $(NETLIST) $(RESULTS)/1_2_yosys.v
+	cp $(SDC_FUNC) $(RESULTS)/1_2_yosys.sdc
+	$(ORFS) do-1_synth do-floorplan
+	$(call write_def,$@)
+
+floorplan: $(RESULTS)/2_floorplan.odb
+
+# PLACEMENT
+$(STAMPS)/place.sum: FORCE $(RESULTS)/2_floorplan.odb
+	$(call content_stamp,$(RESULTS)/2_floorplan.odb flow/pins.tcl flow/scan_stitch.tcl,$(call config_section,PLACEMENT))
+
+$(RESULTS)/3_place.odb: $(STAMPS)/place.sum
+	$(ORFS) do-place
+	$(call write_def,$@)
+
+place: $(RESULTS)/3_place.odb
+
+# CLOCK TREE
+$(STAMPS)/cts.sum: FORCE $(RESULTS)/3_place.odb
+	$(call content_stamp,$(RESULTS)/3_place.odb $(SDC_FUNC) flow/post_cts.tcl,$(call config_section,CLOCK TREE))
+
+$(RESULTS)/4_cts.odb: $(STAMPS)/cts.sum
+	$(ORFS) do-cts
+	$(call write_def,$@)
+
+cts: $(RESULTS)/4_cts.odb
+
+# ROUTING
+$(STAMPS)/route.sum: FORCE $(RESULTS)/4_cts.odb
+	$(call content_stamp,$(RESULTS)/4_cts.odb flow/routing_layers.tcl,$(call config_section,ROUTING))
+
+$(RESULTS)/5_route.odb: $(STAMPS)/route.sum
+	$(ORFS) do-route
+	$(call write_def,$@)
+
+route: $(RESULTS)/5_route.odb
+
+# FINISHING
+$(STAMPS)/final.sum: FORCE $(RESULTS)/5_route.odb
+	$(call content_stamp,$(RESULTS)/5_route.odb,$(call config_section,FINISHING))
+
+$(RESULTS)/6_final.gds: $(STAMPS)/final.sum
+	$(ORFS) do-finish do-gds
+
+final: $(RESULTS)/6_final.gds image
+
+# DEF AFTER EACH STAGE
+define write_def
+	VENC_ODB=$(1) VENC_DEF=$(basename $(1)).def $(PNR) flow/write_def.tcl > $(basename $(1)).def.log 2>&1
+endef
+
+# LAYOUT PICTURE
+image: $(BUILD)/venc_layout.png
+
+$(BUILD)/venc_layout.png: $(RESULTS)/6_final.gds
+	VENC_DEF=$(RESULTS)/6_final.def VENC_IMAGE=$@ QT_QPA_PLATFORM=offscreen \
+	  openroad -no_splash -exit flow/layout_image.tcl > $(BUILD)/venc_layout.log 2>&1
+
+# HAND-OFF VIEWS
+VIEWS := $(BUILD)/views
+
+views: $(RESULTS)/6_final.gds
+	mkdir -p $(VIEWS)
+	cp $(RESULTS)/6_final.gds $(VIEWS)/$(TOP).gds
+	cp $(RESULTS)/6_final.v $(VIEWS)/$(TOP).v
+	cp $(SDC_FUNC) $(SDC_SHIFT) $(VIEWS)/
+	for corner in slow fast; do \
+	  $(ORFS) run CORNERS=$$corner RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_$$corner \
+	    VENC_VIEWS=$(abspath $(VIEWS)) || exit 1; \
+	done
+
+# CI FLOW
+# Through placement, then the flow's own gates, the equivalence check of the
+# placed netlist and the early sign-off run.
+ci-flow: $(RESULTS)/3_place.odb
+	VENC_ODB=$(RESULTS)/3_place.odb VENC_SDC=$(SDC_FUNC) $(PNR) scripts/flow_gate.tcl
+	$(MAKE) flow-check
+	$(MAKE) eqcheck
+	signoff run signoff/venc.toml --early $(RESULTS)/3_place.def
+
+CHECK_SETTINGS = VENC_SDC=$(SDC_FUNC) VENC_ROUTING_TCL=flow/routing_layers.tcl \
+  $(foreach v,VENC_ASPECT VENC_UTILIZATION VENC_MACRO_HALO MIN_ROUTING_LAYER MAX_ROUTING_LAYER,$(v)=$(call config_value,$(v)))
+
+flow-check:
+	$(CHECK_SETTINGS) VENC_STAGE=floorplan VENC_ODB=$(RESULTS)/2_floorplan.odb $(PNR) scripts/check_floorplan.tcl
+	$(CHECK_SETTINGS) VENC_STAGE=placed VENC_ODB=$(RESULTS)/3_place.odb $(PNR) scripts/check_floorplan.tcl
+
+# The check must fail on a layout that breaks the targets.
+check-cases:
+	! $(CHECK_SETTINGS) VENC_STAGE=all VENC_ODB=tests/cases/check_floorplan_bad.def \
+	  $(PNR) scripts/check_floorplan.tcl
+
+# EQUIVALENCE
+eqcheck: $(RESULTS)/3_place.odb
+	VENC_EQUIV_DIR=$(BUILD)/eqcheck VENC_PLACED=$(RESULTS)/3_place.odb $(EQUIV_RUN)
+
+clean:
+	rm -rf $(BUILD)

@@ -1,0 +1,77 @@
+export VENC_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+
+# DESIGN
+export DESIGN_NAME = venc
+export DESIGN_NICKNAME = venc
+export PLATFORM = ihp-sg13g2
+export SDC_FILE = $(VENC_ROOT)/constraints/venc_func.sdc
+export VENC_SDC = $(SDC_FILE)
+export VENC_SCAN_FREE = 1
+
+# SRAM VIEWS
+# Timing views and abstracts of both SRAMs come from the PDK, because the
+# platform's copy of the 512x64 Liberty gives its outputs a capacitance limit
+# a thousand times too small. The 512x64 layout is the platform's, which
+# sign-off also reads.
+VENC_SRAM_1P = RM_IHPSG13_1P_512x64_c2_bm_bist
+VENC_SRAM_2P = RM_IHPSG13_2P_256x32_c2_bm_bist
+VENC_SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+export ADDITIONAL_LEFS = $(foreach m,$(VENC_SRAM_1P) $(VENC_SRAM_2P),$(VENC_SRAM_DIR)/lef/$(m).lef)
+export ADDITIONAL_SLOW_LIBS = $(foreach m,$(VENC_SRAM_1P) $(VENC_SRAM_2P),$(VENC_SRAM_DIR)/lib/$(m)_slow_1p08V_125C.lib)
+export ADDITIONAL_FAST_LIBS = $(foreach m,$(VENC_SRAM_1P) $(VENC_SRAM_2P),$(VENC_SRAM_DIR)/lib/$(m)_fast_1p32V_m55C.lib)
+export ADDITIONAL_TYP_LIBS = $(foreach m,$(VENC_SRAM_1P) $(VENC_SRAM_2P),$(VENC_SRAM_DIR)/lib/$(m)_typ_1p20V_25C.lib)
+export ADDITIONAL_GDS = $(PLATFORM_DIR)/gds/$(VENC_SRAM_1P).gds $(VENC_SRAM_DIR)/gds/$(VENC_SRAM_2P).gds
+
+# CORNERS
+export CORNERS = slow fast
+
+# FLOORPLAN
+# The outline is derived from the netlist in floorplan_outline.tcl.
+export VENC_UTILIZATION = 0.54
+export VENC_ASPECT = 1.3
+export VENC_CORE_MARGIN = 10.0
+export VENC_MACRO_HALO = 10.0
+export VENC_SCAN_MAP = sg13g2_dfrbp_1 sg13g2_sdfrbp_1 sg13g2_dfrbp_2 sg13g2_sdfrbp_2 \
+                       sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1 sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+export PRE_FLOORPLAN_TCL = $(VENC_ROOT)/flow/floorplan_outline.tcl
+export POST_FLOORPLAN_TCL = $(VENC_ROOT)/flow/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(VENC_ROOT)/flow/macro_place.tcl
+export MACRO_PLACE_HALO = $(VENC_MACRO_HALO) $(VENC_MACRO_HALO)
+export TAPCELL_TCL = $(VENC_ROOT)/flow/rows.tcl
+export POST_TAPCELL_TCL = $(VENC_ROOT)/flow/capture_place.tcl
+export MAKE_TRACKS = $(VENC_ROOT)/flow/tracks.tcl
+export FASTROUTE_TCL = $(VENC_ROOT)/flow/routing_layers.tcl
+export REMOVE_ABC_BUFFERS = 1
+
+# POWER GRID
+export PDN_TCL = $(VENC_ROOT)/flow/pdn.tcl
+
+# PLACEMENT
+export PRE_IO_PLACEMENT_TCL = $(VENC_ROOT)/flow/pins.tcl
+export IO_PLACER_H = Metal3 Metal5
+export IO_PLACER_V = Metal2 Metal4
+export PLACE_PINS_ARGS = -min_distance 1 -min_distance_in_tracks
+export PLACE_DENSITY = 0.62
+export GPL_TIMING_DRIVEN = 0
+export POST_GLOBAL_PLACE_TCL = $(VENC_ROOT)/flow/scan_stitch.tcl
+export VENC_CORE_CHAINS = 7
+export VENC_APB_CHAINS = 1
+
+# CLOCK TREE
+export CTS_CLUSTER_SIZE = 8
+export CTS_CLUSTER_DIAMETER = 60
+export CTS_BUF_DISTANCE = 100
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(VENC_ROOT)/flow/post_cts.tcl
+export HOLD_SLACK_MARGIN = 0.1
+export SETUP_SLACK_MARGIN = 0.05
+
+# ROUTING
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = TopMetal1
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+
+# FINISHING
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
+export SKIP_REPORT_METRICS = 0

@@ -1,0 +1,5 @@
+foreach lef $::env(VENC_LEFS) {
+  read_lef $lef
+}
+read_def $::env(VENC_DEF)
+save_image -width 1200 $::env(VENC_IMAGE)

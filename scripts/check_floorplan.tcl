@@ -1,0 +1,263 @@
+# DESIGN
+foreach lib [concat $::env(VENC_CELL_LIBS) $::env(VENC_MACRO_LIBS)] {
+  read_liberty $lib
+}
+if {[file extension $::env(VENC_ODB)] eq ".def"} {
+  foreach lef [concat $::env(VENC_TECH_LEF) $::env(VENC_CELL_LEFS) $::env(VENC_MACRO_LEFS)] {
+    read_lef $lef
+  }
+  read_def $::env(VENC_ODB)
+} else {
+  read_db $::env(VENC_ODB)
+}
+read_sdc $::env(VENC_SDC)
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set failures 0
+
+proc verdict {name ok detail} {
+  puts [format "%-4s %-28s %s" [expr {$ok ? "PASS" : "FAIL"}] $name $detail]
+  if {!$ok} {
+    incr ::failures
+  }
+}
+proc microns {value} {
+  return [expr {double($value) / $::dbu}]
+}
+proc close_to {value target tolerance} {
+  return [expr {abs($value - $target) <= $tolerance * $target}]
+}
+
+set die [$block getDieArea]
+set core [$block getCoreArea]
+set halo [expr {round($::env(VENC_MACRO_HALO) * $dbu)}]
+
+# OUTLINE
+# Utilization is judged on the floorplan, where the scan flops are in and
+# nothing has been added for repair or the clock tree. Pins and chains exist
+# only once the design is placed.
+set aspect [expr {double([$die dx]) / [$die dy]}]
+verdict "die aspect" [close_to $aspect $::env(VENC_ASPECT) 0.01] [format "%.3f, target %.2f" $aspect $::env(VENC_ASPECT)]
+
+set stage $::env(VENC_STAGE)
+if {$stage in {floorplan all}} {
+  set area 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
+  }
+  set utilization [expr {$area / ([$core dx] * double([$core dy]))}]
+  verdict "utilization at floorplan" [close_to $utilization $::env(VENC_UTILIZATION) 0.01] \
+    [format "%.1f%%, target %.0f%%" [expr {100 * $utilization}] [expr {100 * $::env(VENC_UTILIZATION)}]]
+}
+
+# MACROS
+# Rows north to south: orientation, west and east macro.
+set table {
+  A R0 u_ls0 u_ls1
+  B MX u_ls2 u_ls3
+  C R0 u_rec u_ls4
+  D MX u_ctx u_rbuf
+}
+set boxes [dict create]
+foreach {row orientation west east} $table {
+  foreach {wrapper side} [list $west west $east east] {
+    set macro [$block findInst $wrapper.u_macro]
+    if {$macro eq "NULL"} {
+      verdict "macro $wrapper" 0 "not found"
+      continue
+    }
+    set box [$macro getBBox]
+    dict set boxes $wrapper $box
+    set edge_ok [expr {$side eq "west" ? [$box xMin] == [$core xMin] : [$box xMax] == [$core xMax]}]
+    verdict "macro $wrapper" [expr {[$macro getOrient] eq $orientation && $edge_ok}] \
+      "row $row, [$macro getOrient] (needs $orientation), flush $side: $edge_ok"
+  }
+}
+if {[dict size $boxes] == 8} {
+  set a_ok [expr {[[dict get $boxes u_ls0] yMax] == [$core yMax]}]
+  set d_ok [expr {[[dict get $boxes u_ctx] yMin] == [$core yMin] && [[dict get $boxes u_rbuf] yMin] == [$core yMin]}]
+  set bc_ok [expr {[[dict get $boxes u_ls2] yMin] == [[dict get $boxes u_rec] yMax]}]
+  verdict "macro rows" [expr {$a_ok && $d_ok && $bc_ok}] "A at the north edge $a_ok, D at the south edge $d_ok, B and C back to back $bc_ok"
+}
+
+# HALOS
+# No row and no cell comes closer to a macro than the halo.
+set intrusions 0
+foreach wrapper [dict keys $boxes] {
+  set box [dict get $boxes $wrapper]
+  set keep_out [odb::Rect]
+  $keep_out init [expr {[$box xMin] - $halo + 1}] [expr {[$box yMin] - $halo + 1}] [expr {[$box xMax] + $halo - 1}] [expr {[$box yMax] + $halo - 1}]
+  foreach row [$block getRows] {
+    if {[[$row getBBox] overlaps $keep_out]} {
+      incr intrusions
+    }
+  }
+}
+verdict "halos" [expr {$intrusions == 0}] "$intrusions rows inside a macro halo of $::env(VENC_MACRO_HALO) um"
+
+# READ CAPTURE REGISTERS
+set farthest 0.0
+set captured 0
+foreach inst [$block getInsts] {
+  if {[regexp {^(u_\w+)\.dout\\?\[(\d+)\\?\]} [$inst getName] -> wrapper bit] && [dict exists $boxes $wrapper]} {
+    set pin [[[$block findInst $wrapper.u_macro] findITerm "A_DOUT\[$bit\]"] getBBox]
+    set flop [$inst getBBox]
+    set distance [expr {[microns [expr {abs([$flop xCenter] - [$pin xCenter]) + abs([$flop yCenter] - [$pin yCenter])}]]}]
+    set farthest [expr {max($farthest, $distance)}]
+    incr captured
+  }
+}
+verdict "capture registers" [expr {$captured == 448 && $farthest <= 30.0}] [format "%d flops, farthest %.1f um from its DOUT pin (limit 30)" $captured $farthest]
+
+# PINS
+# Pixels west on band 1, stream east on band 2, APB and mask north in the
+# spine, SRAM test, scan, clk and rst_n south in the spine.
+if {$stage in {placed all} && [dict size $boxes] == 8} {
+  set band1 [list [[dict get $boxes u_ls2] yMax] [[dict get $boxes u_ls0] yMin]]
+  set band2 [list [expr {max([[dict get $boxes u_ctx] yMax], [[dict get $boxes u_rbuf] yMax])}] [[dict get $boxes u_rec] yMin]]
+  set spine [list [[dict get $boxes u_ls0] xMax] [[dict get $boxes u_ls1] xMin]]
+  set sides [list \
+    {pix_*} west $band1 \
+    {out_*} east $band2 \
+    {apb_* msk_*} north $spine \
+    {tst_* scan_* test_mode clk rst_n} south $spine]
+  foreach {patterns side span} $sides {
+    set misplaced {}
+    set count 0
+    foreach bterm [$block getBTerms] {
+      set name [$bterm getName]
+      if {![llength [lmap pattern $patterns {expr {[string match $pattern $name] ? 1 : [continue]}}]]} {
+        continue
+      }
+      incr count
+      set box [$bterm getBBox]
+      switch $side {
+        west {set ok [expr {[$box xMin] == [$die xMin] && [$box yMin] >= [lindex $span 0] && [$box yMax] <= [lindex $span 1]}]}
+        east {set ok [expr {[$box xMax] == [$die xMax] && [$box yMin] >= [lindex $span 0] && [$box yMax] <= [lindex $span 1]}]}
+        north {set ok [expr {[$box yMax] == [$die yMax] && [$box xMin] >= [lindex $span 0] && [$box xMax] <= [lindex $span 1]}]}
+        south {set ok [expr {[$box yMin] == [$die yMin] && [$box xMin] >= [lindex $span 0] && [$box xMax] <= [lindex $span 1]}]}
+      }
+      if {!$ok} {
+        lappend misplaced $name
+      }
+    }
+    verdict "pins $side" [expr {$count > 0 && ![llength $misplaced]}] "$count pins, misplaced: [lrange $misplaced 0 5]"
+  }
+}
+
+# SCAN CHAINS
+# Every flop is a scan flop on one chain. Chains 0 to 6 stay on clk and chain
+# 7 on apb_pclk, and none ends on a synchronizer's first stage.
+if {$stage in {placed all}} {
+  set flops [dict create]
+  foreach inst [$block getInsts] {
+    if {[$inst findITerm SCD] ne "NULL"} {
+      dict set flops [$inst getName] $inst
+    }
+  }
+  set plain_flops [llength [lsearch -all -inline [lmap inst [$block getInsts] {[$inst getMaster] getName}] sg13g2_dfrbp*]]
+  verdict "scan flops" [expr {$plain_flops == 0 && [dict size $flops] > 0}] "[dict size $flops] scan flops, $plain_flops plain flops"
+
+  # The next scan flop after a net, through the buffers and delay cells that
+  # repair puts on the chain, or the net that reaches a scan output.
+  proc scan_successor {net} {
+    set frontier [list $net]
+    while {[llength $frontier]} {
+      set net [lindex $frontier 0]
+      set frontier [lrange $frontier 1 end]
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        if {[[$iterm getMTerm] getName] eq "SCD"} {
+          return [list $inst $net]
+        }
+        if {[regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]} {
+          foreach output [$inst getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+              lappend frontier [$output getNet]
+            }
+          }
+        }
+      }
+      if {[llength [$net getBTerms]]} {
+        return [list NULL $net]
+      }
+    }
+    return [list NULL $net]
+  }
+
+  set domain [dict create]
+  foreach clock {clk apb_pclk} {
+    foreach cell [all_registers -clock $clock -cells] {
+      dict set domain [[$block findInst [get_full_name $cell]] getName] $clock
+    }
+  }
+  set on_chain 0
+  set chain_notes {}
+  set chains_ok 1
+  for {set index 0} {$index < 8} {incr index} {
+    set expected [expr {$index < 7 ? "clk" : "apb_pclk"}]
+    set port [$block findBTerm "scan_in\[$index\]"]
+    set net [expr {$port eq "NULL" ? "NULL" : [$port getNet]}]
+    set length 0
+    set clocks {}
+    set last ""
+    set end_port ""
+    while {$net ne "NULL"} {
+      lassign [scan_successor $net] flop end_net
+      if {$flop eq "NULL"} {
+        set end_port [lsearch -inline [lmap bterm [$end_net getBTerms] {$bterm getName}] "scan_out*"]
+        break
+      }
+      incr length
+      lappend clocks [expr {[dict exists $domain [$flop getName]] ? [dict get $domain [$flop getName]] : "none"}]
+      set last [$flop getName]
+      set net [[$flop findITerm Q] getNet]
+    }
+    incr on_chain $length
+    set one_domain [expr {[llength [lsort -unique $clocks]] == 1 && [lindex $clocks 0] eq $expected}]
+    set ends_ok [expr {$end_port eq "scan_out\[$index\]" && ![regexp {\.first_q\M} $last]}]
+    if {!$length || !$one_domain || !$ends_ok} {
+      set chains_ok 0
+      lappend chain_notes "$index:$length (clocks [lsort -unique $clocks], ends at $end_port after $last)"
+    } else {
+      lappend chain_notes "$index:$length"
+    }
+  }
+  verdict "scan chains" [expr {$chains_ok && $on_chain == [dict size $flops]}] "$on_chain of [dict size $flops] flops on chains [join $chain_notes { }]"
+}
+
+# ROUTING LAYERS
+# Signals use Metal2 to TopMetal1, and nothing of the block is on TopMetal2.
+set settings [read [open $::env(VENC_ROUTING_TCL)]]
+set layers_ok [regexp -line {^set_routing_layers -signal Metal2-TopMetal1 } $settings]
+set top_shapes 0
+foreach net [$block getNets] {
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [[$box getTechLayer] getName] eq "TopMetal2"} {
+        incr top_shapes
+      }
+    }
+  }
+}
+foreach bterm [$block getBTerms] {
+  foreach pin [$bterm getBPins] {
+    foreach box [$pin getBoxes] {
+      if {[[$box getTechLayer] getName] eq "TopMetal2"} {
+        incr top_shapes
+      }
+    }
+  }
+}
+verdict "routing layers" [expr {$layers_ok && $top_shapes == 0 && $::env(MIN_ROUTING_LAYER) eq "Metal2" && $::env(MAX_ROUTING_LAYER) eq "TopMetal1"}] \
+  "flow $::env(MIN_ROUTING_LAYER) to $::env(MAX_ROUTING_LAYER), global router setting $layers_ok, $top_shapes shapes on TopMetal2"
+
+if {$failures} {
+  puts "Floorplan check: $failures failures"
+  exit 1
+}
+puts "Floorplan check: pass"
