@@ -11,12 +11,13 @@ set_clock_uncertainty -hold 0.05 [all_clocks]
 
 # TEST CONTROLS
 # Scan shift and the reset bypass are off in functional mode. The layout flow
-# sets VENC_SCAN_FREE to leave both free, so that shift paths are timed and
-# repaired for hold together with the functional ones.
+# sets VENC_SCAN_FREE to leave scan_en free, so that shift paths are timed and
+# repaired for hold together with the functional ones. test_mode stays at 0
+# there too, since it is static in every mode.
 if {![info exists ::env(VENC_SCAN_FREE)]} {
   set_case_analysis 0 [get_ports scan_en]
-  set_case_analysis 0 [get_ports test_mode]
 }
+set_case_analysis 0 [get_ports test_mode]
 
 # DRIVERS AND LOADS
 set_driving_cell -lib_cell sg13g2_buf_8 -pin X [get_ports {clk apb_pclk}]
@@ -66,7 +67,7 @@ set_output_delay {*}$apb_outside -max 16.0 $apb_outputs
 set_output_delay {*}$apb_outside -min 0.0 $apb_outputs
 
 # SRAM test port, scan and test controls
-set test_inputs [get_ports {tst_en tst_sel[*] tst_addr[*] tst_men tst_wen tst_ren tst_din[*] tst_bm[*] scan_en test_mode scan_in[*]}]
+set test_inputs [get_ports {tst_en tst_sel[*] tst_addr[*] tst_men tst_wen tst_ren tst_din[*] tst_bm[*] scan_en scan_in[*]}]
 set test_outputs [get_ports {tst_dout[*] scan_out[*]}]
 set_input_delay {*}$core_outside -max $core_share $test_inputs
 set_input_delay {*}$core_outside -min 0.0 $test_inputs
