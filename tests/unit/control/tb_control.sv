@@ -12,7 +12,13 @@ module tb_control;
   logic clk = 1'b0;
   logic apb_pclk = 1'b0;
 
-  always #(clk_period / 2.0) clk = ~clk;
+  bit   clk_run = 1'b1;
+
+  always begin
+    #(clk_period / 2.0);
+    if (clk_run)
+      clk = ~clk;
+  end
   always #(apb_period / 2.0) apb_pclk = ~apb_pclk;
 
   // RESETS AS IN THE TOP
@@ -780,17 +786,43 @@ module tb_control;
       check(error, $sformatf("write to %h in core reset", a));
     end
 
-    // Writes in core reset are kept and reach the core after it
+    // Writes in core reset are kept and reach the core after it, also when
+    // the core clock stops during the reset
+    @(negedge clk);
+    clk_run = 1'b0;
     for (int n = 0; n < 6; n++) begin
       logic [11:0] address = config_address(n % 5);
       config_write(address, random_data(address), error, aborted);
-      check(!error, "configuration write in core reset refused");
+      check(!error && !aborted, "configuration write in core reset refused");
     end
+    clk_run = 1'b1;
+    wait_apb(1);
     rst_n = 1'b1;
     @(posedge clk);
     @(posedge clk);
     expect_core("writes made in core reset");
     wait_settled();
+
+    // A transfer cut by a core reset with the clock stopped is redone after
+    // it, and later writes do not wait for the stopped clock
+    for (int n = 0; n < 2; n++) begin
+      logic [11:0] address = config_address(n + 2);
+      config_write(address, random_data(address), error, aborted);
+      rst_n = 1'b0;
+      clk_run = 1'b0;
+      wait_apb(6);
+      if (n == 1) begin
+        config_write(config_address(0), random_data(config_address(0)), error, aborted);
+        check(!error && !aborted, "write waits for a stopped core clock");
+      end
+      clk_run = 1'b1;
+      wait_apb(1);
+      rst_n = 1'b1;
+      @(posedge clk);
+      @(posedge clk);
+      expect_core($sformatf("transfer cut by a core reset, case %0d", n));
+      wait_settled();
+    end
   endtask
 
   // SRAM TEST PORT DRIVER
