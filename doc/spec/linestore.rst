@@ -1,0 +1,273 @@
+Intake and line store
+---------------------
+
+The intake (``venc_intake``) takes the pixel and mask ports, aligns both to
+frames and packs samples into 64-bit words. The line store
+(``venc_linestore``) writes these words into five 512x64 banks (LS0 to LS4)
+that hold exactly one stripe, schedules the stripe MB by MB and reads every
+word once, on the transform stream or on the predictive stream, as the MB's
+mask bit says.
+
+Pixel port
+~~~~~~~~~~
+
+A pixel is transferred on a rising edge of ``clk`` where ``pix_valid`` and
+``pix_ready`` are both 1. The intake holds up to two transferred pixels that
+it has not yet packed (a main register and a skid register), and
+``pix_ready`` is the output of a register:
+
+- ``pix_ready`` is 0 while the core reset is asserted;
+- otherwise ``pix_ready`` is 1 in a cycle exactly when the skid register was
+  empty after the preceding edge.
+
+The skid register fills when a pixel arrives while the main register is
+still waiting. The main register waits only when the pixel in it completes
+words that the word queue cannot take. The queue holds four words and loses
+one each time the line store writes. A pixel that completes one word
+(column ``16m+7``) needs a free entry, and a pixel that completes three
+words (column ``16m+15``) needs three. The line store writes at most one word
+per slot and only while ``advance`` is 1, so ``pix_ready`` falls when
+``advance`` stays 0 or when the in-place rule below holds the writer.
+
+With ``advance`` at 1 and the writer never held, the line store writes one
+word every 8 cycles, which is one pixel every two cycles. The intake then
+takes pixels at that rate indefinitely.
+
+``input_stall`` is a one-cycle pulse in the cycle after each cycle in which
+``pix_valid`` is 1 and ``pix_ready`` is 0, outside reset.
+
+Mask port
+~~~~~~~~~
+
+A mask word is transferred on an edge where ``msk_valid`` and ``msk_ready``
+are both 1. The intake assembles the three words of a stripe in one of two
+stripe entries and hands complete entries to the line store in order.
+``msk_ready`` is the output of a register:
+
+- ``msk_ready`` is 0 while the core reset is asserted;
+- otherwise ``msk_ready`` is 1 in a cycle exactly when no mask word was
+  transferred at the preceding edge and the entry that takes the next word
+  is not holding a complete mask.
+
+The mask port therefore takes at most one word every two cycles, and
+``msk_ready`` stays 0 while both entries hold masks that the line store has
+not yet taken. The line store takes a mask when it starts MB 0 of that
+stripe.
+
+Frame alignment
+~~~~~~~~~~~~~~~
+
+After a core reset the intake discards mask words until it receives one with
+``msk_sof`` set, and discards pixels until it receives one with ``pix_sof``
+set in the same cycle as that mask word or later. A discarded transfer
+completes normally and has no other effect. This pairs the first frame after
+the reset with its own mask, wherever the reset fell.
+
+Once aligned, both sides count frames. A frame has ``K`` stripes, where ``K``
+is ``cfg_frame_stripes``:
+
+- the mask side takes ``K`` in the cycle in which the frame's first mask
+  word is transferred, and expects ``3K`` words;
+- the pixel side takes ``K`` in the cycle in which the frame's first pixel is
+  transferred, and expects ``10240K`` pixels.
+
+The register must therefore hold a frame's value from its first mask word to
+its first pixel. After the last word or pixel of a frame, the next one
+starts the following frame. Frames follow each other without a gap in the
+line store, and only a core reset restarts the count.
+
+After alignment ``msk_sof`` is ignored. On the pixel port a mismatch between
+``pix_sof`` and the count is reported but does not move the frame:
+
+==================================  ==============================================
+case                                what the intake does
+==================================  ==============================================
+``pix_sof`` on a pixel that is not  the mark is ignored and the pixel is used where
+the first of a frame                the count places it; ``sof_error`` pulses
+first pixel of a frame without      the pixel still starts the frame;
+``pix_sof``                         ``sof_error`` pulses
+==================================  ==============================================
+
+``sof_error`` is a one-cycle pulse per such pixel, in the cycle after the
+intake packs it. Discarded pixels never raise it.
+
+Words
+~~~~~
+
+The intake packs each line into 320 words of 8 samples. Sample ``i`` of a
+word is in bits ``[8i+7:8i]``, leftmost first. A stripe has 2,560 words, and
+raster word ``j = 320l + 4m + q`` of line ``l`` belongs to MB ``m``:
+
+=====  ========  =========================================
+``q``  block     samples
+=====  ========  =========================================
+0      Y0        luma columns ``16m`` to ``16m+7``
+1      Y1        luma columns ``16m+8`` to ``16m+15``
+2      Cb        Cb of pixel columns ``16m``, ``16m+2`` ... ``16m+14``
+3      Cr        Cr of pixel columns ``16m+1``, ``16m+3`` ... ``16m+15``
+=====  ========  =========================================
+
+The line store writes the words of each stripe in raster order, one per slot.
+
+In-place addressing
+~~~~~~~~~~~~~~~~~~~
+
+Word address ``a`` (0 to 2559) is row ``a mod 512`` of bank ``a / 512``. The
+read order of a stripe is MB by MB, then block by block (Y0, Y1, Cb, Cr), then
+line by line, so read ``i = 32m + 8b + l`` is the word of MB ``m``, block
+``b``, line ``l``. Its raster index is ``4m + b + 320l``, which equals
+``320i mod 2559`` for ``i < 2559`` because ``2560 = 1 (mod 2559)``. Read 2559
+and raster word 2559 are the same word (Cr of MB 79, line 7).
+
+Stripe ``k+1`` writes raster word ``j`` where read ``j`` of stripe ``k``
+was. We count stripes from the first one after a core reset, across frames,
+and write stripe 0 in raster order at address ``j``. Then, for ``i`` and
+``j`` below 2559:
+
+- raster word ``j`` of stripe ``k`` is at ``320^k j mod 2559``;
+- read ``i`` of stripe ``k`` is at ``320^(k+1) i mod 2559``;
+- word 2559 is always at address 2559.
+
+Both sequences start at 0 and step by a stride ``s`` modulo 2559. The writer
+starts with ``s = 1`` and each read stream with ``s = 320``. Each of the
+three keeps its own stride and multiplies it by 320 at its own stripe
+boundary. Since ``8 x 320 = 1 (mod 2559)``, this is ``s/8 mod 2559 =
+floor(s/8) + 320 (s mod 8)``, which is always below 2559. The predictive
+stream reads across lines and also needs ``8s mod 2559``, which is the
+stride it used for the stripe before.
+
+The strides never restart at a frame start. The first stripe of a frame is
+written over the last stripe of the frame before, which the read streams may
+still be reading, so it must use that stripe's read stride.
+
+In-place rule
+~~~~~~~~~~~~~
+
+Write ``j`` of stripe ``k+1`` may proceed only when both read streams have
+finished MB ``floor(j/32)`` of stripe ``k``. A stream finishes an MB of its
+own path with its last read and an MB of the other path as soon as it
+reaches it. The rule covers the predictive stream, which reads an MB line by
+line and later than the transform stream. At 8 lanes and more the reads keep
+well ahead of the writer and the rule never holds it. At 7 lanes the
+transform MBs take 37 slots, so the reads fall behind the input and the rule
+paces it.
+
+Slots and phases
+~~~~~~~~~~~~~~~~
+
+A phase counter counts advance cycles modulo 8 from the core reset, and a
+slot is one pass through phases 0 to 7. Every access has its own phase, so no
+bank sees two accesses in one cycle (an assertion in the RTL checks this):
+
+===============================  ===========================  ================================
+step                             transform stream and writer  predictive stream
+===============================  ===========================  ================================
+schedule decision                phase 7                      phase ``(7 + PRED_LAG) mod 8``
+bank read                        phase 1                      phase ``(1 + PRED_LAG) mod 8``, or
+                                                              ``(2 + PRED_LAG) mod 8`` where the
+                                                              first is 1 or 4
+word presented (``*_valid``)     phase 5                      phase ``(5 + PRED_LAG) mod 8``
+bank write                       phase 4
+===============================  ===========================  ================================
+
+A bank's read data is captured in the wrapper at the next clock edge and in
+the line store at the edge after that, whatever ``advance`` does, because the
+other stream may read the same bank in the next advance cycle. The word then
+waits in the line store until it is presented.
+
+Schedule
+~~~~~~~~
+
+In each decision cycle the sequencer moves an MB in progress to its next
+slot. When no MB is in progress, or the current one is in its last slot, it
+starts the next MB in order if both hold:
+
+- the stripe's mask is in the line store, or, for MB 0, complete in the
+  intake;
+- the writer has written raster words up to ``2240 + 4m + 3`` of the MB's
+  stripe, which are all eight lines of MB ``m``.
+
+Otherwise the next slot is empty, and the sequencer tries again one slot
+later. The schedule never stops for missing data, and the line store takes no
+credit from the transform.
+
+A predictive MB takes 32 slots. A transform MB takes ``max(32, ceil(4P/8))``
+slots, where ``P = ceil(512 / TRANSFORM_LANES)`` is the transform's cycles per
+block. The MB's words are in slots 0 to 31, and the extra slots are empty:
+
+===================  ============  ==========  =====================
+``TRANSFORM_LANES``  P             MB slots    extra empty slots
+===================  ============  ==========  =====================
+7                    74            37          5
+8 to 12              64 or fewer   32          none
+===================  ============  ==========  =====================
+
+The MB's start ``S`` is the advance cycle in which its word 0 is presented on
+the transform stream, 6 advance cycles after the decision that starts it. The
+next MB starts at ``S + 8n`` or later, where ``n`` is the MB's slot count, and
+always in phase 5. The predictive stream replays the same schedule exactly
+``PRED_LAG`` advance cycles later. Both streams then present words as the
+specification's "Path timing" table says:
+
+- transform word ``w`` (block ``w/8``, line ``w mod 8``) in advance cycle
+  ``S + 8w``;
+- predictive word ``w`` (line ``w/4``, block ``w mod 4``) in advance cycle
+  ``S + PRED_LAG + 8w``.
+
+The predictive stream keeps its own MB count, masks and tag, and copies the
+transform schedule's mask and tag when it starts MB 0 of a stripe. This is
+safe because the next stripe starts at least 80 MBs later and ``PRED_LAG``
+is far shorter (the RTL supports any ``PRED_LAG`` from 8 cycles up, in
+particular 100 to 400).
+
+At a frame end the schedule simply runs on with empty slots until the next
+frame's data arrives. When nothing is left to write, schedule or present,
+the line store stops its own clock. The phase counter keeps counting on the
+free-running clock, so MB starts stay in phase 5.
+
+Read words
+~~~~~~~~~~
+
+``t_valid`` and ``p_valid`` are 1 for exactly one advance cycle per word,
+with the fields of ``read_word_t`` as follows:
+
+======================  =======================================================
+field                   value
+======================  =======================================================
+``samples``             the word, sample 0 in bits ``[7:0]``
+``block``, ``line``     block and line of the word
+``mb``                  MB index within the stripe
+``path_first``          first word this stream presents in the stripe
+``stripe_first``        word 0 of MB 0, on whichever stream owns MB 0
+``stripe_last``         word 31 of MB 79
+``frame_last``          ``stripe_last`` in the frame's last stripe
+``neighbours``          predictive stream: mask bits ``{up_right, up_left, up,
+                        left}`` of MBs ``m+1``, ``m-1`` and ``m`` of the stripe
+                        above and of MB ``m-1`` of this stripe, each 0 where the
+                        MB does not exist (first stripe of a frame, ``m = 0``,
+                        ``m = 79``); transform stream: 0
+``tag``                 the stripe's tag
+======================  =======================================================
+
+Stripe tag and header
+~~~~~~~~~~~~~~~~~~~~~
+
+``tag_stripe`` is the index of the next stripe to start (0 after a reset and
+after a frame's last stripe). In the decision cycle that starts MB 0 of a
+stripe the line store samples ``tag_near`` and ``tag_scale``, and from the
+next cycle on ``hdr_tag`` and ``hdr_mask`` hold that stripe's tag (index,
+last flag, NEAR, scale) and mask until the next stripe starts. The same tag
+goes with every word of the stripe on both streams.
+
+``frame_done`` is a one-cycle pulse in the cycle after the decision that
+starts MB 79 of a frame's last stripe. ``busy`` is 1 while the line store has
+a word to write, an MB that it could start, an MB in progress on either
+stream or a word in flight, one cycle after the condition.
+
+Reset
+~~~~~
+
+A core reset empties the intake and the line store and restores the initial
+strides, so the first stripe after it is stripe 0 of the addressing above.
+Data left in the banks is never read. ``pix_ready`` and ``msk_ready`` are 0
+during the reset and rise at the first clock edge after its release.
