@@ -45,20 +45,41 @@ module venc_dct_lane (
       operand_valid <= load;
   end
 
-  // PARTIAL PRODUCTS
-  // Rows are 14 bits wide with the sign extension replaced by an inverted
-  // sign bit. The constants this leaves, and the +1 of the row of weight
-  // -128, add up to 33280 over the four products of a dot product, so they
-  // go into the starting value once.
-  logic [13:0]      gated [8];
-  logic [WIDTH-1:0] partial [8];
+  // BOOTH DIGITS
+  // Radix-4 recoding of the coefficient gives four digits of -2 to 2.
+  logic [3:0] negative;
+  logic [3:0] single;
+  logic [3:0] double;
+  logic [8:0] coefficient_bits;
+
+  assign coefficient_bits = {operand_coefficient, 1'b0};
 
   always_comb begin
-    for (int i = 0; i < 8; i++)
-      gated[i] = operand_coefficient[i] ? operand_data : '0;
-    for (int i = 0; i < 7; i++)
-      partial[i] = WIDTH'({!gated[i][13], gated[i][12:0]}) << i;
-    partial[7] = WIDTH'({gated[7][13], ~gated[7][12:0]}) << 7;
+    for (int j = 0; j < 4; j++) begin
+      negative[j] = coefficient_bits[2*j+2];
+      single[j] = coefficient_bits[2*j+1] ^ coefficient_bits[2*j];
+      double[j] = (coefficient_bits[2*j+2] && !coefficient_bits[2*j+1] && !coefficient_bits[2*j]) || (!coefficient_bits[2*j+2] && coefficient_bits[2*j+1] && coefficient_bits[2*j]);
+    end
+  end
+
+  // PARTIAL PRODUCTS
+  // A negative digit inverts its row and adds 1 through the correction row.
+  // Each row drops its sign extension for an inverted sign bit, and the
+  // constants this leaves add up to 2818048 over the four products of a dot
+  // product, so they go into the starting value once.
+  logic [14:0]      selected [4];
+  logic [14:0]      signed_row [4];
+  logic [WIDTH-1:0] partial [4];
+  logic [WIDTH-1:0] correction;
+
+  always_comb begin
+    correction = '0;
+    for (int j = 0; j < 4; j++) begin
+      selected[j] = single[j] ? 15'(operand_data) : (double[j] ? {operand_data, 1'b0} : '0);
+      signed_row[j] = negative[j] ? ~selected[j] : selected[j];
+      partial[j] = WIDTH'({!signed_row[j][14], signed_row[j][13:0]}) << (2 * j);
+      correction[2*j] = negative[j];
+    end
   end
 
   // ACCUMULATOR INPUTS
@@ -68,7 +89,7 @@ module venc_dct_lane (
   logic [WIDTH-1:0] previous_sum;
   logic [WIDTH-1:0] previous_carry;
 
-  assign start_value = operand_column ? WIDTH'(1024 + 33280) : WIDTH'(8 + 33280);
+  assign start_value = operand_column ? WIDTH'(1024 + 2818048) : WIDTH'(8 + 2818048);
   assign previous_sum = operand_first ? start_value : accumulator_sum;
   assign previous_carry = operand_first ? '0 : accumulator_carry;
 
@@ -86,27 +107,21 @@ module venc_dct_lane (
     return {sum, carry};
   endfunction
 
-  logic [WIDTH-1:0] level1_sum [3];
-  logic [WIDTH-1:0] level1_carry [3];
-  logic [WIDTH-1:0] level2_sum [2];
-  logic [WIDTH-1:0] level2_carry [2];
+  logic [WIDTH-1:0] level1_sum [2];
+  logic [WIDTH-1:0] level1_carry [2];
+  logic [WIDTH-1:0] level2_sum;
+  logic [WIDTH-1:0] level2_carry;
   logic [WIDTH-1:0] level3_sum;
   logic [WIDTH-1:0] level3_carry;
   logic [WIDTH-1:0] level4_sum;
   logic [WIDTH-1:0] level4_carry;
-  logic [WIDTH-1:0] level5_sum;
-  logic [WIDTH-1:0] level5_carry;
 
   assign {level1_sum[0], level1_carry[0]} = compress(partial[0], partial[1], partial[2]);
-  assign {level1_sum[1], level1_carry[1]} = compress(partial[3], partial[4], partial[5]);
-  assign {level1_sum[2], level1_carry[2]} = compress(partial[6], partial[7], previous_sum);
+  assign {level1_sum[1], level1_carry[1]} = compress(partial[3], correction, previous_sum);
 
-  assign {level2_sum[0], level2_carry[0]} = compress(level1_sum[0], level1_carry[0], level1_sum[1]);
-  assign {level2_sum[1], level2_carry[1]} = compress(level1_carry[1], level1_sum[2], level1_carry[2]);
-
-  assign {level3_sum, level3_carry} = compress(level2_sum[0], level2_carry[0], level2_sum[1]);
-  assign {level4_sum, level4_carry} = compress(level3_sum, level3_carry, level2_carry[1]);
-  assign {level5_sum, level5_carry} = compress(level4_sum, level4_carry, previous_carry);
+  assign {level2_sum, level2_carry} = compress(level1_sum[0], level1_carry[0], level1_sum[1]);
+  assign {level3_sum, level3_carry} = compress(level2_sum, level2_carry, level1_carry[1]);
+  assign {level4_sum, level4_carry} = compress(level3_sum, level3_carry, previous_carry);
 
   // ACCUMULATOR
   logic complete;
@@ -118,8 +133,8 @@ module venc_dct_lane (
       accumulator_carry <= '0;
       complete_column <= 1'b0;
     end else if (advance && operand_valid) begin
-      accumulator_sum <= level5_sum;
-      accumulator_carry <= level5_carry;
+      accumulator_sum <= level4_sum;
+      accumulator_carry <= level4_carry;
       complete_column <= operand_column;
     end
   end

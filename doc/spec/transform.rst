@@ -150,7 +150,12 @@ than 8 lanes stop at elaboration, because 7 lanes need a schedule in which
 one round serves two blocks, and that schedule is not provided.
 
 A lane is one multiplier with a carry-save accumulator that resolves once per
-coefficient, so it produces one ``s[u]`` every four cycles. Each 8-cycle slot
+coefficient, so it produces one ``s[u]`` every four cycles. It recodes the
+coefficient into radix-4 Booth digits and adds their rows and the two
+accumulator vectors in a carry-save tree, as in the computational unit of
+"Flexible Datapath Synthesis Through Arithmetically Optimized Operation
+Chaining", section 2. Only the resolve after the fourth product has a carry
+chain. Each 8-cycle slot
 holds the row that has just arrived and one column of the block before it,
 which makes 16 dot products for two rounds of four cycles. Eight lanes are
 therefore busy in every cycle of a full MB sequence. Lanes 8 and above take
