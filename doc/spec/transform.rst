@@ -52,17 +52,17 @@ has the scale of the FDCT of ITU-T T.81, section A.3.3 (DC is the sum of the
 shifted samples divided by 8). The widths below are exact bounds, and no
 value is ever clamped or wraps.
 
-====================  ==================  ========
-value                 range               bits
-====================  ==================  ========
-shifted sample        -128 to 127         8
-row ``e``, ``o``      -256 to 255         9
-row ``s``             -65536 to 65024     18
-row result ``y``      -4096 to 4064       13
-column ``e``, ``o``   -8192 to 8160       14
-column ``s``          -2097152 to 2080768 23
-coefficient ``F``     -1024 to 1016       12
-====================  ==================  ========
+======================  ======================  ======
+value                   range                   bits
+======================  ======================  ======
+shifted sample          -128 to 127             8
+row ``e``, ``o``        -256 to 255             9
+row ``s``               -65536 to 65024         18
+row result ``y``        -4096 to 4064           13
+column ``e``, ``o``     -8192 to 8160           14
+column ``s``            -2097152 to 2080768     23
+coefficient ``F``       -1024 to 1016           12
+======================  ======================  ======
 
 ``F[0][0]`` lies in -1024 to 1016 and every other coefficient in -952 to 952.
 
