@@ -365,26 +365,24 @@ module venc_intake (
 
   // WORD QUEUE
   // Y1, Cb and Cr of an MB complete on the same pixel, so three words can enter in one cycle.
+  // One-hot write and read slots let every select come straight from a register.
   logic [3:0][63:0] queue_q;
+  logic [3:0]       write_slot_q;
+  logic [3:0]       read_slot_q;
   logic             push_luma;
   logic             push_chroma;
-  logic [2:0]       queue_base;
+  logic [3:0]       load_luma;
+  logic [3:0]       load_blue;
+  logic [3:0]       load_red;
 
   assign push_luma = pixel_accept & luma_done;
   assign push_chroma = pixel_accept & chroma_done;
-  assign queue_base = queue_count_q - {2'b00, word_take};
-  assign queue_count_d = queue_base + (push_chroma ? 3'd3 : {2'b00, push_luma});
-
-  logic [3:0] shift_here;
-  logic [3:0] luma_here;
-  logic [3:0] blue_here;
-  logic [3:0] red_here;
+  assign queue_count_d = queue_count_q - {2'b00, word_take} + (push_chroma ? 3'd3 : {2'b00, push_luma});
 
   for (genvar i = 0; i < 4; i++) begin : g_queue
-    assign shift_here[i] = word_take & (queue_count_q > 3'(i + 1));
-    assign luma_here[i] = push_luma & (queue_base == 3'(i));
-    assign blue_here[i] = push_chroma & (queue_base + 3'd1 == 3'(i));
-    assign red_here[i] = push_chroma & (queue_base + 3'd2 == 3'(i));
+    assign load_luma[i] = (push_luma | push_chroma) & write_slot_q[i];
+    assign load_blue[i] = push_chroma & write_slot_q[(i + 3) % 4];
+    assign load_red[i] = push_chroma & write_slot_q[(i + 2) % 4];
   end
 
   always_ff @(posedge unit_clk or negedge rst_n) begin
@@ -392,16 +390,32 @@ module venc_intake (
       queue_q <= '0;
     end else begin
       for (int i = 0; i < 4; i++) begin
-        if (shift_here[i]) begin
-          queue_q[i] <= queue_q[(i + 1) % 4];
-        end else if (luma_here[i]) begin
+        if (load_luma[i]) begin
           queue_q[i] <= luma_word;
-        end else if (blue_here[i]) begin
+        end else if (load_blue[i]) begin
           queue_q[i] <= blue_word;
-        end else if (red_here[i]) begin
+        end else if (load_red[i]) begin
           queue_q[i] <= red_word;
         end
       end
+    end
+  end
+
+  always_ff @(posedge unit_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_slot_q <= 4'b0001;
+    end else if (push_chroma) begin
+      write_slot_q <= {write_slot_q[0], write_slot_q[3:1]};
+    end else if (push_luma) begin
+      write_slot_q <= {write_slot_q[2:0], write_slot_q[3]};
+    end
+  end
+
+  always_ff @(posedge unit_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_slot_q <= 4'b0001;
+    end else if (word_take) begin
+      read_slot_q <= {read_slot_q[2:0], read_slot_q[3]};
     end
   end
 
@@ -413,8 +427,14 @@ module venc_intake (
     end
   end
 
+  always_comb begin
+    word_data = '0;
+    for (int i = 0; i < 4; i++) begin
+      word_data = word_data | (queue_q[i] & {64{read_slot_q[i]}});
+    end
+  end
+
   assign word_valid = (queue_count_q != 3'd0);
-  assign word_data = queue_q[0];
 
   // STATUS
   logic sof_error_q;

@@ -144,7 +144,6 @@ module venc_linestore
                        & ((p_finished_parity_q == write_parity_q) | (p_finished_q > write_index_q[11:5]));
   assign write_load = (phase_q == W_LOAD) & write_allowed;
   assign write_now = step & (phase_q == W_WRITE) & write_go_q;
-  assign word_take = write_now;
 
   always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -190,12 +189,13 @@ module venc_linestore
   logic              mb_continues;
   logic              start;
   logic              stripe_start;
-  logic [79:0]       start_mask;
+  logic              start_path;
   logic [79:0]       transform_mask_q;
   stripe_tag_t       transform_tag_q;
   logic [6:0]        next_stripe_q;
   logic [6:0]        start_stripe;
   logic              frame_done_q;
+  logic              stripe_take;
 
   // MB m needs raster words up to 2240 + 4m + 3 of its stripe, that is j/4 >= 561 + m.
   assign data_ready = (write_parity_q != next_parity_q) | (write_index_q[11:2] >= 10'd561 + {3'b000, next_mb_q});
@@ -204,9 +204,9 @@ module venc_linestore
   assign mb_continues = schedule_active_q & (schedule_slot_q != (schedule_path_q ? 6'd31 : TRANSFORM_LAST));
   assign start = ~mb_continues & data_ready_q & mask_ready;
   assign stripe_start = start & (next_mb_q == 7'd0);
-  assign start_mask = stripe_start ? mask_bits : transform_mask_q;
+  assign start_path = stripe_start ? mask_bits[0] : transform_mask_q[next_mb_q];
   assign start_stripe = mask_first ? 7'd0 : next_stripe_q;
-  assign mask_take = decide & stripe_start;
+  assign stripe_take = decide & stripe_start;
 
   always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -242,7 +242,7 @@ module venc_linestore
       next_parity_q <= 1'b0;
     end else if (decide & start) begin
       schedule_mb_q <= next_mb_q;
-      schedule_path_q <= start_mask[next_mb_q];
+      schedule_path_q <= start_path;
       next_mb_q <= (next_mb_q == 7'd79) ? 7'd0 : next_mb_q + 7'd1;
       next_parity_q <= next_parity_q ^ (next_mb_q == 7'd79);
     end
@@ -253,7 +253,7 @@ module venc_linestore
       transform_mask_q <= '0;
       transform_tag_q <= '0;
       next_stripe_q <= '0;
-    end else if (mask_take) begin
+    end else if (stripe_take) begin
       transform_mask_q <= mask_bits;
       transform_tag_q.stripe <= start_stripe;
       transform_tag_q.last <= mask_last;
@@ -270,6 +270,25 @@ module venc_linestore
       frame_done_q <= decide & start & (next_mb_q == 7'd79) & transform_tag_q.last;
     end
   end
+
+  // INTAKE HANDSHAKES
+  // The intake frees a word or a mask one cycle after the line store has used it, so no path runs
+  // from advance into the intake. The next take is at least a slot later.
+  logic word_take_q;
+  logic mask_take_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      word_take_q <= 1'b0;
+      mask_take_q <= 1'b0;
+    end else begin
+      word_take_q <= write_now;
+      mask_take_q <= stripe_take;
+    end
+  end
+
+  assign word_take = word_take_q;
+  assign mask_take = mask_take_q;
 
   assign hdr_tag = transform_tag_q;
   assign hdr_mask = transform_mask_q;
@@ -313,7 +332,7 @@ module venc_linestore
   // An MB of the other path counts as finished when it starts.
   logic t_finish;
 
-  assign t_finish = (decide & start & start_mask[next_mb_q])
+  assign t_finish = (decide & start & start_path)
                   | (step & (phase_q == T_READ) & t_word_slot & (schedule_slot_q == 6'd31));
 
   always_ff @(posedge unit_clk or negedge rst_n) begin
@@ -338,7 +357,7 @@ module venc_linestore
   logic                 p_continues;
   logic                 p_start;
   logic                 p_stripe_start;
-  logic [79:0]          p_start_mask;
+  logic                 p_start_path;
   logic [79:0]          p_mask_q;
   logic [79:0]          p_up_mask_q;
   stripe_tag_t          p_tag_q;
@@ -359,7 +378,7 @@ module venc_linestore
   assign p_continues = p_active_q & (p_slot_q != (p_path_q ? 6'd31 : TRANSFORM_LAST));
   assign p_start = ~p_continues & p_due;
   assign p_stripe_start = p_start & (p_next_mb_q == 7'd0);
-  assign p_start_mask = p_stripe_start ? transform_mask_q : p_mask_q;
+  assign p_start_path = p_stripe_start ? transform_mask_q[0] : p_mask_q[p_next_mb_q];
 
   always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -386,7 +405,7 @@ module venc_linestore
       p_next_mb_q <= '0;
     end else if (p_decide & p_start) begin
       p_mb_q <= p_next_mb_q;
-      p_path_q <= p_start_mask[p_next_mb_q];
+      p_path_q <= p_start_path;
       p_next_mb_q <= (p_next_mb_q == 7'd79) ? 7'd0 : p_next_mb_q + 7'd1;
     end
   end
@@ -467,7 +486,7 @@ module venc_linestore
   // PREDICTIVE STREAM PROGRESS
   logic p_finish;
 
-  assign p_finish = (p_decide & p_start & ~p_start_mask[p_next_mb_q])
+  assign p_finish = (p_decide & p_start & ~p_start_path)
                   | (step & (phase_q == P_READ_PHASE) & p_word_slot & (p_slot_q == 6'd31));
 
   always_ff @(posedge unit_clk or negedge rst_n) begin
@@ -588,7 +607,7 @@ module venc_linestore
   always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       t_first_q <= 1'b0;
-    end else if (mask_take) begin
+    end else if (stripe_take) begin
       t_first_q <= 1'b1;
     end else if (step & t_valid_q) begin
       t_first_q <= 1'b0;

@@ -22,8 +22,8 @@ it has not yet packed (a main register and a skid register), and
 
 The skid register fills when a pixel arrives while the main register is
 still waiting. The main register waits only when the pixel in it completes
-words that the word queue cannot take. The queue holds four words and loses
-one each time the line store writes. A pixel that completes one word
+words that the word queue cannot take. The queue holds four words and frees
+one in the cycle after each line-store write. A pixel that completes one word
 (column ``16m+7``) needs a free entry, and a pixel that completes three
 words (column ``16m+15``) needs three. The line store writes at most one word
 per slot and only while ``advance`` is 1, so ``pix_ready`` falls when
@@ -51,8 +51,8 @@ stripe entries and hands complete entries to the line store in order.
 
 The mask port therefore takes at most one word every two cycles, and
 ``msk_ready`` stays 0 while both entries hold masks that the line store has
-not yet taken. The line store takes a mask when it starts MB 0 of that
-stripe.
+not yet taken. An entry is freed in the cycle after the line store starts
+MB 0 of its stripe.
 
 Frame alignment
 ~~~~~~~~~~~~~~~
