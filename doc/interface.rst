@@ -55,3 +55,195 @@ A transfer on a valid/ready port happens on a rising edge of ``clk`` where both
 valid and ready are 1. The source must hold valid and data stable until the
 transfer. Scan chains 0 to 6 are on ``clk`` and chain 7 is on ``apb_pclk``; in
 functional mode ``scan_out`` is 0.
+
+Registers
+---------
+
+The registers are on the APB port, 32 bits wide, at byte addresses. The port
+is a subset of APB4 with ``PREADY`` and ``PSLVERR`` and without ``PPROT`` and
+``PSTRB``. Configuration registers live on ``apb_pclk`` and the core reads
+copies of them. Core-side registers live on ``clk`` and are read through a
+snapshot.
+
+=======  ===============  ======  ===========  ==========================================
+offset   name             access  reset        fields
+=======  ===============  ======  ===========  ==========================================
+0x000    ID               RO      0x56454E43   ``[31:0]`` identification
+0x004    FRAME            RW      90           ``[6:0]`` FRAME_STRIPES, stripes per frame
+0x008    RATE_BASE        RW      0x00002000   ``[1:0]`` NEAR_BASE, ``[15:8]`` SCALE_BASE,
+                                               ``[16]`` FORCE_NEAR, ``[17]`` FORCE_SCALE
+0x00C    RATE_DRAIN       RW      55555        ``[19:0]`` bits drained per stripe
+0x010    RATE_LEVEL       RW      16384        ``[19:0]`` bits per rate level
+0x014    RATE_STEP        RW      16           ``[7:0]`` SCALE_STEP
+0x020    STATUS           RW1C    0            ``[0]`` SOF_ERROR, ``[1]`` BUSY,
+                                               ``[2]`` CFG_PENDING
+0x024    FRAME_COUNT      RO      0            ``[15:0]`` frames done, wrapping
+0x028    STRIPE_BITS      RO      0            ``[19:0]`` bits of the last finished stripe
+0x02C    STALL_COUNT      RO      0            ``[31:0]`` refused pixel cycles, saturating
+=======  ===============  ======  ===========  ==========================================
+
+Bits not listed read 0 and ignore writes. The rate fields are used as the
+rate control section of the specification describes, including its rules for
+a scale or a rate level of 0.
+
+=============  ===========================================================
+STATUS bit     meaning
+=============  ===========================================================
+SOF_ERROR      set by a start-of-frame error of the intake and kept until a
+               write with bit 0 set clears it, unless an error comes in the
+               same ``clk`` cycle as the clear
+BUSY           a frame is in the line store
+CFG_PENDING    a configuration write has not yet reached the core
+=============  ===========================================================
+
+**Responses.**
+
+=====================================================================  =======  ==========================
+access                                                                 PSLVERR  effect
+=====================================================================  =======  ==========================
+read of 0x000 to 0x014                                                 0        register value
+write to 0x004 to 0x014                                                0        register written
+write to FRAME with FRAME_STRIPES 0 or above 90                        1        register unchanged
+write to ID, FRAME_COUNT, STRIPE_BITS or STALL_COUNT                   0        none
+read of 0x020 to 0x02C, write to STATUS                                0        as above
+any access to 0x020 to 0x02C while the core is in reset (see Resets)   1        none, read data 0
+any other address, including ``PADDR[1:0]`` not 0                      1        none, read data 0
+=====================================================================  =======  ==========================
+
+Accesses to 0x000 to 0x014 and to unmapped addresses have one wait state. A
+configuration write has more while the previous configuration write is still
+being sent to the core (at most 8 at the nominal clocks). Accesses to 0x020 to
+0x02C have 5 wait states at the nominal clocks, and more right after another
+core-side access. A master must accept any number of wait states.
+
+**Configuration in the core.** The core uses a copy of the five configuration
+registers. Every write updates the copy as a whole set, so the core never sees
+a mix of two writes. The copy shows a write at most 4 ``apb_pclk`` cycles
+plus 12 ``clk`` cycles after the write's PREADY. Writes reach the copy in
+the order in which they were made, and consecutive writes can arrive as one
+set. CFG_PENDING is 1 from the write until the copy holds it. The units take
+the values at the points that their sections of the specification give (the
+rate controller at each stripe, for example).
+
+**Core-side reads.** A read of 0x020 to 0x02C returns the register as it was
+at one ``clk`` edge between the setup phase and PREADY. Events in the same
+window can be counted or not, and the order between them and the read is
+free. CFG_PENDING is taken on ``apb_pclk`` at PREADY.
+
+Resets
+------
+
+``rst_n`` resets the core and ``apb_presetn`` the register file. Each is
+asserted asynchronously and released through a two-flop synchronizer on its
+own clock, which test mode bypasses. The core is also reset at the end of an
+SRAM test (see SRAM test port), with the same effect as ``rst_n``.
+
+=================================  ===============================  ===================================
+reset                              ``rst_n`` alone                  ``apb_presetn`` alone
+=================================  ===============================  ===================================
+minimum length                     4 ``apb_pclk`` cycles            4 ``clk`` cycles and 2 ``apb_pclk``
+                                                                    cycles, whichever is longer
+core units                         reset, the frame in flight is    keep running
+                                   lost
+counters and STATUS                0                                kept
+configuration registers            keep their values, writes are    read their reset values
+                                   accepted
+configuration in the core          kept, then reloaded from the     kept (the core runs on its last
+                                   registers                        configuration)
+SRAM test                          ends at once                     not affected
+=================================  ===============================  ===================================
+
+When both resets are low together, everything above returns to its reset
+value, the configuration in the core included. After both resets the core
+runs on the reset values. ``clk`` may stop while ``rst_n`` is low.
+
+**Ports in reset.** While ``apb_presetn`` is low, ``apb_pready``,
+``apb_pslverr`` and ``apb_prdata`` are 0, and a transfer in progress is
+abandoned. While the core is in reset, ``pix_ready``, ``msk_ready`` and
+``out_valid`` are 0 and ``tst_dout`` is 0 after ``rst_n``.
+
+**After an APB reset.** An access whose setup phase starts in the first cycle
+after ``apb_presetn`` rises is answered normally, with up to 2 more wait
+states. The configuration registers then read their reset values while the
+core keeps its previous configuration. The next configuration write sends
+all five registers, so the core then has the written value and the reset
+values of the others. CFG_PENDING is 0 after an APB reset.
+
+**After a core reset.** Accesses to 0x020 to 0x02C end with PSLVERR while
+the core is in reset. An access whose setup phase starts less than 3 ``clk``
+cycles plus 1 ``apb_pclk`` cycle after ``rst_n`` rises (or after cycle e+23
+of an SRAM test exit) can still end with PSLVERR. Later accesses are served, and the counters start from 0. A
+core-side access that is in progress when the core reset asserts ends either
+with PSLVERR or with the value from before the reset. Configuration writes
+made while the core is in reset are accepted. Their values, and those of any
+write still on its way when the reset came, reach the core copy within the
+configuration bound counted from the end of the reset.
+
+SRAM test port
+--------------
+
+The SRAM test port reads and writes the eight SRAMs directly, through the
+macros' BIST pins. Its inputs are sampled on ``clk``. ``tst_en`` is a level
+and the test is on while it is high.
+
+=============  ==============================
+``tst_sel``    macro and port
+=============  ==============================
+0 to 4         LS0 to LS4
+5              REC
+6              RBUF
+7              CTX port A
+8              CTX port B
+9 to 15        none (writes have no effect)
+=============  ==============================
+
+**Entry.** Cycle 0 is the first cycle with ``tst_en`` high.
+
+=====  ==============================================================
+cycle  state
+=====  ==============================================================
+1      request registered, encoder still running
+2      encoder stopped, every functional SRAM enable blocked, SRAM
+       clocks on
+3      BIST_EN high, no access yet
+4 on   accesses
+=====  ==============================================================
+
+**Accesses.** An access presented in cycle m (``tst_men`` high, with
+``tst_sel``, ``tst_addr``, ``tst_wen``, ``tst_ren``, ``tst_din`` and
+``tst_bm``) is performed in cycle m+1. The first access can be presented in
+cycle 3. A write stores ``tst_din`` in the bits where ``tst_bm`` is 1. A
+read, or a write with ``tst_ren`` high (write-through), puts the word on
+``tst_dout`` from cycle m+4 until the next read's data. The CTX ports use
+``tst_addr[7:0]``, ``tst_din[31:0]`` and ``tst_bm[31:0]`` and return their
+word in ``tst_dout[31:0]`` with the upper half 0. A read with ``tst_sel`` 9 to
+15 returns 0. Two reads with the same ``tst_sel`` must not be presented in
+consecutive cycles. Any other order of accesses is allowed, and the two CTX
+ports share one array, so a word written on one port reads back on the other.
+While ``scan_en`` is high no access is performed.
+
+**Exit.** Cycle e is the first cycle with ``tst_en`` low. A pulse shorter
+than 2 cycles runs as if e were 2. Accesses presented from cycle 3 to cycle
+e-1 are performed, and their reads return as above.
+
+=================  ========================================================
+cycle              state
+=================  ========================================================
+e+1, e+2           BIST_EN high, no access
+e+3                BIST_EN low, functional enables still blocked
+e+4 to e+23        core held in reset, encoder no longer stopped
+e+26               core out of reset, as after ``rst_n``
+=================  ========================================================
+
+**Encoder during the test.** The frame in flight is lost, and the core starts
+clean after the exit, waiting for ``msk_sof`` and ``pix_sof`` as after
+``rst_n``. From cycle 2 the encoder holds. ``pix_ready`` falls with the hold,
+``msk_ready`` can stay high until the mask buffer is full, and ``out_valid``
+can stay high with words that belong to no frame. The sources and the sink
+must treat every pixel, mask word and stream word transferred between cycle 0
+of the entry and the end of the restart as lost. Registers stay accessible
+during the test, and the restart counts as a core reset for them.
+
+A core reset during the test ends it at once, without the exit sequence. If
+``tst_en`` is still high when the reset ends, the test starts again at cycle
+0. In test mode the exit does not reset the core.

@@ -771,7 +771,7 @@ module tb_control;
       clear_status_model();
       if (error)
         errors++;
-      check(!aborted && (error ? rdata === '0 : (rdata === counted || rdata === '0)), $sformatf("FRAME_COUNT read across a core reset at %0d: %h", p, rdata));
+      check(!aborted && (error ? rdata === '0 : rdata === counted), $sformatf("FRAME_COUNT read across a core reset at %0d: %h", p, rdata));
       wait_apb(6);
     end
     check(errors > 0, "no read across a core reset ended with PSLVERR");
