@@ -253,8 +253,7 @@ module venc_quant
   // STAGE 3: BUFFER READ AND RECIPROCAL
   logic signed [11:0] read_value;
   logic [16:0]        stage3_reciprocal;
-  logic [10:0]        stage3_magnitude;
-  logic               stage3_negative;
+  logic signed [11:0] stage3_coefficient;
   logic [5:0]         stage3_index;
   logic [1:0]         stage3_block;
   logic [3:0]         stage3_flags;
@@ -271,15 +270,13 @@ module venc_quant
   always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       stage3_reciprocal <= '0;
-      stage3_magnitude <= '0;
-      stage3_negative <= 1'b0;
+      stage3_coefficient <= '0;
       stage3_index <= '0;
       stage3_block <= '0;
       stage3_flags <= '0;
     end else if (advance && stage2_valid) begin
       stage3_reciprocal <= RECIPROCAL[stage2_step];
-      stage3_magnitude <= read_value[11] ? 11'(-read_value) : 11'(read_value);
-      stage3_negative <= read_value[11];
+      stage3_coefficient <= read_value;
       stage3_index <= stage2_index;
       stage3_block <= stage2_block;
       stage3_flags <= stage2_flags;
@@ -287,11 +284,15 @@ module venc_quant
   end
 
   // OUTPUT: RECIPROCAL MULTIPLY
-  logic [27:0] product;
-  logic [11:0] magnitude;
+  // The signed product with a bias of 32767 below zero rounds the magnitude
+  // exactly as the specification does, without taking |F| first.
+  logic signed [17:0] reciprocal;
+  logic signed [29:0] bias;
+  logic signed [29:0] product;
 
-  assign product = stage3_magnitude * stage3_reciprocal + 28'd32768;
-  assign magnitude = product[27:16];
+  assign reciprocal = {1'b0, stage3_reciprocal};
+  assign bias = stage3_coefficient[11] ? 30'sd32767 : 30'sd32768;
+  assign product = stage3_coefficient * reciprocal + bias;
 
   always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n)
@@ -304,7 +305,7 @@ module venc_quant
     if (!rst_n)
       coef <= '0;
     else if (advance && stage3_valid) begin
-      coef.level <= stage3_negative ? 12'(-magnitude) : magnitude;
+      coef.level <= product[27:16];
       coef.index <= stage3_index;
       coef.block <= stage3_block;
       coef.path_first <= stage3_flags[0] && stage3_index == 6'd0;
