@@ -24,7 +24,7 @@ module venc_dct
 
   localparam int LANES = TRANSFORM_LANES;
 
-  // Seven lanes would need rounds shared between blocks.
+  // Below 8 lanes the slot schedule cannot keep up with one row per slot.
   if (LANES < 8 || LANES > 12) begin : g_lanes_check
     $error("venc_dct: TRANSFORM_LANES must be 8 to 12");
   end

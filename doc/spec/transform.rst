@@ -146,8 +146,9 @@ slots per MB        32, so one MB can follow another without an empty slot
 ==================  ======================================================
 
 The period and the latency are the same for 8 to 12 lanes. Builds with fewer
-than 8 lanes stop at elaboration, because 7 lanes need a schedule in which
-one round serves two blocks, and that schedule is not provided.
+than 8 lanes stop at elaboration. Seven lanes need 73.1 cycles per block
+against 64 cycles of input, so about four rows and a second zigzag block
+would have to be buffered, which costs more than the lane that is saved.
 
 A lane is one multiplier with a carry-save accumulator that resolves once per
 coefficient, so it produces one ``s[u]`` every four cycles. It recodes the
