@@ -519,7 +519,7 @@ module venc_linestore
     assign w_request[b] = write_load & (write_address_q[11:9] == 3'(b));
     assign p_request[b] = p_load & (p_address_q[11:9] == 3'(b));
 
-    // Review finding R4: never two accesses to one bank in a cycle
+    // Never two accesses to one bank in a cycle
     a_one_access : assert property (@(posedge clk) disable iff (!rst_n) $onehot0({t_request[b], w_request[b], p_request[b]}));
   end
 

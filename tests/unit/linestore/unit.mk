@@ -24,7 +24,7 @@ unit-linestore:
 
 unit-linestore-verilator:
 	mkdir -p $(LINESTORE_BUILD)/verilator
-	$(LINESTORE_VERILATOR) --binary --timing -Wno-fatal -j 2 -DFUNCTIONAL --top-module tb_linestore \
+	$(LINESTORE_VERILATOR) --binary --timing --assert -Wno-fatal -j 2 -DFUNCTIONAL --top-module tb_linestore \
 		-Mdir $(LINESTORE_BUILD)/verilator $(LINESTORE_FILES)
 	$(LINESTORE_BUILD)/verilator/Vtb_linestore | tee $(LINESTORE_BUILD)/verilator.log
 	grep -q '^[0-9]* passed, 0 failed$$' $(LINESTORE_BUILD)/verilator.log
