@@ -164,6 +164,25 @@ the first column outputs in the first round and leave the second round
 shorter. Lane operand registers load only with the data of a row or column in
 flight, so the multipliers do not switch while the path carries no data.
 
+The two units are joined by the column interface below. Every signal comes
+from a register of ``venc_dct`` or from an OR of such registers.
+
+=======================  =====  ==================================================
+signal                   bits   meaning
+=======================  =====  ==================================================
+``column_coef``          8x12   ``F[v][u]`` of one column ``u`` in entry ``v``
+``column_index``         3      ``u``
+``column_valid``         1      the column is on the interface (one cycle)
+``column_pending``       1      column work in flight, which opens the quantizer's gate
+``column_block``         2      block code, valid with column 0
+``column_scale``         8      quantizer scale, valid with column 0
+``column_*_first``       2      ``path_first`` and ``stripe_first``, valid with column 0
+``column_*_last``        2      ``stripe_last`` and ``frame_last``, valid with column 0
+=======================  =====  ==================================================
+
+Column ``u`` of a block whose line 0 arrived in advance cycle ``T`` is valid
+in advance cycle ``T + 75 + 8u``.
+
 Reset and hold
 ~~~~~~~~~~~~~~
 
