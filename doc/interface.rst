@@ -217,8 +217,7 @@ read, or a write with ``tst_ren`` high (write-through), puts the word on
 ``tst_dout`` from cycle m+4 until the next read's data. The CTX ports use
 ``tst_addr[7:0]``, ``tst_din[31:0]`` and ``tst_bm[31:0]`` and return their
 word in ``tst_dout[31:0]`` with the upper half 0. A read with ``tst_sel`` 9 to
-15 returns 0. Two reads with the same ``tst_sel`` must not be presented in
-consecutive cycles. Any other order of accesses is allowed, and the two CTX
+15 returns 0. Any order of accesses is allowed, and the two CTX
 ports share one array, so a word written on one port reads back on the other.
 While ``scan_en`` is high no access is performed.
 

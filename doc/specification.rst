@@ -143,8 +143,9 @@ Slots and schedule
 
 The line store works in slots of 8 advance cycles. The sequencer schedules
 whole MBs, 32 consecutive slots each, in MB order. When the next MB's data or
-mask is not yet in the line store, or the transform has no credit for it, the
-sequencer inserts one empty slot and tries again. The transform stream reads
+mask is not yet in the line store, the sequencer inserts one empty slot and
+tries again. Below 8 transform lanes a transform MB is given more than 32
+slots, the extra ones empty, so that the transform never holds the schedule. The transform stream reads
 one word per slot of a transform MB. The predictive stream replays the same
 schedule delayed by ``PRED_LAG`` cycles and reads one word per slot of a
 predictive MB.

@@ -147,7 +147,7 @@ module venc
   logic [63:0]      bist_bm;
   logic             test_clock_on;
   logic             men_block;
-  logic [6:0][63:0] macro_dout;
+  logic [6:0][63:0] macro_dout;   // captured read data of the 512x64 wrappers
   logic [31:0]      ctx_a_dout;
   logic [31:0]      ctx_b_dout;
   logic             test_stop;
@@ -289,8 +289,7 @@ module venc
     .bist_din      (bist_din),
     .bist_bm       (bist_bm),
     .test_clock_on (test_clock_on),
-    .men_block     (men_block),
-    .macro_dout    (macro_dout[0])
+    .men_block     (men_block)
   );
 
   venc_sram_1p u_ls1 (
@@ -311,8 +310,7 @@ module venc
     .bist_din      (bist_din),
     .bist_bm       (bist_bm),
     .test_clock_on (test_clock_on),
-    .men_block     (men_block),
-    .macro_dout    (macro_dout[1])
+    .men_block     (men_block)
   );
 
   venc_sram_1p u_ls2 (
@@ -333,8 +331,7 @@ module venc
     .bist_din      (bist_din),
     .bist_bm       (bist_bm),
     .test_clock_on (test_clock_on),
-    .men_block     (men_block),
-    .macro_dout    (macro_dout[2])
+    .men_block     (men_block)
   );
 
   venc_sram_1p u_ls3 (
@@ -355,8 +352,7 @@ module venc
     .bist_din      (bist_din),
     .bist_bm       (bist_bm),
     .test_clock_on (test_clock_on),
-    .men_block     (men_block),
-    .macro_dout    (macro_dout[3])
+    .men_block     (men_block)
   );
 
   venc_sram_1p u_ls4 (
@@ -377,8 +373,7 @@ module venc
     .bist_din      (bist_din),
     .bist_bm       (bist_bm),
     .test_clock_on (test_clock_on),
-    .men_block     (men_block),
-    .macro_dout    (macro_dout[4])
+    .men_block     (men_block)
   );
 
   // PREDICTIVE PATH
@@ -450,8 +445,7 @@ module venc
     .bist_din      (bist_din),
     .bist_bm       (bist_bm),
     .test_clock_on (test_clock_on),
-    .men_block     (men_block),
-    .macro_dout    (macro_dout[5])
+    .men_block     (men_block)
   );
 
   venc_sram_2p u_ctx (
@@ -482,6 +476,7 @@ module venc
   );
 
   assign ctx_a_dout = ctx_rd_data;
+  assign macro_dout = {rbuf_dout, rec_dout, bank_dout};
 
   venc_golomb u_golomb (
     .clk               (clk),
@@ -642,8 +637,7 @@ module venc
     .bist_din      (bist_din),
     .bist_bm       (bist_bm),
     .test_clock_on (test_clock_on),
-    .men_block     (men_block),
-    .macro_dout    (macro_dout[6])
+    .men_block     (men_block)
   );
 
   venc_ratectl u_ratectl (

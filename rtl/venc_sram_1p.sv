@@ -21,8 +21,7 @@ module venc_sram_1p (
   input  logic [63:0] bist_din,
   input  logic [63:0] bist_bm,
   input  logic        test_clock_on,
-  input  logic        men_block,
-  output logic [63:0] macro_dout
+  input  logic        men_block
 );
 
   logic        men_gated;
@@ -30,6 +29,7 @@ module venc_sram_1p (
   logic        access;
   logic        macro_clk;
   logic        read_q;
+  logic [63:0] macro_dout;
 
   // Every enable is forced low in scan shift and during test entry
   assign men_gated = men & ~men_block & ~scan_en;

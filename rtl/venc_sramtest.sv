@@ -26,7 +26,7 @@ module venc_sramtest (
   output logic [63:0]      bist_bm,
   output logic             test_clock_on,
   output logic             men_block,
-  input  logic [6:0][63:0] macro_dout,
+  input  logic [6:0][63:0] macro_dout,   // capture registers of the 512x64 wrappers
   input  logic [31:0]      ctx_a_dout,
   input  logic [31:0]      ctx_b_dout,
 
@@ -147,9 +147,8 @@ module venc_sramtest (
   end
 
   // READ-BACK
-  // DOUT of the macro read in cycle n is captured at the end of cycle n+2.
-  // That path has two cycles because two reads of one macro port are never
-  // in consecutive cycles.
+  // The 512x64 wrappers capture DOUT at the end of cycle n+1, and tst_dout
+  // takes it one cycle later, so every path here has a full cycle.
   logic       read;
   logic       read_first;
   logic       read_second;
@@ -211,8 +210,5 @@ module venc_sramtest (
     assert property (@(posedge clk) disable iff (!rst_n) (bist_en != $past(bist_en)) |-> (!bist_men[i] && !$past(bist_men[i]) && men_block && $past(men_block)));
     assert property (@(posedge clk) disable iff (!rst_n) scan_en |-> !bist_men[i]);
   end
-
-  // Reads of one macro port are at least two cycles apart
-  assert property (@(posedge clk) disable iff (!rst_n) (read && $past(read)) |-> (sel_q != $past(sel_q)));
 
 endmodule

@@ -231,15 +231,13 @@ low while ``scan_en`` is high, which the wrappers repeat.
 synchronizer is bypassed and the request, a scan flop, would reach the reset
 pins of the core during shift.
 
-**Read-back.** The DOUT of the macro read in cycle n is captured into
-``tst_dout`` at the end of cycle n+2. The macros lie across the whole die and
-DOUT leaves at 6.48 ns at the slow corner, so a one-cycle path from every
-macro to one capture register would not close. The test port rule that two
-reads of the same ``tst_sel`` are never in consecutive cycles keeps DOUT
-stable for two cycles, and the path from the macro outputs through the
-read-back mux to ``tst_dout`` is constrained as a two-cycle path for that
-reason. The select of the mux is pipelined with the read, so only DOUT
-itself has two cycles. An assertion checks the rule.
+**Read-back.** The word read in cycle n is captured into ``tst_dout`` at the
+end of cycle n+2. For the 512x64 macros it is taken from the read capture
+register in each wrapper, which holds DOUT from the end of cycle n+1, so no
+path from a macro's DOUT pins has to cross the die in one cycle. The CTX ports
+have no capture register and feed the read-back mux directly, since their
+clock-to-output time is about half that of the 512x64 macros. The select of
+the mux is pipelined with the read.
 
 A core reset (``rst_n``) during the test resets the unit at once. BIST_EN and
 BIST_MEN fall together with it, and the other units are in reset too, so no

@@ -173,8 +173,6 @@ module tb_control;
   end
 
   for (genvar i = 0; i < 7; i++) begin : g_ram
-    logic [63:0] dout;
-
     venc_sram_1p u_sram (
       .clk           (clk),
       .rst_n         (core_rst_n),
@@ -184,7 +182,7 @@ module tb_control;
       .ren           (!func_wen[i]),
       .addr          (func_addr[i]),
       .din           (func_din[i]),
-      .dout          (dout),
+      .dout          (macro_dout[i]),
       .bist_en       (bist_en),
       .bist_men      (bist_men[i]),
       .bist_wen      (bist_wen),
@@ -193,8 +191,7 @@ module tb_control;
       .bist_din      (bist_din),
       .bist_bm       (bist_bm),
       .test_clock_on (test_clock_on),
-      .men_block     (men_block),
-      .macro_dout    (macro_dout[i])
+      .men_block     (men_block)
     );
   end
 
