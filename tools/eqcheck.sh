@@ -10,7 +10,9 @@ placed=$(readlink -f "$VENC_PLACED")
 # REFERENCE
 # The scan outputs are tied low in the RTL and carry the chains in the
 # netlist, so both sides leave them out.
-gatesyn ref --top "$VENC_TOP" --lib $VENC_CELL_LIBS $VENC_MACRO_LIBS \
+lib_words=""
+for lib in $VENC_CELL_LIBS $VENC_MACRO_LIBS; do lib_words="$lib_words --lib $lib"; done
+gatesyn ref --top "$VENC_TOP" $lib_words \
   --remove-port scan_out --findings "$work/ref/findings.txt" \
   -o "$work/ref/$VENC_TOP.v" $VENC_RTL > "$work/ref.log" 2>&1
 
@@ -26,7 +28,7 @@ $PNR_EXE -no_splash -exit "$work/write_netlist.tcl" > "$work/netlist.log" 2>&1
 
 # JOB
 libs=""
-for lib in $VENC_CELL_LIBS; do libs="$libs'$lib', "; done
+for lib in $VENC_CELL_LIBS $VENC_MACRO_LIBS; do libs="$libs'$lib', "; done
 cat > "$work/job.yaml" <<YAML
 input_paths:
   - ['ref/$VENC_TOP.v', 'ref/$VENC_TOP.v.boxes']
@@ -35,11 +37,13 @@ verilog_design1_top: '$VENC_TOP'
 verilog_design2_top: '$VENC_TOP'
 liberty_files: [${libs%, }]
 mode: replace
-golden_x: free
+reset: {rst_n: 0, apb_presetn: 0}
+reset_cycles: 4
+golden_x: dont_care
 coarse_cells: true
 clock: ['clk', 'apb_pclk']
 control_rule: off
-constants: {scan_en: 0}
+constants: {scan_en: 0, test_mode: 0}
 hints: ['hints']
 budget_wall_s: 3600
 threads: $VENC_THREADS
