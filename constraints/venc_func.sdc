@@ -67,12 +67,18 @@ set_output_delay {*}$apb_outside -max 16.0 $apb_outputs
 set_output_delay {*}$apb_outside -min 0.0 $apb_outputs
 
 # SRAM test port, scan and test controls
-set test_inputs [get_ports {tst_en tst_sel[*] tst_addr[*] tst_men tst_wen tst_ren tst_din[*] tst_bm[*] scan_en scan_in[*]}]
-set test_outputs [get_ports {tst_dout[*] scan_out[*]}]
+# Scan chain 7 shifts on apb_pclk, so its ports take that clock's share.
+set test_inputs [get_ports {tst_en tst_sel[*] tst_addr[*] tst_men tst_wen tst_ren tst_din[*] tst_bm[*] scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set test_outputs [get_ports {tst_dout[*] scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
 set_input_delay {*}$core_outside -max $core_share $test_inputs
 set_input_delay {*}$core_outside -min 0.0 $test_inputs
 set_output_delay {*}$core_outside -max $core_share $test_outputs
 set_output_delay {*}$core_outside -min 0.0 $test_outputs
+set apb_share [expr {0.4 * $apb_period}]
+set_input_delay {*}$apb_outside -max $apb_share [get_ports {scan_in[7]}]
+set_input_delay {*}$apb_outside -min 0.0 [get_ports {scan_in[7]}]
+set_output_delay {*}$apb_outside -max $apb_share [get_ports {scan_out[7]}]
+set_output_delay {*}$apb_outside -min 0.0 [get_ports {scan_out[7]}]
 
 # ASYNCHRONOUS RESETS
 # rst_n and apb_presetn assert at any time and release through two-flop

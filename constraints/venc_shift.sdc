@@ -37,16 +37,16 @@ set apb_outside [at_mean_arrival apb_pclk]
 set port_share [expr {0.4 * $shift_period}]
 
 # Ports timed to clk
-set core_inputs [get_ports {pix_valid pix_sof pix_data[*] msk_valid msk_sof msk_data[*] out_ready tst_en tst_sel[*] tst_addr[*] tst_men tst_wen tst_ren tst_din[*] tst_bm[*] scan_in[*]}]
-set core_outputs [get_ports {pix_ready msk_ready out_valid out_eof out_data[*] tst_dout[*] scan_out[*]}]
+set core_inputs [get_ports {pix_valid pix_sof pix_data[*] msk_valid msk_sof msk_data[*] out_ready tst_en tst_sel[*] tst_addr[*] tst_men tst_wen tst_ren tst_din[*] tst_bm[*] scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set core_outputs [get_ports {pix_ready msk_ready out_valid out_eof out_data[*] tst_dout[*] scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
 set_input_delay {*}$core_outside -max $port_share $core_inputs
 set_input_delay {*}$core_outside -min 0.0 $core_inputs
 set_output_delay {*}$core_outside -max $port_share $core_outputs
 set_output_delay {*}$core_outside -min 0.0 $core_outputs
 
-# Ports timed to apb_pclk
-set apb_inputs [get_ports {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]}]
-set apb_outputs [get_ports {apb_prdata[*] apb_pready apb_pslverr}]
+# Ports timed to apb_pclk, scan chain 7 among them
+set apb_inputs [get_ports {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*] scan_in[7]}]
+set apb_outputs [get_ports {apb_prdata[*] apb_pready apb_pslverr scan_out[7]}]
 set_input_delay {*}$apb_outside -max $port_share $apb_inputs
 set_input_delay {*}$apb_outside -min 0.0 $apb_inputs
 set_output_delay {*}$apb_outside -max $port_share $apb_outputs
