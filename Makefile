@@ -134,7 +134,7 @@ endef
 image: $(BUILD)/venc_layout.png
 
 $(BUILD)/venc_layout.png: $(RESULTS)/6_final.gds
-	VENC_DEF=$(RESULTS)/6_final.def VENC_IMAGE=$@ QT_QPA_PLATFORM=offscreen \
+	VENC_LEFS="$(VENC_TECH_LEF) $(VENC_CELL_LEFS) $(VENC_MACRO_LEFS)" VENC_DEF=$(RESULTS)/6_final.def VENC_IMAGE=$@ QT_QPA_PLATFORM=offscreen \
 	  openroad -no_splash -exit flow/layout_image.tcl > $(BUILD)/venc_layout.log 2>&1
 
 # HAND-OFF VIEWS

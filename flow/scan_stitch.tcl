@@ -71,6 +71,20 @@ proc move_off_end {order} {
 }
 
 # STITCHING
+# Each scan port meets its chain through a buffer of its own, which isolates
+# the port and gives the shift path its first hold delay. The buffers start at
+# the flop that they serve and are legalized with the rest of the placement.
+proc port_buffer {name input output near} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster sg13g2_buf_2]
+  set buffer [odb::dbInst_create $block $master $name]
+  [$buffer findITerm A] connect $input
+  [$buffer findITerm X] connect $output
+  lassign [$near getLocation] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+}
+
 proc output_net {iterm name} {
   set net [$iterm getNet]
   if {$net eq "NULL"} {
@@ -86,31 +100,39 @@ foreach chain $chains {
   set flops [move_off_end $flops]
 
   set scan_in [$block findBTerm "scan_in\[$index\]"]
-  set previous [$scan_in getNet]
-  if {$previous eq "NULL"} {
-    set previous [odb::dbNet_create $block "scan_in\[$index\]"]
-    $scan_in connect $previous
+  set port_net [$scan_in getNet]
+  if {$port_net eq "NULL"} {
+    set port_net [odb::dbNet_create $block "scan_in\[$index\]"]
+    $scan_in connect $port_net
   }
+  set previous [odb::dbNet_create $block "scan_in_buffered\[$index\]"]
+  port_buffer "scan_in_buffer_$index" $port_net $previous [lindex $flops 0]
   foreach flop $flops {
     [$flop findITerm SCD] connect $previous
     set previous [output_net [$flop findITerm Q] "[$flop getName]_scan"]
   }
 
-  # The RTL ties scan_out low. The port leaves the tie net, and a tie cell
-  # that drives nothing else goes with it.
+  # The RTL ties scan_out low. The port leaves the tie net, and the tie cell
+  # and port buffer that then drive nothing go with it.
   set scan_out [$block findBTerm "scan_out\[$index\]"]
   set tied [$scan_out getNet]
-  if {$tied ne "NULL"} {
-    $scan_out disconnect
-    set loads [lsearch -all -inline -not -exact [lmap iterm [$tied getITerms] {$iterm getIoType}] OUTPUT]
-    if {[llength [$tied getBTerms]] == 0 && [llength $loads] == 0} {
-      foreach iterm [$tied getITerms] {
-        odb::dbInst_destroy [$iterm getInst]
+  $scan_out disconnect
+  while {$tied ne "NULL" && [llength [$tied getBTerms]] == 0 && [llength [$tied getITerms]] == 1
+         && [[lindex [$tied getITerms] 0] isOutputSignal]} {
+    set driver [[lindex [$tied getITerms] 0] getInst]
+    set upstream "NULL"
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        set upstream [$iterm getNet]
       }
-      odb::dbNet_destroy $tied
     }
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $tied
+    set tied $upstream
   }
-  $scan_out connect $previous
+  set port_net [odb::dbNet_create $block "scan_out_port\[$index\]"]
+  $scan_out connect $port_net
+  port_buffer "scan_out_buffer_$index" $previous $port_net [lindex $flops end]
 
   puts "Scan: chain $index on $clock, [llength $flops] flops"
   incr index
