@@ -122,16 +122,16 @@ AC chroma::
 
 A few codes to check a table against:
 
-=============  ================  ================
-symbol         luma              chroma
-=============  ================  ================
-DC size 0      ``00``            ``00``
-DC size 11     ``111111110``     ``11111111110``
-AC EOB         ``1010``          ``00``
-AC ZRL         ``11111111001``   ``1111111010``
-AC 0/1         ``00``            ``01``
+=============  ====================  ====================
+symbol         luma                  chroma
+=============  ====================  ====================
+DC size 0      ``00``                ``00``
+DC size 11     ``111111110``         ``11111111110``
+AC EOB         ``1010``              ``00``
+AC ZRL         ``11111111001``       ``1111111010``
+AC 0/1         ``00``                ``01``
 AC 15/10       ``1111111111111110``  ``1111111111111110``
-=============  ================  ================
+=============  ====================  ====================
 
 Bit packer
 ~~~~~~~~~~

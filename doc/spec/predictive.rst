@@ -167,14 +167,14 @@ line 7 writes on cycles 275, 283, 284 and 285. MB starts are a whole number of
 
 CTX holds one word per context, at the context index:
 
-==========  =========================================
-bits        field
-==========  =========================================
-``[12:0]``  ``A``
-``[18:13]`` ``B``, two's complement
-``[26:19]`` ``C``, two's complement
-``[31:27]`` ``N - 1``
-==========  =========================================
+===========  =========================================
+bits         field
+===========  =========================================
+``[12:0]``   ``A``
+``[18:13]``  ``B``, two's complement
+``[26:19]``  ``C``, two's complement
+``[31:27]``  ``N - 1``
+===========  =========================================
 
 A valid bit per context, cleared at each restart, stands for the initial
 values, so CTX itself is never cleared. Consecutive samples of one component

@@ -1,0 +1,105 @@
+Design review
+=============
+
+The plan was reviewed before any design work by reviewers who had no part in
+it and got only the requirements and the plan. They worked concrete cases
+through it and reported only faults they could show. A second review of the
+plan, done the same way, added cases S1 to S5. Each finding below has its
+failing case, the fix that the specification now carries, and the test or run
+that covers it. Bench runs are named by their ``+test`` plusarg.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - test or run
+   * - R1
+     - MBs 10 and 11 masked. Line 1 of MB 10 ends at column 175, whose up-right neighbour lies in MB 11, which is coded about 196 cycles later. 21 of 256 samples of every such MB are affected.
+     - medium
+     - d is unavailable on an MB's right column below its first line, and d = b there, in the specification and the model.
+     - bench ``masks`` (adjacent masked MBs whose d differs from b on the right column); predictive unit test
+   * - R2
+     - At full load stripe k+1's first sample is quantized before stripe k's last code reaches the packer, and the two paths cross the stripe boundary at different times.
+     - medium
+     - Stripe k+1 is set from the bit count at the end of stripe k-1. NEAR and scale travel with the data as a stripe tag, and each path switches with the first sample of the new stripe.
+     - bench ``stripe_ends`` (NEAR and scale forced to change every stripe, MB 79 and MB 0 on opposite paths in both orders)
+   * - R3
+     - With one base and stride for both streams, stripe 0 MB 79 Y0 line 7 is read 2,535 at address 2,556. Once the stride steps to 40 the trailing predictive read computes 1,599.
+     - medium
+     - Each read stream keeps its own base and stride and steps them at its own stripe boundary.
+     - bench ``stripe_ends`` and ``frames``; the line-store unit test checks every address against 320^(k+1) i mod 2559
+   * - R4
+     - A hold that stops only some stages lets a transform MB overtake a predictive one, and a 13-cycle hold moves reads onto the writer's slot phase.
+     - high
+     - One registered hold freezes the slot counter, the writer, both read streams and both coding paths in the same cycle. Missing data never freezes anything, because the sequencer inserts empty slots.
+     - bench ``stalls`` (random ``out_ready`` stalls of 1 to 40 cycles, mixed masks); RTL assertion in the line store that no bank sees two accesses in one cycle
+   * - R5
+     - The SRAM test port breaks the macros' BIST_EN rule: no SRAM clock at idle, an access in the cycle before BIST_EN rises, BIST_EN toggling in scan shift, both CTX ports written at one address.
+     - high
+     - Two-step entry and exit with MEN and BIST_MEN low and the SRAM clock gates open first. MEN is low under ``scan_en``, BIST_MEN is decoded per macro and port, and the core restarts as after reset.
+     - bench ``sramtest`` (every macro and both CTX ports, at idle and mid-traffic); RTL assertions in the test unit; the scan shift simulation that checks MEN is not written yet
+   * - R6
+     - Mask words 0 and 1 of stripe 40 accepted, then ``rst_n``. Word 2 is taken as word 0 of stripe 0, so every later MB goes to the wrong path.
+     - medium
+     - ``msk_sof`` marks a frame's first mask word. After a reset the intake drops mask words until ``msk_sof`` and pixels until a ``pix_sof`` that follows it.
+     - bench ``resets`` (core reset mid-frame with the sources not reset); line-store unit test
+   * - R7
+     - Seven lanes take 73.1 cycles per block against 64 of input, so the two-block transpose buffer overflows within two MBs.
+     - medium
+     - Lanes are shared between the passes. Below 8 lanes a transform MB gets ceil(4P/8) slots of the schedule, the extra ones empty, and no credit enters the common hold.
+     - open: the transform refuses builds below 8 lanes, so the 7-lane runs are misses; 8 and 12 lanes pass the transform unit test
+   * - R8
+     - A block with AC49 = 1 after 47 zeros owes two ZRL codes and (15,1) in one cycle, 62 zeros then AC63 owes 59 bits, and the stripe header has no free cycle at full load.
+     - medium
+     - One entry per coefficient of up to 64 bits, both paths into one FIFO in MB order, and a packer that takes 64 bits a cycle. The header drains through the same FIFO.
+     - bench ``tail`` (tail-heavy blocks then dense blocks across stripe boundaries at full load)
+   * - R9
+     - About 6,400 scan flops take 0.41 mm2 alone, so the cell estimate and the core area are short.
+     - medium
+     - The first synthesis sets the planned size.
+     - first synthesis: 53,108 cells and 8,636 flops, with the unit table in the run records
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - test or run
+   * - S1
+     - A core reset after ``msk_sof`` of frame n+1 but before its ``pix_sof``. The intake waits for the next ``msk_sof`` but accepts pixels from the ``pix_sof`` of n+1, so every later frame is coded with its successor's mask.
+     - high
+     - Each ``msk_sof`` must transfer after the previous frame's ``pix_sof`` and before its own. After a reset the intake discards pixels until a ``pix_sof`` that follows an accepted ``msk_sof``.
+     - bench ``resets``; line-store unit test (reset between ``msk_sof`` and ``pix_sof``, the next frame correct)
+   * - S2
+     - A flat masked picture turns into detailed tissue. The rate controller reacts two stripes late, RBUF holds 0.6 of a stripe of link data, and the input stalls for about 160 us.
+     - medium
+     - None yet. The rule decides from the virtual buffer two stripes back, which keeps the stream reproducible by the model, and the almost-full hold then stalls the input.
+     - open; bench ``link`` checks that the project's test images never stall the input at 250 Mb/s
+   * - S3
+     - The mask of stripe k arrives late and MB 0 is masked. A writer that counts reads releases writes 0 to 3, which destroy lines 1 to 3 of Y0 before the predictive stream reads them.
+     - medium
+     - Write j of stripe k+1 proceeds only when both streams have finished MB floor(j/32) of stripe k.
+     - line-store unit test (every write checked against unread words; dropping the predictive stream from the rule fails it)
+   * - S4
+     - RBUF nearly full, ``out_ready`` low, a stripe starts. The FIFO and packer still deliver three words after almost-full rises with two places free.
+     - high
+     - The packer keeps running during the hold, and almost-full rises at 496 words, from a worked worst case of 9 more words.
+     - output unit test (the level peaks at 505 of 512); bench ``stalls`` and ``link``
+   * - S5
+     - With seven lanes the block credit raises the common hold, which freezes the transform that must return the credit.
+     - medium
+     - No credit enters the common hold. The sequencer gives each transform MB extra empty slots instead.
+     - open with R7, since the 7-lane transform is not built
