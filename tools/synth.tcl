@@ -31,11 +31,12 @@ set_clock_gating -cells sg13g2_slgcp_1
 # CONSTRAINTS
 read_sdc -read_dir /opt/signoff $::env(VENC_SDC)
 
-# Synthesis times the reset inputs like data. Left asynchronous, as layout and
-# sign-off take them, they keep every enable that a reset register drives
-# from becoming a clock gate.
+# Synthesis times the reset inputs and test_mode, which selects the reset
+# source, like data. Left asynchronous or untimed, as layout and sign-off take
+# them, they keep every enable that a reset register drives from becoming a
+# clock gate.
 unset_path_exceptions -from [get_ports {rst_n apb_presetn}]
-set_input_delay 0.0 -clock clk [get_ports rst_n]
+set_input_delay 0.0 -clock clk [get_ports {rst_n test_mode}]
 set_input_delay 0.0 -clock apb_pclk [get_ports apb_presetn]
 
 # BUILD
