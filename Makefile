@@ -15,6 +15,7 @@ REPORTS := $(FLOW_WORK)/reports/ihp-sg13g2/$(TOP)/base
 NETLIST := $(SYNTH_DIR)/$(TOP).v
 SDC_FUNC := constraints/venc_func.sdc
 SDC_SHIFT := constraints/venc_shift.sdc
+SIGNOFF_CONFIG ?= signoff/venc.toml
 RTL_FILES ?= rtl/venc_pkg.sv $(filter-out rtl/venc_pkg.sv,$(wildcard rtl/*.sv))
 
 PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
@@ -157,7 +158,7 @@ ci-flow: $(RESULTS)/3_place.odb
 	VENC_ODB=$(RESULTS)/3_place.odb VENC_SDC=$(SDC_FUNC) $(PNR) scripts/flow_gate.tcl
 	$(MAKE) flow-check
 	$(MAKE) eqcheck
-	signoff run signoff/venc.toml --early $(RESULTS)/3_place.def
+	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/3_place.def
 
 CHECK_SETTINGS = VENC_SDC=$(SDC_FUNC) VENC_ROUTING_TCL=flow/routing_layers.tcl \
   $(foreach v,VENC_ASPECT VENC_UTILIZATION VENC_MACRO_HALO MIN_ROUTING_LAYER MAX_ROUTING_LAYER,$(v)=$(call config_value,$(v)))

@@ -137,3 +137,6 @@ foreach chain $chains {
   puts "Scan: chain $index on $clock, [llength $flops] flops"
   incr index
 }
+
+# The port buffers join the supply nets like every other cell.
+global_connect
