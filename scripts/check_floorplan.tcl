@@ -182,7 +182,7 @@ if {$stage in {placed all}} {
           }
         }
       }
-      if {[llength [$net getBTerms]]} {
+      if {[llength [lsearch -all [lmap bterm [$net getBTerms] {$bterm getName}] scan_out*]]} {
         return [list NULL $net]
       }
     }
