@@ -109,7 +109,7 @@ cts: $(RESULTS)/4_cts.odb
 
 # ROUTING
 $(STAMPS)/route.sum: FORCE $(RESULTS)/4_cts.odb
-	$(call content_stamp,$(RESULTS)/4_cts.odb flow/routing_layers.tcl,$(call config_section,ROUTING))
+	$(call content_stamp,$(RESULTS)/4_cts.odb flow/routing_layers.tcl flow/post_global_route.tcl,$(call config_section,ROUTING))
 
 $(RESULTS)/5_route.odb: $(STAMPS)/route.sum
 	$(ORFS) do-route

@@ -72,6 +72,7 @@ export SETUP_SLACK_MARGIN = 0.05
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = TopMetal1
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+export POST_GLOBAL_ROUTE_TCL = $(VENC_ROOT)/flow/post_global_route.tcl
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 
 # FINISHING

@@ -74,6 +74,7 @@ proc move_off_end {order} {
 # Each scan port meets its chain through a buffer of its own, which isolates
 # the port and gives the shift path its first hold delay. The buffers start at
 # the flop that they serve and are legalized with the rest of the placement.
+# They are kept from timing repair, which would otherwise remove them.
 proc port_buffer {name input output near} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster sg13g2_buf_2]
@@ -83,6 +84,7 @@ proc port_buffer {name input output near} {
   lassign [$near getLocation] x y
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
+  $buffer setDoNotTouch 1
 }
 
 proc output_net {iterm name} {
