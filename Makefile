@@ -148,7 +148,7 @@ views: $(RESULTS)/6_final.gds
 	cp $(SDC_FUNC) $(SDC_SHIFT) $(VIEWS)/
 	for corner in slow fast; do \
 	  $(ORFS) run CORNERS=$$corner RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_$$corner \
-	    VENC_VIEWS=$(abspath $(VIEWS)) || exit 1; \
+	    VENC_VIEWS=$(abspath $(VIEWS)) VENC_SDC=$(abspath $(SDC_FUNC)) || exit 1; \
 	done
 
 # CI FLOW
