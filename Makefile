@@ -1,6 +1,6 @@
 include tools/tools.mk
 
-.PHONY: all synth floorplan place cts route final views ci-flow flow-check check-cases eqcheck early image clean FORCE
+.PHONY: all synth floorplan place cts route final views ci-flow flow-check check-cases eqcheck image clean FORCE
 all: final
 
 # SETTINGS
