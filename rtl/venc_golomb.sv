@@ -43,6 +43,7 @@ module venc_golomb
   // UNIT CLOCK GATE
   venc_clock_gate u_unit_gate (
     .clk     (clk),
+    .rst_n   (rst_n),
     .enable  (code_valid | entry_valid),
     .scan_en (scan_en),
     .gclk    (unit_clk)

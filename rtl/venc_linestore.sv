@@ -101,6 +101,7 @@ module venc_linestore
 
   venc_clock_gate u_unit_gate (
     .clk     (clk),
+    .rst_n   (rst_n),
     .enable  (unit_on_q),
     .scan_en (scan_en),
     .gclk    (unit_clk)

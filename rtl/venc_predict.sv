@@ -69,6 +69,7 @@ module venc_predict
 
   venc_clock_gate u_unit_gate (
     .clk     (clk),
+    .rst_n   (rst_n),
     .enable  (busy | p_valid),
     .scan_en (scan_en),
     .gclk    (unit_clk)

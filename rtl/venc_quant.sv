@@ -91,6 +91,7 @@ module venc_quant
 
   venc_clock_gate u_unit_gate (
     .clk     (clk),
+    .rst_n   (rst_n),
     .enable  (unit_enable),
     .scan_en (scan_en),
     .gclk    (unit_clk)

@@ -71,6 +71,7 @@ module venc_ratebuf (
 
   venc_clock_gate u_clock_gate (
     .clk     (clk),
+    .rst_n   (rst_n),
     .enable  (busy),
     .scan_en (scan_en),
     .gclk    (gclk)

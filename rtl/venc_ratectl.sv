@@ -44,6 +44,7 @@ module venc_ratectl (
 
   venc_clock_gate u_clock_gate (
     .clk     (clk),
+    .rst_n   (rst_n),
     .enable  (busy),
     .scan_en (scan_en),
     .gclk    (gclk)

@@ -48,6 +48,7 @@ module venc_sram_2p (
 
   venc_clock_gate u_clock_gate (
     .clk     (clk),
+    .rst_n   (1'b1),
     .enable  (access),
     .scan_en (scan_en),
     .gclk    (macro_clk)
