@@ -23,3 +23,12 @@ define_pdn_grid -name sram -voltage_domains CORE -macro -cells {RM_IHPSG13_1P_51
 add_pdn_stripe -grid sram -layer Metal5 -width 2.2 -spacing 1.58 -pitch 37.8 -offset 6.0
 add_pdn_connect -grid sram -layers {Metal4 Metal5}
 add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
+
+# BAND STRAPS
+# Metal5 straps run along both logic bands and the spine and tie the TopMetal1
+# straps together across them. They form a grid of their own, because the
+# grid generator takes Metal1 rails that no Metal5 strap covers for
+# unconnected channels when both layers are in one grid.
+define_pdn_grid -name bands -voltage_domains CORE
+add_pdn_stripe -grid bands -layer Metal5 -width 2.2 -spacing 1.58 -pitch 37.8 -offset 2.68
+add_pdn_connect -grid bands -layers {Metal5 TopMetal1}
