@@ -161,7 +161,7 @@ ci-flow: $(RESULTS)/3_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/3_place.def
 
 CHECK_SETTINGS = VENC_SDC=$(SDC_FUNC) VENC_ROUTING_TCL=flow/routing_layers.tcl \
-  $(foreach v,VENC_ASPECT VENC_UTILIZATION VENC_MACRO_HALO MIN_ROUTING_LAYER MAX_ROUTING_LAYER,$(v)=$(call config_value,$(v)))
+  $(foreach v,VENC_ASPECT VENC_UTILIZATION VENC_MACRO_HALO VENC_ROW_GAP MIN_ROUTING_LAYER MAX_ROUTING_LAYER,$(v)=$(call config_value,$(v)))
 
 flow-check:
 	$(CHECK_SETTINGS) VENC_STAGE=floorplan VENC_ODB=$(RESULTS)/2_floorplan.odb $(PNR) scripts/check_floorplan.tcl

@@ -31,6 +31,7 @@ export VENC_UTILIZATION = 0.54
 export VENC_ASPECT = 1.3
 export VENC_CORE_MARGIN = 10.0
 export VENC_MACRO_HALO = 10.0
+export VENC_ROW_GAP = 3.78
 export VENC_SCAN_MAP = sg13g2_dfrbp_1 sg13g2_sdfrbp_1 sg13g2_dfrbp_2 sg13g2_sdfrbp_2 \
                        sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1 sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
 export PRE_FLOORPLAN_TCL = $(VENC_ROOT)/flow/floorplan_outline.tcl

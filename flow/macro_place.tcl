@@ -2,7 +2,9 @@
 # Rows run north to south. Each holds a west macro flush with the west core
 # edge and an east macro flush with the east core edge. Orientation R0 puts
 # the pins on the south edge and MX on the north edge, so every row faces the
-# logic band next to it. Rows B and C stand back to back between the bands.
+# logic band next to it. Rows B and C stand back to back between the bands,
+# VENC_ROW_GAP apart, since abutted macros break the Metal2 and well spacing
+# rules across their shared edge.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
@@ -30,13 +32,14 @@ foreach {row orientation west east} $macro_rows {
   set height [expr {max([lindex [macro_size $west] 1], [lindex [macro_size $east] 1])}]
   dict set row_heights $row $height
 }
-set band_height [expr {($core_top - $core_bottom - [tcl::mathop::+ {*}[dict values $row_heights]]) / 2.0}]
+set row_gap $::env(VENC_ROW_GAP)
+set band_height [expr {($core_top - $core_bottom - $row_gap - [tcl::mathop::+ {*}[dict values $row_heights]]) / 2.0}]
 
 set row_bottom [dict create]
 dict set row_bottom A [expr {$core_top - [dict get $row_heights A]}]
 dict set row_bottom B [expr {[dict get $row_bottom A] - $band_height - [dict get $row_heights B]}]
 dict set row_bottom D $core_bottom
-dict set row_bottom C [expr {$core_bottom + [dict get $row_heights D] + $band_height}]
+dict set row_bottom C [expr {[dict get $row_bottom B] - $row_gap - [dict get $row_heights C]}]
 
 foreach {row orientation west east} $macro_rows {
   set y [dict get $row_bottom $row]

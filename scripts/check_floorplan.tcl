@@ -77,8 +77,9 @@ foreach {row orientation west east} $table {
 if {[dict size $boxes] == 8} {
   set a_ok [expr {[[dict get $boxes u_ls0] yMax] == [$core yMax]}]
   set d_ok [expr {[[dict get $boxes u_ctx] yMin] == [$core yMin] && [[dict get $boxes u_rbuf] yMin] == [$core yMin]}]
-  set bc_ok [expr {[[dict get $boxes u_ls2] yMin] == [[dict get $boxes u_rec] yMax]}]
-  verdict "macro rows" [expr {$a_ok && $d_ok && $bc_ok}] "A at the north edge $a_ok, D at the south edge $d_ok, B and C back to back $bc_ok"
+  set gap [expr {[[dict get $boxes u_ls2] yMin] - [[dict get $boxes u_rec] yMax]}]
+  set bc_ok [expr {abs($gap - round($::env(VENC_ROW_GAP) * $dbu)) <= 1}]
+  verdict "macro rows" [expr {$a_ok && $d_ok && $bc_ok}] "A at the north edge $a_ok, D at the south edge $d_ok, B and C [microns $gap] um apart $bc_ok"
 }
 
 # HALOS
