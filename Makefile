@@ -34,7 +34,8 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CUR
 # only when that list differs.
 define content_stamp
 	@mkdir -p $(dir $@)
-	@{ echo '$(strip $(2))'; sha256sum $(1); } > $@.new
+	$(file >$@.new,$(strip $(2)))
+	@sha256sum $(1) >> $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "Inputs of $(notdir $(basename $@)) changed"; fi
 endef
 

@@ -61,9 +61,14 @@ export VENC_CORE_CHAINS = 7
 export VENC_APB_CHAINS = 1
 
 # CLOCK TREE
+# Leaves drive at most 8 sinks, IHP's fanout limit. The tree builder would
+# otherwise spend skew on data paths; the bound on skew keeps the insertion
+# delay under 2.7 ns at the slow corner.
 export CTS_CLUSTER_SIZE = 8
 export CTS_CLUSTER_DIAMETER = 60
 export CTS_BUF_DISTANCE = 100
+export CTS_ARGS = -sink_clustering_size $(CTS_CLUSTER_SIZE) -sink_clustering_max_diameter $(CTS_CLUSTER_DIAMETER) \
+                  -distance_between_buffers $(CTS_BUF_DISTANCE) -max_skew 0.5
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(VENC_ROOT)/flow/post_cts.tcl
 export HOLD_SLACK_MARGIN = 0.1
