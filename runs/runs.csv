@@ -3,4 +3,6 @@ r01,placed,40089,8618,95.8,-2.88,-158.10,,,,953751,first real RTL; slack by the 
 r02,gds,53853,8626,85.2,0.510,0.0,-0.004,460,0,,sign-off timing; electrical misses on SRAM BIST pins and one port without a buffer
 r03,gds,53151,8634,85.7,0.592,0.0,0.091,,0,,sign-off timing; three SRAM pin slews and one capacitance over their limits
 r04,gds,38441,8636,95.7,0.749,0.0,0.073,90,0,982480,sign-off timing and layout; two SRAM input slews and one scan port left
-r05,gds,38441,8636,95.7,0.894,0.0,0.021,,0,987180,sign-off timing and layout groups all pass
+r05,gds,38441,8636,95.7,0.894,0.0,0.021,,0,987180,sign-off timing and layout groups pass; DRC and LVS pass with the SRAMs as black boxes
+r06,gds,38441,8636,95.7,0.883,0.0,0.019,,0,981057,band straps and row gap; one Metal5 short between band straps and rail via stacks
+r07,gds,38406,8636,95.7,0.603,0.0,0.038,,0,987850,skew bounded in the tree; clock arrival 2.28 ns; three SRAM input slews over their limit
