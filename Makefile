@@ -33,7 +33,6 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CUR
 # stamp lists the checksums of its files and the words given, and is rewritten
 # only when that list differs.
 define content_stamp
-	@mkdir -p $(dir $@)
 	$(file >$@.new,$(strip $(2)))
 	@sha256sum $(1) >> $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "Inputs of $(notdir $(basename $@)) changed"; fi
@@ -45,6 +44,9 @@ config_section = $(shell sed -n '/^\# $(1)$$/,/^$$/p' flow/config.mk)
 config_value = $(shell sed -n 's/^export $(1) = //p' flow/config.mk)
 
 FORCE:
+
+$(STAMPS):
+	mkdir -p $@
 
 # SYNTHESIS
 export VENC_TOP := $(TOP)
@@ -61,7 +63,7 @@ export VENC_MACRO_LEFS := $(SRAM_DIR)/lef/$(SRAM_1P).lef $(SRAM_DIR)/lef/$(SRAM_
 export VENC_DONT_USE := sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2
 
 
-$(STAMPS)/synth.sum: FORCE
+$(STAMPS)/synth.sum: FORCE | $(STAMPS)
 	$(call content_stamp,$(RTL_FILES) $(SDC_FUNC) tools/synth.tcl tools/tools.mk,$(UNITS) $(VENC_DONT_USE))
 
 $(NETLIST): $(STAMPS)/synth.sum
@@ -76,7 +78,7 @@ synth: $(NETLIST)
 FLOORPLAN_SCRIPTS := flow/floorplan_outline.tcl flow/scan_swap.tcl flow/macro_place.tcl flow/rows.tcl \
                      flow/tracks.tcl flow/routing_layers.tcl flow/pdn.tcl
 
-$(STAMPS)/floorplan.sum: FORCE $(NETLIST)
+$(STAMPS)/floorplan.sum: FORCE $(NETLIST) | $(STAMPS)
 	$(call content_stamp,$(NETLIST) $(SDC_FUNC) $(FLOORPLAN_SCRIPTS),$(foreach s,DESIGN SRAM VIEWS CORNERS FLOORPLAN POWER GRID,$(call config_section,$(s))))
 
 $(RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan.sum
@@ -89,7 +91,7 @@ $(RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan.sum
 floorplan: $(RESULTS)/2_floorplan.odb
 
 # PLACEMENT
-$(STAMPS)/place.sum: FORCE $(RESULTS)/2_floorplan.odb
+$(STAMPS)/place.sum: FORCE $(RESULTS)/2_floorplan.odb | $(STAMPS)
 	$(call content_stamp,$(RESULTS)/2_floorplan.odb flow/pins.tcl flow/scan_stitch.tcl,$(call config_section,PLACEMENT))
 
 $(RESULTS)/3_place.odb: $(STAMPS)/place.sum
@@ -99,7 +101,7 @@ $(RESULTS)/3_place.odb: $(STAMPS)/place.sum
 place: $(RESULTS)/3_place.odb
 
 # CLOCK TREE
-$(STAMPS)/cts.sum: FORCE $(RESULTS)/3_place.odb
+$(STAMPS)/cts.sum: FORCE $(RESULTS)/3_place.odb | $(STAMPS)
 	$(call content_stamp,$(RESULTS)/3_place.odb $(SDC_FUNC) flow/post_cts.tcl,$(call config_section,CLOCK TREE))
 
 $(RESULTS)/4_cts.odb: $(STAMPS)/cts.sum
@@ -109,7 +111,7 @@ $(RESULTS)/4_cts.odb: $(STAMPS)/cts.sum
 cts: $(RESULTS)/4_cts.odb
 
 # ROUTING
-$(STAMPS)/route.sum: FORCE $(RESULTS)/4_cts.odb
+$(STAMPS)/route.sum: FORCE $(RESULTS)/4_cts.odb | $(STAMPS)
 	$(call content_stamp,$(RESULTS)/4_cts.odb flow/routing_layers.tcl flow/post_global_route.tcl,$(call config_section,ROUTING))
 
 $(RESULTS)/5_route.odb: $(STAMPS)/route.sum
@@ -119,7 +121,7 @@ $(RESULTS)/5_route.odb: $(STAMPS)/route.sum
 route: $(RESULTS)/5_route.odb
 
 # FINISHING
-$(STAMPS)/final.sum: FORCE $(RESULTS)/5_route.odb
+$(STAMPS)/final.sum: FORCE $(RESULTS)/5_route.odb | $(STAMPS)
 	$(call content_stamp,$(RESULTS)/5_route.odb,$(call config_section,FINISHING))
 
 $(RESULTS)/6_final.gds: $(STAMPS)/final.sum
