@@ -1,0 +1,222 @@
+// Test pictures and masks, written into the reference model's frame store.
+package venc_cases_pkg;
+
+  import venc_model_pkg::*;
+
+  // PSEUDO-RANDOM SOURCE
+  int unsigned noise_state = 1;
+
+  function automatic void noise_seed(int unsigned seed);
+    noise_state = seed == 0 ? 32'h9E3779B9 : seed;
+  endfunction
+
+  function automatic int unsigned noise_next();
+    noise_state ^= noise_state << 13;
+    noise_state ^= noise_state >> 17;
+    noise_state ^= noise_state << 5;
+    return noise_state;
+  endfunction
+
+  function automatic int noise_range(int low, int high);
+    return low + int'(noise_next() % (high - low + 1));
+  endfunction
+
+  function automatic byte unsigned clamp(int value);
+    return value < 0 ? 8'd0 : value > 255 ? 8'd255 : 8'(value);
+  endfunction
+
+  // PICTURE KINDS
+  typedef enum int {
+    PICTURE_FLAT,
+    PICTURE_GRADIENT,
+    PICTURE_NOISE,
+    PICTURE_EDGES,
+    PICTURE_CHECKER,
+    PICTURE_TISSUE,
+    PICTURE_UP_RIGHT
+  } picture_t;
+
+  function automatic void put_pixel(int line, int column, int luma, int blue, int red);
+    pic_y[line][column] = clamp(luma);
+    if (column % 2 == 0)
+      pic_cb[line][column / 2] = clamp(blue);
+    else
+      pic_cr[line][column / 2] = clamp(red);
+  endfunction
+
+  // Smooth shading with mild texture, the kind of content the link budget is sized for.
+  function automatic void tissue_pixel(int line, int column);
+    int shade = 90 + (column * 70) / WIDTH + ((line % 64) * 30) / 64;
+    int vessel = ((column + 3 * line) % 173 < 6) ? -35 : 0;
+    put_pixel(line, column, shade + vessel + noise_range(-2, 2), 110 + noise_range(-1, 1), 160 + vessel / 4 + noise_range(-1, 1));
+  endfunction
+
+  function automatic void fill_region(picture_t kind, int first_line, int lines, int first_column, int columns, int unsigned seed);
+    noise_seed(seed);
+    for (int line = first_line; line < first_line + lines; line++)
+      for (int column = first_column; column < first_column + columns; column++)
+        case (kind)
+          PICTURE_FLAT:
+            put_pixel(line, column, 128, 128, 128);
+          PICTURE_GRADIENT:
+            put_pixel(line, column, (column / 5 + 3 * line) % 256, (column / 7) % 256, 255 - (line * 4) % 256);
+          PICTURE_NOISE:
+            put_pixel(line, column, noise_range(0, 255), noise_range(0, 255), noise_range(0, 255));
+          PICTURE_EDGES:
+            put_pixel(line, column, ((column / 3 + line) % 12 < 6) ? 20 : 235, (column % 24 < 12) ? 16 : 240, (line % 4 < 2) ? 16 : 240);
+          PICTURE_CHECKER:
+            put_pixel(line, column, ((column + line) % 2) ? 0 : 255, ((column / 2 + line) % 2) ? 255 : 0, ((column / 2 + line) % 2) ? 0 : 255);
+          PICTURE_TISSUE:
+            tissue_pixel(line, column);
+          // Steep horizontal ramps that restart every 16 columns put the largest step
+          // between an MB's right column and the next MB's left column.
+          PICTURE_UP_RIGHT:
+            put_pixel(line, column, (column % 16) * 15 + line * 3 + noise_range(0, 3), 255 - (column % 16) * 14, (column % 16) * 13 + line);
+          default:
+            put_pixel(line, column, 0, 0, 0);
+        endcase
+  endfunction
+
+  function automatic void fill_picture(picture_t kind, int stripes, int unsigned seed);
+    fill_region(kind, 0, 8 * stripes, 0, WIDTH, seed);
+  endfunction
+
+  // Every kind in bands of 16 MBs, shifted by one band per stripe.
+  function automatic void fill_mixed(int stripes, int unsigned seed);
+    picture_t kinds[5] = '{PICTURE_GRADIENT, PICTURE_NOISE, PICTURE_EDGES, PICTURE_FLAT, PICTURE_CHECKER};
+    for (int stripe = 0; stripe < stripes; stripe++)
+      for (int band = 0; band < 5; band++)
+        fill_region(kinds[(band + stripe) % 5], 8 * stripe, 8, 256 * band, 256, seed + 7 * stripe + band);
+  endfunction
+
+  // TAIL-HEAVY BLOCKS
+  localparam real PI = 3.14159265358979;
+
+  function automatic void put_block_sample(int stripe, int mb, int block, int row, int column, int value);
+    int line = 8 * stripe + row;
+    case (block)
+      0: pic_y[line][16 * mb + column] = clamp(value);
+      1: pic_y[line][16 * mb + 8 + column] = clamp(value);
+      2: pic_cb[line][8 * mb + column] = clamp(value);
+      default: pic_cr[line][8 * mb + column] = clamp(value);
+    endcase
+  endfunction
+
+  function automatic real basis(int v, int u, int row, int column);
+    return $cos((2 * column + 1) * u * PI / 16.0) * $cos((2 * row + 1) * v * PI / 16.0);
+  endfunction
+
+  // Mean plus two DCT basis patterns, (v1, u1) and (v2, u2) in natural order.
+  function automatic void put_basis_block(int stripe, int mb, int block, int mean, int v1, int u1, real weight1, int v2, int u2, real weight2);
+    for (int row = 0; row < 8; row++)
+      for (int column = 0; column < 8; column++)
+        put_block_sample(stripe, mb, block, row, column, mean + $rtoi(weight1 * basis(v1, u1, row, column) + weight2 * basis(v2, u2, row, column) + 1000.5) - 1000);
+  endfunction
+
+  // Finds the largest pattern that quantizes to zero everywhere except DC and
+  // the zigzag indices asked for. Kind 0 leaves 62 zeros before index 63, and
+  // kind 1 leaves 47 zeros between index 1 and index 49.
+  function automatic bit tail_block(int stripe, int mb, int block, int scale, int kind, int mean);
+    int level[64];
+    bit found;
+    for (int amplitude = 120; amplitude >= 8; amplitude -= 2) begin
+      if (kind == 0)
+        put_basis_block(stripe, mb, block, mean, 7, 7, amplitude, 0, 0, 0.0);
+      else
+        put_basis_block(stripe, mb, block, mean, 0, 1, 12.0 + amplitude / 8, 7, 3, amplitude);
+      transform_block(stripe, mb, block, scale, level);
+      found = level[kind == 0 ? 63 : 49] != 0 && (kind == 0 || level[1] != 0);
+      for (int z = 1; z < 64; z++)
+        if (level[z] != 0 && !(kind == 0 && z == 63) && !(kind == 1 && (z == 1 || z == 49)))
+          found = 0;
+      if (found)
+        return 1;
+    end
+    return 0;
+  endfunction
+
+  // Tail-heavy MBs in runs of ten, with dense noise MBs between the runs. The
+  // runs shift by five MBs per stripe, so stripe ends see both orders.
+  function automatic bit fill_tail(int stripes, int scale, int unsigned seed);
+    for (int stripe = 0; stripe < stripes; stripe++)
+      for (int mb = 0; mb < 80; mb++)
+        if (((80 * stripe + mb + 5 * stripe) / 10) % 2 == 1)
+          fill_region(PICTURE_NOISE, 8 * stripe, 8, 16 * mb, 16, seed + 80 * stripe + mb);
+        else
+          for (int block = 0; block < 4; block++)
+            if (!tail_block(stripe, mb, block, scale, block % 2, 100 + 8 * ((mb + block) % 8)))
+              return 0;
+    return 1;
+  endfunction
+
+  // MASKS
+  function automatic void mask_fill(int stripes, bit value);
+    for (int stripe = 0; stripe < stripes; stripe++)
+      for (int mb = 0; mb < 80; mb++)
+        mask[stripe][mb] = value;
+  endfunction
+
+  function automatic void mask_alternating(int stripes, int period);
+    for (int stripe = 0; stripe < stripes; stripe++)
+      for (int mb = 0; mb < 80; mb++)
+        mask[stripe][mb] = ((mb + stripe) / period) % 2;
+  endfunction
+
+  function automatic void mask_random(int stripes, int percent, int unsigned seed);
+    noise_seed(seed);
+    for (int stripe = 0; stripe < stripes; stripe++)
+      for (int mb = 0; mb < 80; mb++)
+        mask[stripe][mb] = noise_range(0, 99) < percent;
+  endfunction
+
+  // A central region of about half the width, wobbling by stripe.
+  function automatic void mask_center(int stripes, int unsigned seed);
+    int first;
+    noise_seed(seed);
+    for (int stripe = 0; stripe < stripes; stripe++) begin
+      first = 20 + noise_range(-4, 4);
+      for (int mb = 0; mb < 80; mb++)
+        mask[stripe][mb] = mb >= first && mb < first + 40;
+    end
+  endfunction
+
+  // Masked MBs on the frame's border only.
+  function automatic void mask_frame_edges(int stripes);
+    for (int stripe = 0; stripe < stripes; stripe++)
+      for (int mb = 0; mb < 80; mb++)
+        mask[stripe][mb] = stripe == 0 || stripe == stripes - 1 || mb == 0 || mb == 79;
+  endfunction
+
+  // Runs of two to five adjacent masked MBs, separated by transform MBs.
+  function automatic void mask_adjacent(int stripes);
+    for (int stripe = 0; stripe < stripes; stripe++)
+      for (int mb = 0; mb < 80; mb++)
+        mask[stripe][mb] = (mb % 8) < 2 + (stripe + mb / 8) % 4;
+  endfunction
+
+  // MB 79 and the next stripe's MB 0 on opposite paths, alternating in both orders.
+  function automatic void mask_stripe_ends(int stripes, int unsigned seed);
+    mask_random(stripes, 50, seed);
+    for (int stripe = 0; stripe < stripes; stripe++) begin
+      mask[stripe][79] = stripe % 2 == 0;
+      mask[stripe][0] = stripe % 2 == 0;
+    end
+  endfunction
+
+  // PORT WORDS
+  function automatic int unsigned mask_word_of(int stripe, int index, int unsigned unused_bits);
+    int unsigned word = 0;
+    for (int bit_index = 0; bit_index < 32; bit_index++)
+      if (32 * index + bit_index < 80)
+        word[bit_index] = mask[stripe][32 * index + bit_index];
+      else
+        word[bit_index] = unused_bits[bit_index];
+    return word;
+  endfunction
+
+  function automatic logic [15:0] pixel_word(int line, int column);
+    byte unsigned chroma = column % 2 == 0 ? pic_cb[line][column / 2] : pic_cr[line][column / 2];
+    return {chroma, pic_y[line][column]};
+  endfunction
+
+endpackage
