@@ -1,6 +1,7 @@
 include tools/tools.mk
 
-.PHONY: all synth floorplan place cts route final views ci-flow flow-check check-cases eqcheck image clean FORCE
+.PHONY: all synth floorplan place cts route final views ci-flow flow-check check-cases eqcheck image clean FORCE \
+        unit bench ci signoff
 all: final
 
 # SETTINGS
@@ -178,6 +179,27 @@ check-cases:
 # EQUIVALENCE
 eqcheck: $(RESULTS)/3_place.odb
 	VENC_EQUIV_DIR=$(BUILD)/eqcheck VENC_PLACED=$(RESULTS)/3_place.odb $(EQUIV_RUN)
+
+# UNIT TESTS
+include $(wildcard tests/unit/*/unit.mk)
+
+unit: unit-predict unit-transform unit-output unit-linestore unit-control
+
+# PROJECT CHECKS
+-include checks.mk
+
+# TESTBENCH AND SIGN-OFF
+# Each partial run gets a folder of its own, since a run empties its folder.
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench -j 4 --out $(BUILD)/signoff-bench
+
+ci:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j 8 --out $(BUILD)/signoff-ci
+	$(MAKE) ci-flow
+	$(MAKE) check-cases
+
+signoff: final
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS)
 
 clean:
 	rm -rf $(BUILD)

@@ -185,7 +185,6 @@ module tb_linestore_env #(
   );
 
   for (genvar b = 0; b < 5; b++) begin : g_bank
-    logic [63:0] macro_dout;
 
     venc_sram_1p u_bank (
       .clk           (clk),
@@ -205,8 +204,7 @@ module tb_linestore_env #(
       .bist_din      (64'd0),
       .bist_bm       (64'd0),
       .test_clock_on (1'b0),
-      .men_block     (1'b0),
-      .macro_dout    (macro_dout)
+      .men_block     (1'b0)
     );
   end
 

@@ -433,7 +433,6 @@ module tb_output;
   logic [8:0]  rbuf_addr;
   logic [63:0] rbuf_din;
   logic [63:0] rbuf_dout;
-  logic [63:0] rbuf_macro_dout;
   logic        out_valid;
   logic        out_eof;
   logic [31:0] out_data;
@@ -490,8 +489,7 @@ module tb_output;
     .bist_din      (64'd0),
     .bist_bm       (64'd0),
     .test_clock_on (1'b0),
-    .men_block     (1'b0),
-    .macro_dout    (rbuf_macro_dout)
+    .men_block     (1'b0)
   );
 
   // The source plays the packer: once almost_full is seen it may still send up to 9 words
