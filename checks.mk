@@ -1,0 +1,202 @@
+.PHONY: check-own check-scan check-xprop check-gating check-insertion check-utilization check-power \
+        check-multipliers check-snapshot check-own-cases check-scan-bad check-xprop-bad check-gating-bad \
+        check-insertion-bad check-utilization-bad check-power-bad check-multipliers-bad
+
+ifeq ($(BUILD),)
+$(error checks.mk must be included after the settings of the Makefile)
+endif
+
+# INPUTS
+# The checks read what the flow left in the build folder and never start the
+# flow, so a missing result fails its check.
+CHECK_DIR = $(BUILD)/checks
+CHECK_FINAL = $(CHECK_DIR)/final
+CHECK_NETLIST = $(CHECK_FINAL)/6_final.v
+CHECK_ODB = $(CHECK_FINAL)/6_final.odb
+CHECK_SPEF = $(CHECK_FINAL)/6_final.spef
+CHECK_FLOORPLAN = $(RESULTS)/2_floorplan.odb
+CHECK_SDC = $(SDC_FUNC)
+CHECK_SNAPSHOT = check-snapshot
+CHECK_ACTIVITY = $(CHECK_DIR)/activity
+CHECK_MASKED_ACTIVITY = $(CHECK_DIR)/masked/masked.act
+CHECK_XPROP_RTL = $(RTL_FILES)
+CHECK_LEFS = $(VENC_TECH_LEF) $(VENC_CELL_LEFS) $(VENC_MACRO_LEFS)
+
+# LIMITS OF THE SPECIFICATION
+CHECK_GATED_MIN = 90
+CHECK_INSERTION_MAX = 2.7
+CHECK_UTILIZATION = 0.54
+CHECK_IDLE_MAX = 15
+CHECK_PACED_MAX = 70
+
+# The floorplan rounds the core to whole rows and sites, which moves the
+# starting utilization by a few tenths of a point.
+CHECK_UTILIZATION_TOLERANCE = 1.0
+
+# LIBRARIES AND MODELS
+CHECK_SLOW_LIBS = $(VENC_CELL_LIBS) $(VENC_MACRO_LIBS)
+CHECK_TYPICAL_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+  $(foreach macro,$(SRAM_1P) $(SRAM_2P),$(SRAM_DIR)/lib/$(macro)_typ_1p20V_25C.lib)
+CHECK_CELL_MODELS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+CHECK_MODELS = $(CHECK_CELL_MODELS)/sg13g2_stdcell.v $(CHECK_CELL_MODELS)/sg13g2_udp.v \
+  $(SRAM_DIR)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v $(SRAM_DIR)/verilog/$(SRAM_1P).v \
+  $(SRAM_DIR)/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v $(SRAM_DIR)/verilog/$(SRAM_2P).v
+CHECK_BENCH = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+CHECK_SIM = $(SIM) +define+FUNCTIONAL -nospecify
+
+# Lane operand registers, by name below the top
+CHECK_LANE_OPERANDS = ^u_dct\.g_lane\[[0-9]+\]\.u_lane\.operand_
+
+# A step writes its log, shows the lines that carry a verdict or an error, and
+# keeps its exit status.
+define check_step
+	$(1) > $(2) 2>&1; status=$$?; grep -E '^ |PASS|FAIL|[Ee]rror' $(2) | grep -v -i warning | tail -n 40; exit $$status
+endef
+
+# The activity option of the simulator must be set before a run can record.
+define check_activity_option
+	@test -n '$(strip $(call SIM_ACTIVITY,file,scope,0))' || \
+	  { echo "FAIL $(1): SIM_ACTIVITY, the simulator's activity option, is not set in tools/tools.mk"; exit 1; }
+endef
+
+check-own: check-scan check-xprop check-gating check-insertion check-utilization check-power check-multipliers
+
+# SNAPSHOT OF THE ROUTED RESULTS
+# The flow may be rewriting its results, so the checks work on copies of one
+# finished run: the three files must come from one finishing step and must
+# not change while they are copied.
+CHECK_FINAL_FILES = 6_final.v 6_final.odb 6_final.spef
+
+check-snapshot:
+	@mkdir -p $(CHECK_FINAL)
+	@for file in $(CHECK_FINAL_FILES); do test -s $(RESULTS)/$$file || \
+	  { echo "FAIL snapshot: $(RESULTS)/$$file is missing, the flow has not reached the end"; exit 1; }; done
+	@times=$$(stat -c %Y $(addprefix $(RESULTS)/,$(CHECK_FINAL_FILES)) | sort -n); \
+	  test $$(( $$(echo "$$times" | tail -n 1) - $$(echo "$$times" | head -n 1) )) -le 300 || \
+	  { echo "FAIL snapshot: the routed database, netlist and parasitics come from different runs"; exit 1; }
+	@cp -p $(addprefix $(RESULTS)/,$(CHECK_FINAL_FILES)) $(CHECK_FINAL)/
+	@for file in $(CHECK_FINAL_FILES); do cmp -s $(RESULTS)/$$file $(CHECK_FINAL)/$$file || \
+	  { echo "FAIL snapshot: $$file changed while it was copied"; exit 1; }; done
+	@echo "snapshot of the routed results from $$(stat -c %y $(RESULTS)/6_final.odb | cut -c1-19)"
+
+# SCAN SHIFT
+# The chains are traced in the netlist from each scan input, then shifted in
+# a gate-level simulation with scan_en and test_mode at 1.
+check-scan: $(CHECK_SNAPSHOT)
+	@mkdir -p $(CHECK_DIR)/scan
+	@$(call check_step,python3 scripts/checks/scan_chains.py --netlist $(CHECK_NETLIST) \
+	  $(addprefix --lib ,$(CHECK_TYPICAL_LIBS)) --include $(CHECK_DIR)/scan/scan_chains.svh,$(CHECK_DIR)/scan/chains.log)
+	@$(call check_step,$(CHECK_SIM) -I$(CHECK_DIR)/scan --top scan_tb tests/checks/scan_tb.sv \
+	  $(CHECK_NETLIST) $(CHECK_MODELS),$(CHECK_DIR)/scan/scan.log)
+	@grep -q '^PASS scan' $(CHECK_DIR)/scan/scan.log
+
+# UNKNOWN CONTROL OUTPUTS
+check-xprop:
+	@mkdir -p $(CHECK_DIR)/xprop
+	@$(call check_step,$(CHECK_SIM) -Itests/checks --top xprop_tb tests/checks/xprop_tb.sv \
+	  $(CHECK_XPROP_RTL) $(CHECK_MODELS),$(CHECK_DIR)/xprop/xprop.log)
+	@grep -q '^PASS xprop' $(CHECK_DIR)/xprop/xprop.log
+
+# CLOCK GATING
+check-gating: $(CHECK_SNAPSHOT)
+	@python3 scripts/checks/gating.py --netlist $(CHECK_NETLIST) $(addprefix --lib ,$(CHECK_TYPICAL_LIBS)) \
+	  --minimum $(CHECK_GATED_MIN)
+
+# CLOCK INSERTION DELAY
+check-insertion: $(CHECK_SNAPSHOT)
+	@mkdir -p $(CHECK_DIR)/insertion
+	@$(call check_step,VENC_DESIGN=$(CHECK_ODB) VENC_LIBS="$(CHECK_SLOW_LIBS)" VENC_SDC=$(CHECK_SDC) \
+	  VENC_SPEF=$(CHECK_SPEF) VENC_REPORT_DIR=$(CHECK_DIR)/insertion VENC_INSERTION_LIMIT=$(CHECK_INSERTION_MAX) \
+	  $(PNR) scripts/checks/insertion.tcl,$(CHECK_DIR)/insertion/insertion.log)
+
+# UTILIZATION
+# The floorplan is held to the starting target, and the routed layout is reported.
+check-utilization: $(CHECK_SNAPSHOT)
+	@mkdir -p $(CHECK_DIR)/utilization
+	@$(call check_step,VENC_STAGE=floorplan VENC_DESIGN=$(CHECK_FLOORPLAN) VENC_LEFS="$(CHECK_LEFS)" \
+	  VENC_UTILIZATION=$(CHECK_UTILIZATION) VENC_UTILIZATION_TOLERANCE=$(CHECK_UTILIZATION_TOLERANCE) \
+	  $(PNR) scripts/checks/utilization.tcl,$(CHECK_DIR)/utilization/floorplan.log)
+	@$(call check_step,VENC_STAGE=routed VENC_DESIGN=$(CHECK_ODB) VENC_LEFS="$(CHECK_LEFS)" \
+	  VENC_UTILIZATION=$(CHECK_UTILIZATION) $(PNR) scripts/checks/utilization.tcl,$(CHECK_DIR)/utilization/routed.log)
+
+# ACTIVITY OF THE BENCH ON THE ROUTED NETLIST
+# Each run goes twice: once plain, for its verdict and its window, and once
+# recording the activity of that window only.
+CHECK_WINDOW_workload = first_sample_ns last_sample_ns
+CHECK_WINDOW_paced = first_sample_ns last_sample_ns
+CHECK_WINDOW_idle = idle_start_ns idle_end_ns
+
+$(CHECK_DIR)/activity/%.act: $(CHECK_SNAPSHOT) FORCE
+	$(call check_activity_option,power)
+	@mkdir -p $(dir $@)
+	@python3 scripts/checks/bench_activity.py --run $* \
+	  --from-figure $(word 1,$(CHECK_WINDOW_$*)) --to-figure $(word 2,$(CHECK_WINDOW_$*)) \
+	  --bench '$(CHECK_SIM) -Imodel --top venc_tb $(CHECK_NETLIST) $(CHECK_MODELS) $(CHECK_BENCH) +test=$*' \
+	  --window '--top activity_window tests/checks/activity_window.sv $(call SIM_ACTIVITY,$@,venc_tb.dut,@FROM_PS@) +window_end_ns=@TO_NS@' \
+	  --activity $@ --log $(basename $@)
+
+# STANDARD-CELL POWER
+check-power: $(CHECK_SNAPSHOT) $(addprefix $(CHECK_ACTIVITY)/,workload.act paced.act idle.act)
+	@mkdir -p $(CHECK_DIR)/power
+	@for run in workload paced idle; do \
+	  python3 scripts/checks/saif_pins.py --netlist $(CHECK_NETLIST) --activity $(CHECK_ACTIVITY)/$$run.act \
+	    --scope venc_tb.dut --output $(CHECK_DIR)/power/$$run.saif > $(CHECK_DIR)/power/$$run.pins.log || \
+	    { cat $(CHECK_DIR)/power/$$run.pins.log; exit 1; }; done
+	@$(call check_step,VENC_DESIGN=$(CHECK_ODB) VENC_LIBS="$(CHECK_TYPICAL_LIBS)" VENC_SDC=$(CHECK_SDC) \
+	  VENC_SPEF=$(CHECK_SPEF) VENC_SCOPE=venc_tb/dut VENC_REPORT_DIR=$(CHECK_DIR)/power \
+	  VENC_RUNS="$(foreach run,workload paced idle,$(run) $(CHECK_DIR)/power/$(run).saif)" \
+	  VENC_IDLE_LIMIT=$(CHECK_IDLE_MAX) VENC_PACED_LIMIT=$(CHECK_PACED_MAX) $(PNR) scripts/checks/power.tcl,$(CHECK_DIR)/power/power.log)
+
+# LANE MULTIPLIERS AT REST
+# The idle run of the bench on the routed netlist, and one all-masked stripe
+# on the RTL. The harness's resets end before the window starts at 200 ns.
+$(CHECK_DIR)/masked/masked.act: FORCE
+	$(call check_activity_option,multipliers)
+	@mkdir -p $(dir $@)
+	@$(call check_step,$(CHECK_SIM) -Itests/checks --top masked_tb tests/checks/masked_tb.sv $(RTL_FILES) \
+	  $(CHECK_MODELS) $(call SIM_ACTIVITY,$@,masked_tb.dut.u_dct,200000),$(CHECK_DIR)/masked/masked.log)
+
+check-multipliers: $(CHECK_SNAPSHOT) $(CHECK_ACTIVITY)/idle.act $(CHECK_MASKED_ACTIVITY)
+	@python3 scripts/checks/toggles.py --name "multipliers, idle run" --activity $(CHECK_ACTIVITY)/idle.act \
+	  --scope venc_tb.dut --netlist $(CHECK_NETLIST) --registers '$(CHECK_LANE_OPERANDS)'; idle=$$?; \
+	python3 scripts/checks/toggles.py --name "multipliers, all-masked stripe" --activity $(CHECK_MASKED_ACTIVITY) \
+	  --scope masked_tb.dut --registers '$(CHECK_LANE_OPERANDS)'; masked=$$?; \
+	test $$idle -eq 0 && test $$masked -eq 0
+
+# FAILING CASES
+# Each check must fail on a bad input. A case runs the check's own target
+# with its inputs replaced and passes only when the check fails.
+CHECK_CASE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) CHECK_SNAPSHOT= CHECK_DIR=$(BUILD)/checks-cases
+
+define check_fails
+	@echo "$(1) on a bad input:"
+	@if $(CHECK_CASE) $(1) $(2); then echo "$(1) passed a bad input"; exit 1; else echo "$(1) failed as it must"; fi
+endef
+
+check-own-cases: check-scan-bad check-xprop-bad check-gating-bad check-insertion-bad check-utilization-bad \
+                 check-power-bad check-multipliers-bad
+
+check-scan-bad:
+	$(call check_fails,check-scan,CHECK_NETLIST=tests/cases/scan_broken_chain.v)
+
+check-xprop-bad:
+	$(call check_fails,check-xprop,CHECK_XPROP_RTL=tests/cases/xprop_unreset_venc.sv)
+
+check-gating-bad:
+	$(call check_fails,check-gating,CHECK_NETLIST=tests/cases/gating_free_clock.v)
+
+check-insertion-bad:
+	$(call check_fails,check-insertion,CHECK_ODB=tests/cases/insertion_long_clock.v \
+	  CHECK_SPEF=tests/cases/insertion_long_clock.spef CHECK_SDC=tests/cases/insertion_long_clock.sdc)
+
+check-utilization-bad:
+	$(call check_fails,check-utilization,CHECK_FLOORPLAN=tests/cases/utilization_crowded.def \
+	  CHECK_ODB=tests/cases/utilization_crowded.def)
+
+check-power-bad:
+	$(call check_fails,check-power,CHECK_NETLIST=tests/cases/power_busy_idle.v CHECK_ODB=tests/cases/power_busy_idle.v \
+	  CHECK_SPEF=tests/cases/power_busy_idle.spef CHECK_SDC=tests/cases/power_busy_idle.sdc CHECK_ACTIVITY=tests/cases/power_busy_idle)
+
+check-multipliers-bad:
+	$(call check_fails,check-multipliers,CHECK_NETLIST=tests/cases/power_busy_idle.v CHECK_ACTIVITY=tests/cases/power_busy_idle \
+	  CHECK_MASKED_ACTIVITY=tests/cases/multipliers_masked_busy.act)

@@ -1,0 +1,51 @@
+# A layout from its database or DEF, or a netlist alone, with its cell libraries.
+proc read_design {path libraries lefs} {
+  foreach library $libraries {
+    read_liberty $library
+  }
+  if {![file exists $path]} {
+    puts "FAIL $::check_name: $path is missing, the flow has not written it"
+    exit 1
+  }
+  switch [file extension $path] {
+    .odb {
+      read_db $path
+    }
+    .def {
+      foreach lef $lefs {
+        read_lef $lef
+      }
+      read_def $path
+    }
+    .v {
+      read_verilog $path
+      link_design venc
+    }
+    default {
+      puts "FAIL $::check_name: cannot read $path"
+      exit 1
+    }
+  }
+}
+
+# Every driver must have its extracted parasitics, or delays and loads are guesses.
+proc read_parasitics {path report} {
+  if {![file exists $path]} {
+    puts "FAIL $::check_name: $path is missing, the flow has not written it"
+    exit 1
+  }
+  read_spef $path
+  report_parasitic_annotation > $report
+  set channel [open $report]
+  set text [read $channel]
+  close $channel
+  if {![regexp {Found (\d+) unannotated drivers} $text -> unannotated] ||
+      ![regexp {Found (\d+) partially unannotated drivers} $text -> partial]} {
+    puts "FAIL $::check_name: cannot read the parasitics report $report"
+    exit 1
+  }
+  if {$unannotated + $partial > 0} {
+    puts "FAIL $::check_name: $unannotated drivers without parasitics and $partial with some missing in $path"
+    exit 1
+  }
+}

@@ -1,0 +1,48 @@
+import argparse
+
+from netlist import CheckError, Design, fail
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--netlist", required=True)
+    parser.add_argument("--lib", action="append", required=True)
+    parser.add_argument("--minimum", type=float, required=True, help="share of gated flops, in percent")
+    arguments = parser.parse_args()
+
+    try:
+        design = Design(arguments.netlist, arguments.lib)
+    except CheckError as error:
+        fail(f"gating: {error}")
+
+    # CLOCK PATH OF EACH FLOP
+    counts = {}
+    untraced = []
+    for flop in design.flops():
+        clock_pins = design.cell(flop).clock_pins
+        if len(clock_pins) != 1:
+            fail(f"gating: {flop.name} ({flop.cell}) has {len(clock_pins)} clock pins")
+        port, gates = design.clock_source(flop, next(iter(clock_pins)))
+        if port is None:
+            untraced.append(flop.name)
+            continue
+        total, gated, levels = counts.get(port, (0, 0, 0))
+        counts[port] = (total + 1, gated + (1 if gates else 0), max(levels, len(gates)))
+    if untraced:
+        fail(f"gating: {len(untraced)} flops have a clock that reaches no clock port, first {untraced[:3]}")
+    if not counts:
+        fail("gating: no flop in the netlist")
+
+    for port, (total, gated, levels) in sorted(counts.items()):
+        print(f"  {port}: {gated} of {total} flops behind a clock gate, up to {levels} gates deep")
+    total = sum(value[0] for value in counts.values())
+    gated = sum(value[1] for value in counts.values())
+    share = 100.0 * gated / total
+    verdict = "PASS" if share >= arguments.minimum else "FAIL"
+    print(f"{verdict} gating: {share:.1f}% of {total} flops behind a clock gate (at least {arguments.minimum:.0f}%)")
+    if verdict == "FAIL":
+        raise SystemExit(1)
+
+
+if __name__ == "__main__":
+    main()
