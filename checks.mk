@@ -165,12 +165,19 @@ check-multipliers: $(CHECK_SNAPSHOT) $(CHECK_ACTIVITY)/idle.act $(CHECK_MASKED_A
 
 # FAILING CASES
 # Each check must fail on a bad input. A case runs the check's own target
-# with its inputs replaced and passes only when the check fails.
+# with its inputs replaced, and passes only when the check ends on its own
+# FAIL verdict rather than on an error of the run.
 CHECK_CASE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) CHECK_SNAPSHOT= CHECK_DIR=$(BUILD)/checks-cases
 
 define check_fails
+	@mkdir -p $(BUILD)/checks-cases
 	@echo "$(1) on a bad input:"
-	@if $(CHECK_CASE) $(1) $(2); then echo "$(1) passed a bad input"; exit 1; else echo "$(1) failed as it must"; fi
+	@if $(CHECK_CASE) $(1) $(2) > $(BUILD)/checks-cases/$(1).log 2>&1; then \
+	  cat $(BUILD)/checks-cases/$(1).log; echo "$(1) passed a bad input"; exit 1; fi
+	@grep -E '^ |FAIL' $(BUILD)/checks-cases/$(1).log
+	@grep -q 'FAIL $(patsubst check-%,%,$(1))' $(BUILD)/checks-cases/$(1).log || \
+	  { echo "$(1) stopped without its verdict"; exit 1; }
+	@echo "$(1) failed as it must"
 endef
 
 check-own-cases: check-scan-bad check-xprop-bad check-gating-bad check-insertion-bad check-utilization-bad \

@@ -16,7 +16,7 @@ def main():
         netlist = read_verilog(arguments.netlist)
         duration, nets = saif.read(arguments.activity)
     except CheckError as error:
-        fail(str(error))
+        fail(f"power: {error}")
     prefix = arguments.scope + "."
     activity = {name[len(prefix):]: values for name, values in nets.items() if name.startswith(prefix)}
 
@@ -71,7 +71,7 @@ def main():
 
     print(f"{pins} pins and {len(netlist.ports)} ports over {duration} ps, {len(missing)} without activity")
     if missing:
-        fail(f"{len(missing)} pins have no activity, first {missing[:3]}")
+        fail(f"power: {len(missing)} pins have no activity, first {missing[:3]}")
 
 
 if __name__ == "__main__":

@@ -59,13 +59,13 @@ def main():
     try:
         design = Design(arguments.netlist, arguments.lib)
     except CheckError as error:
-        fail(str(error))
+        fail(f"scan: {error}")
 
     # CHAINS
     indices = sorted(int(m.group(1)) for p in design.netlist.ports if (m := re.fullmatch(r"scan_in\[(\d+)\]", p)))
     outputs = sorted(int(m.group(1)) for p in design.netlist.ports if (m := re.fullmatch(r"scan_out\[(\d+)\]", p)))
     if not indices or indices != outputs or indices != list(range(len(indices))):
-        fail(f"scan ports do not pair up: inputs {indices}, outputs {outputs}")
+        fail(f"scan: scan ports do not pair up: inputs {indices}, outputs {outputs}")
 
     chains = []
     problems = []
@@ -73,7 +73,7 @@ def main():
         try:
             flops, inversions = trace(design, index)
         except CheckError as error:
-            fail(str(error))
+            fail(f"scan: {error}")
         clocks = set()
         for flop in flops:
             port, _ = design.clock_source(flop, "CLK")
@@ -107,7 +107,7 @@ def main():
         include.write("localparam string CLOCK [CHAINS] = '{" + ", ".join(f'"{clock}"' for _, _, clock in chains) + "};\n")
 
     if problems:
-        fail("; ".join(problems))
+        fail("scan: " + "; ".join(problems))
 
 
 if __name__ == "__main__":
