@@ -1,12 +1,12 @@
 // Self-checking top-level testbench of the encoder against the reference model.
 module venc_tb;
 
+  timeunit 1ns;
+  timeprecision 1ps;
+
   import venc_model_pkg::*;
   import venc_cases_pkg::*;
   import venc_tb_pkg::*;
-
-  timeunit 1ns;
-  timeprecision 1ps;
 
   // REGISTER MAP
   localparam logic [11:0] REG_ID = 12'h000;
@@ -138,6 +138,7 @@ module venc_tb;
   bit failed = 1'b0;
   string first_failure = "";
   int frame_number = 0;
+  longint refused_cycles = 0;
 
   always @(posedge clk)
     cycle <= cycle + 1;
@@ -333,7 +334,6 @@ module venc_tb;
   realtime first_pixel_time = 0;
   realtime last_pixel_time = 0;
   longint pixel_stall_cycles = 0;
-  longint refused_cycles = 0;
   bit count_stalls = 1'b0;
   int hold_run = 0;
   int hold_lengths[int];
@@ -767,33 +767,36 @@ module venc_tb;
   endtask
 
   // STARTUP
-  task automatic start_up();
+  // Both resets are held from power-up for their shortest joint length. With
+  // random_inputs the test and APB inputs toggle meanwhile, and no port may
+  // answer while its logic is in reset.
+  task automatic start_up(bit random_inputs);
     rst_n = 1'b0;
     apb_presetn = 1'b0;
-    #(CORE_RESET_LENGTH);
+    if (random_inputs) begin
+      repeat (2)
+        @(posedge clk);
+      @(posedge apb_pclk);
+      while ($realtime < CORE_RESET_LENGTH - period_ns) begin
+        @(posedge clk);
+        if ({pix_ready, msk_ready, out_valid, apb_pready, apb_pslverr} !== '0 || apb_prdata !== '0)
+          fail("a port answers during reset");
+        #(DRIVE_SKEW);
+        {tst_sel, tst_addr, tst_men, tst_wen, tst_ren} = $urandom();
+        tst_din = {$urandom(), $urandom()};
+        tst_bm = {$urandom(), $urandom()};
+        tst_en = $urandom_range(0, 1);
+        {apb_psel, apb_penable, apb_pwrite, apb_paddr} = $urandom();
+        apb_pwdata = $urandom();
+      end
+      {tst_en, tst_sel, tst_addr, tst_men, tst_wen, tst_ren, tst_din, tst_bm} = '0;
+      {apb_psel, apb_penable, apb_pwrite, apb_paddr, apb_pwdata} = '0;
+    end
+    #(CORE_RESET_LENGTH - $realtime);
     monitor_on = 1'b1;
     rst_n = 1'b1;
     apb_presetn = 1'b1;
     reg_check(REG_ID, ID_VALUE);
-  endtask
-
-  // Inputs toggle at random with both resets released, before the first reset.
-  task automatic random_start();
-    rst_n = 1'b1;
-    apb_presetn = 1'b1;
-    repeat (40) begin
-      @(posedge clk);
-      #(DRIVE_SKEW);
-      {tst_sel, tst_addr, tst_men, tst_wen, tst_ren} = $urandom();
-      tst_din = {$urandom(), $urandom()};
-      tst_bm = {$urandom(), $urandom()};
-      tst_en = $urandom_range(0, 1);
-      {apb_psel, apb_penable, apb_pwrite, apb_paddr} = $urandom();
-      apb_pwdata = $urandom();
-    end
-    {tst_en, tst_sel, tst_addr, tst_men, tst_wen, tst_ren, tst_din, tst_bm} = '0;
-    {apb_psel, apb_penable, apb_pwrite, apb_paddr, apb_pwdata} = '0;
-    #(period_ns * 0.37);
   endtask
 
   // WORKLOAD
@@ -1415,9 +1418,7 @@ module venc_tb;
     void'($urandom(seed));
     $display("test %s, seed %0d, clk period %0.3f ns", test_name, seed, period_ns);
     check_model();
-    if (test_name == "resets" || $test$plusargs("random_start"))
-      random_start();
-    start_up();
+    start_up(test_name == "resets");
     case (test_name)
       "workload": run_workload();
       "paced": run_paced();
