@@ -12,3 +12,6 @@ PNR = $(PNR_EXE) -no_splash -exit
 
 # EQUIVALENCE
 EQUIV_RUN = tools/eqcheck.sh
+
+# Switching activity as SAIF: $(call SIM_ACTIVITY,FILE,SCOPE,FROM_PS)
+SIM_ACTIVITY = --activity $(1) --activity-scope $(2) --activity-from $(3)
