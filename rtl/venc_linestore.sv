@@ -511,6 +511,7 @@ module venc_linestore
   logic [4:0]  wen_q;
   logic [4:0]  ren_q;
   logic [4:0][8:0] address_q;
+  logic [4:0][63:0] din_q;
 
   assign t_load = (phase_q == T_LOAD) & t_word_slot;
   assign p_load = (phase_q == P_LOAD) & p_word_slot;
@@ -552,11 +553,26 @@ module venc_linestore
     end
   end
 
+  // Write data get a register of their own in front of every bank, so each
+  // bank's DIN pins are driven from nearby. The intake's word stays in place
+  // from the load cycle until the write has been taken.
+  always_ff @(posedge unit_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      din_q <= '0;
+    end else begin
+      for (int b = 0; b < 5; b++) begin
+        if (step & w_request[b]) begin
+          din_q[b] <= word_data;
+        end
+      end
+    end
+  end
+
   assign bank_men = men_q & {5{step}};
   assign bank_wen = wen_q;
   assign bank_ren = ren_q;
   assign bank_addr = address_q;
-  assign bank_din = {5{word_data}};
+  assign bank_din = din_q;
 
   // READ CAPTURE
   // Captures follow the wrapper's own capture two clocks after the read, whatever advance does, because
