@@ -24,13 +24,3 @@ add_pdn_stripe -grid sram -layer Metal5 -width 2.2 -spacing 1.58 -pitch 37.8 -of
 add_pdn_connect -grid sram -layers {Metal4 Metal5}
 add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
 
-# BAND STRAPS
-# Metal5 straps run along both logic bands and the spine and tie the TopMetal1
-# straps together across them. They form a grid of their own, because the
-# grid generator takes Metal1 rails that no Metal5 strap covers for
-# unconnected channels when both layers are in one grid. Each strap lies over
-# the Metal1 rail of its own net, so that the via stacks from the rails to
-# TopMetal1 can meet it without a short.
-define_pdn_grid -name bands -voltage_domains CORE
-add_pdn_stripe -grid bands -layer Metal5 -width 2.2 -spacing 1.58 -pitch 37.8 -offset 2.68 -starts_with POWER
-add_pdn_connect -grid bands -layers {Metal5 TopMetal1}
