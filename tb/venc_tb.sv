@@ -984,6 +984,21 @@ module venc_tb;
     $display("samples per cycle %0.5f, input holds%s", samples_per_cycle(), hold_summary());
     if (pixel_stall_cycles > 2 * (settings.frame_stripes - 1))
       fail($sformatf("the input stalled for %0d cycles with the output always ready", pixel_stall_cycles));
+
+    // Every run and size of the AC tables, sizes 2 to 10 at the finest scale and size 1 at the coarsest
+    settings.frame_stripes = 1;
+    settings.scale_base = 1;
+    write_settings();
+    $display("run and size sweep: %0d of 288 placed", fill_run_size(0, 1, 2, 10));
+    mask_fill(1, 1'b0);
+    send_frame(make_frame("sizes 2 to 10"));
+    wait_drained();
+    settings.scale_base = 255;
+    write_settings();
+    $display("run and size sweep: %0d of 32 placed", fill_run_size(0, 255, 1, 1));
+    mask_fill(1, 1'b0);
+    send_frame(make_frame("size 1"));
+    wait_drained();
   endtask
 
   // SHORT FRAMES IN A ROW
@@ -1366,7 +1381,7 @@ module venc_tb;
     settings.near_base = 1;
     settings.scale_base = 0;
     settings.rate_level = 0;
-    settings.scale_step = 50;
+    settings.scale_step = 80;
     settings.force_near = 1'b1;
     write_settings();
     picture_mixed(3, 50);

@@ -3,6 +3,15 @@ package venc_cases_pkg;
 
   import venc_model_pkg::*;
 
+  // LOOP BOUNDS
+  // The block generators loop over variables rather than constants, because
+  // the simulator otherwise unrolls the nested loops and its build of the
+  // testbench grows past a gigabyte of C++.
+  int points = 8;
+  int stripe_mbs = 80;
+  int projection_rounds = 10;
+  int attempts = 4;
+
   // PSEUDO-RANDOM SOURCE
   int unsigned noise_state = 1;
 
@@ -108,8 +117,8 @@ package venc_cases_pkg;
 
   // Mean plus two DCT basis patterns, (v1, u1) and (v2, u2) in natural order.
   function automatic void put_basis_block(int stripe, int mb, int block, int mean, int v1, int u1, real weight1, int v2, int u2, real weight2);
-    for (int row = 0; row < 8; row++)
-      for (int column = 0; column < 8; column++)
+    for (int row = 0; row < points; row++)
+      for (int column = 0; column < points; column++)
         put_block_sample(stripe, mb, block, row, column, mean + $rtoi(weight1 * basis(v1, u1, row, column) + weight2 * basis(v2, u2, row, column) + 1000.5) - 1000);
   endfunction
 
@@ -119,14 +128,14 @@ package venc_cases_pkg;
   function automatic bit tail_block(int stripe, int mb, int block, int scale, int kind, int mean);
     int level[64];
     bit found;
-    for (int amplitude = 120; amplitude >= 8; amplitude -= 2) begin
+    for (int amplitude = 120; amplitude >= 4 * attempts; amplitude -= 2) begin
       if (kind == 0)
         put_basis_block(stripe, mb, block, mean, 7, 7, amplitude, 0, 0, 0.0);
       else
         put_basis_block(stripe, mb, block, mean, 0, 1, 12.0 + amplitude / 8, 7, 3, amplitude);
       transform_block(stripe, mb, block, scale, level);
       found = level[kind == 0 ? 63 : 49] != 0 && (kind == 0 || level[1] != 0);
-      for (int z = 1; z < 64; z++)
+      for (int z = 1; z < points * points; z++)
         if (level[z] != 0 && !(kind == 0 && z == 63) && !(kind == 1 && (z == 1 || z == 49)))
           found = 0;
       if (found)
@@ -139,7 +148,7 @@ package venc_cases_pkg;
   // runs shift by five MBs per stripe, so stripe ends see both orders.
   function automatic bit fill_tail(int stripes, int scale, int unsigned seed);
     for (int stripe = 0; stripe < stripes; stripe++)
-      for (int mb = 0; mb < 80; mb++)
+      for (int mb = 0; mb < stripe_mbs; mb++)
         if (((80 * stripe + mb + 5 * stripe) / 10) % 2 == 1)
           fill_region(PICTURE_NOISE, 8 * stripe, 8, 16 * mb, 16, seed + 80 * stripe + mb);
         else
@@ -147,6 +156,133 @@ package venc_cases_pkg;
             if (!tail_block(stripe, mb, block, scale, block % 2, 100 + 8 * ((mb + block) % 8)))
               return 0;
     return 1;
+  endfunction
+
+  // RUN AND SIZE SWEEP
+  // The orthonormal 8x8 DCT has the scale of the specification's coefficients.
+  real dct_weights[8][8];
+  bit dct_weights_ready = 1'b0;
+
+  function automatic real dct_weight(int frequency, int sample);
+    if (!dct_weights_ready) begin
+      for (int k = 0; k < points; k++)
+        for (int n = 0; n < points; n++)
+          dct_weights[k][n] = (k == 0 ? 0.35355339 : 0.5) * $cos((2 * n + 1) * k * PI / 16.0);
+      dct_weights_ready = 1'b1;
+    end
+    return dct_weights[frequency][sample];
+  endfunction
+
+  function automatic void dct_forward(input real pixels[8][8], output real coefficients[8][8]);
+    real rows[8][8];
+    for (int r = 0; r < points; r++)
+      for (int u = 0; u < points; u++) begin
+        rows[r][u] = 0.0;
+        for (int c = 0; c < points; c++)
+          rows[r][u] += dct_weight(u, c) * (pixels[r][c] - 128.0);
+      end
+    for (int v = 0; v < points; v++)
+      for (int u = 0; u < points; u++) begin
+        coefficients[v][u] = 0.0;
+        for (int r = 0; r < points; r++)
+          coefficients[v][u] += dct_weight(v, r) * rows[r][u];
+      end
+  endfunction
+
+  function automatic void dct_inverse(input real coefficients[8][8], output real pixels[8][8]);
+    real rows[8][8];
+    for (int r = 0; r < points; r++)
+      for (int u = 0; u < points; u++) begin
+        rows[r][u] = 0.0;
+        for (int v = 0; v < points; v++)
+          rows[r][u] += dct_weight(v, r) * coefficients[v][u];
+      end
+    for (int r = 0; r < points; r++)
+      for (int c = 0; c < points; c++) begin
+        pixels[r][c] = 128.0;
+        for (int u = 0; u < points; u++)
+          pixels[r][c] += dct_weight(u, c) * rows[r][u];
+        pixels[r][c] = pixels[r][c] < 0.0 ? 0.0 : pixels[r][c] > 255.0 ? 255.0 : pixels[r][c];
+      end
+  endfunction
+
+  function automatic int zigzag_step(int block, int scale, int index);
+    int position = TRANSFORM_ZIGZAG[index];
+    return transform_step(block < 2 ? TRANSFORM_LUMA_TABLE[position] : TRANSFORM_CHROMA_TABLE[position], scale);
+  endfunction
+
+  function automatic bit run_size_found(int level[64], int run, int size);
+    for (int z = 1; z <= run; z++)
+      if (level[z] != 0)
+        return 0;
+    return huffman_size(level[run + 1]) == size;
+  endfunction
+
+  // A block whose first nonzero AC level is at zigzag index run + 1 and has
+  // the given size category. Alternating projections keep the earlier
+  // coefficients at zero and the target at its magnitude within the pixel
+  // range. Further rounds then correct the levels that the integer transform
+  // of the model gives, since it differs from the real one by a level or so.
+  function automatic bit run_size_block(int stripe, int mb, int block, int scale, int run, int size);
+    int position = TRANSFORM_ZIGZAG[run + 1];
+    real target = zigzag_step(block, scale, run + 1) * (size == 1 ? 1.0 : 1.5 * (1 << (size - 1)));
+    real pixels[8][8];
+    real coefficients[8][8];
+    int level[64];
+
+    for (int attempt = 0; attempt < attempts; attempt++) begin
+      real sign = attempt % 2 == 0 ? 1.0 : -1.0;
+      real wanted = size >= 9 ? target * (1.0 + 0.1 * (attempt / 2)) : target;
+      for (int v = 0; v < points; v++)
+        for (int u = 0; u < points; u++)
+          coefficients[v][u] = 0.0;
+      coefficients[0][0] = 3.0 * attempt;
+      coefficients[position / 8][position % 8] = sign * wanted;
+      dct_inverse(coefficients, pixels);
+
+      // Sizes 9 and 10 may grow past their target, since they need more than
+      // the pixel range of one basis pattern.
+      for (int round = 0; round < 2 * projection_rounds; round++) begin
+        for (int r = 0; r < points; r++)
+          for (int c = 0; c < points; c++)
+            pixels[r][c] = $floor(pixels[r][c] + 0.5);
+        dct_forward(pixels, coefficients);
+        if (round >= projection_rounds) begin
+          for (int r = 0; r < points; r++)
+            for (int c = 0; c < points; c++)
+              put_block_sample(stripe, mb, block, r, c, $rtoi(pixels[r][c]));
+          transform_block(stripe, mb, block, scale, level);
+          if (run_size_found(level, run, size))
+            return 1;
+          for (int z = 1; z <= run; z++)
+            coefficients[TRANSFORM_ZIGZAG[z] / 8][TRANSFORM_ZIGZAG[z] % 8] -= level[z] * zigzag_step(block, scale, z);
+        end
+        else
+          for (int z = 1; z <= run; z++)
+            coefficients[TRANSFORM_ZIGZAG[z] / 8][TRANSFORM_ZIGZAG[z] % 8] = 0.0;
+        if (size < 9 || sign * coefficients[position / 8][position % 8] < wanted)
+          coefficients[position / 8][position % 8] = sign * wanted;
+        dct_inverse(coefficients, pixels);
+      end
+    end
+    return 0;
+  endfunction
+
+  // Every run from 0 to 15 with every size in a range, on the luma blocks and
+  // again on the chroma blocks of one stripe, over a gradient. Size 1 needs a
+  // coarse scale, since a level of 1 at a step of 1 is below the rounding of
+  // the pixels. Returns how many symbols were placed.
+  function automatic int fill_run_size(int stripe, int scale, int smallest, int largest);
+    int sizes = largest - smallest + 1;
+    int placed = 0;
+    fill_region(PICTURE_GRADIENT, 8 * stripe, 8, 0, WIDTH, 1);
+    for (int mb = 0; mb < stripe_mbs; mb++)
+      for (int block = 0; block < 4; block++) begin
+        int symbol = 2 * mb + block % 2;
+        if (symbol < 16 * sizes)
+          placed += run_size_block(stripe, mb, block, scale, symbol / sizes, smallest + symbol % sizes);
+      end
+    return placed;
   endfunction
 
   // MASKS
