@@ -560,7 +560,8 @@ module venc_tb;
     wait_config();
   endtask
 
-  // The core copy must hold every write within 4 apb_pclk plus 12 clk cycles.
+  // The core copy must hold every write within 4 apb_pclk plus 12 clk cycles,
+  // and the margin of 12 apb_pclk cycles covers the STATUS reads themselves.
   task automatic wait_config();
     logic [31:0] status;
     realtime start = $realtime;
@@ -599,12 +600,9 @@ module venc_tb;
   endtask
 
   // SRAM TEST PORT
-  int test_cycle = 0;
-
   task automatic test_next();
     @(posedge clk);
     #(DRIVE_SKEW);
-    test_cycle++;
   endtask
 
   // Entry ends at the start of cycle 3, the first in which an access can be presented.
@@ -613,7 +611,6 @@ module venc_tb;
     #(DRIVE_SKEW);
     core_down_begin();
     tst_en = 1'b1;
-    test_cycle = 0;
     repeat (3)
       test_next();
   endtask
@@ -1123,7 +1120,6 @@ module venc_tb;
     repeat (3)
       @(posedge clk);
     #(DRIVE_SKEW);
-    test_cycle = 0;
     repeat (3)
       test_next();
     test_read(2, 17, 64'h0123_4567_89AB_CDEF, "after a core reset");
@@ -1250,7 +1246,7 @@ module venc_tb;
     reg_check(REG_RATE_DRAIN, 55555);
     reg_check(REG_RATE_LEVEL, 16384);
     reg_check(REG_RATE_STEP, 16);
-    reg_check(REG_STATUS, 32'h2);
+    reg_check(REG_STATUS, 32'(1 << STATUS_BUSY));
     picture_mixed(1, 50);
     send_frame(make_frame("after an APB reset"));
     wait_drained();
@@ -1342,6 +1338,7 @@ module venc_tb;
     write_settings();
     ready_mode = READY_RANDOM;
     ready_percent = 20;
+    pixel_mode = PACE_RANDOM;
     picture_mixed(2, 60);
     frame = make_frame("counted");
     send_frame(frame);
@@ -1351,6 +1348,7 @@ module venc_tb;
       fail("STATUS.BUSY is 0 during a frame");
     wait_drained();
     ready_mode = READY_ALWAYS;
+    pixel_mode = PACE_FULL;
     reg_check(REG_STATUS, 0);
     reg_check(REG_FRAME_COUNT, 1);
     reg_check(REG_STRIPE_BITS, 32 * frame.stripe_words[1]);
@@ -1369,9 +1367,9 @@ module venc_tb;
     frame.sof_pixel = -1;
     send_frame(frame);
     wait_drained();
-    reg_check(REG_STATUS, 32'h1);
+    reg_check(REG_STATUS, 32'(1 << STATUS_SOF_ERROR));
     reg_write(REG_STATUS, 0);
-    reg_check(REG_STATUS, 32'h1);
+    reg_check(REG_STATUS, 32'(1 << STATUS_SOF_ERROR));
     reg_write(REG_STATUS, 1);
     reg_check(REG_STATUS, 0);
 
