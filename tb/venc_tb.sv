@@ -1342,7 +1342,7 @@ module venc_tb;
     picture_mixed(2, 60);
     frame = make_frame("counted");
     send_frame(frame);
-    wait_pixels(5000);
+    wait_pixels(12000);
     reg_read(REG_STATUS, data);
     if (!data[STATUS_BUSY])
       fail("STATUS.BUSY is 0 during a frame");
