@@ -194,7 +194,7 @@ bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench -j 4 --out $(BUILD)/signoff-bench
 
 ci:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j 8 --out $(BUILD)/signoff-ci
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out $(BUILD)/signoff-ci
 	$(MAKE) ci-flow
 	$(MAKE) check-cases
 

@@ -12,7 +12,7 @@ Outline and layers
 ========================  ===============================================
 item                      value
 ========================  ===============================================
-die                       2224.8 x 1712.3 um, width 1.3 times the height
+die                       2241.1 x 1723.7 um, width 1.3 times the height
 core                      10 um inside the die on every side
 routing layers            Metal2 to TopMetal1 for signals
 supply pins               vertical TopMetal1 straps, 4 um wide
@@ -45,8 +45,8 @@ Supply
 ------
 
 VDD and VSS come in on TopMetal1 straps at a pitch of 75.6 um, the two nets
-8 um apart. The block's Metal5 straps over the SRAM rows and along the logic
-bands join them, and Metal1 rails feed the standard cells.
+8 um apart. Metal5 straps over the SRAM rows join the macros' supply bars to
+them, and via stacks join them to the Metal1 rails of the standard cells.
 
 We assume that the chip runs horizontal TopMetal2 straps over the macro, one
 VDD and one VSS strap every 180 um, VDD at 45 um and VSS at 135 um above the
@@ -74,7 +74,7 @@ Test
 - Full scan: every flop is a scan flop, on eight chains. Chains 0 to 6 shift
   on ``clk`` and chain 7 on ``apb_pclk``. ``scan_en`` and ``test_mode`` are
   both 1 in shift mode, and both clocks then run at 25 MHz.
-- Chain lengths are 1,212 flops (chains 0 to 5), 1,211 (chain 6) and 153
+- Chain lengths are 1,258 flops (chains 0 to 5), 1,255 (chain 6) and 153
   (chain 7).
 - Every SRAM enable is held low while ``scan_en`` is 1. The SRAMs are tested
   through the SRAM test port as the interface description says.

@@ -120,6 +120,22 @@ restart at every stripe.
 .. include:: spec/output.rst
 .. include:: spec/control.rst
 
+Floorplan and RTL freeze
+------------------------
+
+The outline comes from the synthesized netlist of the frozen RTL: 893,519 um2
+of cells with scan flops and 1,146,983 um2 of SRAMs fill 54% of a core of
+2221.0 x 1701.0 um, inside a die of 2241.1 x 1723.7 um (1.3 times as wide as
+tall). The SRAMs lie in four rows of two, flush with the west and east core
+edges, with the logic in two bands between rows A and B and between rows C
+and D, and a spine between the west and east macros. The rows, orientations
+and pin edges are those of the plan, and ``doc/integration.rst`` gives the
+supply and pins.
+
+The RTL is frozen as of the commit that gave every line-store bank its own
+write-data register. A later RTL change needs a reason from a report, a
+review or a failing test, and its commit message names it.
+
 Internal interfaces
 -------------------
 

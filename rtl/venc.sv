@@ -476,7 +476,6 @@ module venc
   );
 
   assign ctx_a_dout = ctx_rd_data;
-  assign macro_dout = {rbuf_dout, rec_dout, bank_dout};
 
   venc_golomb u_golomb (
     .clk               (clk),
@@ -639,6 +638,9 @@ module venc
     .test_clock_on (test_clock_on),
     .men_block     (men_block)
   );
+
+  // SRAM TEST READ-BACK
+  assign macro_dout = {rbuf_dout, rec_dout, bank_dout};
 
   venc_ratectl u_ratectl (
     .clk             (clk),
