@@ -1,0 +1,80 @@
+# Finlay-VENC
+
+Finlay-VENC is the region-of-interest video encoder of an endoscope
+transmitter, built as one hard macro (`venc`) on IHP SG13G2. It takes
+1280x720 4:2:2 8-bit video and a tissue mask with one bit per 16x8 macroblock.
+Masked macroblocks are coded near-lossless in the style of JPEG-LS, the others
+with an 8x8 integer DCT and the standard Huffman tables, into one stream for a
+250 Mb/s link. It runs at 117.5 MHz, sustains one sample per cycle, and holds
+eight SRAMs and about 40,000 cells.
+
+![layout](runs/venc_layout.png)
+
+**The block is not signed off yet.** The open items are listed below and in
+`signoff/pending`.
+
+## Targets
+
+Figures are from run r09: the whole sign-off run on the layout of commit
+47e1ab5 and the project checks (`make check-own`) on the same layout. The
+record is `runs/r09_signoff.rst`.
+
+| target | limit | measured | status |
+|---|---|---|---|
+| core clock, slow corner 1.08 V 125 C, 5% OCV | 8.51 ns | setup slack +1.102 ns, hold slack +0.052 ns (both modes, three corners) | met |
+| clock insertion delay, slow corner | at most 2.7 ns | 2.348 ns (project check); sign-off's mean clock arrival 2.128 ns | met |
+| throughput, bench workload | at least 1.0 sample per cycle | 1.00003 | met |
+| flops behind a clock gate | at least 90% | 95.9% | met |
+| lane multipliers at rest without data | no toggles | 0 toggles (idle and all-masked runs) | met |
+| idle standard-cell power | at most 15% of full load | 21.3% (3.810 of 17.888 mW) | **open** |
+| 720p30 standard-cell power | at most 70% of full load | 56.6% (10.119 mW) | met |
+| static IR drop per rail | at most 3% | 0.046% (0.55 mV, fed at assumed TopMetal2 crossings) | met |
+| outline | 1.3:1, 54% starting utilization | 2241.1 x 1723.7 um, 54.0% at the floorplan | met |
+| layers | Metal1 to TopMetal1 | signals Metal2 to TopMetal1, supply pins on TopMetal1 | met |
+| DRC and LVS (kit decks) | clean | DRC clean, LVS clean (SRAMs as the kit's black boxes) | met |
+| RTL coverage | 90% of lines and branches | 87.5% of branches in r09; 98.7% of lines and 97.4% of branches with the bench of commit 21177c4 | met since 21177c4 |
+| transform lanes | 7 to 12 accepted | 8 (delivered) and 12 pass; 7 is refused | **open** |
+
+## Using it
+
+The project needs the `signoff` command, which is its sign-off, and the tools
+named in `tools/README.rst` (synthesis, the router, the simulator and the
+equivalence checker), with OpenROAD-flow-scripts and the IHP SG13G2 PDK.
+
+| command | what it does |
+|---|---|
+| `make ci` | the test command: testbench and mutants under sign-off, the flow through placement with its gates, equivalence and early sign-off, and the floorplan check's failing case |
+| `make unit` | unit testbenches of every unit against the reference model |
+| `make bench` | the top-level testbench under sign-off |
+| `make final` | synthesis to GDS, with the layout picture |
+| `make views` | hand-off views: GDS, LEF, netlist, Liberty and SPEF at the slow and fast corners, both SDC files |
+| `make signoff` | the layout, then the whole sign-off run |
+| `make check-own` | the project's own checks (scan shift, four-state reset, gating, insertion delay, utilization, power, multipliers) |
+
+Each stage of the layout is redone only when the content of its inputs
+changes. Keep `build/` as a link to a folder outside the checkout.
+
+## Documents
+
+- `doc/specification.rst`: the bit-exact specification, with its unit sections
+  in `doc/spec/`
+- `doc/interface.rst`: ports, registers, resets and the SRAM test port
+- `doc/design_review.rst`: the plan's review findings and the tests that cover them
+- `doc/integration.rst`: outline, pins, supply, clocks and test for chip integration
+- `runs/`: the run table (`runs/runs.csv`) and a record of each run that decided something
+
+## Open items
+
+- Idle power is 21.3% of full load against 15%. At idle every gate is closed,
+  but the clock tree up to the leaf gates and the few hundred flops that stay
+  on the free clock still switch. The fix needs fewer, earlier gates on the
+  idle paths, inside the 2.7 ns insertion limit.
+- The 7-lane transform is refused at elaboration, because it would need more
+  buffering than the lane it saves. The 8-lane build is delivered.
+- The rate controller decides two stripes late, which a second plan review
+  showed can stall the input when flat masked content turns detailed
+  (`doc/design_review.rst`, S2).
+- Five mutants of the r07 run survived and need better tests
+  (`runs/r08_full_signoff.rst`).
+- The band straps of Metal5 that the plan asks for were taken out after they
+  broke the TopVia1 spacing rule; the bands are fed from the TopMetal1 straps.
