@@ -44,7 +44,7 @@ First review
      - The SRAM test port breaks the macros' BIST_EN rule: no SRAM clock at idle, an access in the cycle before BIST_EN rises, BIST_EN toggling in scan shift, both CTX ports written at one address.
      - high
      - Two-step entry and exit with MEN and BIST_MEN low and the SRAM clock gates open first. MEN is low under ``scan_en``, BIST_MEN is decoded per macro and port, and the core restarts as after reset.
-     - bench ``sramtest`` (every macro and both CTX ports, at idle and mid-traffic); RTL assertions in the test unit; the scan shift simulation that checks MEN is not written yet
+     - bench ``sramtest`` (every macro and both CTX ports, at idle and mid-traffic); RTL assertions in the test unit; ``make check-scan`` (no MEN or BIST_MEN high in any shift cycle of the routed netlist)
    * - R6
      - Mask words 0 and 1 of stripe 40 accepted, then ``rst_n``. Word 2 is taken as word 0 of stripe 0, so every later MB goes to the wrong path.
      - medium
@@ -64,7 +64,7 @@ First review
      - About 6,400 scan flops take 0.41 mm2 alone, so the cell estimate and the core area are short.
      - medium
      - The first synthesis sets the planned size.
-     - first synthesis: 53,108 cells and 8,636 flops, with the unit table in the run records
+     - first synthesis: 53,108 cells and 8,636 flops; at the RTL freeze 39,923 cells and 8,956 flops (``build/venc/synth/units.txt`` lists each unit, run r09)
 
 Second review
 -------------
