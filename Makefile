@@ -1,6 +1,6 @@
 include tools/tools.mk
 
-.PHONY: all synth floorplan place cts route final views ci-flow flow-check check-cases eqcheck image clean FORCE \
+.PHONY: all synth floorplan place cts route final views ci-flow flow-check check-cases equivalence image clean FORCE \
         unit bench ci signoff
 all: final
 
@@ -161,7 +161,7 @@ views: $(RESULTS)/6_final.gds
 ci-flow: $(RESULTS)/3_place.odb
 	VENC_ODB=$(RESULTS)/3_place.odb VENC_SDC=$(SDC_FUNC) $(PNR) scripts/flow_gate.tcl
 	$(MAKE) flow-check
-	$(MAKE) eqcheck
+	$(MAKE) equivalence
 	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/3_place.def
 
 CHECK_SETTINGS = VENC_SDC=$(SDC_FUNC) VENC_ROUTING_TCL=flow/routing_layers.tcl \
@@ -177,8 +177,8 @@ check-cases:
 	  $(PNR) scripts/check_floorplan.tcl
 
 # EQUIVALENCE
-eqcheck: $(RESULTS)/3_place.odb
-	VENC_EQUIV_DIR=$(BUILD)/eqcheck VENC_PLACED=$(RESULTS)/3_place.odb $(EQUIV_RUN)
+equivalence: $(RESULTS)/3_place.odb
+	VENC_EQUIV_DIR=$(BUILD)/equivalence VENC_PLACED=$(RESULTS)/3_place.odb $(EQUIV_RUN)
 
 # UNIT TESTS
 include $(wildcard tests/unit/*/unit.mk)
