@@ -1,7 +1,7 @@
 include tools/tools.mk
 
 .PHONY: all synth floorplan place cts route final views ci-flow flow-check check-cases equivalence image clean FORCE \
-        unit bench ci signoff
+        unit bench ci signoff lanes
 all: final
 
 # SETTINGS
@@ -187,6 +187,25 @@ unit: unit-predict unit-transform unit-output unit-linestore unit-control
 
 # PROJECT CHECKS
 -include checks.mk
+
+# LANE COUNTS
+# The top-level testbench at 7, 8 and 12 transform lanes, workload and tail
+# runs. The 7-lane build is refused by the transform and stays a listed miss.
+LANES_CELLS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+LANES_SRAMS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+LANES_FILES = $(shell python3 -c "import json; d = json.load(open('design.json')); print(' '.join(d['files'] + d['bench']['files']))") \
+  $(LANES_CELLS)/sg13g2_udp.v $(LANES_CELLS)/sg13g2_stdcell.v \
+  $(foreach m,1P_core_behavioral_bm_bist 2P_core_behavioral_bm_bist_ideal 1P_512x64_c2_bm_bist 2P_256x32_c2_bm_bist,$(LANES_SRAMS)/RM_IHPSG13_$(m).v) \
+  tests/lanes/lanes_override.sv
+
+lanes:
+	@mkdir -p $(BUILD)/lanes
+	@failed=0; for lanes in 7 8 12; do for run in workload tail; do \
+	  log=$(BUILD)/lanes/$$lanes-$$run.log; \
+	  $(SIM) -nospecify +define+FUNCTIONAL +define+LANES=$$lanes -I model --timescale 1ns/1ps \
+	    --top venc_tb --top lanes_override $(LANES_FILES) +test=$$run +period_ns=8.51 > $$log 2>&1; \
+	  if tail -n 20 $$log | grep -q '^BENCH PASS'; then echo "PASS $$lanes lanes, $$run: $$(grep 'FIGURE samples_per_cycle' $$log)"; \
+	  else echo "FAIL $$lanes lanes, $$run: see $$log"; failed=1; fi; done; done; exit $$failed
 
 # TESTBENCH AND SIGN-OFF
 # Each partial run gets a folder of its own, since a run empties its folder.

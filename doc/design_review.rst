@@ -54,7 +54,7 @@ First review
      - Seven lanes take 73.1 cycles per block against 64 of input, so the two-block transpose buffer overflows within two MBs.
      - medium
      - Lanes are shared between the passes. Below 8 lanes a transform MB gets ceil(4P/8) slots of the schedule, the extra ones empty, and no credit enters the common hold.
-     - open: the transform refuses builds below 8 lanes, so the 7-lane runs are misses; 8 and 12 lanes pass the transform unit test
+     - ``make lanes`` (workload and tail runs of the bench at 7, 8 and 12 lanes): 8 and 12 pass at 1.00003 samples per cycle; open at 7 lanes, which the transform refuses
    * - R8
      - A block with AC49 = 1 after 47 zeros owes two ZRL codes and (15,1) in one cycle, 62 zeros then AC63 owes 59 bits, and the stripe header has no free cycle at full load.
      - medium
