@@ -8,3 +8,4 @@ r06,gds,38441,8636,95.7,0.883,0.0,0.019,,0,981057,band straps and row gap; one M
 r07,gds,38406,8636,95.7,0.603,0.0,0.038,,0,987850,skew bounded in the tree; clock arrival 2.28 ns; three SRAM input slews over their limit
 r08,signoff,38406,8636,95.7,0.603,0.0,0.038,,6952,987850,first whole sign-off on r07; crossings unlisted, LS4 write-data slew, TopVia1 spacing at the band straps, branch coverage 87.4%
 r09,signoff,39923,8956,95.9,1.102,0.0,0.052,,0,1019776,whole sign-off: 27 checks pass, coverage with the older bench fails; idle power 21.3% of full load
+r10,signoff,39923,8956,95.9,1.102,0.0,0.052,,0,1019776,whole sign-off PASS on the main line; project power check still fails at idle (21.3%)

@@ -10,14 +10,17 @@ eight SRAMs and about 40,000 cells.
 
 ![layout](runs/venc_layout.png)
 
-**The block is not signed off yet.** The open items are listed below and in
-`signoff/pending`.
+The sign-off command gives **SIGNOFF PASS** on the current layout (run r10,
+`runs/r10_signoff_pass.rst`). **The block is not signed off yet**, because the
+project's own idle-power check still fails; the open items are listed below
+and in `signoff/pending`.
 
 ## Targets
 
-Figures are from run r09: the whole sign-off run on the layout of commit
-47e1ab5 and the project checks (`make check-own`) on the same layout. The
-record is `runs/r09_signoff.rst`.
+Figures are from the whole sign-off run r10 (commit 513bccd) and the project
+checks (`make check-own`) of run r09 on the same layout, which is byte for
+byte the one of r10. The records are `runs/r09_signoff.rst` and
+`runs/r10_signoff_pass.rst`.
 
 | target | limit | measured | status |
 |---|---|---|---|
@@ -29,10 +32,10 @@ record is `runs/r09_signoff.rst`.
 | idle standard-cell power | at most 15% of full load | 21.3% (3.810 of 17.888 mW) | **open** |
 | 720p30 standard-cell power | at most 70% of full load | 56.6% (10.119 mW) | met |
 | static IR drop per rail | at most 3% | 0.046% (0.55 mV, fed at assumed TopMetal2 crossings) | met |
-| outline | 1.3:1, 54% starting utilization | 2241.1 x 1723.7 um, 54.0% at the floorplan | met |
+| outline | 1.3:1, 54% starting utilization | 2241.1 x 1723.7 um die, 53.6% at the floorplan, 57.4% after routing | met |
 | layers | Metal1 to TopMetal1 | signals Metal2 to TopMetal1, supply pins on TopMetal1 | met |
-| DRC and LVS (kit decks) | clean | DRC clean, LVS clean (SRAMs as the kit's black boxes) | met |
-| RTL coverage | 90% of lines and branches | 87.5% of branches in r09; 98.7% of lines and 97.4% of branches with the bench of commit 21177c4 | met since 21177c4 |
+| DRC and LVS (kit decks) | clean | DRC clean, LVS clean (SRAMs as the kit's black boxes), r10 | met |
+| RTL coverage | 90% of lines and branches | 98.7% of lines, 97.4% of branches (r10) | met |
 | transform lanes | 7 to 12 accepted | 8 (delivered) and 12 pass; 7 is refused | **open** |
 
 ## Using it
