@@ -70,3 +70,7 @@ load_ff = 15
 [[goal]]
 figure = "bench_samples_per_cycle"
 min = 1.0
+
+[[goal]]
+figure = "die_area_um2"
+max = 3863000
