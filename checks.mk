@@ -25,13 +25,8 @@ CHECK_LEFS = $(VENC_TECH_LEF) $(VENC_CELL_LEFS) $(VENC_MACRO_LEFS)
 # LIMITS OF THE SPECIFICATION
 CHECK_GATED_MIN = 90
 CHECK_INSERTION_MAX = 2.7
-CHECK_UTILIZATION = 0.54
 CHECK_IDLE_MAX = 15
 CHECK_PACED_MAX = 70
-
-# The floorplan rounds the core to whole rows and sites, which moves the
-# starting utilization by a few tenths of a point.
-CHECK_UTILIZATION_TOLERANCE = 1.0
 
 # LIBRARIES AND MODELS
 CHECK_SLOW_LIBS = $(VENC_CELL_LIBS) $(VENC_MACRO_LIBS)
@@ -110,14 +105,16 @@ check-insertion: $(CHECK_SNAPSHOT)
 	  $(PNR) scripts/checks/insertion.tcl,$(CHECK_DIR)/insertion/insertion.log)
 
 # UTILIZATION
-# The floorplan is held to the starting target, and the routed layout is reported.
+# The floorplan and the routed layout are held to the frozen outline, and their
+# utilization is reported.
+CHECK_OUTLINE = VENC_DIE_AREA="$(call config_value,VENC_DIE_AREA)" VENC_CORE_AREA="$(call config_value,VENC_CORE_AREA)"
+
 check-utilization: $(CHECK_SNAPSHOT)
 	@mkdir -p $(CHECK_DIR)/utilization
 	@$(call check_step,VENC_STAGE=floorplan VENC_DESIGN=$(CHECK_FLOORPLAN) VENC_LEFS="$(CHECK_LEFS)" \
-	  VENC_UTILIZATION=$(CHECK_UTILIZATION) VENC_UTILIZATION_TOLERANCE=$(CHECK_UTILIZATION_TOLERANCE) \
-	  $(PNR) scripts/checks/utilization.tcl,$(CHECK_DIR)/utilization/floorplan.log)
+	  $(CHECK_OUTLINE) $(PNR) scripts/checks/utilization.tcl,$(CHECK_DIR)/utilization/floorplan.log)
 	@$(call check_step,VENC_STAGE=routed VENC_DESIGN=$(CHECK_ODB) VENC_LEFS="$(CHECK_LEFS)" \
-	  VENC_UTILIZATION=$(CHECK_UTILIZATION) $(PNR) scripts/checks/utilization.tcl,$(CHECK_DIR)/utilization/routed.log)
+	  $(CHECK_OUTLINE) $(PNR) scripts/checks/utilization.tcl,$(CHECK_DIR)/utilization/routed.log)
 
 # ACTIVITY OF THE BENCH ON THE ROUTED NETLIST
 # Each run goes twice: once plain, for its verdict and its window, and once

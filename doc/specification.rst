@@ -123,10 +123,19 @@ restart at every stripe.
 Floorplan and RTL freeze
 ------------------------
 
-The outline comes from the synthesized netlist of the frozen RTL: 893,519 um2
-of cells with scan flops and 1,146,983 um2 of SRAMs fill 54% of a core of
-2221.0 x 1701.0 um, inside a die of 2241.1 x 1723.7 um (1.3 times as wide as
-tall). The SRAMs lie in four rows of two, flush with the west and east core
+The outline was sized from the synthesized netlist of the frozen RTL, where
+893,519 um2 of cells with scan flops and 1,146,983 um2 of SRAMs filled 54% of
+the core. It is fixed from then on, and the floorplan takes it from this
+table instead of deriving it from the netlist. Cells added since the freeze
+raise the utilization, not the die.
+
+=====================  ==========================================
+die                    2241.12 x 1723.68 um (3.863 mm2), 1.3 times as wide as tall
+core                   (10.08, 11.34) to (2231.04, 1712.34) um, 2220.96 x 1701.00 um
+utilization            53.55% at the floorplan, 57.35% after routing (run r10)
+=====================  ==========================================
+
+The SRAMs lie in four rows of two, flush with the west and east core
 edges, with the logic in two bands between rows A and B and between rows C
 and D, and a spine between the west and east macros. The rows, orientations
 and pin edges are those of the plan, and ``doc/integration.rst`` gives the

@@ -26,10 +26,11 @@ export ADDITIONAL_GDS = $(PLATFORM_DIR)/gds/$(VENC_SRAM_1P).gds $(VENC_SRAM_DIR)
 export CORNERS = slow fast
 
 # FLOORPLAN
-# The outline is derived from the netlist in floorplan_outline.tcl.
-export VENC_UTILIZATION = 0.54
-export VENC_ASPECT = 1.3
-export VENC_CORE_MARGIN = 10.0
+# The outline is frozen at the size that 54% starting utilization gave at the
+# RTL freeze, 1.3 times as wide as tall, with the core 10 um inside the die
+# rounded out to whole sites and rows. Cells added since raise the utilization.
+export VENC_DIE_AREA = 0 0 2241.12 1723.68
+export VENC_CORE_AREA = 10.08 11.34 2231.04 1712.34
 export VENC_MACRO_HALO = 10.0
 export VENC_ROW_GAP = 3.78
 export VENC_SCAN_MAP = sg13g2_dfrbp_1 sg13g2_sdfrbp_1 sg13g2_dfrbp_2 sg13g2_sdfrbp_2 \

@@ -1,3 +1,7 @@
+# OUTLINE
+set ::env(DIE_AREA) $::env(VENC_DIE_AREA)
+set ::env(CORE_AREA) $::env(VENC_CORE_AREA)
+
 # CELL AND MACRO AREA
 # Flops count at the area of the scan flop that replaces them after the
 # floorplan, so that the utilization holds for the netlist that is placed.
@@ -22,37 +26,7 @@ foreach inst [$block getInsts] {
   }
 }
 
-# OUTLINE
-# The die is VENC_ASPECT times as wide as it is tall, and the core inside the
-# margin holds cells and macros at VENC_UTILIZATION. The margins are rounded
-# up to whole sites and rows, and the core to whole sites and rows.
-foreach lib [$db getLibs] {
-  if {[$lib findSite $::env(PLACE_SITE)] ne "NULL"} {
-    set site [$lib findSite $::env(PLACE_SITE)]
-  }
-}
-set site_width [expr {double([$site getWidth]) / $dbu}]
-set row_height [expr {double([$site getHeight]) / $dbu}]
-set margin_x [expr {ceil($::env(VENC_CORE_MARGIN) / $site_width) * $site_width}]
-set margin_y [expr {ceil($::env(VENC_CORE_MARGIN) / $row_height) * $row_height}]
-
-set utilization $::env(VENC_UTILIZATION)
-set aspect $::env(VENC_ASPECT)
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-
-set b [expr {-2.0 * ($margin_x + $aspect * $margin_y)}]
-set c [expr {4.0 * $margin_x * $margin_y - $core_area}]
-set die_height [expr {(-$b + sqrt($b * $b - 4.0 * $aspect * $c)) / (2.0 * $aspect)}]
-
-set core_height [expr {round(($die_height - 2.0 * $margin_y) / $row_height) * $row_height}]
-set core_width [expr {round(($aspect * $die_height - 2.0 * $margin_x) / $site_width) * $site_width}]
-set die_width [expr {$core_width + 2.0 * $margin_x}]
-set die_height [expr {$core_height + 2.0 * $margin_y}]
-
-set ::env(DIE_AREA) [format "0 0 %.3f %.3f" $die_width $die_height]
-set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin_x $margin_y \
-  [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
-
-puts [format "Outline: cells %.0f um2, macros %.0f um2, core %.1f x %.1f um, die %.1f x %.1f um, utilization %.2f%%" \
-  $cell_area $macro_area $core_width $core_height $die_width $die_height \
-  [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+lassign $::env(CORE_AREA) core_left core_bottom core_right core_top
+set core_area [expr {($core_right - $core_left) * ($core_top - $core_bottom)}]
+puts [format "Outline: die %s, core %s, cells %.0f um2, macros %.0f um2, utilization %.2f%%" \
+  $::env(DIE_AREA) $::env(CORE_AREA) $cell_area $macro_area [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]

@@ -33,11 +33,25 @@ set core [$block getCoreArea]
 set halo [expr {round($::env(VENC_MACRO_HALO) * $dbu)}]
 
 # OUTLINE
-# Utilization is judged on the floorplan, where the scan flops are in and
-# nothing has been added for repair or the clock tree. Pins and chains exist
-# only once the design is placed.
-set aspect [expr {double([$die dx]) / [$die dy]}]
-verdict "die aspect" [close_to $aspect $::env(VENC_ASPECT) 0.01] [format "%.3f, target %.2f" $aspect $::env(VENC_ASPECT)]
+# The die and core are frozen in the specification. Utilization is reported at
+# the floorplan, where the scan flops are in and nothing has been added for
+# repair or the clock tree. Pins and chains exist only once the design is
+# placed.
+proc outline_ok {rect microns_list} {
+  set expected [lmap value $microns_list {expr {round($value * $::dbu)}}]
+  set actual [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
+  foreach a $actual e $expected {
+    if {abs($a - $e) > 1} {
+      return 0
+    }
+  }
+  return 1
+}
+proc rect_microns {rect} {
+  return [format "%.2f %.2f %.2f %.2f" [microns [$rect xMin]] [microns [$rect yMin]] [microns [$rect xMax]] [microns [$rect yMax]]]
+}
+verdict "die" [outline_ok $die $::env(VENC_DIE_AREA)] "[rect_microns $die], frozen $::env(VENC_DIE_AREA)"
+verdict "core" [outline_ok $core $::env(VENC_CORE_AREA)] "[rect_microns $core], frozen $::env(VENC_CORE_AREA)"
 
 set stage $::env(VENC_STAGE)
 if {$stage in {floorplan all}} {
@@ -47,8 +61,7 @@ if {$stage in {floorplan all}} {
     set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
   }
   set utilization [expr {$area / ([$core dx] * double([$core dy]))}]
-  verdict "utilization at floorplan" [close_to $utilization $::env(VENC_UTILIZATION) 0.01] \
-    [format "%.1f%%, target %.0f%%" [expr {100 * $utilization}] [expr {100 * $::env(VENC_UTILIZATION)}]]
+  puts [format "     %-28s %.2f%%" "utilization at floorplan" [expr {100 * $utilization}]]
 }
 
 # MACROS

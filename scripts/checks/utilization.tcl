@@ -31,19 +31,25 @@ if {$core_area <= 0} {
 }
 set dbu [$block getDbUnitsPerMicron]
 set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
-set target [expr {100.0 * $::env(VENC_UTILIZATION)}]
 set summary [format "%.2f%% at %s (%d cells of %.0f um2, macros %.0f um2, core %.0f um2)" $utilization \
   $::env(VENC_STAGE) $cells [expr {$cell_area / $dbu / $dbu}] [expr {$macro_area / $dbu / $dbu}] \
   [expr {$core_area / $dbu / $dbu}]]
 
 # VERDICT
-# The target is the starting value, so the floorplan is held to it and later
-# stages only report how far placement, the clock tree and repair moved it.
-if {$::env(VENC_STAGE) ne "floorplan"} {
-  puts [format "  utilization: %s, %+.2f points from the %.0f%% start" $summary [expr {$utilization - $target}] $target]
-} elseif {abs($utilization - $target) <= $::env(VENC_UTILIZATION_TOLERANCE)} {
-  puts [format "PASS utilization: %s, target %.0f%%" $summary $target]
-} else {
-  puts [format "FAIL utilization: %s, target %.0f%% within %.1f points" $summary $target $::env(VENC_UTILIZATION_TOLERANCE)]
+# The outline is frozen, so the die and core are held to it at every stage and
+# the utilization is reported.
+set mismatches {}
+foreach {name rect frozen} [list die [$block getDieArea] $::env(VENC_DIE_AREA) core $core $::env(VENC_CORE_AREA)] {
+  set actual [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
+  foreach a $actual value $frozen {
+    if {abs($a - round($value * $dbu)) > 1} {
+      lappend mismatches [format "%s %s, frozen %s" $name [lmap v $actual {format %.2f [expr {double($v) / $dbu}]}] $frozen]
+      break
+    }
+  }
+}
+if {[llength $mismatches]} {
+  puts "FAIL utilization: [join $mismatches {; }] ($summary)"
   exit 1
 }
+puts "PASS utilization: $summary, inside the frozen outline"
