@@ -218,8 +218,13 @@ ci:
 	$(MAKE) ci-flow
 	$(MAKE) check-cases
 
+# The sign-off command and the project checks judge the same layout, and the
+# target fails when either fails.
 signoff: final
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS)
+	@status=0; signoff run $(SIGNOFF_CONFIG) -j $(THREADS) || status=1; \
+	  $(MAKE) --no-print-directory check-own || status=1; \
+	  if [ $$status -eq 0 ]; then echo "signoff: the sign-off command and every project check pass"; \
+	  else echo "signoff: FAIL, see the sign-off report and the project checks above"; fi; exit $$status
 
 clean:
 	rm -rf $(BUILD)
