@@ -88,6 +88,223 @@ module venc
   // Chains are stitched after placement
   assign scan_out = '0;
 
+  // ROOT CLOCK GATES
+  // One gate per unit and one per SRAM clock, placed as a bank at the clock
+  // entry. The enable registers are at the end of this file.
+  logic       intake_clk;
+  logic       linestore_clk;
+  logic       predict_clk;
+  logic       golomb_clk;
+  logic       dct_clk;
+  logic       quant_clk;
+  logic       huffman_clk;
+  logic       packer_clk;
+  logic       ratebuf_clk;
+  logic       ratectl_clk;
+  logic       apb_clk;
+  logic       sramtest_clk;
+  logic [4:0] ls_clk;
+  logic       rec_clk;
+  logic       rbuf_clk;
+  logic       ctx_clk;
+
+  // Gate enables
+  logic       intake_on;
+  logic       linestore_on;
+  logic       predict_on;
+  logic       golomb_on;
+  logic       dct_on;
+  logic       quant_on;
+  logic       huffman_on;
+  logic       packer_on;
+  logic       ratebuf_on;
+  logic       ratectl_on;
+  logic       apb_on;
+  logic       sramtest_on;
+  logic [4:0] ls_on;
+  logic       rec_on;
+  logic       rbuf_on;
+  logic       ctx_on;
+
+  // Requests of the units
+  logic       intake_active;
+  logic       linestore_active;
+  logic       t_valid_next;
+  logic       p_valid_next;
+  logic       predict_active;
+  logic       dct_active;
+  logic       quant_active;
+  logic       huffman_active;
+  logic       packer_active;
+  logic       ratebuf_active;
+  logic       ratectl_active;
+  logic       apb_active;
+  logic       sramtest_busy;
+  logic       linestore_request;
+  logic       predict_request;
+  logic       ratebuf_request;
+  logic       test_request;
+
+  venc_clock_gate u_root_intake (
+    .clk     (clk),
+    .rst_n   (rst_core_n),
+    .enable  (intake_on),
+    .scan_en (scan_en),
+    .gclk    (intake_clk)
+  );
+
+  venc_clock_gate u_root_linestore (
+    .clk     (clk),
+    .rst_n   (rst_core_n),
+    .enable  (linestore_on),
+    .scan_en (scan_en),
+    .gclk    (linestore_clk)
+  );
+
+  venc_clock_gate u_root_predict (
+    .clk     (clk),
+    .rst_n   (rst_core_n),
+    .enable  (predict_on),
+    .scan_en (scan_en),
+    .gclk    (predict_clk)
+  );
+
+  venc_clock_gate u_root_golomb (
+    .clk     (clk),
+    .rst_n   (rst_core_n),
+    .enable  (golomb_on),
+    .scan_en (scan_en),
+    .gclk    (golomb_clk)
+  );
+
+  venc_clock_gate u_root_dct (
+    .clk     (clk),
+    .rst_n   (rst_core_n),
+    .enable  (dct_on),
+    .scan_en (scan_en),
+    .gclk    (dct_clk)
+  );
+
+  venc_clock_gate u_root_quant (
+    .clk     (clk),
+    .rst_n   (rst_core_n),
+    .enable  (quant_on),
+    .scan_en (scan_en),
+    .gclk    (quant_clk)
+  );
+
+  venc_clock_gate u_root_huffman (
+    .clk     (clk),
+    .rst_n   (rst_core_n),
+    .enable  (huffman_on),
+    .scan_en (scan_en),
+    .gclk    (huffman_clk)
+  );
+
+  venc_clock_gate u_root_packer (
+    .clk     (clk),
+    .rst_n   (rst_core_n),
+    .enable  (packer_on),
+    .scan_en (scan_en),
+    .gclk    (packer_clk)
+  );
+
+  venc_clock_gate u_root_ratebuf (
+    .clk     (clk),
+    .rst_n   (rst_core_n),
+    .enable  (ratebuf_on),
+    .scan_en (scan_en),
+    .gclk    (ratebuf_clk)
+  );
+
+  venc_clock_gate u_root_ratectl (
+    .clk     (clk),
+    .rst_n   (rst_core_n),
+    .enable  (ratectl_on),
+    .scan_en (scan_en),
+    .gclk    (ratectl_clk)
+  );
+
+  venc_clock_gate u_root_apb (
+    .clk     (clk),
+    .rst_n   (rst_core_n),
+    .enable  (apb_on),
+    .scan_en (scan_en),
+    .gclk    (apb_clk)
+  );
+
+  venc_clock_gate u_root_sramtest (
+    .clk     (clk),
+    .rst_n   (rst_test_n),
+    .enable  (sramtest_on),
+    .scan_en (scan_en),
+    .gclk    (sramtest_clk)
+  );
+
+  venc_clock_gate u_root_ls0 (
+    .clk     (clk),
+    .rst_n   (rst_core_n),
+    .enable  (ls_on[0]),
+    .scan_en (scan_en),
+    .gclk    (ls_clk[0])
+  );
+
+  venc_clock_gate u_root_ls1 (
+    .clk     (clk),
+    .rst_n   (rst_core_n),
+    .enable  (ls_on[1]),
+    .scan_en (scan_en),
+    .gclk    (ls_clk[1])
+  );
+
+  venc_clock_gate u_root_ls2 (
+    .clk     (clk),
+    .rst_n   (rst_core_n),
+    .enable  (ls_on[2]),
+    .scan_en (scan_en),
+    .gclk    (ls_clk[2])
+  );
+
+  venc_clock_gate u_root_ls3 (
+    .clk     (clk),
+    .rst_n   (rst_core_n),
+    .enable  (ls_on[3]),
+    .scan_en (scan_en),
+    .gclk    (ls_clk[3])
+  );
+
+  venc_clock_gate u_root_ls4 (
+    .clk     (clk),
+    .rst_n   (rst_core_n),
+    .enable  (ls_on[4]),
+    .scan_en (scan_en),
+    .gclk    (ls_clk[4])
+  );
+
+  venc_clock_gate u_root_rec (
+    .clk     (clk),
+    .rst_n   (rst_core_n),
+    .enable  (rec_on),
+    .scan_en (scan_en),
+    .gclk    (rec_clk)
+  );
+
+  venc_clock_gate u_root_rbuf (
+    .clk     (clk),
+    .rst_n   (rst_core_n),
+    .enable  (rbuf_on),
+    .scan_en (scan_en),
+    .gclk    (rbuf_clk)
+  );
+
+  venc_clock_gate u_root_ctx (
+    .clk     (clk),
+    .rst_n   (rst_core_n),
+    .enable  (ctx_on),
+    .scan_en (scan_en),
+    .gclk    (ctx_clk)
+  );
+
   // CONFIGURATION AND STATUS
   logic [6:0]  cfg_frame_stripes;
   logic [1:0]  cfg_near_base;
@@ -118,6 +335,7 @@ module venc
     .apb_pready        (apb_pready),
     .apb_pslverr       (apb_pslverr),
     .clk               (clk),
+    .unit_clk          (apb_clk),
     .rst_n             (rst_n),
     .core_rst_n        (rst_core_n),
     .test_mode         (test_mode),
@@ -134,7 +352,8 @@ module venc
     .cfg_force_scale   (cfg_force_scale),
     .cfg_rate_drain    (cfg_rate_drain),
     .cfg_rate_level    (cfg_rate_level),
-    .cfg_scale_step    (cfg_scale_step)
+    .cfg_scale_step    (cfg_scale_step),
+    .core_busy         (apb_active)
   );
 
   // SRAM TEST
@@ -154,6 +373,7 @@ module venc
 
   venc_sramtest u_sramtest (
     .clk            (clk),
+    .unit_clk       (sramtest_clk),
     .rst_n          (rst_test_n),
     .scan_en        (scan_en),
     .test_mode      (test_mode),
@@ -179,7 +399,8 @@ module venc
     .ctx_a_dout     (ctx_a_dout),
     .ctx_b_dout     (ctx_b_dout),
     .test_stop      (test_stop),
-    .core_reset_req (core_reset_req)
+    .core_reset_req (core_reset_req),
+    .busy           (sramtest_busy)
   );
 
   // INTAKE
@@ -194,6 +415,7 @@ module venc
 
   venc_intake u_intake (
     .clk               (clk),
+    .unit_clk          (intake_clk),
     .rst_n             (rst_core_n),
     .scan_en           (scan_en),
     .pix_valid         (pix_valid),
@@ -214,7 +436,8 @@ module venc
     .mask_last         (mask_last),
     .mask_take         (mask_take),
     .sof_error         (sof_error),
-    .input_stall       (input_stall)
+    .input_stall       (input_stall),
+    .active            (intake_active)
   );
 
   // LINE STORE
@@ -239,7 +462,7 @@ module venc
     .TRANSFORM_LANES (TRANSFORM_LANES),
     .PRED_LAG        (PRED_LAG)
   ) u_linestore (
-    .clk               (clk),
+    .clk               (linestore_clk),
     .rst_n             (rst_core_n),
     .scan_en           (scan_en),
     .advance           (advance),
@@ -259,20 +482,23 @@ module venc
     .bank_dout         (bank_dout),
     .t_word            (t_word),
     .t_valid           (t_valid),
+    .t_valid_next      (t_valid_next),
     .p_word            (p_word),
     .p_valid           (p_valid),
+    .p_valid_next      (p_valid_next),
     .hdr_tag           (hdr_tag),
     .hdr_mask          (hdr_mask),
     .tag_stripe        (tag_stripe),
     .tag_near          (tag_near),
     .tag_scale         (tag_scale),
     .frame_done        (frame_done),
-    .busy              (linestore_busy)
+    .busy              (linestore_busy),
+    .active            (linestore_active)
   );
 
   // LINE STORE BANKS
   venc_sram_1p u_ls0 (
-    .clk           (clk),
+    .clk           (ls_clk[0]),
     .rst_n         (rst_core_n),
     .scan_en       (scan_en),
     .men           (bank_men[0]),
@@ -293,7 +519,7 @@ module venc
   );
 
   venc_sram_1p u_ls1 (
-    .clk           (clk),
+    .clk           (ls_clk[1]),
     .rst_n         (rst_core_n),
     .scan_en       (scan_en),
     .men           (bank_men[1]),
@@ -314,7 +540,7 @@ module venc
   );
 
   venc_sram_1p u_ls2 (
-    .clk           (clk),
+    .clk           (ls_clk[2]),
     .rst_n         (rst_core_n),
     .scan_en       (scan_en),
     .men           (bank_men[2]),
@@ -335,7 +561,7 @@ module venc
   );
 
   venc_sram_1p u_ls3 (
-    .clk           (clk),
+    .clk           (ls_clk[3]),
     .rst_n         (rst_core_n),
     .scan_en       (scan_en),
     .men           (bank_men[3]),
@@ -356,7 +582,7 @@ module venc
   );
 
   venc_sram_1p u_ls4 (
-    .clk           (clk),
+    .clk           (ls_clk[4]),
     .rst_n         (rst_core_n),
     .scan_en       (scan_en),
     .men           (bank_men[4]),
@@ -400,7 +626,7 @@ module venc
   logic        predict_entry_valid;
 
   venc_predict u_predict (
-    .clk               (clk),
+    .clk               (predict_clk),
     .rst_n             (rst_core_n),
     .scan_en           (scan_en),
     .advance           (advance),
@@ -424,11 +650,12 @@ module venc
     .code_near         (code_near),
     .code_stripe_first (code_stripe_first),
     .code_stripe_last  (code_stripe_last),
-    .code_frame_last   (code_frame_last)
+    .code_frame_last   (code_frame_last),
+    .active            (predict_active)
   );
 
   venc_sram_1p u_rec (
-    .clk           (clk),
+    .clk           (rec_clk),
     .rst_n         (rst_core_n),
     .scan_en       (scan_en),
     .men           (rec_men),
@@ -449,7 +676,7 @@ module venc
   );
 
   venc_sram_2p u_ctx (
-    .clk           (clk),
+    .clk           (ctx_clk),
     .scan_en       (scan_en),
     .a_men         (ctx_rd_en),
     .a_wen         (1'b0),
@@ -478,7 +705,7 @@ module venc
   assign ctx_a_dout = ctx_rd_data;
 
   venc_golomb u_golomb (
-    .clk               (clk),
+    .clk               (golomb_clk),
     .rst_n             (rst_core_n),
     .scan_en           (scan_en),
     .advance           (advance),
@@ -512,7 +739,7 @@ module venc
   venc_dct #(
     .TRANSFORM_LANES (TRANSFORM_LANES)
   ) u_dct (
-    .clk                 (clk),
+    .clk                 (dct_clk),
     .rst_n               (rst_core_n),
     .scan_en             (scan_en),
     .advance             (advance),
@@ -527,13 +754,14 @@ module venc
     .column_path_first   (column_path_first),
     .column_stripe_first (column_stripe_first),
     .column_stripe_last  (column_stripe_last),
-    .column_frame_last   (column_frame_last)
+    .column_frame_last   (column_frame_last),
+    .active              (dct_active)
   );
 
   venc_quant #(
     .TRANSFORM_LANES (TRANSFORM_LANES)
   ) u_quant (
-    .clk                 (clk),
+    .clk                 (quant_clk),
     .rst_n               (rst_core_n),
     .scan_en             (scan_en),
     .advance             (advance),
@@ -548,18 +776,20 @@ module venc
     .column_stripe_last  (column_stripe_last),
     .column_frame_last   (column_frame_last),
     .coef                (coef),
-    .coef_valid          (coef_valid)
+    .coef_valid          (coef_valid),
+    .active              (quant_active)
   );
 
   venc_huffman u_huffman (
-    .clk         (clk),
+    .clk         (huffman_clk),
     .rst_n       (rst_core_n),
     .scan_en     (scan_en),
     .advance     (advance),
     .coef        (coef),
     .coef_valid  (coef_valid),
     .entry       (transform_entry),
-    .entry_valid (transform_entry_valid)
+    .entry_valid (transform_entry_valid),
+    .active      (huffman_active)
   );
 
   // PACKER, RATE BUFFER AND RATE CONTROL
@@ -576,7 +806,7 @@ module venc
   logic [9:0]  rbuf_level;
 
   venc_packer u_packer (
-    .clk                   (clk),
+    .clk                   (packer_clk),
     .rst_n                 (rst_core_n),
     .scan_en               (scan_en),
     .transform_entry       (transform_entry),
@@ -594,11 +824,12 @@ module venc
     .stripe_done           (stripe_done),
     .stripe_bits           (stripe_bits),
     .stripe_index          (stripe_index),
-    .stripe_last           (stripe_last)
+    .stripe_last           (stripe_last),
+    .active                (packer_active)
   );
 
   venc_ratebuf u_ratebuf (
-    .clk             (clk),
+    .clk             (ratebuf_clk),
     .rst_n           (rst_core_n),
     .scan_en         (scan_en),
     .pack_valid      (pack_valid),
@@ -615,11 +846,12 @@ module venc
     .out_eof         (out_eof),
     .out_data        (out_data),
     .out_ready       (out_ready),
-    .level           (rbuf_level)
+    .level           (rbuf_level),
+    .active          (ratebuf_active)
   );
 
   venc_sram_1p u_rbuf (
-    .clk           (clk),
+    .clk           (rbuf_clk),
     .rst_n         (rst_core_n),
     .scan_en       (scan_en),
     .men           (rbuf_men),
@@ -643,7 +875,7 @@ module venc
   assign macro_dout = {rbuf_dout, rec_dout, bank_dout};
 
   venc_ratectl u_ratectl (
-    .clk             (clk),
+    .clk             (ratectl_clk),
     .rst_n           (rst_core_n),
     .scan_en         (scan_en),
     .stripe_done     (stripe_done),
@@ -659,7 +891,69 @@ module venc
     .cfg_force_scale (cfg_force_scale),
     .cfg_rate_drain  (cfg_rate_drain),
     .cfg_rate_level  (cfg_rate_level),
-    .cfg_scale_step  (cfg_scale_step)
+    .cfg_scale_step  (cfg_scale_step),
+    .active          (ratectl_active)
   );
+
+  // ROOT GATE ENABLES
+  // An enable is set in the cycle before its unit's first data, from the
+  // registered valid of the unit upstream, and clears once the unit is empty.
+  // A gate is open while its reset is asserted, and every enable resets to 1,
+  // so that a reset leaves every gate able to open.
+
+  // The line store's slot phase runs on at idle, so its gate stays open
+  assign linestore_request = 1'b1;
+  assign predict_request = predict_active | p_valid_next;
+  assign ratebuf_request = ratebuf_active | packer_on;
+
+  // The test port opens its own gate from tst_en, and holds every SRAM clock
+  // open from the start of entry to the end of exit.
+  assign test_request = tst_en | sramtest_busy;
+
+  // Where a unit has no early valid to offer, the unit downstream takes its
+  // enable instead, since new data can leave a unit only at an edge that its
+  // own gate passed.
+  always_ff @(posedge clk or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      intake_on <= 1'b1;
+      linestore_on <= 1'b1;
+      predict_on <= 1'b1;
+      golomb_on <= 1'b1;
+      dct_on <= 1'b1;
+      quant_on <= 1'b1;
+      huffman_on <= 1'b1;
+      packer_on <= 1'b1;
+      ratebuf_on <= 1'b1;
+      ratectl_on <= 1'b1;
+      apb_on <= 1'b1;
+      ls_on <= '1;
+      rec_on <= 1'b1;
+      rbuf_on <= 1'b1;
+      ctx_on <= 1'b1;
+    end else begin
+      intake_on <= intake_active;
+      linestore_on <= linestore_request;
+      predict_on <= predict_request;
+      golomb_on <= code_valid | predict_entry_valid | predict_on;
+      dct_on <= dct_active | t_valid_next;
+      quant_on <= quant_active;
+      huffman_on <= huffman_active | quant_on;
+      packer_on <= packer_active | huffman_on | golomb_on | ratebuf_on | sramtest_on;
+      ratebuf_on <= ratebuf_request;
+      ratectl_on <= ratectl_active | packer_on;
+      apb_on <= apb_active | intake_on | linestore_on | packer_on;
+      ls_on <= {5{linestore_request | test_request}};
+      rec_on <= predict_request | test_request;
+      rbuf_on <= ratebuf_request | test_request;
+      ctx_on <= predict_request | test_request;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_test_n) begin
+    if (!rst_test_n)
+      sramtest_on <= 1'b1;
+    else
+      sramtest_on <= test_request;
+  end
 
 endmodule

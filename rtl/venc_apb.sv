@@ -14,6 +14,7 @@ module venc_apb (
 
   // CORE CLOCK AND RESETS
   input  logic        clk,
+  input  logic        unit_clk,          // root-gated, for the core side but its synchronizers
   input  logic        rst_n,             // core reset port, before its synchronizer
   input  logic        core_rst_n,        // synchronized reset of the core units
   input  logic        test_mode,
@@ -34,7 +35,8 @@ module venc_apb (
   output logic        cfg_force_scale,
   output logic [19:0] cfg_rate_drain,
   output logic [19:0] cfg_rate_level,
-  output logic [7:0]  cfg_scale_step
+  output logic [7:0]  cfg_scale_step,
+  output logic        core_busy
 );
 
   // REGISTER MAP
@@ -402,6 +404,7 @@ module venc_apb (
   // CORE CLOCK SIDE
   venc_apb_core u_core (
     .clk               (clk),
+    .unit_clk          (unit_clk),
     .rst_n             (rst_n),
     .apb_presetn       (apb_presetn),
     .core_rst_n        (core_rst_n),
@@ -428,7 +431,8 @@ module venc_apb (
     .cfg_force_scale   (cfg_force_scale),
     .cfg_rate_drain    (cfg_rate_drain),
     .cfg_rate_level    (cfg_rate_level),
-    .cfg_scale_step    (cfg_scale_step)
+    .cfg_scale_step    (cfg_scale_step),
+    .busy              (core_busy)
   );
 
 endmodule

@@ -1,6 +1,7 @@
 // Core clock side of the register file: configuration copy, status counters and read snapshot.
 module venc_apb_core (
   input  logic        clk,
+  input  logic        unit_clk,          // root-gated, for all but the synchronizers
   input  logic        rst_n,             // core reset port, before its synchronizer
   input  logic        apb_presetn,       // APB reset port, before its synchronizer
   input  logic        core_rst_n,        // synchronized reset of the core units
@@ -33,7 +34,9 @@ module venc_apb_core (
   output logic        cfg_force_scale,
   output logic [19:0] cfg_rate_drain,
   output logic [19:0] cfg_rate_level,
-  output logic [7:0]  cfg_scale_step
+  output logic [7:0]  cfg_scale_step,
+
+  output logic        busy
 );
 
   // Frame 90, NEAR 0, scale 32, no force, drain 55555, level 16384, step 16
@@ -83,7 +86,7 @@ module venc_apb_core (
   assign capture = config_req_sync && !config_ack && (confirm == 2'd0);
   assign commit = config_req_sync && !config_ack && (confirm == 2'd3);
 
-  always_ff @(posedge clk or negedge joint_rst_n) begin
+  always_ff @(posedge unit_clk or negedge joint_rst_n) begin
     if (!joint_rst_n)
       confirm <= 2'd0;
     else if (!config_req_sync)
@@ -92,21 +95,21 @@ module venc_apb_core (
       confirm <= confirm + 2'd1;
   end
 
-  always_ff @(posedge clk or negedge joint_rst_n) begin
+  always_ff @(posedge unit_clk or negedge joint_rst_n) begin
     if (!joint_rst_n)
       config_staged <= CONFIG_RESET;
     else if (capture)
       config_staged <= config_data;
   end
 
-  always_ff @(posedge clk or negedge joint_rst_n) begin
+  always_ff @(posedge unit_clk or negedge joint_rst_n) begin
     if (!joint_rst_n)
       config_current <= CONFIG_RESET;
     else if (commit)
       config_current <= config_staged;
   end
 
-  always_ff @(posedge clk or negedge joint_rst_n) begin
+  always_ff @(posedge unit_clk or negedge joint_rst_n) begin
     if (!joint_rst_n)
       config_ack <= 1'b0;
     else if (commit || !config_req_sync)
@@ -123,7 +126,7 @@ module venc_apb_core (
   assign cfg_scale_step = config_current[7:0];
 
   // CORE PRESENCE
-  always_ff @(posedge clk or negedge core_rst_n) begin
+  always_ff @(posedge unit_clk or negedge core_rst_n) begin
     if (!core_rst_n)
       core_alive <= 1'b0;
     else
@@ -140,28 +143,28 @@ module venc_apb_core (
   assign serve = status_req_sync && !status_ack;
 
   // A new error in the cycle of a clear keeps the flag set
-  always_ff @(posedge clk or negedge core_rst_n) begin
+  always_ff @(posedge unit_clk or negedge core_rst_n) begin
     if (!core_rst_n)
       sof_error <= 1'b0;
     else if (sts_sof_error || (serve && status_clear))
       sof_error <= sts_sof_error;
   end
 
-  always_ff @(posedge clk or negedge core_rst_n) begin
+  always_ff @(posedge unit_clk or negedge core_rst_n) begin
     if (!core_rst_n)
       frame_count <= '0;
     else if (sts_frame_done)
       frame_count <= frame_count + 16'd1;
   end
 
-  always_ff @(posedge clk or negedge core_rst_n) begin
+  always_ff @(posedge unit_clk or negedge core_rst_n) begin
     if (!core_rst_n)
       stripe_bits <= '0;
     else if (sts_stripe_done)
       stripe_bits <= sts_stripe_bits;
   end
 
-  always_ff @(posedge clk or negedge core_rst_n) begin
+  always_ff @(posedge unit_clk or negedge core_rst_n) begin
     if (!core_rst_n)
       stall_count <= '0;
     else if (sts_input_stall && stall_count != '1)
@@ -180,18 +183,23 @@ module venc_apb_core (
     endcase
   end
 
-  always_ff @(posedge clk or negedge joint_rst_n) begin
+  always_ff @(posedge unit_clk or negedge joint_rst_n) begin
     if (!joint_rst_n)
       status_data <= '0;
     else if (serve)
       status_data <= selected;
   end
 
-  always_ff @(posedge clk or negedge core_rst_n) begin
+  always_ff @(posedge unit_clk or negedge core_rst_n) begin
     if (!core_rst_n)
       status_ack <= 1'b0;
     else if (serve || !status_req_sync)
       status_ack <= status_req_sync;
   end
+
+  // ROOT GATE REQUEST
+  // Status events from the other units open the gate through their own root
+  // gates' enables, at the top.
+  assign busy = config_req_sync || config_ack || confirm != 2'd0 || status_req_sync || status_ack;
 
 endmodule

@@ -19,7 +19,8 @@ module venc_dct
   output logic                    column_path_first,
   output logic                    column_stripe_first,
   output logic                    column_stripe_last,
-  output logic                    column_frame_last
+  output logic                    column_frame_last,
+  output logic                    active
 );
 
   localparam int LANES = TRANSFORM_LANES;
@@ -44,32 +45,24 @@ module venc_dct
 
   assign input_valid = advance && t_valid;
 
-  // UNIT CLOCK GATE
+  // ACTIVITY
   logic unit_enable;
-  logic unit_clk;
   logic row_slot;
   logic column_run;
   logic column_slot;
   logic column_tail;
 
+  assign active = t_valid || row_slot || column_run || column_slot || column_tail || column_valid;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n)
       unit_enable <= 1'b0;
     else
-      unit_enable <= t_valid || row_slot || column_run || column_slot || column_tail || column_valid;
+      unit_enable <= active;
   end
 
-  venc_clock_gate u_unit_gate (
-    .clk     (clk),
-    .rst_n   (rst_n),
-    .enable  (unit_enable),
-    .scan_en (scan_en),
-    .gclk    (unit_clk)
-  );
-
   // SLOT PHASE
-  // A word always arrives in phase 0, so the counter restarts there. These
-  // registers load in the arrival cycle, before the unit gate opens.
+  // A word always arrives in phase 0, so the counter restarts there.
   logic [2:0] phase;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -162,7 +155,7 @@ module venc_dct
       assign write_normal = !orientation_write && row_line == 3'(i);
       assign write_swapped = orientation_write && row_line == 3'(j);
 
-      always_ff @(posedge unit_clk or negedge rst_n) begin
+      always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n)
           transpose[i][j] <= '0;
         else if (row_write && (write_normal || write_swapped))
@@ -180,14 +173,14 @@ module venc_dct
   assign block_complete = row_write && row_line == 3'd7;
   assign column_load = advance && column_run && phase == 3'd0;
 
-  always_ff @(posedge unit_clk or negedge rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n)
       column_run <= 1'b0;
     else if (block_complete || (column_load && column_next == 3'd7))
       column_run <= block_complete;
   end
 
-  always_ff @(posedge unit_clk or negedge rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n)
       column_next <= '0;
     else if (block_complete || column_load)
@@ -198,7 +191,7 @@ module venc_dct
   logic [7:0] select_normal;
   logic [7:0] select_swapped;
 
-  always_ff @(posedge unit_clk or negedge rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       select_normal <= '0;
       select_swapped <= '0;
@@ -208,7 +201,7 @@ module venc_dct
     end
   end
 
-  always_ff @(posedge unit_clk or negedge rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       column_block <= '0;
       column_scale <= '0;
@@ -239,7 +232,7 @@ module venc_dct
     end
   end
 
-  always_ff @(posedge unit_clk or negedge rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int k = 0; k < 4; k++) begin
         column_even[k] <= '0;
@@ -256,28 +249,28 @@ module venc_dct
   end
 
   // COLUMN SLOT AND OUTPUT TIMING
-  always_ff @(posedge unit_clk or negedge rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n)
       column_slot <= 1'b0;
     else if (advance && phase == 3'd0)
       column_slot <= column_run;
   end
 
-  always_ff @(posedge unit_clk or negedge rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n)
       column_tail <= 1'b0;
     else if (advance && (phase == 3'd0 || phase == 3'd2))
       column_tail <= phase == 3'd0 && column_slot;
   end
 
-  always_ff @(posedge unit_clk or negedge rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n)
       column_index <= '0;
     else if (advance && phase == 3'd0 && column_slot)
       column_index <= column_loaded;
   end
 
-  always_ff @(posedge unit_clk or negedge rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n)
       column_valid <= 1'b0;
     else if (advance && (column_tail || column_valid))
@@ -328,7 +321,7 @@ module venc_dct
     assign coefficient = MATRIX[output_index][step];
 
     venc_dct_lane u_lane (
-      .clk         (unit_clk),
+      .clk         (clk),
       .rst_n       (rst_n),
       .advance     (advance),
       .load        (load),

@@ -26,7 +26,6 @@ module venc_golomb
 
   localparam int LIMIT = 32;
 
-  logic        unit_clk;
   logic [3:0]  qbpp;
   logic [4:0]  escape;
   logic [7:0]  quotient;
@@ -39,15 +38,6 @@ module venc_golomb
   logic        entry_stripe_first;
   logic        entry_stripe_last;
   logic        entry_frame_last;
-
-  // UNIT CLOCK GATE
-  venc_clock_gate u_unit_gate (
-    .clk     (clk),
-    .rst_n   (rst_n),
-    .enable  (code_valid | entry_valid),
-    .scan_en (scan_en),
-    .gclk    (unit_clk)
-  );
 
   // CODE
   always_comb begin
@@ -75,7 +65,7 @@ module venc_golomb
   // ENTRY REGISTER
   assign load = advance & code_valid;
 
-  always_ff @(posedge unit_clk or negedge rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       entry_valid <= 1'b0;
     end else if (advance) begin
@@ -84,7 +74,7 @@ module venc_golomb
   end
 
   // No code reaches bit 14, so the upper bits are tied off
-  always_ff @(posedge unit_clk or negedge rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       entry_bits <= '0;
       entry_length <= '0;

@@ -9,16 +9,14 @@ module venc_huffman
   input  coef_t  coef,
   input  logic   coef_valid,
   output entry_t entry,
-  output logic   entry_valid
+  output logic   entry_valid,
+  output logic   active
 );
 
   localparam int LATENCY = 6;
 
   localparam logic [10:0] ZRL_LUMA = 11'b11111111001;
   localparam logic [9:0]  ZRL_CHROMA = 10'b1111111010;
-
-  logic gclk;
-  logic busy;
 
   logic              s1_valid;
   logic signed [11:0] s1_level;
@@ -72,19 +70,11 @@ module venc_huffman
   logic              s5_stripe_last;
   logic              s5_frame_last;
 
-  // UNIT CLOCK GATE
-  assign busy = advance & (coef_valid | s1_valid | s2_valid | s3_valid | s4_valid | s5_valid | entry_valid);
-
-  venc_clock_gate u_clock_gate (
-    .clk     (clk),
-    .rst_n   (rst_n),
-    .enable  (busy),
-    .scan_en (scan_en),
-    .gclk    (gclk)
-  );
+  // ROOT GATE REQUEST
+  assign active = coef_valid | s1_valid | s2_valid | s3_valid | s4_valid | s5_valid | entry_valid;
 
   // STAGE 1: INPUT REGISTER
-  always_ff @(posedge gclk or negedge rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       s1_valid <= 1'b0;
     end else if (advance) begin
@@ -92,7 +82,7 @@ module venc_huffman
     end
   end
 
-  always_ff @(posedge gclk or negedge rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       s1_level <= '0;
       s1_dc <= 1'b0;
@@ -164,7 +154,7 @@ module venc_huffman
   assign dc_load = advance & s1_valid & s1_dc;
 
   // A path_first block clears all three predictors before its own DC is stored
-  always_ff @(posedge gclk or negedge rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pred_y <= '0;
     end else if (dc_load && (s1_path_first || !s1_chroma)) begin
@@ -172,7 +162,7 @@ module venc_huffman
     end
   end
 
-  always_ff @(posedge gclk or negedge rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pred_cb <= '0;
     end else if (dc_load && (s1_path_first || s1_block == BLOCK_CB)) begin
@@ -180,7 +170,7 @@ module venc_huffman
     end
   end
 
-  always_ff @(posedge gclk or negedge rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pred_cr <= '0;
     end else if (dc_load && (s1_path_first || s1_block == BLOCK_CR)) begin
@@ -188,7 +178,7 @@ module venc_huffman
     end
   end
 
-  always_ff @(posedge gclk or negedge rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       run <= '0;
     end else if (advance && s1_valid) begin
@@ -196,7 +186,7 @@ module venc_huffman
     end
   end
 
-  always_ff @(posedge gclk or negedge rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       s2_valid <= 1'b0;
     end else if (advance) begin
@@ -204,7 +194,7 @@ module venc_huffman
     end
   end
 
-  always_ff @(posedge gclk or negedge rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       s2_value <= '0;
       s2_dc <= 1'b0;
@@ -247,7 +237,7 @@ module venc_huffman
     end
   end
 
-  always_ff @(posedge gclk or negedge rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       s3_valid <= 1'b0;
     end else if (advance) begin
@@ -255,7 +245,7 @@ module venc_huffman
     end
   end
 
-  always_ff @(posedge gclk or negedge rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       s3_dc <= 1'b0;
       s3_chroma <= 1'b0;
@@ -295,7 +285,7 @@ module venc_huffman
 
   assign size_mask = ~(11'h7ff << s3_size);
 
-  always_ff @(posedge gclk or negedge rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       s4_valid <= 1'b0;
     end else if (advance) begin
@@ -303,7 +293,7 @@ module venc_huffman
     end
   end
 
-  always_ff @(posedge gclk or negedge rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       s4_chroma <= 1'b0;
       s4_code <= '0;
@@ -355,7 +345,7 @@ module venc_huffman
     endcase
   end
 
-  always_ff @(posedge gclk or negedge rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       s5_valid <= 1'b0;
     end else if (advance) begin
@@ -363,7 +353,7 @@ module venc_huffman
     end
   end
 
-  always_ff @(posedge gclk or negedge rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       s5_body <= '0;
       s5_body_length <= '0;
@@ -384,7 +374,7 @@ module venc_huffman
   end
 
   // STAGE 6: ZRL PREFIX AND OUTPUT
-  always_ff @(posedge gclk or negedge rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       entry_valid <= 1'b0;
     end else if (advance) begin
@@ -392,7 +382,7 @@ module venc_huffman
     end
   end
 
-  always_ff @(posedge gclk or negedge rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       entry <= '0;
     end else if (advance && s5_valid) begin

@@ -1,6 +1,7 @@
 // Pixel and mask intake that aligns both ports to frames and packs samples into line-store words.
 module venc_intake (
   input  logic        clk,
+  input  logic        unit_clk,          // root-gated, for all but the port registers
   input  logic        rst_n,
   input  logic        scan_en,
 
@@ -30,7 +31,8 @@ module venc_intake (
 
   // STATUS
   output logic        sof_error,
-  output logic        input_stall
+  output logic        input_stall,
+  output logic        active
 );
 
   // PIXEL SKID STAGE
@@ -146,7 +148,7 @@ module venc_intake (
   assign mask_stripe_last = (mask_stripe_q == mask_stripes - 7'd1);
   assign mask_entry_done = mask_keep & (mask_word_q == 2'd2);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       mask_synced_q <= 1'b0;
     end else if (mask_in_valid_q & mask_in_sof_q) begin
@@ -154,7 +156,7 @@ module venc_intake (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       mask_frame_stripes_q <= '0;
     end else if (mask_keep & mask_frame_start) begin
@@ -162,7 +164,7 @@ module venc_intake (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       mask_word_q <= '0;
     end else if (mask_keep) begin
@@ -170,7 +172,7 @@ module venc_intake (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       mask_stripe_q <= '0;
     end else if (mask_entry_done) begin
@@ -195,7 +197,7 @@ module venc_intake (
     assign entry_full_d[e] = (entry_full_q[e] & ~(mask_take & (read_index_q == e))) | (fill_here[e] & mask_entry_done);
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       entry_bits_q <= '0;
       entry_first_q <= '0;
@@ -219,16 +221,22 @@ module venc_intake (
 
   assign fill_index_d = fill_index_q ^ mask_entry_done;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       entry_full_q <= '0;
       fill_index_q <= 1'b0;
       read_index_q <= 1'b0;
-      msk_ready_q <= 1'b0;
     end else begin
       entry_full_q <= entry_full_d;
       fill_index_q <= fill_index_d;
       read_index_q <= read_index_q ^ mask_take;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      msk_ready_q <= 1'b0;
+    end else begin
       msk_ready_q <= ~mask_transfer & ~entry_full_d[fill_index_d];
     end
   end
@@ -238,27 +246,9 @@ module venc_intake (
   assign mask_first = entry_first_q[read_index_q];
   assign mask_last = entry_last_q[read_index_q];
 
-  // UNIT CLOCK GATE
-  logic       unit_on_q;
-  logic       unit_clk;
+  // WORD COUNT
   logic [2:0] queue_count_q;
   logic [2:0] queue_count_d;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      unit_on_q <= 1'b0;
-    end else begin
-      unit_on_q <= main_valid_d | (queue_count_d != 3'd0);
-    end
-  end
-
-  venc_clock_gate u_unit_gate (
-    .clk     (clk),
-    .rst_n   (rst_n),
-    .enable  (unit_on_q),
-    .scan_en (scan_en),
-    .gclk    (unit_clk)
-  );
 
   // PIXEL ALIGNMENT
   logic        pixel_synced_q;
@@ -441,7 +431,7 @@ module venc_intake (
   logic sof_error_q;
   logic input_stall_q;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       sof_error_q <= 1'b0;
       input_stall_q <= 1'b0;
@@ -453,5 +443,11 @@ module venc_intake (
 
   assign sof_error = sof_error_q;
   assign input_stall = input_stall_q;
+
+  // ROOT GATE REQUEST
+  // A transfer on either port wakes the unit, so its root gate is open in the
+  // cycle after, when the port register offers the pixel or mask word.
+  assign active = pixel_transfer | mask_transfer | main_valid_q | skid_valid_q | mask_in_valid_q
+                | (queue_count_q != 3'd0) | (|entry_full_q) | sof_error_q | input_stall_q;
 
 endmodule

@@ -31,8 +31,10 @@ module venc_linestore
   // READ STREAMS
   output read_word_t       t_word,
   output logic             t_valid,
+  output logic             t_valid_next,
   output read_word_t       p_word,
   output logic             p_valid,
+  output logic             p_valid_next,
 
   // STRIPE TAG AND HEADER
   output stripe_tag_t      hdr_tag,
@@ -42,7 +44,8 @@ module venc_linestore
   input  logic [7:0]       tag_scale,
 
   output logic             frame_done,
-  output logic             busy
+  output logic             busy,
+  output logic             active
 );
 
   // SLOT PLAN
@@ -86,10 +89,9 @@ module venc_linestore
     return {3'b000, stride[11:3]} + {1'b0, stride[2:0], 8'd0} + {3'b000, stride[2:0], 6'd0};
   endfunction
 
-  // UNIT CLOCK GATE
+  // UNIT ACTIVITY
   logic unit_on_q;
   logic unit_on_d;
-  logic unit_clk;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -98,14 +100,6 @@ module venc_linestore
       unit_on_q <= unit_on_d;
     end
   end
-
-  venc_clock_gate u_unit_gate (
-    .clk     (clk),
-    .rst_n   (rst_n),
-    .enable  (unit_on_q),
-    .scan_en (scan_en),
-    .gclk    (unit_clk)
-  );
 
   assign busy = unit_on_q;
 
@@ -146,7 +140,7 @@ module venc_linestore
   assign write_load = (phase_q == W_LOAD) & write_allowed;
   assign write_now = step & (phase_q == W_WRITE) & write_go_q;
 
-  always_ff @(posedge unit_clk or negedge rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       write_go_q <= 1'b0;
     end else if (step) begin
@@ -154,7 +148,7 @@ module venc_linestore
     end
   end
 
-  always_ff @(posedge unit_clk or negedge rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       write_index_q <= '0;
       write_address_q <= '0;
@@ -209,7 +203,7 @@ module venc_linestore
   assign start_stripe = mask_first ? 7'd0 : next_stripe_q;
   assign stripe_take = decide & stripe_start;
 
-  always_ff @(posedge unit_clk or negedge rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       data_ready_q <= 1'b0;
     end else if (step) begin
@@ -217,7 +211,7 @@ module venc_linestore
     end
   end
 
-  always_ff @(posedge unit_clk or negedge rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       schedule_active_q <= 1'b0;
     end else if (decide) begin
@@ -225,7 +219,7 @@ module venc_linestore
     end
   end
 
-  always_ff @(posedge unit_clk or negedge rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       schedule_slot_q <= '0;
     end else if (decide & mb_continues) begin
@@ -235,7 +229,7 @@ module venc_linestore
     end
   end
 
-  always_ff @(posedge unit_clk or negedge rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       schedule_mb_q <= '0;
       schedule_path_q <= 1'b0;
@@ -249,7 +243,7 @@ module venc_linestore
     end
   end
 
-  always_ff @(posedge unit_clk or negedge rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       transform_mask_q <= '0;
       transform_tag_q <= '0;
@@ -307,7 +301,7 @@ module venc_linestore
   assign t_step = decide & ((mb_continues & (schedule_slot_q < 6'd31)) | start);
   assign t_last_word = mb_continues & (schedule_mb_q == 7'd79) & (schedule_slot_q == 6'd30);
 
-  always_ff @(posedge unit_clk or negedge rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       t_address_q <= '0;
     end else if (t_step) begin
@@ -321,7 +315,7 @@ module venc_linestore
     end
   end
 
-  always_ff @(posedge unit_clk or negedge rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       t_stride_q <= FIRST_READ_STRIDE;
     end else if (t_step & t_last_word) begin
@@ -336,7 +330,7 @@ module venc_linestore
   assign t_finish = (decide & start & start_path)
                   | (step & (phase_q == T_READ) & t_word_slot & (schedule_slot_q == 6'd31));
 
-  always_ff @(posedge unit_clk or negedge rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       t_finished_q <= '0;
       t_finished_parity_q <= 1'b0;
@@ -363,7 +357,7 @@ module venc_linestore
   logic [79:0]          p_up_mask_q;
   stripe_tag_t          p_tag_q;
 
-  always_ff @(posedge unit_clk or negedge rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       start_delay_q <= '0;
     end else if (decide) begin
@@ -381,7 +375,7 @@ module venc_linestore
   assign p_stripe_start = p_start & (p_next_mb_q == 7'd0);
   assign p_start_path = p_stripe_start ? transform_mask_q[0] : p_mask_q[p_next_mb_q];
 
-  always_ff @(posedge unit_clk or negedge rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       p_active_q <= 1'b0;
     end else if (p_decide) begin
@@ -389,7 +383,7 @@ module venc_linestore
     end
   end
 
-  always_ff @(posedge unit_clk or negedge rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       p_slot_q <= '0;
     end else if (p_decide & p_continues) begin
@@ -399,7 +393,7 @@ module venc_linestore
     end
   end
 
-  always_ff @(posedge unit_clk or negedge rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       p_mb_q <= '0;
       p_path_q <= 1'b0;
@@ -412,7 +406,7 @@ module venc_linestore
   end
 
   // The transform schedule starts the next stripe at least 80 MBs later, so its mask and tag still hold this stripe.
-  always_ff @(posedge unit_clk or negedge rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       p_mask_q <= '0;
       p_up_mask_q <= '0;
@@ -445,7 +439,7 @@ module venc_linestore
   assign p_line_next = add_mod(p_line_q, p_stride_q);
   assign p_word_slot = p_active_q & p_path_q & (p_slot_q < 6'd32);
 
-  always_ff @(posedge unit_clk or negedge rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       p_linear_q <= '0;
       p_line_q <= '0;
@@ -474,7 +468,7 @@ module venc_linestore
   end
 
   // 8 times a read stride is the stride before it, because 8 x 320 = 1 (mod 2559).
-  always_ff @(posedge unit_clk or negedge rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       p_stride_q <= FIRST_READ_STRIDE;
       p_stride8_q <= 12'd1;
@@ -490,7 +484,7 @@ module venc_linestore
   assign p_finish = (p_decide & p_start & ~p_start_path)
                   | (step & (phase_q == P_READ_PHASE) & p_word_slot & (p_slot_q == 6'd31));
 
-  always_ff @(posedge unit_clk or negedge rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       p_finished_q <= '0;
       p_finished_parity_q <= 1'b0;
@@ -525,7 +519,7 @@ module venc_linestore
     a_one_access : assert property (@(posedge clk) disable iff (!rst_n) $onehot0({t_request[b], w_request[b], p_request[b]}));
   end
 
-  always_ff @(posedge unit_clk or negedge rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       men_q <= '0;
       wen_q <= '0;
@@ -537,7 +531,7 @@ module venc_linestore
     end
   end
 
-  always_ff @(posedge unit_clk or negedge rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       address_q <= '0;
     end else begin
@@ -556,7 +550,7 @@ module venc_linestore
   // Write data get a register of their own in front of every bank, so each
   // bank's DIN pins are driven from nearby. The intake's word stays in place
   // from the load cycle until the write has been taken.
-  always_ff @(posedge unit_clk or negedge rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       din_q <= '0;
     end else begin
@@ -582,7 +576,7 @@ module venc_linestore
   logic [63:0] t_samples_q;
   logic [63:0] p_samples_q;
 
-  always_ff @(posedge unit_clk or negedge rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       t_capture_q <= '0;
       p_capture_q <= '0;
@@ -592,7 +586,7 @@ module venc_linestore
     end
   end
 
-  always_ff @(posedge unit_clk or negedge rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       t_samples_q <= '0;
     end else if (t_capture_q[1]) begin
@@ -600,7 +594,7 @@ module venc_linestore
     end
   end
 
-  always_ff @(posedge unit_clk or negedge rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       p_samples_q <= '0;
     end else if (p_capture_q[1]) begin
@@ -613,15 +607,17 @@ module venc_linestore
   logic t_first_q;
   logic t_stripe_last;
 
-  always_ff @(posedge unit_clk or negedge rst_n) begin
+  assign t_valid_next = step ? ((phase_q == T_SHOW) & t_word_slot) : t_valid_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       t_valid_q <= 1'b0;
-    end else if (step) begin
-      t_valid_q <= (phase_q == T_SHOW) & t_word_slot;
+    end else begin
+      t_valid_q <= t_valid_next;
     end
   end
 
-  always_ff @(posedge unit_clk or negedge rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       t_first_q <= 1'b0;
     end else if (stripe_take) begin
@@ -658,15 +654,17 @@ module venc_linestore
   assign up_left_mask = {p_up_mask_q[78:0], 1'b0};
   assign left_mask = {p_mask_q[78:0], 1'b0};
 
-  always_ff @(posedge unit_clk or negedge rst_n) begin
+  assign p_valid_next = step ? ((phase_q == P_SHOW) & p_word_slot) : p_valid_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       p_valid_q <= 1'b0;
-    end else if (step) begin
-      p_valid_q <= (phase_q == P_SHOW) & p_word_slot;
+    end else begin
+      p_valid_q <= p_valid_next;
     end
   end
 
-  always_ff @(posedge unit_clk or negedge rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       p_neighbours_q <= '0;
     end else if (step & p_load & (p_slot_q == 6'd0)) begin
@@ -674,7 +672,7 @@ module venc_linestore
     end
   end
 
-  always_ff @(posedge unit_clk or negedge rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       p_first_q <= 1'b0;
     end else if (p_decide & p_stripe_start) begin
@@ -709,6 +707,9 @@ module venc_linestore
                    | (|t_capture_q)
                    | (|p_capture_q)
                    | (|men_q);
+
+  // The intake handshakes and the frame end are pulses that must clear before the root gate closes
+  assign active = unit_on_d | word_take_q | mask_take_q | frame_done_q;
 
   // A replayed start always finds the predictive stream between MBs
   a_replay_free : assert property (@(posedge clk) disable iff (!rst_n) (p_decide & p_due) |-> ~p_continues);

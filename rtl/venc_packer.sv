@@ -20,14 +20,13 @@ module venc_packer
   output logic        stripe_done,
   output logic [19:0] stripe_bits,
   output logic [6:0]  stripe_index,
-  output logic        stripe_last
+  output logic        stripe_last,
+  output logic        active
 );
 
   localparam int FIFO_DEPTH = 4;
   localparam int FIFO_HIGH = 3;
 
-  logic        gclk;
-  logic        busy;
   logic        hold_q;
 
   logic        take;
@@ -68,16 +67,11 @@ module venc_packer
 
   assign advance = ~hold_q;
 
-  // UNIT CLOCK GATE
-  assign busy = take | (count != 3'd0) | pad_pending | header_second | pack_valid | stripe_done;
-
-  venc_clock_gate u_clock_gate (
-    .clk     (clk),
-    .rst_n   (rst_n),
-    .enable  (busy),
-    .scan_en (scan_en),
-    .gclk    (gclk)
-  );
+  // ROOT GATE REQUEST
+  // The hold and its sources keep the packer clocked, so the hold always
+  // follows them.
+  assign active = transform_entry_valid | predict_entry_valid | (count != 3'd0) | pad_pending | header_second
+                | pack_valid | stripe_done | hold_q | rbuf_almost_full | test_stop;
 
   // ENTRY INPUT
   assign take = advance & (transform_entry_valid | predict_entry_valid);
@@ -89,7 +83,7 @@ module venc_packer
     stored.bits = incoming.bits << (7'd64 - incoming.length);
   end
 
-  always_ff @(posedge gclk or negedge rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       header_tag <= '0;
       header_mask <= '0;
@@ -100,7 +94,7 @@ module venc_packer
   end
 
   // CODE FIFO
-  always_ff @(posedge gclk or negedge rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int i = 0; i < FIFO_DEPTH; i++) begin
         fifo[i] <= '0;
@@ -114,7 +108,7 @@ module venc_packer
     end
   end
 
-  always_ff @(posedge gclk or negedge rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       write_pointer <= '0;
     end else if (take) begin
@@ -122,7 +116,7 @@ module venc_packer
     end
   end
 
-  always_ff @(posedge gclk or negedge rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_pointer <= '0;
     end else if (pop) begin
@@ -130,7 +124,7 @@ module venc_packer
     end
   end
 
-  always_ff @(posedge gclk or negedge rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       count <= '0;
     end else if (take != pop) begin
@@ -191,7 +185,7 @@ module venc_packer
   end
 
   // MERGE REGISTER
-  always_ff @(posedge gclk or negedge rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       accumulator <= '0;
       fill <= '0;
@@ -212,7 +206,7 @@ module venc_packer
     end
   end
 
-  always_ff @(posedge gclk or negedge rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pad_pending <= 1'b0;
       pad_frame_last <= 1'b0;
@@ -222,7 +216,7 @@ module venc_packer
     end
   end
 
-  always_ff @(posedge gclk or negedge rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       header_second <= 1'b0;
     end else if (emit_header0 || emit_header1) begin
@@ -230,7 +224,7 @@ module venc_packer
     end
   end
 
-  always_ff @(posedge gclk or negedge rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       header_sent <= 1'b0;
     end else if (emit_header0 || pop) begin
@@ -239,7 +233,7 @@ module venc_packer
   end
 
   // STRIPE ACCOUNTING
-  always_ff @(posedge gclk or negedge rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       current_stripe <= '0;
       current_last <= 1'b0;
@@ -249,7 +243,7 @@ module venc_packer
     end
   end
 
-  always_ff @(posedge gclk or negedge rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       word_count <= '0;
     end else if (emit) begin
@@ -258,7 +252,7 @@ module venc_packer
   end
 
   // OUTPUT REGISTERS
-  always_ff @(posedge gclk or negedge rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pack_valid <= 1'b0;
       stripe_done <= 1'b0;
@@ -268,7 +262,7 @@ module venc_packer
     end
   end
 
-  always_ff @(posedge gclk or negedge rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pack_word <= '0;
       pack_frame_last <= 1'b0;
@@ -278,7 +272,7 @@ module venc_packer
     end
   end
 
-  always_ff @(posedge gclk or negedge rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       stripe_bits <= '0;
       stripe_index <= '0;

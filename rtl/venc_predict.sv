@@ -34,7 +34,8 @@ module venc_predict
   output logic [1:0]  code_near,
   output logic        code_stripe_first,
   output logic        code_stripe_last,
-  output logic        code_frame_last
+  output logic        code_frame_last,
+  output logic        active
 );
 
   // Advance cycles after an MB's first word: REC reads, their loads and the
@@ -53,27 +54,11 @@ module venc_predict
   localparam logic [7:0] WRITE_Y0_SAMPLE = 8'd247;
   localparam logic [7:0] WRITE_CB_SAMPLE = 8'd255;
 
-  logic unit_clk;
-  logic busy;
   logic code_busy;
   logic work_pending;
 
-  // UNIT CLOCK GATE
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      busy <= 1'b0;
-    end else begin
-      busy <= p_valid | work_pending;
-    end
-  end
-
-  venc_clock_gate u_unit_gate (
-    .clk     (clk),
-    .rst_n   (rst_n),
-    .enable  (busy | p_valid),
-    .scan_en (scan_en),
-    .gclk    (unit_clk)
-  );
+  // ROOT GATE REQUEST
+  assign active = p_valid | work_pending;
 
   // WORD INTAKE
   logic take;
@@ -92,7 +77,7 @@ module venc_predict
   logic [63:0] cr_word;
 
   for (genvar bank = 0; bank < 2; bank++) begin : g_bank
-    always_ff @(posedge unit_clk or negedge rst_n) begin
+    always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         y0_word[bank] <= '0;
       end else if (take && p_word.block == BLOCK_Y0 && p_word.line[0] == bank[0]) begin
@@ -100,7 +85,7 @@ module venc_predict
       end
     end
 
-    always_ff @(posedge unit_clk or negedge rst_n) begin
+    always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         y1_word[bank] <= '0;
       end else if (take && p_word.block == BLOCK_Y1 && p_word.line[0] == bank[0]) begin
@@ -108,7 +93,7 @@ module venc_predict
       end
     end
 
-    always_ff @(posedge unit_clk or negedge rst_n) begin
+    always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         cb_word[bank] <= '0;
       end else if (take && p_word.block == BLOCK_CB && p_word.line[0] == bank[0]) begin
@@ -117,7 +102,7 @@ module venc_predict
     end
   end
 
-  always_ff @(posedge unit_clk or negedge rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       cr_word <= '0;
     end else if (take && p_word.block == BLOCK_CR) begin
@@ -135,7 +120,7 @@ module venc_predict
   logic [4:0] word_cycle;
   logic       word_step;
 
-  always_ff @(posedge unit_clk or negedge rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       arrival_neighbours <= '0;
       arrival_mb <= '0;
@@ -153,7 +138,7 @@ module venc_predict
 
   assign word_step = first_word | (advance & word_active);
 
-  always_ff @(posedge unit_clk or negedge rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       word_active <= 1'b0;
       word_cycle <= '0;
@@ -202,7 +187,7 @@ module venc_predict
 
   assign load_step = advance & word_active;
 
-  always_ff @(posedge unit_clk or negedge rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       up_y0 <= '0;
     end else if (load_step && arrival_up && word_cycle == READ_Y0 + 5'd2) begin
@@ -210,7 +195,7 @@ module venc_predict
     end
   end
 
-  always_ff @(posedge unit_clk or negedge rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       up_cb <= '0;
       up_left[1] <= '0;
@@ -220,7 +205,7 @@ module venc_predict
     end
   end
 
-  always_ff @(posedge unit_clk or negedge rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       up_cr <= '0;
       up_left[2] <= '0;
@@ -230,7 +215,7 @@ module venc_predict
     end
   end
 
-  always_ff @(posedge unit_clk or negedge rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       up_y1 <= '0;
       up_left[0] <= '0;
@@ -240,7 +225,7 @@ module venc_predict
     end
   end
 
-  always_ff @(posedge unit_clk or negedge rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       up_right[0] <= '0;
     end else if (load_step && arrival_up_right && word_cycle == READ_RIGHT_Y + 5'd2) begin
@@ -248,7 +233,7 @@ module venc_predict
     end
   end
 
-  always_ff @(posedge unit_clk or negedge rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       up_right[1] <= '0;
     end else if (load_step && arrival_up_right && word_cycle == READ_RIGHT_CB + 5'd2) begin
@@ -256,7 +241,7 @@ module venc_predict
     end
   end
 
-  always_ff @(posedge unit_clk or negedge rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       up_right[2] <= '0;
     end else if (load_step && arrival_up_right && word_cycle == READ_RIGHT_CR + 5'd2) begin
@@ -280,7 +265,7 @@ module venc_predict
   assign sample_start = advance & word_active & (word_cycle == FIRST_SAMPLE);
   assign sample_step = sample_start | (advance & sample_valid);
 
-  always_ff @(posedge unit_clk or negedge rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       sample_valid <= 1'b0;
       sample_index <= '0;
@@ -290,7 +275,7 @@ module venc_predict
     end
   end
 
-  always_ff @(posedge unit_clk or negedge rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       coding_neighbours <= '0;
       coding_mb <= '0;
@@ -307,7 +292,7 @@ module venc_predict
   end
 
   // The last word comes after this MB's first sample and before the next MB's.
-  always_ff @(posedge unit_clk or negedge rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       coding_stripe_last <= 1'b0;
       coding_frame_last <= 1'b0;
@@ -337,7 +322,7 @@ module venc_predict
 
   // Reconstructions reach the storage one cycle late, which keeps the wide
   // fan-out off the reconstruction loop. Every reader is far enough behind.
-  always_ff @(posedge unit_clk or negedge rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       hold_valid <= 1'b0;
     end else if (advance) begin
@@ -345,7 +330,7 @@ module venc_predict
     end
   end
 
-  always_ff @(posedge unit_clk or negedge rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       hold_index <= '0;
       hold_value <= '0;
@@ -364,7 +349,7 @@ module venc_predict
   assign store = advance & hold_valid;
 
   for (genvar column = 0; column < 16; column++) begin : g_line_y
-    always_ff @(posedge unit_clk or negedge rst_n) begin
+    always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         line_y[column] <= '0;
       end else if (store && hold_plane == 2'd0 && hold_column == 4'(column)) begin
@@ -374,7 +359,7 @@ module venc_predict
   end
 
   for (genvar column = 0; column < 8; column++) begin : g_line_c
-    always_ff @(posedge unit_clk or negedge rst_n) begin
+    always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         line_cb[column] <= '0;
       end else if (store && hold_plane == 2'd1 && hold_column == 4'(column)) begin
@@ -382,7 +367,7 @@ module venc_predict
       end
     end
 
-    always_ff @(posedge unit_clk or negedge rst_n) begin
+    always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         line_cr[column] <= '0;
       end else if (store && hold_plane == 2'd2 && hold_column == 4'(column)) begin
@@ -392,7 +377,7 @@ module venc_predict
   end
 
   for (genvar row = 0; row < 8; row++) begin : g_left
-    always_ff @(posedge unit_clk or negedge rst_n) begin
+    always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         left_y[row] <= '0;
       end else if (store && hold_last_column && hold_plane == 2'd0 && hold_index[7:5] == 3'(row)) begin
@@ -400,7 +385,7 @@ module venc_predict
       end
     end
 
-    always_ff @(posedge unit_clk or negedge rst_n) begin
+    always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         left_cb[row] <= '0;
       end else if (store && hold_last_column && hold_plane == 2'd1 && hold_index[7:5] == 3'(row)) begin
@@ -408,7 +393,7 @@ module venc_predict
       end
     end
 
-    always_ff @(posedge unit_clk or negedge rst_n) begin
+    always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         left_cr[row] <= '0;
       end else if (store && hold_last_column && hold_plane == 2'd2 && hold_index[7:5] == 3'(row)) begin
@@ -520,7 +505,7 @@ module venc_predict
   end
 
   for (genvar index = 0; index < 3; index++) begin : g_left_above
-    always_ff @(posedge unit_clk or negedge rst_n) begin
+    always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         left_above[index] <= '0;
       end else if (advance && sample_valid && column == 4'd0 && plane == 2'(index)) begin
@@ -545,7 +530,7 @@ module venc_predict
   logic       f1_stripe_last;
   logic       f1_frame_last;
 
-  always_ff @(posedge unit_clk or negedge rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       f1_valid <= 1'b0;
     end else if (advance) begin
@@ -553,7 +538,7 @@ module venc_predict
     end
   end
 
-  always_ff @(posedge unit_clk or negedge rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       f1_index <= '0;
       f1_near <= '0;
@@ -587,7 +572,7 @@ module venc_predict
 
   // CODING PIPELINE
   venc_predict_code u_code (
-    .clk               (unit_clk),
+    .clk               (clk),
     .rst_n             (rst_n),
     .advance           (advance),
     .f1_valid          (f1_valid),
@@ -645,7 +630,7 @@ module venc_predict
   assign write_cr = advance & write_tail[1];
   assign rec_write = write_y0 | write_cb | write_y1 | write_cr;
 
-  always_ff @(posedge unit_clk or negedge rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       write_mb <= '0;
     end else if (write_y0) begin
@@ -653,7 +638,7 @@ module venc_predict
     end
   end
 
-  always_ff @(posedge unit_clk or negedge rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       write_tail <= '0;
     end else if (advance && (write_cb || write_tail != 2'd0)) begin

@@ -19,7 +19,8 @@ module venc_quant
   input  logic             column_stripe_last,
   input  logic             column_frame_last,
   output coef_t            coef,
-  output logic             coef_valid
+  output logic             coef_valid,
+  output logic             active
 );
 
   // First transform word to coefficient 0 of the first block.
@@ -73,29 +74,14 @@ module venc_quant
 
   localparam reciprocal_table_t RECIPROCAL = build_reciprocals();
 
-  // UNIT CLOCK GATE
-  logic unit_enable;
-  logic unit_clk;
+  // ROOT GATE REQUEST
   logic [1:0] start_delay;
   logic stage0_valid;
   logic stage1_valid;
   logic stage2_valid;
   logic stage3_valid;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n)
-      unit_enable <= 1'b0;
-    else
-      unit_enable <= column_pending || column_valid || (|start_delay) || stage0_valid || stage1_valid || stage2_valid || stage3_valid || coef_valid;
-  end
-
-  venc_clock_gate u_unit_gate (
-    .clk     (clk),
-    .rst_n   (rst_n),
-    .enable  (unit_enable),
-    .scan_en (scan_en),
-    .gclk    (unit_clk)
-  );
+  assign active = column_pending || column_valid || (|start_delay) || stage0_valid || stage1_valid || stage2_valid || stage3_valid || coef_valid;
 
   // ZIGZAG BUFFER
   // Stored by zigzag index. The read of a block starts 29 cycles after its
@@ -107,7 +93,7 @@ module venc_quant
     localparam int ROW = ZIGZAG[z] / 8;
     localparam int COLUMN = ZIGZAG[z] % 8;
 
-    always_ff @(posedge unit_clk or negedge rst_n) begin
+    always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n)
         buffer[z] <= '0;
       else if (advance && column_valid && column_index == 3'(COLUMN))
@@ -120,7 +106,7 @@ module venc_quant
   logic [7:0] pending_scale;
   logic [3:0] pending_flags;
 
-  always_ff @(posedge unit_clk or negedge rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pending_block <= '0;
       pending_scale <= '0;
@@ -137,7 +123,7 @@ module venc_quant
 
   assign start = advance && start_delay[1];
 
-  always_ff @(posedge unit_clk or negedge rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n)
       start_delay <= '0;
     else if (advance)
@@ -153,21 +139,21 @@ module venc_quant
 
   assign stage0_done = stage0_valid && stage0_index == 6'd63;
 
-  always_ff @(posedge unit_clk or negedge rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n)
       stage0_valid <= 1'b0;
     else if (advance && (start || stage0_done))
       stage0_valid <= start;
   end
 
-  always_ff @(posedge unit_clk or negedge rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n)
       stage0_index <= '0;
     else if (advance && (start || stage0_valid))
       stage0_index <= start ? 6'd0 : stage0_index + 6'd1;
   end
 
-  always_ff @(posedge unit_clk or negedge rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       stage0_block <= '0;
       stage0_scale <= '0;
@@ -186,14 +172,14 @@ module venc_quant
   logic [7:0] stage1_scale;
   logic [3:0] stage1_flags;
 
-  always_ff @(posedge unit_clk or negedge rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n)
       stage1_valid <= 1'b0;
     else if (advance && (stage0_valid || stage1_valid))
       stage1_valid <= stage0_valid;
   end
 
-  always_ff @(posedge unit_clk or negedge rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       stage1_table <= '0;
       stage1_index <= '0;
@@ -230,14 +216,14 @@ module venc_quant
       step_value = unclamped[7:0];
   end
 
-  always_ff @(posedge unit_clk or negedge rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n)
       stage2_valid <= 1'b0;
     else if (advance && (stage1_valid || stage2_valid))
       stage2_valid <= stage1_valid;
   end
 
-  always_ff @(posedge unit_clk or negedge rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       stage2_step <= '0;
       stage2_index <= '0;
@@ -261,14 +247,14 @@ module venc_quant
 
   assign read_value = buffer[stage2_index];
 
-  always_ff @(posedge unit_clk or negedge rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n)
       stage3_valid <= 1'b0;
     else if (advance && (stage2_valid || stage3_valid))
       stage3_valid <= stage2_valid;
   end
 
-  always_ff @(posedge unit_clk or negedge rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       stage3_reciprocal <= '0;
       stage3_coefficient <= '0;
@@ -295,14 +281,14 @@ module venc_quant
   assign bias = stage3_coefficient[11] ? 30'sd32767 : 30'sd32768;
   assign product = stage3_coefficient * reciprocal + bias;
 
-  always_ff @(posedge unit_clk or negedge rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n)
       coef_valid <= 1'b0;
     else if (advance && (stage3_valid || coef_valid))
       coef_valid <= stage3_valid;
   end
 
-  always_ff @(posedge unit_clk or negedge rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n)
       coef <= '0;
     else if (advance && stage3_valid) begin

@@ -24,14 +24,12 @@ module venc_ratebuf (
   output logic [31:0] out_data,
   input  logic        out_ready,
 
-  output logic [9:0]  level
+  output logic [9:0]  level,
+  output logic        active
 );
 
   localparam logic [9:0] ALMOST_FULL_LEVEL = 10'd496;
   localparam int EOF_DEPTH = 3;
-
-  logic        gclk;
-  logic        busy;
 
   logic [8:0]  write_pointer;
   logic [8:0]  read_pointer;
@@ -66,16 +64,8 @@ module venc_ratebuf (
   logic [31:0] push_data;
   logic        output_free;
 
-  // UNIT CLOCK GATE
-  assign busy = pack_valid | (level != 10'd0) | read_sent | dout_full | land_valid | skid_valid | out_valid;
-
-  venc_clock_gate u_clock_gate (
-    .clk     (clk),
-    .rst_n   (rst_n),
-    .enable  (busy),
-    .scan_en (scan_en),
-    .gclk    (gclk)
-  );
+  // ROOT GATE REQUEST
+  assign active = pack_valid | (level != 10'd0) | read_sent | dout_full | land_valid | skid_valid | out_valid;
 
   // RBUF PORT
   // A word goes into RBUF in the cycle after pack_valid, straight from the packer's
@@ -91,7 +81,7 @@ module venc_ratebuf (
   assign rbuf_addr = pack_valid ? write_pointer : read_pointer;
   assign rbuf_din = pack_word;
 
-  always_ff @(posedge gclk or negedge rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       write_pointer <= '0;
     end else if (pack_valid) begin
@@ -99,7 +89,7 @@ module venc_ratebuf (
     end
   end
 
-  always_ff @(posedge gclk or negedge rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_pointer <= '0;
     end else if (read_issue) begin
@@ -109,7 +99,7 @@ module venc_ratebuf (
 
   assign level_next = level + 10'(pack_valid) - 10'(read_issue);
 
-  always_ff @(posedge gclk or negedge rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       level <= '0;
     end else if (pack_valid != read_issue) begin
@@ -123,7 +113,7 @@ module venc_ratebuf (
   assign eof_match = read_issue && (eof_count != 2'd0) && (eof_head == read_pointer);
   assign eof_count_next = eof_count + 2'(eof_push) - 2'(eof_match);
 
-  always_ff @(posedge gclk or negedge rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int i = 0; i < EOF_DEPTH; i++) begin
         eof_address[i] <= '0;
@@ -137,7 +127,7 @@ module venc_ratebuf (
     end
   end
 
-  always_ff @(posedge gclk or negedge rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       eof_write <= '0;
     end else if (eof_push) begin
@@ -145,7 +135,7 @@ module venc_ratebuf (
     end
   end
 
-  always_ff @(posedge gclk or negedge rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       eof_read <= '0;
     end else if (eof_match) begin
@@ -153,7 +143,7 @@ module venc_ratebuf (
     end
   end
 
-  always_ff @(posedge gclk or negedge rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       eof_count <= '0;
     end else if (eof_push != eof_match) begin
@@ -162,7 +152,7 @@ module venc_ratebuf (
   end
 
   // ALMOST FULL
-  always_ff @(posedge gclk or negedge rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       almost_full <= 1'b0;
     end else begin
@@ -171,7 +161,7 @@ module venc_ratebuf (
   end
 
   // READ DATA
-  always_ff @(posedge gclk or negedge rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_sent <= 1'b0;
       read_sent_eof <= 1'b0;
@@ -181,7 +171,7 @@ module venc_ratebuf (
     end
   end
 
-  always_ff @(posedge gclk or negedge rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       dout_full <= 1'b0;
       dout_eof <= 1'b0;
@@ -196,7 +186,7 @@ module venc_ratebuf (
 
   assign land_load = dout_full & (~land_valid | push_low);
 
-  always_ff @(posedge gclk or negedge rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       land_valid <= 1'b0;
       land_half <= 1'b0;
@@ -208,7 +198,7 @@ module venc_ratebuf (
     end
   end
 
-  always_ff @(posedge gclk or negedge rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       land <= '0;
     end else if (land_load) begin
@@ -223,7 +213,7 @@ module venc_ratebuf (
   // out_ready only loads these two stages, and the landing register sees the skid's state
   assign output_free = out_ready | ~out_valid;
 
-  always_ff @(posedge gclk or negedge rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       out_valid <= 1'b0;
     end else if (output_free) begin
@@ -231,7 +221,7 @@ module venc_ratebuf (
     end
   end
 
-  always_ff @(posedge gclk or negedge rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       out_data <= '0;
       out_eof <= 1'b0;
@@ -241,7 +231,7 @@ module venc_ratebuf (
     end
   end
 
-  always_ff @(posedge gclk or negedge rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       skid_valid <= 1'b0;
     end else if (output_free || push) begin
@@ -249,7 +239,7 @@ module venc_ratebuf (
     end
   end
 
-  always_ff @(posedge gclk or negedge rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       skid_data <= '0;
       skid_eof <= 1'b0;

@@ -22,11 +22,11 @@ module venc_ratectl (
   input  logic        cfg_force_scale,
   input  logic [19:0] cfg_rate_drain,
   input  logic [19:0] cfg_rate_level,
-  input  logic [7:0]  cfg_scale_step
+  input  logic [7:0]  cfg_scale_step,
+
+  output logic        active
 );
 
-  logic        gclk;
-  logic        busy;
   logic [4:1]  step;          // one-hot position of the calculation
 
   logic [26:0] sum;           // V plus the stripe's bits
@@ -39,18 +39,10 @@ module venc_ratectl (
   logic [1:0]  slot_near [2];
   logic [7:0]  slot_scale [2];
 
-  // UNIT CLOCK GATE
-  assign busy = stripe_done | (step != 4'd0);
+  // ROOT GATE REQUEST
+  assign active = stripe_done | (step != 4'd0);
 
-  venc_clock_gate u_clock_gate (
-    .clk     (clk),
-    .rst_n   (rst_n),
-    .enable  (busy),
-    .scan_en (scan_en),
-    .gclk    (gclk)
-  );
-
-  always_ff @(posedge gclk or negedge rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       step <= '0;
     end else begin
@@ -60,7 +52,7 @@ module venc_ratectl (
 
   // STEP 1: ADD THE STRIPE'S BITS
   // V restarts at 0 with stripe 0 of every frame
-  always_ff @(posedge gclk or negedge rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       sum <= '0;
       parity <= 1'b0;
@@ -75,7 +67,7 @@ module venc_ratectl (
 
   assign drained = {1'b0, sum} - {8'd0, cfg_rate_drain};
 
-  always_ff @(posedge gclk or negedge rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       buffer <= '0;
     end else if (step[1]) begin
@@ -94,7 +86,7 @@ module venc_ratectl (
   assign threshold3 = threshold1 + threshold2;
   assign threshold4 = {cfg_rate_level, 2'd0};
 
-  always_ff @(posedge gclk or negedge rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       rate_level <= '0;
     end else if (step[2]) begin
@@ -118,7 +110,7 @@ module venc_ratectl (
     endcase
   end
 
-  always_ff @(posedge gclk or negedge rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       near_decided <= '0;
       scale_sum <= '0;
@@ -129,7 +121,7 @@ module venc_ratectl (
   end
 
   // STEP 5: STORE FOR STRIPE J+2
-  always_ff @(posedge gclk or negedge rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int i = 0; i < 2; i++) begin
         slot_near[i] <= '0;

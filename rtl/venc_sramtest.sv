@@ -1,6 +1,7 @@
 // SRAM test port: entry and exit sequence, BIST enables per macro and port, read-back.
 module venc_sramtest (
   input  logic             clk,
+  input  logic             unit_clk,     // root-gated, for all but tst_en
   input  logic             rst_n,
   input  logic             scan_en,
   input  logic             test_mode,
@@ -32,7 +33,8 @@ module venc_sramtest (
 
   // TO THE CORE
   output logic             test_stop,
-  output logic             core_reset_req
+  output logic             core_reset_req,
+  output logic             busy
 );
 
   localparam int PORTS = 9;
@@ -53,17 +55,22 @@ module venc_sramtest (
   logic       men_q;
   logic [3:0] sel_q;
 
+  // tst_en stays on the free clock, since it opens the unit's own root gate
   always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+    if (!rst_n)
       enable_q <= 1'b0;
-      men_q <= 1'b0;
-    end else begin
+    else
       enable_q <= tst_en;
-      men_q <= tst_en && tst_men;
-    end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
+    if (!rst_n)
+      men_q <= 1'b0;
+    else
+      men_q <= tst_en && tst_men;
+  end
+
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       sel_q <= '0;
       bist_wen <= 1'b0;
@@ -103,14 +110,14 @@ module venc_sramtest (
     endcase
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n)
       phase <= PHASE_IDLE;
     else
       phase <= phase_next;
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n)
       restart_count <= '0;
     else if (phase_next == PHASE_RESTART)
@@ -118,7 +125,7 @@ module venc_sramtest (
   end
 
   // Every sequence output comes from its own flop
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       halt <= 1'b0;
       bist_en <= 1'b0;
@@ -158,7 +165,7 @@ module venc_sramtest (
 
   assign read = active && men_q && bist_ren && !scan_en;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       read_first <= 1'b0;
       read_second <= 1'b0;
@@ -168,14 +175,14 @@ module venc_sramtest (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n)
       read_sel_first <= '0;
     else if (read)
       read_sel_first <= sel_q;
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n)
       read_sel_second <= '0;
     else if (read_first)
@@ -197,12 +204,15 @@ module venc_sramtest (
     endcase
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n)
       tst_dout <= '0;
     else if (read_second)
       tst_dout <= read_data;
   end
+
+  // ROOT GATE REQUEST
+  assign busy = enable_q || phase != PHASE_IDLE || halt || bist_en || active || restart || read_first || read_second;
 
   // CHECKS
   // No enable of any macro near a BIST_EN edge, and none in scan shift

@@ -81,6 +81,7 @@ module tb_control;
     .apb_pready        (apb_pready),
     .apb_pslverr       (apb_pslverr),
     .clk               (clk),
+    .unit_clk          (clk),
     .rst_n             (rst_n),
     .core_rst_n        (core_rst_n),
     .test_mode         (test_mode),
@@ -128,6 +129,7 @@ module tb_control;
 
   venc_sramtest u_sramtest (
     .clk            (clk),
+    .unit_clk       (clk),
     .rst_n          (test_rst_n),
     .scan_en        (scan_en),
     .test_mode      (test_mode),

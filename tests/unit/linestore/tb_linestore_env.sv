@@ -126,6 +126,7 @@ module tb_linestore_env #(
 
   venc_intake u_intake (
     .clk               (clk),
+    .unit_clk          (clk),
     .rst_n             (rst_n),
     .scan_en           (1'b0),
     .pix_valid         (pix_valid),

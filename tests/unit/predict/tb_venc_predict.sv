@@ -306,11 +306,11 @@ module tb_venc_predict;
     while (advance_count < schedule_end)
       @(posedge clk);
 
-    // Long freeze, then a drained path whose unit gates stay closed
+    // Long freeze, then a drained path that no longer asks for its root gate
     freeze_percent = 0;
     repeat (20) @(posedge clk);
     check(expected.size() == 0, "entries never produced");
-    check(!u_predict.busy && !u_predict.p_valid, "predictive unit gate closed when idle");
+    check(!u_predict.active && !u_predict.p_valid, "predictive root gate request low when idle");
     check(!entry_valid, "coder idle");
 
     $display("%0d passed, %0d failed", passed, failed);

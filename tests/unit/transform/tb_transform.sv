@@ -281,13 +281,13 @@ module tb_transform #(
       end
     end
 
-    // Both unit gates must close once the path is empty.
+    // Neither unit may ask for its root gate once the path is empty.
     repeat (4) @(negedge clk);
-    if (u_dct.unit_enable === 1'b0 && u_quant.unit_enable === 1'b0)
+    if (u_dct.active === 1'b0 && u_quant.active === 1'b0)
       passed++;
     else begin
       failed++;
-      $display("MISS: unit clock gates still open after the path drained");
+      $display("MISS: root gate requests still up after the path drained");
     end
 
     $display("%0d passed, %0d failed", passed, failed);
