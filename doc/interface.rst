@@ -209,6 +209,11 @@ cycle  state
 4 on   accesses
 =====  ==============================================================
 
+The test can start at any time, at idle and in the first cycle after a reset
+included. ``tst_en`` wakes the test unit by itself, and the clocks of every
+SRAM stay on from cycle 1 of the entry until the core leaves the restart
+(cycle e+26), whatever the encoder does.
+
 **Accesses.** An access presented in cycle m (``tst_men`` high, with
 ``tst_sel``, ``tst_addr``, ``tst_wen``, ``tst_ren``, ``tst_din`` and
 ``tst_bm``) is performed in cycle m+1. The first access can be presented in

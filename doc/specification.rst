@@ -140,8 +140,8 @@ Internal interfaces
 -------------------
 
 These interfaces connect the units inside ``venc``. Their types are in
-``rtl/venc_pkg.sv``. Every unit runs on ``clk`` and the synchronized core
-reset.
+``rtl/venc_pkg.sv``. Every unit runs on its own gated copy of ``clk`` (see
+Clock gating and idle) and on the synchronized core reset.
 
 Lock step
 ~~~~~~~~~
@@ -190,3 +190,86 @@ predictive entries  the entry of sample ``s`` (0 to 255) in advance cycle
 ``LAT_TRANSFORM`` and ``LAT_PREDICT`` are constants of the two paths, counted
 from the cycle in which the first word is presented to the cycle in which the
 entry is presented to the code FIFO. ``PRED_LAG`` is their difference.
+
+Clock gating and idle
+---------------------
+
+The clock is gated at two levels. A bank of root gates at the clock entry
+gives each unit and each SRAM its own copy of ``clk``, and the leaf gates that
+synthesis infers from register load enables sit below them. Every gate is a
+``venc_clock_gate`` with its test enable on ``scan_en``, so scan shift reaches
+every flop.
+
+The enable of a root gate is a register on the free clock. It is set in the
+cycle before the unit's first data, from the registered valid of the unit
+upstream, and it clears in the cycle after the unit is empty. Where the unit
+upstream has no early valid, its own enable is used instead, since new data
+can leave a unit only at an edge that its own gate passed. No transfer is
+delayed by a gate, and the first pixel or mask word after idle is taken in the
+cycle in which it is offered. A gate is open while its reset is asserted, and
+every enable resets to 1, so that registers see clock edges in reset and a
+reset leaves every gate able to open.
+
+==========================  ==========================  ==================================================
+gate                        clock of                    open in the cycle after
+==========================  ==========================  ==================================================
+``u_root_intake``           ``venc_intake``, except     a pixel or mask transfer, and while the intake
+                            its port registers          holds a pixel, mask word, packed word, mask entry
+                                                        or status pulse
+``u_root_linestore``        ``venc_linestore``          its own work (data, mask, schedule, reads in
+                                                        flight), and while any gate from the intake to the
+                                                        rate buffer is open
+``u_root_predict``          ``venc_predict``            ``p_valid`` is about to rise, and while it has work
+``u_root_golomb``           ``venc_golomb``             the predictive path's gate is open, or it holds an
+                                                        error or an entry
+``u_root_dct``              ``venc_dct``                ``t_valid`` is about to rise, and while it has work
+``u_root_quant``            ``venc_quant``              ``column_pending`` rises, and while it has work
+``u_root_huffman``          ``venc_huffman``            the quantizer's gate is open, or a stage is full
+``u_root_packer``           ``venc_packer``             either coder's gate or the SRAM test unit's gate is
+                                                        open, the rate buffer has work, the hold or its
+                                                        sources are up, or the FIFO holds entries
+``u_root_ratebuf``          ``venc_ratebuf``            the packer's gate is open, or RBUF or the output
+                                                        holds a word
+``u_root_ratectl``          ``venc_ratectl``            the packer's gate is open, or a decision is running
+``u_root_apb``              ``venc_apb_core``, except   a synchronized request or its acknowledge is up, or
+                            its synchronizers           the intake, line store or packer gate is open
+``u_root_sramtest``         ``venc_sramtest``, except   ``tst_en`` is high, and until the restart ends
+                            its ``tst_en`` register
+``u_root_ls0`` to ``ls4``   LS0 to LS4 wrappers         the line store has work, or the SRAM test is on
+``u_root_rec``, ``ctx``     REC and CTX wrappers        as ``u_root_predict``, or the SRAM test is on
+``u_root_rbuf``             RBUF wrapper                as ``u_root_ratebuf``, or the SRAM test is on
+==========================  ==========================  ==================================================
+
+Each SRAM wrapper keeps its own gate on the macro clock below its root gate.
+The line store's gate stays open while any later stage is open, because its
+slot phase must keep counting while work is in flight (see the line store's
+section on slots and phases). The SRAM test holds every SRAM gate open from
+cycle 1 of the entry until the core leaves the restart, whatever the units
+do, so that the macros see a clock around every BIST_EN edge.
+
+The always-on group is what stays on the free clock:
+
+====================================================  ======  ==========================
+part                                                  flops   unit
+====================================================  ======  ==========================
+pixel port: main and skid registers, ``pix_ready``    51      ``u_intake``
+mask port: boundary register, ``msk_ready``           42      ``u_intake``
+``tst_en`` port register                              1       ``u_sramtest``
+reset synchronizers: test, core and joint reset       6       ``u_reset_test``,
+                                                              ``u_reset_core``, ``u_apb``
+APB request synchronizers, core side                  4       ``u_apb``
+root gate enables                                     20      ``venc``
+total                                                 124
+====================================================  ======  ==========================
+
+**Idle.** The encoder is idle when no frame is in progress: no pixel or mask
+word is pending, the line store holds no unread word, both coding paths and
+the code FIFO are empty, and the rate buffer has drained. Every root gate is
+then closed, the slot counter, the sequencer and the read streams stop, and
+only the clock trunk, the root gates and the always-on group see clock edges.
+A transfer on either input port, a synchronized APB request or ``tst_en``
+wakes the units that need it.
+
+RTL assertions check that ``pix_ready`` never falls because of a wake-up,
+that no unit and no SRAM gets data while its root gate is closed, and that
+every SRAM gate is open during the SRAM test.

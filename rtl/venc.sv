@@ -901,8 +901,11 @@ module venc
   // A gate is open while its reset is asserted, and every enable resets to 1,
   // so that a reset leaves every gate able to open.
 
-  // The line store's slot phase runs on at idle, so its gate stays open
-  assign linestore_request = 1'b1;
+  // The line store also stays clocked while any later stage holds data, so
+  // its slot phase stops only when the whole encoder is empty, and no work
+  // in flight loses its 8-cycle alignment.
+  assign linestore_request = linestore_active | intake_on | predict_on | golomb_on | dct_on | quant_on
+                           | huffman_on | packer_on | ratebuf_on;
   assign predict_request = predict_active | p_valid_next;
   assign ratebuf_request = ratebuf_active | packer_on;
 
@@ -912,7 +915,9 @@ module venc
 
   // Where a unit has no early valid to offer, the unit downstream takes its
   // enable instead, since new data can leave a unit only at an edge that its
-  // own gate passed.
+  // own gate passed. The rate buffer's level reaches the packer from the
+  // buffer's own request, because an enable taken both ways between two
+  // units would hold both gates open for good.
   always_ff @(posedge clk or negedge rst_core_n) begin
     if (!rst_core_n) begin
       intake_on <= 1'b1;
@@ -938,11 +943,11 @@ module venc
       dct_on <= dct_active | t_valid_next;
       quant_on <= quant_active;
       huffman_on <= huffman_active | quant_on;
-      packer_on <= packer_active | huffman_on | golomb_on | ratebuf_on | sramtest_on;
+      packer_on <= packer_active | huffman_on | golomb_on | ratebuf_active | sramtest_on;
       ratebuf_on <= ratebuf_request;
       ratectl_on <= ratectl_active | packer_on;
       apb_on <= apb_active | intake_on | linestore_on | packer_on;
-      ls_on <= {5{linestore_request | test_request}};
+      ls_on <= {5{linestore_active | test_request}};
       rec_on <= predict_request | test_request;
       rbuf_on <= ratebuf_request | test_request;
       ctx_on <= predict_request | test_request;
@@ -955,5 +960,55 @@ module venc
     else
       sramtest_on <= test_request;
   end
+
+  // CHECKS
+  // A pixel offered while the intake sleeps is taken with pix_ready held high
+  a_wake_ready : assert property (@(posedge clk) disable iff (!rst_core_n) (pix_ready && !intake_on) |=> pix_ready)
+    else $error("venc: pix_ready fell at an intake wake-up");
+
+  // No data reaches a unit or an SRAM whose root gate is closed
+  a_intake_on : assert property (@(posedge clk) disable iff (!rst_core_n) ((pix_valid && pix_ready) || (msk_valid && msk_ready)) |=> intake_on)
+    else $error("venc: port transfer with the intake gate closed");
+  a_intake_take_on : assert property (@(posedge clk) disable iff (!rst_core_n) (word_take || mask_take) |-> intake_on)
+    else $error("venc: line store take with the intake gate closed");
+  a_linestore_on : assert property (@(posedge clk) disable iff (!rst_core_n) (word_valid || mask_valid) |-> linestore_on)
+    else $error("venc: intake data with the line store gate closed");
+  a_predict_on : assert property (@(posedge clk) disable iff (!rst_core_n) p_valid |-> predict_on)
+    else $error("venc: predictive word with the predictive path gate closed");
+  a_golomb_on : assert property (@(posedge clk) disable iff (!rst_core_n) code_valid |-> golomb_on)
+    else $error("venc: mapped error with the Golomb coder gate closed");
+  a_dct_on : assert property (@(posedge clk) disable iff (!rst_core_n) t_valid |-> dct_on)
+    else $error("venc: transform word with the transform gate closed");
+  a_quant_on : assert property (@(posedge clk) disable iff (!rst_core_n) column_valid |-> quant_on)
+    else $error("venc: column with the quantizer gate closed");
+  a_huffman_on : assert property (@(posedge clk) disable iff (!rst_core_n) coef_valid |-> huffman_on)
+    else $error("venc: coefficient with the Huffman coder gate closed");
+  a_packer_on : assert property (@(posedge clk) disable iff (!rst_core_n)
+                                 (transform_entry_valid || predict_entry_valid || rbuf_almost_full || test_stop) |-> packer_on)
+    else $error("venc: entry or hold source with the packer gate closed");
+  a_ratebuf_on : assert property (@(posedge clk) disable iff (!rst_core_n) pack_valid |-> ratebuf_on)
+    else $error("venc: packed word with the rate buffer gate closed");
+  a_ratectl_on : assert property (@(posedge clk) disable iff (!rst_core_n) stripe_done |-> ratectl_on)
+    else $error("venc: stripe count with the rate controller gate closed");
+  a_apb_on : assert property (@(posedge clk) disable iff (!rst_core_n) (sof_error || input_stall || frame_done || stripe_done) |-> apb_on)
+    else $error("venc: status event with the register gate closed");
+  a_sramtest_on : assert property (@(posedge clk) disable iff (!rst_test_n) tst_en |=> sramtest_on)
+    else $error("venc: tst_en with the SRAM test gate closed");
+  a_rec_on : assert property (@(posedge clk) disable iff (!rst_core_n) rec_men |-> rec_on)
+    else $error("venc: REC access with its gate closed");
+  a_ctx_on : assert property (@(posedge clk) disable iff (!rst_core_n) (ctx_rd_en || ctx_wr_en) |-> ctx_on)
+    else $error("venc: CTX access with its gate closed");
+  a_rbuf_on : assert property (@(posedge clk) disable iff (!rst_core_n) rbuf_men |-> rbuf_on)
+    else $error("venc: RBUF access with its gate closed");
+
+  for (genvar b = 0; b < 5; b++) begin : g_bank_check
+    a_ls_on : assert property (@(posedge clk) disable iff (!rst_core_n) bank_men[b] |-> ls_on[b])
+      else $error("venc: LS%0d access with its gate closed", b);
+  end
+
+  // Every SRAM gate stays open from the start of test entry to the end of exit
+  a_test_srams_on : assert property (@(posedge clk) disable iff (!rst_test_n)
+                                     (test_clock_on || bist_en) |-> (&ls_on && rec_on && rbuf_on && ctx_on))
+    else $error("venc: SRAM gate closed during the SRAM test");
 
 endmodule

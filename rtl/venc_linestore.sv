@@ -104,8 +104,9 @@ module venc_linestore
   assign busy = unit_on_q;
 
   // SLOT PHASE
-  // The phase keeps counting while the unit is idle, so MB starts stay 8-cycle aligned. Every schedule
-  // step is qualified by the unit enable, which keeps handshakes from firing on a cycle the unit misses.
+  // The phase counts while the root gate is open, and the gate closes only when every later stage is
+  // empty too, so MB starts stay 8-cycle aligned with all work in flight. Schedule steps are qualified
+  // by the unit's own activity, so slots that run only while later stages drain do nothing.
   logic [2:0] phase_q;
   logic       step;
 

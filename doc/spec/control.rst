@@ -3,9 +3,11 @@ Registers, resets and SRAM test
 
 The register file (``venc_apb``) runs on ``apb_pclk`` and owns every
 crossing between the two clocks. Its core-side part (``venc_apb_core``) runs
-on ``clk``. It holds the copy of the configuration that the core units read,
-the status counters, and the snapshot from which APB reads the core-side
-registers. The SRAM test unit (``venc_sramtest``) runs on ``clk`` and drives
+on ``clk``, with its synchronizers on the free clock and the rest behind the
+root gate ``u_root_apb``. It holds the copy of the configuration that the
+core units read, the status counters, and the snapshot from which APB reads
+the core-side registers. The SRAM test unit (``venc_sramtest``) runs on
+``clk`` behind ``u_root_sramtest``, except its ``tst_en`` register, and drives
 the test pins of every SRAM wrapper. The registers and the test port as seen
 from outside are defined in the interface description, sections Registers,
 Resets and SRAM test port.
@@ -83,13 +85,14 @@ step                                                    time
 request falls, core side sees it, acknowledge falls     4 ``clk``
 APB side sees the acknowledge low                       3 ``apb_pclk``
 new request raised                                      1 ``apb_pclk``
-core side sees it, captures and confirms                7 ``clk``
+core side sees it, captures and confirms                8 ``clk``
 total after the write's PREADY                          4 ``apb_pclk`` +
                                                         12 ``clk``
 ======================================================  ==================
 
-The total includes one ``clk`` cycle of margin and is the bound that the
-interface description gives.
+The capture step includes one ``clk`` cycle in which the root gate of the
+core side opens, since the request itself is what wakes it at idle. The
+total is the bound that the interface description gives.
 
 Status snapshot
 ~~~~~~~~~~~~~~~

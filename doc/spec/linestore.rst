@@ -155,8 +155,9 @@ paces it.
 Slots and phases
 ~~~~~~~~~~~~~~~~
 
-A phase counter counts advance cycles modulo 8 from the core reset, and a
-slot is one pass through phases 0 to 7. Every access has its own phase, so no
+A phase counter counts advance cycles modulo 8 from the core reset, in the
+cycles in which the line store is clocked, and a slot is one pass through
+phases 0 to 7. Every access has its own phase, so no
 bank sees two accesses in one cycle (an assertion in the RTL checks this):
 
 ===============================  ===========================  ================================
@@ -220,10 +221,13 @@ safe because the next stripe starts at least 80 MBs later and ``PRED_LAG``
 is far shorter (the RTL supports any ``PRED_LAG`` from 8 cycles up, in
 particular 100 to 400).
 
-At a frame end the schedule simply runs on with empty slots until the next
-frame's data arrives. When nothing is left to write, schedule or present,
-the line store stops its own clock. The phase counter keeps counting on the
-free-running clock, so MB starts stay in phase 5.
+At a frame end the schedule runs on with empty slots while any stage
+downstream still holds data. When the whole encoder is idle, the line
+store's root gate closes and the phase counter, the sequencer and both read
+streams stop where they are. The next frame's first word opens the gate
+again, and the phase resumes from the value at which it stopped. Nothing is
+in flight in the later stages then, so MB starts stay in phase 5 and 8-cycle
+aligned with every stage that follows.
 
 Read words
 ~~~~~~~~~~
