@@ -1,6 +1,7 @@
 .PHONY: check-own check-scan check-xprop check-gating check-insertion check-utilization check-power \
         check-multipliers check-snapshot check-own-cases check-scan-bad check-xprop-bad check-gating-bad \
-        check-insertion-bad check-utilization-bad check-power-bad check-multipliers-bad
+        check-insertion-bad check-utilization-bad check-power-bad check-multipliers-bad check-clock-classes \
+        check-clock-classes-bad check-power-breakdown check-power-breakdown-bad
 
 ifeq ($(BUILD),)
 $(error checks.mk must be included after the settings of the Makefile)
@@ -35,8 +36,9 @@ CHECK_UTILIZATION_TOLERANCE = 1.0
 
 # LIBRARIES AND MODELS
 CHECK_SLOW_LIBS = $(VENC_CELL_LIBS) $(VENC_MACRO_LIBS)
-CHECK_TYPICAL_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
-  $(foreach macro,$(SRAM_1P) $(SRAM_2P),$(SRAM_DIR)/lib/$(macro)_typ_1p20V_25C.lib)
+CHECK_TYPICAL_CELL_LIB = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+CHECK_TYPICAL_MACRO_LIBS = $(foreach macro,$(SRAM_1P) $(SRAM_2P),$(SRAM_DIR)/lib/$(macro)_typ_1p20V_25C.lib)
+CHECK_TYPICAL_LIBS = $(CHECK_TYPICAL_CELL_LIB) $(CHECK_TYPICAL_MACRO_LIBS)
 CHECK_CELL_MODELS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 CHECK_MODELS = $(CHECK_CELL_MODELS)/sg13g2_stdcell.v $(CHECK_CELL_MODELS)/sg13g2_udp.v \
   $(SRAM_DIR)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v $(SRAM_DIR)/verilog/$(SRAM_1P).v \
@@ -135,17 +137,46 @@ $(CHECK_DIR)/activity/%.act: $(CHECK_SNAPSHOT) FORCE
 	  --window '--top activity_window tests/checks/activity_window.sv $(call SIM_ACTIVITY,$@,venc_tb.dut,@FROM_PS@) +window_end_ns=@TO_NS@' \
 	  --activity $@ --log $(basename $@)
 
+# CLOCK NETWORK CLASSES
+# Every cell is placed by connectivity from the clock ports: the trunk up to
+# the first gates, the gates, the buffers below them, the flops on the free
+# clock and behind gates, the macros, and data.
+CHECK_CLASSES = $(CHECK_DIR)/power/classes.tsv
+
+check-clock-classes: $(CHECK_SNAPSHOT)
+	@mkdir -p $(CHECK_DIR)/power
+	@python3 scripts/checks/clock_classes.py --netlist $(CHECK_NETLIST) --lib $(CHECK_TYPICAL_CELL_LIB) \
+	  $(addprefix --macro-lib ,$(CHECK_TYPICAL_MACRO_LIBS)) --output $(CHECK_CLASSES)
+
 # STANDARD-CELL POWER
-check-power: $(CHECK_SNAPSHOT) $(addprefix $(CHECK_ACTIVITY)/,workload.act paced.act idle.act)
+# The breakdown by class and unit is printed ahead of the verdict, which
+# stays that of the limits alone.
+CHECK_POWER_REPORTS = $(CHECK_DIR)/power
+CHECK_POWER_RUNS = workload paced idle
+CHECK_BREAKDOWN = python3 scripts/checks/power_breakdown.py --classes $(CHECK_CLASSES) \
+  --report-dir $(CHECK_POWER_REPORTS) --runs $(CHECK_POWER_RUNS) --output $(CHECK_DIR)/power/breakdown.tsv
+
+check-power: $(CHECK_SNAPSHOT) check-clock-classes $(addprefix $(CHECK_ACTIVITY)/,workload.act paced.act idle.act)
 	@mkdir -p $(CHECK_DIR)/power
 	@for run in workload paced idle; do \
 	  python3 scripts/checks/saif_pins.py --netlist $(CHECK_NETLIST) --activity $(CHECK_ACTIVITY)/$$run.act \
 	    --scope venc_tb.dut --output $(CHECK_DIR)/power/$$run.saif > $(CHECK_DIR)/power/$$run.pins.log || \
 	    { cat $(CHECK_DIR)/power/$$run.pins.log; exit 1; }; done
-	@$(call check_step,VENC_DESIGN=$(CHECK_ODB) VENC_LIBS="$(CHECK_TYPICAL_LIBS)" VENC_SDC=$(CHECK_SDC) \
+	@rm -f $(foreach run,$(CHECK_POWER_RUNS),$(addprefix $(CHECK_DIR)/power/$(run),.power .instances.json .clock_pins.json))
+	@VENC_DESIGN=$(CHECK_ODB) VENC_LIBS="$(CHECK_TYPICAL_LIBS)" VENC_SDC=$(CHECK_SDC) \
 	  VENC_SPEF=$(CHECK_SPEF) VENC_SCOPE=venc_tb/dut VENC_REPORT_DIR=$(CHECK_DIR)/power \
 	  VENC_RUNS="$(foreach run,workload paced idle,$(run) $(CHECK_DIR)/power/$(run).saif)" \
-	  VENC_IDLE_LIMIT=$(CHECK_IDLE_MAX) VENC_PACED_LIMIT=$(CHECK_PACED_MAX) $(PNR) scripts/checks/power.tcl,$(CHECK_DIR)/power/power.log)
+	  VENC_IDLE_LIMIT=$(CHECK_IDLE_MAX) VENC_PACED_LIMIT=$(CHECK_PACED_MAX) \
+	  $(PNR) scripts/checks/power.tcl > $(CHECK_DIR)/power/power.log 2>&1; status=$$?; \
+	grep -E '^  ' $(CHECK_DIR)/power/power.log; \
+	$(CHECK_BREAKDOWN); breakdown=$$?; \
+	grep -E 'PASS|FAIL|[Ee]rror' $(CHECK_DIR)/power/power.log | grep -v -i warning | tail -n 5; \
+	test $$status -eq 0 && test $$breakdown -eq 0
+
+# Breakdown alone, of the reports that check-power left
+check-power-breakdown:
+	@mkdir -p $(CHECK_DIR)/power
+	@$(CHECK_BREAKDOWN)
 
 # LANE MULTIPLIERS AT REST
 # The idle run of the bench on the routed netlist, and one all-masked stripe
@@ -181,7 +212,7 @@ define check_fails
 endef
 
 check-own-cases: check-scan-bad check-xprop-bad check-gating-bad check-insertion-bad check-utilization-bad \
-                 check-power-bad check-multipliers-bad
+                 check-clock-classes-bad check-power-bad check-power-breakdown-bad check-multipliers-bad
 
 check-scan-bad:
 	$(call check_fails,check-scan,CHECK_NETLIST=tests/cases/scan_broken_chain.v)
@@ -200,9 +231,16 @@ check-utilization-bad:
 	$(call check_fails,check-utilization,CHECK_FLOORPLAN=tests/cases/utilization_crowded.def \
 	  CHECK_ODB=tests/cases/utilization_crowded.def)
 
+check-clock-classes-bad:
+	$(call check_fails,check-clock-classes,CHECK_NETLIST=tests/cases/clock_classes_unplaced.v)
+
 check-power-bad:
 	$(call check_fails,check-power,CHECK_NETLIST=tests/cases/power_busy_idle.v CHECK_ODB=tests/cases/power_busy_idle.v \
 	  CHECK_SPEF=tests/cases/power_busy_idle.spef CHECK_SDC=tests/cases/power_busy_idle.sdc CHECK_ACTIVITY=tests/cases/power_busy_idle)
+
+check-power-breakdown-bad:
+	$(call check_fails,check-power-breakdown,CHECK_CLASSES=tests/cases/power_breakdown_lost_cell/classes.tsv \
+	  CHECK_POWER_REPORTS=tests/cases/power_breakdown_lost_cell CHECK_POWER_RUNS=idle)
 
 check-multipliers-bad:
 	$(call check_fails,check-multipliers,CHECK_NETLIST=tests/cases/power_busy_idle.v CHECK_ACTIVITY=tests/cases/power_busy_idle \

@@ -74,6 +74,17 @@ foreach {run path} $::env(VENC_RUNS) {
     set standard_cells [expr {$standard_cells + [dict get $groups $group total]}]
   }
   dict set cell_power $run $standard_cells
+
+  # POWER OF EACH CELL
+  # A second pass with every data pin of every flop held still leaves the
+  # flops' clock-pin power, which the breakdown splits from the rest.
+  report_power -instances [get_cells *] -digits 9 -format json > $report_dir/$run.instances.json
+  set flops [all_registers -edge_triggered -cells]
+  set still [get_pins -of_objects $flops -filter "is_register_clock == 0"]
+  set_power_activity -pins $still -activity 0 -duty 0
+  report_power -instances $flops -digits 9 -format json > $report_dir/$run.clock_pins.json
+  unset_power_activity -pins $still
+
   puts [format "  %-8s standard cells %.3f mW (sequential %.3f, combinational %.3f, clock %.3f), macros %.3f mW, %d pins from the run, %d diode pins without" $run \
     [expr {1e3 * $standard_cells}] [expr {1e3 * [dict get $groups Sequential total]}] \
     [expr {1e3 * [dict get $groups Combinational total]}] [expr {1e3 * [dict get $groups Clock total]}] \
