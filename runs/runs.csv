@@ -9,3 +9,4 @@ r07,gds,38406,8636,95.7,0.603,0.0,0.038,,0,987850,skew bounded in the tree; cloc
 r08,signoff,38406,8636,95.7,0.603,0.0,0.038,,6952,987850,first whole sign-off on r07; crossings unlisted, LS4 write-data slew, TopVia1 spacing at the band straps, branch coverage 87.4%
 r09,signoff,39923,8956,95.9,1.102,0.0,0.052,,0,1019776,whole sign-off: 27 checks pass, coverage with the older bench fails; idle power 21.3% of full load
 r10,signoff,39923,8956,95.9,1.102,0.0,0.052,,0,1019776,whole sign-off PASS on the main line; project power check still fails at idle (21.3%)
+r11,power,39923,8956,95.9,1.102,0.0,0.052,,0,1019776,power breakdown of the r10 layout: idle 3.810 mW of which clk trunk above the gates 2.330 and free-clock flops 0.628 and first gates 0.421; nothing below a gate switches
