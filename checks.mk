@@ -1,7 +1,8 @@
 .PHONY: check-own check-scan check-xprop check-gating check-insertion check-utilization check-power \
         check-multipliers check-snapshot check-own-cases check-scan-bad check-xprop-bad check-gating-bad \
         check-insertion-bad check-utilization-bad check-power-bad check-multipliers-bad check-clock-classes \
-        check-clock-classes-bad check-power-breakdown check-power-breakdown-bad
+        check-clock-classes-bad check-power-breakdown check-power-breakdown-bad power-figures check-power-figures \
+        check-power-figures-bad
 
 ifeq ($(BUILD),)
 $(error checks.mk must be included after the settings of the Makefile)
@@ -178,6 +179,28 @@ check-power-breakdown:
 	@mkdir -p $(CHECK_DIR)/power
 	@$(CHECK_BREAKDOWN)
 
+# POWER FIGURES FOR HAND-OFF
+# Standard cells and SRAMs at idle, 720p30 and full load, from the power
+# check's own reports. The figures are wanted whatever the verdict on the
+# limits, so its status is not used, but it must have measured every run.
+CHECK_POWER_FIGURES = $(CHECK_DIR)/power/figures.txt
+CHECK_POWER_FIGURE_RUNS = idle paced workload
+
+power-figures:
+	@mkdir -p $(CHECK_DIR)/power
+	@rm -f $(CHECK_DIR)/power/power.log
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-power > $(CHECK_DIR)/power-figures.log 2>&1; \
+	grep -q -E '^(PASS|FAIL) power: idle [0-9.]+% of full load' $(CHECK_DIR)/power/power.log 2> /dev/null || \
+	  { tail -n 20 $(CHECK_DIR)/power-figures.log; \
+	    echo "FAIL power-figures: the power check did not measure every run, see $(CHECK_DIR)/power-figures.log"; exit 1; }
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-power-figures
+
+check-power-figures:
+	@python3 scripts/checks/power_figures.py --classes $(CHECK_CLASSES) --report-dir $(CHECK_POWER_REPORTS) \
+	  --activity-dir $(CHECK_ACTIVITY) --snapshot $(CHECK_ODB) --lib $(CHECK_TYPICAL_CELL_LIB) \
+	  $(addprefix --macro-lib ,$(CHECK_TYPICAL_MACRO_LIBS)) --clock clk --runs $(CHECK_POWER_FIGURE_RUNS) \
+	  --output $(CHECK_POWER_FIGURES)
+
 # LANE MULTIPLIERS AT REST
 # The idle run of the bench on the routed netlist, and one all-masked stripe
 # on the RTL. The harness's resets end before the window starts at 200 ns.
@@ -212,7 +235,8 @@ define check_fails
 endef
 
 check-own-cases: check-scan-bad check-xprop-bad check-gating-bad check-insertion-bad check-utilization-bad \
-                 check-clock-classes-bad check-power-bad check-power-breakdown-bad check-multipliers-bad
+                 check-clock-classes-bad check-power-bad check-power-breakdown-bad check-power-figures-bad \
+                 check-multipliers-bad
 
 check-scan-bad:
 	$(call check_fails,check-scan,CHECK_NETLIST=tests/cases/scan_broken_chain.v)
@@ -241,6 +265,11 @@ check-power-bad:
 check-power-breakdown-bad:
 	$(call check_fails,check-power-breakdown,CHECK_CLASSES=tests/cases/power_breakdown_lost_cell/classes.tsv \
 	  CHECK_POWER_REPORTS=tests/cases/power_breakdown_lost_cell CHECK_POWER_RUNS=idle)
+
+check-power-figures-bad:
+	$(call check_fails,check-power-figures,CHECK_CLASSES=tests/cases/power_figures_silent_sram/classes.tsv \
+	  CHECK_POWER_REPORTS=tests/cases/power_figures_silent_sram CHECK_ACTIVITY=tests/cases/power_figures_silent_sram \
+	  CHECK_ODB=tests/cases/power_busy_idle.v CHECK_POWER_FIGURE_RUNS=idle)
 
 check-multipliers-bad:
 	$(call check_fails,check-multipliers,CHECK_NETLIST=tests/cases/power_busy_idle.v CHECK_ACTIVITY=tests/cases/power_busy_idle \

@@ -57,6 +57,31 @@ from the routed layout). A chip grid with a wider pitch raises the block's drop
 and must be checked again. The 3% limit of the specification applies to the
 block alone, so the chip's own drop down to TopMetal2 must be budgeted on top.
 
+Power
+-----
+
+``make power-figures`` gives the power of the three bench runs on the routed
+netlist, with the parasitics of the routed layout, at the typical corner
+(1.20 V, 25 C). The figures below are those of the r10 layout, measured in
+run r11. They change with every layout and must be taken again from the
+layout that is handed off.
+
+==========  =========================  ==============  ===============
+run         window                     standard cells  SRAMs, estimate
+==========  =========================  ==============  ===============
+idle        331.5 to 501.7 us          3.810 mW        0.003 mW
+720p30      1.9 to 742.6 us            10.119 mW       1.854 mW
+full load   1.9 to 524.7 us            17.888 mW       4.918 mW
+==========  =========================  ==============  ===============
+
+The SRAM figures are estimates. The kit's SRAM Liberty gives one scalar energy
+per clock edge for each state of the enables, independent of slew and load,
+and the layout holds the SRAMs as abstracts. Each macro clock is gated with
+its enable, so every clock edge is counted as one access and split into reads
+and writes by the time the read and write enables are high. The timing tool's
+own SRAM figure treats the enables as independent of the clock and gives
+less than a tenth of this (0.402 mW at full load).
+
 Clocks and resets
 -----------------
 

@@ -52,7 +52,8 @@ equivalence checker), with OpenROAD-flow-scripts and the IHP SG13G2 PDK.
 | `make final` | synthesis to GDS, with the layout picture |
 | `make views` | hand-off views: GDS, LEF, netlist, Liberty and SPEF at the slow and fast corners, both SDC files |
 | `make signoff` | the layout, then the whole sign-off run |
-| `make check-own` | the project's own checks (scan shift, four-state reset, gating, insertion delay, utilization, power, multipliers) |
+| `make check-own` | the project's own checks (scan shift, four-state reset, gating, insertion delay, utilization, power with its breakdown by clock class and unit, multipliers) |
+| `make power-figures` | standard-cell and SRAM power at idle, 720p30 and full load for hand-off |
 
 Each stage of the layout is redone only when the content of its inputs
 changes. Keep `build/` as a link to a folder outside the checkout.
