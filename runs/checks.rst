@@ -122,19 +122,23 @@ Bad cases
 Each check fails on an input kept in ``tests/cases/``. The make target runs
 the check's own target with that input in place of the design's.
 
-========================  ====================================  ====================================================
-target                    bad input                             seen
-========================  ====================================  ====================================================
-check-scan-bad            ``scan_broken_chain.v``               32 bits wrong on chain 0, 33 cycles with an SRAM
-                                                                enable at 1
-check-xprop-bad           ``xprop_unreset_venc.sv``             ``out_eof`` unknown in 4,113 cycles
-check-gating-bad          ``gating_free_clock.v``               20.0% of 10 flops gated
-check-insertion-bad       ``insertion_long_clock.*``            clk 7.879 ns
-check-utilization-bad     ``utilization_crowded.def``           93.33% at the floorplan
-check-power-bad           ``power_busy_idle*``                  idle 100.0% of full load
-check-multipliers-bad     ``power_busy_idle*``,                 121 toggles in the idle run, 16 in the all-masked
-                          ``multipliers_masked_busy.act``       run
-========================  ====================================  ====================================================
+==========================  ====================================  ====================================================
+target                      bad input                             seen
+==========================  ====================================  ====================================================
+check-scan-bad              ``scan_broken_chain.v``               32 bits wrong on chain 0, 33 cycles with an SRAM
+                                                                  enable at 1
+check-xprop-bad             ``xprop_unreset_venc.sv``             ``out_eof`` unknown in 4,113 cycles
+check-gating-bad            ``gating_free_clock.v``               20.0% of 10 flops gated
+check-insertion-bad         ``insertion_long_clock.*``            clk 7.879 ns
+check-utilization-bad       ``utilization_crowded.def``           93.33% at the floorplan
+check-clock-classes-bad     ``clock_classes_unplaced.v``          ``clock_and`` (``sg13g2_and2_1``) cannot be placed on
+                                                                  the clock path of ``u_dct.state[1]``
+check-power-bad             ``power_busy_idle*``                  idle 100.0% of full load
+check-power-breakdown-bad   ``power_breakdown_lost_cell/``        1 cell of the netlist without power (``operand_sum``)
+check-power-figures-bad     ``power_figures_silent_sram/``        no activity of ``u_ls0.u_macro.A_CLK``
+check-multipliers-bad       ``power_busy_idle*``,                 121 toggles in the idle run, 16 in the all-masked
+                            ``multipliers_masked_busy.act``       run
+==========================  ====================================  ====================================================
 
 Left open
 ---------

@@ -164,6 +164,50 @@ move behind a root gate, opened for a register write or a frame, so that only
 the synchronizers' core side stays always-on. The trunk to a compact bank should cost less per sink than
 today's, so 0.81 mW is the pessimistic end.
 
+Figures for hand-off
+--------------------
+
+``make power-figures`` on the same snapshot gives the figures that go with
+the hand-off views:
+
+.. code-block:: text
+
+   run        window (us)                   standard cells  SRAMs, estimate  SRAMs, timing tool
+   idle       331.5 to 501.7 (170.2)              3.810 mW         0.003 mW            0.003 mW
+   720p30     1.9 to 742.6 (740.7)               10.119 mW         1.854 mW            0.072 mW
+   full load  1.9 to 524.7 (522.8)               17.888 mW         4.918 mW            0.402 mW
+
+The kit's SRAM Liberty gives one scalar energy per clock edge for each state
+of MEN, WEN and REN (68.9 pJ for a read and 80.0 pJ for a write of a 512x64
+macro at the typical corner). The timing tool multiplies the clock's toggle
+rate by the probability of each state, taken as a product of the pins'
+duty cycles, as if the enables were independent of the clock. The wrappers
+gate each macro clock with MEN, so nearly every edge is an access, and the
+tool's figure is too low by about twelve times. The estimate counts the
+edges of each macro clock and splits them into reads and writes by the time
+REN and WEN are high. At full load the two-port context SRAM (``u_ctx``)
+takes 2.34 mW of the 4.92 mW, since it is read and written in every cycle of
+a predictive MB. The line store macros take about 0.39 mW each.
+
+Bad cases
+---------
+
+The three new steps each fail on a bad input kept in ``tests/cases/``, and
+on a missing one. The bad case of the power check still fails on its own
+verdict with the breakdown in place.
+
+============================  ==================================================
+step                          seen
+============================  ==================================================
+clock classes                 ``clock_and`` (``sg13g2_and2_1``) cannot be placed
+                              on the clock path of ``u_dct.state[1]``. A missing
+                              netlist fails as unreadable.
+power breakdown               1 cell of the netlist without power. Missing
+                              reports fail as unreadable.
+power figures                 no activity of ``u_ls0.u_macro.A_CLK``. A missing
+                              snapshot fails.
+============================  ==================================================
+
 Not checked
 -----------
 
@@ -171,6 +215,8 @@ Not checked
   clock-to-output arc, which comes with a change of the output, counts as
   other internal power.
 - Glitches are not in the activity, since the simulation has no delays.
-- The SRAM figures rest on the kit's typical Liberty and are estimates.
+- The SRAM figures rest on the kit's typical Liberty and its scalar energies
+  and are estimates. The estimate takes REN and WEN to be high only in cycles
+  with MEN, and other pins' energy at their costliest state.
 - The estimate after root gating is arithmetic on r11's figures. The
   rebuilt tree will set the real trunk cost.
