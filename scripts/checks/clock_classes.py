@@ -124,6 +124,15 @@ def units(design, classifier):
     for name in instances:
         unit[name] = named_unit(name)
 
+    # A wrapper at the top that holds nothing but clock gates, such as a root
+    # gate, belongs to the unit it clocks, not to a unit of its own.
+    contents = collections.defaultdict(set)
+    for name in instances:
+        contents[unit[name]].add(classifier.klass[name])
+    for name in instances:
+        if unit[name] is not None and contents[unit[name]] <= {"gate", "trunk", "below"}:
+            unit[name] = None
+
     sinks = collections.defaultdict(collections.Counter)
     for name, gate in classifier.subtree.items():
         if gate is not None and unit[name] and classifier.klass.get(name) in ("gated_flop", "macro", "gate"):

@@ -71,7 +71,9 @@ changes. Keep `build/` as a link to a folder outside the checkout.
 
 - Idle power is 21.3% of full load against 15%. At idle every gate is closed,
   but the clock tree up to the leaf gates and the few hundred flops that stay
-  on the free clock still switch. The fix needs fewer, earlier gates on the
+  on the free clock still switch. Run r11 breaks it down: the trunk above the
+  first gates takes 61% of idle power and the free-clock flops 16%
+  (`runs/r11_power_breakdown.rst`). The fix needs fewer, earlier gates on the
   idle paths, inside the 2.7 ns insertion limit.
 - The 7-lane transform is refused at elaboration, because it would need more
   buffering than the lane it saves. The 8-lane build is delivered.
