@@ -3,8 +3,6 @@ import collections
 
 from netlist import CheckError, Design, fail, read_liberty
 
-CLASSES = ("trunk", "gate", "below", "free_flop", "gated_flop", "macro", "data")
-
 
 class Classifier:
     def __init__(self, design, macro_cells):
