@@ -1019,6 +1019,8 @@ module tb_control;
     check(scan_faults == 0, "macro enable in scan shift");
     check(read_faults == 0 && reads > 0, $sformatf("%0d of %0d test reads wrong", read_faults, reads));
     $display("%0d passed, %0d failed", passed, failed);
+    if (failed != 0)
+      $error("register file, reset or SRAM test mismatches");
     $finish;
   end
 
@@ -1027,6 +1029,7 @@ module tb_control;
     #50ms;
     $display("FAIL: watchdog");
     $display("%0d passed, %0d failed", passed, failed + 1);
+    $error("control unit test did not finish");
     $finish;
   end
 

@@ -705,6 +705,8 @@ module tb_output;
   initial begin
     wait (done == 4);
     $display("%0d passed, %0d failed", passed, failed);
+    if (failed != 0)
+      $error("output path mismatches");
     $finish;
   end
 
@@ -712,6 +714,7 @@ module tb_output;
     #50ms;
     $display("timeout");
     $display("%0d passed, %0d failed", passed, failed + 1);
+    $error("output unit test did not finish");
     $finish;
   end
 

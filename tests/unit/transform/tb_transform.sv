@@ -291,6 +291,8 @@ module tb_transform #(
     end
 
     $display("%0d passed, %0d failed", passed, failed);
+    if (failed != 0)
+      $error("transform path mismatches");
     $finish;
   end
 
