@@ -13,13 +13,18 @@ module tb_control;
   logic apb_pclk = 1'b0;
 
   bit   clk_run = 1'b1;
+  bit   apb_run = 1'b1;
 
   always begin
     #(clk_period / 2.0);
     if (clk_run)
       clk = ~clk;
   end
-  always #(apb_period / 2.0) apb_pclk = ~apb_pclk;
+  always begin
+    #(apb_period / 2.0);
+    if (apb_run)
+      apb_pclk = ~apb_pclk;
+  end
 
   // RESETS AS IN THE TOP
   logic rst_n = 1'b0;
@@ -822,6 +827,53 @@ module tb_control;
     end
   endtask
 
+  // TEST: APB RESET RIGHT AFTER A CORE RESET, TEST MODE
+  // In test mode each reset pin acts directly, as a scan tester applies it
+  // with the clocks stopped. The register file must then come out of the APB
+  // reset seeing the core as present, or it takes the core reset that has
+  // just ended for a new one and sends the registers' reset values.
+  task automatic test_apb_reset_test_mode();
+    logic [31:0] rdata;
+    logic [66:0] kept;
+    bit error;
+    bit aborted;
+
+    test_mode = 1'b1;
+    for (int i = 0; i < 5; i++)
+      config_write(config_address(i), random_data(config_address(i)), error, aborted);
+    wait_settled();
+    expect_core("before the test mode resets");
+    kept = model;
+
+    // Core reset long enough for the register file to see it
+    rst_n = 1'b0;
+    wait_apb(4);
+
+    // APB reset alone with apb_pclk stopped, just after the core reset ends
+    @(negedge apb_pclk);
+    apb_run = 1'b0;
+    rst_n = 1'b1;
+    repeat (4) @(posedge clk);
+    apb_presetn = 1'b0;
+    #(apb_reset_length());
+    apb_presetn = 1'b1;
+    #(apb_period);
+    apb_run = 1'b1;
+    model = CONFIG_RESET;
+
+    wait_apb(12);
+    check(cfg_all === kept, $sformatf("test mode APB reset after a core reset: core has %h, expected %h", cfg_all, kept));
+    apb_read(12'h020, rdata, error);
+    check(!error && !rdata[2], $sformatf("test mode APB reset after a core reset: STATUS %h", rdata));
+    check_registers(CONFIG_RESET, "test mode APB reset after a core reset");
+
+    // The next write sends all five registers
+    config_write(12'h004, 32'd7, error, aborted);
+    expect_core("first write after the test mode APB reset");
+    wait_settled();
+    test_mode = 1'b0;
+  endtask
+
   // SRAM TEST PORT DRIVER
   logic [63:0] expected_dout;
   int          read_faults = 0;
@@ -1009,6 +1061,7 @@ module tb_control;
     test_reset_sweep(1);
     test_reset_sweep(2);
     test_status_reset();
+    test_apb_reset_test_mode();
     test_sram(1'b0);
     test_sram(1'b1);
     test_sram_reset();
