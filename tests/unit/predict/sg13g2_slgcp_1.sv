@@ -15,4 +15,9 @@ module sg13g2_slgcp_1 (
 
   assign GCLK = CLK & enable_latched;
 
+  always @(posedge GCLK) begin
+    if (GCLK === 1'b1)
+      tb_venc_predict.gated_edges++;
+  end
+
 endmodule

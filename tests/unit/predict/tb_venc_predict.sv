@@ -273,6 +273,11 @@ module tb_venc_predict;
     end
   end
 
+  // GATED CLOCK EDGES
+  // Counted by the clock gate cell model of this testbench, over every gate
+  // of the predictive path and its coder.
+  int gated_edges = 0;
+
   // ENTRY CHECK
   always @(posedge clk) begin
     if (rst_n && advance) begin
@@ -300,7 +305,18 @@ module tb_venc_predict;
     build_test();
     check(u_golomb.LATENCY == LATENCY, "latency constant");
 
+    // Reset held from power-up with no data: the registers behind the unit
+    // gates must still see clock edges and take their reset values
     repeat (5) @(posedge clk);
+    @(negedge clk);
+    check(gated_edges > 0, "no gated clock edge while the reset is held");
+    check({code_valid, code_mapped, code_k, code_near, code_stripe_first, code_stripe_last, code_frame_last} === '0
+          && {ctx_rd_en, ctx_rd_addr, ctx_wr_en, ctx_wr_addr} === '0 && !$isunknown(ctx_wr_data)
+          && {rec_men, rec_wen, rec_ren, rec_din} === '0
+          && {entry_valid, entry} === '0,
+          $sformatf("outputs not at their reset values while the reset is held: code %b %h %h %h, ctx %b %h %b %h %h, rec %b%b%b %h, entry %b %h",
+                    code_valid, code_mapped, code_k, code_near, ctx_rd_en, ctx_rd_addr, ctx_wr_en, ctx_wr_addr, ctx_wr_data,
+                    rec_men, rec_wen, rec_ren, rec_din, entry_valid, entry));
     rst_n <= 1'b1;
 
     while (advance_count < schedule_end)
@@ -312,6 +328,11 @@ module tb_venc_predict;
     check(expected.size() == 0, "entries never produced");
     check(!u_predict.busy && !u_predict.p_valid, "predictive unit gate closed when idle");
     check(!entry_valid, "coder idle");
+
+    // No gated clock runs while nothing is offered
+    gated_edges = 0;
+    repeat (100) @(posedge clk);
+    check(gated_edges == 0, $sformatf("%0d gated clock edges in 100 idle cycles", gated_edges));
 
     $display("%0d passed, %0d failed", passed, failed);
     if (failed != 0)
