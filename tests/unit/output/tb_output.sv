@@ -256,6 +256,12 @@ module tb_output;
     .stripe_last           (stripe_last)
   );
 
+  // Header word 1 goes out only in the cycle after header word 0, which has
+  // already marked the head entry's header as sent. The header word 0
+  // condition needs no header_second term of its own, and this checks why.
+  assert property (@(posedge clk) disable iff (!rst_n) u_packer.header_second |-> u_packer.header_sent)
+    else $error("header word 1 pending while the header is not marked as sent");
+
   // Bits of a stripe in sending order, cut into words
   task automatic expect_stripe(stripe_tag_t tag, logic [79:0] mask, code_t codes[$], bit frame_last);
     bit bits[$];
