@@ -278,6 +278,34 @@ module tb_venc_predict;
   // of the predictive path and its coder.
   int gated_edges = 0;
 
+  // LINE REGISTER STORES
+  // A reconstruction waits in the hold until an advance cycle stores it. The
+  // line registers' write enable can then ignore advance and hold_valid
+  // without a visible change, because nothing reads the hold's target while
+  // the store is pending and a store with hold_valid low rewrites the value
+  // already there. Both facts are checked here, since a change to the
+  // pipeline depth would make that enable matter.
+  logic       hold_target_read;
+  logic [7:0] hold_target_value;
+
+  always_comb begin
+    case (u_predict.hold_plane)
+      2'd0:    hold_target_value = u_predict.line_y[u_predict.hold_column];
+      2'd1:    hold_target_value = u_predict.line_cb[u_predict.hold_column[2:0]];
+      default: hold_target_value = u_predict.line_cr[u_predict.hold_column[2:0]];
+    endcase
+    hold_target_read = (u_predict.sample_valid && u_predict.plane == u_predict.hold_plane)
+                       || (u_predict.write_y0 && u_predict.hold_plane == 2'd0 && !u_predict.hold_column[3])
+                       || (u_predict.write_y1 && u_predict.hold_plane == 2'd0 && u_predict.hold_column[3])
+                       || (u_predict.write_cb && u_predict.hold_plane == 2'd1)
+                       || (u_predict.write_cr && u_predict.hold_plane == 2'd2);
+  end
+
+  assert property (@(posedge clk) disable iff (!rst_n) u_predict.hold_valid |-> !hold_target_read)
+    else $error("line register read while its store is pending");
+  assert property (@(posedge clk) disable iff (!rst_n) !u_predict.hold_valid |-> hold_target_value == u_predict.hold_value)
+    else $error("line register differs from the stored hold");
+
   // ENTRY CHECK
   always @(posedge clk) begin
     if (rst_n && advance) begin
