@@ -11,7 +11,7 @@ OUTPUT_FILES := rtl/venc_pkg.sv rtl/venc_clock_gate.sv rtl/venc_sram_1p.sv \
                 $(OUTPUT_SRAMS)/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
                 $(OUTPUT_SRAMS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 
-.PHONY: unit-output unit-output-verilator
+.PHONY: unit-output unit-output-verilator unit-output-proof
 
 unit-output:
 	$(SIM) --top tb_output -Imodel -nospecify --seed 1 $(OUTPUT_FILES)
@@ -23,3 +23,15 @@ unit-output-verilator:
 	  -Mdir $(OUTPUT_BUILD)/verilator $(OUTPUT_FILES) > $(OUTPUT_BUILD)/verilator.log 2>&1 \
 	  || { tail -30 $(OUTPUT_BUILD)/verilator.log; exit 1; }
 	$(OUTPUT_BUILD)/verilator/Vtb_output
+
+# The packer's own concurrent assertions are cut from the proof's copy, since
+# the formal reader does not take them.
+OUTPUT_PROOF := $(OUTPUT_BUILD)/proof
+
+unit-output-proof:
+	rm -rf $(OUTPUT_PROOF)
+	mkdir -p $(OUTPUT_PROOF)
+	sed '/^  \/\/ CHECKS/,/^endmodule/{/^endmodule/!d}' rtl/venc_packer.sv > $(OUTPUT_PROOF)/venc_packer.sv
+	cp rtl/venc_pkg.sv rtl/venc_clock_gate.sv tests/unit/output/packer_header_proof.sv tests/unit/output/packer_header.sby $(OUTPUT_PROOF)/
+	cd $(OUTPUT_PROOF) && sby -f packer_header.sby > sby.log 2>&1 || { tail -20 sby.log; exit 1; }
+	tail -1 $(OUTPUT_PROOF)/sby.log
