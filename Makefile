@@ -183,7 +183,7 @@ equivalence: $(RESULTS)/3_place.odb
 # UNIT TESTS
 include $(wildcard tests/unit/*/unit.mk)
 
-unit: unit-predict unit-transform unit-output unit-output-proof unit-linestore unit-control
+unit: unit-predict unit-predict-verilator unit-transform unit-output unit-output-proof unit-linestore unit-control
 
 # PROJECT CHECKS
 -include checks.mk
