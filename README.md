@@ -77,7 +77,8 @@ changes. Keep `build/` as a link to a folder outside the checkout.
 - The rate controller decides two stripes late, which a second plan review
   showed can stall the input when flat masked content turns detailed
   (`doc/design_review.rst`, S2).
-- Five mutants of the r07 run survived and need better tests
-  (`runs/r08_full_signoff.rst`).
+- Five mutants of the r07 run still survive the sign-off check, which runs
+  only the top-level testbench. Unit tests now kill two of them and show that
+  the other three change no output (`runs/mutants_r07_survivors.rst`).
 - The band straps of Metal5 that the plan asks for were taken out after they
   broke the TopVia1 spacing rule; the bands are fed from the TopMetal1 straps.
