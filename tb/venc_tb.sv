@@ -30,7 +30,6 @@ module venc_tb;
   localparam realtime APB_RESET_LENGTH = 2 * APB_PERIOD;    // longer than 4 clk cycles
   localparam int APB_TIMEOUT = 64;
   localparam int PROGRESS_TIMEOUT = 20000;
-  localparam realtime RUN_TIMEOUT = 8ms;
   localparam int IDLE_CYCLES = 20000;
   localparam int TEST_EXIT_CYCLES = 27;   // SRAM test exit until the core is out of reset
   localparam int SETTING_LINE = 3;         // input line of a stripe at which its RATE_BASE is written
@@ -139,6 +138,10 @@ module venc_tb;
   string first_failure = "";
   int frame_number = 0;
   longint refused_cycles = 0;
+  int failure_count = 0;
+  string case_name = "";
+  string case_results[$];
+  realtime run_limit = 8ms;
 
   always @(posedge clk)
     cycle <= cycle + 1;
@@ -148,9 +151,17 @@ module venc_tb;
     if (!failed)
       first_failure = reason;
     failed = 1'b1;
+    failure_count++;
+  endfunction
+
+  // A run without +case runs every case of its test.
+  function automatic bit case_selected(string name);
+    return case_name == "" || case_name == name;
   endfunction
 
   task automatic finish_run();
+    foreach (case_results[i])
+      $display("%s", case_results[i]);
     if (failed)
       $display("BENCH FAIL %s", first_failure);
     else
@@ -317,7 +328,7 @@ module venc_tb;
         fail("unknown value on a core output");
 
   // PIXEL SOURCE
-  typedef enum int {PACE_FULL, PACE_RATE, PACE_RANDOM} pace_mode_t;
+  typedef enum int {PACE_FULL, PACE_RATE, PACE_RANDOM, PACE_LINES} pace_mode_t;
   pace_mode_t pixel_mode = PACE_FULL;
   real pixels_per_cycle = 0.5;
   real pixel_credit = 0.0;
@@ -337,6 +348,28 @@ module venc_tb;
   bit count_stalls = 1'b0;
   int hold_run = 0;
   int hold_lengths[int];
+
+  // Video timing: a line starts every line_period_ns at full rate, and a
+  // frame of 720 lines is followed by 30 blank lines.
+  real line_period_ns = 0.0;
+  realtime video_origin = 0;
+  longint video_line_base = 0;
+
+  function automatic bit line_open(int index);
+    longint line = video_line_base + index / WIDTH;
+    return pixel_mode != PACE_LINES || $realtime >= video_origin + line * line_period_ns * 1ns;
+  endfunction
+
+  function automatic void video_frame_done(venc_frame frame);
+    video_line_base += 8 * frame.settings.frame_stripes + (frame.settings.frame_stripes == 90 ? 30 : 0);
+  endfunction
+
+  function automatic void video_start(real period_ns_of_line);
+    pixel_mode = PACE_LINES;
+    line_period_ns = period_ns_of_line;
+    video_origin = $realtime;
+    video_line_base = 0;
+  endfunction
 
   function automatic void frame_started(venc_frame frame);
     pix_sof_done = frame.number;
@@ -361,6 +394,7 @@ module venc_tb;
       pixel_index++;
       pixel_credit -= 1.0;
       if (pixel_index == pixel_frame.pixels.size()) begin
+        video_frame_done(pixel_frame);
         void'(pixel_plan.pop_front());
         pixel_index = 0;
       end
@@ -382,11 +416,13 @@ module venc_tb;
     pixel_credit += pixel_mode == PACE_RATE ? pixels_per_cycle : 0.5;
     if (pixel_credit > 1.5)
       pixel_credit = 1.5;
+    if (pixel_credit > 1.0 && !line_open(pixel_index))
+      pixel_credit = 1.0;
 
     if (pix_valid && pix_ready !== 1'b1)
       ;
     else if (pixel_plan.size() != 0 && pixel_credit >= 1.0 && (pixel_mode != PACE_RANDOM || $urandom_range(0, 99) < pixel_percent)
-             && (pixel_index != 0 || (mask_sof_done >= pixel_plan[0].number && !pixel_hold))) begin
+             && (pixel_index != 0 || (mask_sof_done >= pixel_plan[0].number && !pixel_hold)) && line_open(pixel_index)) begin
       pixel_frame = pixel_plan[0];
       pix_valid <= 1'b1;
       pix_sof <= pixel_index == pixel_frame.sof_pixel || pixel_index == pixel_frame.extra_sof;
@@ -667,7 +703,9 @@ module venc_tb;
   end
 
   initial begin
-    #(RUN_TIMEOUT);
+    do
+      #(100us);
+    while ($realtime < run_limit);
     fail("run time limit reached");
     finish_run();
   end
@@ -847,26 +885,145 @@ module venc_tb;
     $display("FIGURE idle_end_ns %0.1f", $realtime);
   endtask
 
-  // 720p50 INPUT AND 250 Mb/s LINK
+  // 720p50 AND 720p30 INPUT, 250 Mb/s LINK
+  // A video line starts every 1/(750 x frame rate) s and arrives at full rate.
+  localparam real LINE_NS_720P50 = 1.0e9 / (50.0 * 750.0);
+  localparam real LINE_NS_720P30 = 1.0e9 / (30.0 * 750.0);
+  localparam real LINK_BITS_PER_SECOND = 250.0e6;
+
+  function automatic void link_pace(real share);
+    ready_mode = READY_LINK;
+    link_credit = 0.0;
+    link_words_per_cycle = share * LINK_BITS_PER_SECOND / 32.0 * period_ns * 1.0e-9;
+  endfunction
+
+  // Each case starts after a core reset, so that STALL_COUNT and the
+  // testbench's own count of refused cycles start together from 0.
+  task automatic link_restart();
+    wait_drained();
+    pixel_mode = PACE_FULL;
+    ready_mode = READY_ALWAYS;
+    core_reset(CORE_RESET_LENGTH);
+    #(3 * period_ns + APB_PERIOD);
+  endtask
+
+  // Within the operating limit no pixel may be refused. Beyond it the input
+  // must stall, and STALL_COUNT must equal the refused cycles seen here.
+  task automatic link_run(string name, venc_frame frame, real line_ns, real share, bit beyond_limit);
+    logic [31:0] stall_count;
+    int failures = failure_count;
+    run_limit = $realtime + (8 * frame.settings.frame_stripes + 100) * line_ns * 1ns + 2.0s * 32 * frame.words.size() / (share * LINK_BITS_PER_SECOND);
+    link_pace(share);
+    video_start(line_ns);
+    send_frame(frame);
+    wait_drained();
+    reg_read(REG_STALL_COUNT, stall_count);
+    if (!beyond_limit && refused_cycles != 0)
+      fail($sformatf("link case %s: pix_ready fell with pix_valid high in %0d cycles", name, refused_cycles));
+    if (!beyond_limit && stall_count != 0)
+      fail($sformatf("link case %s: STALL_COUNT is %0d, expected 0", name, stall_count));
+    if (beyond_limit && refused_cycles == 0)
+      fail($sformatf("link case %s: the input never stalled beyond the operating limit", name));
+    if (beyond_limit && stall_count != refused_cycles)
+      fail($sformatf("link case %s: STALL_COUNT is %0d, the testbench counted %0d refused cycles", name, stall_count, refused_cycles));
+    case_results.push_back($sformatf("link case %s: %s, %0d refused cycles, STALL_COUNT %0d, NEAR/scale%s",
+                                     name, failure_count == failures ? "PASS" : "FAIL", refused_cycles, stall_count, frame.tags()));
+  endtask
+
+  // Flat masked stripes, then detailed tissue from stripe 2 on
+  task automatic link_turn(string name, real line_ns);
+    settings = default_settings();
+    settings.frame_stripes = 4;
+    write_settings();
+    fill_region(PICTURE_FLAT, 0, 16, 0, WIDTH, $urandom());
+    fill_region(PICTURE_DETAILED, 16, 16, 0, WIDTH, $urandom());
+    mask_fill(4, 1'b1);
+    link_run(name, make_frame("flat, then detailed"), line_ns, 1.0, 1'b0);
+  endtask
+
+  // MBs 0 to 39 masked and detailed, the rest plain tissue
+  task automatic link_half(string name, real line_ns);
+    settings = default_settings();
+    settings.frame_stripes = 2;
+    write_settings();
+    fill_picture(PICTURE_TISSUE, 2, $urandom());
+    fill_region(PICTURE_DETAILED, 0, 16, 0, WIDTH / 2, $urandom());
+    mask_leading(2, 40);
+    link_run(name, make_frame("half masked, detailed"), line_ns, 1.0, 1'b0);
+  endtask
+
   task automatic run_link();
     logic [31:0] stall_count;
-    settings = default_settings();
-    settings.frame_stripes = 3;
-    write_settings();
-    picture_tissue(3);
-    pixel_mode = PACE_RATE;
-    pixels_per_cycle = 1280.0 * 720.0 * 50.0 * period_ns * 1.0e-9;
-    ready_mode = READY_LINK;
-    link_words_per_cycle = 250.0e6 / 32.0 * period_ns * 1.0e-9;
-    send_frame(make_frame("tissue"));
-    watch_stalls();
-    wait_drained();
-    $display("input stalls: %0d cycles, holds%s", pixel_stall_cycles, hold_summary());
-    if (pixel_stall_cycles != 0)
-      fail($sformatf("the input stalled for %0d cycles at 720p50 with a 250 Mb/s link", pixel_stall_cycles));
-    reg_read(REG_STALL_COUNT, stall_count);
-    if (stall_count != 0)
-      fail($sformatf("STALL_COUNT is %0d after a frame at 720p50 with a 250 Mb/s link", stall_count));
+
+    // Plain tissue at the mean pixel rate of 720p50
+    if (case_selected("tissue")) begin
+      settings = default_settings();
+      settings.frame_stripes = 3;
+      write_settings();
+      picture_tissue(3);
+      pixel_mode = PACE_RATE;
+      pixels_per_cycle = 1280.0 * 720.0 * 50.0 * period_ns * 1.0e-9;
+      link_pace(1.0);
+      send_frame(make_frame("tissue"));
+      watch_stalls();
+      wait_drained();
+      $display("input stalls: %0d cycles, holds%s", pixel_stall_cycles, hold_summary());
+      if (pixel_stall_cycles != 0)
+        fail($sformatf("the input stalled for %0d cycles at 720p50 with a 250 Mb/s link", pixel_stall_cycles));
+      reg_read(REG_STALL_COUNT, stall_count);
+      if (stall_count != 0)
+        fail($sformatf("STALL_COUNT is %0d after a frame at 720p50 with a 250 Mb/s link", stall_count));
+    end
+
+    if (case_selected("turn50")) begin
+      link_restart();
+      link_turn("turn50", LINE_NS_720P50);
+    end
+    if (case_selected("half50")) begin
+      link_restart();
+      link_half("half50", LINE_NS_720P50);
+    end
+    if (case_selected("turn30")) begin
+      link_restart();
+      link_turn("turn30", LINE_NS_720P30);
+    end
+    if (case_selected("half30")) begin
+      link_restart();
+      link_half("half30", LINE_NS_720P30);
+    end
+
+    // A link 1% slow, with 70% of the MBs masked and detailed, which exceeds
+    // the link at NEAR 0 and fits at NEAR 1. The frame has 20 stripes unless
+    // +slow_stripes says otherwise (90 is a whole frame, about a minute in the
+    // simulator). A drain misjudged by 1% loses the rate buffer's margin within
+    // 16 stripes, the content repeats every 4 stripes, and a short frame has no
+    // blank lines, so its stripes drain less than those of a whole frame.
+    if (case_selected("slow")) begin
+      int stripes = 20;
+      void'($value$plusargs("slow_stripes=%d", stripes));
+      link_restart();
+      settings = default_settings();
+      settings.frame_stripes = stripes;
+      write_settings();
+      fill_picture(PICTURE_TISSUE, stripes, $urandom());
+      for (int stripe = 0; stripe < stripes; stripe++)
+        fill_region(PICTURE_DETAILED, 8 * stripe, 8, 16 * (12 + stripe % 4), 16 * 56, $urandom());
+      for (int stripe = 0; stripe < stripes; stripe++)
+        for (int mb = 0; mb < 80; mb++)
+          mask[stripe][mb] = mb >= 12 + stripe % 4 && mb < 68 + stripe % 4;
+      link_run("slow", make_frame($sformatf("%0d stripes, 70%% detailed", stripes)), LINE_NS_720P50, 0.99, 1'b0);
+    end
+
+    // Masked noise exceeds the link even at NEAR 3.
+    if (case_selected("limit")) begin
+      link_restart();
+      settings = default_settings();
+      settings.frame_stripes = 2;
+      write_settings();
+      fill_picture(PICTURE_NOISE, 2, $urandom());
+      mask_fill(2, 1'b1);
+      link_run("limit", make_frame("masked noise"), LINE_NS_720P50, 1.0, 1'b1);
+    end
   endtask
 
   // OUTPUT STALLS
@@ -1428,6 +1585,7 @@ module venc_tb;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("show=%d", show_words));
+    void'($value$plusargs("case=%s", case_name));
     void'($urandom(seed));
     $display("test %s, seed %0d, clk period %0.3f ns", test_name, seed, period_ns);
     check_model();

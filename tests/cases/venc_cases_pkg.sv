@@ -42,7 +42,8 @@ package venc_cases_pkg;
     PICTURE_EDGES,
     PICTURE_CHECKER,
     PICTURE_TISSUE,
-    PICTURE_UP_RIGHT
+    PICTURE_UP_RIGHT,
+    PICTURE_DETAILED
   } picture_t;
 
   function automatic void put_pixel(int line, int column, int luma, int blue, int red);
@@ -58,6 +59,14 @@ package venc_cases_pkg;
     int shade = 90 + (column * 70) / WIDTH + ((line % 64) * 30) / 64;
     int vessel = ((column + 3 * line) % 173 < 6) ? -35 : 0;
     put_pixel(line, column, shade + vessel + noise_range(-2, 2), 110 + noise_range(-1, 1), 160 + vessel / 4 + noise_range(-1, 1));
+  endfunction
+
+  // Tissue with fine texture: about 4.5 bits per sample when masked at NEAR 0,
+  // 2.4 at NEAR 2 and 2.0 at NEAR 3.
+  function automatic void detailed_pixel(int line, int column);
+    int shade = 90 + (column * 70) / WIDTH + ((line % 64) * 30) / 64;
+    int vessel = ((column + 3 * line) % 173 < 6) ? -35 : 0;
+    put_pixel(line, column, shade + vessel + noise_range(-9, 9), 110 + noise_range(-4, 4), 160 + vessel / 4 + noise_range(-4, 4));
   endfunction
 
   function automatic void fill_region(picture_t kind, int first_line, int lines, int first_column, int columns, int unsigned seed);
@@ -81,6 +90,8 @@ package venc_cases_pkg;
           // between an MB's right column and the next MB's left column.
           PICTURE_UP_RIGHT:
             put_pixel(line, column, (column % 16) * 15 + line * 3 + noise_range(0, 3), 255 - (column % 16) * 14, (column % 16) * 13 + line);
+          PICTURE_DETAILED:
+            detailed_pixel(line, column);
           default:
             put_pixel(line, column, 0, 0, 0);
         endcase
@@ -314,6 +325,13 @@ package venc_cases_pkg;
       for (int mb = 0; mb < 80; mb++)
         mask[stripe][mb] = mb >= first && mb < first + 40;
     end
+  endfunction
+
+  // MBs 0 to count-1 masked in every stripe.
+  function automatic void mask_leading(int stripes, int count);
+    for (int stripe = 0; stripe < stripes; stripe++)
+      for (int mb = 0; mb < 80; mb++)
+        mask[stripe][mb] = mb < count;
   endfunction
 
   // Masked MBs on the frame's border only.
