@@ -419,10 +419,14 @@ module venc_tb;
     if (pixel_credit > 1.0 && !line_open(pixel_index))
       pixel_credit = 1.0;
 
+    if (pixel_plan.size() != 0 && !pixel_mask_done())
+      pixel_mask_waits++;
+
     if (pix_valid && pix_ready !== 1'b1)
       ;
     else if (pixel_plan.size() != 0 && pixel_credit >= 1.0 && (pixel_mode != PACE_RANDOM || $urandom_range(0, 99) < pixel_percent)
-             && (pixel_index != 0 || (mask_sof_done >= pixel_plan[0].number && !pixel_hold)) && line_open(pixel_index)) begin
+             && (pixel_index != 0 || (mask_sof_done >= pixel_plan[0].number && !pixel_hold)) && line_open(pixel_index)
+             && pixel_mask_done()) begin
       pixel_frame = pixel_plan[0];
       pix_valid <= 1'b1;
       pix_sof <= pixel_index == pixel_frame.sof_pixel || pixel_index == pixel_frame.extra_sof;
@@ -443,13 +447,61 @@ module venc_tb;
   int mask_gap_max = 3;
   bit mask_hold = 1'b0;
 
+  // The mask of stripe k+1 may be offered from the first pixel of stripe k
+  // on, and must be complete before pixel MASK_DEADLINE of stripe k+1. A late
+  // mask starts MASK_LATE_START pixels before its deadline, and the pixel
+  // source waits for it there.
+  localparam int STRIPE_PIXELS = 8 * WIDTH;
+  localparam int MASK_LEAD_STRIPES = 1;
+  localparam int MASK_DEADLINE = 0;
+  localparam int MASK_LATE_START = 4;
+
+  typedef enum int {MASK_FREE, MASK_EARLY, MASK_LATE} mask_timing_t;
+  mask_timing_t mask_timing = MASK_FREE;
+  longint timing_pixel_base = 0;
+  longint masks_complete = 0;
+  longint mask_refused = 0;
+  longint pixel_mask_waits = 0;
+  bit mask_taken = 1'b0;
+
+  function automatic void mask_timing_start(mask_timing_t timing);
+    mask_timing = timing;
+    timing_pixel_base = pixels_accepted;
+    masks_complete = 0;
+    mask_refused = 0;
+    pixel_mask_waits = 0;
+    mask_gap = 0;
+  endfunction
+
+  function automatic bit mask_stripe_open();
+    longint pixels = pixels_accepted - timing_pixel_base;
+    case (mask_timing)
+      MASK_EARLY: return masks_complete < MASK_LEAD_STRIPES || pixels > (masks_complete - MASK_LEAD_STRIPES) * STRIPE_PIXELS;
+      MASK_LATE: return pixels >= masks_complete * STRIPE_PIXELS + MASK_DEADLINE - MASK_LATE_START;
+      default: return 1'b1;
+    endcase
+  endfunction
+
+  // The next pixel needs the mask of its stripe once it reaches the deadline.
+  function automatic bit pixel_mask_done();
+    longint pixels = pixels_accepted - timing_pixel_base;
+    return mask_timing == MASK_FREE || pixels < MASK_DEADLINE || masks_complete > (pixels - MASK_DEADLINE) / STRIPE_PIXELS;
+  endfunction
+
   always @(posedge clk) begin
+    // A timed mask word is refused only in the cycle after a transfer.
+    if (mask_timing != MASK_FREE && msk_valid && msk_ready !== 1'b1 && !mask_taken)
+      mask_refused++;
+    mask_taken = msk_valid && msk_ready === 1'b1;
+
     if (msk_valid && msk_ready === 1'b1) begin
       last_progress = cycle;
       if (mask_index == 0) begin
         mask_sof_epoch[mask_frame.number] = epoch;
         mask_sof_done = mask_frame.number;
       end
+      if (mask_index % 3 == 2)
+        masks_complete++;
       mask_index++;
       if (mask_index == mask_frame.mask_words.size()) begin
         void'(mask_plan.pop_front());
@@ -465,7 +517,8 @@ module venc_tb;
       msk_sof <= 1'b0;
       mask_gap--;
     end
-    else if (mask_plan.size() != 0 && (mask_index != 0 || (pix_sof_done >= mask_plan[0].number - 1 && !mask_hold))) begin
+    else if (mask_plan.size() != 0 && (mask_index != 0 || (pix_sof_done >= mask_plan[0].number - 1 && !mask_hold))
+             && (mask_index % 3 != 0 || mask_stripe_open())) begin
       mask_frame = mask_plan[0];
       msk_valid <= 1'b1;
       msk_sof <= mask_index == 0;
@@ -1069,6 +1122,35 @@ module venc_tb;
     mask_adjacent(3);
     send_frame(make_frame("adjacent masked MBs"));
     wait_drained();
+
+    if (case_selected("early"))
+      masks_timed(MASK_EARLY, "early");
+    if (case_selected("late"))
+      masks_timed(MASK_LATE, "late");
+  endtask
+
+  // Two frames at full rate with every stripe's mask offered at one end of its
+  // window. No pixel may be refused, and no mask word beyond the port's rate.
+  task automatic masks_timed(mask_timing_t timing, string name);
+    int failures = failure_count;
+    longint refused_before = refused_cycles;
+    settings = default_settings();
+    settings.frame_stripes = 2;
+    write_settings();
+    mask_timing_start(timing);
+    for (int number = 0; number < 2; number++) begin
+      picture_mixed(2, 50);
+      send_frame(make_frame($sformatf("masks %s", name)));
+    end
+    wait_drained();
+    mask_timing = MASK_FREE;
+    if (refused_cycles != refused_before)
+      fail($sformatf("masks %s: pix_ready fell with pix_valid high in %0d cycles", name, refused_cycles - refused_before));
+    if (mask_refused != 0)
+      fail($sformatf("masks %s: a mask word refused in %0d cycles other than the one after a transfer", name, mask_refused));
+    reg_check(REG_STALL_COUNT, 32'(refused_cycles));
+    case_results.push_back($sformatf("masks case %s: %s, %0d refused pixel cycles, %0d refused mask cycles, the pixels waited %0d cycles for a mask",
+                                     name, failure_count == failures ? "PASS" : "FAIL", refused_cycles - refused_before, mask_refused, pixel_mask_waits));
   endtask
 
   // STRIPE ENDS AND STRIPE SETTINGS
