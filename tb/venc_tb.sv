@@ -371,12 +371,73 @@ module venc_tb;
     video_line_base = 0;
   endfunction
 
+  // MASK QUEUE
+  // A frame's first mask word waits for the previous frame's first pixel.
+  venc_frame mask_plan[$];
+  venc_frame mask_frame;
+  int mask_index = 0;
+  int mask_gap = 0;
+  int mask_gap_max = 3;
+  bit mask_hold = 1'b0;
+  bit pixel_with_mask = 1'b0;
+
+  // The mask of stripe k+1 may be offered from the first pixel of stripe k
+  // on, and must be complete before pixel MASK_DEADLINE of stripe k+1. A late
+  // mask starts MASK_LATE_START pixels before its deadline, and the pixel
+  // source waits for it there.
+  localparam int STRIPE_PIXELS = 8 * WIDTH;
+  localparam int MASK_LEAD_STRIPES = 1;
+  localparam int MASK_DEADLINE = 0;
+  localparam int MASK_LATE_START = 4;
+
+  typedef enum int {MASK_FREE, MASK_EARLY, MASK_LATE} mask_timing_t;
+  mask_timing_t mask_timing = MASK_FREE;
+  longint timing_pixel_base = 0;
+  longint masks_complete = 0;
+  longint mask_refused = 0;
+  longint pixel_mask_waits = 0;
+  bit mask_taken = 1'b0;
+
+  function automatic void mask_timing_start(mask_timing_t timing);
+    mask_timing = timing;
+    timing_pixel_base = pixels_accepted;
+    masks_complete = 0;
+    mask_refused = 0;
+    pixel_mask_waits = 0;
+    mask_gap = 0;
+  endfunction
+
+  function automatic bit mask_stripe_open();
+    longint pixels = pixels_accepted - timing_pixel_base;
+    case (mask_timing)
+      MASK_EARLY: return masks_complete < MASK_LEAD_STRIPES || pixels > (masks_complete - MASK_LEAD_STRIPES) * STRIPE_PIXELS;
+      MASK_LATE: return pixels >= masks_complete * STRIPE_PIXELS + MASK_DEADLINE - MASK_LATE_START;
+      default: return 1'b1;
+    endcase
+  endfunction
+
+  // The next pixel needs the mask of its stripe once it reaches the deadline.
+  function automatic bit pixel_mask_done();
+    longint pixels = pixels_accepted - timing_pixel_base;
+    return mask_timing == MASK_FREE || pixels < MASK_DEADLINE || masks_complete > (pixels - MASK_DEADLINE) / STRIPE_PIXELS;
+  endfunction
+
   function automatic void frame_started(venc_frame frame);
+    // The first mask word may transfer at the same edge.
+    if (msk_valid && msk_ready === 1'b1 && mask_index == 0 && mask_frame == frame)
+      mask_sof_epoch[frame.number] = epoch;
     pix_sof_done = frame.number;
     if (mask_sof_epoch.exists(frame.number) && mask_sof_epoch[frame.number] == epoch)
       expect_frame(frame);
     else
       $display("frame %0d is not coded: its mask start came before the last core restart", frame.number);
+  endfunction
+
+  // After a core reset a frame's first pixel may come in the cycle of its
+  // first mask word, which the mask source offers when mask_hold is low.
+  function automatic bit pixel_with_mask_offered();
+    return pixel_with_mask && !pixel_hold && !mask_hold && mask_index == 0 && mask_plan.size() != 0
+           && mask_plan[0] == pixel_plan[0] && pix_sof_done >= mask_plan[0].number - 1;
   endfunction
 
   always @(posedge clk) begin
@@ -425,7 +486,8 @@ module venc_tb;
     if (pix_valid && pix_ready !== 1'b1)
       ;
     else if (pixel_plan.size() != 0 && pixel_credit >= 1.0 && (pixel_mode != PACE_RANDOM || $urandom_range(0, 99) < pixel_percent)
-             && (pixel_index != 0 || (mask_sof_done >= pixel_plan[0].number && !pixel_hold)) && line_open(pixel_index)
+             && (pixel_index != 0 || (mask_sof_done >= pixel_plan[0].number && !pixel_hold) || pixel_with_mask_offered())
+             && line_open(pixel_index)
              && pixel_mask_done()) begin
       pixel_frame = pixel_plan[0];
       pix_valid <= 1'b1;
@@ -439,55 +501,6 @@ module venc_tb;
   end
 
   // MASK SOURCE
-  // A frame's first mask word waits for the previous frame's first pixel.
-  venc_frame mask_plan[$];
-  venc_frame mask_frame;
-  int mask_index = 0;
-  int mask_gap = 0;
-  int mask_gap_max = 3;
-  bit mask_hold = 1'b0;
-
-  // The mask of stripe k+1 may be offered from the first pixel of stripe k
-  // on, and must be complete before pixel MASK_DEADLINE of stripe k+1. A late
-  // mask starts MASK_LATE_START pixels before its deadline, and the pixel
-  // source waits for it there.
-  localparam int STRIPE_PIXELS = 8 * WIDTH;
-  localparam int MASK_LEAD_STRIPES = 1;
-  localparam int MASK_DEADLINE = 0;
-  localparam int MASK_LATE_START = 4;
-
-  typedef enum int {MASK_FREE, MASK_EARLY, MASK_LATE} mask_timing_t;
-  mask_timing_t mask_timing = MASK_FREE;
-  longint timing_pixel_base = 0;
-  longint masks_complete = 0;
-  longint mask_refused = 0;
-  longint pixel_mask_waits = 0;
-  bit mask_taken = 1'b0;
-
-  function automatic void mask_timing_start(mask_timing_t timing);
-    mask_timing = timing;
-    timing_pixel_base = pixels_accepted;
-    masks_complete = 0;
-    mask_refused = 0;
-    pixel_mask_waits = 0;
-    mask_gap = 0;
-  endfunction
-
-  function automatic bit mask_stripe_open();
-    longint pixels = pixels_accepted - timing_pixel_base;
-    case (mask_timing)
-      MASK_EARLY: return masks_complete < MASK_LEAD_STRIPES || pixels > (masks_complete - MASK_LEAD_STRIPES) * STRIPE_PIXELS;
-      MASK_LATE: return pixels >= masks_complete * STRIPE_PIXELS + MASK_DEADLINE - MASK_LATE_START;
-      default: return 1'b1;
-    endcase
-  endfunction
-
-  // The next pixel needs the mask of its stripe once it reaches the deadline.
-  function automatic bit pixel_mask_done();
-    longint pixels = pixels_accepted - timing_pixel_base;
-    return mask_timing == MASK_FREE || pixels < MASK_DEADLINE || masks_complete > (pixels - MASK_DEADLINE) / STRIPE_PIXELS;
-  endfunction
-
   always @(posedge clk) begin
     // A timed mask word is refused only in the cycle after a transfer.
     if (mask_timing != MASK_FREE && msk_valid && msk_ready !== 1'b1 && !mask_taken)
@@ -527,6 +540,67 @@ module venc_tb;
     else begin
       msk_valid <= 1'b0;
       msk_sof <= 1'b0;
+    end
+  end
+
+  // WAKE-UP
+  // After idle, and from the end of a core reset, the first pixel and the
+  // first mask word must be taken in the first cycle they are offered, and
+  // pix_ready must stay high for WAKE_WINDOW cycles after the first pixel. The
+  // block counts as idle WAKE_QUIET cycles after its last word went out, with
+  // no frame started on either port and no test in progress.
+  localparam int PORT_RESET_CYCLES = 3;   // clk edges from rst_n rising to the ready outputs rising
+  localparam int WAKE_QUIET = 200;
+  localparam int WAKE_WINDOW = 64;
+
+  int reset_edges = 0;
+  int quiet_cycles = 0;
+  bit pixel_wake = 1'b0;
+  bit mask_wake = 1'b0;
+  int pixel_window = 0;
+  int wake_count = 0;
+
+  always @(posedge clk) begin
+    if (monitor_on && rst_n && reset_edges == PORT_RESET_CYCLES) begin
+      if (pixel_wake && pix_valid && pix_ready !== 1'b1)
+        fail("the first pixel after idle was not taken in the cycle it was offered");
+      if (mask_wake && msk_valid && msk_ready !== 1'b1)
+        fail("the first mask word after idle was not taken in the cycle it was offered");
+      if (pixel_window > 0 && pix_valid && pix_ready !== 1'b1)
+        fail("pix_ready fell during a wake-up");
+    end
+
+    if (pixel_window > 0)
+      pixel_window--;
+    if (pix_valid && pix_ready === 1'b1) begin
+      if (pixel_wake) begin
+        pixel_window = WAKE_WINDOW;
+        wake_count++;
+      end
+      pixel_wake = 1'b0;
+    end
+    if (msk_valid && msk_ready === 1'b1)
+      mask_wake = 1'b0;
+
+    if (!rst_n || core_down || tst_en || pix_valid || msk_valid || out_valid === 1'b1 || expected.size() != 0
+        || pixel_index != 0 || mask_index != 0 || mask_sof_done != pix_sof_done)
+      quiet_cycles = 0;
+    else if (quiet_cycles < WAKE_QUIET)
+      quiet_cycles++;
+
+    // The ports leave reset at this edge, so the next cycle is the first one after the reset.
+    if (!rst_n)
+      reset_edges = 0;
+    else if (reset_edges < PORT_RESET_CYCLES) begin
+      reset_edges++;
+      if (reset_edges == PORT_RESET_CYCLES) begin
+        pixel_wake = 1'b1;
+        mask_wake = 1'b1;
+      end
+    end
+    if (quiet_cycles == WAKE_QUIET) begin
+      pixel_wake = 1'b1;
+      mask_wake = 1'b1;
     end
   end
 
@@ -1524,6 +1598,85 @@ module venc_tb;
       send_frame(make_frame($sformatf("after reset sweep %0d", kind)));
       wait_drained();
     end
+
+    if (case_selected("wake"))
+      wake_cases();
+  endtask
+
+  // WAKE-UP CASES
+  // A frame after a long idle, frames whose first mask word and first pixel
+  // come in the first cycle after a core reset and after both resets, and
+  // frames that start at each point of a configuration write.
+  task automatic wake_cases();
+    int failures = failure_count;
+    int wakes = wake_count;
+    int frames_sent = 0;
+
+    run_limit = $realtime + 3ms;
+    settings = default_settings();
+    settings.frame_stripes = 1;
+    write_settings();
+    ready_mode = READY_ALWAYS;
+    pixel_mode = PACE_FULL;
+    mask_gap_max = 0;
+    wait_drained();
+
+    repeat (2 * WAKE_QUIET)
+      @(posedge clk);
+    picture_mixed(1, 50);
+    send_frame(make_frame("after idle"));
+    frames_sent++;
+    wait_drained();
+
+    // The holds fall after the second edge of the synchronizer, so both
+    // sources offer from the edge at which the ports leave reset. Both
+    // resets together would return FRAME to 90 stripes, so only the core reset
+    // is used here.
+    pixel_hold = 1'b1;
+    mask_hold = 1'b1;
+    pixel_with_mask = 1'b1;
+    picture_mixed(1, 50);
+    send_frame(make_frame("in the cycle after a reset"));
+    frames_sent++;
+    @(posedge clk);
+    #(DRIVE_SKEW);
+    core_reset(CORE_RESET_LENGTH);
+    wait (reset_edges == PORT_RESET_CYCLES - 1);
+    #(DRIVE_SKEW);
+    pixel_hold = 1'b0;
+    mask_hold = 1'b0;
+    wait_drained();
+    pixel_with_mask = 1'b0;
+
+    // The write takes 3 apb_pclk cycles and reaches the core within 4 more
+    // and 12 clk cycles, about 45 clk cycles in all.
+    for (int offset = 0; offset <= 48; offset += 8) begin
+      repeat (WAKE_QUIET + 10)
+        @(posedge clk);
+      pixel_hold = 1'b1;
+      mask_hold = 1'b1;
+      picture_mixed(1, 50);
+      send_frame(make_frame($sformatf("%0d cycles into a write", offset)));
+      frames_sent++;
+      fork
+        reg_write(REG_RATE_STEP, settings.scale_step);
+        begin
+          @(posedge apb_pclk);
+          repeat (offset)
+            @(posedge clk);
+          #(DRIVE_SKEW);
+          pixel_hold = 1'b0;
+          mask_hold = 1'b0;
+        end
+      join
+      wait_drained();
+    end
+
+    mask_gap_max = 3;
+    if (wake_count - wakes != frames_sent)
+      fail($sformatf("the wake-up monitor saw %0d wake-ups for %0d frames", wake_count - wakes, frames_sent));
+    case_results.push_back($sformatf("wake-up cases: %s, %0d wake-ups checked",
+                                     failure_count == failures ? "PASS" : "FAIL", wake_count - wakes));
   endtask
 
   // REGISTERS
