@@ -768,14 +768,19 @@ module venc_tb;
     #(DRIVE_SKEW);
   endtask
 
-  // Entry ends at the start of cycle 3, the first in which an access can be presented.
-  task automatic test_enter();
-    @(posedge clk);
-    #(DRIVE_SKEW);
+  // Entry ends at the start of cycle 3, the first in which an access can be
+  // presented. The caller of test_enter_now is just after a clock edge.
+  task automatic test_enter_now();
     core_down_begin();
     tst_en = 1'b1;
     repeat (3)
       test_next();
+  endtask
+
+  task automatic test_enter();
+    @(posedge clk);
+    #(DRIVE_SKEW);
+    test_enter_now();
   endtask
 
   task automatic test_exit();
@@ -1396,6 +1401,19 @@ module venc_tb;
     settings = default_settings();
     settings.frame_stripes = 1;
     write_settings();
+
+    // From idle, with tst_en first sampled at the first edge after the core's
+    // reset and at the edge after that
+    for (int delay = 0; delay < 2; delay++) begin
+      @(posedge clk);
+      #(DRIVE_SKEW);
+      core_reset(CORE_RESET_LENGTH);
+      wait (reset_edges == PORT_RESET_CYCLES - 1 + delay);
+      #(DRIVE_SKEW);
+      test_enter_now();
+      test_all_ports($sformatf("entered %0d cycles after a reset", delay + 1));
+      test_exit();
+    end
 
     // At idle, with the SRAM clocks gated after a frame
     picture_mixed(1, 50);
