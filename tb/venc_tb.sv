@@ -287,6 +287,19 @@ module venc_tb;
     endcase
   end
 
+  // Lengths of the runs of out_ready low with a word waiting throughout
+  int out_hold_run = 0;
+  int out_hold_lengths[int];
+
+  always @(posedge clk)
+    if (out_valid === 1'b1 && !out_ready)
+      out_hold_run++;
+    else begin
+      if (out_hold_run != 0 && out_valid === 1'b1)
+        out_hold_lengths[out_hold_run] = out_hold_lengths.exists(out_hold_run) ? out_hold_lengths[out_hold_run] + 1 : 1;
+      out_hold_run = 0;
+    end
+
   always @(posedge clk)
     if (monitor_on && rst_n && out_valid === 1'b1 && out_ready) begin
       expected_t item;
@@ -1174,7 +1187,21 @@ module venc_tb;
     $display("input holds%s", hold_summary());
     if (hold_lengths.size() < 20)
       fail($sformatf("the input held with only %0d different lengths", hold_lengths.size()));
+    for (int length = 1; length <= 40; length++)
+      if (!out_hold_lengths.exists(length))
+        fail($sformatf("out_ready never held a waiting word for exactly %0d cycles", length));
+    $display("output holds of %0d lengths, every length from 1 to 40 at least %0d times", out_hold_lengths.size(), min_out_holds(40));
   endtask
+
+  function automatic int min_out_holds(int longest);
+    int fewest = 0;
+    for (int length = 1; length <= longest; length++)
+      if (!out_hold_lengths.exists(length))
+        return 0;
+      else if (fewest == 0 || out_hold_lengths[length] < fewest)
+        fewest = out_hold_lengths[length];
+    return fewest;
+  endfunction
 
   // MASK PATTERNS
   task automatic run_masks();
