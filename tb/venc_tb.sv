@@ -362,8 +362,9 @@ module venc_tb;
   int hold_run = 0;
   int hold_lengths[int];
 
-  // Video timing: a line starts every line_period_ns at full rate, and a
-  // frame of 720 lines is followed by 30 blank lines.
+  // VIDEO TIMING
+  // A line starts every line_period_ns and arrives at full rate. A frame of
+  // 720 lines is followed by 30 blank lines.
   real line_period_ns = 0.0;
   realtime video_origin = 0;
   longint video_line_base = 0;

@@ -61,8 +61,8 @@ package venc_cases_pkg;
     put_pixel(line, column, shade + vessel + noise_range(-2, 2), 110 + noise_range(-1, 1), 160 + vessel / 4 + noise_range(-1, 1));
   endfunction
 
-  // Tissue with fine texture: about 4.5 bits per sample when masked at NEAR 0,
-  // 2.4 at NEAR 2 and 2.0 at NEAR 3.
+  // Tissue with fine texture, which codes to about 4.5 bits per sample when
+  // masked at NEAR 0, 2.4 at NEAR 2 and 2.0 at NEAR 3.
   function automatic void detailed_pixel(int line, int column);
     int shade = 90 + (column * 70) / WIDTH + ((line % 64) * 30) / 64;
     int vessel = ((column + 3 * line) % 173 < 6) ? -35 : 0;
@@ -327,7 +327,7 @@ package venc_cases_pkg;
     end
   endfunction
 
-  // MBs 0 to count-1 masked in every stripe.
+  // MBs 0 to count-1 masked
   function automatic void mask_leading(int stripes, int count);
     for (int stripe = 0; stripe < stripes; stripe++)
       for (int mb = 0; mb < 80; mb++)
