@@ -438,7 +438,7 @@ module venc_tb;
 
   function automatic void frame_started(venc_frame frame);
     // The first mask word may transfer at the same edge.
-    if (msk_valid && msk_ready === 1'b1 && mask_index == 0 && mask_frame == frame)
+    if (msk_valid && msk_ready === 1'b1 && msk_sof && mask_frame == frame)
       mask_sof_epoch[frame.number] = epoch;
     pix_sof_done = frame.number;
     if (mask_sof_epoch.exists(frame.number) && mask_sof_epoch[frame.number] == epoch)
