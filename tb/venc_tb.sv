@@ -30,7 +30,6 @@ module venc_tb;
   localparam realtime APB_RESET_LENGTH = 2 * APB_PERIOD;    // longer than 4 clk cycles
   localparam int APB_TIMEOUT = 64;
   localparam int PROGRESS_TIMEOUT = 20000;
-  localparam realtime RUN_TIMEOUT = 8ms;
   localparam int IDLE_CYCLES = 20000;
   localparam int TEST_EXIT_CYCLES = 27;   // SRAM test exit until the core is out of reset
   localparam int SETTING_LINE = 3;         // input line of a stripe at which its RATE_BASE is written
@@ -139,6 +138,10 @@ module venc_tb;
   string first_failure = "";
   int frame_number = 0;
   longint refused_cycles = 0;
+  int failure_count = 0;
+  string case_name = "";
+  string case_results[$];
+  realtime run_limit = 8ms;
 
   always @(posedge clk)
     cycle <= cycle + 1;
@@ -148,9 +151,17 @@ module venc_tb;
     if (!failed)
       first_failure = reason;
     failed = 1'b1;
+    failure_count++;
+  endfunction
+
+  // A run without +case runs every case of its test.
+  function automatic bit case_selected(string name);
+    return case_name == "" || case_name == name;
   endfunction
 
   task automatic finish_run();
+    foreach (case_results[i])
+      $display("%s", case_results[i]);
     if (failed)
       $display("BENCH FAIL %s", first_failure);
     else
@@ -276,6 +287,19 @@ module venc_tb;
     endcase
   end
 
+  // Lengths of the runs of out_ready low with a word waiting throughout
+  int out_hold_run = 0;
+  int out_hold_lengths[int];
+
+  always @(posedge clk)
+    if (out_valid === 1'b1 && !out_ready)
+      out_hold_run++;
+    else begin
+      if (out_hold_run != 0 && out_valid === 1'b1)
+        out_hold_lengths[out_hold_run] = out_hold_lengths.exists(out_hold_run) ? out_hold_lengths[out_hold_run] + 1 : 1;
+      out_hold_run = 0;
+    end
+
   always @(posedge clk)
     if (monitor_on && rst_n && out_valid === 1'b1 && out_ready) begin
       expected_t item;
@@ -317,7 +341,7 @@ module venc_tb;
         fail("unknown value on a core output");
 
   // PIXEL SOURCE
-  typedef enum int {PACE_FULL, PACE_RATE, PACE_RANDOM} pace_mode_t;
+  typedef enum int {PACE_FULL, PACE_RATE, PACE_RANDOM, PACE_LINES} pace_mode_t;
   pace_mode_t pixel_mode = PACE_FULL;
   real pixels_per_cycle = 0.5;
   real pixel_credit = 0.0;
@@ -338,12 +362,96 @@ module venc_tb;
   int hold_run = 0;
   int hold_lengths[int];
 
+  // VIDEO TIMING
+  // A line starts every line_period_ns and arrives at full rate. A frame of
+  // 720 lines is followed by 30 blank lines.
+  real line_period_ns = 0.0;
+  realtime video_origin = 0;
+  longint video_line_base = 0;
+
+  function automatic bit line_open(int index);
+    longint line = video_line_base + index / WIDTH;
+    return pixel_mode != PACE_LINES || $realtime >= video_origin + line * line_period_ns * 1ns;
+  endfunction
+
+  function automatic void video_frame_done(venc_frame frame);
+    video_line_base += 8 * frame.settings.frame_stripes + (frame.settings.frame_stripes == 90 ? 30 : 0);
+  endfunction
+
+  function automatic void video_start(real period_ns_of_line);
+    pixel_mode = PACE_LINES;
+    line_period_ns = period_ns_of_line;
+    video_origin = $realtime;
+    video_line_base = 0;
+  endfunction
+
+  // MASK QUEUE
+  // A frame's first mask word waits for the previous frame's first pixel.
+  venc_frame mask_plan[$];
+  venc_frame mask_frame;
+  int mask_index = 0;
+  int mask_gap = 0;
+  int mask_gap_max = 3;
+  bit mask_hold = 1'b0;
+  bit pixel_with_mask = 1'b0;
+
+  // The mask of stripe k+1 may be offered from the first pixel of stripe k
+  // on, and must be complete before pixel MASK_DEADLINE of stripe k+1. A late
+  // mask starts MASK_LATE_START pixels before its deadline, and the pixel
+  // source waits for it there.
+  localparam int STRIPE_PIXELS = 8 * WIDTH;
+  localparam int MASK_LEAD_STRIPES = 1;
+  localparam int MASK_DEADLINE = 0;
+  localparam int MASK_LATE_START = 4;
+
+  typedef enum int {MASK_FREE, MASK_EARLY, MASK_LATE} mask_timing_t;
+  mask_timing_t mask_timing = MASK_FREE;
+  longint timing_pixel_base = 0;
+  longint masks_complete = 0;
+  longint mask_refused = 0;
+  longint pixel_mask_waits = 0;
+  bit mask_taken = 1'b0;
+
+  function automatic void mask_timing_start(mask_timing_t timing);
+    mask_timing = timing;
+    timing_pixel_base = pixels_accepted;
+    masks_complete = 0;
+    mask_refused = 0;
+    pixel_mask_waits = 0;
+    mask_gap = 0;
+  endfunction
+
+  function automatic bit mask_stripe_open();
+    longint pixels = pixels_accepted - timing_pixel_base;
+    case (mask_timing)
+      MASK_EARLY: return masks_complete < MASK_LEAD_STRIPES || pixels > (masks_complete - MASK_LEAD_STRIPES) * STRIPE_PIXELS;
+      MASK_LATE: return pixels >= masks_complete * STRIPE_PIXELS + MASK_DEADLINE - MASK_LATE_START;
+      default: return 1'b1;
+    endcase
+  endfunction
+
+  // The next pixel needs the mask of its stripe once it reaches the deadline.
+  function automatic bit pixel_mask_done();
+    longint pixels = pixels_accepted - timing_pixel_base;
+    return mask_timing == MASK_FREE || pixels < MASK_DEADLINE || masks_complete > (pixels - MASK_DEADLINE) / STRIPE_PIXELS;
+  endfunction
+
   function automatic void frame_started(venc_frame frame);
+    // The first mask word may transfer at the same edge.
+    if (msk_valid && msk_ready === 1'b1 && msk_sof && mask_frame == frame)
+      mask_sof_epoch[frame.number] = epoch;
     pix_sof_done = frame.number;
     if (mask_sof_epoch.exists(frame.number) && mask_sof_epoch[frame.number] == epoch)
       expect_frame(frame);
     else
       $display("frame %0d is not coded: its mask start came before the last core restart", frame.number);
+  endfunction
+
+  // After a core reset a frame's first pixel may come in the cycle of its
+  // first mask word, which the mask source offers when mask_hold is low.
+  function automatic bit pixel_with_mask_offered();
+    return pixel_with_mask && !pixel_hold && !mask_hold && mask_index == 0 && mask_plan.size() != 0
+           && mask_plan[0] == pixel_plan[0] && pix_sof_done >= mask_plan[0].number - 1;
   endfunction
 
   always @(posedge clk) begin
@@ -361,6 +469,7 @@ module venc_tb;
       pixel_index++;
       pixel_credit -= 1.0;
       if (pixel_index == pixel_frame.pixels.size()) begin
+        video_frame_done(pixel_frame);
         void'(pixel_plan.pop_front());
         pixel_index = 0;
       end
@@ -382,11 +491,18 @@ module venc_tb;
     pixel_credit += pixel_mode == PACE_RATE ? pixels_per_cycle : 0.5;
     if (pixel_credit > 1.5)
       pixel_credit = 1.5;
+    if (pixel_credit > 1.0 && !line_open(pixel_index))
+      pixel_credit = 1.0;
+
+    if (pixel_plan.size() != 0 && !pixel_mask_done())
+      pixel_mask_waits++;
 
     if (pix_valid && pix_ready !== 1'b1)
       ;
     else if (pixel_plan.size() != 0 && pixel_credit >= 1.0 && (pixel_mode != PACE_RANDOM || $urandom_range(0, 99) < pixel_percent)
-             && (pixel_index != 0 || (mask_sof_done >= pixel_plan[0].number && !pixel_hold))) begin
+             && (pixel_index != 0 || (mask_sof_done >= pixel_plan[0].number && !pixel_hold) || pixel_with_mask_offered())
+             && line_open(pixel_index)
+             && pixel_mask_done()) begin
       pixel_frame = pixel_plan[0];
       pix_valid <= 1'b1;
       pix_sof <= pixel_index == pixel_frame.sof_pixel || pixel_index == pixel_frame.extra_sof;
@@ -399,21 +515,20 @@ module venc_tb;
   end
 
   // MASK SOURCE
-  // A frame's first mask word waits for the previous frame's first pixel.
-  venc_frame mask_plan[$];
-  venc_frame mask_frame;
-  int mask_index = 0;
-  int mask_gap = 0;
-  int mask_gap_max = 3;
-  bit mask_hold = 1'b0;
-
   always @(posedge clk) begin
+    // A timed mask word is refused only in the cycle after a transfer.
+    if (mask_timing != MASK_FREE && msk_valid && msk_ready !== 1'b1 && !mask_taken)
+      mask_refused++;
+    mask_taken = msk_valid && msk_ready === 1'b1;
+
     if (msk_valid && msk_ready === 1'b1) begin
       last_progress = cycle;
       if (mask_index == 0) begin
         mask_sof_epoch[mask_frame.number] = epoch;
         mask_sof_done = mask_frame.number;
       end
+      if (mask_index % 3 == 2)
+        masks_complete++;
       mask_index++;
       if (mask_index == mask_frame.mask_words.size()) begin
         void'(mask_plan.pop_front());
@@ -429,7 +544,8 @@ module venc_tb;
       msk_sof <= 1'b0;
       mask_gap--;
     end
-    else if (mask_plan.size() != 0 && (mask_index != 0 || (pix_sof_done >= mask_plan[0].number - 1 && !mask_hold))) begin
+    else if (mask_plan.size() != 0 && (mask_index != 0 || (pix_sof_done >= mask_plan[0].number - 1 && !mask_hold))
+             && (mask_index % 3 != 0 || mask_stripe_open())) begin
       mask_frame = mask_plan[0];
       msk_valid <= 1'b1;
       msk_sof <= mask_index == 0;
@@ -438,6 +554,67 @@ module venc_tb;
     else begin
       msk_valid <= 1'b0;
       msk_sof <= 1'b0;
+    end
+  end
+
+  // WAKE-UP
+  // After idle, and from the end of a core reset, the first pixel and the
+  // first mask word must be taken in the first cycle they are offered, and
+  // pix_ready must stay high for WAKE_WINDOW cycles after the first pixel. The
+  // block counts as idle WAKE_QUIET cycles after its last word went out, with
+  // no frame started on either port and no test in progress.
+  localparam int PORT_RESET_CYCLES = 3;   // clk edges from rst_n rising to the ready outputs rising
+  localparam int WAKE_QUIET = 200;
+  localparam int WAKE_WINDOW = 64;
+
+  int reset_edges = 0;
+  int quiet_cycles = 0;
+  bit pixel_wake = 1'b0;
+  bit mask_wake = 1'b0;
+  int pixel_window = 0;
+  int wake_count = 0;
+
+  always @(posedge clk) begin
+    if (monitor_on && rst_n && reset_edges == PORT_RESET_CYCLES) begin
+      if (pixel_wake && pix_valid && pix_ready !== 1'b1)
+        fail("the first pixel after idle was not taken in the cycle it was offered");
+      if (mask_wake && msk_valid && msk_ready !== 1'b1)
+        fail("the first mask word after idle was not taken in the cycle it was offered");
+      if (pixel_window > 0 && pix_valid && pix_ready !== 1'b1)
+        fail("pix_ready fell during a wake-up");
+    end
+
+    if (pixel_window > 0)
+      pixel_window--;
+    if (pix_valid && pix_ready === 1'b1) begin
+      if (pixel_wake) begin
+        pixel_window = WAKE_WINDOW;
+        wake_count++;
+      end
+      pixel_wake = 1'b0;
+    end
+    if (msk_valid && msk_ready === 1'b1)
+      mask_wake = 1'b0;
+
+    if (!rst_n || core_down || tst_en || pix_valid || msk_valid || out_valid === 1'b1 || expected.size() != 0
+        || pixel_index != 0 || mask_index != 0 || mask_sof_done != pix_sof_done)
+      quiet_cycles = 0;
+    else if (quiet_cycles < WAKE_QUIET)
+      quiet_cycles++;
+
+    // The ports leave reset at this edge, so the next cycle is the first one after the reset.
+    if (!rst_n)
+      reset_edges = 0;
+    else if (reset_edges < PORT_RESET_CYCLES) begin
+      reset_edges++;
+      if (reset_edges == PORT_RESET_CYCLES) begin
+        pixel_wake = 1'b1;
+        mask_wake = 1'b1;
+      end
+    end
+    if (quiet_cycles == WAKE_QUIET) begin
+      pixel_wake = 1'b1;
+      mask_wake = 1'b1;
     end
   end
 
@@ -605,14 +782,19 @@ module venc_tb;
     #(DRIVE_SKEW);
   endtask
 
-  // Entry ends at the start of cycle 3, the first in which an access can be presented.
-  task automatic test_enter();
-    @(posedge clk);
-    #(DRIVE_SKEW);
+  // Entry ends at the start of cycle 3, the first in which an access can be
+  // presented. The caller of test_enter_now is just after a clock edge.
+  task automatic test_enter_now();
     core_down_begin();
     tst_en = 1'b1;
     repeat (3)
       test_next();
+  endtask
+
+  task automatic test_enter();
+    @(posedge clk);
+    #(DRIVE_SKEW);
+    test_enter_now();
   endtask
 
   task automatic test_exit();
@@ -667,7 +849,9 @@ module venc_tb;
   end
 
   initial begin
-    #(RUN_TIMEOUT);
+    do
+      #(100us);
+    while ($realtime < run_limit);
     fail("run time limit reached");
     finish_run();
   end
@@ -847,26 +1031,145 @@ module venc_tb;
     $display("FIGURE idle_end_ns %0.1f", $realtime);
   endtask
 
-  // 720p50 INPUT AND 250 Mb/s LINK
+  // 720p50 AND 720p30 INPUT, 250 Mb/s LINK
+  // A video line starts every 1/(750 x frame rate) s and arrives at full rate.
+  localparam real LINE_NS_720P50 = 1.0e9 / (50.0 * 750.0);
+  localparam real LINE_NS_720P30 = 1.0e9 / (30.0 * 750.0);
+  localparam real LINK_BITS_PER_SECOND = 250.0e6;
+
+  function automatic void link_pace(real share);
+    ready_mode = READY_LINK;
+    link_credit = 0.0;
+    link_words_per_cycle = share * LINK_BITS_PER_SECOND / 32.0 * period_ns * 1.0e-9;
+  endfunction
+
+  // Each case starts after a core reset, so that STALL_COUNT and the
+  // testbench's own count of refused cycles start together from 0.
+  task automatic link_restart();
+    wait_drained();
+    pixel_mode = PACE_FULL;
+    ready_mode = READY_ALWAYS;
+    core_reset(CORE_RESET_LENGTH);
+    #(3 * period_ns + APB_PERIOD);
+  endtask
+
+  // Within the operating limit no pixel may be refused. Beyond it the input
+  // must stall, and STALL_COUNT must equal the refused cycles seen here.
+  task automatic link_run(string name, venc_frame frame, real line_ns, real share, bit beyond_limit);
+    logic [31:0] stall_count;
+    int failures = failure_count;
+    run_limit = $realtime + (8 * frame.settings.frame_stripes + 100) * line_ns * 1ns + 2.0s * 32 * frame.words.size() / (share * LINK_BITS_PER_SECOND);
+    link_pace(share);
+    video_start(line_ns);
+    send_frame(frame);
+    wait_drained();
+    reg_read(REG_STALL_COUNT, stall_count);
+    if (!beyond_limit && refused_cycles != 0)
+      fail($sformatf("link case %s: pix_ready fell with pix_valid high in %0d cycles", name, refused_cycles));
+    if (!beyond_limit && stall_count != 0)
+      fail($sformatf("link case %s: STALL_COUNT is %0d, expected 0", name, stall_count));
+    if (beyond_limit && refused_cycles == 0)
+      fail($sformatf("link case %s: the input never stalled beyond the operating limit", name));
+    if (beyond_limit && stall_count != refused_cycles)
+      fail($sformatf("link case %s: STALL_COUNT is %0d, the testbench counted %0d refused cycles", name, stall_count, refused_cycles));
+    case_results.push_back($sformatf("link case %s: %s, %0d refused cycles, STALL_COUNT %0d, NEAR/scale%s",
+                                     name, failure_count == failures ? "PASS" : "FAIL", refused_cycles, stall_count, frame.tags()));
+  endtask
+
+  // Flat masked stripes, then detailed tissue from stripe 2 on
+  task automatic link_turn(string name, real line_ns);
+    settings = default_settings();
+    settings.frame_stripes = 4;
+    write_settings();
+    fill_region(PICTURE_FLAT, 0, 16, 0, WIDTH, $urandom());
+    fill_region(PICTURE_DETAILED, 16, 16, 0, WIDTH, $urandom());
+    mask_fill(4, 1'b1);
+    link_run(name, make_frame("flat, then detailed"), line_ns, 1.0, 1'b0);
+  endtask
+
+  // MBs 0 to 39 masked and detailed, the rest plain tissue
+  task automatic link_half(string name, real line_ns);
+    settings = default_settings();
+    settings.frame_stripes = 2;
+    write_settings();
+    fill_picture(PICTURE_TISSUE, 2, $urandom());
+    fill_region(PICTURE_DETAILED, 0, 16, 0, WIDTH / 2, $urandom());
+    mask_leading(2, 40);
+    link_run(name, make_frame("half masked, detailed"), line_ns, 1.0, 1'b0);
+  endtask
+
   task automatic run_link();
     logic [31:0] stall_count;
-    settings = default_settings();
-    settings.frame_stripes = 3;
-    write_settings();
-    picture_tissue(3);
-    pixel_mode = PACE_RATE;
-    pixels_per_cycle = 1280.0 * 720.0 * 50.0 * period_ns * 1.0e-9;
-    ready_mode = READY_LINK;
-    link_words_per_cycle = 250.0e6 / 32.0 * period_ns * 1.0e-9;
-    send_frame(make_frame("tissue"));
-    watch_stalls();
-    wait_drained();
-    $display("input stalls: %0d cycles, holds%s", pixel_stall_cycles, hold_summary());
-    if (pixel_stall_cycles != 0)
-      fail($sformatf("the input stalled for %0d cycles at 720p50 with a 250 Mb/s link", pixel_stall_cycles));
-    reg_read(REG_STALL_COUNT, stall_count);
-    if (stall_count != 0)
-      fail($sformatf("STALL_COUNT is %0d after a frame at 720p50 with a 250 Mb/s link", stall_count));
+
+    // Plain tissue at the mean pixel rate of 720p50
+    if (case_selected("tissue")) begin
+      settings = default_settings();
+      settings.frame_stripes = 3;
+      write_settings();
+      picture_tissue(3);
+      pixel_mode = PACE_RATE;
+      pixels_per_cycle = 1280.0 * 720.0 * 50.0 * period_ns * 1.0e-9;
+      link_pace(1.0);
+      send_frame(make_frame("tissue"));
+      watch_stalls();
+      wait_drained();
+      $display("input stalls: %0d cycles, holds%s", pixel_stall_cycles, hold_summary());
+      if (pixel_stall_cycles != 0)
+        fail($sformatf("the input stalled for %0d cycles at 720p50 with a 250 Mb/s link", pixel_stall_cycles));
+      reg_read(REG_STALL_COUNT, stall_count);
+      if (stall_count != 0)
+        fail($sformatf("STALL_COUNT is %0d after a frame at 720p50 with a 250 Mb/s link", stall_count));
+    end
+
+    if (case_selected("turn50")) begin
+      link_restart();
+      link_turn("turn50", LINE_NS_720P50);
+    end
+    if (case_selected("half50")) begin
+      link_restart();
+      link_half("half50", LINE_NS_720P50);
+    end
+    if (case_selected("turn30")) begin
+      link_restart();
+      link_turn("turn30", LINE_NS_720P30);
+    end
+    if (case_selected("half30")) begin
+      link_restart();
+      link_half("half30", LINE_NS_720P30);
+    end
+
+    // A link 1% slow, with 70% of the MBs masked and detailed, which exceeds
+    // the link at NEAR 0 and fits at NEAR 1. The frame has 20 stripes unless
+    // +slow_stripes says otherwise (90 is a whole frame, about a minute in the
+    // simulator). A drain misjudged by 1% loses the rate buffer's margin within
+    // 16 stripes, the content repeats every 4 stripes, and a short frame has no
+    // blank lines, so its stripes drain less than those of a whole frame.
+    if (case_selected("slow")) begin
+      int stripes = 20;
+      void'($value$plusargs("slow_stripes=%d", stripes));
+      link_restart();
+      settings = default_settings();
+      settings.frame_stripes = stripes;
+      write_settings();
+      fill_picture(PICTURE_TISSUE, stripes, $urandom());
+      for (int stripe = 0; stripe < stripes; stripe++)
+        fill_region(PICTURE_DETAILED, 8 * stripe, 8, 16 * (12 + stripe % 4), 16 * 56, $urandom());
+      for (int stripe = 0; stripe < stripes; stripe++)
+        for (int mb = 0; mb < 80; mb++)
+          mask[stripe][mb] = mb >= 12 + stripe % 4 && mb < 68 + stripe % 4;
+      link_run("slow", make_frame($sformatf("%0d stripes, 70%% detailed", stripes)), LINE_NS_720P50, 0.99, 1'b0);
+    end
+
+    // Masked noise exceeds the link even at NEAR 3.
+    if (case_selected("limit")) begin
+      link_restart();
+      settings = default_settings();
+      settings.frame_stripes = 2;
+      write_settings();
+      fill_picture(PICTURE_NOISE, 2, $urandom());
+      mask_fill(2, 1'b1);
+      link_run("limit", make_frame("masked noise"), LINE_NS_720P50, 1.0, 1'b1);
+    end
   endtask
 
   // OUTPUT STALLS
@@ -885,7 +1188,21 @@ module venc_tb;
     $display("input holds%s", hold_summary());
     if (hold_lengths.size() < 20)
       fail($sformatf("the input held with only %0d different lengths", hold_lengths.size()));
+    for (int length = 1; length <= 40; length++)
+      if (!out_hold_lengths.exists(length))
+        fail($sformatf("out_ready never held a waiting word for exactly %0d cycles", length));
+    $display("output holds of %0d lengths, every length from 1 to 40 at least %0d times", out_hold_lengths.size(), min_out_holds(40));
   endtask
+
+  function automatic int min_out_holds(int longest);
+    int fewest = 0;
+    for (int length = 1; length <= longest; length++)
+      if (!out_hold_lengths.exists(length))
+        return 0;
+      else if (fewest == 0 || out_hold_lengths[length] < fewest)
+        fewest = out_hold_lengths[length];
+    return fewest;
+  endfunction
 
   // MASK PATTERNS
   task automatic run_masks();
@@ -912,6 +1229,35 @@ module venc_tb;
     mask_adjacent(3);
     send_frame(make_frame("adjacent masked MBs"));
     wait_drained();
+
+    if (case_selected("early"))
+      masks_timed(MASK_EARLY, "early");
+    if (case_selected("late"))
+      masks_timed(MASK_LATE, "late");
+  endtask
+
+  // Two frames at full rate with every stripe's mask offered at one end of its
+  // window. No pixel may be refused, and no mask word beyond the port's rate.
+  task automatic masks_timed(mask_timing_t timing, string name);
+    int failures = failure_count;
+    longint refused_before = refused_cycles;
+    settings = default_settings();
+    settings.frame_stripes = 2;
+    write_settings();
+    mask_timing_start(timing);
+    for (int number = 0; number < 2; number++) begin
+      picture_mixed(2, 50);
+      send_frame(make_frame($sformatf("masks %s", name)));
+    end
+    wait_drained();
+    mask_timing = MASK_FREE;
+    if (refused_cycles != refused_before)
+      fail($sformatf("masks %s: pix_ready fell with pix_valid high in %0d cycles", name, refused_cycles - refused_before));
+    if (mask_refused != 0)
+      fail($sformatf("masks %s: a mask word refused in %0d cycles other than the one after a transfer", name, mask_refused));
+    reg_check(REG_STALL_COUNT, 32'(refused_cycles));
+    case_results.push_back($sformatf("masks case %s: %s, %0d refused pixel cycles, %0d refused mask cycles, the pixels waited %0d cycles for a mask",
+                                     name, failure_count == failures ? "PASS" : "FAIL", refused_cycles - refused_before, mask_refused, pixel_mask_waits));
   endtask
 
   // STRIPE ENDS AND STRIPE SETTINGS
@@ -1083,6 +1429,19 @@ module venc_tb;
     settings = default_settings();
     settings.frame_stripes = 1;
     write_settings();
+
+    // From idle, with tst_en first sampled at the first edge after the core's
+    // reset and at the edge after that
+    for (int delay = 0; delay < 2; delay++) begin
+      @(posedge clk);
+      #(DRIVE_SKEW);
+      core_reset(CORE_RESET_LENGTH);
+      wait (reset_edges == PORT_RESET_CYCLES - 1 + delay);
+      #(DRIVE_SKEW);
+      test_enter_now();
+      test_all_ports($sformatf("entered %0d cycles after a reset", delay + 1));
+      test_exit();
+    end
 
     // At idle, with the SRAM clocks gated after a frame
     picture_mixed(1, 50);
@@ -1285,6 +1644,85 @@ module venc_tb;
       send_frame(make_frame($sformatf("after reset sweep %0d", kind)));
       wait_drained();
     end
+
+    if (case_selected("wake"))
+      wake_cases();
+  endtask
+
+  // WAKE-UP CASES
+  // A frame after a long idle, frames whose first mask word and first pixel
+  // come in the first cycle after a core reset and after both resets, and
+  // frames that start at each point of a configuration write.
+  task automatic wake_cases();
+    int failures = failure_count;
+    int wakes = wake_count;
+    int frames_sent = 0;
+
+    run_limit = $realtime + 3ms;
+    settings = default_settings();
+    settings.frame_stripes = 1;
+    write_settings();
+    ready_mode = READY_ALWAYS;
+    pixel_mode = PACE_FULL;
+    mask_gap_max = 0;
+    wait_drained();
+
+    repeat (2 * WAKE_QUIET)
+      @(posedge clk);
+    picture_mixed(1, 50);
+    send_frame(make_frame("after idle"));
+    frames_sent++;
+    wait_drained();
+
+    // The holds fall after the second edge of the synchronizer, so both
+    // sources offer from the edge at which the ports leave reset. Both
+    // resets together would return FRAME to 90 stripes, so only the core reset
+    // is used here.
+    pixel_hold = 1'b1;
+    mask_hold = 1'b1;
+    pixel_with_mask = 1'b1;
+    picture_mixed(1, 50);
+    send_frame(make_frame("in the cycle after a reset"));
+    frames_sent++;
+    @(posedge clk);
+    #(DRIVE_SKEW);
+    core_reset(CORE_RESET_LENGTH);
+    wait (reset_edges == PORT_RESET_CYCLES - 1);
+    #(DRIVE_SKEW);
+    pixel_hold = 1'b0;
+    mask_hold = 1'b0;
+    wait_drained();
+    pixel_with_mask = 1'b0;
+
+    // The write takes 3 apb_pclk cycles and reaches the core within 4 more
+    // and 12 clk cycles, about 45 clk cycles in all.
+    for (int offset = 0; offset <= 48; offset += 8) begin
+      repeat (WAKE_QUIET + 10)
+        @(posedge clk);
+      pixel_hold = 1'b1;
+      mask_hold = 1'b1;
+      picture_mixed(1, 50);
+      send_frame(make_frame($sformatf("%0d cycles into a write", offset)));
+      frames_sent++;
+      fork
+        reg_write(REG_RATE_STEP, settings.scale_step);
+        begin
+          @(posedge apb_pclk);
+          repeat (offset)
+            @(posedge clk);
+          #(DRIVE_SKEW);
+          pixel_hold = 1'b0;
+          mask_hold = 1'b0;
+        end
+      join
+      wait_drained();
+    end
+
+    mask_gap_max = 3;
+    if (wake_count - wakes != frames_sent)
+      fail($sformatf("the wake-up monitor saw %0d wake-ups for %0d frames", wake_count - wakes, frames_sent));
+    case_results.push_back($sformatf("wake-up cases: %s, %0d wake-ups checked",
+                                     failure_count == failures ? "PASS" : "FAIL", wake_count - wakes));
   endtask
 
   // REGISTERS
@@ -1428,6 +1866,7 @@ module venc_tb;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("show=%d", show_words));
+    void'($value$plusargs("case=%s", case_name));
     void'($urandom(seed));
     $display("test %s, seed %0d, clk period %0.3f ns", test_name, seed, period_ns);
     check_model();
