@@ -42,8 +42,38 @@ module tb_venc_predict;
   entry_t      entry;
   logic        entry_valid;
 
+  // ROOT GATES
+  // The top's root gates, with enables that open at least as early and close
+  // no sooner than the top's registered ones.
+  logic predict_clk;
+  logic golomb_clk;
+  logic predict_was_active;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      predict_was_active <= 1'b1;
+    else
+      predict_was_active <= u_predict.active;
+  end
+
+  venc_clock_gate u_root_predict (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .enable  (u_predict.active | predict_was_active | p_valid),
+    .scan_en (1'b0),
+    .gclk    (predict_clk)
+  );
+
+  venc_clock_gate u_root_golomb (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .enable  (code_valid | entry_valid | u_predict.active | predict_was_active | p_valid),
+    .scan_en (1'b0),
+    .gclk    (golomb_clk)
+  );
+
   venc_predict u_predict (
-    .clk               (clk),
+    .clk               (predict_clk),
     .rst_n             (rst_n),
     .scan_en           (scan_en),
     .advance           (advance),
@@ -71,7 +101,7 @@ module tb_venc_predict;
   );
 
   venc_golomb u_golomb (
-    .clk               (clk),
+    .clk               (golomb_clk),
     .rst_n             (rst_n),
     .scan_en           (scan_en),
     .advance           (advance),
