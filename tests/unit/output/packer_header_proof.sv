@@ -23,6 +23,7 @@ module packer_header_proof
   logic [19:0] stripe_bits;
   logic [6:0]  stripe_index;
   logic        stripe_last;
+  logic        active;
 
   venc_packer u_packer (.*);
 
