@@ -77,7 +77,7 @@ synth: $(NETLIST)
 
 # FLOORPLAN
 FLOORPLAN_SCRIPTS := flow/floorplan_outline.tcl flow/scan_swap.tcl flow/macro_place.tcl flow/rows.tcl \
-                     flow/capture_place.tcl \
+                     flow/capture_place.tcl flow/gate_bank.tcl \
                      flow/tracks.tcl flow/routing_layers.tcl flow/pdn.tcl
 
 $(STAMPS)/floorplan.sum: FORCE $(NETLIST) | $(STAMPS)
@@ -166,7 +166,7 @@ ci-flow: $(RESULTS)/3_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/3_place.def
 
 CHECK_SETTINGS = VENC_SDC=$(SDC_FUNC) VENC_ROUTING_TCL=flow/routing_layers.tcl \
-  $(foreach v,VENC_DIE_AREA VENC_CORE_AREA VENC_MACRO_HALO VENC_ROW_GAP MIN_ROUTING_LAYER MAX_ROUTING_LAYER,$(v)="$(call config_value,$(v))")
+  $(foreach v,VENC_DIE_AREA VENC_CORE_AREA VENC_MACRO_HALO VENC_GATE_BANK_RADIUS VENC_ROW_GAP MIN_ROUTING_LAYER MAX_ROUTING_LAYER,$(v)="$(call config_value,$(v))")
 
 flow-check:
 	$(CHECK_SETTINGS) VENC_STAGE=floorplan VENC_ODB=$(RESULTS)/2_floorplan.odb $(PNR) scripts/check_floorplan.tcl

@@ -41,6 +41,11 @@ export MACRO_PLACEMENT_TCL = $(VENC_ROOT)/flow/macro_place.tcl
 export MACRO_PLACE_HALO = $(VENC_MACRO_HALO) $(VENC_MACRO_HALO)
 export TAPCELL_TCL = $(VENC_ROOT)/flow/rows.tcl
 export POST_TAPCELL_TCL = $(VENC_ROOT)/flow/capture_place.tcl
+# Root clock gates, each with a strong driver beside it, six pairs to a row
+export VENC_GATE_BANK_COLUMNS = 6
+export VENC_GATE_BANK_GAP = 4.8
+export VENC_GATE_BANK_DRIVER = sg13g2_buf_16
+export VENC_GATE_BANK_RADIUS = 100
 export MAKE_TRACKS = $(VENC_ROOT)/flow/tracks.tcl
 export FASTROUTE_TCL = $(VENC_ROOT)/flow/routing_layers.tcl
 export REMOVE_ABC_BUFFERS = 1
@@ -64,12 +69,14 @@ export VENC_APB_CHAINS = 1
 # CLOCK TREE
 # Leaves drive at most 8 sinks, IHP's fanout limit. The tree builder would
 # otherwise spend skew on data paths; the bound on skew keeps the insertion
-# delay under 2.7 ns at the slow corner.
+# delay under 2.7 ns at the slow corner. The root is a strong buffer, because
+# the builder otherwise drove the trunk to the gate bank with single-drive
+# inverters, 1.36 ns from clk to the root gates.
 export CTS_CLUSTER_SIZE = 8
 export CTS_CLUSTER_DIAMETER = 60
 export CTS_BUF_DISTANCE = 100
 export CTS_ARGS = -sink_clustering_size $(CTS_CLUSTER_SIZE) -sink_clustering_max_diameter $(CTS_CLUSTER_DIAMETER) \
-                  -distance_between_buffers $(CTS_BUF_DISTANCE) -max_skew 0.5
+                  -distance_between_buffers $(CTS_BUF_DISTANCE) -max_skew 0.5 -root_buf sg13g2_buf_16
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(VENC_ROOT)/flow/post_cts.tcl
 export HOLD_SLACK_MARGIN = 0.1

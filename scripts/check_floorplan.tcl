@@ -124,6 +124,26 @@ foreach inst [$block getInsts] {
 }
 verdict "capture registers" [expr {$captured == 448 && $farthest <= 30.0}] [format "%d flops, farthest %.1f um from its DOUT pin (limit 30)" $captured $farthest]
 
+# ROOT CLOCK GATES
+# Every root gate stands in the bank at the centre of the spine, between rows
+# B and C.
+if {[dict size $boxes] == 8} {
+  set centre_x [expr {([[dict get $boxes u_ls2] xMax] + [[dict get $boxes u_ls3] xMin]) / 2}]
+  set centre_y [expr {([[dict get $boxes u_ls2] yMin] + [[dict get $boxes u_rec] yMax]) / 2}]
+  set root_gates 0
+  set farthest_gate 0.0
+  foreach inst [$block getInsts] {
+    if {[regexp {^u_root_\w+\.u_cell$} [$inst getName]]} {
+      set box [$inst getBBox]
+      set distance [microns [expr {abs([$box xCenter] - $centre_x) + abs([$box yCenter] - $centre_y)}]]
+      set farthest_gate [expr {max($farthest_gate, $distance)}]
+      incr root_gates
+    }
+  }
+  verdict "root gate bank" [expr {$root_gates > 0 && $farthest_gate <= $::env(VENC_GATE_BANK_RADIUS)}] \
+    [format "%d root gates, farthest %.1f um from the centre of the spine (limit %.0f)" $root_gates $farthest_gate $::env(VENC_GATE_BANK_RADIUS)]
+}
+
 # PINS
 # Pixels west on band 1, stream east on band 2, APB and mask north in the
 # spine, SRAM test, scan, clk and rst_n south in the spine.
