@@ -12,6 +12,7 @@ PNR = $(PNR_EXE) -no_splash -exit
 
 # EQUIVALENCE
 EQUIV_RUN = tools/eqcheck.sh
+EQUIV_NETLISTS_RUN = tools/eqcheck_netlists.sh
 
 # Switching activity as SAIF: $(call SIM_ACTIVITY,FILE,SCOPE,FROM_PS)
 SIM_ACTIVITY = --activity $(1) --activity-scope $(2) --activity-from $(3)
