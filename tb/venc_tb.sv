@@ -131,6 +131,7 @@ module venc_tb;
 
   // RUN STATE
   string test_name = "workload";
+  int lanes = 8;                            // transform lanes of the design
   int unsigned seed = 1;
   longint cycle = 0;
   longint last_progress = 0;
@@ -334,6 +335,11 @@ module venc_tb;
   realtime first_pixel_time = 0;
   realtime last_pixel_time = 0;
   longint pixel_stall_cycles = 0;
+  longint window_first_pixel = -1;
+  longint window_last_pixel = -1;
+  longint window_first_cycle = -1;
+  longint window_last_cycle = -1;
+  longint stripe_start_cycle[$];
   bit count_stalls = 1'b0;
   int hold_run = 0;
   int hold_lengths[int];
@@ -356,6 +362,12 @@ module venc_tb;
       end
       last_pixel_cycle = cycle;
       last_pixel_time = $realtime;
+      if (pixels_accepted == window_first_pixel)
+        window_first_cycle = cycle;
+      if (pixels_accepted == window_last_pixel)
+        window_last_cycle = cycle;
+      if (pixels_accepted % 10240 == 1)
+        stripe_start_cycle.push_back(cycle);
       if (pixel_index == 0)
         frame_started(pixel_frame);
       pixel_index++;
@@ -809,6 +821,33 @@ module venc_tb;
     $display("FIGURE last_sample_ns %0.1f", last_pixel_time);
   endtask
 
+  // EVERY MB ON THE TRANSFORM PATH
+  // The rate is measured over stripes 2 to 8, from the first pixel of stripe
+  // 2 to the first of stripe 9. Seven stripes are 80 periods of seven MBs.
+  task automatic run_transform();
+    real window_rate;
+    real expected_rate;
+    settings = default_settings();
+    settings.frame_stripes = 10;
+    write_settings();
+    fill_mixed(10, $urandom());
+    mask_fill(10, 1'b0);
+    window_first_pixel = 2 * 10240 + 1;
+    window_last_pixel = 9 * 10240 + 1;
+    send_frame(make_frame("all transform"));
+    wait_drained();
+    window_rate = 2.0 * (window_last_pixel - window_first_pixel) / (window_last_cycle - window_first_cycle);
+    expected_rate = lanes < 8 ? 0.875 : 1.0;
+    $display("FIGURE samples_per_cycle %0.5f", samples_per_cycle());
+    $display("frame: %0d samples in %0d cycles", 2 * pixels_accepted, last_pixel_cycle - first_pixel_cycle + 1);
+    foreach (stripe_start_cycle[k])
+      $display("stripe %0d: first pixel %0d cycles after the frame's", k, stripe_start_cycle[k] - first_pixel_cycle);
+    $display("stripes 2 to 8: %0d samples in %0d cycles, %0.5f samples per cycle", 2 * (window_last_pixel - window_first_pixel),
+             window_last_cycle - window_first_cycle, window_rate);
+    if (window_first_cycle < 0 || window_last_cycle < 0 || window_rate != expected_rate)
+      fail($sformatf("stripes 2 to 8 at %0.5f samples per cycle, expected %0.3f at %0d lanes", window_rate, expected_rate, lanes));
+  endtask
+
   // 720p30 INPUT
   task automatic run_paced();
     settings = default_settings();
@@ -979,8 +1018,12 @@ module venc_tb;
     watch_stalls();
     wait_drained();
     $display("samples per cycle %0.5f, input holds%s", samples_per_cycle(), hold_summary());
-    if (pixel_stall_cycles > 2 * (settings.frame_stripes - 1))
+    if (lanes >= 8 && pixel_stall_cycles > 2 * (settings.frame_stripes - 1))
       fail($sformatf("the input stalled for %0d cycles with the output always ready", pixel_stall_cycles));
+
+    // Below 8 lanes the schedule itself holds the input, so only its rate is bounded.
+    if (lanes < 8 && samples_per_cycle() < 0.875)
+      fail($sformatf("the input took %0.5f samples per cycle with the output always ready", samples_per_cycle()));
 
     // Every run and size of the AC tables, sizes 2 to 10 at the finest scale and size 1 at the coarsest
     settings.frame_stripes = 1;
@@ -1428,6 +1471,7 @@ module venc_tb;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("show=%d", show_words));
+    void'($value$plusargs("lanes=%d", lanes));
     void'($urandom(seed));
     $display("test %s, seed %0d, clk period %0.3f ns", test_name, seed, period_ns);
     check_model();
@@ -1441,6 +1485,7 @@ module venc_tb;
       "masks": run_masks();
       "stripe_ends": run_stripe_ends();
       "tail": run_tail();
+      "transform": run_transform();
       "frames": run_frames();
       "sramtest": run_sramtest();
       "resets": run_resets();
