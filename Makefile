@@ -1,7 +1,7 @@
 include tools/tools.mk
 
 .PHONY: all synth floorplan place cts route final views ci-flow flow-check check-cases equivalence image clean FORCE \
-        unit bench ci signoff lanes
+        unit bench ci signoff lanes equivalence-netlists
 all: final
 
 # SETTINGS
@@ -180,6 +180,13 @@ check-cases:
 equivalence: $(RESULTS)/3_place.odb
 	VENC_EQUIV_DIR=$(BUILD)/equivalence VENC_PLACED=$(RESULTS)/3_place.odb $(EQUIV_RUN)
 
+# EQUIVALENCE OF TWO NETLISTS
+# The synthesized netlist against GOLDEN_NETLIST, another synthesis of the
+# design (for example from an earlier commit), register by register.
+equivalence-netlists: $(NETLIST)
+	@test -s "$(GOLDEN_NETLIST)" || { echo "FAIL equivalence-netlists: GOLDEN_NETLIST is not a netlist"; exit 1; }
+	VENC_EQUIV_DIR=$(BUILD)/equivalence-netlists VENC_GOLDEN=$(GOLDEN_NETLIST) VENC_CANDIDATE=$(NETLIST) $(EQUIV_NETLISTS_RUN)
+
 # UNIT TESTS
 include $(wildcard tests/unit/*/unit.mk)
 
@@ -189,8 +196,8 @@ unit: unit-predict unit-transform unit-output unit-linestore unit-control
 -include checks.mk
 
 # LANE COUNTS
-# The top-level testbench at 7, 8 and 12 transform lanes, workload and tail
-# runs. The 7-lane build is refused by the transform and stays a listed miss.
+# The top-level testbench at 7, 8 and 12 transform lanes: the workload, the
+# tail-heavy blocks and a frame with every MB on the transform path.
 LANES_CELLS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 LANES_SRAMS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 LANES_FILES = $(shell python3 -c "import json; d = json.load(open('design.json')); print(' '.join(d['files'] + d['bench']['files']))") \
@@ -200,11 +207,12 @@ LANES_FILES = $(shell python3 -c "import json; d = json.load(open('design.json')
 
 lanes:
 	@mkdir -p $(BUILD)/lanes
-	@failed=0; for lanes in 7 8 12; do for run in workload tail; do \
+	@failed=0; for lanes in 7 8 12; do for run in workload tail transform; do \
 	  log=$(BUILD)/lanes/$$lanes-$$run.log; \
-	  $(SIM) -nospecify +define+FUNCTIONAL +define+LANES=$$lanes -I model --timescale 1ns/1ps \
-	    --top venc_tb --top lanes_override $(LANES_FILES) +test=$$run +period_ns=8.51 > $$log 2>&1; \
-	  if tail -n 20 $$log | grep -q '^BENCH PASS'; then echo "PASS $$lanes lanes, $$run: $$(grep 'FIGURE samples_per_cycle' $$log)"; \
+	  $(SIM) $(call SIM_OPTIONS,venc_tb lanes_override,model,1ns/1ps,FUNCTIONAL LANES=$$lanes) \
+	    $(LANES_FILES) +test=$$run +period_ns=8.51 +lanes=$$lanes > $$log 2>&1; \
+	  if tail -n 20 $$log | grep -q '^BENCH PASS'; then \
+	    echo "PASS $$lanes lanes, $$run: $$(grep -h -E 'FIGURE samples_per_cycle|^samples per cycle|^stripes 2 to 8' $$log | tr '\n' ' ')"; \
 	  else echo "FAIL $$lanes lanes, $$run: see $$log"; failed=1; fi; done; done; exit $$failed
 
 # TESTBENCH AND SIGN-OFF
