@@ -56,7 +56,7 @@ module venc
 
   // PATH LATENCIES
   // The predictive stream trails the transform stream by the difference of the two paths' latencies.
-  localparam int LAT_DCT_QUANT = 106;
+  localparam int LAT_DCT_QUANT = (TRANSFORM_LANES < 8) ? 155 : 106;
   localparam int LAT_HUFFMAN = 6;
   localparam int LAT_TRANSFORM = LAT_DCT_QUANT + LAT_HUFFMAN;
   localparam int LAT_PREDICT = 32;

@@ -46,11 +46,11 @@ module venc_linestore
 );
 
   // SLOT PLAN
-  // A transform MB takes as many slots as the lanes need for its four blocks, at least 32.
-  localparam int BLOCK_CYCLES = (512 + TRANSFORM_LANES - 1) / TRANSFORM_LANES;
-  localparam int BLOCK_SLOTS = (4 * BLOCK_CYCLES + 7) / 8;
-  localparam int TRANSFORM_SLOTS = (BLOCK_SLOTS > 32) ? BLOCK_SLOTS : 32;
-  localparam logic [5:0] TRANSFORM_LAST = 6'(TRANSFORM_SLOTS - 1);
+  // Seven lanes need 2048/7 cycles per transform MB. Their MBs take 37 and 36 slots in turn, four of 37
+  // and three of 36 in every seven transform MBs, and the transform carries its work across MB ends.
+  localparam bit NARROW = TRANSFORM_LANES < 8;
+  localparam logic [5:0] TRANSFORM_LAST = NARROW ? 6'd36 : 6'd31;
+  localparam logic [5:0] SHORT_LAST = NARROW ? 6'd35 : 6'd31;
 
   // The predictive stream runs PRED_LAG cycles behind, so its phases are the transform's shifted by the lag.
   // Its read moves one cycle later where it would meet the transform read or the write.
@@ -197,12 +197,13 @@ module venc_linestore
   logic [6:0]        start_stripe;
   logic              frame_done_q;
   logic              stripe_take;
+  logic [5:0]        transform_last;
 
   // MB m needs raster words up to 2240 + 4m + 3 of its stripe, that is j/4 >= 561 + m.
   assign data_ready = (write_parity_q != next_parity_q) | (write_index_q[11:2] >= 10'd561 + {3'b000, next_mb_q});
   assign mask_ready = (next_mb_q != 7'd0) | mask_valid;
   assign decide = step & (phase_q == T_DECIDE);
-  assign mb_continues = schedule_active_q & (schedule_slot_q != (schedule_path_q ? 6'd31 : TRANSFORM_LAST));
+  assign mb_continues = schedule_active_q & (schedule_slot_q != (schedule_path_q ? 6'd31 : transform_last));
   assign start = ~mb_continues & data_ready_q & mask_ready;
   assign stripe_start = start & (next_mb_q == 7'd0);
   assign start_path = stripe_start ? mask_bits[0] : transform_mask_q[next_mb_q];
@@ -262,6 +263,26 @@ module venc_linestore
       transform_tag_q.scale <= tag_scale;
       next_stripe_q <= mask_last ? 7'd0 : start_stripe + 7'd1;
     end
+  end
+
+  // Long and short transform MBs alternate, long on even counts of the seven.
+  if (NARROW) begin : g_alternate
+    logic [2:0] transform_count_q;
+    logic       transform_long_q;
+
+    always_ff @(posedge unit_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        transform_count_q <= '0;
+        transform_long_q <= 1'b0;
+      end else if (decide & start & ~start_path) begin
+        transform_count_q <= (transform_count_q == 3'd6) ? 3'd0 : transform_count_q + 3'd1;
+        transform_long_q <= ~transform_count_q[0];
+      end
+    end
+
+    assign transform_last = transform_long_q ? TRANSFORM_LAST : SHORT_LAST;
+  end else begin : g_fixed
+    assign transform_last = TRANSFORM_LAST;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -376,7 +397,8 @@ module venc_linestore
 
   assign p_decide = step & (phase_q == P_DECIDE);
   assign p_due = start_delay_q[LAG_SLOTS - 1];
-  assign p_continues = p_active_q & (p_slot_q != (p_path_q ? 6'd31 : TRANSFORM_LAST));
+  // A replayed transform MB ends after its short length, so a long one leaves one replayed slot empty.
+  assign p_continues = p_active_q & (p_slot_q != (p_path_q ? 6'd31 : SHORT_LAST));
   assign p_start = ~p_continues & p_due;
   assign p_stripe_start = p_start & (p_next_mb_q == 7'd0);
   assign p_start_path = p_stripe_start ? transform_mask_q[0] : p_mask_q[p_next_mb_q];

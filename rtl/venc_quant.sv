@@ -23,7 +23,11 @@ module venc_quant
 );
 
   // First transform word to coefficient 0 of the first block.
-  localparam int LATENCY = 106;
+  localparam int LATENCY = (TRANSFORM_LANES < 8) ? 155 : 106;
+
+  // Column 3 to the start of the read. Below 8 lanes columns come 9 cycles
+  // apart and blocks 72, and the read starts 36 cycles after column 0.
+  localparam int START_DELAY = (TRANSFORM_LANES < 8) ? 6 : 2;
 
   // TABLES
   localparam logic [6:0] LUMA_TABLE [64] = '{
@@ -76,7 +80,7 @@ module venc_quant
   // UNIT CLOCK GATE
   logic unit_enable;
   logic unit_clk;
-  logic [1:0] start_delay;
+  logic [START_DELAY-1:0] start_delay;
   logic stage0_valid;
   logic stage1_valid;
   logic stage2_valid;
@@ -101,6 +105,7 @@ module venc_quant
   // Stored by zigzag index. The read of a block starts 29 cycles after its
   // column 0 is written, the only start at which the next block's columns
   // never overwrite an unread entry when blocks follow every 64 cycles.
+  // With columns 9 cycles apart the read starts 36 cycles after column 0.
   logic signed [11:0] buffer [64];
 
   for (genvar z = 0; z < 64; z++) begin : g_buffer
@@ -135,13 +140,13 @@ module venc_quant
   // READ START
   logic start;
 
-  assign start = advance && start_delay[1];
+  assign start = advance && start_delay[START_DELAY-1];
 
   always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n)
       start_delay <= '0;
     else if (advance)
-      start_delay <= {start_delay[0], column_valid && column_index == 3'd3};
+      start_delay <= {start_delay[START_DELAY-2:0], column_valid && column_index == 3'd3};
   end
 
   // STAGE 0: INDEX

@@ -7,7 +7,9 @@ module tb_transform #(
   import venc_pkg::*;
   import transform_test_pkg::*;
 
-  localparam int LATENCY = 106;
+  // Below 8 lanes transform MBs take 37 and 36 slots in turn and blocks leave 72 cycles apart.
+  localparam int LATENCY = (LANES < 8) ? 155 : 106;
+  localparam int BLOCK_PERIOD = (LANES < 8) ? 72 : 64;
 
   logic            clk;
   logic            rst_n;
@@ -209,16 +211,20 @@ module tb_transform #(
           entry.stripe_first = item.stripe_first && b == 0 && z == 0;
           entry.stripe_last = item.stripe_last && b == 3 && z == 63;
           entry.frame_last = item.frame_last && b == 3 && z == 63;
-          expected[start + LATENCY + 64 * b + z] = entry;
+          expected[start + LATENCY + BLOCK_PERIOD * b + z] = entry;
         end
       end
 
       // Mostly back to back, sometimes a few empty slots, now and then long enough to drain.
+      if (LANES < 8)
+        start += (n % 7) % 2 == 0 ? 296 : 288;
+      else
+        start += 256;
       case (pick(0, 9))
-        0, 1, 2, 3, 4: start += 256;
-        5, 6, 7: start += 256 + 8 * pick(1, 5);
-        8: start += 256 + 8 * pick(6, 40);
-        default: start += 256 + 8 * pick(0, 1);
+        0, 1, 2, 3, 4: ;
+        5, 6, 7: start += 8 * pick(1, 5);
+        8: start += 8 * pick(6, 40);
+        default: start += 8 * pick(0, 1);
       endcase
     end
     last_cycle = start + LATENCY + 300;
@@ -302,7 +308,7 @@ module tb_transform #(
     logic        data_present;
 
     always @(posedge clk) begin
-      data_present <= u_dct.row_slot || u_dct.column_slot;
+      data_present <= u_dct.row_slot || u_dct.column_slot || (u_dct.engine_step && (u_dct.row_present || u_dct.column_present));
       previous <= {u_dct.g_lane[l].u_lane.operand_data, u_dct.g_lane[l].u_lane.operand_coefficient};
     end
 

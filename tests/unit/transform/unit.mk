@@ -12,14 +12,16 @@ TRANSFORM_SOURCES := \
 	tests/unit/transform/transform_test_pkg.sv \
 	tests/unit/transform/tb_transform.sv
 
-.PHONY: unit-transform unit-transform-8 unit-transform-12 unit-transform-verilator-8 unit-transform-verilator-12
+.PHONY: unit-transform unit-transform-7 unit-transform-8 unit-transform-12 \
+        unit-transform-verilator-7 unit-transform-verilator-8 unit-transform-verilator-12
 
-unit-transform: unit-transform-8 unit-transform-12 unit-transform-verilator-8 unit-transform-verilator-12
+unit-transform: unit-transform-7 unit-transform-8 unit-transform-12 \
+                unit-transform-verilator-7 unit-transform-verilator-8 unit-transform-verilator-12
 
-unit-transform-8 unit-transform-12: unit-transform-%:
+unit-transform-7 unit-transform-8 unit-transform-12: unit-transform-%:
 	$(SIM) -nospecify -I model --top tb_transform -GLANES=$* -GSEED=$* $(TRANSFORM_SOURCES)
 
-unit-transform-verilator-8 unit-transform-verilator-12: unit-transform-verilator-%:
+unit-transform-verilator-7 unit-transform-verilator-8 unit-transform-verilator-12: unit-transform-verilator-%:
 	mkdir -p $(TRANSFORM_BUILD)
 	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Imodel --top-module tb_transform -GLANES=$* -GSEED=$*1 \
 		-Mdir $(TRANSFORM_BUILD)/verilator-$* $(TRANSFORM_SOURCES) > $(TRANSFORM_BUILD)/verilator-$*.log
