@@ -15,8 +15,6 @@ module tb_linestore_env #(
   // Frame 2 is lost to a reset between its msk_sof and its pix_sof, frame 4 to a reset inside its mask.
   localparam int FRAMES = 6;
   localparam int PIXELS_PER_STRIPE = 8 * 1280;
-  localparam int BLOCK_CYCLES = (512 + TRANSFORM_LANES - 1) / TRANSFORM_LANES;
-  localparam int TRANSFORM_SLOTS = ((4 * BLOCK_CYCLES + 7) / 8 > 32) ? (4 * BLOCK_CYCLES + 7) / 8 : 32;
   localparam int SPURIOUS_SOF_PIXEL = 5000;
   localparam longint TIMEOUT_CYCLES = 64'd3000000;
 
@@ -234,6 +232,8 @@ module tb_linestore_env #(
   longint cycle;
   longint advance_count;
   int     epoch;
+  int     transform_count;                    // transform MBs started since the last reset
+  int     transform_epoch;
 
   function automatic bit frames_delivered(input int last_frame);
     bit t_done;
@@ -269,7 +269,7 @@ module tb_linestore_env #(
           t_first = 1'b1;
           p_first = 1'b1;
           for (int m = 0; m < 80; m++) begin
-            mb_slots[index] = plan_mask[f][s][m] ? 32 : TRANSFORM_SLOTS;
+            mb_slots[index] = 32;
             for (int w = 0; w < 32; w++) begin
               item.frame = f;
               item.stripe = s;
@@ -490,6 +490,17 @@ module tb_linestore_env #(
 
     // Schedule timing: word w at S + 8w, and S + PRED_LAG on the predictive stream
     start = when - 8 * item.word - (predictive ? PRED_LAG : 0);
+
+    // Below 8 lanes the transform MBs since a reset take 37, 36, 37, 36, 37, 36 and 37 slots, and again.
+    if (item.word == 0 && !predictive && TRANSFORM_LANES < 8) begin
+      if (transform_epoch != epoch) begin
+        transform_count = 0;
+        transform_epoch = epoch;
+      end
+      mb_slots[item.index] = (transform_count % 7) % 2 == 0 ? 37 : 36;
+      transform_count++;
+    end
+
     if (item.word == 0) begin
       mb_start[item.index] = start;
       mb_epoch[item.index] = epoch;
