@@ -160,9 +160,9 @@ Slots and schedule
 The line store works in slots of 8 advance cycles. The sequencer schedules
 whole MBs, 32 consecutive slots each, in MB order. When the next MB's data or
 mask is not yet in the line store, the sequencer inserts one empty slot and
-tries again. Below 8 transform lanes a transform MB is given more than 32
-slots, the extra ones empty, so that the transform never holds the schedule. The transform stream reads
-one word per slot of a transform MB. The predictive stream replays the same
+tries again. At 7 transform lanes transform MBs are given 37 and 36 slots
+in turn, the extra ones empty, so that the transform never holds the
+schedule. The transform stream reads one word per slot of a transform MB. The predictive stream replays the same
 schedule delayed by ``PRED_LAG`` cycles and reads one word per slot of a
 predictive MB.
 
@@ -182,7 +182,8 @@ transform words     word ``w`` of an MB (block ``w/8``, line ``w%8``) in
 predictive words    word ``w`` of an MB (line ``w/4``, block ``w%4``) in
                     advance cycle ``S + PRED_LAG + 8w``
 transform entries   the entry of zigzag index ``z`` of block ``b`` in advance
-                    cycle ``S + LAT_TRANSFORM + 64b + z``, or none
+                    cycle ``S + LAT_TRANSFORM + Pb + z``, or none, with the
+                    transform's block period ``P`` (64, or 72 at 7 lanes)
 predictive entries  the entry of sample ``s`` (0 to 255) in advance cycle
                     ``S + PRED_LAG + LAT_PREDICT + s``
 ==================  =========================================================

@@ -149,8 +149,8 @@ own path with its last read and an MB of the other path as soon as it
 reaches it. The rule covers the predictive stream, which reads an MB line by
 line and later than the transform stream. At 8 lanes and more the reads keep
 well ahead of the writer and the rule never holds it. At 7 lanes the
-transform MBs take 37 slots, so the reads fall behind the input and the rule
-paces it.
+transform MBs take 37 and 36 slots, so the reads fall behind the input and
+the rule paces it.
 
 Slots and phases
 ~~~~~~~~~~~~~~~~
@@ -191,16 +191,20 @@ Otherwise the next slot is empty, and the sequencer tries again one slot
 later. The schedule never stops for missing data, and the line store takes no
 credit from the transform.
 
-A predictive MB takes 32 slots. A transform MB takes ``max(32, ceil(4P/8))``
-slots, where ``P = ceil(512 / TRANSFORM_LANES)`` is the transform's cycles per
-block. The MB's words are in slots 0 to 31, and the extra slots are empty:
+A predictive MB takes 32 slots, and so does a transform MB at 8 lanes and
+more. At 7 lanes the transform needs 2048/7 cycles per MB, and transform MBs
+take 37 and 36 slots in turn. The line store counts the transform MBs that
+it starts after a core reset, modulo 7. Counts 0, 2, 4 and 6 take 37 slots
+and counts 1, 3 and 5 take 36, so seven transform MBs get 256 slots. The
+count runs on across stripe and frame ends and is kept through predictive
+MBs. The MB's words are in slots 0 to 31, and the extra slots are empty:
 
-===================  ============  ==========  =====================
-``TRANSFORM_LANES``  P             MB slots    extra empty slots
-===================  ============  ==========  =====================
-7                    74            37          5
-8 to 12              64 or fewer   32          none
-===================  ============  ==========  =====================
+===================  ==============  =====================
+``TRANSFORM_LANES``  MB slots        extra empty slots
+===================  ==============  =====================
+7                    37 and 36       5 and 4
+8 to 12              32              none
+===================  ==============  =====================
 
 The MB's start ``S`` is the advance cycle in which its word 0 is presented on
 the transform stream, 6 advance cycles after the decision that starts it. The

@@ -134,21 +134,16 @@ Timing
 The transform takes the words of an MB in the order and timing of the path
 timing table. Index ``z`` of block ``b`` (0 to 3) of an MB whose first word is
 presented in advance cycle ``S`` is on ``coef`` with ``coef_valid`` in advance
-cycle ``S + LATENCY + 64b + z``. ``coef_valid`` is 1 on all 64 indices, zero
+cycle ``S + LATENCY + Pb + z``. ``coef_valid`` is 1 on all 64 indices, zero
 levels included, and 0 in every other cycle.
 
-==================  ======================================================
-constant            value
-==================  ======================================================
-``LATENCY``         106, held in ``venc_quant``
-period ``P``        64 advance cycles per block
-slots per MB        32, so one MB can follow another without an empty slot
-==================  ======================================================
-
-The period and the latency are the same for 8 to 12 lanes. Builds with fewer
-than 8 lanes stop at elaboration. Seven lanes need 73.1 cycles per block
-against 64 cycles of input, so about four rows and a second zigzag block
-would have to be buffered, which costs more than the lane that is saved.
+======================  ==================  ==================================
+constant                8 to 12 lanes       7 lanes
+======================  ==================  ==================================
+``LATENCY``             106                 155, held in ``venc_quant``
+block period ``P``      64 advance cycles   72 advance cycles
+slots per transform MB  32                  37 and 36 in turn
+======================  ==================  ==================================
 
 A lane is one multiplier with a carry-save accumulator that resolves once per
 coefficient, so it produces one ``s[u]`` every four cycles. It recodes the
@@ -163,6 +158,78 @@ therefore busy in every cycle of a full MB sequence. Lanes 8 and above take
 the first column outputs in the first round and leave the second round
 shorter. Lane operand registers load only with the data of a row or column in
 flight, so the multipliers do not switch while the path carries no data.
+
+Seven lanes
+~~~~~~~~~~~
+
+An MB needs 2,048 products, which take 292.6 cycles on 7 lanes. The line
+store therefore gives transform MBs 37 and 36 slots in turn, four of 37 and
+three of 36 in every seven (see the schedule of the line store). Seven MBs
+then get 256 slots, which is exactly the 2,048 cycles that their 14,336
+products need on 7 lanes. The lanes may never idle while work waits, and the
+work of one MB runs on into the next.
+
+The lanes run a frame of 64 cycles, 16 rounds of 4 cycles and 112 jobs. Job
+``7R + l`` is taken by lane ``l`` in round ``R``. The frame holds seven
+virtual slots, and slot ``v`` (0 to 6) holds jobs ``16v`` to ``16v + 15``:
+the outputs ``u = 0`` to 7 of one row, then the outputs ``v = 0`` to 7 of one
+column. A round therefore never holds two rows or two columns, and one
+register set of each butterfly serves it. The rules are:
+
+* Arriving words wait in a row queue of 7 rows. In the cycle before the
+  first round of its slot, the row half takes the oldest row, or stays empty.
+* In the cycle before the first round of its column half, the column half
+  takes the next column of the finished block, or stays empty. The lanes do
+  not load for an empty half.
+* The 8 results of a half come from two rounds. Those of the first round are
+  kept, and the row is written into the transpose buffer as the second
+  round resolves, 11 cycles after its decision. The next slot may read a
+  column of that block in the following cycle.
+* A column of the block before always pairs with a row of the same or a
+  higher index, so the one-block transpose buffer still works in place.
+* Finished columns wait in a column queue of 5 columns and leave on a fixed
+  schedule. Column ``u`` of block ``b`` is valid in advance cycle
+  ``T + 117 + 8b + 9u``, where ``T`` is the cycle in which line 0 of the
+  block arrived, that is ``S + 117 + 72b + 9u`` for an MB starting in ``S``.
+* The frame stops at cycle 63 after a frame without work, and starts from
+  there when a row arrives.
+
+With columns 9 cycles apart and blocks 72 apart, the quantizer starts its
+read of a block 36 cycles after its column 0, one of the two starts (36 and
+37) at which no index is read before its column is written and no column of
+the next block overwrites an index not yet read. An MB's coefficients span
+3 x 72 + 64 = 280 cycles, fewer than the 288 of a short MB, so the entries
+of both paths still reach the code FIFO in MB order and never meet.
+
+The release delay of 117 cycles and the queue sizes are measured. In the
+unit test of the transform (400 MBs for each of 20 seeds) a column was ready
+8 to 30 cycles before its release, and at most 6 rows, 4 columns and 2
+blocks waited. The lane runs of the bench gave the same margins. Assertions in the RTL stop a
+simulation in which a queue overflows or a column is released before it is
+computed. No proof bounds the backlog beyond these runs.
+
+With every MB on the transform path the in-place rule of the line store
+paces the input, one MB of writes for each MB read. Seven MBs (1,792
+samples) take 2,048 cycles, so the input rate is exactly 0.875 samples per
+cycle, above the 0.82 that the active lines of 720p50 need. The alternation
+counts transform MBs across stripe and frame ends, and a stripe is exactly
+80 MBs of words, so stripe and frame ends add no cycle. A stripe takes 2,925
+or 2,926 slots. Only a start from idle differs, because the first stripe has
+no reads to wait for. The bench's frame of 10 stripes with every MB on the
+transform path, started from idle, measures:
+
+==================  ===============  ====================
+stripes             cycles           samples per cycle
+==================  ===============  ====================
+0                   20,479           1.000
+1                   21,082           0.971
+2 to 8              163,840          0.875 exactly
+9, to its last      23,407           0.87495
+whole frame         228,808          0.89507
+==================  ===============  ====================
+
+The 7-lane build is larger than the 8-lane one (44,250 against 39,923 cells
+at synthesis), because the queues cost more than the lane they save.
 
 The two units are joined by the column interface below. Every signal comes
 from a register of ``venc_dct`` or from an OR of such registers.
@@ -181,7 +248,8 @@ signal                   bits   meaning
 =======================  =====  ==================================================
 
 Column ``u`` of a block whose line 0 arrived in advance cycle ``T`` is valid
-in advance cycle ``T + 75 + 8u``.
+in advance cycle ``T + 75 + 8u`` at 8 lanes and more, and ``T + 117 + 8b + 9u``
+at 7 lanes, where ``b`` is the block code.
 
 Reset and hold
 ~~~~~~~~~~~~~~
