@@ -197,7 +197,8 @@ unit: unit-predict unit-transform unit-output unit-linestore unit-control
 
 # LANE COUNTS
 # The top-level testbench at 7, 8 and 12 transform lanes: the workload, the
-# tail-heavy blocks and a frame with every MB on the transform path.
+# tail-heavy blocks, a frame with every MB on the transform path and the
+# output stalls that raise the common hold.
 LANES_CELLS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 LANES_SRAMS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 LANES_FILES = $(shell python3 -c "import json; d = json.load(open('design.json')); print(' '.join(d['files'] + d['bench']['files']))") \
@@ -207,12 +208,12 @@ LANES_FILES = $(shell python3 -c "import json; d = json.load(open('design.json')
 
 lanes:
 	@mkdir -p $(BUILD)/lanes
-	@failed=0; for lanes in 7 8 12; do for run in workload tail transform; do \
+	@failed=0; for lanes in 7 8 12; do for run in workload tail transform stalls; do \
 	  log=$(BUILD)/lanes/$$lanes-$$run.log; \
 	  $(SIM) $(call SIM_OPTIONS,venc_tb lanes_override,model,1ns/1ps,FUNCTIONAL LANES=$$lanes) \
 	    $(LANES_FILES) +test=$$run +period_ns=8.51 +lanes=$$lanes > $$log 2>&1; \
 	  if tail -n 20 $$log | grep -q '^BENCH PASS'; then \
-	    echo "PASS $$lanes lanes, $$run: $$(grep -h -E 'FIGURE samples_per_cycle|^samples per cycle|^stripes 2 to 8' $$log | tr '\n' ' ')"; \
+	    echo "PASS $$lanes lanes, $$run: $$(grep -h -E 'FIGURE samples_per_cycle|^samples per cycle|^stripes 2 to 8|^input holds' $$log | tr '\n' ' ')"; \
 	  else echo "FAIL $$lanes lanes, $$run: see $$log"; failed=1; fi; done; done; exit $$failed
 
 # TESTBENCH AND SIGN-OFF
