@@ -4,7 +4,8 @@ Design review
 The plan was reviewed before any design work by reviewers who had no part in
 it and got only the requirements and the plan. They worked concrete cases
 through it and reported only faults they could show. A second review of the
-plan, done the same way, added cases S1 to S5. Each finding below has its
+plan, done the same way, added cases S1 to S5, and a review of the amendment
+after the first full pass added A5. Each finding below has its
 failing case, the fix that the specification now carries, and the test or run
 that covers it. Bench runs are named by their ``+test`` plusarg.
 
@@ -53,8 +54,8 @@ First review
    * - R7
      - Seven lanes take 73.1 cycles per block against 64 of input, so the two-block transpose buffer overflows within two MBs.
      - medium
-     - Lanes are shared between the passes. Below 8 lanes a transform MB gets ceil(4P/8) slots of the schedule, the extra ones empty, and no credit enters the common hold.
-     - ``make lanes`` (workload and tail runs of the bench at 7, 8 and 12 lanes): 8 and 12 pass at 1.00003 samples per cycle; open at 7 lanes, which the transform refuses
+     - Lanes are shared between the passes. At 7 lanes transform MBs get 37 and 36 slots in turn, the extra ones empty. The transform queues arriving rows and finished columns, runs its jobs across MB ends so that no lane cycle is idle while work waits, keeps the one-block transpose buffer in place, and releases columns on a fixed schedule. No credit enters the common hold.
+     - ``make lanes`` (workload, tail, all-transform and stalls runs of the bench at 7, 8 and 12 lanes), all bit-exact: workload 0.98765, 1.00003 and 1.00003 samples per cycle; all-transform exactly 0.875 at 7 lanes over stripes 2 to 8 and 1.0 at 8 and 12; transform unit test at 7, 8 and 12 lanes
    * - R8
      - A block with AC49 = 1 after 47 zeros owes two ZRL codes and (15,1) in one cycle, 62 zeros then AC63 owes 59 bits, and the stripe header has no free cycle at full load.
      - medium
@@ -101,5 +102,23 @@ Second review
    * - S5
      - With seven lanes the block credit raises the common hold, which freezes the transform that must return the credit.
      - medium
-     - No credit enters the common hold. The sequencer gives each transform MB extra empty slots instead.
-     - open with R7, since the 7-lane transform is not built
+     - No credit enters the common hold. The sequencer gives transform MBs extra empty slots instead, 37 and 36 in turn.
+     - ``make lanes`` at 7 lanes, bit-exact, the ``stalls`` run among them (random ``out_ready`` stalls of 1 to 40 cycles raise the common hold); transform unit test at 7 lanes under random holds; line-store unit test at 7 lanes, which checks every MB start against the 37 and 36 slots
+
+Review of the amendment
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - test or run
+   * - A5
+     - With 37 slots for every transform MB, seven lanes give 256 samples per 296 cycles, which is 0.865 samples per cycle and not 0.875.
+     - low
+     - Transform MBs take 37 and 36 slots in turn, four of 37 and three of 36 in every seven (256 slots for seven MBs), and the transform runs its jobs across MB ends.
+     - ``make lanes``, all-transform run at 7 lanes: 143,360 samples in 163,840 cycles over stripes 2 to 8, exactly 0.875 samples per cycle, bit-exact (whole 10-stripe frame from idle 0.89507)

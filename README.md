@@ -36,7 +36,7 @@ byte the one of r10. The records are `runs/r09_signoff.rst` and
 | layers | Metal1 to TopMetal1 | signals Metal2 to TopMetal1, supply pins on TopMetal1 | met |
 | DRC and LVS (kit decks) | clean | DRC clean, LVS clean (SRAMs as the kit's black boxes), r10 | met |
 | RTL coverage | 90% of lines and branches | 98.7% of lines, 97.4% of branches (r10) | met |
-| transform lanes | 7 to 12 accepted | 8 (delivered) and 12 pass; 7 is refused | **open** |
+| transform lanes | 7 to 12 accepted | 7, 8 (delivered) and 12 pass `make lanes` bit-exact; with every MB on the transform path 7 lanes take exactly 0.875 samples per cycle | met |
 
 ## Using it
 
@@ -48,6 +48,8 @@ equivalence checker), with OpenROAD-flow-scripts and the IHP SG13G2 PDK.
 |---|---|
 | `make ci` | the test command: testbench and mutants under sign-off, the flow through placement with its gates, equivalence and early sign-off, and the floorplan check's failing case |
 | `make unit` | unit testbenches of every unit against the reference model |
+| `make lanes` | the top-level testbench at 7, 8 and 12 transform lanes, with each run's throughput |
+| `make equivalence-netlists GOLDEN_NETLIST=FILE` | the synthesized netlist against another synthesis of the design, register by register |
 | `make bench` | the top-level testbench under sign-off |
 | `make final` | synthesis to GDS, with the layout picture |
 | `make views` | hand-off views: GDS, LEF, netlist, Liberty and SPEF at the slow and fast corners, both SDC files |
@@ -72,8 +74,11 @@ changes. Keep `build/` as a link to a folder outside the checkout.
   but the clock tree up to the leaf gates and the few hundred flops that stay
   on the free clock still switch. The fix needs fewer, earlier gates on the
   idle paths, inside the 2.7 ns insertion limit.
-- The 7-lane transform is refused at elaboration, because it would need more
-  buffering than the lane it saves. The 8-lane build is delivered.
+- The 7-lane build passes the bench but is larger than the 8-lane one
+  (44,250 against 39,923 cells at synthesis), because its row and column
+  queues cost more than the lane it saves, so the delivered build keeps 8
+  lanes. Its queue sizes and release delay rest on simulation, not on a
+  bound, and it has not been laid out.
 - The rate controller decides two stripes late, which a second plan review
   showed can stall the input when flat masked content turns detailed
   (`doc/design_review.rst`, S2).
