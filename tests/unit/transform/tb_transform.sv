@@ -297,6 +297,8 @@ module tb_transform #(
     end
 
     $display("%0d passed, %0d failed", passed, failed);
+    if (failed != 0)
+      $error("transform unit test: %0d checks failed", failed);
     $finish;
   end
 
