@@ -241,13 +241,11 @@ module venc_dct
         column_even[k] <= '0;
         column_odd[k] <= '0;
       end
-      column_loaded <= '0;
     end else if (column_load) begin
       for (int k = 0; k < 4; k++) begin
         column_even[k] <= 14'(column_read[k]) + 14'(column_read[7-k]);
         column_odd[k] <= 14'(column_read[k]) - 14'(column_read[7-k]);
       end
-      column_loaded <= column_next;
     end
   end
 
@@ -286,6 +284,13 @@ module venc_dct
         column_stripe_last <= row_stripe_last;
         column_frame_last <= row_frame_last;
       end
+    end
+
+    always_ff @(posedge unit_clk or negedge rst_n) begin
+      if (!rst_n)
+        column_loaded <= '0;
+      else if (column_load)
+        column_loaded <= column_next;
     end
 
     always_ff @(posedge unit_clk or negedge rst_n) begin
@@ -564,6 +569,13 @@ module venc_dct
         frame_work <= 1'b1;
     end
 
+    // Lane results by job position, so a slot's outputs from its first lane on need no wrap of the index.
+    logic signed [12:0] lane_wrap [14];
+
+    for (genvar k = 0; k < 14; k++) begin : g_lane_wrap
+      assign lane_wrap[k] = lane_result[k % 7];
+    end
+
     // ROW COLLECTION
     // The results of a row's first round are kept until its second round
     // ends, and the row is written into the transpose buffer straight from
@@ -584,7 +596,7 @@ module venc_dct
         kept_row_lane <= '0;
       end else if (engine_step && row_capture) begin
         for (int u = 0; u < 7; u++)
-          row_kept[u] <= lane_result[(int'(row_lane) + u) % 7];
+          row_kept[u] <= lane_wrap[int'(row_lane) + u];
         kept_row_present <= row_present;
         kept_orientation <= row_orientation;
         kept_line <= row_line;
@@ -594,9 +606,9 @@ module venc_dct
 
     for (genvar u = 0; u < 8; u++) begin : g_row_value
       if (u < 7) begin : g_kept
-        assign row_value[u] = (u < 7 - int'(kept_row_lane)) ? row_kept[u] : lane_result[(u + int'(kept_row_lane)) % 7];
+        assign row_value[u] = (u < 7 - int'(kept_row_lane)) ? row_kept[u] : lane_wrap[u + int'(kept_row_lane)];
       end else begin : g_late
-        assign row_value[u] = lane_result[int'(kept_row_lane)];
+        assign row_value[u] = lane_wrap[int'(kept_row_lane)];
       end
     end
 
@@ -619,7 +631,7 @@ module venc_dct
         kept_column_lane <= '0;
       end else if (engine_step && column_capture) begin
         for (int i = 0; i < 7; i++)
-          column_kept[i] <= lane_result[(int'(column_lane) + i) % 7][11:0];
+          column_kept[i] <= lane_wrap[int'(column_lane) + i][11:0];
         kept_column_present <= column_present;
         kept_column_lane <= column_lane;
       end
@@ -627,9 +639,9 @@ module venc_dct
 
     for (genvar i = 0; i < 8; i++) begin : g_column_done
       if (i < 7) begin : g_kept
-        assign column_done[i] = (i < 7 - int'(kept_column_lane)) ? column_kept[i] : lane_result[(i + int'(kept_column_lane)) % 7][11:0];
+        assign column_done[i] = (i < 7 - int'(kept_column_lane)) ? column_kept[i] : lane_wrap[i + int'(kept_column_lane)][11:0];
       end else begin : g_late
-        assign column_done[i] = lane_result[int'(kept_column_lane)][11:0];
+        assign column_done[i] = lane_wrap[int'(kept_column_lane)][11:0];
       end
     end
 
