@@ -228,7 +228,7 @@ stripes             cycles           samples per cycle
 whole frame         228,808          0.89507
 ==================  ===============  ====================
 
-The 7-lane build is larger than the 8-lane one (44,250 against 39,923 cells
+The 7-lane build is larger than the 8-lane one (44,199 against 39,923 cells
 at synthesis), because the queues cost more than the lane they save.
 
 The two units are joined by the column interface below. Every signal comes

@@ -75,7 +75,7 @@ changes. Keep `build/` as a link to a folder outside the checkout.
   on the free clock still switch. The fix needs fewer, earlier gates on the
   idle paths, inside the 2.7 ns insertion limit.
 - The 7-lane build passes the bench but is larger than the 8-lane one
-  (44,250 against 39,923 cells at synthesis), because its row and column
+  (44,199 against 39,923 cells at synthesis), because its row and column
   queues cost more than the lane it saves, so the delivered build keeps 8
   lanes. Its queue sizes and release delay rest on simulation, not on a
   bound, and it has not been laid out.
