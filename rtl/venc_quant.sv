@@ -24,7 +24,11 @@ module venc_quant
 );
 
   // First transform word to coefficient 0 of the first block.
-  localparam int LATENCY = 106;
+  localparam int LATENCY = (TRANSFORM_LANES < 8) ? 155 : 106;
+
+  // Column 3 to the start of the read. Below 8 lanes columns come 9 cycles
+  // apart and blocks 72, and the read starts 36 cycles after column 0.
+  localparam int START_DELAY = (TRANSFORM_LANES < 8) ? 6 : 2;
 
   // TABLES
   localparam logic [6:0] LUMA_TABLE [64] = '{
@@ -75,7 +79,7 @@ module venc_quant
   localparam reciprocal_table_t RECIPROCAL = build_reciprocals();
 
   // ROOT GATE REQUEST
-  logic [1:0] start_delay;
+  logic [START_DELAY-1:0] start_delay;
   logic stage0_valid;
   logic stage1_valid;
   logic stage2_valid;
@@ -87,6 +91,7 @@ module venc_quant
   // Stored by zigzag index. The read of a block starts 29 cycles after its
   // column 0 is written, the only start at which the next block's columns
   // never overwrite an unread entry when blocks follow every 64 cycles.
+  // With columns 9 cycles apart the read starts 36 cycles after column 0.
   logic signed [11:0] buffer [64];
 
   for (genvar z = 0; z < 64; z++) begin : g_buffer
@@ -121,13 +126,13 @@ module venc_quant
   // READ START
   logic start;
 
-  assign start = advance && start_delay[1];
+  assign start = advance && start_delay[START_DELAY-1];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n)
       start_delay <= '0;
     else if (advance)
-      start_delay <= {start_delay[0], column_valid && column_index == 3'd3};
+      start_delay <= {start_delay[START_DELAY-2:0], column_valid && column_index == 3'd3};
   end
 
   // STAGE 0: INDEX
