@@ -63,6 +63,7 @@ export SLEW_MARGIN = 40
 export CAP_MARGIN = 40
 export GPL_TIMING_DRIVEN = 0
 export POST_GLOBAL_PLACE_TCL = $(VENC_ROOT)/flow/scan_stitch.tcl
+export PRE_RESIZE_TCL = $(VENC_ROOT)/flow/port_buffers.tcl
 export VENC_CORE_CHAINS = 7
 export VENC_APB_CHAINS = 1
 
