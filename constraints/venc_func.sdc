@@ -20,12 +20,8 @@ if {![info exists ::env(VENC_SCAN_FREE)]} {
 set_case_analysis 0 [get_ports test_mode]
 
 # DRIVERS AND LOADS
-# The hand-off timing views are written with VENC_TIMING_MODEL set and ideal
-# drivers, because the model would otherwise count the driver into every arc.
-if {![info exists ::env(VENC_TIMING_MODEL)]} {
-  set_driving_cell -lib_cell sg13g2_buf_8 -pin X [get_ports {clk apb_pclk}]
-  set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs -no_clocks]
-}
+set_driving_cell -lib_cell sg13g2_buf_8 -pin X [get_ports {clk apb_pclk}]
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs -no_clocks]
 set_load 0.015 [all_outputs]
 set_max_fanout 8 [current_design]
 
