@@ -7,6 +7,7 @@ all: final
 # SETTINGS
 TOP := venc
 THREADS := 8
+VIEW_THREADS := 4
 BUILD := build/$(TOP)
 SYNTH_DIR := $(BUILD)/synth
 STAMPS := $(BUILD)/stamps
@@ -143,17 +144,63 @@ $(BUILD)/venc_layout.png: $(RESULTS)/6_final.gds
 	  openroad -no_splash -exit flow/layout_image.tcl > $(BUILD)/venc_layout.log 2>&1
 
 # HAND-OFF VIEWS
+# The views are written from the routed results that make final left, and
+# never start the flow. Each timing view and each mode's constraints come from
+# a session of their own, so that no corner's delays leak into another's.
+# The parasitics are extracted by OpenROAD from the routed DEF, because the
+# router's own extraction leaves out the via resistance.
 VIEWS := $(BUILD)/views
+VIEW_WORK := $(VIEWS)/work
+VIEW_DB := $(RESULTS)/6_final.odb
+VIEW_DEF := $(RESULTS)/6_final.def
+VIEW_CORNERS := slow fast
+VIEW_MODES := func shift
+VIEW_FILES := $(addprefix $(VIEWS)/$(TOP),.gds .lef .v $(foreach mode,$(VIEW_MODES),_$(mode).sdc) \
+                $(foreach corner,$(VIEW_CORNERS),_$(corner).lib _$(corner).spef))
+OPENROAD := openroad
 
-views: $(RESULTS)/6_final.gds
-	mkdir -p $(VIEWS)
-	cp $(RESULTS)/6_final.gds $(VIEWS)/$(TOP).gds
-	cp $(RESULTS)/6_final.v $(VIEWS)/$(TOP).v
-	cp $(SDC_FUNC) $(SDC_SHIFT) $(VIEWS)/
-	for corner in slow fast; do \
-	  $(ORFS) run CORNERS=$$corner RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_$$corner \
-	    VENC_VIEWS=$(abspath $(VIEWS)) VENC_SDC=$(abspath $(SDC_FUNC)) || exit 1; \
-	done
+# Wire capacitance against the nominal extraction, as in the sign-off parasitics
+VIEW_CAP_SCALE_slow := 1.12
+VIEW_CAP_SCALE_fast := 0.88
+
+VIEW_RUN = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/$(1).tcl RUN_LOG_NAME_STEM=views_$(2) NUM_CORES=$(VIEW_THREADS) \
+  VENC_VIEWS=$(abspath $(VIEWS)) VENC_VIEW_DB=$(abspath $(VIEW_DB)) $(3) > $(VIEW_WORK)/$(2).log 2>&1 || \
+  { grep -E 'Error|ERROR' $(VIEW_WORK)/$(2).log | tail -5; echo "views: see $(VIEW_WORK)/$(2).log"; exit 1; }
+
+views: $(VIEW_FILES)
+
+$(VIEW_DB) $(VIEW_DEF) $(RESULTS)/6_final.v:
+	@echo "views: $@ is missing, make final builds the routed layout"; exit 1
+
+$(VIEW_WORK):
+	mkdir -p $@
+
+$(VIEWS)/$(TOP).gds: $(VIEW_DB) | $(VIEW_WORK)
+	cp $(RESULTS)/6_final.gds $@
+
+$(VIEWS)/$(TOP).v: $(RESULTS)/6_final.v | $(VIEW_WORK)
+	cp $< $@
+
+$(VIEWS)/$(TOP).lef: $(VIEW_DB) flow/views_abstract.tcl | $(VIEW_WORK)
+	VENC_VIEW_DB=$(VIEW_DB) VENC_VIEWS=$(VIEWS) DESIGN_NAME=$(TOP) $(PNR) -threads $(VIEW_THREADS) \
+	  flow/views_abstract.tcl > $(VIEW_WORK)/abstract.log 2>&1 || { tail -5 $(VIEW_WORK)/abstract.log; exit 1; }
+
+$(VIEWS)/$(TOP)_%.spef: $(VIEW_DEF) flow/views_parasitics.tcl | $(VIEW_WORK)
+	$(call VIEW_RUN,views_parasitics,parasitics_$*,CORNERS=$* OPENROAD_EXE=$(shell command -v $(OPENROAD)) \
+	  VENC_VIEW_DEF=$(abspath $(VIEW_DEF)) VENC_VIEW_CAP_SCALE=$(VIEW_CAP_SCALE_$*))
+
+# Functional constraints without driver lines, for the timing views, because
+# the model would count the clock port's driver into every arc.
+$(VIEW_WORK)/func_no_drivers.sdc: $(SDC_FUNC) | $(VIEW_WORK)
+	grep -v '^[[:space:]]*set_driving_cell' $< > $@
+	@! grep -n set_driving_cell $@ || { echo "views: a driver line of $< is left in $@"; exit 1; }
+
+$(VIEWS)/$(TOP)_%.lib: $(VIEWS)/$(TOP)_%.spef $(VIEW_DB) $(VIEW_WORK)/func_no_drivers.sdc flow/views_timing.tcl
+	$(call VIEW_RUN,views_timing,timing_$*,CORNERS=$* VENC_VIEW_SDC=$(abspath $(VIEW_WORK)/func_no_drivers.sdc))
+
+$(VIEWS)/$(TOP)_%.sdc: $(VIEW_DB) constraints/$(TOP)_%.sdc flow/views_sdc.tcl \
+                     $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(TOP)_$(corner).spef)
+	$(call VIEW_RUN,views_sdc,sdc_$*,VENC_VIEW_MODE=$* VENC_VIEW_SDC=$(abspath constraints/$(TOP)_$*.sdc))
 
 # CI FLOW
 # Through placement, then the flow's own gates, the equivalence check of the

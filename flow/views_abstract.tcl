@@ -1,0 +1,5 @@
+read_db $::env(VENC_VIEW_DB)
+
+# Every used layer is blocked over the whole die, pins included, so the
+# chip may route over the block on TopMetal2 and above only.
+write_abstract_lef -bloat_occupied_layers $::env(VENC_VIEWS)/$::env(DESIGN_NAME).lef
