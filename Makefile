@@ -1,6 +1,6 @@
 include tools/tools.mk
 
-.PHONY: all synth floorplan place cts route final views ci-flow flow-check check-cases equivalence image clean FORCE \
+.PHONY: all synth floorplan place cts route final views check-views check-views-bad ci-flow flow-check check-cases equivalence image clean FORCE \
         unit bench ci signoff lanes
 all: final
 
@@ -201,6 +201,64 @@ $(VIEWS)/$(TOP)_%.lib: $(VIEWS)/$(TOP)_%.spef $(VIEW_DB) $(VIEW_WORK)/func_no_dr
 $(VIEWS)/$(TOP)_%.sdc: $(VIEW_DB) constraints/$(TOP)_%.sdc flow/views_sdc.tcl \
                      $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(TOP)_$(corner).spef)
 	$(call VIEW_RUN,views_sdc,sdc_$*,VENC_VIEW_MODE=$* VENC_VIEW_SDC=$(abspath constraints/$(TOP)_$*.sdc))
+
+# VIEW CHECK
+# The abstract is held to the routed DEF and the outline, and each timing view
+# is timed in a wrapper against the port slacks of the sign-off run on the
+# same layout. The block's own timing runs in OpenROAD, which reads the port
+# budgets' reference pins as sign-off does.
+CHECK_VIEWS_INPUTS = $(VIEW_FILES)
+CHECK_VIEWS_LEF = $(VIEWS)/$(TOP).lef
+CHECK_VIEWS_LIB_slow = $(VIEWS)/$(TOP)_slow.lib
+CHECK_VIEWS_LIB_fast = $(VIEWS)/$(TOP)_fast.lib
+CHECK_VIEWS_SIGNOFF = build/signoff/$(TOP)
+CHECK_VIEWS_WORK = $(BUILD)/views-check
+CHECK_VIEWS_OUTLINE = 2241.1 1723.7
+CHECK_VIEWS_TOLERANCE = 0.050
+
+CHECK_VIEWS_CORNER_slow = slow_1p08V_125C
+CHECK_VIEWS_CORNER_fast = fast_1p32V_m40C
+CHECK_VIEWS_VOLTAGE_slow = 1.08
+CHECK_VIEWS_VOLTAGE_fast = 1.32
+CHECK_VIEWS_LIBS_slow = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(foreach macro,$(SRAM_1P) $(SRAM_2P),$(SRAM_DIR)/lib/$(macro)_slow_1p08V_125C.lib)
+CHECK_VIEWS_LIBS_fast = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  $(foreach macro,$(SRAM_1P) $(SRAM_2P),$(SRAM_DIR)/lib/$(macro)_fast_1p32V_m55C.lib)
+
+check-views: $(CHECK_VIEWS_INPUTS)
+	@python3 scripts/check_views.py --lef $(CHECK_VIEWS_LEF) --def $(RESULTS)/6_final.def \
+	  --outline $(CHECK_VIEWS_OUTLINE) --supply-layer TopMetal1 \
+	  --obstruction-layers Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 \
+	  $(foreach corner,$(VIEW_CORNERS),--liberty $(corner)=$(CHECK_VIEWS_LIB_$(corner)) \
+	    --voltage $(corner)=$(CHECK_VIEWS_VOLTAGE_$(corner)) --signoff-corner $(corner)=$(CHECK_VIEWS_CORNER_$(corner)) \
+	    --libs $(corner)='$(CHECK_VIEWS_LIBS_$(corner))') \
+	  --lefs $(VENC_TECH_LEF) $(VENC_CELL_LEFS) $(VENC_MACRO_LEFS) --signoff $(CHECK_VIEWS_SIGNOFF) \
+	  --sdc $(SDC_FUNC) --cell $(TOP) --block-sta '$(OPENROAD) -no_splash -no_init -threads $(VIEW_THREADS) -exit' \
+	  --view-sta '$(PNR) -threads $(VIEW_THREADS)' --work $(CHECK_VIEWS_WORK) --tolerance $(CHECK_VIEWS_TOLERANCE)
+
+# FAILING VIEWS
+# Each bad view is made in a scratch folder from a good one, and its case
+# passes only when the check names the fault that was put in.
+VIEWS_BAD = $(BUILD)/views-bad
+CHECK_VIEWS_BAD = $(MAKE) --no-print-directory CHECK_VIEWS_INPUTS= CHECK_VIEWS_WORK=$(VIEWS_BAD)/check
+
+define views_fail
+	@echo "check-views with $(1):"
+	@if $(CHECK_VIEWS_BAD) $(2) check-views > $(VIEWS_BAD)/$(3).log 2>&1; then \
+	  cat $(VIEWS_BAD)/$(3).log; echo "check-views passed $(1)"; exit 1; fi
+	@grep -E '^  (lef|liberty)|^FAIL' $(VIEWS_BAD)/$(3).log
+	@grep -q '$(4)' $(VIEWS_BAD)/$(3).log || { echo "check-views stopped without naming $(1)"; exit 1; }
+	@echo "check-views failed as it must"
+endef
+
+check-views-bad: $(VIEW_FILES)
+	@rm -rf $(VIEWS_BAD) && mkdir -p $(VIEWS_BAD)
+	@python3 scripts/views_bad.py move-pin --pin out_valid --by 10 $(VIEWS)/$(TOP).lef $(VIEWS_BAD)/moved_pin.lef
+	@python3 scripts/views_bad.py drop-port --pin msk_ready $(VIEWS)/$(TOP)_slow.lib $(VIEWS_BAD)/dropped_port.lib
+	@python3 scripts/views_bad.py shift-arc --pin pix_ready --by 0.1 $(VIEWS)/$(TOP)_fast.lib $(VIEWS_BAD)/shifted_arc.lib
+	$(call views_fail,a LEF pin moved by 10 um,CHECK_VIEWS_LEF=$(VIEWS_BAD)/moved_pin.lef,moved_pin,lef: pin out_valid: shapes differ)
+	$(call views_fail,a Liberty port removed,CHECK_VIEWS_LIB_slow=$(VIEWS_BAD)/dropped_port.lib,dropped_port,liberty slow: port msk_ready is missing)
+	$(call views_fail,a Liberty arc 100 ps late,CHECK_VIEWS_LIB_fast=$(VIEWS_BAD)/shifted_arc.lib,shifted_arc,liberty fast: port pix_ready setup)
 
 # CI FLOW
 # Through placement, then the flow's own gates, the equivalence check of the

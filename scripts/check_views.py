@@ -1,0 +1,590 @@
+import argparse
+import hashlib
+import json
+import math
+import os
+import re
+import shlex
+import subprocess
+import sys
+
+DIGITS = 3  # LEF and DEF positions, in um
+
+
+class ViewError(Exception):
+    pass
+
+
+def words_of(path):
+    try:
+        with open(path) as handle:
+            text = handle.read()
+    except OSError as error:
+        raise ViewError(f"cannot read {path}: {error.strerror}")
+    text = re.sub(r"#[^\n]*", " ", text)
+    return text.replace(";", " ; ").split()
+
+
+def rounded(values):
+    return tuple(round(value, DIGITS) for value in values)
+
+
+# DEF PINS
+# DEF places a pin's shapes relative to its location, turned by its orientation.
+TURNS = {
+    "N": lambda x, y: (x, y), "S": lambda x, y: (-x, -y), "W": lambda x, y: (-y, x), "E": lambda x, y: (y, -x),
+    "FN": lambda x, y: (-x, y), "FS": lambda x, y: (x, -y), "FW": lambda x, y: (y, x), "FE": lambda x, y: (-y, -x),
+}
+
+
+def read_def(path):
+    words = words_of(path)
+    scale = None
+    die = None
+    pins = {}
+    at = 0
+    while at < len(words):
+        word = words[at]
+        if word == "UNITS" and words[at + 1:at + 3] == ["DISTANCE", "MICRONS"]:
+            scale = float(words[at + 3])
+        elif word == "DIEAREA":
+            numbers = [float(value) for value in words[at + 1:at + 11] if re.fullmatch(r"-?[\d.]+", value)]
+            die = tuple(numbers[:4])
+        elif word == "PINS" and words[at - 1] != "END":
+            at = read_def_pins(words, at + 3, pins)
+            continue
+        elif word == "END" and words[at + 1] == "PINS":
+            break
+        at += 1
+    if scale is None or die is None:
+        raise ViewError(f"{path} has no units or die area")
+    if not pins:
+        raise ViewError(f"{path} has no pins")
+    die = tuple(value / scale for value in die)
+    for pin in pins.values():
+        pin["shapes"] = {(layer, rounded(value / scale for value in box)) for layer, box in pin["shapes"]}
+    return die, pins
+
+
+def read_def_pins(words, at, pins):
+    while words[at] == "-":
+        name = words[at + 1]
+        pin = {"direction": None, "use": "SIGNAL", "shapes": set()}
+        ports = []
+        at += 2
+        while words[at] != ";":
+            if words[at] == "DIRECTION":
+                pin["direction"] = words[at + 1]
+            elif words[at] == "USE":
+                pin["use"] = words[at + 1]
+            elif words[at] == "PORT":
+                ports.append({"boxes": [], "place": None})
+            elif words[at] == "LAYER":
+                if not ports:
+                    ports.append({"boxes": [], "place": None})
+                if words[at + 2] != "(" or words[at + 6] != "(":
+                    raise ViewError(f"DEF pin {name}: unparsed shape {' '.join(words[at:at + 10])}")
+                numbers = [float(words[at + offset]) for offset in (3, 4, 7, 8)]
+                ports[-1]["boxes"].append((words[at + 1], numbers))
+                at += 10
+                continue
+            elif words[at] in ("PLACED", "FIXED", "COVER"):
+                ports[-1]["place"] = (float(words[at + 2]), float(words[at + 3]), words[at + 5])
+                at += 6
+                continue
+            at += 1
+        for port in ports:
+            if port["place"] is None:
+                raise ViewError(f"DEF pin {name} has a shape without a location")
+            x, y, turn = port["place"]
+            if turn not in TURNS:
+                raise ViewError(f"DEF pin {name} has the unknown orientation {turn}")
+            for layer, (x1, y1, x2, y2) in port["boxes"]:
+                corners = [TURNS[turn](*corner) for corner in ((x1, y1), (x2, y2))]
+                xs = sorted(x + corner[0] for corner in corners)
+                ys = sorted(y + corner[1] for corner in corners)
+                pin["shapes"].add((layer, (xs[0], ys[0], xs[1], ys[1])))
+        pins[name] = pin
+        at += 1
+    return at
+
+
+# LEF ABSTRACT
+def read_lef(path):
+    words = words_of(path)
+    macro = None
+    pins = {}
+    obstructions = set()
+    at = 0
+    while at < len(words):
+        word = words[at]
+        if word == "MACRO" and macro is None:
+            macro = {"name": words[at + 1], "size": None, "origin": (0.0, 0.0)}
+        elif macro and word == "SIZE":
+            macro["size"] = (float(words[at + 1]), float(words[at + 3]))
+        elif macro and word == "ORIGIN":
+            macro["origin"] = (float(words[at + 1]), float(words[at + 2]))
+        elif macro and word == "PIN":
+            at = read_lef_pin(words, at, pins)
+            continue
+        elif macro and word == "OBS":
+            at += 1
+            while words[at] != "END":
+                if words[at] == "LAYER":
+                    obstructions.add(words[at + 1])
+                at += 1
+        at += 1
+    if macro is None or macro["size"] is None:
+        raise ViewError(f"{path} has no macro with a size")
+    ox, oy = macro["origin"]
+    for pin in pins.values():
+        pin["shapes"] = {(layer, rounded((x1 - ox, y1 - oy, x2 - ox, y2 - oy))) for layer, (x1, y1, x2, y2) in pin["shapes"]}
+    return macro, pins, obstructions
+
+
+def read_lef_pin(words, at, pins):
+    name = words[at + 1]
+    pin = {"direction": None, "use": "SIGNAL", "shapes": set()}
+    layer = None
+    at += 2
+    while not (words[at] == "END" and words[at + 1] == name):
+        if words[at] == "DIRECTION":
+            pin["direction"] = words[at + 1]
+        elif words[at] == "USE":
+            pin["use"] = words[at + 1]
+        elif words[at] == "LAYER" and words[at - 1] in (";", "PORT"):
+            layer = words[at + 1]
+        elif words[at] == "RECT":
+            if layer is None:
+                raise ViewError(f"LEF pin {name} has a shape without a layer")
+            pin["shapes"].add((layer, tuple(float(value) for value in words[at + 1:at + 5])))
+            at += 5
+            continue
+        at += 1
+    pins[name] = pin
+    return at + 2
+
+
+def side(box, width, height):
+    x1, y1, x2, y2 = box
+    edges = [name for name, touches in (("west", x1 <= 0), ("east", x2 >= width), ("south", y1 <= 0), ("north", y2 >= height)) if touches]
+    return edges[0] if len(edges) == 1 else None
+
+
+def check_lef(arguments, die, def_pins, report):
+    macro, lef_pins, obstructions = read_lef(arguments.lef)
+    width, height = die[2] - die[0], die[3] - die[1]
+    misses = []
+    outline = tuple(arguments.outline)
+    if max(abs(a - b) for a, b in zip(macro["size"], (width, height))) > 0.001:
+        misses.append(f"size {macro['size'][0]} x {macro['size'][1]} um, the routed die is {width} x {height}")
+    if max(abs(a - b) for a, b in zip(macro["size"], outline)) > 0.05:
+        misses.append(f"size {macro['size'][0]} x {macro['size'][1]} um, the outline is {outline[0]} x {outline[1]}")
+
+    for name in sorted(set(def_pins) - set(lef_pins)):
+        misses.append(f"pin {name} of the DEF is missing")
+    for name in sorted(set(lef_pins) - set(def_pins)):
+        misses.append(f"pin {name} is not in the DEF")
+
+    offset = (die[0], die[1], die[0], die[1])
+    by_edge = {}
+    for name in sorted(set(def_pins) & set(lef_pins)):
+        lef_pin, def_pin = lef_pins[name], def_pins[name]
+        expected = {(layer, rounded(a - b for a, b in zip(box, offset))) for layer, box in def_pin["shapes"]}
+        if lef_pin["shapes"] != expected:
+            moved = sorted(lef_pin["shapes"] ^ expected)[0]
+            misses.append(f"pin {name}: shapes differ from the DEF's, first {moved[0]} {moved[1]}")
+        if (lef_pin["direction"], lef_pin["use"]) != (def_pin["direction"], def_pin["use"]):
+            misses.append(f"pin {name}: {lef_pin['direction']} {lef_pin['use']}, the DEF has {def_pin['direction']} {def_pin['use']}")
+        if lef_pin["use"] in ("POWER", "GROUND"):
+            layers = {layer for layer, _ in lef_pin["shapes"]}
+            if layers != {arguments.supply_layer}:
+                misses.append(f"supply pin {name} is on {sorted(layers)}, not on {arguments.supply_layer} alone")
+            by_edge.setdefault(("supply", arguments.supply_layer), []).append(name)
+            continue
+        for layer, box in lef_pin["shapes"]:
+            edge = side(box, width, height)
+            if edge is None or edge != side(box, *macro["size"]):
+                misses.append(f"pin {name} on {layer} at {box} lies on no single edge")
+                continue
+            by_edge.setdefault((edge, layer), []).append(name)
+
+    supplies = [name for name, pin in lef_pins.items() if pin["use"] in ("POWER", "GROUND")]
+    if not supplies:
+        misses.append("no supply pin")
+    for layer in arguments.obstruction_layers:
+        if layer not in obstructions:
+            misses.append(f"no obstruction on {layer}")
+    for layer in sorted(obstructions - set(arguments.obstruction_layers)):
+        misses.append(f"obstruction on {layer}, which belongs to the chip")
+
+    report(f"LEF {macro['name']}: {macro['size'][0]} x {macro['size'][1]} um, {len(lef_pins)} pins, "
+           f"obstructions on {', '.join(sorted(obstructions))}")
+    for (edge, layer), names in sorted(by_edge.items()):
+        report(f"  {edge:6} {layer:10} {len(names):4} pins")
+    return misses
+
+
+# LIBERTY
+def read_liberty(path):
+    try:
+        with open(path) as handle:
+            text = handle.read()
+    except OSError as error:
+        raise ViewError(f"cannot read {path}: {error.strerror}")
+    widths = {}
+    for name, body in re.findall(r'type\s*\(\s*"?(\w+)"?\s*\)\s*\{([^}]*)\}', text):
+        start = re.search(r"bit_from\s*:\s*(\d+)", body)
+        end = re.search(r"bit_to\s*:\s*(\d+)", body)
+        if not start or not end:
+            raise ViewError(f"{path}: bus type {name} has no bit range")
+        widths[name] = (int(start.group(1)), int(end.group(1)))
+    voltage = re.search(r"nom_voltage\s*:\s*([\d.]+)", text)
+
+    pins = {}
+    buses = {}
+    groups = re.finditer(r'(\bbus|\bpin)\s*\(\s*"?([\w\[\]]+)"?\s*\)\s*\{', text)
+    current_bus = None
+    bus_end = -1
+    for group in groups:
+        kind, name = group.group(1), group.group(2)
+        if group.start() > bus_end:
+            current_bus = None
+        body_start = group.end()
+        if kind == "bus":
+            bus_end = matching_brace(text, body_start - 1)
+            body = text[body_start:bus_end]
+            bus_type = re.search(r"bus_type\s*:\s*\"?(\w+)", body)
+            direction = re.search(r"direction\s*:\s*(\w+)", body)
+            if not bus_type or bus_type.group(1) not in widths:
+                raise ViewError(f"{path}: bus {name} has no known bus type")
+            buses[name] = widths[bus_type.group(1)]
+            current_bus = (name, direction.group(1) if direction else None)
+            for bit in bit_range(*widths[bus_type.group(1)]):
+                pins[f"{name}[{bit}]"] = current_bus[1]
+            continue
+        body = text[body_start:matching_brace(text, body_start - 1)]
+        direction = re.search(r"direction\s*:\s*(\w+)", body)
+        if direction:
+            pins[name] = direction.group(1)
+    return pins, buses, float(voltage.group(1)) if voltage else None
+
+
+def matching_brace(text, at):
+    depth = 0
+    for index in range(at, len(text)):
+        if text[index] == "{":
+            depth += 1
+        elif text[index] == "}":
+            depth -= 1
+            if depth == 0:
+                return index
+    raise ViewError("unbalanced braces in the Liberty file")
+
+
+def bit_range(start, end):
+    step = 1 if end >= start else -1
+    return range(start, end + step, step)
+
+
+def check_liberty_ports(path, voltage, def_pins, report):
+    pins, buses, nominal = read_liberty(path)
+    misses = []
+    signals = {name: pin["direction"].lower() for name, pin in def_pins.items() if pin["use"] not in ("POWER", "GROUND")}
+    for name in sorted(set(signals) - set(pins)):
+        misses.append(f"port {name} is missing")
+    for name in sorted(set(pins) - set(signals)):
+        misses.append(f"port {name} is not in the layout")
+    for name in sorted(set(signals) & set(pins)):
+        if pins[name] != signals[name]:
+            misses.append(f"port {name} is an {pins[name]}, the layout has an {signals[name]}")
+    if nominal is None or abs(nominal - voltage) > 0.001:
+        misses.append(f"nominal voltage {nominal} V, the corner's is {voltage} V")
+    report(f"Liberty {os.path.basename(path)}: {len(pins)} ports, {len(buses)} buses, {nominal} V")
+    return misses, pins, buses
+
+
+# TIMING
+def write_wrapper(path, top, cell, pins, buses):
+    declared = []
+    connections = []
+    for name in sorted(buses):
+        start, end = buses[name]
+        direction = pins[f"{name}[{start}]"]
+        declared.append(f"  {direction} [{start}:{end}] {name};")
+        connections.append(f"    .{name}({name})")
+    for name in sorted(pins):
+        if "[" in name and name.split("[")[0] in buses:
+            continue
+        declared.append(f"  {pins[name]} {name};")
+        connections.append(f"    .{name}({name})")
+    ports = sorted(set(name.split("[")[0] for name in pins))
+    with open(path, "w") as handle:
+        handle.write(f"module {top} ({', '.join(ports)});\n")
+        handle.write("\n".join(declared) + "\n")
+        handle.write(f"  {cell} u_block (\n" + ",\n".join(connections) + "\n  );\nendmodule\n")
+
+
+def write_wrapper_sdc(source, path):
+    kept = []
+    helpers = 0
+    with open(source) as handle:
+        for line in handle:
+            if re.match(r"\s*source\s+\S*sdc\.tcl", line):
+                helpers += 1
+                continue
+            kept.append(line)
+    if not helpers:
+        raise ViewError(f"{source} sources no port budget helper")
+    with open(path, "w") as handle:
+        handle.writelines(kept)
+
+
+def run_sta(command, environment, log):
+    settings = dict(os.environ)
+    settings.pop("VENC_SCAN_FREE", None)
+    settings.update(environment)
+    with open(log, "w") as handle:
+        try:
+            result = subprocess.run(shlex.split(command) + [os.path.join(os.path.dirname(__file__), "check_views.tcl")],
+                                    env=settings, stdout=handle, stderr=subprocess.STDOUT, timeout=900)
+        except (OSError, subprocess.TimeoutExpired) as error:
+            raise ViewError(f"the timer did not finish ({error}), see {log}")
+    if result.returncode != 0 or not os.path.exists(environment["VENC_CHECK_OUT"]):
+        with open(log) as handle:
+            lines = [line.rstrip() for line in handle if "FAIL" in line or "Error" in line or "ERROR" in line]
+        raise ViewError(f"the timer stopped ({'; '.join(lines[-3:]) or 'exit ' + str(result.returncode)}), see {log}")
+
+
+def read_slacks(path):
+    ports = {}
+    references = {}
+    with open(path) as handle:
+        for line in handle:
+            fields = line.rstrip("\n").split("\t")
+            if fields[0] == "port" and len(fields) == 5:
+                ports[fields[1]] = (fields[2], float(fields[3]), float(fields[4]))
+            elif fields[0] == "reference" and len(fields) == 4:
+                references[fields[1]] = (float(fields[2]), float(fields[3]))
+            else:
+                raise ViewError(f"{path}: unparsed line {line.strip()!r}")
+    return ports, references
+
+
+def read_signoff(path):
+    clocks = {}
+    references = {}
+    outputs = {}
+    inputs = {}
+    try:
+        handle = open(path)
+    except OSError as error:
+        raise ViewError(f"cannot read the sign-off timing figures {path}: {error.strerror}")
+    with handle:
+        for line in handle:
+            fields = line.rstrip("\n").split("\t")
+            if fields[0] == "sdc" and fields[1] in ("set_input_delay", "set_output_delay"):
+                clock = next((field[7:] for field in fields if field.startswith("clocks:")), None)
+                port = next((field[6:] for field in fields if field.startswith("ports:")), None)
+                if clock is None or port is None:
+                    raise ViewError(f"{path}: unparsed port delay {line.strip()!r}")
+                clocks[port] = clock
+            elif fields[0] == "reference":
+                references[fields[1]] = (fields[2], float(fields[3]))
+            elif fields[0] == "slack" and fields[2] in ("output setup", "output hold"):
+                side = "max" if fields[1] == "max" else "min"
+                outputs.setdefault((fields[5], side), []).append(float(fields[4]))
+            elif fields[0] == "slack":
+                side = "max" if fields[1] == "max" else "min"
+                inputs.setdefault((fields[6], side), []).append(float(fields[4]))
+    if not clocks or not references or not outputs:
+        raise ViewError(f"{path} holds no port delays, reference arrivals or output slacks")
+    return clocks, references, {key: min(values) for key, values in outputs.items()}, \
+        {key: min(values) for key, values in inputs.items()}
+
+
+def check_signoff_layout(folder, routed_def, report):
+    path = os.path.join(folder, "report.json")
+    try:
+        with open(path) as handle:
+            inputs = json.load(handle)["inputs"]
+    except (OSError, ValueError, KeyError) as error:
+        raise ViewError(f"cannot read the sign-off report {path}: {error}")
+    with open(routed_def, "rb") as handle:
+        digest = hashlib.sha256(handle.read()).hexdigest()
+    if digest not in inputs.values():
+        raise ViewError(f"the sign-off run in {folder} judged another layout than {routed_def}")
+    report(f"sign-off run in {folder} judged this layout")
+
+
+def check_timing(arguments, corner, signoff_corner, view, pins, buses, report, work):
+    misses = []
+    table = os.path.join(arguments.signoff, "timing", "func", signoff_corner, "sta.tsv")
+    clocks, references, signoff_outputs, signoff_inputs = read_signoff(table)
+    libraries = arguments.libs[corner].split()
+
+    # BLOCK WITH THE SIGN-OFF PARASITICS
+    block_out = os.path.join(work, f"block_{corner}.tsv")
+    run_sta(arguments.block_sta, {
+        "VENC_CHECK_ROLE": "block", "VENC_CHECK_LIBS": " ".join(libraries), "VENC_CHECK_LEFS": " ".join(arguments.lefs),
+        "VENC_CHECK_DEF": arguments.routed_def, "VENC_CHECK_SDC": arguments.sdc, "VENC_CHECK_OUT": block_out,
+        "VENC_CHECK_SPEF": os.path.join(arguments.signoff, "parasitics", f"{signoff_corner}.spef"),
+        "VENC_CHECK_REFERENCES": " ".join(pin for pin, _ in references.values()),
+    }, os.path.join(work, f"block_{corner}.log"))
+    block, arrivals = read_slacks(block_out)
+
+    # The block's own timing must reproduce sign-off before it can stand in for it.
+    for clock, (pin, mean) in references.items():
+        early, late = arrivals[pin]
+        if abs((early + late) / 2 - mean) > arguments.reproduce:
+            misses.append(f"{clock} arrives at {pin} at {(early + late) / 2:.4f} ns, sign-off has {mean:.4f}")
+    worst = 0.0
+    for (port, side), value in signoff_outputs.items():
+        if port not in block:
+            misses.append(f"sign-off times port {port}, which the layout lacks")
+            continue
+        own = block[port][1 if side == "max" else 2]
+        worst = max(worst, abs(own - value))
+    if worst > arguments.reproduce:
+        misses.append(f"the block's output slacks differ from sign-off's by up to {worst * 1000:.1f} ps")
+    looser = [port for (port, side), value in signoff_inputs.items()
+              if port in block and block[port][1 if side == "max" else 2] > value + arguments.reproduce]
+    if looser:
+        misses.append(f"the block's slack at {len(looser)} inputs exceeds a sign-off path from them, first {looser[0]}")
+    report(f"  {corner}: block timing reproduces sign-off's {len(signoff_outputs)} output slacks within "
+           f"{worst * 1000:.1f} ps and its reference arrivals")
+
+    # WRAPPER AROUND THE VIEW
+    top = "venc_view_top"
+    wrapper = os.path.join(work, f"wrapper_{corner}.v")
+    wrapper_sdc = os.path.join(work, "wrapper_func.sdc")
+    write_wrapper(wrapper, top, arguments.cell, pins, buses)
+    write_wrapper_sdc(arguments.sdc, wrapper_sdc)
+    view_out = os.path.join(work, f"view_{corner}.tsv")
+    run_sta(arguments.view_sta, {
+        "VENC_CHECK_ROLE": "view", "VENC_CHECK_LIBS": " ".join(libraries[:1] + [view]), "VENC_CHECK_TOP": top,
+        "VENC_CHECK_WRAPPER": wrapper, "VENC_CHECK_SDC": wrapper_sdc, "VENC_CHECK_OUT": view_out,
+    }, os.path.join(work, f"view_{corner}.log"))
+    wrapped, _ = read_slacks(view_out)
+
+    # COMPARISON
+    # Outputs take sign-off's own slacks, inputs the block's timing above,
+    # because sign-off lists an input only where it starts an endpoint's worst path.
+    rows = []
+    skipped = []
+    for port in sorted(clocks):
+        if port not in block or port not in wrapped:
+            misses.append(f"port {port} is missing from the {'view' if port in block else 'block'}")
+            continue
+        direction = block[port][0]
+        pin, _ = references[clocks[port]]
+        early, late = arrivals[pin]
+        for side, index in (("max", 1), ("min", 2)):
+            if direction == "output":
+                reference = signoff_outputs.get((port, side), math.inf)
+                shift = late if side == "max" else -early
+            else:
+                reference = block[port][index]
+                shift = -late if side == "max" else early
+            value = wrapped[port][index] + shift
+            if math.isinf(reference) and math.isinf(value):
+                skipped.append(port)
+                continue
+            rows.append((port, side, reference, value))
+    out = os.path.join(work, f"compare_{corner}.tsv")
+    with open(out, "w") as handle:
+        handle.write("port\tcheck\tsign-off ns\tview ns\tdifference ps\n")
+        for port, side, reference, value in rows:
+            handle.write(f"{port}\t{'setup' if side == 'max' else 'hold'}\t{reference:.4f}\t{value:.4f}\t{(value - reference) * 1000:.1f}\n")
+
+    groups = {}
+    for port, side, reference, value in rows:
+        difference = value - reference
+        if math.isinf(reference) or math.isinf(value):
+            misses.append(f"port {port} {'setup' if side == 'max' else 'hold'} is timed in only one of block and view")
+            continue
+        key = (port.split("_")[0], side)
+        if key not in groups or abs(difference) > abs(groups[key][1]):
+            groups[key] = (port, difference, reference)
+        if abs(difference) > arguments.tolerance:
+            misses.append(f"port {port} {'setup' if side == 'max' else 'hold'} slack {value:.3f} ns "
+                          f"in the view, {reference:.3f} ns at sign-off")
+    report(f"  {corner}: {len(rows)} port checks compared, {len(set(skipped))} ports untimed in both "
+           f"(table {out})")
+    report(f"  {'interface':10} {'check':6} {'worst port':18} {'sign-off ns':>11} {'view - sign-off':>16}")
+    for (group, side), (port, difference, reference) in sorted(groups.items()):
+        report(f"  {group:10} {'setup' if side == 'max' else 'hold':6} {port:18} {reference:11.3f} "
+               f"{difference * 1000:13.1f} ps")
+    return misses
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--lef", required=True)
+    parser.add_argument("--def", dest="routed_def", required=True)
+    parser.add_argument("--outline", type=float, nargs=2, required=True, help="die width and height, um")
+    parser.add_argument("--supply-layer", required=True)
+    parser.add_argument("--obstruction-layers", nargs="+", required=True)
+    parser.add_argument("--liberty", action="append", required=True, help="CORNER=FILE")
+    parser.add_argument("--voltage", action="append", required=True, help="CORNER=VOLTS")
+    parser.add_argument("--libs", action="append", required=True, help="CORNER='FILES', cells first")
+    parser.add_argument("--signoff-corner", action="append", required=True, help="CORNER=NAME")
+    parser.add_argument("--lefs", nargs="+", required=True)
+    parser.add_argument("--signoff", required=True, help="output folder of the sign-off run")
+    parser.add_argument("--sdc", required=True)
+    parser.add_argument("--cell", required=True)
+    parser.add_argument("--block-sta", required=True)
+    parser.add_argument("--view-sta", required=True)
+    parser.add_argument("--work", required=True)
+    parser.add_argument("--tolerance", type=float, default=0.050, help="ns")
+    parser.add_argument("--reproduce", type=float, default=0.002, help="ns")
+    arguments = parser.parse_args()
+    for name in ("liberty", "voltage", "libs", "signoff_corner"):
+        setattr(arguments, name, dict(item.split("=", 1) for item in getattr(arguments, name)))
+    os.makedirs(arguments.work, exist_ok=True)
+
+    misses = {}
+
+    def report(line):
+        print(line, flush=True)
+
+    try:
+        die, def_pins = read_def(arguments.routed_def)
+    except ViewError as error:
+        print(f"FAIL views: {error}")
+        sys.exit(1)
+
+    try:
+        check_signoff_layout(arguments.signoff, arguments.routed_def, report)
+    except ViewError as error:
+        print(f"FAIL views: {error}")
+        sys.exit(1)
+
+    try:
+        misses["lef"] = check_lef(arguments, die, def_pins, report)
+    except ViewError as error:
+        misses["lef"] = [str(error)]
+
+    for corner, view in sorted(arguments.liberty.items(), reverse=True):
+        key = f"liberty {corner}"
+        try:
+            misses[key], pins, buses = check_liberty_ports(view, float(arguments.voltage[corner]), def_pins, report)
+            misses[key] += check_timing(arguments, corner, arguments.signoff_corner[corner], view, pins, buses, report,
+                                        arguments.work)
+        except (ViewError, KeyError) as error:
+            misses.setdefault(key, []).append(f"{type(error).__name__ if isinstance(error, KeyError) else ''}{error}")
+
+    failed = [name for name, found in misses.items() if found]
+    for name in failed:
+        for miss in misses[name][:10]:
+            print(f"  {name}: {miss}")
+        if len(misses[name]) > 10:
+            print(f"  {name}: {len(misses[name]) - 10} more")
+    if failed:
+        print(f"FAIL views: {', '.join(failed)}")
+        sys.exit(1)
+    print(f"PASS views: {', '.join(misses)}")
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,84 @@
+import argparse
+import re
+import sys
+
+
+def group_span(text, name):
+    match = re.search(r'\bpin\s*\(\s*"?' + re.escape(name) + r'"?\s*\)\s*\{', text)
+    if not match:
+        sys.exit(f"views_bad: no pin {name}")
+    depth = 0
+    for index in range(match.end() - 1, len(text)):
+        if text[index] == "{":
+            depth += 1
+        elif text[index] == "}":
+            depth -= 1
+            if depth == 0:
+                return match.start(), index + 1
+    sys.exit(f"views_bad: pin {name} is not closed")
+
+
+# LEF PIN MOVED ALONG ITS EDGE
+def move_pin(text, name, distance):
+    size = re.search(r"SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", text)
+    start = text.find(f"PIN {name}\n")
+    end = text.find(f"END {name}\n", start)
+    if not size or start < 0 or end < 0:
+        sys.exit(f"views_bad: no pin {name} in the LEF")
+    height = float(size.group(2))
+
+    def shifted(match):
+        x1, y1, x2, y2 = (float(value) for value in match.group(1, 2, 3, 4))
+        if y1 <= 0 or y2 >= height:
+            x1, x2 = x1 + distance, x2 + distance
+        else:
+            y1, y2 = y1 + distance, y2 + distance
+        return f"RECT  {x1:.3f} {y1:.3f} {x2:.3f} {y2:.3f} ;"
+
+    body = re.sub(r"RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;", shifted, text[start:end])
+    return text[:start] + body + text[end:]
+
+
+# LIBERTY PORT REMOVED
+def drop_port(text, name):
+    start, end = group_span(text, name)
+    return text[:start] + text[end:]
+
+
+# LIBERTY ARC DELAYED
+def shift_arc(text, name, delay):
+    start, end = group_span(text, name)
+
+    def later(match):
+        values = re.sub(r"-?\d+\.?\d*(?:e-?\d+)?", lambda number: f"{float(number.group(0)) + delay:.5f}", match.group(2))
+        return match.group(1) + values
+
+    body = re.sub(r"(cell_(?:rise|fall)\s*\(\w+\)\s*\{\s*values\s*\()([^;]*)", later, text[start:end])
+    if body == text[start:end]:
+        sys.exit(f"views_bad: pin {name} has no delay table")
+    return text[:start] + body + text[end:]
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("change", choices=["move-pin", "drop-port", "shift-arc"])
+    parser.add_argument("--pin", required=True)
+    parser.add_argument("--by", type=float, default=0.0, help="um for a pin, ns for an arc")
+    parser.add_argument("source")
+    parser.add_argument("target")
+    arguments = parser.parse_args()
+
+    with open(arguments.source) as handle:
+        text = handle.read()
+    if arguments.change == "move-pin":
+        text = move_pin(text, arguments.pin, arguments.by)
+    elif arguments.change == "drop-port":
+        text = drop_port(text, arguments.pin)
+    else:
+        text = shift_arc(text, arguments.pin, arguments.by)
+    with open(arguments.target, "w") as handle:
+        handle.write(text)
+
+
+if __name__ == "__main__":
+    main()
