@@ -1,89 +1,408 @@
 Integration notes
 =================
 
-``venc`` is delivered as one hard macro with its own supply grid up to
-TopMetal1. These notes give what chip integration needs beyond the port and
-register description. Figures come from the layout flow of the repository
-(``make final``, ``make views``) and are listed with their run in ``runs/``.
+``venc`` is delivered as one hard macro on IHP SG13G2 with its own supply grid
+up to TopMetal1. It holds eight SRAMs and about 40,000 cells, runs its core
+at 117.5 MHz on ``clk`` and its registers at 25 MHz on ``apb_pclk``, and is
+tested by full scan and through its SRAM test port. These notes give what
+chip integration needs beyond the interface description.
+
+Figures that come from a layout name their run. The current layout is that of
+run r10 (``runs/r10_signoff_pass.rst``), and every figure below is taken from
+it, from its sign-off output or from the views that ``make views`` writes
+from it. When the layout is redone, the tables marked with a run are the ones
+to replace.
 
 Outline and layers
 ------------------
 
-========================  ===============================================
-item                      value
-========================  ===============================================
-die                       2241.1 x 1723.7 um, width 1.3 times the height
-core                      10 um inside the die on every side
-routing layers            Metal2 to TopMetal1 for signals
-supply pins               vertical TopMetal1 straps, 4 um wide
-reserved for the chip     TopMetal2 and above, over the whole macro
-========================  ===============================================
+==========================  ================================================  =====
+item                        value                                             run
+==========================  ================================================  =====
+die                         2241.12 x 1723.68 um, origin at the lower left    r10
+core                        2220.96 x 1701.00 um, 10 um inside the die        r10
+signal routing              Metal2 to TopMetal1                               r10
+supply pins                 TopMetal1                                         r10
+obstructions in the LEF     Metal1 to TopMetal1 over the whole die            r10
+reserved for the chip       TopMetal2 and above
+==========================  ================================================  =====
 
-Every cell, macro and wire lies inside the die. The eight SRAMs sit in four
-rows of two, flush with the west and east core edges, so Metal1 to Metal4 are
-blocked over the rows. Chip wiring may cross the macro on TopMetal2 only.
+The eight SRAMs sit in four rows of two, flush with the west and east core
+edges, and block Metal1 to Metal4 over their rows. Every layer from Metal1 to
+TopMetal1 is used across the die, so the chip may cross the macro on
+TopMetal2 only. Note that the LEF obstructions cover the pin shapes too, so
+the chip's router must be allowed to reach a pin inside an obstruction from
+the die edge.
 
 Pins
 ----
 
-Pins sit on the edge next to the logic that uses them.
+Every signal pin sits on the die edge next to the logic that uses it. The
+table gives each group's edge, layers and span along the edge, measured at
+the pin centres from the lower-left corner of the die (x on the north and
+south edges, y on the west and east edges).
 
-===========  ===========================================================
-edge         ports
-===========  ===========================================================
-west         pixel port (``pix_*``), in the middle of the northern band
-east         compressed stream (``out_*``), in the middle of the southern band
-north        APB (``apb_*``) and mask port (``msk_*``), over the central spine
-south        SRAM test port (``tst_*``), scan, ``test_mode``, ``clk``, ``rst_n``
-===========  ===========================================================
+.. list-table:: Signal pins of run r10
+   :header-rows: 1
+   :widths: 10 38 8 18 26
 
-Each input drives one buffer next to its pin, and each output comes from one.
-Port budgets are those of the interface description, counted from the mean
-clock arrival at the port registers.
+   * - edge
+     - ports
+     - pins
+     - layers
+     - span (um)
+   * - west
+     - ``pix_*``
+     - 19
+     - Metal3, Metal5
+     - y 1108.38 to 1471.26
+   * - east
+     - ``out_*``
+     - 35
+     - Metal3, Metal5
+     - y 202.86 to 210.00
+   * - north
+     - ``apb_*``
+     - 83
+     - Metal2, Metal4
+     - x 794.88 to 1446.24
+   * - north
+     - ``msk_*``
+     - 35
+     - Metal2, Metal4
+     - x 1421.28 to 1429.44
+   * - south
+     - ``tst_*``
+     - 209
+     - Metal2, Metal4
+     - x 794.88 to 1289.76
+   * - south
+     - ``scan_in``, ``scan_out``, ``scan_en``, ``test_mode``
+     - 18
+     - Metal2, Metal4
+     - x 1028.16 to 1446.24
+   * - south
+     - ``clk`` (Metal2, x 1445.76), ``rst_n`` (Metal4, x 1446.24)
+     - 2
+     - Metal2, Metal4
+     - x 1445.76 to 1446.24
+
+By edge and layer the 401 signal pins are: west 17 on Metal3 and 2 on Metal5,
+east 18 on Metal3 and 17 on Metal5, north 59 on Metal2 and 59 on Metal4,
+south 175 on Metal2 and 54 on Metal4. ``make check-views`` prints this count
+from the LEF and holds every shape to the routed DEF.
+
+Each input drives one buffer, and each output comes from one. The buffers
+were placed near their logic, not at the pins, so some input nets are long
+and their wire is part of the pin capacitance in the timing views. The
+largest are ``pix_data[15]`` (0.261 pF at the slow corner), ``test_mode``
+(0.243 pF), ``scan_in[7]`` (0.213 pF) and ``msk_data[8]`` (0.124 pF), all
+from r10. The chip's drivers must be sized for them.
 
 Supply
 ------
 
-VDD and VSS come in on TopMetal1 straps at a pitch of 75.6 um, the two nets
-8 um apart. Metal5 straps over the SRAM rows join the macros' supply bars to
-them, and via stacks join them to the Metal1 rails of the standard cells.
+VDD and VSS come in on vertical TopMetal1 straps that are the block's supply
+pins. Metal5 straps over the SRAM rows join the macros' supply bars to them,
+and via stacks join them to the Metal1 rails of the standard cells.
 
-We assume that the chip runs horizontal TopMetal2 straps over the macro, one
-VDD and one VSS strap every 180 um, VDD at 45 um and VSS at 135 um above the
-die's lower edge and every 180 um after that. Static IR drop is judged with
-the supply fed only where those straps cross the block's pins
-(``signoff/venc_power_sources.toml``, written by ``scripts/power_sources.py``
-from the routed layout). A chip grid with a wider pitch raises the block's drop
-and must be checked again. The 3% limit of the specification applies to the
-block alone, so the chip's own drop down to TopMetal2 must be budgeted on top.
+.. list-table:: Supply pins of run r10
+   :header-rows: 1
+   :widths: 30 70
 
-Clocks and resets
------------------
+   * - item
+     - value
+   * - straps
+     - 30 VDD and 30 VSS, 4 um wide, from y 11.12 to 1712.56 um
+   * - pitch
+     - 75.6 um for each net, VSS 8 um west of VDD
+   * - first and last strap centre
+     - VSS x 30.08 and 2222.48 um, VDD x 38.08 and 2230.48 um
 
-- ``clk`` (117.5 MHz) and ``apb_pclk`` (25 MHz) are asynchronous. Every path
-  between them ends on a two-flop synchronizer or on a word qualified by one.
-- The clock tree of ``clk`` has an insertion delay of about 2.5 ns at the slow
-  corner, within the 2.7 ns limit. The timing views carry it, so the chip needs
-  no clock latency of its own for this block.
-- ``rst_n`` and ``apb_presetn`` are asynchronous. Their minimum lengths are in
-  the interface description.
+We assume that the chip runs horizontal TopMetal2 straps over the macro at a
+pitch of 180 um for each net, VDD at y = 45 + 180k um (k = 0 to 9) and VSS at
+y = 135 + 180k um (k = 0 to 8). Static IR drop is judged with the supply fed
+only where those straps cross the block's pins, 300 points for VDD and 270
+for VSS (``signoff/venc_power_sources.toml``, written by
+``scripts/power_sources.py`` from the routed layout). A chip grid with a
+wider pitch, or straps that miss the block's pins, raises the block's drop
+and must be judged again.
+
+The specification's 3% limit per rail is the block's share of the drop, from
+the crossings with TopMetal2 to the cells and SRAMs. The chip's own drop down
+to those crossings adds to it and must be budgeted by the chip.
+
+=====================================  ==========================  =====
+figure                                 value                       run
+=====================================  ==========================  =====
+static IR drop, worst rail             0.046% (0.55 mV)            r10
+limit, block's share                   3% per rail
+=====================================  ==========================  =====
+
+Clocks
+------
+
+``clk`` enters on the south edge and ``apb_pclk`` on the north edge (see
+Pins). The two clocks are asynchronous. Every path between them ends on a
+two-flop synchronizer or on a word qualified by one, and each is bounded to
+one ``clk`` period in the constraints.
+
+The port budgets below count from the mean clock arrival at the block's port
+registers. To use them as they stand, the chip's tree must treat the block's
+clock pin as a sink with that insertion delay, and balance the chip registers
+at the other end of every port against it. Any skew left between the two
+comes out of the budgets, which hold no allowance for it. The timing views
+carry the insertion delay as clock tree path arcs on ``clk`` and
+``apb_pclk``, and their port arcs already include the block's own tree.
+
+.. list-table:: Clock figures of run r10
+   :header-rows: 1
+   :widths: 44 14 14 28
+
+   * - figure
+     - slow
+     - fast
+     - source
+   * - ``clk`` mean arrival at the registers
+     - 2.128 ns
+     - 0.859 ns
+     - sign-off, r10
+   * - ``apb_pclk`` mean arrival at the registers
+     - 0.477 ns
+     - 0.198 ns
+     - sign-off, r10
+   * - ``clk`` latest arrival, SRAM clock pins included
+     - 2.348 ns
+     -
+     - insertion check, r09 (same layout)
+   * - ``clk`` clock tree path in the view, min and max
+     - 1.586, 2.216 ns
+     - 0.635, 0.893 ns
+     - views of r10, ideal input slew
+   * - ``apb_pclk`` clock tree path in the view, min and max
+     - 0.369, 0.394 ns
+     - 0.164, 0.173 ns
+     - views of r10, ideal input slew
+
+The slow corner is 1.08 V and 125 C, the fast corner 1.32 V and -40 C. The
+specification's limit on the insertion delay is 2.7 ns at the slow corner.
+The SRAM clock pins get an earlier clock than the flops, which is why the
+minimum clock tree path lies well below the mean.
+
+Port budgets
+------------
+
+Each budget is the external delay allowed at the port, in and out, against
+the mean clock arrival of its clock. Every minimum delay is 0. The
+constraints drive inputs with ``sg13g2_buf_4``, the clocks with
+``sg13g2_buf_8``, and load every output with 15 fF.
+
+==================================================  =========  =========  ============
+ports                                               clock      func       shift
+==================================================  =========  =========  ============
+``pix_*``                                           clk        3.4 ns     16 ns
+``msk_*``                                           clk        4.3 ns     16 ns
+``out_*``                                           clk        3.8 ns     16 ns
+``apb_*`` (data, control, ``apb_prdata``)           apb_pclk   16 ns      16 ns
+``tst_*``, ``scan_en``, ``scan_in/out[0]`` to [6]   clk        3.404 ns   16 ns
+``scan_in[7]``, ``scan_out[7]``                     apb_pclk   16 ns      16 ns
+==================================================  =========  =========  ============
+
+In shift mode both clocks run at 25 MHz, and every port takes 40% of that
+period. In functional mode the test and scan ports take 40% of the ``clk``
+period, and those of chain 7 40% of the ``apb_pclk`` period. ``rst_n`` and
+``apb_presetn`` have no budget. They are asynchronous, and their paths are
+bounded to one ``clk`` period (8.51 ns) from the pin without clock latency,
+with no hold check. ``test_mode`` is static in every mode, and ``scan_en`` is
+held at 0 in functional mode.
+
+Resets
+------
+
+``rst_n`` resets the core and ``apb_presetn`` the register file. Both are
+asserted asynchronously and released through a two-flop synchronizer on
+their own clock, which ``test_mode`` bypasses. What each reset does alone is
+in the Resets section of the interface description. The chip must hold them
+for at least:
+
+=================  ==========================================================
+reset              minimum length
+=================  ==========================================================
+``rst_n``          4 ``apb_pclk`` cycles
+``apb_presetn``    4 ``clk`` cycles and 2 ``apb_pclk`` cycles, whichever is longer
+=================  ==========================================================
+
+No port accepts a transfer while the logic behind it is in reset, and
+``clk`` may stop while ``rst_n`` is low.
 
 Test
 ----
 
-- Full scan: every flop is a scan flop, on eight chains. Chains 0 to 6 shift
-  on ``clk`` and chain 7 on ``apb_pclk``. ``scan_en`` and ``test_mode`` are
-  both 1 in shift mode, and both clocks then run at 25 MHz.
-- Chain lengths are 1,258 flops (chains 0 to 5), 1,255 (chain 6) and 153
-  (chain 7).
-- Every SRAM enable is held low while ``scan_en`` is 1. The SRAMs are tested
-  through the SRAM test port as the interface description says.
+Every flop is a scan flop, on eight chains that shift with ``scan_en`` and
+``test_mode`` both at 1 and both clocks at 25 MHz. No chain crosses a clock
+domain. Every SRAM enable is held low while ``scan_en`` is 1.
+
+.. list-table:: Scan chains of run r10
+   :header-rows: 1
+   :widths: 20 30 20 30
+
+   * - chain
+     - ports
+     - clock
+     - flops
+   * - 0 to 5
+     - ``scan_in[i]``, ``scan_out[i]``
+     - ``clk``
+     - 1,258 each
+   * - 6
+     - ``scan_in[6]``, ``scan_out[6]``
+     - ``clk``
+     - 1,255
+   * - 7
+     - ``scan_in[7]``, ``scan_out[7]``
+     - ``apb_pclk``
+     - 153
+
+The chains were traced in the routed netlist of r10 and shifted in a
+gate-level simulation of r09, whose layout is the same.
+
+The SRAMs are tested through the SRAM test port, whose cycles are given in
+the SRAM test port section of the interface description. In short, a test
+starts when ``tst_en`` rises, the encoder stops and the functional SRAM
+enables are blocked, and the first access can be presented in cycle 3. Read
+data appears on ``tst_dout`` four cycles after the access is presented. When
+``tst_en`` falls, the macros leave test mode within three cycles and the core
+comes out of reset 26 cycles later, as after ``rst_n``. Every pixel, mask word
+and stream word transferred from the start of the test to the end of the
+restart is lost. No access is performed while ``scan_en`` is high.
 
 Hand-off views
 --------------
 
-``make views`` writes into ``build/venc/views/``: the GDS, the LEF abstract,
-the netlist, timing views at the slow (1.08 V, 125 C) and fast (1.32 V,
--40 C) corners, SPEF for each corner and both constraint files (``func`` and
-``shift``). The timing views are written in one session per corner from the
-functional constraints without input drivers.
+``make views`` writes the views into ``build/venc/views/`` from the routed
+results that ``make final`` left (``6_final.odb``, ``.def``, ``.v`` and
+``.gds``). It never starts the flow, so a missing result fails it. Each
+timing view and each mode's constraints are written in a session of their
+own, because a session with both corners loaded gives the fast view the slow
+corner's delays.
+
+==========================  ===============================================================
+file                        content and how it is made
+==========================  ===============================================================
+``venc.gds``                the flow's final GDS, with the cells and SRAMs merged in
+``venc.lef``                abstract from the routed database: every pin with its layer
+                            and shapes, the supply pins on TopMetal1, obstructions over
+                            the die on every used layer
+``venc.v``                  the flow's routed netlist
+``venc_slow.spef``,         parasitics extracted from the routed DEF by OpenROAD with
+``venc_fast.spef``          the platform's rules, capacitance scaled by 1.12 and 0.88
+                            as in the sign-off parasitics
+``venc_slow.lib``,          timing views of functional mode, one cell ``venc``, written
+``venc_fast.lib``           from the SPEF of their corner and a copy of the functional
+                            constraints without the driver lines, since the model would
+                            count the clock port's driver into every arc
+``venc_func.sdc``,          each mode's constraints as the timer holds them on the routed
+``venc_shift.sdc``          block, with the port budgets tied to a register near the mean
+                            clock arrival, for flat timing with the netlist and SPEF
+==========================  ===============================================================
+
+The setup and hold arcs of the timing views already include the 5% on-chip
+variation of the constraints, and the clock-to-output arcs do not. At the
+chip, the block takes the chip's cell-delay derate like any cell and no check
+derate. The views describe functional mode only. Shift mode is timed from the
+netlist, the SPEF and ``venc_shift.sdc``.
+
+``make check-views`` checks the views as the chip will use them:
+
+- The LEF must have the die size of the routed DEF and the outline of the
+  specification within 0.05 um, every pin of the DEF with the same shapes,
+  layers, direction and use, each signal pin on exactly one die edge, the
+  supply pins on TopMetal1 alone, and obstructions on Metal1 to TopMetal1
+  and on no other layer.
+- Each Liberty file must load, hold every signal port of the layout with its
+  direction, and carry its corner's voltage.
+- Each Liberty cell is instantiated in a wrapper, the functional constraints
+  are applied at the wrapper's ports, and the worst setup and hold slack of
+  every port must agree with the block's own within 50 ps. The block's slacks
+  are those of the sign-off run on the same layout at the same corner
+  (``timing/func/CORNER/sta.tsv``). Sign-off lists an output's slack per port,
+  but an input only where it starts an endpoint's worst path, so the input
+  slacks are timed again on the routed layout with the sign-off parasitics.
+  That timing must first reproduce sign-off's output slacks and reference
+  arrivals within 2 ps. The wrapper times its ports against the clock edge,
+  and the reference register's arrival (late for setup, early for hold, as
+  sign-off times it) is added back before the comparison.
+
+The check needs the sign-off output of the same layout in
+``build/signoff/venc/`` and fails if that run judged another DEF. Each table
+of the comparison is left in ``build/venc/views-check/``.
+``make check-views-bad`` builds three bad views in a scratch folder (a LEF
+pin moved by 10 um, a Liberty port removed, a Liberty arc 100 ps late) and
+passes only when the check names each fault.
+
+.. list-table:: Views check on run r10, worst difference of view from sign-off
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - ports
+     - slow setup, hold
+     - fast setup, hold
+     - run
+   * - ``apb_*``
+     - -8.6, -6.9 ps
+     - -5.4, -4.8 ps
+     - r10
+   * - ``msk_*``
+     - -18.7, +15.6 ps
+     - -14.9, +11.8 ps
+     - r10
+   * - ``out_*``
+     - -12.0, -10.6 ps
+     - -6.6, -5.7 ps
+     - r10
+   * - ``pix_*``
+     - **-56.1**, **+50.1** ps
+     - -31.3, +24.1 ps
+     - r10
+   * - ``scan_*``
+     - -45.6, +38.1 ps
+     - -24.8, +20.8 ps
+     - r10
+   * - ``tst_*``
+     - -12.5, -11.2 ps
+     - -6.5, -5.8 ps
+     - r10
+
+A negative difference means that the view gives less slack than sign-off. The
+LEF check and the fast view pass. The slow view misses the 50 ps limit at
+``pix_data[15]`` alone, whose input net runs about 1.4 mm from its pin to its
+buffer (0.26 pF). The view lumps that net on the pin, so the chip's driver
+sees its whole capacitance where sign-off saw a resistive line. The view is
+56 ps pessimistic for setup there and 50 ps optimistic for hold.
+
+Power figures
+-------------
+
+=============================================================  =========================  =====
+figure                                                         value                      run
+=============================================================  =========================  =====
+standard-cell and SRAM power at idle, at 720p30 and at full    to be filled from the
+load                                                           power runs
+=============================================================  =========================  =====
+
+Open items
+----------
+
+- The block is not signed off. Sign-off passes on r10, but the project's own
+  idle-power check fails (21.3% of full load against 15%), and the layout
+  will be redone.
+- The slow timing view misses the views check at ``pix_data[15]`` by 6 ps
+  (``signoff/pending``). Input buffers placed at their pins would shorten
+  that net and the other long input nets listed under Pins.
+- The LEF obstructions cover the pins. A router that does not reach pins
+  inside an obstruction cannot connect the block.
+- The constraint files name the slow library in their driver lines and
+  reference registers inside the block, so they serve flat timing of the
+  netlist, not a chip-level SDC.
+- No timing view is written for shift mode or for the typical corner.
+- The power figures are pending.

@@ -50,7 +50,9 @@ equivalence checker), with OpenROAD-flow-scripts and the IHP SG13G2 PDK.
 | `make unit` | unit testbenches of every unit against the reference model |
 | `make bench` | the top-level testbench under sign-off |
 | `make final` | synthesis to GDS, with the layout picture |
-| `make views` | hand-off views: GDS, LEF, netlist, Liberty and SPEF at the slow and fast corners, both SDC files |
+| `make views` | hand-off views from the routed results: GDS, LEF, netlist, Liberty and SPEF at the slow and fast corners, both SDC files |
+| `make check-views` | the views as chip integration uses them: the LEF against the routed DEF and the outline, each Liberty file in a wrapper against the sign-off port slacks |
+| `make check-views-bad` | the views check on three bad views, each of which it must name |
 | `make signoff` | the layout, then the whole sign-off run |
 | `make check-own` | the project's own checks (scan shift, four-state reset, gating, insertion delay, utilization, power, multipliers) |
 
@@ -63,7 +65,8 @@ changes. Keep `build/` as a link to a folder outside the checkout.
   in `doc/spec/`
 - `doc/interface.rst`: ports, registers, resets and the SRAM test port
 - `doc/design_review.rst`: the plan's review findings and the tests that cover them
-- `doc/integration.rst`: outline, pins, supply, clocks and test for chip integration
+- `doc/integration.rst`: outline, pins, supply, clocks, port budgets, resets,
+  test and the hand-off views for chip integration
 - `runs/`: the run table (`runs/runs.csv`) and a record of each run that decided something
 
 ## Open items
@@ -72,6 +75,9 @@ changes. Keep `build/` as a link to a folder outside the checkout.
   but the clock tree up to the leaf gates and the few hundred flops that stay
   on the free clock still switch. The fix needs fewer, earlier gates on the
   idle paths, inside the 2.7 ns insertion limit.
+- The slow-corner timing view differs from sign-off by 56 ps at
+  `pix_data[15]` (50 ps allowed), because that input runs about 1.4 mm to its
+  buffer and the view lumps the net on the pin (`doc/integration.rst`).
 - The 7-lane transform is refused at elaboration, because it would need more
   buffering than the lane it saves. The 8-lane build is delivered.
 - The rate controller decides two stripes late, which a second plan review
