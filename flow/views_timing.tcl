@@ -17,5 +17,5 @@ set_propagated_clock [all_clocks]
 read_spef $stem.spef
 
 # TIMING VIEW
-write_timing_model -corner $corner -library_name $::env(DESIGN_NAME)_$corner $stem.lib
+write_timing_model -scene $corner -library_name $::env(DESIGN_NAME)_$corner $stem.lib
 report_checks -path_delay min_max -group_path_count 1 > $::env(VENC_VIEWS)/work/checks_$corner.rpt
