@@ -243,30 +243,20 @@ def read_liberty(path):
 
     pins = {}
     buses = {}
-    groups = re.finditer(r'(\bbus|\bpin)\s*\(\s*"?([\w\[\]]+)"?\s*\)\s*\{', text)
-    current_bus = None
-    bus_end = -1
-    for group in groups:
-        kind, name = group.group(1), group.group(2)
-        if group.start() > bus_end:
-            current_bus = None
-        body_start = group.end()
+    for group in re.finditer(r'(\bbus|\bpin)\s*\(\s*"?([\w\[\]]+)"?\s*\)\s*\{', text):
+        kind, name = group.groups()
+        body = text[group.end():matching_brace(text, group.end() - 1)]
+        direction = re.search(r"direction\s*:\s*(\w+)", body)
+        direction = direction.group(1) if direction else None
         if kind == "bus":
-            bus_end = matching_brace(text, body_start - 1)
-            body = text[body_start:bus_end]
             bus_type = re.search(r"bus_type\s*:\s*\"?(\w+)", body)
-            direction = re.search(r"direction\s*:\s*(\w+)", body)
             if not bus_type or bus_type.group(1) not in widths:
                 raise ViewError(f"{path}: bus {name} has no known bus type")
             buses[name] = widths[bus_type.group(1)]
-            current_bus = (name, direction.group(1) if direction else None)
-            for bit in bit_range(*widths[bus_type.group(1)]):
-                pins[f"{name}[{bit}]"] = current_bus[1]
-            continue
-        body = text[body_start:matching_brace(text, body_start - 1)]
-        direction = re.search(r"direction\s*:\s*(\w+)", body)
-        if direction:
-            pins[name] = direction.group(1)
+            for bit in bit_range(*buses[name]):
+                pins[f"{name}[{bit}]"] = direction
+        elif direction:
+            pins[name] = direction
     return pins, buses, float(voltage.group(1)) if voltage else None
 
 
