@@ -20,7 +20,7 @@ Outline and layers
 item                        value                                             run
 ==========================  ================================================  =====
 die                         2241.12 x 1723.68 um, origin at the lower left    r10
-core                        2220.96 x 1701.00 um, 10 um inside the die        r10
+core                        2220.96 x 1701.00 um, at least 10 um inside       r10
 signal routing              Metal2 to TopMetal1                               r10
 supply pins                 TopMetal1                                         r10
 obstructions in the LEF     Metal1 to TopMetal1 over the whole die            r10
@@ -37,10 +37,10 @@ the die edge.
 Pins
 ----
 
-Every signal pin sits on the die edge next to the logic that uses it. The
-table gives each group's edge, layers and span along the edge, measured at
-the pin centres from the lower-left corner of the die (x on the north and
-south edges, y on the west and east edges).
+Every signal pin sits on the die edge of its interface, as the plan placed
+them. The table gives each group's edge, layers and span along the edge,
+measured at the pin centres from the lower-left corner of the die (x on the
+north and south edges, y on the west and east edges).
 
 .. list-table:: Signal pins of run r10
    :header-rows: 1
@@ -186,8 +186,9 @@ carry the insertion delay as clock tree path arcs on ``clk`` and
 
 The slow corner is 1.08 V and 125 C, the fast corner 1.32 V and -40 C. The
 specification's limit on the insertion delay is 2.7 ns at the slow corner.
-The SRAM clock pins get an earlier clock than the flops, which is why the
-minimum clock tree path lies well below the mean.
+The clock tree path arcs span the earliest and the latest clock pin in the
+block, without the on-chip variation, and the SRAM clock pins are clocked
+earlier than the flops around them.
 
 Port budgets
 ------------
@@ -197,16 +198,16 @@ the mean clock arrival of its clock. Every minimum delay is 0. The
 constraints drive inputs with ``sg13g2_buf_4``, the clocks with
 ``sg13g2_buf_8``, and load every output with 15 fF.
 
-==================================================  =========  =========  ============
-ports                                               clock      func       shift
-==================================================  =========  =========  ============
-``pix_*``                                           clk        3.4 ns     16 ns
-``msk_*``                                           clk        4.3 ns     16 ns
-``out_*``                                           clk        3.8 ns     16 ns
-``apb_*`` (data, control, ``apb_prdata``)           apb_pclk   16 ns      16 ns
-``tst_*``, ``scan_en``, ``scan_in/out[0]`` to [6]   clk        3.404 ns   16 ns
-``scan_in[7]``, ``scan_out[7]``                     apb_pclk   16 ns      16 ns
-==================================================  =========  =========  ============
+==============================================================  =========  =========  =======
+ports                                                           clock      func       shift
+==============================================================  =========  =========  =======
+``pix_*``                                                       clk        3.4 ns     16 ns
+``msk_*``                                                       clk        4.3 ns     16 ns
+``out_*``                                                       clk        3.8 ns     16 ns
+``apb_*`` but the clock and the reset                           apb_pclk   16 ns      16 ns
+``tst_*``, ``scan_en``, ``scan_in[6:0]``, ``scan_out[6:0]``     clk        3.404 ns   16 ns
+``scan_in[7]``, ``scan_out[7]``                                 apb_pclk   16 ns      16 ns
+==============================================================  =========  =========  =======
 
 In shift mode both clocks run at 25 MHz, and every port takes 40% of that
 period. In functional mode the test and scan ports take 40% of the ``clk``
