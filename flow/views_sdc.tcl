@@ -8,7 +8,7 @@ set mode $::env(VENC_VIEW_MODE)
 
 # The mode's constraints as the timer holds them after the clock tree, with
 # each port budget tied to the register nearest the mean clock arrival at both
-# corners, so that the written file needs no helper of its own.
+# corners, so that the written file reads in any timer on its own.
 unset -nocomplain ::env(VENC_SCAN_FREE)
 set ::clock_tree_built 1
 read_sdc $::env(VENC_VIEW_SDC)

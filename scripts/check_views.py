@@ -317,15 +317,15 @@ def write_wrapper(path, top, cell, pins, buses):
 
 def write_wrapper_sdc(source, path):
     kept = []
-    helpers = 0
+    budget_sources = 0
     with open(source) as handle:
         for line in handle:
             if re.match(r"\s*source\s+\S*sdc\.tcl", line):
-                helpers += 1
+                budget_sources += 1
                 continue
             kept.append(line)
-    if not helpers:
-        raise ViewError(f"{source} sources no port budget helper")
+    if not budget_sources:
+        raise ViewError(f"{source} sources no file of port budget procedures")
     with open(path, "w") as handle:
         handle.writelines(kept)
 
