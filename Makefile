@@ -1,12 +1,13 @@
 include tools/tools.mk
 
-.PHONY: all synth floorplan place cts route final views ci-flow flow-check check-cases equivalence image clean FORCE \
+.PHONY: all synth floorplan place cts route final views check-views check-views-bad ci-flow flow-check check-cases equivalence image clean FORCE \
         unit bench ci signoff lanes equivalence-netlists
 all: final
 
 # SETTINGS
 TOP := venc
 THREADS := 8
+VIEW_THREADS := 4
 BUILD := build/$(TOP)
 SYNTH_DIR := $(BUILD)/synth
 STAMPS := $(BUILD)/stamps
@@ -144,17 +145,121 @@ $(BUILD)/venc_layout.png: $(RESULTS)/6_final.gds
 	  openroad -no_splash -exit flow/layout_image.tcl > $(BUILD)/venc_layout.log 2>&1
 
 # HAND-OFF VIEWS
+# The views are written from the routed results that make final left, and
+# never start the flow. Each timing view and each mode's constraints come from
+# a session of their own, so that no corner's delays leak into another's.
+# The parasitics are extracted by OpenROAD from the routed DEF, because the
+# router's own extraction leaves out the via resistance.
 VIEWS := $(BUILD)/views
+VIEW_WORK := $(VIEWS)/work
+VIEW_DB := $(RESULTS)/6_final.odb
+VIEW_DEF := $(RESULTS)/6_final.def
+VIEW_CORNERS := slow fast
+VIEW_MODES := func shift
+VIEW_FILES := $(addprefix $(VIEWS)/$(TOP),.gds .lef .v $(foreach mode,$(VIEW_MODES),_$(mode).sdc) \
+                $(foreach corner,$(VIEW_CORNERS),_$(corner).lib _$(corner).spef))
+OPENROAD := openroad
 
-views: $(RESULTS)/6_final.gds
-	mkdir -p $(VIEWS)
-	cp $(RESULTS)/6_final.gds $(VIEWS)/$(TOP).gds
-	cp $(RESULTS)/6_final.v $(VIEWS)/$(TOP).v
-	cp $(SDC_FUNC) $(SDC_SHIFT) $(VIEWS)/
-	for corner in slow fast; do \
-	  $(ORFS) run CORNERS=$$corner RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_$$corner \
-	    VENC_VIEWS=$(abspath $(VIEWS)) VENC_SDC=$(abspath $(SDC_FUNC)) || exit 1; \
-	done
+# Wire capacitance against the nominal extraction, as in the sign-off parasitics
+VIEW_CAP_SCALE_slow := 1.12
+VIEW_CAP_SCALE_fast := 0.88
+
+VIEW_RUN = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/$(1).tcl RUN_LOG_NAME_STEM=views_$(2) NUM_CORES=$(VIEW_THREADS) \
+  VENC_VIEWS=$(abspath $(VIEWS)) VENC_VIEW_DB=$(abspath $(VIEW_DB)) $(3) > $(VIEW_WORK)/$(2).log 2>&1 || \
+  { grep -E 'Error|ERROR' $(VIEW_WORK)/$(2).log | tail -5; echo "views: see $(VIEW_WORK)/$(2).log"; exit 1; }
+
+views: $(VIEW_FILES)
+
+$(VIEW_DB) $(VIEW_DEF) $(RESULTS)/6_final.v:
+	@echo "views: $@ is missing, make final builds the routed layout"; exit 1
+
+$(VIEW_WORK):
+	mkdir -p $@
+
+$(VIEWS)/$(TOP).gds: $(VIEW_DB) | $(VIEW_WORK)
+	cp $(RESULTS)/6_final.gds $@
+
+$(VIEWS)/$(TOP).v: $(RESULTS)/6_final.v | $(VIEW_WORK)
+	cp $< $@
+
+$(VIEWS)/$(TOP).lef: $(VIEW_DB) flow/views_abstract.tcl | $(VIEW_WORK)
+	VENC_VIEW_DB=$(VIEW_DB) VENC_VIEWS=$(VIEWS) DESIGN_NAME=$(TOP) $(PNR) -threads $(VIEW_THREADS) \
+	  flow/views_abstract.tcl > $(VIEW_WORK)/abstract.log 2>&1 || { tail -5 $(VIEW_WORK)/abstract.log; exit 1; }
+
+$(VIEWS)/$(TOP)_%.spef: $(VIEW_DEF) flow/views_parasitics.tcl | $(VIEW_WORK)
+	$(call VIEW_RUN,views_parasitics,parasitics_$*,CORNERS=$* OPENROAD_EXE=$(shell command -v $(OPENROAD)) \
+	  VENC_VIEW_DEF=$(abspath $(VIEW_DEF)) VENC_VIEW_CAP_SCALE=$(VIEW_CAP_SCALE_$*))
+
+# Functional constraints without driver lines, for the timing views, because
+# the model would count the clock port's driver into every arc.
+$(VIEW_WORK)/func_no_drivers.sdc: $(SDC_FUNC) | $(VIEW_WORK)
+	grep -v '^[[:space:]]*set_driving_cell' $< > $@
+	@! grep -n set_driving_cell $@ || { echo "views: a driver line of $< is left in $@"; exit 1; }
+
+$(VIEWS)/$(TOP)_%.lib: $(VIEWS)/$(TOP)_%.spef $(VIEW_DB) $(VIEW_WORK)/func_no_drivers.sdc flow/views_timing.tcl
+	$(call VIEW_RUN,views_timing,timing_$*,CORNERS=$* VENC_VIEW_SDC=$(abspath $(VIEW_WORK)/func_no_drivers.sdc))
+
+$(VIEWS)/$(TOP)_%.sdc: $(VIEW_DB) constraints/$(TOP)_%.sdc flow/views_sdc.tcl \
+                     $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(TOP)_$(corner).spef)
+	$(call VIEW_RUN,views_sdc,sdc_$*,VENC_VIEW_MODE=$* VENC_VIEW_SDC=$(abspath constraints/$(TOP)_$*.sdc))
+
+# VIEW CHECK
+# The abstract is held to the routed DEF and the outline, and each timing view
+# is timed in a wrapper against the port slacks of the sign-off run on the
+# same layout. The block's own timing runs in OpenROAD, which reads the port
+# budgets' reference pins as sign-off does.
+CHECK_VIEWS_INPUTS = $(VIEW_FILES)
+CHECK_VIEWS_LEF = $(VIEWS)/$(TOP).lef
+CHECK_VIEWS_LIB_slow = $(VIEWS)/$(TOP)_slow.lib
+CHECK_VIEWS_LIB_fast = $(VIEWS)/$(TOP)_fast.lib
+CHECK_VIEWS_SIGNOFF = build/signoff/$(TOP)
+CHECK_VIEWS_WORK = $(BUILD)/views-check
+CHECK_VIEWS_OUTLINE = 2241.1 1723.7
+CHECK_VIEWS_TOLERANCE = 0.050
+
+CHECK_VIEWS_CORNER_slow = slow_1p08V_125C
+CHECK_VIEWS_CORNER_fast = fast_1p32V_m40C
+CHECK_VIEWS_VOLTAGE_slow = 1.08
+CHECK_VIEWS_VOLTAGE_fast = 1.32
+CHECK_VIEWS_LIBS_slow = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(foreach macro,$(SRAM_1P) $(SRAM_2P),$(SRAM_DIR)/lib/$(macro)_slow_1p08V_125C.lib)
+CHECK_VIEWS_LIBS_fast = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  $(foreach macro,$(SRAM_1P) $(SRAM_2P),$(SRAM_DIR)/lib/$(macro)_fast_1p32V_m55C.lib)
+
+check-views: $(CHECK_VIEWS_INPUTS)
+	@python3 scripts/check_views.py --lef $(CHECK_VIEWS_LEF) --def $(RESULTS)/6_final.def \
+	  --outline $(CHECK_VIEWS_OUTLINE) --supply-layer TopMetal1 \
+	  --obstruction-layers Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 \
+	  $(foreach corner,$(VIEW_CORNERS),--liberty $(corner)=$(CHECK_VIEWS_LIB_$(corner)) \
+	    --voltage $(corner)=$(CHECK_VIEWS_VOLTAGE_$(corner)) --signoff-corner $(corner)=$(CHECK_VIEWS_CORNER_$(corner)) \
+	    --libs $(corner)='$(CHECK_VIEWS_LIBS_$(corner))') \
+	  --lefs $(VENC_TECH_LEF) $(VENC_CELL_LEFS) $(VENC_MACRO_LEFS) --signoff $(CHECK_VIEWS_SIGNOFF) \
+	  --sdc $(SDC_FUNC) --cell $(TOP) --block-sta '$(OPENROAD) -no_splash -no_init -threads $(VIEW_THREADS) -exit' \
+	  --view-sta '$(PNR) -threads $(VIEW_THREADS)' --work $(CHECK_VIEWS_WORK) --tolerance $(CHECK_VIEWS_TOLERANCE)
+
+# FAILING VIEWS
+# Each bad view is made in a scratch folder from a good one, and its case
+# passes only when the check names the fault that was put in.
+VIEWS_BAD = $(BUILD)/views-bad
+CHECK_VIEWS_BAD = $(MAKE) --no-print-directory CHECK_VIEWS_INPUTS= CHECK_VIEWS_WORK=$(VIEWS_BAD)/check
+
+define views_fail
+	@echo "check-views with $(1):"
+	@if $(CHECK_VIEWS_BAD) $(2) check-views > $(VIEWS_BAD)/$(3).log 2>&1; then \
+	  cat $(VIEWS_BAD)/$(3).log; echo "check-views passed $(1)"; exit 1; fi
+	@grep -E '^  (lef|liberty)|^FAIL' $(VIEWS_BAD)/$(3).log
+	@grep -q '$(4)' $(VIEWS_BAD)/$(3).log || { echo "check-views stopped without naming $(1)"; exit 1; }
+	@echo "check-views failed as it must"
+endef
+
+check-views-bad: $(VIEW_FILES)
+	@rm -rf $(VIEWS_BAD) && mkdir -p $(VIEWS_BAD)
+	@python3 scripts/views_bad.py move-pin --pin out_valid --by 10 $(VIEWS)/$(TOP).lef $(VIEWS_BAD)/moved_pin.lef
+	@python3 scripts/views_bad.py drop-port --pin msk_ready $(VIEWS)/$(TOP)_slow.lib $(VIEWS_BAD)/dropped_port.lib
+	@python3 scripts/views_bad.py shift-arc --pin pix_ready --by 0.1 $(VIEWS)/$(TOP)_fast.lib $(VIEWS_BAD)/shifted_arc.lib
+	$(call views_fail,a LEF pin moved by 10 um,CHECK_VIEWS_LEF=$(VIEWS_BAD)/moved_pin.lef,moved_pin,lef: pin out_valid: shapes differ)
+	$(call views_fail,a Liberty port removed,CHECK_VIEWS_LIB_slow=$(VIEWS_BAD)/dropped_port.lib,dropped_port,liberty slow: port msk_ready is missing)
+	$(call views_fail,a Liberty arc 100 ps late,CHECK_VIEWS_LIB_fast=$(VIEWS_BAD)/shifted_arc.lib,shifted_arc,liberty fast: port pix_ready setup)
 
 # CI FLOW
 # Through placement, then the flow's own gates, the equivalence check of the
