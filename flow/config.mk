@@ -81,7 +81,10 @@ export CTS_ARGS = -sink_clustering_size $(CTS_CLUSTER_SIZE) -sink_clustering_max
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(VENC_ROOT)/flow/post_cts.tcl
 export HOLD_SLACK_MARGIN = 0.1
-export SETUP_SLACK_MARGIN = 0.05
+# Repair aims at 0.5 ns of setup slack, because the reset tree from the core
+# synchronizer to every flop otherwise stays a chain of slew buffers across the
+# die, with only 0.07 ns of slack at sign-off.
+export SETUP_SLACK_MARGIN = 0.5
 
 # ROUTING
 export MIN_ROUTING_LAYER = Metal2
