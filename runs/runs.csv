@@ -10,3 +10,5 @@ r08,signoff,38406,8636,95.7,0.603,0.0,0.038,,6952,987850,first whole sign-off on
 r09,signoff,39923,8956,95.9,1.102,0.0,0.052,,0,1019776,whole sign-off: 27 checks pass, coverage with the older bench fails; idle power 21.3% of full load
 r10,signoff,39923,8956,95.9,1.102,0.0,0.052,,0,1019776,whole sign-off PASS on the main line; project power check still fails at idle (21.3%)
 r11,power,39923,8956,95.9,1.102,0.0,0.052,,0,1019776,power breakdown of the r10 layout: idle 3.810 mW of which clk trunk above the gates 2.330 and free-clock flops 0.628 and first gates 0.421; nothing below a gate switches
+r12,gds,38857,8973,98.3,0.574,0.0,0.073,,,,root gates in a bank at the centre of the spine with strong drivers and a strong trunk root; insertion 2.566 ns; idle 4.4% of full load (r12c)
+r13,gds,38857,8973,98.3,0.860,0.0,0.061,0,,,port buffers beside their pins; timing repair to a 0.5 ns setup margin rebuffers the reset chain
