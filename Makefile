@@ -333,9 +333,12 @@ ci:
 	$(MAKE) check-cases
 
 # The sign-off command and the project checks judge the same layout, and the
-# target fails when either fails.
+# target fails when either fails. SIGNOFF_FLAGS passes options to the command,
+# such as --record for a run whose figures are to be kept.
+SIGNOFF_FLAGS ?=
+
 signoff: final
-	@status=0; signoff run $(SIGNOFF_CONFIG) -j $(THREADS) || status=1; \
+	@status=0; signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	  $(MAKE) --no-print-directory check-own || status=1; \
 	  if [ $$status -eq 0 ]; then echo "signoff: the sign-off command and every project check pass"; \
 	  else echo "signoff: FAIL, see the sign-off report and the project checks above"; fi; exit $$status
