@@ -56,6 +56,26 @@ valid and ready are 1. The source must hold valid and data stable until the
 transfer. Scan chains 0 to 6 are on ``clk`` and chain 7 is on ``apb_pclk``; in
 functional mode ``scan_out`` is 0.
 
+Mask and pixel timing
+---------------------
+
+The mask of a frame arrives as three words per stripe, in stripe order, and
+the pixels in raster order. The intake holds the masks of up to three stripes
+that the line store has not yet taken. It needs each stripe's mask while the
+stripe's pixels arrive, to measure the activity of each path, so:
+
+* mask word ``w`` (0 to 2) of stripe k must be transferred before the pixel
+  at line 0, column ``512w`` of stripe k (the first pixel of MB ``32w``);
+* a pixel whose mask word is late is held in the intake, and ``pix_ready``
+  falls once the skid register is full, until the word arrives.
+
+A source that sends each stripe's mask at any time between the first pixel of
+the stripe before it and the stripe's own first pixel always finds room for it
+in the intake and never has a pixel held for it. The mask port itself refuses words only while three stripe masks are
+waiting, and the line store takes a stripe's mask at the stripe's first read,
+at the start of its line 7 at full load. The rule of ``msk_sof`` and
+``pix_sof`` in the specification, section Mask input, still holds.
+
 Registers
 ---------
 
@@ -73,8 +93,10 @@ offset   name             access  reset        fields
 0x008    RATE_BASE        RW      0x00002000   ``[1:0]`` NEAR_BASE, ``[15:8]`` SCALE_BASE,
                                                ``[16]`` FORCE_NEAR, ``[17]`` FORCE_SCALE
 0x00C    RATE_DRAIN       RW      55555        ``[19:0]`` bits drained per stripe
-0x010    RATE_LEVEL       RW      16384        ``[19:0]`` bits per rate level
+0x010    (RATE_LEVEL)     RO      0            withdrawn, reads 0, writes ignored
 0x014    RATE_STEP        RW      16           ``[7:0]`` SCALE_STEP
+0x018    RATE_TARGET      RW      14912        ``[19:0]`` bound on the estimated RBUF
+                                               level in bits
 0x020    STATUS           RW1C    0            ``[0]`` SOF_ERROR, ``[1]`` BUSY,
                                                ``[2]`` CFG_PENDING
 0x024    FRAME_COUNT      RO      0            ``[15:0]`` frames done, wrapping
@@ -84,7 +106,21 @@ offset   name             access  reset        fields
 
 Bits not listed read 0 and ignore writes. The rate fields are used as the
 rate control section of the specification describes, including its rules for
-a scale or a rate level of 0.
+a scale of 0 and for RATE_TARGET.
+
+RATE_LEVEL set the step between the levels of the earlier rule, which decided
+each stripe from the bit count of the stripe two before. The rule now decides
+each stripe from the RBUF level and the stripe's own estimated bits, and has
+no such step. The address stays decoded so that software which still writes
+it gets no error: it reads 0 and a write has no effect. The configuration
+copy in the core carries RATE_TARGET in its place.
+
+STALL_COUNT counts every ``clk`` cycle in which ``pix_valid`` is 1 and
+``pix_ready`` is 0 outside reset. The pixel port refuses pixels when the line
+store's writer is held, which happens when the reads have used up their line
+of lead under the rate buffer's hold, and when a mask word is late. Beyond the
+operating limit of the specification's rate control section the counter
+therefore grows by the time that the excess bits take on the link.
 
 =============  ===========================================================
 STATUS bit     meaning
@@ -101,23 +137,23 @@ CFG_PENDING    a configuration write has not yet reached the core
 =====================================================================  =======  ==========================
 access                                                                 PSLVERR  effect
 =====================================================================  =======  ==========================
-read of 0x000 to 0x014                                                 0        register value
-write to 0x004 to 0x014                                                0        register written
+read of 0x000 to 0x018                                                 0        register value
+write to 0x004 to 0x00C, 0x014 or 0x018                                0        register written
 write to FRAME with FRAME_STRIPES 0 or above 90                        1        register unchanged
-write to ID, FRAME_COUNT, STRIPE_BITS or STALL_COUNT                   0        none
+write to ID, 0x010, FRAME_COUNT, STRIPE_BITS or STALL_COUNT            0        none
 read of 0x020 to 0x02C, write to STATUS                                0        as above
 any access to 0x020 to 0x02C while the core is in reset (see Resets)   1        none, read data 0
 any other address, including ``PADDR[1:0]`` not 0                      1        none, read data 0
 =====================================================================  =======  ==========================
 
-Accesses to 0x000 to 0x014 and to unmapped addresses have one wait state. A
+Accesses to 0x000 to 0x018 and to unmapped addresses have one wait state. A
 configuration write has more while the previous configuration write is still
 being sent to the core (at most 8 at the nominal clocks). Accesses to 0x020 to
 0x02C have 5 wait states at the nominal clocks, and more right after another
 core-side access. A master must accept any number of wait states.
 
 **Configuration in the core.** The core uses a copy of the five configuration
-registers. Every write updates the copy as a whole set, so the core never sees
+registers FRAME, RATE_BASE, RATE_DRAIN, RATE_STEP and RATE_TARGET. Every write updates the copy as a whole set, so the core never sees
 a mix of two writes. The copy shows a write at most 4 ``apb_pclk`` cycles
 plus 12 ``clk`` cycles after the write's PREADY. Writes reach the copy in
 the order in which they were made, and consecutive writes can arrive as one
@@ -236,8 +272,9 @@ e+26               core out of reset, as after ``rst_n``
 
 **Encoder during the test.** The frame in flight is lost, and the core starts
 clean after the exit, waiting for ``msk_sof`` and ``pix_sof`` as after
-``rst_n``. From cycle 2 the encoder holds. ``pix_ready`` falls with the hold,
-``msk_ready`` can stay high until the mask buffer is full, and ``out_valid``
+``rst_n``. The encoder holds from the first slot boundary after cycle 1.
+``pix_ready`` can stay high until the line of lead is used up, ``msk_ready``
+can stay high until the mask buffer is full, and ``out_valid``
 can stay high with words that belong to no frame. The sources and the sink
 must treat every pixel, mask word and stream word transferred between cycle 0
 of the entry and the end of the restart as lost. Registers stay accessible

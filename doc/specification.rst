@@ -82,8 +82,11 @@ word        bits          content
 0           ``[15:14]``   NEAR of the stripe
 0           ``[13:8]``    zero
 0           ``[7:0]``     quantizer scale of the stripe
-1 to 3      ``[31:0]``    the stripe's three mask words as received, with bits
-                          16 to 31 of word 3 set to zero
+1, 2        ``[31:0]``    the stripe's first two mask words as received
+3           ``[31:26]``   zero
+3           ``[25:16]``   RBUF level F of the stripe's decision, in 64-bit
+                          words (rate control section)
+3           ``[15:0]``    bits 0 to 15 of the stripe's third mask word
 ==========  ============  =====================================================
 
 MB codes
@@ -103,11 +106,18 @@ Stripe settings
 ---------------
 
 Each stripe has a NEAR (0 to 3) and a quantizer scale (1 to 255), which
-together form its stripe tag. Stripes 0 and 1 of a frame use the base values
-of the rate registers. The tag of stripe ``k+1`` (``k`` at least 1) is decided
-from the bit count at the end of stripe ``k-1``, so the decision never waits for
-codes still in flight. The rule is in the rate control section. APB can force
-either value for every stripe.
+together form its stripe tag. The rate controller decides the tag of every
+stripe at the stripe's first read from two inputs: the fill level of the rate
+buffer at that moment, and an estimate of the stripe's own bits made from the
+activity of its lines 0 to 6. The rule is in the rate control section. APB
+can force either value for every stripe.
+
+The decision depends on when the stream port takes words, so the stream is
+not a function of the video and the registers alone. The header of each
+stripe carries its NEAR, its scale and the level used, and the rest of the
+stripe follows from these bit-exactly. The reference model takes the three
+values from the header, and the rule itself is checked separately against
+the level in the header.
 
 Both coding paths take the tag from the data of the stripe. A path switches to
 the new NEAR or scale with the first sample of the stripe that enters it.
@@ -146,21 +156,28 @@ reset.
 Lock step
 ~~~~~~~~~
 
-``advance`` is the inverted output of one register, the hold. The hold is set
-by the rate buffer's almost-full level, by the code FIFO's high level and by
-the SRAM test entry. While ``advance`` is 0 every lock-step register keeps its
-value: the slot counter, the line-store writer, both read streams and every
-stage of both coding paths up to the code FIFO. The code FIFO, the packer and
-the rate buffer keep running. No ready signal passes combinationally through a
-unit.
+``advance`` is the inverted output of one register, the hold. The hold is
+raised by the rate buffer's almost-full level, by the code FIFO's high level
+and by the SRAM test entry, and it is loaded only in the last cycle of a slot
+(phase 7), so ``advance`` changes only between slots. While ``advance`` is 0
+the read side of the line store (sequencer, both read streams and their
+captures) and every stage of both coding paths up to the code FIFO keep
+their values. The slot phase counter, the line-store writer and the intake
+keep running, so the input goes on into the line of lead that the reads hold
+over the writer. The code FIFO, the packer and the rate buffer keep running.
+No ready signal passes combinationally through a unit.
+
+A hold of whole slots moves every read by a multiple of 8 cycles, so each read
+keeps its phase and never meets the writer's phase in a bank.
 
 Slots and schedule
 ~~~~~~~~~~~~~~~~~~
 
-The line store works in slots of 8 advance cycles. The sequencer schedules
-whole MBs, 32 consecutive slots each, in MB order. When the next MB's data or
-mask is not yet in the line store, the sequencer inserts one empty slot and
-tries again. Below 8 transform lanes a transform MB is given more than 32
+The line store works in slots of 8 cycles. The sequencer schedules whole
+MBs, 32 consecutive slots each, in MB order, in slots with ``advance`` at 1.
+When the next MB's data or mask is not yet in the line store, when the read
+would run more than one line ahead of the writer, or when the stripe's
+decision is not ready, the sequencer inserts one empty slot and tries again. Below 8 transform lanes a transform MB is given more than 32
 slots, the extra ones empty, so that the transform never holds the schedule. The transform stream reads
 one word per slot of a transform MB. The predictive stream replays the same
 schedule delayed by ``PRED_LAG`` cycles and reads one word per slot of a

@@ -105,7 +105,10 @@ fallen. At the nominal clocks a core-side access has 5 wait states.
 
 The counters run on the core reset. ``sof_error`` loads only on an error pulse
 or a clear, and an error in the cycle of a clear keeps it set. ``frame_count``
-wraps. ``stall_count`` stops at its maximum.
+wraps. ``stall_count`` counts the ``input_stall`` pulses of the intake, one
+for every cycle in which a pixel is offered and refused, whether the word
+queue is full because the hold has used up the reads' lead or because a mask
+word is late, and stops at its maximum.
 
 ``status_data`` is on the joint reset, not on the core reset, so a core reset
 that falls between the acknowledge and the APB side taking the data leaves
@@ -143,7 +146,7 @@ configuration registers (a)            ``u_core.config_staged``   qualified     
 =====================================  =========================  ============  ==============================================
 
 (a) ``frame_stripes``, ``near_base``, ``scale_base``, ``force_near``,
-``force_scale``, ``rate_drain``, ``rate_level`` and ``scale_step``.
+``force_scale``, ``rate_drain``, ``rate_target`` and ``scale_step``.
 
 The SRAM test unit has no crossing. Its port is synchronous to ``clk`` and
 ``test_mode`` is static.

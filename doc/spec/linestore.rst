@@ -21,16 +21,18 @@ it has not yet packed (a main register and a skid register), and
   empty after the preceding edge.
 
 The skid register fills when a pixel arrives while the main register is
-still waiting. The main register waits only when the pixel in it completes
-words that the word queue cannot take. The queue holds four words and frees
+still waiting. The main register waits when the pixel in it completes words
+that the word queue cannot take, and when the mask word that holds its MB's
+bit has not yet arrived (see Mask port). The queue holds four words and frees
 one in the cycle after each line-store write. A pixel that completes one word
 (column ``16m+7``) needs a free entry, and a pixel that completes three
 words (column ``16m+15``) needs three. The line store writes at most one word
-per slot and only while ``advance`` is 1, so ``pix_ready`` falls when
-``advance`` stays 0 or when the in-place rule below holds the writer.
+per slot, whatever ``advance`` does, so ``pix_ready`` falls only when the
+in-place rule below holds the writer. A hold therefore reaches the pixel port
+only once the reads have used up their line of lead.
 
-With ``advance`` at 1 and the writer never held, the line store writes one
-word every 8 cycles, which is one pixel every two cycles. The intake then
+With the writer never held, the line store writes one word every 8 cycles,
+which is one pixel every two cycles. The intake then
 takes pixels at that rate indefinitely.
 
 ``input_stall`` is a one-cycle pulse in the cycle after each cycle in which
@@ -40,8 +42,10 @@ Mask port
 ~~~~~~~~~
 
 A mask word is transferred on an edge where ``msk_valid`` and ``msk_ready``
-are both 1. The intake assembles the three words of a stripe in one of two
-stripe entries and hands complete entries to the line store in order.
+are both 1. The intake assembles the three words of a stripe in one of three
+stripe entries and hands complete entries to the line store in order. While
+the pixels of a stripe arrive, its entry also gives the path of every MB to
+the activity measure.
 ``msk_ready`` is the output of a register:
 
 - ``msk_ready`` is 0 while the core reset is asserted;
@@ -50,9 +54,19 @@ stripe entries and hands complete entries to the line store in order.
   is not holding a complete mask.
 
 The mask port therefore takes at most one word every two cycles, and
-``msk_ready`` stays 0 while both entries hold masks that the line store has
-not yet taken. An entry is freed in the cycle after the line store starts
+``msk_ready`` stays 0 while all three entries hold masks that the line store
+has not yet taken. An entry is freed in the cycle after the line store starts
 MB 0 of its stripe.
+
+Three entries cover the case in which the reads of stripe k-1 have not
+started, because a hold has stopped them, while the pixels of stripe k are
+measured and the mask of stripe k+1 arrives.
+
+Mask word ``w`` of stripe k must be complete before the pixel of line 0 that
+starts MB ``32w`` of stripe k (column ``512w``) is packed. A pixel whose mask
+word has not arrived waits in the main register, and the port refuses
+pixels once the skid register is full. In particular the first pixel of a
+stripe waits for the stripe's first mask word.
 
 Frame alignment
 ~~~~~~~~~~~~~~~
@@ -109,6 +123,28 @@ raster word ``j = 320l + 4m + q`` of line ``l`` belongs to MB ``m``:
 
 The line store writes the words of each stripe in raster order, one per slot.
 
+Activity measure
+~~~~~~~~~~~~~~~~
+
+While it packs lines 0 to 6 of a stripe, the intake sums the activity of the
+stripe for each group of 8 MBs (``g`` = 0 to 9, MBs ``8g`` to ``8g+7``) and
+each path. For every pixel at column ``c`` of such a line it adds
+
+    ``|Y(c) - Y(c-1)| + |C(c) - C(c-2)|``
+
+to the sum of group ``c / 128`` and of the path that the mask bit of MB
+``c / 16`` selects. ``C(c)`` is the chroma sample of the pixel (Cb for even
+``c``, Cr for odd), so both differences are taken within one component and
+one line. The luma term is 0 for ``c = 0`` and the chroma term for ``c < 2``.
+A sum covers at most 8 x 7 x 32 differences of up to 255, which fits 19
+bits.
+
+The sample count of a path in a group is ``224 n``, where ``n`` is the number
+of the group's MBs on that path (32 samples on each of 7 lines). The sums are
+complete when the intake has packed the last pixel of line 6. They stay
+unchanged during line 7, while the rate controller reads them, and restart
+with the first pixel of the next stripe.
+
 In-place addressing
 ~~~~~~~~~~~~~~~~~~~
 
@@ -147,17 +183,39 @@ Write ``j`` of stripe ``k+1`` may proceed only when both read streams have
 finished MB ``floor(j/32)`` of stripe ``k``. A stream finishes an MB of its
 own path with its last read and an MB of the other path as soon as it
 reaches it. The rule covers the predictive stream, which reads an MB line by
-line and later than the transform stream. At 8 lanes and more the reads keep
-well ahead of the writer and the rule never holds it. At 7 lanes the
-transform MBs take 37 slots, so the reads fall behind the input and the rule
-paces it.
+line and later than the transform stream. This is the only condition on the
+writer besides a word being in the intake's queue. The hold does not stop
+the writer, so during a hold it goes on until it meets this rule.
+
+At 8 lanes and more, with the reads never held, the reads keep about one line
+ahead of the writer and the rule never holds it. At 7 lanes the transform MBs
+take 37 slots, so the reads fall behind the input and the rule paces it.
+
+Read pacing
+~~~~~~~~~~~
+
+The reads keep a lead of one line over the writer, and no more. Read ``j`` of
+stripe ``k`` (``j = 32m + 8b + l``) belongs over the writer's word ``j - 320``
+of stripe ``k+1``, where a negative index counts back into line 7 of stripe
+``k`` (word ``2240 + j`` of stripe ``k``). Because the schedule moves in whole
+MBs, the rule is applied at each MB's first read: MB ``m`` of stripe ``k``
+may start only when the writer has written word ``32m - 320`` of stripe
+``k+1``. The later reads of the MB can then be up to 31 words further ahead.
+
+Pacing inserts empty slots exactly as missing data does. At full load the
+reads of an MB start when the writer has written word ``32m - 317`` of stripe
+``k+1``, so the lead never binds. At 720p50 the writer needs 26.7 us for a
+line, and a stripe's reads, which would otherwise take 174 us of the 213 us
+of a stripe, are spread over the whole stripe. Codes then leave the paths at
+the input's pace.
 
 Slots and phases
 ~~~~~~~~~~~~~~~~
 
-A phase counter counts advance cycles modulo 8 from the core reset, and a
-slot is one pass through phases 0 to 7. Every access has its own phase, so no
-bank sees two accesses in one cycle (an assertion in the RTL checks this):
+A phase counter counts every cycle modulo 8 from the core reset, and a slot
+is one pass through phases 0 to 7. ``advance`` changes only between phase 7
+and phase 0. Every access has its own phase, so no bank sees two accesses in
+one cycle (an assertion in the RTL checks this):
 
 ===============================  ===========================  ================================
 step                             transform stream and writer  predictive stream
@@ -170,6 +228,9 @@ word presented (``*_valid``)     phase 5                      phase ``(5 + PRED_
 bank write                       phase 4
 ===============================  ===========================  ================================
 
+A read is registered in the cycle before its bank read, and both cycles lie in
+one slot, so a read is either done with its slot or held with it. This needs
+``PRED_LAG mod 8`` to differ from 7, which an assertion in the RTL checks.
 A bank's read data is captured in the wrapper at the next clock edge and in
 the line store at the edge after that, whatever ``advance`` does, because the
 other stream may read the same bank in the next advance cycle. The word then
@@ -184,8 +245,10 @@ starts the next MB in order if both hold:
 
 - the stripe's mask is in the line store, or, for MB 0, complete in the
   intake;
+- for MB 0, the rate controller has finished the stripe's decision;
 - the writer has written raster words up to ``2240 + 4m + 3`` of the MB's
-  stripe, which are all eight lines of MB ``m``.
+  stripe, which are all eight lines of MB ``m``;
+- the writer has written word ``32m - 320`` of the next stripe (read pacing).
 
 Otherwise the next slot is empty, and the sequencer tries again one slot
 later. The schedule never stops for missing data, and the line store takes no
@@ -203,7 +266,9 @@ block. The MB's words are in slots 0 to 31, and the extra slots are empty:
 ===================  ============  ==========  =====================
 
 The MB's start ``S`` is the advance cycle in which its word 0 is presented on
-the transform stream, 6 advance cycles after the decision that starts it. The
+the transform stream, 6 advance cycles after the decision that starts it.
+Decisions are taken only in advance cycles, and a held slot is simply
+skipped. The
 next MB starts at ``S + 8n`` or later, where ``n`` is the MB's slot count, and
 always in phase 5. The predictive stream replays the same schedule exactly
 ``PRED_LAG`` advance cycles later. Both streams then present words as the
@@ -254,9 +319,11 @@ Stripe tag and header
 
 ``tag_stripe`` is the index of the next stripe to start (0 after a reset and
 after a frame's last stripe). In the decision cycle that starts MB 0 of a
-stripe the line store samples ``tag_near`` and ``tag_scale``, and from the
-next cycle on ``hdr_tag`` and ``hdr_mask`` hold that stripe's tag (index,
-last flag, NEAR, scale) and mask until the next stripe starts. The same tag
+stripe the line store samples ``tag_near``, ``tag_scale`` and ``tag_level``
+from the rate controller, and from the next cycle on ``hdr_tag``,
+``hdr_level`` and ``hdr_mask`` hold that stripe's tag (index, last flag,
+NEAR, scale), the RBUF level of the decision and the mask until the next
+stripe starts. The same tag
 goes with every word of the stripe on both streams.
 
 ``frame_done`` is a one-cycle pulse in the cycle after the decision that

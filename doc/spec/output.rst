@@ -6,9 +6,9 @@ each quantized block into code entries. Entries of both paths go through one
 code FIFO into the bit packer (``venc_packer``), which adds the stripe headers
 and the padding and writes 64-bit words into the rate buffer
 (``venc_ratebuf``). The rate buffer holds them in RBUF and sends them as
-32-bit words on the stream port. The rate controller (``venc_ratectl``) counts
-the bits of each finished stripe and sets NEAR and the quantizer scale of later
-stripes.
+32-bit words on the stream port. The rate controller (``venc_ratectl``) sets
+NEAR and the quantizer scale of each stripe from the RBUF level and from an
+estimate of the stripe's bits.
 
 An entry is one code of up to 64 bits (``entry_t``). Its code is right-aligned
 in ``bits`` and its first bit is ``bits[length-1]``. Every bit of ``bits``
@@ -143,8 +143,8 @@ the predictive input in a cycle where ``advance`` is 1 and the input's valid is
 
 **Stripe header.** Before the entry that carries ``stripe_first``, the packer
 sends the 128-bit stripe header of the output stream format as two whole words.
-Its values are taken from ``hdr_tag`` and ``hdr_mask`` in the cycle in which
-that entry is taken.
+Its values are taken from ``hdr_tag``, ``hdr_level`` and ``hdr_mask`` in the
+cycle in which that entry is taken.
 
 ============  =====================================================
 header bits   source
@@ -157,7 +157,8 @@ header bits   source
 103 to 96     ``hdr_tag.scale``
 95 to 64      ``hdr_mask[31:0]`` (mask word 1)
 63 to 32      ``hdr_mask[63:32]`` (mask word 2)
-31 to 16      zero
+31 to 26      zero
+25 to 16      ``hdr_level``
 15 to 0       ``hdr_mask[79:64]`` (mask word 3)
 ============  =====================================================
 
@@ -191,14 +192,17 @@ for one or two cycles.
 
 **Hold.** ``advance`` is the inverse of the hold register, which loads
 
-    hold = rbuf_almost_full | (FIFO count >= 3) | test_stop
+    hold = rbuf_almost_full | (next FIFO count >= 3) | test_stop
 
-every cycle, where the FIFO count is the number of entries held. Because
-``advance`` follows the FIFO count one cycle late, at most one entry more
-arrives after the count reaches 3, so the FIFO never holds more than 4. In a
-run of stripes that carry an entry every cycle, the FIFO gains one or two
-entries at each stripe boundary, and the hold costs one or two input cycles per
-stripe once it has filled.
+in the last cycle of every slot (``slot_end`` from the line store, phase 7)
+and keeps its value through the next slot. The next FIFO count is the number
+of entries held after the cycle's take and pop. The paths deliver at most one
+entry per cycle, and the merge takes one entry per cycle except in the one or
+two cycles of a stripe boundary, so the count grows by at most 2 in a slot
+that runs. A slot therefore starts with at most 2 entries and ends with at
+most 4, which is the FIFO's size. In a run of stripes that carry an entry
+every cycle, the FIFO fills over a few stripe boundaries and then holds one
+slot, which the reads' lead absorbs without stopping the input.
 
 Rate buffer
 ~~~~~~~~~~~
@@ -216,25 +220,28 @@ marked with ``pack_frame_last``. The buffer keeps the address of each such
 word, up to 3 of them.
 
 **Almost full.** ``almost_full`` is a register loaded from the next level, so
-it is 1 exactly while ``level`` is 496 or more, or while 2 or more frame ends
-are waiting in RBUF. We sized
-the margin of 16 words from the worst case of what the packer can still write
-once ``almost_full`` has risen:
+it is 1 exactly while ``level`` is 488 or more, or while 2 or more frame ends
+are waiting in RBUF. We sized the margin of 24 words from the worst case of
+what the packer can still write once ``almost_full`` has risen. The hold
+loads only in a slot's last cycle, so the paths can run up to 7 cycles longer
+than with a hold loaded in every cycle, and each of these cycles can deliver
+one entry of at most 64 bits:
 
 =======================================================  ======
 source                                                   words
 =======================================================  ======
 packer output register                                   1
 code FIFO, 4 entries of at most 64 bits                  4
-the entry taken in the cycle before the hold rises       1
+the entry taken in the cycle before the hold could rise  1
+up to 7 more entries until the slot ends                 7
 open word of the merge register, with its padding        1
 stripe header, if a stripe begins among these entries    2
-total                                                    9
+total                                                    16
 =======================================================  ======
 
-The level can therefore reach 505 at most, which leaves 7 words of RBUF
+The level can therefore reach 504 at most, which leaves 8 words of RBUF
 unused. A stripe has at least 22 words, so at most one frame end is among these
-9 words and at most 3 frame ends are ever waiting.
+16 words and at most 3 frame ends are ever waiting.
 
 **Stream port.** ``out_valid``, ``out_eof`` and ``out_data`` come straight
 from flops. ``out_ready`` loads those flops and one skid register, and the
@@ -244,42 +251,170 @@ stages before them see only the registered state of the skid register. With
 Rate controller
 ~~~~~~~~~~~~~~~
 
-The controller keeps a virtual buffer V that counts the stream's bits against
-a drain of ``RATE_DRAIN`` bits per stripe (default 55,555, which is 250 Mb/s
-over one stripe of 720p50). With the ``stripe_done`` of stripe j it computes
+The controller decides the tag of stripe k at the stripe's first read, from
+the RBUF level at that moment and from an estimate of the bits of each group
+of 8 MBs of the stripe. The estimate comes from the activity measure of the
+intake (line store section, Activity measure), so it is known once lines 0 to
+6 of the stripe are in. The reads are paced to the writer, so codes leave the
+paths at the input's pace and the link drains RBUF while the stripe's codes
+arrive. The rule bounds the estimated level at every group boundary, not only
+at the stripe's end.
 
-    V = max(0, V + bits_j - RATE_DRAIN)
+**Activity class.** For each group ``g`` and path the class is the number of
+thresholds ``t`` in 1, 2, 4, 8, 16, 32, 64 and 128 for which the activity sum
+``S`` reaches ``t`` times the sample count:
 
-where V is taken as 0 before stripe 0 of every frame (that is, when
-``stripe_index`` is 0). V is at most 90 x (2^20 - 1), which fits 27 bits. From
-this V the settings of stripe j+2 are decided:
+    class = number of k in 0 to 7 with S >= (224 n) << k
+
+where ``n`` is the number of the group's MBs on the path. A path with no MB
+in the group has class 8, which does not matter because it counts 0 MBs.
+
+**Estimate.** The estimated bits of group ``g`` at level ``L`` (0 to 4) are
+
+    E_g(L) = 16 (n_p C_p[L][c_p] + n_t C_t[L][c_t])
+
+where ``n_p`` and ``n_t = 8 - n_p`` are the group's predictive and transform
+MBs, ``c_p`` and ``c_t`` their classes, and ``C_p`` and ``C_t`` the cost
+tables below, in 1/16 bit per sample. ``16 C`` is then the bits of one MB of
+256 samples. The tables hold for the reset values of NEAR_BASE, SCALE_BASE
+and SCALE_STEP, where level L gives NEAR ``min(3, L)`` and scale ``32 + 16 L``.
+
+==========  ====================================================
+table       classes 0 to 8
+==========  ====================================================
+C_p, L = 0  20 41 61 61 61 61 61 140 140
+C_p, L = 1  20 26 38 38 39 46 46 115 115
+C_p, L = 2  19 21 29 29 32 38 38 102 102
+C_p, L = 3  19 20 25 25 29 34 34 94 94
+C_p, L = 4  19 20 25 25 29 34 34 94 94
+C_t, L = 0  2 6 8 8 29 32 32 49 49
+C_t, L = 1  2 5 6 6 23 26 26 39 39
+C_t, L = 2  2 4 5 5 20 23 23 32 32
+C_t, L = 3  2 4 5 5 17 19 19 26 26
+C_t, L = 4  2 4 4 4 16 18 18 24 24
+==========  ====================================================
+
+We took the tables from the model's bits of every MB of the test pictures
+(flat, gradient, noise, edges, checker, tissue and steep ramps, two stripes
+each), coded whole on each path at each level, and averaged by the class of
+each MB's own activity. Each row is then made non-decreasing over the classes,
+so that an unseen picture with more activity is never estimated cheaper. No
+test picture falls in class 3, which takes the value of class 2. The run that
+produces them is ``make rate-tables``.
+
+**Rule.** With ``D = floor(RATE_DRAIN / 10)``, the link's drain during the
+reads of one group, the running excess at group boundary ``g`` is
+
+    P_g(L) = sum over h = 0 to g of (E_h(L) - D)
+
+and the peak is ``peak(L)``, the largest of ``P_0(L)`` to ``P_9(L)``. The
+chosen level is the smallest L in 0 to 3 for which
+
+    F + peak(L) <= RATE_TARGET
+
+where ``F`` is 64 times ``level``, the RBUF level in words, in the decision
+cycle that starts MB 0 of the stripe. Where no level fits, L is 4. The tag is
 
 ====================  =====================================================
 value                 rule
 ====================  =====================================================
-level L               the number of k in 1 to 4 with V >= k x RATE_LEVEL
-NEAR                  min(3, NEAR_BASE + L)
-scale                 min(255, SCALE_BASE + L x SCALE_STEP)
+NEAR                  NEAR_BASE if FORCE_NEAR, else min(3, NEAR_BASE + L)
+scale                 SCALE_BASE if FORCE_SCALE, else
+                      min(255, SCALE_BASE + L x SCALE_STEP), and 1 where
+                      this gives 0
+``hdr_level``         ``level`` in the decision cycle
 ====================  =====================================================
 
-A ``RATE_LEVEL`` of 0 therefore gives L = 4. Stripes 0 and 1 of every frame
-use NEAR_BASE and SCALE_BASE. ``FORCE_NEAR`` replaces the NEAR of every stripe
-with NEAR_BASE and ``FORCE_SCALE`` the scale with SCALE_BASE. A scale of 0,
-after all these rules, is sent as 1. The physical RBUF level plays no part, so
-the stream depends only on the video and the registers.
+A RATE_TARGET of 0 therefore gives L = 4 for every stripe with some estimated
+bits, and 0xFFFFF gives L = 0, because E_g(L) is at most 17,920.
 
-The calculation runs in five single-cycle steps after ``stripe_done`` and keeps
-the decisions of two stripes, one for even and one for odd stripe indices.
-``tag_near`` and ``tag_scale`` are decoded from ``tag_stripe`` and the stored
-decisions without a register. The force bits and base values act on these outputs
-directly, so a register write takes effect at the next stripe that the line
-store starts. The decision for stripe j+2 is ready 5 cycles after the
-``stripe_done`` of stripe j, well before the line store starts stripe j+2.
+**Sequence.** The intake pulses ``measure_done`` in the cycle after it has
+packed the last pixel of line 6 of a stripe. The controller then computes D
+with a divider that takes 4 quotient bits per cycle, and runs through the
+levels 0 to 4 and, within each, the groups 0 to 9, one group per cycle, with
+a pipeline of three stages (class and MB counts, estimate, running excess and
+peak). At the end of each level it stores
 
-The rule reacts two stripes late. When masked content changes suddenly from
-flat to detailed, the stream can exceed the link over two stripes before the
-settings follow. RBUF then fills and its almost-full hold stalls the input.
-Bounding the rate in that case is an open item.
+    limit(L) = floor((RATE_TARGET - peak(L)) / 64)
+
+limited to -1 to 1023, so that the decision cycle only compares ``level``
+with the five limits (``level <= limit(L)``). The whole sequence takes 56
+cycles, and ``rate_ready`` rises when it is done. The sequencer starts MB 0
+of the stripe only with ``rate_ready`` at 1, and ``rate_ready`` falls with
+``mask_take`` of that stripe. At full load MB 0 can start about 56 to 64
+cycles after ``measure_done``, so the decision rarely adds an empty slot, and
+one that it adds is absorbed by the reads' lead.
+
+The sums are read from the intake during line 7, in which they do not change.
+The intake keeps them as two rotating queues of 10 sums each, one per path,
+and presents group 0 at the head. The controller rotates both queues by one
+place per group step, 50 steps in all, which brings group 0 back to the head.
+
+Configuration values are taken as follows: RATE_DRAIN and RATE_TARGET during
+the sequence, the base values, steps and force bits in the decision cycle.
+
+**Target.** The default of RATE_TARGET keeps the real level below the
+almost-full level, so that the hold and the lead are left for content beyond
+the operating limit:
+
+==================================================================  ======
+term                                                                words
+==================================================================  ======
+RBUF below the almost-full level                                    488
+codes of stripe k-1 still in the paths at the decision (a)          -24
+largest excess of real over estimated bits at a group boundary (b)  -192
+link drain during active lines below RATE_DRAIN / 10 at 720p50 (c)  -36
+stripe header and padding, not in the estimate                      -3
+RATE_TARGET, 233 words                                              14,912 bits
+==================================================================  ======
+
+(a) MB 79 of stripe k-1 starts at least 32 slots before MB 0 of stripe k, and
+its last entry leaves ``LAT_TRANSFORM`` + 255 cycles after its start. At most
+117 entries come after the decision, with 4 in the code FIFO and the open
+word. At the largest table cost of 8.75 bits per sample that is 1,123 bits,
+and we allow 1,536.
+
+(b) From the error run below: 12,282 bits, taken as 12,288.
+
+(c) At 720p50 the link drains 53,333 bits in the 213.3 us of a stripe's input
+against RATE_DRAIN = 55,555, which is 2,222 bits a stripe, taken as 2,304.
+
+RATE_DRAIN must be the link's bits in the time that the input takes for one
+stripe, including its share of the blanking. The default, 55,555, is 250 Mb/s
+at 720p50.
+
+**Estimate error.** The run ``make rate-error`` codes the test pictures of the
+testbench (mixed with half the MBs masked, tissue with the central mask, a
+noise stripe before mixed content, the four-stripe noise, flat and gradient
+frame of ``stripe_ends``, and the gradient, edges and steep-ramp pictures of
+``masks``) with the model at each level, and compares E_g(L) with the real
+bits of each group and stripe (1,050 groups, 105 stripes):
+
+=====================================================  ===========
+figure                                                 value
+=====================================================  ===========
+mean error per group (estimate minus real, relative)   +25.4%
+standard deviation per group                           61.1%
+largest error of one group                             437.5%
+mean error per stripe                                  +18.1%
+largest error of one stripe                            149.4%
+largest running excess of real over estimated bits     12,282 bits
+=====================================================  ===========
+
+The estimate errs mostly on the safe side. The largest errors are
+overestimates of the steep ramps and the edges, whose activity is high but
+which both paths code cheaply. The largest underestimate is the gradient
+picture at level 0 (44% under, 12,282 bits in a stripe), whose smooth steps
+fall in the low classes. The real level can therefore exceed the estimate by
+the 192 words that the target leaves for it.
+
+**Operating limit.** At 720p50 the link carries 2.60 bits per sample during a
+stripe's input (53,333 bits for 20,480 samples). Content that needs more than
+that at level 4 raises RBUF by the excess. RBUF absorbs what the target
+leaves below almost-full, and the hold then stops the reads while the input
+goes on for the lead of about 280 writer words (23 us at 720p50). After that
+the input stalls for as long as the excess takes on the link, and STALL_COUNT
+counts every refused pixel cycle, whatever the cause.
 
 Reset
 ~~~~~
@@ -287,6 +422,6 @@ Reset
 ``rst_n`` clears every register of these units: the DC predictors, the code
 FIFO, the merge register and header state, RBUF's pointers and level (its
 contents are not cleared and are never read before being written), the output
-stages, V and both stored decisions. ``advance`` is 1 after reset unless
-``rbuf_almost_full`` or ``test_stop`` is 1, and ``out_valid`` is 0 until a word
-has been written after reset.
+stages and the rate controller's limits and ``rate_ready``. ``advance`` is 1
+after reset, and the hold first loads in the last cycle of the first slot.
+``out_valid`` is 0 until a word has been written after reset.
