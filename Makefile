@@ -1,7 +1,7 @@
 include tools/tools.mk
 
 .PHONY: all synth floorplan place cts route final views ci-flow flow-check check-cases equivalence image clean FORCE \
-        unit bench ci signoff lanes
+        unit bench ci signoff lanes rate-tables rate-error
 all: final
 
 # SETTINGS
@@ -184,6 +184,17 @@ equivalence: $(RESULTS)/3_place.odb
 include $(wildcard tests/unit/*/unit.mk)
 
 unit: unit-predict unit-transform unit-output unit-linestore unit-control
+
+# RATE ESTIMATE
+# Cost tables from the model's bits on the test pictures, and the estimate's
+# error against the real bits, as given in the specification.
+RATE_FILES := model/venc_model_pkg.sv tests/cases/venc_cases_pkg.sv tests/rate/rate_tables.sv
+
+rate-tables:
+	$(SIM) -I model --top rate_tables $(RATE_FILES) +calibrate
+
+rate-error:
+	$(SIM) -I model --top rate_tables $(RATE_FILES)
 
 # PROJECT CHECKS
 -include checks.mk

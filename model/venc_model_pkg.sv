@@ -21,7 +21,7 @@ package venc_model_pkg;
   bit force_near = 0;
   bit force_scale = 0;
   int rate_drain = 55555;
-  int rate_level = 16384;
+  int rate_target = 14912;
   int scale_step = 16;
 
   // CODES
@@ -35,6 +35,7 @@ package venc_model_pkg;
   `include "venc_model_predict.svh"
   `include "venc_model_transform.svh"
   `include "venc_model_output.svh"
+  `include "venc_model_rate.svh"
   `include "venc_model_stream.svh"
 
 endpackage

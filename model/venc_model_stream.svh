@@ -18,6 +18,7 @@ int stripe_bits;
 int current_stripe;
 int current_mb;
 int unsigned frame_words[$];
+int mb_bits[90][80];           // bits of each MB as coded, for the rate estimate's error
 word_origin_t frame_origins[$];
 entry_origin_t frame_entries[$];
 
@@ -76,13 +77,13 @@ function automatic void encode_frame(ref int unsigned words[$], ref bit eofs[$],
   int level[64];
   int near;
   int scale;
+  int level_words;
 
   frame_words.delete();
   frame_origins.delete();
   frame_entries.delete();
   stream_word = 0;
   stream_fill = 0;
-  rate_frame_start();
 
   for (int stripe = 0; stripe < frame_stripes; stripe++) begin
     if (rate_base_at_stripe.exists(stripe)) begin
@@ -91,19 +92,21 @@ function automatic void encode_frame(ref int unsigned words[$], ref bit eofs[$],
       force_near = rate_base_at_stripe[stripe][16];
       force_scale = rate_base_at_stripe[stripe][17];
     end
-    rate_tag(stripe, near, scale);
+    rate_tag(stripe, near, scale, level_words);
     current_stripe = stripe;
     stripe_bits = 0;
 
     current_mb = -1;
     stream_put(header_word(stripe, near, scale), 32);
-    for (int index = 0; index < 3; index++)
-      stream_put(mask_word(stripe, index), 32);
+    stream_put(mask_word(stripe, 0), 32);
+    stream_put(mask_word(stripe, 1), 32);
+    stream_put({6'd0, 10'(level_words), 16'(mask_word(stripe, 2))}, 32);
 
     predict_stripe_start(stripe, near);
     dc_pred = '{0, 0, 0};
     for (int mb = 0; mb < 80; mb++) begin
       current_mb = mb;
+      mb_bits[stripe][mb] = stripe_bits;
       codes.delete();
       if (mask[stripe][mb]) begin
         predict_mb(stripe, mb, near, codes);
@@ -116,13 +119,12 @@ function automatic void encode_frame(ref int unsigned words[$], ref bit eofs[$],
           stream_put_codes(codes, block);
         end
       end
+      mb_bits[stripe][mb] = stripe_bits - mb_bits[stripe][mb];
     end
 
-    // Padding is counted in the stripe's bits, as the rate controller sees it.
     current_mb = 80;
     while (stripe_bits % 64 != 0)
       stream_put(0, 1);
-    rate_stripe_done(stripe, stripe_bits);
   end
 
   foreach (frame_words[i]) begin

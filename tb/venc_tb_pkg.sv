@@ -12,12 +12,12 @@ package venc_tb_pkg;
     bit force_near;
     bit force_scale;
     int rate_drain;
-    int rate_level;
+    int rate_target;
     int scale_step;
   } settings_t;
 
   function automatic settings_t default_settings();
-    return '{90, 0, 32, 1'b0, 1'b0, 55555, 16384, 16};
+    return '{90, 0, 32, 1'b0, 1'b0, 55555, 14912, 16};
   endfunction
 
   function automatic void apply_settings(settings_t settings);
@@ -27,7 +27,7 @@ package venc_tb_pkg;
     force_near = settings.force_near;
     force_scale = settings.force_scale;
     rate_drain = settings.rate_drain;
-    rate_level = settings.rate_level;
+    rate_target = settings.rate_target;
     scale_step = settings.scale_step;
   endfunction
 
@@ -56,6 +56,12 @@ package venc_tb_pkg;
     int stripe_words[$];
     int sof_pixel = 0;          // pixel that carries pix_sof, -1 for none
     int extra_sof = -1;         // a second pixel that carries pix_sof
+    int unsigned rate_bases[int];
+    int header_near[int];       // settings taken from the stream, by stripe
+    int header_scale[int];
+    int header_level[int];
+    int activity[90][10][2];    // activity sums of each stripe
+    bit stripe_masks[90][80];
 
     // The picture and mask must already be in the model's frame store.
     function new(int number, string name, settings_t settings, int unsigned unused_mask_bits);
@@ -68,8 +74,34 @@ package venc_tb_pkg;
       for (int stripe = 0; stripe < settings.frame_stripes; stripe++)
         for (int index = 0; index < 3; index++)
           mask_words.push_back(mask_word_of(stripe, index, unused_mask_bits));
+      rate_bases = rate_base_at_stripe;
+      for (int stripe = 0; stripe < settings.frame_stripes; stripe++) begin
+        rate_measure(stripe, activity[stripe]);
+        rate_stripe_mask(stripe, stripe_masks[stripe]);
+      end
+      encode();
+    endfunction
+
+    // The stream of the frame with the settings of the stripe headers seen so
+    // far, and the rule with an empty RBUF for the stripes not yet seen.
+    function automatic void encode();
+      words.delete();
+      eofs.delete();
+      origins.delete();
+      entries.delete();
+      stripe_near.delete();
+      stripe_scale.delete();
+      stripe_words.delete();
       apply_settings(settings);
+      rate_base_at_stripe = rate_bases;
+      venc_model_pkg::header_near = header_near;
+      venc_model_pkg::header_scale = header_scale;
+      venc_model_pkg::header_level = header_level;
       encode_frame(words, eofs, origins, entries);
+      rate_base_at_stripe.delete();
+      venc_model_pkg::header_near.delete();
+      venc_model_pkg::header_scale.delete();
+      venc_model_pkg::header_level.delete();
       foreach (words[i]) begin
         if (origins[i].mb == -1 && (i == 0 || origins[i - 1].mb != -1)) begin
           stripe_near.push_back(words[i][15:14]);
@@ -78,6 +110,49 @@ package venc_tb_pkg;
         end
         stripe_words[stripe_words.size() - 1]++;
       end
+    endfunction
+
+    // The frame's own picture and mask back into the model's frame store.
+    function automatic void load_picture();
+      foreach (pixels[i]) begin
+        int line = i / WIDTH;
+        int column = i % WIDTH;
+        pic_y[line][column] = pixels[i][7:0];
+        if (column % 2 == 0)
+          pic_cb[line][column / 2] = pixels[i][15:8];
+        else
+          pic_cr[line][column / 2] = pixels[i][15:8];
+      end
+      for (int stripe = 0; stripe < settings.frame_stripes; stripe++)
+        mask[stripe] = stripe_masks[stripe];
+    endfunction
+
+    // A stripe header seen on the stream: the rest of the frame is coded again
+    // with its settings. Returns 1 where the settings differ from the plan.
+    function automatic bit follow_header(int stripe, int near, int scale, int level_words);
+      bit changed = near != stripe_near[stripe] || scale != stripe_scale[stripe];
+      header_near[stripe] = near;
+      header_scale[stripe] = scale;
+      header_level[stripe] = level_words;
+      if (changed) begin
+        load_picture();
+        encode();
+      end
+      return changed;
+    endfunction
+
+    // The settings that the rule gives a stripe, with the registers of that stripe.
+    function automatic void rule_tag(int stripe, int level_words, output int level, output int near, output int scale);
+      apply_settings(settings);
+      for (int earlier = 0; earlier <= stripe; earlier++)
+        if (rate_bases.exists(earlier)) begin
+          near_base = rate_bases[earlier] & 3;
+          scale_base = (rate_bases[earlier] >> 8) & 255;
+          force_near = rate_bases[earlier][16];
+          force_scale = rate_bases[earlier][17];
+        end
+      level = rate_decide(activity[stripe], stripe_masks[stripe], level_words, rate_target, rate_drain);
+      rate_settings(level, near, scale);
     endfunction
 
     // The code that holds a bit of the frame, found by bisection.
