@@ -202,6 +202,10 @@ MBs, the rule is applied at each MB's first read: MB ``m`` of stripe ``k``
 may start only when the writer has written word ``32m - 320`` of stripe
 ``k+1``. The later reads of the MB can then be up to 31 words further ahead.
 
+The last stripe of a frame is read without the lead, because no stripe
+follows it until the next frame starts. Its reads run at one word per slot
+once its data are in, during the frame's blanking at the input.
+
 Pacing inserts empty slots exactly as missing data does. At full load the
 reads of an MB start when the writer has written word ``32m - 317`` of stripe
 ``k+1``, so the lead never binds. At 720p50 the writer needs 26.7 us for a

@@ -188,19 +188,20 @@ cycle that sends header word 0, nor in the cycle that sends a padding word
 after the stripe's last entry has overflowed the open word. In the cycle that
 sends header word 1 it takes the stripe's first entry, unless that entry is 64
 bits long or also the stripe's last. A stripe boundary thus stops the merge
-for one or two cycles.
+for one to three cycles.
 
 **Hold.** ``advance`` is the inverse of the hold register, which loads
 
-    hold = rbuf_almost_full | (next FIFO count >= 3) | test_stop
+    hold = rbuf_almost_full | (next FIFO count >= 2) | test_stop
 
 in the last cycle of every slot (``slot_end`` from the line store, phase 7)
 and keeps its value through the next slot. The next FIFO count is the number
 of entries held after the cycle's take and pop. The paths deliver at most one
-entry per cycle, and the merge takes one entry per cycle except in the one or
-two cycles of a stripe boundary, so the count grows by at most 2 in a slot
-that runs. A slot therefore starts with at most 2 entries and ends with at
-most 4, which is the FIFO's size. In a run of stripes that carry an entry
+entry per cycle, and the merge takes one entry per cycle except in at most
+three cycles of a stripe boundary (a padding word, header word 0, and header
+word 1 ahead of a first entry of 64 bits), so the count grows by at most 3 in
+a slot that runs. A slot therefore starts with at most 1 entry and ends with
+at most 4, which is the FIFO's size. In a run of stripes that carry an entry
 every cycle, the FIFO fills over a few stripe boundaries and then holds one
 slot, which the reads' lead absorbs without stopping the input.
 
@@ -331,24 +332,27 @@ bits, and 0xFFFFF gives L = 0, because E_g(L) is at most 17,920.
 **Sequence.** The intake pulses ``measure_done`` in the cycle after it has
 packed the last pixel of line 6 of a stripe. The controller then computes D
 with a divider that takes 4 quotient bits per cycle, and runs through the
-levels 0 to 4 and, within each, the groups 0 to 9, one group per cycle, with
+levels 0 to 3 and, within each, the groups 0 to 9, one group per cycle, with
 a pipeline of three stages (class and MB counts, estimate, running excess and
-peak). At the end of each level it stores
+peak). Level 4 needs no pass, since it is taken wherever levels 0 to 3 do
+not fit. At the end of each level it stores
 
     limit(L) = floor((RATE_TARGET - peak(L)) / 64)
 
 limited to -1 to 1023, so that the decision cycle only compares ``level``
-with the five limits (``level <= limit(L)``). The whole sequence takes 56
-cycles, and ``rate_ready`` rises when it is done. The sequencer starts MB 0
-of the stripe only with ``rate_ready`` at 1, and ``rate_ready`` falls with
-``mask_take`` of that stripe. At full load MB 0 can start about 56 to 64
-cycles after ``measure_done``, so the decision rarely adds an empty slot, and
-one that it adds is absorbed by the reads' lead.
+with the four limits (``level <= limit(L)``). ``rate_ready`` rises 47 cycles
+after ``measure_done``. The sequencer starts MB 0 of the stripe only with
+``rate_ready`` at 1, and ``rate_ready`` falls with ``mask_take`` of that
+stripe. At full load the writer completes the line 7 words of MB 0 about 60
+cycles after ``measure_done`` or later (63 to 79 cycles in the bench's
+workload run), so the decision adds no empty slot there. Where it adds one,
+the slot comes out of the reads' lead.
 
 The sums are read from the intake during line 7, in which they do not change.
-The intake keeps them as two rotating queues of 10 sums each, one per path,
-and presents group 0 at the head. The controller rotates both queues by one
-place per group step, 50 steps in all, which brings group 0 back to the head.
+The intake keeps them as two queues of 10 sums each, one per path, that turn
+by one place at every group end of lines 0 to 6, so that only the head is
+added to. After line 6 group 0 is at the head again, and the controller
+selects group ``g`` with ``measure_group``.
 
 Configuration values are taken as follows: RATE_DRAIN and RATE_TARGET during
 the sequence, the base values, steps and force bits in the decision cycle.
@@ -380,7 +384,10 @@ and we allow 1,536.
 against RATE_DRAIN = 55,555, which is 2,222 bits a stripe, taken as 2,304.
 
 RATE_DRAIN must be the link's bits in the time that the input takes for one
-stripe, including its share of the blanking. The default, 55,555, is 250 Mb/s
+stripe, including its share of the blanking. The last stripe of a frame is
+read without the lead, so its codes come faster than the rule assumes. RBUF
+can then reach almost-full and hold the reads, which costs the input nothing,
+since no pixel arrives until the next frame. The default, 55,555, is 250 Mb/s
 at 720p50.
 
 **Estimate error.** The run ``make rate-error`` codes the test pictures of the
