@@ -28,6 +28,12 @@ module venc_intake (
   output logic        mask_last,
   input  logic        mask_take,
 
+  // ACTIVITY MEASURE
+  output logic        measure_done,
+  input  logic [3:0]  measure_group,
+  output logic [18:0] measure_masked,
+  output logic [18:0] measure_unmasked,
+
   // STATUS
   output logic        sof_error,
   output logic        input_stall
@@ -178,19 +184,25 @@ module venc_intake (
     end
   end
 
-  // MASK DOUBLE BUFFER
-  logic [1:0][79:0] entry_bits_q;
-  logic [1:0]       entry_first_q;
-  logic [1:0]       entry_last_q;
-  logic [1:0]       entry_full_q;
-  logic [1:0]       entry_full_d;
-  logic             fill_index_q;
-  logic             fill_index_d;
-  logic             read_index_q;
+  // MASK BUFFER
+  // Three entries: the stripe whose reads have not started, the stripe being
+  // measured, and the next stripe's mask as it arrives.
+  logic [2:0][79:0] entry_bits_q;
+  logic [2:0]       entry_first_q;
+  logic [2:0]       entry_last_q;
+  logic [2:0]       entry_full_q;
+  logic [2:0]       entry_full_d;
+  logic [1:0]       fill_index_q;
+  logic [1:0]       fill_index_d;
+  logic [1:0]       read_index_q;
 
-  logic [1:0] fill_here;
+  logic [2:0] fill_here;
 
-  for (genvar e = 0; e < 2; e++) begin : g_entry
+  function automatic logic [1:0] next_entry(input logic [1:0] index);
+    return (index == 2'd2) ? 2'd0 : index + 2'd1;
+  endfunction
+
+  for (genvar e = 0; e < 3; e++) begin : g_entry
     assign fill_here[e] = mask_keep & (fill_index_q == e);
     assign entry_full_d[e] = (entry_full_q[e] & ~(mask_take & (read_index_q == e))) | (fill_here[e] & mask_entry_done);
   end
@@ -201,7 +213,7 @@ module venc_intake (
       entry_first_q <= '0;
       entry_last_q <= '0;
     end else begin
-      for (int e = 0; e < 2; e++) begin
+      for (int e = 0; e < 3; e++) begin
         if (fill_here[e] & (mask_word_q == 2'd0)) begin
           entry_bits_q[e][31:0] <= mask_in_data_q;
           entry_first_q[e] <= mask_frame_start;
@@ -217,18 +229,18 @@ module venc_intake (
     end
   end
 
-  assign fill_index_d = fill_index_q ^ mask_entry_done;
+  assign fill_index_d = mask_entry_done ? next_entry(fill_index_q) : fill_index_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       entry_full_q <= '0;
-      fill_index_q <= 1'b0;
-      read_index_q <= 1'b0;
+      fill_index_q <= '0;
+      read_index_q <= '0;
       msk_ready_q <= 1'b0;
     end else begin
       entry_full_q <= entry_full_d;
       fill_index_q <= fill_index_d;
-      read_index_q <= read_index_q ^ mask_take;
+      read_index_q <= mask_take ? next_entry(read_index_q) : read_index_q;
       msk_ready_q <= ~mask_transfer & ~entry_full_d[fill_index_d];
     end
   end
@@ -276,14 +288,15 @@ module venc_intake (
   logic [3:0]  position;
   logic        luma_done;
   logic        chroma_done;
+  logic        mask_known;
 
   assign pixel_keep = pixel_synced_q | (main_sof_q & (mask_synced_q | (mask_in_valid_q & mask_in_sof_q)));
   assign position = column_q[3:0];
   assign luma_done = (position[2:0] == 3'd7);
   assign chroma_done = (position == 4'd15);
   assign pixel_room = chroma_done ? (queue_count_q <= 3'd1) : (queue_count_q <= 3'd3);
-  assign pixel_take = main_valid_q & (~pixel_keep | pixel_room);
-  assign pixel_accept = main_valid_q & pixel_keep & pixel_room;
+  assign pixel_take = main_valid_q & (~pixel_keep | (pixel_room & mask_known));
+  assign pixel_accept = main_valid_q & pixel_keep & pixel_room & mask_known;
 
   assign frame_start = (column_q == 11'd0) & (line_q == 3'd0) & (stripe_q == 7'd0);
   assign frame_stripes = frame_start ? main_stripes_q : frame_stripes_q;
@@ -329,6 +342,28 @@ module venc_intake (
       stripe_q <= stripe_last ? 7'd0 : stripe_q + 7'd1;
     end
   end
+
+  // MASK OF THE PIXEL'S MB
+  // Pixels of a stripe use its mask entry in arrival order. A measured pixel waits until the word with
+  // its MB's bit is in, which only the first line can meet. Line 7 needs no mask, and the line store
+  // may free the entry during it.
+  logic [1:0]  measure_index_q;
+  logic [79:0] measure_bits;
+  logic        pixel_masked;
+
+  always_ff @(posedge unit_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      measure_index_q <= '0;
+    end else if (pixel_accept & line_end & (line_q == 3'd7)) begin
+      measure_index_q <= next_entry(measure_index_q);
+    end
+  end
+
+  assign measure_bits = entry_bits_q[measure_index_q];
+  assign mask_known = (line_q == 3'd7)
+                    | entry_full_q[measure_index_q]
+                    | ((fill_index_q == measure_index_q) & (mask_word_q > {1'b0, column_q[10:9]}));
+  assign pixel_masked = measure_bits[column_q[10:4]];
 
   // SAMPLE PACKING
   logic [6:0][7:0] luma_q;
@@ -436,6 +471,79 @@ module venc_intake (
   end
 
   assign word_valid = (queue_count_q != 3'd0);
+
+  // ACTIVITY MEASURE
+  // Sums per group of 8 MBs and path over lines 0 to 6, kept as two queues of
+  // ten that turn by one place at every group end, so only the head is added to.
+  logic [7:0]        previous_luma_q;
+  logic [7:0]        previous_chroma_q;
+  logic [7:0]        earlier_chroma_q;
+  logic [7:0]        luma_step;
+  logic [7:0]        chroma_step;
+  logic [8:0]        activity;
+  logic              measuring;
+  logic              group_first;
+  logic              group_end;
+  logic [9:0][18:0]  masked_q;
+  logic [9:0][18:0]  unmasked_q;
+  logic [18:0]       masked_head;
+  logic [18:0]       unmasked_head;
+  logic              measure_done_q;
+
+  always_ff @(posedge unit_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      previous_luma_q <= '0;
+      previous_chroma_q <= '0;
+      earlier_chroma_q <= '0;
+    end else if (pixel_accept) begin
+      previous_luma_q <= main_data_q[7:0];
+      previous_chroma_q <= main_data_q[15:8];
+      earlier_chroma_q <= previous_chroma_q;
+    end
+  end
+
+  always_comb begin
+    luma_step = (main_data_q[7:0] > previous_luma_q) ? main_data_q[7:0] - previous_luma_q : previous_luma_q - main_data_q[7:0];
+    chroma_step = (main_data_q[15:8] > earlier_chroma_q) ? main_data_q[15:8] - earlier_chroma_q : earlier_chroma_q - main_data_q[15:8];
+    if (column_q == 11'd0) begin
+      luma_step = '0;
+    end
+    if (column_q < 11'd2) begin
+      chroma_step = '0;
+    end
+  end
+
+  assign activity = {1'b0, luma_step} + {1'b0, chroma_step};
+  assign measuring = pixel_accept & (line_q != 3'd7);
+  assign group_first = (line_q == 3'd0) & (column_q[6:0] == 7'd0);
+  assign group_end = (column_q[6:0] == 7'd127);
+  assign masked_head = (group_first ? 19'd0 : masked_q[0]) + (pixel_masked ? 19'(activity) : 19'd0);
+  assign unmasked_head = (group_first ? 19'd0 : unmasked_q[0]) + (pixel_masked ? 19'd0 : 19'(activity));
+
+  always_ff @(posedge unit_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      masked_q <= '0;
+      unmasked_q <= '0;
+    end else if (measuring & group_end) begin
+      masked_q <= {masked_head, masked_q[9:1]};
+      unmasked_q <= {unmasked_head, unmasked_q[9:1]};
+    end else if (measuring) begin
+      masked_q[0] <= masked_head;
+      unmasked_q[0] <= unmasked_head;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      measure_done_q <= 1'b0;
+    end else begin
+      measure_done_q <= pixel_accept & line_end & (line_q == 3'd6);
+    end
+  end
+
+  assign measure_done = measure_done_q;
+  assign measure_masked = masked_q[measure_group];
+  assign measure_unmasked = unmasked_q[measure_group];
 
   // STATUS
   logic sof_error_q;
