@@ -36,11 +36,15 @@ module venc_linestore
 
   // STRIPE TAG AND HEADER
   output stripe_tag_t      hdr_tag,
+  output logic [9:0]       hdr_level,
   output logic [79:0]      hdr_mask,
   output logic [6:0]       tag_stripe,
+  input  logic             rate_ready,
   input  logic [1:0]       tag_near,
   input  logic [7:0]       tag_scale,
+  input  logic [9:0]       tag_level,
 
+  output logic             slot_end,
   output logic             frame_done,
   output logic             busy
 );
@@ -110,20 +114,24 @@ module venc_linestore
   assign busy = unit_on_q;
 
   // SLOT PHASE
-  // The phase keeps counting while the unit is idle, so MB starts stay 8-cycle aligned. Every schedule
-  // step is qualified by the unit enable, which keeps handshakes from firing on a cycle the unit misses.
+  // The phase counts every cycle, also while the unit is idle or held, so MB starts stay 8-cycle aligned
+  // and a hold of whole slots keeps every read on its phase. Every step is qualified by the unit enable,
+  // which keeps handshakes from firing on a cycle the unit misses. The writer steps whatever advance does.
   logic [2:0] phase_q;
   logic       step;
+  logic       write_step;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       phase_q <= '0;
-    end else if (advance) begin
+    end else begin
       phase_q <= phase_q + 3'd1;
     end
   end
 
   assign step = advance & unit_on_q;
+  assign write_step = unit_on_q;
+  assign slot_end = (phase_q == 3'd7);
 
   // WRITER
   logic [11:0] write_index_q;
@@ -144,12 +152,12 @@ module venc_linestore
                        & ((t_finished_parity_q == write_parity_q) | (t_finished_q > write_index_q[11:5]))
                        & ((p_finished_parity_q == write_parity_q) | (p_finished_q > write_index_q[11:5]));
   assign write_load = (phase_q == W_LOAD) & write_allowed;
-  assign write_now = step & (phase_q == W_WRITE) & write_go_q;
+  assign write_now = write_step & (phase_q == W_WRITE) & write_go_q;
 
   always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       write_go_q <= 1'b0;
-    end else if (step) begin
+    end else if (write_step) begin
       write_go_q <= write_load;
     end
   end
@@ -186,6 +194,7 @@ module venc_linestore
   logic              next_parity_q;
   logic              data_ready_q;
   logic              data_ready;
+  logic              lead_ready;
   logic              mask_ready;
   logic              mb_continues;
   logic              start;
@@ -194,13 +203,19 @@ module venc_linestore
   logic [79:0]       transform_mask_q;
   stripe_tag_t       transform_tag_q;
   logic [6:0]        next_stripe_q;
+  logic [9:0]        hdr_level_q;
   logic [6:0]        start_stripe;
   logic              frame_done_q;
   logic              stripe_take;
 
   // MB m needs raster words up to 2240 + 4m + 3 of its stripe, that is j/4 >= 561 + m.
-  assign data_ready = (write_parity_q != next_parity_q) | (write_index_q[11:2] >= 10'd561 + {3'b000, next_mb_q});
-  assign mask_ready = (next_mb_q != 7'd0) | mask_valid;
+  // It also keeps one line of lead: the writer must have written word 32m - 320 of the next stripe.
+  // A frame's last stripe has no next stripe until the next frame, so it is read without the lead.
+  assign lead_ready = transform_tag_q.last
+                    | ((write_parity_q != next_parity_q) ? ({1'b0, write_index_q} + 13'd319 >= {1'b0, next_mb_q, 5'd0})
+                                                         : ({1'b0, write_index_q} >= 13'd2241 + {1'b0, next_mb_q, 5'd0}));
+  assign data_ready = ((write_parity_q != next_parity_q) | (write_index_q[11:2] >= 10'd561 + {3'b000, next_mb_q})) & lead_ready;
+  assign mask_ready = (next_mb_q != 7'd0) | (mask_valid & rate_ready);
   assign decide = step & (phase_q == T_DECIDE);
   assign mb_continues = schedule_active_q & (schedule_slot_q != (schedule_path_q ? 6'd31 : TRANSFORM_LAST));
   assign start = ~mb_continues & data_ready_q & mask_ready;
@@ -253,6 +268,7 @@ module venc_linestore
     if (!rst_n) begin
       transform_mask_q <= '0;
       transform_tag_q <= '0;
+      hdr_level_q <= '0;
       next_stripe_q <= '0;
     end else if (stripe_take) begin
       transform_mask_q <= mask_bits;
@@ -260,6 +276,7 @@ module venc_linestore
       transform_tag_q.last <= mask_last;
       transform_tag_q.near <= tag_near;
       transform_tag_q.scale <= tag_scale;
+      hdr_level_q <= tag_level;
       next_stripe_q <= mask_last ? 7'd0 : start_stripe + 7'd1;
     end
   end
@@ -292,6 +309,7 @@ module venc_linestore
   assign mask_take = mask_take_q;
 
   assign hdr_tag = transform_tag_q;
+  assign hdr_level = hdr_level_q;
   assign hdr_mask = transform_mask_q;
   assign tag_stripe = next_stripe_q;
   assign frame_done = frame_done_q;
@@ -501,7 +519,8 @@ module venc_linestore
   end
 
   // BANK PORTS
-  // Each access is registered one cycle ahead and qualified by advance, so a freeze never repeats it.
+  // Each access is registered one cycle ahead. A read's two cycles lie in one slot, so with advance
+  // changing only between slots a read is done or held with its slot, while the writer goes on.
   logic        t_load;
   logic        p_load;
   logic [4:0]  t_request;
@@ -517,9 +536,9 @@ module venc_linestore
   assign p_load = (phase_q == P_LOAD) & p_word_slot;
 
   for (genvar b = 0; b < 5; b++) begin : g_bank
-    assign t_request[b] = t_load & (t_address_q[11:9] == 3'(b));
+    assign t_request[b] = advance & t_load & (t_address_q[11:9] == 3'(b));
     assign w_request[b] = write_load & (write_address_q[11:9] == 3'(b));
-    assign p_request[b] = p_load & (p_address_q[11:9] == 3'(b));
+    assign p_request[b] = advance & p_load & (p_address_q[11:9] == 3'(b));
 
     // Never two accesses to one bank in a cycle
     a_one_access : assert property (@(posedge clk) disable iff (!rst_n) $onehot0({t_request[b], w_request[b], p_request[b]}));
@@ -530,7 +549,7 @@ module venc_linestore
       men_q <= '0;
       wen_q <= '0;
       ren_q <= '0;
-    end else if (step) begin
+    end else if (write_step) begin
       men_q <= t_request | w_request | p_request;
       wen_q <= w_request;
       ren_q <= t_request | p_request;
@@ -544,7 +563,7 @@ module venc_linestore
       for (int b = 0; b < 5; b++) begin
         if (step & t_request[b]) begin
           address_q[b] <= t_address_q[8:0];
-        end else if (step & w_request[b]) begin
+        end else if (write_step & w_request[b]) begin
           address_q[b] <= write_address_q[8:0];
         end else if (step & p_request[b]) begin
           address_q[b] <= p_address_q[8:0];
@@ -561,14 +580,14 @@ module venc_linestore
       din_q <= '0;
     end else begin
       for (int b = 0; b < 5; b++) begin
-        if (step & w_request[b]) begin
+        if (write_step & w_request[b]) begin
           din_q[b] <= word_data;
         end
       end
     end
   end
 
-  assign bank_men = men_q & {5{step}};
+  assign bank_men = men_q & {5{write_step}};
   assign bank_wen = wen_q;
   assign bank_ren = ren_q;
   assign bank_addr = address_q;
@@ -712,5 +731,11 @@ module venc_linestore
 
   // A replayed start always finds the predictive stream between MBs
   a_replay_free : assert property (@(posedge clk) disable iff (!rst_n) (p_decide & p_due) |-> ~p_continues);
+
+  // A predictive read and its load never straddle a slot boundary
+  a_read_in_slot : assert property (@(posedge clk) disable iff (!rst_n) P_READ_PHASE != 3'd0);
+
+  // The hold changes only between slots
+  a_hold_by_slot : assert property (@(posedge clk) disable iff (!rst_n) (phase_q != 3'd0) |-> (advance == $past(advance)));
 
 endmodule
