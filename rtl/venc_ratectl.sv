@@ -1,19 +1,25 @@
-// Rate controller: virtual buffer per stripe and the NEAR and scale of the stripe after next.
+// Rate controller: NEAR and scale of each stripe from the RBUF level and the stripe's estimated bits.
 module venc_ratectl (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        scan_en,
 
-  // PACKER
-  input  logic        stripe_done,
-  input  logic [19:0] stripe_bits,
-  input  logic [6:0]  stripe_index,
-  input  logic        stripe_last,
+  // INTAKE
+  input  logic        measure_done,
+  output logic [3:0]  measure_group,
+  input  logic [18:0] measure_masked,
+  input  logic [18:0] measure_unmasked,
+  input  logic [79:0] mask_bits,
+
+  // RATE BUFFER
+  input  logic [9:0]  rbuf_level,
 
   // LINE STORE
-  input  logic [6:0]  tag_stripe,
+  input  logic        stripe_start,
+  output logic        rate_ready,
   output logic [1:0]  tag_near,
   output logic [7:0]  tag_scale,
+  output logic [9:0]  tag_level,
 
   // CONFIGURATION
   input  logic [1:0]  cfg_near_base,
@@ -21,26 +27,56 @@ module venc_ratectl (
   input  logic        cfg_force_near,
   input  logic        cfg_force_scale,
   input  logic [19:0] cfg_rate_drain,
-  input  logic [19:0] cfg_rate_level,
+  input  logic [19:0] cfg_rate_target,
   input  logic [7:0]  cfg_scale_step
 );
 
-  logic        gclk;
-  logic        busy;
-  logic [4:1]  step;          // one-hot position of the calculation
+  // COST TABLES
+  // 1/16 bit per sample, by level and activity class
+  function automatic logic [7:0] cost_predict(input logic [2:0] level, input logic [3:0] class_index);
+    logic [8:0][7:0] row;
+    case (level)
+      3'd0:    row = {8'd140, 8'd140, 8'd61, 8'd61, 8'd61, 8'd61, 8'd61, 8'd41, 8'd20};
+      3'd1:    row = {8'd115, 8'd115, 8'd46, 8'd46, 8'd39, 8'd38, 8'd38, 8'd26, 8'd20};
+      3'd2:    row = {8'd102, 8'd102, 8'd38, 8'd38, 8'd32, 8'd29, 8'd29, 8'd21, 8'd19};
+      default: row = {8'd94, 8'd94, 8'd34, 8'd34, 8'd29, 8'd25, 8'd25, 8'd20, 8'd19};
+    endcase
+    return (class_index > 4'd8) ? 8'd0 : row[class_index];
+  endfunction
 
-  logic [26:0] sum;           // V plus the stripe's bits
-  logic [26:0] buffer;        // virtual buffer V
-  logic [2:0]  rate_level;    // L
-  logic [1:0]  near_decided;
-  logic [10:0] scale_sum;
-  logic        parity;        // slot of stripe j+2
+  function automatic logic [7:0] cost_transform(input logic [2:0] level, input logic [3:0] class_index);
+    logic [8:0][7:0] row;
+    case (level)
+      3'd0:    row = {8'd49, 8'd49, 8'd32, 8'd32, 8'd29, 8'd8, 8'd8, 8'd6, 8'd2};
+      3'd1:    row = {8'd39, 8'd39, 8'd26, 8'd26, 8'd23, 8'd6, 8'd6, 8'd5, 8'd2};
+      3'd2:    row = {8'd32, 8'd32, 8'd23, 8'd23, 8'd20, 8'd5, 8'd5, 8'd4, 8'd2};
+      3'd3:    row = {8'd26, 8'd26, 8'd19, 8'd19, 8'd17, 8'd5, 8'd5, 8'd4, 8'd2};
+      default: row = {8'd24, 8'd24, 8'd18, 8'd18, 8'd16, 8'd4, 8'd4, 8'd4, 8'd2};
+    endcase
+    return (class_index > 4'd8) ? 8'd0 : row[class_index];
+  endfunction
 
-  logic [1:0]  slot_near [2];
-  logic [7:0]  slot_scale [2];
+  // Thresholds 1, 2, 4 ... 128 times the sample count of 224 per MB
+  function automatic logic [3:0] activity_class(input logic [18:0] sum, input logic [3:0] mbs);
+    logic [10:0] count;
+    logic [3:0]  result;
+    count = {mbs, 7'd0} + {1'b0, mbs, 6'd0} + {2'b00, mbs, 5'd0};
+    result = '0;
+    for (int k = 0; k < 8; k++) begin
+      result = result + 4'({8'd0, count} << k <= sum);
+    end
+    return result;
+  endfunction
 
   // UNIT CLOCK GATE
-  assign busy = stripe_done | (step != 4'd0);
+  logic gclk;
+  logic busy;
+  logic dividing_q;
+  logic issuing_q;
+  logic [3:1] stage_valid_q;
+  logic store_q;
+
+  assign busy = measure_done | stripe_start | dividing_q | issuing_q | (|stage_valid_q) | store_q;
 
   venc_clock_gate u_clock_gate (
     .clk     (clk),
@@ -50,66 +86,228 @@ module venc_ratectl (
     .gclk    (gclk)
   );
 
-  always_ff @(posedge gclk or negedge rst_n) begin
-    if (!rst_n) begin
-      step <= '0;
-    end else begin
-      step <= {step[3:1], stripe_done};
-    end
-  end
-
-  // STEP 1: ADD THE STRIPE'S BITS
-  // V restarts at 0 with stripe 0 of every frame
-  always_ff @(posedge gclk or negedge rst_n) begin
-    if (!rst_n) begin
-      sum <= '0;
-      parity <= 1'b0;
-    end else if (stripe_done) begin
-      sum <= ((stripe_index == 7'd0) ? 27'd0 : buffer) + {7'd0, stripe_bits};
-      parity <= stripe_index[0];
-    end
-  end
-
-  // STEP 2: DRAIN
-  logic [27:0] drained;
-
-  assign drained = {1'b0, sum} - {8'd0, cfg_rate_drain};
-
-  always_ff @(posedge gclk or negedge rst_n) begin
-    if (!rst_n) begin
-      buffer <= '0;
-    end else if (step[1]) begin
-      buffer <= drained[27] ? 27'd0 : drained[26:0];
-    end
-  end
-
-  // STEP 3: LEVEL BY COMPARES
-  logic [21:0] threshold1;
-  logic [21:0] threshold2;
-  logic [21:0] threshold3;
-  logic [21:0] threshold4;
-
-  assign threshold1 = {2'd0, cfg_rate_level};
-  assign threshold2 = {1'd0, cfg_rate_level, 1'd0};
-  assign threshold3 = threshold1 + threshold2;
-  assign threshold4 = {cfg_rate_level, 2'd0};
-
-  always_ff @(posedge gclk or negedge rst_n) begin
-    if (!rst_n) begin
-      rate_level <= '0;
-    end else if (step[2]) begin
-      rate_level <= 3'(buffer >= 27'(threshold1)) + 3'(buffer >= 27'(threshold2)) + 3'(buffer >= 27'(threshold3)) + 3'(buffer >= 27'(threshold4));
-    end
-  end
-
-  // STEP 4: SETTINGS FROM THE LEVEL
-  logic [2:0]  near_sum;
-  logic [9:0]  scale_increment;
-
-  assign near_sum = {1'b0, cfg_near_base} + rate_level;
+  // DRAIN PER GROUP
+  // RATE_DRAIN / 10, four quotient bits per cycle from the top
+  logic [2:0]  digit_q;
+  logic [19:0] dividend_q;
+  logic [3:0]  remainder_q;
+  logic [19:0] quotient_q;
+  logic [7:0]  partial;
+  logic [3:0]  digit;
+  logic [7:0]  partial_left;
 
   always_comb begin
-    case (rate_level)
+    partial = {remainder_q, dividend_q[19:16]};
+    digit = '0;
+    partial_left = partial;
+    for (int k = 3; k >= 0; k--) begin
+      if (partial_left >= 8'(10 << k)) begin
+        partial_left = partial_left - 8'(10 << k);
+        digit[k] = 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      dividing_q <= 1'b0;
+      digit_q <= '0;
+      dividend_q <= '0;
+      remainder_q <= '0;
+      quotient_q <= '0;
+    end else if (measure_done) begin
+      dividing_q <= 1'b1;
+      digit_q <= '0;
+      dividend_q <= cfg_rate_drain;
+      remainder_q <= '0;
+    end else if (dividing_q) begin
+      dividing_q <= (digit_q != 3'd4);
+      digit_q <= digit_q + 3'd1;
+      dividend_q <= {dividend_q[15:0], 4'd0};
+      remainder_q <= partial_left[3:0];
+      quotient_q <= {quotient_q[15:0], digit};
+    end
+  end
+
+  // GROUP STEPS
+  // Levels 0 to 3, and within each the groups 0 to 9, one group per cycle. Level 4 is
+  // taken where none of them fits, so it needs no limit. The first step is issued two
+  // cycles before the drain is known, which it needs in stage 3.
+  logic [2:0] level_q;
+  logic [3:0] group_q;
+  logic       last_step;
+
+  assign last_step = (level_q == 3'd3) & (group_q == 4'd9);
+
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      issuing_q <= 1'b0;
+      level_q <= '0;
+      group_q <= '0;
+    end else if (dividing_q & (digit_q == 3'd2)) begin
+      issuing_q <= 1'b1;
+      level_q <= '0;
+      group_q <= '0;
+    end else if (issuing_q) begin
+      issuing_q <= ~last_step;
+      level_q <= (group_q == 4'd9) ? level_q + 3'd1 : level_q;
+      group_q <= (group_q == 4'd9) ? 4'd0 : group_q + 4'd1;
+    end
+  end
+
+  assign measure_group = group_q;
+
+  // STAGE 1: MB COUNTS AND CLASSES
+  logic [7:0] group_bits;
+  logic [3:0] masked_mbs;
+  logic [2:0] stage1_level_q;
+  logic       stage1_first_q;
+  logic       stage1_last_q;
+  logic [3:0] stage1_masked_q;
+  logic [3:0] stage1_class_p_q;
+  logic [3:0] stage1_class_t_q;
+
+  assign group_bits = mask_bits[8 * group_q +: 8];
+
+  always_comb begin
+    masked_mbs = '0;
+    for (int i = 0; i < 8; i++) begin
+      masked_mbs = masked_mbs + 4'(group_bits[i]);
+    end
+  end
+
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage_valid_q[1] <= 1'b0;
+      stage1_level_q <= '0;
+      stage1_first_q <= 1'b0;
+      stage1_last_q <= 1'b0;
+      stage1_masked_q <= '0;
+      stage1_class_p_q <= '0;
+      stage1_class_t_q <= '0;
+    end else begin
+      stage_valid_q[1] <= issuing_q;
+      if (issuing_q) begin
+        stage1_level_q <= level_q;
+        stage1_first_q <= (group_q == 4'd0);
+        stage1_last_q <= (group_q == 4'd9);
+        stage1_masked_q <= masked_mbs;
+        stage1_class_p_q <= activity_class(measure_masked, masked_mbs);
+        stage1_class_t_q <= activity_class(measure_unmasked, 4'd8 - masked_mbs);
+      end
+    end
+  end
+
+  // STAGE 2: ESTIMATE
+  logic [11:0] predict_bits;
+  logic [11:0] transform_bits;
+  logic [2:0]  stage2_level_q;
+  logic        stage2_first_q;
+  logic        stage2_last_q;
+  logic [16:0] stage2_estimate_q;
+
+  assign predict_bits = 12'(stage1_masked_q) * 12'(cost_predict(stage1_level_q, stage1_class_p_q));
+  assign transform_bits = 12'(4'd8 - stage1_masked_q) * 12'(cost_transform(stage1_level_q, stage1_class_t_q));
+
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage_valid_q[2] <= 1'b0;
+      stage2_level_q <= '0;
+      stage2_first_q <= 1'b0;
+      stage2_last_q <= 1'b0;
+      stage2_estimate_q <= '0;
+    end else begin
+      stage_valid_q[2] <= stage_valid_q[1];
+      if (stage_valid_q[1]) begin
+        stage2_level_q <= stage1_level_q;
+        stage2_first_q <= stage1_first_q;
+        stage2_last_q <= stage1_last_q;
+        stage2_estimate_q <= {1'b0, predict_bits + transform_bits, 4'd0};
+      end
+    end
+  end
+
+  // STAGE 3: RUNNING EXCESS AND PEAK
+  logic signed [21:0] total_q;
+  logic signed [21:0] peak_q;
+  logic signed [21:0] total_next;
+  logic [2:0]         stage3_level_q;
+
+  assign total_next = (stage2_first_q ? 22'sd0 : total_q) + $signed({5'd0, stage2_estimate_q}) - $signed({2'd0, quotient_q});
+
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage_valid_q[3] <= 1'b0;
+      store_q <= 1'b0;
+      stage3_level_q <= '0;
+      total_q <= '0;
+      peak_q <= '0;
+    end else begin
+      stage_valid_q[3] <= stage_valid_q[2];
+      store_q <= stage_valid_q[2] & stage2_last_q;
+      if (stage_valid_q[2]) begin
+        stage3_level_q <= stage2_level_q;
+        total_q <= total_next;
+        peak_q <= (stage2_first_q || (total_next > peak_q)) ? total_next : peak_q;
+      end
+    end
+  end
+
+  // STAGE 4: LIMIT ON THE LEVEL IN WORDS
+  // A level fits when 64 x level + peak <= RATE_TARGET, that is level <= floor((RATE_TARGET - peak) / 64).
+  logic signed [22:0] room;
+  logic signed [16:0] room_words;
+  logic signed [10:0] limit [4];
+
+  assign room = $signed({3'd0, cfg_rate_target}) - peak_q;
+  assign room_words = 17'(room >>> 6);
+
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int i = 0; i < 4; i++) begin
+        limit[i] <= '0;
+      end
+    end else if (store_q) begin
+      for (int i = 0; i < 4; i++) begin
+        if (stage3_level_q == 3'(i)) begin
+          limit[i] <= (room_words < 0) ? -11'sd1 : (room_words > 17'sd1023) ? 11'sd1023 : 11'(room_words);
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      rate_ready <= 1'b0;
+    end else if (stripe_start || (store_q && stage3_level_q == 3'd3)) begin
+      rate_ready <= ~stripe_start;
+    end
+  end
+
+  // DECISION
+  // Taken in the cycle that starts MB 0 of the stripe, from the level in that cycle
+  logic signed [11:0] level_signed;
+  logic [2:0]         chosen;
+  logic [2:0]         near_sum;
+  logic [9:0]         scale_increment;
+  logic [10:0]        scale_sum;
+  logic [1:0]         near_ruled;
+  logic [7:0]         scale_ruled;
+  logic [7:0]         scale_chosen;
+
+  assign level_signed = $signed({2'd0, rbuf_level});
+
+  always_comb begin
+    chosen = 3'd4;
+    for (int i = 3; i >= 0; i--) begin
+      if (level_signed <= 12'(limit[i])) begin
+        chosen = 3'(i);
+      end
+    end
+  end
+
+  always_comb begin
+    case (chosen)
       3'd1: scale_increment = {2'd0, cfg_scale_step};
       3'd2: scale_increment = {1'd0, cfg_scale_step, 1'd0};
       3'd3: scale_increment = {2'd0, cfg_scale_step} + {1'd0, cfg_scale_step, 1'd0};
@@ -118,40 +316,18 @@ module venc_ratectl (
     endcase
   end
 
-  always_ff @(posedge gclk or negedge rst_n) begin
-    if (!rst_n) begin
-      near_decided <= '0;
-      scale_sum <= '0;
-    end else if (step[3]) begin
-      near_decided <= (near_sum > 3'd3) ? 2'd3 : near_sum[1:0];
-      scale_sum <= {3'd0, cfg_scale_base} + {1'd0, scale_increment};
-    end
-  end
+  assign near_sum = {1'b0, cfg_near_base} + chosen;
+  assign near_ruled = (near_sum > 3'd3) ? 2'd3 : near_sum[1:0];
+  assign scale_sum = {3'd0, cfg_scale_base} + {1'd0, scale_increment};
+  assign scale_ruled = (scale_sum > 11'd255) ? 8'd255 : scale_sum[7:0];
 
-  // STEP 5: STORE FOR STRIPE J+2
-  always_ff @(posedge gclk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int i = 0; i < 2; i++) begin
-        slot_near[i] <= '0;
-        slot_scale[i] <= '0;
-      end
-    end else begin
-      for (int i = 0; i < 2; i++) begin
-        if (step[4] && parity == 1'(i)) begin
-          slot_near[i] <= near_decided;
-          slot_scale[i] <= (scale_sum > 11'd255) ? 8'd255 : scale_sum[7:0];
-        end
-      end
-    end
-  end
-
-  // TAG OUTPUTS
-  logic       base_stripe;
-  logic [7:0] scale_chosen;
-
-  assign base_stripe = (tag_stripe < 7'd2);
-  assign tag_near = (base_stripe || cfg_force_near) ? cfg_near_base : slot_near[tag_stripe[0]];
-  assign scale_chosen = (base_stripe || cfg_force_scale) ? cfg_scale_base : slot_scale[tag_stripe[0]];
+  assign tag_near = cfg_force_near ? cfg_near_base : near_ruled;
+  assign scale_chosen = cfg_force_scale ? cfg_scale_base : scale_ruled;
   assign tag_scale = (scale_chosen == 8'd0) ? 8'd1 : scale_chosen;
+  assign tag_level = rbuf_level;
+
+  // CHECKS
+  assert property (@(posedge clk) disable iff (!rst_n) measure_done |-> !rate_ready && !dividing_q && !issuing_q)
+    else $error("venc_ratectl: a stripe's measure ends before the previous decision was used");
 
 endmodule
