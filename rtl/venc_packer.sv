@@ -10,9 +10,11 @@ module venc_packer
   input  entry_t      predict_entry,
   input  logic        predict_entry_valid,
   input  stripe_tag_t hdr_tag,
+  input  logic [9:0]  hdr_level,
   input  logic [79:0] hdr_mask,
   input  logic        rbuf_almost_full,
   input  logic        test_stop,
+  input  logic        slot_end,
   output logic        advance,
   output logic        pack_valid,
   output logic [63:0] pack_word,
@@ -24,7 +26,7 @@ module venc_packer
 );
 
   localparam int FIFO_DEPTH = 4;
-  localparam int FIFO_HIGH = 3;
+  localparam int FIFO_HIGH = 2;
 
   logic        gclk;
   logic        busy;
@@ -38,11 +40,13 @@ module venc_packer
   logic [1:0]  write_pointer;
   logic [1:0]  read_pointer;
   logic [2:0]  count;
+  logic [2:0]  count_next;
   entry_t      head;
   logic        head_valid;
   logic        pop;
 
   stripe_tag_t header_tag;
+  logic [9:0]  header_level;
   logic [79:0] header_mask;
   logic [63:0] header_word0;
   logic [63:0] header_word1;
@@ -58,11 +62,12 @@ module venc_packer
   logic [13:0] word_count;
 
   // LOCK-STEP HOLD
+  // Loaded in the last cycle of a slot only, so the reads and paths stop for whole slots
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       hold_q <= 1'b0;
-    end else begin
-      hold_q <= rbuf_almost_full | (count >= 3'(FIFO_HIGH)) | test_stop;
+    end else if (slot_end) begin
+      hold_q <= rbuf_almost_full | (count_next >= 3'(FIFO_HIGH)) | test_stop;
     end
   end
 
@@ -92,9 +97,11 @@ module venc_packer
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
       header_tag <= '0;
+      header_level <= '0;
       header_mask <= '0;
     end else if (take && incoming.stripe_first) begin
       header_tag <= hdr_tag;
+      header_level <= hdr_level;
       header_mask <= hdr_mask;
     end
   end
@@ -130,11 +137,13 @@ module venc_packer
     end
   end
 
+  assign count_next = (take == pop) ? count : take ? count + 3'd1 : count - 3'd1;
+
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
       count <= '0;
     end else if (take != pop) begin
-      count <= take ? count + 3'd1 : count - 3'd1;
+      count <= count_next;
     end
   end
 
@@ -157,7 +166,7 @@ module venc_packer
   logic [63:0]  word;
 
   assign header_word0 = {HEADER_SYNC, header_tag.stripe, header_tag.last, header_tag.near, 6'd0, header_tag.scale, header_mask[31:0]};
-  assign header_word1 = {header_mask[63:32], 16'd0, header_mask[79:64]};
+  assign header_word1 = {header_mask[63:32], 6'd0, header_level, header_mask[79:64]};
 
   assign emit_pad = pad_pending;
   assign emit_header1 = header_second;

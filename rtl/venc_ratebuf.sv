@@ -27,7 +27,8 @@ module venc_ratebuf (
   output logic [9:0]  level
 );
 
-  localparam logic [9:0] ALMOST_FULL_LEVEL = 10'd496;
+  // 16 words can still arrive once almost_full is up, 7 of them because the hold waits for the slot's end
+  localparam logic [9:0] ALMOST_FULL_LEVEL = 10'd488;
   localparam int EOF_DEPTH = 3;
 
   logic        gclk;
