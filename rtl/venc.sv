@@ -95,7 +95,7 @@ module venc
   logic        cfg_force_near;
   logic        cfg_force_scale;
   logic [19:0] cfg_rate_drain;
-  logic [19:0] cfg_rate_level;
+  logic [19:0] cfg_rate_target;
   logic [7:0]  cfg_scale_step;
   logic        sof_error;
   logic        input_stall;
@@ -133,7 +133,7 @@ module venc
     .cfg_force_near    (cfg_force_near),
     .cfg_force_scale   (cfg_force_scale),
     .cfg_rate_drain    (cfg_rate_drain),
-    .cfg_rate_level    (cfg_rate_level),
+    .cfg_rate_target   (cfg_rate_target),
     .cfg_scale_step    (cfg_scale_step)
   );
 
@@ -191,6 +191,10 @@ module venc
   logic        mask_first;
   logic        mask_last;
   logic        mask_take;
+  logic        measure_done;
+  logic [3:0]  measure_group;
+  logic [18:0] measure_masked;
+  logic [18:0] measure_unmasked;
 
   venc_intake u_intake (
     .clk               (clk),
@@ -213,6 +217,10 @@ module venc
     .mask_first        (mask_first),
     .mask_last         (mask_last),
     .mask_take         (mask_take),
+    .measure_done      (measure_done),
+    .measure_group     (measure_group),
+    .measure_masked    (measure_masked),
+    .measure_unmasked  (measure_unmasked),
     .sof_error         (sof_error),
     .input_stall       (input_stall)
   );
@@ -230,10 +238,14 @@ module venc
   read_word_t       p_word;
   logic             p_valid;
   stripe_tag_t      hdr_tag;
+  logic [9:0]       hdr_level;
   logic [79:0]      hdr_mask;
   logic [6:0]       tag_stripe;
+  logic             rate_ready;
   logic [1:0]       tag_near;
   logic [7:0]       tag_scale;
+  logic [9:0]       tag_level;
+  logic             slot_end;
 
   venc_linestore #(
     .TRANSFORM_LANES (TRANSFORM_LANES),
@@ -262,10 +274,14 @@ module venc
     .p_word            (p_word),
     .p_valid           (p_valid),
     .hdr_tag           (hdr_tag),
+    .hdr_level         (hdr_level),
     .hdr_mask          (hdr_mask),
     .tag_stripe        (tag_stripe),
+    .rate_ready        (rate_ready),
     .tag_near          (tag_near),
     .tag_scale         (tag_scale),
+    .tag_level         (tag_level),
+    .slot_end          (slot_end),
     .frame_done        (frame_done),
     .busy              (linestore_busy)
   );
@@ -584,9 +600,11 @@ module venc
     .predict_entry         (predict_entry),
     .predict_entry_valid   (predict_entry_valid),
     .hdr_tag               (hdr_tag),
+    .hdr_level             (hdr_level),
     .hdr_mask              (hdr_mask),
     .rbuf_almost_full      (rbuf_almost_full),
     .test_stop             (test_stop),
+    .slot_end              (slot_end),
     .advance               (advance),
     .pack_valid            (pack_valid),
     .pack_word             (pack_word),
@@ -643,23 +661,27 @@ module venc
   assign macro_dout = {rbuf_dout, rec_dout, bank_dout};
 
   venc_ratectl u_ratectl (
-    .clk             (clk),
-    .rst_n           (rst_core_n),
-    .scan_en         (scan_en),
-    .stripe_done     (stripe_done),
-    .stripe_bits     (stripe_bits),
-    .stripe_index    (stripe_index),
-    .stripe_last     (stripe_last),
-    .tag_stripe      (tag_stripe),
-    .tag_near        (tag_near),
-    .tag_scale       (tag_scale),
-    .cfg_near_base   (cfg_near_base),
-    .cfg_scale_base  (cfg_scale_base),
-    .cfg_force_near  (cfg_force_near),
-    .cfg_force_scale (cfg_force_scale),
-    .cfg_rate_drain  (cfg_rate_drain),
-    .cfg_rate_level  (cfg_rate_level),
-    .cfg_scale_step  (cfg_scale_step)
+    .clk              (clk),
+    .rst_n            (rst_core_n),
+    .scan_en          (scan_en),
+    .measure_done     (measure_done),
+    .measure_group    (measure_group),
+    .measure_masked   (measure_masked),
+    .measure_unmasked (measure_unmasked),
+    .mask_bits        (mask_bits),
+    .rbuf_level       (rbuf_level),
+    .stripe_start     (mask_take),
+    .rate_ready       (rate_ready),
+    .tag_near         (tag_near),
+    .tag_scale        (tag_scale),
+    .tag_level        (tag_level),
+    .cfg_near_base    (cfg_near_base),
+    .cfg_scale_base   (cfg_scale_base),
+    .cfg_force_near   (cfg_force_near),
+    .cfg_force_scale  (cfg_force_scale),
+    .cfg_rate_drain   (cfg_rate_drain),
+    .cfg_rate_target  (cfg_rate_target),
+    .cfg_scale_step   (cfg_scale_step)
   );
 
 endmodule

@@ -33,7 +33,7 @@ module venc_apb (
   output logic        cfg_force_near,
   output logic        cfg_force_scale,
   output logic [19:0] cfg_rate_drain,
-  output logic [19:0] cfg_rate_level,
+  output logic [19:0] cfg_rate_target,
   output logic [7:0]  cfg_scale_step
 );
 
@@ -47,8 +47,9 @@ module venc_apb (
     TARGET_FRAME,
     TARGET_RATE_BASE,
     TARGET_RATE_DRAIN,
-    TARGET_RATE_LEVEL,
+    TARGET_RETIRED,                      // RATE_LEVEL of the earlier rate rule
     TARGET_RATE_STEP,
+    TARGET_RATE_TARGET,
     TARGET_STATUS,
     TARGET_FRAME_COUNT,
     TARGET_STRIPE_BITS,
@@ -115,8 +116,9 @@ module venc_apb (
         10'h001: target = TARGET_FRAME;
         10'h002: target = TARGET_RATE_BASE;
         10'h003: target = TARGET_RATE_DRAIN;
-        10'h004: target = TARGET_RATE_LEVEL;
+        10'h004: target = TARGET_RETIRED;
         10'h005: target = TARGET_RATE_STEP;
+        10'h006: target = TARGET_RATE_TARGET;
         10'h008: target = TARGET_STATUS;
         10'h009: target = TARGET_FRAME_COUNT;
         10'h00A: target = TARGET_STRIPE_BITS;
@@ -127,7 +129,7 @@ module venc_apb (
   end
 
   assign core_target = (target == TARGET_STATUS) || (target == TARGET_FRAME_COUNT) || (target == TARGET_STRIPE_BITS) || (target == TARGET_STALL_COUNT);
-  assign config_target = (target == TARGET_FRAME) || (target == TARGET_RATE_BASE) || (target == TARGET_RATE_DRAIN) || (target == TARGET_RATE_LEVEL) || (target == TARGET_RATE_STEP);
+  assign config_target = (target == TARGET_FRAME) || (target == TARGET_RATE_BASE) || (target == TARGET_RATE_DRAIN) || (target == TARGET_RATE_STEP) || (target == TARGET_RATE_TARGET);
 
   // CONFIGURATION REGISTERS
   logic [6:0]  frame_stripes;
@@ -136,7 +138,7 @@ module venc_apb (
   logic        force_near;
   logic        force_scale;
   logic [19:0] rate_drain;
-  logic [19:0] rate_level;
+  logic [19:0] rate_target;
   logic [7:0]  scale_step;
   logic        config_write;
   logic        stripes_invalid;
@@ -173,9 +175,9 @@ module venc_apb (
 
   always_ff @(posedge apb_pclk or negedge apb_rst_n) begin
     if (!apb_rst_n)
-      rate_level <= 20'd16384;
-    else if (config_write && target == TARGET_RATE_LEVEL)
-      rate_level <= pwdata_q[19:0];
+      rate_target <= 20'd14912;
+    else if (config_write && target == TARGET_RATE_TARGET)
+      rate_target <= pwdata_q[19:0];
   end
 
   always_ff @(posedge apb_pclk or negedge apb_rst_n) begin
@@ -195,8 +197,8 @@ module venc_apb (
       TARGET_FRAME:      local_data[6:0] = frame_stripes;
       TARGET_RATE_BASE:  local_data = {14'd0, force_scale, force_near, scale_base, 6'd0, near_base};
       TARGET_RATE_DRAIN: local_data[19:0] = rate_drain;
-      TARGET_RATE_LEVEL: local_data[19:0] = rate_level;
       TARGET_RATE_STEP:  local_data[7:0] = scale_step;
+      TARGET_RATE_TARGET: local_data[19:0] = rate_target;
       default:           local_data = '0;
     endcase
   end
@@ -407,7 +409,7 @@ module venc_apb (
     .core_rst_n        (core_rst_n),
     .test_mode         (test_mode),
     .config_req        (config_req),
-    .config_data       ({frame_stripes, near_base, scale_base, force_near, force_scale, rate_drain, rate_level, scale_step}),
+    .config_data       ({frame_stripes, near_base, scale_base, force_near, force_scale, rate_drain, rate_target, scale_step}),
     .config_ack        (config_ack_raw),
     .status_req        (status_req),
     .status_select     (status_select),
@@ -427,7 +429,7 @@ module venc_apb (
     .cfg_force_near    (cfg_force_near),
     .cfg_force_scale   (cfg_force_scale),
     .cfg_rate_drain    (cfg_rate_drain),
-    .cfg_rate_level    (cfg_rate_level),
+    .cfg_rate_target   (cfg_rate_target),
     .cfg_scale_step    (cfg_scale_step)
   );
 

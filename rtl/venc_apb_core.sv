@@ -32,12 +32,12 @@ module venc_apb_core (
   output logic        cfg_force_near,
   output logic        cfg_force_scale,
   output logic [19:0] cfg_rate_drain,
-  output logic [19:0] cfg_rate_level,
+  output logic [19:0] cfg_rate_target,
   output logic [7:0]  cfg_scale_step
 );
 
-  // Frame 90, NEAR 0, scale 32, no force, drain 55555, level 16384, step 16
-  localparam logic [66:0] CONFIG_RESET = {7'd90, 2'd0, 8'd32, 1'b0, 1'b0, 20'd55555, 20'd16384, 8'd16};
+  // Frame 90, NEAR 0, scale 32, no force, drain 55555, target 14912, step 16
+  localparam logic [66:0] CONFIG_RESET = {7'd90, 2'd0, 8'd32, 1'b0, 1'b0, 20'd55555, 20'd14912, 8'd16};
 
   // JOINT RESET
   // The configuration copy and the read snapshot reset only while both reset
@@ -119,7 +119,7 @@ module venc_apb_core (
   assign cfg_force_near = config_current[49];
   assign cfg_force_scale = config_current[48];
   assign cfg_rate_drain = config_current[47:28];
-  assign cfg_rate_level = config_current[27:8];
+  assign cfg_rate_target = config_current[27:8];
   assign cfg_scale_step = config_current[7:0];
 
   // CORE PRESENCE
