@@ -183,7 +183,7 @@ equivalence: $(RESULTS)/3_place.odb
 # UNIT TESTS
 include $(wildcard tests/unit/*/unit.mk)
 
-unit: unit-predict unit-transform unit-output unit-linestore unit-control
+unit: unit-predict unit-transform unit-output unit-linestore unit-control unit-ratectl
 
 # RATE ESTIMATE
 # Cost tables from the model's bits on the test pictures, and the estimate's

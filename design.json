@@ -42,7 +42,7 @@
       "tb/venc_tb_pkg.sv",
       "tb/venc_tb.sv"
     ],
-    "inc": ["model"],
+    "inc": ["model", "tb"],
     "data": [],
     "timescale": "1ns/1ps",
     "seconds": 40,

@@ -15,6 +15,7 @@ module venc_tb;
   localparam logic [11:0] REG_RATE_DRAIN = 12'h00C;
   localparam logic [11:0] REG_RATE_LEVEL = 12'h010;
   localparam logic [11:0] REG_RATE_STEP = 12'h014;
+  localparam logic [11:0] REG_RATE_TARGET = 12'h018;
   localparam logic [11:0] REG_STATUS = 12'h020;
   localparam logic [11:0] REG_FRAME_COUNT = 12'h024;
   localparam logic [11:0] REG_STRIPE_BITS = 12'h028;
@@ -289,6 +290,7 @@ module venc_tb;
       else begin
         words_received++;
         item = expected.pop_front();
+        rate_follow(item);
         if (item.index < show_words)
           $display("frame %0d word %0d: got %08h eof %0b, expected %08h eof %0b", item.frame, item.index, out_data, out_eof, item.word, item.eof);
         if (out_data !== item.word || out_eof !== item.eof) begin
@@ -309,6 +311,8 @@ module venc_tb;
         end
       end
     end
+
+  `include "venc_rate_monitor.svh"
 
   // Control outputs must be known once reset has acted.
   always @(posedge clk)
@@ -555,7 +559,7 @@ module venc_tb;
     reg_write(REG_FRAME, settings.frame_stripes);
     reg_write(REG_RATE_BASE, rate_base_word(settings));
     reg_write(REG_RATE_DRAIN, settings.rate_drain);
-    reg_write(REG_RATE_LEVEL, settings.rate_level);
+    reg_write(REG_RATE_TARGET, settings.rate_target);
     reg_write(REG_RATE_STEP, settings.scale_step);
     wait_config();
   endtask
@@ -874,9 +878,9 @@ module venc_tb;
   // hold follows the stalls, and a mixed stripe runs on under the hold.
   task automatic run_stalls();
     settings = default_settings();
-    settings.frame_stripes = 2;
+    settings.frame_stripes = 3;
     write_settings();
-    picture_mixed(2, 50);
+    picture_mixed(3, 50);
     fill_region(PICTURE_NOISE, 0, 8, 0, WIDTH, $urandom());
     ready_mode = READY_STALLS;
     send_frame(make_frame("noise and mixed"));
@@ -885,6 +889,8 @@ module venc_tb;
     $display("input holds%s", hold_summary());
     if (hold_lengths.size() < 20)
       fail($sformatf("the input held with only %0d different lengths", hold_lengths.size()));
+    reg_check(REG_STALL_COUNT, 32'(refused_cycles));
+    $display("STALL_COUNT %0d", refused_cycles);
   endtask
 
   // MASK PATTERNS
@@ -940,26 +946,26 @@ module venc_tb;
     end
     wait_drained();
 
-    // A heavy stripe, a light one and two more move the controller's level at every stripe from 2 on.
+    // Heavy and light stripes in turn move the controller's level at every stripe.
     settings = default_settings();
     settings.frame_stripes = 4;
     settings.scale_base = 24;
     settings.rate_drain = 50000;
-    settings.rate_level = 16000;
     settings.scale_step = 40;
     write_settings();
     fill_region(PICTURE_NOISE, 0, 8, 0, WIDTH, $urandom());
     fill_region(PICTURE_FLAT, 8, 8, 0, WIDTH, $urandom());
-    fill_region(PICTURE_GRADIENT, 16, 16, 0, WIDTH, $urandom());
+    fill_region(PICTURE_NOISE, 16, 8, 0, WIDTH, $urandom());
+    fill_region(PICTURE_GRADIENT, 24, 8, 0, WIDTH, $urandom());
     mask_stripe_ends(4, $urandom());
     for (int stripe = 0; stripe < 4; stripe++) begin
       mask[stripe][79] = stripe % 2 == 1;
       mask[stripe][0] = stripe % 2 == 1;
     end
     frame = make_frame("controlled settings");
-    if (frame.stripe_near[2] == frame.stripe_near[1] || frame.stripe_near[3] == frame.stripe_near[2] ||
-        frame.stripe_scale[2] == frame.stripe_scale[1] || frame.stripe_scale[3] == frame.stripe_scale[2])
-      fail("the controlled frame does not change its settings at every stripe from 2 on");
+    for (int stripe = 1; stripe < 4; stripe++)
+      if (frame.stripe_near[stripe] == frame.stripe_near[stripe - 1] || frame.stripe_scale[stripe] == frame.stripe_scale[stripe - 1])
+        fail("the controlled frame does not change its settings at every stripe");
     send_frame(frame);
     wait_drained();
   endtask
@@ -969,6 +975,7 @@ module venc_tb;
     settings = default_settings();
     settings.frame_stripes = 3;
     settings.scale_base = 8;
+    settings.rate_target = 20'hFFFFF;
     write_settings();
     if (!fill_tail(3, 8, $urandom()))
       fail("no tail-heavy block pattern found");
@@ -1244,8 +1251,9 @@ module venc_tb;
     reg_check(REG_FRAME, 90);
     reg_check(REG_RATE_BASE, 32'h2000);
     reg_check(REG_RATE_DRAIN, 55555);
-    reg_check(REG_RATE_LEVEL, 16384);
+    reg_check(REG_RATE_LEVEL, 0);
     reg_check(REG_RATE_STEP, 16);
+    reg_check(REG_RATE_TARGET, 14912);
     reg_check(REG_STATUS, 32'(1 << STATUS_BUSY));
     picture_mixed(1, 50);
     send_frame(make_frame("after an APB reset"));
@@ -1291,14 +1299,15 @@ module venc_tb;
   task automatic run_registers();
     venc_frame frame;
     logic [31:0] data;
-    logic [11:0] unmapped[6] = '{12'h018, 12'h01C, 12'h030, 12'h400, 12'hFFC, 12'h005};
+    logic [11:0] unmapped[5] = '{12'h01C, 12'h030, 12'h400, 12'hFFC, 12'h005};
 
     // Reset values and field widths
     reg_check(REG_FRAME, 90);
     reg_check(REG_RATE_BASE, 32'h2000);
     reg_check(REG_RATE_DRAIN, 55555);
-    reg_check(REG_RATE_LEVEL, 16384);
+    reg_check(REG_RATE_LEVEL, 0);
     reg_check(REG_RATE_STEP, 16);
+    reg_check(REG_RATE_TARGET, 14912);
     reg_check(REG_STATUS, 0);
     reg_check(REG_FRAME_COUNT, 0);
     reg_check(REG_STRIPE_BITS, 0);
@@ -1310,7 +1319,9 @@ module venc_tb;
     reg_write(REG_RATE_DRAIN, '1);
     reg_check(REG_RATE_DRAIN, 32'h000F_FFFF);
     reg_write(REG_RATE_LEVEL, '1);
-    reg_check(REG_RATE_LEVEL, 32'h000F_FFFF);
+    reg_check(REG_RATE_LEVEL, 0);
+    reg_write(REG_RATE_TARGET, '1);
+    reg_check(REG_RATE_TARGET, 32'h000F_FFFF);
     reg_write(REG_RATE_STEP, '1);
     reg_check(REG_RATE_STEP, 32'h0000_00FF);
     reg_expect_error(1'b1, REG_FRAME, 0);
@@ -1378,7 +1389,7 @@ module venc_tb;
     settings.frame_stripes = 3;
     settings.near_base = 1;
     settings.scale_base = 0;
-    settings.rate_level = 0;
+    settings.rate_target = 0;
     settings.scale_step = 80;
     settings.force_near = 1'b1;
     write_settings();
@@ -1452,6 +1463,7 @@ module venc_tb;
     if (frames_received != frames_expected)
       fail($sformatf("%0d frames received of %0d expected", frames_received, frames_expected));
     $display("%0d frames, %0d words checked, %0d words lost in restarts", frames_received, words_received, words_lost);
+    $display("%s", rate_summary());
     finish_run();
   end
 

@@ -2,7 +2,7 @@
 `timescale 1ns/1ps
 module tb_control;
 
-  localparam logic [66:0] CONFIG_RESET = {7'd90, 2'd0, 8'd32, 1'b0, 1'b0, 20'd55555, 20'd16384, 8'd16};
+  localparam logic [66:0] CONFIG_RESET = {7'd90, 2'd0, 8'd32, 1'b0, 1'b0, 20'd55555, 20'd14912, 8'd16};
   localparam logic [31:0] ID_VALUE = 32'h5645_4E43;
   localparam int RESTART_CYCLES = 20;
 
@@ -65,7 +65,7 @@ module tb_control;
   logic        cfg_force_near;
   logic        cfg_force_scale;
   logic [19:0] cfg_rate_drain;
-  logic [19:0] cfg_rate_level;
+  logic [19:0] cfg_rate_target;
   logic [7:0]  cfg_scale_step;
   logic [66:0] cfg_all;
 
@@ -96,11 +96,11 @@ module tb_control;
     .cfg_force_near    (cfg_force_near),
     .cfg_force_scale   (cfg_force_scale),
     .cfg_rate_drain    (cfg_rate_drain),
-    .cfg_rate_level    (cfg_rate_level),
+    .cfg_rate_target   (cfg_rate_target),
     .cfg_scale_step    (cfg_scale_step)
   );
 
-  assign cfg_all = {cfg_frame_stripes, cfg_near_base, cfg_scale_base, cfg_force_near, cfg_force_scale, cfg_rate_drain, cfg_rate_level, cfg_scale_step};
+  assign cfg_all = {cfg_frame_stripes, cfg_near_base, cfg_scale_base, cfg_force_near, cfg_force_scale, cfg_rate_drain, cfg_rate_target, cfg_scale_step};
 
   // SRAM TEST UNIT AND MACROS
   logic             tst_en = 1'b0;
@@ -361,7 +361,7 @@ module tb_control;
       0:       return 12'h004;
       1:       return 12'h008;
       2:       return 12'h00C;
-      3:       return 12'h010;
+      3:       return 12'h018;
       default: return 12'h014;
     endcase
   endfunction
@@ -377,7 +377,7 @@ module tb_control;
         result[48] = data[17];
       end
       12'h00C: result[47:28] = data[19:0];
-      12'h010: result[27:8] = data[19:0];
+      12'h018: result[27:8] = data[19:0];
       12'h014: result[7:0] = data[7:0];
       default: result = value;
     endcase
@@ -389,7 +389,7 @@ module tb_control;
       12'h004: return {25'd0, value[66:60]};
       12'h008: return {14'd0, value[48], value[49], value[57:50], 6'd0, value[59:58]};
       12'h00C: return {12'd0, value[47:28]};
-      12'h010: return {12'd0, value[27:8]};
+      12'h018: return {12'd0, value[27:8]};
       12'h014: return {24'd0, value[7:0]};
       default: return ID_VALUE;
     endcase
@@ -555,10 +555,10 @@ module tb_control;
     for (int n = 0; n < 30; n++) begin
       logic [11:0] address = 12'($urandom);
       if (n < 4)
-        address = 12'h018 + 12'(4 * (n % 2));
+        address = 12'h01C + 12'(16 * (n % 2));
       else if (n < 8)
         address = 12'h004 + 12'(n % 4);
-      if ((address[1:0] == 2'b00 && (address < 12'h018 || (address >= 12'h020 && address < 12'h030))))
+      if ((address[1:0] == 2'b00 && (address < 12'h01C || (address >= 12'h020 && address < 12'h030))))
         continue;
       apb_read(address, rdata, error);
       check(error && rdata === '0, $sformatf("read of unmapped %h", address));
@@ -566,6 +566,13 @@ module tb_control;
       check(error, $sformatf("write to unmapped %h", address));
     end
     check_registers(model, "after unmapped writes");
+
+    // The withdrawn RATE_LEVEL address reads 0 and ignores writes without an error
+    apb_write(12'h010, 32'hFFFF_FFFF, error);
+    check(!error, "write to the withdrawn 0x010 answered with PSLVERR");
+    apb_read(12'h010, rdata, error);
+    check(!error && rdata === '0, $sformatf("the withdrawn 0x010 reads %h", rdata));
+    check_registers(model, "after a write to 0x010");
 
     // Read-only registers ignore writes
     apb_write(12'h000, 32'h0, error);

@@ -77,6 +77,10 @@ module tb_linestore_env #(
     return 8'(stripe * 5 + 1);
   endfunction
 
+  function automatic logic [9:0] level_of(input int stripe);
+    return 10'(stripe * 37 + SEED);
+  endfunction
+
   function automatic int power320(input int exponent);
     int value;
     value = 1;
@@ -108,6 +112,12 @@ module tb_linestore_env #(
   logic        mask_take;
   logic        sof_error;
   logic        input_stall;
+  logic        measure_done;
+  logic [18:0] measure_masked;
+  logic [18:0] measure_unmasked;
+  logic        rate_ready;
+  logic [9:0]  hdr_level;
+  logic        slot_end;
   logic [4:0]       bank_men;
   logic [4:0]       bank_wen;
   logic [4:0]       bank_ren;
@@ -145,6 +155,10 @@ module tb_linestore_env #(
     .mask_first        (mask_first),
     .mask_last         (mask_last),
     .mask_take         (mask_take),
+    .measure_done      (measure_done),
+    .measure_group     (4'd0),
+    .measure_masked    (measure_masked),
+    .measure_unmasked  (measure_unmasked),
     .sof_error         (sof_error),
     .input_stall       (input_stall)
   );
@@ -176,10 +190,14 @@ module tb_linestore_env #(
     .p_word     (p_word),
     .p_valid    (p_valid),
     .hdr_tag    (hdr_tag),
+    .hdr_level  (hdr_level),
     .hdr_mask   (hdr_mask),
     .tag_stripe (tag_stripe),
+    .rate_ready (rate_ready),
     .tag_near   (near_of(int'(tag_stripe))),
     .tag_scale  (scale_of(int'(tag_stripe))),
+    .tag_level  (level_of(int'(tag_stripe))),
+    .slot_end   (slot_end),
     .frame_done (frame_done),
     .busy       (busy)
   );
@@ -294,8 +312,11 @@ module tb_linestore_env #(
   end
 
   // RESET AND ADVANCE
+  // Holds last whole slots. Most are short, and a few are long enough for the
+  // writer to use up the reads' line of lead and stop the input.
   int freeze_left;
   int reset_left;
+  int long_holds;
 
   // Reset starts high so that a two-state simulator still sees the asynchronous edge.
   initial begin
@@ -321,14 +342,50 @@ module tb_linestore_env #(
       reset_left <= 5;
     end
 
-    if (freeze_left > 0) begin
-      freeze_left <= freeze_left - 1;
-      advance <= 1'b0;
-    end else if (($urandom % 64) == 0) begin
-      freeze_left <= 1 + $urandom % ((($urandom % 8) == 0) ? 200 : 40);
-      advance <= 1'b0;
+    if (slot_end) begin
+      if (freeze_left > 1) begin
+        freeze_left <= freeze_left - 1;
+        advance <= 1'b0;
+      end else if (freeze_left == 0 && ($urandom % 160) == 0) begin
+        if (($urandom % 16) == 0) begin
+          freeze_left <= 400 + $urandom % 400;
+          long_holds++;
+        end else begin
+          freeze_left <= 1 + $urandom % 40;
+        end
+        advance <= 1'b0;
+      end else begin
+        freeze_left <= 0;
+        advance <= 1'b1;
+      end
+    end
+  end
+
+  // RATE DECISION
+  // The decision of a stripe comes a random time after its measure, and is used by its MB 0.
+  int decision_wait;
+
+  initial begin
+    rate_ready = 1'b0;
+    decision_wait = -1;
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      rate_ready <= 1'b0;
+      decision_wait <= -1;
     end else begin
-      advance <= 1'b1;
+      if (measure_done) begin
+        decision_wait <= ($urandom % 4 == 0) ? 600 + $urandom % 3000 : $urandom % 80;
+      end else if (decision_wait > 0) begin
+        decision_wait <= decision_wait - 1;
+      end else if (decision_wait == 0) begin
+        rate_ready <= 1'b1;
+        decision_wait <= -1;
+      end
+      if (mask_take) begin
+        rate_ready <= 1'b0;
+      end
     end
   end
 
@@ -518,8 +575,8 @@ module tb_linestore_env #(
     if (want.stripe_first) begin
       stripe_tag_t tag_want;
       tag_want = want.tag;
-      if (hdr_tag !== tag_want || hdr_mask !== plan_mask[frame][stripe]) begin
-        fail($sformatf("header of frame %0d stripe %0d: tag %h mask %h", frame, stripe, hdr_tag, hdr_mask));
+      if (hdr_tag !== tag_want || hdr_level !== level_of(stripe) || hdr_mask !== plan_mask[frame][stripe]) begin
+        fail($sformatf("header of frame %0d stripe %0d: tag %h level %0d mask %h", frame, stripe, hdr_tag, hdr_level, hdr_mask));
       end else begin
         pass();
       end
@@ -609,13 +666,88 @@ module tb_linestore_env #(
     end
   end
 
+  // READ PACING AND DECISIONS
+  // MB m of stripe k starts only once word 32m - 320 of stripe k+1 is written, except in a frame's
+  // last stripe, and MB 0 only with the stripe's decision ready.
+  int schedule_stripes;
+  int lead_binds;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      schedule_stripes = 0;
+    end else begin
+      if (u_linestore.stripe_take && !rate_ready) begin
+        fail("a stripe starts without its rate decision");
+      end
+      if (u_linestore.decide && u_linestore.start) begin
+        int m;
+        int k;
+        longint needed;
+        m = int'(u_linestore.next_mb_q);
+        k = (m == 0) ? schedule_stripes : schedule_stripes - 1;
+        needed = 64'(2560 * (k + 1) + 32 * m - 319);
+        if (!(m != 0 && u_linestore.transform_tag_q.last)) begin
+          if (writes < needed) begin
+            fail($sformatf("MB %0d of stripe %0d starts after %0d writes, before word %0d of the next stripe", m, k, writes, 32 * m - 320));
+          end else begin
+            pass();
+          end
+        end
+        if (m == 0) begin
+          schedule_stripes = schedule_stripes + 1;
+        end
+      end
+      if (u_linestore.decide && !u_linestore.mb_continues && u_linestore.mask_ready && !u_linestore.lead_ready
+          && ((u_linestore.write_parity_q != u_linestore.next_parity_q) || (u_linestore.write_index_q[11:2] >= 10'd561 + 10'(u_linestore.next_mb_q)))) begin
+        lead_binds++;
+      end
+    end
+  end
+
+  // ACTIVITY MEASURE
+  // At the end of line 6 the intake's sums must match those of the stripe's samples.
+  int measures_checked;
+
+  function automatic void check_measure(input int frame, input int stripe);
+    int want [10][2];
+    int luma;
+    int chroma;
+    for (int g = 0; g < 10; g++) begin
+      want[g][0] = 0;
+      want[g][1] = 0;
+    end
+    for (int line = 0; line < 7; line++) begin
+      for (int column = 0; column < 1280; column++) begin
+        luma = (column > 0) ? int'(sample(frame, stripe, line, column, 0)) - int'(sample(frame, stripe, line, column - 1, 0)) : 0;
+        chroma = (column > 1) ? int'(sample(frame, stripe, line, column, 1)) - int'(sample(frame, stripe, line, column - 2, 1)) : 0;
+        want[column / 128][plan_mask[frame][stripe][column / 16]] += (luma < 0 ? -luma : luma) + (chroma < 0 ? -chroma : chroma);
+      end
+    end
+    for (int g = 0; g < 10; g++) begin
+      if (int'(u_intake.masked_q[g]) != want[g][1] || int'(u_intake.unmasked_q[g]) != want[g][0]) begin
+        fail($sformatf("activity of frame %0d stripe %0d group %0d: %0d and %0d, expected %0d and %0d", frame, stripe, g,
+                       u_intake.masked_q[g], u_intake.unmasked_q[g], want[g][1], want[g][0]));
+      end else begin
+        pass();
+      end
+    end
+    measures_checked++;
+  endfunction
+
+  // The intake is at most three pixels behind the port, well inside the stripe.
+  always @(posedge clk) begin
+    if (rst_n && measure_done && frame_checked[pixel_frame] && pixel_index > 3) begin
+      check_measure(pixel_frame, (pixel_index - 4) / PIXELS_PER_STRIPE);
+    end
+  end
+
   // IN-PLACE RULE COVERAGE
   // Below 8 lanes the reads fall behind the input, so the writer must be seen waiting for each stream.
   int waits_transform;
   int waits_predictive;
 
   always @(posedge clk) begin
-    if (rst_n && u_linestore.step && u_linestore.phase_q == 3'd3 && word_valid) begin
+    if (rst_n && u_linestore.write_step && u_linestore.phase_q == 3'd3 && word_valid) begin
       if (u_linestore.t_finished_parity_q != u_linestore.write_parity_q && u_linestore.t_finished_q <= u_linestore.write_index_q[11:5]) begin
         waits_transform++;
       end
@@ -647,13 +779,21 @@ module tb_linestore_env #(
     end else begin
       fail($sformatf("%0d sof_error pulses, expected 2", sof_error_count));
     end
-    if (TRANSFORM_LANES < 8) begin
-      if (waits_transform > 0 && waits_predictive > 0) begin
-        pass();
-      end else begin
-        fail($sformatf("writer waited %0d times for the transform stream and %0d for the predictive", waits_transform, waits_predictive));
-      end
+    if (waits_transform > 0 && waits_predictive > 0) begin
+      pass();
+    end else begin
+      fail($sformatf("writer waited %0d times for the transform stream and %0d for the predictive", waits_transform, waits_predictive));
     end
+    // With the input offered in more than half the cycles the writer runs at full load, where the lead
+    // never binds. Slower inputs must see it bind, except at 7 lanes, where the reads trail the input.
+    if (long_holds > 0 && measures_checked >= 8
+        && ((pixel_rate >= 50) ? (lead_binds == 0) : (TRANSFORM_LANES < 8 || lead_binds > 0))) begin
+      pass();
+    end else begin
+      fail($sformatf("%0d long holds, %0d MB starts held by the lead at %0d%% input, %0d measures checked", long_holds, lead_binds, pixel_rate, measures_checked));
+    end
+    $display("lag %0d lanes %0d: %0d long holds, writer waits %0d and %0d, %0d MB starts held by the lead, %0d measures checked",
+             PRED_LAG, TRANSFORM_LANES, long_holds, waits_transform, waits_predictive, lead_binds, measures_checked);
     for (int i = 0; i < 2000 && busy !== 1'b0; i++) begin
       @(posedge clk);
     end

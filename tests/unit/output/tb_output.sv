@@ -1,4 +1,4 @@
-// Unit testbench of the Huffman coder, packer, rate buffer and rate controller against the model.
+// Unit testbench of the Huffman coder, packer and rate buffer against the model.
 `timescale 1ns/1ps
 module tb_output;
   import venc_pkg::*;
@@ -7,7 +7,6 @@ module tb_output;
   localparam int HUFFMAN_BLOCKS = 1500;
   localparam int PACKER_STRIPES = 150;
   localparam int RATEBUF_WORDS = 6000;
-  localparam int RATECTL_FRAMES = 40;
 
   logic clk = 1'b0;
   logic rst_n = 1'b0;
@@ -216,9 +215,12 @@ module tb_output;
   entry_t      predict_entry;
   logic        predict_entry_valid;
   stripe_tag_t hdr_tag;
+  logic [9:0]  hdr_level;
   logic [79:0] hdr_mask;
   logic        rbuf_almost_full;
   logic        test_stop;
+  logic        slot_end;
+  logic [2:0]  slot_phase = '0;
   logic        packer_advance;
   logic        pack_valid;
   logic [63:0] pack_word;
@@ -243,9 +245,11 @@ module tb_output;
     .predict_entry         (predict_entry),
     .predict_entry_valid   (predict_entry_valid),
     .hdr_tag               (hdr_tag),
+    .hdr_level             (hdr_level),
     .hdr_mask              (hdr_mask),
     .rbuf_almost_full      (rbuf_almost_full),
     .test_stop             (test_stop),
+    .slot_end              (slot_end),
     .advance               (packer_advance),
     .pack_valid            (pack_valid),
     .pack_word             (pack_word),
@@ -256,13 +260,20 @@ module tb_output;
     .stripe_last           (stripe_last)
   );
 
+  // The level in the header follows the tag, and the hold loads in every eighth cycle.
+  assign hdr_level = {hdr_tag.scale, hdr_tag.near};
+  assign slot_end = (slot_phase == 3'd7);
+
+  always @(posedge clk)
+    slot_phase <= slot_phase + 3'd1;
+
   // Bits of a stripe in sending order, cut into words
   task automatic expect_stripe(stripe_tag_t tag, logic [79:0] mask, code_t codes[$], bit frame_last);
     bit bits[$];
     expected_word_t item;
     expected_stripe_t report;
     logic [127:0] header;
-    header = {HEADER_SYNC, tag.stripe, tag.last, tag.near, 6'd0, tag.scale, mask[31:0], mask[63:32], 16'd0, mask[79:64]};
+    header = {HEADER_SYNC, tag.stripe, tag.last, tag.near, 6'd0, tag.scale, mask[31:0], mask[63:32], 6'd0, tag.scale, tag.near, mask[79:64]};
     for (int i = 127; i >= 0; i--) bits.push_back(header[i]);
     foreach (codes[c]) begin
       for (int i = codes[c].length - 1; i >= 0; i--) bits.push_back(codes[c].bits[i]);
@@ -492,7 +503,7 @@ module tb_output;
     .men_block     (1'b0)
   );
 
-  // The source plays the packer: once almost_full is seen it may still send up to 9 words
+  // The source plays the packer: once almost_full is seen it may still send up to 16 words
   initial begin : ratebuf_driver
     int sent;
     int owed;
@@ -504,13 +515,13 @@ module tb_output;
     rb_pack_valid <= 1'b0;
     rb_pack_word <= '0;
     rb_pack_frame_last <= 1'b0;
-    owed = 9;
+    owed = 16;
     frame_words = 0;
     wait (rst_n);
     tick();
     sent = 0;
     while (sent < RATEBUF_WORDS) begin
-      if (!rb_almost_full) owed = 9;
+      if (!rb_almost_full) owed = 16;
       if ((!rb_almost_full || owed > 0) && ($urandom_range(0, 2) != 0 || sent > RATEBUF_WORDS - 400)) begin
         word = {$urandom, $urandom};
         frame_words++;
@@ -536,7 +547,7 @@ module tb_output;
     rb_pack_valid <= 1'b0;
     wait (rb_expected.size() == 0);
     repeat (10) tick();
-    check(rb_max_level <= 505, $sformatf("ratebuf: level reached %0d", rb_max_level));
+    check(rb_max_level <= 504, $sformatf("ratebuf: level reached %0d", rb_max_level));
     check(!out_valid, "ratebuf: output still valid after the last word");
     // drain at full rate with no writes
     rb_streaming = 1;
@@ -597,113 +608,9 @@ module tb_output;
     end
   end
 
-  // RATE CONTROLLER
-  logic        rc_stripe_done;
-  logic [19:0] rc_stripe_bits;
-  logic [6:0]  rc_stripe_index;
-  logic        rc_stripe_last;
-  logic [6:0]  tag_stripe;
-  logic [1:0]  tag_near;
-  logic [7:0]  tag_scale;
-  logic [1:0]  cfg_near_base;
-  logic [7:0]  cfg_scale_base;
-  logic        cfg_force_near;
-  logic        cfg_force_scale;
-  logic [19:0] cfg_rate_drain;
-  logic [19:0] cfg_rate_level;
-  logic [7:0]  cfg_scale_step;
-
-  venc_ratectl u_ratectl (
-    .clk             (clk),
-    .rst_n           (rst_n),
-    .scan_en         (scan_en),
-    .stripe_done     (rc_stripe_done),
-    .stripe_bits     (rc_stripe_bits),
-    .stripe_index    (rc_stripe_index),
-    .stripe_last     (rc_stripe_last),
-    .tag_stripe      (tag_stripe),
-    .tag_near        (tag_near),
-    .tag_scale       (tag_scale),
-    .cfg_near_base   (cfg_near_base),
-    .cfg_scale_base  (cfg_scale_base),
-    .cfg_force_near  (cfg_force_near),
-    .cfg_force_scale (cfg_force_scale),
-    .cfg_rate_drain  (cfg_rate_drain),
-    .cfg_rate_level  (cfg_rate_level),
-    .cfg_scale_step  (cfg_scale_step)
-  );
-
-  task automatic check_tag(int stripe);
-    int near;
-    int scale;
-    tag_stripe <= 7'(stripe);
-    tick();
-    rate_tag(stripe, near, scale);
-    check(tag_near == 2'(near) && tag_scale == 8'(scale),
-          $sformatf("ratectl stripe %0d: NEAR %0d scale %0d, model %0d %0d", stripe, tag_near, tag_scale, near, scale));
-  endtask
-
-  initial begin : ratectl_driver
-    int stripes;
-    int bits;
-    rc_stripe_done <= 1'b0;
-    rc_stripe_bits <= '0;
-    rc_stripe_index <= '0;
-    rc_stripe_last <= 1'b0;
-    tag_stripe <= '0;
-    wait (rst_n);
-    tick();
-    for (int f = 0; f < RATECTL_FRAMES; f++) begin
-      // settings of the frame, defaults first
-      if (f == 0) begin
-        near_base = 0;
-        scale_base = 32;
-        force_near = 0;
-        force_scale = 0;
-        rate_drain = 55555;
-        rate_level = 16384;
-        scale_step = 16;
-      end else begin
-        near_base = $urandom_range(0, 3);
-        scale_base = ($urandom_range(0, 7) == 0) ? 0 : $urandom_range(0, 255);
-        force_near = ($urandom_range(0, 7) == 0);
-        force_scale = ($urandom_range(0, 7) == 0);
-        rate_drain = ($urandom_range(0, 7) == 0) ? 0 : $urandom_range(0, 1048575);
-        rate_level = ($urandom_range(0, 7) == 0) ? 0 : $urandom_range(1, 200000);
-        scale_step = ($urandom_range(0, 7) == 0) ? 0 : $urandom_range(0, 255);
-      end
-      cfg_near_base <= 2'(near_base);
-      cfg_scale_base <= 8'(scale_base);
-      cfg_force_near <= force_near;
-      cfg_force_scale <= force_scale;
-      cfg_rate_drain <= 20'(rate_drain);
-      cfg_rate_level <= 20'(rate_level);
-      cfg_scale_step <= 8'(scale_step);
-      stripes = (f % 5 == 4) ? 90 : $urandom_range(1, 12);
-      rate_frame_start();
-      check_tag(0);
-      check_tag(1);
-      for (int s = 0; s < stripes; s++) begin
-        if ($urandom_range(0, 3) == 0) bits = $urandom_range(0, 1048575);
-        else bits = 64 * $urandom_range(300, 1500);
-        rc_stripe_done <= 1'b1;
-        rc_stripe_bits <= 20'(bits);
-        rc_stripe_index <= 7'(s);
-        rc_stripe_last <= (s == stripes - 1);
-        tick();
-        rc_stripe_done <= 1'b0;
-        rate_stripe_done(s, bits);
-        repeat (5) tick();
-        if (s + 2 < stripes) check_tag(s + 2);
-      end
-    end
-    $display("ratectl: %0d frames checked", RATECTL_FRAMES);
-    done++;
-  end
-
   // END OF TEST
   initial begin
-    wait (done == 4);
+    wait (done == 3);
     $display("%0d passed, %0d failed", passed, failed);
     $finish;
   end

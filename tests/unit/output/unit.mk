@@ -5,7 +5,7 @@ OUTPUT_BUILD := build/unit-output
 
 OUTPUT_FILES := rtl/venc_pkg.sv rtl/venc_clock_gate.sv rtl/venc_sram_1p.sv \
                 rtl/venc_huffman_table.sv rtl/venc_huffman.sv rtl/venc_packer.sv \
-                rtl/venc_ratebuf.sv rtl/venc_ratectl.sv \
+                rtl/venc_ratebuf.sv \
                 model/venc_model_pkg.sv tests/unit/output/tb_output.sv \
                 $(OUTPUT_CELLS)/sg13g2_stdcell.v $(OUTPUT_CELLS)/sg13g2_udp.v \
                 $(OUTPUT_SRAMS)/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
