@@ -326,8 +326,9 @@ scale                 SCALE_BASE if FORCE_SCALE, else
 ``hdr_level``         ``level`` in the decision cycle
 ====================  =====================================================
 
-A RATE_TARGET of 0 therefore gives L = 4 for every stripe with some estimated
-bits, and 0xFFFFF gives L = 0, because E_g(L) is at most 17,920.
+With a RATE_TARGET of 0 a stripe gets level 4 unless its estimate stays
+below the drain at every group boundary. 0xFFFFF gives level 0 always,
+because E_g(L) is at most 17,920.
 
 **Sequence.** The intake pulses ``measure_done`` in the cycle after it has
 packed the last pixel of line 6 of a stripe. The controller then computes D
@@ -384,11 +385,11 @@ and we allow 1,536.
 against RATE_DRAIN = 55,555, which is 2,222 bits a stripe, taken as 2,304.
 
 RATE_DRAIN must be the link's bits in the time that the input takes for one
-stripe, including its share of the blanking. The last stripe of a frame is
-read without the lead, so its codes come faster than the rule assumes. RBUF
-can then reach almost-full and hold the reads, which costs the input nothing,
-since no pixel arrives until the next frame. The default, 55,555, is 250 Mb/s
-at 720p50.
+stripe, including its share of the blanking. The default, 55,555, is 250 Mb/s
+at 720p50. The last stripe of a frame is read without the lead, so its codes
+come faster than the rule assumes. RBUF can then reach almost-full and hold
+the reads, which costs the input nothing, since no pixel arrives until the
+next frame.
 
 **Estimate error.** The run ``make rate-error`` codes the test pictures of the
 testbench (mixed with half the MBs masked, tissue with the central mask, a

@@ -74,9 +74,10 @@ changes. Keep `build/` as a link to a folder outside the checkout.
   idle paths, inside the 2.7 ns insertion limit.
 - The 7-lane transform is refused at elaboration, because it would need more
   buffering than the lane it saves. The 8-lane build is delivered.
-- The rate controller decides two stripes late, which a second plan review
-  showed can stall the input when flat masked content turns detailed
-  (`doc/design_review.rst`, S2).
+- The rate controller's estimate of a stripe's bits comes from cost tables
+  measured on the project's synthetic test pictures. On them it errs by up to
+  12,300 bits at a group boundary, and RATE_TARGET leaves room for that figure
+  only (`doc/spec/output.rst`, Rate controller).
 - Five mutants of the r07 run survived and need better tests
   (`runs/r08_full_signoff.rst`).
 - The band straps of Metal5 that the plan asks for were taken out after they
