@@ -255,12 +255,13 @@ module venc_intake (
   logic       unit_clk;
   logic [2:0] queue_count_q;
   logic [2:0] queue_count_d;
+  logic       activity_next;  // a measured pixel's differences wait for their second cycle
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       unit_on_q <= 1'b0;
     end else begin
-      unit_on_q <= main_valid_d | (queue_count_d != 3'd0);
+      unit_on_q <= main_valid_d | (queue_count_d != 3'd0) | activity_next;
     end
   end
 
@@ -473,21 +474,24 @@ module venc_intake (
   assign word_valid = (queue_count_q != 3'd0);
 
   // ACTIVITY MEASURE
-  // Sums per group of 8 MBs and path over lines 0 to 6, kept as two queues of
-  // ten that turn by one place at every group end, so only the head is added to.
+  // Sums per group of 8 MBs and path over lines 0 to 6, kept as two queues of ten that turn by one place
+  // at every group end, so only the head is added to. Each pixel's differences are registered first and
+  // added in the next cycle, because the two steps together do not fit one cycle.
   logic [7:0]        previous_luma_q;
   logic [7:0]        previous_chroma_q;
   logic [7:0]        earlier_chroma_q;
   logic [7:0]        luma_step;
   logic [7:0]        chroma_step;
-  logic [8:0]        activity;
-  logic              measuring;
-  logic              group_first;
-  logic              group_end;
+  logic [8:0]        activity_q;
+  logic              activity_valid_q;
+  logic              activity_masked_q;
+  logic              activity_first_q;
+  logic              activity_end_q;
   logic [9:0][18:0]  masked_q;
   logic [9:0][18:0]  unmasked_q;
   logic [18:0]       masked_head;
   logic [18:0]       unmasked_head;
+  logic              line_six_done_q;
   logic              measure_done_q;
 
   always_ff @(posedge unit_clk or negedge rst_n) begin
@@ -513,21 +517,41 @@ module venc_intake (
     end
   end
 
-  assign activity = {1'b0, luma_step} + {1'b0, chroma_step};
-  assign measuring = pixel_accept & (line_q != 3'd7);
-  assign group_first = (line_q == 3'd0) & (column_q[6:0] == 7'd0);
-  assign group_end = (column_q[6:0] == 7'd127);
-  assign masked_head = (group_first ? 19'd0 : masked_q[0]) + (pixel_masked ? 19'(activity) : 19'd0);
-  assign unmasked_head = (group_first ? 19'd0 : unmasked_q[0]) + (pixel_masked ? 19'd0 : 19'(activity));
+  assign activity_next = pixel_accept & (line_q != 3'd7);
+
+  always_ff @(posedge unit_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      activity_valid_q <= 1'b0;
+    end else begin
+      activity_valid_q <= activity_next;
+    end
+  end
+
+  always_ff @(posedge unit_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      activity_q <= '0;
+      activity_masked_q <= 1'b0;
+      activity_first_q <= 1'b0;
+      activity_end_q <= 1'b0;
+    end else if (activity_next) begin
+      activity_q <= {1'b0, luma_step} + {1'b0, chroma_step};
+      activity_masked_q <= pixel_masked;
+      activity_first_q <= (line_q == 3'd0) & (column_q[6:0] == 7'd0);
+      activity_end_q <= (column_q[6:0] == 7'd127);
+    end
+  end
+
+  assign masked_head = (activity_first_q ? 19'd0 : masked_q[0]) + (activity_masked_q ? 19'(activity_q) : 19'd0);
+  assign unmasked_head = (activity_first_q ? 19'd0 : unmasked_q[0]) + (activity_masked_q ? 19'd0 : 19'(activity_q));
 
   always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       masked_q <= '0;
       unmasked_q <= '0;
-    end else if (measuring & group_end) begin
+    end else if (activity_valid_q & activity_end_q) begin
       masked_q <= {masked_head, masked_q[9:1]};
       unmasked_q <= {unmasked_head, unmasked_q[9:1]};
-    end else if (measuring) begin
+    end else if (activity_valid_q) begin
       masked_q[0] <= masked_head;
       unmasked_q[0] <= unmasked_head;
     end
@@ -535,9 +559,11 @@ module venc_intake (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      line_six_done_q <= 1'b0;
       measure_done_q <= 1'b0;
     end else begin
-      measure_done_q <= pixel_accept & line_end & (line_q == 3'd6);
+      line_six_done_q <= pixel_accept & line_end & (line_q == 3'd6);
+      measure_done_q <= line_six_done_q;
     end
   end
 
