@@ -73,10 +73,10 @@ module venc_ratectl (
   logic busy;
   logic dividing_q;
   logic issuing_q;
-  logic [3:1] stage_valid_q;
+  logic [3:0] stage_valid_q;
   logic store_q;
 
-  assign busy = measure_done | stripe_start | dividing_q | issuing_q | (|stage_valid_q) | store_q;
+  assign busy = measure_done | stripe_start | dividing_q | issuing_q | (|stage_valid_q) | store_q | limits_ready_q;
 
   venc_clock_gate u_clock_gate (
     .clk     (clk),
@@ -131,7 +131,7 @@ module venc_ratectl (
 
   // GROUP STEPS
   // Levels 0 to 3, and within each the groups 0 to 9, one group per cycle. Level 4 is
-  // taken where none of them fits, so it needs no limit. The first step is issued two
+  // taken where none of them fits, so it needs no limit. The first step is issued three
   // cycles before the drain is known, which it needs in stage 3.
   logic [2:0] level_q;
   logic [3:0] group_q;
@@ -144,7 +144,7 @@ module venc_ratectl (
       issuing_q <= 1'b0;
       level_q <= '0;
       group_q <= '0;
-    end else if (dividing_q & (digit_q == 3'd2)) begin
+    end else if (dividing_q & (digit_q == 3'd1)) begin
       issuing_q <= 1'b1;
       level_q <= '0;
       group_q <= '0;
@@ -157,8 +157,38 @@ module venc_ratectl (
 
   assign measure_group = group_q;
 
+  // STAGE 0: GROUP FROM THE INTAKE
+  // The sums and mask bits come from the intake, at the far end of the die, so they are registered first.
+  logic [18:0] stage0_masked_q;
+  logic [18:0] stage0_unmasked_q;
+  logic [7:0]  stage0_bits_q;
+  logic [2:0]  stage0_level_q;
+  logic        stage0_first_q;
+  logic        stage0_last_q;
+
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage_valid_q[0] <= 1'b0;
+      stage0_masked_q <= '0;
+      stage0_unmasked_q <= '0;
+      stage0_bits_q <= '0;
+      stage0_level_q <= '0;
+      stage0_first_q <= 1'b0;
+      stage0_last_q <= 1'b0;
+    end else begin
+      stage_valid_q[0] <= issuing_q;
+      if (issuing_q) begin
+        stage0_masked_q <= measure_masked;
+        stage0_unmasked_q <= measure_unmasked;
+        stage0_bits_q <= mask_bits[8 * group_q +: 8];
+        stage0_level_q <= level_q;
+        stage0_first_q <= (group_q == 4'd0);
+        stage0_last_q <= (group_q == 4'd9);
+      end
+    end
+  end
+
   // STAGE 1: MB COUNTS AND CLASSES
-  logic [7:0] group_bits;
   logic [3:0] masked_mbs;
   logic [2:0] stage1_level_q;
   logic       stage1_first_q;
@@ -167,12 +197,10 @@ module venc_ratectl (
   logic [3:0] stage1_class_p_q;
   logic [3:0] stage1_class_t_q;
 
-  assign group_bits = mask_bits[8 * group_q +: 8];
-
   always_comb begin
     masked_mbs = '0;
     for (int i = 0; i < 8; i++) begin
-      masked_mbs = masked_mbs + 4'(group_bits[i]);
+      masked_mbs = masked_mbs + 4'(stage0_bits_q[i]);
     end
   end
 
@@ -186,14 +214,14 @@ module venc_ratectl (
       stage1_class_p_q <= '0;
       stage1_class_t_q <= '0;
     end else begin
-      stage_valid_q[1] <= issuing_q;
-      if (issuing_q) begin
-        stage1_level_q <= level_q;
-        stage1_first_q <= (group_q == 4'd0);
-        stage1_last_q <= (group_q == 4'd9);
+      stage_valid_q[1] <= stage_valid_q[0];
+      if (stage_valid_q[0]) begin
+        stage1_level_q <= stage0_level_q;
+        stage1_first_q <= stage0_first_q;
+        stage1_last_q <= stage0_last_q;
         stage1_masked_q <= masked_mbs;
-        stage1_class_p_q <= activity_class(measure_masked, masked_mbs);
-        stage1_class_t_q <= activity_class(measure_unmasked, 4'd8 - masked_mbs);
+        stage1_class_p_q <= activity_class(stage0_masked_q, masked_mbs);
+        stage1_class_t_q <= activity_class(stage0_unmasked_q, 4'd8 - masked_mbs);
       end
     end
   end
@@ -227,33 +255,52 @@ module venc_ratectl (
     end
   end
 
-  // STAGE 3: RUNNING EXCESS AND PEAK
+  // STAGE 3: RUNNING EXCESS
   logic signed [21:0] total_q;
-  logic signed [21:0] peak_q;
   logic signed [21:0] total_next;
   logic [2:0]         stage3_level_q;
+  logic               stage3_first_q;
+  logic               stage3_last_q;
 
   assign total_next = (stage2_first_q ? 22'sd0 : total_q) + $signed({5'd0, stage2_estimate_q}) - $signed({2'd0, quotient_q});
 
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
       stage_valid_q[3] <= 1'b0;
-      store_q <= 1'b0;
       stage3_level_q <= '0;
+      stage3_first_q <= 1'b0;
+      stage3_last_q <= 1'b0;
       total_q <= '0;
-      peak_q <= '0;
     end else begin
       stage_valid_q[3] <= stage_valid_q[2];
-      store_q <= stage_valid_q[2] & stage2_last_q;
       if (stage_valid_q[2]) begin
         stage3_level_q <= stage2_level_q;
+        stage3_first_q <= stage2_first_q;
+        stage3_last_q <= stage2_last_q;
         total_q <= total_next;
-        peak_q <= (stage2_first_q || (total_next > peak_q)) ? total_next : peak_q;
       end
     end
   end
 
-  // STAGE 4: LIMIT ON THE LEVEL IN WORDS
+  // STAGE 4: PEAK
+  logic signed [21:0] peak_q;
+  logic [2:0]         stage4_level_q;
+
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      store_q <= 1'b0;
+      stage4_level_q <= '0;
+      peak_q <= '0;
+    end else begin
+      store_q <= stage_valid_q[3] & stage3_last_q;
+      if (stage_valid_q[3]) begin
+        stage4_level_q <= stage3_level_q;
+        peak_q <= (stage3_first_q || (total_q > peak_q)) ? total_q : peak_q;
+      end
+    end
+  end
+
+  // LIMIT ON THE LEVEL IN WORDS
   // A level fits when 64 x level + peak <= RATE_TARGET, that is level <= floor((RATE_TARGET - peak) / 64).
   logic signed [22:0] room;
   logic signed [16:0] room_words;
@@ -269,25 +316,35 @@ module venc_ratectl (
       end
     end else if (store_q) begin
       for (int i = 0; i < 4; i++) begin
-        if (stage3_level_q == 3'(i)) begin
+        if (stage4_level_q == 3'(i)) begin
           limit[i] <= (room_words < 0) ? -11'sd1 : (room_words > 17'sd1023) ? 11'sd1023 : 11'(room_words);
         end
       end
     end
   end
 
+  // The limits are complete one cycle before rate_ready rises, so that the first decision cycle
+  // already finds a level compared with all four.
+  logic limits_ready_q;
+
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
+      limits_ready_q <= 1'b0;
       rate_ready <= 1'b0;
-    end else if (stripe_start || (store_q && stage3_level_q == 3'd3)) begin
-      rate_ready <= ~stripe_start;
+    end else if (stripe_start || (store_q && stage4_level_q == 3'd3) || (limits_ready_q && !rate_ready)) begin
+      limits_ready_q <= ~stripe_start;
+      rate_ready <= ~stripe_start & limits_ready_q;
     end
   end
 
   // DECISION
-  // Taken in the cycle that starts MB 0 of the stripe, from the level in that cycle
+  // The level is compared with the limits in every cycle while the decision is ready, and the line store
+  // takes the result in the cycle that starts MB 0. The register keeps the RBUF level off the path into the
+  // line store's tag, which crosses the die.
   logic signed [11:0] level_signed;
   logic [2:0]         chosen;
+  logic [2:0]         chosen_q;
+  logic [9:0]         decision_level_q;
   logic [2:0]         near_sum;
   logic [9:0]         scale_increment;
   logic [10:0]        scale_sum;
@@ -306,8 +363,18 @@ module venc_ratectl (
     end
   end
 
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      chosen_q <= 3'd4;
+      decision_level_q <= '0;
+    end else if (limits_ready_q) begin
+      chosen_q <= chosen;
+      decision_level_q <= rbuf_level;
+    end
+  end
+
   always_comb begin
-    case (chosen)
+    case (chosen_q)
       3'd1: scale_increment = {2'd0, cfg_scale_step};
       3'd2: scale_increment = {1'd0, cfg_scale_step, 1'd0};
       3'd3: scale_increment = {2'd0, cfg_scale_step} + {1'd0, cfg_scale_step, 1'd0};
@@ -316,7 +383,7 @@ module venc_ratectl (
     endcase
   end
 
-  assign near_sum = {1'b0, cfg_near_base} + chosen;
+  assign near_sum = {1'b0, cfg_near_base} + chosen_q;
   assign near_ruled = (near_sum > 3'd3) ? 2'd3 : near_sum[1:0];
   assign scale_sum = {3'd0, cfg_scale_base} + {1'd0, scale_increment};
   assign scale_ruled = (scale_sum > 11'd255) ? 8'd255 : scale_sum[7:0];
@@ -324,10 +391,10 @@ module venc_ratectl (
   assign tag_near = cfg_force_near ? cfg_near_base : near_ruled;
   assign scale_chosen = cfg_force_scale ? cfg_scale_base : scale_ruled;
   assign tag_scale = (scale_chosen == 8'd0) ? 8'd1 : scale_chosen;
-  assign tag_level = rbuf_level;
+  assign tag_level = decision_level_q;
 
   // CHECKS
-  assert property (@(posedge clk) disable iff (!rst_n) measure_done |-> !rate_ready && !dividing_q && !issuing_q)
+  assert property (@(posedge clk) disable iff (!rst_n) measure_done |-> !limits_ready_q && !dividing_q && !issuing_q)
     else $error("venc_ratectl: a stripe's measure ends before the previous decision was used");
 
 endmodule

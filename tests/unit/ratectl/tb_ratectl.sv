@@ -4,7 +4,7 @@ module tb_ratectl;
   import venc_model_pkg::*;
 
   localparam int DECISIONS = 400;
-  localparam int DECISION_CYCLES = 47;
+  localparam int DECISION_CYCLES = 49;
 
   logic        clk = 1'b0;
   logic        rst_n = 1'b0;
@@ -174,6 +174,18 @@ module tb_ratectl;
         cycles++;
       end
       check(cycles == DECISION_CYCLES, $sformatf("decision %0d ready after %0d cycles, expected %0d", d, cycles, DECISION_CYCLES));
+
+      // The first cycle with rate_ready already decides from the level of the cycle before
+      begin
+        int level;
+        int near;
+        int scale;
+        level = rate_decide(sums, stripe_mask, int'(rbuf_level), rate_target, rate_drain);
+        rate_settings(level, near, scale);
+        check(tag_near == 2'(near) && tag_scale == 8'(scale) && tag_level == rbuf_level,
+              $sformatf("decision %0d in its first ready cycle at level %0d words: NEAR %0d scale %0d, rule gives NEAR %0d scale %0d",
+                        d, rbuf_level, tag_near, tag_scale, near, scale));
+      end
 
       // Levels on each side of every level's limit, and a few anywhere
       boundaries.delete();
