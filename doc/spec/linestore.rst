@@ -140,8 +140,9 @@ A sum covers at most 8 x 7 x 32 differences of up to 255, which fits 19
 bits.
 
 The sample count of a path in a group is ``224 n``, where ``n`` is the number
-of the group's MBs on that path (32 samples on each of 7 lines). The sums are
-complete when the intake has packed the last pixel of line 6. They stay
+of the group's MBs on that path (32 samples on each of 7 lines). A pixel's
+differences join the sums in the cycle after the intake packs it, so the sums
+are complete one cycle after the last pixel of line 6 is packed. They stay
 unchanged during line 7, while the rate controller reads them, and restart
 with the first pixel of the next stripe.
 
@@ -252,7 +253,8 @@ starts the next MB in order if both hold:
 - for MB 0, the rate controller has finished the stripe's decision;
 - the writer has written raster words up to ``2240 + 4m + 3`` of the MB's
   stripe, which are all eight lines of MB ``m``;
-- the writer has written word ``32m - 320`` of the next stripe (read pacing).
+- the writer has written word ``32m - 320`` of the next stripe, except in a
+  frame's last stripe (read pacing).
 
 Otherwise the next slot is empty, and the sequencer tries again one slot
 later. The schedule never stops for missing data, and the line store takes no

@@ -313,8 +313,9 @@ chosen level is the smallest L in 0 to 3 for which
 
     F + peak(L) <= RATE_TARGET
 
-where ``F`` is 64 times ``level``, the RBUF level in words, in the decision
-cycle that starts MB 0 of the stripe. Where no level fits, L is 4. The tag is
+where ``F`` is 64 times ``level``, the RBUF level in words, in the cycle
+before the decision cycle that starts MB 0 of the stripe. Where no level
+fits, L is 4. The tag is
 
 ====================  =====================================================
 value                 rule
@@ -323,31 +324,33 @@ NEAR                  NEAR_BASE if FORCE_NEAR, else min(3, NEAR_BASE + L)
 scale                 SCALE_BASE if FORCE_SCALE, else
                       min(255, SCALE_BASE + L x SCALE_STEP), and 1 where
                       this gives 0
-``hdr_level``         ``level`` in the decision cycle
+``hdr_level``         the level F / 64 used
 ====================  =====================================================
 
 With a RATE_TARGET of 0 a stripe gets level 4 unless its estimate stays
 below the drain at every group boundary. 0xFFFFF gives level 0 always,
 because E_g(L) is at most 17,920.
 
-**Sequence.** The intake pulses ``measure_done`` in the cycle after it has
-packed the last pixel of line 6 of a stripe. The controller then computes D
+**Sequence.** The intake adds each pixel's differences to its sums in the
+cycle after it packs the pixel, and pulses ``measure_done`` two cycles after
+it has packed the last pixel of line 6 of a stripe. The controller then computes D
 with a divider that takes 4 quotient bits per cycle, and runs through the
 levels 0 to 3 and, within each, the groups 0 to 9, one group per cycle, with
-a pipeline of three stages (class and MB counts, estimate, running excess and
-peak). Level 4 needs no pass, since it is taken wherever levels 0 to 3 do
+a pipeline of five stages (the group's sums and mask bits from the intake,
+class and MB counts, estimate, running excess, peak). Level 4 needs no pass, since it is taken wherever levels 0 to 3 do
 not fit. At the end of each level it stores
 
     limit(L) = floor((RATE_TARGET - peak(L)) / 64)
 
-limited to -1 to 1023, so that the decision cycle only compares ``level``
-with the four limits (``level <= limit(L)``). ``rate_ready`` rises 47 cycles
-after ``measure_done``. The sequencer starts MB 0 of the stripe only with
+limited to -1 to 1023. From then on the controller compares ``level`` with
+the four limits (``level <= limit(L)``) in every cycle and registers the
+chosen level with ``level``, which keeps the RBUF level off the path into the
+line store's tag. ``rate_ready`` rises one cycle later, 49 cycles after
+``measure_done``. The sequencer starts MB 0 of the stripe only with
 ``rate_ready`` at 1, and ``rate_ready`` falls with ``mask_take`` of that
-stripe. At full load the writer completes the line 7 words of MB 0 about 60
-cycles after ``measure_done`` or later (63 to 79 cycles in the bench's
-workload run), so the decision adds no empty slot there. Where it adds one,
-the slot comes out of the reads' lead.
+stripe. In the bench's workload run, at full load, MB 0 could start 54 to 70
+cycles after ``measure_done``, so the decision (49 cycles) added no empty slot there.
+Where it adds one, the slot comes out of the reads' lead.
 
 The sums are read from the intake during line 7, in which they do not change.
 The intake keeps them as two queues of 10 sums each, one per path, that turn
