@@ -1,18 +1,17 @@
   // RATE CONTROL
-  // Costs in 1/16 bit per sample, by level and activity class
-  int rate_cost_predict [5][9] = '{
+  // Costs in 1/16 bit per sample, by level and activity class. Level 4 needs
+  // none, because the rule takes it wherever levels 0 to 3 do not fit.
+  int rate_cost_predict [4][9] = '{
     '{20, 41, 61, 61, 61, 61, 61, 140, 140},
     '{20, 26, 38, 38, 39, 46, 46, 115, 115},
     '{19, 21, 29, 29, 32, 38, 38, 102, 102},
-    '{19, 20, 25, 25, 29, 34, 34, 94, 94},
     '{19, 20, 25, 25, 29, 34, 34, 94, 94}
   };
-  int rate_cost_transform [5][9] = '{
+  int rate_cost_transform [4][9] = '{
     '{2, 6, 8, 8, 29, 32, 32, 49, 49},
     '{2, 5, 6, 6, 23, 26, 26, 39, 39},
     '{2, 4, 5, 5, 20, 23, 23, 32, 32},
-    '{2, 4, 5, 5, 17, 19, 19, 26, 26},
-    '{2, 4, 4, 4, 16, 18, 18, 24, 24}
+    '{2, 4, 5, 5, 17, 19, 19, 26, 26}
   };
 
   localparam int RATE_SAMPLES_PER_MB = 224;    // 32 samples on each of lines 0 to 6

@@ -32,7 +32,7 @@ module venc_ratectl (
 );
 
   // COST TABLES
-  // 1/16 bit per sample, by level and activity class
+  // 1/16 bit per sample, by level 0 to 3 and activity class 0 to 8
   function automatic logic [7:0] cost_predict(input logic [2:0] level, input logic [3:0] class_index);
     logic [8:0][7:0] row;
     case (level)
@@ -41,7 +41,7 @@ module venc_ratectl (
       3'd2:    row = {8'd102, 8'd102, 8'd38, 8'd38, 8'd32, 8'd29, 8'd29, 8'd21, 8'd19};
       default: row = {8'd94, 8'd94, 8'd34, 8'd34, 8'd29, 8'd25, 8'd25, 8'd20, 8'd19};
     endcase
-    return (class_index > 4'd8) ? 8'd0 : row[class_index];
+    return row[class_index];
   endfunction
 
   function automatic logic [7:0] cost_transform(input logic [2:0] level, input logic [3:0] class_index);
@@ -50,10 +50,9 @@ module venc_ratectl (
       3'd0:    row = {8'd49, 8'd49, 8'd32, 8'd32, 8'd29, 8'd8, 8'd8, 8'd6, 8'd2};
       3'd1:    row = {8'd39, 8'd39, 8'd26, 8'd26, 8'd23, 8'd6, 8'd6, 8'd5, 8'd2};
       3'd2:    row = {8'd32, 8'd32, 8'd23, 8'd23, 8'd20, 8'd5, 8'd5, 8'd4, 8'd2};
-      3'd3:    row = {8'd26, 8'd26, 8'd19, 8'd19, 8'd17, 8'd5, 8'd5, 8'd4, 8'd2};
-      default: row = {8'd24, 8'd24, 8'd18, 8'd18, 8'd16, 8'd4, 8'd4, 8'd4, 8'd2};
+      default: row = {8'd26, 8'd26, 8'd19, 8'd19, 8'd17, 8'd5, 8'd5, 8'd4, 8'd2};
     endcase
-    return (class_index > 4'd8) ? 8'd0 : row[class_index];
+    return row[class_index];
   endfunction
 
   // Thresholds 1, 2, 4 ... 128 times the sample count of 224 per MB

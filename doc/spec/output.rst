@@ -270,7 +270,7 @@ thresholds ``t`` in 1, 2, 4, 8, 16, 32, 64 and 128 for which the activity sum
 where ``n`` is the number of the group's MBs on the path. A path with no MB
 in the group has class 8, which does not matter because it counts 0 MBs.
 
-**Estimate.** The estimated bits of group ``g`` at level ``L`` (0 to 4) are
+**Estimate.** The estimated bits of group ``g`` at level ``L`` (0 to 3) are
 
     E_g(L) = 16 (n_p C_p[L][c_p] + n_t C_t[L][c_t])
 
@@ -287,17 +287,15 @@ C_p, L = 0  20 41 61 61 61 61 61 140 140
 C_p, L = 1  20 26 38 38 39 46 46 115 115
 C_p, L = 2  19 21 29 29 32 38 38 102 102
 C_p, L = 3  19 20 25 25 29 34 34 94 94
-C_p, L = 4  19 20 25 25 29 34 34 94 94
 C_t, L = 0  2 6 8 8 29 32 32 49 49
 C_t, L = 1  2 5 6 6 23 26 26 39 39
 C_t, L = 2  2 4 5 5 20 23 23 32 32
 C_t, L = 3  2 4 5 5 17 19 19 26 26
-C_t, L = 4  2 4 4 4 16 18 18 24 24
 ==========  ====================================================
 
 We took the tables from the model's bits of every MB of the test pictures
 (flat, gradient, noise, edges, checker, tissue and steep ramps, two stripes
-each), coded whole on each path at each level, and averaged by the class of
+each), coded whole on each path at levels 0 to 3, and averaged by the class of
 each MB's own activity. Each row is then made non-decreasing over the classes,
 so that an unseen picture with more activity is never estimated cheaper. No
 test picture falls in class 3, which takes the value of class 2. The run that
@@ -329,7 +327,7 @@ scale                 SCALE_BASE if FORCE_SCALE, else
 
 With a RATE_TARGET of 0 a stripe gets level 4 unless its estimate stays
 below the drain at every group boundary. 0xFFFFF gives level 0 always,
-because E_g(L) is at most 17,920.
+because E_g(L) is at most 17,920. Level 4 needs no estimate.
 
 **Sequence.** The intake adds each pixel's differences to its sums in the
 cycle after it packs the pixel, and pulses ``measure_done`` two cycles after
@@ -398,16 +396,16 @@ next frame.
 testbench (mixed with half the MBs masked, tissue with the central mask, a
 noise stripe before mixed content, the four-stripe noise, flat and gradient
 frame of ``stripe_ends``, and the gradient, edges and steep-ramp pictures of
-``masks``) with the model at each level, and compares E_g(L) with the real
-bits of each group and stripe (1,050 groups, 105 stripes):
+``masks``) with the model at levels 0 to 3, and compares E_g(L) with the real
+bits of each group and stripe (840 groups, 84 stripes):
 
 =====================================================  ===========
 figure                                                 value
 =====================================================  ===========
-mean error per group (estimate minus real, relative)   +25.4%
-standard deviation per group                           61.1%
+mean error per group (estimate minus real, relative)   +25.7%
+standard deviation per group                           63.1%
 largest error of one group                             437.5%
-mean error per stripe                                  +18.1%
+mean error per stripe                                  +18.2%
 largest error of one stripe                            149.4%
 largest running excess of real over estimated bits     12,282 bits
 =====================================================  ===========

@@ -7,8 +7,8 @@ module rate_tables;
   // CALIBRATION
   // Every picture kind coded whole on each path at each level, bits of each MB
   // against the class of its own activity.
-  longint cost_bits [2][5][9];
-  longint cost_mbs [2][5][9];
+  longint cost_bits [2][4][9];
+  longint cost_mbs [2][4][9];
 
   function automatic void code_frame(int stripes, int level);
     int unsigned words[$];
@@ -56,7 +56,7 @@ module rate_tables;
           activity[stripe][mb] = mb_activity(stripe, mb);
       for (int path = 0; path < 2; path++) begin
         mask_fill(2, 1'(path));
-        for (int level = 0; level < 5; level++) begin
+        for (int level = 0; level < 4; level++) begin
           code_frame(2, level);
           for (int stripe = 0; stripe < 2; stripe++)
             for (int mb = 0; mb < 80; mb++) begin
@@ -69,7 +69,7 @@ module rate_tables;
     end
     for (int path = 1; path >= 0; path--) begin
       $display("%s", path ? "predictive" : "transform");
-      for (int level = 0; level < 5; level++) begin
+      for (int level = 0; level < 4; level++) begin
         string line = "";
         for (int c = 0; c < 9; c++)
           line = {line, $sformatf(" %4d/%0d", cost_mbs[path][level][c] == 0 ? -1 : int'((cost_bits[path][level][c] + 8 * cost_mbs[path][level][c]) / (16 * cost_mbs[path][level][c])), cost_mbs[path][level][c])};
@@ -79,7 +79,7 @@ module rate_tables;
 
     // Each row made non-decreasing over the classes, empty classes from the one below
     for (int path = 1; path >= 0; path--)
-      for (int level = 0; level < 5; level++) begin
+      for (int level = 0; level < 4; level++) begin
         string line = "";
         int cost = 0;
         for (int c = 0; c < 9; c++) begin
@@ -104,7 +104,7 @@ module rate_tables;
   int stripes_seen;
 
   function automatic void measure_frame(string name, int stripes);
-    for (int level = 0; level < 5; level++) begin
+    for (int level = 0; level < 4; level++) begin
       code_frame(stripes, level);
       for (int stripe = 0; stripe < stripes; stripe++) begin
         int sums[10][2];

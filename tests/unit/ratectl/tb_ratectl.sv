@@ -189,7 +189,7 @@ module tb_ratectl;
 
       // Levels on each side of every level's limit, and a few anywhere
       boundaries.delete();
-      for (int level = 0; level < 5; level++) begin
+      for (int level = 0; level < 4; level++) begin
         longint peak = rate_peak(sums, stripe_mask, level, rate_drain, steps);
         longint limit = (longint'(rate_target) - peak) >>> 6;
         for (int offset = -1; offset <= 1; offset++)
