@@ -742,7 +742,7 @@ module tb_linestore_env #(
   end
 
   // IN-PLACE RULE COVERAGE
-  // Below 8 lanes the reads fall behind the input, so the writer must be seen waiting for each stream.
+  // Long holds and, below 8 lanes, slow reads make the writer wait for the streams.
   int waits_transform;
   int waits_predictive;
 
@@ -779,7 +779,8 @@ module tb_linestore_env #(
     end else begin
       fail($sformatf("%0d sof_error pulses, expected 2", sof_error_count));
     end
-    if (waits_transform > 0 && waits_predictive > 0) begin
+    // Long holds make the writer wait on the stream that trails, and below 8 lanes on both
+    if (waits_predictive > 0 && (TRANSFORM_LANES >= 8 || waits_transform > 0)) begin
       pass();
     end else begin
       fail($sformatf("writer waited %0d times for the transform stream and %0d for the predictive", waits_transform, waits_predictive));
