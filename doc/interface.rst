@@ -118,7 +118,7 @@ copy in the core carries RATE_TARGET in its place.
 STALL_COUNT counts every ``clk`` cycle in which ``pix_valid`` is 1 and
 ``pix_ready`` is 0 outside reset. The pixel port refuses pixels when the line
 store's writer is held, which happens when the reads have used up their line
-of lead under the rate buffer's hold, and when a mask word is late. Beyond the
+of read-ahead under the rate buffer's hold, and when a mask word is late. Beyond the
 operating limit of the specification's rate control section the counter
 therefore grows by the time that the excess bits take on the link.
 
@@ -273,7 +273,7 @@ e+26               core out of reset, as after ``rst_n``
 **Encoder during the test.** The frame in flight is lost, and the core starts
 clean after the exit, waiting for ``msk_sof`` and ``pix_sof`` as after
 ``rst_n``. The encoder holds from the first slot boundary after cycle 1.
-``pix_ready`` can stay high until the line of lead is used up, ``msk_ready``
+``pix_ready`` can stay high until the line of read-ahead is used up, ``msk_ready``
 can stay high until the mask buffer is full, and ``out_valid``
 can stay high with words that belong to no frame. The sources and the sink
 must treat every pixel, mask word and stream word transferred between cycle 0

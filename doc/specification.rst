@@ -163,7 +163,7 @@ and by the SRAM test entry, and it is loaded only in the last cycle of a slot
 the read side of the line store (sequencer, both read streams and their
 captures) and every stage of both coding paths up to the code FIFO keep
 their values. The slot phase counter, the line-store writer and the intake
-keep running, so the input goes on into the line of lead that the reads hold
+keep running, so the input goes on into the line of read-ahead that the reads hold
 over the writer. The code FIFO, the packer and the rate buffer keep running.
 No ready signal passes combinationally through a unit.
 

@@ -194,7 +194,7 @@ module venc_linestore
   logic              next_parity_q;
   logic              data_ready_q;
   logic              data_ready;
-  logic              lead_ready;
+  logic              ahead_ready;
   logic              mask_ready;
   logic              mb_continues;
   logic              start;
@@ -209,12 +209,12 @@ module venc_linestore
   logic              stripe_take;
 
   // MB m needs raster words up to 2240 + 4m + 3 of its stripe, that is j/4 >= 561 + m.
-  // It also keeps one line of lead: the writer must have written word 32m - 320 of the next stripe.
-  // A frame's last stripe has no next stripe until the next frame, so it is read without the lead.
-  assign lead_ready = transform_tag_q.last
+  // It also keeps one line of read-ahead: the writer must have written word 32m - 320 of the next stripe.
+  // A frame's last stripe has no next stripe until the next frame, so it is read without the read-ahead.
+  assign ahead_ready = transform_tag_q.last
                     | ((write_parity_q != next_parity_q) ? ({1'b0, write_index_q} + 13'd319 >= {1'b0, next_mb_q, 5'd0})
                                                          : ({1'b0, write_index_q} >= 13'd2241 + {1'b0, next_mb_q, 5'd0}));
-  assign data_ready = ((write_parity_q != next_parity_q) | (write_index_q[11:2] >= 10'd561 + {3'b000, next_mb_q})) & lead_ready;
+  assign data_ready = ((write_parity_q != next_parity_q) | (write_index_q[11:2] >= 10'd561 + {3'b000, next_mb_q})) & ahead_ready;
   assign mask_ready = (next_mb_q != 7'd0) | (mask_valid & rate_ready);
   assign decide = step & (phase_q == T_DECIDE);
   assign mb_continues = schedule_active_q & (schedule_slot_q != (schedule_path_q ? 6'd31 : TRANSFORM_LAST));

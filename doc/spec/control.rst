@@ -107,7 +107,7 @@ The counters run on the core reset. ``sof_error`` loads only on an error pulse
 or a clear, and an error in the cycle of a clear keeps it set. ``frame_count``
 wraps. ``stall_count`` counts the ``input_stall`` pulses of the intake, one
 for every cycle in which a pixel is offered and refused, whether the word
-queue is full because the hold has used up the reads' lead or because a mask
+queue is full because the hold has used up the read-ahead or because a mask
 word is late, and stops at its maximum.
 
 ``status_data`` is on the joint reset, not on the core reset, so a core reset

@@ -29,7 +29,7 @@ one in the cycle after each line-store write. A pixel that completes one word
 words (column ``16m+15``) needs three. The line store writes at most one word
 per slot, whatever ``advance`` does, so ``pix_ready`` falls only when the
 in-place rule below holds the writer. A hold therefore reaches the pixel port
-only once the reads have used up their line of lead.
+only once the reads have used up their line of read-ahead.
 
 With the writer never held, the line store writes one word every 8 cycles,
 which is one pixel every two cycles. The intake then
@@ -195,7 +195,7 @@ take 37 slots, so the reads fall behind the input and the rule paces it.
 Read pacing
 ~~~~~~~~~~~
 
-The reads keep a lead of one line over the writer, and no more. Read ``j`` of
+The reads keep a read-ahead of one line over the writer, and no more. Read ``j`` of
 stripe ``k`` (``j = 32m + 8b + l``) belongs over the writer's word ``j - 320``
 of stripe ``k+1``, where a negative index counts back into line 7 of stripe
 ``k`` (word ``2240 + j`` of stripe ``k``). Because the schedule moves in whole
@@ -203,13 +203,13 @@ MBs, the rule is applied at each MB's first read: MB ``m`` of stripe ``k``
 may start only when the writer has written word ``32m - 320`` of stripe
 ``k+1``. The later reads of the MB can then be up to 31 words further ahead.
 
-The last stripe of a frame is read without the lead, because no stripe
+The last stripe of a frame is read without the read-ahead, because no stripe
 follows it until the next frame starts. Its reads run at one word per slot
 once its data are in, during the frame's blanking at the input.
 
 Pacing inserts empty slots exactly as missing data does. At full load the
 reads of an MB start when the writer has written word ``32m - 317`` of stripe
-``k+1``, so the lead never binds. At 720p50 the writer needs 26.7 us for a
+``k+1``, so the read-ahead never binds. At 720p50 the writer needs 26.7 us for a
 line, and a stripe's reads, which would otherwise take 174 us of the 213 us
 of a stripe, are spread over the whole stripe. Codes then leave the paths at
 the input's pace.

@@ -203,7 +203,7 @@ word 1 ahead of a first entry of 64 bits), so the count grows by at most 3 in
 a slot that runs. A slot therefore starts with at most 1 entry and ends with
 at most 4, which is the FIFO's size. In a run of stripes that carry an entry
 every cycle, the FIFO fills over a few stripe boundaries and then holds one
-slot, which the reads' lead absorbs without stopping the input.
+slot, which the read-ahead absorbs without stopping the input.
 
 Rate buffer
 ~~~~~~~~~~~
@@ -348,7 +348,7 @@ line store's tag. ``rate_ready`` rises one cycle later, 49 cycles after
 ``rate_ready`` at 1, and ``rate_ready`` falls with ``mask_take`` of that
 stripe. In the bench's workload run, at full load, MB 0 could start 54 to 70
 cycles after ``measure_done``, so the decision (49 cycles) added no empty slot there.
-Where it adds one, the slot comes out of the reads' lead.
+Where it adds one, the slot comes out of the read-ahead.
 
 The sums are read from the intake during line 7, in which they do not change.
 The intake keeps them as two queues of 10 sums each, one per path, that turn
@@ -360,7 +360,7 @@ Configuration values are taken as follows: RATE_DRAIN and RATE_TARGET during
 the sequence, the base values, steps and force bits in the decision cycle.
 
 **Target.** The default of RATE_TARGET keeps the real level below the
-almost-full level, so that the hold and the lead are left for content beyond
+almost-full level, so that the hold and the read-ahead are left for content beyond
 the operating limit:
 
 ==================================================================  ======
@@ -387,7 +387,7 @@ against RATE_DRAIN = 55,555, which is 2,222 bits a stripe, taken as 2,304.
 
 RATE_DRAIN must be the link's bits in the time that the input takes for one
 stripe, including its share of the blanking. The default, 55,555, is 250 Mb/s
-at 720p50. The last stripe of a frame is read without the lead, so its codes
+at 720p50. The last stripe of a frame is read without the read-ahead, so its codes
 come faster than the rule assumes. RBUF can then reach almost-full and hold
 the reads, which costs the input nothing, since no pixel arrives until the
 next frame.
@@ -421,7 +421,7 @@ the 192 words that the target leaves for it.
 stripe's input (53,333 bits for 20,480 samples). Content that needs more than
 that at level 4 raises RBUF by the excess. RBUF absorbs what the target
 leaves below almost-full, and the hold then stops the reads while the input
-goes on for the lead of about 280 writer words (23 us at 720p50). After that
+goes on for the read-ahead of about 280 writer words (23 us at 720p50). After that
 the input stalls for as long as the excess takes on the link, and STALL_COUNT
 counts every refused pixel cycle, whatever the cause.
 

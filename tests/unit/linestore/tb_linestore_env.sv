@@ -313,7 +313,7 @@ module tb_linestore_env #(
 
   // RESET AND ADVANCE
   // Holds last whole slots. Most are short, and a few are long enough for the
-  // writer to use up the reads' line of lead and stop the input.
+  // writer to use up the reads' line of read-ahead and stop the input.
   int freeze_left;
   int reset_left;
   int long_holds;
@@ -670,7 +670,7 @@ module tb_linestore_env #(
   // MB m of stripe k starts only once word 32m - 320 of stripe k+1 is written, except in a frame's
   // last stripe, and MB 0 only with the stripe's decision ready.
   int schedule_stripes;
-  int lead_binds;
+  int ahead_binds;
 
   always @(posedge clk) begin
     if (!rst_n) begin
@@ -697,9 +697,9 @@ module tb_linestore_env #(
           schedule_stripes = schedule_stripes + 1;
         end
       end
-      if (u_linestore.decide && !u_linestore.mb_continues && u_linestore.mask_ready && !u_linestore.lead_ready
+      if (u_linestore.decide && !u_linestore.mb_continues && u_linestore.mask_ready && !u_linestore.ahead_ready
           && ((u_linestore.write_parity_q != u_linestore.next_parity_q) || (u_linestore.write_index_q[11:2] >= 10'd561 + 10'(u_linestore.next_mb_q)))) begin
-        lead_binds++;
+        ahead_binds++;
       end
     end
   end
@@ -785,16 +785,16 @@ module tb_linestore_env #(
     end else begin
       fail($sformatf("writer waited %0d times for the transform stream and %0d for the predictive", waits_transform, waits_predictive));
     end
-    // With the input offered in more than half the cycles the writer runs at full load, where the lead
+    // With the input offered in more than half the cycles the writer runs at full load, where the read-ahead
     // never binds. Slower inputs must see it bind, except at 7 lanes, where the reads trail the input.
     if (long_holds > 0 && measures_checked >= 8
-        && ((pixel_rate >= 50) ? (lead_binds == 0) : (TRANSFORM_LANES < 8 || lead_binds > 0))) begin
+        && ((pixel_rate >= 50) ? (ahead_binds == 0) : (TRANSFORM_LANES < 8 || ahead_binds > 0))) begin
       pass();
     end else begin
-      fail($sformatf("%0d long holds, %0d MB starts held by the lead at %0d%% input, %0d measures checked", long_holds, lead_binds, pixel_rate, measures_checked));
+      fail($sformatf("%0d long holds, %0d MB starts held by the read-ahead at %0d%% input, %0d measures checked", long_holds, ahead_binds, pixel_rate, measures_checked));
     end
-    $display("lag %0d lanes %0d: %0d long holds, writer waits %0d and %0d, %0d MB starts held by the lead, %0d measures checked",
-             PRED_LAG, TRANSFORM_LANES, long_holds, waits_transform, waits_predictive, lead_binds, measures_checked);
+    $display("lag %0d lanes %0d: %0d long holds, writer waits %0d and %0d, %0d MB starts held by the read-ahead, %0d measures checked",
+             PRED_LAG, TRANSFORM_LANES, long_holds, waits_transform, waits_predictive, ahead_binds, measures_checked);
     for (int i = 0; i < 2000 && busy !== 1'b0; i++) begin
       @(posedge clk);
     end
