@@ -312,7 +312,7 @@ module venc
   logic        cfg_force_near;
   logic        cfg_force_scale;
   logic [19:0] cfg_rate_drain;
-  logic [19:0] cfg_rate_level;
+  logic [19:0] cfg_rate_target;
   logic [7:0]  cfg_scale_step;
   logic        sof_error;
   logic        input_stall;
@@ -351,7 +351,7 @@ module venc
     .cfg_force_near    (cfg_force_near),
     .cfg_force_scale   (cfg_force_scale),
     .cfg_rate_drain    (cfg_rate_drain),
-    .cfg_rate_level    (cfg_rate_level),
+    .cfg_rate_target   (cfg_rate_target),
     .cfg_scale_step    (cfg_scale_step),
     .core_busy         (apb_active)
   );
@@ -412,6 +412,11 @@ module venc
   logic        mask_first;
   logic        mask_last;
   logic        mask_take;
+  logic        measure_done;
+  logic [3:0]  measure_group;
+  logic [18:0] measure_masked;
+  logic [18:0] measure_unmasked;
+  logic        measure_next;
 
   venc_intake u_intake (
     .clk               (clk),
@@ -435,6 +440,11 @@ module venc
     .mask_first        (mask_first),
     .mask_last         (mask_last),
     .mask_take         (mask_take),
+    .measure_done      (measure_done),
+    .measure_next      (measure_next),
+    .measure_group     (measure_group),
+    .measure_masked    (measure_masked),
+    .measure_unmasked  (measure_unmasked),
     .sof_error         (sof_error),
     .input_stall       (input_stall),
     .active            (intake_active)
@@ -453,10 +463,15 @@ module venc
   read_word_t       p_word;
   logic             p_valid;
   stripe_tag_t      hdr_tag;
+  logic [9:0]       hdr_level;
   logic [79:0]      hdr_mask;
   logic [6:0]       tag_stripe;
+  logic             rate_ready;
   logic [1:0]       tag_near;
   logic [7:0]       tag_scale;
+  logic [9:0]       tag_level;
+  logic             slot_end;
+  logic             slot_end_run;
 
   venc_linestore #(
     .TRANSFORM_LANES (TRANSFORM_LANES),
@@ -487,10 +502,14 @@ module venc
     .p_valid           (p_valid),
     .p_valid_next      (p_valid_next),
     .hdr_tag           (hdr_tag),
+    .hdr_level         (hdr_level),
     .hdr_mask          (hdr_mask),
     .tag_stripe        (tag_stripe),
+    .rate_ready        (rate_ready),
     .tag_near          (tag_near),
     .tag_scale         (tag_scale),
+    .tag_level         (tag_level),
+    .slot_end          (slot_end),
     .frame_done        (frame_done),
     .busy              (linestore_busy),
     .active            (linestore_active)
@@ -814,9 +833,11 @@ module venc
     .predict_entry         (predict_entry),
     .predict_entry_valid   (predict_entry_valid),
     .hdr_tag               (hdr_tag),
+    .hdr_level             (hdr_level),
     .hdr_mask              (hdr_mask),
     .rbuf_almost_full      (rbuf_almost_full),
     .test_stop             (test_stop),
+    .slot_end              (slot_end_run),
     .advance               (advance),
     .pack_valid            (pack_valid),
     .pack_word             (pack_word),
@@ -875,24 +896,28 @@ module venc
   assign macro_dout = {rbuf_dout, rec_dout, bank_dout};
 
   venc_ratectl u_ratectl (
-    .clk             (ratectl_clk),
-    .rst_n           (rst_core_n),
-    .scan_en         (scan_en),
-    .stripe_done     (stripe_done),
-    .stripe_bits     (stripe_bits),
-    .stripe_index    (stripe_index),
-    .stripe_last     (stripe_last),
-    .tag_stripe      (tag_stripe),
-    .tag_near        (tag_near),
-    .tag_scale       (tag_scale),
-    .cfg_near_base   (cfg_near_base),
-    .cfg_scale_base  (cfg_scale_base),
-    .cfg_force_near  (cfg_force_near),
-    .cfg_force_scale (cfg_force_scale),
-    .cfg_rate_drain  (cfg_rate_drain),
-    .cfg_rate_level  (cfg_rate_level),
-    .cfg_scale_step  (cfg_scale_step),
-    .active          (ratectl_active)
+    .clk              (ratectl_clk),
+    .rst_n            (rst_core_n),
+    .scan_en          (scan_en),
+    .measure_done     (measure_done),
+    .measure_group    (measure_group),
+    .measure_masked   (measure_masked),
+    .measure_unmasked (measure_unmasked),
+    .mask_bits        (mask_bits),
+    .rbuf_level       (rbuf_level),
+    .stripe_start     (mask_take),
+    .rate_ready       (rate_ready),
+    .tag_near         (tag_near),
+    .tag_scale        (tag_scale),
+    .tag_level        (tag_level),
+    .cfg_near_base    (cfg_near_base),
+    .cfg_scale_base   (cfg_scale_base),
+    .cfg_force_near   (cfg_force_near),
+    .cfg_force_scale  (cfg_force_scale),
+    .cfg_rate_drain   (cfg_rate_drain),
+    .cfg_rate_target  (cfg_rate_target),
+    .cfg_scale_step   (cfg_scale_step),
+    .active           (ratectl_active)
   );
 
   // ROOT GATE ENABLES
@@ -908,6 +933,11 @@ module venc
                            | huffman_on | packer_on | ratebuf_on;
   assign predict_request = predict_active | p_valid_next;
   assign ratebuf_request = ratebuf_active | packer_on;
+
+  // The hold loads only at a slot end that the line store's gate passes. A
+  // phase stopped at 7 would otherwise let the hold change between slots when
+  // the packer wakes one cycle before the line store.
+  assign slot_end_run = slot_end & linestore_on;
 
   // The test port opens its own gate from tst_en, and holds every SRAM clock
   // open from the start of entry to the end of exit.
@@ -945,7 +975,7 @@ module venc
       huffman_on <= huffman_active | quant_on;
       packer_on <= packer_active | huffman_on | golomb_on | ratebuf_active | sramtest_on;
       ratebuf_on <= ratebuf_request;
-      ratectl_on <= ratectl_active | packer_on;
+      ratectl_on <= ratectl_active | measure_next;
       apb_on <= apb_active | intake_on | linestore_on | packer_on;
       ls_on <= {5{linestore_active | test_request}};
       rec_on <= predict_request | test_request;
@@ -988,8 +1018,12 @@ module venc
     else $error("venc: entry or hold source with the packer gate closed");
   a_ratebuf_on : assert property (@(posedge clk) disable iff (!rst_core_n) pack_valid |-> ratebuf_on)
     else $error("venc: packed word with the rate buffer gate closed");
-  a_ratectl_on : assert property (@(posedge clk) disable iff (!rst_core_n) stripe_done |-> ratectl_on)
-    else $error("venc: stripe count with the rate controller gate closed");
+  a_ratectl_on : assert property (@(posedge clk) disable iff (!rst_core_n) (measure_done || mask_take || rate_ready) |-> ratectl_on)
+    else $error("venc: measure end or decision with the rate controller gate closed");
+  a_measure_on : assert property (@(posedge clk) disable iff (!rst_core_n) (measure_done || measure_next) |-> intake_on)
+    else $error("venc: activity measure with the intake gate closed");
+  a_slot_on : assert property (@(posedge clk) disable iff (!rst_core_n) (packer_on && !advance) |-> linestore_on)
+    else $error("venc: hold with the line store gate closed");
   a_apb_on : assert property (@(posedge clk) disable iff (!rst_core_n) (sof_error || input_stall || frame_done || stripe_done) |-> apb_on)
     else $error("venc: status event with the register gate closed");
   a_sramtest_on : assert property (@(posedge clk) disable iff (!rst_test_n) tst_en |=> sramtest_on)
