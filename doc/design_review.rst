@@ -88,7 +88,7 @@ Second review
      - A flat masked picture turns into detailed tissue. The rate controller reacts two stripes late, RBUF holds 0.6 of a stripe of link data, and the input stalls for about 160 us.
      - medium
      - Each stripe is decided at its first read from the real RBUF level and its own estimated bits per group of 8 MBs, from the activity of lines 0 to 6, so that the estimated level stays within RATE_TARGET at every group boundary. The reads keep one line of read-ahead over the writer, so codes come at the input's pace, and the hold stops only the reads and the paths, for whole slots, so the input stalls only once the read-ahead is used up. Almost-full moves to 488 words for the slot of codes that the hold lets through. The stripe header carries the RBUF level, and the model takes NEAR and scale from the header.
-     - ratectl unit test (400 decisions against the model's rule, at levels on each side of every limit; it fails on a model with two costs changed); line-store unit test (whole-slot holds of up to 800 slots that use up the read-ahead, the read-ahead at every MB start, MB 0 only after the decision, the activity sums of every stripe); every bench run checks each header's NEAR and scale against the rule at the header's level; bench ``link`` (no input stall at 720p50 and 250 Mb/s) and ``stalls``; output unit test (RBUF level at most 504)
+     - ratectl unit test (400 decisions against the model's rule, at levels on each side of every limit; it fails on a model with two costs changed); line-store unit test (whole-slot holds of up to 800 slots that use up the read-ahead, the read-ahead at every MB start, MB 0 only after the decision, the activity sums of every stripe); every bench run checks each header's NEAR and scale against the rule at the header's level; bench ``link`` (no input stall at 720p50 and 250 Mb/s) and ``stalls``; output unit test (RBUF level at most 505)
    * - S3
      - The mask of stripe k arrives late and MB 0 is masked. A writer that counts reads releases writes 0 to 3, which destroy lines 1 to 3 of Y0 before the predictive stream reads them.
      - medium
@@ -97,8 +97,8 @@ Second review
    * - S4
      - RBUF nearly full, ``out_ready`` low, a stripe starts. The FIFO and packer still deliver three words after almost-full rises with two places free.
      - high
-     - The packer keeps running during the hold, and almost-full rises at 488 words, from a worked worst case of 16 more words once the hold waits for the end of its slot (S2).
-     - output unit test (the level peaks at 504 of 512); bench ``stalls`` and ``link``
+     - The packer keeps running during the hold, and almost-full rises at 488 words, from a worked worst case of 17 more words once the hold waits for the end of its slot (S2), with a code FIFO of 5 entries.
+     - output unit test (the level peaks at 505 of 512); bench ``stalls`` and ``link``
    * - S5
      - With seven lanes the block credit raises the common hold, which freezes the transform that must return the credit.
      - medium

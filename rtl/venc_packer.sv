@@ -26,8 +26,10 @@ module venc_packer
   output logic        active
 );
 
-  localparam int FIFO_DEPTH = 4;
-  localparam int FIFO_HIGH = 2;
+  // A hold loaded at the slot's end lets a boundary's three stalled cycles fill the FIFO
+  // from the high level minus one, so the size is the high level plus two.
+  localparam int FIFO_DEPTH = 5;
+  localparam int FIFO_HIGH = 3;
 
   logic        hold_q;
 
@@ -36,8 +38,8 @@ module venc_packer
   entry_t      stored;
 
   entry_t      fifo [FIFO_DEPTH];  // bits left-aligned, first bit in bit 63
-  logic [1:0]  write_pointer;
-  logic [1:0]  read_pointer;
+  logic [2:0]  write_pointer;
+  logic [2:0]  read_pointer;
   logic [2:0]  count;
   logic [2:0]  count_next;
   entry_t      head;
@@ -108,7 +110,7 @@ module venc_packer
       end
     end else begin
       for (int i = 0; i < FIFO_DEPTH; i++) begin
-        if (take && write_pointer == 2'(i)) begin
+        if (take && write_pointer == 3'(i)) begin
           fifo[i] <= stored;
         end
       end
@@ -119,7 +121,7 @@ module venc_packer
     if (!rst_n) begin
       write_pointer <= '0;
     end else if (take) begin
-      write_pointer <= write_pointer + 2'd1;
+      write_pointer <= (write_pointer == 3'(FIFO_DEPTH - 1)) ? 3'd0 : write_pointer + 3'd1;
     end
   end
 
@@ -127,7 +129,7 @@ module venc_packer
     if (!rst_n) begin
       read_pointer <= '0;
     end else if (pop) begin
-      read_pointer <= read_pointer + 2'd1;
+      read_pointer <= (read_pointer == 3'(FIFO_DEPTH - 1)) ? 3'd0 : read_pointer + 3'd1;
     end
   end
 

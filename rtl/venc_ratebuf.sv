@@ -28,7 +28,7 @@ module venc_ratebuf (
   output logic        active
 );
 
-  // 16 words can still arrive once almost_full is up, 7 of them because the hold waits for the slot's end
+  // 17 words can still arrive once almost_full is up, 7 of them because the hold waits for the slot's end
   localparam logic [9:0] ALMOST_FULL_LEVEL = 10'd488;
   localparam int EOF_DEPTH = 3;
 

@@ -182,7 +182,7 @@ always fits its 20 bits.
 ``pack_frame_last`` is 1 on the last word of the stripe whose last entry
 carries ``frame_last``.
 
-**Code FIFO.** Entries enter a FIFO of 4 entries. The merge takes one entry a
+**Code FIFO.** Entries enter a FIFO of 5 entries. The merge takes one entry a
 cycle from it and sends at most one word a cycle. It takes no entry in the
 cycle that sends header word 0, nor in the cycle that sends a padding word
 after the stripe's last entry has overflowed the open word. In the cycle that
@@ -192,18 +192,22 @@ for one to three cycles.
 
 **Hold.** ``advance`` is the inverse of the hold register, which loads
 
-    hold = rbuf_almost_full | (next FIFO count >= 2) | test_stop
+    hold = rbuf_almost_full | (next FIFO count >= 3) | test_stop
 
-in the last cycle of every slot (``slot_end`` from the line store, phase 7)
+in the last cycle of every slot (``slot_end`` from the line store, phase 7, in
+a cycle that the line store's root gate passes)
 and keeps its value through the next slot. The next FIFO count is the number
 of entries held after the cycle's take and pop. The paths deliver at most one
 entry per cycle, and the merge takes one entry per cycle except in at most
 three cycles of a stripe boundary (a padding word, header word 0, and header
 word 1 ahead of a first entry of 64 bits), so the count grows by at most 3 in
-a slot that runs. A slot therefore starts with at most 1 entry and ends with
-at most 4, which is the FIFO's size. In a run of stripes that carry an entry
-every cycle, the FIFO fills over a few stripe boundaries and then holds one
-slot, which the read-ahead absorbs without stopping the input.
+a slot that runs. A slot therefore starts with at most 2 entries and ends with
+at most 5, which is the FIFO's size. With 4 entries the high level would be 2,
+and a stripe header that falls on a slot end would then hold a slot. At 7
+transform lanes the reads set the input's pace, so every held slot would cost
+8 cycles of input. In a run of stripes that carry an entry every cycle, the
+FIFO fills over a few stripe boundaries and then holds one slot, which the
+read-ahead absorbs without stopping the input.
 
 Rate buffer
 ~~~~~~~~~~~
@@ -232,17 +236,17 @@ one entry of at most 64 bits:
 source                                                   words
 =======================================================  ======
 packer output register                                   1
-code FIFO, 4 entries of at most 64 bits                  4
+code FIFO, 5 entries of at most 64 bits                  5
 the entry taken in the cycle before the hold could rise  1
 up to 7 more entries until the slot ends                 7
 open word of the merge register, with its padding        1
 stripe header, if a stripe begins among these entries    2
-total                                                    16
+total                                                    17
 =======================================================  ======
 
-The level can therefore reach 504 at most, which leaves 8 words of RBUF
+The level can therefore reach 505 at most, which leaves 7 words of RBUF
 unused. A stripe has at least 22 words, so at most one frame end is among these
-16 words and at most 3 frame ends are ever waiting.
+17 words and at most 3 frame ends are ever waiting.
 
 **Stream port.** ``out_valid``, ``out_eof`` and ``out_data`` come straight
 from flops. ``out_ready`` loads those flops and one skid register, and the

@@ -509,7 +509,7 @@ module tb_output;
     .men_block     (1'b0)
   );
 
-  // The source plays the packer: once almost_full is seen it may still send up to 16 words
+  // The source plays the packer: once almost_full is seen it may still send up to 17 words
   initial begin : ratebuf_driver
     int sent;
     int owed;
@@ -521,13 +521,13 @@ module tb_output;
     rb_pack_valid <= 1'b0;
     rb_pack_word <= '0;
     rb_pack_frame_last <= 1'b0;
-    owed = 16;
+    owed = 17;
     frame_words = 0;
     wait (rst_n);
     tick();
     sent = 0;
     while (sent < RATEBUF_WORDS) begin
-      if (!rb_almost_full) owed = 16;
+      if (!rb_almost_full) owed = 17;
       if ((!rb_almost_full || owed > 0) && ($urandom_range(0, 2) != 0 || sent > RATEBUF_WORDS - 400)) begin
         word = {$urandom, $urandom};
         frame_words++;
@@ -553,7 +553,7 @@ module tb_output;
     rb_pack_valid <= 1'b0;
     wait (rb_expected.size() == 0);
     repeat (10) tick();
-    check(rb_max_level <= 504, $sformatf("ratebuf: level reached %0d", rb_max_level));
+    check(rb_max_level <= 505, $sformatf("ratebuf: level reached %0d", rb_max_level));
     check(!out_valid, "ratebuf: output still valid after the last word");
     // drain at full rate with no writes
     rb_streaming = 1;
