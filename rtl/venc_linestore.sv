@@ -118,7 +118,9 @@ module venc_linestore
     end
   end
 
-  assign step = advance & unit_on_q;
+  // A word from the intake counts at once, not a cycle later through unit_on_q. The first word after idle
+  // can arrive in the write's load phase, and a missed load would leave the writer a slot behind the input.
+  assign step = advance & (unit_on_q | word_valid);
 
   // WRITER
   logic [11:0] write_index_q;
