@@ -655,6 +655,11 @@ module venc_tb;
     wait (pix_sof_done == number && pixel_index >= index);
   endtask
 
+  // Line 7 of a one-stripe frame has reached MB 3, or all its pixels are in
+  task automatic wait_mbs_running(int number);
+    wait (pix_sof_done == number && (pixel_index >= 7 * WIDTH + 64 || pixel_plan.size() == 0));
+  endtask
+
   task automatic wait_mask_start(int number);
     wait (mask_sof_done >= number);
   endtask
@@ -1596,7 +1601,8 @@ module venc_tb;
     // APB reset mid-frame: the core keeps running on its configuration.
     reg_read(REG_FRAME_COUNT, frame_count);
     picture_mixed(1, 50);
-    send_frame(make_frame("through an APB reset"));
+    frame = make_frame("through an APB reset");
+    send_frame(frame);
     wait_pixels($urandom_range(1000, 9000));
     apb_reset(APB_RESET_LENGTH);
     reg_check(REG_ID, ID_VALUE);
@@ -1605,6 +1611,10 @@ module venc_tb;
     reg_check(REG_RATE_DRAIN, 55555);
     reg_check(REG_RATE_LEVEL, 16384);
     reg_check(REG_RATE_STEP, 16);
+
+    // BUSY falls between words while the stripe fills, so it is read once
+    // the MBs run without a gap.
+    wait_mbs_running(frame.number);
     reg_check(REG_STATUS, 32'(1 << STATUS_BUSY));
     picture_mixed(1, 50);
     send_frame(make_frame("after an APB reset"));
