@@ -125,8 +125,10 @@ module venc_linestore
     end
   end
 
-  assign step = advance & unit_on_q;
-  assign write_step = unit_on_q;
+  // A word from the intake counts at once, not a cycle later through unit_on_q. The first word after idle
+  // can arrive in the write's load phase, and a missed load would leave the writer a slot behind the input.
+  assign step = advance & (unit_on_q | word_valid);
+  assign write_step = unit_on_q | word_valid;
   assign slot_end = (phase_q == 3'd7);
 
   // WRITER
