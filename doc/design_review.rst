@@ -5,7 +5,7 @@ The plan was reviewed before any design work by reviewers who had no part in
 it and got only the requirements and the plan. They worked concrete cases
 through it and reported only faults they could show. A second review of the
 plan, done the same way, added cases S1 to S5, and a review of the amendment
-after the first full pass added A5. Each finding below has its
+after the first full pass added A1 to A5. Each finding below has its
 failing case, the fix that the specification now carries, and the test or run
 that covers it. Bench runs are named by their ``+test`` plusarg.
 
@@ -117,6 +117,26 @@ Review of the amendment
      - severity
      - fix, or reason for none
      - test or run
+   * - A1
+     - After ``rst_n`` with no video every root gate is closed, the SRAM test unit's and the SRAM gates included. ``tst_en`` is never captured, and a test unit that did wake would see the SRAM gates close because their units are empty, so the macros get no BIST clock and every one fails its test.
+     - high
+     - The ``tst_en`` port register is in the always-on group and opens the SRAM test unit's root gate. Every SRAM root gate is held open from the first cycle of test entry until the core leaves the restart.
+     - bench ``sramtest``: ``tst_en`` first sampled at the first and at the second edge after a core reset with the encoder idle, then at idle after a frame and mid-traffic, every macro and both CTX ports written and read back; RTL assertion that every SRAM gate is open during the test. Passes on the merged design.
+   * - A2
+     - Bounding only the level at the stripe's end lets RBUF overflow inside the stripe. At 720p50 the reads take 174.3 us of a 213.3 us stripe, so a stripe at exactly its link share raises RBUF by 9,760 bits, and 24,576 + 9,760 > 32,768. With MBs 0 to 39 masked at 4.5 bits per sample, the first half of the reads alone adds 24,293 bits, and at 720p30 the same reads add 45,315 bits.
+     - high
+     - The reads keep one line of read-ahead over the writer, so codes leave the paths at the input's pace. The decision bounds the estimated level at every group of 8 MBs. The specification derives RATE_TARGET (14,912 bits).
+     - bench ``link``: cases ``turn50`` (the S2 picture) and ``half50`` (MBs 0 to 39 detailed and masked) at 720p50 timing and 250 Mb/s, and ``turn30`` and ``half30`` at 720p30 timing, each with no refused pixel cycle and STALL_COUNT 0; case ``limit`` (masked noise beyond the link) stalls, and STALL_COUNT matches the testbench's 15,668 refused cycles. Passes on the merged design.
+   * - A3
+     - A virtual buffer with a fixed drain never sees the real one. With RATE_DRAIN at the frame average (55,556 bits per stripe) the link drains only 53,333 bits during active lines, so the real level gains 2,222 bits a stripe on the virtual one, and the margin is gone after 4 stripes while the virtual level still reads low. An ``out_ready`` 1% short does the same in 16 stripes.
+     - medium
+     - The decision takes the real RBUF level of the cycle before the stripe's first read, and the stripe header carries that level. The model takes NEAR and scale from the header, and a unit test and a bench monitor check the rule.
+     - bench ``link`` case ``slow``: ``out_ready`` 1% below 250 Mb/s over a 20-stripe frame at 720p50 timing, the settings coarsen up to NEAR 3 and scale 96, no refused pixel cycle and STALL_COUNT 0; ratectl unit test: 400 decisions against the model's rule with the controller on a clock gated by its own request, which fails with two of the model's costs changed. Passes on the merged design. The run covers 20 stripes, not a whole 90-stripe frame.
+   * - A4
+     - The activity measure takes the second mask buffer. While lines 0 to 6 of stripe k arrive, one buffer serves stripe k-1's trailing reads and the other stripe k's measure, so stripe k+1's mask can enter only during line 7 (21.8 us). A source that sends a stripe's mask as the stripe's first line begins, which the old plan allowed, makes the intake hold ``pix_ready`` low.
+     - medium
+     - A third mask buffer (3 x 80 mask bits in all). The interface states by which pixel each mask word must have been transferred.
+     - bench ``masks``: cases ``early`` (the mask of stripe k+1 offered from the first pixel of stripe k) and ``late`` (each stripe's mask started 4 pixels before the stripe's first pixel), two frames each at full rate, with no refused pixel cycle and no refused mask cycle. Passes on the merged design. The late case completes all three words before the stripe's first pixel, so the later deadlines of words 1 and 2 (pixels 512 and 1024) are not exercised.
    * - A5
      - With 37 slots for every transform MB, seven lanes give 256 samples per 296 cycles, which is 0.865 samples per cycle and not 0.875.
      - low
