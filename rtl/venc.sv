@@ -129,6 +129,7 @@ module venc
   // Requests of the units
   logic       intake_active;
   logic       linestore_active;
+  logic       linestore_stored;
   logic       t_valid_next;
   logic       p_valid_next;
   logic       predict_active;
@@ -512,7 +513,8 @@ module venc
     .slot_end          (slot_end),
     .frame_done        (frame_done),
     .busy              (linestore_busy),
-    .active            (linestore_active)
+    .active            (linestore_active),
+    .stored            (linestore_stored)
   );
 
   // LINE STORE BANKS
@@ -926,11 +928,11 @@ module venc
   // A gate is open while its reset is asserted, and every enable resets to 1,
   // so that a reset leaves every gate able to open.
 
-  // The line store also stays clocked while any later stage holds data, so
-  // its slot phase stops only when the whole encoder is empty, and no work
-  // in flight loses its 8-cycle alignment.
-  assign linestore_request = linestore_active | intake_on | predict_on | golomb_on | dct_on | quant_on
-                           | huffman_on | packer_on | ratebuf_on;
+  // The line store also stays clocked while it holds unread words and while
+  // any later stage holds data, so its slot phase stops only when the whole
+  // encoder is empty, and no work in flight loses its 8-cycle alignment.
+  assign linestore_request = linestore_active | linestore_stored | intake_on | predict_on | golomb_on | dct_on
+                           | quant_on | huffman_on | packer_on | ratebuf_on;
   assign predict_request = predict_active | p_valid_next;
   assign ratebuf_request = ratebuf_active | packer_on;
 

@@ -49,7 +49,8 @@ module venc_linestore
   output logic             slot_end,
   output logic             frame_done,
   output logic             busy,
-  output logic             active
+  output logic             active,
+  output logic             stored
 );
 
   // SLOT PLAN
@@ -753,13 +754,12 @@ module venc_linestore
                    | (|p_capture_q)
                    | (|men_q);
 
-  // The intake handshakes and the frame end are pulses that must clear before the root gate closes.
-  // Words that are written but not yet read keep the gate open too, so the slot phase runs until the
-  // last stripe of a frame has been read, and stops only when the store is empty.
-  logic unread;
+  // The intake handshakes and the frame end are pulses that must clear before the root gate closes
+  assign active = unit_on_d | word_take_q | mask_take_q | frame_done_q;
 
-  assign unread = (write_index_q != 12'd0) | (write_parity_q != t_finished_parity_q) | (write_parity_q != p_finished_parity_q);
-  assign active = unit_on_d | unread | word_take_q | mask_take_q | frame_done_q;
+  // Words written and not yet read keep the unit's gate open but not the banks' gates, so the slot
+  // phase runs until the last stripe of a frame has been read.
+  assign stored = (write_index_q != 12'd0) | (write_parity_q != t_finished_parity_q) | (write_parity_q != p_finished_parity_q);
 
   // A replayed start always finds the predictive stream between MBs
   a_replay_free : assert property (@(posedge clk) disable iff (!rst_n) (p_decide & p_due) |-> ~p_continues);
