@@ -1,7 +1,7 @@
 include tools/tools.mk
 
 .PHONY: all synth floorplan place cts route final views check-views check-views-bad ci-flow flow-check check-cases equivalence image clean FORCE \
-        unit bench ci signoff lanes equivalence-netlists
+        unit bench ci signoff lanes equivalence-netlists rate-tables rate-error
 all: final
 
 # SETTINGS
@@ -296,7 +296,18 @@ equivalence-netlists: $(NETLIST)
 # UNIT TESTS
 include $(wildcard tests/unit/*/unit.mk)
 
-unit: unit-predict unit-predict-verilator unit-transform unit-output unit-output-proof unit-linestore unit-control
+unit: unit-predict unit-predict-verilator unit-transform unit-output unit-output-proof unit-linestore unit-control unit-ratectl
+
+# RATE ESTIMATE
+# Cost tables from the model's bits on the test pictures, and the estimate's
+# error against the real bits, as given in the specification.
+RATE_FILES := model/venc_model_pkg.sv tests/cases/venc_cases_pkg.sv tests/rate/rate_tables.sv
+
+rate-tables:
+	$(SIM) -I model --top rate_tables $(RATE_FILES) +calibrate
+
+rate-error:
+	$(SIM) -I model --top rate_tables $(RATE_FILES)
 
 # PROJECT CHECKS
 -include checks.mk
@@ -316,7 +327,7 @@ lanes:
 	@mkdir -p $(BUILD)/lanes
 	@failed=0; for lanes in 7 8 12; do for run in workload tail transform stalls; do \
 	  log=$(BUILD)/lanes/$$lanes-$$run.log; \
-	  $(SIM) $(call SIM_OPTIONS,venc_tb lanes_override,model,1ns/1ps,FUNCTIONAL LANES=$$lanes) \
+	  $(SIM) $(call SIM_OPTIONS,venc_tb lanes_override,model tb,1ns/1ps,FUNCTIONAL LANES=$$lanes) \
 	    $(LANES_FILES) +test=$$run +period_ns=8.51 +lanes=$$lanes > $$log 2>&1; \
 	  if tail -n 20 $$log | grep -q '^BENCH PASS'; then \
 	    echo "PASS $$lanes lanes, $$run: $$(grep -h -E 'FIGURE samples_per_cycle|^samples per cycle|^stripes 2 to 8|^input holds' $$log | tr '\n' ' ')"; \

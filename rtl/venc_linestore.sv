@@ -38,14 +38,19 @@ module venc_linestore
 
   // STRIPE TAG AND HEADER
   output stripe_tag_t      hdr_tag,
+  output logic [9:0]       hdr_level,
   output logic [79:0]      hdr_mask,
   output logic [6:0]       tag_stripe,
+  input  logic             rate_ready,
   input  logic [1:0]       tag_near,
   input  logic [7:0]       tag_scale,
+  input  logic [9:0]       tag_level,
 
+  output logic             slot_end,
   output logic             frame_done,
   output logic             busy,
-  output logic             active
+  output logic             active,
+  output logic             stored
 );
 
   // SLOT PLAN
@@ -104,21 +109,28 @@ module venc_linestore
   assign busy = unit_on_q;
 
   // SLOT PHASE
-  // The phase counts while the root gate is open, and the gate closes only when every later stage is
-  // empty too, so MB starts stay 8-cycle aligned with all work in flight. Schedule steps are qualified
-  // by the unit's own activity, so slots that run only while later stages drain do nothing.
+  // The phase counts in every cycle that the root gate passes, held or not, so a hold of whole slots
+  // keeps every read on its phase. The gate closes only when the whole encoder is idle, with no unread
+  // word here, so no work in flight loses its 8-cycle alignment. Every step is qualified by the unit's
+  // own activity, so slots that run only while other units work do nothing. The writer steps whatever
+  // advance does.
   logic [2:0] phase_q;
   logic       step;
+  logic       write_step;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       phase_q <= '0;
-    end else if (advance) begin
+    end else begin
       phase_q <= phase_q + 3'd1;
     end
   end
 
-  assign step = advance & unit_on_q;
+  // A word from the intake counts at once, not a cycle later through unit_on_q. The first word after idle
+  // can arrive in the write's load phase, and a missed load would leave the writer a slot behind the input.
+  assign step = advance & (unit_on_q | word_valid);
+  assign write_step = unit_on_q | word_valid;
+  assign slot_end = (phase_q == 3'd7);
 
   // WRITER
   logic [11:0] write_index_q;
@@ -139,12 +151,12 @@ module venc_linestore
                        & ((t_finished_parity_q == write_parity_q) | (t_finished_q > write_index_q[11:5]))
                        & ((p_finished_parity_q == write_parity_q) | (p_finished_q > write_index_q[11:5]));
   assign write_load = (phase_q == W_LOAD) & write_allowed;
-  assign write_now = step & (phase_q == W_WRITE) & write_go_q;
+  assign write_now = write_step & (phase_q == W_WRITE) & write_go_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       write_go_q <= 1'b0;
-    end else if (step) begin
+    end else if (write_step) begin
       write_go_q <= write_load;
     end
   end
@@ -181,6 +193,7 @@ module venc_linestore
   logic              next_parity_q;
   logic              data_ready_q;
   logic              data_ready;
+  logic              ahead_ready;
   logic              mask_ready;
   logic              mb_continues;
   logic              start;
@@ -189,14 +202,20 @@ module venc_linestore
   logic [79:0]       transform_mask_q;
   stripe_tag_t       transform_tag_q;
   logic [6:0]        next_stripe_q;
+  logic [9:0]        hdr_level_q;
   logic [6:0]        start_stripe;
   logic              frame_done_q;
   logic              stripe_take;
   logic [5:0]        transform_last;
 
   // MB m needs raster words up to 2240 + 4m + 3 of its stripe, that is j/4 >= 561 + m.
-  assign data_ready = (write_parity_q != next_parity_q) | (write_index_q[11:2] >= 10'd561 + {3'b000, next_mb_q});
-  assign mask_ready = (next_mb_q != 7'd0) | mask_valid;
+  // It also keeps one line of read-ahead: the writer must have written word 32m - 320 of the next stripe.
+  // A frame's last stripe has no next stripe until the next frame, so it is read without the read-ahead.
+  assign ahead_ready = transform_tag_q.last
+                    | ((write_parity_q != next_parity_q) ? ({1'b0, write_index_q} + 13'd319 >= {1'b0, next_mb_q, 5'd0})
+                                                         : ({1'b0, write_index_q} >= 13'd2241 + {1'b0, next_mb_q, 5'd0}));
+  assign data_ready = ((write_parity_q != next_parity_q) | (write_index_q[11:2] >= 10'd561 + {3'b000, next_mb_q})) & ahead_ready;
+  assign mask_ready = (next_mb_q != 7'd0) | (mask_valid & rate_ready);
   assign decide = step & (phase_q == T_DECIDE);
   assign mb_continues = schedule_active_q & (schedule_slot_q != (schedule_path_q ? 6'd31 : transform_last));
   assign start = ~mb_continues & data_ready_q & mask_ready;
@@ -249,6 +268,7 @@ module venc_linestore
     if (!rst_n) begin
       transform_mask_q <= '0;
       transform_tag_q <= '0;
+      hdr_level_q <= '0;
       next_stripe_q <= '0;
     end else if (stripe_take) begin
       transform_mask_q <= mask_bits;
@@ -256,6 +276,7 @@ module venc_linestore
       transform_tag_q.last <= mask_last;
       transform_tag_q.near <= tag_near;
       transform_tag_q.scale <= tag_scale;
+      hdr_level_q <= tag_level;
       next_stripe_q <= mask_last ? 7'd0 : start_stripe + 7'd1;
     end
   end
@@ -308,6 +329,7 @@ module venc_linestore
   assign mask_take = mask_take_q;
 
   assign hdr_tag = transform_tag_q;
+  assign hdr_level = hdr_level_q;
   assign hdr_mask = transform_mask_q;
   assign tag_stripe = next_stripe_q;
   assign frame_done = frame_done_q;
@@ -518,7 +540,8 @@ module venc_linestore
   end
 
   // BANK PORTS
-  // Each access is registered one cycle ahead and qualified by advance, so a freeze never repeats it.
+  // Each access is registered one cycle ahead. A read's two cycles lie in one slot, so with advance
+  // changing only between slots a read is done or held with its slot, while the writer goes on.
   logic        t_load;
   logic        p_load;
   logic [4:0]  t_request;
@@ -534,9 +557,9 @@ module venc_linestore
   assign p_load = (phase_q == P_LOAD) & p_word_slot;
 
   for (genvar b = 0; b < 5; b++) begin : g_bank
-    assign t_request[b] = t_load & (t_address_q[11:9] == 3'(b));
+    assign t_request[b] = advance & t_load & (t_address_q[11:9] == 3'(b));
     assign w_request[b] = write_load & (write_address_q[11:9] == 3'(b));
-    assign p_request[b] = p_load & (p_address_q[11:9] == 3'(b));
+    assign p_request[b] = advance & p_load & (p_address_q[11:9] == 3'(b));
 
     // Never two accesses to one bank in a cycle
     a_one_access : assert property (@(posedge clk) disable iff (!rst_n) $onehot0({t_request[b], w_request[b], p_request[b]}));
@@ -547,7 +570,7 @@ module venc_linestore
       men_q <= '0;
       wen_q <= '0;
       ren_q <= '0;
-    end else if (step) begin
+    end else if (write_step) begin
       men_q <= t_request | w_request | p_request;
       wen_q <= w_request;
       ren_q <= t_request | p_request;
@@ -561,7 +584,7 @@ module venc_linestore
       for (int b = 0; b < 5; b++) begin
         if (step & t_request[b]) begin
           address_q[b] <= t_address_q[8:0];
-        end else if (step & w_request[b]) begin
+        end else if (write_step & w_request[b]) begin
           address_q[b] <= write_address_q[8:0];
         end else if (step & p_request[b]) begin
           address_q[b] <= p_address_q[8:0];
@@ -578,14 +601,14 @@ module venc_linestore
       din_q <= '0;
     end else begin
       for (int b = 0; b < 5; b++) begin
-        if (step & w_request[b]) begin
+        if (write_step & w_request[b]) begin
           din_q[b] <= word_data;
         end
       end
     end
   end
 
-  assign bank_men = men_q & {5{step}};
+  assign bank_men = men_q & {5{write_step}};
   assign bank_wen = wen_q;
   assign bank_ren = ren_q;
   assign bank_addr = address_q;
@@ -734,7 +757,17 @@ module venc_linestore
   // The intake handshakes and the frame end are pulses that must clear before the root gate closes
   assign active = unit_on_d | word_take_q | mask_take_q | frame_done_q;
 
+  // Words written and not yet read keep the unit's gate open but not the banks' gates, so the slot
+  // phase runs until the last stripe of a frame has been read.
+  assign stored = (write_index_q != 12'd0) | (write_parity_q != t_finished_parity_q) | (write_parity_q != p_finished_parity_q);
+
   // A replayed start always finds the predictive stream between MBs
   a_replay_free : assert property (@(posedge clk) disable iff (!rst_n) (p_decide & p_due) |-> ~p_continues);
+
+  // A predictive read and its load never straddle a slot boundary
+  a_read_in_slot : assert property (@(posedge clk) disable iff (!rst_n) P_READ_PHASE != 3'd0);
+
+  // The hold changes only between slots
+  a_hold_by_slot : assert property (@(posedge clk) disable iff (!rst_n) (phase_q != 3'd0) |-> (advance == $past(advance)));
 
 endmodule

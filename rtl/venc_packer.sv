@@ -10,9 +10,11 @@ module venc_packer
   input  entry_t      predict_entry,
   input  logic        predict_entry_valid,
   input  stripe_tag_t hdr_tag,
+  input  logic [9:0]  hdr_level,
   input  logic [79:0] hdr_mask,
   input  logic        rbuf_almost_full,
   input  logic        test_stop,
+  input  logic        slot_end,
   output logic        advance,
   output logic        pack_valid,
   output logic [63:0] pack_word,
@@ -24,7 +26,9 @@ module venc_packer
   output logic        active
 );
 
-  localparam int FIFO_DEPTH = 4;
+  // A hold loaded at the slot's end lets a boundary's three stalled cycles fill the FIFO
+  // from the high level minus one, so the size is the high level plus two.
+  localparam int FIFO_DEPTH = 5;
   localparam int FIFO_HIGH = 3;
 
   logic        hold_q;
@@ -34,14 +38,16 @@ module venc_packer
   entry_t      stored;
 
   entry_t      fifo [FIFO_DEPTH];  // bits left-aligned, first bit in bit 63
-  logic [1:0]  write_pointer;
-  logic [1:0]  read_pointer;
+  logic [2:0]  write_pointer;
+  logic [2:0]  read_pointer;
   logic [2:0]  count;
+  logic [2:0]  count_next;
   entry_t      head;
   logic        head_valid;
   logic        pop;
 
   stripe_tag_t header_tag;
+  logic [9:0]  header_level;
   logic [79:0] header_mask;
   logic [63:0] header_word0;
   logic [63:0] header_word1;
@@ -57,11 +63,12 @@ module venc_packer
   logic [13:0] word_count;
 
   // LOCK-STEP HOLD
+  // Loaded in the last cycle of a slot only, so the reads and paths stop for whole slots
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       hold_q <= 1'b0;
-    end else begin
-      hold_q <= rbuf_almost_full | (count >= 3'(FIFO_HIGH)) | test_stop;
+    end else if (slot_end) begin
+      hold_q <= rbuf_almost_full | (count_next >= 3'(FIFO_HIGH)) | test_stop;
     end
   end
 
@@ -86,9 +93,11 @@ module venc_packer
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       header_tag <= '0;
+      header_level <= '0;
       header_mask <= '0;
     end else if (take && incoming.stripe_first) begin
       header_tag <= hdr_tag;
+      header_level <= hdr_level;
       header_mask <= hdr_mask;
     end
   end
@@ -101,7 +110,7 @@ module venc_packer
       end
     end else begin
       for (int i = 0; i < FIFO_DEPTH; i++) begin
-        if (take && write_pointer == 2'(i)) begin
+        if (take && write_pointer == 3'(i)) begin
           fifo[i] <= stored;
         end
       end
@@ -112,7 +121,7 @@ module venc_packer
     if (!rst_n) begin
       write_pointer <= '0;
     end else if (take) begin
-      write_pointer <= write_pointer + 2'd1;
+      write_pointer <= (write_pointer == 3'(FIFO_DEPTH - 1)) ? 3'd0 : write_pointer + 3'd1;
     end
   end
 
@@ -120,15 +129,17 @@ module venc_packer
     if (!rst_n) begin
       read_pointer <= '0;
     end else if (pop) begin
-      read_pointer <= read_pointer + 2'd1;
+      read_pointer <= (read_pointer == 3'(FIFO_DEPTH - 1)) ? 3'd0 : read_pointer + 3'd1;
     end
   end
+
+  assign count_next = (take == pop) ? count : take ? count + 3'd1 : count - 3'd1;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       count <= '0;
     end else if (take != pop) begin
-      count <= take ? count + 3'd1 : count - 3'd1;
+      count <= count_next;
     end
   end
 
@@ -151,7 +162,7 @@ module venc_packer
   logic [63:0]  word;
 
   assign header_word0 = {HEADER_SYNC, header_tag.stripe, header_tag.last, header_tag.near, 6'd0, header_tag.scale, header_mask[31:0]};
-  assign header_word1 = {header_mask[63:32], 16'd0, header_mask[79:64]};
+  assign header_word1 = {header_mask[63:32], 6'd0, header_level, header_mask[79:64]};
 
   assign emit_pad = pad_pending;
   assign emit_header1 = header_second;

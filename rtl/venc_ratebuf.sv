@@ -28,7 +28,8 @@ module venc_ratebuf (
   output logic        active
 );
 
-  localparam logic [9:0] ALMOST_FULL_LEVEL = 10'd496;
+  // 17 words can still arrive once almost_full is up, 7 of them because the hold waits for the slot's end
+  localparam logic [9:0] ALMOST_FULL_LEVEL = 10'd488;
   localparam int EOF_DEPTH = 3;
 
   logic [8:0]  write_pointer;

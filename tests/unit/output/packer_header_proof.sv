@@ -10,9 +10,11 @@ module packer_header_proof
   input  entry_t      predict_entry,
   input  logic        predict_entry_valid,
   input  stripe_tag_t hdr_tag,
+  input  logic [9:0]  hdr_level,
   input  logic [79:0] hdr_mask,
   input  logic        rbuf_almost_full,
-  input  logic        test_stop
+  input  logic        test_stop,
+  input  logic        slot_end
 );
 
   logic        advance;

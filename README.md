@@ -88,9 +88,10 @@ changes. Keep `build/` as a link to a folder outside the checkout.
 - The slow-corner timing view differs from sign-off by 56 ps at
   `pix_data[15]` (50 ps allowed), because that input runs about 1.4 mm to its
   buffer and the view lumps the net on the pin (`doc/integration.rst`).
-- The rate controller decides two stripes late, which a second plan review
-  showed can stall the input when flat masked content turns detailed
-  (`doc/design_review.rst`, S2).
+- The rate controller's estimate of a stripe's bits comes from cost tables
+  measured on the project's synthetic test pictures. On them it errs by up to
+  12,300 bits at a group boundary, and RATE_TARGET leaves room for that figure
+  only (`doc/spec/output.rst`, Rate controller).
 - Five mutants of the r07 run still survive the sign-off check, which runs
   only the top-level testbench. Unit tests now kill two of them and show that
   the other three change no output (`runs/mutants_r07_survivors.rst`).
