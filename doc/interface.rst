@@ -128,7 +128,9 @@ STATUS bit     meaning
 SOF_ERROR      set by a start-of-frame error of the intake and kept until a
                write with bit 0 set clears it, unless an error comes in the
                same ``clk`` cycle as the clear
-BUSY           a frame is in the line store
+BUSY           the line store has work: a word to write, an MB to start
+               or in progress, or a word in flight; it can read 0 for a few
+               cycles between words while a stripe fills
 CFG_PENDING    a configuration write has not yet reached the core
 =============  ===========================================================
 
