@@ -49,7 +49,7 @@ reason = "four-phase handshake levels and the core's alive level, each into a tw
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_apb.frame_stripes", "u_apb.near_base", "u_apb.scale_base", "u_apb.force_near", "u_apb.force_scale", "u_apb.rate_drain", "u_apb.rate_level", "u_apb.scale_step", "u_apb.status_select", "u_apb.status_clear", "u_apb.u_core.status_data"]
+from = ["u_apb.frame_stripes", "u_apb.near_base", "u_apb.scale_base", "u_apb.force_near", "u_apb.force_scale", "u_apb.rate_drain", "u_apb.rate_target", "u_apb.scale_step", "u_apb.status_select", "u_apb.status_clear", "u_apb.u_core.status_data"]
 reason = "configuration and status words held stable from the request until the synchronized acknowledge, and loaded only by an enable that comes from the handshake's synchronizer"
 
 # POWER
