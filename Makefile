@@ -296,7 +296,7 @@ equivalence-netlists: $(NETLIST)
 # UNIT TESTS
 include $(wildcard tests/unit/*/unit.mk)
 
-unit: unit-predict unit-predict-verilator unit-transform unit-output unit-output-proof unit-linestore unit-control unit-ratectl
+unit: unit-predict unit-predict-verilator unit-transform unit-output unit-output-proof unit-linestore unit-control unit-ratectl unit-gates
 
 # RATE ESTIMATE
 # Cost tables from the model's bits on the test pictures, and the estimate's
