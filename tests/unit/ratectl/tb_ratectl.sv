@@ -160,6 +160,9 @@ module tb_ratectl;
                     stripe, level_words, tag_near, tag_scale, tag_level, level, near, scale));
   endtask
 
+  int below_limits[4];
+  int above_limits[4];
+
   initial begin
     int cycles;
     int boundaries[$];
@@ -218,8 +221,21 @@ module tb_ratectl;
       // Levels on each side of every level's limit, and a few anywhere
       boundaries.delete();
       for (int level = 0; level < 4; level++) begin
-        longint peak = rate_peak(sums, stripe_mask, level, rate_drain, steps);
-        longint limit = (longint'(rate_target) - peak) >>> 6;
+        longint peak;
+        longint limit;
+        longint stored;
+        peak = rate_peak(sums, stripe_mask, level, rate_drain, steps);
+        limit = (longint'(rate_target) - peak) >>> 6;
+        stored = (limit < 0) ? -1 : (limit > 1023) ? 1023 : limit;
+
+        // The stored limit is held to -1 to 1023. A negative limit gives the
+        // same decision whatever its value, so only this check sees it.
+        check(longint'(u_ratectl.limit[level]) == stored,
+              $sformatf("decision %0d: limit of level %0d is %0d, rule gives %0d", d, level, u_ratectl.limit[level], stored));
+        if (limit < 0)
+          below_limits[level]++;
+        if (limit > 1023)
+          above_limits[level]++;
         for (int offset = -1; offset <= 1; offset++)
           if (limit + offset >= 0 && limit + offset <= 512)
             boundaries.push_back(int'(limit + offset));
@@ -237,6 +253,9 @@ module tb_ratectl;
       check(!rate_ready, $sformatf("decision %0d: rate_ready stays up after the stripe started", d));
     end
 
+    for (int level = 0; level < 4; level++)
+      check(below_limits[level] > 0 && above_limits[level] > 0,
+            $sformatf("level %0d: %0d limits below 0 and %0d above 1023", level, below_limits[level], above_limits[level]));
     $display("ratectl: %0d decisions", DECISIONS);
     $display("%0d passed, %0d failed", passed, failed);
     $finish;
