@@ -769,6 +769,28 @@ module tb_linestore_env #(
     end
   end
 
+  // TRANSFORM PROGRESS PHASE
+  // The transform stream's finished count changes and is compared only on odd
+  // slot phases. Bit 0 of its register is then not needed to hold the count
+  // (see the survivors record), which must be revisited if either moves.
+  int finishes_checked;
+  int loads_checked;
+
+  always @(posedge clk) begin
+    if (rst_n && u_linestore.t_finish) begin
+      if (u_linestore.phase_q[0])
+        finishes_checked++;
+      else
+        fail($sformatf("transform MB finished on slot phase %0d", u_linestore.phase_q));
+    end
+    if (rst_n && u_linestore.write_load) begin
+      if (u_linestore.phase_q[0])
+        loads_checked++;
+      else
+        fail($sformatf("writer compared the finished counts on slot phase %0d", u_linestore.phase_q));
+    end
+  end
+
   // END OF RUN
   initial begin
     done = 1'b0;
@@ -790,6 +812,11 @@ module tb_linestore_env #(
       pass();
     end else begin
       fail($sformatf("%0d sof_error pulses, expected 2", sof_error_count));
+    end
+    if (finishes_checked > 0 && loads_checked > 0) begin
+      pass();
+    end else begin
+      fail($sformatf("%0d transform MB finishes and %0d writer loads seen", finishes_checked, loads_checked));
     end
     // Long holds make the writer wait on the stream that trails, and below 8 lanes on both
     if (waits_predictive > 0 && (TRANSFORM_LANES >= 8 || waits_transform > 0)) begin
