@@ -95,5 +95,9 @@ changes. Keep `build/` as a link to a folder outside the checkout.
 - Five mutants of the r07 run still survive the sign-off check, which runs
   only the top-level testbench. Unit tests now kill two of them and show that
   the other three change no output (`runs/mutants_r07_survivors.rst`).
+- The mutants check on the release candidate leaves eight survivors. Four are
+  those of r07. Of the other four, unit tests kill two (one of them a root gate
+  that never closes) and show that two change no port
+  (`runs/mutants_release_survivors.rst`).
 - The band straps of Metal5 that the plan asks for were taken out after they
   broke the TopVia1 spacing rule; the bands are fed from the TopMetal1 straps.
