@@ -55,6 +55,9 @@ passes:
    FAIL decision 17: limit of level 3 is -17, rule gives -1
    6507 passed, 65 failed
 
+The check that both ends are reached fails at every level on a copy of the
+test cut to three decisions (``level 0: 0 limits below 0 and 1 above 1023``).
+
 While adding the check we found that the second simulator's build of the same
 test computed each level's limit only once, because the local variables were
 declared with an initial value. The levels checked on each side of a limit
