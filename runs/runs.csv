@@ -6,9 +6,10 @@ r04,gds,38441,8636,95.7,0.749,0.0,0.073,90,0,982480,sign-off timing and layout; 
 r05,gds,38441,8636,95.7,0.894,0.0,0.021,,0,987180,sign-off timing and layout groups pass; DRC and LVS pass with the SRAMs as black boxes
 r06,gds,38441,8636,95.7,0.883,0.0,0.019,,0,981057,band straps and row gap; one Metal5 short between band straps and rail via stacks
 r07,gds,38406,8636,95.7,0.603,0.0,0.038,,0,987850,skew bounded in the tree; clock arrival 2.28 ns; three SRAM input slews over their limit
-r08,signoff,38406,8636,95.7,0.603,0.0,0.038,,6952,987850,first whole sign-off on r07; crossings unlisted, LS4 write-data slew, TopVia1 spacing at the band straps, branch coverage 87.4%
-r09,signoff,39923,8956,95.9,1.102,0.0,0.052,,0,1019776,whole sign-off: 27 checks pass, coverage with the older bench fails; idle power 21.3% of full load
+r08,signoff,38406,8636,95.7,0.603,0.0,0.038,,6952,987850,"first whole sign-off on r07; crossings unlisted, LS4 write-data slew, TopVia1 spacing at the band straps, branch coverage 87.4%"
+r09,signoff,39923,8956,95.9,1.102,0.0,0.052,,0,1019776,"whole sign-off: 27 checks pass, coverage with the older bench fails; idle power 21.3% of full load"
 r10,signoff,39923,8956,95.9,1.102,0.0,0.052,,0,1019776,whole sign-off PASS on the main line; project power check still fails at idle (21.3%)
 r11,power,39923,8956,95.9,1.102,0.0,0.052,,0,1019776,power breakdown of the r10 layout: idle 3.810 mW of which clk trunk above the gates 2.330 and free-clock flops 0.628 and first gates 0.421; nothing below a gate switches
 r12,gds,38857,8973,98.3,0.574,0.0,0.073,,,,root gates in a bank at the centre of the spine with strong drivers and a strong trunk root; insertion 2.566 ns; idle 4.4% of full load (r12c)
 r13,gds,38857,8973,98.3,0.860,0.0,0.061,0,,,port buffers beside their pins; timing repair to a 0.5 ns setup margin rebuffers the reset chain
+r14,signoff,41678,9718,98.4,0.965,0.0,0.073,0,0,1097932,clean-checkout make signoff of 71363e0: SIGNOFF PASS and every project check passes; idle 4.2% of full load; 74 tracks over the adjusted capacity on 72 edges and none short
