@@ -12,13 +12,17 @@ foreach bterm [$block getBTerms] {
   if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
     continue
   }
-  # The port's own buffer is the one cell on its net, whether the port
-  # buffering or the scan stitching put it there.
-  set cells [lsort -unique [lmap iterm [$net getITerms] {$iterm getInst}]]
-  if {[llength $cells] != 1 || ![regexp {^sg13g2_buf_\d+$} [[[lindex $cells 0] getMaster] getName]]} {
+  set buffers {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[regexp {^(input|output)\d+$} [$inst getName]]} {
+      lappend buffers $inst
+    }
+  }
+  if {[llength $buffers] != 1} {
     continue
   }
-  set inst [lindex $cells 0]
+  set inst [lindex $buffers 0]
   set pin [$bterm getBBox]
   set width [[$inst getMaster] getWidth]
   set height [[$inst getMaster] getHeight]
