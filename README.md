@@ -6,37 +6,59 @@ transmitter, built as one hard macro (`venc`) on IHP SG13G2. It takes
 Masked macroblocks are coded near-lossless in the style of JPEG-LS, the others
 with an 8x8 integer DCT and the standard Huffman tables, into one stream for a
 250 Mb/s link. It runs at 117.5 MHz, sustains one sample per cycle, and holds
-eight SRAMs and about 40,000 cells.
+eight SRAMs and about 42,000 cells.
 
 ![layout](runs/venc_layout.png)
 
-The sign-off command gives **SIGNOFF PASS** on the current layout (run r10,
-`runs/r10_signoff_pass.rst`). **The block is not signed off yet**, because the
-project's own idle-power check still fails; the open items are listed below
-and in `signoff/pending`.
+**Release 1.0** is commit @REL@. A clean checkout of it, with an empty
+`build/`, gives **SIGNOFF PASS** and passes every project check under
+`make signoff` (run r14, `runs/r14_release_signoff.rst`), so the block is
+signed off at its targets. One hand-off check stays open: the slow-corner
+timing view misses the views check by 5 ps at one scan input. It and the
+other open items are listed at the end of this page and in `signoff/pending`.
 
 ## Targets
 
-Figures are from the whole sign-off run r10 (commit 513bccd) and the project
-checks (`make check-own`) of run r09 on the same layout, which is byte for
-byte the one of r10. The records are `runs/r09_signoff.rst` and
-`runs/r10_signoff_pass.rst`.
+Every figure below is from run r14: `make signoff` of commit 71363e0 from a
+clean checkout, which rebuilt synthesis and the layout, ran the whole sign-off
+command and then `make check-own` on the same routed results.
 
 | target | limit | measured | status |
 |---|---|---|---|
-| core clock, slow corner 1.08 V 125 C, 5% OCV | 8.51 ns | setup slack +1.102 ns, hold slack +0.052 ns (both modes, three corners) | met |
-| clock insertion delay, slow corner | at most 2.7 ns | 2.348 ns (project check); sign-off's mean clock arrival 2.128 ns | met |
+| core clock, 117.5 MHz, slow corner 1.08 V 125 C, 5% OCV | 8.51 ns | setup slack +0.965 ns, hold slack +0.073 ns (both modes, three corners) | met |
+| clock insertion delay, slow corner with OCV | at most 2.7 ns | 2.310 ns (project check); sign-off's mean clock arrival 2.108 ns | met |
 | throughput, bench workload | at least 1.0 sample per cycle | 1.00003 | met |
-| flops behind a clock gate | at least 90% | 95.9% | met |
+| flops behind a clock gate | at least 90% | 98.4% of 9,718 | met |
 | lane multipliers at rest without data | no toggles | 0 toggles (idle and all-masked runs) | met |
-| idle standard-cell power | at most 15% of full load | 21.3% (3.810 of 17.888 mW) | **open** |
-| 720p30 standard-cell power | at most 70% of full load | 56.6% (10.119 mW) | met |
-| static IR drop per rail | at most 3% | 0.046% (0.55 mV, fed at assumed TopMetal2 crossings) | met |
-| outline | 1.3:1, 54% starting utilization | 2241.1 x 1723.7 um die, 53.6% at the floorplan, 57.4% after routing | met |
+| idle standard-cell power | at most 15% of full load | 4.2% (0.822 of 19.379 mW) | met |
+| 720p30 standard-cell power | at most 70% of full load | 60.1% (11.640 mW) | met |
+| static IR drop per rail | at most 3% | 0.082% (0.99 mV) (fed at assumed TopMetal2 crossings) | met |
+| outline | frozen at 2241.1 x 1723.7 um (1.3:1, 54% at the RTL freeze) | die as frozen, 55.27% at the floorplan, 59.42% after routing | met |
 | layers | Metal1 to TopMetal1 | signals Metal2 to TopMetal1, supply pins on TopMetal1 | met |
-| DRC and LVS (kit decks) | clean | DRC clean, LVS clean (SRAMs as the kit's black boxes), r10 | met |
-| RTL coverage | 90% of lines and branches | 98.7% of lines, 97.4% of branches (r10) | met |
+| DRC and LVS (kit decks) | clean | DRC clean, LVS clean (SRAMs as the kit's black boxes) | met |
+| RTL coverage | 90% of lines and branches | 98.6% of lines, 97.7% of branches | met |
 | transform lanes | 7 to 12 accepted | 7, 8 (delivered) and 12 pass `make lanes` bit-exact; with every MB on the transform path 7 lanes take exactly 0.875 samples per cycle | met |
+| rate control at 250 Mb/s | no input stall at 720p50 and 720p30 | bench `link`: flat-to-detailed and half-masked pictures at both timings and a link 1% slow, 0 stalled cycles | met |
+| hand-off views | LEF and Liberty agree with the layout and sign-off | LEF and fast Liberty pass; the slow Liberty differs from sign-off by 55 ps at `scan_in[7]` (50 ps allowed) | **open** |
+
+Synthesis gives 41,678 cells (39,105 logic cells) with 9,718 flops. The
+locked limits allow 66,000 cells, about twice the customer's estimate of
+31,000; the design needs eight transform lanes and the plan's storage, and no
+function was cut or padded to approach that estimate.
+
+## Power
+
+Standard-cell and SRAM power from the bench's activity on the routed netlist
+of r14, with the routed parasitics, at the typical corner (1.20 V, 25 C)
+(`make power-figures`). SRAM figures are estimates, because the kit's SRAM
+Liberty gives one energy per clock edge for each state of the enables and the
+layout holds the SRAMs as abstracts.
+
+| run | window | standard cells | SRAMs (estimate) |
+|---|---|---|---|
+| idle | 331.5 to 501.7 us | 0.822 mW | 0.003 mW |
+| 720p30 | 1.9 to 742.6 us | 11.640 mW | 1.854 mW |
+| full load | 1.9 to 524.7 us | 19.379 mW | 4.859 mW |
 
 ## Using it
 
@@ -55,7 +77,7 @@ equivalence checker), with OpenROAD-flow-scripts and the IHP SG13G2 PDK.
 | `make views` | hand-off views from the routed results: GDS, LEF, netlist, Liberty and SPEF at the slow and fast corners, both SDC files |
 | `make check-views` | the views as chip integration uses them: the LEF against the routed DEF and the outline, each Liberty file in a wrapper against the sign-off port slacks |
 | `make check-views-bad` | the views check on three bad views, each of which it must name |
-| `make signoff` | the layout, then the whole sign-off run |
+| `make signoff` | the layout, then the whole sign-off run and the project checks on the same layout; `SIGNOFF_FLAGS=--record` keeps its figures |
 | `make check-own` | the project's own checks (scan shift, four-state reset, gating, insertion delay, utilization, power with its breakdown by clock class and unit, multipliers) |
 | `make power-figures` | standard-cell and SRAM power at idle, 720p30 and full load for hand-off |
 
@@ -74,30 +96,29 @@ changes. Keep `build/` as a link to a folder outside the checkout.
 
 ## Open items
 
-- Idle power is 21.3% of full load against 15%. At idle every gate is closed,
-  but the clock tree up to the leaf gates and the few hundred flops that stay
-  on the free clock still switch. Run r11 breaks it down: the trunk above the
-  first gates takes 61% of idle power and the free-clock flops 16%
-  (`runs/r11_power_breakdown.rst`). The fix needs fewer, earlier gates on the
-  idle paths, inside the 2.7 ns insertion limit.
-- The 7-lane build passes the bench but is larger than the 8-lane one
-  (44,199 against 39,923 cells at synthesis), because its row and column
-  queues cost more than the lane it saves, so the delivered build keeps 8
-  lanes. Its queue sizes and release delay rest on simulation, not on a
-  bound, and it has not been laid out.
-- The slow-corner timing view differs from sign-off by 56 ps at
-  `pix_data[15]` (50 ps allowed), because that input runs about 1.4 mm to its
-  buffer and the view lumps the net on the pin (`doc/integration.rst`).
+- The slow-corner timing view of r14 differs from sign-off at `scan_in[7]` by
+  55 ps for setup and 51 ps for hold, against the 50 ps that the views check
+  allows. The scan input's buffer, which scan stitching adds, stands far from
+  its pin, and the view lumps that net on the pin. Moving it beside the pin
+  cleared the views check's cause, but that layout (run r15,
+  `runs/r15_scan_buffers.rst`) failed sign-off's capacitance limit at an
+  unused read-data pin of the CTX SRAM, so the release keeps r14. The LEF and
+  the fast view pass.
+- The 7-lane build passes the bench at exactly 0.875 samples per cycle with
+  every MB on the transform path, but it is larger than the 8-lane one and has
+  not been laid out. Its queue sizes and release delay rest on simulation, not
+  on a bound.
 - The rate controller's estimate of a stripe's bits comes from cost tables
   measured on the project's synthetic test pictures. On them it errs by up to
   12,300 bits at a group boundary, and RATE_TARGET leaves room for that figure
-  only (`doc/spec/output.rst`, Rate controller).
-- Five mutants of the r07 run still survive the sign-off check, which runs
-  only the top-level testbench. Unit tests now kill two of them and show that
-  the other three change no output (`runs/mutants_r07_survivors.rst`).
-- The mutants check on the release candidate leaves eight survivors. Four are
-  those of r07. Of the other four, unit tests kill two (one of them a root gate
-  that never closes) and show that two change no port
-  (`runs/mutants_release_survivors.rst`).
+  only (`doc/spec/output.rst`, Rate controller). The bench decides at non-zero
+  rate-buffer levels only in the `stalls` run, and the 1% slow link runs 20
+  stripes, not a whole frame.
+- The sign-off mutants check leaves eight survivors, since it runs only the
+  top-level testbench. Unit tests kill four of them, among them a root gate
+  that never closes, and the records show that the other four change no
+  output (`runs/mutants_r07_survivors.rst`, `runs/mutants_release_survivors.rst`).
 - The band straps of Metal5 that the plan asks for were taken out after they
   broke the TopVia1 spacing rule; the bands are fed from the TopMetal1 straps.
+- The locked limits give `cells = 66000`, about twice the customer's "about
+  31,000 cells". The size check passes either way.
