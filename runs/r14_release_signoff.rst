@@ -86,5 +86,16 @@ Not checked here
 
 - DRC and LVS take the SRAMs as the kit's black boxes, and the density rules
   were not checked.
-- The timing views and their check ran after this run, on the same results
-  (``doc/integration.rst``).
+- The timing views and their check (``make views check-views``) ran after
+  this run, on the same results. The LEF and the fast view pass. The slow
+  view misses at one port:
+
+  .. code-block:: text
+
+     liberty slow: port scan_in[7] setup slack 22.660 ns in the view, 22.715 ns at sign-off
+     liberty slow: port scan_in[7] hold slack 0.696 ns in the view, 0.645 ns at sign-off
+     FAIL views: liberty slow
+
+  The port buffers moved beside their pins (r13) cleared ``pix_data[15]``,
+  but the scan inputs' buffers come from scan stitching under other names
+  and stayed where placement put them. Run r15 tried the fix.
