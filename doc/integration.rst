@@ -2,16 +2,17 @@ Integration notes
 =================
 
 ``venc`` is delivered as one hard macro on IHP SG13G2 with its own supply grid
-up to TopMetal1. It holds eight SRAMs and about 40,000 cells, runs its core
+up to TopMetal1. It holds eight SRAMs and about 42,000 cells, runs its core
 at 117.5 MHz on ``clk`` and its registers at 25 MHz on ``apb_pclk``, and is
 tested by full scan and through its SRAM test port. These notes give what
 chip integration needs beyond the interface description.
 
-Figures that come from a layout name their run. The current layout is that of
-run r10 (``runs/r10_signoff_pass.rst``), and every figure below is taken from
-it, from its sign-off output or from the views that ``make views`` writes
-from it. When the layout is redone, the tables marked with a run are the ones
-to replace.
+Figures that come from a layout name their run. The delivered layout is that
+of run r14 (commit 71363e0), a whole sign-off run from a clean checkout that
+gave SIGNOFF PASS with every project check passing. Every figure below is
+taken from its sign-off output, from its project checks or from the views
+that ``make views`` wrote from its routed results. When the layout is redone,
+the tables marked with a run are the ones to replace.
 
 Outline and layers
 ------------------
@@ -19,11 +20,12 @@ Outline and layers
 ==========================  ================================================  =====
 item                        value                                             run
 ==========================  ================================================  =====
-die                         2241.12 x 1723.68 um, origin at the lower left    r10
-core                        2220.96 x 1701.00 um, at least 10 um inside       r10
-signal routing              Metal2 to TopMetal1                               r10
-supply pins                 TopMetal1                                         r10
-obstructions in the LEF     Metal1 to TopMetal1 over the whole die            r10
+die                         2241.12 x 1723.68 um, origin at the lower left    r14
+core                        2220.96 x 1701.00 um, at least 10 um inside       r14
+signal routing              Metal2 to TopMetal1                               r14
+signal pins                 Metal2 to Metal5                                  r14
+supply pins                 TopMetal1                                         r14
+obstructions in the LEF     Metal1 to TopMetal1 over the whole die            r14
 reserved for the chip       TopMetal2 and above
 ==========================  ================================================  =====
 
@@ -40,9 +42,11 @@ Pins
 Every signal pin sits on the die edge of its interface, as the plan placed
 them. The table gives each group's edge, layers and span along the edge,
 measured at the pin centres from the lower-left corner of the die (x on the
-north and south edges, y on the west and east edges).
+north and south edges, y on the west and east edges). Pins on the west and
+east edges are on Metal3 and Metal5, those on the north and south edges on
+Metal2 and Metal4.
 
-.. list-table:: Signal pins of run r10
+.. list-table:: Signal pins of run r14, from the routed DEF
    :header-rows: 1
    :widths: 10 38 8 18 26
 
@@ -54,50 +58,53 @@ north and south edges, y on the west and east edges).
    * - west
      - ``pix_*``
      - 19
-     - Metal3, Metal5
-     - y 1108.38 to 1471.26
+     - Metal3 10, Metal5 9
+     - y 1055.46 to 1059.24
    * - east
      - ``out_*``
      - 35
-     - Metal3, Metal5
+     - Metal3 18, Metal5 17
      - y 202.86 to 210.00
    * - north
-     - ``apb_*``
+     - ``apb_*``, ``apb_pclk`` and ``apb_presetn`` included
      - 83
-     - Metal2, Metal4
+     - Metal2 43, Metal4 40
      - x 794.88 to 1446.24
    * - north
      - ``msk_*``
      - 35
-     - Metal2, Metal4
-     - x 1421.28 to 1429.44
+     - Metal2 23, Metal4 12
+     - x 1405.44 to 1432.80
    * - south
      - ``tst_*``
      - 209
-     - Metal2, Metal4
-     - x 794.88 to 1289.76
+     - Metal2 150, Metal4 59
+     - x 794.88 to 1195.68
    * - south
      - ``scan_in``, ``scan_out``, ``scan_en``, ``test_mode``
      - 18
-     - Metal2, Metal4
-     - x 1028.16 to 1446.24
+     - Metal2 10, Metal4 8
+     - x 1075.68 to 1446.24
    * - south
-     - ``clk`` (Metal2, x 1445.76), ``rst_n`` (Metal4, x 1446.24)
+     - ``clk`` (x 1306.56), ``rst_n`` (x 1214.40)
      - 2
-     - Metal2, Metal4
-     - x 1445.76 to 1446.24
+     - Metal2
+     - x 1214.40 to 1306.56
 
-By edge and layer the 401 signal pins are: west 17 on Metal3 and 2 on Metal5,
-east 18 on Metal3 and 17 on Metal5, north 59 on Metal2 and 59 on Metal4,
-south 175 on Metal2 and 54 on Metal4. ``make check-views`` prints this count
-from the LEF and holds every shape to the routed DEF.
+By edge and layer the 401 signal pins are: west 10 on Metal3 and 9 on Metal5,
+east 18 on Metal3 and 17 on Metal5, north 66 on Metal2 and 52 on Metal4,
+south 162 on Metal2 and 67 on Metal4. ``make check-views`` prints the same
+count from the LEF and holds every shape to the routed DEF.
 
-Each input drives one buffer, and each output comes from one. The buffers
-were placed near their logic, not at the pins, so some input nets are long
-and their wire is part of the pin capacitance in the timing views. The
-largest are ``pix_data[15]`` (0.261 pF at the slow corner), ``test_mode``
-(0.243 pF), ``scan_in[7]`` (0.213 pF) and ``msk_data[8]`` (0.124 pF), all
-from r10. The chip's drivers must be sized for them.
+Each input drives one buffer, and each output comes from one. The placement
+moves these buffers beside their pins, so no functional input presents more
+than 0.015 pF at the slow corner (``pix_data[7]``). Three test inputs of r14
+are larger, and the chip's drivers must be sized for them:
+
+- ``scan_in[7]`` (0.258 pF) and ``scan_in[0]`` (0.137 pF), whose buffers
+  were placed by scan stitching, away from their pins;
+- ``test_mode`` (0.281 pF), which drives six cells of the reset and test
+  logic across the spine without a buffer.
 
 Supply
 ------
@@ -106,7 +113,7 @@ VDD and VSS come in on vertical TopMetal1 straps that are the block's supply
 pins. Metal5 straps over the SRAM rows join the macros' supply bars to them,
 and via stacks join them to the Metal1 rails of the standard cells.
 
-.. list-table:: Supply pins of run r10
+.. list-table:: Supply pins of run r14
    :header-rows: 1
    :widths: 30 70
 
@@ -132,30 +139,41 @@ The specification's 3% limit per rail is the block's share of the drop, from
 the crossings with TopMetal2 to the cells and SRAMs. The chip's own drop down
 to those crossings adds to it and must be budgeted by the chip.
 
-=====================================  ==========================  =====
-figure                                 value                       run
-=====================================  ==========================  =====
-static IR drop, worst rail             0.046% (0.55 mV)            r10
+=====================================  ===========================================  =====
+figure                                 value                                        run
+=====================================  ===========================================  =====
+static IR drop, VDD                    0.082% (0.99 mV), near the root gate bank    r14
+static IR drop, VSS                    0.068% (0.82 mV), near the root gate bank    r14
 limit, block's share                   3% per rail
-=====================================  ==========================  =====
+=====================================  ===========================================  =====
+
+The drop is that of the sign-off run, on a 1.20 V supply with the 23.5 mW
+that sign-off's power check gives for the bench workload at the typical
+corner.
 
 Clocks
 ------
 
-``clk`` enters on the south edge and ``apb_pclk`` on the north edge (see
-Pins). The two clocks are asynchronous. Every path between them ends on a
-two-flop synchronizer or on a word qualified by one, and each is bounded to
-one ``clk`` period in the constraints.
+``clk`` enters on the south edge at x 1306.56 um. Its trunk runs north up the
+spine between the west and east SRAMs to the bank of 20 root clock gates at
+the centre of the spine, around (1120.6, 861.8) um between rows B and C.
+Each root gate drives its unit's subtree through a strong buffer beside it,
+and the leaf gates sit below them. ``apb_pclk`` enters on the north edge at
+x 1418.40 um. The two clocks are
+asynchronous. Every path between them ends on a two-flop synchronizer or on
+a word qualified by one, and each is bounded to one ``clk`` period in the
+constraints.
 
 The port budgets below count from the mean clock arrival at the block's port
 registers. To use them as they stand, the chip's tree must treat the block's
 clock pin as a sink with that insertion delay, and balance the chip registers
 at the other end of every port against it. Any skew left between the two
-comes out of the budgets, which hold no allowance for it. The timing views
+comes out of the budgets, which hold no allowance for it. The block's own
+port registers lie within the port skew below of the mean. The timing views
 carry the insertion delay as clock tree path arcs on ``clk`` and
 ``apb_pclk``, and their port arcs already include the block's own tree.
 
-.. list-table:: Clock figures of run r10
+.. list-table:: Clock figures of run r14
    :header-rows: 1
    :widths: 44 14 14 28
 
@@ -164,31 +182,45 @@ carry the insertion delay as clock tree path arcs on ``clk`` and
      - fast
      - source
    * - ``clk`` mean arrival at the registers
-     - 2.128 ns
-     - 0.859 ns
-     - sign-off, r10
+     - 2.108 ns
+     - 0.886 ns
+     - sign-off, r14
    * - ``apb_pclk`` mean arrival at the registers
-     - 0.477 ns
-     - 0.198 ns
-     - sign-off, r10
+     - 0.611 ns
+     - 0.262 ns
+     - sign-off, r14
+   * - ``clk`` port skew, largest distance from the mean
+     - 0.214 ns
+     - 0.130 ns
+     - sign-off, r14
+   * - ``apb_pclk`` port skew, largest distance from the mean
+     - 0.012 ns
+     - 0.010 ns
+     - sign-off, r14
    * - ``clk`` latest arrival, SRAM clock pins included
-     - 2.348 ns
+     - 2.310 ns
      -
-     - insertion check, r09 (same layout)
+     - insertion check, r14
+   * - ``apb_pclk`` latest arrival
+     - 0.648 ns
+     -
+     - insertion check, r14
    * - ``clk`` clock tree path in the view, min and max
-     - 1.586, 2.216 ns
-     - 0.635, 0.893 ns
-     - views of r10, ideal input slew
+     - 1.542, 2.198 ns
+     - 0.656, 0.924 ns
+     - views of r14
    * - ``apb_pclk`` clock tree path in the view, min and max
-     - 0.369, 0.394 ns
-     - 0.164, 0.173 ns
-     - views of r10, ideal input slew
+     - 0.559, 0.578 ns
+     - 0.244, 0.258 ns
+     - views of r14
 
 The slow corner is 1.08 V and 125 C, the fast corner 1.32 V and -40 C. The
 specification's limit on the insertion delay is 2.7 ns at the slow corner.
-The clock tree path arcs span the earliest and the latest clock pin in the
-block, without the on-chip variation, and the SRAM clock pins are clocked
-earlier than the flops around them.
+The insertion check takes the latest of the 9,574 ``clk`` pins of flops and
+SRAMs with the late derate (2.200 ns without it). The clock tree path arcs
+are those of a rising clock with an ideal input slew. They span the earliest
+and the latest clock pin in the block, without the on-chip variation, and the
+SRAM clock pins are clocked earlier than the flops around them.
 
 Port budgets
 ------------
@@ -217,6 +249,42 @@ bounded to one ``clk`` period (8.51 ns) from the pin without clock latency,
 with no hold check. ``test_mode`` is static in every mode, and ``scan_en`` is
 held at 0 in functional mode.
 
+With these budgets the block leaves the following slack at its ports in
+functional mode. The chip may spend it on skew between the two trees.
+
+.. list-table:: Worst port slack of run r14, functional mode, sign-off timing
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - ports
+     - setup, slow
+     - hold, fast
+     - run
+   * - ``apb_*``
+     - 22.599 ns (``apb_psel``)
+     - 0.099 ns (``apb_pwdata[15]``)
+     - r14
+   * - ``msk_*``
+     - 1.402 ns (``msk_valid``)
+     - 0.158 ns (``msk_data[2]``)
+     - r14
+   * - ``out_*``
+     - 2.598 ns (``out_ready``)
+     - 0.183 ns (``out_data[25]``)
+     - r14
+   * - ``pix_*``
+     - 1.842 ns (``pix_valid``)
+     - 0.242 ns (``pix_sof``)
+     - r14
+   * - ``scan_*``
+     - 2.554 ns (``scan_out[0]``)
+     - 0.090 ns (``scan_in[1]``)
+     - r14
+   * - ``tst_*``
+     - 2.256 ns (``tst_en``)
+     - 0.118 ns (``tst_sel[3]``)
+     - r14
+
 Resets
 ------
 
@@ -243,7 +311,7 @@ Every flop is a scan flop, on eight chains that shift with ``scan_en`` and
 ``test_mode`` both at 1 and both clocks at 25 MHz. No chain crosses a clock
 domain. Every SRAM enable is held low while ``scan_en`` is 1.
 
-.. list-table:: Scan chains of run r10
+.. list-table:: Scan chains of run r14
    :header-rows: 1
    :widths: 20 30 20 30
 
@@ -254,28 +322,36 @@ domain. Every SRAM enable is held low while ``scan_en`` is 1.
    * - 0 to 5
      - ``scan_in[i]``, ``scan_out[i]``
      - ``clk``
-     - 1,258 each
+     - 1,367 each
    * - 6
      - ``scan_in[6]``, ``scan_out[6]``
      - ``clk``
-     - 1,255
+     - 1,363
    * - 7
      - ``scan_in[7]``, ``scan_out[7]``
      - ``apb_pclk``
      - 153
+   * - all
+     -
+     -
+     - 9,718
 
-The chains were traced in the routed netlist of r10 and shifted in a
-gate-level simulation of r09, whose layout is the same.
+A full load takes 1,367 shift cycles, 54.7 us at 25 MHz. The chains were
+traced in the routed netlist of r14 by the project's scan check, which then
+shifted a pattern through every chain in a gate-level simulation of that
+netlist. Each came out intact after exactly its length, with no SRAM enable
+high during the shift.
 
 The SRAMs are tested through the SRAM test port, whose cycles are given in
 the SRAM test port section of the interface description. In short, a test
-starts when ``tst_en`` rises, the encoder stops and the functional SRAM
-enables are blocked, and the first access can be presented in cycle 3. Read
-data appears on ``tst_dout`` four cycles after the access is presented. When
-``tst_en`` falls, the macros leave test mode within three cycles and the core
-comes out of reset 26 cycles later, as after ``rst_n``. Every pixel, mask word
-and stream word transferred from the start of the test to the end of the
-restart is lost. No access is performed while ``scan_en`` is high.
+starts when ``tst_en`` rises (cycle 0). The encoder stops and the functional
+SRAM enables are blocked in cycle 2, and the first access can be presented
+in cycle 3. Read data appears on ``tst_dout`` four cycles after the access is
+presented. When ``tst_en`` falls (cycle e), the macros leave test mode in
+cycle e+3 and the core comes out of reset in cycle e+26, as after ``rst_n``.
+Every pixel, mask word and stream word transferred from the start of the test
+to the end of the restart is lost. No access is performed while ``scan_en``
+is high.
 
 Hand-off views
 --------------
@@ -341,7 +417,7 @@ of the comparison is left in ``build/venc/views-check/``.
 pin moved by 10 um, a Liberty port removed, a Liberty arc 100 ps late) and
 passes only when the check names each fault.
 
-.. list-table:: Views check on run r10, worst difference of view from sign-off
+.. list-table:: Views check on run r14, worst difference of view from sign-off
    :header-rows: 1
    :widths: 22 26 26 26
 
@@ -350,74 +426,81 @@ passes only when the check names each fault.
      - fast setup, hold
      - run
    * - ``apb_*``
-     - -8.6, -6.9 ps
-     - -5.4, -4.8 ps
-     - r10
+     - -5.2, +4.1 ps
+     - -3.0, -2.3 ps
+     - r14
    * - ``msk_*``
-     - -18.7, +15.6 ps
-     - -14.9, +11.8 ps
-     - r10
+     - -17.2, -16.4 ps
+     - -9.9, -10.0 ps
+     - r14
    * - ``out_*``
-     - -12.0, -10.6 ps
-     - -6.6, -5.7 ps
-     - r10
+     - -17.6, -15.3 ps
+     - -10.5, -9.8 ps
+     - r14
    * - ``pix_*``
-     - **-56.1**, **+50.1** ps
-     - -31.3, +24.1 ps
-     - r10
+     - -19.2, -15.9 ps
+     - -9.7, -10.3 ps
+     - r14
    * - ``scan_*``
-     - -45.6, +38.1 ps
-     - -24.8, +20.8 ps
-     - r10
+     - **-54.7**, **+51.1** ps
+     - -30.3, +23.3 ps
+     - r14
    * - ``tst_*``
-     - -12.5, -11.2 ps
-     - -6.5, -5.8 ps
-     - r10
+     - -18.6, -16.6 ps
+     - -10.5, -10.0 ps
+     - r14
 
-A negative difference means that the view gives less slack than sign-off. The
-LEF check and the fast view pass. The slow view misses the 50 ps limit at
-``pix_data[15]`` alone, whose input net runs about 1.4 mm from its pin to its
-buffer (0.26 pF). The view lumps that net on the pin, so the chip's driver
-sees its whole capacitance where sign-off saw a resistive line. The view is
-56 ps pessimistic for setup there and 50 ps optimistic for hold.
+A negative difference means that the view gives less slack than sign-off.
+The LEF check and the fast view pass, and the LEF holds the 403 pins of the
+DEF. The slow view misses the 50 ps limit at ``scan_in[7]`` alone. Scan
+stitching placed that input's buffer at (1392, 1414) um, about 1.4 mm north
+of its pin, so the net carries 0.26 pF. The view lumps that net on the pin,
+so the chip's driver sees its whole capacitance where sign-off saw a resistive
+line. The view is 55 ps pessimistic for setup there and 51 ps optimistic for
+hold. Every other port agrees within 20 ps at the slow corner and 11 ps at
+the fast one.
 
 Power figures
 -------------
 
 ``make power-figures`` gives the power of the three bench runs on the routed
 netlist, with the parasitics of the routed layout, at the typical corner
-(1.20 V, 25 C). The figures below are those of the r10 layout, measured in
-run r11. They change with every layout and must be taken again from the
-layout that is handed off.
+(1.20 V, 25 C). The figures below were made on the routed results of run r14
+(commit 71363e0). They change with every layout and must be taken again from
+the layout that is handed off.
 
 ==========  =========================  ==============  ===============
 run         window                     standard cells  SRAMs, estimate
 ==========  =========================  ==============  ===============
-idle        331.5 to 501.7 us          3.810 mW        0.003 mW
-720p30      1.9 to 742.6 us            10.119 mW       1.854 mW
-full load   1.9 to 524.7 us            17.888 mW       4.918 mW
+idle        331.5 to 501.7 us          0.822 mW        0.003 mW
+720p30      1.9 to 742.6 us            11.640 mW       1.854 mW
+full load   1.9 to 524.7 us            19.379 mW       4.859 mW
 ==========  =========================  ==============  ===============
 
-The SRAM figures are estimates. The kit's SRAM Liberty gives one scalar energy
-per clock edge for each state of the enables, independent of slew and load,
-and the layout holds the SRAMs as abstracts. Each macro clock is gated with
-its enable, so every clock edge is counted as one access and split into reads
-and writes by the time the read and write enables are high. The timing tool's
-own SRAM figure treats the enables as independent of the clock and gives
-less than a tenth of this (0.402 mW at full load).
+Idle standard-cell power is 4.2% of full load and 720p30 power 60.1%, against
+the specification's limits of 15% and 70%. The SRAM figures are estimates.
+The kit's SRAM Liberty gives one scalar energy per clock edge for each state
+of the enables, independent of slew and load, and the layout holds the SRAMs
+as abstracts. Each macro clock is gated with its enable, so every clock edge
+is counted as one access and split into reads and writes by the time the read
+and write enables are high. The timing tool's own SRAM figure treats the
+enables as independent of the clock and gives less than a tenth of this
+(0.400 mW at full load).
 
 Open items
 ----------
 
-- The block is not signed off. Sign-off passes on r10, but the project's own
-  idle-power check fails (21.3% of full load against 15%), and the layout
-  will be redone.
-- The slow timing view misses the views check at ``pix_data[15]`` by 6 ps
-  (``signoff/pending``). Input buffers placed at their pins would shorten
-  that net and the other long input nets listed under Pins.
+- The slow timing view of r14 misses the views check at ``scan_in[7]`` by
+  5 ps for setup and 1 ps for hold (see Hand-off views). The placement now
+  moves the buffers that scan stitching adds beside their pins as well, which
+  shortens the ``scan_in[7]`` and ``scan_in[0]`` nets. That layout is run r15,
+  whose sign-off has not finished.
+- ``test_mode`` has no input buffer and presents 0.28 pF.
 - The LEF obstructions cover the pins. A router that does not reach pins
   inside an obstruction cannot connect the block.
 - The constraint files name the slow library in their driver lines and
   reference registers inside the block, so they serve flat timing of the
   netlist, not a chip-level SDC.
 - No timing view is written for shift mode or for the typical corner.
+- DRC and LVS take the SRAMs as the kit's black boxes, and the density rules
+  were not checked.

@@ -142,7 +142,7 @@ raise the utilization, not the die.
 =====================  ==========================================
 die                    2241.12 x 1723.68 um (3.863 mm2), 1.3 times as wide as tall
 core                   (10.08, 11.34) to (2231.04, 1712.34) um, 2220.96 x 1701.00 um
-utilization            53.55% at the floorplan, 57.35% after routing (run r10)
+utilization            55.27% at the floorplan, 59.42% after routing (run r14)
 =====================  ==========================================
 
 The SRAMs lie in four rows of two, flush with the west and east core
