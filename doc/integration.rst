@@ -96,10 +96,10 @@ east 18 on Metal3 and 17 on Metal5, north 66 on Metal2 and 52 on Metal4,
 south 162 on Metal2 and 67 on Metal4. ``make check-views`` prints the same
 count from the LEF and holds every shape to the routed DEF.
 
-Each input drives one buffer, and each output comes from one. The placement
-moves these buffers beside their pins, so no functional input presents more
-than 0.015 pF at the slow corner (``pix_data[7]``). Three test inputs of r14
-are larger, and the chip's drivers must be sized for them:
+Each input but ``test_mode`` drives one buffer, and each output comes from
+one. The placement moves these buffers beside their pins, so no functional
+input presents more than 0.015 pF at the slow corner (``pix_data[7]``). Three
+test inputs of r14 are larger, and the chip's drivers must be sized for them:
 
 - ``scan_in[7]`` (0.258 pF) and ``scan_in[0]`` (0.137 pF), whose buffers
   were placed by scan stitching, away from their pins;
@@ -159,18 +159,17 @@ spine between the west and east SRAMs to the bank of 20 root clock gates at
 the centre of the spine, around (1120.6, 861.8) um between rows B and C.
 Each root gate drives its unit's subtree through a strong buffer beside it,
 and the leaf gates sit below them. ``apb_pclk`` enters on the north edge at
-x 1418.40 um. The two clocks are
-asynchronous. Every path between them ends on a two-flop synchronizer or on
-a word qualified by one, and each is bounded to one ``clk`` period in the
-constraints.
+x 1418.40 um. The two clocks are asynchronous. Every path between them ends
+on a two-flop synchronizer or on a word qualified by one, and each is bounded
+to one ``clk`` period in the constraints.
 
 The port budgets below count from the mean clock arrival at the block's port
 registers. To use them as they stand, the chip's tree must treat the block's
 clock pin as a sink with that insertion delay, and balance the chip registers
 at the other end of every port against it. Any skew left between the two
 comes out of the budgets, which hold no allowance for it. The block's own
-port registers lie within the port skew below of the mean. The timing views
-carry the insertion delay as clock tree path arcs on ``clk`` and
+port registers lie within the port skew given below of that mean. The timing
+views carry the insertion delay as clock tree path arcs on ``clk`` and
 ``apb_pclk``, and their port arcs already include the block's own tree.
 
 .. list-table:: Clock figures of run r14
@@ -181,11 +180,11 @@ carry the insertion delay as clock tree path arcs on ``clk`` and
      - slow
      - fast
      - source
-   * - ``clk`` mean arrival at the registers
+   * - ``clk`` mean arrival at the port registers
      - 2.108 ns
      - 0.886 ns
      - sign-off, r14
-   * - ``apb_pclk`` mean arrival at the registers
+   * - ``apb_pclk`` mean arrival at the port registers
      - 0.611 ns
      - 0.262 ns
      - sign-off, r14
@@ -493,8 +492,14 @@ Open items
 - The slow timing view of r14 misses the views check at ``scan_in[7]`` by
   5 ps for setup and 1 ps for hold (see Hand-off views). The placement now
   moves the buffers that scan stitching adds beside their pins as well, which
-  shortens the ``scan_in[7]`` and ``scan_in[0]`` nets. That layout is run r15,
-  whose sign-off has not finished.
+  shortens the ``scan_in[7]`` and ``scan_in[0]`` nets.
+- That placement has no signed-off layout yet. Its run r15 (commit d916529)
+  failed sign-off's electrical check at the slow corner in both modes. Read
+  data pin ``B_DOUT[19]`` of the CTX macro drives 68.84 fF against the
+  macro's limit of 64 fF, because its one load was placed about 225 um from
+  the pin. The run was stopped before its later checks, so it has no verdict,
+  and no views or power figures were made from it. Every figure here is
+  therefore still that of r14.
 - ``test_mode`` has no input buffer and presents 0.28 pF.
 - The LEF obstructions cover the pins. A router that does not reach pins
   inside an obstruction cannot connect the block.
