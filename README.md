@@ -10,18 +10,22 @@ eight SRAMs and about 42,000 cells.
 
 ![layout](runs/venc_layout.png)
 
-**Release 1.0** is commit @REL@. A clean checkout of it, with an empty
-`build/`, gives **SIGNOFF PASS** and passes every project check under
-`make signoff` (run r14, `runs/r14_release_signoff.rst`), so the block is
-signed off at its targets. One hand-off check stays open: the slow-corner
-timing view misses the views check by 5 ps at one scan input. It and the
-other open items are listed at the end of this page and in `signoff/pending`.
+**Release 1.0** is the commit that carries this page, tagged `v1.0`. Its
+design, constraints, flow and tool settings are those of commits 71363e0 and
+75db68d, and a clean checkout of either, with an empty `build/`, gives
+**SIGNOFF PASS** and passes every project check under `make signoff` (runs r14
+and r16, `runs/r14_release_signoff.rst`, `runs/r16_release_repeat.rst`). r16
+rebuilt the routed layout of r14 byte for byte. The block is signed off at its
+targets. One hand-off check stays open: the slow-corner timing view misses the
+views check by 5 ps at one scan input. It and the other open items are listed
+at the end of this page and in `signoff/pending`.
 
 ## Targets
 
 Every figure below is from run r14: `make signoff` of commit 71363e0 from a
 clean checkout, which rebuilt synthesis and the layout, ran the whole sign-off
-command and then `make check-own` on the same routed results.
+command and then `make check-own` on the same routed results. Run r16
+(commit 75db68d) gave the same figures.
 
 | target | limit | measured | status |
 |---|---|---|---|
@@ -80,6 +84,9 @@ equivalence checker), with OpenROAD-flow-scripts and the IHP SG13G2 PDK.
 | `make signoff` | the layout, then the whole sign-off run and the project checks on the same layout; `SIGNOFF_FLAGS=--record` keeps its figures |
 | `make check-own` | the project's own checks (scan shift, four-state reset, gating, insertion delay, utilization, power with its breakdown by clock class and unit, multipliers) |
 | `make power-figures` | standard-cell and SRAM power at idle, 720p30 and full load for hand-off |
+
+`.ci/run` calls `make ci`. From a fresh clone of commit 75db68d with an
+empty HOME it passed in 10.4 minutes.
 
 Each stage of the layout is redone only when the content of its inputs
 changes. Keep `build/` as a link to a folder outside the checkout.
