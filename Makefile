@@ -1,7 +1,7 @@
 include tools/tools.mk
 
 .PHONY: all synth floorplan place cts route final views check-views check-views-bad ci-flow flow-check check-cases equivalence image clean FORCE \
-        unit bench ci signoff lanes equivalence-netlists rate-tables rate-error
+        unit bench ci signoff lanes link-frame equivalence-netlists rate-tables rate-error
 all: final
 
 # SETTINGS
@@ -332,6 +332,23 @@ lanes:
 	  if tail -n 20 $$log | grep -q '^BENCH PASS'; then \
 	    echo "PASS $$lanes lanes, $$run: $$(grep -h -E 'FIGURE samples_per_cycle|^samples per cycle|^stripes 2 to 8|^input holds' $$log | tr '\n' ' ')"; \
 	  else echo "FAIL $$lanes lanes, $$run: see $$log"; failed=1; fi; done; done; exit $$failed
+
+# WHOLE FRAME ON A SLOW LINK
+# The bench's slow-link case over all 90 stripes of a 720p frame, with the
+# output 1% slower than 250 Mb/s at 720p50 input timing. It runs outside the
+# sign-off bench, whose runs have a time limit.
+LINK_FRAME_STRIPES := 90
+LINK_FRAME_FILES = $(filter-out tests/lanes/%,$(LANES_FILES))
+
+link-frame:
+	@mkdir -p $(BUILD)/link-frame
+	@start=$$(date +%s); log=$(BUILD)/link-frame/slow.log; \
+	  $(SIM) $(call SIM_OPTIONS,venc_tb,model tb,1ns/1ps,FUNCTIONAL) $(LINK_FRAME_FILES) \
+	    +test=link +case=slow +slow_stripes=$(LINK_FRAME_STRIPES) +period_ns=8.51 > $$log 2>&1; \
+	  seconds=$$(( $$(date +%s) - start )); grep -h -E '^link case|^BENCH' $$log; \
+	  if tail -n 20 $$log | grep -q '^BENCH PASS' && grep -q '^link case slow: PASS' $$log; then \
+	    echo "PASS link-frame: $(LINK_FRAME_STRIPES) stripes in $$seconds s"; \
+	  else echo "FAIL link-frame: see $$log ($$seconds s)"; exit 1; fi
 
 # TESTBENCH AND SIGN-OFF
 # Each partial run gets a folder of its own, since a run empties its folder.
