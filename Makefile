@@ -40,9 +40,9 @@ define content_stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "Inputs of $(notdir $(basename $@)) changed"; fi
 endef
 
-# The settings of one section of flow/config.mk, by its heading, and one
-# setting by its name.
-config_section = $(shell sed -n '/^\# $(1)$$/,/^$$/p' flow/config.mk)
+# The settings of one section of flow/config.mk, by its heading and without
+# its comments, and one setting by its name.
+config_section = $(shell sed -n '/^\# $(1)$$/,/^$$/{/^[^\#]/p}' flow/config.mk)
 config_value = $(shell sed -n 's/^export $(1) = //p' flow/config.mk)
 
 FORCE:

@@ -23,6 +23,8 @@ export ADDITIONAL_TYP_LIBS = $(foreach m,$(VENC_SRAM_1P) $(VENC_SRAM_2P),$(VENC_
 export ADDITIONAL_GDS = $(PLATFORM_DIR)/gds/$(VENC_SRAM_1P).gds $(VENC_SRAM_DIR)/gds/$(VENC_SRAM_2P).gds
 
 # CORNERS
+# Repair works on setup at the slow corner and on hold at the fast one, as
+# sign-off times both.
 export CORNERS = slow fast
 
 # FLOORPLAN
@@ -31,8 +33,11 @@ export CORNERS = slow fast
 # rounded out to whole sites and rows. Cells added since raise the utilization.
 export VENC_DIE_AREA = 0 0 2241.12 1723.68
 export VENC_CORE_AREA = 10.08 11.34 2231.04 1712.34
+# Cell rows stop a halo short of every SRAM, and the SRAM rows stand a row
+# gap apart, so that no cell or macro edge breaks the Metal2 and well spacing.
 export VENC_MACRO_HALO = 10.0
 export VENC_ROW_GAP = 3.78
+# Each flop's scan twin, swapped in after the floorplan
 export VENC_SCAN_MAP = sg13g2_dfrbp_1 sg13g2_sdfrbp_1 sg13g2_dfrbp_2 sg13g2_sdfrbp_2 \
                        sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1 sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
 export PRE_FLOORPLAN_TCL = $(VENC_ROOT)/flow/floorplan_outline.tcl
@@ -46,22 +51,41 @@ export VENC_GATE_BANK_COLUMNS = 6
 export VENC_GATE_BANK_GAP = 4.8
 export VENC_GATE_BANK_DRIVER = sg13g2_buf_16
 export VENC_GATE_BANK_RADIUS = 100
+# The platform's tracks miss the cells' pin grid, so the tracks are made on
+# the cells' pitches. The routing layers and their capacity adjustments are
+# set for global routing and read again by the placer.
 export MAKE_TRACKS = $(VENC_ROOT)/flow/tracks.tcl
 export FASTROUTE_TCL = $(VENC_ROOT)/flow/routing_layers.tcl
+# Synthesis buffers for its own load model. They are removed, and repair
+# buffers again from the placed wires.
 export REMOVE_ABC_BUFFERS = 1
 
 # POWER GRID
+# The stock grid does not reach the SRAMs' supply pins, so the grid is the
+# design's own.
 export PDN_TCL = $(VENC_ROOT)/flow/pdn.tcl
 
 # PLACEMENT
+# Pins are grouped by interface on the edges that the plan gives them, one
+# track apart at least.
 export PRE_IO_PLACEMENT_TCL = $(VENC_ROOT)/flow/pins.tcl
+# Two layers on every edge give the 401 pins room
 export IO_PLACER_H = Metal3 Metal5
 export IO_PLACER_V = Metal2 Metal4
 export PLACE_PINS_ARGS = -min_distance 1 -min_distance_in_tracks
+# A target density a little above the utilization of the fixed outline
+# spreads cells enough for global routing to finish without overflow.
 export PLACE_DENSITY = 0.62
+# Repair works on estimated parasitics, which read low against the sign-off
+# extraction on long nets, so it keeps 40% from the slew and load limits.
 export SLEW_MARGIN = 40
 export CAP_MARGIN = 40
+# Timing-driven global placement is off. Its net weights would come from a
+# netlist before scan stitching and port buffering, and the placement by wire
+# length alone met setup with 0.97 ns to spare at sign-off (r14).
 export GPL_TIMING_DRIVEN = 0
+# Scan chains are stitched by location after global placement, and port
+# buffers are moved beside their pins before repair.
 export POST_GLOBAL_PLACE_TCL = $(VENC_ROOT)/flow/scan_stitch.tcl
 export PRE_RESIZE_TCL = $(VENC_ROOT)/flow/port_buffers.tcl
 export VENC_CORE_CHAINS = 7
@@ -78,8 +102,12 @@ export CTS_CLUSTER_DIAMETER = 60
 export CTS_BUF_DISTANCE = 100
 export CTS_ARGS = -sink_clustering_size $(CTS_CLUSTER_SIZE) -sink_clustering_max_diameter $(CTS_CLUSTER_DIAMETER) \
                   -distance_between_buffers $(CTS_BUF_DISTANCE) -max_skew 0.5 -root_buf sg13g2_buf_16
+# The tree step's own repair would time ports against an ideal clock. Repair
+# runs after the tree in its hook instead, with the port budgets' reference
+# pins.
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(VENC_ROOT)/flow/post_cts.tcl
+# Hold into the SRAMs needs 0.1 ns of margin to hold at sign-off.
 export HOLD_SLACK_MARGIN = 0.1
 # Repair aims at 0.5 ns of setup slack, because the reset tree from the core
 # synchronizer to every flop otherwise stays a chain of slew buffers across the
@@ -87,12 +115,16 @@ export HOLD_SLACK_MARGIN = 0.1
 export SETUP_SLACK_MARGIN = 0.5
 
 # ROUTING
+# TopMetal2 is left to the chip.
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = TopMetal1
+# Antenna repair takes up to five rounds after each routing step
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export POST_GLOBAL_ROUTE_TCL = $(VENC_ROOT)/flow/post_global_route.tcl
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 
 # FINISHING
+# Fill cells only, because the decap cells break Metal1 spacing.
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 export SKIP_REPORT_METRICS = 0
+
