@@ -1,6 +1,6 @@
 include tools/tools.mk
 
-.PHONY: all synth floorplan place cts route final views check-views check-views-bad ci-flow flow-check check-cases equivalence image clean FORCE \
+.PHONY: all synth floorplan place cts route final base eco signoff-base views check-views check-views-bad ci-flow flow-check check-cases equivalence image clean FORCE \
         unit bench ci signoff lanes link-frame equivalence-netlists rate-tables rate-error
 all: final
 
@@ -14,10 +14,12 @@ STAMPS := $(BUILD)/stamps
 FLOW_WORK := $(abspath $(BUILD)/flow)
 RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/$(TOP)/base
 REPORTS := $(FLOW_WORK)/reports/ihp-sg13g2/$(TOP)/base
+DELIVERED := $(FLOW_WORK)/results/ihp-sg13g2/$(TOP)/eco
 NETLIST := $(SYNTH_DIR)/$(TOP).v
 SDC_FUNC := constraints/venc_func.sdc
 SDC_SHIFT := constraints/venc_shift.sdc
-SIGNOFF_CONFIG ?= signoff/venc.toml
+SIGNOFF_CONFIG ?= signoff/venc_eco.toml
+BASE_CONFIG := signoff/venc.toml
 RTL_FILES ?= rtl/venc_pkg.sv $(filter-out rtl/venc_pkg.sv,$(wildcard rtl/*.sv))
 
 PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
@@ -130,7 +132,36 @@ $(STAMPS)/final.sum: FORCE $(RESULTS)/5_route.odb | $(STAMPS)
 $(RESULTS)/6_final.gds: $(STAMPS)/final.sum
 	$(ORFS) do-finish do-gds
 
-final: $(RESULTS)/6_final.gds image
+base: $(RESULTS)/6_final.gds
+
+# ECO
+# A scripted change on the routed layout, which leaves every other cell and
+# wire as it is. It is judged by the parasitics that the sign-off command
+# extracts from the routed layout, and the flow's final steps then write the
+# delivered database, netlist, parasitics and GDS.
+ECO_REPORTS := $(FLOW_WORK)/reports/ihp-sg13g2/$(TOP)/eco
+ECO_START := $(BUILD)/eco-start
+ECO_SPEF_SLOW := $(ECO_START)/parasitics/slow_1p08V_125C.spef
+ECO_SPEF_FAST := $(ECO_START)/parasitics/fast_1p32V_m40C.spef
+
+$(STAMPS)/eco.sum: FORCE $(RESULTS)/6_final.gds | $(STAMPS)
+	$(call content_stamp,$(RESULTS)/6_1_fill.odb $(RESULTS)/6_1_fill.sdc $(RESULTS)/6_final.def flow/eco.tcl $(BASE_CONFIG),$(call config_section,ECO))
+
+$(DELIVERED)/6_final.gds: $(STAMPS)/eco.sum
+	signoff run $(BASE_CONFIG) --only parasitics -j $(THREADS) --out $(ECO_START) > $(ECO_START).log 2>&1 || \
+	  { tail -5 $(ECO_START).log; exit 1; }
+	rm -rf $(DELIVERED) && mkdir -p $(DELIVERED) $(ECO_REPORTS)
+	$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_eco \
+	  VENC_ECO_START=$(RESULTS)/6_1_fill.odb VENC_ECO_SDC=$(RESULTS)/6_1_fill.sdc \
+	  VENC_ECO_SPEF_SLOW=$(abspath $(ECO_SPEF_SLOW)) VENC_ECO_SPEF_FAST=$(abspath $(ECO_SPEF_FAST)) \
+	  VENC_ECO_REPORT=$(ECO_REPORTS)/6_eco.txt > $(BUILD)/eco.log 2>&1 || { grep -E 'ECO|Error' $(BUILD)/eco.log | tail -20; exit 1; }
+	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds
+	cp $(DELIVERED)/6_1_fill.sdc $(DELIVERED)/6_final.sdc
+	cat $(ECO_REPORTS)/6_eco.txt
+
+eco: $(DELIVERED)/6_final.gds
+
+final: eco image
 
 # DEF AFTER EACH STAGE
 define write_def
@@ -140,8 +171,8 @@ endef
 # LAYOUT PICTURE
 image: $(BUILD)/venc_layout.png
 
-$(BUILD)/venc_layout.png: $(RESULTS)/6_final.gds
-	VENC_LEFS="$(VENC_TECH_LEF) $(VENC_CELL_LEFS) $(VENC_MACRO_LEFS)" VENC_DEF=$(RESULTS)/6_final.def VENC_IMAGE=$@ QT_QPA_PLATFORM=offscreen \
+$(BUILD)/venc_layout.png: $(DELIVERED)/6_final.gds
+	VENC_LEFS="$(VENC_TECH_LEF) $(VENC_CELL_LEFS) $(VENC_MACRO_LEFS)" VENC_DEF=$(DELIVERED)/6_final.def VENC_IMAGE=$@ QT_QPA_PLATFORM=offscreen \
 	  openroad -no_splash -exit flow/layout_image.tcl > $(BUILD)/venc_layout.log 2>&1
 
 # HAND-OFF VIEWS
@@ -152,8 +183,8 @@ $(BUILD)/venc_layout.png: $(RESULTS)/6_final.gds
 # router's own extraction leaves out the via resistance.
 VIEWS := $(BUILD)/views
 VIEW_WORK := $(VIEWS)/work
-VIEW_DB := $(RESULTS)/6_final.odb
-VIEW_DEF := $(RESULTS)/6_final.def
+VIEW_DB := $(DELIVERED)/6_final.odb
+VIEW_DEF := $(DELIVERED)/6_final.def
 VIEW_CORNERS := slow fast
 VIEW_MODES := func shift
 VIEW_FILES := $(addprefix $(VIEWS)/$(TOP),.gds .lef .v $(foreach mode,$(VIEW_MODES),_$(mode).sdc) \
@@ -170,16 +201,16 @@ VIEW_RUN = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/$(1).tcl RUN_LOG_NAME_STEM=view
 
 views: $(VIEW_FILES)
 
-$(VIEW_DB) $(VIEW_DEF) $(RESULTS)/6_final.v:
-	@echo "views: $@ is missing, make final builds the routed layout"; exit 1
+$(VIEW_DB) $(VIEW_DEF) $(DELIVERED)/6_final.v:
+	@echo "views: $@ is missing, make final builds the delivered layout"; exit 1
 
 $(VIEW_WORK):
 	mkdir -p $@
 
 $(VIEWS)/$(TOP).gds: $(VIEW_DB) | $(VIEW_WORK)
-	cp $(RESULTS)/6_final.gds $@
+	cp $(DELIVERED)/6_final.gds $@
 
-$(VIEWS)/$(TOP).v: $(RESULTS)/6_final.v | $(VIEW_WORK)
+$(VIEWS)/$(TOP).v: $(DELIVERED)/6_final.v | $(VIEW_WORK)
 	cp $< $@
 
 $(VIEWS)/$(TOP).lef: $(VIEW_DB) flow/views_abstract.tcl | $(VIEW_WORK)
@@ -212,7 +243,7 @@ CHECK_VIEWS_INPUTS = $(VIEW_FILES)
 CHECK_VIEWS_LEF = $(VIEWS)/$(TOP).lef
 CHECK_VIEWS_LIB_slow = $(VIEWS)/$(TOP)_slow.lib
 CHECK_VIEWS_LIB_fast = $(VIEWS)/$(TOP)_fast.lib
-CHECK_VIEWS_SIGNOFF = build/signoff/$(TOP)
+CHECK_VIEWS_SIGNOFF = build/signoff/$(TOP)-eco
 CHECK_VIEWS_WORK = $(BUILD)/views-check
 CHECK_VIEWS_OUTLINE = 2241.1 1723.7
 CHECK_VIEWS_TOLERANCE = 0.050
@@ -227,7 +258,7 @@ CHECK_VIEWS_LIBS_fast = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
   $(foreach macro,$(SRAM_1P) $(SRAM_2P),$(SRAM_DIR)/lib/$(macro)_fast_1p32V_m55C.lib)
 
 check-views: $(CHECK_VIEWS_INPUTS)
-	@python3 scripts/check_views.py --lef $(CHECK_VIEWS_LEF) --def $(RESULTS)/6_final.def \
+	@python3 scripts/check_views.py --lef $(CHECK_VIEWS_LEF) --def $(DELIVERED)/6_final.def \
 	  --outline $(CHECK_VIEWS_OUTLINE) --supply-layer TopMetal1 \
 	  --obstruction-layers Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 \
 	  $(foreach corner,$(VIEW_CORNERS),--liberty $(corner)=$(CHECK_VIEWS_LIB_$(corner)) \
@@ -268,7 +299,7 @@ ci-flow: $(RESULTS)/3_place.odb
 	VENC_ODB=$(RESULTS)/3_place.odb VENC_SDC=$(SDC_FUNC) $(PNR) scripts/flow_gate.tcl
 	$(MAKE) flow-check
 	$(MAKE) equivalence
-	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/3_place.def
+	signoff run $(BASE_CONFIG) --early $(RESULTS)/3_place.def
 
 CHECK_SETTINGS = VENC_SDC=$(SDC_FUNC) VENC_ROUTING_TCL=flow/routing_layers.tcl \
   $(foreach v,VENC_DIE_AREA VENC_CORE_AREA VENC_MACRO_HALO VENC_GATE_BANK_RADIUS VENC_ROW_GAP MIN_ROUTING_LAYER MAX_ROUTING_LAYER,$(v)="$(call config_value,$(v))")
@@ -370,6 +401,10 @@ signoff: final
 	  $(MAKE) --no-print-directory check-own || status=1; \
 	  if [ $$status -eq 0 ]; then echo "signoff: the sign-off command and every project check pass"; \
 	  else echo "signoff: FAIL, see the sign-off report and the project checks above"; fi; exit $$status
+
+# The flow's routed layout as it was before the ECO
+signoff-base: base
+	signoff run $(BASE_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS)
 
 clean:
 	rm -rf $(BUILD)

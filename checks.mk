@@ -67,15 +67,15 @@ CHECK_FINAL_FILES = 6_final.v 6_final.odb 6_final.spef
 
 check-snapshot:
 	@mkdir -p $(CHECK_FINAL)
-	@for file in $(CHECK_FINAL_FILES); do test -s $(RESULTS)/$$file || \
-	  { echo "FAIL snapshot: $(RESULTS)/$$file is missing, the flow has not reached the end"; exit 1; }; done
-	@times=$$(stat -c %Y $(addprefix $(RESULTS)/,$(CHECK_FINAL_FILES)) | sort -n); \
+	@for file in $(CHECK_FINAL_FILES); do test -s $(DELIVERED)/$$file || \
+	  { echo "FAIL snapshot: $(DELIVERED)/$$file is missing, the flow has not reached the end"; exit 1; }; done
+	@times=$$(stat -c %Y $(addprefix $(DELIVERED)/,$(CHECK_FINAL_FILES)) | sort -n); \
 	  test $$(( $$(echo "$$times" | tail -n 1) - $$(echo "$$times" | head -n 1) )) -le 300 || \
 	  { echo "FAIL snapshot: the routed database, netlist and parasitics come from different runs"; exit 1; }
-	@cp -p $(addprefix $(RESULTS)/,$(CHECK_FINAL_FILES)) $(CHECK_FINAL)/
-	@for file in $(CHECK_FINAL_FILES); do cmp -s $(RESULTS)/$$file $(CHECK_FINAL)/$$file || \
+	@cp -p $(addprefix $(DELIVERED)/,$(CHECK_FINAL_FILES)) $(CHECK_FINAL)/
+	@for file in $(CHECK_FINAL_FILES); do cmp -s $(DELIVERED)/$$file $(CHECK_FINAL)/$$file || \
 	  { echo "FAIL snapshot: $$file changed while it was copied"; exit 1; }; done
-	@echo "snapshot of the routed results from $$(stat -c %y $(RESULTS)/6_final.odb | cut -c1-19)"
+	@echo "snapshot of the routed results from $$(stat -c %y $(DELIVERED)/6_final.odb | cut -c1-19)"
 
 # SCAN SHIFT
 # The chains are traced in the netlist from each scan input, then shifted in

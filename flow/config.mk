@@ -128,3 +128,15 @@ export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 export SKIP_REPORT_METRICS = 0
 
+# ECO
+# Port buffers farther from their pins than the distance (um) are moved beside
+# them. At that distance the wire's delay at the slow corner is 4.5 ps, a
+# tenth of what the block's timing views may differ from sign-off by, and
+# the views lump that wire on the pin.
+export VENC_ECO_PORT_DISTANCE = 150
+# Drivers over (100 - margin)% of a capacitance or slew limit at sign-off's
+# extraction are buffered or resized, and new buffers are sized within it.
+export VENC_ECO_LIMIT_MARGIN = 20
+# Wire capacitance in pF/um, the flow's signal wire scaled to the slow corner
+export VENC_ECO_WIRE_CAP = 1.94e-4
+export VENC_ECO_BUFFERS = sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8
