@@ -8,11 +8,14 @@ tested by full scan and through its SRAM test port. These notes give what
 chip integration needs beyond the interface description.
 
 Figures that come from a layout name their run. The delivered layout is that
-of run r14 (commit 71363e0), a whole sign-off run from a clean checkout that
-gave SIGNOFF PASS with every project check passing. Every figure below is
-taken from its sign-off output, from its project checks or from the views
-that ``make views`` wrote from its routed results. When the layout is redone,
-the tables marked with a run are the ones to replace.
+of run r17 (commit 8c677b7): the flow's routed layout of r14 after a scripted
+ECO that moved the scan ports' buffers beside their pins and added eleven
+buffers, with every other cell in place. A whole sign-off run of it from a
+clean checkout gave SIGNOFF PASS with every project check passing. Tables
+marked r14 hold what the ECO keeps by sign-off's frozen check (outline, pins,
+supply pins, scan chains), and tables marked r17 come from the delivered
+layout's sign-off output, its project checks or its views. When the layout is
+redone, the tables marked with a run are the ones to replace.
 
 Outline and layers
 ------------------
@@ -96,15 +99,12 @@ east 18 on Metal3 and 17 on Metal5, north 66 on Metal2 and 52 on Metal4,
 south 162 on Metal2 and 67 on Metal4. ``make check-views`` prints the same
 count from the LEF and holds every shape to the routed DEF.
 
-Each input but ``test_mode`` drives one buffer, and each output comes from
-one. The placement moves these buffers beside their pins, so no functional
-input presents more than 0.015 pF at the slow corner (``pix_data[7]``). Three
-test inputs of r14 are larger, and the chip's drivers must be sized for them:
-
-- ``scan_in[7]`` (0.258 pF) and ``scan_in[0]`` (0.137 pF), whose buffers
-  were placed by scan stitching, away from their pins;
-- ``test_mode`` (0.281 pF), which drives six cells of the reset and test
-  logic across the spine without a buffer.
+Each input drives one buffer, and each output comes from one. The placement
+moves the functional ports' buffers beside their pins, and the ECO of r17
+moved the scan ports' buffers there and gave ``test_mode`` one, so every such
+buffer stands within 150 um of its pin. In the slow timing view of r17 no
+input presents more than 0.015 pF (``pix_data[7]``) but ``scan_en``
+(0.018 pF), which feeds a buffer tree.
 
 Supply
 ------
@@ -142,8 +142,8 @@ to those crossings adds to it and must be budgeted by the chip.
 =====================================  ===========================================  =====
 figure                                 value                                        run
 =====================================  ===========================================  =====
-static IR drop, VDD                    0.082% (0.99 mV), near the root gate bank    r14
-static IR drop, VSS                    0.068% (0.82 mV), near the root gate bank    r14
+static IR drop, VDD                    0.082% (0.99 mV), near the root gate bank    r17
+static IR drop, VSS                    0.068% (0.82 mV), near the root gate bank    r17
 limit, block's share                   3% per rail
 =====================================  ===========================================  =====
 
@@ -172,7 +172,7 @@ port registers lie within the port skew given below of that mean. The timing
 views carry the insertion delay as clock tree path arcs on ``clk`` and
 ``apb_pclk``, and their port arcs already include the block's own tree.
 
-.. list-table:: Clock figures of run r14
+.. list-table:: Clock figures of run r17
    :header-rows: 1
    :widths: 44 14 14 28
 
@@ -181,42 +181,42 @@ views carry the insertion delay as clock tree path arcs on ``clk`` and
      - fast
      - source
    * - ``clk`` mean arrival at the port registers
-     - 2.108 ns
-     - 0.886 ns
-     - sign-off, r14
+     - 2.119 ns
+     - 0.890 ns
+     - sign-off, r17
    * - ``apb_pclk`` mean arrival at the port registers
      - 0.611 ns
      - 0.262 ns
-     - sign-off, r14
+     - sign-off, r17
    * - ``clk`` port skew, largest distance from the mean
      - 0.214 ns
      - 0.130 ns
-     - sign-off, r14
+     - sign-off, r17
    * - ``apb_pclk`` port skew, largest distance from the mean
      - 0.012 ns
      - 0.010 ns
-     - sign-off, r14
+     - sign-off, r17
    * - ``clk`` latest arrival, SRAM clock pins included
-     - 2.310 ns
+     - 2.333 ns
      -
-     - insertion check, r14
+     - insertion check, r17
    * - ``apb_pclk`` latest arrival
      - 0.648 ns
      -
-     - insertion check, r14
+     - insertion check, r17
    * - ``clk`` clock tree path in the view, min and max
-     - 1.542, 2.198 ns
-     - 0.656, 0.924 ns
-     - views of r14
+     - 1.546, 2.208 ns
+     - 0.658, 0.926 ns
+     - views of r17
    * - ``apb_pclk`` clock tree path in the view, min and max
      - 0.559, 0.578 ns
      - 0.244, 0.258 ns
-     - views of r14
+     - views of r17
 
 The slow corner is 1.08 V and 125 C, the fast corner 1.32 V and -40 C. The
 specification's limit on the insertion delay is 2.7 ns at the slow corner.
 The insertion check takes the latest of the 9,574 ``clk`` pins of flops and
-SRAMs with the late derate (2.200 ns without it). The clock tree path arcs
+SRAMs with the late derate (2.222 ns without it). The clock tree path arcs
 are those of a rising clock with an ideal input slew. They span the earliest
 and the latest clock pin in the block, without the on-chip variation, and the
 SRAM clock pins are clocked earlier than the flops around them.
@@ -251,7 +251,7 @@ held at 0 in functional mode.
 With these budgets the block leaves the following slack at its ports in
 functional mode. The chip may spend it on skew between the two trees.
 
-.. list-table:: Worst port slack of run r14, functional mode, sign-off timing
+.. list-table:: Worst port slack of run r17, functional mode, sign-off timing
    :header-rows: 1
    :widths: 22 26 26 26
 
@@ -260,29 +260,29 @@ functional mode. The chip may spend it on skew between the two trees.
      - hold, fast
      - run
    * - ``apb_*``
-     - 22.599 ns (``apb_psel``)
+     - 22.596 ns (``apb_psel``)
      - 0.099 ns (``apb_pwdata[15]``)
-     - r14
+     - r17
    * - ``msk_*``
      - 1.402 ns (``msk_valid``)
      - 0.158 ns (``msk_data[2]``)
-     - r14
+     - r17
    * - ``out_*``
      - 2.598 ns (``out_ready``)
      - 0.183 ns (``out_data[25]``)
-     - r14
+     - r17
    * - ``pix_*``
      - 1.842 ns (``pix_valid``)
      - 0.242 ns (``pix_sof``)
-     - r14
+     - r17
    * - ``scan_*``
-     - 2.554 ns (``scan_out[0]``)
-     - 0.090 ns (``scan_in[1]``)
-     - r14
+     - 2.676 ns (``scan_out[0]``)
+     - 0.116 ns (``scan_in[1]``)
+     - r17
    * - ``tst_*``
-     - 2.256 ns (``tst_en``)
+     - 2.254 ns (``tst_en``)
      - 0.118 ns (``tst_sel[3]``)
-     - r14
+     - r17
 
 Resets
 ------
@@ -310,7 +310,7 @@ Every flop is a scan flop, on eight chains that shift with ``scan_en`` and
 ``test_mode`` both at 1 and both clocks at 25 MHz. No chain crosses a clock
 domain. Every SRAM enable is held low while ``scan_en`` is 1.
 
-.. list-table:: Scan chains of run r14
+.. list-table:: Scan chains of run r17
    :header-rows: 1
    :widths: 20 30 20 30
 
@@ -336,7 +336,7 @@ domain. Every SRAM enable is held low while ``scan_en`` is 1.
      - 9,718
 
 A full load takes 1,367 shift cycles, 54.7 us at 25 MHz. The chains were
-traced in the routed netlist of r14 by the project's scan check, which then
+traced in the routed netlist of r17 by the project's scan check, which then
 shifted a pattern through every chain in a gate-level simulation of that
 netlist. Each came out intact after exactly its length, with no SRAM enable
 high during the shift.
@@ -355,9 +355,9 @@ is high.
 Hand-off views
 --------------
 
-``make views`` writes the views into ``build/venc/views/`` from the routed
-results that ``make final`` left (``6_final.odb``, ``.def``, ``.v`` and
-``.gds``). It never starts the flow, so a missing result fails it. Each
+``make views`` writes the views into ``build/venc/views/`` from the delivered
+layout that ``make final`` left, the ECO's database (``6_final.odb``,
+``.def``, ``.v`` and ``.gds`` of the flow variant ``eco``). It never starts the flow, so a missing result fails it. Each
 timing view and each mode's constraints are written in a session of their
 own, because a session with both corners loaded gives the fast view the slow
 corner's delays.
@@ -410,13 +410,13 @@ netlist, the SPEF and ``venc_shift.sdc``.
   sign-off times it) is added back before the comparison.
 
 The check needs the sign-off output of the same layout in
-``build/signoff/venc/`` and fails if that run judged another DEF. Each table
+``build/signoff/venc-eco/`` and fails if that run judged another DEF. Each table
 of the comparison is left in ``build/venc/views-check/``.
 ``make check-views-bad`` builds three bad views in a scratch folder (a LEF
 pin moved by 10 um, a Liberty port removed, a Liberty arc 100 ps late) and
 passes only when the check names each fault.
 
-.. list-table:: Views check on run r14, worst difference of view from sign-off
+.. list-table:: Views check on run r17, worst difference of view from sign-off
    :header-rows: 1
    :widths: 22 26 26 26
 
@@ -427,45 +427,44 @@ passes only when the check names each fault.
    * - ``apb_*``
      - -5.2, +4.1 ps
      - -3.0, -2.3 ps
-     - r14
+     - r17
    * - ``msk_*``
-     - -17.2, -16.4 ps
-     - -9.9, -10.0 ps
-     - r14
+     - -18.4, -17.2 ps
+     - -10.6, -10.7 ps
+     - r17
    * - ``out_*``
-     - -17.6, -15.3 ps
-     - -10.5, -9.8 ps
-     - r14
+     - -18.7, -16.1 ps
+     - -11.1, -10.5 ps
+     - r17
    * - ``pix_*``
-     - -19.2, -15.9 ps
-     - -9.7, -10.3 ps
-     - r14
+     - -20.3, -16.7 ps
+     - -10.4, -11.0 ps
+     - r17
    * - ``scan_*``
-     - **-54.7**, **+51.1** ps
-     - -30.3, +23.3 ps
-     - r14
+     - -22.7, -17.4 ps
+     - -11.7, -10.7 ps
+     - r17
    * - ``tst_*``
-     - -18.6, -16.6 ps
-     - -10.5, -10.0 ps
-     - r14
+     - -19.7, -17.4 ps
+     - -11.2, -10.7 ps
+     - r17
 
 A negative difference means that the view gives less slack than sign-off.
-The LEF check and the fast view pass, and the LEF holds the 403 pins of the
-DEF. The slow view misses the 50 ps limit at ``scan_in[7]`` alone. Scan
-stitching placed that input's buffer at (1392, 1414) um, about 1.4 mm north
-of its pin, so the net carries 0.26 pF. The view lumps that net on the pin,
-so the chip's driver sees its whole capacitance where sign-off saw a resistive
-line. The view is 55 ps pessimistic for setup there and 51 ps optimistic for
-hold. Every other port agrees within 20 ps at the slow corner and 11 ps at
-the fast one.
+The views check passes on r17: the LEF holds the 403 pins of the DEF, and
+every port of both timing views agrees with sign-off within 22.7 ps at the
+slow corner (``scan_out[0]``) and 11.7 ps at the fast one. On the flow's
+layout of r14 the slow view had missed the 50 ps limit at ``scan_in[7]``
+(55 ps for setup, 51 ps for hold), because that input's buffer stood 1.47 mm
+from its pin and the view lumps the wire on the pin. The ECO moved it beside
+the pin (``runs/r17_eco_views.rst``).
 
 Power figures
 -------------
 
 ``make power-figures`` gives the power of the three bench runs on the routed
 netlist, with the parasitics of the routed layout, at the typical corner
-(1.20 V, 25 C). The figures below were made on the routed results of run r14
-(commit 71363e0). They change with every layout and must be taken again from
+(1.20 V, 25 C). The figures below were made on the delivered layout of run r17
+(commit 8c677b7). They change with every layout and must be taken again from
 the layout that is handed off.
 
 ==========  =========================  ==============  ===============
@@ -473,7 +472,7 @@ run         window                     standard cells  SRAMs, estimate
 ==========  =========================  ==============  ===============
 idle        331.5 to 501.7 us          0.822 mW        0.003 mW
 720p30      1.9 to 742.6 us            11.640 mW       1.854 mW
-full load   1.9 to 524.7 us            19.379 mW       4.859 mW
+full load   1.9 to 524.7 us            19.380 mW       4.859 mW
 ==========  =========================  ==============  ===============
 
 Idle standard-cell power is 4.2% of full load and 720p30 power 60.1%, against
@@ -489,18 +488,11 @@ enables as independent of the clock and gives less than a tenth of this
 Open items
 ----------
 
-- The slow timing view of r14 misses the views check at ``scan_in[7]`` by
-  5 ps for setup and 1 ps for hold (see Hand-off views). The placement now
-  moves the buffers that scan stitching adds beside their pins as well, which
-  shortens the ``scan_in[7]`` and ``scan_in[0]`` nets.
-- That placement has no signed-off layout yet. Its run r15 (commit d916529)
-  failed sign-off's electrical check at the slow corner in both modes. Read
-  data pin ``B_DOUT[19]`` of the CTX macro drives 68.84 fF against the
-  macro's limit of 64 fF, because its one load was placed about 225 um from
-  the pin. The run was stopped before its later checks, so it has no verdict,
-  and no views or power figures were made from it. Every figure here is
-  therefore still that of r14.
-- ``test_mode`` has no input buffer and presents 0.28 pF.
+- The ECO's router moved the wires of two clock nets beside its new routes,
+  which raised the latest ``clk`` arrival from 2.310 to 2.333 ns. Sign-off's
+  frozen check keeps the tree's cells and sinks, not its wires.
+- After the ECO the CTX SRAM's read pin ``A_DOUT[22]`` drives 51.86 fF
+  against its limit of 64 fF at the slow corner.
 - The LEF obstructions cover the pins. A router that does not reach pins
   inside an obstruction cannot connect the block.
 - The constraint files name the slow library in their driver lines and
