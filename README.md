@@ -28,8 +28,10 @@ Every figure below is from run r17: `make signoff` of commit
 8c677b7 from a clean checkout, which rebuilt synthesis, the flow's
 layout and the ECO, ran the whole sign-off command on the delivered layout and
 then `make check-own` on the same layout, followed by `make views` and
-`make check-views`. Release 1.0's figures (runs r14 and r16, the flow's
-layout before the ECO) are in their records.
+`make check-views`. The lane counts come from `make lanes` and the whole-frame
+link from `make link-frame`, both on the RTL of this release, which the ECO
+leaves as it is. Release 1.0's figures (runs r14 and r16, the flow's layout
+before the ECO) are in their records.
 
 | target | limit | measured | status |
 |---|---|---|---|
