@@ -126,7 +126,7 @@ and via stacks join them to the Metal1 rails of the standard cells.
    * - first and last strap centre
      - VSS x 30.08 and 2222.48 um, VDD x 38.08 and 2230.48 um
 
-We assume that the chip runs horizontal TopMetal2 straps over the macro at a
+The macro assumes that the chip runs horizontal TopMetal2 straps over the macro at a
 pitch of 180 um for each net, VDD at y = 45 + 180k um (k = 0 to 9) and VSS at
 y = 135 + 180k um (k = 0 to 8). Static IR drop is judged with the supply fed
 only where those straps cross the block's pins, 300 points for VDD and 270

@@ -1,7 +1,7 @@
 Project checks on r07
 =====================
 
-These checks cover the targets that sign-off does not measure. We ran them
+These checks cover the targets that sign-off does not measure. They ran
 on the routed results of r07 (``6_final`` of the flow, 53,222 cells after
 routing) with ``make check-own``, and each bad case with
 ``make check-own-cases``. Six of the seven pass. Idle power misses its limit

@@ -8,14 +8,14 @@ the same mutants and left five, since the register run of the testbench had
 meanwhile started to pace the pixel port. The mutations below are those of
 the r10 report, by its mutant numbers.
 
-We answered each survivor at unit level and showed every kill on a scratch
+Each survivor was answered at unit level and every kill was shown on a scratch
 copy of the RTL with the one mutation applied. The mutated copies are not
 kept. Three survivors turned out to change no output at all, so no test can
-kill them. For those we added a proof or testbench assertions of the fact that
+kill them. For those a proof or testbench assertions now state the fact that
 makes the mutated term redundant, so that a later change that makes the term
 matter fails a unit test.
 
-While doing this we found that the control, output and transform unit
+This work found that the control, output and transform unit
 testbenches printed their failed checks but ended without an error, so
 ``make unit`` passed on a mismatch. They now end with ``$error`` when a check
 failed, and the kills below are seen as a failing make target.
@@ -90,8 +90,8 @@ output unit test asserts the same invariant in simulation.
 Line-register stores
 ~~~~~~~~~~~~~~~~~~~~
 
-A reconstruction waits in the hold until an advance cycle stores it. We
-measured that the store of sample ``s`` falls in the cycle that fetches sample
+A reconstruction waits in the hold until an advance cycle stores it. Simulation
+shows that the store of sample ``s`` falls in the cycle that fetches sample
 ``s+7``, which is always of the other plane, and no REC write reads a line
 register with a store pending. A store made early, during a freeze, is
 therefore not seen, and one made with ``hold_valid`` low rewrites the value
@@ -115,7 +115,7 @@ The four-state run does not show that fault.
 Sign-off mutants run
 --------------------
 
-We ran the sign-off command's mutants check once, with the testbench, on a
+The sign-off command's mutants check ran once, with the testbench, on a
 checkout of these changes with two jobs. The lock check has no locked limits
 beside that checkout and reads N/A.
 

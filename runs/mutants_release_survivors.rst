@@ -7,9 +7,9 @@ left eight survivors. Four of them (20, 22, 27 and 107) are survivors of the
 r07 run under new numbers and are answered in that run's record. This note
 covers the other four.
 
-We looked at each mutation in the command's mutated netlist to see exactly
-which net it changes, applied the same change to a scratch copy of the RTL
-and ran the unit tests on that copy. The scratch copies are not kept. Where a
+Each mutation was read in the command's mutated netlist to see exactly
+which net it changes, the same change was applied to a scratch copy of the RTL
+and the unit tests ran on that copy. The scratch copies are not kept. Where a
 mutation inverts the output of a register with a load enable, the mutated
 netlist feeds the inverted value back through the hold path, so the scratch
 copy does the same.
@@ -58,7 +58,7 @@ passes:
 The check that both ends are reached fails at every level on a copy of the
 test cut to three decisions (``level 0: 0 limits below 0 and 1 above 1023``).
 
-While adding the check we found that the second simulator's build of the same
+Adding the check showed that the second simulator's build of the same
 test computed each level's limit only once, because the local variables were
 declared with an initial value. The levels checked on each side of a limit
 had therefore collapsed to 0 and 1 in that build. The variables are now
@@ -154,7 +154,7 @@ What is still open
   the ready outputs stay low after the SRAM test ends, which the top-level
   testbench does not do.
 - The equivalence of mutant 105 rests on the written argument and on
-  simulation assertions. We did not prove it formally on the line store.
+  simulation assertions. It is not proved formally on the line store.
 - The root gate test runs in the four-state simulator only. It has no build
   for the second simulator.
 - ``make unit`` passes with the new test in its list.

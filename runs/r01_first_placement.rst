@@ -1,7 +1,7 @@
 r01: first placement of the full RTL
 ====================================
 
-We synthesized the full RTL as soon as the top level landed and took it
+The full RTL was synthesized as soon as the top level landed and taken
 through placement with the flow's own floorplan, macro rows, scan swap and
 stitching. The floorplan met its targets at once: die aspect 1.300, 53.6% of
 the core filled by cells and macros, every macro in its row and orientation,

@@ -1,7 +1,7 @@
 r02: first routed layout and sign-off timing
 ============================================
 
-We took the design to GDS and ran sign-off's timing and electrical groups on
+The design went to GDS, and sign-off's timing and electrical groups ran on
 it, with a configuration kept in the build folder while the project's own
 sign-off files are written. The whole flow, synthesis to GDS, ran in about
 a minute and a half on 8 threads. Detailed routing ended with no violation and

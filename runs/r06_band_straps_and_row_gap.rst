@@ -1,7 +1,7 @@
 r06: band straps, the row gap and the decks
 ===========================================
 
-We ran sign-off's DRC and LVS on the r05 layout, and both passed (DRC in 35
+Sign-off's DRC and LVS ran on the r05 layout, and both passed (DRC in 35
 minutes, LVS in 9). The SRAMs are black boxes there, so markers inside them
 are not judged. Among those, the kit's deck found two kinds along the edge
 where rows B and C abut:
@@ -12,8 +12,8 @@ where rows B and C abut:
    'NW.b1'   516 markers spanning both macros, y = 710.27 to 1002.07 um
 
 The macros' edge shapes come within 0.05 um of each other and their wells
-closer than the 1.8 um the kit asks between wells of different nets. We now
-leave 3.78 um (one row height) between rows B and C. No cell can stand there,
+closer than the 1.8 um the kit asks between wells of different nets. The floorplan now
+leaves 3.78 um (one row height) between rows B and C. No cell can stand there,
 as the gap lies inside both halos.
 
 The same run added the Metal5 straps along the logic bands, in a grid of their

@@ -1,7 +1,7 @@
 r08: first whole sign-off run, and what it changed
 ==================================================
 
-We ran the whole sign-off command for the first time on the r07 layout
+The whole sign-off command ran for the first time on the r07 layout
 (commit 605c741), with the testbench passing. It took 36 minutes on 8 cores.
 Twenty-five checks passed, among them bench, gatesim, mutants, equiv, rtl,
 structure, slack, clocks, power, ir and lvs. Five failed:
@@ -30,7 +30,7 @@ Causes and fixes
 - DRC. The Metal5 straps along the logic bands (r06) had TopVia1 arrays of
   their own at every TopMetal1 crossing, right on the via stacks of the Metal1
   rails below them. Without the connection the grid generator drops the
-  straps, so we removed the band straps and went back to the grid whose decks
+  straps, so the band straps were removed and the layout went back to the grid whose decks
   passed in r05. The bands are fed from the TopMetal1 straps through the rail
   stacks, every 75.6 um.
 - Coverage is not yet required by the project's schedule. It stays open in

@@ -1,9 +1,9 @@
 r09: whole sign-off run after the line-store and grid fixes
 ============================================================
 
-We built the layout of commit 47e1ab5 (write-data registers at every bank,
-no band straps, listed crossings, feed points at the assumed chip straps) and
-ran the whole sign-off command on it, then the project checks. The run was
+The layout of commit 47e1ab5 was built (write-data registers at every bank,
+no band straps, listed crossings, feed points at the assumed chip straps), and
+the whole sign-off command ran on it, then the project checks. The run was
 made from a second checkout of the same commit, which has no locked limits
 beside it, so the lock check read N/A there. It took 39 minutes on 10 cores,
 of which DRC took most.

@@ -1,7 +1,7 @@
 r10: whole sign-off run on the main line
 ========================================
 
-We rebuilt the layout from the checkout of commit 513bccd (RTL, bench,
+The layout was rebuilt from the checkout of commit 513bccd (RTL, bench,
 constraints and flow unchanged up to 3863000) with ``make final``. It came
 out byte for byte equal to the r09 layout, since every stage runs at a fixed
 thread count. The whole sign-off run with ``--record`` then passed every

@@ -1,8 +1,8 @@
 Hand-off views of r10
 =====================
 
-We wrote the hand-off views from a copy of the routed results of r10 with
-``make views`` and checked them with ``make check-views`` against the
+The hand-off views were written from a copy of the routed results of r10 with
+``make views`` and checked with ``make check-views`` against the
 sign-off output of the same run. The views took 1.5 minutes on 4 threads and
 the check 3 minutes. The LEF and the fast timing view pass. The slow timing
 view misses the 50 ps limit at one port.

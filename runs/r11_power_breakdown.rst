@@ -2,12 +2,12 @@ r11: power breakdown of the r10 layout
 ======================================
 
 The r10 layout passes sign-off, but idle draws 21.3% of full load against
-the specification's 15%. Before the clock is gated at the root, we broke the
+the specification's 15%. Before the clock is gated at the root, this run broke the
 power of the three bench runs down by clock class and by unit, so that the
 fix is judged against where the power is. The layout, netlist and bench are
 those of r10. Only the power check changed (commit 3bcafd8).
 
-We ran ``make check-power`` on the routed results of r10 (finished
+``make check-power`` ran on the routed results of r10 (finished
 2026-12-23 03:24:59, 55,021 cells in the routed netlist, 8,956 flops). The
 power is that of the typical corner (1.20 V, 25 C) with the routed
 parasitics and the activity of each bench run on the routed netlist, over

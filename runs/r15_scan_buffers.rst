@@ -10,7 +10,7 @@ inputs' buffers come from scan stitching as ``scan_in_buffer_*``. Commit
 d916529 took a port's buffer as the one buffer cell on its net, which moved
 386 buffers instead of 370.
 
-We ran ``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` from a clean clone of
+``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` ran from a clean clone of
 d916529. Timing held (setup +1.154 ns and hold +0.071 ns in func, recovery
 +1.224 ns in shift), and the global route left 37 tracks over the adjusted
 capacity on 37 edges with none short of tracks. The electrical check failed:

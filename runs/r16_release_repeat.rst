@@ -3,7 +3,7 @@ r16: the release line repeats r14
 
 After r15 was set aside, commit 600c512 restored the port buffer script of
 r14, so that the design, constraints, flow and tool settings equal those of
-commit 71363e0 again. We ran ``make signoff THREADS=8`` once more, from a clean
+commit 71363e0 again. ``make signoff THREADS=8`` ran once more, from a clean
 clone of commit 75db68d with an empty build folder, to show that the release
 line rebuilds the signed-off layout. The run did not record its figures, so
 sign-off's record check compared them with those that r14 recorded.

@@ -41,8 +41,8 @@ every pin is within its limits with the sign-off extraction.
 The run
 -------
 
-We ran ``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` from a clean clone
-of commit 8c677b7 with an empty build folder, and then ``make views
+``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` ran from a clean clone
+of commit 8c677b7 with an empty build folder, followed by ``make views
 check-views``, ``make check-views-bad`` and ``make power-figures`` in the same
 clone. The flow's routed DEF is byte for byte that of r14 and r16, and the
 ECO's DEF equals that of the ECO's trial runs before the commit. The sign-off

@@ -173,7 +173,7 @@ unit. The top ANDs the request into the input of the core reset
 synchronizer. Every synchronizer asserts at once and releases on the second
 edge of its clock, and is bypassed in test mode.
 
-We set the minimum lengths from the handshakes.
+The minimum lengths follow from the handshakes.
 
 * ``rst_n``: 4 ``apb_pclk`` cycles. The APB side sees the core reset after at
   most 3 of its cycles through the ``core_alive`` synchronizer and withdraws

@@ -157,7 +157,7 @@ line by line, so read ``i = 32m + 8b + l`` is the word of MB ``m``, block
 and raster word 2559 are the same word (Cr of MB 79, line 7).
 
 Stripe ``k+1`` writes raster word ``j`` where read ``j`` of stripe ``k``
-was. We count stripes from the first one after a core reset, across frames,
+was. Stripes count from the first one after a core reset, across frames,
 and write stripe 0 in raster order at address ``j``. Then, for ``i`` and
 ``j`` below 2559:
 

@@ -226,7 +226,7 @@ word, up to 3 of them.
 
 **Almost full.** ``almost_full`` is a register loaded from the next level, so
 it is 1 exactly while ``level`` is 488 or more, or while 2 or more frame ends
-are waiting in RBUF. We sized the margin of 24 words from the worst case of
+are waiting in RBUF. The margin of 24 words is sized from the worst case of
 what the packer can still write once ``almost_full`` has risen. The hold
 loads only in a slot's last cycle, so the paths can run up to 7 cycles longer
 than with a hold loaded in every cycle, and each of these cycles can deliver
@@ -297,7 +297,7 @@ C_t, L = 2  2 4 5 5 20 23 23 32 32
 C_t, L = 3  2 4 5 5 17 19 19 26 26
 ==========  ====================================================
 
-We took the tables from the model's bits of every MB of the test pictures
+The tables come from the model's bits of every MB of the test pictures
 (flat, gradient, noise, edges, checker, tissue and steep ramps, two stripes
 each), coded whole on each path at levels 0 to 3, and averaged by the class of
 each MB's own activity. Each row is then made non-decreasing over the classes,
@@ -386,7 +386,7 @@ RATE_TARGET, 233 words                                              14,912 bits
 its last entry leaves ``LAT_TRANSFORM`` + 255 cycles after its start. At most
 117 entries come after the decision, with 4 in the code FIFO and the open
 word. At the largest table cost of 8.75 bits per sample that is 1,123 bits,
-and we allow 1,536.
+and 1,536 are allowed.
 
 (b) From the error run below: 12,282 bits, taken as 12,288.
 
