@@ -19,8 +19,11 @@ settings are those of commit 8c677b7. A clean checkout with an
 empty `build/` rebuilds the flow's layout of r14 byte for byte, applies the
 ECO and gives **SIGNOFF PASS** on the delivered layout, with every project
 check and the views check passing under `make signoff`, `make views` and
-`make check-views` (run r17, `runs/r17_eco_views.rst`). The block is signed
-off at its targets. The open items are listed at the end of this page.
+`make check-views` (run r17, `runs/r17_eco_views.rst`). Run r18 repeated it
+from a clean checkout of commit 862d299, whose build inputs are those of
+8c677b7: the same delivered DEF byte for byte, SIGNOFF PASS with the record
+check against r17, every project check and the views check passing
+(`runs/r18_release_repeat_eco.rst`). The block is signed off at its targets. The open items are listed at the end of this page.
 
 ## Targets
 
@@ -133,7 +136,7 @@ changes. Keep `build/` as a link to a folder outside the checkout.
   only (`doc/spec/output.rst`, Rate controller). The bench decides at non-zero
   rate-buffer levels only in the `stalls` run. The sign-off bench runs the 1%
   slow link over 20 stripes; `make link-frame` runs it over a whole frame and
-  passes (60 s), but it is not part of sign-off.
+  passes (37 s in the session of r18), but it is not part of sign-off.
 - The sign-off mutants check leaves eight survivors, since it runs only the
   top-level testbench. Unit tests kill four of them, among them a root gate
   that never closes, and the records show that the other four change no
