@@ -98,8 +98,9 @@ equivalence checker), with OpenROAD-flow-scripts and the IHP SG13G2 PDK.
 | `make check-own` | the project's own checks (scan shift, four-state reset, gating, insertion delay, utilization, power with its breakdown by clock class and unit, multipliers) |
 | `make power-figures` | standard-cell and SRAM power at idle, 720p30 and full load for hand-off |
 
-`.ci/run` calls `make ci`. From a fresh clone of commit 75db68d with an
-empty HOME it passed in 10.4 minutes.
+`.ci/run` calls `make ci`. From a fresh clone of commit 7fe9ea8 with an
+empty HOME and no other environment than the search path it passed in 6.8
+minutes.
 
 Each stage of the layout is redone only when the content of its inputs
 changes. Keep `build/` as a link to a folder outside the checkout.
