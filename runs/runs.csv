@@ -17,3 +17,4 @@ r15,signoff,41678,9718,98.4,1.154,0.0,0.071,0,,,scan-input buffers beside their 
 r16,signoff,41678,9718,98.4,0.965,0.0,0.073,0,0,1097932,clean-checkout make signoff of 75db68d: same routed DEF as r14; SIGNOFF PASS with the record check against r14 and every project check passes
 r17,signoff,41678,9718,98.4,0.938,0.0,0.072,0,0,1098039,clean-checkout make signoff of 8c677b7: ECO on the released layout (16 port buffers beside their pins and 11 buffers added); SIGNOFF PASS and every project check passes; views check passes at every port
 r18,signoff,41678,9718,98.4,0.938,0.0,0.072,0,0,1098039,clean-checkout make signoff of 862d299: ECO DEF identical to r17; SIGNOFF PASS with the record check against r17 and every project check passes; views check passes
+r19,power,41678,9718,98.4,0.938,0.0,0.072,0,0,1098039,power baseline of release 1.0.1 (layout of r17 rebuilt from 82753d7): full load 19.380 mW; clk network without flops 10.608 mW; 1941 leaf gates for 331 enables; sign-off cell power 23.040 mW
