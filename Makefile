@@ -97,7 +97,7 @@ floorplan: $(RESULTS)/2_floorplan.odb
 
 # PLACEMENT
 $(STAMPS)/place.sum: FORCE $(RESULTS)/2_floorplan.odb | $(STAMPS)
-	$(call content_stamp,$(RESULTS)/2_floorplan.odb flow/pins.tcl flow/scan_stitch.tcl flow/port_buffers.tcl,$(call config_section,PLACEMENT))
+	$(call content_stamp,$(RESULTS)/2_floorplan.odb flow/pins.tcl flow/post_global_place.tcl flow/scan_stitch.tcl flow/gate_cluster.tcl flow/port_buffers.tcl,$(call config_section,PLACEMENT))
 
 $(RESULTS)/3_place.odb: $(STAMPS)/place.sum
 	$(ORFS) do-place

@@ -84,11 +84,17 @@ export CAP_MARGIN = 40
 # netlist before scan stitching and port buffering, and the placement by wire
 # length alone met setup with 0.97 ns to spare at sign-off (r14).
 export GPL_TIMING_DRIVEN = 0
-# Scan chains are stitched by location after global placement, and port
-# buffers are moved beside their pins before repair.
-export POST_GLOBAL_PLACE_TCL = $(VENC_ROOT)/flow/scan_stitch.tcl
+# Scan chains are stitched by location after global placement, the leaf
+# clock gates of each enable are regrouped by location, and port buffers are
+# moved beside their pins before repair.
+export POST_GLOBAL_PLACE_TCL = $(VENC_ROOT)/flow/post_global_place.tcl
 export PRE_RESIZE_TCL = $(VENC_ROOT)/flow/port_buffers.tcl
 export VENC_CORE_CHAINS = 7
+# Leaf clock gates: one for each group of at most this many clock pins of an
+# enable within this half perimeter (um)
+export VENC_LEAF_GATE = sg13g2_slgcp_1
+export VENC_GATE_CLUSTER_SIZE = 64
+export VENC_GATE_CLUSTER_SPAN = 400
 export VENC_APB_CHAINS = 1
 
 # CLOCK TREE
