@@ -40,7 +40,12 @@ set_input_delay 0.0 -clock clk [get_ports {rst_n test_mode}]
 set_input_delay 0.0 -clock apb_pclk [get_ports apb_presetn]
 
 # BUILD
-synthesize -stages $out/stages
+# A weight on power (1% of power is worth 1% of area) lets clock gating put
+# all registers of one enable behind one gate, gate bits that are only set and
+# cleared and the upper bits of counters, with the inputs toggling at random
+# (no activity file). The layout then groups each enable's flops by location
+# (flow/gate_cluster.tcl). Power run r20 gives the reasons.
+synthesize -power 1 -stages $out/stages
 write_hints $out/hints
 
 # REPORTS
