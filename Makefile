@@ -1,6 +1,6 @@
 include tools/tools.mk
 
-.PHONY: all synth floorplan place cts route final base eco signoff-base views check-views check-views-bad ci-flow flow-check check-cases equivalence image clean FORCE \
+.PHONY: all synth floorplan place cts route final base eco eco-frozen check-eco-frozen check-clock-wires signoff-base views check-views check-views-bad ci-flow flow-check check-cases equivalence image clean FORCE \
         unit bench ci signoff lanes link-frame equivalence-netlists rate-tables rate-error
 all: final
 
@@ -159,7 +159,34 @@ $(DELIVERED)/6_final.gds: $(STAMPS)/eco.sum
 	cp $(DELIVERED)/6_1_fill.sdc $(DELIVERED)/6_final.sdc
 	cat $(ECO_REPORTS)/6_eco.txt
 
+# The ECO keeps the clock tree's wires: every clock net of the delivered DEF
+# is routed as in the flow's.
+CLOCK_WIRES_BEFORE = $(RESULTS)/6_final.def
+CLOCK_WIRES_AFTER = $(DELIVERED)/6_final.def
+
+check-clock-wires:
+	@python3 scripts/clock_wires.py $(CLOCK_WIRES_BEFORE) $(CLOCK_WIRES_AFTER)
+
+# The sign-off configuration's exceptions to the frozen layout come from the
+# ECO's report. The committed list must equal the one written from this run,
+# so that a stale list stops the build; eco-frozen renews it.
+ECO_FROZEN := signoff/venc_eco_frozen.toml
+ECO_FROZEN_BUILT := $(BUILD)/eco_frozen.toml
+
+$(ECO_FROZEN_BUILT): FORCE
+	python3 scripts/eco_frozen.py --report $(ECO_REPORTS)/6_eco.txt --start $(RESULTS:$(CURDIR)/%=%)/6_final.def --output $@
+
+check-eco-frozen: $(ECO_FROZEN_BUILT)
+	@cmp -s $< $(ECO_FROZEN) || { diff $(ECO_FROZEN) $< | head -20; \
+	  echo "FAIL eco-frozen: $(ECO_FROZEN) is not the list of this ECO's report, make eco-frozen renews it"; exit 1; }
+	@echo "PASS eco-frozen: $(ECO_FROZEN) lists the cells of this ECO's report"
+
+eco-frozen: $(ECO_FROZEN_BUILT)
+	cp $< $(ECO_FROZEN)
+
+# The checks of the ECO run on every call, also when the layout is up to date.
 eco: $(DELIVERED)/6_final.gds
+	@$(MAKE) --no-print-directory check-clock-wires check-eco-frozen
 
 final: eco image
 

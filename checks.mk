@@ -2,7 +2,7 @@
         check-multipliers check-snapshot check-own-cases check-scan-bad check-xprop-bad check-gating-bad \
         check-insertion-bad check-utilization-bad check-power-bad check-multipliers-bad check-clock-classes \
         check-clock-classes-bad check-power-breakdown check-power-breakdown-bad power-figures check-power-figures \
-        check-power-figures-bad
+        check-power-figures-bad check-clock-wires-bad check-eco-frozen-bad
 
 ifeq ($(BUILD),)
 $(error checks.mk must be included after the settings of the Makefile)
@@ -233,7 +233,7 @@ endef
 
 check-own-cases: check-scan-bad check-xprop-bad check-gating-bad check-insertion-bad check-utilization-bad \
                  check-clock-classes-bad check-power-bad check-power-breakdown-bad check-power-figures-bad \
-                 check-multipliers-bad
+                 check-multipliers-bad check-clock-wires-bad check-eco-frozen-bad
 
 check-scan-bad:
 	$(call check_fails,check-scan,CHECK_NETLIST=tests/cases/scan_broken_chain.v)
@@ -267,6 +267,13 @@ check-power-figures-bad:
 	$(call check_fails,check-power-figures,CHECK_CLASSES=tests/cases/power_figures_silent_sram/classes.tsv \
 	  CHECK_POWER_REPORTS=tests/cases/power_figures_silent_sram CHECK_ACTIVITY=tests/cases/power_figures_silent_sram \
 	  CHECK_ODB=tests/cases/power_busy_idle.v CHECK_POWER_FIGURE_RUNS=idle)
+
+check-clock-wires-bad:
+	$(call check_fails,check-clock-wires,CLOCK_WIRES_BEFORE=tests/cases/clock_wires_moved/base.def \
+	  CLOCK_WIRES_AFTER=tests/cases/clock_wires_moved/eco.def)
+
+check-eco-frozen-bad:
+	$(call check_fails,check-eco-frozen,ECO_FROZEN=tests/cases/eco_frozen_stale.toml)
 
 check-multipliers-bad:
 	$(call check_fails,check-multipliers,CHECK_NETLIST=tests/cases/power_busy_idle.v CHECK_ACTIVITY=tests/cases/power_busy_idle \
