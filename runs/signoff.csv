@@ -22,16 +22,17 @@ venc-eco,bench_idle_end_ns,501711
 venc-eco,bench_idle_start_ns,331511
 venc-eco,bench_last_sample_ns,524722
 venc-eco,bench_samples_per_cycle,1.00003
-venc-eco,cell_area_um2,1.09804e+06
+venc-eco,cell_area_um2,1.05966e+06
+venc-eco,cell_power_mw,19.2178
 venc-eco,core_area_um2,3.77785e+06
 venc-eco,die_area_um2,3.86297e+06
 venc-eco,excepted_endpoints,20042
 venc-eco,exceptions,16
-venc-eco,hold_slack_ns,0.072306
+venc-eco,hold_slack_ns,0.070319
 venc-eco,max_delays_ns,8.51
 venc-eco,period_ns,8.51
-venc-eco,power_mw,23.5226
-venc-eco,setup_slack_ns,0.938441
-venc-eco,synth_cells,41678
-venc-eco,timed_endpoints,64155
-venc-eco,wire_length_um,4.2406e+06
+venc-eco,power_mw,19.7017
+venc-eco,setup_slack_ns,1.1018
+venc-eco,synth_cells,39756
+venc-eco,timed_endpoints,61439
+venc-eco,wire_length_um,4.11621e+06
