@@ -1,29 +1,3 @@
-"""Clock network of a routed layout, by class and by place.
-
-Reads the routed netlist, its DEF for the cell locations, and optionally the
-per-cell power reports that the power check leaves for each bench run. It
-prints the counts of the clock network of one port by class, the sizes of
-the cells that drive flops, a histogram of clock sinks per driver, the
-enables that more than one leaf gate shares, the distance from each leaf
-gate to its flops, and, where the power reports are given, the power of
-each class in each run. It writes the same as a tab-separated table of
-every clock cell. It is an analysis, not a check: it passes whatever the
-figures are, and fails only when it cannot read or place a cell.
-
-Classes below the port (a gate whose clock pin is on the trunk is a root
-gate, any gate below it a leaf gate):
-
-  trunk         buffers and inverters from the port to the root gates
-  root_gate     root gates
-  root_buffer   buffers below a root gate that reach a leaf gate
-  root_leaf     buffers below a root gate that reach flops or macros only
-  leaf_gate     leaf gates
-  leaf_buffer   buffers below a leaf gate
-  free_flop     flops on the trunk
-  root_flop     flops behind a root gate and no leaf gate
-  leaf_flop     flops behind a leaf gate
-  macro         SRAM clock pins
-"""
 import argparse
 import collections
 import json
@@ -36,6 +10,9 @@ sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "che
 from netlist import CheckError, Design, fail, read_liberty  # noqa: E402
 from clock_classes import Classifier  # noqa: E402
 
+# A gate whose clock pin is on the trunk is a root gate, and any gate below it
+# a leaf gate. Buffers below a root gate are split by whether they reach a
+# leaf gate or only flops and macros.
 BUFFER_CLASSES = ("trunk", "root_buffer", "root_leaf", "leaf_buffer")
 ORDER = ("trunk", "root_gate", "root_buffer", "root_leaf", "leaf_gate", "leaf_buffer",
          "free_flop", "root_flop", "leaf_flop", "macro")
@@ -156,7 +133,7 @@ def histogram(values, edges):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
+    parser = argparse.ArgumentParser(description="Clock network of a routed layout by class, driver and place, with the power of each class")
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--def", dest="def_path", required=True)
     parser.add_argument("--lib", action="append", required=True)

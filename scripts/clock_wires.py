@@ -1,16 +1,10 @@
-"""Compare the clock wires of two DEFs of one layout.
-
-Every net that either DEF marks USE CLOCK must have the same connections and
-the same routing, segment for segment, in both. It prints each clock net
-whose wires differ and fails if there is one, or if either DEF has no clock
-net. Used after the ECO on the routed layout, which must leave the clock tree
-and its wires as the flow routed them.
-"""
 import argparse
 import re
 import sys
 
 
+# Every USE CLOCK net must have the same connections and the same wire and via
+# statements in both DEFs.
 def clock_nets(path):
     """Net name -> (connections, routing statements) for every USE CLOCK net."""
     nets = {}
@@ -45,7 +39,7 @@ def clock_nets(path):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__)
+    parser = argparse.ArgumentParser(description="Clock nets whose wires differ between two DEFs of one layout")
     parser.add_argument("before")
     parser.add_argument("after")
     arguments = parser.parse_args()

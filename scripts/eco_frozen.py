@@ -1,13 +1,3 @@
-"""Write the sign-off configuration's [frozen] table from the ECO's report.
-
-The ECO on the routed layout reports each cell that it moves ("moved NAME
-..."), adds ("added NAME on ...") and resizes ("resized NAME from ...").
-Sign-off's frozen check compares the delivered layout with the flow's routed
-layout, so every cell of that layout that the ECO moved or resized is listed
-as an exception. Cells that the ECO added are new and are not listed. A line
-of the report that is none of the known kinds stops the script, and so does a
-report without its closing count, or a count that does not match the lines.
-"""
 import argparse
 import re
 import sys
@@ -17,6 +7,9 @@ KNOWN = re.compile(r"^(start|before, \w+|near its limit|moved|added|resized|left
                    r"|after, \w+)\b")
 
 
+# Cells of the start layout that the ECO moved or resized are exceptions, and
+# the cells it added are new. A line of an unknown kind, a missing closing
+# count or a count that disagrees with the lines stops the script.
 def read_report(path):
     moved, added, resized = [], [], []
     summary = None
@@ -52,7 +45,7 @@ def unescape(name):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__)
+    parser = argparse.ArgumentParser(description="The sign-off configuration's [frozen] table from the ECO's report")
     parser.add_argument("--report", required=True, help="the ECO's report")
     parser.add_argument("--start", required=True, help="the routed DEF that the ECO started from")
     parser.add_argument("--output", required=True)
