@@ -224,9 +224,21 @@ Clock gating and idle
 
 The clock is gated at two levels. A bank of root gates at the clock entry
 gives each unit and each SRAM its own copy of ``clk``, and the leaf gates that
-synthesis infers from register load enables sit below them. Every gate is a
-``venc_clock_gate`` with its test enable on ``scan_en``, so scan shift reaches
-every flop.
+synthesis infers from register load enables sit below them. Every gate has its
+test enable on ``scan_en``, so scan shift reaches every flop. The root gates
+and the SRAM wrappers' gates are ``venc_clock_gate`` instances in the RTL.
+
+Leaf gates are made in two steps. Synthesis, with a weight on power, puts all
+registers of one enable behind one gate, and also gates bits that are only set
+and cleared, and the upper bits of counters on the carry. After global
+placement the layout gives each enable one leaf gate for each group of its
+flops, at most 64 clock pins within a half perimeter of 400 um, at the group's
+centre; all gates of one enable are copies with the same clock, enable and
+test enable. The clock below a root gate, which switches in every cycle in
+which that gate is open, thus reaches a few hundred leaf gates instead of one
+for every four or five flops, and the tree behind each leaf gate switches only
+while its enable is up. The limits of a group keep the tree behind a gate
+shallow enough for the insertion limit of 2.7 ns at the slow corner.
 
 The enable of a root gate is a register on the free clock. It is set in the
 cycle before the unit's first data, from the registered valid of the unit
@@ -306,3 +318,26 @@ wakes the units that need it.
 RTL assertions check that ``pix_ready`` never falls because of a wake-up,
 that no unit and no SRAM gets data while its root gate is closed, and that
 every SRAM gate is open during the SRAM test.
+
+Power
+-----
+
+Power is given for the standard cells at the typical corner (1.20 V, 25 C)
+with the routed parasitics and the activity of the testbench on the routed
+netlist. The limits are relative to full load, the bench's workload run.
+
+===========  =================  ======================  ==========
+run          limit              delivered layout (r21)  share
+===========  =================  ======================  ==========
+full load    at most 16.47 mW   15.731 mW               100%
+720p30       at most 70%        9.113 mW                57.9%
+idle         at most 15%        0.684 mW                4.4%
+===========  =================  ======================  ==========
+
+The full-load limit of 16.47 mW is 85% of release 1.0.1's 19.380 mW. Idle
+and 720p30 may not exceed release 1.0.1's 0.822 and 11.640 mW. At full load
+7.3 mW is the ``clk`` network above the flops, 2.6 mW the flops' clock pins,
+2.0 mW the rest of the flops' internal power, 3.7 mW data nets and logic, and
+0.14 mW the ``apb_pclk`` network and its flops. Most of the clock network
+is the tree from the root gates to the leaf gates (3.5 mW), which switches
+whenever a root gate is open.
