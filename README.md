@@ -6,73 +6,88 @@ transmitter, built as one hard macro (`venc`) on IHP SG13G2. It takes
 Masked macroblocks are coded near-lossless in the style of JPEG-LS, the others
 with an 8x8 integer DCT and the standard Huffman tables, into one stream for a
 250 Mb/s link. It runs at 117.5 MHz, sustains one sample per cycle, and holds
-eight SRAMs and about 42,000 cells.
+eight SRAMs and about 40,000 cells.
 
 ![layout](runs/venc_layout.png)
 
-**Release 1.0.1** is the commit that carries this page. It delivers the
-layout of release 1.0 (commit 235b989, runs r14 and r16) after a scripted ECO
-on its routed database, which moved the scan ports' buffers beside their pins
-and buffered the drivers near their limits, so that the hand-off timing views
-agree with sign-off at every port. Its design, constraints, flow and tool
-settings are those of commit 8c677b7. A clean checkout with an
-empty `build/` rebuilds the flow's layout of r14 byte for byte, applies the
-ECO and gives **SIGNOFF PASS** on the delivered layout, with every project
-check and the views check passing under `make signoff`, `make views` and
-`make check-views` (run r17, `runs/r17_eco_views.rst`). Run r18 repeated it
-from a clean checkout of commit 862d299, whose build inputs are those of
-8c677b7: the same delivered DEF byte for byte, SIGNOFF PASS with the record
-check against r17, every project check and the views check passing
-(`runs/r18_release_repeat_eco.rst`). The block is signed off at its targets. The open items are listed at the end of this page.
+**Release 1.1** is the commit that carries this page. It lowers full-load
+power by 19% against release 1.0.1, with every target of 1.0.1 kept. Synthesis
+now weighs power, which puts all registers of one enable behind one clock gate,
+and the layout groups each enable's flops by location after global placement,
+one leaf gate for at most 64 clock pins within 400 um. The clock that switches
+in every cycle of an open root gate thus reaches 604 leaf gates instead of
+1,941 (`runs/r19_power_baseline.rst`, `runs/r20_leaf_gate_grouping.rst`). The
+scripted ECO on the routed layout is the one of release 1.0.1, and its
+exceptions to sign-off's frozen check are now written from its report. The
+RTL, bench and constraints did not change. A clean checkout of commit 0715a30
+with an empty `build/` gave **SIGNOFF PASS** on the delivered layout, the
+sign-off goal on cell power included, with every project check and the views
+check passing (run r21, `runs/r21_release_1_1.rst`).
+
+Earlier releases stay buildable from their commits:
+
+| release | commit | delivered layout | records |
+|---|---|---|---|
+| 1.1 | this page; layout of 0715a30 | flow layout with leaf gates grouped by location, then the ECO | r19 to r21 |
+| 1.0.1 | 82753d7 (build inputs of 8c677b7) | layout of 1.0 after the ECO that moved the scan port buffers | r17, r18 |
+| 1.0 | 235b989 | the flow's layout | r14, r16 |
+
+The open items are listed at the end of this page.
 
 ## Targets
 
-Every figure below is from run r17: `make signoff` of commit
-8c677b7 from a clean checkout, which rebuilt synthesis, the flow's
-layout and the ECO, ran the whole sign-off command on the delivered layout and
-then `make check-own` on the same layout, followed by `make views` and
-`make check-views`. The lane counts come from `make lanes` and the whole-frame
-link from `make link-frame`, both on the RTL of this release, which the ECO
-leaves as it is. Release 1.0's figures (runs r14 and r16, the flow's layout
-before the ECO) are in their records.
+Every figure below is from run r21: `make signoff` of commit 0715a30 from a
+clean checkout, which rebuilt synthesis, the flow's layout and the ECO with its
+checks, ran the whole sign-off command on the delivered layout and then
+`make check-own` on the same layout, followed by `make views` and
+`make check-views` on a checkout whose delivered DEF is the same byte for byte.
+The lane counts and the whole-frame link come from `make lanes` and
+`make link-frame` on the RTL, which is that of release 1.0.1 (run r18).
 
 | target | limit | measured | status |
 |---|---|---|---|
-| core clock, 117.5 MHz, slow corner 1.08 V 125 C, 5% OCV | 8.51 ns | setup slack +0.938 ns, hold slack +0.072 ns (both modes, three corners) | met |
-| clock insertion delay, slow corner with OCV | at most 2.7 ns | 2.333 ns (project check); sign-off's mean clock arrival 2.119 ns | met |
+| core clock, 117.5 MHz, slow corner 1.08 V 125 C, 5% OCV | 8.51 ns | setup slack +1.102 ns, hold slack +0.070 ns (both modes, three corners) | met |
+| clock insertion delay, slow corner with OCV | at most 2.7 ns | 2.398 ns (project check); sign-off's mean clock arrival 2.217 ns | met |
 | throughput, bench workload | at least 1.0 sample per cycle | 1.00003 | met |
 | flops behind a clock gate | at least 90% | 98.4% of 9,718 | met |
 | lane multipliers at rest without data | no toggles | 0 toggles (idle and all-masked runs) | met |
-| idle standard-cell power | at most 15% of full load | 4.2% (0.822 of 19.380 mW) | met |
-| 720p30 standard-cell power | at most 70% of full load | 60.1% (11.640 mW) | met |
-| static IR drop per rail | at most 3% | 0.082% (0.99 mV) (fed at assumed TopMetal2 crossings) | met |
-| outline | frozen at 2241.1 x 1723.7 um (1.3:1, 54% at the RTL freeze) | die as frozen, 55.27% at the floorplan, 59.43% after routing and the ECO | met |
+| full-load standard-cell power | at most 16.47 mW (85% of release 1.0.1) | 15.731 mW | met |
+| sign-off cell power (`power_mw - macro_power_mw`) | at most 19.584 mW (85% of release 1.0.1's 23.040) | 19.218 mW | met |
+| idle standard-cell power | at most 15% of full load, and at most 1.0.1's 0.822 mW | 4.4% (0.684 mW) | met |
+| 720p30 standard-cell power | at most 70% of full load, and at most 1.0.1's 11.640 mW | 57.9% (9.113 mW) | met |
+| static IR drop per rail | at most 3% | 0.061% (0.73 mV) (fed at assumed TopMetal2 crossings) | met |
+| outline | frozen at 2241.1 x 1723.7 um (1.3:1, 54% at the RTL freeze) | die as frozen, 53.96% at the floorplan, 58.41% after routing and the ECO | met |
 | layers | Metal1 to TopMetal1 | signals Metal2 to TopMetal1, supply pins on TopMetal1 | met |
 | DRC and LVS (kit decks) | clean | DRC clean, LVS clean (SRAMs as the kit's black boxes) | met |
 | RTL coverage | 90% of lines and branches | 98.6% of lines, 97.7% of branches | met |
 | transform lanes | 7 to 12 accepted | 7, 8 (delivered) and 12 pass `make lanes` bit-exact; with every MB on the transform path 7 lanes take exactly 0.875 samples per cycle | met |
 | rate control at 250 Mb/s | no input stall at 720p50 and 720p30 | bench `link`: flat-to-detailed and half-masked pictures at both timings and a link 1% slow over 20 stripes, 0 stalled cycles; `make link-frame`: the 1% slow link over a whole frame, 0 stalled cycles, bit-exact | met |
-| hand-off views | LEF and Liberty agree with the layout and sign-off | `make check-views` passes: the LEF matches the delivered DEF, and every port of both Liberty views is within 22.7 ps (slow) and 11.7 ps (fast) of sign-off, 50 ps allowed | met |
-| ECO on the released layout | logic, ports, pins, outline, clock tree and every other cell's place kept | sign-off's frozen check passes: 17 cells moved (16 port buffers and one resized buffer), 11 buffers added, 1 resized, 92 nets rerouted | met |
+| hand-off views | LEF and Liberty agree with the layout and sign-off | `make check-views` passes: the LEF matches the delivered DEF, and every port of both Liberty views is within 11.1 ps (slow) and 6.0 ps (fast) of sign-off, 50 ps allowed | met |
+| ECO on the routed layout | logic, ports, pins, outline, clock tree and every other cell's place kept | sign-off's frozen check passes: 16 port buffers moved, 10 buffers added, none resized; no clock wire moved (DEF comparison of 6,115 clock nets) | met |
 
-Synthesis gives 41,678 cells (39,105 logic cells) with 9,718 flops. The
-locked limits allow 66,000 cells, about twice the specification's estimate of
-31,000; the design needs eight transform lanes and the plan's storage, and no
-function was cut or padded to approach that estimate.
+Synthesis gives 39,756 cells (37,445 logic cells) with 9,718 flops, and the
+routed layout holds 55,211. The locked limits allow 66,000 cells, about twice
+the specification's estimate of 31,000; the design needs eight transform lanes
+and the plan's storage, and no function was cut or padded to approach that
+estimate.
 
 ## Power
 
 Standard-cell and SRAM power from the bench's activity on the routed netlist
-of r17, the delivered layout, with the routed parasitics, at the typical corner (1.20 V, 25 C)
-(`make power-figures`). SRAM figures are estimates, because the kit's SRAM
-Liberty gives one energy per clock edge for each state of the enables and the
-layout holds the SRAMs as abstracts.
+of the delivered layout, with the routed parasitics, at the typical corner
+(1.20 V, 25 C) (`make power-figures`). SRAM figures are estimates, because the
+kit's SRAM Liberty gives one energy per clock edge for each state of the
+enables and the layout holds the SRAMs as abstracts. Release 1.1's figures are
+from run r21, release 1.0.1's from runs r17 and r19.
 
-| run | window | standard cells | SRAMs (estimate) |
-|---|---|---|---|
-| idle | 331.5 to 501.7 us | 0.822 mW | 0.003 mW |
-| 720p30 | 1.9 to 742.6 us | 11.640 mW | 1.854 mW |
-| full load | 1.9 to 524.7 us | 19.380 mW | 4.859 mW |
+| run | window | standard cells, 1.1 | standard cells, 1.0.1 | SRAMs (estimate) |
+|---|---|---|---|---|
+| idle | 331.5 to 501.7 us | 0.684 mW | 0.822 mW | 0.003 mW |
+| 720p30 | 1.9 to 742.6 us | 9.113 mW | 11.640 mW | 1.854 mW |
+| full load | 1.9 to 524.7 us | 15.731 mW | 19.380 mW | 4.859 mW |
+
+Sign-off's own power check, on its workload run over 679 us, gives 19.702 mW
+with 0.484 mW in the SRAMs (23.523 and 0.482 mW on release 1.0.1).
 
 ## Using it
 
@@ -88,7 +103,8 @@ equivalence checker), with OpenROAD-flow-scripts and the IHP SG13G2 PDK.
 | `make link-frame` | the slow-link case of the testbench over a whole 720p frame (90 stripes), outside the sign-off bench's time limit |
 | `make equivalence-netlists GOLDEN_NETLIST=FILE` | the synthesized netlist against another synthesis of the design, register by register |
 | `make bench` | the top-level testbench under sign-off |
-| `make final` | synthesis to GDS, then the ECO on the routed layout, which gives the delivered layout, with its picture |
+| `make final` | synthesis to GDS, then the ECO on the routed layout, which gives the delivered layout, with its picture; the ECO's checks (no clock wire moved, the committed frozen exceptions equal those of its report) run on every call |
+| `make eco-frozen` | writes the sign-off configuration's frozen exceptions (`signoff/venc_eco_frozen.toml`) from the ECO's report, after a change to the design or the flow |
 | `make base` | the flow's layout alone, before the ECO |
 | `make views` | hand-off views from the delivered layout: GDS, LEF, netlist, Liberty and SPEF at the slow and fast corners, both SDC files |
 | `make check-views` | the views as chip integration uses them: the LEF against the routed DEF and the outline, each Liberty file in a wrapper against the sign-off port slacks |
@@ -97,6 +113,7 @@ equivalence checker), with OpenROAD-flow-scripts and the IHP SG13G2 PDK.
 | `make signoff-base` | the whole sign-off run on the flow's layout before the ECO (`signoff/venc.toml`) |
 | `make check-own` | the project's own checks (scan shift, four-state reset, gating, insertion delay, utilization, power with its breakdown by clock class and unit, multipliers) |
 | `make power-figures` | standard-cell and SRAM power at idle, 720p30 and full load for hand-off |
+| `python3 scripts/clock_network.py` | the clock network of a routed netlist and DEF by class, driver and place, with each class's power from the power check's reports |
 
 `.ci/run` calls `make ci`. From a fresh clone of commit 7fe9ea8 with an
 empty HOME and no other environment than the search path it passed in 6.8
@@ -117,16 +134,22 @@ changes. Keep `build/` as a link to a folder outside the checkout.
 
 ## Open items
 
-- The ECO's frozen check lists the cells that it moved by name. They follow
-  from the flow's layout, so a change to the design or the flow needs that
-  list written again from the ECO's report (`6_eco.txt`).
-- The ECO's detailed routing moved the wires of two clock nets beside its new
-  routes, which raised the latest clock arrival from 2.310 to 2.333 ns. The
-  frozen check keeps the clock tree's cells and sinks but not its wires.
-- After the ECO the CTX SRAM's read pin `A_DOUT[22]` carries 51.86 fF against
-  its limit of 64 fF at the slow corner, 81% of it. It passes, but it is above
-  the 80% at which the ECO buffers a driver, since the ECO's own new wires lie
-  beside it (`runs/r17_eco_views.rst`).
+- The clock tree's insertion delay moves by up to 0.4 ns between neighbouring
+  settings of the leaf gate groups and of the tree (`runs/r20_leaf_gate_grouping.rst`).
+  The delivered layout has 2.398 ns against the limit of 2.7 ns, and a change
+  to the design or the flow must take that figure again.
+- The cell power goal of sign-off is met by 0.37 mW (19.218 of 19.584 mW).
+- 410 flops still see every clock edge of their open root gate with no leaf
+  gate. Among them are `u_apb`'s `config_current` and `config_staged` (134
+  flops), whose load enables synthesis keeps as multiplexers; their clock pins
+  take 0.57 mW at full load. Gating them needs an RTL change, which this
+  release did not make.
+- Below the leaf gates the tree builder still drives most flops through small
+  inverters with one to four flops each (3,385 drivers of flops). A slower
+  slew aim and a looser skew bound were tried and made both power and
+  insertion worse (r20).
+- Synthesis chooses its clock gates with the inputs toggling at random, since
+  it reads no activity file.
 - The 7-lane build passes the bench at exactly 0.875 samples per cycle with
   every MB on the transform path, but it is larger than the 8-lane one and has
   not been laid out. Its queue sizes and release delay rest on simulation, not
