@@ -232,9 +232,11 @@ Leaf gates are made in two steps. Synthesis, with a weight on power, puts all
 registers of one enable behind one gate, and also gates bits that are only set
 and cleared, and the upper bits of counters on the carry. After global
 placement the layout gives each enable one leaf gate for each group of its
-flops, at most 64 clock pins within a half perimeter of 400 um, at the group's
-centre; all gates of one enable are copies with the same clock, enable and
-test enable. The clock below a root gate, which switches in every cycle in
+flops, at most 64 clock pins within a half perimeter of 400 um at global
+placement, at the group's centre. Detailed placement may widen a group a
+little (410 um at most in r21). All gates of one enable are copies with the
+same clock, enable and test enable, and the gate of an SRAM wrapper is never
+split, so every SRAM keeps its own gate. The clock below a root gate, which switches in every cycle in
 which that gate is open, thus reaches a few hundred leaf gates instead of one
 for every four or five flops, and the tree behind each leaf gate switches only
 while its enable is up. The limits of a group keep the tree behind a gate

@@ -1,17 +1,13 @@
 # LEAF CLOCK GATES BY LOCATION
-# Synthesis splits the registers of one enable over gates of a few flops each,
-# so that no gate drives more than the library's fanout limit, and every one
-# of these gates takes the clock in every cycle in which its root gate is
-# open. After global placement, the flops of each set of gates with the same
-# clock, enable and test enable are grouped by location instead: a group is
-# cut in two across its longer side until it holds at most
-# VENC_GATE_CLUSTER_SIZE clock pins within a half perimeter of
-# VENC_GATE_CLUSTER_SPAN um. Each group gets one gate at its centre, which is
-# one of the set's own gates or, where the set has fewer gates than groups, a
-# copy with the same inputs. The tree builder then builds each group's tree
-# behind its gate, which switches only in the cycles in which the enable is
-# up. Every flop keeps the same gated clock. The root gates of the bank are
-# left as they are.
+# Synthesis gives each enable one gate, whose flops may lie anywhere in the
+# unit. After global placement the flops of each set of gates with the same
+# clock, enable and test enable are regrouped: a group is cut in two across its
+# longer side until it holds at most VENC_GATE_CLUSTER_SIZE clock pins within a
+# half perimeter of VENC_GATE_CLUSTER_SPAN um, and gets one gate at its centre,
+# one of the set's own gates or a copy with the same inputs. Every flop keeps
+# the same gated clock. The root gates of the bank are left as they are, and a
+# set that clocks an SRAM must stay one group, so that the SRAM keeps the gate
+# of its wrapper.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set gate_master_name $::env(VENC_LEAF_GATE)
@@ -73,9 +69,11 @@ dict for {key gates} $sets {
   incr gates_before [llength $gates]
   set gates [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $gates]
   set points {}
+  set unused {}
   foreach gate $gates {
     set net [[$gate findITerm GCLK] getNet]
     if {$net eq "NULL"} {
+      lappend unused $gate
       continue
     }
     if {[llength [$net getBTerms]]} {
@@ -87,12 +85,26 @@ dict for {key gates} $sets {
       }
     }
   }
+  set used {}
+  foreach gate $gates {
+    if {$gate ni $unused} {
+      lappend used $gate
+    }
+  }
+  set gates [concat $used $unused]
   incr pins_total [llength $points]
   set clusters [::gate_cluster_split $points $cluster_size $cluster_span]
+  if {[llength $clusters] > 1} {
+    foreach point $points {
+      if {[[[[lindex $point 2] getInst] getMaster] isBlock]} {
+        error "gate clusters: [[lindex $gates 0] getName] clocks an SRAM and would be split"
+      }
+    }
+  }
   lassign $key clk_name gate_name sce_name
   set index 0
   foreach cluster $clusters {
-    if {$index < [llength $gates]} {
+    if {$index < [llength $gates] && [lindex $gates $index] ni $unused} {
       set gate [lindex $gates $index]
       set net [[$gate findITerm GCLK] getNet]
     } else {
