@@ -142,3 +142,72 @@ Review of the amendment
      - low
      - Transform MBs take 37 and 36 slots in turn, four of 37 and three of 36 in every seven (256 slots for seven MBs), and the transform runs its jobs across MB ends.
      - ``make lanes``, all-transform run at 7 lanes: 143,360 samples in 163,840 cycles over stripes 2 to 8, exactly 0.875 samples per cycle, bit-exact (whole 10-stripe frame from idle 0.89507)
+
+Review of the leaf gate grouping
+--------------------------------
+
+Release 1.1 changes what is gated where: synthesis gives each enable one leaf
+gate, and the layout groups each enable's flops by location, with a copy of
+the gate for each group (specification, section "Clock gating and idle"). A
+reviewer who had no part in the change got only the specification and the
+change, read the built layout, and tried to break it on insertion, port
+register skew, idle and 720p30 power, scan shift and fast-corner hold, and on
+hazards of the grouping itself. The reviewer ran no sign-off or simulation,
+and found that the project's check outputs in the build folder belonged to an
+earlier layout. Run r21 is the clean-checkout sign-off of the delivered
+layout that settles the measured items.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - id
+     - case tried
+     - severity
+     - fix, or reason for none
+     - test or run
+   * - G1
+     - Insertion. Copies at the centre of groups up to 400 um wide put a deeper tree behind each gate. The reviewer read 2.340 ns at ``u_linestore.address_q[41]`` from the flow's own timing, 2.457 ns with the late derate.
+     - none
+     - The group limit of 64 clock pins keeps the deepest tree inside the limit (r20, rows g and q).
+     - r21: insertion check 2.398 ns at the same pin (limit 2.7 ns), sign-off clocks check passes
+   * - G2
+     - Skew between port registers. The pixel and mask port registers sit behind three gates on the free clock.
+     - none
+     - Within 65 ps of the mean at every corner in the reviewer's reading, against 300 ps.
+     - r21: sign-off ``port_skew_ns`` 0.147 ns, clocks check passes
+   * - G3
+     - Idle and 720p30 power were not measured on this layout when the reviewer read it. A model from the extracted wiring estimated 0.69 and 9.43 mW.
+     - medium
+     - Measured.
+     - r21: ``make check-own`` power 0.684 mW idle (4.4%), 9.113 mW at 720p30 (57.9%), 15.731 mW full load
+   * - G4
+     - Scan shift. Every gate and copy must take ``scan_en`` as its test enable, and every flop must stay on a chain.
+     - none
+     - All 628 gates take ``scan_en`` through buffers only, and the eight chains hold all 9,718 flops.
+     - r21: ``make check-scan`` shifts all eight chains in the routed netlist
+   * - G5
+     - Hold at the fast corner. Copies of one enable differ in mean clock arrival by up to 66 ps at the fast corner, and 40 of the 2,363 endpoints under 150 ps of hold slack lie between copies of one enable.
+     - low
+     - Hold repair after the tree covers them; the worst hold path lies between two units, not between copies.
+     - r21: hold slack +0.070 ns in both modes at the fast corner (``u_packer.stripe_bits[0]`` to ``u_dct.g_lane[1].u_lane.accumulator_sum[12]``)
+   * - G6
+     - The grouping took every gate but the root gates, so an SRAM wrapper's gate could be split and an SRAM clock pin moved under a copy, against the rule that every SRAM keeps its wrapper's gate.
+     - medium
+     - The script stops if a set that clocks an SRAM would be split. Each wrapper's set is one group in r21, so the delivered layout is unchanged; the wrapper gate is still placed at the centre of its pins.
+     - the script stopped as it must on the placed database of r21 with groups of 1 pin within 1 um (``u_ctx.u_clock_gate.u_cell``); the delivered DEF rebuilt byte for byte with the guard (md5 ``abe02a45...``)
+   * - G7
+     - A gate whose gated clock is unconnected could be reused for a group and left on a null net.
+     - low
+     - Such gates are never reused; a copy is made instead and the gate is removed.
+     - no such gate in the netlist of r21; not exercised
+   * - G8
+     - The group limits hold at global placement. After detailed placement five gates span more than 400 um (410 um at most).
+     - low
+     - The specification states the limits at global placement.
+     - r21 clock network analysis: worst span 409.7 um (``u_linestore.clockgate$_17``)
+   * - G9
+     - The placed netlist carries 253 copies, and no equivalence run of it was seen in the build.
+     - medium
+     - Equivalence is checked on the routed netlist.
+     - r21: sign-off equivalence and rtl checks pass on the delivered netlist; ``make ci`` runs the equivalence check of the placed netlist (passed from a fresh clone of e43aa6f)
