@@ -2,20 +2,21 @@ Integration notes
 =================
 
 ``venc`` is delivered as one hard macro on IHP SG13G2 with its own supply grid
-up to TopMetal1. It holds eight SRAMs and about 42,000 cells, runs its core
+up to TopMetal1. It holds eight SRAMs and about 40,000 cells, runs its core
 at 117.5 MHz on ``clk`` and its registers at 25 MHz on ``apb_pclk``, and is
 tested by full scan and through its SRAM test port. These notes give what
 chip integration needs beyond the interface description.
 
 Figures that come from a layout name their run. The delivered layout is that
-of run r17 (commit 8c677b7): the flow's routed layout of r14 after a scripted
-ECO that moved the scan ports' buffers beside their pins and added eleven
-buffers, with every other cell in place. A whole sign-off run of it from a
-clean checkout gave SIGNOFF PASS with every project check passing. Tables
-marked r14 hold what the ECO keeps by sign-off's frozen check (outline, pins,
-supply pins, scan chains), and tables marked r17 come from the delivered
-layout's sign-off output, its project checks or its views. When the layout is
-redone, the tables marked with a run are the ones to replace.
+of run r21 (release 1.1, commit 0715a30): the flow's routed layout of the same
+run after a scripted ECO that moved the scan ports' buffers beside their pins
+and added ten buffers, with every other cell in place. A whole sign-off run of
+it from a clean checkout gave SIGNOFF PASS with every project check passing.
+The outline, pins, supply pins and scan chains are those of the flow's layout,
+which the ECO keeps by sign-off's frozen check. The other tables marked r21
+come from the delivered layout's sign-off output, its project checks or its
+views. When the layout is redone, the tables marked with a run are the ones
+to replace.
 
 Outline and layers
 ------------------
@@ -23,12 +24,12 @@ Outline and layers
 ==========================  ================================================  =====
 item                        value                                             run
 ==========================  ================================================  =====
-die                         2241.12 x 1723.68 um, origin at the lower left    r14
-core                        2220.96 x 1701.00 um, at least 10 um inside       r14
-signal routing              Metal2 to TopMetal1                               r14
-signal pins                 Metal2 to Metal5                                  r14
-supply pins                 TopMetal1                                         r14
-obstructions in the LEF     Metal1 to TopMetal1 over the whole die            r14
+die                         2241.12 x 1723.68 um, origin at the lower left    r21
+core                        2220.96 x 1701.00 um, at least 10 um inside       r21
+signal routing              Metal2 to TopMetal1                               r21
+signal pins                 Metal2 to Metal5                                  r21
+supply pins                 TopMetal1                                         r21
+obstructions in the LEF     Metal1 to TopMetal1 over the whole die            r21
 reserved for the chip       TopMetal2 and above
 ==========================  ================================================  =====
 
@@ -49,7 +50,7 @@ north and south edges, y on the west and east edges). Pins on the west and
 east edges are on Metal3 and Metal5, those on the north and south edges on
 Metal2 and Metal4.
 
-.. list-table:: Signal pins of run r14, from the routed DEF
+.. list-table:: Signal pins of run r21, from the routed DEF
    :header-rows: 1
    :widths: 10 38 8 18 26
 
@@ -61,8 +62,8 @@ Metal2 and Metal4.
    * - west
      - ``pix_*``
      - 19
-     - Metal3 10, Metal5 9
-     - y 1055.46 to 1059.24
+     - Metal3 15, Metal5 4
+     - y 1055.46 to 1344.00
    * - east
      - ``out_*``
      - 35
@@ -71,40 +72,41 @@ Metal2 and Metal4.
    * - north
      - ``apb_*``, ``apb_pclk`` and ``apb_presetn`` included
      - 83
-     - Metal2 43, Metal4 40
-     - x 794.88 to 1446.24
+     - Metal2 67, Metal4 16
+     - x 794.88 to 1332.96
    * - north
      - ``msk_*``
      - 35
-     - Metal2 23, Metal4 12
-     - x 1405.44 to 1432.80
+     - Metal2 18, Metal4 17
+     - x 1438.08 to 1446.24
    * - south
      - ``tst_*``
      - 209
-     - Metal2 150, Metal4 59
-     - x 794.88 to 1195.68
+     - Metal2 165, Metal4 44
+     - x 794.88 to 1311.36
    * - south
      - ``scan_in``, ``scan_out``, ``scan_en``, ``test_mode``
      - 18
-     - Metal2 10, Metal4 8
-     - x 1075.68 to 1446.24
+     - Metal2 14, Metal4 4
+     - x 1129.44 to 1446.24
    * - south
-     - ``clk`` (x 1306.56), ``rst_n`` (x 1214.40)
+     - ``clk`` (x 1217.76), ``rst_n`` (x 1189.92)
      - 2
      - Metal2
-     - x 1214.40 to 1306.56
+     - x 1189.92 to 1217.76
 
-By edge and layer the 401 signal pins are: west 10 on Metal3 and 9 on Metal5,
-east 18 on Metal3 and 17 on Metal5, north 66 on Metal2 and 52 on Metal4,
-south 162 on Metal2 and 67 on Metal4. ``make check-views`` prints the same
+By edge and layer the 401 signal pins are: west 15 on Metal3 and 4 on Metal5,
+east 18 on Metal3 and 17 on Metal5, north 85 on Metal2 and 33 on Metal4,
+south 181 on Metal2 and 48 on Metal4. ``make check-views`` prints the same
 count from the LEF and holds every shape to the routed DEF.
 
 Each input drives one buffer, and each output comes from one. The placement
-moves the functional ports' buffers beside their pins, and the ECO of r17
+moves the functional ports' buffers beside their pins, and the ECO of r21
 moved the scan ports' buffers there and gave ``test_mode`` one, so every such
-buffer stands within 150 um of its pin. In the slow timing view of r17 no
-input presents more than 0.015 pF (``pix_data[7]``) but ``scan_en``
-(0.018 pF), which feeds a buffer tree.
+buffer stands within 150 um of its pin. In the slow timing view of r21 no
+input presents more than 0.014 pF (``msk_data[2]``) but ``scan_en``
+(0.018 pF), which feeds a buffer tree, and the clocks, at 0.068 pF (``clk``)
+and 0.032 pF (``apb_pclk``).
 
 Supply
 ------
@@ -113,7 +115,7 @@ VDD and VSS come in on vertical TopMetal1 straps that are the block's supply
 pins. Metal5 straps over the SRAM rows join the macros' supply bars to them,
 and via stacks join them to the Metal1 rails of the standard cells.
 
-.. list-table:: Supply pins of run r14
+.. list-table:: Supply pins of run r21
    :header-rows: 1
    :widths: 30 70
 
@@ -142,26 +144,29 @@ to those crossings adds to it and must be budgeted by the chip.
 =====================================  ===========================================  =====
 figure                                 value                                        run
 =====================================  ===========================================  =====
-static IR drop, VDD                    0.082% (0.99 mV), near the root gate bank    r17
-static IR drop, VSS                    0.068% (0.82 mV), near the root gate bank    r17
+static IR drop, VDD                    0.061% (0.73 mV), near the root gate bank    r21
+static IR drop, VSS                    0.051% (0.61 mV), near the root gate bank    r21
 limit, block's share                   3% per rail
 =====================================  ===========================================  =====
 
-The drop is that of the sign-off run, on a 1.20 V supply with the 23.5 mW
+The drop is that of the sign-off run, on a 1.20 V supply with the 19.7 mW
 that sign-off's power check gives for the bench workload at the typical
 corner.
 
 Clocks
 ------
 
-``clk`` enters on the south edge at x 1306.56 um. Its trunk runs north up the
+``clk`` enters on the south edge at x 1217.76 um. Its trunk runs north up the
 spine between the west and east SRAMs to the bank of 20 root clock gates at
 the centre of the spine, around (1120.6, 861.8) um between rows B and C.
-Each root gate drives its unit's subtree through a strong buffer beside it,
-and the leaf gates sit below them. ``apb_pclk`` enters on the north edge at
-x 1418.40 um. The two clocks are asynchronous. Every path between them ends
-on a two-flop synchronizer or on a word qualified by one, and each is bounded
-to one ``clk`` period in the constraints.
+Each root gate drives its unit's subtree through a strong buffer beside it.
+Below the root gates the tree reaches about 600 leaf gates. Each leaf gate is
+placed at the centre of a group of at most 64 flops of one enable within a
+half perimeter of 400 um, and drives its own tree to that group. ``apb_pclk``
+enters on the north edge at x 1301.76 um. The two clocks are asynchronous.
+Every path between them ends on a two-flop synchronizer or on a word
+qualified by one, and each is bounded to one ``clk`` period in the
+constraints.
 
 The port budgets below count from the mean clock arrival at the block's port
 registers. To use them as they stand, the chip's tree must treat the block's
@@ -172,7 +177,7 @@ port registers lie within the port skew given below of that mean. The timing
 views carry the insertion delay as clock tree path arcs on ``clk`` and
 ``apb_pclk``, and their port arcs already include the block's own tree.
 
-.. list-table:: Clock figures of run r17
+.. list-table:: Clock figures of run r21
    :header-rows: 1
    :widths: 44 14 14 28
 
@@ -181,42 +186,42 @@ views carry the insertion delay as clock tree path arcs on ``clk`` and
      - fast
      - source
    * - ``clk`` mean arrival at the port registers
-     - 2.119 ns
-     - 0.890 ns
-     - sign-off, r17
+     - 2.217 ns
+     - 0.933 ns
+     - sign-off, r21
    * - ``apb_pclk`` mean arrival at the port registers
-     - 0.611 ns
-     - 0.262 ns
-     - sign-off, r17
+     - 0.602 ns
+     - 0.258 ns
+     - sign-off, r21
    * - ``clk`` port skew, largest distance from the mean
-     - 0.214 ns
-     - 0.130 ns
-     - sign-off, r17
+     - 0.147 ns
+     - 0.067 ns
+     - sign-off, r21
    * - ``apb_pclk`` port skew, largest distance from the mean
-     - 0.012 ns
-     - 0.010 ns
-     - sign-off, r17
+     - 0.015 ns
+     - 0.009 ns
+     - sign-off, r21
    * - ``clk`` latest arrival, SRAM clock pins included
-     - 2.333 ns
+     - 2.398 ns
      -
-     - insertion check, r17
+     - insertion check, r21
    * - ``apb_pclk`` latest arrival
-     - 0.648 ns
+     - 0.642 ns
      -
-     - insertion check, r17
+     - insertion check, r21
    * - ``clk`` clock tree path in the view, min and max
-     - 1.546, 2.208 ns
-     - 0.658, 0.926 ns
-     - views of r17
+     - 1.648, 2.267 ns
+     - 0.701, 0.966 ns
+     - views of r21
    * - ``apb_pclk`` clock tree path in the view, min and max
-     - 0.559, 0.578 ns
-     - 0.244, 0.258 ns
-     - views of r17
+     - 0.549, 0.574 ns
+     - 0.240, 0.254 ns
+     - views of r21
 
 The slow corner is 1.08 V and 125 C, the fast corner 1.32 V and -40 C. The
 specification's limit on the insertion delay is 2.7 ns at the slow corner.
 The insertion check takes the latest of the 9,574 ``clk`` pins of flops and
-SRAMs with the late derate (2.222 ns without it). The clock tree path arcs
+SRAMs with the late derate (2.284 ns without it). The clock tree path arcs
 are those of a rising clock with an ideal input slew. They span the earliest
 and the latest clock pin in the block, without the on-chip variation, and the
 SRAM clock pins are clocked earlier than the flops around them.
@@ -251,7 +256,7 @@ held at 0 in functional mode.
 With these budgets the block leaves the following slack at its ports in
 functional mode. The chip may spend it on skew between the two trees.
 
-.. list-table:: Worst port slack of run r17, functional mode, sign-off timing
+.. list-table:: Worst port slack of run r21, functional mode, sign-off timing
    :header-rows: 1
    :widths: 22 26 26 26
 
@@ -260,29 +265,29 @@ functional mode. The chip may spend it on skew between the two trees.
      - hold, fast
      - run
    * - ``apb_*``
-     - 22.596 ns (``apb_psel``)
-     - 0.099 ns (``apb_pwdata[15]``)
-     - r17
+     - 22.887 ns (``apb_psel``)
+     - 0.094 ns (``apb_pwdata[2]``)
+     - r21
    * - ``msk_*``
-     - 1.402 ns (``msk_valid``)
-     - 0.158 ns (``msk_data[2]``)
-     - r17
+     - 1.766 ns (``msk_valid``)
+     - 0.086 ns (``msk_data[8]``)
+     - r21
    * - ``out_*``
-     - 2.598 ns (``out_ready``)
-     - 0.183 ns (``out_data[25]``)
-     - r17
+     - 2.664 ns (``out_ready``)
+     - 0.170 ns (``out_ready``)
+     - r21
    * - ``pix_*``
-     - 1.842 ns (``pix_valid``)
-     - 0.242 ns (``pix_sof``)
-     - r17
+     - 2.366 ns (``pix_valid``)
+     - 0.168 ns (``pix_sof``)
+     - r21
    * - ``scan_*``
-     - 2.676 ns (``scan_out[0]``)
-     - 0.116 ns (``scan_in[1]``)
-     - r17
+     - 2.744 ns (``scan_out[1]``)
+     - 0.083 ns (``scan_in[2]``)
+     - r21
    * - ``tst_*``
-     - 2.254 ns (``tst_en``)
-     - 0.118 ns (``tst_sel[3]``)
-     - r17
+     - 2.802 ns (``tst_en``)
+     - 0.106 ns (``tst_bm[39]``)
+     - r21
 
 Resets
 ------
@@ -310,7 +315,7 @@ Every flop is a scan flop, on eight chains that shift with ``scan_en`` and
 ``test_mode`` both at 1 and both clocks at 25 MHz. No chain crosses a clock
 domain. Every SRAM enable is held low while ``scan_en`` is 1.
 
-.. list-table:: Scan chains of run r17
+.. list-table:: Scan chains of run r21
    :header-rows: 1
    :widths: 20 30 20 30
 
@@ -336,7 +341,7 @@ domain. Every SRAM enable is held low while ``scan_en`` is 1.
      - 9,718
 
 A full load takes 1,367 shift cycles, 54.7 us at 25 MHz. The chains were
-traced in the routed netlist of r17 by the project's scan check, which then
+traced in the routed netlist of r21 by the project's scan check, which then
 shifted a pattern through every chain in a gate-level simulation of that
 netlist. Each came out intact after exactly its length, with no SRAM enable
 high during the shift.
@@ -416,7 +421,7 @@ of the comparison is left in ``build/venc/views-check/``.
 pin moved by 10 um, a Liberty port removed, a Liberty arc 100 ps late) and
 passes only when the check names each fault.
 
-.. list-table:: Views check on run r17, worst difference of view from sign-off
+.. list-table:: Views check on run r21, worst difference of view from sign-off
    :header-rows: 1
    :widths: 22 26 26 26
 
@@ -425,57 +430,59 @@ passes only when the check names each fault.
      - fast setup, hold
      - run
    * - ``apb_*``
-     - -5.2, +4.1 ps
-     - -3.0, -2.3 ps
-     - r17
+     - -4.5, -3.5 ps
+     - -2.8, -2.1 ps
+     - r21
    * - ``msk_*``
-     - -18.4, -17.2 ps
-     - -10.6, -10.7 ps
-     - r17
+     - -7.7, -7.1 ps
+     - -4.6, -4.5 ps
+     - r21
    * - ``out_*``
-     - -18.7, -16.1 ps
-     - -11.1, -10.5 ps
-     - r17
+     - -8.1, +6.6 ps
+     - -5.1, -4.2 ps
+     - r21
    * - ``pix_*``
-     - -20.3, -16.7 ps
-     - -10.4, -11.0 ps
-     - r17
+     - -8.6, +6.9 ps
+     - -4.5, -4.6 ps
+     - r21
    * - ``scan_*``
-     - -22.7, -17.4 ps
-     - -11.7, -10.7 ps
-     - r17
+     - -11.1, -6.9 ps
+     - -6.0, -4.5 ps
+     - r21
    * - ``tst_*``
-     - -19.7, -17.4 ps
-     - -11.2, -10.7 ps
-     - r17
+     - -8.3, -7.1 ps
+     - -5.2, -4.6 ps
+     - r21
 
 A negative difference means that the view gives less slack than sign-off.
-The views check passes on r17: the LEF holds the 403 pins of the DEF, and
-every port of both timing views agrees with sign-off within 22.7 ps at the
-slow corner (``scan_out[0]``) and 11.7 ps at the fast one. On the flow's
-layout of r14 the slow view had missed the 50 ps limit at ``scan_in[7]``
-(55 ps for setup, 51 ps for hold), because that input's buffer stood 1.47 mm
-from its pin and the view lumps the wire on the pin. The ECO moved it beside
-the pin (``runs/r17_eco_views.rst``).
+The views check passes on r21: the LEF holds the 403 pins of the DEF, and
+every port of both timing views agrees with sign-off within 11.1 ps at the
+slow corner (``scan_out[1]``) and 6.0 ps at the fast one (``scan_out[3]``).
+On the flow's layout of r14 the slow view had missed the 50 ps limit at
+``scan_in[7]`` (55 ps for setup, 51 ps for hold), because that input's buffer
+stood 1.47 mm from its pin and the view lumps the wire on the pin
+(``runs/r17_eco_views.rst``). For that reason the ECO moves every scan port's
+buffer beside its pin. In the flow's layout of r21 the buffer of
+``scan_in[7]`` stood 1.59 mm from its pin before the ECO.
 
 Power figures
 -------------
 
 ``make power-figures`` gives the power of the three bench runs on the routed
 netlist, with the parasitics of the routed layout, at the typical corner
-(1.20 V, 25 C). The figures below were made on the delivered layout of run r17
-(commit 8c677b7). They change with every layout and must be taken again from
+(1.20 V, 25 C). The figures below were made on the delivered layout of run r21
+(commit 0715a30). They change with every layout and must be taken again from
 the layout that is handed off.
 
 ==========  =========================  ==============  ===============
 run         window                     standard cells  SRAMs, estimate
 ==========  =========================  ==============  ===============
-idle        331.5 to 501.7 us          0.822 mW        0.003 mW
-720p30      1.9 to 742.6 us            11.640 mW       1.854 mW
-full load   1.9 to 524.7 us            19.380 mW       4.859 mW
+idle        331.5 to 501.7 us          0.684 mW        0.003 mW
+720p30      1.9 to 742.6 us            9.113 mW        1.854 mW
+full load   1.9 to 524.7 us            15.731 mW       4.859 mW
 ==========  =========================  ==============  ===============
 
-Idle standard-cell power is 4.2% of full load and 720p30 power 60.1%, against
+Idle standard-cell power is 4.4% of full load and 720p30 power 57.9%, against
 the specification's limits of 15% and 70%. The SRAM figures are estimates.
 The kit's SRAM Liberty gives one scalar energy per clock edge for each state
 of the enables, independent of slew and load, and the layout holds the SRAMs
@@ -483,16 +490,18 @@ as abstracts. Each macro clock is gated with its enable, so every clock edge
 is counted as one access and split into reads and writes by the time the read
 and write enables are high. The timing tool's own SRAM figure treats the
 enables as independent of the clock and gives less than a tenth of this
-(0.400 mW at full load).
+(0.401 mW at full load).
 
 Open items
 ----------
 
-- The ECO's router moved the wires of two clock nets beside its new routes,
-  which raised the latest ``clk`` arrival from 2.310 to 2.333 ns. Sign-off's
-  frozen check keeps the tree's cells and sinks, not its wires.
-- After the ECO the CTX SRAM's read pin ``A_DOUT[22]`` drives 51.86 fF
-  against its limit of 64 fF at the slow corner.
+- The signal pins of release 1.1 are not where release 1.0.1 had them. Each
+  interface keeps its edge and region, but the pin placer places pins by the
+  placed logic, which changed with the new netlist (``clk`` moved from
+  x 1306.56 to 1217.76 um, for example). A chip floorplan made for release
+  1.0.1 must take the pins of the new LEF. Placing every pin where release
+  1.0.1 had it was tried, and the ECO's router then moved one clock wire,
+  which the release does not allow.
 - The LEF obstructions cover the pins. A router that does not reach pins
   inside an obstruction cannot connect the block.
 - The constraint files name the slow library in their driver lines and

@@ -110,6 +110,27 @@ goal on cell power (19.584 mW) by 0.033 mW, because sign-off's own workload
 counts the flops' internal power (8.85 mW of sequential power, unchanged)
 over a longer run. Row q meets both and was taken for the release (run r21).
 
+Pins of release 1.0.1
+---------------------
+
+The pin placer places each interface's pins within its edge region by the
+placed logic, so the pins of row q are not those of release 1.0.1 (``clk``
+at x 1217.76 um instead of 1306.56). One more layout of row q placed all 401
+signal pins where the delivered DEF of release 1.0.1 had them, which they
+took exactly. Its ECO then moved one clock wire, a jog of
+``clknet_1_0__f__1783_`` on Metal5 near (883.2, 1121.8) um that no rerouted
+net came within 3 um of:
+
+.. code-block:: text
+
+   clknet_1_0__f__1783_ 3 of 98 wire and via statements gone, 6 new
+   FAIL clock-wires: 1 of 6360 clock nets changed (117065 wire and via statements compared)
+
+Routing the untouched clock nets first (``-first_nets``), marking them
+dont_touch, and leaving the antenna cure out of the ECO's detailed routing
+each left the same move. The layout was not taken, and release 1.1 keeps the
+pins of row q.
+
 Not run
 -------
 

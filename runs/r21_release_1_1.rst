@@ -23,8 +23,8 @@ checkout of the same commit, whose delivered DEF is the same byte for byte
    PASS views: lef, liberty slow, liberty fast
 
 The ECO moved the 16 scan port buffers beside their pins and added 10 buffers
-(``test_mode``, the eight scan-out drivers and CTX ``B_DOUT[22]``), with no
-cell resized. Its ``[frozen]`` exceptions are written from its report by
+(``test_mode``, the eight scan-out drivers, and ``net11122``, whose driver
+``rebuffer11122`` stood at 81% of its capacitance limit), with no cell resized. Its ``[frozen]`` exceptions are written from its report by
 ``scripts/eco_frozen.py``, and the DEF comparison of every clock net found no
 clock wire moved (r17 had moved two).
 

@@ -115,8 +115,8 @@ equivalence checker), with OpenROAD-flow-scripts and the IHP SG13G2 PDK.
 | `make power-figures` | standard-cell and SRAM power at idle, 720p30 and full load for hand-off |
 | `python3 scripts/clock_network.py` | the clock network of a routed netlist and DEF by class, driver and place, with each class's power from the power check's reports |
 
-`.ci/run` calls `make ci`. From a fresh clone of commit 7fe9ea8 with an
-empty HOME and no other environment than the search path it passed in 6.8
+`.ci/run` calls `make ci`. From a fresh clone of commit e43aa6f with an
+empty HOME and no other environment than the search path it passed in 5.8
 minutes.
 
 Each stage of the layout is redone only when the content of its inputs
@@ -139,6 +139,11 @@ changes. Keep `build/` as a link to a folder outside the checkout.
   The delivered layout has 2.398 ns against the limit of 2.7 ns, and a change
   to the design or the flow must take that figure again.
 - The cell power goal of sign-off is met by 0.37 mW (19.218 of 19.584 mW).
+- The signal pins moved against release 1.0.1 within their edges and regions,
+  because the pin placer follows the placed logic (`doc/integration.rst`,
+  Pins). A chip floorplan made for 1.0.1 must take the new LEF. With every pin
+  held where 1.0.1 had it, the ECO's router moved one clock wire, so that
+  layout was not taken.
 - 410 flops still see every clock edge of their open root gate with no leaf
   gate. Among them are `u_apb`'s `config_current` and `config_staged` (134
   flops), whose load enables synthesis keeps as multiplexers; their clock pins
