@@ -20,3 +20,4 @@ r18,signoff,41678,9718,98.4,0.938,0.0,0.072,0,0,1098039,clean-checkout make sign
 r19,power,41678,9718,98.4,0.938,0.0,0.072,0,0,1098039,power baseline of release 1.0.1 (layout of r17 rebuilt from 82753d7): full load 19.380 mW; clk network without flops 10.608 mW; 1941 leaf gates for 331 enables; sign-off cell power 23.040 mW
 r20,power,39764,9718,98.4,1.101,0.0,0.068,,,,leaf gate grouping: 17 layouts of gate counts from 335 to 2337; synthesis with a power weight and groups of at most 64 clock pins within 400 um gave 15.728 mW full load and 2.395 ns insertion (flow layout; sign-off slack and power only)
 r21,signoff,39756,9718,98.4,1.102,0.0,0.070,0,0,1059664,clean-checkout make signoff of 0715a30 (release 1.1): SIGNOFF PASS with the cell power goal (19.218 of 19.584 mW) and every project check; full load 15.731 mW; views check passes; no clock wire moved by the ECO
+r22,signoff,39756,9718,98.4,1.102,0.0,0.070,0,0,1059664,clean-checkout make signoff of 9bdb1f6: delivered DEF identical to r21; SIGNOFF PASS with the record check against r21 and every project check; views check passes; the flow layout before the ECO signed off alone and recorded

@@ -4,19 +4,19 @@ venc,bench_idle_end_ns,501711
 venc,bench_idle_start_ns,331511
 venc,bench_last_sample_ns,524722
 venc,bench_samples_per_cycle,1.00003
-venc,cell_area_um2,1.09793e+06
+venc,cell_area_um2,1.05957e+06
 venc,core_area_um2,3.77785e+06
 venc,die_area_um2,3.86297e+06
 venc,excepted_endpoints,20042
 venc,exceptions,16
-venc,hold_slack_ns,0.073097
+venc,hold_slack_ns,0.06806
 venc,max_delays_ns,8.51
 venc,period_ns,8.51
-venc,power_mw,23.5221
-venc,setup_slack_ns,0.965182
-venc,synth_cells,41678
-venc,timed_endpoints,64155
-venc,wire_length_um,4.24064e+06
+venc,power_mw,19.699
+venc,setup_slack_ns,1.10122
+venc,synth_cells,39756
+venc,timed_endpoints,61439
+venc,wire_length_um,4.11682e+06
 venc-eco,bench_first_sample_ns,1893.5
 venc-eco,bench_idle_end_ns,501711
 venc-eco,bench_idle_start_ns,331511

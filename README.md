@@ -22,13 +22,17 @@ exceptions to sign-off's frozen check are now written from its report. The
 RTL, bench and constraints did not change. A clean checkout of commit 0715a30
 with an empty `build/` gave **SIGNOFF PASS** on the delivered layout, the
 sign-off goal on cell power included, with every project check and the views
-check passing (run r21, `runs/r21_release_1_1.rst`).
+check passing (run r21, `runs/r21_release_1_1.rst`). Run r22 repeated it from
+a clean checkout of commit 9bdb1f6: the same delivered DEF byte for byte,
+SIGNOFF PASS with the record check against r21, every project check, the
+views check, `make lanes` and `make link-frame` passing, and the flow's layout
+before the ECO signed off on its own (`runs/r22_release_repeat.rst`).
 
 Earlier releases stay buildable from their commits:
 
 | release | commit | delivered layout | records |
 |---|---|---|---|
-| 1.1 | this page; layout of 0715a30 | flow layout with leaf gates grouped by location, then the ECO | r19 to r21 |
+| 1.1 | this page; layout of 0715a30 and 9bdb1f6 | flow layout with leaf gates grouped by location, then the ECO | r19 to r22 |
 | 1.0.1 | 82753d7 (build inputs of 8c677b7) | layout of 1.0 after the ECO that moved the scan port buffers | r17, r18 |
 | 1.0 | 235b989 | the flow's layout | r14, r16 |
 
@@ -42,7 +46,7 @@ checks, ran the whole sign-off command on the delivered layout and then
 `make check-own` on the same layout, followed by `make views` and
 `make check-views` on a checkout whose delivered DEF is the same byte for byte.
 The lane counts and the whole-frame link come from `make lanes` and
-`make link-frame` on the RTL, which is that of release 1.0.1 (run r18).
+`make link-frame` on the RTL, which is that of release 1.0.1 (run r22).
 
 | target | limit | measured | status |
 |---|---|---|---|
@@ -165,7 +169,7 @@ changes. Keep `build/` as a link to a folder outside the checkout.
   only (`doc/spec/output.rst`, Rate controller). The bench decides at non-zero
   rate-buffer levels only in the `stalls` run. The sign-off bench runs the 1%
   slow link over 20 stripes; `make link-frame` runs it over a whole frame and
-  passes (37 s in the session of r18), but it is not part of sign-off.
+  passes (41 s in run r22), but it is not part of sign-off.
 - The sign-off mutants check leaves eight survivors, since it runs only the
   top-level testbench. Unit tests kill four of them, among them a root gate
   that never closes, and the records show that the other four change no
