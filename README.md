@@ -119,8 +119,8 @@ equivalence checker), with OpenROAD-flow-scripts and the IHP SG13G2 PDK.
 | `make power-figures` | standard-cell and SRAM power at idle, 720p30 and full load for hand-off |
 | `python3 scripts/clock_network.py` | the clock network of a routed netlist and DEF by class, driver and place, with each class's power from the power check's reports |
 
-`.ci/run` calls `make ci`. From a fresh clone of commit e43aa6f with an
-empty HOME and no other environment than the search path it passed in 5.8
+`.ci/run` calls `make ci`. From a fresh clone of commit 5fb0bf9 with an
+empty HOME and no other environment than the search path it passed in 5.9
 minutes.
 
 Each stage of the layout is redone only when the content of its inputs
