@@ -1,6 +1,6 @@
 include tools/tools.mk
 
-.PHONY: all synth floorplan place cts route final base eco eco-frozen check-eco-frozen check-clock-wires signoff-base views check-views check-views-bad ci-flow flow-check check-cases equivalence image clean FORCE \
+.PHONY: all synth floorplan place cts route final base eco eco-frozen pin-plan check-eco-frozen check-clock-wires signoff-base views check-views check-views-bad ci-flow flow-check check-cases equivalence image clean FORCE \
         unit bench ci signoff lanes link-frame equivalence-netlists rate-tables rate-error
 all: final
 
@@ -46,6 +46,8 @@ endef
 # its comments, and one setting by its name.
 config_section = $(shell sed -n '/^\# $(1)$$/,/^$$/{/^[^\#]/p}' flow/config.mk)
 config_value = $(shell sed -n 's/^export $(1) = //p' flow/config.mk)
+
+COMMA := ,
 
 FORCE:
 
@@ -97,7 +99,7 @@ floorplan: $(RESULTS)/2_floorplan.odb
 
 # PLACEMENT
 $(STAMPS)/place.sum: FORCE $(RESULTS)/2_floorplan.odb | $(STAMPS)
-	$(call content_stamp,$(RESULTS)/2_floorplan.odb flow/pins.tcl flow/post_global_place.tcl flow/scan_stitch.tcl flow/gate_cluster.tcl flow/port_buffers.tcl,$(call config_section,PLACEMENT))
+	$(call content_stamp,$(RESULTS)/2_floorplan.odb flow/pins.tcl flow/pin_plan.tcl flow/post_global_place.tcl flow/scan_stitch.tcl flow/gate_cluster.tcl flow/port_buffers.tcl,$(call config_section,PLACEMENT))
 
 $(RESULTS)/3_place.odb: $(STAMPS)/place.sum
 	$(ORFS) do-place
@@ -268,6 +270,7 @@ $(VIEWS)/$(TOP)_%.sdc: $(VIEW_DB) constraints/$(TOP)_%.sdc flow/views_sdc.tcl \
 # budgets' reference pins as sign-off does.
 CHECK_VIEWS_INPUTS = $(VIEW_FILES)
 CHECK_VIEWS_LEF = $(VIEWS)/$(TOP).lef
+CHECK_VIEWS_PIN_PLAN = $(PIN_PLAN)
 CHECK_VIEWS_LIB_slow = $(VIEWS)/$(TOP)_slow.lib
 CHECK_VIEWS_LIB_fast = $(VIEWS)/$(TOP)_fast.lib
 CHECK_VIEWS_SIGNOFF = build/signoff/$(TOP)-eco
@@ -286,7 +289,7 @@ CHECK_VIEWS_LIBS_fast = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
 
 check-views: $(CHECK_VIEWS_INPUTS)
 	@python3 scripts/check_views.py --lef $(CHECK_VIEWS_LEF) --def $(DELIVERED)/6_final.def \
-	  --outline $(CHECK_VIEWS_OUTLINE) --supply-layer TopMetal1 \
+	  --outline $(CHECK_VIEWS_OUTLINE) --pin-plan $(CHECK_VIEWS_PIN_PLAN) --supply-layer TopMetal1 \
 	  --obstruction-layers Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 \
 	  $(foreach corner,$(VIEW_CORNERS),--liberty $(corner)=$(CHECK_VIEWS_LIB_$(corner)) \
 	    --voltage $(corner)=$(CHECK_VIEWS_VOLTAGE_$(corner)) --signoff-corner $(corner)=$(CHECK_VIEWS_CORNER_$(corner)) \
@@ -313,9 +316,11 @@ endef
 check-views-bad: $(VIEW_FILES)
 	@rm -rf $(VIEWS_BAD) && mkdir -p $(VIEWS_BAD)
 	@python3 scripts/views_bad.py move-pin --pin out_valid --by 10 $(VIEWS)/$(TOP).lef $(VIEWS_BAD)/moved_pin.lef
+	@python3 scripts/views_bad.py move-plan-pin --pin out_valid --by 0.42 $(PIN_PLAN) $(VIEWS_BAD)/moved_plan.csv
 	@python3 scripts/views_bad.py drop-port --pin msk_ready $(VIEWS)/$(TOP)_slow.lib $(VIEWS_BAD)/dropped_port.lib
 	@python3 scripts/views_bad.py shift-arc --pin pix_ready --by 0.1 $(VIEWS)/$(TOP)_fast.lib $(VIEWS_BAD)/shifted_arc.lib
 	$(call views_fail,a LEF pin moved by 10 um,CHECK_VIEWS_LEF=$(VIEWS_BAD)/moved_pin.lef,moved_pin,lef: pin out_valid: shapes differ)
+	$(call views_fail,a pin one track off the pin plan,CHECK_VIEWS_PIN_PLAN=$(VIEWS_BAD)/moved_plan.csv,moved_plan,lef: pin out_valid on Metal3 at 2240.760 462.420$(COMMA) the pin plan has Metal3 at 2240.760 462.840)
 	$(call views_fail,a Liberty port removed,CHECK_VIEWS_LIB_slow=$(VIEWS_BAD)/dropped_port.lib,dropped_port,liberty slow: port msk_ready is missing)
 	$(call views_fail,a Liberty arc 100 ps late,CHECK_VIEWS_LIB_fast=$(VIEWS_BAD)/shifted_arc.lib,shifted_arc,liberty fast: port pix_ready setup)
 
@@ -328,8 +333,18 @@ ci-flow: $(RESULTS)/3_place.odb
 	$(MAKE) equivalence
 	signoff run $(BASE_CONFIG) --early $(RESULTS)/3_place.def
 
-CHECK_SETTINGS = VENC_SDC=$(SDC_FUNC) VENC_ROUTING_TCL=flow/routing_layers.tcl \
-  $(foreach v,VENC_DIE_AREA VENC_CORE_AREA VENC_MACRO_HALO VENC_GATE_BANK_RADIUS VENC_ROW_GAP MIN_ROUTING_LAYER MAX_ROUTING_LAYER,$(v)="$(call config_value,$(v))")
+CHECK_SETTINGS = VENC_SDC=$(SDC_FUNC) VENC_ROUTING_TCL=flow/routing_layers.tcl VENC_PIN_PLAN=$(PIN_PLAN) \
+  $(foreach v,VENC_DIE_AREA VENC_CORE_AREA VENC_MACRO_HALO VENC_GATE_BANK_RADIUS VENC_ROW_GAP MIN_ROUTING_LAYER MAX_ROUTING_LAYER \
+    VENC_PIN_LAYER_H VENC_PIN_LAYER_V VENC_PIN_PITCH VENC_PIN_GROUP_GAP VENC_PIN_LENGTH,$(v)="$(call config_value,$(v))")
+
+# PIN PLAN
+# The table is frozen: it is renewed only for an announced pin change, from
+# the floorplan of the design, and the floorplan check holds every layout to it.
+PIN_PLAN := flow/pin_plan.csv
+PIN_PLAN_SETTINGS = $(foreach v,VENC_MACRO_HALO VENC_PIN_LAYER_H VENC_PIN_LAYER_V VENC_PIN_PITCH VENC_PIN_GROUP_GAP VENC_PIN_LENGTH,$(v)="$(call config_value,$(v))")
+
+pin-plan: $(RESULTS)/2_floorplan.odb
+	$(PIN_PLAN_SETTINGS) VENC_ODB=$(RESULTS)/2_floorplan.odb VENC_PIN_PLAN_OUT=$(PIN_PLAN) $(PNR) scripts/pin_plan_table.tcl
 
 flow-check:
 	$(CHECK_SETTINGS) VENC_STAGE=floorplan VENC_ODB=$(RESULTS)/2_floorplan.odb $(PNR) scripts/check_floorplan.tcl
@@ -339,6 +354,14 @@ flow-check:
 check-cases:
 	! $(CHECK_SETTINGS) VENC_STAGE=all VENC_ODB=tests/cases/check_floorplan_bad.def \
 	  $(PNR) scripts/check_floorplan.tcl
+	@mkdir -p $(BUILD)
+	@if $(CHECK_SETTINGS) VENC_STAGE=pins VENC_ODB=tests/cases/pin_moved_one_track/venc.def \
+	  $(PNR) scripts/check_floorplan.tcl > $(BUILD)/pin_moved_one_track.log 2>&1; then \
+	  cat $(BUILD)/pin_moved_one_track.log; echo "check-cases: the floorplan check passed a pin moved by one track"; exit 1; fi
+	@grep -E '^(PASS|FAIL) +pin' $(BUILD)/pin_moved_one_track.log
+	@grep -q '^FAIL pins at the plan .*out_data\[7\] at 2240.760 419.160' $(BUILD)/pin_moved_one_track.log || \
+	  { echo "check-cases: the floorplan check failed without naming out_data[7] off the plan"; exit 1; }
+	@echo "check-cases: the floorplan check fails on a pin moved by one track, as it must"
 
 # EQUIVALENCE
 equivalence: $(RESULTS)/3_place.odb

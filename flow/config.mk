@@ -66,13 +66,18 @@ export REMOVE_ABC_BUFFERS = 1
 export PDN_TCL = $(VENC_ROOT)/flow/pdn.tcl
 
 # PLACEMENT
-# Pins are grouped by interface on the edges that the plan gives them, one
-# track apart at least.
+# Every signal pin stands at the position of the pin plan, on Metal3 on the
+# west and east edges and on Metal4 on the north and south edges, four tracks
+# apart, and 16 tracks between groups. The pin placer that follows finds
+# every pin fixed.
 export PRE_IO_PLACEMENT_TCL = $(VENC_ROOT)/flow/pins.tcl
-# Two layers on every edge give the 401 pins room
-export IO_PLACER_H = Metal3 Metal5
-export IO_PLACER_V = Metal2 Metal4
-export PLACE_PINS_ARGS = -min_distance 1 -min_distance_in_tracks
+export VENC_PIN_LAYER_H = Metal3
+export VENC_PIN_LAYER_V = Metal4
+export VENC_PIN_PITCH = 4
+export VENC_PIN_GROUP_GAP = 16
+export VENC_PIN_LENGTH = 0.72
+export IO_PLACER_H = $(VENC_PIN_LAYER_H)
+export IO_PLACER_V = $(VENC_PIN_LAYER_V)
 # A target density a little above the utilization of the fixed outline
 # spreads cells enough for global routing to finish without overflow.
 export PLACE_DENSITY = 0.62

@@ -111,23 +111,25 @@ foreach wrapper [dict keys $boxes] {
 verdict "halos" [expr {$intrusions == 0}] "$intrusions rows inside a macro halo of $::env(VENC_MACRO_HALO) um"
 
 # READ CAPTURE REGISTERS
-set farthest 0.0
-set captured 0
-foreach inst [$block getInsts] {
-  if {[regexp {^(u_\w+)\.dout\\?\[(\d+)\\?\]} [$inst getName] -> wrapper bit] && [dict exists $boxes $wrapper]} {
-    set pin [[[$block findInst $wrapper.u_macro] findITerm "A_DOUT\[$bit\]"] getBBox]
-    set flop [$inst getBBox]
-    set distance [expr {[microns [expr {abs([$flop xCenter] - [$pin xCenter]) + abs([$flop yCenter] - [$pin yCenter])}]]}]
-    set farthest [expr {max($farthest, $distance)}]
-    incr captured
+if {$stage ne "pins"} {
+  set farthest 0.0
+  set captured 0
+  foreach inst [$block getInsts] {
+    if {[regexp {^(u_\w+)\.dout\\?\[(\d+)\\?\]} [$inst getName] -> wrapper bit] && [dict exists $boxes $wrapper]} {
+      set pin [[[$block findInst $wrapper.u_macro] findITerm "A_DOUT\[$bit\]"] getBBox]
+      set flop [$inst getBBox]
+      set distance [expr {[microns [expr {abs([$flop xCenter] - [$pin xCenter]) + abs([$flop yCenter] - [$pin yCenter])}]]}]
+      set farthest [expr {max($farthest, $distance)}]
+      incr captured
+    }
   }
+  verdict "capture registers" [expr {$captured == 448 && $farthest <= 30.0}] [format "%d flops, farthest %.1f um from its DOUT pin (limit 30)" $captured $farthest]
 }
-verdict "capture registers" [expr {$captured == 448 && $farthest <= 30.0}] [format "%d flops, farthest %.1f um from its DOUT pin (limit 30)" $captured $farthest]
 
 # ROOT CLOCK GATES
 # Every root gate stands in the bank at the centre of the spine, between rows
 # B and C.
-if {[dict size $boxes] == 8} {
+if {$stage ne "pins" && [dict size $boxes] == 8} {
   set centre_x [expr {([[dict get $boxes u_ls2] xMax] + [[dict get $boxes u_ls3] xMin]) / 2}]
   set centre_y [expr {([[dict get $boxes u_ls2] yMin] + [[dict get $boxes u_rec] yMax]) / 2}]
   set root_gates 0
@@ -147,7 +149,7 @@ if {[dict size $boxes] == 8} {
 # PINS
 # Pixels west on band 1, stream east on band 2, APB and mask north in the
 # spine, SRAM test, scan, clk and rst_n south in the spine.
-if {$stage in {placed all} && [dict size $boxes] == 8} {
+if {$stage in {placed all pins} && [dict size $boxes] == 8} {
   set band1 [list [[dict get $boxes u_ls2] yMax] [[dict get $boxes u_ls0] yMin]]
   set band2 [list [expr {max([[dict get $boxes u_ctx] yMax], [[dict get $boxes u_rbuf] yMax])}] [[dict get $boxes u_rec] yMin]]
   set spine [list [[dict get $boxes u_ls0] xMax] [[dict get $boxes u_ls1] xMin]]
@@ -178,6 +180,131 @@ if {$stage in {placed all} && [dict size $boxes] == 8} {
     }
     verdict "pins $side" [expr {$count > 0 && ![llength $misplaced]}] "$count pins, misplaced: [lrange $misplaced 0 5]"
   }
+}
+
+# PIN PLAN
+# The placed pins are held to the frozen pin plan table. Its positions must be
+# those that the flow's pin plan computes for this design, and every pin must
+# stand exactly there. Edge, layer, order and pitch are measured from the
+# placed pins, group by group.
+if {$stage in {placed all pins}} {
+  source [file join [file dirname [info script]] .. flow pin_plan.tcl]
+  set table [pin_plan_read $::env(VENC_PIN_PLAN)]
+  if {[catch {pin_plan} plan]} {
+    verdict "pin plan table" 0 "the pin plan cannot be computed for this design: $plan"
+  } else {
+    set computed [lmap entry $plan {
+      lassign $entry port group edge layer x y
+      list $port $group $edge $layer [format %.3f $x] [format %.3f $y]
+    }]
+    set differing [lmap planned $table entry $computed {expr {$planned eq $entry ? [continue] : [lindex $planned 0]}}]
+    verdict "pin plan table" [expr {[llength $table] == [llength $computed] && ![llength $differing]}] \
+      "[llength $table] pins in $::env(VENC_PIN_PLAN), [llength $computed] computed, differing: [lrange $differing 0 5]"
+  }
+
+  # Position and layer
+  set off_plan {}
+  set placed [dict create]
+  foreach row $table {
+    lassign $row port group edge layer x y
+    set bterm [$block findBTerm $port]
+    set boxes_of_pin {}
+    if {$bterm ne "NULL"} {
+      foreach pin [$bterm getBPins] {
+        lappend boxes_of_pin {*}[$pin getBoxes]
+      }
+    }
+    if {[llength $boxes_of_pin] != 1} {
+      lappend off_plan "$port ([llength $boxes_of_pin] shapes)"
+      continue
+    }
+    set box [lindex $boxes_of_pin 0]
+    set centre_x [expr {([$box xMin] + [$box xMax]) / 2.0}]
+    set centre_y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+    dict set placed $port [list $group $edge [[$box getTechLayer] getName] $box $centre_x $centre_y]
+    if {[[$box getTechLayer] getName] ne $layer || abs($centre_x - $x * $dbu) > 0.5 || abs($centre_y - $y * $dbu) > 0.5} {
+      lappend off_plan [format "%s at %.3f %.3f on %s, plan %s %s on %s" $port [microns $centre_x] [microns $centre_y] \
+        [[$box getTechLayer] getName] $x $y $layer]
+    }
+  }
+  set signal_ports [llength [lmap bterm [$block getBTerms] {expr {[$bterm getSigType] in {POWER GROUND} ? [continue] : 1}}]]
+  verdict "pins at the plan" [expr {![llength $off_plan] && [llength $table] == $signal_ports}] \
+    "[expr {[llength $table] - [llength $off_plan]}] of $signal_ports signal pins, off the plan: [lrange $off_plan 0 3]"
+
+  # Edge and layer
+  set layers [dict create west $::env(VENC_PIN_LAYER_H) east $::env(VENC_PIN_LAYER_H) \
+                          north $::env(VENC_PIN_LAYER_V) south $::env(VENC_PIN_LAYER_V)]
+  set wrong_edge {}
+  dict for {port item} $placed {
+    lassign $item group edge layer box
+    switch $edge {
+      west {set on_edge [expr {[$box xMin] == [$die xMin]}]}
+      east {set on_edge [expr {[$box xMax] == [$die xMax]}]}
+      north {set on_edge [expr {[$box yMax] == [$die yMax]}]}
+      south {set on_edge [expr {[$box yMin] == [$die yMin]}]}
+      default {set on_edge 0}
+    }
+    if {!$on_edge || $layer ne [dict get $layers $edge]} {
+      lappend wrong_edge "$port ($edge, $layer)"
+    }
+  }
+  verdict "pin edges and layers" [expr {![llength $wrong_edge]}] "wrong: [lrange $wrong_edge 0 5]"
+
+  # Order and pitch
+  set groups [dict create]
+  foreach row $table {
+    lassign $row port group
+    if {[dict exists $placed $port]} {
+      dict lappend groups $group $port
+    }
+  }
+  set pitch_notes {}
+  set order_faults {}
+  dict for {group ports} $groups {
+    lassign [dict get $placed [lindex $ports 0]] - edge layer
+    set along [expr {$edge in {north south} ? 4 : 5}]
+    set grid [$block findTrackGrid [[[ord::get_db] getTech] findLayer $layer]]
+    if {$grid eq "NULL"} {
+      lappend order_faults "$group: no tracks on $layer"
+      continue
+    }
+    set lines [expr {$along == 4 ? [$grid getGridX] : [$grid getGridY]}]
+    set step [expr {[lindex $lines 1] - [lindex $lines 0]}]
+    set by_position [lsort -real -index 1 [lmap port $ports {list $port [lindex [dict get $placed $port] $along]}]]
+    set positions [lmap item $by_position {lindex $item 1}]
+
+    # Bus bits rise with the coordinate, and handshakes follow their bus
+    if {[lmap item $by_position {lindex $item 0}] ne $ports} {
+      lappend order_faults "$group: [lindex [lmap item $by_position {lindex $item 0}] 0] first"
+    }
+    set buses_seen {}
+    set previous_bus ""
+    set previous_bit -1
+    foreach item $by_position {
+      if {![regexp {^(\w+)\[(\d+)\]$} [lindex $item 0] -> bus bit]} {
+        set previous_bus ""
+        continue
+      }
+      if {$bus ne $previous_bus && $bus in $buses_seen} {
+        lappend order_faults "$group: bus $bus split"
+      } elseif {$bus eq $previous_bus && $bit != $previous_bit + 1} {
+        lappend order_faults "$group: [lindex $item 0] after bit $previous_bit"
+      } elseif {$bus ne $previous_bus && $bit != 0} {
+        lappend order_faults "$group: bus $bus starts at bit $bit"
+      }
+      lappend buses_seen $bus
+      set previous_bus $bus
+      set previous_bit $bit
+    }
+    set distances [lsort -unique -real [lmap a [lrange $positions 0 end-1] b [lrange $positions 1 end] {expr {$b - $a}}]]
+    set off_track [llength [lmap position $positions {expr {fmod($position - [lindex $lines 0], $step) == 0 ? [continue] : 1}}]]
+    set pitch [lindex $distances 0]
+    if {[llength $ports] > 1 && ([llength $distances] != 1 || $pitch < 2 * $step || $off_track)} {
+      lappend order_faults "$group: pitches [lmap d $distances {microns $d}] um, $off_track off track"
+    }
+    lappend pitch_notes [format "%s %d at %.2f" $group [llength $ports] [expr {[llength $ports] > 1 ? [microns $pitch] : 0}]]
+  }
+  verdict "pin order and pitch" [expr {![llength $order_faults]}] "[join $pitch_notes {, }] um; faults: [lrange $order_faults 0 3]"
 }
 
 # SCAN CHAINS

@@ -209,6 +209,9 @@ def check_lef(arguments, die, def_pins, report):
                 continue
             by_edge.setdefault((edge, layer), []).append(name)
 
+    plan_misses = check_pin_plan(arguments.pin_plan, lef_pins)
+    misses.extend(plan_misses)
+
     supplies = [name for name, pin in lef_pins.items() if pin["use"] in ("POWER", "GROUND")]
     if not supplies:
         misses.append("no supply pin")
@@ -222,6 +225,48 @@ def check_lef(arguments, die, def_pins, report):
            f"obstructions on {', '.join(sorted(obstructions))}")
     for (edge, layer), names in sorted(by_edge.items()):
         report(f"  {edge:6} {layer:10} {len(names):4} pins")
+    report(f"  pin plan {arguments.pin_plan}: {len(plan_misses)} signal pins off the plan")
+    return misses
+
+
+# PIN PLAN
+# Every signal pin of the abstract has one shape, centred where the frozen pin
+# plan puts it and on the plan's layer.
+def read_pin_plan(path):
+    plan = {}
+    for number, line in enumerate(open(path), 1):
+        line = line.strip()
+        if not line or line.startswith("#") or line.startswith("port,"):
+            continue
+        fields = line.split(",")
+        if len(fields) != 6:
+            raise ViewError(f"{path} line {number}: cannot parse '{line}'")
+        port, _group, _edge, layer, x, y = fields
+        plan[port] = (layer, float(x), float(y))
+    if not plan:
+        raise ViewError(f"{path} holds no pins")
+    return plan
+
+
+def check_pin_plan(path, lef_pins):
+    plan = read_pin_plan(path)
+    misses = []
+    signals = {name: pin for name, pin in lef_pins.items() if pin["use"] not in ("POWER", "GROUND")}
+    for name in sorted(set(plan) - set(signals)):
+        misses.append(f"pin {name} of the pin plan is missing")
+    for name in sorted(set(signals) - set(plan)):
+        misses.append(f"pin {name} is not in the pin plan")
+    for name in sorted(set(plan) & set(signals)):
+        shapes = signals[name]["shapes"]
+        layer, x, y = plan[name]
+        if len(shapes) != 1:
+            misses.append(f"pin {name} has {len(shapes)} shapes, the pin plan one")
+            continue
+        shape_layer, (x1, y1, x2, y2) = next(iter(shapes))
+        centre = ((x1 + x2) / 2, (y1 + y2) / 2)
+        if shape_layer != layer or max(abs(centre[0] - x), abs(centre[1] - y)) > 0.0005:
+            misses.append(f"pin {name} on {shape_layer} at {centre[0]:.3f} {centre[1]:.3f}, "
+                          f"the pin plan has {layer} at {x:.3f} {y:.3f}")
     return misses
 
 
@@ -513,6 +558,7 @@ def main():
     parser.add_argument("--lef", required=True)
     parser.add_argument("--def", dest="routed_def", required=True)
     parser.add_argument("--outline", type=float, nargs=2, required=True, help="die width and height, um")
+    parser.add_argument("--pin-plan", required=True, help="frozen pin plan table")
     parser.add_argument("--supply-layer", required=True)
     parser.add_argument("--obstruction-layers", nargs="+", required=True)
     parser.add_argument("--liberty", action="append", required=True, help="CORNER=FILE")

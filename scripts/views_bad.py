@@ -39,6 +39,19 @@ def move_pin(text, name, distance):
     return text[:start] + body + text[end:]
 
 
+# PIN PLAN ENTRY MOVED ALONG ITS EDGE
+def move_plan_pin(text, name, distance):
+    lines = text.splitlines(keepends=True)
+    for index, line in enumerate(lines):
+        fields = line.rstrip("\n").split(",")
+        if fields[0] == name and len(fields) == 6:
+            along = 4 if fields[2] in ("north", "south") else 5
+            fields[along] = f"{float(fields[along]) + distance:.3f}"
+            lines[index] = ",".join(fields) + "\n"
+            return "".join(lines)
+    sys.exit(f"views_bad: no pin {name} in the pin plan")
+
+
 # LIBERTY PORT REMOVED
 def drop_port(text, name):
     start, end = group_span(text, name)
@@ -61,7 +74,7 @@ def shift_arc(text, name, delay):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("change", choices=["move-pin", "drop-port", "shift-arc"])
+    parser.add_argument("change", choices=["move-pin", "move-plan-pin", "drop-port", "shift-arc"])
     parser.add_argument("--pin", required=True)
     parser.add_argument("--by", type=float, default=0.0, help="um for a pin, ns for an arc")
     parser.add_argument("source")
@@ -72,6 +85,8 @@ def main():
         text = handle.read()
     if arguments.change == "move-pin":
         text = move_pin(text, arguments.pin, arguments.by)
+    elif arguments.change == "move-plan-pin":
+        text = move_plan_pin(text, arguments.pin, arguments.by)
     elif arguments.change == "drop-port":
         text = drop_port(text, arguments.pin)
     else:
