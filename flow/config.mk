@@ -107,10 +107,15 @@ export VENC_APB_CHAINS = 1
 # otherwise spend skew on data paths; the bound on skew keeps the insertion
 # delay under 2.7 ns at the slow corner. The root is a strong buffer, because
 # the builder otherwise drove the trunk to the gate bank with single-drive
-# inverters, 1.36 ns from clk to the root gates.
+# inverters, 1.36 ns from clk to the root gates. No tree wire may be longer
+# than 410 um, about the longest wire of the signed-off tree of r21 (434 um).
+# With the builder's own bound of 151 um, the line-store branch, whose write
+# registers lie beside five SRAMs up to 1,700 um from the bank, became chains
+# of small inverters 25 levels deep, and every other branch was padded to it
+# (3.34 ns, r24).
 export CTS_CLUSTER_SIZE = 8
 export CTS_CLUSTER_DIAMETER = 60
-export CTS_BUF_DISTANCE = 100
+export CTS_BUF_DISTANCE = 410
 export CTS_ARGS = -sink_clustering_size $(CTS_CLUSTER_SIZE) -sink_clustering_max_diameter $(CTS_CLUSTER_DIAMETER) \
                   -distance_between_buffers $(CTS_BUF_DISTANCE) -max_skew 0.5 -root_buf sg13g2_buf_16
 # The tree step's own repair would time ports against an ideal clock. Repair
