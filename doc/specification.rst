@@ -151,6 +151,77 @@ and D, and a spine between the west and east macros. The rows, orientations
 and pin edges are those of the plan, and ``doc/integration.rst`` gives the
 supply and pins.
 
+Pin plan
+~~~~~~~~
+
+Every signal pin has a fixed position that ``flow/pin_plan.tcl`` computes
+from the die, the placed macros, the track grid and the port list. The
+placed logic does not enter it, so the same ports give the same pins in every
+layout. The table it writes, ``flow/pin_plan.csv``, is frozen from release
+1.2 on. The floorplan check holds every placed layout to it, and the views
+check holds the delivered LEF to it.
+
+We place the pins of each interface as one or more groups on the edge that
+the interface's data enters or leaves from. Each bus is in bit order, bit 0
+at the lower coordinate (south on the west and east edges, west on the north
+and south edges), and the handshake and frame pins follow their bus.
+
+================  =====  =======  ======  =========================  ==================================
+group             edge   layer    pitch   span of pin centres (um)   centred on
+================  =====  =======  ======  =========================  ==================================
+pixels (19)       west   Metal3   1.68    y 1273.02 to 1303.26       band 1, y 1288.04
+stream (35)       east   Metal3   1.68    y 406.98 to 464.10         band 2, y 435.65
+mask (35)         north  Metal4   1.92    x 1005.60 to 1070.88       spine, x 1120.56, with the APB
+APB (83)          north  Metal4   1.92    x 1078.56 to 1236.00       spine, with the mask
+SRAM read (81)    south  Metal4   1.92    x 957.60 to 1111.20        placed from ``clk``
+clock (2)         south  Metal4   1.92    x 1118.88 to 1120.80       root gate bank, x 1120.56
+scan (18)         south  Metal4   1.92    x 1128.48 to 1161.12       placed from ``clk``
+SRAM write (128)  south  Metal4   1.92    x 1168.80 to 1412.64       placed from ``clk``
+================  =====  =======  ======  =========================  ==================================
+
+The order along each edge is:
+
+- west, south to north: ``pix_data[0]`` to ``[15]``, ``pix_sof``,
+  ``pix_valid``, ``pix_ready``.
+- east, south to north: ``out_data[0]`` to ``[31]``, ``out_eof``,
+  ``out_valid``, ``out_ready``.
+- north, west to east: ``msk_data[0]`` to ``[31]``, ``msk_sof``,
+  ``msk_valid``, ``msk_ready``, then ``apb_pclk``, ``apb_presetn``,
+  ``apb_psel``, ``apb_penable``, ``apb_pwrite``, ``apb_paddr``,
+  ``apb_pwdata``, ``apb_pready``, ``apb_pslverr``, ``apb_prdata``.
+- south, west to east: ``tst_dout``, ``tst_addr``, ``tst_sel``, ``tst_en``,
+  ``tst_men``, ``tst_wen``, ``tst_ren``, then ``rst_n``, ``clk``, then
+  ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``, then ``tst_din``,
+  ``tst_bm``.
+
+The plan is derived as follows.
+
+- Layers. Each edge takes the lowest routing layer above Metal2 in the
+  direction that leaves it, Metal3 on the west and east edges and Metal4 on
+  the north and south edges. Metal2 stays free for the pin access of cells
+  and of chip-level buffers beside the edge, TopMetal1 carries the supply
+  pins, and TopMetal2 is the chip's. Every pin is 0.20 um wide (the layer's
+  minimum) and 0.72 um deep, and its centre lies on a track of its layer.
+- Pitch. Pins stand four tracks apart, 1.92 um on Metal4 and 1.68 um on
+  Metal3. That is twice the least pitch of two tracks, and it leaves three
+  free tracks between neighbours, enough for a shield on the middle track
+  with a free track on each side of it, or for the chip's router to jog
+  each wire onto a wider pitch outside the block. Groups stand 16 tracks
+  apart.
+- Spans. The pixel pins face band 1, where the intake writes the line-store
+  rows A and B, and the stream pins face band 2, where the packer and the
+  rate buffer lie above the rate buffer's SRAM. Both groups are centred on
+  their band. The mask and APB pins share the north edge of the spine,
+  centred on it together, with the mask group to the west. ``clk`` stands at
+  the x of the root gate bank, so the trunk runs straight north along the
+  spine to the bank. The SRAM read data stands west of it, nearest the CTX
+  macro in the south-west corner, whose read into the test unit is the
+  block's longest register path. The scan pins and the SRAM write data stand
+  east of it.
+- Room. Every span stays inside its band or the spine, a macro halo (10 um)
+  clear of the SRAMs, and ``flow/pin_plan.tcl`` stops with an error where a
+  span would not fit. The 229 south pins need 455 um of the spine's 632 um.
+
 The RTL is frozen as of the commit that gave every line-store bank its own
 write-data register. A later RTL change needs a reason from a report, a
 review or a failing test, and its commit message names it.
