@@ -175,8 +175,8 @@ mask (35)         north  Metal4   1.92    x 1005.60 to 1070.88       spine, x 11
 APB (83)          north  Metal4   1.92    x 1078.56 to 1236.00       spine, with the mask
 SRAM read (81)    south  Metal4   1.92    x 957.60 to 1111.20        placed from ``clk``
 clock (2)         south  Metal4   1.92    x 1118.88 to 1120.80       root gate bank, x 1120.56
-scan (18)         south  Metal4   1.92    x 1128.48 to 1161.12       placed from ``clk``
-SRAM write (128)  south  Metal4   1.92    x 1168.80 to 1412.64       placed from ``clk``
+SRAM write (128)  south  Metal4   1.92    x 1128.48 to 1372.32       placed from ``clk``
+scan (18)         south  Metal4   1.92    x 1380.00 to 1412.64       placed from ``clk``
 ================  =====  =======  ======  =========================  ==================================
 
 The order along each edge is:
@@ -191,8 +191,8 @@ The order along each edge is:
   ``apb_pwdata``, ``apb_pready``, ``apb_pslverr``, ``apb_prdata``.
 - south, west to east: ``tst_dout``, ``tst_addr``, ``tst_sel``, ``tst_en``,
   ``tst_men``, ``tst_wen``, ``tst_ren``, then ``rst_n``, ``clk``, then
-  ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``, then ``tst_din``,
-  ``tst_bm``.
+  ``tst_din``, ``tst_bm``, then ``test_mode``, ``scan_en``, ``scan_in``,
+  ``scan_out``.
 
 The plan is derived as follows.
 
@@ -213,14 +213,19 @@ The plan is derived as follows.
   rate buffer lie above the rate buffer's SRAM. Both groups are centred on
   their band. The mask and APB pins share the north edge of the spine,
   centred on it together, with the mask group to the west. ``clk`` stands at
-  the x of the root gate bank, so the trunk runs straight north along the
-  spine to the bank. The SRAM read data stands west of it, nearest the CTX
-  macro in the south-west corner, whose read into the test unit is the
-  block's longest register path. The scan pins and the SRAM write data stand
-  east of it.
-- Room. Every span stays inside its band or the spine, a macro halo (10 um)
-  clear of the SRAMs, and ``flow/pin_plan.tcl`` stops with an error where a
-  span would not fit. The 229 south pins need 455 um of the spine's 632 um.
+  the x of the root gate bank, so that a straight trunk along the spine can
+  reach the bank. The tree builder places the trunk's buffers itself, up to
+  about 100 um off that line. The SRAM read data stands west of ``clk``,
+  nearest the CTX macro in the south-west corner, whose read into the test
+  unit is the block's longest register path. The SRAM write data stands east
+  of it, and the scan pins at the east end, away from the bank, since the
+  ECO's long wires from them to the chain ends would otherwise cross the
+  bank's clock wiring (run r26).
+- Room. Every span stays a macro halo (10 um) clear of the SRAMs on its
+  edge, and ``flow/pin_plan.tcl`` stops with an error where a span would not
+  fit. The spine is 652 um wide, 632 um inside the halos. The 229 south pins
+  take 455 um of it, with 153 um free west of the span and 24 um east of it,
+  so a bus on the south edge can grow by 12 pins before the plan must change.
 
 The RTL is frozen as of the commit that gave every line-store bank its own
 write-data register. A later RTL change needs a reason from a report, a

@@ -6,7 +6,9 @@
 # A group's members are ports or buses, buses in bit order from the lower
 # coordinate up. The SRAM test read data stands west of clk, nearest the CTX
 # macro in the south-west corner, whose read into the test unit is the
-# longest path of the block.
+# longest path of the block. The scan pins stand at the east end, away from
+# the root gate bank above clk, because the ECO's long wires from them to the
+# chain ends would otherwise cross the bank's clock wiring.
 set ::pin_plan_edges {
   west  {{pixels {pix_data pix_sof pix_valid pix_ready}}}
   east  {{stream {out_data out_eof out_valid out_ready}}}
@@ -15,8 +17,8 @@ set ::pin_plan_edges {
                apb_pwdata apb_pready apb_pslverr apb_prdata}}}
   south {{sram_read {tst_dout tst_addr tst_sel tst_en tst_men tst_wen tst_ren}}
          {clock {rst_n clk}}
-         {scan {test_mode scan_en scan_in scan_out}}
-         {sram_write {tst_din tst_bm}}}
+         {sram_write {tst_din tst_bm}}
+         {scan {test_mode scan_en scan_in scan_out}}}
 }
 
 proc pin_plan_microns {value} {
@@ -64,14 +66,25 @@ proc pin_plan_tracks {layer_name along} {
 # FLOORPLAN FEATURES
 # Band 1 lies between macro rows A and B, band 2 between rows C and D, and the
 # spine between the west and east macros. The root gate bank stands at the
-# centre of the spine between rows B and C.
+# centre of the spine between rows B and C. Each edge's pins must keep a halo
+# clear of the macros on that edge: the west macros for band 1 on the west
+# edge, the east macros for band 2 on the east edge, row A on the north edge,
+# and row D as well as the spine on the south edge.
 proc pin_plan_features {} {
   set features [dict create]
-  dict set features band1 [list [[pin_plan_macro u_ls2] yMax] [[pin_plan_macro u_ls0] yMin]]
-  dict set features band2 [list [expr {max([[pin_plan_macro u_ctx] yMax], [[pin_plan_macro u_rbuf] yMax])}] \
-                                [[pin_plan_macro u_rec] yMin]]
-  dict set features spine [list [[pin_plan_macro u_ls0] xMax] [[pin_plan_macro u_ls1] xMin]]
-  dict set features bank_x [expr {([[pin_plan_macro u_ls2] xMax] + [[pin_plan_macro u_ls3] xMin]) / 2}]
+  set band1 [list [[pin_plan_macro u_ls2] yMax] [[pin_plan_macro u_ls0] yMin]]
+  set band2 [list [expr {max([[pin_plan_macro u_ctx] yMax], [[pin_plan_macro u_rbuf] yMax])}] \
+                  [[pin_plan_macro u_rec] yMin]]
+  set spine [list [[pin_plan_macro u_ls0] xMax] [[pin_plan_macro u_ls1] xMin]]
+  dict set features west_centre [expr {([lindex $band1 0] + [lindex $band1 1]) / 2.0}]
+  dict set features east_centre [expr {([lindex $band2 0] + [lindex $band2 1]) / 2.0}]
+  dict set features north_centre [expr {([lindex $spine 0] + [lindex $spine 1]) / 2.0}]
+  dict set features south_centre [expr {([[pin_plan_macro u_ls2] xMax] + [[pin_plan_macro u_ls3] xMin]) / 2}]
+  dict set features west_region $band1
+  dict set features east_region [list [[pin_plan_macro u_rbuf] yMax] [[pin_plan_macro u_ls4] yMin]]
+  dict set features north_region $spine
+  dict set features south_region [list [expr {max([lindex $spine 0], [[pin_plan_macro u_ctx] xMax])}] \
+                                       [expr {min([lindex $spine 1], [[pin_plan_macro u_rbuf] xMin])}]]
   return $features
 }
 
@@ -114,12 +127,7 @@ proc pin_plan {} {
     }
     set last [lindex $offsets end 2]
 
-    switch $edge {
-      west {set anchor [expr {([lindex [dict get $features band1] 0] + [lindex [dict get $features band1] 1]) / 2.0}]}
-      east {set anchor [expr {([lindex [dict get $features band2] 0] + [lindex [dict get $features band2] 1]) / 2.0}]}
-      north {set anchor [expr {([lindex [dict get $features spine] 0] + [lindex [dict get $features spine] 1]) / 2.0}]}
-      south {set anchor [dict get $features bank_x]}
-    }
+    set anchor [dict get $features ${edge}_centre]
     if {$edge eq "south"} {
       set anchor_offset [lindex [lsearch -inline -index 1 $offsets clk] 2]
     } else {
@@ -128,11 +136,7 @@ proc pin_plan {} {
     set start [expr {round(($anchor - $origin) / double($step) - $anchor_offset)}]
 
     # Every pin inside its region, a halo clear of the macros
-    switch $edge {
-      west {set region [dict get $features band1]}
-      east {set region [dict get $features band2]}
-      default {set region [dict get $features spine]}
-    }
+    set region [dict get $features ${edge}_region]
     set low [expr {$origin + $start * $step}]
     set high [expr {$origin + ($start + $last) * $step}]
     if {$low < [lindex $region 0] + $halo || $high > [lindex $region 1] - $halo} {

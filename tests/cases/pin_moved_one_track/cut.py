@@ -1,6 +1,6 @@
 """Cut the outline, rows, tracks, macros and pins out of a placed DEF, and
 move one signal pin by one track along its edge. It wrote venc.def of this
-case from the placed DEF of run r24, with out_data[7] moved 0.42 um north:
+case from the placed DEF of run r27, with out_data[7] moved 0.42 um north:
 
     python3 cut.py 3_place.def venc.def 'out_data[7]' 0 420
 """
