@@ -1,6 +1,6 @@
 include tools/tools.mk
 
-.PHONY: all synth floorplan place cts route final base eco eco-frozen pin-plan check-eco-frozen check-clock-wires signoff-base views check-views check-views-bad ci-flow flow-check check-cases equivalence image clean FORCE \
+.PHONY: all synth floorplan place cts route final base eco eco-frozen pin-plan port-paths check-eco-frozen check-clock-wires signoff-base views check-views check-views-bad ci-flow flow-check check-cases equivalence image clean FORCE \
         unit bench ci signoff lanes link-frame equivalence-netlists rate-tables rate-error
 all: final
 
@@ -242,9 +242,14 @@ $(VIEWS)/$(TOP).gds: $(VIEW_DB) | $(VIEW_WORK)
 $(VIEWS)/$(TOP).v: $(DELIVERED)/6_final.v | $(VIEW_WORK)
 	cp $< $@
 
-$(VIEWS)/$(TOP).lef: $(VIEW_DB) flow/views_abstract.tcl | $(VIEW_WORK)
-	VENC_VIEW_DB=$(VIEW_DB) VENC_VIEWS=$(VIEWS) DESIGN_NAME=$(TOP) $(PNR) -threads $(VIEW_THREADS) \
+# The obstructions are opened beside each signal pin by the minimum spacing of
+# Metal3 and Metal4, the pin layers.
+VIEW_PIN_CLEARANCE := 0.21
+
+$(VIEWS)/$(TOP).lef: $(VIEW_DB) flow/views_abstract.tcl scripts/lef_pin_access.py | $(VIEW_WORK)
+	VENC_VIEW_DB=$(VIEW_DB) VENC_VIEWS=$(VIEW_WORK) DESIGN_NAME=$(TOP) $(PNR) -threads $(VIEW_THREADS) \
 	  flow/views_abstract.tcl > $(VIEW_WORK)/abstract.log 2>&1 || { tail -5 $(VIEW_WORK)/abstract.log; exit 1; }
+	python3 scripts/lef_pin_access.py --clearance $(VIEW_PIN_CLEARANCE) $(VIEW_WORK)/$(TOP).lef $@
 
 $(VIEWS)/$(TOP)_%.spef: $(VIEW_DEF) flow/views_parasitics.tcl | $(VIEW_WORK)
 	$(call VIEW_RUN,views_parasitics,parasitics_$*,CORNERS=$* OPENROAD_EXE=$(shell command -v $(OPENROAD)) \
@@ -289,7 +294,8 @@ CHECK_VIEWS_LIBS_fast = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
 
 check-views: $(CHECK_VIEWS_INPUTS)
 	@python3 scripts/check_views.py --lef $(CHECK_VIEWS_LEF) --def $(DELIVERED)/6_final.def \
-	  --outline $(CHECK_VIEWS_OUTLINE) --pin-plan $(CHECK_VIEWS_PIN_PLAN) --supply-layer TopMetal1 \
+	  --outline $(CHECK_VIEWS_OUTLINE) --pin-plan $(CHECK_VIEWS_PIN_PLAN) --pin-clearance $(VIEW_PIN_CLEARANCE) \
+	  --supply-layer TopMetal1 \
 	  --obstruction-layers Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 \
 	  $(foreach corner,$(VIEW_CORNERS),--liberty $(corner)=$(CHECK_VIEWS_LIB_$(corner)) \
 	    --voltage $(corner)=$(CHECK_VIEWS_VOLTAGE_$(corner)) --signoff-corner $(corner)=$(CHECK_VIEWS_CORNER_$(corner)) \
@@ -321,6 +327,7 @@ check-views-bad: $(VIEW_FILES)
 	@python3 scripts/views_bad.py shift-arc --pin pix_ready --by 0.1 $(VIEWS)/$(TOP)_fast.lib $(VIEWS_BAD)/shifted_arc.lib
 	$(call views_fail,a LEF pin moved by 10 um,CHECK_VIEWS_LEF=$(VIEWS_BAD)/moved_pin.lef,moved_pin,lef: pin out_valid: shapes differ)
 	$(call views_fail,a pin one track off the pin plan,CHECK_VIEWS_PIN_PLAN=$(VIEWS_BAD)/moved_plan.csv,moved_plan,lef: pin out_valid on Metal3 at 2240.760 462.420$(COMMA) the pin plan has Metal3 at 2240.760 462.840)
+	$(call views_fail,an obstruction over the pins,CHECK_VIEWS_LEF=$(VIEW_WORK)/$(TOP).lef,covered_pins,lef: pin apb_paddr\[0\] on Metal4 lies under an obstruction)
 	$(call views_fail,a Liberty port removed,CHECK_VIEWS_LIB_slow=$(VIEWS_BAD)/dropped_port.lib,dropped_port,liberty slow: port msk_ready is missing)
 	$(call views_fail,a Liberty arc 100 ps late,CHECK_VIEWS_LIB_fast=$(VIEWS_BAD)/shifted_arc.lib,shifted_arc,liberty fast: port pix_ready setup)
 
@@ -345,6 +352,20 @@ PIN_PLAN_SETTINGS = $(foreach v,VENC_MACRO_HALO VENC_PIN_LAYER_H VENC_PIN_LAYER_
 
 pin-plan: $(RESULTS)/2_floorplan.odb
 	$(PIN_PLAN_SETTINGS) VENC_ODB=$(RESULTS)/2_floorplan.odb VENC_PIN_PLAN_OUT=$(PIN_PLAN) $(PNR) scripts/pin_plan_table.tcl
+
+# PORT PATHS
+# Worst setup and hold through each pin plan group, and its farthest port
+# register, on the delivered layout with sign-off's slow extraction. The
+# block's timing runs in OpenROAD, which reads the port budgets' reference
+# pins as sign-off does.
+port-paths: $(DELIVERED)/6_final.def
+	@test -s $(CHECK_VIEWS_SIGNOFF)/parasitics/slow_1p08V_125C.spef || \
+	  { echo "port-paths: sign-off's slow extraction is missing, make signoff writes it"; exit 1; }
+	VENC_LIBS="$(VENC_CELL_LIBS) $(VENC_MACRO_LIBS)" VENC_LEFS="$(VENC_TECH_LEF) $(VENC_CELL_LEFS) $(VENC_MACRO_LEFS)" \
+	  VENC_DEF=$(DELIVERED)/6_final.def VENC_SDC=$(SDC_FUNC) VENC_SPEF=$(CHECK_VIEWS_SIGNOFF)/parasitics/slow_1p08V_125C.spef \
+	  VENC_PIN_PLAN=$(PIN_PLAN) $(OPENROAD) -no_splash -no_init -threads $(VIEW_THREADS) -exit scripts/port_paths.tcl \
+	  > $(BUILD)/port_paths.log 2>&1 || { tail -5 $(BUILD)/port_paths.log; exit 1; }
+	@sed -n '/^group /,$$p' $(BUILD)/port_paths.log
 
 flow-check:
 	$(CHECK_SETTINGS) VENC_STAGE=floorplan VENC_ODB=$(RESULTS)/2_floorplan.odb $(PNR) scripts/check_floorplan.tcl

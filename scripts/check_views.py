@@ -114,7 +114,7 @@ def read_lef(path):
     words = words_of(path)
     macro = None
     pins = {}
-    obstructions = set()
+    obstructions = {}
     at = 0
     while at < len(words):
         word = words[at]
@@ -129,9 +129,15 @@ def read_lef(path):
             continue
         elif macro and word == "OBS":
             at += 1
+            layer = None
             while words[at] != "END":
                 if words[at] == "LAYER":
-                    obstructions.add(words[at + 1])
+                    layer = words[at + 1]
+                    obstructions.setdefault(layer, [])
+                elif words[at] == "RECT":
+                    obstructions[layer].append(tuple(float(value) for value in words[at + 1:at + 5]))
+                    at += 5
+                    continue
                 at += 1
         at += 1
     if macro is None or macro["size"] is None:
@@ -211,6 +217,8 @@ def check_lef(arguments, die, def_pins, report):
 
     plan_misses = check_pin_plan(arguments.pin_plan, lef_pins)
     misses.extend(plan_misses)
+    access_misses = check_pin_access(lef_pins, obstructions, macro["size"], arguments.pin_clearance)
+    misses.extend(access_misses)
 
     supplies = [name for name, pin in lef_pins.items() if pin["use"] in ("POWER", "GROUND")]
     if not supplies:
@@ -218,7 +226,7 @@ def check_lef(arguments, die, def_pins, report):
     for layer in arguments.obstruction_layers:
         if layer not in obstructions:
             misses.append(f"no obstruction on {layer}")
-    for layer in sorted(obstructions - set(arguments.obstruction_layers)):
+    for layer in sorted(set(obstructions) - set(arguments.obstruction_layers)):
         misses.append(f"obstruction on {layer}, which belongs to the chip")
 
     report(f"LEF {macro['name']}: {macro['size'][0]} x {macro['size'][1]} um, {len(lef_pins)} pins, "
@@ -226,6 +234,7 @@ def check_lef(arguments, die, def_pins, report):
     for (edge, layer), names in sorted(by_edge.items()):
         report(f"  {edge:6} {layer:10} {len(names):4} pins")
     report(f"  pin plan {arguments.pin_plan}: {len(plan_misses)} signal pins off the plan")
+    report(f"  pin access: {len(access_misses)} faults in the obstructions around the signal pins")
     return misses
 
 
@@ -267,6 +276,37 @@ def check_pin_plan(path, lef_pins):
         if shape_layer != layer or max(abs(centre[0] - x), abs(centre[1] - y)) > 0.0005:
             misses.append(f"pin {name} on {shape_layer} at {centre[0]:.3f} {centre[1]:.3f}, "
                           f"the pin plan has {layer} at {x:.3f} {y:.3f}")
+    return misses
+
+
+# PIN ACCESS
+# No obstruction on a signal pin's layer may overlap the pin or the clearance
+# beside it along its edge, and the obstruction must cover the rest of the
+# die: its area may fall short of the die by those openings alone.
+def overlap(a, b):
+    return min(a[2], b[2]) - max(a[0], b[0]) > 1e-6 and min(a[3], b[3]) - max(a[1], b[1]) > 1e-6
+
+
+def check_pin_access(lef_pins, obstructions, size, clearance):
+    width, height = size
+    misses, openings = [], {}
+    for name in sorted(lef_pins):
+        pin = lef_pins[name]
+        if pin["use"] in ("POWER", "GROUND"):
+            continue
+        for layer, (x1, y1, x2, y2) in pin["shapes"]:
+            if y1 <= 0 or y2 >= height:
+                keep_clear = (x1 - clearance, y1, x2 + clearance, y2)
+            else:
+                keep_clear = (x1, y1 - clearance, x2, y2 + clearance)
+            openings[layer] = openings.get(layer, 0.0) + (keep_clear[2] - keep_clear[0]) * (keep_clear[3] - keep_clear[1])
+            if any(overlap(keep_clear, box) for box in obstructions.get(layer, [])):
+                misses.append(f"pin {name} on {layer} lies under an obstruction")
+    for layer, boxes in sorted(obstructions.items()):
+        covered = sum((x2 - x1) * (y2 - y1) for x1, y1, x2, y2 in boxes)
+        if covered < width * height - openings.get(layer, 0.0) - 0.01:
+            misses.append(f"obstruction on {layer} covers {covered:.1f} um2, the die less the pin openings "
+                          f"{width * height - openings.get(layer, 0.0):.1f} um2")
     return misses
 
 
@@ -559,6 +599,7 @@ def main():
     parser.add_argument("--def", dest="routed_def", required=True)
     parser.add_argument("--outline", type=float, nargs=2, required=True, help="die width and height, um")
     parser.add_argument("--pin-plan", required=True, help="frozen pin plan table")
+    parser.add_argument("--pin-clearance", type=float, required=True, help="um beside each signal pin")
     parser.add_argument("--supply-layer", required=True)
     parser.add_argument("--obstruction-layers", nargs="+", required=True)
     parser.add_argument("--liberty", action="append", required=True, help="CORNER=FILE")
