@@ -109,7 +109,7 @@ place: $(RESULTS)/3_place.odb
 
 # CLOCK TREE
 $(STAMPS)/cts.sum: FORCE $(RESULTS)/3_place.odb | $(STAMPS)
-	$(call content_stamp,$(RESULTS)/3_place.odb $(SDC_FUNC) flow/post_cts.tcl,$(call config_section,CLOCK TREE))
+	$(call content_stamp,$(RESULTS)/3_place.odb $(SDC_FUNC) flow/post_cts.tcl flow/trunk_sizing.tcl,$(call config_section,CLOCK TREE))
 
 $(RESULTS)/4_cts.odb: $(STAMPS)/cts.sum
 	$(ORFS) do-cts

@@ -123,6 +123,12 @@ export CTS_ARGS = -sink_clustering_size $(CTS_CLUSTER_SIZE) -sink_clustering_max
 # pins.
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(VENC_ROOT)/flow/post_cts.tcl
+# Trunk buffers are made smaller where every trunk sink keeps its slew under
+# 0.1 ns and its arrival within 30 ps of the tree's, a tenth of the insertion
+# margin, since the trunk switches in every cycle even when all gates are shut.
+export VENC_TRUNK_SLEW = 0.1
+export VENC_TRUNK_LATE = 0.03
+export VENC_TRUNK_EARLY = 0.03
 # Hold into the SRAMs needs 0.1 ns of margin to hold at sign-off.
 export HOLD_SLACK_MARGIN = 0.1
 # Repair aims at 0.5 ns of setup slack, because the reset tree from the core

@@ -4,6 +4,7 @@
 set ::clock_tree_built 1
 read_sdc $::env(VENC_SDC)
 estimate_parasitics -placement
+source [file join [file dirname [info script]] trunk_sizing.tcl]
 
 # REPAIR
 repair_timing_helper
