@@ -240,6 +240,14 @@ foreach bterm [$block getBTerms] {
     }]
     set inst [insert_buffer_at $net $loads $x $y "$port had no buffer, its loads up to [format %.1f $far] um away"]
     lappend port_buffers $inst
+
+    # The port's diodes stay on the port's net, so they go beside the pin
+    # too, where they guard the new buffer; left in place they would keep the
+    # long wire on the pin.
+    foreach diode $diodes {
+      place_beside $diode $x $y
+      lappend moved_cells $diode
+    }
   } else {
     error "ECO: $port has [llength $cells] cells up to [format %.1f $far] um away and no single buffer"
   }
