@@ -365,7 +365,7 @@ port-paths: $(DELIVERED)/6_final.def
 	  VENC_DEF=$(DELIVERED)/6_final.def VENC_SDC=$(SDC_FUNC) VENC_SPEF=$(CHECK_VIEWS_SIGNOFF)/parasitics/slow_1p08V_125C.spef \
 	  VENC_PIN_PLAN=$(PIN_PLAN) $(OPENROAD) -no_splash -no_init -threads $(VIEW_THREADS) -exit scripts/port_paths.tcl \
 	  > $(BUILD)/port_paths.log 2>&1 || { tail -5 $(BUILD)/port_paths.log; exit 1; }
-	@sed -n '/^group /,$$p' $(BUILD)/port_paths.log
+	@sed -n '/^group /,$$p' $(BUILD)/port_paths.log | grep -v '^\[WARNING'
 
 flow-check:
 	$(CHECK_SETTINGS) VENC_STAGE=floorplan VENC_ODB=$(RESULTS)/2_floorplan.odb $(PNR) scripts/check_floorplan.tcl
