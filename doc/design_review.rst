@@ -5,9 +5,10 @@ The plan was reviewed before any design work by reviewers who had no part in
 it and got only the requirements and the plan. They worked concrete cases
 through it and reported only faults they could show. A second review of the
 plan, done the same way, added cases S1 to S5, and a review of the amendment
-after the first full pass added A1 to A5. Each finding below has its
-failing case, the fix that the specification now carries, and the test or run
-that covers it. Bench runs are named by their ``+test`` plusarg.
+after the first full pass added A1 to A5. Later reviews of the leaf gate
+grouping (G1 to G9) and of the pin plan (P1 to P10) were done the same way.
+Each finding below has its failing case, the fix that the specification now
+carries, and the test or run that covers it. Bench runs are named by their ``+test`` plusarg.
 
 First review
 ------------
@@ -211,3 +212,77 @@ layout that settles the measured items.
      - medium
      - Equivalence is checked on the routed netlist.
      - r21: sign-off equivalence and rtl checks pass on the delivered netlist; ``make ci`` runs the equivalence check of the placed netlist (passed from a fresh clone of e43aa6f)
+
+Review of the pin plan
+----------------------
+
+The reviewer got the specification with its new pin plan, the integration
+notes, the plan's script and table, and the first routed layout made with it
+(the layout of r25), and measured it with their own timing scripts on the
+flow's extraction scaled as sign-off scales it. No port budget, no insertion
+limit and no pin of the table was found broken. Checked without a fault: the
+worst port slack of every group at the slow corner (lowest ``scan_en``,
++1.582 ns), the clock spread over the port flops of each bus (at most 13 ps
+on the data buses, every port flop within 0.102 ns of the mean), every pin's
+layer, centre, size, pitch, gap, track and bus order against the table, and
+the script's independence from the placed logic.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - test or run
+   * - P1
+     - Every signal pin lay inside the LEF's obstruction on its own layer, which covered the die on Metal1 to TopMetal1. A chip router that honours obstructions could reach no pin.
+     - medium
+     - The views step opens the obstruction on each pin's layer over the pin and 0.21 um beside it along the edge, up to the pin's inner end (``scripts/lef_pin_access.py``). The views check fails a pin under an obstruction, or an obstruction that leaves more of the die open than the pins' openings.
+     - r30: ``make check-views`` passes on the opened LEF; ``make check-views-bad`` fails the unopened abstract, naming ``apb_paddr[0]``. No chip-level route of the LEF was run.
+   * - P2
+     - The room on the south edge was misstated ("455 um of the spine's 632 um"). The spine is 652 um, 632 um inside the halos, and since the south groups are placed from ``clk`` only 24 um (12 pins) remain east of the span.
+     - low
+     - The specification gives the spine, the halos and the room on each side.
+     - the plan with 12 pins added to ``tst_bm`` places 413 pins, and with 13 it stops with its span error (a scratch run on the floorplan of r30)
+   * - P3
+     - The script took the south edge's clearance from row A and the top of band 2 from a west macro. Both were right only because the rows line up.
+     - low
+     - Each edge's region is taken from the macros on that edge (row D and the spine for the south edge, the east macros for band 2). The table did not change.
+     - ``make pin-plan`` wrote the same table; ``make flow-check`` passes
+   * - P4
+     - The text said the trunk runs straight north. The root buffer stood 68 um east of the pin, and the trunk took 1,233 um of wire against 897 um in a straight line.
+     - low
+     - The specification now says that ``clk`` stands at the bank's x so that a straight trunk can reach it, and that the tree builder places the trunk's buffers up to about 100 um off that line. The trunk was not built by hand.
+     - r30: insertion within the limit (project check)
+   * - P5
+     - The scan chains are stitched by location and end in the north, so the wires from the chain ends to the south scan pins are 1.8 to 2.7 mm long, and the ECO adds a buffer on each. Chain 7 (``apb_pclk``, along the north edge) has its pins on the south edge. Nothing fails.
+     - low
+     - None in this release. Folding each chain back towards its pins, or moving chain 7's pins north, would change the stitching or the pin plan; it is listed as open.
+     - r30: sign-off slack and electrical checks pass; ``make check-scan`` shifts every chain
+   * - P6
+     - The pins lie on the block's tracks (Metal4 at x = 0.48 k um, Metal3 at y = 0.42 k um). On the platform's stock tracks, which swap the two pitches, 350 of the 401 pins are off a track.
+     - low
+     - The integration notes give the pin grid and what the chip's tracks must meet.
+     - none; no chip-level route was run
+   * - P7
+     - No input has a diode at its pin, so a long chip wire into a ``sg13g2_buf_1`` input breaks the antenna ratio beyond about 180 um of minimum-width metal on one layer.
+     - low
+     - The LEF carries ``ANTENNAGATEAREA`` on every input and ``ANTENNADIFFAREA`` on every output, and the integration notes give the limit.
+     - the LEF of r30 holds both keywords; the block's own antenna check passes at sign-off
+   * - P8
+     - The integration notes still gave release 1.1's pins and port figures outside the Pins table.
+     - low
+     - The notes give the pin plan and the figures of r30.
+     - ``doc/integration.rst``
+   * - P9
+     - ``pix_valid``, ``msk_valid``, ``out_ready`` and ``apb_psel`` end on clock gate enables, and ``tst_en`` reaches root gate enables through logic, against "every port is registered at the boundary".
+     - low
+     - The interface description states these exceptions. The budgets hold.
+     - r30: ``make port-paths``; sign-off slack passes
+   * - P10
+     - The ECO gave ``test_mode`` a buffer beside its pin but left the pin's diode 564 um away, so the pin presents about 0.06 pF.
+     - low
+     - When the ECO adds a buffer to an input that had none, it moves the port's diodes beside the pin with it. In r29 the same fault had left 1,244 um of wire on ``scan_in[0]`` (0.117 pF in the slow view).
+     - r30: every port net that the ECO buffered is under 15 um (``test_mode`` 13.9 um, ``scan_in[0]`` 14.8 um); the largest input capacitance in the slow view is that of ``scan_en``

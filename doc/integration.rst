@@ -8,14 +8,15 @@ tested by full scan and through its SRAM test port. These notes give what
 chip integration needs beyond the interface description.
 
 Figures that come from a layout name their run. The delivered layout is that
-of run r21 (release 1.1, commit 0715a30): the flow's routed layout of the same
-run after a scripted ECO that moved the scan ports' buffers beside their pins
-and added ten buffers, with every other cell in place. A whole sign-off run of
-it from a clean checkout gave SIGNOFF PASS with every project check passing.
-The outline, pins, supply pins and scan chains are those of the flow's layout,
-which the ECO keeps by sign-off's frozen check. The other tables marked r21
-come from the delivered layout's sign-off output, its project checks or its
-views. When the layout is redone, the tables marked with a run are the ones
+of run r30 (release 1.2, commit 5597ee5): the flow's routed layout of the same
+run after a scripted ECO that moved the scan ports' buffers and their diodes
+beside their pins, added ten buffers and resized three, with every other cell
+in place. A whole sign-off run of it from a clean checkout gave SIGNOFF PASS
+with every project check passing. The outline, supply pins and scan chains
+are those of the flow's layout, which the ECO keeps by sign-off's frozen
+check, and the signal pins are those of the frozen pin plan. The other tables
+marked r30 come from the delivered layout's sign-off output, its project
+checks or its views. When the layout is redone, the tables marked with a run are the ones
 to replace.
 
 Outline and layers
@@ -24,89 +25,109 @@ Outline and layers
 ==========================  ================================================  =====
 item                        value                                             run
 ==========================  ================================================  =====
-die                         2241.12 x 1723.68 um, origin at the lower left    r21
-core                        2220.96 x 1701.00 um, at least 10 um inside       r21
-signal routing              Metal2 to TopMetal1                               r21
-signal pins                 Metal2 to Metal5                                  r21
-supply pins                 TopMetal1                                         r21
-obstructions in the LEF     Metal1 to TopMetal1 over the whole die            r21
+die                         2241.12 x 1723.68 um, origin at the lower left    r30
+core                        2220.96 x 1701.00 um, at least 10 um inside       r30
+signal routing              Metal2 to TopMetal1                               r30
+signal pins                 Metal3 (west, east) and Metal4 (north, south)     r30
+supply pins                 TopMetal1                                         r30
+obstructions in the LEF     Metal1 to TopMetal1 over the die, open at pins    r30
 reserved for the chip       TopMetal2 and above
 ==========================  ================================================  =====
 
 The eight SRAMs sit in four rows of two, flush with the west and east core
 edges, and block Metal1 to Metal4 over their rows. Every layer from Metal1 to
 TopMetal1 is used across the die, so the chip may cross the macro on
-TopMetal2 only. Note that the LEF obstructions cover the pin shapes too, so
-the chip's router must be allowed to reach a pin inside an obstruction from
-the die edge.
+TopMetal2 only. The LEF obstructions are opened around each signal pin, as
+given under Pins.
 
 Pins
 ----
 
-Every signal pin sits on the die edge of its interface, as the plan placed
-them. The table gives each group's edge, layers and span along the edge,
-measured at the pin centres from the lower-left corner of the die (x on the
-north and south edges, y on the west and east edges). Pins on the west and
-east edges are on Metal3 and Metal5, those on the north and south edges on
-Metal2 and Metal4.
+The signal pins are those of the pin plan in the specification, and they are
+frozen from release 1.2 on. Every layout of the block, whatever its logic or
+placement, has exactly these pins, so a chip floorplan made for the 1.2 LEF
+holds for every later release. ``flow/pin_plan.csv`` lists each pin's group,
+edge, layer and centre. ``make flow-check`` holds every placed layout to that
+table, and ``make check-views`` holds the delivered LEF to it.
 
-.. list-table:: Signal pins of run r21, from the routed DEF
-   :header-rows: 1
-   :widths: 10 38 8 18 26
+================  =====  =======  ======  ==============================  ==============================================
+group             edge   layer    pitch   span of pin centres (um)        order along the edge
+================  =====  =======  ======  ==============================  ==============================================
+pixels (19)       west   Metal3   1.68    y 1273.02 to 1303.26            ``pix_data[0:15]``, ``pix_sof``,
+                                                                          ``pix_valid``, ``pix_ready``
+stream (35)       east   Metal3   1.68    y 406.98 to 464.10              ``out_data[0:31]``, ``out_eof``,
+                                                                          ``out_valid``, ``out_ready``
+mask (35)         north  Metal4   1.92    x 1005.60 to 1070.88            ``msk_data[0:31]``, ``msk_sof``,
+                                                                          ``msk_valid``, ``msk_ready``
+APB (83)          north  Metal4   1.92    x 1078.56 to 1236.00            ``apb_pclk``, ``apb_presetn``, ``apb_psel``,
+                                                                          ``apb_penable``, ``apb_pwrite``,
+                                                                          ``apb_paddr[0:11]``, ``apb_pwdata[0:31]``,
+                                                                          ``apb_pready``, ``apb_pslverr``,
+                                                                          ``apb_prdata[0:31]``
+SRAM read (81)    south  Metal4   1.92    x 957.60 to 1111.20             ``tst_dout[0:63]``, ``tst_addr[0:8]``,
+                                                                          ``tst_sel[0:3]``, ``tst_en``, ``tst_men``,
+                                                                          ``tst_wen``, ``tst_ren``
+clock (2)         south  Metal4   1.92    x 1118.88 to 1120.80            ``rst_n``, ``clk``
+SRAM write (128)  south  Metal4   1.92    x 1128.48 to 1372.32            ``tst_din[0:63]``, ``tst_bm[0:63]``
+scan (18)         south  Metal4   1.92    x 1380.00 to 1412.64            ``test_mode``, ``scan_en``, ``scan_in[0:7]``,
+                                                                          ``scan_out[0:7]``
+================  =====  =======  ======  ==============================  ==============================================
 
-   * - edge
-     - ports
-     - pins
-     - layers
-     - span (um)
-   * - west
-     - ``pix_*``
-     - 19
-     - Metal3 15, Metal5 4
-     - y 1055.46 to 1344.00
-   * - east
-     - ``out_*``
-     - 35
-     - Metal3 18, Metal5 17
-     - y 202.86 to 210.00
-   * - north
-     - ``apb_*``, ``apb_pclk`` and ``apb_presetn`` included
-     - 83
-     - Metal2 67, Metal4 16
-     - x 794.88 to 1332.96
-   * - north
-     - ``msk_*``
-     - 35
-     - Metal2 18, Metal4 17
-     - x 1438.08 to 1446.24
-   * - south
-     - ``tst_*``
-     - 209
-     - Metal2 165, Metal4 44
-     - x 794.88 to 1311.36
-   * - south
-     - ``scan_in``, ``scan_out``, ``scan_en``, ``test_mode``
-     - 18
-     - Metal2 14, Metal4 4
-     - x 1129.44 to 1446.24
-   * - south
-     - ``clk`` (x 1217.76), ``rst_n`` (x 1189.92)
-     - 2
-     - Metal2
-     - x 1189.92 to 1217.76
+Positions are pin centres from the lower-left corner of the die. Bits rise
+from south to north on the west and east edges and from west to east on the
+north and south edges. Groups on one edge stand 16 tracks apart (7.68 um on
+Metal4, 6.72 um on Metal3).
 
-By edge and layer the 401 signal pins are: west 15 on Metal3 and 4 on Metal5,
-east 18 on Metal3 and 17 on Metal5, north 85 on Metal2 and 33 on Metal4,
-south 181 on Metal2 and 48 on Metal4. ``make check-views`` prints the same
-count from the LEF and holds every shape to the routed DEF.
+- Shape. Each pin is one rectangle of 0.20 x 0.72 um at the die edge, the
+  layer's minimum width and exactly its minimum area. On the north and south
+  edges it spans y 0 to 0.72 um or 1722.96 to 1723.68 um, on the west and east
+  edges x 0 to 0.72 um or 2240.40 to 2241.12 um.
+- Grid. The pin centres lie on the block's routing tracks: Metal4 at
+  x = 0.48 k um and Metal3 at y = 0.42 k um from the die origin, the pitches of
+  the technology LEF. The platform's stock tracks swap these two pitches, and
+  on them 350 of the 401 pins are off a track by up to 0.18 um. The chip should
+  place the macro so that its tracks on Metal3 and Metal4 meet these, or give
+  its router off-track access to the pins.
+- Access. The LEF blocks Metal1 to TopMetal1 over the die but for an opening
+  on each signal pin's layer, the pin and 0.21 um (the layer's minimum
+  spacing) on both sides of it along the edge, up to the pin's inner end.
+  A router reaches every pin from outside the die on its own layer. The
+  TopMetal1 supply straps end 10.4 um from the north and south pins.
+- Pitch. Four tracks between pins leave three free tracks between
+  neighbours, so the chip can run a shield between every pair of wires or
+  jog each wire to a wider pitch just outside the block.
+- Antenna. The LEF gives each input's gate area (``ANTENNAGATEAREA``) and
+  each output's diffusion area (``ANTENNADIFFAREA``). Most inputs drive one
+  ``sg13g2_buf_1`` within 40 um of the pin and carry no diode, so a chip wire
+  of more than about 180 um of minimum-width metal on one layer into such an
+  input needs a diode or a layer change at the chip.
+
+By edge and layer the 401 signal pins are: west 19 and east 35 on Metal3,
+north 118 and south 229 on Metal4. ``make check-views`` prints the same count
+from the LEF.
 
 Each input drives one buffer, and each output comes from one. The placement
-moves the functional ports' buffers beside their pins, and the ECO of r21
-moved the scan ports' buffers there and gave ``test_mode`` one, so every such
-buffer stands within 150 um of its pin. In the slow timing view of r21 no
-input presents more than 0.014 pF (``msk_data[2]``) but ``scan_en``
-(0.018 pF), which feeds a buffer tree, and the clocks, at 0.068 pF (``clk``)
-and 0.032 pF (``apb_pclk``).
+moves the functional ports' buffers beside their pins, and the ECO moves the
+scan ports' buffers there and gives ``test_mode`` one, so every port's first
+cell stands within 40 um of its pin. The scan chains are stitched by location
+and end where their last flops lie, so the wires from the scan port buffers
+to the chain ends cross the die (up to 2.9 mm, with buffers added by the
+ECO). Where the ECO adds a buffer to an input that had none, the port's diodes
+move beside the pin with it, so every port net ends within about 30 um of
+its pin.
+
+Changing a pin
+~~~~~~~~~~~~~~
+
+A pin may move only in a release that announces it. The change is made in the
+plan's groups or settings in ``flow/pin_plan.tcl`` and ``flow/config.mk``, the
+table is written anew by ``make pin-plan`` and committed with the change, the
+specification's pin plan section and the table above are updated, and the
+README names the release as one that moves pins, with every moved pin and its
+old and new position. Until the table is renewed, ``make flow-check`` and
+``make check-views`` fail on any layout whose pins differ from it. A port
+that synthesis drops would shift the later pins of its edge, and the same
+checks stop it.
 
 Supply
 ------
@@ -115,7 +136,7 @@ VDD and VSS come in on vertical TopMetal1 straps that are the block's supply
 pins. Metal5 straps over the SRAM rows join the macros' supply bars to them,
 and via stacks join them to the Metal1 rails of the standard cells.
 
-.. list-table:: Supply pins of run r21
+.. list-table:: Supply pins of run r30
    :header-rows: 1
    :widths: 30 70
 
@@ -144,26 +165,30 @@ to those crossings adds to it and must be budgeted by the chip.
 =====================================  ===========================================  =====
 figure                                 value                                        run
 =====================================  ===========================================  =====
-static IR drop, VDD                    0.061% (0.73 mV), near the root gate bank    r21
-static IR drop, VSS                    0.051% (0.61 mV), near the root gate bank    r21
+static IR drop, VDD                    0.058% (0.69 mV), near the root gate bank    r30
+static IR drop, VSS                    0.047% (0.56 mV), near the root gate bank    r30
 limit, block's share                   3% per rail
 =====================================  ===========================================  =====
 
-The drop is that of the sign-off run, on a 1.20 V supply with the 19.7 mW
+The drop is that of the sign-off run, on a 1.20 V supply with the 19.5 mW
 that sign-off's power check gives for the bench workload at the typical
 corner.
 
 Clocks
 ------
 
-``clk`` enters on the south edge at x 1217.76 um. Its trunk runs north up the
-spine between the west and east SRAMs to the bank of 20 root clock gates at
-the centre of the spine, around (1120.6, 861.8) um between rows B and C.
+``clk`` enters on the south edge at x 1120.80 um, the x of the bank of 20
+root clock gates at the centre of the spine, around (1120.6, 861.8) um between
+rows B and C. Its trunk runs north up the spine between the west and east
+SRAMs to the bank, with its buffers up to about 100 um off the straight line.
+After the tree is built, each trunk buffer is made as small as its load
+allows with every trunk sink kept within 30 ps of its arrival, because the
+trunk switches in every cycle.
 Each root gate drives its unit's subtree through a strong buffer beside it.
 Below the root gates the tree reaches about 600 leaf gates. Each leaf gate is
 placed at the centre of a group of at most 64 flops of one enable within a
 half perimeter of 400 um, and drives its own tree to that group. ``apb_pclk``
-enters on the north edge at x 1301.76 um. The two clocks are asynchronous.
+enters on the north edge at x 1078.56 um. The two clocks are asynchronous.
 Every path between them ends on a two-flop synchronizer or on a word
 qualified by one, and each is bounded to one ``clk`` period in the
 constraints.
@@ -177,7 +202,7 @@ port registers lie within the port skew given below of that mean. The timing
 views carry the insertion delay as clock tree path arcs on ``clk`` and
 ``apb_pclk``, and their port arcs already include the block's own tree.
 
-.. list-table:: Clock figures of run r21
+.. list-table:: Clock figures of run r30
    :header-rows: 1
    :widths: 44 14 14 28
 
@@ -186,42 +211,42 @@ views carry the insertion delay as clock tree path arcs on ``clk`` and
      - fast
      - source
    * - ``clk`` mean arrival at the port registers
-     - 2.217 ns
-     - 0.933 ns
-     - sign-off, r21
+     - 2.302 ns
+     - 0.970 ns
+     - sign-off, r30
    * - ``apb_pclk`` mean arrival at the port registers
-     - 0.602 ns
-     - 0.258 ns
-     - sign-off, r21
+     - 0.617 ns
+     - 0.263 ns
+     - sign-off, r30
    * - ``clk`` port skew, largest distance from the mean
-     - 0.147 ns
-     - 0.067 ns
-     - sign-off, r21
+     - 0.110 ns
+     - 0.087 ns
+     - sign-off, r30
    * - ``apb_pclk`` port skew, largest distance from the mean
-     - 0.015 ns
-     - 0.009 ns
-     - sign-off, r21
+     - 0.008 ns
+     - 0.004 ns
+     - sign-off, r30
    * - ``clk`` latest arrival, SRAM clock pins included
-     - 2.398 ns
+     - 2.481 ns
      -
-     - insertion check, r21
+     - insertion check, r30
    * - ``apb_pclk`` latest arrival
-     - 0.642 ns
+     - 0.644 ns
      -
-     - insertion check, r21
+     - insertion check, r30
    * - ``clk`` clock tree path in the view, min and max
-     - 1.648, 2.267 ns
-     - 0.701, 0.966 ns
-     - views of r21
+     - 1.766, 2.377 ns
+     - 0.743, 0.996 ns
+     - views of r30
    * - ``apb_pclk`` clock tree path in the view, min and max
-     - 0.549, 0.574 ns
-     - 0.240, 0.254 ns
-     - views of r21
+     - 0.561, 0.576 ns
+     - 0.244, 0.252 ns
+     - views of r30
 
 The slow corner is 1.08 V and 125 C, the fast corner 1.32 V and -40 C. The
 specification's limit on the insertion delay is 2.7 ns at the slow corner.
 The insertion check takes the latest of the 9,574 ``clk`` pins of flops and
-SRAMs with the late derate (2.284 ns without it). The clock tree path arcs
+SRAMs with the late derate (2.363 ns without it). The clock tree path arcs
 are those of a rising clock with an ideal input slew. They span the earliest
 and the latest clock pin in the block, without the on-chip variation, and the
 SRAM clock pins are clocked earlier than the flops around them.
@@ -256,7 +281,7 @@ held at 0 in functional mode.
 With these budgets the block leaves the following slack at its ports in
 functional mode. The chip may spend it on skew between the two trees.
 
-.. list-table:: Worst port slack of run r21, functional mode, sign-off timing
+.. list-table:: Worst port slack of run r30, functional mode, sign-off timing
    :header-rows: 1
    :widths: 22 26 26 26
 
@@ -265,29 +290,29 @@ functional mode. The chip may spend it on skew between the two trees.
      - hold, fast
      - run
    * - ``apb_*``
-     - 22.887 ns (``apb_psel``)
-     - 0.094 ns (``apb_pwdata[2]``)
-     - r21
+     - 22.858 ns (``apb_psel``)
+     - 0.098 ns (``apb_pwdata[12]``)
+     - r30
    * - ``msk_*``
-     - 1.766 ns (``msk_valid``)
-     - 0.086 ns (``msk_data[8]``)
-     - r21
+     - 1.856 ns (``msk_valid``)
+     - 0.119 ns (``msk_data[24]``)
+     - r30
    * - ``out_*``
-     - 2.664 ns (``out_ready``)
-     - 0.170 ns (``out_ready``)
-     - r21
+     - 2.450 ns (``out_ready``)
+     - 0.191 ns (``out_data[22]``)
+     - r30
    * - ``pix_*``
-     - 2.366 ns (``pix_valid``)
-     - 0.168 ns (``pix_sof``)
-     - r21
+     - 2.459 ns (``pix_valid``)
+     - 0.196 ns (``pix_data[10]``)
+     - r30
    * - ``scan_*``
-     - 2.744 ns (``scan_out[1]``)
-     - 0.083 ns (``scan_in[2]``)
-     - r21
+     - 2.612 ns (``scan_out[6]``)
+     - 0.114 ns (``scan_in[1]``)
+     - r30
    * - ``tst_*``
-     - 2.802 ns (``tst_en``)
-     - 0.106 ns (``tst_bm[39]``)
-     - r21
+     - 2.753 ns (``tst_en``)
+     - 0.116 ns (``tst_bm[13]``)
+     - r30
 
 Resets
 ------
@@ -315,7 +340,7 @@ Every flop is a scan flop, on eight chains that shift with ``scan_en`` and
 ``test_mode`` both at 1 and both clocks at 25 MHz. No chain crosses a clock
 domain. Every SRAM enable is held low while ``scan_en`` is 1.
 
-.. list-table:: Scan chains of run r21
+.. list-table:: Scan chains of run r30
    :header-rows: 1
    :widths: 20 30 20 30
 
@@ -341,7 +366,7 @@ domain. Every SRAM enable is held low while ``scan_en`` is 1.
      - 9,718
 
 A full load takes 1,367 shift cycles, 54.7 us at 25 MHz. The chains were
-traced in the routed netlist of r21 by the project's scan check, which then
+traced in the routed netlist of r30 by the project's scan check, which then
 shifted a pattern through every chain in a gate-level simulation of that
 netlist. Each came out intact after exactly its length, with no SRAM enable
 high during the shift.
@@ -373,7 +398,7 @@ file                        content and how it is made
 ``venc.gds``                the flow's final GDS, with the cells and SRAMs merged in
 ``venc.lef``                abstract from the routed database: every pin with its layer
                             and shapes, the supply pins on TopMetal1, obstructions over
-                            the die on every used layer
+                            the die on every used layer, opened around each signal pin
 ``venc.v``                  the flow's routed netlist
 ``venc_slow.spef``,         parasitics extracted from the routed DEF by OpenROAD with
 ``venc_fast.spef``          the platform's rules, capacitance scaled by 1.12 and 0.88
@@ -397,9 +422,11 @@ netlist, the SPEF and ``venc_shift.sdc``.
 
 - The LEF must have the die size of the routed DEF and the outline of the
   specification within 0.05 um, every pin of the DEF with the same shapes,
-  layers, direction and use, each signal pin on exactly one die edge, the
-  supply pins on TopMetal1 alone, and obstructions on Metal1 to TopMetal1
-  and on no other layer.
+  layers, direction and use, each signal pin on exactly one die edge and at
+  the centre and on the layer that ``flow/pin_plan.csv`` gives, the supply
+  pins on TopMetal1 alone, and obstructions on Metal1 to TopMetal1 and on no
+  other layer that cover the die but for the openings at the signal pins and
+  overlap no signal pin or its clearance.
 - Each Liberty file must load, hold every signal port of the layout with its
   direction, and carry its corner's voltage.
 - Each Liberty cell is instantiated in a wrapper, the functional constraints
@@ -417,11 +444,12 @@ netlist, the SPEF and ``venc_shift.sdc``.
 The check needs the sign-off output of the same layout in
 ``build/signoff/venc-eco/`` and fails if that run judged another DEF. Each table
 of the comparison is left in ``build/venc/views-check/``.
-``make check-views-bad`` builds three bad views in a scratch folder (a LEF
-pin moved by 10 um, a Liberty port removed, a Liberty arc 100 ps late) and
-passes only when the check names each fault.
+``make check-views-bad`` builds five bad views in a scratch folder (a LEF
+pin moved by 10 um, a pin plan table with one pin a track away, the abstract
+before its obstructions were opened, a Liberty port removed, a Liberty arc
+100 ps late) and passes only when the check names each fault.
 
-.. list-table:: Views check on run r21, worst difference of view from sign-off
+.. list-table:: Views check on run r30, worst difference of view from sign-off
    :header-rows: 1
    :widths: 22 26 26 26
 
@@ -430,59 +458,63 @@ passes only when the check names each fault.
      - fast setup, hold
      - run
    * - ``apb_*``
-     - -4.5, -3.5 ps
-     - -2.8, -2.1 ps
-     - r21
+     - -4.1, -3.4 ps
+     - -2.6, -2.0 ps
+     - r30
    * - ``msk_*``
-     - -7.7, -7.1 ps
-     - -4.6, -4.5 ps
-     - r21
+     - -6.9, -6.7 ps
+     - -3.7, -3.7 ps
+     - r30
    * - ``out_*``
-     - -8.1, +6.6 ps
-     - -5.1, -4.2 ps
-     - r21
+     - -7.5, -6.2 ps
+     - -4.3, -3.5 ps
+     - r30
    * - ``pix_*``
-     - -8.6, +6.9 ps
-     - -4.5, -4.6 ps
-     - r21
+     - -7.2, -6.3 ps
+     - -3.8, -3.8 ps
+     - r30
    * - ``scan_*``
-     - -11.1, -6.9 ps
-     - -6.0, -4.5 ps
-     - r21
+     - -9.1, +6.6 ps
+     - -5.0, -3.7 ps
+     - r30
    * - ``tst_*``
-     - -8.3, -7.1 ps
-     - -5.2, -4.6 ps
-     - r21
+     - -7.3, -6.7 ps
+     - -4.4, -3.7 ps
+     - r30
 
 A negative difference means that the view gives less slack than sign-off.
-The views check passes on r21: the LEF holds the 403 pins of the DEF, and
-every port of both timing views agrees with sign-off within 11.1 ps at the
-slow corner (``scan_out[1]``) and 6.0 ps at the fast one (``scan_out[3]``).
+The views check passes on r30: the LEF holds the 403 pins of the DEF, its
+401 signal pins stand at the pin plan with no obstruction over them, and every
+port of both timing views agrees with sign-off within 9.1 ps at the slow
+corner and 5.0 ps at the fast one (both ``scan_out[1]``). In the slow view
+no input presents more than 0.009 pF (``msk_data[29]``) but ``scan_en``
+(0.018 pF), which feeds a buffer tree, and the clocks, at 0.048 pF (``clk``)
+and 0.037 pF (``apb_pclk``).
 On the flow's layout of r14 the slow view had missed the 50 ps limit at
 ``scan_in[7]`` (55 ps for setup, 51 ps for hold), because that input's buffer
 stood 1.47 mm from its pin and the view lumps the wire on the pin
 (``runs/r17_eco_views.rst``). For that reason the ECO moves every scan port's
-buffer beside its pin. In the flow's layout of r21 the buffer of
-``scan_in[7]`` stood 1.59 mm from its pin before the ECO.
+buffer beside its pin. In the flow's layout of r30 the scan port buffers
+stood up to 2.6 mm from their pins before the ECO.
 
 Power figures
 -------------
 
 ``make power-figures`` gives the power of the three bench runs on the routed
 netlist, with the parasitics of the routed layout, at the typical corner
-(1.20 V, 25 C). The figures below were made on the delivered layout of run r21
-(commit 0715a30). They change with every layout and must be taken again from
+(1.20 V, 25 C). The figures below were made on the delivered layout of run r30
+(commit 5597ee5). They change with every layout and must be taken again from
 the layout that is handed off.
 
 ==========  =========================  ==============  ===============
 run         window                     standard cells  SRAMs, estimate
 ==========  =========================  ==============  ===============
-idle        331.5 to 501.7 us          0.684 mW        0.003 mW
-720p30      1.9 to 742.6 us            9.113 mW        1.854 mW
-full load   1.9 to 524.7 us            15.731 mW       4.859 mW
+idle        331.5 to 501.7 us          0.662 mW        0.003 mW
+720p30      1.9 to 742.6 us            8.750 mW        1.854 mW
+full load   1.9 to 524.7 us            15.459 mW       4.859 mW
 ==========  =========================  ==============  ===============
 
-Idle standard-cell power is 4.4% of full load and 720p30 power 57.9%, against
+Idle standard-cell power is 4.3% of full load and 720p30 power 56.6%, against
 the specification's limits of 15% and 70%. The SRAM figures are estimates.
 The kit's SRAM Liberty gives one scalar energy per clock edge for each state
 of the enables, independent of slew and load, and the layout holds the SRAMs
@@ -495,15 +527,10 @@ enables as independent of the clock and gives less than a tenth of this
 Open items
 ----------
 
-- The signal pins of release 1.1 are not where release 1.0.1 had them. Each
-  interface keeps its edge and region, but the pin placer places pins by the
-  placed logic, which changed with the new netlist (``clk`` moved from
-  x 1306.56 to 1217.76 um, for example). A chip floorplan made for release
-  1.0.1 must take the pins of the new LEF. Placing every pin where release
-  1.0.1 had it was tried, and the ECO's router then moved one clock wire,
-  which the release does not allow.
-- The LEF obstructions cover the pins. A router that does not reach pins
-  inside an obstruction cannot connect the block.
+- The scan chains are stitched by location and end where their last flops
+  lie, mostly in the north, so each scan output's wire to its pin in the south
+  is 1.8 to 2.7 mm long with a buffer added by the ECO, and chain 7
+  (``apb_pclk``, in the north) has its pins on the south edge.
 - The constraint files name the slow library in their driver lines and
   reference registers inside the block, so they serve flat timing of the
   netlist, not a chip-level SDC.

@@ -4,7 +4,11 @@ Finlay-VENC interface
 ``venc`` has two clocks, ``clk`` for the core (117.5 MHz) and ``apb_pclk`` for
 the registers (25 MHz), which are asynchronous to each other. Every port is
 registered at the boundary. Ready outputs come straight from flops, and
-``out_ready`` and ``pix_valid`` each feed one skid stage.
+``out_ready`` and ``pix_valid`` each feed one skid stage. Note that
+``pix_valid``, ``msk_valid``, ``out_ready`` and ``apb_psel`` are also the load
+enables of the first registers, so in the layout they end on those
+registers' clock gates, and ``tst_en`` reaches the enables of the root clock
+gates through logic before its first register.
 
 Ports
 -----
