@@ -58,3 +58,4 @@ dict for {wrapper flops} $capture_flops {
 puts "Capture: $placed capture flops placed in line with their DOUT pins"
 
 source [file join [file dirname [info script]] gate_bank.tcl]
+source [file join [file dirname [info script]] spares.tcl]

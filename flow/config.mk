@@ -51,6 +51,25 @@ export VENC_GATE_BANK_COLUMNS = 6
 export VENC_GATE_BANK_GAP = 4.8
 export VENC_GATE_BANK_DRIVER = sg13g2_buf_16
 export VENC_GATE_BANK_RADIUS = 100
+# Spare cells for metal-only changes: groups about 240 um apart in two
+# staggered lines 80 um inside the long edges of each band, so that every
+# register lies within about 200 um of a group. Each group holds one of each
+# kind and two spare diodes, and the two groups nearest the APB pins also hold
+# the clock gates, clock inverters and enable logic that gating the APB
+# configuration registers needs.
+export VENC_SPARE_PITCH = 240
+export VENC_SPARE_INSET = 80
+export VENC_SPARE_ROW_WIDTH = 32
+export VENC_SPARE_KINDS = sg13g2_sdfrbpq_1 1 sg13g2_slgcp_1 1 sg13g2_mux2_1 1 sg13g2_xor2_1 1 sg13g2_buf_4 1 sg13g2_buf_1 1 sg13g2_inv_4 1 sg13g2_inv_1 1 sg13g2_a21oi_1 1 sg13g2_o21ai_1 1 sg13g2_nand2_1 1 sg13g2_nor2_1 1 sg13g2_antennanp 2
+export VENC_SPARE_APB_GROUPS = 2
+export VENC_SPARE_APB_KINDS = sg13g2_slgcp_1 2 sg13g2_inv_4 2 sg13g2_inv_2 10 sg13g2_nand2_1 2 sg13g2_nor2_1 2 sg13g2_a21oi_1 1 sg13g2_o21ai_1 1
+export VENC_SPARE_TIE = sg13g2_tielo
+export VENC_SPARE_TIE_FANOUT = 8
+# Registers farther than VENC_SPARE_NEAR um from every group are counted, and
+# one beyond VENC_SPARE_REACH um fails the floorplan check.
+export VENC_SPARE_NEAR = 200
+export VENC_SPARE_REACH = 220
+export VENC_PIN_PLAN = $(VENC_ROOT)/flow/pin_plan.csv
 # The platform's tracks miss the cells' pin grid, so the tracks are made on
 # the cells' pitches. The routing layers and their capacity adjustments are
 # set for global routing and read again by the placer.
@@ -144,10 +163,16 @@ export MAX_ROUTING_LAYER = TopMetal1
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export POST_GLOBAL_ROUTE_TCL = $(VENC_ROOT)/flow/post_global_route.tcl
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+export POST_DETAIL_ROUTE_TCL = $(VENC_ROOT)/flow/post_detail_route.tcl
+# Decap cells fill the rows before detailed routing, and fill cells take only
+# the gaps of one to three sites that no decap fits. The placer fills each gap
+# with the widest cells first, so the wider fill cells are left out here.
+export VENC_DECAP_CELLS = sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_2 sg13g2_fill_1
+export PRE_DETAIL_ROUTE_TCL = $(VENC_ROOT)/flow/pre_detail_route.tcl
+export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 
 # FINISHING
-# Fill cells only, because the decap cells break Metal1 spacing.
-export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 export SKIP_REPORT_METRICS = 0
 
 # ECO

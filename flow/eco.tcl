@@ -174,16 +174,17 @@ remove_fillers
 source $::env(FASTROUTE_TCL)
 
 # Scan stitching marks its port buffers dont_touch. The mark is lifted for
-# the ECO's edits and set again before the database is written.
+# the ECO's edits and set again before the database is written. Spare cells
+# and their tie nets keep it.
 set untouchable {}
 foreach inst [$block getInsts] {
-  if {[$inst isDoNotTouch]} {
+  if {[$inst isDoNotTouch] && ![string match spare_* [$inst getName]]} {
     lappend untouchable $inst
     $inst setDoNotTouch 0
   }
 }
 foreach net [$block getNets] {
-  if {[$net isDoNotTouch]} {
+  if {[$net isDoNotTouch] && ![string match spare_* [$net getName]]} {
     lappend untouchable $net
     $net setDoNotTouch 0
   }
@@ -338,6 +339,12 @@ foreach inst $own {
 }
 check_placement -verbose
 
+# DECAPS
+# Put back before the router runs, as in the flow. Gaps that the ECO left as
+# they were get the same decaps.
+filler_placement -prefix DECAP_ $::env(VENC_DECAP_CELLS)
+global_connect
+
 # ROUTING
 set changed_nets [lsort -unique $changed_nets]
 foreach net $changed_nets {
@@ -351,7 +358,10 @@ set route_args [list -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1]
 detailed_route {*}$route_args
 set rounds 0
 while {[check_antennas] && $rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
+  remove_fillers
   repair_antennas
+  filler_placement -prefix DECAP_ $::env(VENC_DECAP_CELLS)
+  global_connect
   detailed_route {*}$route_args
   incr rounds
 }

@@ -18,7 +18,8 @@ set cluster_span [expr {round($::env(VENC_GATE_CLUSTER_SPAN) * $dbu)}]
 # Sets of gates with the same inputs
 set sets [dict create]
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne $gate_master_name || [regexp {^u_root_\w+\.u_cell$} [$inst getName]]} {
+  if {[[$inst getMaster] getName] ne $gate_master_name || [regexp {^u_root_\w+\.u_cell$} [$inst getName]]
+      || [string match spare_* [$inst getName]]} {
     continue
   }
   set key {}

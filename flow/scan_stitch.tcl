@@ -1,14 +1,19 @@
 # SCAN DOMAINS
 # Each scan flop belongs to the clock that reaches it through the tree and the
-# clock gates. Chains 0 to 6 are on clk and chain 7 is on apb_pclk.
+# clock gates. Chains 0 to 6 are on clk and chain 7 is on apb_pclk. Spare
+# flops have a tied clock and stay off the chains.
 set block [ord::get_db_block]
 set scan_masters [dict values [dict create {*}$::env(VENC_SCAN_MAP)]]
+
+proc is_spare {inst} {
+  return [string match spare_* [$inst getName]]
+}
 
 set domains [dict create clk {} apb_pclk {}]
 foreach clock {clk apb_pclk} {
   foreach cell [all_registers -clock $clock -cells] {
     set inst [$block findInst [get_full_name $cell]]
-    if {[[$inst getMaster] getName] in $scan_masters} {
+    if {[[$inst getMaster] getName] in $scan_masters && ![is_spare $inst]} {
       dict lappend domains $clock $inst
     }
   }
@@ -16,7 +21,7 @@ foreach clock {clk apb_pclk} {
 
 set scan_flops 0
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] in $scan_masters} {
+  if {[[$inst getMaster] getName] in $scan_masters && ![is_spare $inst]} {
     incr scan_flops
   }
 }
@@ -26,62 +31,119 @@ if {$assigned != $scan_flops} {
 }
 
 # CHAIN ORDER
-# A domain is cut into vertical strips of equal count, one chain each, and
-# every strip is walked in a snake of 20 um bands from south to north.
-proc snake_order {flops} {
+# Chains fan out from the scan pins. A domain is cut by the angle around the
+# pins' centre into sectors of equal count, one chain each. A chain walks out
+# on one half of its sector in arcs of 20 um and comes back on the other half,
+# so that both its ends are the flops of the sector nearest the pins.
+set pin_xs {}
+set pin_ys {}
+foreach bterm [$block getBTerms] {
+  if {[regexp {^scan_(in|out)\[} [$bterm getName]]} {
+    set box [$bterm getBBox]
+    lappend pin_xs [$box xCenter]
+    lappend pin_ys [$box yCenter]
+  }
+}
+if {![llength $pin_xs]} {
+  error "Scan: no scan pin is placed"
+}
+set ::scan_centre [list [expr {[tcl::mathop::+ {*}$pin_xs] / [llength $pin_xs]}] \
+                        [expr {[tcl::mathop::+ {*}$pin_ys] / [llength $pin_ys]}]]
+
+proc polar {flop} {
+  lassign $::scan_centre centre_x centre_y
+  lassign [$flop getLocation] x y
+  set dx [expr {double($x - $centre_x)}]
+  set dy [expr {double($y - $centre_y)}]
+  return [list [expr {atan2($dy, $dx)}] [expr {hypot($dx, $dy)}]]
+}
+
+proc by_angle {flops} {
+  set keyed [lmap flop $flops {list [lindex [polar $flop] 0] $flop}]
+  return [lmap item [lsort -real -index 0 $keyed] {lindex $item 1}]
+}
+
+# Flops in arcs of 20 um, walked back and forth across the half sector
+proc arc_order {flops} {
   set band [expr {20 * [[ord::get_db_block] getDbUnitsPerMicron]}]
   set keyed {}
   foreach flop $flops {
-    lassign [$flop getLocation] x y
-    set row [expr {$y / $band}]
-    set along [expr {$row % 2 ? -$x : $x}]
-    lappend keyed [list $row $along $flop]
+    lassign [polar $flop] angle radius
+    set arc [expr {int($radius / $band)}]
+    set along [expr {$arc % 2 ? -$angle : $angle}]
+    lappend keyed [list $arc $along $flop]
   }
-  return [lmap item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $item 2}]
+  return [lmap item [lsort -integer -index 0 [lsort -real -index 1 $keyed]] {lindex $item 2}]
 }
 
-proc strips {flops count} {
-  set keyed [lmap flop $flops {list [lindex [$flop getLocation] 0] $flop}]
-  set sorted [lmap item [lsort -integer -index 0 $keyed] {lindex $item 1}]
-  set size [expr {int(ceil(double([llength $sorted]) / $count))}]
+proc fold {flops} {
+  set sorted [by_angle $flops]
+  set half [expr {[llength $sorted] / 2}]
+  set out [arc_order [lrange $sorted 0 [expr {$half - 1}]]]
+  set back [lreverse [arc_order [lrange $sorted $half end]]]
+  return [concat $out $back]
+}
+
+# The first (count mod N) sectors get one flop more, so chains differ by one
+# flop at most.
+proc sectors {flops count} {
+  set sorted [by_angle $flops]
+  set size [expr {[llength $sorted] / $count}]
+  set longer [expr {[llength $sorted] % $count}]
   set result {}
+  set first 0
   for {set i 0} {$i < $count} {incr i} {
-    lappend result [lrange $sorted [expr {$i * $size}] [expr {($i + 1) * $size - 1}]]
+    set length [expr {$size + ($i < $longer ? 1 : 0)}]
+    lappend result [lrange $sorted $first [expr {$first + $length - 1}]]
+    incr first $length
   }
   return $result
 }
 
 set chains {}
-foreach strip [strips [dict get $domains clk] $::env(VENC_CORE_CHAINS)] {
-  lappend chains [list clk [snake_order $strip]]
+foreach sector [sectors [dict get $domains clk] $::env(VENC_CORE_CHAINS)] {
+  lappend chains [list clk [fold $sector]]
 }
-foreach strip [strips [dict get $domains apb_pclk] $::env(VENC_APB_CHAINS)] {
-  lappend chains [list apb_pclk [snake_order $strip]]
+foreach sector [sectors [dict get $domains apb_pclk] $::env(VENC_APB_CHAINS)] {
+  lappend chains [list apb_pclk [fold $sector]]
 }
 
 # A chain must not end on a synchronizer's first stage, whose output would
-# then reach a port unsynchronized. Such a flop trades places with the one
-# before it.
+# then reach a port unsynchronized. The nearest flop before the end that is
+# not a first stage moves to the end.
+proc is_first_stage {flop} {
+  return [regexp {\.first_q\M} [$flop getName]]
+}
+
 proc move_off_end {order} {
-  set last [lindex $order end]
-  if {[regexp {\.first_q\M} [$last getName]]} {
-    set order [lreplace $order end-1 end $last [lindex $order end-1]]
+  if {![is_first_stage [lindex $order end]]} {
+    return $order
   }
-  return $order
+  for {set i [expr {[llength $order] - 2}]} {$i >= 0} {incr i -1} {
+    set flop [lindex $order $i]
+    if {![is_first_stage $flop]} {
+      return [concat [lreplace $order $i $i] [list $flop]]
+    }
+  }
+  error "Scan: every flop of a chain is a synchronizer's first stage"
 }
 
 # STITCHING
 # Each scan port meets its chain through a buffer of its own, which isolates
-# the port and gives the shift path its first hold delay. The buffers start at
-# the flop that they serve and are legalized with the rest of the placement.
-# They are kept from timing repair, which would otherwise remove them.
-proc port_buffer {name input output near} {
+# the port and gives the shift path its first hold delay. The buffers start
+# beside their pins, since the chain ends lie near them, and are legalized
+# with the rest of the placement. They are kept from timing repair, which
+# would otherwise remove them.
+proc port_buffer {name input output port} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster sg13g2_buf_2]
   set buffer [odb::dbInst_create $block $master $name]
   [$buffer findITerm A] connect $input
   [$buffer findITerm X] connect $output
-  lassign [$near getLocation] x y
+  set pin [$port getBBox]
+  set core [$block getCoreArea]
+  set x [expr {min(max([$pin xCenter] - [$master getWidth] / 2, [$core xMin]), [$core xMax] - [$master getWidth])}]
+  set y [expr {min(max([$pin yCenter] - [$master getHeight] / 2, [$core yMin]), [$core yMax] - [$master getHeight])}]
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
   $buffer setDoNotTouch 1
@@ -108,7 +170,7 @@ foreach chain $chains {
     $scan_in connect $port_net
   }
   set previous [odb::dbNet_create $block "scan_in_buffered\[$index\]"]
-  port_buffer "scan_in_buffer_$index" $port_net $previous [lindex $flops 0]
+  port_buffer "scan_in_buffer_$index" $port_net $previous $scan_in
   foreach flop $flops {
     [$flop findITerm SCD] connect $previous
     set previous [output_net [$flop findITerm Q] "[$flop getName]_scan"]
@@ -134,7 +196,7 @@ foreach chain $chains {
   }
   set port_net [odb::dbNet_create $block "scan_out_port\[$index\]"]
   $scan_out connect $port_net
-  port_buffer "scan_out_buffer_$index" $previous $port_net [lindex $flops end]
+  port_buffer "scan_out_buffer_$index" $previous $port_net $scan_out
 
   puts "Scan: chain $index on $clock, [llength $flops] flops"
   incr index
