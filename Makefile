@@ -1,6 +1,6 @@
 include tools/tools.mk
 
-.PHONY: all synth floorplan place cts route final base eco eco-frozen pin-plan port-paths check-eco-frozen check-clock-wires signoff-base views check-views check-views-bad ci-flow flow-check check-cases equivalence image clean FORCE \
+.PHONY: all synth floorplan place cts route final base eco eco-frozen pin-plan port-paths check-eco-frozen check-clock-wires check-spares decap-capacitance signoff-base views check-views check-views-bad ci-flow flow-check check-cases equivalence image clean FORCE \
         unit bench ci signoff lanes link-frame equivalence-netlists rate-tables rate-error
 all: final
 
@@ -82,7 +82,7 @@ synth: $(NETLIST)
 
 # FLOORPLAN
 FLOORPLAN_SCRIPTS := flow/floorplan_outline.tcl flow/scan_swap.tcl flow/macro_place.tcl flow/rows.tcl \
-                     flow/capture_place.tcl flow/gate_bank.tcl \
+                     flow/capture_place.tcl flow/gate_bank.tcl flow/spare_plan.tcl flow/spares.tcl flow/pin_plan.csv \
                      flow/tracks.tcl flow/routing_layers.tcl flow/pdn.tcl
 
 $(STAMPS)/floorplan.sum: FORCE $(NETLIST) | $(STAMPS)
@@ -119,7 +119,7 @@ cts: $(RESULTS)/4_cts.odb
 
 # ROUTING
 $(STAMPS)/route.sum: FORCE $(RESULTS)/4_cts.odb | $(STAMPS)
-	$(call content_stamp,$(RESULTS)/4_cts.odb flow/routing_layers.tcl flow/post_global_route.tcl,$(call config_section,ROUTING))
+	$(call content_stamp,$(RESULTS)/4_cts.odb flow/routing_layers.tcl flow/post_global_route.tcl flow/pre_detail_route.tcl flow/post_detail_route.tcl,$(call config_section,ROUTING))
 
 $(RESULTS)/5_route.odb: $(STAMPS)/route.sum
 	$(ORFS) do-route
@@ -188,7 +188,11 @@ eco-frozen: $(ECO_FROZEN_BUILT)
 
 # The checks of the ECO run on every call, also when the layout is up to date.
 eco: $(DELIVERED)/6_final.gds
-	@$(MAKE) --no-print-directory check-clock-wires check-eco-frozen
+	@$(MAKE) --no-print-directory check-clock-wires check-eco-frozen check-spares
+
+# The delivered layout keeps the spare cell plan and every register's reach.
+check-spares:
+	$(CHECK_SETTINGS) VENC_STAGE=routed VENC_ODB=$(DELIVERED)/6_final.odb $(PNR) scripts/check_floorplan.tcl
 
 final: eco image
 
@@ -342,7 +346,9 @@ ci-flow: $(RESULTS)/3_place.odb
 
 CHECK_SETTINGS = VENC_SDC=$(SDC_FUNC) VENC_ROUTING_TCL=flow/routing_layers.tcl VENC_PIN_PLAN=$(PIN_PLAN) \
   $(foreach v,VENC_DIE_AREA VENC_CORE_AREA VENC_MACRO_HALO VENC_GATE_BANK_RADIUS VENC_ROW_GAP MIN_ROUTING_LAYER MAX_ROUTING_LAYER \
-    VENC_PIN_LAYER_H VENC_PIN_LAYER_V VENC_PIN_PITCH VENC_PIN_GROUP_GAP VENC_PIN_LENGTH,$(v)="$(call config_value,$(v))")
+    VENC_PIN_LAYER_H VENC_PIN_LAYER_V VENC_PIN_PITCH VENC_PIN_GROUP_GAP VENC_PIN_LENGTH VENC_SPARE_PITCH VENC_SPARE_INSET \
+    VENC_SPARE_ROW_WIDTH VENC_SPARE_KINDS VENC_SPARE_APB_GROUPS VENC_SPARE_APB_KINDS VENC_SPARE_TIE VENC_SPARE_TIE_FANOUT \
+    VENC_SPARE_NEAR VENC_SPARE_REACH,$(v)="$(call config_value,$(v))")
 
 # PIN PLAN
 # The table is frozen: it is renewed only for an announced pin change, from
@@ -367,6 +373,12 @@ port-paths: $(DELIVERED)/6_final.def
 	  > $(BUILD)/port_paths.log 2>&1 || { tail -5 $(BUILD)/port_paths.log; exit 1; }
 	@sed -n '/^group /,$$p' $(BUILD)/port_paths.log | grep -v '^\[WARNING'
 
+# DECAP CAPACITANCE
+# Supply capacitance of each decap cell from an AC analysis of the kit's cell
+# netlist at the three corners, and the total over the delivered layout.
+decap-capacitance: $(DELIVERED)/6_final.def
+	python3 scripts/decap_capacitance.py --out $(BUILD)/decap --def $(DELIVERED)/6_final.def
+
 flow-check:
 	$(CHECK_SETTINGS) VENC_STAGE=floorplan VENC_ODB=$(RESULTS)/2_floorplan.odb $(PNR) scripts/check_floorplan.tcl
 	$(CHECK_SETTINGS) VENC_STAGE=placed VENC_ODB=$(RESULTS)/3_place.odb $(PNR) scripts/check_floorplan.tcl
@@ -383,6 +395,19 @@ check-cases:
 	@grep -q '^FAIL pins at the plan .*out_data\[7\] at 2240.760 419.160' $(BUILD)/pin_moved_one_track.log || \
 	  { echo "check-cases: the floorplan check failed without naming out_data[7] off the plan"; exit 1; }
 	@echo "check-cases: the floorplan check fails on a pin moved by one track, as it must"
+	@if $(CHECK_SETTINGS) VENC_STAGE=spares VENC_ODB=tests/cases/spare_floating_input/venc.def \
+	  $(PNR) scripts/check_floorplan.tcl > $(BUILD)/spare_floating_input.log 2>&1; then \
+	  cat $(BUILD)/spare_floating_input.log; echo "check-cases: the floorplan check passed a spare with a floating input"; exit 1; fi
+	@grep -q '^FAIL spare ties .*spare_1121_1612_mux2_1_0/S is not tied by its group' $(BUILD)/spare_floating_input.log || \
+	  { echo "check-cases: the floorplan check failed without naming the floating spare input"; exit 1; }
+	@python3 tests/cases/spare_floating_input/cut.py tests/cases/spare_floating_input/venc.def $(BUILD)/spare_group_missing.def \
+	  --drop-group spare_0954_0293
+	@if $(CHECK_SETTINGS) VENC_STAGE=spares VENC_ODB=$(BUILD)/spare_group_missing.def \
+	  $(PNR) scripts/check_floorplan.tcl > $(BUILD)/spare_group_missing.log 2>&1; then \
+	  cat $(BUILD)/spare_group_missing.log; echo "check-cases: the floorplan check passed a missing spare group"; exit 1; fi
+	@grep -q '^FAIL spare groups .*spare_0954_0293 missing' $(BUILD)/spare_group_missing.log || \
+	  { echo "check-cases: the floorplan check failed without naming the missing spare group"; exit 1; }
+	@echo "check-cases: the floorplan check fails on a floating spare input and on a missing spare group, as it must"
 
 # EQUIVALENCE
 equivalence: $(RESULTS)/3_place.odb

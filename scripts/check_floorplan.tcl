@@ -313,7 +313,7 @@ if {$stage in {placed all pins}} {
 if {$stage in {placed all}} {
   set flops [dict create]
   foreach inst [$block getInsts] {
-    if {[$inst findITerm SCD] ne "NULL"} {
+    if {[$inst findITerm SCD] ne "NULL" && ![string match spare_* [$inst getName]]} {
       dict set flops [$inst getName] $inst
     }
   }
@@ -389,6 +389,158 @@ if {$stage in {placed all}} {
     }
   }
   verdict "scan chains" [expr {$chains_ok && $on_chain == [dict size $flops]}] "$on_chain of [dict size $flops] flops on chains [join $chain_notes { }]"
+}
+
+# SPARE CELLS
+# Every group of the plan stands at its point with its kinds and count, fixed
+# and dont_touch. Every spare input is driven by a tie cell of its own group
+# within the fanout limit, and every spare output is open, so no spare is on
+# a scan chain or drives logic. Once the design is placed, every register
+# lies within the reach of a group.
+if {$stage in {floorplan placed routed all spares}} {
+  source [file join [file dirname [info script]] .. flow spare_plan.tcl]
+  set contents [spare_plan_contents]
+  set points [dict create]
+  foreach group [spare_plan_groups] {
+    lassign $group name x y
+    dict set points $name [list $x $y]
+  }
+  set tie $::env(VENC_SPARE_TIE)
+
+  set found [dict create]
+  set strays {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![string match spare_* $name]} {
+      continue
+    }
+    if {![regexp {^(spare_\d{4}_\d{4})_(\w+)_\d+$} $name -> group kind] || ![dict exists $points $group]} {
+      lappend strays $name
+      continue
+    }
+    dict lappend found $group $inst
+  }
+
+  # Kinds, count and place
+  set group_faults {}
+  set place_faults {}
+  set spare_count 0
+  set tie_count 0
+  set touchable {}
+  dict for {group point} $points {
+    lassign $point group_x group_y
+    if {![dict exists $found $group]} {
+      lappend group_faults "$group missing"
+      continue
+    }
+    set kinds {}
+    set ties 0
+    foreach inst [dict get $found $group] {
+      set master [[$inst getMaster] getName]
+      if {$master eq $tie} {
+        incr ties
+      } else {
+        lappend kinds $master
+      }
+      set box [$inst getBBox]
+      if {abs([$box xCenter] - $group_x) > $::env(VENC_SPARE_ROW_WIDTH) * $dbu || abs([$box yCenter] - $group_y) > 12 * $dbu
+          || [$inst getPlacementStatus] ne "FIRM"} {
+        lappend place_faults "[$inst getName] at [microns [$box xCenter]] [microns [$box yCenter]] [$inst getPlacementStatus]"
+      }
+      if {![$inst isDoNotTouch]} {
+        lappend touchable [$inst getName]
+      }
+    }
+    set planned [dict get $contents $group]
+    set inputs 0
+    foreach master $planned {
+      foreach mterm [[[ord::get_db] findMaster $master] getMTerms] {
+        if {[$mterm getSigType] ni {POWER GROUND} && [$mterm getIoType] eq "INPUT"} {
+          incr inputs
+        }
+      }
+    }
+    set planned_ties [expr {int(ceil($inputs / double($::env(VENC_SPARE_TIE_FANOUT))))}]
+    if {[lsort $kinds] ne [lsort $planned] || $ties != $planned_ties} {
+      lappend group_faults "$group holds [llength $kinds] cells and $ties ties, plan [llength $planned] and $planned_ties"
+    }
+    incr spare_count [llength $kinds]
+    incr tie_count $ties
+  }
+  verdict "spare groups" [expr {![llength $group_faults] && ![llength $strays]}] \
+    "[dict size $found] of [dict size $points] groups, $spare_count spare cells, $tie_count ties; faults: [lrange $group_faults 0 3], names off the rule: [lrange $strays 0 3]"
+  verdict "spare places" [expr {![llength $place_faults]}] "[llength $place_faults] cells off their group's point or not fixed: [lrange $place_faults 0 3]"
+  if {[file extension $::env(VENC_ODB)] eq ".def"} {
+    puts "NOTE spare dont_touch: a DEF does not hold the mark, so it is not checked here"
+  } else {
+    verdict "spare dont_touch" [expr {![llength $touchable]}] "[llength $touchable] spare cells without dont_touch: [lrange $touchable 0 3]"
+  }
+
+  # Ties and open outputs
+  set tie_faults {}
+  dict for {group insts} $found {
+    foreach inst $insts {
+      set is_tie [expr {[[$inst getMaster] getName] eq $tie}]
+      foreach iterm [$inst getITerms] {
+        set mterm [$iterm getMTerm]
+        if {[$mterm getSigType] in {POWER GROUND}} {
+          continue
+        }
+        set net [$iterm getNet]
+        set pin "[$inst getName]/[$mterm getName]"
+        if {[$mterm getIoType] eq "INPUT"} {
+          set drivers [expr {$net eq "NULL" ? {} : [lmap other [$net getITerms] {expr {[$other isOutputSignal] ? $other : [continue]}}]}]
+          if {[llength $drivers] != 1 || [[[[lindex $drivers 0] getInst] getMaster] getName] ne $tie
+              || ![string match ${group}_* [[[lindex $drivers 0] getInst] getName]]} {
+            lappend tie_faults "$pin is not tied by its group"
+          }
+        } elseif {$is_tie} {
+          set loads [expr {$net eq "NULL" ? 0 : [llength [$net getITerms]] - 1}]
+          set foreign [expr {$net eq "NULL" ? 0 : [llength [lmap other [$net getITerms] {
+            expr {[string match ${group}_* [[$other getInst] getName]] ? [continue] : $other}}]]}]
+          if {$loads < 1 || $loads > $::env(VENC_SPARE_TIE_FANOUT) || $foreign || [llength [$net getBTerms]]} {
+            lappend tie_faults "$pin drives $loads loads, $foreign outside its group"
+          }
+        } elseif {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]])} {
+          lappend tie_faults "$pin drives [$net getName]"
+        }
+      }
+    }
+  }
+  verdict "spare ties" [expr {![llength $tie_faults]}] "[llength $tie_faults] faults: [lrange $tie_faults 0 3]"
+
+  # Reach
+  if {$stage in {placed routed all}} {
+    set farthest 0
+    set farthest_name ""
+    set beyond 0
+    set registers 0
+    foreach inst [$block getInsts] {
+      if {[$inst findITerm SCD] eq "NULL" || [string match spare_* [$inst getName]]} {
+        continue
+      }
+      incr registers
+      set box [$inst getBBox]
+      set nearest ""
+      dict for {group point} $points {
+        lassign $point x y
+        set distance [expr {abs([$box xCenter] - $x) + abs([$box yCenter] - $y)}]
+        if {$nearest eq "" || $distance < $nearest} {
+          set nearest $distance
+        }
+      }
+      if {$nearest > $farthest} {
+        set farthest $nearest
+        set farthest_name [$inst getName]
+      }
+      if {$nearest > $::env(VENC_SPARE_NEAR) * $dbu} {
+        incr beyond
+      }
+    }
+    verdict "spare reach" [expr {$registers > 0 && $farthest <= $::env(VENC_SPARE_REACH) * $dbu}] \
+      [format "%d registers, farthest %.1f um from a group (%s), %d beyond %s um, at most %s um" \
+        $registers [microns $farthest] $farthest_name $beyond $::env(VENC_SPARE_NEAR) $::env(VENC_SPARE_REACH)]
+  }
 }
 
 # ROUTING LAYERS

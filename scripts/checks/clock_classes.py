@@ -1,7 +1,7 @@
 import argparse
 import collections
 
-from netlist import CheckError, Design, fail, read_liberty
+from netlist import CheckError, Design, fail, is_spare, read_liberty
 
 
 class Classifier:
@@ -29,7 +29,7 @@ class Classifier:
         ports = set()
         for instance in self.design.netlist.instances.values():
             cell = self.design.cell(instance)
-            if not (cell.is_flop or cell.is_clock_gate or self.is_macro(instance)):
+            if not (cell.is_flop or cell.is_clock_gate or self.is_macro(instance)) or is_spare(instance):
                 continue
             for pin in sorted(cell.clock_pins):
                 if pin in instance.pins:
@@ -101,6 +101,10 @@ class Classifier:
                 continue
             if self.is_macro(instance):
                 self.klass[instance.name] = "macro"
+            elif is_spare(instance):
+                # Spare cells have every input tied, so they only leak, and
+                # count with the data logic.
+                self.klass[instance.name] = "data"
             elif cell.is_flop or cell.is_clock_gate:
                 raise CheckError(f"cannot place {instance.name} ({instance.cell}): its clock pin is on no traced clock net")
             else:

@@ -1,6 +1,6 @@
 import argparse
 
-from netlist import CheckError, Design, fail
+from netlist import CheckError, Design, fail, is_spare
 
 
 def main():
@@ -18,8 +18,15 @@ def main():
     # CLOCK PATH OF EACH FLOP
     counts = {}
     untraced = []
+    spares = []
     for flop in design.flops():
         clock_pins = design.cell(flop).clock_pins
+        if is_spare(flop):
+            untied = design.untied_inputs(flop)
+            if untied:
+                fail(f"gating: spare flop {flop.name} has inputs that no tie cell drives: {untied}")
+            spares.append(flop)
+            continue
         if len(clock_pins) != 1:
             fail(f"gating: {flop.name} ({flop.cell}) has {len(clock_pins)} clock pins")
         port, gates = design.clock_source(flop, next(iter(clock_pins)))
@@ -35,6 +42,7 @@ def main():
 
     for port, (total, gated, levels) in sorted(counts.items()):
         print(f"  {port}: {gated} of {total} flops behind a clock gate, up to {levels} gates deep")
+    print(f"  spare flops: {len(spares)}, every input tied, not counted")
     total = sum(value[0] for value in counts.values())
     gated = sum(value[1] for value in counts.values())
     share = 100.0 * gated / total

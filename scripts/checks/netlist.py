@@ -169,6 +169,21 @@ class Design:
     def flops(self):
         return [i for i in self.netlist.instances.values() if self.cell(i).is_flop]
 
+    def untied_inputs(self, instance):
+        """Input pins of a cell that no tie cell drives."""
+        untied = []
+        for pin in sorted(self.cell(instance).inputs):
+            net = self.netlist.resolve(instance.pins[pin]) if pin in instance.pins else None
+            drivers = self.drivers.get(net, []) if net else []
+            if len(drivers) != 1 or not re.fullmatch(r"sg13g2_tie(lo|hi)", drivers[0][0].cell):
+                untied.append(pin)
+        return untied
+
+
+def is_spare(instance):
+    """Spare cells for metal-only changes, by the naming rule of the spare cell plan."""
+    return instance.name.startswith("spare_")
+
     def clock_source(self, instance, pin):
         """The clock port behind a clock pin, and the clock gates passed on the way."""
         net = self.netlist.resolve(instance.pins[pin])

@@ -1,7 +1,7 @@
 import argparse
 import re
 
-from netlist import CheckError, Design, fail
+from netlist import CheckError, Design, fail, is_spare
 
 
 def successors(design, net, index):
@@ -69,11 +69,13 @@ def main():
 
     chains = []
     problems = []
+    spares_on_chains = []
     for index in indices:
         try:
             flops, inversions = trace(design, index)
         except CheckError as error:
             fail(f"scan: {error}")
+        spares_on_chains.extend(flop.name for flop in flops if is_spare(flop))
         clocks = set()
         for flop in flops:
             port, _ = design.clock_source(flop, "CLK")
@@ -88,10 +90,17 @@ def main():
 
     # FULL SCAN
     on_chains = sum(length for _, length, _ in chains)
-    flops = design.flops()
+    flops = [flop for flop in design.flops() if not is_spare(flop)]
+    spares = [flop for flop in design.flops() if is_spare(flop)]
     print(f"  flops on chains: {on_chains} of {len(flops)}")
     if on_chains != len(flops):
         problems.append(f"{len(flops) - on_chains} flops are on no chain")
+    if spares_on_chains:
+        problems.append(f"spare flops on chains: {spares_on_chains[:3]}")
+    untied = [flop.name for flop in spares if design.untied_inputs(flop)]
+    print(f"  spare flops: {len(spares)}, {len(untied)} with an input that no tie cell drives")
+    if untied:
+        problems.append(f"spare flops with untied inputs: {untied[:3]}")
 
     # MACRO ENABLES
     macros = [i for i in design.netlist.instances.values()
