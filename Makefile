@@ -398,14 +398,14 @@ check-cases:
 	@if $(CHECK_SETTINGS) VENC_STAGE=spares VENC_ODB=tests/cases/spare_floating_input/venc.def \
 	  $(PNR) scripts/check_floorplan.tcl > $(BUILD)/spare_floating_input.log 2>&1; then \
 	  cat $(BUILD)/spare_floating_input.log; echo "check-cases: the floorplan check passed a spare with a floating input"; exit 1; fi
-	@grep -q '^FAIL spare ties .*spare_1121_1612_mux2_1_0/S is not tied by its group' $(BUILD)/spare_floating_input.log || \
+	@grep -q '^FAIL spare ties .*spare_1200_1612_mux2_1_0/S is not tied by its group' $(BUILD)/spare_floating_input.log || \
 	  { echo "check-cases: the floorplan check failed without naming the floating spare input"; exit 1; }
 	@python3 tests/cases/spare_floating_input/cut.py tests/cases/spare_floating_input/venc.def $(BUILD)/spare_group_missing.def \
-	  --drop-group spare_0954_0293
+	  --drop-group spare_0874_0293
 	@if $(CHECK_SETTINGS) VENC_STAGE=spares VENC_ODB=$(BUILD)/spare_group_missing.def \
 	  $(PNR) scripts/check_floorplan.tcl > $(BUILD)/spare_group_missing.log 2>&1; then \
 	  cat $(BUILD)/spare_group_missing.log; echo "check-cases: the floorplan check passed a missing spare group"; exit 1; fi
-	@grep -q '^FAIL spare groups .*spare_0954_0293 missing' $(BUILD)/spare_group_missing.log || \
+	@grep -q '^FAIL spare groups .*spare_0874_0293 missing' $(BUILD)/spare_group_missing.log || \
 	  { echo "check-cases: the floorplan check failed without naming the missing spare group"; exit 1; }
 	@echo "check-cases: the floorplan check fails on a floating spare input and on a missing spare group, as it must"
 

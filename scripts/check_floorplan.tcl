@@ -111,7 +111,7 @@ foreach wrapper [dict keys $boxes] {
 verdict "halos" [expr {$intrusions == 0}] "$intrusions rows inside a macro halo of $::env(VENC_MACRO_HALO) um"
 
 # READ CAPTURE REGISTERS
-if {$stage ne "pins"} {
+if {$stage ni {pins spares}} {
   set farthest 0.0
   set captured 0
   foreach inst [$block getInsts] {
@@ -129,7 +129,7 @@ if {$stage ne "pins"} {
 # ROOT CLOCK GATES
 # Every root gate stands in the bank at the centre of the spine, between rows
 # B and C.
-if {$stage ne "pins" && [dict size $boxes] == 8} {
+if {$stage ni {pins spares} && [dict size $boxes] == 8} {
   set centre_x [expr {([[dict get $boxes u_ls2] xMax] + [[dict get $boxes u_ls3] xMin]) / 2}]
   set centre_y [expr {([[dict get $boxes u_ls2] yMin] + [[dict get $boxes u_rec] yMax]) / 2}]
   set root_gates 0

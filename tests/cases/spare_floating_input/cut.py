@@ -3,7 +3,7 @@ a floorplan DEF, and take one spare input off its tie net or leave one group
 out. It wrote venc.def of this case from the floorplan of the first layout
 with spare cells, with the mux's select of one group left floating:
 
-    python3 cut.py 2_floorplan.def venc.def --float spare_1121_1612_mux2_1_0 S
+    python3 cut.py 2_floorplan.def venc.def --float spare_1200_1612_mux2_1_0 S
 """
 import argparse
 
