@@ -110,10 +110,16 @@ def main():
 [frozen]
 start = "{arguments.start}"
 keep = [{", ".join(f'"{kind}"' for kind in KEEP)}]
-except = [
+"""
+    if names:
+        text += f"""except = [
 {quoted},
 ]
 reason = "the ECO on the routed layout moves {len(moved)} port buffers beside their pins and resizes {len(resized)} {"cell" if len(resized) == 1 else "cells"} near a limit, of which legalization moved {len(shifted)}, which its report lists; the cells it adds ({added_text}) are new, and antenna diodes that move with a buffer are physical cells that the placement check does not count"
+"""
+    else:
+        text += f"""# The ECO moved no cell of the start layout and resized none in place; the
+# cells it adds ({added_text}) are new.
 """
     with open(arguments.output, "w") as output:
         output.write(text)
