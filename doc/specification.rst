@@ -227,6 +227,152 @@ The plan is derived as follows.
   take 455 um of it, with 153 um free west of the span and 24 um east of it,
   so a bus on the south edge can grow by 12 pins before the plan must change.
 
+Fill and decoupling
+~~~~~~~~~~~~~~~~~~~
+
+Every gap in the cell rows that a decap cell fits holds one, and fill cells
+take only the gaps of one to three sites that no decap fits. The decaps are
+placed after the last placement change (the late design repair after global
+routing) and before detailed routing, with ``sg13g2_decap_8`` (7 sites) first
+and ``sg13g2_decap_4`` (4 sites) in what is left, so that the router sees
+their Metal1 and keeps its wires clear of it. Each round of antenna repair
+after detailed routing, and the ECO, takes the decaps out, places its diodes
+or cells, and puts the decaps back before the router runs again. A gap that
+no change touched gets the same decaps as before.
+
+The decaps carry no signal and no logic, so they are left out of the
+netlists, like fill cells, and count in leakage power, which every power
+figure includes.
+
+Spare cells
+~~~~~~~~~~~
+
+The layout holds groups of unused cells, so that a functional fix after the
+base layers are frozen can be made by a change of the metal layers only.
+
+*Kinds.* Every group holds one of each of the following cells and two
+antenna diodes. The inverters are also the clock tree's own kinds, and the
+flop and the clock gate are those that the design uses.
+
+=====================  =======================================
+cell                   use
+=====================  =======================================
+``sg13g2_inv_1``       inverter, clock inverter
+``sg13g2_inv_4``       inverter, clock inverter
+``sg13g2_buf_1``       buffer
+``sg13g2_buf_4``       buffer
+``sg13g2_nand2_1``     NAND2
+``sg13g2_nor2_1``      NOR2
+``sg13g2_a21oi_1``     AND-OR-invert
+``sg13g2_o21ai_1``     OR-AND-invert
+``sg13g2_xor2_1``      XOR2
+``sg13g2_mux2_1``      2:1 mux
+``sg13g2_sdfrbpq_1``   scan flop with reset
+``sg13g2_slgcp_1``     clock gate with test enable
+``sg13g2_antennanp``   antenna diode (two)
+=====================  =======================================
+
+The diodes are there because a metal-only change must not insert a cell.
+A rewired net that breaks an antenna rule takes a diode of its group instead.
+
+The two groups nearest the centre of the APB pins also hold two
+``sg13g2_slgcp_1``, two ``sg13g2_inv_4``, ten ``sg13g2_inv_2``, two
+``sg13g2_nand2_1``, two ``sg13g2_nor2_1``, one ``sg13g2_a21oi_1`` and one
+``sg13g2_o21ai_1`` each. That is what gating ``u_apb``'s ``config_current``
+and ``config_staged`` (134 flops on ``clk``, behind the APB root gate alone)
+needs. Three of the two groups' six clock gates take the 134 flops, at most
+64 clock pins each as the leaf gate rule allows. Under each of them an
+``sg13g2_inv_4`` drives up to seven ``sg13g2_inv_2``, and the twenty
+``sg13g2_inv_2`` at the fanout limit of eight reach 160 clock pins. The
+enable logic has six gates, enough to form each register's load enable from
+the synchronized acknowledge and the APB write decode.
+
+*Number.* 56 groups of 12 cells and the 40 more cells of the two APB groups
+make 712 spare logic cells, 1.9% of the 37,445 logic cells of the
+synthesized netlist. The groups also hold 112 diodes and 232 tie cells (four
+in each group, eight in the APB groups).
+
+*Placement.* ``flow/spare_plan.tcl`` derives the group centres from the
+core, the macros and the frozen pin plan, by query, never from the placed
+logic. The logic regions are the two bands between the macro rows, the
+south, middle and north pieces of the spine, and the strip above the CTX
+macro, which is lower than the RBUF macro beside it, each inside the macro
+halo.
+
+- A region at least 320 um tall gets two lines of groups 80 um inside its
+  long edges. Its width divided by 240 um, rounded, gives N and the pitch.
+  The lower line has N groups at the middles of the pitches, and the upper
+  line N + 1 groups at their ends, the outer two moved in by half a group's
+  width. The bands get 9 and 10 groups (pitch 246.8 um), the middle spine 3
+  and 4.
+- A lower region gets one line along its middle, with a pitch at most
+  2 (200 um - half its height), so that its corners lie within 200 um of a
+  group: 4 groups in the south and in the north spine, 3 above the CTX
+  macro.
+
+In a band a point lies at most 80 + 123 = 203 um from a group at the band's
+edge, and 143 + 62 = 205 um at its centre line, so every register lies
+within about 200 um of a group. On the placement of r30, 1.7% of the
+registers lay between 200 and 205 um from the nearest group and none
+farther. The floorplan check fails a register more than 220 um from every
+group.
+
+``flow/spares.tcl`` places each group as a block of rows of at most 32 um of
+cells (two rows, four in the APB groups) centred on its point, shifted by
+sites until it lies clear of the capture registers and the root gate bank.
+The cells are fixed (FIXED in the DEF) before global placement, and every
+layout of this floorplan gets the same groups in the same places.
+
+*Connection.* Every input of a spare cell, clock pins included, is tied low
+by a ``sg13g2_tielo`` of its own group, each tie driving at most eight
+inputs (the Liberty fanout limit). A spare flop is held in reset with its
+clock low, and a spare clock gate has its clock, enable and test enable low,
+so neither ever toggles. Outputs are left open. The spares are outside the
+scan chains, the leaf gate grouping and the tree. They and their tie nets are
+dont_touch, and the ECO, which lifts the mark from every other cell for its
+edits, leaves theirs in place, so repair, the tree builder and the ECO leave
+them as they are.
+
+*Names.* A group is named ``spare_X_Y``, with X and Y the group's centre in
+whole microns (four digits), and a cell ``spare_X_Y_KIND_N``, with KIND the
+cell name without ``sg13g2_`` and N its count in the group from 0 (for
+example ``spare_1121_1612_nand2_1_0``). Tie cells are ``spare_X_Y_tielo_N``
+and drive the nets ``spare_X_Y_tie_N``. The nearest spare of a kind to any
+point therefore follows from the names alone, by the Manhattan distance to
+X and Y.
+
+*Counting.* A spare flop holds no state of the design, and its clock is
+tied, so the gating and scan checks leave the spare flops out of their
+counts of the design's flops, report them on a line of their own, and fail
+if one has an input that no tie cell drives or sits on a chain. The clock
+power classes count the spares with the data logic, since they only leak.
+
+Scan chain order
+~~~~~~~~~~~~~~~~
+
+The chains fan out from the scan pins, which the pin plan puts at the east
+end of the south edge, so that every chain starts and ends near them. After
+global placement each domain's scan flops are sorted by their angle around
+the centre of the scan pins and cut into sectors of equal count, seven on
+``clk`` and one on ``apb_pclk``. A chain walks out from the pins on one half
+of its sector, in arcs 20 um deep that run alternately across the half, and
+comes back the same way on the other half. Its first and last flops are thus
+the flops of its sector nearest the pins. The first sectors take one flop
+more where the count does not divide, so the chains on ``clk`` differ in
+length by at most one flop. A chain must not end on a synchronizer's first
+stage, so where one would, the nearest flop before it that is not a first
+stage moves to the end. Each scan port meets its chain through a buffer of its own,
+which the stitching places beside the pin.
+
+Chain 7 cannot end near its pins. The ``apb_pclk`` domain (``u_apb``'s APB
+side, 153 flops) lies under the APB pins on the north edge, and the scan pins
+were frozen on the south edge with the pin plan. Its flops nearest the pins
+are the southernmost APB registers, about 1,400 um north of the south edge,
+so ``scan_in[7]`` and ``scan_out[7]`` keep wires of about 1.5 mm each. Both
+are shift-mode paths at 25 MHz on ``apb_pclk``, and the ECO buffers them.
+Moving those pins north is a pin change and needs the announcement that the
+integration notes describe.
+
 The RTL is frozen as of the commit that gave every line-store bank its own
 write-data register. A later RTL change needs a reason from a report, a
 review or a failing test, and its commit message names it.
