@@ -179,11 +179,6 @@ class Design:
                 untied.append(pin)
         return untied
 
-
-def is_spare(instance):
-    """Spare cells for metal-only changes, by the naming rule of the spare cell plan."""
-    return instance.name.startswith("spare_")
-
     def clock_source(self, instance, pin):
         """The clock port behind a clock pin, and the clock gates passed on the way."""
         net = self.netlist.resolve(instance.pins[pin])
@@ -351,3 +346,8 @@ def read_verilog(path):
 def fail(message):
     print(f"FAIL {message}")
     sys.exit(1)
+
+
+def is_spare(instance):
+    """Spare cells for metal-only changes, by the naming rule of the spare cell plan."""
+    return instance.name.startswith("spare_")
