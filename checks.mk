@@ -243,6 +243,7 @@ check-xprop-bad:
 
 check-gating-bad:
 	$(call check_fails,check-gating,CHECK_NETLIST=tests/cases/gating_free_clock.v)
+	$(call check_fails,check-gating,CHECK_NETLIST=tests/cases/gating_spare_untied.v)
 
 check-insertion-bad:
 	$(call check_fails,check-insertion,CHECK_ODB=tests/cases/insertion_long_clock.v \

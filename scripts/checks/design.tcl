@@ -35,7 +35,7 @@ proc read_parasitics {path report} {
     exit 1
   }
   read_spef $path
-  report_parasitic_annotation > $report
+  report_parasitic_annotation -report_unannotated > $report
   set channel [open $report]
   set text [read $channel]
   close $channel
@@ -44,8 +44,19 @@ proc read_parasitics {path report} {
     puts "FAIL $::check_name: cannot read the parasitics report $report"
     exit 1
   }
-  if {$unannotated + $partial > 0} {
-    puts "FAIL $::check_name: $unannotated drivers without parasitics and $partial with some missing in $path"
+
+  # The outputs of spare cells are open, so they have no net to annotate.
+  set listed [regexp -all -line {^ \S+$} $text]
+  set spares [regexp -all -line {^ spare_\d{4}_\d{4}_\w+/\w+$} $text]
+  if {$listed != $unannotated + $partial} {
+    puts "FAIL $::check_name: the parasitics report $report lists $listed drivers for $unannotated and $partial"
     exit 1
+  }
+  if {$unannotated + $partial - $spares > 0} {
+    puts "FAIL $::check_name: [expr {$unannotated - $spares}] drivers without parasitics and $partial with some missing in $path"
+    exit 1
+  }
+  if {$spares} {
+    puts "  $spares open spare cell outputs without parasitics"
   }
 }

@@ -350,4 +350,4 @@ def fail(message):
 
 def is_spare(instance):
     """Spare cells for metal-only changes, by the naming rule of the spare cell plan."""
-    return instance.name.startswith("spare_")
+    return getattr(instance, "name", instance).startswith("spare_")

@@ -3,7 +3,7 @@ import collections
 import json
 import re
 
-from netlist import CheckError, fail
+from netlist import CheckError, fail, is_spare
 
 GROUP_LINE = re.compile(r"^(Sequential|Combinational|Clock|Macro|Pad)\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)", re.M)
 CLOCK_ROWS = (
@@ -132,8 +132,10 @@ def breakdown(classes, power, clock_pins, groups, name):
     missing = [instance for instance in classes if instance not in power]
     if missing:
         raise CheckError(f"{name} run: {len(missing)} cells of the netlist have no power, first {missing[:3]}")
-    extra = [instance for instance in clock_pins if instance not in classes
-             or classes[instance]["class"] not in ("free_flop", "gated_flop", "macro")]
+    # Spare flops count with the data logic, and their tied clock pins draw no
+    # clock-pin power of their own.
+    extra = [instance for instance in clock_pins if not is_spare(instance) and (instance not in classes
+             or classes[instance]["class"] not in ("free_flop", "gated_flop", "macro"))]
     if extra:
         raise CheckError(f"{name} run: the clock-pin pass lists cells that are no flops, first {extra[:3]}")
 
