@@ -1,6 +1,6 @@
 include tools/tools.mk
 
-.PHONY: all synth floorplan place cts route final base eco eco-frozen pin-plan port-paths check-eco-frozen check-clock-wires check-spares decap-capacitance signoff-base views check-views check-views-bad ci-flow flow-check check-cases equivalence image clean FORCE \
+.PHONY: all synth floorplan place cts route final base eco eco-frozen pin-plan port-paths check-eco-frozen check-clock-wires check-spares scan-ends spare-map decap-capacitance signoff-base views check-views check-views-bad ci-flow flow-check check-cases equivalence image clean FORCE \
         unit bench ci signoff lanes link-frame equivalence-netlists rate-tables rate-error
 all: final
 
@@ -372,6 +372,17 @@ port-paths: $(DELIVERED)/6_final.def
 	  VENC_PIN_PLAN=$(PIN_PLAN) $(OPENROAD) -no_splash -no_init -threads $(VIEW_THREADS) -exit scripts/port_paths.tcl \
 	  > $(BUILD)/port_paths.log 2>&1 || { tail -5 $(BUILD)/port_paths.log; exit 1; }
 	@sed -n '/^group /,$$p' $(BUILD)/port_paths.log | grep -v '^\[WARNING'
+
+# SCAN PORT WIRES
+# Each scan port's distance from its pin to its chain's end flop, and the
+# buffers between, on the delivered layout
+scan-ends: $(DELIVERED)/6_final.def
+	python3 scripts/scan_ends.py --def $(DELIVERED)/6_final.def
+
+# SPARE CELL MAP
+# The map in the integration notes, from the delivered layout
+spare-map: $(DELIVERED)/6_final.def
+	python3 scripts/spare_map.py --def $(DELIVERED)/6_final.def --output doc/spare_map.rst
 
 # DECAP CAPACITANCE
 # Supply capacitance of each decap cell from an AC analysis of the kit's cell
