@@ -286,3 +286,89 @@ the script's independence from the placed logic.
      - low
      - When the ECO adds a buffer to an input that had none, it moves the port's diodes beside the pin with it. In r29 the same fault had left 1,244 um of wire on ``scan_in[0]`` (0.117 pF in the slow view).
      - r30: every port net that the ECO buffered is under 15 um (``test_mode`` 13.9 um, ``scan_in[0]`` 14.8 um); the largest input capacitance in the slow view is that of ``scan_en``
+
+Review of the tape-out base layers
+----------------------------------
+
+Release 1.3 adds decap cells, spare cells and a new scan chain order to the
+base layers. Before the first layout with them, a reviewer who had no part
+in the plan got the specification with its new sections (fill and
+decoupling, spare cells, scan chain order), the integration notes of release
+1.2 and the plan's scripts, and tried to break the plan against the kit's
+LEF, Liberty and rule decks, sign-off's documented checks, and the spares
+that the script placed on the floorplan of r30. One finding was of high
+severity: the spare flops' and clock gates' clock pins were left open.
+Checked without a fault: the 52 groups of that version and their names, the
+APB supplement against the 134 configuration flops, the groups' clearance
+from the capture rows (72 to 80 um), the decaps' sites and class, the
+smallest Metal1 gap from a decap to an abutting cell (0.235 um against
+0.18 um), the hook's place in the route step, the decaps' leakage against
+the idle limit (at most 0.090 mW more), hold repair of the shift paths, the
+synchronizer name pattern, and the tie fanout. Not checked by the review:
+the Activ density of the decaps, the clock tree builder and repair with the
+spares, and antenna ratios after a rewiring.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - test or run
+   * - S1
+     - The clock pins of ``sg13g2_sdfrbpq_1`` and ``sg13g2_slgcp_1`` have the signal type CLOCK, and the script tied only SIGNAL inputs, so 108 clock pins of spares had no net. The flops were not held with their clock low, and the text's tie count for the APB groups was wrong.
+     - high
+     - Every input that is not a supply pin is tied, clock pins included. A group now has four ties and an APB group eight.
+     - r31: the floorplan check's spare ties pass on the floorplan, the placement and the delivered layout (``make check-spares``), and its failing case names a floating mux select
+   * - S2
+     - Every spare has a constant output, which the structure check allows only when listed.
+     - medium
+     - None needed: the structure check passed with the spares in the final netlist, so no entry was added, since an entry that matches nothing fails.
+     - r31 and r33: sign-off ``structure`` passes (7 of 7)
+   * - S3
+     - The 56 spare flops are in the final netlist and not in the synthesized netlist or the RTL.
+     - medium
+     - None needed: both checks pass with them.
+     - r31 and r33: sign-off ``equiv`` (6 of 6) and ``rtl`` (7 of 7) pass; the project's own equivalence check of the placed netlist lets off the 112 spare diodes and passes
+   * - S4
+     - With their clocks open the spare registers would be unclocked endpoints.
+     - medium
+     - Fixed by S1. Their clocks are tied low.
+     - r31 and r33: sign-off ``slack`` (39 of 39) and ``constrained`` (19 of 19) pass
+   * - S5
+     - Each antenna round after routing and the ECO take the decaps out and put them back, and a gap that a diode or cell changed gets other decaps than the router saw.
+     - medium
+     - Kept: the router runs after every such placement, so it sees the new decaps. The decaps only change inside the gaps that the change touched.
+     - r31 and r33: the ECO put the decaps back around its one new cell, and sign-off ``drc`` (862 rules) and ``routing`` (0 violations, 0 shorts) pass. No antenna round after routing was needed, so that path has not run on a layout; it is listed as open.
+   * - S6
+     - A metal-only change that breaks an antenna rule could only be repaired by inserting a diode, which changes the base layers.
+     - medium
+     - Every group holds two ``sg13g2_antennanp`` with their pins tied, for a later metal-only change to rewire. Such a change must skip the ECO's removal and placement of fill and decaps.
+     - the floorplan check counts the diodes in every group; no metal-only change is part of this release
+   * - S7
+     - The text claimed every register within 200 um of a group, but the staggered phases left up to 254 um at the band ends, and the strip above the CTX macro lay in no region.
+     - low
+     - The lower line holds groups at the middles of the pitches and the upper line at their ends, the single-line regions take a pitch from the reach, and the strip above the CTX macro is a region of its own (56 groups). The floorplan check fails a register more than 220 um from every group.
+     - r31: farthest register 204.7 um from a group, 165 of 9,718 beyond 200 um
+   * - S8
+     - The sectors were cut at ceil(N/7), so the last chain could be up to six flops short.
+     - low
+     - The first N mod 7 sectors take one flop more.
+     - r31: chains of 1,367 (three) and 1,366 (four)
+   * - S9
+     - The stitching swapped the last flop once, so a chain could still end on a synchronizer's first stage where two lie together, as in ``u_apb``.
+     - low
+     - The nearest flop before the end that is not a first stage moves to the end, and the stitching stops with an error if none is left.
+     - r31 and r33: the floorplan check's scan chains and sign-off ``crossings`` (5 of 5) pass; no chain ends on a first stage
+   * - S10
+     - The text said FIXED where the script sets FIRM, and said the ECO leaves the spares alone although it lifted every dont_touch mark.
+     - low
+     - The text says fixed (FIXED in the DEF). The ECO keeps the mark on spares and their tie nets.
+     - r31: the floorplan check finds every spare fixed and dont_touch on the delivered layout
+   * - S11
+     - The netlist leaves out the decaps, which hold transistors, so a chip LVS that reads the block's netlist would not match its GDS.
+     - low
+     - The integration notes say so, and that chip LVS must take ``venc`` as a black box or extract it from its GDS.
+     - none; no chip-level LVS was run

@@ -244,6 +244,21 @@ The decaps carry no signal and no logic, so they are left out of the
 netlists, like fill cells, and count in leakage power, which every power
 figure includes.
 
+In the delivered layout of release 1.3 (run r33) the rows hold 105,839
+``sg13g2_decap_8`` and 7,611 ``sg13g2_decap_4``, 1.399 mm2 or 37% of the
+core, and 19,327 fill cells of one and two sites. An AC analysis of the
+kit's own cell netlist with its transistor models, each cell biased at the
+corner's supply (``scripts/decap_capacitance.py``), gives 35.5 fF for a
+``sg13g2_decap_8`` and 17.9 fF for a ``sg13g2_decap_4`` at the typical corner,
+so the decaps add about 3.9 nF between VDD and VSS (3.7 nF slow, 4.0 nF
+fast). That is the devices' gate capacitance alone, without the wells and
+the rails. Their leakage is 0.087 mW at the typical corner.
+
+The kit's DRC deck found no Metal1 violation with decaps placed after
+routing either (run r32, on the layout of release 1.2), so the earlier claim
+that they break Metal1 spacing does not stand. They are placed before
+routing all the same, since only then does the router see them.
+
 Spare cells
 ~~~~~~~~~~~
 
