@@ -21,7 +21,7 @@ r19,power,41678,9718,98.4,0.938,0.0,0.072,0,0,1098039,power baseline of release 
 r20,power,39764,9718,98.4,1.101,0.0,0.068,,,,leaf gate grouping: 17 layouts of gate counts from 335 to 2337; synthesis with a power weight and groups of at most 64 clock pins within 400 um gave 15.728 mW full load and 2.395 ns insertion (flow layout; sign-off slack and power only)
 r21,signoff,39756,9718,98.4,1.102,0.0,0.070,0,0,1059664,clean-checkout make signoff of 0715a30 (release 1.1): SIGNOFF PASS with the cell power goal (19.218 of 19.584 mW) and every project check; full load 15.731 mW; views check passes; no clock wire moved by the ECO
 r22,signoff,39756,9718,98.4,1.102,0.0,0.070,0,0,1059664,clean-checkout make signoff of 9bdb1f6: delivered DEF identical to r21; SIGNOFF PASS with the record check against r21 and every project check; views check passes; the flow layout before the ECO signed off alone and recorded
-r23,gds,39756,9718,98.4,0.620,0.0,0.078,,0,,first layout with the pin plan (south order write data, clock, scan, read data; not committed): setup and hold by sign-off's slack check only; insertion 2.471 ns; no clock wire moved by the ECO
+r23,gds,39756,9718,98.4,0.620,0.0,0.078,,0,,"first layout with the pin plan (south order write data, clock, scan, read data; not committed): setup and hold by sign-off's slack check only; insertion 2.471 ns; no clock wire moved by the ECO"
 r24,gds,39756,9718,98.4,0.934,0.0,0.048,,0,,SRAM read data west of clk (5166708): setup recovered but insertion 3.336 ns over the 2.7 ns limit; the builder kept its 151 um wire bound and chained small inverters along the line-store branch 25 levels deep
 r25,gds,39756,9718,98.4,1.135,0.0,0.069,,0,,tree wire bound 410 um (e1d4544): insertion 2.283 ns; full load 15.792 mW; idle 0.872 mW over the 0.822 mW of release 1.0.1 (trunk 0.580 mW); reviewed layout of the pin plan
 r26,gds,39756,9718,98.4,1.227,0.0,0.076,,0,,trunk sizing: with a 5 ps window 12 buffers smaller and idle 0.833 mW; with 30 ps 19 smaller and insertion 2.327 ns but the ECO moved clknet_leaf_9_clk beside a scan output wire through the root gate bank
@@ -29,3 +29,6 @@ r27,gds,39756,9718,98.4,0.673,0.0,0.032,67,0,,scan pins at the east end of the s
 r28,signoff,39756,9718,98.4,0.673,0.0,0.032,67,0,,clean-checkout make signoff of 4450c7e: layout of r27 byte for byte; sign-off's frozen check failed an exception for a cell resized in place (load_slew1813); stopped during DRC
 r29,signoff,39756,9718,98.4,0.673,0.0,0.032,67,0,1065760,clean-checkout make signoff of b1b57a1: SIGNOFF PASS and every project check; views check passes; scan_in[0] kept 1244 um of wire to a diode the ECO left behind (0.117 pF in the slow view)
 r30,signoff,39756,9718,98.4,0.673,0.0,0.032,67,0,1065760,clean-checkout make signoff of 5597ee5 (release 1.2): SIGNOFF PASS with the cell power goal (18.993 of 19.584 mW) and every project check; pins at the frozen plan; views check 9.1 / 5.0 ps; full load 15.459 mW; idle 0.662 mW; no clock wire moved by the ECO
+r31,signoff,39756,9718,98.4,1.043,0.0,0.065,45,0,1086601,first layout with 56 spare groups; decaps before detailed routing (113450) and scan chains folded to their pins; 30 sign-off checks pass and record fails on the changed figures; check-own passes after three fixes to the project checks
+r32,drc,39756,9718,98.4,0.673,0.0,0.032,67,0,1065760,layout of r30 with decaps placed after routing by the fill step (8911 decaps): sign-off drc and lvs pass; the Metal1 claim is not reproduced
+r33,signoff,39756,9718,98.4,1.043,0.0,0.065,45,0,1086601,clean-checkout make signoff of ae20a37 (release 1.3): SIGNOFF PASS with the cell power goal (19.098 of 19.584 mW) and every project check; layout of r31 byte for byte; views check 4.9 / 2.6 ps; idle 0.773 mW; no ECO buffer on a scan port

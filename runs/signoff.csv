@@ -22,17 +22,17 @@ venc-eco,bench_idle_end_ns,501711
 venc-eco,bench_idle_start_ns,331511
 venc-eco,bench_last_sample_ns,524722
 venc-eco,bench_samples_per_cycle,1.00003
-venc-eco,cell_area_um2,1.06576e+06
-venc-eco,cell_power_mw,18.9934
+venc-eco,cell_area_um2,1.0866e+06
+venc-eco,cell_power_mw,19.0975
 venc-eco,core_area_um2,3.77785e+06
 venc-eco,die_area_um2,3.86297e+06
 venc-eco,excepted_endpoints,20042
 venc-eco,exceptions,16
-venc-eco,hold_slack_ns,0.03169
+venc-eco,hold_slack_ns,0.065288
 venc-eco,max_delays_ns,8.51
 venc-eco,period_ns,8.51
-venc-eco,power_mw,19.4758
-venc-eco,setup_slack_ns,0.673497
+venc-eco,power_mw,19.5786
+venc-eco,setup_slack_ns,1.04336
 venc-eco,synth_cells,39756
-venc-eco,timed_endpoints,61464
-venc-eco,wire_length_um,4.14421e+06
+venc-eco,timed_endpoints,61450
+venc-eco,wire_length_um,4.13929e+06
