@@ -8,16 +8,17 @@ tested by full scan and through its SRAM test port. These notes give what
 chip integration needs beyond the interface description.
 
 Figures that come from a layout name their run. The delivered layout is that
-of run r30 (release 1.2, commit 5597ee5): the flow's routed layout of the same
-run after a scripted ECO that moved the scan ports' buffers and their diodes
-beside their pins, added ten buffers and resized three, with every other cell
-in place. A whole sign-off run of it from a clean checkout gave SIGNOFF PASS
-with every project check passing. The outline, supply pins and scan chains
-are those of the flow's layout, which the ECO keeps by sign-off's frozen
-check, and the signal pins are those of the frozen pin plan. The other tables
-marked r30 come from the delivered layout's sign-off output, its project
-checks or its views. When the layout is redone, the tables marked with a run are the ones
-to replace.
+of run r33 (release 1.3): the flow's routed layout of the same run after a
+scripted ECO that added one buffer (``test_mode``), with every other cell in
+place. Against release 1.2 its rows hold decaps, it holds 56 groups of spare
+cells, and its scan chains end near their pins. A whole sign-off run of it
+from a clean checkout gave SIGNOFF PASS with every project check passing.
+The outline, supply pins and scan chains are those of the flow's layout,
+which the ECO keeps by sign-off's frozen check, and the signal pins are those
+of the frozen pin plan, unchanged since release 1.2. The other tables marked
+r33 come from the delivered layout's sign-off output, its project checks or
+its views. When the layout is redone, the tables marked with a run are the
+ones to replace.
 
 Outline and layers
 ------------------
@@ -25,12 +26,12 @@ Outline and layers
 ==========================  ================================================  =====
 item                        value                                             run
 ==========================  ================================================  =====
-die                         2241.12 x 1723.68 um, origin at the lower left    r30
-core                        2220.96 x 1701.00 um, at least 10 um inside       r30
-signal routing              Metal2 to TopMetal1                               r30
-signal pins                 Metal3 (west, east) and Metal4 (north, south)     r30
-supply pins                 TopMetal1                                         r30
-obstructions in the LEF     Metal1 to TopMetal1 over the die, open at pins    r30
+die                         2241.12 x 1723.68 um, origin at the lower left    r33
+core                        2220.96 x 1701.00 um, at least 10 um inside       r33
+signal routing              Metal2 to TopMetal1                               r33
+signal pins                 Metal3 (west, east) and Metal4 (north, south)     r33
+supply pins                 TopMetal1                                         r33
+obstructions in the LEF     Metal1 to TopMetal1 over the die, open at pins    r33
 reserved for the chip       TopMetal2 and above
 ==========================  ================================================  =====
 
@@ -107,12 +108,10 @@ north 118 and south 229 on Metal4. ``make check-views`` prints the same count
 from the LEF.
 
 Each input drives one buffer, and each output comes from one. The placement
-moves the functional ports' buffers beside their pins, and the ECO moves the
-scan ports' buffers there and gives ``test_mode`` one, so every port's first
-cell stands within 40 um of its pin. The scan chains are stitched by location
-and end where their last flops lie, so the wires from the scan port buffers
-to the chain ends cross the die (up to 2.9 mm, with buffers added by the
-ECO). Where the ECO adds a buffer to an input that had none, the port's diodes
+moves the functional ports' buffers beside their pins, the scan stitching
+places the scan ports' buffers there, and the ECO gives ``test_mode`` one, so
+every port's first cell stands within 40 um of its pin. The scan chains end
+near their pins (see Test), 209 to 377 um away except chain 7. Where the ECO adds a buffer to an input that had none, the port's diodes
 move beside the pin with it, so every port net ends within about 30 um of
 its pin.
 
@@ -136,7 +135,7 @@ VDD and VSS come in on vertical TopMetal1 straps that are the block's supply
 pins. Metal5 straps over the SRAM rows join the macros' supply bars to them,
 and via stacks join them to the Metal1 rails of the standard cells.
 
-.. list-table:: Supply pins of run r30
+.. list-table:: Supply pins of run r33
    :header-rows: 1
    :widths: 30 70
 
@@ -158,6 +157,43 @@ for VSS (``signoff/venc_power_sources.toml``, written by
 wider pitch, or straps that miss the block's pins, raises the block's drop
 and must be judged again.
 
+Decoupling
+~~~~~~~~~~
+
+Every gap in the cell rows that a decap cell fits holds one (specification,
+Fill and decoupling). The decaps hold no signal, so they appear in the DEF,
+the GDS and the power figures, but not in the netlist (``venc.v``). A chip
+LVS that reads the block's netlist must therefore take ``venc`` as a black
+box, as its LEF does, or extract it from its GDS, since each decap holds one
+NMOS and one PMOS device.
+
+.. list-table:: Decaps of run r33
+   :header-rows: 1
+   :widths: 40 60
+
+   * - item
+     - value
+   * - ``sg13g2_decap_8``
+     - 105,839 cells, 35.5 fF each at the typical corner
+   * - ``sg13g2_decap_4``
+     - 7,611 cells, 17.9 fF each
+   * - area
+     - 1.399 mm2, 37% of the core
+   * - capacitance between VDD and VSS
+     - 3.89 nF typical, 3.70 nF slow, 4.04 nF fast
+   * - leakage
+     - 0.087 mW at the typical corner, counted in every power figure
+   * - fill cells left
+     - 10,619 ``sg13g2_fill_1`` and 8,708 ``sg13g2_fill_2``, in gaps of one to three sites
+
+The capacitance per cell comes from an AC analysis of the kit's own cell
+netlist with the kit's transistor models, the cell biased at the corner's
+supply, at 1 MHz and 100 MHz, which give the same value
+(``make decap-capacitance``, ``scripts/decap_capacitance.py``). It is the
+gate capacitance of the cells' devices only: the netlist holds no well
+junction and no series resistance, and the rails' own capacitance is not
+counted. The total is that figure times the cells of the delivered DEF.
+
 The specification's 3% limit per rail is the block's share of the drop, from
 the crossings with TopMetal2 to the cells and SRAMs. The chip's own drop down
 to those crossings adds to it and must be budgeted by the chip.
@@ -165,12 +201,12 @@ to those crossings adds to it and must be budgeted by the chip.
 =====================================  ===========================================  =====
 figure                                 value                                        run
 =====================================  ===========================================  =====
-static IR drop, VDD                    0.058% (0.69 mV), near the root gate bank    r30
-static IR drop, VSS                    0.047% (0.56 mV), near the root gate bank    r30
+static IR drop, VDD                    0.090% (1.07 mV), beside the root gate bank  r33
+static IR drop, VSS                    0.041% (0.49 mV), in the root gate bank      r33
 limit, block's share                   3% per rail
 =====================================  ===========================================  =====
 
-The drop is that of the sign-off run, on a 1.20 V supply with the 19.5 mW
+The drop is that of the sign-off run, on a 1.20 V supply with the 19.6 mW
 that sign-off's power check gives for the bench workload at the typical
 corner.
 
@@ -202,7 +238,7 @@ port registers lie within the port skew given below of that mean. The timing
 views carry the insertion delay as clock tree path arcs on ``clk`` and
 ``apb_pclk``, and their port arcs already include the block's own tree.
 
-.. list-table:: Clock figures of run r30
+.. list-table:: Clock figures of run r33
    :header-rows: 1
    :widths: 44 14 14 28
 
@@ -211,42 +247,43 @@ views carry the insertion delay as clock tree path arcs on ``clk`` and
      - fast
      - source
    * - ``clk`` mean arrival at the port registers
-     - 2.302 ns
-     - 0.970 ns
-     - sign-off, r30
+     - 2.387 ns
+     - 1.009 ns
+     - sign-off, r33
    * - ``apb_pclk`` mean arrival at the port registers
-     - 0.617 ns
-     - 0.263 ns
-     - sign-off, r30
+     - 0.599 ns
+     - 0.256 ns
+     - sign-off, r33
    * - ``clk`` port skew, largest distance from the mean
-     - 0.110 ns
-     - 0.087 ns
-     - sign-off, r30
+     - 0.147 ns
+     - 0.091 ns
+     - sign-off, r33
    * - ``apb_pclk`` port skew, largest distance from the mean
-     - 0.008 ns
-     - 0.004 ns
-     - sign-off, r30
+     - 0.015 ns
+     - 0.012 ns
+     - sign-off, r33
    * - ``clk`` latest arrival, SRAM clock pins included
-     - 2.481 ns
+     - 2.610 ns
      -
-     - insertion check, r30
+     - insertion check, r33
    * - ``apb_pclk`` latest arrival
-     - 0.644 ns
+     - 0.638 ns
      -
-     - insertion check, r30
+     - insertion check, r33
    * - ``clk`` clock tree path in the view, min and max
-     - 1.766, 2.377 ns
-     - 0.743, 0.996 ns
-     - views of r30
+     - 1.895, 2.536 ns
+     - 0.815, 1.060 ns
+     - views of r33
    * - ``apb_pclk`` clock tree path in the view, min and max
-     - 0.561, 0.576 ns
-     - 0.244, 0.252 ns
-     - views of r30
+     - 0.546, 0.570 ns
+     - 0.235, 0.254 ns
+     - views of r33
 
 The slow corner is 1.08 V and 125 C, the fast corner 1.32 V and -40 C. The
 specification's limit on the insertion delay is 2.7 ns at the slow corner.
 The insertion check takes the latest of the 9,574 ``clk`` pins of flops and
-SRAMs with the late derate (2.363 ns without it). The clock tree path arcs
+SRAMs with the late derate (2.486 ns without it). The 56 spare flops and 60
+spare clock gates have their clock pins tied low and are not on the tree. The clock tree path arcs
 are those of a rising clock with an ideal input slew. They span the earliest
 and the latest clock pin in the block, without the on-chip variation, and the
 SRAM clock pins are clocked earlier than the flops around them.
@@ -281,7 +318,7 @@ held at 0 in functional mode.
 With these budgets the block leaves the following slack at its ports in
 functional mode. The chip may spend it on skew between the two trees.
 
-.. list-table:: Worst port slack of run r30, functional mode, sign-off timing
+.. list-table:: Worst port slack of run r33, functional mode, sign-off timing
    :header-rows: 1
    :widths: 22 26 26 26
 
@@ -290,29 +327,29 @@ functional mode. The chip may spend it on skew between the two trees.
      - hold, fast
      - run
    * - ``apb_*``
-     - 22.858 ns (``apb_psel``)
-     - 0.098 ns (``apb_pwdata[12]``)
-     - r30
+     - 22.859 ns (``apb_psel``)
+     - 0.093 ns (``apb_pwdata[14]``)
+     - r33
    * - ``msk_*``
-     - 1.856 ns (``msk_valid``)
-     - 0.119 ns (``msk_data[24]``)
-     - r30
+     - 2.135 ns (``msk_valid``)
+     - 0.150 ns (``msk_data[6]``)
+     - r33
    * - ``out_*``
-     - 2.450 ns (``out_ready``)
-     - 0.191 ns (``out_data[22]``)
-     - r30
+     - 2.611 ns (``out_ready``)
+     - 0.199 ns (``out_data[13]``)
+     - r33
    * - ``pix_*``
-     - 2.459 ns (``pix_valid``)
-     - 0.196 ns (``pix_data[10]``)
-     - r30
+     - 2.632 ns (``pix_valid``)
+     - 0.195 ns (``pix_data[10]``)
+     - r33
    * - ``scan_*``
-     - 2.612 ns (``scan_out[6]``)
-     - 0.114 ns (``scan_in[1]``)
-     - r30
+     - 3.200 ns (``scan_out[6]``)
+     - 0.201 ns (``scan_out[1]``)
+     - r33
    * - ``tst_*``
-     - 2.753 ns (``tst_en``)
-     - 0.116 ns (``tst_bm[13]``)
-     - r30
+     - 2.467 ns (``tst_en``)
+     - 0.147 ns (``tst_bm[43]``)
+     - r33
 
 Resets
 ------
@@ -340,7 +377,7 @@ Every flop is a scan flop, on eight chains that shift with ``scan_en`` and
 ``test_mode`` both at 1 and both clocks at 25 MHz. No chain crosses a clock
 domain. Every SRAM enable is held low while ``scan_en`` is 1.
 
-.. list-table:: Scan chains of run r30
+.. list-table:: Scan chains of run r33
    :header-rows: 1
    :widths: 20 30 20 30
 
@@ -348,14 +385,14 @@ domain. Every SRAM enable is held low while ``scan_en`` is 1.
      - ports
      - clock
      - flops
-   * - 0 to 5
+   * - 0 to 2
      - ``scan_in[i]``, ``scan_out[i]``
      - ``clk``
      - 1,367 each
-   * - 6
-     - ``scan_in[6]``, ``scan_out[6]``
+   * - 3 to 6
+     - ``scan_in[i]``, ``scan_out[i]``
      - ``clk``
-     - 1,363
+     - 1,366 each
    * - 7
      - ``scan_in[7]``, ``scan_out[7]``
      - ``apb_pclk``
@@ -365,11 +402,94 @@ domain. Every SRAM enable is held low while ``scan_en`` is 1.
      -
      - 9,718
 
+The chains fan out from the scan pins at the east end of the south edge.
+Each covers a sector of the die around the pins, walks out on one half of it
+and comes back on the other, so both its ends are the flops of its sector
+nearest the pins (specification, Scan chain order). Each scan port meets its
+chain through a buffer beside its pin. The table gives the distance from each
+pin to its chain's end flop (``make scan-ends``) before and after the change.
+
+.. list-table:: Pin to chain end, Manhattan distance
+   :header-rows: 1
+   :widths: 16 14 14 14 14 14 14
+
+   * - chain
+     - ``scan_in``, r30
+     - ``scan_in``, r33
+     - ``scan_out``, r30
+     - ``scan_out``, r33
+     - ECO buffers, r30
+     - ECO buffers, r33
+   * - 0
+     - 1,232 um
+     - 370 um
+     - 2,891 um
+     - 278 um
+     - 2
+     - 0
+   * - 1
+     - 981 um
+     - 296 um
+     - 2,328 um
+     - 243 um
+     - 1
+     - 0
+   * - 2
+     - 534 um
+     - 257 um
+     - 2,156 um
+     - 214 um
+     - 1
+     - 0
+   * - 3
+     - 343 um
+     - 212 um
+     - 2,014 um
+     - 247 um
+     - 1
+     - 0
+   * - 4
+     - 210 um
+     - 237 um
+     - 1,824 um
+     - 231 um
+     - 1
+     - 0
+   * - 5
+     - 200 um
+     - 209 um
+     - 1,653 um
+     - 224 um
+     - 1
+     - 0
+   * - 6
+     - 419 um
+     - 332 um
+     - 1,685 um
+     - 377 um
+     - 1
+     - 0
+   * - 7
+     - 1,666 um
+     - 1,609 um
+     - 2,033 um
+     - 1,673 um
+     - 1
+     - 0
+
+Chain 7 is the ``apb_pclk`` domain, which lies under the APB pins on the north
+edge, while its scan pins were frozen on the south edge with the pin plan.
+Its ends are the southernmost APB registers, so ``scan_in[7]`` and
+``scan_out[7]`` keep about 1.6 mm of wire each, which the flow's repair
+buffers (one repair buffer on each in r33). The ECO adds no buffer to
+a scan port, and its only buffer on the scan group is the one that every
+layout gives ``test_mode``.
+
 A full load takes 1,367 shift cycles, 54.7 us at 25 MHz. The chains were
-traced in the routed netlist of r30 by the project's scan check, which then
-shifted a pattern through every chain in a gate-level simulation of that
+traced in the routed netlist of r33 by the project's scan check, which
+then shifted a pattern through every chain in a gate-level simulation of that
 netlist. Each came out intact after exactly its length, with no SRAM enable
-high during the shift.
+high during the shift. The 56 spare flops are on no chain.
 
 The SRAMs are tested through the SRAM test port, whose cycles are given in
 the SRAM test port section of the interface description. In short, a test
@@ -382,7 +502,44 @@ Every pixel, mask word and stream word transferred from the start of the test
 to the end of the restart is lost. No access is performed while ``scan_en``
 is high.
 
+Spare cells
+-----------
+
+The layout holds 56 groups of spare cells for a change of the metal layers
+only (specification, Spare cells). Each group is named by its centre in
+whole microns, ``spare_X_Y``, and each cell ``spare_X_Y_KIND_N``, so the
+nearest spare of a kind to a point follows from the names. Every input of a
+spare is tied low by a ``sg13g2_tielo`` of its group (nets
+``spare_X_Y_tie_N``, at most eight loads each), outputs are open, and spare
+flops are held in reset with their clocks low. The groups are fixed and
+dont_touch and never move between layouts of this floorplan. Every register
+lies within 205 um of a group (run r33, ``make check-spares``).
+
+.. include:: spare_map.rst
+
+The two groups nearest the APB pins, ``spare_1042_1612`` and
+``spare_1200_1612``, hold what gating ``u_apb``'s ``config_current`` and
+``config_staged`` needs: six clock gates in all, six ``sg13g2_inv_4`` and
+twenty ``sg13g2_inv_2`` for their clock, and six gates for the enables.
+
+A metal-only change takes these steps:
+
+- Synthesize the changed RTL, and list the cells that the change adds to the
+  delivered netlist by kind.
+- Take the nearest free spare of each kind from the names, and move its pins
+  from the tie nets to the new nets. A tie cell that is left with no load
+  stays in place.
+- Route the changed nets in an ECO on the delivered database that removes,
+  adds and moves no cell: no removal or placement of fill and decaps, and no
+  antenna repair by inserting diodes. A net that breaks an antenna rule takes
+  one of its group's two ``sg13g2_antennanp``.
+- Sign off with the frozen check's base layers kept, which holds every cell,
+  fill and decap in place.
+
+No metal-only change has been made on this layout.
+
 Hand-off views
+--------------Hand-off views
 --------------
 
 ``make views`` writes the views into ``build/venc/views/`` from the delivered
@@ -449,7 +606,7 @@ pin moved by 10 um, a pin plan table with one pin a track away, the abstract
 before its obstructions were opened, a Liberty port removed, a Liberty arc
 100 ps late) and passes only when the check names each fault.
 
-.. list-table:: Views check on run r30, worst difference of view from sign-off
+.. list-table:: Views check on run r33, worst difference of view from sign-off
    :header-rows: 1
    :widths: 22 26 26 26
 
@@ -458,63 +615,63 @@ before its obstructions were opened, a Liberty port removed, a Liberty arc
      - fast setup, hold
      - run
    * - ``apb_*``
-     - -4.1, -3.4 ps
-     - -2.6, -2.0 ps
-     - r30
+     - -4.0, -3.2 ps
+     - -2.4, -1.8 ps
+     - r33
    * - ``msk_*``
-     - -6.9, -6.7 ps
-     - -3.7, -3.7 ps
-     - r30
+     - -2.9, -3.1 ps
+     - -1.9, -1.9 ps
+     - r33
    * - ``out_*``
-     - -7.5, -6.2 ps
-     - -4.3, -3.5 ps
-     - r30
+     - -4.2, +2.9 ps
+     - -2.4, -1.6 ps
+     - r33
    * - ``pix_*``
-     - -7.2, -6.3 ps
-     - -3.8, -3.8 ps
-     - r30
+     - +3.8, -2.9 ps
+     - -2.3, -2.0 ps
+     - r33
    * - ``scan_*``
-     - -9.1, +6.6 ps
-     - -5.0, -3.7 ps
-     - r30
+     - -4.9, -3.4 ps
+     - -2.6, -1.8 ps
+     - r33
    * - ``tst_*``
-     - -7.3, -6.7 ps
-     - -4.4, -3.7 ps
-     - r30
+     - -4.0, -3.5 ps
+     - -2.4, -1.7 ps
+     - r33
 
 A negative difference means that the view gives less slack than sign-off.
-The views check passes on r30: the LEF holds the 403 pins of the DEF, its
+The views check passes on r33: the LEF holds the 403 pins of the DEF, its
 401 signal pins stand at the pin plan with no obstruction over them, and every
-port of both timing views agrees with sign-off within 9.1 ps at the slow
-corner and 5.0 ps at the fast one (both ``scan_out[1]``). In the slow view
-no input presents more than 0.009 pF (``msk_data[29]``) but ``scan_en``
-(0.018 pF), which feeds a buffer tree, and the clocks, at 0.048 pF (``clk``)
-and 0.037 pF (``apb_pclk``).
+port of both timing views agrees with sign-off within 4.9 ps at the slow
+corner and 2.6 ps at the fast one (both ``scan_out[6]``). In the slow view
+no input presents more than 0.007 pF (``msk_data[28]``) but ``scan_en``
+(0.018 pF), which feeds a buffer tree, and the clocks, at 0.025 pF (``clk``)
+and 0.034 pF (``apb_pclk``).
 On the flow's layout of r14 the slow view had missed the 50 ps limit at
 ``scan_in[7]`` (55 ps for setup, 51 ps for hold), because that input's buffer
 stood 1.47 mm from its pin and the view lumps the wire on the pin
-(``runs/r17_eco_views.rst``). For that reason the ECO moves every scan port's
-buffer beside its pin. In the flow's layout of r30 the scan port buffers
-stood up to 2.6 mm from their pins before the ECO.
+(``runs/r17_eco_views.rst``). For that reason every scan port's buffer stands beside its pin: since
+release 1.3 the scan stitching places it there, so the ECO moves none.
 
 Power figures
 -------------
 
 ``make power-figures`` gives the power of the three bench runs on the routed
 netlist, with the parasitics of the routed layout, at the typical corner
-(1.20 V, 25 C). The figures below were made on the delivered layout of run r30
-(commit 5597ee5). They change with every layout and must be taken again from
-the layout that is handed off.
+(1.20 V, 25 C). The figures below were made on the delivered layout of run r33
+(release 1.3). They change with every layout and must be taken again from
+the layout that is handed off. The standard cells include the decaps'
+leakage (0.087 mW) and the spares'.
 
 ==========  =========================  ==============  ===============
 run         window                     standard cells  SRAMs, estimate
 ==========  =========================  ==============  ===============
-idle        331.5 to 501.7 us          0.662 mW        0.003 mW
-720p30      1.9 to 742.6 us            8.750 mW        1.854 mW
-full load   1.9 to 524.7 us            15.459 mW       4.859 mW
+idle        331.5 to 501.7 us          0.773 mW        0.003 mW
+720p30      1.9 to 742.6 us            8.900 mW        1.854 mW
+full load   1.9 to 524.7 us            15.576 mW       4.859 mW
 ==========  =========================  ==============  ===============
 
-Idle standard-cell power is 4.3% of full load and 720p30 power 56.6%, against
+Idle standard-cell power is 5.0% of full load and 720p30 power 57.1%, against
 the specification's limits of 15% and 70%. The SRAM figures are estimates.
 The kit's SRAM Liberty gives one scalar energy per clock edge for each state
 of the enables, independent of slew and load, and the layout holds the SRAMs
@@ -522,15 +679,15 @@ as abstracts. Each macro clock is gated with its enable, so every clock edge
 is counted as one access and split into reads and writes by the time the read
 and write enables are high. The timing tool's own SRAM figure treats the
 enables as independent of the clock and gives less than a tenth of this
-(0.401 mW at full load).
+(0.398 mW at full load).
 
 Open items
 ----------
 
-- The scan chains are stitched by location and end where their last flops
-  lie, mostly in the north, so each scan output's wire to its pin in the south
-  is 1.8 to 2.7 mm long with a buffer added by the ECO, and chain 7
-  (``apb_pclk``, in the north) has its pins on the south edge.
+- Chain 7 (``apb_pclk``, in the north) has its pins on the south edge, so
+  ``scan_in[7]`` and ``scan_out[7]`` keep about 1.6 mm of wire each.
+- The netlist leaves out the 113,450 decaps, which hold transistors, so chip
+  LVS must take ``venc`` as a black box or extract it from its GDS.
 - The constraint files name the slow library in their driver lines and
   reference registers inside the block, so they serve flat timing of the
   netlist, not a chip-level SDC.
