@@ -383,8 +383,9 @@ Chain 7 cannot end near its pins. The ``apb_pclk`` domain (``u_apb``'s APB
 side, 153 flops) lies under the APB pins on the north edge, and the scan pins
 were frozen on the south edge with the pin plan. Its flops nearest the pins
 are the southernmost APB registers, about 1,400 um north of the south edge,
-so ``scan_in[7]`` and ``scan_out[7]`` keep wires of about 1.5 mm each. Both
-are shift-mode paths at 25 MHz on ``apb_pclk``, and the ECO buffers them.
+so ``scan_in[7]`` and ``scan_out[7]`` keep 1,609 and 1,673 um from pin to
+chain end (run r33). Both are shift-mode paths at 25 MHz on ``apb_pclk``, and
+the flow's repair puts one buffer on each.
 Moving those pins north is a pin change and needs the announcement that the
 integration notes describe.
 
