@@ -341,7 +341,7 @@ spares, and antenna ratios after a rewiring.
      - Each antenna round after routing and the ECO take the decaps out and put them back, and a gap that a diode or cell changed gets other decaps than the router saw.
      - medium
      - Kept: the router runs after every such placement, so it sees the new decaps. The decaps only change inside the gaps that the change touched.
-     - r31 and r33: the ECO put the decaps back around its one new cell, and sign-off ``drc`` (862 rules) and ``routing`` (0 violations, 0 shorts) pass. No antenna round after routing was needed, so that path has not run on a layout; it is listed as open.
+     - r31 and r33: the ECO put the decaps back around its one new cell, and sign-off ``drc`` (862 rules) and ``routing`` (0 violations, 0 shorts) pass. Taking the decaps and fill out of the routed database of r31 and placing them again with the same list gave the same 132,778 cells in the same places (a scratch run). No antenna round after routing was needed, so a round that inserts diodes has not run on a layout; it is listed as open.
    * - S6
      - A metal-only change that breaks an antenna rule could only be repaired by inserting a diode, which changes the base layers.
      - medium
