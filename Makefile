@@ -1,6 +1,6 @@
 include tools/tools.mk
 
-.PHONY: all synth floorplan place cts route final base eco eco-frozen pin-plan port-paths check-eco-frozen check-clock-wires check-spares scan-ends spare-map decap-capacitance signoff-base views check-views check-views-bad ci-flow flow-check check-cases equivalence image clean FORCE \
+.PHONY: all synth floorplan place cts route final base eco eco-frozen pin-plan port-paths check-eco-frozen check-clock-wires check-spares check-spares-base scan-ends metal-eco eco-rtl eco-synth spare-map decap-capacitance signoff-base views check-views check-views-bad ci-flow flow-check check-cases equivalence image clean FORCE \
         unit bench ci signoff lanes link-frame equivalence-netlists rate-tables rate-error
 all: final
 
@@ -14,11 +14,15 @@ STAMPS := $(BUILD)/stamps
 FLOW_WORK := $(abspath $(BUILD)/flow)
 RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/$(TOP)/base
 REPORTS := $(FLOW_WORK)/reports/ihp-sg13g2/$(TOP)/base
-DELIVERED := $(FLOW_WORK)/results/ihp-sg13g2/$(TOP)/eco
+ECO_RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/$(TOP)/eco
+METAL_ECO_RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/$(TOP)/metal_eco
+# The layout that the release delivers: the metal-only change on the base layers
+DELIVERED := $(METAL_ECO_RESULTS)
 NETLIST := $(SYNTH_DIR)/$(TOP).v
 SDC_FUNC := constraints/venc_func.sdc
 SDC_SHIFT := constraints/venc_shift.sdc
-SIGNOFF_CONFIG ?= signoff/venc_eco.toml
+SIGNOFF_CONFIG ?= signoff/venc_metal_eco.toml
+ECO_CONFIG := signoff/venc_eco.toml
 BASE_CONFIG := signoff/venc.toml
 RTL_FILES ?= rtl/venc_pkg.sv $(filter-out rtl/venc_pkg.sv,$(wildcard rtl/*.sv))
 
@@ -149,22 +153,22 @@ ECO_SPEF_FAST := $(ECO_START)/parasitics/fast_1p32V_m40C.spef
 $(STAMPS)/eco.sum: FORCE $(RESULTS)/6_final.gds | $(STAMPS)
 	$(call content_stamp,$(RESULTS)/6_1_fill.odb $(RESULTS)/6_1_fill.sdc $(RESULTS)/6_final.def flow/eco.tcl $(BASE_CONFIG),$(call config_section,ECO))
 
-$(DELIVERED)/6_final.gds: $(STAMPS)/eco.sum
+$(ECO_RESULTS)/6_final.gds: $(STAMPS)/eco.sum
 	signoff run $(BASE_CONFIG) --only parasitics -j $(THREADS) --out $(ECO_START) > $(ECO_START).log 2>&1 || \
 	  { tail -5 $(ECO_START).log; exit 1; }
-	rm -rf $(DELIVERED) && mkdir -p $(DELIVERED) $(ECO_REPORTS)
+	rm -rf $(ECO_RESULTS) && mkdir -p $(ECO_RESULTS) $(ECO_REPORTS)
 	$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_eco \
 	  VENC_ECO_START=$(RESULTS)/6_1_fill.odb VENC_ECO_SDC=$(RESULTS)/6_1_fill.sdc \
 	  VENC_ECO_SPEF_SLOW=$(abspath $(ECO_SPEF_SLOW)) VENC_ECO_SPEF_FAST=$(abspath $(ECO_SPEF_FAST)) \
 	  VENC_ECO_REPORT=$(ECO_REPORTS)/6_eco.txt > $(BUILD)/eco.log 2>&1 || { grep -E 'ECO|Error' $(BUILD)/eco.log | tail -20; exit 1; }
 	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds
-	cp $(DELIVERED)/6_1_fill.sdc $(DELIVERED)/6_final.sdc
+	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
 	cat $(ECO_REPORTS)/6_eco.txt
 
 # The ECO keeps the clock tree's wires: every clock net of the delivered DEF
 # is routed as in the flow's.
 CLOCK_WIRES_BEFORE = $(RESULTS)/6_final.def
-CLOCK_WIRES_AFTER = $(DELIVERED)/6_final.def
+CLOCK_WIRES_AFTER = $(ECO_RESULTS)/6_final.def
 
 check-clock-wires:
 	@python3 scripts/clock_wires.py $(CLOCK_WIRES_BEFORE) $(CLOCK_WIRES_AFTER)
@@ -187,14 +191,60 @@ eco-frozen: $(ECO_FROZEN_BUILT)
 	cp $< $(ECO_FROZEN)
 
 # The checks of the ECO run on every call, also when the layout is up to date.
-eco: $(DELIVERED)/6_final.gds
-	@$(MAKE) --no-print-directory check-clock-wires check-eco-frozen check-spares
+eco: $(ECO_RESULTS)/6_final.gds
+	@$(MAKE) --no-print-directory check-clock-wires check-eco-frozen check-spares-base
 
-# The delivered layout keeps the spare cell plan and every register's reach.
-check-spares:
-	$(CHECK_SETTINGS) VENC_STAGE=routed VENC_ODB=$(DELIVERED)/6_final.odb $(PNR) scripts/check_floorplan.tcl
+# Release 1.3's layout keeps the spare cell plan and every register's reach,
+# with every spare tied.
+check-spares-base:
+	$(CHECK_SETTINGS) VENC_STAGE=routed VENC_ODB=$(ECO_RESULTS)/6_final.odb $(PNR) scripts/check_floorplan.tcl
 
-final: eco image
+# PATCHED RTL
+# The release's functional change is a patch on a copy of rtl/, so that the
+# files of rtl/ and the flow of the base layers stay those of release 1.3. The
+# copy is made anew when the patch or an RTL file changes, and a patch that
+# does not apply exactly stops the build. The design description of the copy
+# is design.json with its RTL paths moved into the copy.
+ECO_PATCH := eco/apb_config_gates.patch
+ECO_RTL_DIR := $(BUILD)/eco-rtl
+ECO_RTL_FILES = $(patsubst rtl/%,$(ECO_RTL_DIR)/rtl/%,$(RTL_FILES))
+ECO_DESIGN := $(ECO_RTL_DIR)/design.json
+ECO_SYNTH_DIR := $(BUILD)/eco-synth
+ECO_NETLIST := $(ECO_SYNTH_DIR)/$(TOP).v
+
+$(STAMPS)/eco_rtl.sum: FORCE | $(STAMPS)
+	$(call content_stamp,$(RTL_FILES) $(ECO_PATCH) design.json,)
+
+$(ECO_DESIGN): $(STAMPS)/eco_rtl.sum
+	rm -rf $(ECO_RTL_DIR) && mkdir -p $(ECO_RTL_DIR)
+	cp -r rtl $(ECO_RTL_DIR)/rtl
+	@patch -d $(ECO_RTL_DIR) -p1 --fuzz=0 --no-backup-if-mismatch --batch < $(ECO_PATCH) > $(ECO_RTL_DIR)/patch.log 2>&1 || \
+	  { cat $(ECO_RTL_DIR)/patch.log; rm -rf $(ECO_RTL_DIR); echo "FAIL eco-rtl: $(ECO_PATCH) does not apply to rtl/"; exit 1; }
+	@! grep -q -i -E 'fuzz|offset|reject' $(ECO_RTL_DIR)/patch.log || \
+	  { cat $(ECO_RTL_DIR)/patch.log; rm -rf $(ECO_RTL_DIR); echo "FAIL eco-rtl: $(ECO_PATCH) applies only with offsets"; exit 1; }
+	sed 's|"rtl/|"$(ECO_RTL_DIR)/rtl/|' design.json > $@.new
+	@test $$(grep -c '"$(ECO_RTL_DIR)/rtl/' $@.new) -eq $$(grep -c '"rtl/' design.json) || \
+	  { rm -f $@.new; echo "FAIL eco-rtl: the design description's RTL paths were not all moved"; exit 1; }
+	mv $@.new $@
+	@echo "eco-rtl: $(ECO_PATCH) applied to a copy of rtl/ in $(ECO_RTL_DIR)"
+
+eco-rtl: $(ECO_DESIGN)
+
+# Synthesis of the patched RTL, with the settings of the base layers' synthesis
+$(STAMPS)/eco_synth.sum: FORCE $(ECO_DESIGN) | $(STAMPS)
+	$(call content_stamp,$(ECO_RTL_FILES) $(SDC_FUNC) tools/synth.tcl tools/tools.mk,$(UNITS) $(VENC_DONT_USE))
+
+$(ECO_NETLIST): SYNTH_DIR = $(ECO_SYNTH_DIR)
+$(ECO_NETLIST): $(STAMPS)/eco_synth.sum
+	mkdir -p $(ECO_SYNTH_DIR)
+	VENC_SCAN_FREE=1 VENC_SYNTH_DIR=$(ECO_SYNTH_DIR) VENC_RTL="$(ECO_RTL_FILES)" $(SYNTH_RUN) > $(ECO_SYNTH_DIR).log 2>&1 || \
+	  { tail -20 $(ECO_SYNTH_DIR).log; exit 1; }
+	python3 scripts/unit_report.py --netlist $@ --lib $(VENC_CELL_LIBS) --top $(TOP) > $(ECO_SYNTH_DIR)/units.txt
+	cat $(ECO_SYNTH_DIR)/units.txt
+
+eco-synth: $(ECO_NETLIST)
+
+final: eco metal-eco image
 
 # DEF AFTER EACH STAGE
 define write_def
@@ -282,7 +332,7 @@ CHECK_VIEWS_LEF = $(VIEWS)/$(TOP).lef
 CHECK_VIEWS_PIN_PLAN = $(PIN_PLAN)
 CHECK_VIEWS_LIB_slow = $(VIEWS)/$(TOP)_slow.lib
 CHECK_VIEWS_LIB_fast = $(VIEWS)/$(TOP)_fast.lib
-CHECK_VIEWS_SIGNOFF = build/signoff/$(TOP)-eco
+CHECK_VIEWS_SIGNOFF = build/signoff/$(TOP)-metal-eco
 CHECK_VIEWS_WORK = $(BUILD)/views-check
 CHECK_VIEWS_OUTLINE = 2241.1 1723.7
 CHECK_VIEWS_TOLERANCE = 0.050

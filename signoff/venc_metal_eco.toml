@@ -1,0 +1,22 @@
+include = ["signoff/venc.limits.toml", "signoff/venc_design.toml", "signoff/venc_power_sources.toml"]
+name = "venc-metal-eco"
+design = "build/venc/eco-rtl/design.json"
+
+# The delivered layout of release 1.4: the metal-only change on release 1.3's
+# delivered layout, judged against the patched RTL and its synthesis
+[files]
+synth = "build/venc/eco-synth/venc.v"
+def = "build/venc/flow/results/ihp-sg13g2/venc/metal_eco/6_final.def"
+gds = "build/venc/flow/results/ihp-sg13g2/venc/metal_eco/6_final.gds"
+
+# Only the metal and via layers below Metal4 may change, and no cell
+[frozen]
+start = "build/venc/flow/results/ihp-sg13g2/venc/eco/6_final.def"
+keep = ["ports", "pins", "pin_order", "outline", "base_layers"]
+layers = ["Via3", "Metal4", "Via4", "Metal5", "TopVia1", "TopMetal1"]
+
+# Standard-cell power of the workload below release 1.3's 19.098 mW (run r33)
+[[goal]]
+figure = "cell_power_mw"
+value = "power_mw - macro_power_mw"
+max = 19.097
