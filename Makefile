@@ -469,6 +469,34 @@ check-cases:
 	@grep -q '^FAIL spare groups .*spare_0874_0293 missing' $(BUILD)/spare_group_missing.log || \
 	  { echo "check-cases: the floorplan check failed without naming the missing spare group"; exit 1; }
 	@echo "check-cases: the floorplan check fails on a floating spare input and on a missing spare group, as it must"
+	@python3 tests/cases/spare_use/rewire.py tests/cases/spare_floating_input/venc.def $(BUILD)/spare_use.def \
+	  --list tests/cases/spare_use/used.tsv --connect spare_1200_1612_mux2_1_0 S spare_1200_1612_tie_1
+	@$(CHECK_SETTINGS) VENC_STAGE=spares VENC_ODB=$(BUILD)/spare_use.def VENC_SPARES_USED=tests/cases/spare_use/used.tsv \
+	  $(PNR) scripts/check_floorplan.tcl > $(BUILD)/spare_use.log 2>&1 || \
+	  { cat $(BUILD)/spare_use.log; echo "check-cases: the floorplan check failed spares used as their list gives"; exit 1; }
+	@grep -E '^(PASS|FAIL) +spare (ties|list|use)' $(BUILD)/spare_use.log
+	@python3 tests/cases/spare_use/rewire.py $(BUILD)/spare_use.def $(BUILD)/spare_unused_untied.def \
+	  --connect spare_1200_1612_nand2_1_2 A u_apb.u_core.capture_n
+	@if $(CHECK_SETTINGS) VENC_STAGE=spares VENC_ODB=$(BUILD)/spare_unused_untied.def VENC_SPARES_USED=tests/cases/spare_use/used.tsv \
+	  $(PNR) scripts/check_floorplan.tcl > $(BUILD)/spare_unused_untied.log 2>&1; then \
+	  cat $(BUILD)/spare_unused_untied.log; echo "check-cases: the floorplan check passed an unlisted spare on a net"; exit 1; fi
+	@grep -q '^FAIL spare ties .*spare_1200_1612_nand2_1_2/A is not tied by its group' $(BUILD)/spare_unused_untied.log || \
+	  { echo "check-cases: the floorplan check failed without naming the unlisted spare input"; exit 1; }
+	@python3 tests/cases/spare_use/rewire.py $(BUILD)/spare_use.def $(BUILD)/spare_used_on_tie.def \
+	  --connect spare_1200_1612_slgcp_1_1 GATE spare_1200_1612_tie_1
+	@if $(CHECK_SETTINGS) VENC_STAGE=spares VENC_ODB=$(BUILD)/spare_used_on_tie.def VENC_SPARES_USED=tests/cases/spare_use/used.tsv \
+	  $(PNR) scripts/check_floorplan.tcl > $(BUILD)/spare_used_on_tie.log 2>&1; then \
+	  cat $(BUILD)/spare_used_on_tie.log; echo "check-cases: the floorplan check passed a used spare left on its tie net"; exit 1; fi
+	@grep -q '^FAIL spare use .*spare_1200_1612_slgcp_1_1/GATE is on the tie net spare_1200_1612_tie_1, the list gives u_apb.u_core.staged_enable' \
+	  $(BUILD)/spare_used_on_tie.log || \
+	  { echo "check-cases: the floorplan check failed without naming the used spare input on its tie net"; exit 1; }
+	@rm -f $(BUILD)/spare_use_missing.tsv
+	@if $(CHECK_SETTINGS) VENC_STAGE=spares VENC_ODB=$(BUILD)/spare_use.def VENC_SPARES_USED=$(BUILD)/spare_use_missing.tsv \
+	  $(PNR) scripts/check_floorplan.tcl > $(BUILD)/spare_use_missing.log 2>&1; then \
+	  cat $(BUILD)/spare_use_missing.log; echo "check-cases: the floorplan check passed without its list of used spares"; exit 1; fi
+	@grep -q '^FAIL spare list .*spare_use_missing.tsv is missing or empty' $(BUILD)/spare_use_missing.log || \
+	  { echo "check-cases: the floorplan check failed without naming the missing list"; exit 1; }
+	@echo "check-cases: the floorplan check passes spares used as their list gives, and fails an unlisted spare on a net, a used spare on its tie net and a missing list, as it must"
 
 # EQUIVALENCE
 equivalence: $(RESULTS)/3_place.odb

@@ -395,8 +395,10 @@ if {$stage in {placed all}} {
 # Every group of the plan stands at its point with its kinds and count, fixed
 # and dont_touch. Every spare input is driven by a tie cell of its own group
 # within the fanout limit, and every spare output is open, so no spare is on
-# a scan chain or drives logic. Once the design is placed, every register
-# lies within the reach of a group.
+# a scan chain or drives logic. A spare that a metal-only change used, as its
+# list in VENC_SPARES_USED gives, has its pins on exactly the listed nets
+# instead. Once the design is placed, every register lies within the reach of
+# a group.
 if {$stage in {floorplan placed routed all spares}} {
   source [file join [file dirname [info script]] .. flow spare_plan.tcl]
   set contents [spare_plan_contents]
@@ -420,6 +422,75 @@ if {$stage in {floorplan placed routed all spares}} {
     }
     dict lappend found $group $inst
   }
+
+  # Used spares
+  # A metal-only change lists every signal pin of each spare that it used and
+  # the net it put the pin on. When VENC_SPARES_USED is set, a list that is
+  # missing or empty fails, so that a lost list never passes as no use.
+  set listed [info exists ::env(VENC_SPARES_USED)]
+  set used [dict create]
+  set list_faults {}
+  set used_pins 0
+  if {$listed} {
+    set list_file $::env(VENC_SPARES_USED)
+    set lines {}
+    if {$list_file eq ""} {
+      lappend list_faults "VENC_SPARES_USED names no file"
+    } elseif {![file isfile $list_file] || [file size $list_file] == 0} {
+      lappend list_faults "$list_file is missing or empty"
+    } else {
+      set channel [open $list_file]
+      set lines [split [read $channel] "\n"]
+      close $channel
+    }
+    set header ""
+    set number 0
+    foreach line $lines {
+      incr number
+      set line [string trimright $line "\r"]
+      if {[string match "#*" $line] || [string trim $line] eq ""} {
+        continue
+      }
+      if {$header eq ""} {
+        set header $line
+        if {$line ne "instance\tmaster\tpin\tnet"} {
+          lappend list_faults "line $number is not the header 'instance master pin net'"
+        }
+        continue
+      }
+      set fields [split $line "\t"]
+      if {[llength $fields] != 4 || [llength [lsearch -all -regexp $fields {^$|\s}]]} {
+        lappend list_faults "line $number cannot be parsed"
+        continue
+      }
+      lassign $fields name master pin net
+      set inst [$block findInst $name]
+      if {$inst eq "NULL" || ![regexp {^(spare_\d{4}_\d{4})_\w+_\d+$} $name -> group] || ![dict exists $points $group]
+          || [[$inst getMaster] getName] eq $tie} {
+        lappend list_faults "line $number: $name is not a spare"
+        continue
+      }
+      if {![dict exists $used $name]} {
+        dict set used $name [dict create]
+      }
+      if {[[$inst getMaster] getName] ne $master} {
+        lappend list_faults "line $number: $name is [[$inst getMaster] getName], not $master"
+      }
+      set mterm [[$inst getMaster] findMTerm $pin]
+      if {$mterm eq "NULL" || [$mterm getSigType] in {POWER GROUND}} {
+        lappend list_faults "line $number: [[$inst getMaster] getName] has no signal pin $pin"
+      } elseif {[dict exists $used $name $pin]} {
+        lappend list_faults "line $number: $name/$pin is listed twice"
+      } else {
+        dict set used $name $pin $net
+        incr used_pins
+      }
+    }
+    if {[llength $lines] && $header eq ""} {
+      lappend list_faults "the list holds no header"
+    }
+  }
+  set use_note [expr {$listed ? ", [dict size $used] used with $used_pins pins" : ""}]
 
   # Kinds, count and place
   set group_faults {}
@@ -468,7 +539,7 @@ if {$stage in {floorplan placed routed all spares}} {
     incr tie_count $ties
   }
   verdict "spare groups" [expr {![llength $group_faults] && ![llength $strays]}] \
-    "[dict size $found] of [dict size $points] groups, $spare_count spare cells, $tie_count ties; faults: [lrange $group_faults 0 3], names off the rule: [lrange $strays 0 3]"
+    "[dict size $found] of [dict size $points] groups, $spare_count spare cells, $tie_count ties$use_note; faults: [lrange $group_faults 0 3], names off the rule: [lrange $strays 0 3]"
   verdict "spare places" [expr {![llength $place_faults]}] "[llength $place_faults] cells off their group's point or not fixed: [lrange $place_faults 0 3]"
   if {[file extension $::env(VENC_ODB)] eq ".def"} {
     puts "NOTE spare dont_touch: a DEF does not hold the mark, so it is not checked here"
@@ -477,10 +548,14 @@ if {$stage in {floorplan placed routed all spares}} {
   }
 
   # Ties and open outputs
+  # A used spare is held to the list instead, and none of its pins may stay
+  # on a tie net. A tie whose loads were all used is left with none.
   set tie_faults {}
+  set use_faults {}
   dict for {group insts} $found {
     foreach inst $insts {
       set is_tie [expr {[[$inst getMaster] getName] eq $tie}]
+      set is_used [dict exists $used [$inst getName]]
       foreach iterm [$inst getITerms] {
         set mterm [$iterm getMTerm]
         if {[$mterm getSigType] in {POWER GROUND}} {
@@ -488,7 +563,20 @@ if {$stage in {floorplan placed routed all spares}} {
         }
         set net [$iterm getNet]
         set pin "[$inst getName]/[$mterm getName]"
-        if {[$mterm getIoType] eq "INPUT"} {
+        if {$is_used} {
+          set actual [expr {$net eq "NULL" ? "no net" : [$net getName]}]
+          set on_tie [expr {$net ne "NULL" && ([regexp {^spare_\d{4}_\d{4}_tie_\d+$} $actual]
+            || [llength [lmap other [$net getITerms] {expr {[[[$other getInst] getMaster] getName] eq $tie
+                                                            && [string match spare_* [[$other getInst] getName]] ? $other : [continue]}}]])}]
+          set actual [expr {$on_tie ? "the tie net $actual" : $actual}]
+          if {![dict exists $used [$inst getName] [$mterm getName]]} {
+            lappend use_faults "$pin is not in the list"
+          } elseif {$net eq "NULL" || [$net getName] ne [dict get $used [$inst getName] [$mterm getName]]} {
+            lappend use_faults "$pin is on $actual, the list gives [dict get $used [$inst getName] [$mterm getName]]"
+          } elseif {$on_tie} {
+            lappend use_faults "$pin is on $actual, as listed"
+          }
+        } elseif {[$mterm getIoType] eq "INPUT"} {
           set drivers [expr {$net eq "NULL" ? {} : [lmap other [$net getITerms] {expr {[$other isOutputSignal] ? $other : [continue]}}]}]
           if {[llength $drivers] != 1 || [[[[lindex $drivers 0] getInst] getMaster] getName] ne $tie
               || ![string match ${group}_* [[[lindex $drivers 0] getInst] getName]]} {
@@ -498,7 +586,7 @@ if {$stage in {floorplan placed routed all spares}} {
           set loads [expr {$net eq "NULL" ? 0 : [llength [$net getITerms]] - 1}]
           set foreign [expr {$net eq "NULL" ? 0 : [llength [lmap other [$net getITerms] {
             expr {[string match ${group}_* [[$other getInst] getName]] ? [continue] : $other}}]]}]
-          if {$loads < 1 || $loads > $::env(VENC_SPARE_TIE_FANOUT) || $foreign || [llength [$net getBTerms]]} {
+          if {$loads < ($listed ? 0 : 1) || $loads > $::env(VENC_SPARE_TIE_FANOUT) || $foreign || [llength [$net getBTerms]]} {
             lappend tie_faults "$pin drives $loads loads, $foreign outside its group"
           }
         } elseif {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]])} {
@@ -507,7 +595,36 @@ if {$stage in {floorplan placed routed all spares}} {
       }
     }
   }
-  verdict "spare ties" [expr {![llength $tie_faults]}] "[llength $tie_faults] faults: [lrange $tie_faults 0 3]"
+
+  # Every tie net that is left keeps its group's tie as its only driver
+  if {$listed} {
+    foreach net [$block getNets] {
+      if {![regexp {^(spare_\d{4}_\d{4})_tie_\d+$} [$net getName] -> group]} {
+        continue
+      }
+      set drivers [lmap other [$net getITerms] {expr {[$other isOutputSignal] ? [[$other getInst] getName] : [continue]}}]
+      if {[llength $drivers] != 1 || ![string match ${group}_tielo_* [lindex $drivers 0]]
+          || [[[$block findInst [lindex $drivers 0]] getMaster] getName] ne $tie} {
+        lappend tie_faults "[$net getName] is driven by [expr {[llength $drivers] ? $drivers : "nothing"}]"
+      }
+    }
+  }
+  set tie_note [expr {$listed ? "; [dict size $used] used spares with $used_pins pins are held to the list" : ""}]
+  verdict "spare ties" [expr {![llength $tie_faults]}] "[llength $tie_faults] faults: [lrange $tie_faults 0 3]$tie_note"
+
+  # Use
+  if {$listed} {
+    verdict "spare list" [expr {![llength $list_faults]}] \
+      "[expr {$list_file eq "" ? "no list" : $list_file}]: [dict size $used] spares with $used_pins pins; [llength $list_faults] faults: [lrange $list_faults 0 3]"
+    set by_group [dict create]
+    foreach name [lsort [dict keys $used]] {
+      regexp {^(spare_\d{4}_\d{4})_(\w+)$} $name -> group cell
+      dict lappend by_group $group $cell
+    }
+    set groups_used [lmap {group cells} $by_group {string cat $group " (" $cells ")"}]
+    verdict "spare use" [expr {![llength $use_faults]}] \
+      "[dict size $used] used spares with $used_pins pins: [expr {[llength $groups_used] ? [join $groups_used {, }] : "none"}]; [llength $use_faults] faults: [lrange $use_faults 0 3]"
+  }
 
   # Reach
   if {$stage in {placed routed all}} {
