@@ -362,6 +362,15 @@ counts of the design's flops, report them on a line of their own, and fail
 if one has an input that no tie cell drives or sits on a chain. The clock
 power classes count the spares with the data logic, since they only leak.
 
+*Use.* A metal-only change writes a tab-separated list of the spares that it
+used, with one row for each signal pin giving the instance, master, pin and
+the net that the pin was moved to. The floorplan check reads the list named
+by ``VENC_SPARES_USED`` and holds each listed spare to its master and place,
+and each of its pins to exactly the listed net, which must not be a tie net.
+The other spares must stay tied and open as above, and a tie may be left
+with fewer loads or none. A missing or empty list fails the check, as does a
+row that names no spare or the wrong master or pin.
+
 Scan chain order
 ~~~~~~~~~~~~~~~~
 
