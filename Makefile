@@ -1,6 +1,6 @@
 include tools/tools.mk
 
-.PHONY: all synth floorplan place cts route final base eco eco-frozen pin-plan port-paths check-eco-frozen check-clock-wires check-spares check-spares-base scan-ends metal-eco eco-rtl eco-synth spare-map decap-capacitance signoff-base views check-views check-views-bad ci-flow flow-check check-cases equivalence image clean FORCE \
+.PHONY: all synth floorplan place cts route final base eco eco-frozen pin-plan port-paths check-eco-frozen check-clock-wires check-spares check-spares-base scan-ends metal-eco metal-eco-windows eco-rtl eco-synth spare-map decap-capacitance signoff-base views check-views check-views-bad ci-flow flow-check check-cases equivalence image clean FORCE \
         unit bench ci signoff lanes link-frame equivalence-netlists rate-tables rate-error
 all: final
 
@@ -243,6 +243,61 @@ $(ECO_NETLIST): $(STAMPS)/eco_synth.sum
 	cat $(ECO_SYNTH_DIR)/units.txt
 
 eco-synth: $(ECO_NETLIST)
+
+# METAL-ONLY CHANGE
+# Release 1.3's delivered layout takes the patched RTL's change in its metal
+# and via layers alone, with the spare cells (specification, Metal-only
+# change). Every cell stays where it is. The flow's final steps then write
+# the delivered database, netlist, parasitics and GDS, and the floorplan
+# check holds the spares to the change's own list.
+METAL_ECO_REPORTS := $(FLOW_WORK)/reports/ihp-sg13g2/$(TOP)/metal_eco
+METAL_ECO_SPARES := $(METAL_ECO_RESULTS)/spares_used.tsv
+
+$(STAMPS)/metal_eco.sum: FORCE $(ECO_RESULTS)/6_final.gds | $(STAMPS)
+	$(call content_stamp,$(ECO_RESULTS)/6_final.def $(ECO_RESULTS)/6_final.sdc flow/metal_eco.tcl flow/metal_eco_edits.tcl \
+	  tools/metal_eco_route.tcl flow/routing_layers.tcl,$(call config_section,METAL ECO))
+
+$(METAL_ECO_RESULTS)/6_final.gds: $(STAMPS)/metal_eco.sum
+	rm -rf $(METAL_ECO_RESULTS) && mkdir -p $(METAL_ECO_RESULTS) $(METAL_ECO_REPORTS)
+	$(ORFS) FLOW_VARIANT=metal_eco run RUN_SCRIPT=$(CURDIR)/flow/metal_eco.tcl RUN_LOG_NAME_STEM=6_metal_eco \
+	  VENC_METAL_ECO_START=$(ECO_RESULTS)/6_final.odb VENC_METAL_ECO_SDC=$(ECO_RESULTS)/6_final.sdc \
+	  VENC_METAL_ECO_ROUTE=$(CURDIR)/tools/metal_eco_route.tcl VENC_METAL_ECO_SPARES=$(abspath $(METAL_ECO_SPARES)) \
+	  VENC_METAL_ECO_REPORT=$(METAL_ECO_REPORTS)/6_metal_eco.txt > $(BUILD)/metal_eco.log 2>&1 || \
+	  { grep -E 'metal ECO|Error' $(BUILD)/metal_eco.log | tail -20; exit 1; }
+	$(ORFS) FLOW_VARIANT=metal_eco do-6_report do-gds
+	cp $(METAL_ECO_RESULTS)/6_1_fill.sdc $(METAL_ECO_RESULTS)/6_final.sdc
+	grep -v -E '^(routed anew|extended):' $(METAL_ECO_REPORTS)/6_metal_eco.txt
+
+# Arrival windows of the configuration copies: the hold slack of every path
+# into and out of them on release 1.3's layout, with sign-off's extraction,
+# each corner and mode in a session of its own.
+METAL_ECO_START := $(BUILD)/metal-eco-start
+METAL_ECO_WINDOWS := doc/metal_eco_windows.rst
+WINDOW_CORNERS := slow:slow_1p08V_125C:slow_1p08V_125C typ:typ_1p20V_25C:typ_1p20V_25C fast:fast_1p32V_m40C:fast_1p32V_m55C
+
+metal-eco-windows: $(ECO_RESULTS)/6_final.gds
+	signoff run $(ECO_CONFIG) --only parasitics -j $(THREADS) --out $(METAL_ECO_START) > $(METAL_ECO_START).log 2>&1 || \
+	  { tail -5 $(METAL_ECO_START).log; exit 1; }
+	@mkdir -p $(METAL_ECO_START)/windows
+	@for item in $(WINDOW_CORNERS); do for mode in func shift; do \
+	  corner=$${item%%:*}; rest=$${item#*:}; cells=$${rest%%:*}; macros=$${rest#*:}; \
+	  VENC_CELL_LIB=$(PLATFORM_DIR)/lib/sg13g2_stdcell_$$cells.lib \
+	  VENC_MACRO_LIBS="$(foreach macro,$(SRAM_1P) $(SRAM_2P),$(SRAM_DIR)/lib/$(macro)_$$macros.lib)" \
+	  VENC_ODB=$(ECO_RESULTS)/6_final.odb VENC_SDC=constraints/$(TOP)_$$mode.sdc VENC_SPEF=$(METAL_ECO_START)/parasitics/$$cells.spef \
+	  VENC_OUTPUT=$(METAL_ECO_START)/windows/$$corner-$$mode.tsv $(PNR) scripts/metal_eco_windows.tcl \
+	    > $(METAL_ECO_START)/windows/$$corner-$$mode.log 2>&1 & done; done; wait
+	python3 scripts/metal_eco_windows.py --netlist $(ECO_RESULTS)/6_final.v --output $(METAL_ECO_WINDOWS) \
+	  --paths $(foreach item,$(WINDOW_CORNERS),$(foreach mode,func shift,$(word 1,$(subst :, ,$(item))):$(mode)=$(METAL_ECO_START)/windows/$(word 1,$(subst :, ,$(item)))-$(mode).tsv))
+
+# The checks of the change run on every call, also when the layout is up to date.
+metal-eco: $(METAL_ECO_RESULTS)/6_final.gds
+	@$(MAKE) --no-print-directory check-spares
+
+# The delivered layout keeps the spare cell plan and every register's reach,
+# and its used spares are connected as the change's list says.
+check-spares:
+	$(CHECK_SETTINGS) VENC_STAGE=routed VENC_ODB=$(DELIVERED)/6_final.odb VENC_SPARES_USED=$(METAL_ECO_SPARES) \
+	  $(PNR) scripts/check_floorplan.tcl
 
 final: eco metal-eco image
 

@@ -402,6 +402,103 @@ The RTL is frozen as of the commit that gave every line-store bank its own
 write-data register. A later RTL change needs a reason from a report, a
 review or a failing test, and its commit message names it.
 
+Metal-only change
+~~~~~~~~~~~~~~~~~
+
+Release 1.4 gates the clocks of ``u_apb``'s ``config_staged`` and
+``config_current`` (134 registers on ``clk``), which synthesis had kept on
+hold multiplexers behind the open APB root gate. The change is made in the
+metal and via layers of release 1.3's layout alone. Every cell stays where
+it is, of the same kind, and the spare cells provide the gates.
+
+*RTL.* The change is the patch ``eco/apb_config_gates.patch``, which make
+applies to a copy of ``rtl/``, so that ``rtl/`` and the flow of the base
+layers still give release 1.3's layout. The patch clocks each copy through
+a ``venc_clock_gate`` on ``unit_clk``, enabled by ``capture`` and ``commit``
+and held open while ``joint_rst_n`` is low, like every other gate. Its test
+enable is ``scan_en``, which the patch passes down from the top. Ports,
+registers and what is seen at them do not change.
+
+*Netlist edits.* ``flow/metal_eco_edits.tcl`` makes these changes on the
+delivered database of release 1.3, and moves pins between nets only.
+
+==========================================  =====  =========================================
+edit                                        count  cells
+==========================================  =====  =========================================
+register D from its hold multiplexer to     134    the AND-OR and inverter of each
+the data (the APB register, or the                 multiplexer stay, with no load
+staged copy)
+register clock to a leaf of its own copy    72     18 leaf buffers of the copies' subtree
+leaf to a distribution buffer of its copy   7      three ``sg13g2_buf_8`` of the subtree
+                                                   and one spare ``sg13g2_buf_4``
+gate, two inverters and enable NAND         2 x 4  spare cells of groups ``spare_1244_1431``
+for each copy                                      and ``spare_1358_1612``
+upper buffers of the subtree stopped        3      ``clkbuf_4_0_0__1793_`` and the two
+                                                   below it, on a freed spare tie cell
+==========================================  =====  =========================================
+
+The data nets are found by name. A register that resets to 1 is a reset
+flop that holds its complement, and each copy register takes its data from a
+register of the same reset value, so no inverter is needed. The load
+enables are not rebuilt. The gate's enable is ``nand(hold, joint reset)``,
+where the hold net is the one that the old multiplexer paired with Q, so it
+is open while loading or in reset. The tie cell that stops the upper buffers
+is freed in its group by moving its four loads to the group's other ties.
+
+*Clock branches.* Each copy's branch is gate, ``sg13g2_inv_1``,
+``sg13g2_inv_4`` (all in one spare group), two distribution buffers and the
+leaves. The gates take their clock from ``clknet_0__1793_``, ahead of the
+subtree's two inverters, so that the branch has five stages where the
+subtree had six. Each leaf serves the copy that most of its registers
+belonged to, nine leaves a copy, and each register joins the nearest leaf of
+its copy with room for it under the fanout limit of eight.
+
+The arrival that each register may take follows from release 1.3's timing
+(``make metal-eco-windows``, ``doc/metal_eco_windows.rst``). For every
+register the table gives its clock arrival, how much later its clock may
+come before a hold or removal check into it from outside the copies fails,
+how much earlier before a hold check out of it fails, and its neighbours on
+its scan chain. Paths between the two copies (staged to current, and scan
+paths between copy registers) depend on the difference between the
+branches. Across the 134 registers:
+
+======  ===================  =============  ==============  ================
+corner  arrival (ns)         later at most  earlier at most  between copies
+======  ===================  =============  ==============  ================
+slow    2.430 to 2.473       0.339          0.378           0.408
+typ     1.539 to 1.566       0.195          0.215           0.238
+fast    1.039 to 1.055       0.102          0.123           0.138
+======  ===================  =============  ==============  ================
+
+The tightest windows are scan paths into SCD and the reset removal, so the
+branches must bring every register within about 0.1 ns of its arrival at
+the fast corner. Before the first run the branch was estimated with
+placement parasitics against the same estimate of release 1.3. The register
+arrivals moved by -0.075 to +0.093 ns at the slow corner, -0.036 to +0.079
+at typical and -0.014 to +0.066 at fast, and the worst clock-pin slew at
+typical was 0.137 ns (limit 0.150). The insertion delay stays below
+2.7 ns, since the copies' registers sat at 2.47 ns, 0.14 ns below the
+latest register of the block.
+
+Leaves built from spare inverters alone were estimated first. The two APB
+groups lie 60 to 250 um north of the registers, so each leaf drove 200 to
+450 um of wire. Clock-pin slews reached 0.25 ns at typical and the arrivals
+spread over 0.5 ns, so the subtree's own leaves and distribution buffers
+stay as the last stages.
+
+*Power.* In run r33 the 134 registers' clock pins drew 0.319 mW at full load
+and at 720p30, and the 27 buffers of their subtree 0.240 mW. After the
+change neither switches but for a load, and the two gates' clock pins and
+the tap wire add about 0.01 mW, so full load and 720p30 should each fall by
+about 0.55 mW. In the idle run of r33 the APB root gate is closed, and the
+134 registers drew 0.0001 mW, so the idle figure stays at about 0.77 mW and
+this change cannot bring it to 0.67 mW.
+
+*Masks.* The changed nets are routed on the lower metal layers, and the
+sign-off configuration of the change holds Via3 to TopMetal1 to release
+1.3's layout. The run record lists the masks that changed and the shapes
+changed on each.
+
 Internal interfaces
 -------------------
 
