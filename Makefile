@@ -1,6 +1,6 @@
 include tools/tools.mk
 
-.PHONY: all synth floorplan place cts route final base eco eco-frozen pin-plan port-paths check-eco-frozen check-clock-wires check-spares check-spares-base scan-ends metal-eco metal-eco-windows eco-rtl eco-synth spare-map decap-capacitance signoff-base views check-views check-views-bad ci-flow flow-check check-cases equivalence image clean FORCE \
+.PHONY: all synth floorplan place cts route final base eco eco-frozen pin-plan port-paths check-eco-frozen check-clock-wires check-spares check-spares-base check-masks scan-ends metal-eco metal-eco-windows eco-rtl eco-synth spare-map decap-capacitance signoff-base views check-views check-views-bad ci-flow flow-check check-cases equivalence image clean FORCE \
         unit bench ci signoff lanes link-frame equivalence-netlists rate-tables rate-error
 all: final
 
@@ -291,7 +291,16 @@ metal-eco-windows: $(ECO_RESULTS)/6_final.gds
 
 # The checks of the change run on every call, also when the layout is up to date.
 metal-eco: $(METAL_ECO_RESULTS)/6_final.gds
-	@$(MAKE) --no-print-directory check-spares
+	@$(MAKE) --no-print-directory check-spares check-masks
+
+# The masks that the change touched, by a comparison of the two DEFs, and
+# none of the layers that its sign-off configuration holds frozen
+MASKS_BEFORE = $(ECO_RESULTS)/6_final.def
+MASKS_AFTER = $(METAL_ECO_RESULTS)/6_final.def
+
+check-masks:
+	@python3 scripts/metal_eco_masks.py --before $(MASKS_BEFORE) --after $(MASKS_AFTER) --config $(SIGNOFF_CONFIG) \
+	  --lef $(VENC_TECH_LEF) $(VENC_CELL_LEFS) $(VENC_MACRO_LEFS)
 
 # The delivered layout keeps the spare cell plan and every register's reach,
 # and its used spares are connected as the change's list says.
@@ -623,11 +632,15 @@ link-frame:
 
 # TESTBENCH AND SIGN-OFF
 # Each partial run gets a folder of its own, since a run empties its folder.
-bench:
+bench: $(ECO_DESIGN)
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench -j 4 --out $(BUILD)/signoff-bench
 
+# The bench, coverage and mutants run on rtl/, and the bench again on the
+# patched RTL of the metal-only change, which must apply.
 ci:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out $(BUILD)/signoff-ci
+	signoff run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out $(BUILD)/signoff-ci
+	$(MAKE) eco-rtl
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench -j 8 --out $(BUILD)/signoff-ci-patched
 	$(MAKE) ci-flow
 	$(MAKE) check-cases
 

@@ -2,7 +2,7 @@
         check-multipliers check-snapshot check-own-cases check-scan-bad check-xprop-bad check-gating-bad \
         check-insertion-bad check-utilization-bad check-power-bad check-multipliers-bad check-clock-classes \
         check-clock-classes-bad check-power-breakdown check-power-breakdown-bad power-figures check-power-figures \
-        check-power-figures-bad check-clock-wires-bad check-eco-frozen-bad
+        check-power-figures-bad check-clock-wires-bad check-eco-frozen-bad check-masks-bad
 
 ifeq ($(BUILD),)
 $(error checks.mk must be included after the settings of the Makefile)
@@ -21,7 +21,8 @@ CHECK_SDC = $(SDC_FUNC)
 CHECK_SNAPSHOT = check-snapshot
 CHECK_ACTIVITY = $(CHECK_DIR)/activity
 CHECK_MASKED_ACTIVITY = $(CHECK_DIR)/masked/masked.act
-CHECK_XPROP_RTL = $(RTL_FILES)
+CHECK_XPROP_RTL = $(ECO_RTL_FILES)
+CHECK_RTL_FILES = $(ECO_RTL_FILES)
 CHECK_LEFS = $(VENC_TECH_LEF) $(VENC_CELL_LEFS) $(VENC_MACRO_LEFS)
 
 # LIMITS OF THE SPECIFICATION
@@ -57,7 +58,7 @@ define check_activity_option
 	  { echo "FAIL $(1): SIM_ACTIVITY, the simulator's activity option, is not set in tools/tools.mk"; exit 1; }
 endef
 
-check-own: check-scan check-xprop check-gating check-insertion check-utilization check-power check-multipliers
+check-own: check-scan check-xprop check-gating check-insertion check-utilization check-power check-multipliers check-masks
 
 # SNAPSHOT OF THE ROUTED RESULTS
 # The flow may be rewriting its results, so the checks work on copies of one
@@ -89,7 +90,8 @@ check-scan: $(CHECK_SNAPSHOT)
 	@grep -q '^PASS scan' $(CHECK_DIR)/scan/scan.log
 
 # UNKNOWN CONTROL OUTPUTS
-check-xprop:
+# The delivered layout's RTL is the patched copy.
+check-xprop: $(ECO_DESIGN)
 	@mkdir -p $(CHECK_DIR)/xprop
 	@$(call check_step,$(CHECK_SIM) -Itests/checks --top xprop_tb tests/checks/xprop_tb.sv \
 	  $(CHECK_XPROP_RTL) $(CHECK_MODELS),$(CHECK_DIR)/xprop/xprop.log)
@@ -201,10 +203,10 @@ check-power-figures:
 # LANE MULTIPLIERS AT REST
 # The idle run of the bench on the routed netlist, and one all-masked stripe
 # on the RTL. The harness's resets end before the window starts at 200 ns.
-$(CHECK_DIR)/masked/masked.act: FORCE
+$(CHECK_DIR)/masked/masked.act: FORCE $(ECO_DESIGN)
 	$(call check_activity_option,multipliers)
 	@mkdir -p $(dir $@)
-	@$(call check_step,$(CHECK_SIM) -Itests/checks --top masked_tb tests/checks/masked_tb.sv $(RTL_FILES) \
+	@$(call check_step,$(CHECK_SIM) -Itests/checks --top masked_tb tests/checks/masked_tb.sv $(CHECK_RTL_FILES) \
 	  $(CHECK_MODELS) $(call SIM_ACTIVITY,$@,masked_tb.dut.u_dct,200000),$(CHECK_DIR)/masked/masked.log)
 
 check-multipliers: $(CHECK_SNAPSHOT) $(CHECK_ACTIVITY)/idle.act $(CHECK_MASKED_ACTIVITY)
@@ -233,7 +235,7 @@ endef
 
 check-own-cases: check-scan-bad check-xprop-bad check-gating-bad check-insertion-bad check-utilization-bad \
                  check-clock-classes-bad check-power-bad check-power-breakdown-bad check-power-figures-bad \
-                 check-multipliers-bad check-clock-wires-bad check-eco-frozen-bad
+                 check-multipliers-bad check-clock-wires-bad check-eco-frozen-bad check-masks-bad
 
 check-scan-bad:
 	$(call check_fails,check-scan,CHECK_NETLIST=tests/cases/scan_broken_chain.v)
@@ -272,6 +274,11 @@ check-power-figures-bad:
 check-clock-wires-bad:
 	$(call check_fails,check-clock-wires,CLOCK_WIRES_BEFORE=tests/cases/clock_wires_moved/base.def \
 	  CLOCK_WIRES_AFTER=tests/cases/clock_wires_moved/eco.def)
+
+check-masks-bad:
+	@mkdir -p $(BUILD)/checks-cases
+	@python3 tests/cases/masks_moved_strap/move.py $(ECO_RESULTS)/6_final.def $(BUILD)/checks-cases/masks_moved_strap.def
+	$(call check_fails,check-masks,MASKS_AFTER=$(BUILD)/checks-cases/masks_moved_strap.def MASKS_BEFORE=$(ECO_RESULTS)/6_final.def)
 
 check-eco-frozen-bad:
 	$(call check_fails,check-eco-frozen,ECO_FROZEN=tests/cases/eco_frozen_stale.toml)

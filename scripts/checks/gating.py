@@ -33,15 +33,17 @@ def main():
         if port is None:
             untraced.append(flop.name)
             continue
-        total, gated, levels = counts.get(port, (0, 0, 0))
-        counts[port] = (total + 1, gated + (1 if gates else 0), max(levels, len(gates)))
+        total, gated, levels, leaf = counts.get(port, (0, 0, 0, 0))
+        counts[port] = (total + 1, gated + (1 if gates else 0), max(levels, len(gates)), leaf + (1 if len(gates) > 1 else 0))
     if untraced:
         fail(f"gating: {len(untraced)} flops have a clock that reaches no clock port, first {untraced[:3]}")
     if not counts:
         fail("gating: no flop in the netlist")
 
-    for port, (total, gated, levels) in sorted(counts.items()):
-        print(f"  {port}: {gated} of {total} flops behind a clock gate, up to {levels} gates deep")
+    # A flop behind a single gate sees every edge of its unit's root gate
+    for port, (total, gated, levels, leaf) in sorted(counts.items()):
+        print(f"  {port}: {gated} of {total} flops behind a clock gate, up to {levels} gates deep, "
+              f"{leaf} behind a leaf gate below the root gate, {gated - leaf} behind one gate only")
     print(f"  spare flops: {len(spares)}, every input tied, not counted")
     total = sum(value[0] for value in counts.values())
     gated = sum(value[1] for value in counts.values())

@@ -1,0 +1,151 @@
+#!/usr/bin/env python3
+"""Masks that a change of the routed layout touched: the wire, via and patch
+shapes of every net in two DEFs, compared net by net and counted by layer."""
+
+import argparse
+import collections
+import re
+import sys
+import tomllib
+
+
+def fail(message):
+    print(f"FAIL masks: {message}")
+    sys.exit(1)
+
+
+def via_layers(lef_paths, def_text):
+    """Layers of each via, from the LEF's and the DEF's via definitions."""
+    layers = {}
+    for path in lef_paths:
+        text = open(path).read()
+        for match in re.finditer(r"^\s*VIA\s+(\S+)(?:\s+DEFAULT)?\s*;?\s*$(.*?)^\s*END\s+\1", text, re.M | re.S | re.I):
+            found = re.findall(r"^\s*LAYER\s+(\S+)\s*;", match.group(2), re.M)
+            if found:
+                layers[match.group(1)] = found
+    section = re.search(r"^VIAS\s+\d+\s*;(.*?)^END VIAS", def_text, re.M | re.S)
+    if section:
+        for match in re.finditer(r"^\s*-\s+(\S+)(.*?);", section.group(1), re.M | re.S):
+            body = match.group(2)
+            found = re.findall(r"\+\s*RECT\s+(\S+)", body) + re.findall(r"\+\s*POLYGON\s+(\S+)", body)
+            rule = re.search(r"\+\s*LAYERS\s+(\S+)\s+(\S+)\s+(\S+)", body)
+            if rule:
+                found = list(rule.groups())
+            if found:
+                layers[match.group(1)] = sorted(set(found))
+    return layers
+
+
+def net_shapes(def_text, section):
+    """Every routing shape of each net in a NETS or SPECIALNETS section."""
+    match = re.search(rf"^{section}\s+\d+\s*;(.*?)^END {section}", def_text, re.M | re.S)
+    if not match:
+        fail(f"no {section} section")
+    shapes = {}
+    for entry in re.split(r"^\s*-\s+", match.group(1), flags=re.M)[1:]:
+        name = entry.split(None, 1)[0]
+        items = set()
+        for route in re.split(r"\+\s*(?:ROUTED|FIXED|COVER|SHIELD\s+\S+)\s+|\bNEW\s+", entry)[1:]:
+            route = re.sub(r"\+\s*(SHAPE|MASK|STYLE)\s+\S+", " ", route)
+            route = route.split("+", 1)[0].strip().rstrip(";").strip()
+            tokens = re.findall(r"\(\s*[^)]*\)|\S+", route)
+            if not tokens:
+                continue
+            layer = tokens[0]
+            rest = tokens[1:]
+            if section == "SPECIALNETS" and rest and not rest[0].startswith("("):
+                width = rest[0]
+                rest = rest[1:]
+                layer = (layer, width)
+            point = None
+            for token in rest:
+                if token.startswith("("):
+                    values = token.strip("() ").split()
+                    if point is None:
+                        x, y = values[0], values[1]
+                    else:
+                        x = point[0] if values[0] == "*" else values[0]
+                        y = point[1] if values[1] == "*" else values[1]
+                    ext = values[2] if len(values) > 2 else ""
+                    new = (x, y)
+                    if point is not None and new != point:
+                        items.add(("wire", layer, tuple(sorted([point, new])), ext))
+                    point = new
+                elif token == "RECT":
+                    continue
+                elif token.startswith("MASK") or token.isdigit():
+                    continue
+                elif point is not None:
+                    items.add(("via", token, point))
+            rects = re.findall(r"RECT\s*\(\s*([^)]*)\)", route)
+            for rect in rects:
+                items.add(("patch", layer, point, rect.strip()))
+        shapes[name] = items
+    return shapes
+
+
+def shape_layers(item, vias):
+    kind = item[0]
+    if kind == "via":
+        if item[1] not in vias:
+            fail(f"via {item[1]} has no definition in the LEF or the DEF")
+        return vias[item[1]]
+    layer = item[1]
+    return [layer[0] if isinstance(layer, tuple) else layer]
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--before", required=True)
+    parser.add_argument("--after", required=True)
+    parser.add_argument("--lef", nargs="+", required=True)
+    parser.add_argument("--config", required=True, help="sign-off configuration whose [frozen] layers must not change")
+    args = parser.parse_args()
+    with open(args.config, "rb") as handle:
+        frozen = tomllib.load(handle).get("frozen", {}).get("layers")
+    if not frozen:
+        fail(f"{args.config} lists no frozen layers")
+
+    before_text = open(args.before).read()
+    after_text = open(args.after).read()
+    vias = via_layers(args.lef, before_text)
+    vias.update(via_layers([], after_text))
+
+    changed = collections.Counter()
+    nets_changed = collections.Counter()
+    total = collections.Counter()
+    for section in ("NETS", "SPECIALNETS"):
+        before = net_shapes(before_text, section)
+        after = net_shapes(after_text, section)
+        if not before:
+            fail(f"no net in the {section} section of {args.before}")
+        for name in set(before) | set(after):
+            old = before.get(name, set())
+            new = after.get(name, set())
+            for item in new:
+                for layer in shape_layers(item, vias):
+                    total[layer] += 1
+            touched = set()
+            for item in old ^ new:
+                for layer in shape_layers(item, vias):
+                    changed[layer] += 1
+                    touched.add(layer)
+            for layer in touched:
+                nets_changed[layer] += 1
+
+    print(f"{'layer':<12} {'shapes changed':>15} {'nets':>6} {'shapes after':>13}")
+    for layer in sorted(total, key=lambda name: (name.startswith("Top"), name)):
+        print(f"{layer:<12} {changed[layer]:>15} {nets_changed[layer]:>6} {total[layer]:>13}")
+    masks = sorted(layer for layer in changed if changed[layer])
+    print(f"masks changed: {' '.join(masks) if masks else 'none'}")
+    unknown = [layer for layer in frozen if layer not in total]
+    if unknown:
+        fail(f"frozen layers with no shape in {args.after}: {' '.join(unknown)}")
+    broken = [layer for layer in frozen if changed[layer]]
+    if broken:
+        fail(f"frozen layers changed: {' '.join(broken)}")
+    print(f"PASS masks: {' '.join(frozen)} unchanged, {len(masks)} masks changed")
+
+
+if __name__ == "__main__":
+    main()
