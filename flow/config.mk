@@ -194,7 +194,7 @@ export VENC_ECO_BUFFERS = sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8
 # change).
 export VENC_METAL_ECO_TAP = clknet_0__1793_
 export VENC_METAL_ECO_SUBTREES = clkbuf_4_0_0__1793_
-export VENC_METAL_ECO_LEAF_FANOUT = 8
+export VENC_METAL_ECO_FANOUT = 8
 export VENC_METAL_ECO_DISTRIBUTION_KIND = sg13g2_buf_4
 export VENC_METAL_ECO_FIRST_KINDS = sg13g2_inv_1 sg13g2_inv_2
 export VENC_METAL_ECO_SECOND_KINDS = sg13g2_inv_4

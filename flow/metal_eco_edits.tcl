@@ -130,11 +130,14 @@ proc buffer_root {net} {
   }
 }
 
-# The copy of a value with a pin nearest to a point
+# The copy of a value with a pin nearest to a point, among those with room
+# for one more load under the fanout limit
 proc nearest_copy {copies point} {
   set best ""
   set best_distance Inf
   foreach net $copies {
+    set loads [llength [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]]
+    if {$loads >= $::env(VENC_METAL_ECO_FANOUT)} continue
     foreach iterm [$net getITerms] {
       set distance [manhattan [pin_centre $iterm] $point]
       if {$distance < $best_distance} {
@@ -142,6 +145,9 @@ proc nearest_copy {copies point} {
         set best_distance $distance
       }
     }
+  }
+  if {$best eq ""} {
+    error "metal ECO: no copy of [[lindex $copies 0] getName] has room for another load"
   }
   return $best
 }
@@ -336,7 +342,7 @@ foreach name $::env(VENC_METAL_ECO_SUBTREES) {
   }
   lappend subtree_roots $inst
 }
-set fanout $::env(VENC_METAL_ECO_LEAF_FANOUT)
+set fanout $::env(VENC_METAL_ECO_FANOUT)
 set first_kinds $::env(VENC_METAL_ECO_FIRST_KINDS)
 set second_kinds $::env(VENC_METAL_ECO_SECOND_KINDS)
 
