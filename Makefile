@@ -266,7 +266,7 @@ $(METAL_ECO_RESULTS)/6_final.gds: $(STAMPS)/metal_eco.sum
 	  { grep -E 'metal ECO|Error' $(BUILD)/metal_eco.log | tail -20; exit 1; }
 	$(ORFS) FLOW_VARIANT=metal_eco do-6_report do-gds
 	cp $(METAL_ECO_RESULTS)/6_1_fill.sdc $(METAL_ECO_RESULTS)/6_final.sdc
-	grep -v -E '^(routed anew|extended):' $(METAL_ECO_REPORTS)/6_metal_eco.txt
+	grep -v -E '^wire above Metal3:' $(METAL_ECO_REPORTS)/6_metal_eco.txt
 
 # Arrival windows of the configuration copies: the hold slack of every path
 # into and out of them on release 1.3's layout, with sign-off's extraction,

@@ -167,6 +167,11 @@ set. CFG_PENDING is 1 from the write until the copy holds it. The units take
 the values at the points that their sections of the specification give (the
 rate controller at each stripe, for example).
 
+From release 1.4 the copy's two stages are clocked only when they load, by
+clock gates that open on the load and stay open in reset and in scan shift.
+Nothing of this is seen at the ports or in the registers, and the timing of
+the copy above does not change.
+
 **Core-side reads.** A read of 0x020 to 0x02C returns the register as it was
 at one ``clk`` edge between the setup phase and PREADY. Events in the same
 window can be counted or not, and the order between them and the read is

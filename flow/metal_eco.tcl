@@ -30,12 +30,32 @@ foreach line $edit_lines {
 }
 
 # WIRES
-# A net that lost a pin is routed anew, since its wire still reaches the
-# pin. A net that only gained pins keeps its wire and the router joins the
-# new pins to it. A net left without pins is removed.
+# Every changed net keeps its wire, and the router joins its new pins and
+# cuts what reached the pins it lost. A net left without pins is removed.
+# Nets whose wire lies on Metal3 and below, and the new ones, are held to
+# Metal2 and Metal3, so that the change stays off the upper masks where it
+# can.
+proc top_layer {net} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return 0
+  }
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set top 0
+  while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    if {$op == $odb::dbWireDecoder_TECH_VIA} {
+      set top [expr {max($top, [[[$decoder getTechVia] getTopLayer] getRoutingLevel])}]
+    } elseif {$op in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT]} {
+      set top [expr {max($top, [[$decoder getLayer] getRoutingLevel])}]
+    }
+  }
+  return $top
+}
+
 set removed_nets 0
-set rerouted {}
-set extended {}
+set low_nets {}
+set high_nets {}
 foreach net $changed_nets {
   if {![llength [$net getITerms]] && ![llength [$net getBTerms]]} {
     if {[$net getWire] ne "NULL"} {
@@ -43,30 +63,22 @@ foreach net $changed_nets {
     }
     odb::dbNet_destroy $net
     incr removed_nets
-    continue
-  }
-  if {[lsearch -exact $lost_pins $net] >= 0} {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-    lappend rerouted [$net getName]
+  } elseif {[top_layer $net] <= 3} {
+    lappend low_nets [$net getName]
   } else {
-    lappend extended [$net getName]
+    lappend high_nets [$net getName]
   }
 }
-report_line "nets: [llength $rerouted] routed anew, [llength $extended] extended, $removed_nets removed"
-foreach name [lsort $rerouted] {
-  report_line "routed anew: $name"
-}
-foreach name [lsort $extended] {
-  report_line "extended: $name"
+report_line "nets: [llength $low_nets] held to Metal2 and Metal3, [llength $high_nets] with wire above Metal3, $removed_nets removed"
+foreach name [lsort $high_nets] {
+  report_line "wire above Metal3: $name"
 }
 
 # ROUTING
 # The router may neither add nor move a cell here, so antenna violations are
 # mended by wire alone.
-global_route -end_incremental
 source $::env(VENC_METAL_ECO_ROUTE)
+metal_eco_route $low_nets
 if {![design_is_routed]} {
   error "metal ECO: nets are left unrouted"
 }
