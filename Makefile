@@ -334,7 +334,7 @@ VIEW_DB := $(DELIVERED)/6_final.odb
 VIEW_DEF := $(DELIVERED)/6_final.def
 VIEW_CORNERS := slow fast
 VIEW_MODES := func shift
-VIEW_FILES := $(addprefix $(VIEWS)/$(TOP),.gds .lef .v $(foreach mode,$(VIEW_MODES),_$(mode).sdc) \
+VIEW_FILES := $(addprefix $(VIEWS)/$(TOP),.gds .lef .v .cdl $(foreach mode,$(VIEW_MODES),_$(mode).sdc) \
                 $(foreach corner,$(VIEW_CORNERS),_$(corner).lib _$(corner).spef))
 OPENROAD := openroad
 
@@ -368,6 +368,17 @@ $(VIEWS)/$(TOP).lef: $(VIEW_DB) flow/views_abstract.tcl scripts/lef_pin_access.p
 	VENC_VIEW_DB=$(VIEW_DB) VENC_VIEWS=$(VIEW_WORK) DESIGN_NAME=$(TOP) $(PNR) -threads $(VIEW_THREADS) \
 	  flow/views_abstract.tcl > $(VIEW_WORK)/abstract.log 2>&1 || { tail -5 $(VIEW_WORK)/abstract.log; exit 1; }
 	python3 scripts/lef_pin_access.py --clearance $(VIEW_PIN_CLEARANCE) $(VIEW_WORK)/$(TOP).lef $@
+
+# The LVS netlist holds every cell of the routed DEF that has devices in the
+# kit's cell netlists, decaps, diodes and spares included, and leaves out the
+# fill cells. It is CDL, which chip LVS reads beside the kit's own netlists.
+VIEW_CELL_NETLISTS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/cdl/sg13g2_stdcell.cdl \
+  $(foreach macro,$(SRAM_1P) $(SRAM_2P),$(SRAM_DIR)/cdl/$(macro).cdl)
+
+$(VIEWS)/$(TOP).cdl: $(VIEW_DEF) flow/views_lvs.tcl | $(VIEW_WORK)
+	VENC_LEFS="$(VENC_TECH_LEF) $(VENC_CELL_LEFS) $(VENC_MACRO_LEFS)" VENC_VIEW_DEF=$(VIEW_DEF) \
+	  VENC_CELL_NETLISTS="$(VIEW_CELL_NETLISTS)" VENC_VIEW_CDL=$@ $(PNR) -threads $(VIEW_THREADS) \
+	  flow/views_lvs.tcl > $(VIEW_WORK)/lvs.log 2>&1 || { tail -5 $(VIEW_WORK)/lvs.log; exit 1; }
 
 $(VIEWS)/$(TOP)_%.spef: $(VIEW_DEF) flow/views_parasitics.tcl | $(VIEW_WORK)
 	$(call VIEW_RUN,views_parasitics,parasitics_$*,CORNERS=$* OPENROAD_EXE=$(shell command -v $(OPENROAD)) \
