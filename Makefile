@@ -398,12 +398,14 @@ $(VIEWS)/$(TOP)_%.sdc: $(VIEW_DB) constraints/$(TOP)_%.sdc flow/views_sdc.tcl \
 	$(call VIEW_RUN,views_sdc,sdc_$*,VENC_VIEW_MODE=$* VENC_VIEW_SDC=$(abspath constraints/$(TOP)_$*.sdc))
 
 # VIEW CHECK
-# The abstract is held to the routed DEF and the outline, and each timing view
-# is timed in a wrapper against the port slacks of the sign-off run on the
-# same layout. The block's own timing runs in OpenROAD, which reads the port
-# budgets' reference pins as sign-off does.
+# The abstract is held to the routed DEF and the outline, the LVS netlist to
+# the DEF's cells and connections, and each timing view is timed in a wrapper
+# against the port slacks of the sign-off run on the same layout. The block's
+# own timing runs in OpenROAD, which reads the port budgets' reference pins as
+# sign-off does.
 CHECK_VIEWS_INPUTS = $(VIEW_FILES)
 CHECK_VIEWS_LEF = $(VIEWS)/$(TOP).lef
+CHECK_VIEWS_CDL = $(VIEWS)/$(TOP).cdl
 CHECK_VIEWS_PIN_PLAN = $(PIN_PLAN)
 CHECK_VIEWS_LIB_slow = $(VIEWS)/$(TOP)_slow.lib
 CHECK_VIEWS_LIB_fast = $(VIEWS)/$(TOP)_fast.lib
@@ -430,6 +432,7 @@ check-views: $(CHECK_VIEWS_INPUTS)
 	    --voltage $(corner)=$(CHECK_VIEWS_VOLTAGE_$(corner)) --signoff-corner $(corner)=$(CHECK_VIEWS_CORNER_$(corner)) \
 	    --libs $(corner)='$(CHECK_VIEWS_LIBS_$(corner))') \
 	  --lefs $(VENC_TECH_LEF) $(VENC_CELL_LEFS) $(VENC_MACRO_LEFS) --signoff $(CHECK_VIEWS_SIGNOFF) \
+	  --lvs-netlist $(CHECK_VIEWS_CDL) --cell-netlists $(VIEW_CELL_NETLISTS) \
 	  --sdc $(SDC_FUNC) --cell $(TOP) --block-sta '$(OPENROAD) -no_splash -no_init -threads $(VIEW_THREADS) -exit' \
 	  --view-sta '$(PNR) -threads $(VIEW_THREADS)' --work $(CHECK_VIEWS_WORK) --tolerance $(CHECK_VIEWS_TOLERANCE)
 

@@ -1,4 +1,5 @@
 import argparse
+import fnmatch
 import hashlib
 import json
 import math
@@ -310,6 +311,325 @@ def check_pin_access(lef_pins, obstructions, size, clearance):
     return misses
 
 
+# KIT CELL NETLISTS
+# A subcircuit holds devices when one of its lines is a device, or an
+# instance of a subcircuit that holds devices.
+def cdl_lines(path):
+    try:
+        with open(path) as handle:
+            text = handle.read()
+    except OSError as error:
+        raise ViewError(f"cannot read {path}: {error.strerror}")
+    for line in text.replace("\n+", " ").splitlines():
+        words = line.split()
+        if words and not words[0].startswith("*"):
+            yield words
+
+
+def instance_words(words):
+    kept = [word for word in words if "=" not in word and word != "/"]
+    if len(kept) < 2:
+        raise ViewError(f"unparsed instance line {' '.join(words[:6])}")
+    return kept[0][1:], kept[-1], kept[1:-1]
+
+
+def read_cell_netlists(paths):
+    cells = {}
+    for path in paths:
+        cell = None
+        for words in cdl_lines(path):
+            keyword = words[0].upper()
+            if keyword == ".SUBCKT":
+                cell = {"ports": [word for word in words[2:] if "=" not in word], "devices": set(), "children": []}
+                cells[words[1]] = cell
+            elif keyword == ".ENDS":
+                cell = None
+            elif cell is None or keyword.startswith("."):
+                continue
+            elif keyword.startswith("X"):
+                cell["children"].append(instance_words(words)[1])
+            elif keyword[0] in "MDQRCLJ":
+                cell["devices"].add(keyword[0])
+            else:
+                raise ViewError(f"{path}: unparsed line {' '.join(words[:6])}")
+    for cell in cells.values():
+        for child in cell["children"]:
+            if child not in cells:
+                raise ViewError(f"a subcircuit instance of {child} has no definition in the cell netlists")
+
+    def holds_devices(name, seen=()):
+        cell = cells[name]
+        return bool(cell["devices"]) or any(holds_devices(child, seen + (name,))
+                                            for child in cell["children"] if child not in seen)
+
+    for name, cell in cells.items():
+        cell["holds devices"] = holds_devices(name)
+        cell["diodes only"] = cell["devices"] == {"D"} and not cell["children"]
+    return cells
+
+
+def read_cell_lefs(paths):
+    masters = {}
+    for path in paths:
+        words = words_of(path)
+        at = 0
+        while at < len(words):
+            if words[at] == "PROPERTYDEFINITIONS":
+                at = words.index("PROPERTYDEFINITIONS", at + 1)
+            if words[at] != "MACRO":
+                at += 1
+                continue
+            name = words[at + 1]
+            master = {"class": None, "pins": {}}
+            at += 2
+            while not (words[at] == "END" and words[at + 1] == name):
+                if words[at] == "CLASS" and master["class"] is None:
+                    master["class"] = words[at + 1]
+                elif words[at] == "PIN":
+                    pin_name = words[at + 1]
+                    pin = {"direction": None, "use": "SIGNAL"}
+                    at += 2
+                    while not (words[at] == "END" and words[at + 1] == pin_name):
+                        if words[at] in ("DIRECTION", "USE"):
+                            pin[words[at].lower()] = words[at + 1]
+                        at += 1
+                    master["pins"][pin_name] = pin
+                elif words[at] == "OBS":
+                    while words[at] != "END":
+                        at += 1
+                at += 1
+            masters[name] = master
+            at += 2
+    return masters
+
+
+# DEF CONNECTIONS
+def def_tokens(path):
+    try:
+        handle = open(path)
+    except OSError as error:
+        raise ViewError(f"cannot read {path}: {error.strerror}")
+    with handle:
+        for line in handle:
+            if not line.lstrip().startswith("#"):
+                yield from line.replace(";", " ; ").split()
+
+
+def read_def_connections(path):
+    components = {}
+    connections = {}
+    wildcards = []
+    nets = set()
+    tokens = def_tokens(path)
+    previous = None
+    for token in tokens:
+        if previous != "END" and token == "COMPONENTS":
+            read_components(tokens, components)
+        elif previous != "END" and token in ("NETS", "SPECIALNETS"):
+            read_connections(tokens, connections, wildcards, nets)
+        previous = token
+    if not components or not nets:
+        raise ViewError(f"{path} has no components or no nets")
+    return components, connections, wildcards, nets
+
+
+def read_components(tokens, components):
+    for token in tokens:
+        if token == "END":
+            next(tokens)
+            return
+        if token == "-":
+            name, master = next(tokens), next(tokens)
+            components[name] = master
+            for token in tokens:
+                if token == ";":
+                    break
+    raise ViewError("the DEF ends inside its components")
+
+
+def read_connections(tokens, connections, wildcards, nets):
+    for token in tokens:
+        if token == "END":
+            next(tokens)
+            return
+        if token != "-":
+            continue
+        net = next(tokens)
+        nets.add(net)
+        token = next(tokens)
+        while token == "(":
+            instance, pin = next(tokens), next(tokens)
+            while token != ")":
+                token = next(tokens)
+            if instance == "PIN":
+                connections.setdefault(("PIN", net), []).append(pin)
+            elif "*" in instance:
+                wildcards.append((instance, pin, net))
+            else:
+                connections[(instance, pin)] = net
+            token = next(tokens)
+        while token != ";":
+            token = next(tokens)
+    raise ViewError("the DEF ends inside its nets")
+
+
+# LVS NETLIST
+# Every DEF cell with devices in the kit's cell netlists must appear once,
+# with its master, each pin on the net that the DEF gives it, and an open
+# pin on a net of its own. Decaps, diodes, ties and macros count apart, and
+# spares are the logic cells under the spare name rule.
+SPARE_NAME = re.compile(r"spare_\d{4}_\d{4}_")
+
+
+def cell_kind(name, master, lef, cell):
+    signals = [pin for pin in lef["pins"].values() if pin["use"] not in ("POWER", "GROUND")]
+    if lef["class"] == "BLOCK":
+        return "macros"
+    if not signals:
+        return "decaps"
+    if cell["diodes only"]:
+        return "diodes"
+    if all(pin["direction"] == "OUTPUT" for pin in signals):
+        return "ties"
+    return "spares" if SPARE_NAME.match(name) else "logic"
+
+
+def read_lvs_netlist(path, top):
+    ports = None
+    inside = False
+    instances = []
+    for words in cdl_lines(path):
+        keyword = words[0].upper()
+        if keyword == ".SUBCKT" and words[1] == top:
+            if ports is not None:
+                raise ViewError(f"{path} defines {top} twice")
+            ports = words[2:]
+            inside = True
+        elif keyword == ".SUBCKT":
+            inside = False
+        elif keyword == ".ENDS":
+            inside = False
+        elif ports is not None and inside and keyword.startswith("X"):
+            instances.append(instance_words(words))
+        elif ports is not None and inside:
+            raise ViewError(f"{path}: unparsed line in {top}: {' '.join(words[:6])}")
+    if ports is None:
+        raise ViewError(f"{path} has no subcircuit {top}")
+    return ports, instances
+
+
+def check_lvs_netlist(arguments, def_pins, report):
+    cells = read_cell_netlists(arguments.cell_netlists)
+    lefs = read_cell_lefs(arguments.lefs)
+    components, connections, wildcards, def_nets = read_def_connections(arguments.routed_def)
+    ports, instances = read_lvs_netlist(arguments.lvs_netlist, arguments.cell)
+    misses = []
+
+    # PORTS
+    for name in sorted(set(def_pins) - set(ports)):
+        misses.append(f"port {name} of the DEF is missing")
+    for name in sorted(set(ports) - set(def_pins)):
+        misses.append(f"port {name} is not in the DEF")
+    if len(ports) != len(set(ports)):
+        misses.append("a port is listed twice")
+
+    # A net that reaches a port takes the port's name, since the subcircuit
+    # has no other way to join them.
+    port_of = {}
+    for net in sorted(def_nets):
+        joined = connections.get(("PIN", net), [])
+        if len(joined) > 1:
+            misses.append(f"DEF net {net} joins the ports {', '.join(joined)}")
+        port_of[net] = joined[0] if joined else net
+
+    # INSTANCES
+    expected = {}
+    left_out = {}
+    for name, master in components.items():
+        if master not in cells:
+            raise ViewError(f"cell {master} of {name} is in no cell netlist")
+        if master not in lefs:
+            raise ViewError(f"cell {master} of {name} is in no LEF")
+        if cells[master]["holds devices"]:
+            expected[name] = master
+        else:
+            left_out[master] = left_out.get(master, 0) + 1
+
+    written = {}
+    uses = {}
+    for name, master, nets in instances:
+        written.setdefault(name, []).append((master, nets))
+        for net in nets:
+            uses[net] = uses.get(net, 0) + 1
+    for name in sorted(written):
+        if len(written[name]) > 1:
+            misses.append(f"instance {name} appears {len(written[name])} times")
+    for name in sorted(set(expected) - set(written)):
+        misses.append(f"instance {name} ({expected[name]}) of the DEF is missing")
+    for name in sorted(set(written) - set(expected)):
+        if name in components:
+            misses.append(f"instance {name} ({components[name]}) holds no devices")
+        else:
+            misses.append(f"instance {name} is not in the DEF")
+
+    # CONNECTIONS
+    counts = dict.fromkeys(("logic", "decaps", "diodes", "spares", "ties", "macros"), 0)
+    signals = opens = supplies = 0
+    for name in sorted(set(expected) & set(written)):
+        master, nets = written[name][0]
+        if master != expected[name]:
+            misses.append(f"instance {name} is a {master}, the DEF has {expected[name]}")
+            continue
+        cell, lef = cells[master], lefs[master]
+        counts[cell_kind(name, master, lef, cell)] += 1
+        if len(nets) != len(cell["ports"]):
+            misses.append(f"instance {name} has {len(nets)} connections, {master} has {len(cell['ports'])} ports")
+            continue
+        for port, net in zip(cell["ports"], nets):
+            pin = port.replace("<", "[").replace(">", "]")
+            if pin not in lef["pins"]:
+                raise ViewError(f"port {port} of {master} in the cell netlist is no pin of its LEF")
+            want = connections.get((name, pin))
+            if want is None:
+                matches = {wildcard_net for pattern, wildcard_pin, wildcard_net in wildcards
+                           if wildcard_pin == pin and fnmatch.fnmatchcase(name, pattern)}
+                if len(matches) > 1:
+                    misses.append(f"instance {name} pin {pin} matches the DEF nets {', '.join(sorted(matches))}")
+                    continue
+                want = matches.pop() if matches else None
+            if lef["pins"][pin]["use"] in ("POWER", "GROUND"):
+                supplies += 1
+                if want is None:
+                    misses.append(f"instance {name} supply pin {pin} is on no DEF net")
+                elif net != port_of.get(want, want):
+                    misses.append(f"instance {name} pin {pin} is on {net}, the DEF has {want}")
+                continue
+            signals += 1
+            if want is None:
+                opens += 1
+                if uses[net] > 1 or net in def_nets or net in ports:
+                    misses.append(f"instance {name} pin {pin} is open in the DEF, but on {net} in the netlist")
+            elif net != port_of[want]:
+                misses.append(f"instance {name} pin {pin} is on {net}, the DEF has {port_of[want]}")
+
+    # NAMES
+    # SPICE readers ignore case and some drop the backslash of an escaped
+    # name, so no two names may differ by those alone.
+    folded = {}
+    for name in list(uses) + list(ports) + [f"X{name}" for name in written]:
+        folded.setdefault(name.replace("\\", "").upper(), set()).add(name)
+    for names in folded.values():
+        if len(names) > 1:
+            misses.append(f"the names {' and '.join(sorted(names)[:2])} differ only by case or escapes")
+
+    report(f"LVS netlist {os.path.basename(arguments.lvs_netlist)}: {len(written)} instances of the DEF's "
+           f"{len(components)}, {', '.join(f'{kind} {count}' for kind, count in counts.items())}")
+    report(f"  cells without devices, left out: {', '.join(f'{count} {master}' for master, count in sorted(left_out.items()))}")
+    report(f"  {signals} signal pins on the DEF's nets ({opens} open), {supplies} supply pins on "
+           f"{', '.join(sorted({net for _, _, net in wildcards}))}")
+    return misses
+
+
 # LIBERTY
 def read_liberty(path):
     try:
@@ -607,6 +927,8 @@ def main():
     parser.add_argument("--libs", action="append", required=True, help="CORNER='FILES', cells first")
     parser.add_argument("--signoff-corner", action="append", required=True, help="CORNER=NAME")
     parser.add_argument("--lefs", nargs="+", required=True)
+    parser.add_argument("--lvs-netlist", required=True)
+    parser.add_argument("--cell-netlists", nargs="+", required=True, help="the kit's CDL of the cells and macros")
     parser.add_argument("--signoff", required=True, help="output folder of the sign-off run")
     parser.add_argument("--sdc", required=True)
     parser.add_argument("--cell", required=True)
@@ -641,6 +963,11 @@ def main():
         misses["lef"] = check_lef(arguments, die, def_pins, report)
     except ViewError as error:
         misses["lef"] = [str(error)]
+
+    try:
+        misses["lvs"] = check_lvs_netlist(arguments, def_pins, report)
+    except ViewError as error:
+        misses["lvs"] = [str(error)]
 
     for corner, view in sorted(arguments.liberty.items(), reverse=True):
         key = f"liberty {corner}"
