@@ -446,7 +446,7 @@ define views_fail
 	@echo "check-views with $(1):"
 	@if $(CHECK_VIEWS_BAD) $(2) check-views > $(VIEWS_BAD)/$(3).log 2>&1; then \
 	  cat $(VIEWS_BAD)/$(3).log; echo "check-views passed $(1)"; exit 1; fi
-	@grep -E '^  (lef|liberty)|^FAIL' $(VIEWS_BAD)/$(3).log
+	@grep -E '^  (lef|lvs|liberty)|^FAIL' $(VIEWS_BAD)/$(3).log
 	@grep -q '$(4)' $(VIEWS_BAD)/$(3).log || { echo "check-views stopped without naming $(1)"; exit 1; }
 	@echo "check-views failed as it must"
 endef
@@ -457,11 +457,15 @@ check-views-bad: $(VIEW_FILES)
 	@python3 scripts/views_bad.py move-plan-pin --pin out_valid --by 0.42 $(PIN_PLAN) $(VIEWS_BAD)/moved_plan.csv
 	@python3 scripts/views_bad.py drop-port --pin msk_ready $(VIEWS)/$(TOP)_slow.lib $(VIEWS_BAD)/dropped_port.lib
 	@python3 scripts/views_bad.py shift-arc --pin pix_ready --by 0.1 $(VIEWS)/$(TOP)_fast.lib $(VIEWS_BAD)/shifted_arc.lib
+	@python3 scripts/views_bad.py drop-instance --cell sg13g2_decap_8 $(VIEWS)/$(TOP).cdl $(VIEWS_BAD)/dropped_decap.cdl
+	@python3 scripts/views_bad.py move-net --cell sg13g2_nand2_1 --net VSS VDD $(VIEWS)/$(TOP).cdl $(VIEWS_BAD)/shorted_supply.cdl
 	$(call views_fail,a LEF pin moved by 10 um,CHECK_VIEWS_LEF=$(VIEWS_BAD)/moved_pin.lef,moved_pin,lef: pin out_valid: shapes differ)
 	$(call views_fail,a pin one track off the pin plan,CHECK_VIEWS_PIN_PLAN=$(VIEWS_BAD)/moved_plan.csv,moved_plan,lef: pin out_valid on Metal3 at 2240.760 462.420$(COMMA) the pin plan has Metal3 at 2240.760 462.840)
 	$(call views_fail,an obstruction over the pins,CHECK_VIEWS_LEF=$(VIEW_WORK)/$(TOP).lef,covered_pins,lef: pin apb_paddr\[0\] on Metal4 lies under an obstruction)
 	$(call views_fail,a Liberty port removed,CHECK_VIEWS_LIB_slow=$(VIEWS_BAD)/dropped_port.lib,dropped_port,liberty slow: port msk_ready is missing)
 	$(call views_fail,a Liberty arc 100 ps late,CHECK_VIEWS_LIB_fast=$(VIEWS_BAD)/shifted_arc.lib,shifted_arc,liberty fast: port pix_ready setup)
+	$(call views_fail,a decap left out of the LVS netlist,CHECK_VIEWS_CDL=$(VIEWS_BAD)/dropped_decap.cdl,dropped_decap,lvs: instance [^ ]* (sg13g2_decap_8) of the DEF is missing)
+	$(call views_fail,a VSS pin on VDD in the LVS netlist,CHECK_VIEWS_CDL=$(VIEWS_BAD)/shorted_supply.cdl,shorted_supply,lvs: instance [^ ]* pin VSS is on VDD$(COMMA) the DEF has VSS)
 
 # CI FLOW
 # Through placement, then the flow's own gates, the equivalence check of the

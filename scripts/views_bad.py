@@ -72,18 +72,58 @@ def shift_arc(text, name, delay):
     return text[:start] + body + text[end:]
 
 
+# LVS NETLIST INSTANCE
+def instance_lines(text, cell):
+    lines = text.splitlines(keepends=True)
+    start = None
+    for index, line in enumerate(lines + [""]):
+        if start is not None and not line.startswith("+"):
+            if "".join(lines[start:index]).split()[-1] == cell:
+                return lines, start, index
+            start = None
+        if line.startswith("X"):
+            start = index
+    sys.exit(f"views_bad: no instance of {cell} in the netlist")
+
+
+def drop_instance(text, cell):
+    lines, start, end = instance_lines(text, cell)
+    return "".join(lines[:start] + lines[end:])
+
+
+def move_net(text, cell, net, other):
+    lines, start, end = instance_lines(text, cell)
+    body = re.sub(r"(?<=\s)" + re.escape(net) + r"(?=\s)", other, "".join(lines[start:end]))
+    if body == "".join(lines[start:end]):
+        sys.exit(f"views_bad: the first {cell} has no pin on {net}")
+    return "".join(lines[:start]) + body + "".join(lines[end:])
+
+
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("change", choices=["move-pin", "move-plan-pin", "drop-port", "shift-arc"])
-    parser.add_argument("--pin", required=True)
+    parser.add_argument("change", choices=["move-pin", "move-plan-pin", "drop-port", "shift-arc", "drop-instance",
+                                           "move-net"])
+    parser.add_argument("--pin")
     parser.add_argument("--by", type=float, default=0.0, help="um for a pin, ns for an arc")
+    parser.add_argument("--cell", help="the first instance of this cell in the LVS netlist")
+    parser.add_argument("--net", nargs=2, metavar=("FROM", "TO"))
     parser.add_argument("source")
     parser.add_argument("target")
     arguments = parser.parse_args()
 
+    lvs = arguments.change in ("drop-instance", "move-net")
+    if (arguments.cell if lvs else arguments.pin) is None:
+        parser.error(f"{arguments.change} takes --{'cell' if lvs else 'pin'}")
+    if arguments.change == "move-net" and arguments.net is None:
+        parser.error("move-net takes --net FROM TO")
+
     with open(arguments.source) as handle:
         text = handle.read()
-    if arguments.change == "move-pin":
+    if arguments.change == "drop-instance":
+        text = drop_instance(text, arguments.cell)
+    elif arguments.change == "move-net":
+        text = move_net(text, arguments.cell, *arguments.net)
+    elif arguments.change == "move-pin":
         text = move_pin(text, arguments.pin, arguments.by)
     elif arguments.change == "move-plan-pin":
         text = move_plan_pin(text, arguments.pin, arguments.by)
