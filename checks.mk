@@ -2,7 +2,8 @@
         check-multipliers check-snapshot check-own-cases check-scan-bad check-xprop-bad check-gating-bad \
         check-insertion-bad check-utilization-bad check-power-bad check-multipliers-bad check-clock-classes \
         check-clock-classes-bad check-power-breakdown check-power-breakdown-bad power-figures check-power-figures \
-        check-power-figures-bad check-clock-wires-bad check-eco-frozen-bad check-masks-bad
+        check-power-figures-bad check-clock-wires-bad check-eco-frozen-bad check-masks-bad check-power-targets \
+        check-power-targets-bad
 
 ifeq ($(BUILD),)
 $(error checks.mk must be included after the settings of the Makefile)
@@ -200,6 +201,16 @@ check-power-figures:
 	  $(addprefix --macro-lib ,$(CHECK_TYPICAL_MACRO_LIBS)) --clock clk --runs $(CHECK_POWER_FIGURE_RUNS) \
 	  --output $(CHECK_POWER_FIGURES)
 
+# POWER TARGETS OF THE METAL-ONLY CHANGE
+# Standard-cell figures of release 1.4 against its own targets: idle at most
+# 0.67 mW, 720p30 and full load below release 1.3's 8.900 and 15.576 mW
+# (run r33). The check reads the figures that power-figures wrote.
+CHECK_POWER_TARGETS = idle=0.670 720p30=8.899 full_load=15.575
+
+check-power-targets:
+	@python3 scripts/checks/power_targets.py --figures $(CHECK_POWER_FIGURES) \
+	  $(foreach target,$(CHECK_POWER_TARGETS),--target $(target))
+
 # LANE MULTIPLIERS AT REST
 # The idle run of the bench on the routed netlist, and one all-masked stripe
 # on the RTL. The harness's resets end before the window starts at 200 ns.
@@ -235,7 +246,7 @@ endef
 
 check-own-cases: check-scan-bad check-xprop-bad check-gating-bad check-insertion-bad check-utilization-bad \
                  check-clock-classes-bad check-power-bad check-power-breakdown-bad check-power-figures-bad \
-                 check-multipliers-bad check-clock-wires-bad check-eco-frozen-bad check-masks-bad
+                 check-multipliers-bad check-clock-wires-bad check-eco-frozen-bad check-masks-bad check-power-targets-bad
 
 check-scan-bad:
 	$(call check_fails,check-scan,CHECK_NETLIST=tests/cases/scan_broken_chain.v)
@@ -274,6 +285,9 @@ check-power-figures-bad:
 check-clock-wires-bad:
 	$(call check_fails,check-clock-wires,CLOCK_WIRES_BEFORE=tests/cases/clock_wires_moved/base.def \
 	  CLOCK_WIRES_AFTER=tests/cases/clock_wires_moved/eco.def)
+
+check-power-targets-bad:
+	$(call check_fails,check-power-targets,CHECK_POWER_FIGURES=tests/cases/power_targets_busy/figures.txt)
 
 check-masks-bad:
 	@mkdir -p $(BUILD)/checks-cases
