@@ -162,10 +162,10 @@ Decoupling
 
 Every gap in the cell rows that a decap cell fits holds one (specification,
 Fill and decoupling). The decaps hold no signal, so they appear in the DEF,
-the GDS and the power figures, but not in the netlist (``venc.v``). A chip
-LVS that reads the block's netlist must therefore take ``venc`` as a black
-box, as its LEF does, or extract it from its GDS, since each decap holds one
-NMOS and one PMOS device.
+the GDS and the power figures, but not in the routed netlist (``venc.v``).
+Each decap holds one NMOS and one PMOS device, so chip LVS must read the LVS
+netlist ``venc.cdl`` instead, which contains them (Hand-off views, LVS
+netlist).
 
 .. list-table:: Decaps of run r33
    :header-rows: 1
@@ -557,6 +557,8 @@ file                        content and how it is made
                             and shapes, the supply pins on TopMetal1, obstructions over
                             the die on every used layer, opened around each signal pin
 ``venc.v``                  the flow's routed netlist
+``venc.cdl``                netlist for chip LVS, written from the routed DEF: every cell
+                            with devices, decaps and diodes included, with VDD and VSS
 ``venc_slow.spef``,         parasitics extracted from the routed DEF by OpenROAD with
 ``venc_fast.spef``          the platform's rules, capacitance scaled by 1.12 and 0.88
                             as in the sign-off parasitics
@@ -574,6 +576,61 @@ variation of the constraints, and the clock-to-output arcs do not. At the
 chip, the block takes the chip's cell-delay derate like any cell and no check
 derate. The views describe functional mode only. Shift mode is timed from the
 netlist, the SPEF and ``venc_shift.sdc``.
+
+LVS netlist
+~~~~~~~~~~~
+
+Chip LVS compares ``venc`` as a whole, through ``venc.cdl``. We write it as
+CDL rather than Verilog because LVS decks read a SPICE schematic, and the
+kit gives its cells and SRAMs as CDL, whose port order the instance lines
+follow. The chip's LVS includes the kit's ``sg13g2_stdcell.cdl`` and the two
+SRAM netlists beside it.
+
+The file contains one subcircuit ``venc`` with the 403 ports of the DEF,
+VDD and VSS among them. It holds an instance of every cell of the routed DEF
+whose subcircuit in the kit's netlists contains a device, directly or below
+it as in the SRAMs. Names of instances, nets and ports are those of the
+DEF, so the bus ports keep their square brackets (``pix_data[15]``).
+
+- Every signal pin is on its DEF net, and a pin that the DEF leaves open
+  (the spare cells' outputs) is on a net of its own.
+- Every supply pin is on VDD or VSS as the DEF's special nets connect it,
+  so the SRAMs' ``VDD!`` and ``VDDARRAY!`` are on VDD and ``VSS!`` on VSS.
+- The fill cells are left out, since their subcircuits are empty. The kit
+  has no tap or well cells.
+
+.. list-table:: LVS netlist of release 1.3 (layout of run r33)
+   :header-rows: 1
+   :widths: 20 16 64
+
+   * - kind
+     - instances
+     - cells
+   * - logic
+     - 55,914
+     - every cell with input pins that is not a spare
+   * - spares
+     - 712
+     - the logic cells of the spare groups
+   * - ties
+     - 808
+     - ``sg13g2_tiehi`` and ``sg13g2_tielo``, 232 of them in the spare groups
+   * - diodes
+     - 112
+     - ``sg13g2_antennanp``, all in the spare groups
+   * - decaps
+     - 113,450
+     - ``sg13g2_decap_8`` and ``sg13g2_decap_4``
+   * - macros
+     - 8
+     - the SRAMs
+   * - left out
+     - 19,327
+     - ``sg13g2_fill_1`` and ``sg13g2_fill_2``
+
+The 171,004 instances connect 205,051 signal pins (712 of them open) and
+342,016 supply pins, and the views check passes on them. KLayout's SPICE
+reader reads the file as 171,004 subcircuit instances on 58,207 nets.
 
 ``make check-views`` checks the views as the chip will use them:
 
@@ -597,14 +654,23 @@ netlist, the SPEF and ``venc_shift.sdc``.
   arrivals within 2 ps. The wrapper times its ports against the clock edge,
   and the reference register's arrival (late for setup, early for hold, as
   sign-off times it) is added back before the comparison.
+- The LVS netlist must hold every cell of the DEF that has devices exactly
+  once, with the DEF's master, and no other instance. Each signal pin must
+  be on the net that the DEF gives it (a net that reaches a port under the
+  port's name) or, where the DEF leaves it open, on a net of its own, and
+  each supply pin on the special net that connects it. Which cells have
+  devices, and each cell's port order, come from the kit's CDL. No two names
+  may differ only by case or by an escaping backslash, because SPICE readers
+  ignore case and KLayout drops the backslash.
 
 The check needs the sign-off output of the same layout in
 ``build/signoff/venc-eco/`` and fails if that run judged another DEF. Each table
 of the comparison is left in ``build/venc/views-check/``.
-``make check-views-bad`` builds five bad views in a scratch folder (a LEF
+``make check-views-bad`` builds seven bad views in a scratch folder (a LEF
 pin moved by 10 um, a pin plan table with one pin a track away, the abstract
 before its obstructions were opened, a Liberty port removed, a Liberty arc
-100 ps late) and passes only when the check names each fault.
+100 ps late, a decap dropped from the LVS netlist, and a cell's VSS pin on
+VDD in it) and passes only when the check names each fault.
 
 .. list-table:: Views check on run r33, worst difference of view from sign-off
    :header-rows: 1
@@ -686,8 +752,8 @@ Open items
 
 - Chain 7 (``apb_pclk``, in the north) has its pins on the south edge, so
   ``scan_in[7]`` and ``scan_out[7]`` keep about 1.6 mm of wire each.
-- The netlist leaves out the 113,450 decaps, which hold transistors, so chip
-  LVS must take ``venc`` as a black box or extract it from its GDS.
+- The LVS netlist is held to the routed DEF, but no LVS run has compared it
+  with the block's GDS.
 - The constraint files name the slow library in their driver lines and
   reference registers inside the block, so they serve flat timing of the
   netlist, not a chip-level SDC.
