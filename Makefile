@@ -552,7 +552,8 @@ check-cases:
 	  { echo "check-cases: the floorplan check failed without naming the missing spare group"; exit 1; }
 	@echo "check-cases: the floorplan check fails on a floating spare input and on a missing spare group, as it must"
 	@python3 tests/cases/spare_use/rewire.py tests/cases/spare_floating_input/venc.def $(BUILD)/spare_use.def \
-	  --list tests/cases/spare_use/used.tsv --connect spare_1200_1612_mux2_1_0 S spare_1200_1612_tie_1
+	  --list tests/cases/spare_use/used.tsv --connect spare_1200_1612_mux2_1_0 S spare_1200_1612_tie_1 \
+	  --connect spare_1200_1612_nor2_1_2 A spare_1200_1612_tie_6 --connect spare_1200_1612_nor2_1_2 B spare_1200_1612_tie_6
 	@$(CHECK_SETTINGS) VENC_STAGE=spares VENC_ODB=$(BUILD)/spare_use.def VENC_SPARES_USED=tests/cases/spare_use/used.tsv \
 	  $(PNR) scripts/check_floorplan.tcl > $(BUILD)/spare_use.log 2>&1 || \
 	  { cat $(BUILD)/spare_use.log; echo "check-cases: the floorplan check failed spares used as their list gives"; exit 1; }

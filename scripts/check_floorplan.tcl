@@ -465,8 +465,7 @@ if {$stage in {floorplan placed routed all spares}} {
       }
       lassign $fields name master pin net
       set inst [$block findInst $name]
-      if {$inst eq "NULL" || ![regexp {^(spare_\d{4}_\d{4})_\w+_\d+$} $name -> group] || ![dict exists $points $group]
-          || [[$inst getMaster] getName] eq $tie} {
+      if {$inst eq "NULL" || ![regexp {^(spare_\d{4}_\d{4})_\w+_\d+$} $name -> group] || ![dict exists $points $group]} {
         lappend list_faults "line $number: $name is not a spare"
         continue
       }
@@ -566,7 +565,7 @@ if {$stage in {floorplan placed routed all spares}} {
         if {$is_used} {
           set actual [expr {$net eq "NULL" ? "no net" : [$net getName]}]
           set on_tie [expr {$net ne "NULL" && ([regexp {^spare_\d{4}_\d{4}_tie_\d+$} $actual]
-            || [llength [lmap other [$net getITerms] {expr {[[[$other getInst] getMaster] getName] eq $tie
+            || [llength [lmap other [$net getITerms] {expr {[[[$other getInst] getMaster] getName] eq $tie && $other ne $iterm
                                                             && [string match spare_* [[$other getInst] getName]] ? $other : [continue]}}]])}]
           set actual [expr {$on_tie ? "the tie net $actual" : $actual}]
           if {![dict exists $used [$inst getName] [$mterm getName]]} {
