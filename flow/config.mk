@@ -195,6 +195,10 @@ export VENC_ECO_BUFFERS = sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8
 export VENC_METAL_ECO_TAP = clknet_0__1793_
 export VENC_METAL_ECO_SUBTREES = clkbuf_4_0_0__1793_
 export VENC_METAL_ECO_FANOUT = 8
+# A register farther than this (um) from its leaf stops the change. The
+# subtree had them within 32 um, the change within 90, and 100 um of leaf
+# wire adds about 20 fF, which an sg13g2_buf_4 leaf drives at 0.1 ns slew.
+export VENC_METAL_ECO_LEAF_REACH = 100
 export VENC_METAL_ECO_DISTRIBUTION_KIND = sg13g2_buf_4
 export VENC_METAL_ECO_FIRST_KINDS = sg13g2_inv_1 sg13g2_inv_2
 export VENC_METAL_ECO_SECOND_KINDS = sg13g2_inv_4

@@ -53,6 +53,21 @@ proc top_layer {net} {
   return $top
 }
 
+# No net may end above the fanout limit
+foreach net $changed_nets {
+  set loads [llength [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]]
+  if {$loads > $::env(VENC_METAL_ECO_FANOUT)} {
+    error "metal ECO: [$net getName] drives $loads inputs, more than $::env(VENC_METAL_ECO_FANOUT)"
+  }
+}
+
+# The changed nets, for the mask comparison
+set nets_file [open $::env(VENC_METAL_ECO_NETS) w]
+foreach name [lsort [lmap net $changed_nets {$net getName}]] {
+  puts $nets_file $name
+}
+close $nets_file
+
 set removed_nets 0
 set low_nets {}
 set high_nets {}
@@ -82,7 +97,11 @@ metal_eco_route $low_nets
 if {![design_is_routed]} {
   error "metal ECO: nets are left unrouted"
 }
-check_antennas -report_file $::env(REPORTS_DIR)/6_metal_eco_antennas.log
+set antennas [check_antennas -report_file $::env(REPORTS_DIR)/6_metal_eco_antennas.log]
+if {$antennas} {
+  error "metal ECO: $antennas antenna violations are left"
+}
+report_line "antenna violations: none"
 
 # AFTER
 # The base layers stay: the same cells of the same kind in the same places.

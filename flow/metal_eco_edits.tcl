@@ -353,45 +353,66 @@ foreach {copy enable} $copies {
   }
 }
 
-# Leaves and upper levels of the subtrees
-set upper {}
+# Leaves: every buffer that drives copy registers alone, in the subtree or
+# beside it. Distribution buffers: those of the subtree that drive leaves
+# alone. The rest of the subtree is retired below.
+proc loads_of {inst} {
+  set loads {}
+  set net [[output_iterm $inst] getNet]
+  if {$net ne "NULL"} {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads [$iterm getInst]
+      }
+    }
+  }
+  return $loads
+}
+
 set leaves {}
+foreach inst [$block getInsts] {
+  if {![is_buffer $inst] || [string match spare_* [$inst getName]]} continue
+  set net [[output_iterm $inst] getNet]
+  if {$net eq "NULL"} continue
+  set clocks 0
+  set others 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    if {[dict exists $register_copy [$iterm getInst]] && [[$iterm getMTerm] getName] eq "CLK"} {
+      incr clocks
+    } else {
+      incr others
+    }
+  }
+  if {$clocks && !$others} {
+    lappend leaves $inst
+  }
+}
+set leaves [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $leaves]
+set upper {}
+set distributors {}
 set pending $subtree_roots
 while {[llength $pending]} {
   set inst [lindex $pending 0]
   set pending [lrange $pending 1 end]
-  set loads {}
-  foreach iterm [[[output_iterm $inst] getNet] getITerms] {
-    if {[$iterm isInputSignal]} {
-      lappend loads [$iterm getInst]
-    }
-  }
-  set buffers [lmap load $loads {expr {[is_buffer $load] ? $load : [continue]}}]
-  if {[llength $buffers] == [llength $loads]} {
-    lappend upper $inst
-    lappend pending {*}$buffers
-  } elseif {![llength $buffers]} {
-    foreach load $loads {
-      if {![dict exists $register_copy $load]} {
-        error "metal ECO: the subtrees of $::env(VENC_METAL_ECO_SUBTREES) also drive [$load getName]"
-      }
-    }
-    lappend leaves $inst
-  } else {
-    error "metal ECO: [$inst getName] drives buffers and registers"
-  }
-}
-set distributors {}
-foreach inst $upper {
-  set loads [lmap iterm [[[output_iterm $inst] getNet] getITerms] {expr {[$iterm isInputSignal] ? [$iterm getInst] : [continue]}}]
-  if {[llength [lmap load $loads {expr {[lsearch -exact $leaves $load] >= 0 ? $load : [continue]}}]] == [llength $loads]} {
+  set loads [loads_of $inst]
+  set below [lmap load $loads {expr {[is_buffer $load] && [lsearch -exact $leaves $load] < 0 ? $load : [continue]}}]
+  set at_leaves [lmap load $loads {expr {[lsearch -exact $leaves $load] >= 0 ? $load : [continue]}}]
+  if {[llength $at_leaves] == [llength $loads]} {
     lappend distributors $inst
+  } elseif {[llength $below] == [llength $loads]} {
+    lappend upper $inst
+    lappend pending {*}$below
+  } else {
+    error "metal ECO: [$inst getName] of the subtree drives cells other than buffers and leaves"
   }
 }
-set upper [lmap inst $upper {expr {[lsearch -exact $distributors $inst] < 0 ? $inst : [continue]}}]
+if {[llength $leaves] * $fanout < 134} {
+  error "metal ECO: [llength $leaves] leaves cannot take 134 registers"
+}
 
-# Each copy needs two distribution buffers for its nine leaves. A missing one
-# is the nearest free spare buffer to the leaves that lie farthest from the
+# Each copy needs two distribution buffers for its leaves. A missing one is
+# the nearest free spare buffer to the leaf that lies farthest from the
 # subtree's own.
 while {[llength $distributors] < 4} {
   set farthest [lindex [lsort -integer -decreasing -index 0 [lmap leaf $leaves {
@@ -401,104 +422,161 @@ while {[llength $distributors] < 4} {
   move_pin [output_iterm $spare] [new_net "metal_eco_distribution_[llength $distributors]"]
   edit_line "distribution: spare [$spare getName] added to the subtree's [expr {[llength $distributors] - 1}]"
 }
-if {[llength $leaves] * $fanout < 134} {
-  error "metal ECO: [llength $leaves] leaves cannot take 134 registers"
-}
 
-# Each leaf serves the copy that most of its registers belong to, the
-# leaves shared out so that each copy has room for its registers. Then each
-# register joins the nearest leaf of its copy with room, the farthest
-# register from any leaf of its copy first.
-set leaf_copy {}
-set ranked {}
-foreach leaf $leaves {
-  set staged 0
-  foreach iterm [[[output_iterm $leaf] getNet] getITerms] {
-    if {[$iterm isInputSignal] && [dict get $register_copy [$iterm getInst]] eq "staged"} {
-      incr staged
+# Capacitated assignment by nearest pairs: the closest free pair of a load
+# and a driver of the same copy, or of one not yet given a copy, is joined
+# first, within the fanout limit. Returns the driver of each load and the
+# copy of each driver.
+proc assign {loads drivers load_copy driver_copy} {
+  set pairs {}
+  foreach load $loads {
+    foreach driver $drivers {
+      lappend pairs [list [manhattan [inst_centre $load] [inst_centre $driver]] [$load getName] [$driver getName] $load $driver]
     }
   }
-  set total [expr {[llength [[[output_iterm $leaf] getNet] getITerms]] - 1}]
-  lappend ranked [list [expr {double($staged) / $total}] [$leaf getName] $leaf]
-}
-set ranked [lsort -real -decreasing -index 0 [lsort -index 1 $ranked]]
-set needed [expr {int(ceil(67.0 / $fanout))}]
-set staged_leaves [expr {max($needed, min([llength $leaves] - $needed, round([llength $leaves] / 2.0)))}]
-foreach item $ranked {
-  dict set leaf_copy [lindex $item 2] [expr {[dict size $leaf_copy] < $staged_leaves ? "staged" : "current"}]
-}
+  set room {}
+  foreach driver $drivers {
+    dict set room $driver $::fanout
+  }
+  set waiting {staged 0 current 0}
+  foreach load $loads {
+    dict incr waiting [dict get $load_copy $load]
+  }
 
-set room {}
-foreach leaf $leaves {
-  dict set room $leaf $fanout
-}
-set order {}
-dict for {inst copy} $register_copy {
-  set nearest Inf
-  foreach leaf $leaves {
-    if {[dict get $leaf_copy $leaf] eq $copy} {
-      set nearest [expr {min($nearest, [manhattan [inst_centre $leaf] [inst_centre $inst]])}]
+  # A driver takes a copy only if the drivers left without one can still
+  # take what the other copy's own drivers have no room for.
+  proc shortfall {copy waiting room driver_copy} {
+    set free 0
+    dict for {driver space} $room {
+      if {[dict exists $driver_copy $driver] && [dict get $driver_copy $driver] eq $copy} {
+        incr free $space
+      }
+    }
+    return [expr {[dict get $waiting $copy] - $free}]
+  }
+
+  set result {}
+  foreach pair [lsort -integer -index 0 [lsort -index 2 [lsort -index 1 $pairs]]] {
+    lassign $pair distance load_name driver_name load driver
+    if {[dict exists $result $load] || [dict get $room $driver] == 0} continue
+    set copy [dict get $load_copy $load]
+    if {[dict exists $driver_copy $driver]} {
+      if {[dict get $driver_copy $driver] ne $copy} continue
+    } else {
+      set other [expr {$copy eq "staged" ? "current" : "staged"}]
+      set unset [llength [lmap item $drivers {expr {[dict exists $driver_copy $item] ? [continue] : $item}}]]
+      if {[shortfall $other $waiting $room $driver_copy] > ($unset - 1) * $::fanout} continue
+      dict set driver_copy $driver $copy
+    }
+    dict set result $load $driver
+    dict incr room $driver -1
+    dict incr waiting $copy -1
+  }
+  foreach load $loads {
+    if {![dict exists $result $load]} {
+      error "metal ECO: no driver of its copy has room for [$load getName]"
     }
   }
-  lappend order [list $nearest [$inst getName] $inst]
+  return [list $result $driver_copy]
+}
+
+# Registers to leaves, then pairwise swaps within a copy and moves to a leaf
+# with room, wherever they shorten the longer of the two wires
+lassign [assign [dict keys $register_copy] $leaves $register_copy {}] register_leaf leaf_copy
+set leaf_room {}
+foreach leaf $leaves {
+  dict set leaf_room $leaf $fanout
+}
+dict for {inst leaf} $register_leaf {
+  dict incr leaf_room $leaf -1
+}
+set registers_sorted [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [dict keys $register_leaf]]
+for {set round 0} {$round < 20} {incr round} {
+  set changes 0
+  foreach inst $registers_sorted {
+    set leaf [dict get $register_leaf $inst]
+    set here [manhattan [inst_centre $inst] [inst_centre $leaf]]
+    foreach other_leaf $leaves {
+      if {$other_leaf eq $leaf || [dict get $leaf_copy $other_leaf] ne [dict get $register_copy $inst]} continue
+      set there [manhattan [inst_centre $inst] [inst_centre $other_leaf]]
+      if {$there >= $here} continue
+      if {[dict get $leaf_room $other_leaf] > 0} {
+        dict set register_leaf $inst $other_leaf
+        dict incr leaf_room $other_leaf -1
+        dict incr leaf_room $leaf
+        set leaf $other_leaf
+        set here $there
+        incr changes
+        continue
+      }
+      foreach other $registers_sorted {
+        if {[dict get $register_leaf $other] ne $other_leaf} continue
+        set before [expr {max($here, [manhattan [inst_centre $other] [inst_centre $other_leaf]])}]
+        set after [expr {max($there, [manhattan [inst_centre $other] [inst_centre $leaf]])}]
+        if {$after < $before} {
+          dict set register_leaf $inst $other_leaf
+          dict set register_leaf $other $leaf
+          set leaf $other_leaf
+          set here $there
+          incr changes
+          break
+        }
+      }
+    }
+  }
+  if {!$changes} break
 }
 set moved_clocks 0
-foreach item [lsort -real -decreasing -index 0 [lsort -index 1 $order]] {
-  set inst [lindex $item 2]
-  set copy [dict get $register_copy $inst]
-  set best ""
-  foreach leaf $leaves {
-    if {[dict get $leaf_copy $leaf] ne $copy || [dict get $room $leaf] == 0} continue
-    set distance [manhattan [inst_centre $leaf] [inst_centre $inst]]
-    if {$best eq "" || $distance < $best_distance} {
-      set best $leaf
-      set best_distance $distance
-    }
-  }
-  dict incr room $best -1
-  set net [[output_iterm $best] getNet]
+set farthest 0
+dict for {inst leaf} $register_leaf {
+  set net [[output_iterm $leaf] getNet]
   if {[[$inst findITerm CLK] getNet] ne $net} {
     move_pin [$inst findITerm CLK] $net
     incr moved_clocks
   }
+  set farthest [expr {max($farthest, [manhattan [inst_centre $inst] [inst_centre $leaf]])}]
 }
-edit_line "leaves: [llength $leaves], $staged_leaves for config_staged, $moved_clocks register clocks moved between leaves"
+foreach leaf $leaves {
+  if {![dict exists $leaf_copy $leaf]} {
+    error "metal ECO: leaf [$leaf getName] was left without registers"
+  }
+}
+if {$farthest > $::env(VENC_METAL_ECO_LEAF_REACH) * $dbu} {
+  error "metal ECO: a register lies [um $farthest] um from its leaf, more than $::env(VENC_METAL_ECO_LEAF_REACH)"
+}
+set staged_leaves [llength [lmap leaf $leaves {expr {[dict get $leaf_copy $leaf] eq "staged" ? $leaf : [continue]}}]]
+edit_line "leaves: [llength $leaves], $staged_leaves for config_staged, $moved_clocks register clocks moved between leaves, the farthest register [format %.1f [um $farthest]] um from its leaf"
 
-# Each copy takes half of the distribution buffers, those nearest its
-# leaves, and each leaf joins the nearest of its copy's with room.
-set distributor_copy {}
-foreach {copy enable} $copies {
-  set own [lmap leaf $leaves {expr {[dict get $leaf_copy $leaf] eq $copy ? $leaf : [continue]}}]
-  set centre [centroid [lmap leaf $own {inst_centre $leaf}]]
-  set free [lmap inst $distributors {expr {[dict exists $distributor_copy $inst] ? [continue] : $inst}}]
-  set ranked [lsort -integer -index 0 [lmap inst $free {list [manhattan [inst_centre $inst] $centre] $inst}]]
-  foreach item [lrange $ranked 0 [expr {[llength $distributors] / 2 - 1}]] {
-    dict set distributor_copy [lindex $item 1] $copy
+# Leaves to distribution buffers, two of them a copy: every split of the four
+# is tried and the one with the least wire kept.
+set best ""
+foreach pair {{0 1} {0 2} {0 3} {1 2} {1 3} {2 3}} {
+  set preset {}
+  for {set index 0} {$index < 4} {incr index} {
+    dict set preset [lindex $distributors $index] [expr {$index in $pair ? "staged" : "current"}]
+  }
+  if {[catch {assign $leaves $distributors $leaf_copy $preset} outcome]} continue
+  set length 0
+  dict for {leaf driver} [lindex $outcome 0] {
+    incr length [manhattan [inst_centre $leaf] [inst_centre $driver]]
+  }
+  if {$best eq "" || $length < [lindex $best 0]} {
+    set best [list $length {*}$outcome]
   }
 }
-set room {}
-foreach inst $distributors {
-  dict set room $inst $fanout
+if {$best eq ""} {
+  error "metal ECO: no split of the distribution buffers takes every leaf"
 }
+lassign $best length leaf_distributor distributor_copy
 set moved_leaves 0
-foreach leaf [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $leaves] {
-  set best ""
-  foreach inst $distributors {
-    if {[dict get $distributor_copy $inst] ne [dict get $leaf_copy $leaf] || [dict get $room $inst] == 0} continue
-    set distance [manhattan [inst_centre $inst] [inst_centre $leaf]]
-    if {$best eq "" || $distance < $best_distance} {
-      set best $inst
-      set best_distance $distance
-    }
-  }
-  dict incr room $best -1
-  set net [[output_iterm $best] getNet]
+dict for {leaf driver} $leaf_distributor {
+  set net [[output_iterm $driver] getNet]
   if {[[$leaf findITerm A] getNet] ne $net} {
     move_pin [$leaf findITerm A] $net
     incr moved_leaves
   }
 }
-edit_line "distribution: [llength $distributors] buffers, $moved_leaves leaves moved between them"
+edit_line "distribution: [llength $distributors] buffers, $moved_leaves leaves moved between them, [format %.0f [um $length]] um from leaves to them"
 
 proc nearest_kinds {kinds point} {
   set best ""
