@@ -252,6 +252,7 @@ eco-synth: $(ECO_NETLIST)
 # check holds the spares to the change's own list.
 METAL_ECO_REPORTS := $(FLOW_WORK)/reports/ihp-sg13g2/$(TOP)/metal_eco
 METAL_ECO_SPARES := $(METAL_ECO_RESULTS)/spares_used.tsv
+METAL_ECO_NETS := $(METAL_ECO_RESULTS)/changed_nets.txt
 
 $(STAMPS)/metal_eco.sum: FORCE $(ECO_RESULTS)/6_final.gds | $(STAMPS)
 	$(call content_stamp,$(ECO_RESULTS)/6_final.def $(ECO_RESULTS)/6_final.sdc flow/metal_eco.tcl flow/metal_eco_edits.tcl \
@@ -262,7 +263,8 @@ $(METAL_ECO_RESULTS)/6_final.gds: $(STAMPS)/metal_eco.sum
 	$(ORFS) FLOW_VARIANT=metal_eco run RUN_SCRIPT=$(CURDIR)/flow/metal_eco.tcl RUN_LOG_NAME_STEM=6_metal_eco \
 	  VENC_METAL_ECO_START=$(ECO_RESULTS)/6_final.odb VENC_METAL_ECO_SDC=$(ECO_RESULTS)/6_final.sdc \
 	  VENC_METAL_ECO_ROUTE=$(CURDIR)/tools/metal_eco_route.tcl VENC_METAL_ECO_SPARES=$(abspath $(METAL_ECO_SPARES)) \
-	  VENC_METAL_ECO_REPORT=$(METAL_ECO_REPORTS)/6_metal_eco.txt > $(BUILD)/metal_eco.log 2>&1 || \
+	  VENC_METAL_ECO_NETS=$(abspath $(METAL_ECO_NETS)) VENC_METAL_ECO_REPORT=$(METAL_ECO_REPORTS)/6_metal_eco.txt \
+	  > $(BUILD)/metal_eco.log 2>&1 || \
 	  { grep -E 'metal ECO|Error' $(BUILD)/metal_eco.log | tail -20; exit 1; }
 	$(ORFS) FLOW_VARIANT=metal_eco do-6_report do-gds
 	cp $(METAL_ECO_RESULTS)/6_1_fill.sdc $(METAL_ECO_RESULTS)/6_final.sdc
@@ -299,7 +301,7 @@ MASKS_BEFORE = $(ECO_RESULTS)/6_final.def
 MASKS_AFTER = $(METAL_ECO_RESULTS)/6_final.def
 
 check-masks:
-	@python3 scripts/metal_eco_masks.py --before $(MASKS_BEFORE) --after $(MASKS_AFTER) --config $(SIGNOFF_CONFIG) \
+	@python3 scripts/metal_eco_masks.py --before $(MASKS_BEFORE) --after $(MASKS_AFTER) --config $(SIGNOFF_CONFIG) --nets $(METAL_ECO_NETS) \
 	  --lef $(VENC_TECH_LEF) $(VENC_CELL_LEFS) $(VENC_MACRO_LEFS)
 
 # The delivered layout keeps the spare cell plan and every register's reach,

@@ -292,7 +292,8 @@ check-power-targets-bad:
 check-masks-bad:
 	@mkdir -p $(BUILD)/checks-cases
 	@python3 tests/cases/masks_moved_strap/move.py $(ECO_RESULTS)/6_final.def $(BUILD)/checks-cases/masks_moved_strap.def
-	$(call check_fails,check-masks,MASKS_AFTER=$(BUILD)/checks-cases/masks_moved_strap.def MASKS_BEFORE=$(ECO_RESULTS)/6_final.def)
+	$(call check_fails,check-masks,MASKS_AFTER=$(BUILD)/checks-cases/masks_moved_strap.def MASKS_BEFORE=$(ECO_RESULTS)/6_final.def \
+	  METAL_ECO_NETS=tests/cases/masks_moved_strap/nets.txt)
 
 check-eco-frozen-bad:
 	$(call check_fails,check-eco-frozen,ECO_FROZEN=tests/cases/eco_frozen_stale.toml)

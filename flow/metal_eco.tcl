@@ -73,6 +73,7 @@ set low_nets {}
 set high_nets {}
 foreach net $changed_nets {
   if {![llength [$net getITerms]] && ![llength [$net getBTerms]]} {
+    $net setDoNotTouch 0
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
@@ -92,8 +93,23 @@ foreach name [lsort $high_nets] {
 # ROUTING
 # The router may neither add nor move a cell here, so antenna violations are
 # mended by wire alone.
+# Every other routed signal net has its wire fixed, so that the router
+# routes the changed nets around it and moves no other wire. The wires are
+# marked routed again after the route.
+set held {}
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getSigType] ni {POWER GROUND} && [$net getWireType] eq "ROUTED" && [$net getWire] ne "NULL"
+      && [lsearch -exact $changed_nets $net] < 0} {
+    $net setWireType FIXED
+    lappend held $net
+  }
+}
+report_line "held: [llength $held] routed nets outside the change fixed for the route"
 source $::env(VENC_METAL_ECO_ROUTE)
 metal_eco_route $low_nets
+foreach net $held {
+  $net setWireType ROUTED
+}
 if {![design_is_routed]} {
   error "metal ECO: nets are left unrouted"
 }

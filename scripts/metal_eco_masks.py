@@ -100,6 +100,7 @@ def main():
     parser.add_argument("--after", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--config", required=True, help="sign-off configuration whose [frozen] layers must not change")
+    parser.add_argument("--nets", help="the nets that the change may touch, one a line")
     args = parser.parse_args()
     with open(args.config, "rb") as handle:
         frozen = tomllib.load(handle).get("frozen", {}).get("layers")
@@ -111,6 +112,12 @@ def main():
     vias = via_layers(args.lef, before_text)
     vias.update(via_layers([], after_text))
 
+    allowed = None
+    if args.nets:
+        allowed = {line.strip().replace("\\", "") for line in open(args.nets) if line.strip()}
+        if not allowed:
+            fail(f"{args.nets} lists no net")
+    outside = []
     changed = collections.Counter()
     nets_changed = collections.Counter()
     total = collections.Counter()
@@ -132,19 +139,24 @@ def main():
                     touched.add(layer)
             for layer in touched:
                 nets_changed[layer] += 1
+            if touched and allowed is not None and section == "NETS" and name.replace("\\", "") not in allowed:
+                outside.append(name)
 
     print(f"{'layer':<12} {'shapes changed':>15} {'nets':>6} {'shapes after':>13}")
     for layer in sorted(total, key=lambda name: (name.startswith("Top"), name)):
         print(f"{layer:<12} {changed[layer]:>15} {nets_changed[layer]:>6} {total[layer]:>13}")
     masks = sorted(layer for layer in changed if changed[layer])
     print(f"masks changed: {' '.join(masks) if masks else 'none'}")
+    if outside:
+        fail(f"{len(outside)} nets outside the change have other wires, first {sorted(outside)[:5]}")
     unknown = [layer for layer in frozen if layer not in total]
     if unknown:
         fail(f"frozen layers with no shape in {args.after}: {' '.join(unknown)}")
     broken = [layer for layer in frozen if changed[layer]]
     if broken:
         fail(f"frozen layers changed: {' '.join(broken)}")
-    print(f"PASS masks: {' '.join(frozen)} unchanged, {len(masks)} masks changed")
+    scope = f", no net outside the {len(allowed)} of the change rerouted" if allowed is not None else ""
+    print(f"PASS masks: {' '.join(frozen)} unchanged, {len(masks)} masks changed{scope}")
 
 
 if __name__ == "__main__":

@@ -9,11 +9,14 @@ synth = "build/venc/eco-synth/venc.v"
 def = "build/venc/flow/results/ihp-sg13g2/venc/metal_eco/6_final.def"
 gds = "build/venc/flow/results/ihp-sg13g2/venc/metal_eco/6_final.gds"
 
-# Only the metal and via layers below Metal4 may change, and no cell
+# No cell changes, and the wires and vias of TopVia1 and TopMetal1, which
+# carry the grid's straps and the supply pins, stay as they are. The
+# distribution nets of the configuration copies' clock run on Metal4 and
+# Metal5 and lose or gain leaves, so those layers change.
 [frozen]
 start = "build/venc/flow/results/ihp-sg13g2/venc/eco/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "base_layers"]
-layers = ["Via3", "Metal4", "Via4", "Metal5", "TopVia1", "TopMetal1"]
+layers = ["TopVia1", "TopMetal1"]
 
 # Standard-cell power of the workload below release 1.3's 19.098 mW (run r33)
 [[goal]]
