@@ -45,18 +45,35 @@ proc read_parasitics {path report} {
     exit 1
   }
 
-  # The outputs of spare cells are open, so they have no net to annotate.
-  set listed [regexp -all -line {^ \S+$} $text]
-  set spares [regexp -all -line {^ spare_\d{4}_\d{4}_\w+/\w+$} $text]
-  if {$listed != $unannotated + $partial} {
-    puts "FAIL $::check_name: the parasitics report $report lists $listed drivers for $unannotated and $partial"
+  # The outputs of spare cells are open, so they have no net to annotate,
+  # and neither have drivers whose loads all went to a metal-only change.
+  set listed [regexp -all -line -inline {^ \S+$} $text]
+  set spares 0
+  set unloaded 0
+  foreach line $listed {
+    set name [string trim $line]
+    if {[regexp {^spare_\d{4}_\d{4}_\w+/\w+$} $name]} {
+      incr spares
+      continue
+    }
+    set pin [get_pins -quiet $name]
+    if {[llength $pin] == 1 && [llength [get_nets -quiet -of_objects $pin]] == 1 &&
+        ![llength [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == input"]]} {
+      incr unloaded
+    }
+  }
+  if {[llength $listed] != $unannotated + $partial} {
+    puts "FAIL $::check_name: the parasitics report $report lists [llength $listed] drivers for $unannotated and $partial"
     exit 1
   }
-  if {$unannotated + $partial - $spares > 0} {
-    puts "FAIL $::check_name: [expr {$unannotated - $spares}] drivers without parasitics and $partial with some missing in $path"
+  if {$unannotated + $partial - $spares - $unloaded > 0} {
+    puts "FAIL $::check_name: [expr {$unannotated - $spares - $unloaded}] drivers without parasitics and $partial with some missing in $path"
     exit 1
   }
   if {$spares} {
     puts "  $spares open spare cell outputs without parasitics"
+  }
+  if {$unloaded} {
+    puts "  $unloaded drivers without a load and without parasitics"
   }
 }
