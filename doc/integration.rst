@@ -539,7 +539,6 @@ A metal-only change takes these steps:
 No metal-only change has been made on this layout.
 
 Hand-off views
---------------Hand-off views
 --------------
 
 ``make views`` writes the views into ``build/venc/views/`` from the delivered
