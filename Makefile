@@ -1,6 +1,6 @@
 include tools/tools.mk
 
-.PHONY: all synth floorplan place cts route final base eco eco-frozen pin-plan port-paths check-eco-frozen check-clock-wires check-spares check-spares-base check-masks scan-ends metal-eco metal-eco-windows eco-rtl eco-synth spare-map decap-capacitance signoff-base views check-views check-views-bad ci-flow flow-check check-cases equivalence image clean FORCE \
+.PHONY: all synth floorplan place cts route final base eco eco-frozen pin-plan port-paths check-eco-frozen check-clock-wires check-spares check-spares-base check-masks scan-ends metal-eco metal-eco-windows metal-eco-compare eco-rtl eco-synth spare-map decap-capacitance signoff-base views check-views check-views-bad ci-flow flow-check check-cases equivalence image clean FORCE \
         unit bench ci signoff lanes link-frame equivalence-netlists rate-tables rate-error
 all: final
 
@@ -290,6 +290,29 @@ metal-eco-windows: $(ECO_RESULTS)/6_final.gds
 	    > $(METAL_ECO_START)/windows/$$corner-$$mode.log 2>&1 & done; done; wait
 	python3 scripts/metal_eco_windows.py --netlist $(ECO_RESULTS)/6_final.v --output $(METAL_ECO_WINDOWS) \
 	  --paths $(foreach item,$(WINDOW_CORNERS),$(foreach mode,func shift,$(word 1,$(subst :, ,$(item))):$(mode)=$(METAL_ECO_START)/windows/$(word 1,$(subst :, ,$(item)))-$(mode).tsv))
+
+# The change's clock arrivals against those windows, and the hold and setup
+# of everything else on the APB root gate's tree, both layouts with
+# sign-off's extraction, each corner, mode and layout in a session of its own
+METAL_ECO_AFTER := $(BUILD)/metal-eco-after
+METAL_ECO_TREE := _1793_
+
+metal-eco-compare: $(METAL_ECO_RESULTS)/6_final.gds
+	@test -s $(METAL_ECO_START)/parasitics/slow_1p08V_125C.spef || \
+	  { echo "FAIL metal-eco-compare: release 1.3's extraction is missing, make metal-eco-windows writes it"; exit 1; }
+	signoff run $(SIGNOFF_CONFIG) --only parasitics -j $(THREADS) --out $(METAL_ECO_AFTER) > $(METAL_ECO_AFTER).log 2>&1 || \
+	  { tail -5 $(METAL_ECO_AFTER).log; exit 1; }
+	@mkdir -p $(METAL_ECO_AFTER)/compare
+	@for item in $(WINDOW_CORNERS); do for mode in func shift; do for layout in before after; do \
+	  corner=$${item%%:*}; rest=$${item#*:}; cells=$${rest%%:*}; macros=$${rest#*:}; \
+	  if [ $$layout = before ]; then odb=$(ECO_RESULTS)/6_final.odb; spef=$(METAL_ECO_START)/parasitics/$$cells.spef; \
+	  else odb=$(METAL_ECO_RESULTS)/6_final.odb; spef=$(METAL_ECO_AFTER)/parasitics/$$cells.spef; fi; \
+	  VENC_CELL_LIB=$(PLATFORM_DIR)/lib/sg13g2_stdcell_$$cells.lib \
+	  VENC_MACRO_LIBS="$(foreach macro,$(SRAM_1P) $(SRAM_2P),$(SRAM_DIR)/lib/$(macro)_$$macros.lib)" \
+	  VENC_ODB=$$odb VENC_SDC=constraints/$(TOP)_$$mode.sdc VENC_SPEF=$$spef VENC_TREE_NET=$(METAL_ECO_TREE) \
+	  VENC_OUTPUT=$(METAL_ECO_AFTER)/compare/$$layout-$$corner-$$mode.tsv $(PNR) scripts/metal_eco_compare.tcl \
+	    > $(METAL_ECO_AFTER)/compare/$$layout-$$corner-$$mode.log 2>&1 & done; done; done; wait
+	python3 scripts/metal_eco_compare.py --folder $(METAL_ECO_AFTER)/compare --windows $(METAL_ECO_WINDOWS)
 
 # The checks of the change run on every call, also when the layout is up to date.
 metal-eco: $(METAL_ECO_RESULTS)/6_final.gds
