@@ -6,7 +6,9 @@ it and got only the requirements and the plan. They worked concrete cases
 through it and reported only faults they could show. A second review of the
 plan, done the same way, added cases S1 to S5, and a review of the amendment
 after the first full pass added A1 to A5. Later reviews of the leaf gate
-grouping (G1 to G9) and of the pin plan (P1 to P10) were done the same way.
+grouping (G1 to G9), of the pin plan (P1 to P10), of the tape-out base
+layers (S1 to S11) and of the metal-only change (M1 to M9) were done the
+same way.
 Each finding below has its failing case, the fix that the specification now
 carries, and the test or run that covers it. Bench runs are named by their ``+test`` plusarg.
 
@@ -407,9 +409,10 @@ Checked without a fault:
   0.140 ns), which stays above the 0.138 ns between the copies in the windows
   table.
 
-Not checked: the clock arrivals and hold of the new branches in either mode,
-which need the routed change, and the crossings check on the gated load
-enable.
+Not checked by the review: the clock arrivals and hold of the new branches in
+either mode, which need the routed change, and the crossings check on the
+gated load enable. Run r34 settles both: the copies' clocks lie within their
+windows with at least 0.072 ns to spare, and sign-off ``crossings`` passes.
 
 .. list-table::
    :header-rows: 1
@@ -424,44 +427,44 @@ enable.
      - The change's ``[frozen]`` table holds Via3 to TopMetal1, but the stage routes anew every net that lost a pin, and the rewired clock nets run on those layers in release 1.3. ``clknet_3_0__f__1793_`` loses ``clkbuf_4_0_0__1793_/A`` and has 110 um of Metal4 and four Via3. ``clknet_5_0_0__1793_`` and ``clknet_5_1_0__1793_`` lose their distribution buffers and have 37 and 36 um of Metal4 and 6 and 13 um of Metal5. The three distribution nets ``clknet_6_0__f__1793_`` to ``clknet_6_2__f__1793_`` lose leaves and have 50 to 76 um of Metal4 and 62 to 142 um of Metal5 each, and ``clknet_leaf_3__1793_`` has 34 um of Metal4 and 36 um of Metal5. The stage also routes on Metal2 to TopMetal1 with Metal2 and Metal3 derated, its antenna bridges jump to the layer above, and the router may move other nets' wires to make way. Nothing keeps the change on the lower layers as the specification says.
      - high
      - The masks that change are Via1 to Metal5, and Metal1 too if pin access adds a patch. The ``[frozen]`` layers hold TopVia1 and TopMetal1, which no rewired net uses in release 1.3. The stage keeps the changed nets below TopVia1 and stops when a net outside its own list has a changed wire. The specification's Masks paragraph names the masks that change.
-     - sign-off ``frozen`` on the change's layout, with its ``nets_rerouted`` figure; a comparison of the two DEFs by layer, whose list of changed masks goes into the run record
+     - Run r34: sign-off ``frozen`` passes with TopVia1 and TopMetal1 held. ``make check-masks`` counts Metal1 to Metal5 and Via1 to Via4 changed, TopVia1 and TopMetal1 not, and no net outside the 319 of the change. The stage keeps every changed net's wire, holds the nets on Metal3 and below and the new ones to Metal2 and Metal3, and fixes the wire of every other net for the route, since the router had moved one other net. The specification's Masks paragraph names the masks.
    * - M2
      - The gates' test enables and the NANDs' reset inputs go to the nearest copy of their net by distance alone, whatever its load. With release 1.3's pins the gate of ``config_staged`` (``spare_1244_1431_slgcp_1_0``) takes ``net8313``, the gate of ``config_current`` takes ``net11959`` (the next three candidates also have 8 loads), and the NAND of ``config_staged`` takes the reset net ``net1233``. Each has 8 loads and gets a ninth, against the fanout limit of 8. With that one pin added on release 1.3's layout, the timer reports fanout 9 at ``load_slew1233/X`` in both modes. It passes over the two scan enable nets, which are constant in both modes, but each of them still drives nine inputs.
      - medium
      - Each such pin takes the nearest copy with fewer than 8 loads (for the NAND, ``net1232`` at 16 um with 5). The stage stops when a net that gained a pin has more than 8 loads.
-     - sign-off ``electrical`` on the change's layout; the stage's report of the loads of every net that gained a pin
+     - Fixed as proposed: each pin takes the nearest copy with fewer than eight loads, and the stage stops on a changed net above eight. Run r34: sign-off ``electrical`` passes.
    * - M3
      - The tie cell that the edits free for the retired buffers is written to the used-spare list, with ``L_LO`` on ``metal_eco_retired``, which drives ``clkbuf_4_0_0__1793_/A``. The floorplan check rejects a list row that names a tie cell as not a spare, and then holds that tie to the rule for unused ties, where its load outside its group is a fault. The spare list and the spare ties both fail, so ``make metal-eco``, which runs the check after every build, fails on its own result, and ``make final`` with it.
      - medium
      - The floorplan check accepts a listed tie cell whose output drives a net that is not a tie net, holds it to its row, and still fails an unlisted tie with a load outside its group. A case with a freed tie joins the check's cases.
-     - ``make check-spares`` on the change's layout; the new case in ``make check-cases``
+     - Fixed as proposed. Run r34: ``make check-spares`` passes with ten used spares, the freed tie among them; the used-spare case in ``make check-cases`` now frees a tie.
    * - M4
      - Registers join leaves farthest first, so those next to a leaf come last and can find it full. The three west leaves of ``config_current`` (``clkbuf_leaf_15__1793_``, ``16`` and ``18``) have 24 places for the 27 registers nearest them. In the replay ``config_current[48]``, 4 um from leaf 16, goes to ``clkbuf_leaf_12__1793_`` 218 um away, and ``config_current[3]``, 5 um from leaf 18, goes there at 163 um. That leaf is a ``sg13g2_buf_2`` and ends with 8 clock pins on a 236 um spanning tree (6 pins and 53 um in release 1.3), about 0.125 ns of typical slew at its output and close to the estimate's worst clock-pin slew of 0.137 ns (limit 0.150 ns). Leaves join distribution buffers in name order in the same way, so ``clkbuf_6_1__f__1793_`` takes eight leaves up to 190 um away and leaf 5 goes alone to the spare ``sg13g2_buf_4`` 212 um away.
      - low
      - Registers and leaves are assigned by least total distance under the fanout limit (a matching, or nearest first with swaps), and the edits stop when a register lies more than 60 um from its leaf (32 um at most in release 1.3). Leaves 21 to 23 (M5) can serve as three more leaves.
-     - the edits on a scratch copy of release 1.3's database, reporting each register's distance to its leaf and its typical clock-pin slew; sign-off ``clocks`` on the change's layout
+     - Fixed: nearest pairs within the fanout limit with swaps that shorten the longer wire, the leaves beside the subtree used too, and the distribution split with the least wire. The farthest register lies 89 um from its leaf, so the stop is at 100 um, not 60. Run r34: sign-off ``clocks`` passes (clock-pin slew at typical within 0.150 ns).
    * - M5
      - 19 of the 134 registers hang on ``clkbuf_leaf_21__1793_``, ``22`` and ``23`` below ``clkbuf_6_3__f__1793_``, outside the retired subtree. The edits move all 19 to the subtree's leaves and leave these three buffers on the clock with no load, so they still switch in every cycle in which the APB root gate is open. The power paragraph counts them among the 27 buffers that stop.
      - low
      - The three buffers serve as leaves of the copies (M4), or their inputs move to the retired tie net. The power estimate counts the buffers that still switch.
-     - power at full load on the change's layout, with the three buffers' internal power from the report
+     - Fixed: the three buffers are leaves of the copies. Run r34: full load and 720p30 fell by 0.565 and 0.564 mW, against about 0.55 mW expected.
    * - M6
      - The stage runs ``check_antennas`` after the route and goes on whatever the count, so a violation that the metal bridges leave reaches the delivered GDS. No step connects a group's ``sg13g2_antennanp``, although the specification and the integration notes (both in Spare cells) say that a rewired net takes one. Every driver on a changed net has over 0.16 um2 of diffusion, so only a wire cut off from its driver on its own layer can break the ratio. The longest new wires are the tap's extensions of about 136 and 415 um to the two gates and the 212 um from the spare distribution buffer to leaf 5.
      - low
      - The stage stops on a nonzero count. A net that still breaks the rule takes the nearest free diode of its group, which the used-spare list then names. A bridge over a Metal3 violation also changes Metal4 (M1).
-     - the stage's antenna report and sign-off ``antenna`` on the change's layout
+     - Fixed: the stage stops on a nonzero count. Run r34: no violation, so no diode was used; sign-off ``antenna`` passes.
    * - M7
      - With its input tied, ``clkbuf_4_0_0__1793_`` drives a constant into ``clkbuf_5_0_0__1793_`` and ``clkbuf_5_1_0__1793_``, whose outputs are constant as well. Sign-off's structure check fails a constant output that is not listed, and the change's configuration lists none. Release 1.3 passed with constant outputs only on spares whose outputs are open (S2 of the review of the tape-out base layers).
      - low
      - If the check names them, an ``[[allow]]`` entry for ``constant_output`` lists the three buffers with the reason. It is added only once the check has named them, since an entry that matches nothing fails.
-     - sign-off ``structure`` on the change's layout
+     - Run r34: sign-off ``structure`` passes with no entry, so none was added.
    * - M8
      - The tap ``clknet_0__1793_`` (0.06 pF and one load in release 1.3) gains about 550 um of wire to the two gates, and ``clknet_3_0__f__1793_`` is routed anew. Both move the clock of the other ten cells on ``_1793_`` (``confirm``, ``config_ack``, ``status_ack``, ``core_alive``, ``sof_error`` and the four leaf gates of the status counters), which the windows table does not cover. The tightest of them is the hold from ``u_config_req_sync.second_q`` into ``config_ack``, 0.112 ns at the fast corner.
      - low
      - The windows table covers every register and gate on ``_1793_``, and the change's timing is compared with it.
-     - hold at the fast corner in both modes on the change's layout, for the same endpoints
+     - Run r34, ``make metal-eco-compare``: the other 110 sinks of the tree lose at most 0.024 ns of hold at the fast corner, least hold slack 0.066 ns, in both modes; sign-off ``slack`` passes.
    * - M9
      - The specification and the integration notes (both in Spare cells) say that ``spare_1042_1612`` and ``spare_1200_1612`` hold what gating the copies needs. The change takes none of their 40 extra cells. It uses the only clock gate, ``sg13g2_inv_1``, ``sg13g2_inv_4`` and ``sg13g2_nand2_1`` of ``spare_1244_1431`` and ``spare_1358_1612``, the latter's ``sg13g2_buf_4`` and a tie of the former. After the change the nearest free clock gate to the copies' centre is in ``spare_1491_1431``, 216 um away against 106 um before.
      - low
      - The documents say that the change takes its gates from the groups nearest the copies' distribution buffers, and what the APB groups' extra cells are left for.
-     - the specification and the integration notes, section Spare cells
+     - Fixed in the specification and the integration notes, section Spare cells.

@@ -518,9 +518,8 @@ lies within 205 um of a group (run r33, ``make check-spares``).
 .. include:: spare_map.rst
 
 The two groups nearest the APB pins, ``spare_1042_1612`` and
-``spare_1200_1612``, hold what gating ``u_apb``'s ``config_current`` and
-``config_staged`` needs: six clock gates in all, six ``sg13g2_inv_4`` and
-twenty ``sg13g2_inv_2`` for their clock, and six gates for the enables.
+``spare_1200_1612``, hold six clock gates in all, six ``sg13g2_inv_4``,
+twenty ``sg13g2_inv_2`` and six gates for enables beyond the standard group.
 
 A metal-only change takes these steps:
 
@@ -536,7 +535,28 @@ A metal-only change takes these steps:
 - Sign off with the frozen check's base layers kept, which holds every cell,
   fill and decap in place.
 
-No metal-only change has been made on this layout.
+Release 1.4 is such a change (specification, Metal-only change). It puts
+``u_apb``'s ``config_staged`` and ``config_current`` behind two spare clock
+gates and uses ten spares, listed with every pin's net in
+``spares_used.tsv`` beside the delivered DEF:
+
+==================  ===========================================================
+group               cells used
+==================  ===========================================================
+``spare_1244_1431``  clock gate, ``sg13g2_inv_1``, ``sg13g2_inv_4``,
+                    ``sg13g2_nand2_1`` of ``config_staged``, the ``sg13g2_buf_4``
+                    as a distribution buffer, and one tie cell for the stopped
+                    buffers
+``spare_1358_1612``  clock gate, ``sg13g2_inv_1``, ``sg13g2_inv_4`` and
+                    ``sg13g2_nand2_1`` of ``config_current``
+==================  ===========================================================
+
+The APB groups' cells were not used, since leaves built from them lay too
+far from the registers, and they stay free. No antenna violation was left,
+so no diode was used. The change moved, added and removed no cell, routed
+319 nets and no other, and changed the masks of Metal1 to Metal5 and Via1 to
+Via4, while TopVia1 and TopMetal1 are as in release 1.3 (run r34,
+``make check-masks``).
 
 Hand-off views
 --------------

@@ -302,6 +302,16 @@ needs. Three of the two groups' six clock gates take the 134 flops, at most
 enable logic has six gates, enough to form each register's load enable from
 the synchronized acknowledge and the APB write decode.
 
+The metal-only change of release 1.4 (see Metal-only change) used none of
+these. The APB groups lie 60 to 250 um north of the copies' registers, and
+leaves built from their inverters broke the clock slew limit, so the change
+kept the subtree's own leaves and took its gates, inverters and NAND gates
+from the two standard groups nearest the distribution buffers
+(``spare_1244_1431`` and ``spare_1358_1612``). The APB groups' extra cells are
+left for a change near the APB pins, such as gating the APB registers on
+``apb_pclk``. After the change the nearest free clock gate to the copies lies
+in ``spare_1491_1431``, 216 um from their centre, against 106 um before.
+
 *Number.* 56 groups of 12 cells and the 40 more cells of the two APB groups
 make 712 spare logic cells, 1.9% of the 37,445 logic cells of the
 synthesized netlist. The groups also hold 112 diodes and 232 tie cells (four
@@ -428,8 +438,9 @@ edit                                        count  cells
 register D from its hold multiplexer to     134    the AND-OR and inverter of each
 the data (the APB register, or the                 multiplexer stay, with no load
 staged copy)
-register clock to a leaf of its own copy    72     18 leaf buffers of the copies' subtree
-leaf to a distribution buffer of its copy   7      three ``sg13g2_buf_8`` of the subtree
+register clock to a leaf of its own copy    50     21 leaf buffers that drove copy
+                                                   registers alone
+leaf to a distribution buffer of its copy   10     three ``sg13g2_buf_8`` of the subtree
                                                    and one spare ``sg13g2_buf_4``
 gate, two inverters and enable NAND         2 x 4  spare cells of groups ``spare_1244_1431``
 for each copy                                      and ``spare_1358_1612``
@@ -442,16 +453,22 @@ flop that holds its complement, and each copy register takes its data from a
 register of the same reset value, so no inverter is needed. The load
 enables are not rebuilt. The gate's enable is ``nand(hold, joint reset)``,
 where the hold net is the one that the old multiplexer paired with Q, so it
-is open while loading or in reset. The tie cell that stops the upper buffers
-is freed in its group by moving its four loads to the group's other ties.
+is open while loading or in reset. Every pin that joins an existing net
+takes the nearest copy of that net (a net behind plain buffers from it) with
+fewer than eight loads. The tie cell that stops the upper buffers is freed in
+its group by moving its four loads to the group's other ties.
 
-*Clock branches.* Each copy's branch is gate, ``sg13g2_inv_1``,
-``sg13g2_inv_4`` (all in one spare group), two distribution buffers and the
-leaves. The gates take their clock from ``clknet_0__1793_``, ahead of the
+*Clock branches.* Each copy's branch is gate, ``sg13g2_inv_1`` and
+``sg13g2_inv_4``, all in one spare group, then two distribution buffers and
+the leaves. The gates take their clock from ``clknet_0__1793_``, ahead of the
 subtree's two inverters, so that the branch has five stages where the
-subtree had six. Each leaf serves the copy that most of its registers
-belonged to, nine leaves a copy, and each register joins the nearest leaf of
-its copy with room for it under the fanout limit of eight.
+subtree had six. Registers join leaves, and leaves join distribution
+buffers, by nearest pairs within the fanout limit of eight, each leaf and
+buffer serving one copy, with swaps that shorten the longer of two wires.
+The four distribution buffers are split two to a copy in the way that needs
+the least wire. A register more than 100 um from its leaf stops the edits.
+The farthest lies 89 um from its leaf, against 32 um in the subtree of
+release 1.3, which adds about 20 fF to that leaf.
 
 The arrival that each register may take follows from release 1.3's timing
 (``make metal-eco-windows``, ``doc/metal_eco_windows.rst``). For every
@@ -472,32 +489,55 @@ fast    1.039 to 1.055       0.102          0.123           0.138
 
 The tightest windows are scan paths into SCD and the reset removal, so the
 branches must bring every register within about 0.1 ns of its arrival at
-the fast corner. Before the first run the branch was estimated with
-placement parasitics against the same estimate of release 1.3. The register
-arrivals moved by -0.075 to +0.093 ns at the slow corner, -0.036 to +0.079
-at typical and -0.014 to +0.066 at fast, and the worst clock-pin slew at
-typical was 0.137 ns (limit 0.150). The insertion delay stays below
-2.7 ns, since the copies' registers sat at 2.47 ns, 0.14 ns below the
-latest register of the block.
+the fast corner. The insertion delay must stay within 2.7 ns. The copies'
+registers sat at 2.47 ns, 0.14 ns below the latest register of the block.
 
-Leaves built from spare inverters alone were estimated first. The two APB
-groups lie 60 to 250 um north of the registers, so each leaf drove 200 to
-450 um of wire. Clock-pin slews reached 0.25 ns at typical and the arrivals
-spread over 0.5 ns, so the subtree's own leaves and distribution buffers
-stay as the last stages.
+Before the first run, the branches were estimated with placement parasitics
+against the same estimate of release 1.3. Leaves built from spare inverters
+alone came first. The two APB groups lie 60 to 250 um north of the
+registers, so each leaf drove 200 to 450 um of wire. Clock-pin slews reached
+0.25 ns at typical (limit 0.150 ns) and the arrivals spread over 0.5 ns, so
+the subtree's own leaves and distribution buffers stay as the last stages.
+With them, the register arrivals moved by -0.027 to +0.070 ns at the slow
+corner, -0.003 to +0.061 at typical and +0.006 to +0.052 at fast, with a
+worst clock-pin slew of 0.095 ns at typical.
+
+``make metal-eco-compare`` times both layouts with sign-off's extraction in
+both modes. On the routed change (run r34) the copies' clocks moved as
+follows, against each register's own window:
+
+======  ==================  =========================  ===========================
+corner  arrival change      least margin to the window  other sinks of the tree,
+                                                        worst hold change
+======  ==================  =========================  ===========================
+slow    -0.032 to +0.085    0.286                      -0.043 (least slack 0.270)
+typ     -0.013 to +0.059    0.152                      -0.031 (least slack 0.141)
+fast    -0.008 to +0.039    0.072                      -0.024 (least slack 0.066)
+======  ==================  =========================  ===========================
+
+The other sinks of the tree are the 110 registers and gates behind the APB
+root gate outside the copies (``confirm``, ``config_ack`` and the status
+counters), whose clock moves because the tap net gains the two gates.
 
 *Power.* In run r33 the 134 registers' clock pins drew 0.319 mW at full load
-and at 720p30, and the 27 buffers of their subtree 0.240 mW. After the
-change neither switches but for a load, and the two gates' clock pins and
-the tap wire add about 0.01 mW, so full load and 720p30 should each fall by
-about 0.55 mW. In the idle run of r33 the APB root gate is closed, and the
-134 registers drew 0.0001 mW, so the idle figure stays at about 0.77 mW and
-this change cannot bring it to 0.67 mW.
+and at 720p30, and the 27 buffers that drove them alone (the subtree and
+three leaves beside it) 0.240 mW. After the change none of them switches
+but for a load, and the two gates' clock pins and the tap wire add about
+0.01 mW, so full load and 720p30 should each fall by about 0.55 mW. In the
+idle run of r33 the APB root gate is closed, and the 134 registers drew
+0.0001 mW, so the idle figure stays at about 0.77 mW and this change cannot
+bring it to the 0.67 mW target. Run r34 measured 15.011 mW at full load and
+8.336 mW at 720p30, 0.565 and 0.564 mW below r33, and 0.773 mW at idle.
 
-*Masks.* The changed nets are routed on the lower metal layers, and the
-sign-off configuration of the change holds Via3 to TopMetal1 to release
-1.3's layout. The run record lists the masks that changed and the shapes
-changed on each.
+*Masks.* The change's nets that ran on Metal3 and below, and its new nets,
+are held to Metal2 and Metal3. A net that lost a pin keeps its wire, which
+the router cuts back. Every other routed net is fixed for the route, so no
+wire outside the change moves. The distribution nets that lose or gain
+leaves, the tap and the upper levels' nets were routed by the tree builder
+on Metal4 and Metal5, so those layers and Via3 and Via4 change too.
+``make check-masks`` compares the two DEFs shape by shape and fails a
+change on TopVia1 or TopMetal1, which the sign-off configuration holds with
+the cells, or on a net outside the change.
 
 Internal interfaces
 -------------------
