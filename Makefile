@@ -576,6 +576,12 @@ check-cases:
 	@grep -q '^FAIL spare groups .*spare_0874_0293 missing' $(BUILD)/spare_group_missing.log || \
 	  { echo "check-cases: the floorplan check failed without naming the missing spare group"; exit 1; }
 	@echo "check-cases: the floorplan check fails on a floating spare input and on a missing spare group, as it must"
+	@if $(MAKE) --no-print-directory eco-rtl ECO_PATCH=tests/cases/eco_patch_stale.patch ECO_RTL_DIR=$(BUILD)/eco-rtl-stale \
+	  STAMPS=$(BUILD)/stamps-stale > $(BUILD)/eco_patch_stale.log 2>&1; then \
+	  cat $(BUILD)/eco_patch_stale.log; echo "check-cases: eco-rtl applied a patch whose context rtl/ does not hold"; exit 1; fi
+	@grep -q '^FAIL eco-rtl: tests/cases/eco_patch_stale.patch does not apply to rtl/' $(BUILD)/eco_patch_stale.log || \
+	  { cat $(BUILD)/eco_patch_stale.log; echo "check-cases: eco-rtl stopped without naming the patch"; exit 1; }
+	@echo "check-cases: eco-rtl fails on a patch that does not apply to rtl/, as it must"
 	@python3 tests/cases/spare_use/rewire.py tests/cases/spare_floating_input/venc.def $(BUILD)/spare_use.def \
 	  --list tests/cases/spare_use/used.tsv --connect spare_1200_1612_mux2_1_0 S spare_1200_1612_tie_1 \
 	  --connect spare_1200_1612_nor2_1_2 A spare_1200_1612_tie_6 --connect spare_1200_1612_nor2_1_2 B spare_1200_1612_tie_6
