@@ -314,8 +314,9 @@ metal-eco-compare: $(METAL_ECO_RESULTS)/6_final.gds
 	    > $(METAL_ECO_AFTER)/compare/$$layout-$$corner-$$mode.log 2>&1 & done; done; done; wait
 	python3 scripts/metal_eco_compare.py --folder $(METAL_ECO_AFTER)/compare --windows $(METAL_ECO_WINDOWS)
 
-# The checks of the change run on every call, also when the layout is up to date.
-metal-eco: $(METAL_ECO_RESULTS)/6_final.gds
+# The checks of the change run on every call, also when the layout is up to
+# date. The patched RTL's synthesis is what its sign-off holds the layout to.
+metal-eco: $(METAL_ECO_RESULTS)/6_final.gds $(ECO_NETLIST)
 	@$(MAKE) --no-print-directory check-spares check-masks
 
 # The masks that the change touched, by a comparison of the two DEFs, and
