@@ -8,17 +8,17 @@ tested by full scan and through its SRAM test port. These notes give what
 chip integration needs beyond the interface description.
 
 Figures that come from a layout name their run. The delivered layout is that
-of run r33 (release 1.3): the flow's routed layout of the same run after a
-scripted ECO that added one buffer (``test_mode``), with every other cell in
-place. Against release 1.2 its rows hold decaps, it holds 56 groups of spare
-cells, and its scan chains end near their pins. A whole sign-off run of it
-from a clean checkout gave SIGNOFF PASS with every project check passing.
-The outline, supply pins and scan chains are those of the flow's layout,
-which the ECO keeps by sign-off's frozen check, and the signal pins are those
-of the frozen pin plan, unchanged since release 1.2. The other tables marked
-r33 come from the delivered layout's sign-off output, its project checks or
-its views. When the layout is redone, the tables marked with a run are the
-ones to replace.
+of run r35 (release 1.4): release 1.3's layout (run r33) after a change of
+its metal and via layers alone, which puts ``u_apb``'s configuration copies
+behind two spare clock gates (see Spare cells). Every cell is where it was in
+r33, of the same kind, and the TopVia1 and TopMetal1 shapes, which carry the
+supply straps and pins, are unchanged (sign-off's frozen check and
+``make check-masks``). The outline, pins, supply pins, decaps and scan chains
+are therefore those of r33, and the tables of them keep that run's mark. A
+whole sign-off run of the delivered layout from a clean checkout gave
+SIGNOFF PASS with every project check passing. The clock figures, port
+slacks, views and power figures were taken again from r35. When the layout
+is redone, the tables marked with a run are the ones to replace.
 
 Outline and layers
 ------------------
@@ -238,7 +238,7 @@ port registers lie within the port skew given below of that mean. The timing
 views carry the insertion delay as clock tree path arcs on ``clk`` and
 ``apb_pclk``, and their port arcs already include the block's own tree.
 
-.. list-table:: Clock figures of run r33
+.. list-table:: Clock figures of run r35
    :header-rows: 1
    :widths: 44 14 14 28
 
@@ -247,37 +247,37 @@ views carry the insertion delay as clock tree path arcs on ``clk`` and
      - fast
      - source
    * - ``clk`` mean arrival at the port registers
-     - 2.387 ns
-     - 1.009 ns
-     - sign-off, r33
+     - 2.388 ns
+     - 1.010 ns
+     - sign-off, r35
    * - ``apb_pclk`` mean arrival at the port registers
-     - 0.599 ns
+     - 0.600 ns
      - 0.256 ns
-     - sign-off, r33
+     - sign-off, r35
    * - ``clk`` port skew, largest distance from the mean
-     - 0.147 ns
+     - 0.148 ns
      - 0.091 ns
-     - sign-off, r33
+     - sign-off, r35
    * - ``apb_pclk`` port skew, largest distance from the mean
      - 0.015 ns
      - 0.012 ns
-     - sign-off, r33
+     - sign-off, r35
    * - ``clk`` latest arrival, SRAM clock pins included
      - 2.610 ns
      -
-     - insertion check, r33
+     - insertion check, r35
    * - ``apb_pclk`` latest arrival
      - 0.638 ns
      -
-     - insertion check, r33
+     - insertion check, r35
    * - ``clk`` clock tree path in the view, min and max
      - 1.895, 2.536 ns
      - 0.815, 1.060 ns
-     - views of r33
+     - views of r35
    * - ``apb_pclk`` clock tree path in the view, min and max
      - 0.546, 0.570 ns
      - 0.235, 0.254 ns
-     - views of r33
+     - views of r35
 
 The slow corner is 1.08 V and 125 C, the fast corner 1.32 V and -40 C. The
 specification's limit on the insertion delay is 2.7 ns at the slow corner.
@@ -318,7 +318,7 @@ held at 0 in functional mode.
 With these budgets the block leaves the following slack at its ports in
 functional mode. The chip may spend it on skew between the two trees.
 
-.. list-table:: Worst port slack of run r33, functional mode, sign-off timing
+.. list-table:: Worst port slack of run r35, functional mode, sign-off timing
    :header-rows: 1
    :widths: 22 26 26 26
 
@@ -329,27 +329,27 @@ functional mode. The chip may spend it on skew between the two trees.
    * - ``apb_*``
      - 22.859 ns (``apb_psel``)
      - 0.093 ns (``apb_pwdata[14]``)
-     - r33
+     - r35
    * - ``msk_*``
-     - 2.135 ns (``msk_valid``)
-     - 0.150 ns (``msk_data[6]``)
-     - r33
+     - 2.134 ns (``msk_valid``)
+     - 0.151 ns (``msk_data[6]``)
+     - r35
    * - ``out_*``
      - 2.611 ns (``out_ready``)
-     - 0.199 ns (``out_data[13]``)
-     - r33
+     - 0.198 ns (``out_data[13]``)
+     - r35
    * - ``pix_*``
-     - 2.632 ns (``pix_valid``)
+     - 2.631 ns (``pix_valid``)
      - 0.195 ns (``pix_data[10]``)
-     - r33
+     - r35
    * - ``scan_*``
-     - 3.200 ns (``scan_out[6]``)
-     - 0.201 ns (``scan_out[1]``)
-     - r33
+     - 3.201 ns (``scan_out[6]``)
+     - 0.200 ns (``scan_out[1]``)
+     - r35
    * - ``tst_*``
-     - 2.467 ns (``tst_en``)
+     - 2.466 ns (``tst_en``)
      - 0.147 ns (``tst_bm[43]``)
-     - r33
+     - r35
 
 Resets
 ------
@@ -513,7 +513,7 @@ spare is tied low by a ``sg13g2_tielo`` of its group (nets
 ``spare_X_Y_tie_N``, at most eight loads each), outputs are open, and spare
 flops are held in reset with their clocks low. The groups are fixed and
 dont_touch and never move between layouts of this floorplan. Every register
-lies within 205 um of a group (run r33, ``make check-spares``).
+lies within 205 um of a group (run r35, ``make check-spares``).
 
 .. include:: spare_map.rst
 
@@ -618,7 +618,7 @@ DEF, so the bus ports keep their square brackets (``pix_data[15]``).
 - The fill cells are left out, since their subcircuits are empty. The kit
   has no tap or well cells.
 
-.. list-table:: LVS netlist of release 1.3 (layout of run r33)
+.. list-table:: LVS netlist of release 1.4 (layout of run r35)
    :header-rows: 1
    :widths: 20 16 64
 
@@ -691,7 +691,7 @@ before its obstructions were opened, a Liberty port removed, a Liberty arc
 100 ps late, a decap dropped from the LVS netlist, and a cell's VSS pin on
 VDD in it) and passes only when the check names each fault.
 
-.. list-table:: Views check on run r33, worst difference of view from sign-off
+.. list-table:: Views check on run r35, worst difference of view from sign-off
    :header-rows: 1
    :widths: 22 26 26 26
 
@@ -702,30 +702,30 @@ VDD in it) and passes only when the check names each fault.
    * - ``apb_*``
      - -4.0, -3.2 ps
      - -2.4, -1.8 ps
-     - r33
+     - r35
    * - ``msk_*``
      - -2.9, -3.1 ps
      - -1.9, -1.9 ps
-     - r33
+     - r35
    * - ``out_*``
      - -4.2, +2.9 ps
      - -2.4, -1.6 ps
-     - r33
+     - r35
    * - ``pix_*``
      - +3.8, -2.9 ps
      - -2.3, -2.0 ps
-     - r33
+     - r35
    * - ``scan_*``
      - -4.9, -3.4 ps
      - -2.6, -1.8 ps
-     - r33
+     - r35
    * - ``tst_*``
      - -4.0, -3.5 ps
      - -2.4, -1.7 ps
-     - r33
+     - r35
 
 A negative difference means that the view gives less slack than sign-off.
-The views check passes on r33: the LEF holds the 403 pins of the DEF, its
+The views check passes on r35: the LEF holds the 403 pins of the DEF, its
 401 signal pins stand at the pin plan with no obstruction over them, and every
 port of both timing views agrees with sign-off within 4.9 ps at the slow
 corner and 2.6 ps at the fast one (both ``scan_out[6]``). In the slow view
@@ -743,8 +743,8 @@ Power figures
 
 ``make power-figures`` gives the power of the three bench runs on the routed
 netlist, with the parasitics of the routed layout, at the typical corner
-(1.20 V, 25 C). The figures below were made on the delivered layout of run r33
-(release 1.3). They change with every layout and must be taken again from
+(1.20 V, 25 C). The figures below were made on the delivered layout of run r35
+(release 1.4). They change with every layout and must be taken again from
 the layout that is handed off. The standard cells include the decaps'
 leakage (0.087 mW) and the spares'.
 
@@ -752,12 +752,15 @@ leakage (0.087 mW) and the spares'.
 run         window                     standard cells  SRAMs, estimate
 ==========  =========================  ==============  ===============
 idle        331.5 to 501.7 us          0.773 mW        0.003 mW
-720p30      1.9 to 742.6 us            8.900 mW        1.854 mW
-full load   1.9 to 524.7 us            15.576 mW       4.859 mW
+720p30      1.9 to 742.6 us            8.336 mW        1.854 mW
+full load   1.9 to 524.7 us            15.011 mW       4.859 mW
 ==========  =========================  ==============  ===============
 
-Idle standard-cell power is 5.0% of full load and 720p30 power 57.1%, against
-the specification's limits of 15% and 70%. The SRAM figures are estimates.
+Idle standard-cell power is 5.1% of full load and 720p30 power 55.5%, against
+the specification's limits of 15% and 70%. Against release 1.3 (run r33)
+720p30 and full load are 0.564 and 0.565 mW lower, because the configuration
+copies and their clock buffers switch only when they load. Idle is the same,
+since the APB root gate is closed over that window in both releases. The SRAM figures are estimates.
 The kit's SRAM Liberty gives one scalar energy per clock edge for each state
 of the enables, independent of slew and load, and the layout holds the SRAMs
 as abstracts. Each macro clock is gated with its enable, so every clock edge
@@ -779,3 +782,9 @@ Open items
 - No timing view is written for shift mode or for the typical corner.
 - DRC and LVS take the SRAMs as the kit's black boxes, and the density rules
   were not checked.
+- The metal-only change of release 1.4 changed the masks of Metal1 to
+  Metal5 and Via1 to Via4. A chip that takes release 1.3's masks must take
+  these nine again, while TopVia1, TopMetal1 and every base layer stay.
+- The nearest free clock gate to ``u_apb``'s configuration copies now lies
+  216 um from them, so a later metal-only change near the APB core would
+  take its gates from farther groups.
