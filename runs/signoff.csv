@@ -36,3 +36,22 @@ venc-eco,setup_slack_ns,1.04336
 venc-eco,synth_cells,39756
 venc-eco,timed_endpoints,61450
 venc-eco,wire_length_um,4.13929e+06
+venc-metal-eco,bench_first_sample_ns,1893.5
+venc-metal-eco,bench_idle_end_ns,501711
+venc-metal-eco,bench_idle_start_ns,331511
+venc-metal-eco,bench_last_sample_ns,524722
+venc-metal-eco,bench_samples_per_cycle,1.00003
+venc-metal-eco,cell_area_um2,1.0866e+06
+venc-metal-eco,cell_power_mw,18.1995
+venc-metal-eco,core_area_um2,3.77785e+06
+venc-metal-eco,die_area_um2,3.86297e+06
+venc-metal-eco,excepted_endpoints,20046
+venc-metal-eco,exceptions,16
+venc-metal-eco,hold_slack_ns,0.065288
+venc-metal-eco,max_delays_ns,8.51
+venc-metal-eco,period_ns,8.51
+venc-metal-eco,power_mw,18.6806
+venc-metal-eco,setup_slack_ns,1.04335
+venc-metal-eco,synth_cells,39560
+venc-metal-eco,timed_endpoints,61454
+venc-metal-eco,wire_length_um,4.14319e+06
