@@ -540,16 +540,16 @@ Release 1.4 is such a change (specification, Metal-only change). It puts
 gates and uses ten spares, listed with every pin's net in
 ``spares_used.tsv`` beside the delivered DEF:
 
-==================  ===========================================================
-group               cells used
-==================  ===========================================================
-``spare_1244_1431``  clock gate, ``sg13g2_inv_1``, ``sg13g2_inv_4``,
-                    ``sg13g2_nand2_1`` of ``config_staged``, the ``sg13g2_buf_4``
-                    as a distribution buffer, and one tie cell for the stopped
-                    buffers
+===================  ==========================================================
+group                cells used
+===================  ==========================================================
+``spare_1244_1431``  clock gate, ``sg13g2_inv_1``, ``sg13g2_inv_4`` and
+                     ``sg13g2_nand2_1`` of ``config_staged``, the
+                     ``sg13g2_buf_4`` as a distribution buffer, and one tie
+                     cell for the stopped buffers
 ``spare_1358_1612``  clock gate, ``sg13g2_inv_1``, ``sg13g2_inv_4`` and
-                    ``sg13g2_nand2_1`` of ``config_current``
-==================  ===========================================================
+                     ``sg13g2_nand2_1`` of ``config_current``
+===================  ==========================================================
 
 The APB groups' cells were not used, since leaves built from them lay too
 far from the registers, and they stay free. No antenna violation was left,

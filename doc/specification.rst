@@ -479,13 +479,13 @@ its scan chain. Paths between the two copies (staged to current, and scan
 paths between copy registers) depend on the difference between the
 branches. Across the 134 registers:
 
-======  ===================  =============  ==============  ================
+======  ===================  =============  ===============  ================
 corner  arrival (ns)         later at most  earlier at most  between copies
-======  ===================  =============  ==============  ================
-slow    2.430 to 2.473       0.339          0.378           0.408
-typ     1.539 to 1.566       0.195          0.215           0.238
-fast    1.039 to 1.055       0.102          0.123           0.138
-======  ===================  =============  ==============  ================
+======  ===================  =============  ===============  ================
+slow    2.430 to 2.473       0.339          0.378            0.408
+typ     1.539 to 1.566       0.195          0.215            0.238
+fast    1.039 to 1.055       0.102          0.123            0.138
+======  ===================  =============  ===============  ================
 
 The tightest windows are scan paths into SCD and the reset removal, so the
 branches must bring every register within about 0.1 ns of its arrival at
@@ -506,14 +506,14 @@ worst clock-pin slew of 0.095 ns at typical.
 both modes. On the routed change (run r34) the copies' clocks moved as
 follows, against each register's own window:
 
-======  ==================  =========================  ===========================
+======  ==================  ==========================  ===========================
 corner  arrival change      least margin to the window  other sinks of the tree,
                                                         worst hold change
-======  ==================  =========================  ===========================
-slow    -0.032 to +0.085    0.286                      -0.043 (least slack 0.270)
-typ     -0.013 to +0.059    0.152                      -0.031 (least slack 0.141)
-fast    -0.008 to +0.039    0.072                      -0.024 (least slack 0.066)
-======  ==================  =========================  ===========================
+======  ==================  ==========================  ===========================
+slow    -0.032 to +0.085    0.286                       -0.043 (least slack 0.270)
+typ     -0.013 to +0.059    0.152                       -0.031 (least slack 0.141)
+fast    -0.008 to +0.039    0.072                       -0.024 (least slack 0.066)
+======  ==================  ==========================  ===========================
 
 The other sinks of the tree are the 110 registers and gates behind the APB
 root gate outside the copies (``confirm``, ``config_ack`` and the status
