@@ -102,7 +102,7 @@ again on the patched RTL. The release 1.3 column is run r33.
 | rate control at 250 Mb/s | no input stall at 720p50 and 720p30 | bench `link`: flat-to-detailed and half-masked pictures at both timings and a link 1% slow over 20 stripes, 0 stalled cycles; `make link-frame`: the 1% slow link over a whole frame, 0 stalled cycles, bit-exact | the same | met |
 | equivalence | equiv and rtl against the patched RTL, structure and crossings pass | sign-off `equiv` (against the patched RTL's synthesis), `rtl` (against the patched RTL), `structure` and `crossings` pass, no entry needed | against `rtl/` | met |
 | hand-off views | LEF, LVS netlist and Liberty agree with the layout, the pin plan and sign-off | `make check-views` passes: the LEF matches the delivered DEF and the pin plan, the LVS netlist holds the DEF's 171,004 cells with devices, and every port of both Liberty views is within 4.9 ps (slow) and 2.6 ps (fast) of sign-off, 50 ps allowed | 4.9, 2.6 ps, no LVS netlist | met |
-| CI | passes, within 20 minutes | `.ci/run` from a fresh clone with an empty HOME | 8.3 minutes | see below |
+| CI | passes, within 20 minutes | `.ci/run` from a fresh clone with an empty HOME passed in 11.0 minutes, the bench on the patched RTL included | 8.3 minutes | met |
 
 Synthesis of the patched RTL gives 39,560 cells (37,431 logic cells) with
 9,718 flops, and the routed layout holds 57,546, spares included (sign-off
@@ -170,9 +170,9 @@ equivalence checker), with OpenROAD-flow-scripts and the IHP SG13G2 PDK.
 | `make check-power-targets` | those standard-cell figures against release 1.4's own targets (idle at most 0.67 mW, 720p30 and full load below release 1.3's) |
 | `python3 scripts/clock_network.py` | the clock network of a routed netlist and DEF by class, driver and place, with each class's power from the power check's reports |
 
-`.ci/run` calls `make ci`. From a fresh clone of commit ae20a37 with an
+`.ci/run` calls `make ci`. From a fresh clone of commit 018b7b1 with an
 empty HOME and no other environment than the search path it passed in
-8.3 minutes, with a sign-off run going on beside it.
+11.0 minutes.
 
 Each stage of the layout is redone only when the content of its inputs
 changes. Keep `build/` as a link to a folder outside the checkout.
