@@ -41,7 +41,7 @@ committed windows table again unchanged.
 ``make signoff`` took 57 minutes 57 seconds. ``make check-views-bad`` named
 all seven faults of its bad views, every case of ``make check-own-cases``
 failed as it must, and ``make check-cases`` passed. CI from a fresh clone of
-commit 018b7b1, which adds only records to c3e642b, with an empty HOME passed
+commit 018b7b1, which adds only documents and records to c3e642b, with an empty HOME passed
 in 11.0 minutes. ``make check-power-targets``
 fails on the idle target (0.773 mW against 0.67 mW) and meets the others
 (8.336 mW at 720p30 and 15.011 mW at full load, against 8.899 and 15.575).
