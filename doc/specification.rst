@@ -539,6 +539,11 @@ on Metal4 and Metal5, so those layers and Via3 and Via4 change too.
 change on TopVia1 or TopMetal1, which the sign-off configuration holds with
 the cells, or on a net outside the change.
 
+The router mends antenna violations on the changed nets with metal bridges
+alone, since a diode may not be added. A violation that it leaves stops the
+stage, and a spare ``sg13g2_antennanp`` of the net's group would then take
+it. Run r34 left none, so no diode was used.
+
 Internal interfaces
 -------------------
 
