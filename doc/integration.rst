@@ -41,6 +41,67 @@ TopMetal1 is used across the die, so the chip may cross the macro on
 TopMetal2 only. The LEF obstructions are opened around each signal pin, as
 given under Pins.
 
+Density and fill
+----------------
+
+The block meets the kit's density rules inside its own outline with its own
+metal fill (specification, Metal fill), since the LEF obstructions keep the
+chip's fill out of the block. The chip must not add fill inside the outline
+on Metal1 to TopMetal1. The fill lies in the GDS on datatype 22 of each
+filled layer and in the DEF as fill, and it lies inside the LEF's
+obstructions, so the LEF is as in release 1.4. It stays out of every signal
+pin's opening, and it keeps 0.5 um (TopMetal1 3.0 um) from the die edge, so
+a chip shape at the edge meets the kit's fill spacing.
+
+The block draws no TopMetal2, so the chip's TopMetal2 over the block,
+straps and fill, must bring the chip to the kit's 25% global TopMetal2
+density (TM2.c). The block's 3.86 mm2 count in that figure at 0%.
+
+.. list-table:: Density of the delivered layout
+   :header-rows: 1
+   :widths: 20 20 20 40
+
+   * - layer
+     - release 1.4 (r36)
+     - with fill
+     - limits, global and per 800 um window
+   * - Activ
+     - 38.13%
+     - no fill
+     - 35 to 55%, 25 to 65%
+   * - GatPoly
+     - 25.17%
+     - no fill
+     - at least 15%
+   * - Metal1
+     - 39.83%
+     - no fill
+     - 35 to 60%, 25 to 75%
+   * - Metal2
+     - 15.76%
+     -
+     - 35 to 60%, 25 to 75%
+   * - Metal3
+     - 18.39%
+     -
+     - 35 to 60%, 25 to 75%
+   * - Metal4
+     - 20.41%
+     -
+     - 35 to 60%, 25 to 75%
+   * - Metal5
+     - 9.38%
+     -
+     - 35 to 60%, 25 to 75%
+   * - TopMetal1
+     - 16.73%
+     -
+     - 25 to 70%
+   * - TopMetal2
+     - 0%
+     - 0%, the chip's
+     - 25 to 70%
+
 Pins
 ----
 

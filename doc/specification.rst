@@ -259,6 +259,95 @@ routing either (run r32, on the layout of release 1.2), so the earlier claim
 that they break Metal1 spacing does not stand. They are placed before
 routing all the same, since only then does the router see them.
 
+Metal fill
+~~~~~~~~~~
+
+The LEF obstructs Metal1 to TopMetal1 over the whole die, so the chip can
+neither fill nor route inside the block, and the block must meet the kit's
+density rules (layout rules, sections 5.6, 5.9 and 5.16 to 5.25) with its own
+fill. The rules are judged on the merged GDS, in which the SRAMs' own shapes
+count as drawn. The windows are 800 x 800 um at a step of 400 um, which gives
+20 windows on this die once the kit's deck adds its edge windows.
+
+*Figures before fill.* Run r36 ran sign-off's DRC with the density deck on
+release 1.4's delivered layout.
+
+=========  ============  =================  =============  ==========================
+layer      global        global limits      windows        window limits
+=========  ============  =================  =============  ==========================
+Activ      38.13%        35 to 55%          all pass       25 to 65%
+GatPoly    25.17%        at least 15%       no rule
+Metal1     39.83%        35 to 60%          all pass       25 to 75%
+Metal2     15.76%        35 to 60%          20 of 20 fail  25 to 75%
+Metal3     18.39%        35 to 60%          20 of 20 fail  25 to 75%
+Metal4     20.41%        35 to 60%          18 of 20 fail  25 to 75%
+Metal5      9.38%        35 to 60%          20 of 20 fail  25 to 75%
+TopMetal1  16.73%        25 to 70%          no rule
+TopMetal2   0.00%        25 to 70%          no rule
+=========  ============  =================  =============  ==========================
+
+The SRAMs cover 1.146 mm2, 30% of the die. Their own layout is 38 to 48%
+dense on Metal2 to Metal4 and empty on Metal5 and TopMetal1, so outside them
+Metal2 to Metal4 are only 6 to 9% dense.
+
+*What is filled.* Metal2 to Metal5 and TopMetal1 are filled. Activ, GatPoly
+and Metal1 pass every rule and get no fill, so the base layers stay as
+release 1.3 froze them. No maximum is exceeded on any layer, so no rule is
+beyond the reach of fill. TopMetal2 is never drawn by the block, because it
+belongs to the chip, and its global rule stays open for the chip to meet. We
+aim for at least 40% on each filled metal layer globally and 30% in every
+window, and 30% on TopMetal1, which leaves about five points over each
+minimum and keeps well under the maxima.
+
+*Fill shapes.* The fill is unconnected and is stored in the database as
+fill, so the DEF and the GDS carry it (datatype 22). No wire, via, pin or
+cell changes, and no via is added.
+
+=================  ====================  ==============  ================  ==========
+layers             shapes (um)           fill to fill    fill to others    rules
+=================  ====================  ==============  ================  ==========
+Metal2 to Metal5   5 x 2, 2 x 2, 1 x 1   0.60            0.50              MFil.a1,
+                                                                           a2, b, c
+TopMetal1          10 x 5                3.05            3.00              TM1Fil.a,
+                                                                           a1, b, c
+=================  ====================  ==============  ================  ==========
+
+The long side of a shape follows the layer's routing direction. The spacings
+lie above the kit's minima (0.42, 3.0) by at least one manufacturing grid
+step. The fill keeps the same distance from the die edge as from any other
+shape, so that a chip wire drawn at the edge still meets the rule.
+
+*Keep-outs.* The fill stays out of these areas, and keeps its spacing from
+them as from any shape:
+
+- Each signal pin's opening in the LEF obstructions, on the pin's layer: the
+  pin's shape from the die edge to its inner end, widened by the 0.21 um
+  clearance beside it, since the chip's wire arrives there.
+- The SRAMs on Metal1 to Metal4, over each footprint grown by 1 um. The SRAM
+  draws its own metal there and its LEF obstructs those layers. Metal5 and
+  TopMetal1 over the SRAMs are filled, since the SRAMs draw nothing there.
+- The clock nets, as derived below.
+
+*Clock spacing.* Insertion delay is 2.610 ns of the 2.7 ns limit (run r35),
+so the clock wires can take little more capacitance. The extraction rules
+give a 0.2 um wire on Metal4 over Metal3 a capacitance to ground of
+0.0865 fF/um with a neighbour at 0.42 um, 0.0480 fF/um at 2.1 um and
+0.0471 fF/um at 2.52 um, about its value alone. A plane above it on Metal5
+raises 0.0471 to 0.0758 fF/um. Other layers show the same within 10%. Fill
+at the signal spacing along a clock wire would therefore add up to 80% to its
+wire capacitance, and fill over it 60%. The clock nets keep fill 2.1 um away
+on their own layer, where the added capacitance is under 2%, and keep the
+layers directly above and below free over the wire grown by 1 um on each
+side. The clock nets are the 6,091 nets that the database marks as clock,
+with 390 mm of wire, most of it on Metal4 and Metal5.
+
+*Timing with fill.* Sign-off extracts the layout with OpenRCX. Whether it
+counts fill is settled by extracting the same layout with and without fill.
+If it does not, the fill's effect is bounded by extracting a copy in which
+every fill shape is tied to VSS, which overstates the capacitance of
+floating fill, and by running the project's insertion and slack checks on
+that extraction.
+
 Spare cells
 ~~~~~~~~~~~
 
