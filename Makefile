@@ -1,6 +1,6 @@
 include tools/tools.mk
 
-.PHONY: all synth floorplan place cts route final base eco eco-frozen pin-plan port-paths check-eco-frozen check-clock-wires check-spares check-spares-base check-masks scan-ends metal-eco metal-eco-windows metal-eco-compare eco-rtl eco-synth spare-map decap-capacitance signoff-base views check-views check-views-bad ci-flow flow-check check-cases equivalence image clean FORCE \
+.PHONY: all synth floorplan place cts route final base eco fill check-fill-masks fill-bound eco-frozen pin-plan port-paths check-eco-frozen check-clock-wires check-spares check-spares-base check-masks scan-ends metal-eco metal-eco-windows metal-eco-compare eco-rtl eco-synth spare-map decap-capacitance signoff-base views check-views check-views-bad ci-flow flow-check check-cases equivalence image clean FORCE \
         unit bench ci signoff lanes link-frame equivalence-netlists rate-tables rate-error
 all: final
 
@@ -16,12 +16,14 @@ RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/$(TOP)/base
 REPORTS := $(FLOW_WORK)/reports/ihp-sg13g2/$(TOP)/base
 ECO_RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/$(TOP)/eco
 METAL_ECO_RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/$(TOP)/metal_eco
-# The layout that the release delivers: the metal-only change on the base layers
-DELIVERED := $(METAL_ECO_RESULTS)
+FILL_RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/$(TOP)/fill
+# The layout that the release delivers: metal fill on the metal-only change
+DELIVERED := $(FILL_RESULTS)
 NETLIST := $(SYNTH_DIR)/$(TOP).v
 SDC_FUNC := constraints/venc_func.sdc
 SDC_SHIFT := constraints/venc_shift.sdc
-SIGNOFF_CONFIG ?= signoff/venc_metal_eco.toml
+SIGNOFF_CONFIG ?= signoff/venc_fill.toml
+METAL_ECO_CONFIG := signoff/venc_metal_eco.toml
 ECO_CONFIG := signoff/venc_eco.toml
 BASE_CONFIG := signoff/venc.toml
 RTL_FILES ?= rtl/venc_pkg.sv $(filter-out rtl/venc_pkg.sv,$(wildcard rtl/*.sv))
@@ -300,7 +302,7 @@ METAL_ECO_TREE := _1793_
 metal-eco-compare: $(METAL_ECO_RESULTS)/6_final.gds
 	@test -s $(METAL_ECO_START)/parasitics/slow_1p08V_125C.spef || \
 	  { echo "FAIL metal-eco-compare: release 1.3's extraction is missing, make metal-eco-windows writes it"; exit 1; }
-	signoff run $(SIGNOFF_CONFIG) --only parasitics -j $(THREADS) --out $(METAL_ECO_AFTER) > $(METAL_ECO_AFTER).log 2>&1 || \
+	signoff run $(METAL_ECO_CONFIG) --only parasitics -j $(THREADS) --out $(METAL_ECO_AFTER) > $(METAL_ECO_AFTER).log 2>&1 || \
 	  { tail -5 $(METAL_ECO_AFTER).log; exit 1; }
 	@mkdir -p $(METAL_ECO_AFTER)/compare
 	@for item in $(WINDOW_CORNERS); do for mode in func shift; do for layout in before after; do \
@@ -325,7 +327,7 @@ MASKS_BEFORE = $(ECO_RESULTS)/6_final.def
 MASKS_AFTER = $(METAL_ECO_RESULTS)/6_final.def
 
 check-masks:
-	@python3 scripts/metal_eco_masks.py --before $(MASKS_BEFORE) --after $(MASKS_AFTER) --config $(SIGNOFF_CONFIG) --nets $(METAL_ECO_NETS) \
+	@python3 scripts/metal_eco_masks.py --before $(MASKS_BEFORE) --after $(MASKS_AFTER) --config $(METAL_ECO_CONFIG) --nets $(METAL_ECO_NETS) \
 	  --lef $(VENC_TECH_LEF) $(VENC_CELL_LEFS) $(VENC_MACRO_LEFS)
 
 # The delivered layout keeps the spare cell plan and every register's reach,
@@ -334,7 +336,70 @@ check-spares:
 	$(CHECK_SETTINGS) VENC_STAGE=routed VENC_ODB=$(DELIVERED)/6_final.odb VENC_SPARES_USED=$(METAL_ECO_SPARES) \
 	  $(PNR) scripts/check_floorplan.tcl
 
-final: eco metal-eco image
+# METAL FILL
+# Unconnected fill on the delivered database of release 1.4, with the kit's
+# figures in flow/fill_rules.json (specification, Metal fill)
+FILL_REPORTS := $(FLOW_WORK)/reports/ihp-sg13g2/$(TOP)/fill
+FILL_RULES := flow/fill_rules.json
+FILL_SIGNAL_SPACE = $(shell python3 -c 'import json; print(json.load(open("$(FILL_RULES)"))["layers"]["Metal2"]["non-opc"]["space_to_non_fill"])')
+
+$(STAMPS)/fill.sum: FORCE $(METAL_ECO_RESULTS)/6_final.gds | $(STAMPS)
+	$(call content_stamp,$(METAL_ECO_RESULTS)/6_final.def $(METAL_ECO_RESULTS)/6_final.sdc flow/fill.tcl $(FILL_RULES),$(call config_section,METAL FILL))
+
+$(FILL_RESULTS)/6_final.gds: $(STAMPS)/fill.sum
+	rm -rf $(FILL_RESULTS) && mkdir -p $(FILL_RESULTS) $(FILL_REPORTS)
+	$(ORFS) FLOW_VARIANT=fill run RUN_SCRIPT=$(CURDIR)/flow/fill.tcl RUN_LOG_NAME_STEM=6_fill \
+	  VENC_FILL_START=$(METAL_ECO_RESULTS)/6_final.odb VENC_FILL_SDC=$(METAL_ECO_RESULTS)/6_final.sdc \
+	  VENC_FILL_RULES=$(CURDIR)/$(FILL_RULES) VENC_FILL_SIGNAL_SPACE=$(FILL_SIGNAL_SPACE) \
+	  VENC_FILL_REPORT=$(FILL_REPORTS)/6_fill.txt > $(BUILD)/fill.log 2>&1 || \
+	  { grep -E '^fill:|Error' $(BUILD)/fill.log | tail -20; exit 1; }
+	$(ORFS) FLOW_VARIANT=fill do-6_report do-gds
+	cp $(FILL_RESULTS)/6_1_fill.sdc $(FILL_RESULTS)/6_final.sdc
+	cat $(FILL_REPORTS)/6_fill.txt
+
+fill: $(FILL_RESULTS)/6_final.gds
+	@$(MAKE) --no-print-directory check-fill-masks
+
+# The filled DEF is the DEF of release 1.4 with a FILLS section added, and
+# every net keeps its shapes on every layer.
+FILL_MASKS_BEFORE = $(METAL_ECO_RESULTS)/6_final.def
+FILL_MASKS_AFTER = $(FILL_RESULTS)/6_final.def
+
+check-fill-masks:
+	@python3 scripts/metal_eco_masks.py --before $(FILL_MASKS_BEFORE) --after $(FILL_MASKS_AFTER) \
+	  --config $(SIGNOFF_CONFIG) --only-fill --lef $(VENC_TECH_LEF) $(VENC_CELL_LEFS) $(VENC_MACRO_LEFS)
+
+# FILL TIMING BOUND
+# Sign-off's extraction leaves fill out, so the filled layout is extracted here
+# with sign-off's rules four ways: release 1.4 without fill, the fill floating
+# as the flow's extraction takes it, the fill tied to VSS, and that with a
+# grounded TopMetal2 sheet over the die for the chip's layer above.
+FILL_BOUND := $(BUILD)/fill-bound
+FILL_BOUND_RULES := $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+FILL_BOUND_VARIANTS := nofill:$(METAL_ECO_RESULTS)/6_final.odb:0:0 fill:$(FILL_RESULTS)/6_final.odb:0:0 \
+  ground:$(FILL_RESULTS)/6_final.odb:1:0 sheet:$(FILL_RESULTS)/6_final.odb:1:1
+FILL_BOUND_SIGNOFF = build/signoff/$(TOP)-metal-eco/report.json
+FILL_BOUND_LIBS_slow = $(CHECK_VIEWS_LIBS_slow)
+FILL_BOUND_LIBS_fast = $(CHECK_VIEWS_LIBS_fast)
+
+fill-bound: $(FILL_RESULTS)/6_final.gds
+	@rm -rf $(FILL_BOUND) && mkdir -p $(FILL_BOUND)
+	@for item in $(FILL_BOUND_VARIANTS); do set -- $$(echo $$item | tr : ' '); \
+	  VENC_ODB=$$2 VENC_GROUND_FILL=$$3 VENC_TOP_SHEET=$$4 VENC_RULES=$(FILL_BOUND_RULES) VENC_SPEF=$(FILL_BOUND)/$$1.spef \
+	  $(PNR) -threads 1 scripts/fill_extraction.tcl > $(FILL_BOUND)/$$1.extraction.log 2>&1 & done; wait
+	@for item in $(FILL_BOUND_VARIANTS); do set -- $$(echo $$item | tr : ' '); \
+	  grep -h '^fill extraction' $(FILL_BOUND)/$$1.extraction.log; test -s $(FILL_BOUND)/$$1.spef || \
+	  { echo "FAIL fill-bound: no extraction for $$1"; exit 1; }; done
+	@for item in $(FILL_BOUND_VARIANTS); do set -- $$(echo $$item | tr : ' '); for corner in slow fast; do for mode in func shift; do \
+	  libs='$(FILL_BOUND_LIBS_slow)'; [ $$corner = fast ] && libs='$(FILL_BOUND_LIBS_fast)'; \
+	  VENC_LIBS="$$libs" VENC_ODB=$$2 VENC_SDC=constraints/$(TOP)_$$mode.sdc VENC_SPEF=$(FILL_BOUND)/$$1.spef \
+	  VENC_OUTPUT=$(FILL_BOUND)/$$1-$$corner-$$mode.tsv VENC_LABEL=$$1-$$corner-$$mode \
+	  $(PNR) -threads 1 scripts/fill_timing.tcl > $(FILL_BOUND)/$$1-$$corner-$$mode.log 2>&1 & done; done; done; wait
+	python3 scripts/fill_bound.py --folder $(FILL_BOUND) --variants $(foreach item,$(FILL_BOUND_VARIANTS),$(word 1,$(subst :, ,$(item)))) \
+	  --corners slow fast --modes func shift --insertion-corner slow --insertion-limit $(CHECK_INSERTION_MAX) \
+	  --signoff $(FILL_BOUND_SIGNOFF) --output $(FILL_BOUND)/bound.tsv
+
+final: eco metal-eco fill image
 
 # DEF AFTER EACH STAGE
 define write_def
@@ -431,6 +496,9 @@ $(VIEWS)/$(TOP)_%.sdc: $(VIEW_DB) constraints/$(TOP)_%.sdc flow/views_sdc.tcl \
 # sign-off does.
 CHECK_VIEWS_INPUTS = $(VIEW_FILES)
 CHECK_VIEWS_LEF = $(VIEWS)/$(TOP).lef
+CHECK_VIEWS_GDS = $(VIEWS)/$(TOP).gds
+CHECK_VIEWS_GDS_LAYERS = Metal1=8 Metal2=10 Metal3=30 Metal4=50 Metal5=67 TopMetal1=126
+CHECK_VIEWS_FILL_DATATYPE = 22
 CHECK_VIEWS_CDL = $(VIEWS)/$(TOP).cdl
 CHECK_VIEWS_PIN_PLAN = $(PIN_PLAN)
 CHECK_VIEWS_LIB_slow = $(VIEWS)/$(TOP)_slow.lib
@@ -454,6 +522,7 @@ check-views: $(CHECK_VIEWS_INPUTS)
 	  --outline $(CHECK_VIEWS_OUTLINE) --pin-plan $(CHECK_VIEWS_PIN_PLAN) --pin-clearance $(VIEW_PIN_CLEARANCE) \
 	  --supply-layer TopMetal1 \
 	  --obstruction-layers Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 \
+	  --gds $(CHECK_VIEWS_GDS) --gds-layers $(CHECK_VIEWS_GDS_LAYERS) --fill-datatype $(CHECK_VIEWS_FILL_DATATYPE) \
 	  $(foreach corner,$(VIEW_CORNERS),--liberty $(corner)=$(CHECK_VIEWS_LIB_$(corner)) \
 	    --voltage $(corner)=$(CHECK_VIEWS_VOLTAGE_$(corner)) --signoff-corner $(corner)=$(CHECK_VIEWS_CORNER_$(corner)) \
 	    --libs $(corner)='$(CHECK_VIEWS_LIBS_$(corner))') \
@@ -485,6 +554,9 @@ check-views-bad: $(VIEW_FILES)
 	@python3 scripts/views_bad.py shift-arc --pin pix_ready --by 0.1 $(VIEWS)/$(TOP)_fast.lib $(VIEWS_BAD)/shifted_arc.lib
 	@python3 scripts/views_bad.py drop-instance --cell sg13g2_decap_8 $(VIEWS)/$(TOP).cdl $(VIEWS_BAD)/dropped_decap.cdl
 	@python3 scripts/views_bad.py move-net --cell sg13g2_nand2_1 --net VSS VDD $(VIEWS)/$(TOP).cdl $(VIEWS_BAD)/shorted_supply.cdl
+	@python3 scripts/views_bad.py add-fill --pin out_valid --by 0.1 --lef $(VIEWS)/$(TOP).lef \
+	  --gds-layers $(CHECK_VIEWS_GDS_LAYERS) --fill-datatype $(CHECK_VIEWS_FILL_DATATYPE) \
+	  $(VIEWS)/$(TOP).gds $(VIEWS_BAD)/fill_in_opening.gds
 	$(call views_fail,a LEF pin moved by 10 um,CHECK_VIEWS_LEF=$(VIEWS_BAD)/moved_pin.lef,moved_pin,lef: pin out_valid: shapes differ)
 	$(call views_fail,a pin one track off the pin plan,CHECK_VIEWS_PIN_PLAN=$(VIEWS_BAD)/moved_plan.csv,moved_plan,lef: pin out_valid on Metal3 at 2240.760 462.420$(COMMA) the pin plan has Metal3 at 2240.760 462.840)
 	$(call views_fail,an obstruction over the pins,CHECK_VIEWS_LEF=$(VIEW_WORK)/$(TOP).lef,covered_pins,lef: pin apb_paddr\[0\] on Metal4 lies under an obstruction)
@@ -492,6 +564,7 @@ check-views-bad: $(VIEW_FILES)
 	$(call views_fail,a Liberty arc 100 ps late,CHECK_VIEWS_LIB_fast=$(VIEWS_BAD)/shifted_arc.lib,shifted_arc,liberty fast: port pix_ready setup)
 	$(call views_fail,a decap left out of the LVS netlist,CHECK_VIEWS_CDL=$(VIEWS_BAD)/dropped_decap.cdl,dropped_decap,lvs: instance [^ ]* (sg13g2_decap_8) of the DEF is missing)
 	$(call views_fail,a VSS pin on VDD in the LVS netlist,CHECK_VIEWS_CDL=$(VIEWS_BAD)/shorted_supply.cdl,shorted_supply,lvs: instance [^ ]* pin VSS is on VDD$(COMMA) the DEF has VSS)
+	$(call views_fail,a fill shape in a pin opening,CHECK_VIEWS_GDS=$(VIEWS_BAD)/fill_in_opening.gds,fill_in_opening,lef: fill on Metal3 at 2240.520 463.120 lies in the opening of pin out_valid)
 
 # CI FLOW
 # Through placement, then the flow's own gates, the equivalence check of the

@@ -2,7 +2,7 @@
         check-multipliers check-snapshot check-own-cases check-scan-bad check-xprop-bad check-gating-bad \
         check-insertion-bad check-utilization-bad check-power-bad check-multipliers-bad check-clock-classes \
         check-clock-classes-bad check-power-breakdown check-power-breakdown-bad power-figures check-power-figures \
-        check-power-figures-bad check-clock-wires-bad check-eco-frozen-bad check-masks-bad check-power-targets \
+        check-power-figures-bad check-clock-wires-bad check-eco-frozen-bad check-masks-bad check-fill-masks-bad check-power-targets \
         check-power-targets-bad
 
 ifeq ($(BUILD),)
@@ -59,7 +59,7 @@ define check_activity_option
 	  { echo "FAIL $(1): SIM_ACTIVITY, the simulator's activity option, is not set in tools/tools.mk"; exit 1; }
 endef
 
-check-own: check-scan check-xprop check-gating check-insertion check-utilization check-power check-multipliers check-masks
+check-own: check-scan check-xprop check-gating check-insertion check-utilization check-power check-multipliers check-masks check-fill-masks
 
 # SNAPSHOT OF THE ROUTED RESULTS
 # The flow may be rewriting its results, so the checks work on copies of one
@@ -246,7 +246,7 @@ endef
 
 check-own-cases: check-scan-bad check-xprop-bad check-gating-bad check-insertion-bad check-utilization-bad \
                  check-clock-classes-bad check-power-bad check-power-breakdown-bad check-power-figures-bad \
-                 check-multipliers-bad check-clock-wires-bad check-eco-frozen-bad check-masks-bad check-power-targets-bad
+                 check-multipliers-bad check-clock-wires-bad check-eco-frozen-bad check-masks-bad check-fill-masks-bad check-power-targets-bad
 
 check-scan-bad:
 	$(call check_fails,check-scan,CHECK_NETLIST=tests/cases/scan_broken_chain.v)
@@ -294,6 +294,11 @@ check-masks-bad:
 	@python3 tests/cases/masks_moved_strap/move.py $(ECO_RESULTS)/6_final.def $(BUILD)/checks-cases/masks_moved_strap.def
 	$(call check_fails,check-masks,MASKS_AFTER=$(BUILD)/checks-cases/masks_moved_strap.def MASKS_BEFORE=$(ECO_RESULTS)/6_final.def \
 	  METAL_ECO_NETS=tests/cases/masks_moved_strap/nets.txt)
+
+check-fill-masks-bad:
+	@mkdir -p $(BUILD)/checks-cases
+	@python3 tests/cases/masks_moved_strap/move.py $(FILL_RESULTS)/6_final.def $(BUILD)/checks-cases/fill_moved_strap.def
+	$(call check_fails,check-fill-masks,FILL_MASKS_AFTER=$(BUILD)/checks-cases/fill_moved_strap.def)
 
 check-eco-frozen-bad:
 	$(call check_fails,check-eco-frozen,ECO_FROZEN=tests/cases/eco_frozen_stale.toml)

@@ -202,3 +202,13 @@ export VENC_METAL_ECO_LEAF_REACH = 100
 export VENC_METAL_ECO_DISTRIBUTION_KIND = sg13g2_buf_4
 export VENC_METAL_ECO_FIRST_KINDS = sg13g2_inv_1 sg13g2_inv_2
 export VENC_METAL_ECO_SECOND_KINDS = sg13g2_inv_4
+
+# METAL FILL
+# Figures and keep-outs as the specification derives them (Metal fill)
+export VENC_FILL_LAYERS = Metal2 Metal3 Metal4 Metal5 TopMetal1
+export VENC_FILL_CLOCK_PORTS = clk apb_pclk
+export VENC_FILL_CLOCK_SPACE = 2.1
+export VENC_FILL_CLOCK_COVER = 1.0
+export VENC_FILL_PIN_CLEARANCE = 0.21
+export VENC_FILL_MACRO_LAYERS = Metal1 Metal2 Metal3 Metal4
+export VENC_FILL_MACRO_HALO = 1.0

@@ -9,6 +9,8 @@ import shlex
 import subprocess
 import sys
 
+import klayout.db as db
+
 DIGITS = 3  # LEF and DEF positions, in um
 
 
@@ -236,6 +238,11 @@ def check_lef(arguments, die, def_pins, report):
         report(f"  {edge:6} {layer:10} {len(names):4} pins")
     report(f"  pin plan {arguments.pin_plan}: {len(plan_misses)} signal pins off the plan")
     report(f"  pin access: {len(access_misses)} faults in the obstructions around the signal pins")
+
+    try:
+        misses.extend(check_fill(arguments, lef_pins, obstructions, macro, die, report))
+    except ViewError as error:
+        misses.append(str(error))
     return misses
 
 
@@ -308,6 +315,82 @@ def check_pin_access(lef_pins, obstructions, size, clearance):
         if covered < width * height - openings.get(layer, 0.0) - 0.01:
             misses.append(f"obstruction on {layer} covers {covered:.1f} um2, the die less the pin openings "
                           f"{width * height - openings.get(layer, 0.0):.1f} um2")
+    return misses
+
+
+# METAL FILL
+# The openings are the die less each layer's obstructions, so they come from
+# the LEF as delivered. A fill shape that touches an opening counts, since the
+# chip's wire may end at the opening's edge.
+# The fill regions read their shapes from the layout on demand, so the layout
+# is kept until the check is done.
+def read_fill(path, cell_name, numbers, datatype):
+    options = db.LoadLayoutOptions()
+    layer_map = db.LayerMap()
+    for index, number in enumerate(numbers.values()):
+        layer_map.map(db.LayerInfo(number, datatype), index)
+    options.layer_map = layer_map
+    options.create_other_layers = False
+    layout = db.Layout()
+    try:
+        layout.read(path, options)
+    except RuntimeError as error:
+        raise ViewError(f"cannot read the GDS {path}: {str(error).splitlines()[0]}")
+    cell = layout.cell(cell_name)
+    if cell is None:
+        raise ViewError(f"the GDS {path} has no cell {cell_name}")
+    fill = {}
+    for name, number in numbers.items():
+        index = layout.find_layer(db.LayerInfo(number, datatype))
+        fill[name] = db.Region() if index is None else db.Region(cell.begin_shapes_rec(index))
+        fill[name].merged_semantics = False
+    return layout, fill
+
+
+def check_fill(arguments, lef_pins, obstructions, macro, die, report):
+    misses = []
+    for layer in sorted(set(obstructions) - set(arguments.gds_layers)):
+        misses.append(f"obstruction layer {layer} has no GDS layer number")
+    numbers = {layer: number for layer, number in arguments.gds_layers.items() if layer in obstructions}
+    layout, fill = read_fill(arguments.gds, arguments.cell, numbers, arguments.fill_datatype)
+    dbu = layout.dbu
+
+    def box(x1, y1, x2, y2):
+        return db.DBox(x1, y1, x2, y2).moved(die[0], die[1]).to_itype(dbu)
+
+    ox, oy = macro["origin"]
+    total, faults = 0, 0
+    for layer in sorted(numbers):
+        blocked = db.Region()
+        for x1, y1, x2, y2 in obstructions[layer]:
+            blocked.insert(box(x1 - ox, y1 - oy, x2 - ox, y2 - oy))
+        openings = db.Region(box(0.0, 0.0, *macro["size"])) - blocked
+        shapes = fill[layer]
+        hits = shapes.interacting(openings)
+        total += shapes.count()
+        report(f"  fill   {layer:10} {shapes.count():7} shapes, {hits.count()} in a pin opening")
+        if hits.is_empty():
+            continue
+
+        # Pins of each opening
+        pins = [(name, box(*rectangle)) for name, pin in lef_pins.items() if pin["use"] not in ("POWER", "GROUND")
+                for pin_layer, rectangle in pin["shapes"] if pin_layer == layer]
+        found = []
+        for opening in openings.each_merged():
+            inside = hits.interacting(db.Region(opening))
+            if inside.is_empty():
+                continue
+            names = sorted(name for name, pin_box in pins if opening.touches(pin_box))
+            where = f"the opening of pin {' and '.join(names)}" if names else "an opening at no pin"
+            for polygon in inside.each():
+                centre = polygon.bbox().center().to_dtype(dbu)
+                found.append((names, centre.x - die[0], centre.y - die[1], where))
+        for _names, x, y, where in sorted(found):
+            misses.append(f"fill on {layer} at {x:.3f} {y:.3f} lies in {where}")
+        faults += len(found)
+
+    report(f"  fill in {arguments.gds} cell {arguments.cell}: {total} shapes of datatype {arguments.fill_datatype} "
+           f"read, {faults} in a pin opening")
     return misses
 
 
@@ -922,6 +1005,9 @@ def main():
     parser.add_argument("--pin-clearance", type=float, required=True, help="um beside each signal pin")
     parser.add_argument("--supply-layer", required=True)
     parser.add_argument("--obstruction-layers", nargs="+", required=True)
+    parser.add_argument("--gds", required=True)
+    parser.add_argument("--gds-layers", nargs="+", required=True, help="LAYER=NUMBER")
+    parser.add_argument("--fill-datatype", type=int, required=True)
     parser.add_argument("--liberty", action="append", required=True, help="CORNER=FILE")
     parser.add_argument("--voltage", action="append", required=True, help="CORNER=VOLTS")
     parser.add_argument("--libs", action="append", required=True, help="CORNER='FILES', cells first")
@@ -940,6 +1026,9 @@ def main():
     arguments = parser.parse_args()
     for name in ("liberty", "voltage", "libs", "signoff_corner"):
         setattr(arguments, name, dict(item.split("=", 1) for item in getattr(arguments, name)))
+    if not all(re.fullmatch(r"\w+=\d+", item) for item in arguments.gds_layers):
+        parser.error("--gds-layers takes LAYER=NUMBER")
+    arguments.gds_layers = {name: int(number) for name, number in (item.split("=") for item in arguments.gds_layers)}
     os.makedirs(arguments.work, exist_ok=True)
 
     misses = {}

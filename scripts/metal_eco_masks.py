@@ -94,6 +94,32 @@ def shape_layers(item, vias):
     return [layer[0] if isinstance(layer, tuple) else layer]
 
 
+# FILL ONLY
+# Without its FILLS section the filled DEF must equal the one before, line for
+# line, so that no cell, pin, net, wire or via differs.
+def check_only_fill(before_text, after_text):
+    if re.search(r"^FILLS\s", before_text, re.M):
+        fail("the DEF before already has a FILLS section")
+    match = re.search(r"^FILLS\s+(\d+)\s*;\n(.*?)^END FILLS\n", after_text, re.M | re.S)
+    if not match:
+        fail("the DEF after has no FILLS section")
+    shapes = collections.Counter()
+    for layer, body in re.findall(r"^\s*-\s+LAYER\s+(\S+)(.*?);", match.group(2), re.M | re.S):
+        shapes[layer] += len(re.findall(r"RECT|POLYGON", body))
+    if sum(shapes.values()) == 0:
+        fail("the FILLS section holds no shape")
+    rest = after_text[:match.start()] + after_text[match.end():]
+    before_lines = before_text.splitlines()
+    rest_lines = rest.splitlines()
+    for number, (old, new) in enumerate(zip(before_lines, rest_lines), 1):
+        if old != new:
+            fail(f"outside FILLS the DEF differs at line {number}: '{old[:60]}' against '{new[:60]}'")
+    if len(before_lines) != len(rest_lines):
+        fail(f"outside FILLS the DEF has {len(rest_lines)} lines, {len(before_lines)} before")
+    print("fill shapes: " + ", ".join(f"{layer} {count}" for layer, count in sorted(shapes.items())))
+    print(f"outside FILLS the DEF equals the one before, {len(before_lines)} lines")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--before", required=True)
@@ -101,6 +127,7 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--config", required=True, help="sign-off configuration whose [frozen] layers must not change")
     parser.add_argument("--nets", help="the nets that the change may touch, one a line")
+    parser.add_argument("--only-fill", action="store_true", help="the change may add a FILLS section and nothing else")
     args = parser.parse_args()
     with open(args.config, "rb") as handle:
         frozen = tomllib.load(handle).get("frozen", {}).get("layers")
@@ -109,6 +136,8 @@ def main():
 
     before_text = open(args.before).read()
     after_text = open(args.after).read()
+    if args.only_fill:
+        check_only_fill(before_text, after_text)
     vias = via_layers(args.lef, before_text)
     vias.update(via_layers([], after_text))
 

@@ -2,6 +2,8 @@ import argparse
 import re
 import sys
 
+import klayout.db as db
+
 
 def group_span(text, name):
     match = re.search(r'\bpin\s*\(\s*"?' + re.escape(name) + r'"?\s*\)\s*\{', text)
@@ -99,12 +101,50 @@ def move_net(text, cell, net, other):
     return "".join(lines[:start]) + body + "".join(lines[end:])
 
 
+# FILL SQUARE BESIDE A PIN
+# The square stands gap um from the pin along the edge and from the die edge,
+# so it overlaps the clearance beside the pin without touching the pin itself.
+def add_fill(source, target, lef, name, gap, numbers, datatype):
+    with open(lef) as handle:
+        text = handle.read()
+    macro = re.search(r"^MACRO\s+(\S+)", text, re.M)
+    size = re.search(r"SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", text)
+    pin = re.search(r"^\s*PIN " + re.escape(name) + r"\n.*?PORT\s+LAYER\s+(\S+)\s*;\s*RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)",
+                    text, re.M | re.S)
+    if not macro or not size or not pin:
+        sys.exit(f"views_bad: no pin {name} in the LEF")
+    width, height = float(size.group(1)), float(size.group(2))
+    layer = pin.group(1)
+    if layer not in numbers:
+        sys.exit(f"views_bad: no GDS layer number for {layer}")
+    x1, y1, x2, y2 = (float(value) for value in pin.group(2, 3, 4, 5))
+
+    if y1 <= 0 or y2 >= height:
+        left = x2 + gap
+        bottom = gap if y1 <= 0 else height - gap - 1.0
+    else:
+        bottom = y2 + gap
+        left = gap if x1 <= 0 else width - gap - 1.0
+
+    layout = db.Layout()
+    layout.read(source)
+    cell = layout.cell(macro.group(1))
+    if cell is None:
+        sys.exit(f"views_bad: the GDS has no cell {macro.group(1)}")
+    index = layout.layer(numbers[layer], datatype)
+    cell.shapes(index).insert(db.DBox(left, bottom, left + 1.0, bottom + 1.0))
+    layout.write(target)
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("change", choices=["move-pin", "move-plan-pin", "drop-port", "shift-arc", "drop-instance",
-                                           "move-net"])
+                                           "move-net", "add-fill"])
     parser.add_argument("--pin")
-    parser.add_argument("--by", type=float, default=0.0, help="um for a pin, ns for an arc")
+    parser.add_argument("--by", type=float, default=0.0, help="um for a pin or a fill square, ns for an arc")
+    parser.add_argument("--lef", help="the pin's shape for a fill square")
+    parser.add_argument("--gds-layers", nargs="+", default=[], help="LAYER=NUMBER")
+    parser.add_argument("--fill-datatype", type=int)
     parser.add_argument("--cell", help="the first instance of this cell in the LVS netlist")
     parser.add_argument("--net", nargs=2, metavar=("FROM", "TO"))
     parser.add_argument("source")
@@ -116,6 +156,14 @@ def main():
         parser.error(f"{arguments.change} takes --{'cell' if lvs else 'pin'}")
     if arguments.change == "move-net" and arguments.net is None:
         parser.error("move-net takes --net FROM TO")
+
+    if arguments.change == "add-fill":
+        if arguments.lef is None or arguments.fill_datatype is None or not arguments.gds_layers:
+            parser.error("add-fill takes --lef, --gds-layers and --fill-datatype")
+        numbers = {name: int(number) for name, number in (item.split("=") for item in arguments.gds_layers)}
+        add_fill(arguments.source, arguments.target, arguments.lef, arguments.pin, arguments.by, numbers,
+                 arguments.fill_datatype)
+        return
 
     with open(arguments.source) as handle:
         text = handle.read()

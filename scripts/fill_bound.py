@@ -1,0 +1,82 @@
+"""Bounds on sign-off's slack for the filled layout, from extractions that
+differ only in how the fill is taken.
+
+Sign-off's extraction leaves fill out, so its slack is that of the layout
+without fill. Fill only adds capacitance. Hold can lose at most the rise of a
+capture clock's early arrival, since the launch clock and the data only get
+slower. Setup can lose at most the fall of the worst setup slack here plus
+the rise of the capture clock's late arrival, which that slack counts in its
+favour.
+"""
+import argparse
+import json
+import sys
+
+CORNERS = {"slow": "slow_1p08V_125C", "fast": "fast_1p32V_m40C"}
+
+
+def read(path):
+    arrivals = {}
+    with open(path) as handle:
+        first = handle.readline().split()
+        if first[:2] != ["#", "setup"]:
+            sys.exit(f"fill_bound: {path} has no slack line")
+        setup, hold = float(first[2]), float(first[4])
+        handle.readline()
+        for line in handle:
+            clock, pin, late, early = line.split("\t")
+            arrivals[pin] = (float(late), float(early), clock)
+    if not arrivals:
+        sys.exit(f"fill_bound: {path} has no register clock pin")
+    return setup, hold, arrivals
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--folder", required=True)
+    parser.add_argument("--variants", nargs="+", required=True, help="the first is the layout without fill")
+    parser.add_argument("--corners", nargs="+", required=True)
+    parser.add_argument("--modes", nargs="+", required=True)
+    parser.add_argument("--insertion-corner", required=True)
+    parser.add_argument("--insertion-limit", type=float, required=True)
+    parser.add_argument("--signoff", required=True, help="report.json of sign-off on the layout without fill")
+    parser.add_argument("--output", required=True)
+    arguments = parser.parse_args()
+    with open(arguments.signoff) as handle:
+        figures = json.load(handle)["figures"]
+
+    base = arguments.variants[0]
+    lines = ["variant\tcorner\tmode\tsetup ns\thold ns\tlatest clk ns\tclock rise late ns\tclock rise early ns\t"
+             "sign-off setup ns\tsetup bound ns\tsign-off hold ns\thold bound ns"]
+    verdict = True
+    for corner in arguments.corners:
+        for mode in arguments.modes:
+            reference = read(f"{arguments.folder}/{base}-{corner}-{mode}.tsv")
+            for variant in arguments.variants:
+                setup, hold, arrivals = read(f"{arguments.folder}/{variant}-{corner}-{mode}.tsv")
+                if set(arrivals) != set(reference[2]):
+                    sys.exit(f"fill_bound: {variant} {corner} {mode} has other register clock pins than {base}")
+                late = max(arrivals[pin][0] - reference[2][pin][0] for pin in arrivals)
+                early = max(arrivals[pin][1] - reference[2][pin][1] for pin in arrivals)
+                latest = max(arrivals[pin][0] for pin in arrivals if arrivals[pin][2] == "clk")
+                signoff_setup = figures[f"setup_slack_{mode}_{CORNERS[corner]}_ns"]
+                signoff_hold = figures[f"hold_slack_{mode}_{CORNERS[corner]}_ns"]
+                setup_bound = signoff_setup + min(setup - reference[0], 0.0) - max(late, 0.0)
+                hold_bound = signoff_hold - max(early, 0.0)
+                lines.append(f"{variant}\t{corner}\t{mode}\t{setup:.4f}\t{hold:.4f}\t{latest:.4f}\t{late:.4f}\t"
+                             f"{early:.4f}\t{signoff_setup:.4f}\t{setup_bound:.4f}\t{signoff_hold:.4f}\t{hold_bound:.4f}")
+                if setup_bound < 0 or hold_bound < 0:
+                    verdict = False
+                if corner == arguments.insertion_corner and latest > arguments.insertion_limit:
+                    verdict = False
+    with open(arguments.output, "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+    print("\n".join(lines))
+    print(("PASS" if verdict else "FAIL") + " fill-bound: sign-off's setup and hold bounds non-negative and insertion within "
+          f"{arguments.insertion_limit} ns in every variant")
+    if not verdict:
+        sys.exit(1)
+
+
+if __name__ == "__main__":
+    main()
