@@ -378,7 +378,7 @@ FILL_BOUND := $(BUILD)/fill-bound
 FILL_BOUND_RULES := $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 FILL_BOUND_VARIANTS := nofill:$(METAL_ECO_RESULTS)/6_final.odb:0:0 fill:$(FILL_RESULTS)/6_final.odb:0:0 \
   ground:$(FILL_RESULTS)/6_final.odb:1:0 sheet:$(FILL_RESULTS)/6_final.odb:1:1
-FILL_BOUND_SIGNOFF = build/signoff/$(TOP)-metal-eco/report.json
+FILL_BOUND_SIGNOFF = build/signoff/$(TOP)-fill/report.json
 FILL_BOUND_LIBS_slow = $(CHECK_VIEWS_LIBS_slow)
 FILL_BOUND_LIBS_fast = $(CHECK_VIEWS_LIBS_fast)
 
@@ -503,7 +503,7 @@ CHECK_VIEWS_CDL = $(VIEWS)/$(TOP).cdl
 CHECK_VIEWS_PIN_PLAN = $(PIN_PLAN)
 CHECK_VIEWS_LIB_slow = $(VIEWS)/$(TOP)_slow.lib
 CHECK_VIEWS_LIB_fast = $(VIEWS)/$(TOP)_fast.lib
-CHECK_VIEWS_SIGNOFF = build/signoff/$(TOP)-metal-eco
+CHECK_VIEWS_SIGNOFF = build/signoff/$(TOP)-fill
 CHECK_VIEWS_WORK = $(BUILD)/views-check
 CHECK_VIEWS_OUTLINE = 2241.1 1723.7
 CHECK_VIEWS_TOLERANCE = 0.050

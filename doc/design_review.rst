@@ -7,8 +7,8 @@ through it and reported only faults they could show. A second review of the
 plan, done the same way, added cases S1 to S5, and a review of the amendment
 after the first full pass added A1 to A5. Later reviews of the leaf gate
 grouping (G1 to G9), of the pin plan (P1 to P10), of the tape-out base
-layers (S1 to S11) and of the metal-only change (M1 to M9) were done the
-same way.
+layers (S1 to S11), of the metal-only change (M1 to M9) and of the metal
+fill (F1 to F8) were done the same way.
 Each finding below has its failing case, the fix that the specification now
 carries, and the test or run that covers it. Bench runs are named by their ``+test`` plusarg.
 
@@ -468,3 +468,67 @@ windows with at least 0.072 ns to spare, and sign-off ``crossings`` passes.
      - low
      - The documents say that the change takes its gates from the groups nearest the copies' distribution buffers, and what the APB groups' extra cells are left for.
      - Fixed in the specification and the integration notes, section Spare cells.
+
+Review of the metal fill
+------------------------
+
+A reviewer who had no part in the plan got the requirements, the
+specification's metal fill section, the integration notes on the outline and
+density, and the density figures of run r36 before any fill run. The
+reviewer could read release 1.4's layout and ran measurements on it,
+including a fill of the free area with the plan's keep-outs.
+
+Checked without a fault: the 401 pin openings are the pin widened by 0.21 um
+and end at the pin's inner end, on Metal3 and Metal4 only; the SRAMs draw no
+Metal5, TopMetal1 or TRANS and reach past their footprint on NWell alone;
+the deck checks 20 windows; no maximum or slit rule fires before fill.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - test or run
+   * - F1
+     - With the plan's keep-outs, shapes and spacings, a fill of the free area gives 37.1, 38.5 and 37.9% on Metal2 to Metal4 and 6, 4 and 2 windows under 30% (least 26.3%). The kit's minima pass by 2 to 3 points, and the aims of 40% global and 30% a window are missed.
+     - medium
+     - The aims stay as stated, and the specification gives the measured figures against them. The kit's minima are the rule.
+     - Run r37: 37.53, 38.37 and 38.09% global on Metal2 to Metal4, every window over the kit's 25% minimum (density deck of sign-off, only TM2.c fails). The 40% aim is missed by 1.6 to 2.4 points, a listed miss.
+   * - F2
+     - The metal-only change's seven new clock nets (``metal_eco_current_gclk``, ``_first``, ``_second``, the three ``staged`` ones and ``metal_eco_distribution_4``) are marked signal, so fill would come 0.5 um from trunk wire above four subtrees.
+     - high
+     - The stage traces the clock network from the clock ports and every clock-marked net through buffers, inverters and gates' clock pins.
+     - Run r37: 6,098 clock nets, 7 of them marked signal, get the clock keep-out. ``make fill-bound``: clock arrivals rise by at most 2.3 ps with the fill as the flow's extraction takes it.
+   * - F3
+     - Every diagonal (DIAGUNDER) table of Metal1 to Metal5 in the extraction rules is zero, so no extraction can show what fill beside and above a clock wire adds, and the 1 um cover halo has no derivation. A plane above raises other layers by 33 to 58%, not within 10% of Metal4.
+     - medium
+     - The cover halo is stated as an assumption of the specification, and the figures of the other layers are corrected. The insertion margin is kept.
+     - ``make fill-bound`` with every fill shape grounded: insertion 2.617 ns (limit 2.7). The diagonal coupling stays unmodelled, a listed weakness.
+   * - F4
+     - Grounded fill is no bound for hold, since added capacitance slows the data too.
+     - medium
+     - Hold is bounded by sign-off's hold slack less the largest rise of any register's early clock arrival. Setup is bounded by sign-off's setup slack less the fall of the worst setup slack and the rise of the late clock arrival.
+     - ``make fill-bound``: least hold bound 0.059 ns with grounded fill (sign-off 0.065 ns, fast corner, functional mode).
+   * - F5
+     - The block draws no TopMetal2, so the density deck's TM2.c marker (0% of 25%) fails sign-off's DRC on every run.
+     - high
+     - TM2.c stays open in ``signoff/pending`` as the chip's rule, and the integration notes tell the chip what to draw. Every other density rule is judged by sign-off.
+     - Runs r37 and r38: DRC with the density deck fails on TM2.c alone.
+   * - F6
+     - The frozen check counts fill on a frozen layer as a change, and the kit's MFil.c does not flag fill that overlaps a wire, which Magic would merge into the net.
+     - high
+     - The fill configuration excepts the fill alone from the frozen layers, which stay listed for wires and vias. ``make check-fill-masks`` holds the filled DEF outside its FILLS section to release 1.4's, line for line. An own rule deck (``rules/fill.drc``) fails on fill that touches drawn metal.
+     - Run r37: frozen fails with five 'fill new' lines without the exception and passes with it. ``rules/fill.drc`` gives one ``Metal2.fill_touch`` marker on a copy with one fill square over a wire, none on r37. ``check-fill-masks-bad`` fails on a moved strap.
+   * - F7
+     - The chip's TopMetal2 over the block is not extracted. A TopMetal2 layer raises a TopMetal1 wire's capacitance by about 25%, and the block has 143 mm of signal and 5.2 mm of clock wire on TopMetal1.
+     - medium
+     - The integration notes state the effect and its bound. ``make fill-bound`` extracts a copy with a grounded TopMetal2 sheet over the die.
+     - ``make fill-bound``, sheet variant: insertion 2.652 ns, least hold bound 0.037 ns, least setup bound 0.804 ns.
+   * - F8
+     - TopMetal1 fill keeps exactly 3.0 um from other shapes, not one grid step more, and sign-off leaves out the kit's fill width and spacing rules (MFil.a1, MFil.b, TM1Fil.a, TM1Fil.b) above 10,000 cells.
+     - low
+     - TopMetal1 fill keeps 3.05 um. ``rules/fill.drc`` checks the fill widths (1 um, TopMetal1 5 um) and fill-to-fill spacing (0.42 um, 3.0 um) in sign-off's DRC.
+     - Run r38: the own rules pass on the filled layout.

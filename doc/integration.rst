@@ -50,12 +50,20 @@ chip's fill out of the block. The chip must not add fill inside the outline
 on Metal1 to TopMetal1. The fill lies in the GDS on datatype 22 of each
 filled layer and in the DEF as fill, and it lies inside the LEF's
 obstructions, so the LEF is as in release 1.4. It stays out of every signal
-pin's opening, and it keeps 0.5 um (TopMetal1 3.0 um) from the die edge, so
-a chip shape at the edge meets the kit's fill spacing.
+pin's opening, and it keeps at least 0.5 um (TopMetal1 3.05 um) from the
+die edge, so a chip shape at the edge meets the kit's fill spacing.
 
 The block draws no TopMetal2, so the chip's TopMetal2 over the block,
 straps and fill, must bring the chip to the kit's 25% global TopMetal2
 density (TM2.c). The block's 3.86 mm2 count in that figure at 0%.
+
+The block's timing is extracted with nothing above TopMetal1. A chip layer of
+TopMetal2 over the block adds about 25% to the capacitance of the block's
+TopMetal1 wires (143 mm of signal and 5.2 mm of clock wire). With a grounded
+TopMetal2 sheet over the whole die and all fill grounded, insertion delay
+rises to 2.652 ns (limit 2.7 ns) and the least hold slack falls to 0.037 ns
+(specification, Metal fill). The block's own extraction and views leave the
+fill out, as sign-off's does.
 
 .. list-table:: Density of the delivered layout
    :header-rows: 1
@@ -63,7 +71,7 @@ density (TM2.c). The block's 3.86 mm2 count in that figure at 0%.
 
    * - layer
      - release 1.4 (r36)
-     - with fill
+     - release 1.5 (r37)
      - limits, global and per 800 um window
    * - Activ
      - 38.13%
@@ -79,23 +87,23 @@ density (TM2.c). The block's 3.86 mm2 count in that figure at 0%.
      - 35 to 60%, 25 to 75%
    * - Metal2
      - 15.76%
-     -
+     - 37.53%
      - 35 to 60%, 25 to 75%
    * - Metal3
      - 18.39%
-     -
+     - 38.37%
      - 35 to 60%, 25 to 75%
    * - Metal4
      - 20.41%
-     -
+     - 38.09%
      - 35 to 60%, 25 to 75%
    * - Metal5
      - 9.38%
-     -
+     - 46.97%
      - 35 to 60%, 25 to 75%
    * - TopMetal1
      - 16.73%
-     -
+     - 33.69%
      - 25 to 70%
    * - TopMetal2
      - 0%
@@ -632,7 +640,8 @@ corner's delays.
 ==========================  ===============================================================
 file                        content and how it is made
 ==========================  ===============================================================
-``venc.gds``                the flow's final GDS, with the cells and SRAMs merged in
+``venc.gds``                the flow's final GDS, with the cells and SRAMs merged in and
+                            the metal fill on datatype 22
 ``venc.lef``                abstract from the routed database: every pin with its layer
                             and shapes, the supply pins on TopMetal1, obstructions over
                             the die on every used layer, opened around each signal pin
@@ -641,7 +650,8 @@ file                        content and how it is made
                             with devices, decaps and diodes included, with VDD and VSS
 ``venc_slow.spef``,         parasitics extracted from the routed DEF by OpenROAD with
 ``venc_fast.spef``          the platform's rules, capacitance scaled by 1.12 and 0.88
-                            as in the sign-off parasitics
+                            as in the sign-off parasitics, without the fill, which this
+                            extraction leaves out
 ``venc_slow.lib``,          timing views of functional mode, one cell ``venc``, written
 ``venc_fast.lib``           from the SPEF of their corner and a copy of the functional
                             constraints without the driver lines, since the model would

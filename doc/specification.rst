@@ -308,13 +308,13 @@ layers             shapes (um)           fill to fill    fill to others    rules
 =================  ====================  ==============  ================  ==========
 Metal2 to Metal5   5 x 2, 2 x 2, 1 x 1   0.60            0.50              MFil.a1,
                                                                            a2, b, c
-TopMetal1          10 x 5                3.05            3.00              TM1Fil.a,
+TopMetal1          10 x 5                3.05            3.05              TM1Fil.a,
                                                                            a1, b, c
 =================  ====================  ==============  ================  ==========
 
 The long side of a shape follows the layer's routing direction. The spacings
 lie above the kit's minima (0.42, 3.0) by at least one manufacturing grid
-step. The fill keeps the same distance from the die edge as from any other
+step. ``flow/fill_rules.json`` holds these figures. The fill keeps the same distance from the die edge as from any other
 shape, so that a chip wire drawn at the edge still meets the rule.
 
 *Keep-outs.* The fill stays out of these areas, and keeps its spacing from
@@ -333,20 +333,50 @@ so the clock wires can take little more capacitance. The extraction rules
 give a 0.2 um wire on Metal4 over Metal3 a capacitance to ground of
 0.0865 fF/um with a neighbour at 0.42 um, 0.0480 fF/um at 2.1 um and
 0.0471 fF/um at 2.52 um, about its value alone. A plane above it on Metal5
-raises 0.0471 to 0.0758 fF/um. Other layers show the same within 10%. Fill
+raises 0.0471 to 0.0758 fF/um, and Metal2, Metal3 and Metal5 rise by 33 to
+58% under a plane. Fill
 at the signal spacing along a clock wire would therefore add up to 80% to its
 wire capacitance, and fill over it 60%. The clock nets keep fill 2.1 um away
 on their own layer, where the added capacitance is under 2%, and keep the
 layers directly above and below free over the wire grown by 1 um on each
-side. The clock nets are the 6,091 nets that the database marks as clock,
-with 390 mm of wire, most of it on Metal4 and Metal5.
+side. The rules have no coupling to shapes that lie beside and above a wire
+(their diagonal tables are zero), so the 1 um cover halo is an assumption,
+not a derived figure. The clock network is traced from the clock ports and
+from every net marked clock through buffers, inverters and the clock pins of
+gates: 6,098 nets with about 390 mm of wire, most of it on Metal4 and
+Metal5. Seven of them, the metal-only change's new clock nets, are marked
+signal in the database.
 
-*Timing with fill.* Sign-off extracts the layout with OpenRCX. Whether it
-counts fill is settled by extracting the same layout with and without fill.
-If it does not, the fill's effect is bounded by extracting a copy in which
-every fill shape is tied to VSS, which overstates the capacitance of
-floating fill, and by running the project's insertion and slack checks on
-that extraction.
+*Timing with fill.* Sign-off's extraction reads the DEF and leaves the fill
+out: its extraction of the filled layout equals release 1.4's net for net.
+The flow's own extraction, which the project's insertion check reads,
+counts the fill as floating metal. ``make fill-bound`` extracts the layout
+with sign-off's rules without fill, with floating fill, with every fill
+shape tied to VSS (more than floating fill can add) and with that and a
+grounded TopMetal2 sheet over the die for the chip's layer. Fill only adds
+capacitance, so hold can lose at most the rise of a capture clock's early
+arrival, and setup at most the fall of the worst setup slack plus the rise of
+the capture clock's late arrival. These are taken off sign-off's slack of
+release 1.4.
+
+==================================  ==========  ===========  ============
+extraction                          insertion   least setup  least hold
+                                    (ns)        bound (ns)   bound (ns)
+==================================  ==========  ===========  ============
+no fill (sign-off, r35)             2.610       1.043        0.065
+floating fill (the flow's)          2.611       0.959        0.065
+grounded fill                       2.617       0.876        0.059
+grounded fill, TopMetal2 sheet      2.652       0.804        0.037
+==================================  ==========  ===========  ============
+
+The clock arrivals rise by at most 2.3 ps with floating fill and 17 ps with
+grounded fill at the slow corner.
+
+*Result.* Run r37 (sign-off's density deck) gives 37.53, 38.37 and 38.09%
+on Metal2 to Metal4, 46.97% on Metal5 and 33.69% on TopMetal1, with every
+window above the kit's minimum. The 40% aim is missed on Metal2 to Metal4
+by 1.6 to 2.5 points. The aim was set before the clock keep-outs were
+measured, and the kit's minima hold with 2.5 points or more.
 
 Spare cells
 ~~~~~~~~~~~
