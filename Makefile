@@ -330,10 +330,11 @@ check-masks:
 	@python3 scripts/metal_eco_masks.py --before $(MASKS_BEFORE) --after $(MASKS_AFTER) --config $(METAL_ECO_CONFIG) --nets $(METAL_ECO_NETS) \
 	  --lef $(VENC_TECH_LEF) $(VENC_CELL_LEFS) $(VENC_MACRO_LEFS)
 
-# The delivered layout keeps the spare cell plan and every register's reach,
-# and its used spares are connected as the change's list says.
+# The metal-only change keeps the spare cell plan and every register's reach,
+# and its used spares are connected as the change's list says. The fill keeps
+# every cell and connection of that layout.
 check-spares:
-	$(CHECK_SETTINGS) VENC_STAGE=routed VENC_ODB=$(DELIVERED)/6_final.odb VENC_SPARES_USED=$(METAL_ECO_SPARES) \
+	$(CHECK_SETTINGS) VENC_STAGE=routed VENC_ODB=$(METAL_ECO_RESULTS)/6_final.odb VENC_SPARES_USED=$(METAL_ECO_SPARES) \
 	  $(PNR) scripts/check_floorplan.tcl
 
 # METAL FILL
