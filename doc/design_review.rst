@@ -531,4 +531,4 @@ the deck checks 20 windows; no maximum or slit rule fires before fill.
      - TopMetal1 fill keeps exactly 3.0 um from other shapes, not one grid step more, and sign-off leaves out the kit's fill width and spacing rules (MFil.a1, MFil.b, TM1Fil.a, TM1Fil.b) above 10,000 cells.
      - low
      - TopMetal1 fill keeps 3.05 um. ``rules/fill.drc`` checks the fill widths (1 um, TopMetal1 5 um) and fill-to-fill spacing (0.42 um, 3.0 um) in sign-off's DRC.
-     - Run r38: the own rules pass on the filled layout.
+     - Run r38: sign-off's DRC ran the kit's extra rule decks (which only a release run leaves out at this size) and ``rules/fill.drc`` on the filled layout, with no marker.

@@ -34,3 +34,6 @@ r32,drc,39756,9718,98.4,0.673,0.0,0.032,67,0,1065760,layout of r30 with decaps p
 r33,signoff,39756,9718,98.4,1.043,0.0,0.065,45,0,1086601,clean-checkout make signoff of ae20a37 (release 1.3): SIGNOFF PASS with the cell power goal (19.098 of 19.584 mW) and every project check; layout of r31 byte for byte; views check 4.9 / 2.6 ps; idle 0.773 mW; no ECO buffer on a scan port
 r34,signoff,39560,9718,98.4,1.043,0.0,0.065,,0,1086601,metal-only change on r33's layout: copies behind two spare gates; 319 nets rerouted and no cell changed; masks Metal1 to Metal5 and Via1 to Via4 changed; 30 sign-off checks pass and record fails for want of rows; router moved one other net until the others were fixed; full load -0.565 mW and 720p30 -0.564 mW; idle 0.773 mW
 r35,signoff,39560,9718,98.4,1.043,0.0,0.065,,0,1086601,clean-checkout make signoff of c3e642b (release 1.4): SIGNOFF PASS with the change's configuration (30 checks) and every project check; release 1.3's DEF and r34's rebuilt byte for byte; idle target of 0.67 mW missed (0.773 mW)
+r36,drc,39560,9718,98.4,,,,,,1086601,density deck on release 1.4's layout: Metal2 to Metal5 and TopMetal1 under the kit's minima; Activ GatPoly and Metal1 pass; TM2.c the chip's
+r37,fill,39560,9718,98.4,,,,,,1086601,first fill run: every density rule passes but TM2.c; frozen passes with the fill excepted; LVS clean; sign-off's extraction leaves the fill out
+r38,signoff,39560,9718,98.4,1.043,0.0,0.065,,0,1086601,metal fill on release 1.4's layout (r37): 29 sign-off checks pass; drc open on TM2.c (the chip's); record fails for want of venc-fill rows; every project check passes; insertion 2.611 ns with fill; full load 15.072 mW

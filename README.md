@@ -10,44 +10,45 @@ eight SRAMs and about 40,000 cells.
 
 ![layout](runs/venc_layout.png)
 
-**Release 1.4** is the commit that carries this page. It is a change of the
-metal and via layers alone on release 1.3's frozen base layers, made with the
-spare cells that release 1.3 placed for it:
+**Release 1.5** is the commit that carries this page. It adds the block's own
+metal fill to release 1.4's delivered layout and meets the kit's density
+rules inside the block, which the chip cannot fill because the LEF obstructs
+Metal1 to TopMetal1 over the die:
 
-- `u_apb`'s `config_staged` and `config_current` (134 registers) are clocked
-  through clock gates that open only when they load, and stay open in reset
-  and scan shift. The RTL change is the patch `eco/apb_config_gates.patch`,
-  which make applies to a copy of `rtl/`, so `rtl/` and the flow still give
-  release 1.3's layout byte for byte (specification, Metal-only change).
-- `make metal-eco` makes the change on release 1.3's delivered database by
-  moving pins between nets only: each copy gets a spare gate, two spare
-  inverters and a spare enable NAND above the old subtree's own leaves, the
-  registers' data skip their hold multiplexers, and the subtree's upper
-  levels stand still on a freed spare tie. No cell is added, removed, moved
-  or resized, and no net but the 319 changed ones is routed.
-- Metal1 to Metal5 and Via1 to Via4 change, TopVia1 and TopMetal1 do not
-  (`make check-masks`, shapes by layer in `runs/r34_metal_only_change.rst`).
-- Full load and 720p30 fall by 0.565 and 0.564 mW, as derived before the
-  run from release 1.3's reports. The idle figure does not move, since the
-  APB root gate is already closed over the idle window, so the release's
-  idle target of 0.67 mW is missed (open items).
-- The views add `venc.cdl`, an LVS netlist with every cell that holds
-  devices, decaps and spares included, which `make check-views` holds to the
-  DEF.
+- `make fill` puts unconnected fill on Metal2 to Metal5 (5 x 2, 2 x 2 and
+  1 x 1 um) and TopMetal1 (10 x 5 um), with the kit's fill rules in
+  `flow/fill_rules.json`. It stays out of every signal pin's opening in the
+  LEF, the SRAMs' Metal1 to Metal4, the die edge, and 2.1 um around the
+  traced clock network, whose layers above and below stay clear over it
+  (specification, Metal fill). Activ, GatPoly and Metal1 pass untouched, so
+  the base layers stay as release 1.3 froze them.
+- No cell, pin, wire or via moves. The filled DEF equals release 1.4's
+  outside its FILLS section, line for line (`make check-fill-masks`), and
+  sign-off's frozen check keeps ports, netlist, clock tree, logic,
+  placement, base layers, pins, pin order, outline and every routing and via
+  layer, with only the fill excepted.
+- Every density rule that the block can meet passes sign-off's density
+  check. TopMetal2's global minimum (TM2.c) stays open for the chip, which
+  owns that layer (`signoff/pending`, integration notes, Density and fill).
+- Sign-off's extraction leaves the fill out. `make fill-bound` bounds its
+  effect with the fill grounded: insertion 2.617 ns of 2.7 ns, least hold
+  0.059 ns, least setup 0.876 ns.
 
-A clean checkout of commit c3e642b with an empty `build/` gave
-**SIGNOFF PASS** on the delivered layout with the change's own sign-off
-configuration (`signoff/venc_metal_eco.toml`: the patched RTL, its synthesis,
-and the frozen base layers, TopVia1 and TopMetal1 of release 1.3), with every
-project check, the views check and the pin checks passing (run r35,
-`runs/r35_release_1_4.rst`). Run r34 records how it got there, and the
-change's review is in `doc/design_review.rst` (M1 to M9).
+Sign-off of the filled layout (run r38, `runs/r38_fill_signoff.rst`,
+`signoff/venc_fill.toml`) passed 29 checks, with `drc` open on TM2.c alone
+and `record` failing for want of the new configuration's rows in
+`runs/signoff.csv`, which only a `--record` run writes. Every project check
+passed on the same layout. A clean checkout's `make final` gave release
+1.3's and 1.4's delivered DEFs byte for byte (MD5 0aa9a7ee and eb438de2) and
+the filled DEF (MD5 f85c6298). The fill plan's review is F1 to F8 in
+`doc/design_review.rst`, and the figures before fill are run r36.
 
 Earlier releases stay buildable from their commits:
 
 | release | commit | delivered layout | records |
 |---|---|---|---|
-| 1.4 | this page; layout of c3e642b | release 1.3's layout after the metal-only change | r34, r35 |
+| 1.5 | this page | release 1.4's layout with metal fill | r36 to r38 |
+| 1.4 | d94b3be (layout of c3e642b) | release 1.3's layout after the metal-only change | r34, r35 |
 | 1.3 | 3f82fb3 (layout of ae20a37) | decaps, spare cells and folded scan chains, then the ECO | r31 to r33 |
 | 1.2 | eeba7b5 (layout of 5597ee5) | pins at the frozen pin plan, trunk sizing, then the ECO | r23 to r30 |
 | 1.1 | 8de539f (layout of 0715a30 and 9bdb1f6) | flow layout with leaf gates grouped by location, then the ECO | r19 to r22 |
@@ -62,47 +63,47 @@ The open items are listed at the end of this page.
 
 ## Targets
 
-Every figure below is from run r35: `make signoff SIGNOFF_FLAGS=--record` of
-commit c3e642b from a clean checkout, which rebuilt synthesis, the flow's
-layout, the ECO and the metal-only change with their checks, ran the whole
-sign-off command (`signoff/venc_metal_eco.toml`) on the delivered layout and
-then `make check-own` on the same layout, followed by `make views`,
-`make check-views`, `make check-views-bad`, `make power-figures`,
-`make check-power-targets` and `make metal-eco-compare` in the same checkout.
-The lane counts and the whole-frame link come from `make lanes` and
-`make link-frame` on the RTL of release 1.0.1 (run r22), and were not run
-again on the patched RTL. The release 1.3 column is run r33.
+Every figure of release 1.5 below is from run r38: the whole sign-off
+command (`signoff/venc_fill.toml`) on the filled layout in the working tree,
+then `make check-own`, `make power-figures` and `make fill-bound` on the same
+layout, with the layout rebuilt byte for byte from a clean checkout of
+04bccab. Sign-off's timing is taken without fill, since its extraction leaves
+the fill out; the bounds with fill come from `make fill-bound`. The lane
+counts and the whole-frame link come from `make lanes` and `make link-frame`
+on the RTL of release 1.0.1 (run r22), and were not run again. The release
+1.4 column is run r35.
 
-| target | limit | measured | 1.3 | status |
+| target | limit | measured, 1.5 | 1.4 | status |
 |---|---|---|---|---|
-| core clock, 117.5 MHz, slow corner 1.08 V 125 C, 5% OCV | 8.51 ns | setup slack +1.043 ns (shift; +1.106 ns functional), hold slack +0.065 ns (both modes, three corners) | +1.043, +0.065 ns | met |
-| clock insertion delay, slow corner with OCV | at most 2.7 ns | 2.610 ns (project check); sign-off's mean clock arrival at the port registers 2.388 ns | 2.610 ns | met |
-| port budgets (pixels 3.4 ns, mask 4.3 ns, stream 3.8 ns, APB 16 ns, test 3.404 ns) | slack of at least 0 at every port | worst +2.134 ns (`msk_valid`, slow setup), +0.093 ns (`apb_pwdata[14]`, fast hold); port skew 0.148 ns | +2.135, +0.093 ns; 0.147 ns | met |
-| pin plan | every signal pin at the frozen table's position, edge, layer, order and pitch | `flow/pin_plan.csv` unchanged byte for byte; sign-off's frozen check keeps pins and pin order; `make check-views`: the LEF's 401 signal pins at the plan, none under an obstruction | the same | met |
-| metal-only change | base layers of release 1.3 kept, only metal and vias changed | sign-off's frozen check passes with ports, pins, pin order, outline and base layers kept and TopVia1 and TopMetal1 unchanged: 0 cells added, removed, moved or resized, 319 nets rerouted; masks changed Metal1 to Metal5 and Via1 to Via4 (`make check-masks`) | | met |
-| copies' clock arrival | within each register's hold window from release 1.3's timing | moved -0.032 to +0.085 ns (slow), -0.013 to +0.059 ns (typical), -0.008 to +0.039 ns (fast); least margin 0.072 ns (`make metal-eco-compare`) | | met |
-| spares of the change | each the nearest free one of its kind, listed | 10 spares of two groups, each pin on its listed net, every other spare tied (`make check-spares`) | none used | met |
-| decoupling | decaps wherever the kit allows | 113,450 decaps (1.399 mm2, 3.89 nF typical), fill cells only in 19,327 gaps of one to three sites; DRC clean | the same | met |
-| spare cells | about 1.5% of the logic cells, every register within about 200 um of a group | 712 spare logic cells (1.9% of 37,431) in 56 groups, with 112 diodes and 232 ties; farthest register 204.7 um | the same | met |
-| scan chain ends | near their pins | within 377 um of their pins on chains 0 to 6, 1,673 um on chain 7 (`make scan-ends`) | the same | met, chain 7 open |
+| core clock, 117.5 MHz, slow corner 1.08 V 125 C, 5% OCV | 8.51 ns | setup slack +1.043 ns (shift; +1.106 ns functional), hold slack +0.065 ns, as sign-off extracts without fill; with every fill shape grounded at least +0.876 ns setup and +0.059 ns hold (`make fill-bound`) | setup slack +1.043 ns (shift; +1.106 ns functional), hold slack +0.065 ns (both modes, three corners) | met |
+| clock insertion delay, slow corner with OCV | at most 2.7 ns | 2.611 ns (project check, the flow's extraction with floating fill); 2.617 ns with the fill grounded, 2.652 ns with a grounded TopMetal2 sheet over the die as well | 2.610 ns (project check); sign-off's mean clock arrival at the port registers 2.388 ns | met |
+| port budgets (pixels 3.4 ns, mask 4.3 ns, stream 3.8 ns, APB 16 ns, test 3.404 ns) | slack of at least 0 at every port | worst +2.134 ns (`msk_valid`, slow setup), +0.093 ns (`apb_pwdata[14]`, fast hold); port skew 0.148 ns | worst +2.134 ns (`msk_valid`, slow setup), +0.093 ns (`apb_pwdata[14]`, fast hold); port skew 0.148 ns | met |
+| pin plan | every signal pin at the frozen table's position, edge, layer, order and pitch | `flow/pin_plan.csv` unchanged byte for byte; sign-off's frozen check keeps pins and pin order; `make check-views`: the LEF's 401 signal pins at the plan, none under an obstruction | `flow/pin_plan.csv` unchanged byte for byte; sign-off's frozen check keeps pins and pin order; `make check-views`: the LEF's 401 signal pins at the plan, none under an obstruction | met |
+| metal fill | release 1.4's layout kept, unconnected fill added only | release 1.4's layout kept: sign-off's frozen check passes with every routing and via layer listed and the fill alone excepted, 0 cells added, removed, moved or resized; `make check-fill-masks`: the DEF outside its FILLS section equals release 1.4's line for line, 0 masks changed | sign-off's frozen check passes with ports, pins, pin order, outline and base layers kept and TopVia1 and TopMetal1 unchanged: 0 cells added, removed, moved or resized, 319 nets rerouted; masks changed Metal1 to Metal5 and Via1 to Via4 (`make check-masks`)
+| copies' clock arrival | within each register's hold window from release 1.3's timing | not run again; clock arrivals rise by at most 2.3 ps with floating fill and 17 ps with grounded fill (`make fill-bound`) | met in r35, fill bounded |
+| spares of the change | each the nearest free one of its kind, listed | 10 spares of two groups, each pin on its listed net, every other spare tied (`make check-spares`) | 10 spares of two groups, each pin on its listed net, every other spare tied (`make check-spares`) | met |
+| decoupling | decaps wherever the kit allows | 113,450 decaps (1.399 mm2, 3.89 nF typical), fill cells only in 19,327 gaps of one to three sites; DRC clean | 113,450 decaps (1.399 mm2, 3.89 nF typical), fill cells only in 19,327 gaps of one to three sites; DRC clean | met |
+| spare cells | about 1.5% of the logic cells, every register within about 200 um of a group | 712 spare logic cells (1.9% of 37,431) in 56 groups, with 112 diodes and 232 ties; farthest register 204.7 um | 712 spare logic cells (1.9% of 37,431) in 56 groups, with 112 diodes and 232 ties; farthest register 204.7 um | met |
+| scan chain ends | near their pins | within 377 um of their pins on chains 0 to 6, 1,673 um on chain 7 (`make scan-ends`) | within 377 um of their pins on chains 0 to 6, 1,673 um on chain 7 (`make scan-ends`) | met, chain 7 open |
 | throughput, bench workload | at least 1.0 sample per cycle | 1.00003 | 1.00003 | met |
-| flops behind a clock gate | at least 90% | 98.4% of 9,718; 9,253 of the 9,565 on `clk` behind a leaf gate, 276 behind their root gate only | 98.4%; 410 behind the root gate only | met |
-| lane multipliers at rest without data | no toggles | 0 toggles (idle and all-masked runs) | 0 | met |
-| full-load standard-cell power | at most 16.47 mW (85% of release 1.0.1), and below release 1.3's | 15.011 mW | 15.576 mW | met |
-| sign-off cell power (`power_mw - macro_power_mw`) | at most 19.584 mW (85% of release 1.0.1's 23.040), and below release 1.3's | 18.199 mW | 19.098 mW | met |
-| idle standard-cell power | at most 15% of full load and 1.0.1's 0.822 mW; release 1.4's own target at most 0.67 mW | 5.1% (0.773 mW, of which 0.087 mW decap leakage) | 5.0% (0.773 mW) | 15% met, 0.67 mW missed |
-| 720p30 standard-cell power | at most 70% of full load and 1.0.1's 11.640 mW, and below release 1.3's | 55.5% (8.336 mW) | 57.1% (8.900 mW) | met |
-| static IR drop per rail | at most 3% | 0.090% (1.07 mV) (fed at assumed TopMetal2 crossings) | 0.090% | met |
-| outline | frozen at 2241.1 x 1723.7 um (1.3:1, 54% at the RTL freeze) | die as frozen, 59.12% after routing | 59.12% | met |
-| layers | Metal1 to TopMetal1 | signals Metal2 to TopMetal1, signal pins Metal3 and Metal4, supply pins on TopMetal1 | the same | met |
-| DRC and LVS (kit decks) | clean | DRC clean, LVS clean (SRAMs as the kit's black boxes) | clean | met |
-| RTL coverage, patched RTL | 90% of lines and branches | 98.6% of lines, 97.7% of branches | 98.6%, 97.7% | met |
-| mutants, patched RTL | 85% of all, 70% of control | 26 of 30, 16 of 20 | the same | met |
-| transform lanes | 7 to 12 accepted | 7, 8 (delivered) and 12 pass `make lanes` bit-exact; with every MB on the transform path 7 lanes take exactly 0.875 samples per cycle | the same | met |
-| rate control at 250 Mb/s | no input stall at 720p50 and 720p30 | bench `link`: flat-to-detailed and half-masked pictures at both timings and a link 1% slow over 20 stripes, 0 stalled cycles; `make link-frame`: the 1% slow link over a whole frame, 0 stalled cycles, bit-exact | the same | met |
-| equivalence | equiv and rtl against the patched RTL, structure and crossings pass | sign-off `equiv` (against the patched RTL's synthesis), `rtl` (against the patched RTL), `structure` and `crossings` pass, no entry needed | against `rtl/` | met |
-| hand-off views | LEF, LVS netlist and Liberty agree with the layout, the pin plan and sign-off | `make check-views` passes: the LEF matches the delivered DEF and the pin plan, the LVS netlist holds the DEF's 171,004 cells with devices, and every port of both Liberty views is within 4.9 ps (slow) and 2.6 ps (fast) of sign-off, 50 ps allowed | 4.9, 2.6 ps, no LVS netlist | met |
-| CI | passes, within 20 minutes | `.ci/run` from a fresh clone with an empty HOME passed in 11.0 minutes, the bench on the patched RTL included | 8.3 minutes | met |
+| flops behind a clock gate | at least 90% | 98.4% of 9,718; 9,253 of the 9,565 on `clk` behind a leaf gate, 276 behind their root gate only | 98.4% of 9,718; 9,253 of the 9,565 on `clk` behind a leaf gate, 276 behind their root gate only | met |
+| lane multipliers at rest without data | no toggles | 0 toggles (idle and all-masked runs) | 0 toggles (idle and all-masked runs) | met |
+| full-load standard-cell power | at most 16.47 mW (85% of release 1.0.1) | 15.072 mW (with the fill's capacitance in the flow's extraction) | 15.011 mW | met, 0.061 mW above 1.4 with the fill |
+| sign-off cell power (`power_mw - macro_power_mw`) | at most 19.584 mW (85% of release 1.0.1's 23.040) | 18.199 mW, sign-off's extraction without fill | 18.199 mW | met |
+| idle standard-cell power | at most 15% of full load | 5.1% (0.773 mW) | 5.1% (0.773 mW, of which 0.087 mW decap leakage) | met; release 1.4's own 0.67 mW stays its miss |
+| 720p30 standard-cell power | at most 70% of full load | 55.5% (8.368 mW) | 55.5% (8.336 mW) | met |
+| static IR drop per rail | at most 3% | 0.090% (1.07 mV) (fed at assumed TopMetal2 crossings) | 0.090% (1.07 mV) (fed at assumed TopMetal2 crossings) | met |
+| outline | frozen at 2241.1 x 1723.7 um (1.3:1, 54% at the RTL freeze) | die as frozen, 59.12% after routing | die as frozen, 59.12% after routing | met |
+| layers | Metal1 to TopMetal1 | signals Metal2 to TopMetal1, fill on Metal2 to Metal5 and TopMetal1, signal pins Metal3 and Metal4, supply pins on TopMetal1 | signals Metal2 to TopMetal1, signal pins Metal3 and Metal4, supply pins on TopMetal1 | met |
+| DRC and LVS (kit decks) | clean | DRC clean but TM2.c, the chip's rule (open), with the kit's extra rule decks and the project's own fill rules clean; LVS clean (SRAMs as the kit's black boxes) | DRC clean, LVS clean (SRAMs as the kit's black boxes) | met |
+| density (kit rules) | Metal1 to Metal5 35 to 60% over the die and 25 to 75% in every 800 um window, TopMetal1 25 to 70%, Activ 35 to 55% and 25 to 65%, GatPoly at least 15% | Metal2 37.53%, Metal3 38.37%, Metal4 38.09%, Metal5 46.97%, TopMetal1 33.69%, every window passes; Activ 38.13%, GatPoly 25.17%, Metal1 39.83% without fill; TopMetal2 0%, the chip's (TM2.c pending) | Metal2 to Metal5 15.76, 18.39, 20.41, 9.38% and TopMetal1 16.73%, 78 windows failing (r36) | met but TM2.c, the chip's |
+| RTL coverage, patched RTL | 90% of lines and branches | 98.6% of lines, 97.7% of branches | 98.6% of lines, 97.7% of branches | met |
+| mutants, patched RTL | 85% of all, 70% of control | 26 of 30, 16 of 20 | 26 of 30, 16 of 20 | met |
+| transform lanes | 7 to 12 accepted | 7, 8 (delivered) and 12 pass `make lanes` bit-exact; with every MB on the transform path 7 lanes take exactly 0.875 samples per cycle | 7, 8 (delivered) and 12 pass `make lanes` bit-exact; with every MB on the transform path 7 lanes take exactly 0.875 samples per cycle | met |
+| rate control at 250 Mb/s | no input stall at 720p50 and 720p30 | bench `link`: flat-to-detailed and half-masked pictures at both timings and a link 1% slow over 20 stripes, 0 stalled cycles; `make link-frame`: the 1% slow link over a whole frame, 0 stalled cycles, bit-exact | bench `link`: flat-to-detailed and half-masked pictures at both timings and a link 1% slow over 20 stripes, 0 stalled cycles; `make link-frame`: the 1% slow link over a whole frame, 0 stalled cycles, bit-exact | met |
+| equivalence | equiv and rtl against the patched RTL, structure and crossings pass | sign-off `equiv` (against the patched RTL's synthesis), `rtl` (against the patched RTL), `structure` and `crossings` pass, no entry needed | sign-off `equiv` (against the patched RTL's synthesis), `rtl` (against the patched RTL), `structure` and `crossings` pass, no entry needed | met |
+| hand-off views | LEF, LVS netlist and Liberty agree with the layout, the pin plan and sign-off | not judged on the filled layout in r38: its first check read release 1.4's sign-off folder and stopped, as it must, on the other layout; the new fill check names a fill square in the opening of `out_valid` and reads 0 fill shapes in release 1.4's GDS | `make check-views` passes: the LEF matches the delivered DEF and the pin plan, the LVS netlist holds the DEF's 171,004 cells with devices, and every port of both Liberty views is within 4.9 ps (slow) and 2.6 ps (fast) of sign-off, 50 ps allowed | open on the filled layout |
+| CI | passes, within 20 minutes | `.ci/run` from a fresh clone of 04bccab with an empty HOME passed in 13.2 minutes | `.ci/run` from a fresh clone with an empty HOME passed in 11.0 minutes, the bench on the patched RTL included | met |
 
 Synthesis of the patched RTL gives 39,560 cells (37,431 logic cells) with
 9,718 flops, and the routed layout holds 57,546, spares included (sign-off
@@ -118,15 +119,16 @@ of the delivered layout, with the routed parasitics, at the typical corner
 (1.20 V, 25 C) (`make power-figures`). The standard cells include the decaps'
 leakage (0.087 mW). SRAM figures are estimates, because the kit's SRAM
 Liberty gives one energy per clock edge for each state of the enables and the
-layout holds the SRAMs as abstracts. Release 1.4's figures are from run r35,
+layout holds the SRAMs as abstracts. Release 1.5's figures are from run r38,
+with the fill in the flow's extraction, release 1.4's from run r35,
 release 1.3's from run r33, release 1.2's from run r30 and release 1.0.1's
 from runs r17 and r19.
 
-| run | window | standard cells, 1.4 | standard cells, 1.3 | standard cells, 1.2 | standard cells, 1.0.1 | SRAMs, 1.4 (estimate) |
-|---|---|---|---|---|---|---|
-| idle | 331.5 to 501.7 us | 0.773 mW | 0.773 mW | 0.662 mW | 0.822 mW | 0.003 mW |
-| 720p30 | 1.9 to 742.6 us | 8.336 mW | 8.900 mW | 8.750 mW | 11.640 mW | 1.854 mW |
-| full load | 1.9 to 524.7 us | 15.011 mW | 15.576 mW | 15.459 mW | 19.380 mW | 4.859 mW |
+| run | window | standard cells, 1.5 | standard cells, 1.4 | standard cells, 1.3 | standard cells, 1.2 | standard cells, 1.0.1 | SRAMs, 1.5 (estimate) |
+|---|---|---|---|---|---|---|---|
+| idle | 331.5 to 501.7 us | 0.773 mW | 0.773 mW | 0.773 mW | 0.662 mW | 0.822 mW | 0.003 mW |
+| 720p30 | 1.9 to 742.6 us | 8.368 mW | 8.336 mW | 8.900 mW | 8.750 mW | 11.640 mW | 1.854 mW |
+| full load | 1.9 to 524.7 us | 15.072 mW | 15.011 mW | 15.576 mW | 15.459 mW | 19.380 mW | 4.859 mW |
 
 Sign-off's own power check, on its workload run over 679 us, gives 18.681 mW
 with 0.481 mW in the SRAMs (19.579 and 0.481 mW on release 1.3).
@@ -145,9 +147,12 @@ equivalence checker), with OpenROAD-flow-scripts and the IHP SG13G2 PDK.
 | `make link-frame` | the slow-link case of the testbench over a whole 720p frame (90 stripes), outside the sign-off bench's time limit |
 | `make equivalence-netlists GOLDEN_NETLIST=FILE` | the synthesized netlist against another synthesis of the design, register by register |
 | `make bench` | the top-level testbench under sign-off, on the patched RTL |
-| `make final` | synthesis to GDS, the ECO on the routed layout, which gives release 1.3's layout, and the metal-only change on it, which gives the delivered layout, with its picture; the checks of both (no clock wire moved, the committed frozen exceptions equal those of the ECO's report, the spare cells as planned and as the change used them, the masks) run on every call |
+| `make final` | synthesis to GDS, the ECO on the routed layout, which gives release 1.3's layout, the metal-only change on it, which gives release 1.4's layout, and the metal fill on that, which gives the delivered layout, with its picture; the checks of both (no clock wire moved, the committed frozen exceptions equal those of the ECO's report, the spare cells as planned and as the change used them, the masks) run on every call |
 | `make eco-rtl`, `make eco-synth` | the patched RTL (a copy of `rtl/` with `eco/apb_config_gates.patch` applied) and its synthesis |
 | `make metal-eco` | the metal-only change on release 1.3's delivered database, then `make check-spares` and `make check-masks` |
+| `make fill` | the metal fill on release 1.4's delivered database (`flow/fill.tcl`, `flow/fill_rules.json`), then `make check-fill-masks` |
+| `make check-fill-masks` | the filled DEF outside its FILLS section against release 1.4's, line for line, and the fill shapes by layer |
+| `make fill-bound` | the filled layout extracted with sign-off's rules without fill, with floating fill, with grounded fill and with a grounded TopMetal2 sheet, and sign-off's slack and the insertion delay bounded for each |
 | `make check-masks` | the masks that the change touched, by a DEF comparison with release 1.3's layout, failing on a layer that the change's sign-off configuration holds or on a net outside the change |
 | `make metal-eco-windows` | writes the copies' arrival windows (`doc/metal_eco_windows.rst`) from release 1.3's timing with sign-off's extraction |
 | `make metal-eco-compare` | each copy register's clock on the change's layout against its window, and the hold of every other sink of the APB root gate's tree |
@@ -161,11 +166,11 @@ equivalence checker), with OpenROAD-flow-scripts and the IHP SG13G2 PDK.
 | `make eco-frozen` | writes the sign-off configuration's frozen exceptions (`signoff/venc_eco_frozen.toml`) from the ECO's report, after a change to the design or the flow |
 | `make base` | the flow's layout alone, before the ECO |
 | `make views` | hand-off views from the delivered layout: GDS, LEF, netlist, LVS netlist (`venc.cdl`), Liberty and SPEF at the slow and fast corners, both SDC files |
-| `make check-views` | the views as chip integration uses them: the LEF against the routed DEF, the outline and the pin plan, with no obstruction over a signal pin, the LVS netlist's instances and pins against the DEF, and each Liberty file in a wrapper against the sign-off port slacks |
-| `make check-views-bad` | the views check on seven bad views (a LEF pin moved, a pin one track off the plan, the obstructions over the pins, a decap left out of the LVS netlist, a VSS pin on VDD, a Liberty port removed, a Liberty arc late), each of which it must name |
-| `make signoff` | the delivered layout, then the whole sign-off run (`signoff/venc_metal_eco.toml`) and the project checks on it; `SIGNOFF_FLAGS=--record` keeps its figures |
+| `make check-views` | the views as chip integration uses them: the LEF against the routed DEF, the outline and the pin plan, with no obstruction over a signal pin and no fill in a pin's opening, the LVS netlist's instances and pins against the DEF, and each Liberty file in a wrapper against the sign-off port slacks |
+| `make check-views-bad` | the views check on eight bad views (a fill shape in a pin opening, a LEF pin moved, a pin one track off the plan, the obstructions over the pins, a decap left out of the LVS netlist, a VSS pin on VDD, a Liberty port removed, a Liberty arc late), each of which it must name |
+| `make signoff` | the delivered layout, then the whole sign-off run (`signoff/venc_fill.toml`) and the project checks on it; `SIGNOFF_FLAGS=--record` keeps its figures |
 | `make signoff-base` | the whole sign-off run on the flow's layout before the ECO (`signoff/venc.toml`) |
-| `make check-own` | the project's own checks (scan shift, four-state reset on the patched RTL, gating with the flops behind a leaf gate, insertion delay, utilization, power with its breakdown by clock class and unit, multipliers, masks) |
+| `make check-own` | the project's own checks (scan shift, four-state reset on the patched RTL, gating with the flops behind a leaf gate, insertion delay, utilization, power with its breakdown by clock class and unit, multipliers, the masks of the metal-only change and of the fill) |
 | `make power-figures` | standard-cell and SRAM power at idle, 720p30 and full load for hand-off |
 | `make check-power-targets` | those standard-cell figures against release 1.4's own targets (idle at most 0.67 mW, 720p30 and full load below release 1.3's) |
 | `python3 scripts/clock_network.py` | the clock network of a routed netlist and DEF by class, driver and place, with each class's power from the power check's reports |
@@ -183,6 +188,7 @@ changes. Keep `build/` as a link to a folder outside the checkout.
   in `doc/spec/`
 - `doc/interface.rst`: ports, registers, resets and the SRAM test port
 - `doc/design_review.rst`: the plan's review findings and the tests that cover them
+- `flow/fill_rules.json`: the kit's fill figures that `make fill` uses (specification, Metal fill)
 - `doc/metal_eco_windows.rst`: the copies' clock arrival windows from release 1.3's timing, for the metal-only change
 - `eco/apb_config_gates.patch`: the RTL change of release 1.4, which make applies to a copy of `rtl/`
 - `doc/integration.rst`: outline, pins, supply, clocks, port budgets, resets,
@@ -191,12 +197,38 @@ changes. Keep `build/` as a link to a folder outside the checkout.
 
 ## Open items
 
+Closed in release 1.5: the kit's density rules are checked by sign-off, and
+every one that the block can meet passes with the block's own metal fill.
 Closed in release 1.4: `config_staged` and `config_current` are gated, by a
 metal-only change with the spares, and the views carry an LVS netlist that
 holds the decaps.
 
-- The release's own idle target, at most 0.67 mW of standard-cell power, is
-  missed: 0.773 mW as in release 1.3 (`make check-power-targets` fails on
+- TopMetal2's global density (TM2.c, 0% of at least 25%) stays open in
+  `signoff/pending`, so sign-off gives SIGNOFF OPEN rather than PASS. The
+  block never draws TopMetal2, which the requirements give to the chip; the
+  integration notes tell the chip to meet the rule over the block.
+- Sign-off's extraction, and the views' SPEF, leave the fill out, so the
+  sign-off slacks in the targets table are taken without fill. The flow's
+  extraction counts it, and the project's insertion and power checks read
+  that one. `make fill-bound` bounds the rest with every fill shape tied to
+  VSS (specification, Metal fill).
+- The extraction rules have no coupling to shapes beside and above a wire,
+  so the 1 um that the fill keeps clear over each clock wire on the layers
+  above and below is an assumption, not a derived figure (review F3).
+- The fill reaches 37.5 to 38.4% on Metal2 to Metal4 against the
+  specification's aim of 40%. The kit's 35% minimum holds with 2.5 points
+  or more. The clock and SRAM keep-outs take the rest.
+- Sign-off's `record` check fails until a run with `--record` writes the
+  new configuration's rows into `runs/signoff.csv`; r38 ran without it, so
+  r38's verdict is SIGNOFF FAIL on `record` alone, with `drc` open on TM2.c.
+- `make check-views` and `make check-views-bad` were not run to the end on
+  the filled layout's views, and `make check-own-cases` was not run in r38.
+- The chip's TopMetal2 over the block would raise insertion delay to at most
+  2.652 ns and leave at least 0.037 ns of hold, by the bound with a grounded
+  sheet; the block's views assume nothing above TopMetal1.
+
+- Release 1.4's own idle target, at most 0.67 mW of standard-cell power, is
+  missed, and release 1.5 does not carry it over: 0.773 mW as in release 1.3 (`make check-power-targets` fails on
   it). Release 1.3's reports already showed the two copies' clock pins at
   0.0001 mW over the idle window, since the APB root gate is closed there,
   so no gating of them can lower the idle figure. Most of the idle power is
@@ -233,8 +265,8 @@ holds the decaps.
   that takes the decaps out for such a round and puts them back has not run
   on a layout (`doc/design_review.rst`, S5). The metal-only change left no
   antenna violation either, so no spare diode has been used.
-- DRC takes the SRAMs as the kit's black boxes, and the density rules were not
-  checked, the Activ density of the decaps among them.
+- DRC takes the SRAMs as the kit's black boxes. Their shapes count in the
+  density figures as the merged GDS holds them.
 - The pin plan puts the pixel pins on the west edge facing band 1, but the
   intake sits in the middle of the band, so the pixel wires run 1.4 mm to
   their registers. Every port budget holds.
