@@ -66,6 +66,20 @@ TopMetal1 density                16.73%        33.69%             25 to 70%
 
 Not run in r38: ``make lanes`` and ``make link-frame`` (the RTL is release
 1.4's), ``make metal-eco-compare`` (bounded by ``make fill-bound`` instead),
-``make check-views`` on the filled layout's views (its first attempt read
-release 1.4's sign-off folder and stopped, as it must, on the other layout),
 and ``make check-own-cases``.
+
+After r38, ``make views``, ``make check-views`` and ``make check-views-bad``
+ran on the filled layout. A first ``make check-views`` had read release 1.4's
+sign-off folder and stopped, as it must, on the other layout. With r38's
+folder it passes:
+
+.. code-block:: text
+
+   fill in build/venc/views/venc.gds cell venc: 711511 shapes of datatype 22 read, 0 in a pin opening
+   PASS views: lef, lvs, liberty slow, liberty fast
+   check-views with a fill shape in a pin opening:
+     lef: fill on Metal3 at 2240.520 463.120 lies in the opening of pin out_valid
+   check-views failed as it must
+
+Every port of the two Liberty views is within 4.9 ps (slow) and 2.6 ps (fast)
+of sign-off, and ``make check-views-bad`` named all eight faults.
