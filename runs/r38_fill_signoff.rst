@@ -66,7 +66,7 @@ TopMetal1 density                16.73%        33.69%             25 to 70%
 
 Not run in r38: ``make lanes`` and ``make link-frame`` (the RTL is release
 1.4's), ``make metal-eco-compare`` (bounded by ``make fill-bound`` instead),
-and ``make check-own-cases``.
+and ``make check-own-cases``, which ran after the views.
 
 After r38, ``make views``, ``make check-views`` and ``make check-views-bad``
 ran on the filled layout. A first ``make check-views`` had read release 1.4's
@@ -83,3 +83,14 @@ folder it passes:
 
 Every port of the two Liberty views is within 4.9 ps (slow) and 2.6 ps (fast)
 of sign-off, and ``make check-views-bad`` named all eight faults.
+
+``make check-own-cases`` then failed every bad case as it must, but its new
+``check-fill-masks-bad`` stopped without its verdict: the comparison failed on
+the moved strap under the name of release 1.4's mask check. The comparison
+now names its verdict ``fill-masks`` when it judges fill alone, and the case
+fails as it must:
+
+.. code-block:: text
+
+   FAIL fill-masks: outside FILLS the DEF differs at line 195470: '      NEW TopMetal1 4000 + SHAPE STRIPE ( 2230480 11120 ) ( ' ...
+   check-fill-masks failed as it must

@@ -9,8 +9,11 @@ import sys
 import tomllib
 
 
+CHECK = "masks"
+
+
 def fail(message):
-    print(f"FAIL masks: {message}")
+    print(f"FAIL {CHECK}: {message}")
     sys.exit(1)
 
 
@@ -129,6 +132,9 @@ def main():
     parser.add_argument("--nets", help="the nets that the change may touch, one a line")
     parser.add_argument("--only-fill", action="store_true", help="the change may add a FILLS section and nothing else")
     args = parser.parse_args()
+    global CHECK
+    if args.only_fill:
+        CHECK = "fill-masks"
     with open(args.config, "rb") as handle:
         frozen = tomllib.load(handle).get("frozen", {}).get("layers")
     if not frozen:
@@ -185,7 +191,7 @@ def main():
     if broken:
         fail(f"frozen layers changed: {' '.join(broken)}")
     scope = f", no net outside the {len(allowed)} of the change rerouted" if allowed is not None else ""
-    print(f"PASS masks: {' '.join(frozen)} unchanged, {len(masks)} masks changed{scope}")
+    print(f"PASS {CHECK}: {' '.join(frozen)} unchanged, {len(masks)} masks changed{scope}")
 
 
 if __name__ == "__main__":

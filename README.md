@@ -221,7 +221,6 @@ holds the decaps.
 - Sign-off's `record` check fails until a run with `--record` writes the
   new configuration's rows into `runs/signoff.csv`; r38 ran without it, so
   r38's verdict is SIGNOFF FAIL on `record` alone, with `drc` open on TM2.c.
-- `make check-own-cases` was not run in r38.
 - The chip's TopMetal2 over the block would raise insertion delay to at most
   2.652 ns and leave at least 0.037 ns of hold, by the bound with a grounded
   sheet; the block's views assume nothing above TopMetal1.
