@@ -94,3 +94,14 @@ fails as it must:
 
    FAIL fill-masks: outside FILLS the DEF differs at line 195470: '      NEW TopMetal1 4000 + SHAPE STRIPE ( 2230480 11120 ) ( ' ...
    check-fill-masks failed as it must
+
+Run r39 repeated the whole sign-off command on the same layout with
+``--record`` (its own output folder), which wrote the configuration's 19
+figures into ``runs/signoff.csv``:
+
+.. code-block:: text
+
+   OPEN  drc          4 of 5 items passed, 2719 s
+           fail rule/TM2.c: 1 of '5.25. TM2.c: Min. global TopMetal2 density [%]: 25.00.' [open: ...]
+   N/A   record       19 figures were written to runs/signoff.csv, not compared
+   SIGNOFF OPEN venc-fill (not signed off): 29 passed; open: drc; not applicable: rebuilt, levels, faults, record

@@ -36,6 +36,25 @@ venc-eco,setup_slack_ns,1.04336
 venc-eco,synth_cells,39756
 venc-eco,timed_endpoints,61450
 venc-eco,wire_length_um,4.13929e+06
+venc-fill,bench_first_sample_ns,1893.5
+venc-fill,bench_idle_end_ns,501711
+venc-fill,bench_idle_start_ns,331511
+venc-fill,bench_last_sample_ns,524722
+venc-fill,bench_samples_per_cycle,1.00003
+venc-fill,cell_area_um2,1.0866e+06
+venc-fill,cell_power_mw,18.1995
+venc-fill,core_area_um2,3.77785e+06
+venc-fill,die_area_um2,3.86297e+06
+venc-fill,excepted_endpoints,20046
+venc-fill,exceptions,16
+venc-fill,hold_slack_ns,0.065288
+venc-fill,max_delays_ns,8.51
+venc-fill,period_ns,8.51
+venc-fill,power_mw,18.6806
+venc-fill,setup_slack_ns,1.04335
+venc-fill,synth_cells,39560
+venc-fill,timed_endpoints,61454
+venc-fill,wire_length_um,4.14319e+06
 venc-metal-eco,bench_first_sample_ns,1893.5
 venc-metal-eco,bench_idle_end_ns,501711
 venc-metal-eco,bench_idle_start_ns,331511

@@ -34,10 +34,10 @@ Metal1 to TopMetal1 over the die:
   effect with the fill grounded: insertion 2.617 ns of 2.7 ns, least hold
   0.059 ns, least setup 0.876 ns.
 
-Sign-off of the filled layout (run r38, `runs/r38_fill_signoff.rst`,
-`signoff/venc_fill.toml`) passed 29 checks, with `drc` open on TM2.c alone
-and `record` failing for want of the new configuration's rows in
-`runs/signoff.csv`, which only a `--record` run writes. Every project check
+Sign-off of the filled layout (`signoff/venc_fill.toml`) gives
+**SIGNOFF OPEN**: 29 checks pass and `drc` is open on TM2.c alone, the chip's
+rule (run r39, with `--record`, in the working tree; run r38 before it failed
+only `record` for want of the new configuration's rows, `runs/r38_fill_signoff.rst`). Every project check
 passed on the same layout. A clean checkout's `make final` gave release
 1.3's and 1.4's delivered DEFs byte for byte (MD5 0aa9a7ee and eb438de2) and
 the filled DEF (MD5 f85c6298). The fill plan's review is F1 to F8 in
@@ -218,9 +218,9 @@ holds the decaps.
 - The fill reaches 37.5 to 38.4% on Metal2 to Metal4 against the
   specification's aim of 40%. The kit's 35% minimum holds with 2.5 points
   or more. The clock and SRAM keep-outs take the rest.
-- Sign-off's `record` check fails until a run with `--record` writes the
-  new configuration's rows into `runs/signoff.csv`; r38 ran without it, so
-  r38's verdict is SIGNOFF FAIL on `record` alone, with `drc` open on TM2.c.
+- The release sign-off ran in the working tree (r38, then r39 with
+  `--record`), not as `make signoff` from a clean checkout; the clean
+  checkout rebuilt the same layout byte for byte with `make final`.
 - The chip's TopMetal2 over the block would raise insertion delay to at most
   2.652 ns and leave at least 0.037 ns of hold, by the bound with a grounded
   sheet; the block's views assume nothing above TopMetal1.
