@@ -3,7 +3,7 @@
         check-insertion-bad check-utilization-bad check-power-bad check-multipliers-bad check-clock-classes \
         check-clock-classes-bad check-power-breakdown check-power-breakdown-bad power-figures check-power-figures \
         check-power-figures-bad check-clock-wires-bad check-eco-frozen-bad check-masks-bad check-fill-masks-bad check-power-targets \
-        check-power-targets-bad
+        check-power-targets-bad check-chip-layers check-chip-layers-bad
 
 ifeq ($(BUILD),)
 $(error checks.mk must be included after the settings of the Makefile)
@@ -25,6 +25,7 @@ CHECK_MASKED_ACTIVITY = $(CHECK_DIR)/masked/masked.act
 CHECK_XPROP_RTL = $(ECO_RTL_FILES)
 CHECK_RTL_FILES = $(ECO_RTL_FILES)
 CHECK_LEFS = $(VENC_TECH_LEF) $(VENC_CELL_LEFS) $(VENC_MACRO_LEFS)
+CHECK_GDS = $(DELIVERED)/6_final.gds
 
 # LIMITS OF THE SPECIFICATION
 CHECK_GATED_MIN = 90
@@ -59,7 +60,8 @@ define check_activity_option
 	  { echo "FAIL $(1): SIM_ACTIVITY, the simulator's activity option, is not set in tools/tools.mk"; exit 1; }
 endef
 
-check-own: check-scan check-xprop check-gating check-insertion check-utilization check-power check-multipliers check-masks check-fill-masks
+check-own: check-scan check-xprop check-gating check-insertion check-utilization check-power check-multipliers check-masks check-fill-masks \
+           check-chip-layers
 
 # SNAPSHOT OF THE ROUTED RESULTS
 # The flow may be rewriting its results, so the checks work on copies of one
@@ -78,6 +80,15 @@ check-snapshot:
 	@for file in $(CHECK_FINAL_FILES); do cmp -s $(DELIVERED)/$$file $(CHECK_FINAL)/$$file || \
 	  { echo "FAIL snapshot: $$file changed while it was copied"; exit 1; }; done
 	@echo "snapshot of the routed results from $$(stat -c %y $(DELIVERED)/6_final.odb | cut -c1-19)"
+
+# CHIP LAYERS
+# The block leaves TopVia2 and TopMetal2 to the chip: no shape of the merged
+# GDS, in any cell, lies on them. This stands in for the kit's TopMetal2
+# density rule, which the density run can only judge over the block alone.
+check-chip-layers:
+	@test -s $(CHECK_GDS) || { echo "FAIL chip-layers: $(CHECK_GDS) is missing, the flow has not reached the end"; exit 1; }
+	@mkdir -p $(CHECK_DIR)/chip-layers
+	@$(call check_step,python3 scripts/checks/chip_layers.py --gds $(CHECK_GDS) --top $(TOP),$(CHECK_DIR)/chip-layers/chip_layers.log)
 
 # SCAN SHIFT
 # The chains are traced in the netlist from each scan input, then shifted in
@@ -246,7 +257,8 @@ endef
 
 check-own-cases: check-scan-bad check-xprop-bad check-gating-bad check-insertion-bad check-utilization-bad \
                  check-clock-classes-bad check-power-bad check-power-breakdown-bad check-power-figures-bad \
-                 check-multipliers-bad check-clock-wires-bad check-eco-frozen-bad check-masks-bad check-fill-masks-bad check-power-targets-bad
+                 check-multipliers-bad check-clock-wires-bad check-eco-frozen-bad check-masks-bad check-fill-masks-bad check-power-targets-bad \
+                 check-chip-layers-bad
 
 check-scan-bad:
 	$(call check_fails,check-scan,CHECK_NETLIST=tests/cases/scan_broken_chain.v)
@@ -299,6 +311,11 @@ check-fill-masks-bad:
 	@mkdir -p $(BUILD)/checks-cases
 	@python3 tests/cases/masks_moved_strap/move.py $(FILL_RESULTS)/6_final.def $(BUILD)/checks-cases/fill_moved_strap.def
 	$(call check_fails,check-fill-masks,FILL_MASKS_AFTER=$(BUILD)/checks-cases/fill_moved_strap.def)
+
+check-chip-layers-bad:
+	@mkdir -p $(BUILD)/checks-cases
+	@python3 tests/cases/chip_layers_topmetal2/add.py $(CHECK_GDS) $(BUILD)/checks-cases/chip_layers_topmetal2.gds $(TOP)
+	$(call check_fails,check-chip-layers,CHECK_GDS=$(BUILD)/checks-cases/chip_layers_topmetal2.gds)
 
 check-eco-frozen-bad:
 	$(call check_fails,check-eco-frozen,ECO_FROZEN=tests/cases/eco_frozen_stale.toml)
