@@ -1,6 +1,6 @@
 include tools/tools.mk
 
-.PHONY: all synth floorplan place cts route final base eco fill check-fill-masks fill-bound eco-frozen pin-plan port-paths check-eco-frozen check-clock-wires check-spares check-spares-base check-masks scan-ends metal-eco metal-eco-windows metal-eco-compare eco-rtl eco-synth spare-map decap-capacitance signoff-base views check-views check-views-bad ci-flow flow-check check-cases equivalence image clean FORCE \
+.PHONY: all synth floorplan place cts route final base eco fill check-fill-masks fill-bound eco-frozen pin-plan port-paths check-eco-frozen check-clock-wires check-spares check-spares-base check-masks scan-ends metal-eco metal-eco-windows metal-eco-compare eco-rtl eco-synth spare-map decap-capacitance signoff-base signoff-density views check-views check-views-bad ci-flow flow-check check-cases equivalence image clean FORCE \
         unit bench ci signoff lanes link-frame equivalence-netlists rate-tables rate-error
 all: final
 
@@ -24,6 +24,7 @@ SDC_FUNC := constraints/venc_func.sdc
 SDC_SHIFT := constraints/venc_shift.sdc
 SIGNOFF_CONFIG ?= signoff/venc_fill.toml
 METAL_ECO_CONFIG := signoff/venc_metal_eco.toml
+DENSITY_CONFIG := signoff/venc_fill_density.toml
 ECO_CONFIG := signoff/venc_eco.toml
 BASE_CONFIG := signoff/venc.toml
 RTL_FILES ?= rtl/venc_pkg.sv $(filter-out rtl/venc_pkg.sv,$(wildcard rtl/*.sv))
@@ -723,12 +724,14 @@ rate-error:
 # output stalls that raise the common hold.
 LANES_CELLS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 LANES_SRAMS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
-LANES_FILES = $(shell python3 -c "import json; d = json.load(open('design.json')); print(' '.join(d['files'] + d['bench']['files']))") \
+# Both run on the patched RTL of the metal-only change, which the delivered
+# layout implements.
+LANES_FILES = $(shell python3 -c "import json; d = json.load(open('$(ECO_DESIGN)')); print(' '.join(d['files'] + d['bench']['files']))") \
   $(LANES_CELLS)/sg13g2_udp.v $(LANES_CELLS)/sg13g2_stdcell.v \
   $(foreach m,1P_core_behavioral_bm_bist 2P_core_behavioral_bm_bist_ideal 1P_512x64_c2_bm_bist 2P_256x32_c2_bm_bist,$(LANES_SRAMS)/RM_IHPSG13_$(m).v) \
   tests/lanes/lanes_override.sv
 
-lanes:
+lanes: $(ECO_DESIGN)
 	@mkdir -p $(BUILD)/lanes
 	@failed=0; for lanes in 7 8 12; do for run in workload tail transform stalls; do \
 	  log=$(BUILD)/lanes/$$lanes-$$run.log; \
@@ -745,7 +748,7 @@ lanes:
 LINK_FRAME_STRIPES := 90
 LINK_FRAME_FILES = $(filter-out tests/lanes/%,$(LANES_FILES))
 
-link-frame:
+link-frame: $(ECO_DESIGN)
 	@mkdir -p $(BUILD)/link-frame
 	@start=$$(date +%s); log=$(BUILD)/link-frame/slow.log; \
 	  $(SIM) $(call SIM_OPTIONS,venc_tb,model tb,1ns/1ps,FUNCTIONAL) $(LINK_FRAME_FILES) \
@@ -779,6 +782,12 @@ signoff: final
 	  $(MAKE) --no-print-directory check-own || status=1; \
 	  if [ $$status -eq 0 ]; then echo "signoff: the sign-off command and every project check pass"; \
 	  else echo "signoff: FAIL, see the sign-off report and the project checks above"; fi; exit $$status
+
+# The kit's density rules on the delivered layout, drc alone, in a folder of
+# its own. It ends with drc open on the TopMetal2 minimum alone, which the
+# chip meets (signoff/pending).
+signoff-density: final
+	signoff run $(DENSITY_CONFIG) --only drc -j $(THREADS) --out $(BUILD)/signoff-density
 
 # The flow's routed layout as it was before the ECO
 signoff-base: base

@@ -9,11 +9,13 @@ synth = "build/venc/eco-synth/venc.v"
 def = "build/venc/flow/results/ihp-sg13g2/venc/fill/6_final.def"
 gds = "build/venc/flow/results/ihp-sg13g2/venc/fill/6_final.gds"
 
-# The kit's density rules, and the project's own rules for the fill against
-# drawn metal and for the fill width and spacing rules that the main deck
-# leaves out
+# The kit's main and extra rules with the fill in the GDS, and the project's
+# own rules for the fill against drawn metal and for the fill width and
+# spacing rules that the main deck leaves out. The kit's density rules run in
+# a configuration of their own (venc_fill_density.toml, make signoff-density),
+# since their TopMetal2 minimum judges a layer that the block leaves to the
+# chip.
 [decks]
-density = true
 own = ["rules/fill.drc"]
 
 # Fill adds shapes and nothing else, so every cell, pin and net of release
