@@ -787,7 +787,9 @@ signoff: final
 # its own. It ends with drc open on the TopMetal2 minimum alone, which the
 # chip meets (signoff/pending).
 signoff-density: final
-	signoff run $(DENSITY_CONFIG) --only drc -j $(THREADS) --out $(BUILD)/signoff-density
+	@status=0; signoff run $(DENSITY_CONFIG) --only drc -j $(THREADS) --out $(BUILD)/signoff-density || status=1; \
+	  python3 scripts/density_figures.py $(DELIVERED)/6_final.gds --top $(TOP) --die $(wordlist 3,4,$(call config_value,VENC_DIE_AREA)) \
+	    --output $(BUILD)/signoff-density/density_figures.tsv || status=1; exit $$status
 
 # The flow's routed layout as it was before the ECO
 signoff-base: base

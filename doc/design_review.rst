@@ -515,8 +515,8 @@ the deck checks 20 windows; no maximum or slit rule fires before fill.
    * - F5
      - The block draws no TopMetal2, so the density deck's TM2.c marker (0% of 25%) fails sign-off's DRC on every run.
      - high
-     - TM2.c stays open in ``signoff/pending`` as the chip's rule, and the integration notes tell the chip what to draw. Every other density rule is judged by sign-off.
-     - Runs r37 and r38: DRC with the density deck fails on TM2.c alone.
+     - TM2.c stays open in ``signoff/pending`` as the chip's rule, and the integration notes tell the chip what to draw. Every other density rule is judged by sign-off. In release 1.5.1 the release configuration leaves the density rules to a configuration of its own (``make signoff-density``), whose TM2.c row is a 'tool:' row, and ``make check-chip-layers`` shows that the block draws nothing on TopVia2 or TopMetal2.
+     - Runs r37 and r38: DRC with the density deck fails on TM2.c alone. Run r40: the release configuration and the density run, from a clean checkout.
    * - F6
      - The frozen check counts fill on a frozen layer as a change, and the kit's MFil.c does not flag fill that overlaps a wire, which Magic would merge into the net.
      - high

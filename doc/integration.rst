@@ -56,6 +56,19 @@ die edge, so a chip shape at the edge meets the kit's fill spacing.
 The block draws no TopMetal2, so the chip's TopMetal2 over the block,
 straps and fill, must bring the chip to the kit's 25% global TopMetal2
 density (TM2.c). The block's 3.86 mm2 count in that figure at 0%.
+`make check-chip-layers` shows that no cell of the block's GDS holds a shape
+on TopVia2 or TopMetal2.
+
+The block's sign-off judges the kit's density rules in a run of their own
+(`make signoff-density`), where every density rule of the layers that the
+block draws passes and TM2.c fails, since that run can only judge the block
+alone. The chip must therefore:
+
+- meet TM2.c over the whole die with its own TopMetal2,
+- add no fill inside the block's outline on Metal1 to TopMetal1,
+- keep its own fill on those layers at the kit's fill spacing from the
+  block's outline, which the block's 0.5 um (TopMetal1 3.05 um) edge
+  clearance allows for.
 
 The block's timing is extracted with nothing above TopMetal1. A chip layer of
 TopMetal2 over the block adds about 25% to the capacitance of the block's
@@ -814,8 +827,8 @@ Power figures
 
 ``make power-figures`` gives the power of the three bench runs on the routed
 netlist, with the parasitics of the routed layout, at the typical corner
-(1.20 V, 25 C). The figures below were made on the delivered layout of run r35
-(release 1.4). They change with every layout and must be taken again from
+(1.20 V, 25 C). The figures below were made on the delivered layout of run r38
+(release 1.5, with the fill in the flow's extraction). They change with every layout and must be taken again from
 the layout that is handed off. The standard cells include the decaps'
 leakage (0.087 mW) and the spares'.
 
@@ -823,15 +836,17 @@ leakage (0.087 mW) and the spares'.
 run         window                     standard cells  SRAMs, estimate
 ==========  =========================  ==============  ===============
 idle        331.5 to 501.7 us          0.773 mW        0.003 mW
-720p30      1.9 to 742.6 us            8.336 mW        1.854 mW
-full load   1.9 to 524.7 us            15.011 mW       4.859 mW
+720p30      1.9 to 742.6 us            8.368 mW        1.854 mW
+full load   1.9 to 524.7 us            15.072 mW       4.859 mW
 ==========  =========================  ==============  ===============
 
 Idle standard-cell power is 5.1% of full load and 720p30 power 55.5%, against
 the specification's limits of 15% and 70%. Against release 1.3 (run r33)
-720p30 and full load are 0.564 and 0.565 mW lower, because the configuration
+720p30 and full load are 0.532 and 0.504 mW lower, because the configuration
 copies and their clock buffers switch only when they load. Idle is the same,
-since the APB root gate is closed over that window in both releases. The SRAM figures are estimates.
+since the APB root gate is closed over that window in both releases. The
+fill's capacitance adds 0.032 mW at 720p30 and 0.061 mW at full load against
+release 1.4 (run r35). The SRAM figures are estimates.
 The kit's SRAM Liberty gives one scalar energy per clock edge for each state
 of the enables, independent of slew and load, and the layout holds the SRAMs
 as abstracts. Each macro clock is gated with its enable, so every clock edge
@@ -851,8 +866,9 @@ Open items
   reference registers inside the block, so they serve flat timing of the
   netlist, not a chip-level SDC.
 - No timing view is written for shift mode or for the typical corner.
-- DRC and LVS take the SRAMs as the kit's black boxes, and the density rules
-  were not checked.
+- DRC and LVS take the SRAMs as the kit's black boxes. The density figures
+  count the SRAMs' shapes as the merged GDS holds them, and TM2.c is left to
+  the chip (Density and fill).
 - The metal-only change of release 1.4 changed the masks of Metal1 to
   Metal5 and Via1 to Via4. A chip that takes release 1.3's masks must take
   these nine again, while TopVia1, TopMetal1 and every base layer stay.

@@ -1,0 +1,1695 @@
+Release notes
+=============
+
+``venc`` is the region-of-interest video encoder of an endoscope transmitter,
+delivered as one hard macro on IHP SG13G2. It codes 1280x720 4:2:2
+video near-lossless inside a tissue mask and with an 8x8 integer DCT outside
+it, at 117.5 MHz and one sample per cycle, into one stream for a 250 Mb/s
+link. These notes keep what each release delivered, the commits that build
+it, the runs that recorded it and its figures against the release before.
+Every figure names the run in ``runs/`` that made it, and every target that a
+release missed stays listed.
+
+Release 1.5.1
+-------------
+
+The sign-off split of release 1.5.1 and its release run are recorded in run
+r40.
+
+Release 1.5
+-----------
+
+Release commit 8a4060d. The README's figures of this release were completed
+in a856ee9 (views check), f4c87a0 (check cases) and a71bc9b (run r39). A
+clean checkout of 04bccab rebuilds the delivered layout byte for byte, which
+is release 1.4's layout with metal fill.
+
+What changed, and why:
+
+- The block fills its own metal. The LEF obstructs Metal1 to TopMetal1 over
+  the die, so the chip cannot fill there, and release 1.4's layout failed the
+  kit's minimum densities on Metal2 to Metal5 and TopMetal1 (r36).
+- ``make fill`` puts unconnected fill on Metal2 to Metal5 (5 x 2, 2 x 2 and
+  1 x 1 um) and TopMetal1 (10 x 5 um), with the kit's figures in
+  ``flow/fill_rules.json``. It keeps out of every signal pin's opening in the
+  LEF, the SRAMs' Metal1 to Metal4, the die edge, and 2.1 um around the
+  traced clock network, whose layers above and below stay clear over it
+  (the specification, Metal fill).
+- Activ, GatPoly and Metal1 pass without fill, so the base layers stay as
+  release 1.3 froze them.
+- No cell, pin, wire or via moves. The filled DEF equals release 1.4's
+  outside its FILLS section line for line (``make check-fill-masks``), and
+  sign-off's frozen check keeps every routing and via layer with the fill
+  alone excepted.
+- Sign-off's extraction leaves the fill out. ``make fill-bound`` bounds its
+  effect with every fill shape grounded.
+- The views check fails on fill in a pin opening, and the bad views grow to
+  eight.
+- The review of the fill plan is F1 to F8 (the design review, Review of the
+  metal fill).
+
+Sign-off of the filled layout (``signoff/venc_fill.toml``) in the working
+tree passed 29 checks in r38, with ``drc`` open on TM2.c alone and
+``record`` failing for want of the configuration's rows. Run r39 repeated it
+with ``--record`` and gave SIGNOFF OPEN, with ``drc`` open on TM2.c alone.
+Every project check passed on the same layout, while
+``make check-power-targets`` still failed on release 1.4's idle target. The
+clean checkout's
+``make final`` gave release 1.3's and 1.4's DEFs (MD5 0aa9a7ee and eb438de2)
+and the filled DEF (MD5 f85c6298) byte for byte.
+
+Runs: ``runs/r36_density_before_fill.rst``, ``runs/r37_first_fill.rst`` and
+``runs/r38_fill_signoff.rst``, which also records r39.
+
+The 1.4 column is run r35 and the 1.5 column run r38, unless a row names
+another run. Sign-off's slacks are taken without fill. The lane counts and
+the whole-frame link were run on release 1.0.1's RTL (r22) and not again.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 16 18 22 8 16
+
+   * - target
+     - limit
+     - 1.4 (r35)
+     - 1.5 (r38)
+     - run
+     - status
+   * - setup slack, slow corner
+     - at least 0 (8.51 ns)
+     - +1.043 ns
+     - +1.043 ns (+1.106 ns functional)
+     - r38
+     - met
+   * - hold slack
+     - at least 0
+     - +0.065 ns
+     - +0.065 ns
+     - r38
+     - met
+   * - slack with fill grounded
+     - at least 0
+     - no fill
+     - setup +0.876 ns, hold +0.059 ns
+     - r38
+     - met
+   * - clock insertion delay
+     - at most 2.7 ns
+     - 2.610 ns
+     - 2.611 ns, 2.617 ns grounded
+     - r38
+     - met
+   * - port budgets
+     - slack at least 0
+     - +2.134 ns, +0.093 ns
+     - +2.134 ns, +0.093 ns
+     - r38
+     - met
+   * - port skew
+     - none
+     - 0.148 ns
+     - 0.148 ns
+     - r38
+     - recorded
+   * - pin plan
+     - frozen table
+     - unchanged
+     - unchanged, 401 pins at plan
+     - r38
+     - met
+   * - masks changed
+     - fill added only
+     - 9 (Metal1 to Metal5, Via1 to Via4)
+     - 0
+     - r38
+     - met
+   * - copies' clock arrival
+     - within hold windows
+     - least margin 0.072 ns
+     - not run, at most +17 ps grounded
+     - r38
+     - bounded
+   * - spares of the change
+     - listed, nearest free
+     - 10 of two groups
+     - 10 of two groups
+     - r38
+     - met
+   * - full-load cell power
+     - at most 16.47 mW
+     - 15.011 mW
+     - 15.072 mW
+     - r38
+     - met
+   * - sign-off cell power
+     - at most 19.584 mW
+     - 18.199 mW
+     - 18.199 mW
+     - r38
+     - met
+   * - idle cell power
+     - at most 15%
+     - 5.1% (0.773 mW)
+     - 5.1% (0.773 mW)
+     - r38
+     - met
+   * - 720p30 cell power
+     - at most 70%
+     - 55.5% (8.336 mW)
+     - 55.5% (8.368 mW)
+     - r38
+     - met
+   * - static IR drop
+     - at most 3% per rail
+     - 0.090% (1.07 mV)
+     - 0.090% (1.07 mV)
+     - r38
+     - met
+   * - utilization, routed
+     - outline frozen
+     - 59.12%
+     - 59.12%
+     - r38
+     - met
+   * - DRC and LVS
+     - clean
+     - clean
+     - clean but TM2.c (the chip's)
+     - r38, r39
+     - open on TM2.c
+   * - Metal2 to Metal5 density
+     - 35 to 60%
+     - 9.38 to 20.41% (r36)
+     - 37.53 to 46.97%
+     - r37, r38
+     - met
+   * - TopMetal1 density
+     - 25 to 70%
+     - 16.73% (r36)
+     - 33.69%
+     - r37, r38
+     - met
+   * - coverage, patched RTL
+     - 90% lines and branches
+     - 98.6%, 97.7%
+     - 98.6%, 97.7%
+     - r38
+     - met
+   * - mutants, patched RTL
+     - 85% all, 70% control
+     - 26 of 30, 16 of 20
+     - 26 of 30, 16 of 20
+     - r38
+     - met
+   * - transform lanes, link
+     - 7 to 12 lanes, no stall
+     - pass
+     - pass, not run again
+     - r22
+     - met
+   * - hand-off views
+     - within 50 ps
+     - 4.9 ps, 2.6 ps
+     - 4.9 ps, 2.6 ps, no fill in pins
+     - r38
+     - met
+   * - CI
+     - within 20 minutes
+     - 11.0 minutes
+     - 13.2 minutes
+     - r38
+     - met
+   * - sign-off verdict
+     - SIGNOFF PASS
+     - SIGNOFF PASS (30 checks)
+     - SIGNOFF OPEN on TM2.c
+     - r39
+     - open
+
+Synthesis of the patched RTL gives 39,560 cells (37,431 logic cells) with
+9,718 flops, and the routed layout holds 57,546 with the spares. The filled
+GDS holds 711,511 fill shapes, none in a pin opening (r38).
+
+Release 1.4
+-----------
+
+Release commit d94b3be, layout of c3e642b. The delivered layout is release
+1.3's after a change of the metal and via layers alone, made with the spares
+that release 1.3 placed for it.
+
+What changed, and why:
+
+- ``u_apb``'s ``config_staged`` and ``config_current`` (134 registers) are
+  clocked through gates that open only when they load, and stay open in
+  reset and scan shift. Until then they saw every edge of their open root
+  gate, because synthesis kept their load enables as multiplexers.
+- The RTL change is ``eco/apb_config_gates.patch``, applied by make to a
+  copy of ``rtl/``, so ``rtl/`` and the flow still give release 1.3's layout
+  byte for byte (the specification, Metal-only change).
+- ``make metal-eco`` moves pins between nets only. Each copy gets a spare
+  gate, two spare inverters and a spare enable NAND, the registers' data skip
+  their hold multiplexers, and the old subtree's upper levels stand still on
+  a freed spare tie. No cell is added, removed, moved or resized, and only
+  the 319 changed nets are routed.
+- Metal1 to Metal5 and Via1 to Via4 change, and TopVia1 and TopMetal1 do not
+  (``make check-masks``).
+- The views add ``venc.cdl``, an LVS netlist with every cell that holds
+  devices, which ``make check-views`` holds to the DEF.
+- The change has its own sign-off configuration
+  (``signoff/venc_metal_eco.toml``), with the patched RTL, its synthesis and
+  release 1.3's base layers, TopVia1 and TopMetal1 frozen. Its review is M1
+  to M9 (the design review, Review of the metal-only change).
+
+A clean checkout of c3e642b gave SIGNOFF PASS with 30 checks and every
+project check passing, and ``make check-power-targets`` failed on the
+release's own idle target (r35). ``make final`` in
+that checkout gave release 1.3's DEF (MD5 0aa9a7ee) and the change's DEF
+(MD5 eb438de2) byte for byte, in 5 minutes 26 seconds.
+
+Runs: ``runs/r34_metal_only_change.rst`` and ``runs/r35_release_1_4.rst``.
+
+The 1.3 column is run r33 and the 1.4 column run r35. The lane counts and the
+whole-frame link were not run again on the patched RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 16 18 22 8 16
+
+   * - target
+     - limit
+     - 1.3 (r33)
+     - 1.4 (r35)
+     - run
+     - status
+   * - setup slack, slow corner
+     - at least 0 (8.51 ns)
+     - +1.043 ns
+     - +1.043 ns
+     - r35
+     - met
+   * - hold slack
+     - at least 0
+     - +0.065 ns
+     - +0.065 ns
+     - r35
+     - met
+   * - clock insertion delay
+     - at most 2.7 ns
+     - 2.610 ns
+     - 2.610 ns
+     - r35
+     - met
+   * - mean port register arrival
+     - none
+     - 2.387 ns
+     - 2.388 ns
+     - r35
+     - recorded
+   * - port budgets
+     - slack at least 0
+     - +2.135 ns, +0.093 ns
+     - +2.134 ns, +0.093 ns
+     - r35
+     - met
+   * - port skew
+     - none
+     - 0.147 ns
+     - 0.148 ns
+     - r35
+     - recorded
+   * - cells added, moved, resized
+     - none by the change
+     - 1, 0, 0 (the ECO)
+     - 0, 0, 0
+     - r34, r35
+     - met
+   * - nets rerouted
+     - change's nets only
+     - 2 (the ECO)
+     - 319
+     - r34, r35
+     - met
+   * - copies' clock arrival
+     - within hold windows
+     - not applicable
+     - least margin 0.072 ns
+     - r35
+     - met
+   * - spares used
+     - listed, nearest free
+     - none
+     - 10 of two groups
+     - r35
+     - met
+   * - flops on a root gate only
+     - none
+     - 410
+     - 276
+     - r35
+     - recorded
+   * - full-load cell power
+     - at most 16.47 mW, below 1.3
+     - 15.576 mW
+     - 15.011 mW
+     - r35
+     - met
+   * - sign-off cell power
+     - at most 19.584 mW, below 1.3
+     - 19.098 mW
+     - 18.199 mW
+     - r35
+     - met
+   * - idle cell power
+     - 15%, and 0.67 mW own
+     - 5.0% (0.773 mW)
+     - 5.1% (0.773 mW)
+     - r35
+     - 15% met, 0.67 mW missed
+   * - 720p30 cell power
+     - at most 70%, below 1.3
+     - 57.1% (8.900 mW)
+     - 55.5% (8.336 mW)
+     - r35
+     - met
+   * - static IR drop
+     - at most 3% per rail
+     - 0.090%
+     - 0.090% (1.07 mV)
+     - r35
+     - met
+   * - utilization, routed
+     - outline frozen
+     - 59.12%
+     - 59.12%
+     - r35
+     - met
+   * - DRC and LVS
+     - clean
+     - clean
+     - clean, density not checked
+     - r35
+     - met
+   * - coverage
+     - 90% lines and branches
+     - 98.6%, 97.7%
+     - 98.6%, 97.7% (patched RTL)
+     - r35
+     - met
+   * - mutants
+     - 85% all, 70% control
+     - 26 of 30, 16 of 20
+     - 26 of 30, 16 of 20
+     - r35
+     - met
+   * - equivalence
+     - against the patched RTL
+     - against ``rtl/``
+     - pass, no entry
+     - r35
+     - met
+   * - hand-off views
+     - within 50 ps
+     - 4.9 ps, 2.6 ps
+     - 4.9 ps, 2.6 ps, with LVS netlist
+     - r35
+     - met
+   * - CI
+     - within 20 minutes
+     - 8.3 minutes
+     - 11.0 minutes
+     - r35
+     - met
+   * - sign-off verdict
+     - SIGNOFF PASS
+     - SIGNOFF PASS
+     - SIGNOFF PASS (30 checks)
+     - r35
+     - met
+
+Full load and 720p30 fell by 0.565 and 0.564 mW, as derived before the run
+from release 1.3's reports (r34). The LVS netlist holds the DEF's 171,004
+cells with devices (r35).
+
+Release 1.3
+-----------
+
+Release commit 3f82fb3, layout of ae20a37. It settles the base layers for
+tape-out with release 1.2's pins unchanged.
+
+What changed, and why:
+
+- Every gap in the rows that a decap fits holds one (113,450 decaps,
+  1.399 mm2, 3.89 nF typical), placed before detailed routing so that the
+  router sees them. Fill cells take only the gaps of one to three sites (the
+  specification, Fill and decoupling). The deck found no Metal1 violation
+  with decaps placed before routing (r31) or after it (r32).
+- 56 groups of spare cells (712 logic cells, 112 diodes, 232 ties) stand at
+  fixed points from the floorplan, for a later change of the metal layers
+  alone (the specification, Spare cells).
+- The scan chains fan out from their pins and fold back, so both ends of
+  every chain but the ``apb_pclk`` one lie within 377 um of their pins,
+  against up to 2,891 um before. The ECO no longer buffers a scan port (the
+  specification, Scan chain order).
+- The review of the tape-out base layers is S1 to S11 (the design review,
+  Review of the tape-out base layers).
+
+A clean checkout of ae20a37 gave SIGNOFF PASS with the cell power goal and
+every project check, on r31's layout byte for byte (MD5 0aa9a7ee, r33).
+Release 1.2's commit, from an empty ``build/``, gave r30's DEF byte for byte
+(MD5 2cdf45ab) in 2 minutes 52 seconds.
+
+Runs: ``runs/r31_spares_decaps_scan_fold.rst``,
+``runs/r32_decaps_after_routing.rst`` and ``runs/r33_release_1_3.rst``.
+
+The 1.2 column is run r30 and the 1.3 column run r33. The lane counts and the
+whole-frame link come from release 1.0.1's RTL (r22), which this release
+keeps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 16 18 22 8 16
+
+   * - target
+     - limit
+     - 1.2 (r30)
+     - 1.3 (r33)
+     - run
+     - status
+   * - setup slack, slow corner
+     - at least 0 (8.51 ns)
+     - +0.673 ns
+     - +1.043 ns (+1.106 ns functional)
+     - r33
+     - met
+   * - hold slack
+     - at least 0
+     - +0.032 ns
+     - +0.065 ns
+     - r33
+     - met
+   * - clock insertion delay
+     - at most 2.7 ns
+     - 2.481 ns
+     - 2.610 ns
+     - r33
+     - met
+   * - port budgets
+     - slack at least 0
+     - +1.856 ns, +0.098 ns
+     - +2.135 ns, +0.093 ns
+     - r33
+     - met
+   * - port skew
+     - none
+     - 0.110 ns
+     - 0.147 ns
+     - r33
+     - recorded
+   * - pin plan
+     - frozen table
+     - 401 of 401 at plan
+     - unchanged byte for byte
+     - r33
+     - met
+   * - decoupling
+     - decaps wherever allowed
+     - fill cells only
+     - 113,450 decaps
+     - r33
+     - met
+   * - spare cells
+     - about 1.5%, 200 um reach
+     - none
+     - 712 (1.9% of 37,445), 204.7 um
+     - r33
+     - met
+   * - scan chain ends
+     - near their pins
+     - up to 2,891 um, 9 ECO buffers
+     - 377 um, chain 7 1,673 um
+     - r33
+     - met, chain 7 open
+   * - full-load cell power
+     - at most 16.47 mW
+     - 15.459 mW
+     - 15.576 mW
+     - r33
+     - met
+   * - sign-off cell power
+     - at most 19.584 mW
+     - 18.993 mW
+     - 19.098 mW
+     - r33
+     - met
+   * - idle cell power
+     - 15%, and 0.822 mW
+     - 4.3% (0.662 mW)
+     - 5.0% (0.773 mW)
+     - r33
+     - met
+   * - 720p30 cell power
+     - 70%, and 11.640 mW
+     - 56.6% (8.750 mW)
+     - 57.1% (8.900 mW)
+     - r33
+     - met
+   * - static IR drop
+     - at most 3% per rail
+     - 0.058%
+     - 0.090% (1.07 mV)
+     - r33
+     - met
+   * - utilization
+     - outline frozen
+     - 58.57% routed
+     - 54.33% floorplan, 59.12% routed
+     - r33
+     - met
+   * - DRC and LVS
+     - clean
+     - clean
+     - clean with decaps and spares
+     - r33
+     - met
+   * - coverage
+     - 90% lines and branches
+     - 98.6%, 97.7%
+     - 98.6%, 97.7%
+     - r33
+     - met
+   * - mutants
+     - 85% all, 70% control
+     - 26 of 30, 16 of 20
+     - 26 of 30, 16 of 20
+     - r33
+     - met
+   * - equivalence with spares
+     - structure, equiv, rtl
+     - no spares
+     - pass, no entry
+     - r33
+     - met
+   * - hand-off views
+     - within 50 ps
+     - 9.1 ps, 5.0 ps
+     - 4.9 ps, 2.6 ps
+     - r33
+     - met
+   * - ECO moved, added, resized
+     - frozen check
+     - 15, 10, 3
+     - 0, 1, 0
+     - r33
+     - met
+   * - CI
+     - within 20 minutes
+     - 9.2 minutes
+     - 8.3 minutes
+     - r33
+     - met
+   * - sign-off verdict
+     - SIGNOFF PASS
+     - SIGNOFF PASS
+     - SIGNOFF PASS (30 checks)
+     - r33
+     - met
+
+Synthesis gives 39,756 cells (37,445 logic cells) with 9,718 flops, and the
+routed layout holds 57,546 with the spares (r33).
+
+Release 1.2
+-----------
+
+Release commit eeba7b5, layout of 5597ee5. It gives the block a designed pin
+plan and freezes it for chip integration.
+
+What changed, and why:
+
+- In release 1.1 the pin placer followed the placed logic, so the pins moved
+  between releases. The flow's pin script now computes each pin from the
+  outline, the macros, the tracks and the port list. Buses stand in bit
+  order, four tracks apart on Metal3 (west and east) and Metal4 (north and
+  south), each group facing the logic that its data enters or leaves, with
+  ``clk`` at the x of the root gate bank (the specification, Pin plan).
+- ``flow/pin_plan.csv`` is frozen from this release on. The floorplan check
+  holds every placed layout to it, and the views check holds the LEF to it,
+  whose obstructions are now opened around every signal pin.
+- The tree's wire bound is 410 um (r25), since the builder's own bound gave
+  3.336 ns of insertion with the read data west of ``clk`` (r24).
+- The trunk is sized after the tree (r26), the scan pins stand at the east
+  end of the south edge (r27), and the ECO moves the scan port buffers with
+  their diodes (r29, r30).
+- The RTL, bench and constraints did not change. The pin plan's review is in
+  the design review, Review of the pin plan.
+
+A clean checkout of 5597ee5 gave SIGNOFF PASS with the cell power goal and
+every project check, the views check and the pin checks (r30). Run r28 had
+failed sign-off's frozen check on a cell resized in place, and r29 passed
+with 1,244 um of wire left from ``scan_in[0]`` to a diode.
+
+Runs: ``runs/r23_pin_plan_first.rst``, ``runs/r24_read_data_west.rst``,
+``runs/r25_tree_wire_bound.rst``, ``runs/r26_trunk_sizing.rst``,
+``runs/r27_scan_pins_east.rst``, ``runs/r28_release_frozen_fail.rst``,
+``runs/r29_release_candidate.rst`` and ``runs/r30_release_1_2.rst``.
+
+The 1.1 column is run r21 and the 1.2 column run r30.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 16 18 22 8 16
+
+   * - target
+     - limit
+     - 1.1 (r21)
+     - 1.2 (r30)
+     - run
+     - status
+   * - setup slack, slow corner
+     - at least 0 (8.51 ns)
+     - +1.102 ns
+     - +0.673 ns
+     - r30
+     - met
+   * - hold slack
+     - at least 0
+     - +0.070 ns
+     - +0.032 ns
+     - r30
+     - met
+   * - clock insertion delay
+     - at most 2.7 ns
+     - 2.398 ns
+     - 2.481 ns
+     - r30
+     - met
+   * - mean port register arrival
+     - none
+     - 2.217 ns
+     - 2.302 ns
+     - r30
+     - recorded
+   * - port budgets
+     - slack at least 0
+     - +1.766 ns, +0.083 ns
+     - +1.856 ns, +0.098 ns
+     - r30
+     - met
+   * - port skew
+     - none
+     - 0.147 ns
+     - 0.110 ns
+     - r30
+     - recorded
+   * - pin plan
+     - frozen table
+     - pin placer
+     - 401 of 401 at plan
+     - r30
+     - met
+   * - full-load cell power
+     - at most 16.47 mW
+     - 15.731 mW
+     - 15.459 mW
+     - r30
+     - met
+   * - sign-off cell power
+     - at most 19.584 mW
+     - 19.218 mW
+     - 18.993 mW
+     - r30
+     - met
+   * - idle cell power
+     - 15%, and 0.822 mW
+     - 4.4% (0.684 mW)
+     - 4.3% (0.662 mW)
+     - r30
+     - met
+   * - 720p30 cell power
+     - 70%, and 11.640 mW
+     - 57.9% (9.113 mW)
+     - 56.6% (8.750 mW)
+     - r30
+     - met
+   * - static IR drop
+     - at most 3% per rail
+     - 0.061%
+     - 0.058% (0.69 mV)
+     - r30
+     - met
+   * - utilization
+     - outline frozen
+     - 58.41% routed
+     - 53.96% floorplan, 58.57% routed
+     - r30
+     - met
+   * - signal pin layers
+     - Metal1 to TopMetal1
+     - Metal2 to Metal5
+     - Metal3 and Metal4
+     - r30
+     - met
+   * - DRC and LVS
+     - clean
+     - clean
+     - clean, density not checked
+     - r30
+     - met
+   * - coverage
+     - 90% lines and branches
+     - 98.6%, 97.7%
+     - 98.6%, 97.7%
+     - r30
+     - met
+   * - mutants
+     - 85% all, 70% control
+     - 26 of 30, 16 of 20
+     - 26 of 30, 16 of 20
+     - r30
+     - met
+   * - transform lanes, link
+     - 7 to 12 lanes, no stall
+     - pass
+     - pass, RTL of 1.1
+     - r22
+     - met
+   * - hand-off views
+     - within 50 ps
+     - 11.1 ps, 6.0 ps
+     - 9.1 ps, 5.0 ps
+     - r30
+     - met
+   * - ECO moved, added, resized
+     - frozen check
+     - 16, 10, 0
+     - 15, 10, 3
+     - r30
+     - met
+   * - CI
+     - within 20 minutes
+     - 5.9 minutes
+     - 9.2 minutes
+     - r30
+     - met
+   * - sign-off verdict
+     - SIGNOFF PASS
+     - SIGNOFF PASS
+     - SIGNOFF PASS (30 checks)
+     - r30
+     - met
+
+The routed layout holds 55,882 cells against 55,211 in release 1.1 (r30).
+
+Release 1.1
+-----------
+
+Release commit 8de539f, layout of 0715a30 and 9bdb1f6. It lowers full-load
+power by 19% against release 1.0.1 with every target of 1.0.1 kept.
+
+What changed, and why:
+
+- The power baseline of release 1.0.1 (r19) put the leaf gates and the
+  buffers above them at 7.9 mW, 41% of full load. Synthesis had split each
+  enable's registers over gates of four or five flops, so 331 enables had
+  1,941 gates, each switching in every cycle of its open root gate.
+- Synthesis now weighs power, which puts all registers of one enable behind
+  one clock gate. The layout groups each enable's flops by location after
+  global placement, one leaf gate for at most 64 clock pins within 400 um
+  (``flow/gate_cluster.tcl``), so the free-running clock reaches 604 leaf
+  gates instead of 1,941 (r20).
+- The ECO is that of release 1.0.1. Its exceptions to sign-off's frozen
+  check are now written from its report (``make eco-frozen``), and a DEF
+  comparison of every clock net shows that it moves no clock wire.
+- The release adds its own targets: full load at most 16.47 mW and sign-off
+  cell power at most 19.584 mW (85% of release 1.0.1), with idle and 720p30
+  no higher than release 1.0.1's.
+- The RTL, bench and constraints did not change.
+
+A clean checkout of 0715a30 gave SIGNOFF PASS with the cell power goal and
+every project check and the views check (r21). A clean checkout of 9bdb1f6
+gave the same DEF byte for byte, SIGNOFF PASS with the record check against
+r21, and ``make lanes`` and ``make link-frame`` passing (r22). The flow's
+layout before the ECO was then signed off on its own (r22).
+
+Runs: ``runs/r19_power_baseline.rst``, ``runs/r20_leaf_gate_grouping.rst``,
+``runs/r21_release_1_1.rst`` and ``runs/r22_release_repeat.rst``.
+
+The 1.0.1 column is runs r17 and r19 and the 1.1 column run r21, unless a row
+names another run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 16 18 22 8 16
+
+   * - target
+     - limit
+     - 1.0.1 (r17, r19)
+     - 1.1 (r21)
+     - run
+     - status
+   * - setup slack, slow corner
+     - at least 0 (8.51 ns)
+     - +0.938 ns
+     - +1.102 ns
+     - r21
+     - met
+   * - hold slack
+     - at least 0
+     - +0.072 ns
+     - +0.070 ns
+     - r21
+     - met
+   * - clock insertion delay
+     - at most 2.7 ns
+     - 2.333 ns
+     - 2.398 ns
+     - r21
+     - met
+   * - sign-off clock latency
+     - none
+     - 2.119 ns
+     - 2.217 ns
+     - r21
+     - recorded
+   * - port budgets
+     - slack at least 0
+     - not recorded
+     - +1.766 ns, +0.083 ns
+     - r21
+     - met
+   * - port skew
+     - none
+     - 0.214 ns
+     - 0.147 ns
+     - r21
+     - recorded
+   * - full-load cell power
+     - at most 16.47 mW
+     - 19.380 mW
+     - 15.731 mW
+     - r21
+     - met
+   * - sign-off cell power
+     - at most 19.584 mW
+     - 23.040 mW
+     - 19.218 mW
+     - r21
+     - met
+   * - idle cell power
+     - 15%, and 0.822 mW
+     - 4.2% (0.822 mW)
+     - 4.4% (0.684 mW)
+     - r21
+     - met
+   * - 720p30 cell power
+     - 70%, and 11.640 mW
+     - 60.1% (11.640 mW)
+     - 57.9% (9.113 mW)
+     - r21
+     - met
+   * - leaf gates
+     - none
+     - 1,941
+     - 604
+     - r21
+     - recorded
+   * - static IR drop
+     - at most 3% per rail
+     - 0.082%
+     - 0.061% (0.73 mV)
+     - r21
+     - met
+   * - utilization
+     - outline frozen
+     - 55.27% floorplan, 59.43% routed
+     - 53.96% floorplan, 58.41% routed
+     - r21
+     - met
+   * - DRC and LVS
+     - clean
+     - clean
+     - clean, density not checked
+     - r21
+     - met
+   * - coverage
+     - 90% lines and branches
+     - 98.6%, 97.7%
+     - 98.6%, 97.7%
+     - r21
+     - met
+   * - mutants
+     - 85% all, 70% control
+     - 26 of 30, 16 of 20
+     - 26 of 30, 16 of 20
+     - r21
+     - met
+   * - transform lanes, link
+     - 7 to 12 lanes, no stall
+     - pass, whole frame 37 s (r18)
+     - pass, whole frame 41 s
+     - r22
+     - met
+   * - hand-off views
+     - within 50 ps
+     - 22.7 ps, 11.7 ps
+     - 11.1 ps, 6.0 ps
+     - r21
+     - met
+   * - ECO moved, added, resized
+     - frozen check
+     - 17, 11, 1
+     - 16, 10, 0
+     - r21
+     - met
+   * - clock wires moved by ECO
+     - none
+     - two
+     - 0 of 6,115 nets
+     - r21
+     - met
+   * - CI
+     - within 20 minutes
+     - 6.8 minutes
+     - 5.9 minutes
+     - not numbered
+     - met
+   * - sign-off verdict
+     - SIGNOFF PASS
+     - SIGNOFF PASS
+     - SIGNOFF PASS (30 checks)
+     - r21
+     - met
+
+Synthesis gives 39,756 cells (37,445 logic cells) with 9,718 flops, and the
+routed layout holds 55,211 against 57,324 (r21). The CI times of releases
+1.0 to 1.1 were taken from fresh clones of 75db68d, 7fe9ea8 and 5fb0bf9
+outside a numbered run.
+
+Release 1.0.1
+-------------
+
+Release commit 82753d7, with the build inputs of 8c677b7. It delivers the
+layout of release 1.0 after a scripted ECO on its routed database.
+
+What changed, and why:
+
+- The slow timing view of release 1.0 missed the views check by 5 ps at
+  ``scan_in[7]``, whose buffer from scan stitching stood 1,467 um from its
+  pin. Moving the buffers in the flow (r15) moved the whole layout and broke
+  a capacitance limit at the CTX SRAM, so the fix was made as an ECO.
+- The ECO (``flow/eco.tcl``) moves the 16 scan port buffers beside their
+  pins, gives ``test_mode`` a buffer, and resizes or buffers every driver
+  above 80% of its capacitance or slew limit at sign-off's extraction. Every
+  other cell and wire stays where release 1.0 put it.
+- ``make signoff`` runs the ECO's configuration (``signoff/venc_eco.toml``),
+  whose frozen check keeps the logic, ports, pins, outline, clock tree and
+  placement. ``make signoff-base`` signs off the flow's layout before the
+  ECO, and ``make link-frame`` runs the slow link over a whole frame.
+
+A clean checkout of 8c677b7 rebuilt the flow's layout of r14 byte for byte,
+applied the ECO and gave SIGNOFF PASS with every project check and the views
+check (r17). A clean checkout of 862d299 gave the same delivered DEF byte for
+byte (MD5 794a600c), SIGNOFF PASS with the record check against r17 and the
+views check passing (r18).
+
+Runs: ``runs/r17_eco_views.rst`` and ``runs/r18_release_repeat_eco.rst``.
+
+The 1.0 column is run r14 and the 1.0.1 column run r17, unless a row names
+another run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 16 18 22 8 16
+
+   * - target
+     - limit
+     - 1.0 (r14)
+     - 1.0.1 (r17)
+     - run
+     - status
+   * - setup slack, slow corner
+     - at least 0 (8.51 ns)
+     - +0.965 ns
+     - +0.938 ns
+     - r17
+     - met
+   * - hold slack
+     - at least 0
+     - +0.073 ns
+     - +0.072 ns
+     - r17
+     - met
+   * - clock insertion delay
+     - at most 2.7 ns
+     - 2.310 ns
+     - 2.333 ns
+     - r17
+     - met
+   * - sign-off clock latency
+     - none
+     - 2.108 ns
+     - 2.119 ns
+     - r17
+     - recorded
+   * - full-load cell power
+     - none
+     - 19.379 mW
+     - 19.380 mW
+     - r17
+     - recorded
+   * - sign-off cell power
+     - none
+     - not recorded
+     - 23.040 mW (r19)
+     - r19
+     - recorded
+   * - idle cell power
+     - at most 15%
+     - 4.2% (0.822 mW)
+     - 4.2% (0.822 mW)
+     - r17
+     - met
+   * - 720p30 cell power
+     - at most 70%
+     - 60.1% (11.640 mW)
+     - 60.1% (11.640 mW)
+     - r17
+     - met
+   * - static IR drop
+     - at most 3% per rail
+     - 0.082% (0.99 mV)
+     - 0.082% (0.99 mV)
+     - r17
+     - met
+   * - utilization, routed
+     - outline frozen
+     - 59.42%
+     - 59.43%
+     - r17
+     - met
+   * - DRC and LVS
+     - clean
+     - clean
+     - clean, density not checked
+     - r17
+     - met
+   * - coverage
+     - 90% lines and branches
+     - 98.6%, 97.7%
+     - 98.6%, 97.7%
+     - r17
+     - met
+   * - mutants
+     - 85% all, 70% control
+     - 26 of 30, 16 of 20
+     - 26 of 30, 16 of 20
+     - r17
+     - met
+   * - transform lanes
+     - 7 to 12 accepted
+     - 7, 8 and 12 pass (no run)
+     - 7, 8 and 12 pass
+     - r18
+     - met
+   * - whole-frame slow link
+     - no stall
+     - not run
+     - 0 stalls, bit-exact, 37 s
+     - r18
+     - met
+   * - hand-off views
+     - within 50 ps
+     - 55 ps at ``scan_in[7]``
+     - 22.7 ps, 11.7 ps
+     - r17
+     - met
+   * - ECO frozen check
+     - all else kept
+     - not applicable
+     - 17 moved, 11 added, 1 resized
+     - r17
+     - met
+   * - nets rerouted by ECO
+     - none
+     - not applicable
+     - 92
+     - r17
+     - recorded
+   * - CI
+     - within 20 minutes
+     - 10.4 minutes
+     - 6.8 minutes
+     - not numbered
+     - met
+   * - sign-off verdict
+     - SIGNOFF PASS
+     - SIGNOFF PASS
+     - SIGNOFF PASS (30 checks)
+     - r17
+     - met
+
+Synthesis gives 41,678 cells (39,105 logic cells) with 9,718 flops, and the
+routed layout holds 57,324 (r17).
+
+Release 1.0
+-----------
+
+Release commit 235b989. Its README names the tag ``v1.0``, which this
+repository does not hold. Its design,
+constraints, flow and tool settings are those of 71363e0 and 75db68d, and the
+delivered layout is the flow's.
+
+What it holds:
+
+- The merged design with root clock gating and the idle stop, the rate
+  control look-ahead, the port buffers at their pins and a 0.5 ns setup
+  margin in timing repair.
+- A clean checkout of 71363e0 gave SIGNOFF PASS (29 checks) with every
+  project check under ``make signoff`` (r14). An earlier start on 26ad8f6
+  was stopped after the crossings check failed on an unlisted register.
+- A clean checkout of 75db68d rebuilt r14's routed DEF byte for byte and
+  gave SIGNOFF PASS with the record check against r14 (r16).
+- One hand-off check stayed open. The slow timing view differed from
+  sign-off at ``scan_in[7]`` by 55 ps for setup and 51 ps for hold, against
+  the 50 ps allowed. The fix tried in r15 failed sign-off's capacitance limit
+  at ``u_ctx`` ``B_DOUT[19]`` (68.84 fF against 64 fF), so the release kept
+  r14's layout.
+
+Runs: ``runs/r14_release_signoff.rst``, ``runs/r15_scan_buffers.rst`` (set
+aside) and ``runs/r16_release_repeat.rst``.
+
+This is the first release, so no earlier figures stand beside it. The run
+before it, r10, is in r14's record.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 16 18 22 8 16
+
+   * - target
+     - limit
+     - previous release
+     - 1.0 (r14)
+     - run
+     - status
+   * - setup slack, slow corner
+     - at least 0 (8.51 ns)
+     - none
+     - +0.965 ns
+     - r14
+     - met
+   * - hold slack
+     - at least 0
+     - none
+     - +0.073 ns
+     - r14
+     - met
+   * - clock insertion delay
+     - at most 2.7 ns
+     - none
+     - 2.310 ns
+     - r14
+     - met
+   * - throughput
+     - at least 1.0 sample per cycle
+     - none
+     - 1.00003
+     - r14
+     - met
+   * - flops behind a clock gate
+     - at least 90%
+     - none
+     - 98.4% of 9,718
+     - r14
+     - met
+   * - multipliers without data
+     - no toggles
+     - none
+     - 0 toggles
+     - r14
+     - met
+   * - idle cell power
+     - at most 15%
+     - none
+     - 4.2% (0.822 of 19.379 mW)
+     - r14
+     - met
+   * - 720p30 cell power
+     - at most 70%
+     - none
+     - 60.1% (11.640 mW)
+     - r14
+     - met
+   * - sign-off cell power
+     - none
+     - none
+     - not recorded
+     - r14
+     - not recorded
+   * - static IR drop
+     - at most 3% per rail
+     - none
+     - 0.082% (0.99 mV)
+     - r14
+     - met
+   * - utilization
+     - outline frozen
+     - none
+     - 55.27% floorplan, 59.42% routed
+     - r14
+     - met
+   * - DRC and LVS
+     - clean
+     - none
+     - clean, density not checked
+     - r14
+     - met
+   * - coverage
+     - 90% lines and branches
+     - none
+     - 98.6%, 97.7%
+     - r14
+     - met
+   * - mutants
+     - 85% all, 70% control
+     - none
+     - 26 of 30, 16 of 20
+     - r14
+     - met
+   * - hand-off views
+     - within 50 ps
+     - none
+     - 55 ps at ``scan_in[7]``
+     - r14
+     - open
+   * - CI
+     - within 20 minutes
+     - none
+     - 10.4 minutes
+     - not numbered
+     - met
+   * - sign-off verdict
+     - SIGNOFF PASS
+     - none
+     - SIGNOFF PASS (29 checks)
+     - r14
+     - met
+
+Synthesis gives 41,678 cells (39,105 logic cells) with 9,718 flops (r14).
+The lane counts (7, 8 and 12 lanes bit-exact) and the bench's link cases
+were given in release 1.0 without a run.
+
+Make targets
+------------
+
+The project needs the ``signoff`` command and the tools named in
+``tools/README.rst``, with OpenROAD-flow-scripts and the IHP SG13G2 PDK.
+``make signoff`` now runs ``signoff/venc_fill.toml``, which leaves the kit's
+density rules to ``make signoff-density``. ``make lanes`` and
+``make link-frame`` now simulate the patched RTL (the copy of ``rtl/`` with
+``eco/apb_config_gates.patch`` applied), which the delivered layout
+implements.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - command
+     - what it does
+   * - ``make ci``
+     - the test command: testbench, coverage and mutants under sign-off on
+       ``rtl/``, the testbench again on the patched RTL (which must apply),
+       the flow through placement with its gates, equivalence, early
+       sign-off, and the check cases (a pin moved by one track, a floating
+       spare input, a missing spare group, spares used as listed and three
+       faults of their use, a patch that does not apply)
+   * - ``make unit``
+     - unit testbenches of every unit against the reference model
+   * - ``make lanes``
+     - the top-level testbench on the patched RTL at 7, 8 and 12 transform
+       lanes, with each run's throughput
+   * - ``make link-frame``
+     - the slow-link case of the testbench on the patched RTL over a whole
+       720p frame (90 stripes), outside the sign-off bench's time limit
+   * - ``make equivalence-netlists GOLDEN_NETLIST=FILE``
+     - the synthesized netlist against another synthesis of the design,
+       register by register
+   * - ``make bench``
+     - the top-level testbench under sign-off, on the patched RTL
+   * - ``make final``
+     - synthesis to GDS, the ECO (release 1.3's layout), the metal-only
+       change (release 1.4's layout) and the metal fill (the delivered
+       layout) with its picture, and on every call the checks of each (no
+       clock wire moved, the frozen exceptions equal to the ECO's report,
+       the spares as planned and as the change used them, the masks)
+   * - ``make eco-rtl``, ``make eco-synth``
+     - the patched RTL and its synthesis
+   * - ``make metal-eco``
+     - the metal-only change on release 1.3's delivered database, then
+       ``make check-spares`` and ``make check-masks``
+   * - ``make fill``
+     - the metal fill on release 1.4's delivered database
+       (``flow/fill.tcl``, ``flow/fill_rules.json``), then
+       ``make check-fill-masks``
+   * - ``make check-fill-masks``
+     - the filled DEF outside its FILLS section against release 1.4's, line
+       for line, and the fill shapes by layer
+   * - ``make fill-bound``
+     - the filled layout extracted with sign-off's rules without fill, with
+       floating fill, with grounded fill and with a grounded TopMetal2
+       sheet, with sign-off's slack and the insertion delay bounded for each
+   * - ``make check-masks``
+     - the masks that the change touched, by a DEF comparison with release
+       1.3's layout, failing on a layer that the change's configuration
+       holds or on a net outside the change
+   * - ``make metal-eco-windows``
+     - writes the copies' arrival windows (``doc/metal_eco_windows.rst``)
+       from release 1.3's timing with sign-off's extraction
+   * - ``make metal-eco-compare``
+     - each copy register's clock on the change's layout against its
+       window, and the hold of every other sink of the APB root gate's tree
+   * - ``make pin-plan``
+     - writes the frozen pin plan (``flow/pin_plan.csv``) from the
+       floorplan, only for an announced pin change (the integration notes,
+       Changing a pin)
+   * - ``make flow-check``
+     - the floorplan check on the floorplan and the placed design: outline,
+       macros, halos, capture registers, root gate bank, every pin at the
+       plan with its edge, layer, order and pitch, scan chains, spare cells
+       and routing layers
+   * - ``make check-spares``
+     - the floorplan check's spare sections on the delivered layout with
+       the change's list of used spares (``make check-spares-base`` on
+       release 1.3's layout)
+   * - ``make scan-ends``
+     - each scan port's distance from its pin to its chain's end flop, and
+       the buffers between, on the delivered layout
+   * - ``make spare-map``
+     - writes the spare cell map of the integration notes
+       (``doc/spare_map.rst``) from the delivered layout
+   * - ``make decap-capacitance``
+     - each decap cell's supply capacitance and leakage from an AC analysis
+       of the kit's cell netlist (needs a SPICE simulator), and the total
+       over the delivered layout
+   * - ``make port-paths``
+     - worst setup and hold and the farthest port register of each pin plan
+       group, on the delivered layout with sign-off's slow extraction
+   * - ``make eco-frozen``
+     - writes the frozen exceptions (``signoff/venc_eco_frozen.toml``) from
+       the ECO's report, after a change to the design or the flow
+   * - ``make base``
+     - the flow's layout alone, before the ECO
+   * - ``make views``
+     - hand-off views from the delivered layout: GDS, LEF, netlist, LVS
+       netlist (``venc.cdl``), Liberty and SPEF at the slow and fast
+       corners, and both SDC files
+   * - ``make check-views``
+     - the views as chip integration uses them: the LEF against the routed
+       DEF, the outline and the pin plan, with no obstruction over a signal
+       pin and no fill in a pin opening, the LVS netlist against the DEF,
+       and each Liberty file in a wrapper against the sign-off port slacks
+   * - ``make check-views-bad``
+     - the views check on eight bad views (fill in a pin opening, a LEF pin
+       moved, a pin one track off the plan, the obstructions over the pins,
+       a decap left out of the LVS netlist, a VSS pin on VDD, a Liberty port
+       removed, a Liberty arc late), each of which it must name
+   * - ``make signoff``
+     - the delivered layout, then the whole sign-off run
+       (``signoff/venc_fill.toml``, without the kit's density rules) and the
+       project checks on it, keeping its figures with
+       ``SIGNOFF_FLAGS=--record``
+   * - ``make signoff-density``
+     - the kit's density rules on the delivered layout, ``drc`` alone with
+       ``signoff/venc_fill_density.toml`` in its own folder, ending with
+       ``drc`` open on TM2.c alone
+   * - ``make signoff-base``
+     - the whole sign-off run on the flow's layout before the ECO
+       (``signoff/venc.toml``)
+   * - ``make check-own``
+     - the project's own checks: scan shift, four-state reset on the patched
+       RTL, gating with the flops behind a leaf gate, insertion delay,
+       utilization, power by clock class and unit, multipliers, the masks of
+       the change and of the fill, and the chip's layers
+   * - ``make check-chip-layers``
+     - the delivered GDS holds no shape on TopVia2 or TopMetal2 in any cell
+       (part of ``make check-own``)
+   * - ``make check-own-cases``
+     - every project check on a bad input, each of which must fail
+   * - ``make power-figures``
+     - standard-cell and SRAM power at idle, 720p30 and full load for
+       hand-off
+   * - ``make check-power-targets``
+     - those standard-cell figures against release 1.4's own targets (idle
+       at most 0.67 mW, 720p30 and full load below release 1.3's)
+   * - ``python3 scripts/clock_network.py``
+     - the clock network of a routed netlist and DEF by class, driver and
+       place, with each class's power from the power check's reports
+
+``.ci/run`` calls ``make ci``. From a fresh clone of 04bccab with an empty
+HOME it passed in 13.2 minutes (r38). Each stage of the layout is redone only
+when the content of its inputs changes. Keep ``build/`` as a link to a folder
+outside the checkout.
+
+Power history
+-------------
+
+Standard-cell and SRAM power come from the bench's activity on the routed
+netlist of each delivered layout, with the routed parasitics, at the typical
+corner (1.20 V, 25 C) (``make power-figures``). From release 1.3 on, the
+standard cells include the decaps' leakage (0.087 mW). Release 1.5's figures
+count the fill in the flow's extraction. The SRAM figures are estimates,
+because the kit's SRAM Liberty gives one energy per clock edge for each state
+of the enables and the layout holds the SRAMs as abstracts. Every release
+gave the same SRAM figures.
+
+The columns are release 1.5 (r38), 1.4 (r35), 1.3 (r33), 1.2 (r30), 1.1
+(r21), 1.0.1 (r17 and r19) and 1.0 (r14).
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - window
+     - 1.5
+     - 1.4
+     - 1.3
+     - 1.2
+     - 1.1
+     - 1.0.1
+     - 1.0
+     - SRAMs, 1.5 (estimate)
+   * - idle
+     - 331.5 to 501.7 us
+     - 0.773 mW
+     - 0.773 mW
+     - 0.773 mW
+     - 0.662 mW
+     - 0.684 mW
+     - 0.822 mW
+     - 0.822 mW
+     - 0.003 mW
+   * - 720p30
+     - 1.9 to 742.6 us
+     - 8.368 mW
+     - 8.336 mW
+     - 8.900 mW
+     - 8.750 mW
+     - 9.113 mW
+     - 11.640 mW
+     - 11.640 mW
+     - 1.854 mW
+   * - full load
+     - 1.9 to 524.7 us
+     - 15.072 mW
+     - 15.011 mW
+     - 15.576 mW
+     - 15.459 mW
+     - 15.731 mW
+     - 19.380 mW
+     - 19.379 mW
+     - 4.859 mW
+
+Sign-off's own power check runs its workload over 679 us. Its cell power
+(``power_mw - macro_power_mw``) has had a goal of 19.584 mW, 85% of release
+1.0.1's figure, since release 1.1. Release 1.5's figures are those of sign-off
+without fill, and r39 recorded them for the fill configuration.
+
+.. list-table::
+   :header-rows: 1
+
+   * - release
+     - ``power_mw``
+     - SRAMs
+     - cell power
+     - run
+   * - 1.5
+     - 18.681 mW
+     - 0.481 mW
+     - 18.199 mW
+     - r38, r39
+   * - 1.4
+     - 18.681 mW
+     - 0.481 mW
+     - 18.199 mW
+     - r35
+   * - 1.3
+     - 19.579 mW
+     - 0.481 mW
+     - 19.098 mW
+     - r33
+   * - 1.2
+     - 19.476 mW
+     - 0.483 mW
+     - 18.993 mW
+     - r30
+   * - 1.1
+     - 19.702 mW
+     - 0.484 mW
+     - 19.218 mW
+     - r21
+   * - 1.0.1
+     - 23.523 mW
+     - 0.482 mW
+     - 23.040 mW
+     - r19
+   * - 1.0
+     - not recorded
+     - not recorded
+     - not recorded
+     - r14
+
+Open items in detail
+--------------------
+
+Closed in release 1.5.1: release 1.5 was signed off in the working tree
+(r38, then r39 with ``--record``), and the clean-checkout run of release
+1.5.1 is recorded in r40. Closed in release 1.5: the kit's density rules are
+judged by sign-off, now in the density configuration, and every one that the
+block can meet passes with its own metal fill. Closed
+in release 1.4: ``config_staged`` and ``config_current`` are gated by a
+metal-only change with the spares, and the views carry an LVS netlist that
+holds the decaps.
+
+Density and fill
+~~~~~~~~~~~~~~~~
+
+- TopMetal2's global density (TM2.c) is 0% against a minimum of 25%. The
+  block never draws TopMetal2, which the specification leaves to the chip, and
+  the integration notes (Density and fill) tell the chip to meet the rule
+  over the block. The release configuration now leaves the kit's density
+  rules out. The density configuration (``make signoff-density``) keeps
+  TM2.c open under a row of ``signoff/pending`` whose reason starts with
+  ``tool:``, because sign-off's density check has no way on this kit to
+  leave out a layer that the block does not own. ``make check-chip-layers``
+  stands in for it and shows no shape on TopVia2 or TopMetal2.
+- Sign-off's extraction and the views' SPEF leave the fill out, so the
+  sign-off slacks of release 1.5 are taken without fill. The flow's
+  extraction counts it, and the project's insertion and power checks read
+  that one. ``make fill-bound`` bounds the rest with every fill shape tied to
+  VSS (the specification, Metal fill).
+- The extraction rules have no coupling to shapes beside and above a wire.
+  The 1 um that the fill keeps clear over each clock wire on the layers above
+  and below is therefore an assumption, not a derived figure (the design
+  review, Review of the metal fill, F3).
+- The fill reaches 37.5 to 38.4% on Metal2 to Metal4, against the
+  specification's aim of 40%. The kit's 35% minimum holds by 2.5 points or
+  more, and the clock and SRAM keep-outs take the rest.
+- A chip TopMetal2 over the block would raise insertion delay to at most
+  2.652 ns and leave at least 0.037 ns of hold, by the bound with a grounded
+  sheet. The block's views assume nothing above TopMetal1.
+- DRC takes the SRAMs as the kit's black boxes. Their shapes count in the
+  density figures as the merged GDS holds them.
+
+Power
+~~~~~
+
+- Release 1.4's own idle target, at most 0.67 mW of standard-cell power, is
+  missed at 0.773 mW, as in release 1.3, and ``make check-power-targets``
+  fails on it. Release 1.5 does not carry the target over. Release 1.3's
+  reports already put the two copies' clock pins at 0.0001 mW over the idle
+  window, since the APB root gate is closed there, so no gating of them can
+  lower the idle figure. Most of the idle power is the ``clk`` trunk above
+  the root gates (0.392 mW) and leakage (0.101 mW, 0.087 mW of it in the
+  decaps).
+- 276 flops still see every clock edge of their open root gate with no leaf
+  gate, against 410 in release 1.3 before the copies were gated.
+- Below the leaf gates the tree builder still drives most flops through
+  small inverters with one to four flops each. A slower slew aim and a looser
+  skew bound were tried in release 1.1 and made both power and insertion
+  worse (r20).
+- Synthesis chooses its clock gates with the inputs toggling at random,
+  since it reads no activity file.
+
+Metal-only change
+~~~~~~~~~~~~~~~~~
+
+- The change touches nine masks, Metal1 to Metal5 and Via1 to Via4. The
+  distribution nets that the copies' leaves move between, the tap and the
+  stopped levels' nets run on Metal4 and Metal5, and the router cuts their
+  wires back by routing them again. Only TopVia1 and TopMetal1 are held.
+- The change used none of the APB spare groups' cells, which lie 60 to
+  250 um from the copies. It took the gates of the two standard groups
+  nearest the copies, so the nearest free clock gate to them now lies 216 um
+  away, against 106 um before (the specification, Spare cells).
+- The copies' old hold multiplexers (an AND-OR and an inverter each) stay in
+  the netlist with no load, since no cell may be removed, and still switch
+  with the data and the copies' outputs.
+- No antenna round after detailed routing was needed in r31, so the step
+  that takes the decaps out for such a round and puts them back has not run
+  on a layout (the design review, Review of the tape-out base layers, S5).
+  The metal-only change left no antenna violation either, so no spare diode
+  has been used.
+
+Integration and views
+~~~~~~~~~~~~~~~~~~~~~
+
+- The LVS netlist is held to the DEF, not compared with the GDS by an LVS
+  run, and no chip-level LVS or route was run.
+- The netlist ``venc.v`` leaves out the decaps, which hold transistors, so a
+  chip LVS must read the LVS netlist ``venc.cdl`` instead (the integration
+  notes, LVS netlist).
+- Chain 7 (``apb_pclk``) lies along the north edge under the APB pins, while
+  its scan pins were frozen on the south edge. ``scan_in[7]`` and
+  ``scan_out[7]`` therefore keep 1,609 and 1,673 um to their chain's ends,
+  each with one repair buffer. Moving those two pins north is a pin change
+  (the integration notes, Changing a pin).
+- The pin plan puts the pixel pins on the west edge facing band 1, but the
+  intake sits in the middle of the band, so the pixel wires run 1.4 mm to
+  their registers. Every port budget holds.
+- The pins lie on the block's own tracks, whose Metal3 and Metal4 pitches
+  the platform's stock tracks swap. A chip on the stock tracks needs
+  off-track access to most pins (the integration notes, Pins). No chip-level
+  route of the LEF was run.
+
+Layout margins
+~~~~~~~~~~~~~~
+
+- The clock tree's insertion delay moves by a few tenths of a nanosecond
+  between placements with the same settings: 2.481 ns in r30 and 2.610 ns
+  in r31, whose placement the spare groups and the new scan order changed.
+  The delivered layout has 0.09 ns left to the 2.7 ns limit, and a change to
+  the design or the flow must take that figure again.
+- The band straps of Metal5 that the plan asks for were taken out after they
+  broke the TopVia1 spacing rule. The bands are fed from the TopMetal1
+  straps.
+- The locked limits give ``cells = 66000``, about twice the specification's
+  estimate of about 31,000 cells. The size check passes either way.
+
+Design and verification
+~~~~~~~~~~~~~~~~~~~~~~~
+
+- The 7-lane build passes the bench at exactly 0.875 samples per cycle with
+  every MB on the transform path, but it is larger than the 8-lane one and
+  has not been laid out. Its queue sizes and release delay rest on
+  simulation, not on a bound.
+- The rate controller's estimate of a stripe's bits comes from cost tables
+  measured on the project's synthetic test pictures. On them it errs by up to
+  12,300 bits at a group boundary, and RATE_TARGET leaves room for that
+  figure only (``doc/spec/output.rst``, Rate controller). The bench decides
+  at non-zero rate-buffer levels only in the ``stalls`` run.
+- The sign-off bench runs the 1% slow link over 20 stripes. ``make
+  link-frame`` runs it over a whole frame and passed in 41 s in r22, on
+  release 1.0.1's RTL, but it is not part of sign-off.
+- The sign-off mutants check leaves eight survivors, since it runs only the
+  top-level testbench. Unit tests kill four of them, among them a root gate
+  that never closes, and the records show that the other four change no
+  output (``runs/mutants_r07_survivors.rst``,
+  ``runs/mutants_release_survivors.rst``).
