@@ -13,8 +13,115 @@ release missed stays listed.
 Release 1.5.1
 -------------
 
-The sign-off split of release 1.5.1 and its release run are recorded in run
-r40.
+Release commit ae3236a. The delivered layout is release 1.5's, shape for
+shape, and a clean checkout's ``make final`` gives release 1.3's, 1.4's and
+1.5's DEFs byte for byte (MD5 0aa9a7ee, eb438de2 and f85c6298, r40).
+
+What changed, and why:
+
+- Release 1.5's configuration held the kit's density deck, whose TopMetal2
+  global minimum (TM2.c) a block without TopMetal2 can't meet, so
+  ``make signoff`` ended in SIGNOFF OPEN. The release configuration
+  (``signoff/venc_fill.toml``) now judges the filled layout as a block:
+  the kit's main and extra rules with the fill, the own fill rules, LVS,
+  frozen and the cell power goal.
+- The kit's density rules run in ``signoff/venc_fill_density.toml``, which
+  includes the release configuration and adds them (``make signoff-density``,
+  drc alone, in its own folder). It also writes each layer's density. TM2.c
+  stays open there under a 'tool:' row of ``signoff/pending``.
+- ``make check-chip-layers`` (part of ``make check-own``) shows that no cell
+  of the GDS holds a shape on TopVia2 or TopMetal2, and stands in for TM2.c.
+  It fails on the delivered GDS with one TopMetal2 square added.
+- ``make lanes`` and ``make link-frame`` now simulate the patched RTL, which
+  the delivered layout implements.
+- The README is cut to the delivered layout's targets, and the release
+  history, the make targets, the power history and the open items' detail
+  moved here.
+
+Runs: ``runs/r40_release_1_5_1.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 18 18 22 8 10
+
+   * - target
+     - limit
+     - 1.5 (r38, r39)
+     - 1.5.1 (r40)
+     - run
+     - status
+   * - sign-off verdict, release configuration
+     - SIGNOFF PASS
+     - SIGNOFF OPEN (drc, TM2.c)
+     - SIGNOFF PASS, 30 checks
+     - r40
+     - met
+   * - density run
+     - every rule the block can meet
+     - inside the release configuration, TM2.c open
+     - drc open on TM2.c alone
+     - r40
+     - TM2.c the chip's
+   * - setup and hold slack
+     - at least 0
+     - +1.043 ns, +0.065 ns
+     - +1.043 ns, +0.065 ns
+     - r40
+     - met
+   * - clock insertion delay
+     - at most 2.7 ns
+     - 2.611 ns
+     - 2.611 ns
+     - r40
+     - met
+   * - full-load standard-cell power
+     - at most 16.47 mW
+     - 15.072 mW
+     - 15.072 mW
+     - r40
+     - met
+   * - sign-off cell power
+     - at most 19.584 mW
+     - 18.199 mW
+     - 18.199 mW
+     - r40
+     - met
+   * - Metal2 to Metal5, TopMetal1 density
+     - kit's minima
+     - 37.53 to 46.97%, 33.69%
+     - 37.53 to 46.97%, 33.69%
+     - r40
+     - met
+   * - chip layers
+     - no TopVia2 or TopMetal2
+     - not checked
+     - none
+     - r40
+     - met
+   * - lanes, patched RTL
+     - 7 to 12 accepted
+     - run on 1.0.1's RTL (r22)
+     - 7, 8 and 12 pass
+     - r40
+     - met
+   * - whole-frame slow link, patched RTL
+     - no input stall
+     - run on 1.0.1's RTL (r22)
+     - 0 stalls, 74 s
+     - r40
+     - met
+   * - hand-off views against sign-off
+     - within 50 ps
+     - 4.9 ps, 2.6 ps
+     - 4.9 ps, 2.6 ps
+     - r40
+     - met
+   * - CI, fresh clone, empty HOME
+     - within 20 minutes
+     - 13.2 minutes
+     - 12.5 minutes
+     - r40
+     - met
 
 Release 1.5
 -----------

@@ -38,3 +38,4 @@ r36,drc,39560,9718,98.4,,,,,,1086601,density deck on release 1.4's layout: Metal
 r37,fill,39560,9718,98.4,,,,,,1086601,first fill run: every density rule passes but TM2.c; frozen passes with the fill excepted; LVS clean; sign-off's extraction leaves the fill out
 r38,signoff,39560,9718,98.4,1.043,0.0,0.065,,0,1086601,metal fill on release 1.4's layout (r37): 29 sign-off checks pass; drc open on TM2.c (the chip's); record fails for want of venc-fill rows; every project check passes; insertion 2.611 ns with fill; full load 15.072 mW
 r39,signoff,39560,9718,98.4,1.043,0.0,0.065,,0,1086601,r38's layout again with --record: SIGNOFF OPEN with drc open on TM2.c alone (the chip's); 19 figures written for venc-fill
+r40,signoff,39560,9718,98.4,1.043,0.0,0.065,,0,1086601,clean-checkout release run of ae3236a (release 1.5.1): SIGNOFF PASS with the release configuration (30 checks) and every project check; density run open on TM2.c alone (tool row); DEFs of 1.3 1.4 and 1.5 rebuilt byte for byte; lanes and link-frame pass on the patched RTL
