@@ -12,7 +12,8 @@ endif
 # INPUTS
 # The checks read what the flow left in the build folder and never start the
 # flow, so a missing result fails its check.
-CHECK_DIR = $(BUILD)/checks
+# Each speed grade's checks have a folder of their own.
+CHECK_DIR = $(BUILD)/checks-$(GRADE)
 CHECK_FINAL = $(CHECK_DIR)/final
 CHECK_NETLIST = $(CHECK_FINAL)/6_final.v
 CHECK_ODB = $(CHECK_FINAL)/6_final.odb
@@ -61,7 +62,7 @@ define check_activity_option
 	  { echo "FAIL $(1): SIM_ACTIVITY, the simulator's activity option, is not set in tools/tools.mk"; exit 1; }
 endef
 
-check-own: check-scan check-xprop check-gating check-insertion check-utilization check-power check-multipliers check-fill-masks \
+check-own: $(CHECK_SDC) check-scan check-xprop check-gating check-insertion check-utilization check-power check-multipliers check-fill-masks \
            check-chip-layers check-clock-nets
 
 # SNAPSHOT OF THE ROUTED RESULTS
@@ -157,7 +158,7 @@ $(CHECK_DIR)/activity/%.act: $(CHECK_SNAPSHOT) FORCE
 	@mkdir -p $(dir $@)
 	@python3 scripts/checks/bench_activity.py --run $* \
 	  --from-figure $(word 1,$(CHECK_WINDOW_$*)) --to-figure $(word 2,$(CHECK_WINDOW_$*)) \
-	  --bench '$(CHECK_SIM) -Imodel --top venc_tb $(CHECK_NETLIST) $(CHECK_MODELS) $(CHECK_BENCH) +test=$*' \
+	  --bench '$(CHECK_SIM) -Imodel --top venc_tb $(CHECK_NETLIST) $(CHECK_MODELS) $(CHECK_BENCH) +test=$* +period_ns=$(GRADE_PERIOD)' \
 	  --window '--top activity_window tests/checks/activity_window.sv $(call SIM_ACTIVITY,$@,venc_tb.dut,@FROM_PS@) +window_end_ns=@TO_NS@' \
 	  --activity $@ --log $(basename $@)
 
@@ -225,11 +226,14 @@ check-power-figures:
 	  --output $(CHECK_POWER_FIGURES)
 
 # POWER TARGETS
-# Standard-cell figures of release 2.0 against its targets: full load at most
-# 16.47 mW and idle at most 0.822 mW, the figures of release 1.0.1 that later
-# releases keep. The shares of full load are held by check-power. The check
-# reads the figures that power-figures wrote.
-CHECK_POWER_TARGETS = idle=0.822 full_load=16.47
+# Standard-cell figures against the targets of each grade: full load at most
+# 16.47 mW, the figure of release 1.0.1 that later releases keep, at both
+# grades, and idle at most 0.822 mW at 117.5 MHz (release 2.0's target). At
+# 130 MHz idle is held to 15% of full load alone. The shares of full load are
+# held by check-power. The check reads the figures that power-figures wrote.
+CHECK_POWER_TARGETS_117_5 = idle=0.822 full_load=16.47
+CHECK_POWER_TARGETS_130 = full_load=16.47
+CHECK_POWER_TARGETS = $(CHECK_POWER_TARGETS_$(GRADE))
 
 check-power-targets:
 	@python3 scripts/checks/power_targets.py --figures $(CHECK_POWER_FIGURES) \

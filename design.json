@@ -65,7 +65,7 @@
   "model": "model/venc_model_pkg.sv",
   "macros": ["RM_IHPSG13_1P_512x64_c2_bm_bist", "RM_IHPSG13_2P_256x32_c2_bm_bist"],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/venc_func.sdc"]},
+  "flow": {"config": "flow/config.mk", "sdc": ["constraints/venc_grade_117_5.sdc", "constraints/venc_func.sdc"]},
   "goal": {"figure": "bench_samples_per_cycle", "claimed": null},
   "lineage": {"kind": "own", "documents": []}
 }

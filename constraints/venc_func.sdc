@@ -1,7 +1,11 @@
 # CLOCKS
-set clk_period 8.51
+# The core period is the speed grade's (constraints/venc_grade_*.sdc, read
+# first). The port budgets below stay in ns whatever the grade.
+if {![info exists clk_period]} {
+  error "venc_func.sdc: clk_period is unset, read a speed grade's constraints first"
+}
 set apb_period 40.0
-set crossing_bound 8.51
+set crossing_bound $clk_period
 
 create_clock -name clk -period $clk_period [get_ports clk]
 create_clock -name apb_pclk -period $apb_period [get_ports apb_pclk]

@@ -1,8 +1,13 @@
 # CLOCKS
 # Both clocks shift at 25 MHz. They stay asynchronous, since each chain is
 # loaded from its own clock pin.
+# The crossings and asynchronous inputs keep the bound of one core period of
+# the speed grade (constraints/venc_grade_*.sdc, read first).
+if {![info exists clk_period]} {
+  error "venc_shift.sdc: clk_period is unset, read a speed grade's constraints first"
+}
 set shift_period 40.0
-set crossing_bound 8.51
+set crossing_bound $clk_period
 
 create_clock -name clk -period $shift_period [get_ports clk]
 create_clock -name apb_pclk -period $shift_period [get_ports apb_pclk]

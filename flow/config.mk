@@ -4,7 +4,9 @@ export VENC_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 export DESIGN_NAME = venc
 export DESIGN_NICKNAME = venc
 export PLATFORM = ihp-sg13g2
-export SDC_FILE = $(VENC_ROOT)/constraints/venc_func.sdc
+# The functional constraints at the speed grade that the flow closes, which
+# the Makefile joins from constraints/ and passes as VENC_FLOW_SDC
+export SDC_FILE = $(VENC_FLOW_SDC)
 export VENC_SDC = $(SDC_FILE)
 export VENC_SCAN_FREE = 1
 
@@ -124,21 +126,26 @@ export VENC_APB_CHAINS = 1
 # CLOCK TREE
 # Leaves drive at most 8 sinks, IHP's fanout limit. The tree builder would
 # otherwise spend skew on data paths; the bound on skew keeps the insertion
-# delay under 2.7 ns at the slow corner. The root is a strong buffer, because
-# the builder otherwise drove the trunk to the gate bank with single-drive
-# inverters, 1.36 ns from clk to the root gates. A tree wire may be up to
-# 1,200 um long. With 410 um every long branch below the root gates took
-# extra levels (the line store's eight cells from its root gate to a leaf
-# gate), and the builder delayed every other branch to match, so clk reached
-# its latest register at 2.57 ns. With 1,200 um it reached it at 2.04 ns with
-# less clock capacitance, in the trunk as well (release 2.0 plan). With the
-# builder's own bound of 151 um in release 1.2, the line-store branch became
-# chains of small inverters 25 levels deep (3.34 ns, r24).
+# delay under 2.7 ns at the slow corner. A tree wire may be up to 1,200 um
+# long. With 410 um every long branch below the root gates took extra levels
+# (the line store's eight cells from its root gate to a leaf gate), and the
+# builder delayed every other branch to match, so clk reached its latest
+# register at 2.57 ns. With 1,200 um it reached it at 2.04 ns with less clock
+# capacitance, in the trunk as well (release 2.0 plan). With the builder's own
+# bound of 151 um in release 1.2, the line-store branch became chains of small
+# inverters 25 levels deep (3.34 ns, r24).
+# The builder picks each tree's root cell by its load. Until release 2.0 a
+# 16-drive root was asked for, which the builder put at the root of every
+# tree, below each of the 660 leaf gates too: 357 such cells that drove two to
+# four inverters each, 1.7 mW at sign-off (release 2.1 plan, Power). The trunk
+# from the clk pin now starts at the pin's own buffer.
 export CTS_CLUSTER_SIZE = 8
 export CTS_CLUSTER_DIAMETER = 60
 export CTS_BUF_DISTANCE = 1200
 export CTS_ARGS = -sink_clustering_size $(CTS_CLUSTER_SIZE) -sink_clustering_max_diameter $(CTS_CLUSTER_DIAMETER) \
-                  -distance_between_buffers $(CTS_BUF_DISTANCE) -max_skew 0.5 -root_buf sg13g2_buf_16
+                  -distance_between_buffers $(CTS_BUF_DISTANCE) -max_skew 0.5
+# The buffer beside the clk pin, put in after the tree (flow/clock_pin_buffer.tcl)
+export VENC_CLOCK_PIN_BUFFER = sg13g2_buf_16
 # The tree step's own repair would time ports against an ideal clock. Repair
 # runs after the tree in its hook instead, with the port budgets' reference
 # pins.

@@ -1,11 +1,7 @@
 # MODES
-[[mode]]
-name = "func"
-sdc = ["constraints/venc_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/venc_shift.sdc"]
+# The modes and their constraints come from a speed grade's file
+# (signoff/venc_grade_*.toml), which reads the grade's period ahead of each
+# mode's constraints.
 
 # MACROS
 [[macro]]

@@ -1,4 +1,4 @@
-include = ["signoff/venc.limits.toml", "signoff/venc_design.toml", "signoff/venc_power_sources.toml",
+include = ["signoff/venc.limits.toml", "signoff/venc_design.toml", "signoff/venc_grade_117_5.toml", "signoff/venc_power_sources.toml",
            "signoff/venc_eco_frozen.toml"]
 name = "venc-eco"
 design = "design.json"

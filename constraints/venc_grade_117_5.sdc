@@ -1,0 +1,5 @@
+# SPEED GRADE 117.5 MHZ
+# The core clock's period for this grade. Each mode's constraints read it, and
+# bound the clock crossings and the asynchronous inputs to one such period.
+# Read this file first, then the mode's file.
+set clk_period 8.51

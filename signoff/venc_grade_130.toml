@@ -1,0 +1,9 @@
+# SPEED GRADE 130 MHZ
+# Each mode reads the grade's core period first, then the mode's constraints.
+[[mode]]
+name = "func"
+sdc = ["constraints/venc_grade_130.sdc", "constraints/venc_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/venc_grade_130.sdc", "constraints/venc_shift.sdc"]
