@@ -591,6 +591,8 @@ CHECK_VIEWS_SIGNOFF = $(GRADE_SIGNOFF)
 CHECK_VIEWS_WORK = $(BUILD)/views-check-$(GRADE)
 CHECK_VIEWS_OUTLINE = 2241.1 1723.7
 CHECK_VIEWS_TOLERANCE = 0.050
+# The clk pin's load on the chip's clock driver, with the pin buffer beside it
+CHECK_VIEWS_MAX_CAPACITANCE = clk=0.03
 
 CHECK_VIEWS_CORNER_slow = slow_1p08V_125C
 CHECK_VIEWS_CORNER_fast = fast_1p32V_m40C
@@ -604,7 +606,7 @@ CHECK_VIEWS_LIBS_fast = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
 check-views: $(CHECK_VIEWS_INPUTS) $(SDC_FUNC)
 	@python3 scripts/check_views.py --lef $(CHECK_VIEWS_LEF) --def $(DELIVERED)/6_final.def \
 	  --outline $(CHECK_VIEWS_OUTLINE) --pin-plan $(CHECK_VIEWS_PIN_PLAN) --pin-clearance $(VIEW_PIN_CLEARANCE) \
-	  --supply-layer TopMetal1 \
+	  --supply-layer TopMetal1 $(addprefix --max-capacitance ,$(CHECK_VIEWS_MAX_CAPACITANCE)) \
 	  --obstruction-layers Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 \
 	  --gds $(CHECK_VIEWS_GDS) --gds-layers $(CHECK_VIEWS_GDS_LAYERS) --fill-datatype $(CHECK_VIEWS_FILL_DATATYPE) \
 	  $(foreach corner,$(VIEW_CORNERS),--liberty $(corner)=$(CHECK_VIEWS_LIB_$(corner)) \
@@ -636,6 +638,7 @@ check-views-bad: $(VIEW_FILES)
 	@python3 scripts/views_bad.py move-plan-pin --pin out_valid --by 0.42 $(PIN_PLAN) $(VIEWS_BAD)/moved_plan.csv
 	@python3 scripts/views_bad.py drop-port --pin msk_ready $(VIEWS)/$(TOP)_slow.lib $(VIEWS_BAD)/dropped_port.lib
 	@python3 scripts/views_bad.py shift-arc --pin pix_ready --by 0.1 $(VIEWS)/$(TOP)_fast.lib $(VIEWS_BAD)/shifted_arc.lib
+	@python3 scripts/views_bad.py set-capacitance --pin clk --by 0.126 $(VIEWS)/$(TOP)_slow.lib $(VIEWS_BAD)/clk_load.lib
 	@python3 scripts/views_bad.py drop-instance --cell sg13g2_decap_8 $(VIEWS)/$(TOP).cdl $(VIEWS_BAD)/dropped_decap.cdl
 	@python3 scripts/views_bad.py move-net --cell sg13g2_nand2_1 --net VSS VDD $(VIEWS)/$(TOP).cdl $(VIEWS_BAD)/shorted_supply.cdl
 	@python3 scripts/views_bad.py add-fill --pin out_valid --by 0.1 --lef $(VIEWS)/$(TOP).lef \
@@ -646,18 +649,20 @@ check-views-bad: $(VIEW_FILES)
 	$(call views_fail,an obstruction over the pins,CHECK_VIEWS_LEF=$(VIEW_WORK)/$(TOP).lef,covered_pins,lef: pin apb_paddr\[0\] on Metal4 lies under an obstruction)
 	$(call views_fail,a Liberty port removed,CHECK_VIEWS_LIB_slow=$(VIEWS_BAD)/dropped_port.lib,dropped_port,liberty slow: port msk_ready is missing)
 	$(call views_fail,a Liberty arc 100 ps late,CHECK_VIEWS_LIB_fast=$(VIEWS_BAD)/shifted_arc.lib,shifted_arc,liberty fast: port pix_ready setup)
+	$(call views_fail,a clk pin of 0.126 pF,CHECK_VIEWS_LIB_slow=$(VIEWS_BAD)/clk_load.lib,clk_load,liberty slow: port clk presents 0.1260 pF$(COMMA) more than 0.03 pF)
 	$(call views_fail,a decap left out of the LVS netlist,CHECK_VIEWS_CDL=$(VIEWS_BAD)/dropped_decap.cdl,dropped_decap,lvs: instance [^ ]* (sg13g2_decap_8) of the DEF is missing)
 	$(call views_fail,a VSS pin on VDD in the LVS netlist,CHECK_VIEWS_CDL=$(VIEWS_BAD)/shorted_supply.cdl,shorted_supply,lvs: instance [^ ]* pin VSS is on VDD$(COMMA) the DEF has VSS)
 	$(call views_fail,a fill shape in a pin opening,CHECK_VIEWS_GDS=$(VIEWS_BAD)/fill_in_opening.gds,fill_in_opening,lef: fill on Metal3 at 2240.520 463.120 lies in the opening of pin out_valid)
 
 # CI FLOW
 # Through placement, then the flow's own gates, the equivalence check of the
-# placed netlist and the early sign-off run.
+# placed netlist and the early sign-off run at each grade.
 ci-flow: $(RESULTS)/3_place.odb
 	VENC_ODB=$(RESULTS)/3_place.odb VENC_SDC=$(FLOW_SDC) $(PNR) scripts/flow_gate.tcl
 	$(MAKE) flow-check
 	$(MAKE) equivalence
 	signoff run $(BASE_CONFIG) --early $(RESULTS)/3_place.def
+	signoff run $(GRADE_CONFIG_130) --early $(RESULTS)/3_place.def --out $(BUILD)/signoff-early-130
 
 CHECK_SETTINGS = VENC_SDC=$(FLOW_SDC) VENC_ROUTING_TCL=flow/routing_layers.tcl VENC_PIN_PLAN=$(PIN_PLAN) \
   $(foreach v,VENC_DIE_AREA VENC_CORE_AREA VENC_MACRO_HALO VENC_GATE_BANK_RADIUS VENC_ROW_GAP MIN_ROUTING_LAYER MAX_ROUTING_LAYER \

@@ -62,7 +62,8 @@ define check_activity_option
 	  { echo "FAIL $(1): SIM_ACTIVITY, the simulator's activity option, is not set in tools/tools.mk"; exit 1; }
 endef
 
-check-own: $(CHECK_SDC) check-scan check-xprop check-gating check-insertion check-utilization check-power check-multipliers check-fill-masks \
+check-own: $(CHECK_SDC) check-scan check-xprop check-gating check-insertion check-utilization check-power check-power-figures \
+           check-power-targets check-multipliers check-fill-masks \
            check-chip-layers check-clock-nets
 
 # SNAPSHOT OF THE ROUTED RESULTS
@@ -226,14 +227,12 @@ check-power-figures:
 	  --output $(CHECK_POWER_FIGURES)
 
 # POWER TARGETS
-# Standard-cell figures against the targets of each grade: full load at most
-# 16.47 mW, the figure of release 1.0.1 that later releases keep, at both
-# grades, and idle at most 0.822 mW at 117.5 MHz (release 2.0's target). At
-# 130 MHz idle is held to 15% of full load alone. The shares of full load are
-# held by check-power. The check reads the figures that power-figures wrote.
-CHECK_POWER_TARGETS_117_5 = idle=0.822 full_load=16.47
-CHECK_POWER_TARGETS_130 = full_load=16.47
-CHECK_POWER_TARGETS = $(CHECK_POWER_TARGETS_$(GRADE))
+# Standard-cell figures against the heat budget at each grade: full load at
+# most 16.47 mW, and idle and 720p30 at most release 1.0.1's 0.822 and
+# 11.640 mW (specification, Power). The shares of full load are held by
+# check-power. The check reads the figures that power-figures, or check-power
+# and check-power-figures in check-own, wrote.
+CHECK_POWER_TARGETS = idle=0.822 720p30=11.640 full_load=16.47
 
 check-power-targets:
 	@python3 scripts/checks/power_targets.py --figures $(CHECK_POWER_FIGURES) \

@@ -731,11 +731,15 @@ def read_liberty(path):
 
     pins = {}
     buses = {}
+    capacitances = {}
     for group in re.finditer(r'(\bbus|\bpin)\s*\(\s*"?([\w\[\]]+)"?\s*\)\s*\{', text):
         kind, name = group.groups()
         body = text[group.end():matching_brace(text, group.end() - 1)]
         direction = re.search(r"direction\s*:\s*(\w+)", body)
         direction = direction.group(1) if direction else None
+        values = [float(value) for value in re.findall(r"^\s*(?:rise_|fall_)?capacitance\s*:\s*([-\d.eE]+)", body, re.M)]
+        if values:
+            capacitances[name] = max(values)
         if kind == "bus":
             bus_type = re.search(r"bus_type\s*:\s*\"?(\w+)", body)
             if not bus_type or bus_type.group(1) not in widths:
@@ -745,7 +749,7 @@ def read_liberty(path):
                 pins[f"{name}[{bit}]"] = direction
         elif direction:
             pins[name] = direction
-    return pins, buses, float(voltage.group(1)) if voltage else None
+    return pins, buses, float(voltage.group(1)) if voltage else None, capacitances
 
 
 def matching_brace(text, at):
@@ -765,9 +769,16 @@ def bit_range(start, end):
     return range(start, end + step, step)
 
 
-def check_liberty_ports(path, voltage, def_pins, report):
-    pins, buses, nominal = read_liberty(path)
+def check_liberty_ports(path, voltage, def_pins, report, limits=None):
+    pins, buses, nominal, capacitances = read_liberty(path)
     misses = []
+    for name, limit in sorted((limits or {}).items()):
+        if name not in capacitances:
+            misses.append(f"port {name} gives no capacitance")
+            continue
+        if capacitances[name] > limit:
+            misses.append(f"port {name} presents {capacitances[name]:.4f} pF, more than {limit} pF")
+        report(f"Liberty {os.path.basename(path)}: port {name} presents {capacitances[name]:.4f} pF (at most {limit} pF)")
     signals = {name: pin["direction"].lower() for name, pin in def_pins.items() if pin["use"] not in ("POWER", "GROUND")}
     for name in sorted(set(signals) - set(pins)):
         misses.append(f"port {name} is missing")
@@ -1010,6 +1021,7 @@ def main():
     parser.add_argument("--fill-datatype", type=int, required=True)
     parser.add_argument("--liberty", action="append", required=True, help="CORNER=FILE")
     parser.add_argument("--voltage", action="append", required=True, help="CORNER=VOLTS")
+    parser.add_argument("--max-capacitance", action="append", default=[], help="PORT=PF, the most a port may present")
     parser.add_argument("--libs", action="append", required=True, help="CORNER='FILES', cells first")
     parser.add_argument("--signoff-corner", action="append", required=True, help="CORNER=NAME")
     parser.add_argument("--lefs", nargs="+", required=True)
@@ -1026,6 +1038,9 @@ def main():
     arguments = parser.parse_args()
     for name in ("liberty", "voltage", "libs", "signoff_corner"):
         setattr(arguments, name, dict(item.split("=", 1) for item in getattr(arguments, name)))
+    if not all(re.fullmatch(r"[\w\[\]]+=[\d.]+", item) for item in arguments.max_capacitance):
+        parser.error("--max-capacitance takes PORT=PF")
+    arguments.max_capacitance = {name: float(value) for name, value in (item.split("=") for item in arguments.max_capacitance)}
     if not all(re.fullmatch(r"\w+=\d+", item) for item in arguments.gds_layers):
         parser.error("--gds-layers takes LAYER=NUMBER")
     arguments.gds_layers = {name: int(number) for name, number in (item.split("=") for item in arguments.gds_layers)}
@@ -1061,7 +1076,8 @@ def main():
     for corner, view in sorted(arguments.liberty.items(), reverse=True):
         key = f"liberty {corner}"
         try:
-            misses[key], pins, buses = check_liberty_ports(view, float(arguments.voltage[corner]), def_pins, report)
+            misses[key], pins, buses = check_liberty_ports(view, float(arguments.voltage[corner]), def_pins, report,
+                                                           arguments.max_capacitance)
             misses[key] += check_timing(arguments, corner, arguments.signoff_corner[corner], view, pins, buses, report,
                                         arguments.work)
         except (ViewError, KeyError) as error:

@@ -74,6 +74,16 @@ def shift_arc(text, name, delay):
     return text[:start] + body + text[end:]
 
 
+# LIBERTY PORT CAPACITANCE
+def set_capacitance(text, name, capacitance):
+    start, end = group_span(text, name)
+    body = re.sub(r"^(\s*(?:rise_|fall_)?capacitance\s*:\s*)[-\d.eE]+", lambda match: f"{match.group(1)}{capacitance}",
+                  text[start:end], flags=re.M)
+    if body == text[start:end]:
+        sys.exit(f"views_bad: pin {name} gives no capacitance")
+    return text[:start] + body + text[end:]
+
+
 # LVS NETLIST INSTANCE
 def instance_lines(text, cell):
     lines = text.splitlines(keepends=True)
@@ -139,9 +149,9 @@ def add_fill(source, target, lef, name, gap, numbers, datatype):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("change", choices=["move-pin", "move-plan-pin", "drop-port", "shift-arc", "drop-instance",
-                                           "move-net", "add-fill"])
+                                           "move-net", "add-fill", "set-capacitance"])
     parser.add_argument("--pin")
-    parser.add_argument("--by", type=float, default=0.0, help="um for a pin or a fill square, ns for an arc")
+    parser.add_argument("--by", type=float, default=0.0, help="um for a pin or a fill square, ns for an arc, pF for a capacitance")
     parser.add_argument("--lef", help="the pin's shape for a fill square")
     parser.add_argument("--gds-layers", nargs="+", default=[], help="LAYER=NUMBER")
     parser.add_argument("--fill-datatype", type=int)
@@ -177,6 +187,8 @@ def main():
         text = move_plan_pin(text, arguments.pin, arguments.by)
     elif arguments.change == "drop-port":
         text = drop_port(text, arguments.pin)
+    elif arguments.change == "set-capacitance":
+        text = set_capacitance(text, arguments.pin, arguments.by)
     else:
         text = shift_arc(text, arguments.pin, arguments.by)
     with open(arguments.target, "w") as handle:
