@@ -813,7 +813,7 @@ equivalence-netlists: $(NETLIST)
 # UNIT TESTS
 include $(wildcard tests/unit/*/unit.mk)
 
-unit: unit-predict unit-predict-verilator unit-transform unit-output unit-output-proof unit-linestore unit-control unit-ratectl unit-gates
+unit: unit-predict unit-predict-verilator unit-transform unit-output unit-output-proof unit-linestore unit-control unit-control-bad unit-ratectl unit-gates
 
 # RATE ESTIMATE
 # Cost tables from the model's bits on the test pictures, and the estimate's

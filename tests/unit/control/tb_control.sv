@@ -7,6 +7,7 @@ module tb_control;
   localparam int RESTART_CYCLES = 20;
 
   // CLOCKS
+  real  clk_nominal = 8.51;              // +clk_period_ns= selects the speed grade
   real  clk_period = 8.51;
   real  apb_period = 40.0;
   logic clk = 1'b0;
@@ -15,10 +16,14 @@ module tb_control;
   bit   clk_run = 1'b1;
   bit   apb_run = 1'b1;
 
-  always begin
-    #(clk_period / 2.0);
-    if (clk_run)
-      clk = ~clk;
+  initial begin
+    void'($value$plusargs("clk_period_ns=%f", clk_nominal));
+    clk_period = clk_nominal;
+    forever begin
+      #(clk_period / 2.0);
+      if (clk_run)
+        clk = ~clk;
+    end
   end
   always begin
     #(apb_period / 2.0);
@@ -163,6 +168,38 @@ module tb_control;
     .test_stop      (test_stop),
     .core_reset_req (core_reset_req)
   );
+
+  // RESTART TIMES
+  realtime restart_time = 0.0;
+  realtime restart_end = 0.0;
+  bit      restart_caught = 1'b0;        // status request up at the restart
+
+  always @(posedge core_reset_req) begin
+    restart_time = $realtime;
+    restart_caught = u_apb.status_req;
+  end
+
+  always @(negedge core_reset_req)
+    restart_end = $realtime;
+
+  // SHORTENED RESTART
+  // +restart_cycles= cuts the core reset request short by force, for a run
+  // that must fail. The request falls 0.1 ns after the edge, as the flop's
+  // output would, to avoid a race with the reset synchronizer.
+  int restart_limit = RESTART_CYCLES;
+
+  initial
+    void'($value$plusargs("restart_cycles=%d", restart_limit));
+
+  always @(posedge core_reset_req) begin
+    if (restart_limit < RESTART_CYCLES) begin
+      repeat (restart_limit) @(posedge clk);
+      #0.1;
+      force core_reset_req = 1'b0;
+      wait (!u_sramtest.restart);
+      release core_reset_req;
+    end
+  end
 
   // Functional traffic stands in for the units, which drive no enable in reset
   logic        traffic = 1'b0;
@@ -311,6 +348,30 @@ module tb_control;
       end
     end
     cfg_last <= cfg_all;
+  end
+
+  // STALE STATUS REQUESTS
+  // Requests are numbered as the register file raises them. One that is up
+  // when the core reset asserts must be withdrawn before the core leaves
+  // reset, or the core serves a read that may already have ended with PSLVERR.
+  int      status_request = 0;
+  int      reset_request = -1;           // up when the core reset asserted
+  int      stale_serves = 0;
+  realtime raise_time = 0.0;
+
+  always @(posedge u_apb.status_req) begin
+    status_request++;
+    raise_time = $realtime;
+  end
+
+  always @(negedge core_rst_n)
+    reset_request = u_apb.status_req ? status_request : -1;
+
+  always @(posedge clk) begin
+    if (u_apb.u_core.serve === 1'b1 && status_request == reset_request) begin
+      stale_serves++;
+      $display("FAIL %0t: stale status request %0d served after the core reset", $realtime, status_request);
+    end
   end
 
   // APB MASTER
@@ -656,7 +717,7 @@ module tb_control;
     bit error;
     bit aborted;
     for (int r = 0; r < 8; r++) begin
-      clk_period = (r == 0) ? 8.51 : 4.0 + 0.001 * $urandom_range(0, 30000);
+      clk_period = (r == 0) ? clk_nominal : 4.0 + 0.001 * $urandom_range(0, 30000);
       apb_period = (r == 0) ? 40.0 : 10.0 + 0.001 * $urandom_range(0, 90000);
       wait_apb(2);
       for (int n = 0; n < 30; n++) begin
@@ -670,7 +731,7 @@ module tb_control;
       wait_settled();
       check(cfg_all === model, $sformatf("ratio %0d settled", r));
     end
-    clk_period = 8.51;
+    clk_period = clk_nominal;
     apb_period = 40.0;
     wait_apb(2);
   endtask
@@ -1055,6 +1116,93 @@ module tb_control;
     test_mode = 1'b0;
   endtask
 
+  // TEST: COUNTER READS ACROSS AN SRAM TEST RESTART
+  // The restart begins at every 1 ns step of the three apb_pclk cycles for
+  // which a counter read's request is up, so every phase against apb_pclk is
+  // met before the serve, while the acknowledge crosses and after it.
+  task automatic test_restart_status();
+    logic [31:0] rdata;
+    bit error;
+    bit aborted;
+    int errors = 0;
+    int values = 0;
+    int caught = 0;
+    int points = int'(3 * apb_period);
+
+    clear_status_model();
+    for (int p = 0; p < points; p++) begin
+      logic [11:0] address = 12'h024 + 12'(4 * (p % 3));
+      logic [31:0] counted;
+      realtime offset = 0.5 + p;
+      realtime start;
+      realtime target;
+      realtime settle;
+
+      // Counters away from their reset values
+      status_events(8);
+      counted = (address == 12'h024) ? {16'd0, 16'(frames)} : (address == 12'h028) ? {12'd0, 20'(stripe_value)} : stalls;
+
+      // Test entry
+      @(negedge clk);
+      tst_en = 1'b1;
+      repeat (6) @(negedge clk);
+      check(bist_en, "SRAM test not active before the exit");
+
+      // The read's request rises three apb_pclk cycles after this edge, and
+      // the restart 3.5 clk cycles after tst_en falls. The high phase after the
+      // fall is stretched to place the restart exactly offset ns after the
+      // request.
+      @(posedge apb_pclk);
+      start = $realtime;
+      target = start + 3 * apb_period + offset;
+      fork
+        apb_transfer(1'b0, address, '0, rdata, error, aborted);
+        begin
+          realtime stretch;
+          @(negedge clk);
+          while (target - $realtime - 3.5 * clk_period >= clk_period)
+            @(negedge clk);
+          stretch = target - $realtime - 3.5 * clk_period;
+          tst_en = 1'b0;
+          #0.1;
+          clk_period = clk_nominal + 2.0 * stretch;
+          @(posedge clk);
+          #0.1;
+          clk_period = clk_nominal;
+        end
+      join
+
+      check(restart_time > start && raise_time > start, $sformatf("restart at %.1f ns: no request or no restart", offset));
+      check(restart_time - raise_time > offset - 0.001 && restart_time - raise_time < offset + 0.001,
+            $sformatf("restart at %.1f ns: request at %.3f ns, restart at %.3f ns", offset, raise_time, restart_time));
+      if (restart_caught)
+        caught++;
+
+      // PSLVERR, or the value from before the restart
+      if (error)
+        errors++;
+      else
+        values++;
+      check(!aborted && (error ? rdata === '0 : rdata === counted),
+            $sformatf("%h read across a restart at %.1f ns: %h, expected PSLVERR or %h", address, offset, rdata, counted));
+
+      // First read allowed after the restart
+      wait (!core_reset_req && core_rst_n);
+      clear_status_model();
+      settle = restart_end + 3 * clk_period + apb_period;
+      if ($realtime < settle)
+        #(settle - $realtime);
+      apb_read(address, rdata, error);
+      check(!error && rdata === '0, $sformatf("first %h read after a restart at %.1f ns: %h, PSLVERR %0d", address, offset, rdata, error));
+    end
+
+    $display("restart sweep at clk %.2f ns: %0d points, %0d with a request up, %0d PSLVERR, %0d values", clk_nominal, points, caught, errors, values);
+    check(caught >= 40, $sformatf("only %0d restarts met a status request", caught));
+    check(errors > 0 && values > 0, "restart sweep missed an outcome");
+    wait_settled();
+    check_status("after the restart sweep");
+  endtask
+
   // SEQUENCE
   initial begin
     logic [31:0] rdata;
@@ -1075,12 +1223,14 @@ module tb_control;
     test_sram(1'b0);
     test_sram(1'b1);
     test_sram_reset();
+    test_restart_status();
 
     check(config_faults == 0, $sformatf("%0d core configuration values never written", config_faults));
     check(config_changes > 100, $sformatf("only %0d core configuration changes seen", config_changes));
     check(edge_faults == 0 && edge_checks > 0, $sformatf("%0d enables near %0d BIST_EN edges", edge_faults, edge_checks));
     check(scan_faults == 0, "macro enable in scan shift");
     check(read_faults == 0 && reads > 0, $sformatf("%0d of %0d test reads wrong", read_faults, reads));
+    check(stale_serves == 0, $sformatf("%0d stale status requests served", stale_serves));
     $display("%0d passed, %0d failed", passed, failed);
     if (failed != 0)
       $error("register file, reset or SRAM test mismatches");

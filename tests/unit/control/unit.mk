@@ -19,17 +19,41 @@ CONTROL_SOURCES := \
 	rtl/venc_apb.sv \
 	rtl/venc_sramtest.sv
 
-.PHONY: unit-control unit-control-sim unit-control-verilator
+CONTROL_PERIODS := 8.51 7.69
+CONTROL_SIM_RUNS := $(addprefix unit-control-sim-,$(CONTROL_PERIODS))
+CONTROL_VERILATOR_RUNS := $(addprefix unit-control-verilator-,$(CONTROL_PERIODS))
+CONTROL_MODEL := $(CONTROL_BUILD)/verilator/Vtb_control
+
+.PHONY: unit-control unit-control-sim unit-control-verilator unit-control-bad $(CONTROL_SIM_RUNS) $(CONTROL_VERILATOR_RUNS)
 
 unit-control: unit-control-sim unit-control-verilator
 
-unit-control-sim:
-	$(SIM) +define+FUNCTIONAL --top tb_control $(CONTROL_SOURCES)
+# Both speed grades of clk
+unit-control-sim: $(CONTROL_SIM_RUNS)
+
+unit-control-verilator: $(CONTROL_VERILATOR_RUNS)
+
+$(CONTROL_SIM_RUNS): unit-control-sim-%:
+	$(SIM) +define+FUNCTIONAL --top tb_control $(CONTROL_SOURCES) +clk_period_ns=$*
 
 # Flops start from random values, so every reset is tested from a random state
-unit-control-verilator:
+$(CONTROL_MODEL): $(CONTROL_SOURCES) tests/unit/control/unit.mk
 	mkdir -p $(CONTROL_BUILD)
 	verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style +define+FUNCTIONAL \
 		--x-initial unique --threads 2 --top-module tb_control \
 		-Mdir $(CONTROL_BUILD)/verilator $(CONTROL_SOURCES) > $(CONTROL_BUILD)/verilator.log
-	$(CONTROL_BUILD)/verilator/Vtb_control +verilator+rand+reset+2 +verilator+seed+7
+
+$(CONTROL_VERILATOR_RUNS): unit-control-verilator-%: $(CONTROL_MODEL)
+	$(CONTROL_MODEL) +verilator+rand+reset+2 +verilator+seed+7 +clk_period_ns=$*
+
+# With the restart cut to 12 clk cycles at 7.69 ns the bench must report a
+# stale status request served, besides the restart length it checks anyway.
+CONTROL_BAD_BUILD := build/unit-control-bad
+
+unit-control-bad:
+	mkdir -p $(CONTROL_BAD_BUILD)
+	! $(SIM) +define+FUNCTIONAL --top tb_control $(CONTROL_SOURCES) +clk_period_ns=7.69 +restart_cycles=12 \
+		> $(CONTROL_BAD_BUILD)/sim.log 2>&1
+	grep 'stale status request' $(CONTROL_BAD_BUILD)/sim.log
+	grep -q '^[1-9][0-9]* passed, [1-9][0-9]* failed$$' $(CONTROL_BAD_BUILD)/sim.log
+	! grep -q 'FAIL: watchdog' $(CONTROL_BAD_BUILD)/sim.log
