@@ -8,7 +8,8 @@ plan, done the same way, added cases S1 to S5, and a review of the amendment
 after the first full pass added A1 to A5. Later reviews of the leaf gate
 grouping (G1 to G9), of the pin plan (P1 to P10), of the tape-out base
 layers (S1 to S11), of the metal-only change (M1 to M9), of the metal
-fill (F1 to F8) and of the release 2.0 plan (V1 to V6) were done the same way.
+fill (F1 to F8), of the release 2.0 plan (V1 to V6) and of the release 2.1
+plan (T1 to T6) were done the same way.
 Each finding below has its failing case, the fix that the specification now
 carries, and the test or run that covers it. Bench runs are named by their ``+test`` plusarg.
 
@@ -596,3 +597,92 @@ pins); and shift hold at the new chain 7 ends.
 Not checked by the review: a layout or sign-off run of the plan, the typical
 corner with fill, and the idle power of a rebuilt trunk. The reviewer's power
 figures were estimates from the kit's typical Liberty energies.
+
+Review of the release 2.1 plan
+------------------------------
+
+A reviewer who had no part in the plan got the requirements, the
+specification, the integration notes and the release 2.1 plan
+(``doc/release_2_1_plan.rst``) with its constraints, sign-off configurations,
+grade design description, make targets and clock tree scripts, and release
+2.0's delivered layout with its sign-off results and sign-off's timing of
+that layout with the 130 MHz constraints. The reviewer timed that layout
+again at 7.69 ns with sign-off's slow extraction (every SRAM pin, every port
+group, the crossings and the endpoints under 0.5 ns) and ran no layout,
+sign-off run or simulation.
+
+Checked without a fault: every SRAM read and write at 7.69 ns with the 5%
+derates and 0.26 ns of uncertainty (line store reads +0.62 to +0.74 ns, REC
++0.67 ns, RBUF +0.75 ns, CTX into the SRAM test unit +0.34 ns, the 512x64
+access 6.80 ns with the late derate, every write pin +1.55 ns or more, hold
+into the SRAMs +0.27 ns at the slow corner and +0.120 ns at the fast one);
+the port budgets in ns (inputs +1.01 ns or more, at ``msk_valid`` into the
+intake's clock gate, outputs +2.01 ns or more, at ``msk_ready``, test ports
++1.84 ns with 3.076 ns outside); the crossings bounded to 7.69 ns (``clk`` to
+``apb_pclk`` +6.47 ns, back +5.26 ns, ``apb_presetn`` +6.94 ns) and the reset
+tree (+0.858 ns recovery in functional mode, +0.832 ns from ``rst_n`` in
+shift mode); the claim that 8.51 ns is looser everywhere, since release 2.0
+has no multicycle path, no latch but the clock gates and no falling-edge
+register; the repair aim of 0.5 ns at 7.69 ns, which 14 endpoints miss on
+release 2.0 with sign-off's extraction; the luma loop, whose stages are single
+cycles and whose forwarding is counted in cycles; the plan's power arithmetic
+(16.46 and 19.89 mW, and 357 ``sg13g2_buf_16`` cells with 1.683 mW in
+sign-off's per-cell report); the place of the ``clk`` pin buffer (the pin is
+at x 1120.8 um on the south edge, and the rows at y 11.34 and 15.12 um reach
+it) and its input of 0.0159 pF in the slow Liberty; the new configurations,
+which the command reads as valid; ``designs/venc_130.json`` against
+``design.json``; and the 130 MHz pending row for TM2.c. The SRAM read slack
+rests partly on the SRAM clock, which arrives about 0.35 ns before its output
+registers. With no such lead the reviewer's arithmetic leaves about +0.25 ns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - test or run
+   * - T1
+     - Idle power at 130 MHz. Release 2.0 draws 0.778 mW at idle at 117.5 MHz (r42), nearly all of it in the trunk, the root gates and the always-on group, which switch in every cycle. At 130 MHz that is about 0.850 mW with the 0.101 mW of leakage held, and the ``clk`` pin buffer adds about 0.04 mW (the plan's tree table, 5.70 against 5.74 mW), so about 0.89 mW against the 0.822 mW that the specification (Power) allows at idle. The plan and ``checks.mk`` hold the 130 MHz grade to 15% of full load alone, which relaxes that target. At 117.5 MHz the buffer takes about 0.036 mW of the 0.044 mW left. The builder's choice of root cells gives nothing back at idle, because the 357 strong buffers sit below leaf gates. ``make signoff`` holds only the shares of full load, so the 16.47 mW limit at 130 MHz (16.46 mW before the tree change) is held only when ``make check-power-targets`` is run by hand.
+     - medium
+     - Kept as the reviewer proposed: ``make check-own`` runs ``check-power-figures`` and ``check-power-targets`` at each grade, with idle at most 0.822 mW, 720p30 at most 11.640 mW and full load at most 16.47 mW at both. The tree's new roots took idle at 130 MHz to 0.737 mW, below the estimate, because the trunk above the root gates draws 0.357 mW at 130 MHz, against release 2.0's 0.399 mW at 117.5 MHz.
+     - ``make signoff`` at both grades in r44 (its check-own: idle 0.737 mW at 130 MHz, full load 15.436 mW, 720p30 8.049 mW). ``make check-power-targets-bad`` fails as it must on a figures file with idle over the target.
+   * - T2
+     - SRAM test exit at 130 MHz. The specification (Registers, resets and SRAM test, Resets) holds ``core_reset_req`` for 20 ``clk`` cycles (``RESTART_CYCLES`` in ``rtl/venc_sramtest.sv``), 170 ns, to cover the 4 ``apb_pclk`` cycles of 40 ns that ``rst_n`` needs, so that the APB side has withdrawn its status request before the core leaves reset. At 7.69 ns the 20 cycles last 153.8 ns, 6.2 ns short of 160 ns. No document argues whether the release cycles of the core reset synchronizer cover the gap, so the core side can see a withdrawn request after the restart, which the specification's own count excludes.
+     - medium
+     - No RTL change. The specification (Speed grades, Restart after the SRAM test) derives the margin: the core's request synchronizer first samples 23 cycles after the restart begins, 176.9 ns at 7.69 ns, against at most 120 ns for the request to fall, so 20 cycles hold down to a ``clk`` period of about 5.3 ns. The testbench is locked, so the case went into the control unit test.
+     - ``make unit-control`` at 8.51 and 7.69 ns: a STATUS read whose request is up when the restart begins, swept over three ``apb_pclk`` periods in 1 ns steps (120 points), with a monitor that fails on any stale request served after a core reset. ``make unit-control-bad`` cuts the restart to 12 cycles and sees 5 stale serves at 7.69 ns, as it must. 13 cycles still pass.
+   * - T3
+     - A 720p60 source on the 130 MHz grade, which the plan gives as the grade's use. RATE_DRAIN defaults to 55,555, the link's bits per stripe at 720p50 (interface, Registers). At 720p60 the link drains 44,444 bits during a stripe's input (177.8 us), so term (c) of RATE_TARGET in the specification (Entropy coding and output, Rate controller) becomes 11,111 bits against the 2,304 bits it allows. With RATE_DRAIN at 46,296 the term is 1,852 bits and fits, but the operating limit falls from 2.60 to 2.17 bits per sample, and the ``link`` cases have run only at 720p50 and 720p30 timing. Active lines of 720p60 need 0.886 samples per cycle at 130 MHz, which 8 lanes carry and the accepted minimum of 7 (0.875) does not.
+     - medium
+     - The integration notes (Frame rates) give RATE_DRAIN for 720p30, 720p50 and 720p60 (46,296), the 1,852 bits of term (c) at 720p60, and the eight lanes that 720p60 needs. The specification (Speed grades) points there.
+     - Not run: the locked testbench has link cases at 720p50 and 720p30 timing only, and no 720p60 case was added. Listed as an open item.
+   * - T4
+     - The plan says that the timing views' ``clk`` pin must stay at most 0.03 pF, but nothing holds it. ``scripts/check_views.py`` reads no pin capacitance, and the integration notes still give 0.126 pF for ``clk`` and tell the chip to size its clock driver for it (LVS netlist), and name ``venc_func.sdc`` and ``venc_shift.sdc`` (Hand-off views), where the views now carry one SDC for each grade and mode. The expected value is the buffer's 0.0159 pF and about 15 um of wire.
+     - low
+     - Done as proposed. The integration notes give 0.010 pF in the slow view and the new SDC names, and the driver sizing is gone.
+     - ``make check-views`` at both grades on r44 (``clk`` 0.0100 pF in the slow view), and ``make check-views-bad`` with the case at 0.126 pF, which the check names.
+   * - T5
+     - Configurations left at 117.5 MHz. CI's early run (``make ci-flow``) takes ``signoff/venc.toml``, the 117.5 MHz grade, on a placement built with the 130 MHz constraints, and the CI sign-off runs of the plan leave out the SDC checks. No CI run therefore holds the 130 MHz constraints to their locked limits, and an edit that bounds their crossings at 8.51 ns again would pass CI and fail only in ``make signoff``. A later metal-only change would likewise be judged at 8.51 ns alone by ``signoff/venc_metal_eco.toml``, while ``make metal-eco-compare`` compares at the default grade of 130.
+     - low
+     - ``make ci-flow`` runs the early check at both grades. The metal-only change's configuration stays at 117.5 MHz, because no metal-only change is part of release 2.1. A later change brings a configuration for each grade.
+     - CI at the release commit with the early run of each grade (r44). No case with a crossing bound of 8.51 ns was added, since that check is sign-off's own.
+   * - T6
+     - The build lock covers ``make final`` alone. ``make eco``, ``fill``, ``base``, ``place``, ``image``, ``ci-flow`` and ``metal-eco-windows`` depend on the stage files directly and build them outside the lock, so ``make fill`` or ``make ci`` started beside ``make signoff`` in one build folder can run one stage twice into one results folder.
+     - low
+     - Not changed. ``make final`` and the targets that lead to it take the lock, which is what a release run starts side by side. The stage targets are for work on one build at a time, and the release notes (Make targets) say so.
+     - The release run r44 started its targets side by side with every stage up to date. No run of ``make fill`` beside ``make signoff`` was made.
+
+Not checked by the review: a layout run of the plan (the new tree, the pin
+buffer, repair at 7.69 ns), so the insertion delay, hold and fill bound of the
+rebuilt tree; sign-off's power and the idle figure at 130 MHz, which are the
+reviewer's estimates from run r42 and the plan's own table; any simulation,
+so the bench at 7.69 ns, the SRAM test exit and the link at 720p60 were not
+run; and whether two sign-off runs side by side at 8 threads each on one
+15-processor machine stay within the command's time-outs.
+
+The layout, the sign-off runs at both grades and the unit test that the
+review could not make came afterwards, in runs r43 and r44, and each row
+names its own.
