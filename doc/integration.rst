@@ -3,22 +3,23 @@ Integration notes
 
 ``venc`` is delivered as one hard macro on IHP SG13G2 with its own supply grid
 up to TopMetal1. It holds eight SRAMs and about 40,000 cells, runs its core
-at 117.5 MHz on ``clk`` and its registers at 25 MHz on ``apb_pclk``, and is
-tested by full scan and through its SRAM test port. These notes give what
-chip integration needs beyond the interface description.
+on ``clk`` at either speed grade, 117.5 MHz (8.51 ns) or 130 MHz (7.69 ns),
+and its registers at 25 MHz on ``apb_pclk``, and is tested by full scan and
+through its SRAM test port. One GDS serves both grades, and the chip picks a
+grade by the constraints it times the block with (Speed grades). These notes
+give what chip integration needs beyond the interface description.
 
 Figures that come from a layout name their run. The delivered layout is that
-of run r42 (release 2.0), the release run from a clean checkout of commit
-f02fa6a. Release 2.0 is a full-mask revision. One flow builds it from
-``rtl/`` to the filled GDS: synthesis, floorplan with the spare groups,
-placement with the scan chains, clock tree, routing with the decaps, the ECO
-on the routed layout and the metal fill. Every layer, the base layers
-included, is new against release 1.5.1, so a chip takes all masks of release
-2.0 and none of an earlier release. The configuration copies' clock gates
-are in the RTL, and two scan pins move (Pin plan 2.0). The whole sign-off run
-of r42 gave SIGNOFF PASS with every project check passing, with +1.096 ns of
-setup (slow corner) and +0.120 ns of hold (fast corner) in functional mode,
-and the run with the release bars (``make signoff-release``) passed as well.
+of run r44 (release 2.1), the release run from a clean checkout of commit
+6d2a666. Release 2.1 keeps release 2.0's function, outline, pins and modes
+and is again a full-mask revision: the flow builds every layer anew, closed
+at 7.69 ns, with a clock tree whose roots the builder sizes by their load and
+a buffer beside the ``clk`` pin, so a chip takes all masks of release 2.1 and
+none of an earlier release. Sign-off of r44 gave SIGNOFF PASS at both grades
+with every project check passing, with +0.531 ns of setup at 7.69 ns,
++1.351 ns at 8.51 ns (slow corner) and +0.121 ns of hold (fast corner) in
+functional mode, and the runs with the release bars (``make
+signoff-release``) passed as well.
 When the layout is redone, the tables marked with a run are the ones to
 replace.
 
@@ -28,12 +29,12 @@ Outline and layers
 ==========================  ================================================  =====
 item                        value                                             run
 ==========================  ================================================  =====
-die                         2241.12 x 1723.68 um, origin at the lower left    r42
-core                        2220.96 x 1701.00 um, at least 10 um inside       r42
-signal routing              Metal2 to TopMetal1                               r42
-signal pins                 Metal3 (west, east) and Metal4 (north, south)     r42
-supply pins                 TopMetal1                                         r42
-obstructions in the LEF     Metal1 to TopMetal1 over the die, open at pins    r42
+die                         2241.12 x 1723.68 um, origin at the lower left    r44
+core                        2220.96 x 1701.00 um, at least 10 um inside       r44
+signal routing              Metal2 to TopMetal1                               r44
+signal pins                 Metal3 (west, east) and Metal4 (north, south)     r44
+supply pins                 TopMetal1                                         r44
+obstructions in the LEF     Metal1 to TopMetal1 over the die, open at pins    r44
 reserved for the chip       TopMetal2 and above
 ==========================  ================================================  =====
 
@@ -63,8 +64,8 @@ on TopVia2 or TopMetal2.
 
 The block's sign-off judges the kit's density rules in a run of their own
 (`make signoff-density`), where every density rule of the layers that the
-block draws passes and TM2.c fails (r42), since that run can only judge the
-block alone. The chip must therefore:
+block draws passes and TM2.c fails (r44, at both grades), since that run
+can only judge the block alone. The chip must therefore:
 
 - meet TM2.c over the whole die with its own TopMetal2,
 - add no fill inside the block's outline on Metal1 to TopMetal1,
@@ -74,18 +75,18 @@ block alone. The chip must therefore:
 
 The block's timing is extracted with nothing above TopMetal1. A chip layer of
 TopMetal2 over the block adds about 25% to the capacitance of the block's
-TopMetal1 wires (124 mm of signal and 14.8 mm of clock wire in r42, the
-``clk`` pin's wire to the root gate bank among them). ``make fill-bound``
+TopMetal1 wires (120 mm of signal and 20.0 mm of clock wire in r44, the
+``clk`` trunk to the root gate bank among them). ``make fill-bound``
 extracts the layout with a grounded TopMetal2 sheet over the whole die and
-all fill grounded (specification, Metal fill). In r42 the latest ``clk``
-arrival then rises from 2.045 to 2.114 ns, the insertion bound from
-sign-off's extraction is 2.173 ns (limit 2.7 ns), and the least bounds are
-0.937 ns of setup (slow corner) and 0.084 ns of hold (fast corner). The
+all fill grounded (specification, Metal fill). In r44 at 130 MHz the latest
+``clk`` arrival then rises from 1.978 to 2.020 ns, the insertion bound from
+sign-off's extraction is 2.128 ns (limit 2.7 ns), and the least bounds are
+0.439 ns of setup (slow corner) and 0.089 ns of hold (fast corner). The
 parasitics of the views leave the fill out, as sign-off's extraction does.
 The flow's own extraction, which the insertion check and the power figures
 read, counts it as floating metal.
 
-.. list-table:: Density of the delivered layout, run r42
+.. list-table:: Density of the delivered layout, run r44
    :header-rows: 1
    :widths: 16 16 16 16 36
 
@@ -95,44 +96,44 @@ read, counts it as floating metal.
      - least window
      - limits, global and per 800 um window
    * - Activ
-     - 38.08%
+     - 38.04%
      - no fill
-     - 36.69%
+     - 36.67%
      - 35 to 55%, 25 to 65%
    * - GatPoly
-     - 25.12%
+     - 25.22%
      - no fill
-     - 22.13%
+     - 21.83%
      - at least 15%
    * - Metal1
-     - 39.78%
+     - 39.80%
      - no fill
-     - 38.79%
+     - 38.85%
      - 35 to 60%, 25 to 75%
    * - Metal2
-     - 15.73%
-     - 37.68%
-     - 27.32%
+     - 15.76%
+     - 37.80%
+     - 27.01%
      - 35 to 60%, 25 to 75%
    * - Metal3
-     - 18.37%
-     - 38.40%
-     - 28.30%
+     - 18.36%
+     - 38.69%
+     - 28.48%
      - 35 to 60%, 25 to 75%
    * - Metal4
-     - 20.44%
-     - 38.26%
-     - 28.01%
+     - 20.38%
+     - 38.52%
+     - 28.27%
      - 35 to 60%, 25 to 75%
    * - Metal5
-     - 9.37%
-     - 46.97%
-     - 30.80%
+     - 9.25%
+     - 47.12%
+     - 31.26%
      - 35 to 60%, 25 to 75%
    * - TopMetal1
-     - 16.57%
-     - 33.97%
-     - 27.36%
+     - 16.58%
+     - 33.45%
+     - 26.21%
      - 25 to 70%
    * - TopMetal2
      - 0%
@@ -212,14 +213,16 @@ By edge and layer the 401 signal pins are: west 19 and east 35 on Metal3,
 north 120 and south 227 on Metal4. ``make check-views`` prints the same count
 from the LEF.
 
-Each input drives one buffer, and each output comes from one. The placement
+Each input that the block reads drives one buffer (``apb_pwdata[31:20]`` are
+unread), and each output comes from one. The placement
 moves the functional ports' buffers beside their pins, the scan stitching
 places the scan ports' buffers there, and the ECO gives ``test_mode`` one, so
-every port's first cell stands within 40 um of its pin, but for the clocks.
-Their pins drive the first buffers of their trees, ``clk``'s 900 um away
-beside the root gate bank and ``apb_pclk``'s 190 um away (run r42, Clocks).
+every port's first cell stands within 40 um of its pin, but for
+``apb_pclk``, whose pin drives the five buffers at the top of its tree, 121
+to 304 um away (run r44).
+``clk`` drives its own buffer beside the pin (run r44, Clocks).
 The scan chains end
-near their pins (see Test), 23 to 384 um away. Where the ECO adds a buffer to an input that had none, the port's diodes
+near their pins (see Test), 28 to 379 um away. Where the ECO adds a buffer to an input that had none, the port's diodes
 move beside the pin with it, so every port net ends within about 30 um of
 its pin.
 
@@ -264,7 +267,7 @@ VDD and VSS come in on vertical TopMetal1 straps that are the block's supply
 pins. Metal5 straps over the SRAM rows join the macros' supply bars to them,
 and via stacks join them to the Metal1 rails of the standard cells.
 
-.. list-table:: Supply pins of run r42
+.. list-table:: Supply pins of run r44
    :header-rows: 1
    :widths: 30 70
 
@@ -298,24 +301,24 @@ Each decap holds one NMOS and one PMOS device, so chip LVS must read the LVS
 netlist ``venc.cdl`` instead, which contains them (Hand-off views, LVS
 netlist).
 
-.. list-table:: Decaps of run r42
+.. list-table:: Decaps of run r44
    :header-rows: 1
    :widths: 40 60
 
    * - item
      - value
    * - ``sg13g2_decap_8``
-     - 105,287 cells, 35.5 fF each at the typical corner
+     - 106,826 cells, 35.5 fF each at the typical corner
    * - ``sg13g2_decap_4``
-     - 7,830 cells, 17.9 fF each
+     - 7,837 cells, 17.9 fF each
    * - area
-     - 1.394 mm2, 37% of the core
+     - 1.414 mm2, 37% of the core
    * - capacitance between VDD and VSS
-     - 3.88 nF typical, 3.69 nF slow, 4.03 nF fast
+     - 3.93 nF typical, 3.74 nF slow, 4.08 nF fast
    * - leakage
-     - 0.086 mW at the typical corner, counted in every power figure
+     - 0.088 mW at the typical corner, counted in every power figure
    * - fill cells left
-     - 11,078 ``sg13g2_fill_1`` and 9,247 ``sg13g2_fill_2``, in gaps of one to three sites
+     - 11,506 ``sg13g2_fill_1`` and 9,412 ``sg13g2_fill_2``, in gaps of one to three sites
 
 The capacitance per cell comes from an AC analysis of the kit's own cell
 netlist with the kit's transistor models, the cell biased at the corner's
@@ -332,37 +335,49 @@ to those crossings adds to it and must be budgeted by the chip.
 =====================================  ===========================================  =====
 figure                                 value                                        run
 =====================================  ===========================================  =====
-static IR drop, VDD                    0.117% (1.40 mV), in the root gate bank      r42
-static IR drop, VSS                    0.050% (0.60 mV), in the root gate bank      r42
+static IR drop, VDD, 130 MHz           0.188% (2.26 mV), in the root gate bank      r44
+static IR drop, VSS, 130 MHz           0.064% (0.77 mV), in the root gate bank      r44
+static IR drop, VDD, 117.5 MHz         0.170% (2.04 mV), in the root gate bank      r44
+static IR drop, VSS, 117.5 MHz         0.058% (0.70 mV), in the root gate bank      r44
 limit, block's share                   3% per rail
 =====================================  ===========================================  =====
 
-The drop is that of the sign-off run, on a 1.20 V supply with the 18.5 mW
-that sign-off's power check gives for the bench workload at the typical
-corner.
+The drop is that of each grade's sign-off run, on a 1.20 V supply with the
+19.3 mW (130 MHz) and 17.5 mW (117.5 MHz) that sign-off's power check gives
+for the bench workload at the typical corner. The worst point is the root
+gate driver ``u_root_ctx_driver``, where release 2.0's 0.117% on VDD was at
+``u_root_huffman_driver``. Why the drop rose with less power was not
+analysed, and it stays far under the limit.
 
 Clocks
 ------
 
 ``clk`` enters on the south edge at x 1120.80 um, the x of the bank of 20
 root clock gates at the centre of the spine, around (1120.6, 861.8) um between
-rows B and C. The pin's own wire runs north up the spine between the west and
-east SRAMs, 870 um on TopMetal1, to the first trunk buffer beside the bank
-(run r42), because the tree builder may drive up to 1,200 um of wire from one
-buffer. The chip's clock driver therefore sees that wire at the pin (Views
-check). The 20 buffers between that wire and the root gates stand around the
-bank, the farthest 215 um north of it. After the tree is built, each trunk
-buffer is made as small as its load allows while no trunk sink arrives more
-than 80 ps later or 30 ps earlier than in the tree as built, because the
-trunk switches in every cycle.
+rows B and C. A buffer on the first row beside the pin (its origin 12.4 um
+from the pin's centre) takes ``clk`` and drives the trunk. The flow puts in a
+``sg13g2_buf_16``, and trunk sizing then makes it as small as the trunk
+allows, an ``sg13g2_buf_8`` in r44. It drives 446 um of wire north to the
+tree's first inverter, which drives 441 um of TopMetal1 up the spine between
+the west and east SRAMs to the trunk buffers around the bank (run r44). The
+pin therefore presents that buffer's input and a few microns of wire,
+0.010 pF in the slow view, at most 0.03 pF by the views check, and the
+trunk's delay does not depend on the chip's clock driver. Releases 2.0 and
+earlier presented the wire itself (0.126 pF in release 2.0). After the tree
+is built, each trunk buffer, the pin's included, is made as small as its
+load allows while no trunk sink arrives more than 80 ps later or 30 ps
+earlier than in the tree as built, because the trunk switches in every
+cycle.
 Each root gate drives its unit's subtree through a strong buffer beside it.
 Below the root gates the tree reaches about 620 leaf gates. Each leaf gate is
 placed at the centre of a group of at most 64 flops of one enable within a
-half perimeter of 400 um, and drives its own tree to that group. ``apb_pclk``
+half perimeter of 400 um, and drives its own tree to that group. The tree
+builder sizes the root cell of each tree by its load. Release 2.0 had asked
+for a 16-drive root, and got one below every leaf gate. ``apb_pclk``
 enters on the north edge at x 1078.56 um. The two clocks are asynchronous.
 Every path between them ends on a two-flop synchronizer or on a word
-qualified by one, and each is bounded to one ``clk`` period in the
-constraints.
+qualified by one, and each is bounded to one ``clk`` period of the grade in
+the constraints.
 
 The port budgets below count from the mean clock arrival at the block's port
 registers. To use them as they stand, the chip's tree must treat the block's
@@ -373,7 +388,7 @@ port registers lie within the port skew given below of that mean. The timing
 views carry the insertion delay as clock tree path arcs on ``clk`` and
 ``apb_pclk``, and their port arcs already include the block's own tree.
 
-.. list-table:: Clock figures of run r42
+.. list-table:: Clock figures of run r44, at both grades
    :header-rows: 1
    :widths: 44 14 14 28
 
@@ -382,48 +397,72 @@ views carry the insertion delay as clock tree path arcs on ``clk`` and
      - fast
      - source
    * - ``clk`` mean arrival at the port registers
-     - 1.820 ns
-     - 0.764 ns
-     - sign-off, r42
+     - 1.790 ns
+     - 0.743 ns
+     - sign-off, r44
    * - ``apb_pclk`` mean arrival at the port registers
-     - 0.611 ns
-     - 0.261 ns
-     - sign-off, r42
+     - 0.565 ns
+     - 0.233 ns
+     - sign-off, r44
    * - ``clk`` port skew, largest distance from the mean
-     - 0.165 ns
-     - 0.070 ns
-     - sign-off, r42
+     - 0.147 ns
+     - 0.071 ns
+     - sign-off, r44
    * - ``apb_pclk`` port skew, largest distance from the mean
-     - 0.008 ns
-     - 0.007 ns
-     - sign-off, r42
+     - 0.020 ns
+     - 0.020 ns
+     - sign-off, r44
    * - ``clk`` latest arrival, SRAM clock pins included
-     - 2.045 ns
+     - 1.978 ns
      -
-     - insertion check, r42
+     - insertion check, r44
    * - ``apb_pclk`` latest arrival
-     - 0.640 ns
+     - 0.609 ns
      -
-     - insertion check, r42
+     - insertion check, r44
    * - ``clk`` clock tree path in the view, min and max
-     - 1.223, 1.840 ns
-     - 0.525, 0.795 ns
-     - views of r42
+     - 1.229, 1.923 ns
+     - 0.508, 0.788 ns
+     - views of r44
    * - ``apb_pclk`` clock tree path in the view, min and max
-     - 0.556, 0.571 ns
-     - 0.243, 0.254 ns
-     - views of r42
+     - 0.397, 0.501 ns
+     - 0.171, 0.229 ns
+     - views of r44
 
 The slow corner is 1.08 V and 125 C, the fast corner 1.32 V and -40 C. The
 specification's limit on the insertion delay is 2.7 ns at the slow corner.
-The insertion check takes the latest of the 9,574 ``clk`` pins of flops and
-SRAMs with the late derate (1.947 ns without it), with the flow's extraction.
-Sign-off's own extraction gives 2.077 ns (``make fill-bound``). The 60 spare
+The insertion check takes the latest of the ``clk`` pins of flops and
+SRAMs with the late derate (1.884 ns without it), with the flow's extraction.
+Sign-off's own extraction gives 2.043 ns (``make fill-bound``). The 60 spare
 flops and 64 spare clock gates have their clock pins tied low and are not on
 the tree. The clock tree path arcs
 are those of a rising clock with an ideal input slew. They span the earliest
 and the latest clock pin in the block, without the on-chip variation, and the
 SRAM clock pins are clocked earlier than the flops around them.
+
+Speed grades
+------------
+
+The layout is closed at 130 MHz and signed off at both grades. The chip
+times the block with the constraints of its grade. Each grade's constraints
+are a file that sets the period and the mode's file read after it, and the
+hand-off views carry both joined, for each grade and mode.
+
+=========  ==========  ==============================  =================================
+grade      ``clk``     sign-off configuration          constraints in the views
+=========  ==========  ==============================  =================================
+117.5 MHz  8.51 ns     ``signoff/venc_release.toml``   ``venc_func_117_5.sdc``,
+                                                       ``venc_shift_117_5.sdc``
+130 MHz    7.69 ns     ``signoff/venc_130.toml``       ``venc_func_130.sdc``,
+                                                       ``venc_shift_130.sdc``
+=========  ==========  ==============================  =================================
+
+The port budgets are in ns and the same at both grades, but for the test and
+scan ports of ``clk``, which take 40% of the period. The crossings and the
+resets are bounded to one period of the grade. The timing views' arcs do not
+depend on the grade. At 130 MHz a 720p60 source needs at least eight
+transform lanes (the block has eight) and RATE_DRAIN set for 720p60 (Frame
+rates).
 
 Port budgets
 ------------
@@ -433,60 +472,68 @@ the mean clock arrival of its clock. Every minimum delay is 0. The
 constraints drive inputs with ``sg13g2_buf_4``, the clocks with
 ``sg13g2_buf_8``, and load every output with 15 fF.
 
-==============================================================  =========  =========  =======
-ports                                                           clock      func       shift
-==============================================================  =========  =========  =======
-``pix_*``                                                       clk        3.4 ns     16 ns
-``msk_*``                                                       clk        4.3 ns     16 ns
-``out_*``                                                       clk        3.8 ns     16 ns
-``apb_*`` but the clock and the reset                           apb_pclk   16 ns      16 ns
-``tst_*``, ``scan_en``, ``scan_in[6:0]``, ``scan_out[6:0]``     clk        3.404 ns   16 ns
-``scan_in[7]``, ``scan_out[7]``                                 apb_pclk   16 ns      16 ns
-==============================================================  =========  =========  =======
+==============================================================  =========  ==========  ==========  =======
+ports                                                           clock      func,       func,       shift
+                                                                           117.5 MHz   130 MHz
+==============================================================  =========  ==========  ==========  =======
+``pix_*``                                                       clk        3.4 ns      3.4 ns      16 ns
+``msk_*``                                                       clk        4.3 ns      4.3 ns      16 ns
+``out_*``                                                       clk        3.8 ns      3.8 ns      16 ns
+``apb_*`` but the clock and the reset                           apb_pclk   16 ns       16 ns       16 ns
+``tst_*``, ``scan_en``, ``scan_in[6:0]``, ``scan_out[6:0]``     clk        3.404 ns    3.076 ns    16 ns
+``scan_in[7]``, ``scan_out[7]``                                 apb_pclk   16 ns       16 ns       16 ns
+==============================================================  =========  ==========  ==========  =======
 
 In shift mode both clocks run at 25 MHz, and every port takes 40% of that
 period. In functional mode the test and scan ports take 40% of the ``clk``
 period, and those of chain 7 40% of the ``apb_pclk`` period. ``rst_n`` and
 ``apb_presetn`` have no budget. They are asynchronous, and their paths are
-bounded to one ``clk`` period (8.51 ns) from the pin without clock latency,
-with no hold check. ``test_mode`` is static in every mode, and ``scan_en`` is
+bounded to one ``clk`` period of the grade (8.51 or 7.69 ns) from the pin
+without clock latency, with no hold check. ``test_mode`` is static in every mode, and ``scan_en`` is
 held at 0 in functional mode.
 
 With these budgets the block leaves the following slack at its ports in
 functional mode. The chip may spend it on skew between the two trees.
 
-.. list-table:: Worst port slack of run r42, functional mode, sign-off timing
+.. list-table:: Worst port slack of run r44, functional mode, sign-off timing
    :header-rows: 1
-   :widths: 22 26 26 26
+   :widths: 16 26 26 26 6
 
    * - ports
-     - setup, slow
-     - hold, fast
+     - setup, slow, 117.5 MHz
+     - setup, slow, 130 MHz
+     - hold, fast, both grades
      - run
    * - ``apb_*``
-     - 22.867 ns (``apb_pwdata[18]``)
-     - 0.145 ns (``apb_pwdata[9]``)
-     - r42
+     - 22.856 ns (``apb_pwdata[17]``)
+     - 22.856 ns (``apb_pwdata[17]``)
+     - 0.135 ns (``apb_pwdata[6]``)
+     - r44
    * - ``msk_*``
-     - 1.832 ns (``msk_valid``)
-     - 0.136 ns (``msk_sof``)
-     - r42
+     - 2.182 ns (``msk_valid``)
+     - 1.362 ns (``msk_valid``)
+     - 0.135 ns (``msk_data[25]``)
+     - r44
    * - ``out_*``
-     - 2.529 ns (``out_ready``)
-     - 0.211 ns (``out_ready``)
-     - r42
+     - 2.806 ns (``out_ready``)
+     - 1.986 ns (``out_ready``)
+     - 0.192 ns (``out_data[17]``)
+     - r44
    * - ``pix_*``
-     - 2.735 ns (``pix_valid``)
-     - 0.215 ns (``pix_data[0]``)
-     - r42
+     - 2.850 ns (``pix_valid``)
+     - 2.030 ns (``pix_valid``)
+     - 0.200 ns (``pix_data[7]``)
+     - r44
    * - ``scan_*``
-     - 3.478 ns (``scan_in[6]``)
-     - 0.153 ns (``scan_in[0]``)
-     - r42
+     - 3.486 ns (``scan_out[2]``)
+     - 2.994 ns (``scan_out[2]``)
+     - 0.152 ns (``scan_in[1]``)
+     - r44
    * - ``tst_*``
-     - 2.336 ns (``tst_en``)
-     - 0.126 ns (``tst_bm[63]``)
-     - r42
+     - 2.374 ns (``tst_en``)
+     - 1.882 ns (``tst_en``)
+     - 0.150 ns (``tst_din[61]``)
+     - r44
 
 The slacks are those that the views check takes as the block's own, from
 the sign-off parasitics of the same layout (Views check).
@@ -510,6 +557,31 @@ reset              minimum length
 No port accepts a transfer while the logic behind it is in reset, and
 ``clk`` may stop while ``rst_n`` is low.
 
+Frame rates
+-----------
+
+RATE_DRAIN (interface description, Registers) must be at most the link's
+bits in the time of one stripe's input, blanking included, or the rate
+controller overestimates the drain and RBUF can fill. For a 250 Mb/s link:
+
+=============  ===========================  ===================================
+source         RATE_DRAIN                   grades
+=============  ===========================  ===================================
+720p30         92,592, or the default       both
+720p50         55,555 (the default)         both (78% and 71% of the core)
+720p60         46,296                       130 MHz only (85% of the core)
+=============  ===========================  ===================================
+
+At 720p60 the default would overstate the drain by 9,259 bits a stripe. With
+46,296 the gap between the drain and the bits that the link takes during a
+stripe's active lines is 1,852 bits, within the 2,304 bits that the default
+RATE_TARGET allows for it (specification, Entropy coding and output, Rate
+controller), and the link carries 2.26 bits a sample, against 2.71 at 720p50,
+before stripe headers. 720p60 needs 0.886 samples a cycle during active
+lines at 130 MHz, which the eight transform lanes carry. The testbench's
+link cases run at 720p50 and 720p30 timing only, so no 720p60 case has run
+(open item).
+
 Test
 ----
 
@@ -517,7 +589,7 @@ Every flop is a scan flop, on eight chains that shift with ``scan_en`` and
 ``test_mode`` both at 1 and both clocks at 25 MHz. No chain crosses a clock
 domain. Every SRAM enable is held low while ``scan_en`` is 1.
 
-.. list-table:: Scan chains of release 2.0
+.. list-table:: Scan chains of release 2.1, run r44
    :header-rows: 1
    :widths: 20 30 20 30
 
@@ -549,65 +621,83 @@ one half of it and comes back on the other, so both its ends are the flops
 of its sector nearest the pins (specification, Scan chain order). Each scan
 port meets its chain through a buffer beside its pin. The table gives the
 distance from each pin to its chain's end flop (``make scan-ends``) in
-releases 1.3 to 1.5.1 (r33) and in release 2.0 (r42).
+releases 1.3 to 1.5.1 (r33), in release 2.0 (r42) and in release 2.1 (r44).
 
 .. list-table:: Pin to chain end, Manhattan distance
    :header-rows: 1
-   :widths: 16 14 14 14 14 14
+   :widths: 9 13 13 13 13 13 13 13
 
    * - chain
      - ``scan_in``, 1.5.1
      - ``scan_in``, 2.0
+     - ``scan_in``, 2.1
      - ``scan_out``, 1.5.1
      - ``scan_out``, 2.0
-     - ECO buffers, 2.0
+     - ``scan_out``, 2.1
+     - ECO buffers, 2.1
    * - 0
      - 370 um
      - 370 um
+     - 370 um
      - 278 um
+     - 265 um
      - 265 um
      - 0
    * - 1
      - 296 um
      - 274 um
+     - 379 um
      - 243 um
      - 225 um
+     - 233 um
      - 0
    * - 2
      - 257 um
      - 225 um
+     - 216 um
      - 214 um
      - 204 um
+     - 217 um
      - 0
    * - 3
      - 212 um
      - 177 um
+     - 186 um
      - 247 um
      - 215 um
+     - 233 um
      - 0
    * - 4
      - 237 um
      - 231 um
+     - 221 um
      - 231 um
      - 227 um
+     - 229 um
      - 0
    * - 5
      - 209 um
      - 204 um
+     - 199 um
      - 224 um
      - 238 um
+     - 229 um
      - 0
    * - 6
      - 332 um
      - 344 um
+     - 359 um
      - 377 um
      - 384 um
+     - 343 um
      - 0
    * - 7
      - 1,609 um
      - 37 um
+     - 28 um
      - 1,673 um
      - 23 um
+     - 29 um
      - 0
 
 Every chain end lies within 400 um of its pin. The ECO adds no buffer to a
@@ -644,14 +734,14 @@ spare is tied low by a ``sg13g2_tielo`` of its group (nets
 ``spare_X_Y_tie_N``, at most eight loads each), outputs are open, and spare
 flops are held in reset with their clocks low. The groups are fixed and
 dont_touch and never move between layouts of this floorplan. Every register
-lies within 198.5 um of a group (run r42, ``make check-spares-base``).
+lies within 198.5 um of a group (run r44, ``make check-spares-base``).
 
 .. include:: spare_map.rst
 
 The two groups nearest the APB pins, ``spare_1042_1612`` and
 ``spare_1200_1612``, hold six clock gates in all, six ``sg13g2_inv_4``,
 twenty ``sg13g2_inv_2`` and twelve gates for enables beyond the standard
-group (run r42).
+group (run r44).
 
 A metal-only change takes these steps:
 
@@ -670,8 +760,8 @@ A metal-only change takes these steps:
 Release 1.4 was such a change (release notes, Release 1.4). It put
 ``u_apb``'s ``config_staged`` and ``config_current`` behind two spare clock
 gates of release 1.3's layout and used ten spares. Release 2.0 has those
-gates in its RTL, so all 60 groups of release 2.0 are unused. The scripts
-of such a change stay (``make eco-rtl`` with ``ECO_PATCH``, ``make
+gates in its RTL, so all 60 groups of release 2.0 are unused, as are
+those of release 2.1 (run r44). The scripts of such a change stay (``make eco-rtl`` with ``ECO_PATCH``, ``make
 spare-map``, ``make check-masks``), and ``make check-masks-bad`` runs the
 mask comparison on release 2.0's layout.
 
@@ -703,18 +793,20 @@ file                        content and how it is made
                             extraction leaves out
 ``venc_slow.lib``,          timing views of functional mode, one cell ``venc``, written
 ``venc_fast.lib``           from the SPEF of their corner and a copy of the functional
-                            constraints without the driver lines, since the model would
-                            count the clock port's driver into every arc
-``venc_func.sdc``,          each mode's constraints as the timer holds them on the routed
-``venc_shift.sdc``          block, with the port budgets tied to a register near the mean
-                            clock arrival, for flat timing with the netlist and SPEF
+                            constraints at 130 MHz without the driver lines, since the
+                            model would count the clock port's driver into every arc
+``venc_func_117_5.sdc``,    each grade's and mode's constraints as the timer holds them
+``venc_shift_117_5.sdc``,   on the routed block, with the port budgets tied to a register
+``venc_func_130.sdc``,      near the mean clock arrival, for flat timing with the netlist
+``venc_shift_130.sdc``      and SPEF
 ==========================  ===============================================================
 
 The setup and hold arcs of the timing views already include the 5% on-chip
 variation of the constraints, and the clock-to-output arcs do not. At the
 chip, the block takes the chip's cell-delay derate like any cell and no check
 derate. The views describe functional mode only. Shift mode is timed from the
-netlist, the SPEF and ``venc_shift.sdc``.
+netlist, the SPEF and the grade's shift constraints (``venc_shift_117_5.sdc``
+or ``venc_shift_130.sdc``).
 
 LVS netlist
 ~~~~~~~~~~~
@@ -738,7 +830,7 @@ DEF, so the bus ports keep their square brackets (``pix_data[15]``).
 - The fill cells are left out, since their subcircuits are empty. The kit
   has no tap or well cells.
 
-.. list-table:: LVS netlist of release 2.0 (layout of run r42)
+.. list-table:: LVS netlist of release 2.1 (layout of run r44)
    :header-rows: 1
    :widths: 20 16 64
 
@@ -746,31 +838,31 @@ DEF, so the bus ports keep their square brackets (``pix_data[15]``).
      - instances
      - cells
    * - logic
-     - 56,598
+     - 55,294
      - every cell with input pins that is not a spare
    * - spares
      - 760
      - the logic cells of the spare groups
    * - ties
-     - 826
+     - 824
      - ``sg13g2_tiehi`` and ``sg13g2_tielo``, 248 of them in the spare groups
    * - diodes
-     - 122
-     - ``sg13g2_antennanp``, 120 in the spare groups and two from the router's
-       antenna repair (on the ``clk`` pin's wire and on an SRAM output)
+     - 120
+     - ``sg13g2_antennanp``, two in each spare group, none from the router's
+       antenna repair
    * - decaps
-     - 113,117
+     - 114,663
      - ``sg13g2_decap_8`` and ``sg13g2_decap_4``
    * - macros
      - 8
      - the SRAMs
    * - left out
-     - 20,325
+     - 20,918
      - ``sg13g2_fill_1`` and ``sg13g2_fill_2``
 
-The 171,431 instances connect 206,225 signal pins (760 of them open) and
-342,870 supply pins, and the views check passes on them. KLayout's SPICE
-reader reads the file as 171,431 subcircuit instances on 58,957 nets.
+The 171,669 instances connect 203,767 signal pins (760 of them open) and
+343,346 supply pins, and the views check passes on them. KLayout's SPICE
+reader reads the file as 171,669 subcircuit instances on 57,651 nets.
 
 ``make check-views`` checks the views as the chip will use them:
 
@@ -804,17 +896,20 @@ reader reads the file as 171,431 subcircuit instances on 58,957 nets.
   ignore case and KLayout drops the backslash.
 - No fill shape of the GDS (datatype 22) may lie in a signal pin's opening.
 
-The check needs the sign-off output of the same layout in
-``build/signoff/venc-release/`` and fails if that run judged another DEF. Each table
-of the comparison is left in ``build/venc/views-check/``.
-``make check-views-bad`` builds eight bad views in a scratch folder (a LEF
+The check runs for one grade (``GRADE=117_5`` or ``GRADE=130``) and needs
+the sign-off output of the same layout at that grade, in
+``build/signoff/venc-release/`` or ``build/signoff/venc_130-release/``. It
+fails if that run judged another DEF. Each table of the comparison is left in
+``build/venc/views-check-GRADE/``.
+``make check-views-bad`` builds nine bad views in a scratch folder (a LEF
 pin moved by 10 um, a pin plan table with one pin a track away, the abstract
 before its obstructions were opened, a Liberty port removed, a Liberty arc
-100 ps late, a decap dropped from the LVS netlist, a cell's VSS pin on VDD in
-it, and a fill shape in a pin opening of the GDS) and passes only when the
-check names each fault. In r42 it named all eight.
+100 ps late, a ``clk`` pin of 0.126 pF in the slow Liberty, a decap dropped
+from the LVS netlist, a cell's VSS pin on VDD in it, and a fill shape in a
+pin opening of the GDS) and passes only when the check names each fault. In
+r44 it named all nine.
 
-.. list-table:: Views check on run r42, worst difference of view from sign-off
+.. list-table:: Views check on run r44, worst difference of view from sign-off, at both grades
    :header-rows: 1
    :widths: 22 26 26 26
 
@@ -823,41 +918,44 @@ check names each fault. In r42 it named all eight.
      - fast setup, hold
      - run
    * - ``apb_*``
-     - -5.2, -4.5 ps
-     - -3.3, -2.6 ps
-     - r42
+     - -9.2, +7.4 ps
+     - -6.3, +5.3 ps
+     - r44
    * - ``msk_*``
-     - -3.8, -3.1 ps
-     - -2.1, -2.1 ps
-     - r42
+     - -0.9, -0.6 ps
+     - -0.6, -0.2 ps
+     - r44
    * - ``out_*``
-     - -4.0, +3.0 ps
-     - -2.7, -2.0 ps
-     - r42
+     - -1.3, +0.7 ps
+     - -0.8, +0.4 ps
+     - r44
    * - ``pix_*``
-     - +3.4, +2.8 ps
-     - -1.9, -2.3 ps
-     - r42
+     - +1.4, +0.6 ps
+     - -0.7, +0.4 ps
+     - r44
    * - ``scan_*``
-     - -5.7, -4.3 ps
-     - -3.2, -2.6 ps
-     - r42
+     - -9.2, -7.7 ps
+     - -5.6, -5.3 ps
+     - r44
    * - ``tst_*``
-     - -4.1, +2.9 ps
-     - -2.5, -2.1 ps
-     - r42
+     - -1.3, +0.6 ps
+     - -1.0, +0.5 ps
+     - r44
 
 A negative difference means that the view gives less slack than sign-off.
-The views check passes on r42: the LEF holds the 403 pins of the DEF, its
-401 signal pins stand at pin plan 2.0 with no obstruction over them, none of
-the 716,627 fill shapes lies in a pin opening, and every port of both timing
-views agrees with sign-off within 5.7 ps at the slow corner
-(``scan_out[5]``) and 3.3 ps at the fast one (``apb_prdata[10]``). In the
-slow view no input presents more than 0.007 pF (``pix_data[5]``) but
-``scan_en`` (0.011 pF), which feeds a buffer tree, and the clocks, at
-0.126 pF (``clk``) and 0.037 pF (``apb_pclk``). ``clk`` presents the pin's
-870 um wire to the root gate bank (Clocks), about five times its 0.025 pF of
-release 1.5.1, and the chip's clock driver must be sized for it.
+The views check passes on r44 at both grades, and both give the same worst
+differences. The LEF holds the 403 pins of the DEF, its 401 signal pins
+stand at pin plan 2.0 with no obstruction over them, none of the 721,611
+fill shapes lies in a pin opening, and every port of both timing views
+agrees with sign-off within 9.2 ps at the slow corner (``apb_prdata[15]`` and
+``scan_out[7]``) and 6.3 ps at the fast one (``apb_prdata[9]``). In the slow
+view no input presents more than 0.007 pF (``pix_data[14]``) but ``scan_en``
+(0.018 pF), which feeds a buffer tree, and the clocks. ``clk`` presents
+about 0.010 pF, the input of its buffer beside the pin (Clocks), and
+``make check-views`` holds it to 0.03 pF in both views. ``apb_pclk``
+presents 0.070 pF, and its pin drives the five buffers at the top of its
+tree (Pins).
+
 On the flow's layout of r14 the slow view had missed the 50 ps limit at
 ``scan_in[7]`` (55 ps for setup, 51 ps for hold), because that input's buffer
 stood 1.47 mm from its pin and the view lumps the wire on the pin
@@ -869,34 +967,63 @@ Power figures
 
 ``make power-figures`` gives the power of the three bench runs on the routed
 netlist, with the parasitics of the routed layout, at the typical corner
-(1.20 V, 25 C). The figures below were made on the delivered layout of run
-r42 (release 2.0, with the fill in the flow's extraction). They change with
+(1.20 V, 25 C) and the clock of the grade (``GRADE=117_5`` or ``GRADE=130``).
+The figures below were made on the delivered layout of run r44 (release 2.1,
+with the fill in the flow's extraction) at both grades. They change with
 every layout and must be taken again from the layout that is handed off. The
-standard cells include the decaps' leakage (0.086 mW) and the spares'.
+standard cells include the decaps' leakage (0.088 mW) and the spares'.
 
-==========  =========================  ==============  ===============
-run         window                     standard cells  SRAMs, estimate
-==========  =========================  ==============  ===============
-idle        331.5 to 501.7 us          0.778 mW        0.003 mW
-720p30      1.9 to 742.6 us            8.241 mW        1.854 mW
-full load   1.9 to 524.7 us            14.877 mW       4.859 mW
-==========  =========================  ==============  ===============
+.. list-table:: Power of run r44
+   :header-rows: 1
+   :widths: 12 16 12 12 16 12 12
 
-Idle standard-cell power is 5.2% of full load and 720p30 power 55.4%, against
-the specification's limits of 15% and 70%. Idle stays under release 2.0's
-target of 0.822 mW and full load under 16.47 mW. Against release 1.5.1 (run
-r40) full load is 0.195 mW and 720p30 0.127 mW lower, since the clock nets
-and buffers below the root gates take 0.255 and 0.153 mW less in the
-shallower tree. Idle is 0.005 mW higher, because the ``clk`` trunk and the
-root gates, which switch at idle too, drive longer wires (0.445 mW against
-0.432 mW). The SRAM figures are estimates.
+   * - run
+     - window, 117.5 MHz
+     - standard cells
+     - SRAMs, estimate
+     - window, 130 MHz
+     - standard cells
+     - SRAMs, estimate
+   * - idle
+     - 331.5 to 501.7 us
+     - 0.688 mW
+     - 0.003 mW
+     - 299.7 to 453.5 us
+     - 0.737 mW
+     - 0.003 mW
+   * - 720p30
+     - 1.9 to 742.6 us
+     - 7.712 mW
+     - 1.854 mW
+     - 1.9 to 742.6 us
+     - 8.049 mW
+     - 1.861 mW
+   * - full load
+     - 1.9 to 524.7 us
+     - 13.971 mW
+     - 4.859 mW
+     - 1.9 to 474.3 us
+     - 15.436 mW
+     - 5.377 mW
+
+Idle standard-cell power is 4.9% of full load at 117.5 MHz and 4.8% at
+130 MHz, and 720p30 power 55.2% and 52.1%, against the specification's
+limits of 15% and 70%. At both grades idle stays under the target of
+0.822 mW, 720p30 under 11.640 mW and full load under 16.47 mW. Against
+release 2.0 (r42) at 117.5 MHz, full load is 0.906 mW, 720p30 0.529 mW and
+idle 0.090 mW lower. The clock nets and buffers below the root gates take
+0.754 mW less at full load and 0.413 mW less at 720p30, because the tree
+builder now sizes each tree's root cell by its load (Clocks). The ``clk``
+trunk and the root gates, which switch at idle too, take 0.368 mW against
+0.445 mW, and the ``apb_pclk`` trunk 0.062 mW against 0.077 mW. The SRAM
+figures are estimates.
 The kit's SRAM Liberty gives one scalar energy per clock edge for each state
 of the enables, independent of slew and load, and the layout holds the SRAMs
 as abstracts. Each macro clock is gated with its enable, so every clock edge
 is counted as one access and split into reads and writes by the time the read
 and write enables are high. The timing tool's own SRAM figure treats the
 enables as independent of the clock and gives less than a tenth of this
-(0.399 mW at full load in r42).
+(at full load in r44, 0.399 mW at 117.5 MHz and 0.441 mW at 130 MHz).
 
 Open items
 ----------

@@ -4,11 +4,220 @@ Release notes
 ``venc`` is the region-of-interest video encoder of an endoscope transmitter,
 delivered as one hard macro on IHP SG13G2. It codes 1280x720 4:2:2
 video near-lossless inside a tissue mask and with an 8x8 integer DCT outside
-it, at 117.5 MHz and one sample per cycle, into one stream for a 250 Mb/s
-link. These notes keep what each release delivered, the commits that build
+it, at 117.5 MHz or 130 MHz and one sample per cycle, into one stream for a
+250 Mb/s link. These notes keep what each release delivered, the commits that build
 it, the runs that recorded it and its figures against the release before.
 Every figure names the run in ``runs/`` that made it, and every target that a
 release missed stays listed.
+
+Release 2.1
+-----------
+
+Release commit 6d2a666. Release 2.1 adds a 130 MHz speed grade (``clk`` at
+7.69 ns) to the 117.5 MHz one. One layout, built by ``make final`` and closed
+at 7.69 ns, signs off at both, with release 2.0's function, outline, pin plan
+2.0 and modes. It is a full-mask revision. Release 2.0 stays buildable from
+its commit: a clean checkout of f02fa6a and its ``make final`` gave r42's
+three DEFs byte for byte (r44).
+
+What changed, and why:
+
+- Constraints. A file for each grade sets the core period
+  (``constraints/venc_grade_117_5.sdc``, ``venc_grade_130.sdc``), and the mode
+  files read it, with the port budgets in ns, the test ports at 40% of the
+  period and the crossings bounded to one period (specification, Speed
+  grades). The 130 MHz grade's limits are locked
+  (``signoff/venc_130.limits.toml``), its release configuration is
+  ``signoff/venc_130.toml`` with ``signoff/venc_130_density.toml``, and its
+  design description ``designs/venc_130.json`` runs the bench at 7.69 ns.
+  The delivered layout's files are shared (``signoff/venc_delivered.toml``).
+- Timing. Release 2.0's layout already met 7.69 ns by 0.276 ns with
+  sign-off's extraction, with the intake into the line store the worst
+  class, so no RTL change, useful skew or placement rule was needed (r43).
+  The flow closes at 7.69 ns with its 0.5 ns repair aim, and the ECO adds 13
+  hold delay cells.
+- Power. Split by part, release 2.0's largest share was the ``clk`` tree below
+  the root gates (5.311 mW of 14.877 mW). The flow asked the tree builder for
+  a 16-drive root cell, and the builder put one at the root of every tree,
+  below each leaf gate too (357 cells, 1.683 mW of sign-off's power). The
+  builder now sizes each root by its load: 4,541 tree cells against 5,413,
+  and 5.043 mW below the root gates at full load at 130 MHz against about
+  5.87 mW (r43).
+- ``clk`` pin. A buffer on the row beside the pin drives the trunk
+  (``flow/clock_pin_buffer.tcl``). It goes in as a ``sg13g2_buf_16``, and
+  trunk sizing made it an ``sg13g2_buf_8``. The pin presents 0.010 pF in the
+  slow view (0.126 pF in release 2.0), and the trunk's delay no longer
+  depends on the chip's driver. ``make check-views`` holds it to 0.03 pF.
+- Checks at both grades. ``make signoff`` runs both grades' configurations
+  side by side, each with the project checks at its grade, which now include
+  the power figures and targets (idle 0.822 mW, 720p30 11.640 mW, full load
+  16.47 mW). ``GRADE`` picks the grade of a check target. CI runs the bench,
+  coverage and mutants at 7.69 ns, the bench at 8.51 ns, and the early run
+  at both grades.
+- Build. Each make process writes its stage lists to a file of its own, and
+  ``make final`` runs under a lock of the build folder, so targets that lead
+  to it may start side by side. The release run r44 started them so.
+- Tests. The control unit test runs at both periods, with a STATUS read
+  across the SRAM test's restart swept over three ``apb_pclk`` periods
+  (review T2). Nothing was removed or loosened.
+- Design review. Rows T1 to T6, each with its test or run, or the reason why
+  none was made.
+
+The targets against release 2.0, at each grade:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 16 16 16 16 6 6
+
+   * - target
+     - limit
+     - 2.0 (r42), 117.5 MHz
+     - 2.1, 117.5 MHz
+     - 2.1, 130 MHz
+     - run
+     - status
+   * - sign-off verdict, release configuration
+     - SIGNOFF PASS
+     - SIGNOFF PASS, 30 checks
+     - SIGNOFF PASS, 30 checks
+     - SIGNOFF PASS, 30 checks
+     - r44
+     - met
+   * - release bars (``--release``)
+     - SIGNOFF PASS
+     - SIGNOFF PASS, 31 checks
+     - SIGNOFF PASS, 31 checks
+     - SIGNOFF PASS, 31 checks
+     - r44
+     - met
+   * - density run
+     - every rule the block can meet
+     - drc open on TM2.c alone
+     - drc open on TM2.c alone
+     - drc open on TM2.c alone
+     - r44
+     - TM2.c the chip's
+   * - setup slack, functional mode
+     - at least 0
+     - +1.096 ns
+     - +1.351 ns
+     - +0.531 ns
+     - r44
+     - met
+   * - hold slack
+     - at least 0
+     - +0.120 ns
+     - +0.121 ns
+     - +0.121 ns
+     - r44
+     - met
+   * - clock insertion delay (insertion check)
+     - at most 2.7 ns
+     - 2.045 ns
+     - 1.978 ns
+     - 1.978 ns
+     - r44
+     - met
+   * - insertion, worst fill bound from sign-off's extraction
+     - at most 2.5 ns
+     - 2.173 ns
+     - 2.128 ns
+     - 2.128 ns
+     - r44
+     - met
+   * - least hold bound, worst fill bound
+     - at least 0.05 ns
+     - 0.084 ns
+     - 0.089 ns
+     - 0.089 ns
+     - r44
+     - met
+   * - least setup bound, worst fill bound
+     - at least 0
+     - 0.937 ns
+     - 1.259 ns
+     - 0.439 ns
+     - r44
+     - met
+   * - ``clk`` pin in the slow timing view
+     - at most 0.03 pF
+     - 0.126 pF
+     - 0.010 pF
+     - 0.010 pF
+     - r44
+     - met
+   * - clock nets marked CLOCK
+     - every net
+     - 6,080 of 6,080
+     - 5,205 of 5,205
+     - 5,205 of 5,205
+     - r44
+     - met
+   * - scan chain ends
+     - within 400 um
+     - 384 um
+     - 379 um
+     - 379 um
+     - r44
+     - met
+   * - full-load standard-cell power
+     - at most 16.47 mW
+     - 14.877 mW
+     - 13.971 mW
+     - 15.436 mW
+     - r44
+     - met
+   * - idle standard-cell power
+     - at most 15% and 0.822 mW
+     - 5.2% (0.778 mW)
+     - 4.9% (0.688 mW)
+     - 4.8% (0.737 mW)
+     - r44
+     - met
+   * - 720p30 standard-cell power
+     - at most 70% and 11.640 mW
+     - 55.4% (8.241 mW)
+     - 55.2% (7.712 mW)
+     - 52.1% (8.049 mW)
+     - r44
+     - met
+   * - sign-off cell power
+     - at most 19.584 mW
+     - 17.973 mW
+     - 17.000 mW
+     - 18.777 mW
+     - r44
+     - met
+   * - Metal2 to Metal4 density
+     - 40% aim
+     - 37.68, 38.40, 38.26%
+     - 37.80, 38.69, 38.52%
+     - the same
+     - r44
+     - missed, clock keep-outs
+   * - mutants
+     - 85% of all, 70% of control
+     - 86.7%, 85.0%
+     - 86.7%, 85.0%
+     - 86.7%, 85.0%
+     - r44
+     - met
+   * - hand-off views against sign-off
+     - within 50 ps
+     - 5.7 ps, 3.3 ps
+     - 9.2 ps, 6.3 ps
+     - 9.2 ps, 6.3 ps
+     - r44
+     - met
+   * - CI at the release commit, fresh clone, empty HOME
+     - within 20 minutes
+     - 9.2 minutes (at 07badb2)
+     - 12.9 minutes
+     -
+     - r44
+     - met
+
+Runs: ``runs/r43_grade_130.rst``, ``runs/r44_release_2_1.rst``.
 
 Release 2.0
 -----------
@@ -1745,7 +1954,9 @@ The project needs the ``signoff`` command and the tools named in
 ``tools/README.rst``, with OpenROAD-flow-scripts and the IHP SG13G2 PDK.
 From release 2.0 on, ``make final`` builds the delivered layout from
 ``rtl/`` in one flow, and the metal-only change's targets stay for a later
-change.
+change. From release 2.1 on, ``GRADE=117_5`` or ``GRADE=130`` (the default)
+picks the speed grade that a check target judges, and the sign-off targets
+run both grades side by side.
 
 .. list-table::
    :header-rows: 1
@@ -1754,22 +1965,33 @@ change.
    * - command
      - what it does
    * - ``make ci``
-     - the test command: testbench, coverage and mutants under sign-off,
+     - the test command: testbench, coverage and mutants under sign-off at
+       7.69 ns and the testbench at 8.51 ns, the grade's design description,
        the flow through placement with its gates, equivalence on the placed
-       netlist, early sign-off, and the check cases (a pin moved by one track
-       in the frozen plan and in pin plan 2.0's north group, a floating spare
-       input, a missing spare group, spares used as listed and three faults
-       of their use, a patch that does not apply)
+       netlist, early sign-off at both grades, and the check cases (a pin
+       moved by one track in the frozen plan and in pin plan 2.0's north
+       group, a floating spare input, a missing spare group, spares used as
+       listed and three faults of their use, a patch that does not apply, a
+       grade description at the other grade's period)
    * - ``make unit``
-     - unit testbenches of every unit against the reference model
+     - unit testbenches of every unit against the reference model, the
+       control unit at both grades with ``make unit-control-bad`` (the SRAM
+       test's restart cut to 12 cycles must serve a stale request)
    * - ``make lanes``
      - the top-level testbench at 7, 8 and 12 transform lanes, with each
-       run's throughput
+       run's throughput, at the grade's period
    * - ``make link-frame``
      - the slow-link case of the testbench over a whole 720p frame (90
-       stripes), outside the sign-off bench's time limit
+       stripes), outside the sign-off bench's time limit, at the grade's
+       period
    * - ``make bench``
-     - the top-level testbench under sign-off
+     - the top-level testbench under the grade's sign-off configuration
+   * - ``make constraints``
+     - each grade's constraints joined to each mode's file in the build
+       folder, for tools that read one file
+   * - ``make grade-designs``, ``make check-grade-designs``
+     - writes ``designs/venc_130.json`` from ``design.json`` at the grade's
+       period, and checks the committed file against it
    * - ``make equivalence-netlists GOLDEN_NETLIST=FILE``
      - the synthesized netlist against another synthesis of the design,
        register by register
@@ -1790,9 +2012,9 @@ change.
    * - ``make fill-bound``
      - the filled layout extracted without fill, with floating fill, with
        grounded fill and with a grounded TopMetal2 sheet, at the slow,
-       typical and fast corners in both modes, with sign-off's slack and the
-       insertion delay bounded for each, against release 2.0's aims
-       (insertion 2.5 ns, hold 0.05 ns, setup 0)
+       typical and fast corners in both modes, with the grade's sign-off
+       slack and the insertion delay bounded for each, against release 2.0's
+       aims (insertion 2.5 ns, hold 0.05 ns, setup 0)
    * - ``make insertion-parts``
      - every ``clk`` sink's latest arrival at the slow corner split into
        trunk, root gate, root tree, leaf gate and leaf tree, with the latest
@@ -1838,36 +2060,41 @@ change.
    * - ``make views``
      - hand-off views from the delivered layout: GDS, LEF, netlist, LVS
        netlist (``venc.cdl``), Liberty and SPEF at the slow and fast
-       corners, and both SDC files
+       corners, and an SDC file for each grade and mode
    * - ``make check-views``
      - the views as chip integration uses them: the LEF against the routed
        DEF, the outline and the pin plan, with no obstruction over a signal
        pin and no fill in a pin opening, the LVS netlist against the DEF,
-       and each Liberty file in a wrapper against the sign-off port slacks
+       and each Liberty file in a wrapper against the grade's sign-off port
+       slacks, with ``clk`` at most 0.03 pF
    * - ``make check-views-bad``
-     - the views check on eight bad views (fill in a pin opening, a LEF pin
+     - the views check on nine bad views (fill in a pin opening, a LEF pin
        moved, a pin one track off the plan, the obstructions over the pins,
        a decap left out of the LVS netlist, a VSS pin on VDD, a Liberty port
-       removed, a Liberty arc late), each of which it must name
+       removed, a Liberty arc late, ``clk`` at 0.126 pF), each of which it
+       must name
    * - ``make signoff``
-     - the delivered layout, then the whole sign-off run
-       (``signoff/venc_release.toml``, without the kit's density rules) and
-       the project checks on it, keeping its figures with
-       ``SIGNOFF_FLAGS=--record``
+     - the delivered layout, then the whole sign-off run of each grade
+       (``signoff/venc_release.toml`` and ``signoff/venc_130.toml``, without
+       the kit's density rules) side by side, each with the project checks at
+       its grade, keeping the figures with ``SIGNOFF_FLAGS=--record``
+       (``SIGNOFF_GRADES`` picks the grades)
    * - ``make signoff-release``
-     - the release configuration with ``--release``, in its own folder
+     - each grade's release configuration with ``--release``, in its own
+       folder
    * - ``make signoff-density``
      - the kit's density rules on the delivered layout, ``drc`` alone with
-       ``signoff/venc_release_density.toml`` in its own folder, with each
+       each grade's density configuration in its own folder, with each
        layer's density
    * - ``make signoff-base``
      - the whole sign-off run on the flow's layout before the ECO
        (``signoff/venc.toml``)
    * - ``make check-own``
-     - the project's own checks: scan shift, four-state reset, gating with
-       the flops behind a leaf gate, insertion delay, utilization, power by
-       clock class and unit, multipliers, the fill masks, the chip's layers
-       and the clock nets' marks
+     - the project's own checks at the grade: scan shift, four-state reset,
+       gating with the flops behind a leaf gate, insertion delay,
+       utilization, power by clock class and unit with the power figures and
+       targets, multipliers, the fill masks, the chip's layers and the clock
+       nets' marks
    * - ``make check-clock-nets``
      - every net of the clock network from ``clk`` and ``apb_pclk`` to a
        register or SRAM clock pin is marked CLOCK in the delivered DEF (part
@@ -1881,15 +2108,19 @@ change.
      - standard-cell and SRAM power at idle, 720p30 and full load for
        hand-off
    * - ``make check-power-targets``
-     - those standard-cell figures against release 2.0's targets (full load
-       at most 16.47 mW, idle at most 0.822 mW)
+     - those standard-cell figures against the targets of each grade (full
+       load at most 16.47 mW, idle at most 0.822 mW, 720p30 at most
+       11.640 mW), part of ``make check-own``
    * - ``python3 scripts/clock_network.py``
      - the clock network of a routed netlist and DEF by class, driver and
        place, with each class's power from the power check's reports
 
 ``.ci/run`` calls ``make ci``. Each stage of the layout is redone only when
-the content of its inputs changes. Keep ``build/`` as a link to a folder
-outside the checkout.
+the content of its inputs changes. ``make final`` runs its stages under a
+lock of the build folder, so targets that lead to it may start side by side.
+The stage targets themselves (``make place``, ``make eco``, ``make fill``
+and the like) take no lock and are for work on one build at a time. Keep
+``build/`` as a link to a folder outside the checkout.
 
 Power history
 -------------
@@ -1904,7 +2135,10 @@ of the enables and the layout holds the SRAMs as abstracts. Every release
 gave the same SRAM figures.
 
 The columns are release 1.5 (r38), 1.4 (r35), 1.3 (r33), 1.2 (r30), 1.1
-(r21), 1.0.1 (r17 and r19) and 1.0 (r14).
+(r21), 1.0.1 (r17 and r19) and 1.0 (r14). Release 2.0 gave 0.778, 8.241 and
+14.877 mW (r42). Release 2.1 gives 0.688, 7.712 and 13.971 mW at 117.5 MHz
+and 0.737, 8.049 and 15.436 mW at 130 MHz, whose windows are shorter in time
+(r44).
 
 .. list-table::
    :header-rows: 1
@@ -1963,6 +2197,21 @@ without fill, and r39 recorded them for the fill configuration.
      - SRAMs
      - cell power
      - run
+   * - 2.1, 130 MHz
+     - 19.309 mW
+     - 0.532 mW
+     - 18.777 mW
+     - r44
+   * - 2.1, 117.5 MHz
+     - 17.482 mW
+     - 0.481 mW
+     - 17.000 mW
+     - r44
+   * - 2.0
+     - 18.455 mW
+     - 0.482 mW
+     - 17.973 mW
+     - r42
    * - 1.5
      - 18.681 mW
      - 0.481 mW
@@ -2002,7 +2251,10 @@ without fill, and r39 recorded them for the fill configuration.
 Open items in detail
 --------------------
 
-Closed in release 2.0: chain 7's scan pins stand beside its flops (pin plan
+Closed in release 2.1: the ``clk`` pin presents 0.010 pF, since a buffer
+beside it drives the trunk, make targets that lead to ``make final`` may
+start side by side, and CI passes at the release commit itself. Closed in
+release 2.0: chain 7's scan pins stand beside its flops (pin plan
 2.0), every clock net is marked CLOCK, the configuration copies' old hold
 multiplexers are gone with the metal-only layout, the insertion delay has
 0.33 ns left to the 2.5 ns aim in the worst fill bound and hold 0.034 ns
@@ -2023,7 +2275,7 @@ Density and fill
   under a row of ``signoff/pending`` whose reason starts with ``tool:``,
   because sign-off's density check has no way on this kit to leave out a
   layer that the block does not own. The row was tried again in release
-  2.0's density run and TM2.c still fails there alone. ``make
+  2.1's density runs, one for each grade, and TM2.c still fails there alone. ``make
   check-chip-layers`` stands in for it and shows no shape on TopVia2 or
   TopMetal2.
 - Sign-off's extraction and the views' SPEF leave the fill out, so the
@@ -2041,8 +2293,8 @@ Density and fill
   layout reaches about 40.3 to 40.7% (r41). With release 2.0's insertion
   margin the clock spacing could be narrowed, which was not tried.
 - A chip TopMetal2 over the block would raise insertion delay to at most
-  2.173 ns with sign-off's extraction and leave at least 0.084 ns of hold,
-  by the bound with a grounded sheet. The block's views assume nothing above
+  2.128 ns with sign-off's extraction and leave at least 0.089 ns of hold,
+  by the bound with a grounded sheet (r44, 130 MHz). The block's views assume nothing above
   TopMetal1.
 - DRC takes the SRAMs as the kit's black boxes. Their shapes count in the
   density figures as the merged GDS holds them.
@@ -2050,16 +2302,20 @@ Density and fill
 Power
 ~~~~~
 
-- Idle standard-cell power is 0.778 mW against release 2.0's cap of
-  0.822 mW. The ``clk`` trunk above the root gates takes 0.399 mW at idle.
-  With trunk sizing's release 1.5.1 window of 30 ps, the longer wires of the
-  1,200 um tree had raised it to 0.439 mW and idle to 0.821 mW (r41).
-- Release 1.4's own idle target, at most 0.67 mW, is not met (0.778 mW), and
-  release 2.0 does not carry it over. Most of the idle power is the ``clk``
+- Idle standard-cell power is 0.688 mW at 117.5 MHz and 0.737 mW at 130 MHz
+  against the cap of 0.822 mW. The ``clk`` trunk above the root gates takes
+  0.357 mW at idle at 130 MHz.
+- Release 1.4's own idle target, at most 0.67 mW, is not met (0.688 mW at
+  117.5 MHz), and releases 2.0 and 2.1 do not carry it over. Most of the idle power is the ``clk``
   trunk above the root gates and leakage (0.101 mW, most of it in the
   decaps).
 - Below the leaf gates the tree builder still drives most flops through
-  small inverters with one to four flops each. A slower slew aim and a looser
+  small inverters with one to four flops each, now without the 16-drive root
+  cell that release 2.0 asked for. Clusters wider or smaller than 60 um, of
+  six sinks, or without inverters, all cost more clock power (r43).
+- The 276 flops behind root gates alone switch whenever their unit is
+  awake. Moving them behind leaf gates was not tried, since the limits hold
+  with room (about 0.4% of clock power). A slower slew aim and a looser
   skew bound were tried in release 1.1 and made both power and insertion
   worse (r20).
 - Synthesis chooses its clock gates with the inputs toggling at random,
@@ -2090,11 +2346,10 @@ Integration and views
 - Release 2.0 moves two pins. A chip built for an earlier release must route
   chain 7's two wires to the north edge and remake its scan patterns (the
   integration notes, Pin plan 2.0).
-- With tree wires up to 1,200 um, the tree builder put ``clk``'s first
-  buffer at the root gate bank, about 870 um from the pin over TopMetal1, so
-  the pin's input capacitance is 0.126 pF, against 0.025 pF in release
-  1.5.1 (integration notes, Clocks). The chip's clock driver must be sized
-  for it. Every port budget holds.
+- No 720p60 case has run. The testbench's link cases run at 720p50 and
+  720p30 timing, and the testbench is locked. The integration notes (Frame
+  rates) give RATE_DRAIN for 720p60 from the rate controller's own
+  derivation (review T3).
 - The pin plan puts the pixel pins on the west edge facing band 1, but the
   intake sits in the middle of the band, so the pixel wires run 1.4 mm to
   their registers. Every port budget holds.
@@ -2108,17 +2363,15 @@ Layout margins
 
 - The tree builder's insertion delay moved by a few tenths of a nanosecond
   between placements with the same settings in earlier releases. Release
-  2.0's latest sink is at 2.045 ns with the flow's extraction and 2.173 ns
-  in the worst fill bound, 0.33 ns under the 2.5 ns aim and 0.53 ns under
-  the 2.7 ns limit.
+  2.1's latest sink is at 1.978 ns with the flow's extraction and 2.128 ns
+  in the worst fill bound at 130 MHz, 0.37 ns under the 2.5 ns aim and
+  0.57 ns under the 2.7 ns limit.
 - Spare cells are 2.0% of the cells, since the 200 um reach needs 60 groups
   of this size (the design review, V5).
-- Each stage's stamp is written through a temporary file of a fixed name,
-  so two make targets that lead to ``make final`` and start side by side race
-  on it. In r42 this stopped ``make signoff-release`` and ``make fill-bound``
-  and made the density run redo synthesis and the finishing step, with the
-  same DEFs. Until the stamps use a file of their own, such targets must
-  start one at a time.
+- ``make final`` and the targets that lead to it take the build folder's
+  lock, but the stage targets themselves (``make place``, ``make eco``,
+  ``make fill`` and the like) do not, so two of them started side by side on
+  one build can run a stage twice into one folder (review T6).
 - The band straps of Metal5 that the plan asks for were taken out after they
   broke the TopVia1 spacing rule. The bands are fed from the TopMetal1
   straps.
@@ -2139,8 +2392,8 @@ Design and verification
   at non-zero rate-buffer levels only in the ``stalls`` run.
 - The sign-off bench runs the 1% slow link over 20 stripes. ``make
   link-frame`` runs it over a whole frame, outside sign-off.
-- The sign-off mutants check leaves seven survivors, since it runs only the
-  top-level testbench. Unit tests kill three of them (9, 20 and 99, among
+- The sign-off mutants check leaves seven survivors at both grades, since it
+  runs only the top-level testbench. Unit tests kill three of them (9, 20 and 99, among
   them a root gate that never closes), and the other four change no output
   (``runs/mutants_2_0_survivors.rst``). Survivor 20 needs test mode with
   ``apb_pclk`` stopped, which the interface description does not specify.

@@ -10,9 +10,11 @@ scaled standard quantization tables and the standard Huffman tables. Both
 paths feed one bit stream that must fit a 250 Mb/s link.
 
 The block is one hard macro, level ``venc`` with top module ``venc``, on IHP
-SG13G2 with eight SRAMs and about 31,000 cells. It runs at 117.5 MHz
-(8.51 ns) and sustains one sample per cycle, which is one pixel every two
-cycles. 720p50 loads it to 78%.
+SG13G2 with eight SRAMs and about 31,000 cells. One layout serves two speed
+grades of the core clock, 117.5 MHz (8.51 ns) and 130 MHz (7.69 ns), and
+sustains one sample per cycle, which is one pixel every two cycles. 720p50
+loads it to 78% at 117.5 MHz and 71% at 130 MHz, and 720p60 loads the 130 MHz
+grade to 85% (see Speed grades).
 
 This document is the bit-exact definition of the output. The reference model
 in ``model/`` implements it, and the testbench compares the RTL with the model
@@ -353,8 +355,8 @@ side. The rules have no coupling to shapes that lie beside and above a wire
 (their diagonal tables are zero), so the 1 um cover halo is an assumption,
 not a derived figure. The clock network is traced from the clock ports and
 from every net marked clock through buffers, inverters and the clock pins of
-gates: 6,080 nets in release 2.0, most of their wire on Metal4 and Metal5,
-every one marked clock (``make check-clock-nets``). In release 1.5.1 seven of
+gates: 5,205 nets in release 2.1 (6,080 in release 2.0), most of their wire
+on Metal4 and Metal5, every one marked clock (``make check-clock-nets``). In release 1.5.1 seven of
 them, the metal-only change's new clock nets, were marked signal.
 
 *Timing with fill.* Sign-off's extraction reads the DEF and leaves the fill
@@ -370,31 +372,33 @@ arrival, and setup at most the fall of the worst setup slack plus the rise of
 the capture clock's late arrival. These are taken off sign-off's slack, at
 the slow, typical and fast corners in both modes. Insertion is bounded by
 the latest arrival with sign-off's own slow extraction plus the largest rise
-of a late arrival. Release 2.0 must keep the insertion bound within 2.5 ns,
-a hold bound of at least 0.05 ns and no negative setup bound in every variant.
+of a late arrival. From release 2.0 on, the insertion bound must stay within
+2.5 ns, the hold bound at least 0.05 ns and no setup bound negative in every
+variant, at each grade.
 
-==================================  ===========  ==========  ===========  ============
-extraction                          insertion,   insertion   least setup  least hold
-                                    its own      bound       bound        bound
-                                    (ns)         (ns)        (ns)         (ns)
-==================================  ===========  ==========  ===========  ============
-no fill (sign-off)                  2.044        2.077       1.096        0.120
-floating fill (the flow's)          2.045        2.080       1.063        0.119
-grounded fill                       2.054        2.092       1.026        0.114
-grounded fill, TopMetal2 sheet      2.114        2.173       0.937        0.084
-==================================  ===========  ==========  ===========  ============
+==================================  ===========  ==========  ===========  ===========  ============
+extraction                          insertion,   insertion   least setup  least setup  least hold
+                                    its own      bound       bound,       bound,       bound
+                                    (ns)         (ns)        117.5 MHz    130 MHz      (ns)
+==================================  ===========  ==========  ===========  ===========  ============
+no fill (sign-off)                  1.978        2.043       1.351        0.531        0.121
+floating fill (the flow's)          1.978        2.045       1.349        0.529        0.120
+grounded fill                       1.988        2.061       1.331        0.511        0.114
+grounded fill, TopMetal2 sheet      2.020        2.128       1.259        0.439        0.089
+==================================  ===========  ==========  ===========  ===========  ============
 
-These are the figures of release 2.0 (runs r41 and r42). The least hold bound
-is that of the fast corner in the functional mode, and the least setup bound
-that of the slow corner in the functional mode. Release 1.5.1's layout gave
-an insertion bound of 2.778 ns and a least hold bound of 0.037 ns under the
-sheet, and fails release 2.0's aims (r41).
+These are the figures of release 2.1 (run r44). The least hold bound is that
+of the fast corner in the functional mode, and the same at both grades, and
+the least setup bound that of the slow corner in the functional mode.
+Release 2.0 gave an insertion bound of 2.173 ns and a least hold bound of
+0.084 ns under the sheet (r42), and release 1.5.1's layout 2.778 ns and
+0.037 ns, which fails release 2.0's aims (r41).
 
-*Result.* Release 2.0 gives 37.68, 38.40 and 38.26% on Metal2 to Metal4,
-46.97% on Metal5 and 33.97% on TopMetal1, with every window above the kit's
-minimum (r42, as r37 gave 37.53 to 46.97% on release 1.4's layout). The 40%
-aim is missed on Metal2 to Metal4 by 1.6 to 2.3 points. The clock keep-outs
-are what limits it: a fill of the same layout without them reaches about
+*Result.* Release 2.1 gives 37.80, 38.69 and 38.52% on Metal2 to Metal4,
+47.12% on Metal5 and 33.45% on TopMetal1, with every window above the kit's
+minimum (r44, as r42 gave 37.68 to 46.97% on release 2.0's layout). The 40%
+aim is missed on Metal2 to Metal4 by 1.3 to 2.2 points. The clock keep-outs
+are what limits it: a fill of release 2.0's layout without them reaches about
 40.3, 40.4 and 40.7% (r41). The aim was set before the clock keep-outs were
 measured, and the kit's minima hold with 2.5 points or more.
 
@@ -543,9 +547,10 @@ it that is not a first stage moves to the end. Each scan port meets its
 chain through a buffer of its own, which the stitching places beside the pin.
 
 Every chain's first and last flops must lie within 400 um of their pins,
-with no ECO buffer on a scan port (``make scan-ends``). In release 2.0 the
-farthest is 384 um (``scan_out[6]``), and chain 7's ends lie 37 and 23 um from
-``scan_in[7]`` and ``scan_out[7]``. Until release 1.5.1 chain 7's pins stood
+with no ECO buffer on a scan port (``make scan-ends``). In release 2.1 the
+farthest is 379 um (``scan_in[1]``), and chain 7's ends lie 28 and 29 um from
+``scan_in[7]`` and ``scan_out[7]`` (384, 37 and 23 um in release 2.0). Until
+release 1.5.1 chain 7's pins stood
 on the south edge and its ends 1,609 and 1,673 um away.
 
 The RTL is frozen as of the commit that gave every line-store bank its own
@@ -757,6 +762,85 @@ RTL assertions check that ``pix_ready`` never falls because of a wake-up,
 that no unit and no SRAM gets data while its root gate is closed, and that
 every SRAM gate is open during the SRAM test.
 
+Speed grades
+------------
+
+One delivered layout signs off at two periods of ``clk``. The function, the
+outline, the pins and the modes are those of both grades, and ``apb_pclk``
+stays at 40 ns.
+
+=========  ==========  ======================  ======================
+grade      ``clk``     720p50 load             720p60 load
+=========  ==========  ======================  ======================
+117.5 MHz  8.51 ns     78%                     94%
+130 MHz    7.69 ns     71%                     85%
+=========  ==========  ======================  ======================
+
+A grade's constraints file sets the period (``constraints/venc_grade_*.sdc``)
+and is read ahead of each mode's file. The layout is closed at 7.69 ns. The
+port budgets below are in ns and the same at both grades, so every setup check
+at 8.51 ns is at least 0.82 ns looser than at 7.69 ns, and hold does not
+depend on the period. 720p60 needs at least 0.886 samples per cycle during
+its active lines at 130 MHz, which the eight transform lanes carry (seven
+would give 0.875). The rate controller's RATE_DRAIN must then be set for
+720p60 (integration notes, Frame rates).
+
+*SRAM reads.* A read of the 512x64 macro takes 6.4 to 6.6 ns at the slow
+corner in its Liberty, up to 6.80 ns with the 5% late derate. With 0.26 ns of
+uncertainty and the capture flop's setup, a register beside the macro needs
+about 7.3 ns, so the path keeps about 0.4 ns at 7.69 ns before the clock
+tree's own balance. The tree clocks the SRAMs about 0.35 ns before the
+registers around them. No skew is set for it, and the slack below includes
+it.
+
+*Ports.* The pixel, mask, stream and APB budgets stay at 3.4, 4.3, 3.8 and
+16.0 ns, and the block absorbs the shorter period. The test and scan ports
+of ``clk`` take 40% of the grade's period (3.404 ns at 8.51 ns, 3.076 ns at
+7.69 ns), and those of chain 7 40% of the ``apb_pclk`` period.
+
+*Crossings and asynchronous inputs.* Every path between ``clk`` and
+``apb_pclk`` and every path from ``rst_n`` and ``apb_presetn`` is bounded to
+one ``clk`` period of the grade (7.69 ns at 130 MHz), in both modes.
+
+*Restart after the SRAM test.* The SRAM test unit holds the core reset for
+20 ``clk`` cycles after a test exit, and the core's reset synchronizer
+releases it two cycles later. The register file must withdraw a STATUS
+request that is up when the restart begins before the core samples it
+again. The core side's alive flag falls at once, reaches ``apb_pclk`` through
+two flops, and the request falls at the next edge, at most three
+``apb_pclk`` periods (120 ns) after the restart begins. The core's request
+synchronizer first samples 23 ``clk`` cycles after that, 176.9 ns at 7.69 ns,
+which leaves 57 ns, so the rule holds down to a ``clk`` period of about
+5.3 ns. The control unit test sweeps such a read over three ``apb_pclk``
+periods at both grades, and with the restart cut to 12 cycles it sees a
+stale request served at 7.69 ns (13 cycles still pass).
+
+*Results.* Timing of the delivered layout with sign-off's own extraction,
+slow corner, functional mode (run r44):
+
+====================================================  ============  ============
+path                                                  at 7.69 ns    at 8.51 ns
+====================================================  ============  ============
+transform lanes (``u_dct``), the worst                +0.531 ns     +1.351 ns
+CTX SRAM read into the SRAM test unit                 +0.657 ns     +1.477 ns
+line store, REC and RBUF SRAM reads                   +0.697 ns     +1.517 ns
+prediction and quantization                           +0.813 ns     +1.633 ns
+reset tree from the core synchronizer (recovery)      +1.494 ns     +2.314 ns
+bounded crossings and resets                          +4.791 ns     +5.611 ns
+pixel, mask and stream ports                          +1.309 ns     +2.129 ns
+test ports                                            +1.829 ns     +2.321 ns
+====================================================  ============  ============
+
+Hold is +0.121 ns at the fast corner at both grades, since neither the
+layout nor the hold checks change with the period.
+
+*Power.* Dynamic power scales with the clock. Release 2.0's layout would
+draw about 16.46 mW at full load at 130 MHz, at the 16.47 mW limit, and
+about 19.89 mW of sign-off's cell power against its 19.584 mW goal. Release
+2.1's clock tree takes 5.04 mW below the root gates at full load at 130 MHz,
+against 5.87 mW for release 2.0's tree at that rate, and every grade meets the
+limits of Power below.
+
 Power
 -----
 
@@ -764,18 +848,19 @@ Power is given for the standard cells at the typical corner (1.20 V, 25 C)
 with the routed parasitics and the activity of the testbench on the routed
 netlist. The limits are relative to full load, the bench's workload run.
 
-===========  =================  ======================  ==========
-run          limit              delivered layout (r21)  share
-===========  =================  ======================  ==========
-full load    at most 16.47 mW   15.731 mW               100%
-720p30       at most 70%        9.113 mW                57.9%
-idle         at most 15%        0.684 mW                4.4%
-===========  =================  ======================  ==========
+===========  ======================  ==================  ==================
+run          limit                   117.5 MHz (r44)     130 MHz (r44)
+===========  ======================  ==================  ==================
+full load    at most 16.47 mW        13.971 mW           15.436 mW
+720p30       at most 70%, 11.640 mW  7.712 mW, 55.2%     8.049 mW, 52.1%
+idle         at most 15%, 0.822 mW   0.688 mW, 4.9%      0.737 mW, 4.8%
+===========  ======================  ==================  ==================
 
-The full-load limit of 16.47 mW is 85% of release 1.0.1's 19.380 mW. Idle
-and 720p30 may not exceed release 1.0.1's 0.822 and 11.640 mW. At full load
-7.3 mW is the ``clk`` network above the flops, 2.6 mW the flops' clock pins,
-2.0 mW the rest of the flops' internal power, 3.7 mW data nets and logic, and
-0.14 mW the ``apb_pclk`` network and its flops. Most of the clock network
-is the tree from the root gates to the leaf gates (3.5 mW), which switches
-whenever a root gate is open.
+The full-load limit of 16.47 mW is 85% of release 1.0.1's 19.380 mW, and it
+holds at both grades. Idle and 720p30 may not exceed release 1.0.1's 0.822
+and 11.640 mW. At full load at 130 MHz 6.3 mW is the ``clk`` network above
+the flops (5.0 mW of it the trees below the root gates, 0.36 mW the trunk),
+2.5 mW the flops' clock pins, 2.2 mW the rest of the flops' internal power,
+4.2 mW data nets and logic, 0.13 mW the ``apb_pclk`` network and its flops,
+and 0.10 mW leakage. The trees below the root gates switch whenever a root
+gate is open.

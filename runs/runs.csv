@@ -41,3 +41,5 @@ r39,signoff,39560,9718,98.4,1.043,0.0,0.065,,0,1086601,r38's layout again with -
 r40,signoff,39560,9718,98.4,1.043,0.0,0.065,,0,1086601,clean-checkout release run of ae3236a (release 1.5.1): SIGNOFF PASS with the release configuration (30 checks) and every project check; density run open on TM2.c alone (tool row); DEFs of 1.3 1.4 and 1.5 rebuilt byte for byte; lanes and link-frame pass on the patched RTL
 r41,routed,39560,9718,98.4,1.096,0.0,0.120,,0,1089233,release 2.0 layout study: insertion split of 1.5.1; tree wire bound 410 to 1200 um takes insertion 2.57 to 2.05 ns; hold ECO delay cells; trunk sizing window 80 ps takes idle 0.821 to 0.778 mW; fill-bound fails on 1.5.1 and passes on 2.0
 r42,signoff,39560,9718,98.4,1.096,0.0,0.120,,0,1089233,clean-checkout release run of f02fa6a (release 2.0): SIGNOFF PASS with the release configuration (30 checks) and every project check; fill-bound 2.173 ns and 0.084 ns; 1.5.1's DEFs rebuilt byte for byte from ae3236a
+r43,routed,39599,9718,98.4,0.531,0.0,0.121,,0,1068261,release 2.1 study: release 2.0's layout meets 7.69 ns by 0.276 ns; eight tree variants on its placement; the builder's own root cells take the tree below the root gates from about 5.87 to 5.04 mW at 130 MHz; clk pin buffer; first layout at 7.69 ns +0.531 ns and 8.51 ns +1.351 ns
+r44,signoff,39599,9718,98.4,0.531,0.0,0.121,,0,1068261,clean-checkout release run of 6d2a666 (release 2.1): SIGNOFF PASS at 117.5 MHz and 130 MHz with every project check (30 checks each) and with --release (31 each); density runs open on TM2.c alone; 2.0's DEFs rebuilt byte for byte from f02fa6a; CI at the release commit 12.9 minutes
