@@ -362,12 +362,12 @@ tree's first inverter, which drives 441 um of TopMetal1 up the spine between
 the west and east SRAMs to the trunk buffers around the bank (run r44). The
 pin therefore presents that buffer's input and a few microns of wire,
 0.010 pF in the slow view, at most 0.03 pF by the views check, and the
-trunk's delay does not depend on the chip's clock driver. Releases 2.0 and
-earlier presented the wire itself (0.126 pF in release 2.0). After the tree
-is built, each trunk buffer, the pin's included, is made as small as its
-load allows while no trunk sink arrives more than 80 ps later or 30 ps
-earlier than in the tree as built, because the trunk switches in every
-cycle.
+trunk's delay does not depend on the chip's clock driver. Release 2.0
+presented the wire itself (0.126 pF, against 0.025 pF in release 1.5.1).
+After the tree is built, each trunk buffer, the pin's included, is made as
+small as its load allows while no trunk sink arrives more than 80 ps later
+or 30 ps earlier than in the tree as built, because the trunk switches in
+every cycle.
 Each root gate drives its unit's subtree through a strong buffer beside it.
 Below the root gates the tree reaches about 620 leaf gates. Each leaf gate is
 placed at the centre of a group of at most 64 flops of one enable within a
