@@ -139,7 +139,8 @@ The other runs passed:
 
 CI (``.ci/run``, which calls ``make ci``) from a fresh clone of the release
 commit 6d2a666 with an empty HOME passed in 775 s (12.9 minutes), with both
-density runs going beside it. Its equivalence check gave EQUIVALENT.
+density runs going beside it. Its equivalence check gave EQUIVALENT. CI from a fresh clone of the records commit 6cb7839, on an otherwise idle
+machine, passed in 680 s.
 
 Before and after
 ----------------
