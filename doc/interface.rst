@@ -57,8 +57,9 @@ port               dir    width   clock      function
 
 A transfer on a valid/ready port happens on a rising edge of ``clk`` where both
 valid and ready are 1. The source must hold valid and data stable until the
-transfer. Scan chains 0 to 6 are on ``clk`` and chain 7 is on ``apb_pclk``; in
-functional mode ``scan_out`` is 0.
+transfer. Scan chains 0 to 6 are on ``clk`` and chain 7 is on ``apb_pclk``.
+In functional mode each ``scan_out`` bit follows the last flop of its chain and
+carries no meaning.
 
 Mask and pixel timing
 ---------------------
@@ -103,8 +104,13 @@ offset   name             access  reset        fields
                                                level in bits
 0x020    STATUS           RW1C    0            ``[0]`` SOF_ERROR, ``[1]`` BUSY,
                                                ``[2]`` CFG_PENDING
-0x024    FRAME_COUNT      RO      0            ``[15:0]`` frames done, wrapping
-0x028    STRIPE_BITS      RO      0            ``[19:0]`` bits of the last finished stripe
+0x024    FRAME_COUNT      RO      0            ``[15:0]`` frames done, wrapping, counted
+                                               when the line store starts the reads of
+                                               the frame's last MB, which is after its
+                                               last pixel and before its last words leave
+0x028    STRIPE_BITS      RO      0            ``[19:0]`` bits of the last finished
+                                               stripe, loaded when the packer writes the
+                                               stripe's last word into RBUF
 0x02C    STALL_COUNT      RO      0            ``[31:0]`` refused pixel cycles, saturating
 =======  ===============  ======  ===========  ==========================================
 
@@ -135,7 +141,8 @@ SOF_ERROR      set by a start-of-frame error of the intake and kept until a
 BUSY           the line store has work: a word to write, an MB to start
                or in progress, or a word in flight; it can read 0 for a few
                cycles between words while a stripe fills
-CFG_PENDING    a configuration write has not yet reached the core
+CFG_PENDING    a configuration write, or the resend after a core reset,
+               has not yet reached the core
 =============  ===========================================================
 
 **Responses.**
@@ -154,9 +161,10 @@ any other address, including ``PADDR[1:0]`` not 0                      1        
 
 Accesses to 0x000 to 0x018 and to unmapped addresses have one wait state. A
 configuration write has more while the previous configuration write is still
-being sent to the core (at most 8 at the nominal clocks). Accesses to 0x020 to
-0x02C have 5 wait states at the nominal clocks, and more right after another
-core-side access. A master must accept any number of wait states.
+being sent to the core (at most 8 at the nominal clocks). Writes to
+FRAME_COUNT, STRIPE_BITS and STALL_COUNT have one wait state. Other accesses
+to 0x020 to 0x02C have 5 wait states at the nominal clocks, and more right
+after another core-side access. A master must accept any number of wait states.
 
 **Configuration in the core.** The core uses a copy of the five configuration
 registers FRAME, RATE_BASE, RATE_DRAIN, RATE_STEP and RATE_TARGET. Every write updates the copy as a whole set, so the core never sees
@@ -207,7 +215,8 @@ runs on the reset values. ``clk`` may stop while ``rst_n`` is low.
 **Ports in reset.** While ``apb_presetn`` is low, ``apb_pready``,
 ``apb_pslverr`` and ``apb_prdata`` are 0, and a transfer in progress is
 abandoned. While the core is in reset, ``pix_ready``, ``msk_ready`` and
-``out_valid`` are 0 and ``tst_dout`` is 0 after ``rst_n``.
+``out_valid`` are 0. ``tst_dout`` is 0 after ``rst_n`` and keeps its word
+through the restart at the end of an SRAM test.
 
 **After an APB reset.** An access whose setup phase starts in the first cycle
 after ``apb_presetn`` rises is answered normally, with up to 2 more wait
@@ -224,7 +233,7 @@ core-side access that is in progress when the core reset asserts ends either
 with PSLVERR or with the value from before the reset. Configuration writes
 made while the core is in reset are accepted. Their values, and those of any
 write still on its way when the reset came, reach the core copy within the
-configuration bound counted from the end of the reset.
+configuration bound counted from ``rst_n`` rising.
 
 SRAM test port
 --------------
@@ -257,20 +266,22 @@ cycle  state
 =====  ==============================================================
 
 The test can start at any time, at idle and in the first cycle after a reset
-included. ``tst_en`` wakes the test unit by itself, and the clocks of every
-SRAM stay on from cycle 1 of the entry until the core leaves the restart
-(cycle e+26), whatever the encoder does.
+included. After ``rst_n``, cycle 0 is at the earliest the cycle that begins at
+the second ``clk`` edge after ``rst_n`` rises. ``tst_en`` wakes the test unit
+by itself, and the clocks of every SRAM stay on from cycle 1 of the entry
+until the core leaves the restart (cycle e+26), whatever the encoder does.
 
 **Accesses.** An access presented in cycle m (``tst_men`` high, with
 ``tst_sel``, ``tst_addr``, ``tst_wen``, ``tst_ren``, ``tst_din`` and
 ``tst_bm``) is performed in cycle m+1. The first access can be presented in
 cycle 3. A write stores ``tst_din`` in the bits where ``tst_bm`` is 1. A
 read, or a write with ``tst_ren`` high (write-through), puts the word on
-``tst_dout`` from cycle m+4 until the next read's data. The CTX ports use
-``tst_addr[7:0]``, ``tst_din[31:0]`` and ``tst_bm[31:0]`` and return their
-word in ``tst_dout[31:0]`` with the upper half 0. A read with ``tst_sel`` 9 to
-15 returns 0. Any order of accesses is allowed, and the two CTX
-ports share one array, so a word written on one port reads back on the other.
+``tst_dout`` (for a write-through, the stored word after the write) from
+cycle m+4 until the next read's data. The CTX ports use ``tst_addr[7:0]``,
+``tst_din[31:0]`` and ``tst_bm[31:0]`` and return their word in
+``tst_dout[31:0]`` with the upper half 0. A read with ``tst_sel`` 9 to 15
+returns 0. Any order of accesses is allowed, and the two CTX ports share one
+array, so a word written on one port reads back on the other.
 While ``scan_en`` is high no access is performed.
 
 **Exit.** Cycle e is the first cycle with ``tst_en`` low. A pulse shorter

@@ -251,7 +251,9 @@ unused. A stripe has at least 22 words, so at most one frame end is among these
 **Stream port.** ``out_valid``, ``out_eof`` and ``out_data`` come straight
 from flops. ``out_ready`` loads those flops and one skid register, and the
 stages before them see only the registered state of the skid register. With
-``out_ready`` held at 1 and data in RBUF the port sends one word every cycle.
+``out_ready`` held at 1 and data in RBUF the port sends one word every cycle
+while the packer writes nothing. Each packer write can delay a read by a cycle
+and leave the port one cycle without a word.
 
 Rate controller
 ~~~~~~~~~~~~~~~

@@ -46,9 +46,9 @@ condition                        replacement
 ``c`` not available              ``c = a``
 ===============================  ==========================================
 
-After the first of the last three rows that applies, ``d = b`` when ``d`` is
-not available. When ``b`` is not available, ``b``, ``c`` and ``d`` are the
-left sample itself, so the context is always 0 and the predictor is ``a``.
+Then ``d = b`` wherever ``d`` is still not available. When ``b`` is not
+available, ``b``, ``c`` and ``d`` are the left sample itself, so the context
+is always 0 and the predictor is ``a``.
 
 Constants
 ~~~~~~~~~
