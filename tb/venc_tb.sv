@@ -1525,8 +1525,77 @@ module venc_tb;
     test_read(15, 5, '0, when);
   endtask
 
+  // READS IN CONSECUTIVE CYCLES
+  // Cycles from the entry as in the interface description. Addresses 10 to 13
+  // of one CTX port are written in cycles 3 to 6 and LS0 in cycle 7, address
+  // 10 is read in cycle 10, and cycle 11 holds the second access. The CTX
+  // ports have no capture register, and a second read of the same port must
+  // still leave the first one's word on tst_dout in cycle 14.
+  typedef enum int {SECOND_SAME_PORT, SECOND_OTHER_PORT, SECOND_WRITE, SECOND_LINE_STORE} second_access_t;
+
+  localparam int CONSECUTIVE_FIRST = 10;
+  localparam int CONSECUTIVE_LAST_CHECK = 19;
+
+  task automatic consecutive_reads(int select, second_access_t second);
+    logic [63:0] words[4];
+    logic [63:0] line_word = {$urandom(), $urandom()};
+    logic [63:0] first_word;
+    logic [63:0] second_word;
+    logic [63:0] expected_word;
+    int other = select == 7 ? 8 : 7;
+    string what;
+
+    foreach (words[i])
+      words[i] = {32'd0, 2'(i), 30'($urandom())};
+
+    test_enter();
+    for (int i = 0; i < 4; i++)
+      test_access(select, CONSECUTIVE_FIRST + i, 1'b1, 1'b0, words[i], '1);
+    test_access(0, CONSECUTIVE_FIRST, 1'b1, 1'b0, line_word, '1);
+    repeat (2)
+      test_next();
+
+    first_word = words[0];
+    test_access(select, CONSECUTIVE_FIRST, 1'b0, 1'b1, '0, '0);
+    case (second)
+      SECOND_SAME_PORT: begin
+        test_access(select, CONSECUTIVE_FIRST + 1, 1'b0, 1'b1, '0, '0);
+        second_word = words[1];
+        what = "a read of the same port";
+      end
+      SECOND_OTHER_PORT: begin
+        test_access(other, CONSECUTIVE_FIRST + 1, 1'b0, 1'b1, '0, '0);
+        second_word = words[1];
+        what = "a read of the other CTX port";
+      end
+      SECOND_WRITE: begin
+        test_access(select, CONSECUTIVE_FIRST + 3, 1'b1, 1'b0, {32'd0, ~words[3][31:0]}, '1);
+        second_word = first_word;
+        what = "a write";
+      end
+      default: begin
+        test_access(0, CONSECUTIVE_FIRST, 1'b0, 1'b1, '0, '0);
+        second_word = line_word;
+        what = "a read of LS0";
+      end
+    endcase
+
+    // Read-back from cycle 14
+    repeat (2)
+      test_next();
+    for (int cycle_of_test = CONSECUTIVE_FIRST + 4; cycle_of_test <= CONSECUTIVE_LAST_CHECK; cycle_of_test++) begin
+      expected_word = cycle_of_test == CONSECUTIVE_FIRST + 4 ? first_word : second_word;
+      if (tst_dout !== expected_word)
+        fail($sformatf("SRAM test read of port %0d followed by %s: tst_dout in cycle %0d is %016h, expected %016h",
+                       select, what, cycle_of_test, tst_dout, expected_word));
+      test_next();
+    end
+    test_exit();
+  endtask
+
   task automatic run_sramtest();
     logic [63:0] data;
+    int restarts = 6;
     settings = default_settings();
     settings.frame_stripes = 1;
     write_settings();
@@ -1554,6 +1623,13 @@ module venc_tb;
     picture_mixed(1, 50);
     send_frame(make_frame("after the test at idle"));
     wait_drained();
+
+    // Reads in consecutive cycles on each CTX port, each after an entry of its own
+    for (int select = 7; select <= 8; select++)
+      for (int second = SECOND_SAME_PORT; second <= SECOND_LINE_STORE; second++) begin
+        consecutive_reads(select, second_access_t'(second));
+        restarts++;
+      end
 
     // Mid-traffic, with the output stalling at random
     ready_mode = READY_RANDOM;
@@ -1599,8 +1675,8 @@ module venc_tb;
     send_frame(make_frame("after a one-cycle test"));
     wait_drained();
 
-    if (restarts_timed != 6)
-      fail($sformatf("%0d SRAM test restarts timed, expected 6", restarts_timed));
+    if (restarts_timed != restarts)
+      fail($sformatf("%0d SRAM test restarts timed, expected %0d", restarts_timed, restarts));
   endtask
 
   // RESETS
