@@ -1679,6 +1679,85 @@ module venc_tb;
       fail($sformatf("%0d SRAM test restarts timed, expected %0d", restarts_timed, restarts));
   endtask
 
+  // ONE REFUSED PIXEL AFTER A RESET
+  // The first pixel and mask word of a frame are offered while the ready
+  // outputs are still low after a core reset. The synchronized reset ends at
+  // the second clk edge after rst_n rises, and an SRAM test exit releases the
+  // core at cycle e+26, so the pixel is refused in exactly one cycle outside
+  // reset, which STALL_COUNT must count once. Offered from the first edge, it
+  // is also refused in one cycle inside the reset, which is not counted.
+  typedef enum int {REFUSED_FROM_SECOND_EDGE, REFUSED_FROM_FIRST_EDGE, REFUSED_AFTER_TEST_EXIT} refused_start_t;
+
+  task automatic refused_after_reset(refused_start_t start);
+    string names[3] = '{"from the second edge after rst_n", "from the first edge after rst_n", "from cycle e+26 of a test exit"};
+    string name = names[start];
+    int offered_cycles = 0;
+    int expected_offered = start == REFUSED_FROM_FIRST_EDGE ? 3 : 2;
+    longint refused_before;
+    logic [31:0] stall_count;
+
+    // The caller has drained the last frame. The test exit follows it within
+    // WAKE_QUIET cycles, so the pixel that it refuses is not taken for a
+    // wake-up from idle.
+    pixel_hold = 1'b1;
+    mask_hold = 1'b1;
+    pixel_with_mask = 1'b1;
+    picture_mixed(1, 50);
+    send_frame(make_frame($sformatf("offered %s", name)));
+    @(posedge clk);
+    #(DRIVE_SKEW);
+    case (start)
+      REFUSED_FROM_SECOND_EDGE: begin
+        core_reset(CORE_RESET_LENGTH);
+        wait (reset_edges == 1);
+        #(DRIVE_SKEW);
+        pixel_hold = 1'b0;
+        mask_hold = 1'b0;
+      end
+      REFUSED_FROM_FIRST_EDGE: begin
+        core_reset(CORE_RESET_LENGTH);
+        pixel_hold = 1'b0;
+        mask_hold = 1'b0;
+      end
+      default: begin
+        test_enter_now();
+        tst_en = 1'b0;
+        repeat (25)
+          test_next();
+        pixel_hold = 1'b0;
+        mask_hold = 1'b0;
+
+        // The restart ends as in test_exit, while the pixel is watched below.
+        fork
+          begin
+            repeat (2)
+              test_next();
+            core_down_end();
+          end
+        join_none
+      end
+    endcase
+
+    // Edges with the pixel offered, up to its transfer
+    do begin
+      @(posedge clk);
+      if (pix_valid)
+        offered_cycles++;
+    end while (!(pix_valid && pix_ready === 1'b1));
+    refused_before = refused_cycles;
+    if (offered_cycles != expected_offered)
+      fail($sformatf("first pixel offered %s: offered at %0d edges up to its transfer, expected %0d", name, offered_cycles, expected_offered));
+    wait_drained();
+    pixel_with_mask = 1'b0;
+
+    // Refused cycles later in the frame count too.
+    reg_read(REG_STALL_COUNT, stall_count);
+    if (stall_count != 1 + refused_cycles - refused_before)
+      fail($sformatf("first pixel offered %s: STALL_COUNT is %0d, expected %0d", name, stall_count, 1 + refused_cycles - refused_before));
+    case_results.push_back($sformatf("first pixel offered %s: STALL_COUNT %0d, %0d refused cycles after the transfer",
+                                     name, stall_count, refused_cycles - refused_before));
+  endtask
+
   // RESETS
   // The reset comes a given number of clk cycles after the access's setup phase.
   task automatic reset_during(int kind, bit write, int offset, logic [31:0] value, logic [31:0] count_before);
@@ -1830,6 +1909,16 @@ module venc_tb;
       send_frame(make_frame($sformatf("after reset sweep %0d", kind)));
       wait_drained();
     end
+
+    // One refused pixel after each kind of core reset
+    settings = default_settings();
+    settings.frame_stripes = 1;
+    write_settings();
+    ready_mode = READY_ALWAYS;
+    pixel_mode = PACE_FULL;
+    refused_after_reset(REFUSED_FROM_SECOND_EDGE);
+    refused_after_reset(REFUSED_FROM_FIRST_EDGE);
+    refused_after_reset(REFUSED_AFTER_TEST_EXIT);
 
     if (case_selected("wake"))
       wake_cases();
