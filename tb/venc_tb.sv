@@ -1254,6 +1254,27 @@ module venc_tb;
       link_run("slow", make_frame($sformatf("%0d stripes, 70%% detailed", stripes)), LINE_NS_720P50, 0.99, 1'b0);
     end
 
+    // Smooth waves under strong grain, with about 32 MBs masked in each
+    // stripe, need at most 2.25 bits per sample at level 4, within the
+    // operating limit. The case runs only when +case names it, because of the
+    // bench's time limit. Its frame has 24 stripes with a grain amplitude of
+    // 49 unless +grain_stripes says otherwise, and +grain_lowest draws each
+    // stripe's amplitude from that value to 49.
+    if (case_name == "grain") begin
+      int stripes = 24;
+      int lowest = 49;
+      void'($value$plusargs("grain_stripes=%d", stripes));
+      void'($value$plusargs("grain_lowest=%d", lowest));
+      link_restart();
+      settings = default_settings();
+      settings.frame_stripes = stripes;
+      write_settings();
+      for (int stripe = 0; stripe < stripes; stripe++)
+        fill_grain(stripe, $urandom_range(lowest, 49), 2.0 * PI * $urandom_range(0, 999) / 1000.0, $urandom());
+      mask_band(stripes, $urandom());
+      link_run("grain", make_frame($sformatf("%0d stripes of grain", stripes)), LINE_NS_720P50, 1.0, 1'b0);
+    end
+
     // Masked noise exceeds the link even at NEAR 3.
     if (case_selected("limit")) begin
       link_restart();

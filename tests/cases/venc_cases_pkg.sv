@@ -109,6 +109,21 @@ package venc_cases_pkg;
         fill_region(kinds[(band + stripe) % 5], 8 * stripe, 8, 256 * band, 256, seed + 7 * stripe + band);
   endfunction
 
+  // Smooth waves along the line under strong grain, as a sensor gives at high
+  // gain. The grain is uniform up to the amplitude in luma and up to half of
+  // it in chroma.
+  function automatic void fill_grain(int stripe, int amplitude, real phase, int unsigned seed);
+    int luma;
+    int chroma;
+    noise_seed(seed);
+    for (int line = 8 * stripe; line < 8 * stripe + 8; line++)
+      for (int column = 0; column < WIDTH; column++) begin
+        luma = 128 + int'(50.0 * $sin(0.02 * column + phase)) + noise_range(-amplitude, amplitude);
+        chroma = 128 + int'(30.0 * $cos(0.013 * column + phase)) + noise_range(-amplitude / 2, amplitude / 2);
+        put_pixel(line, column, luma, chroma, chroma);
+      end
+  endfunction
+
   // TAIL-HEAVY BLOCKS
   localparam real PI = 3.14159265358979;
 
@@ -324,6 +339,19 @@ package venc_cases_pkg;
       first = 20 + noise_range(-4, 4);
       for (int mb = 0; mb < 80; mb++)
         mask[stripe][mb] = mb >= first && mb < first + 40;
+    end
+  endfunction
+
+  // One run of masked MBs per stripe, from an MB in 20 to 27 to one in 51 to 58
+  function automatic void mask_band(int stripes, int unsigned seed);
+    int first;
+    int last;
+    noise_seed(seed);
+    for (int stripe = 0; stripe < stripes; stripe++) begin
+      first = noise_range(20, 27);
+      last = noise_range(51, 58);
+      for (int mb = 0; mb < 80; mb++)
+        mask[stripe][mb] = mb >= first && mb <= last;
     end
   endfunction
 
