@@ -1,7 +1,7 @@
 include tools/tools.mk
 
 .PHONY: all synth floorplan place cts route final base eco fill check-fill-masks fill-bound eco-frozen pin-plan port-paths check-eco-frozen check-clock-wires check-spares check-spares-base check-masks scan-ends metal-eco metal-eco-windows metal-eco-compare eco-rtl eco-synth spare-map decap-capacitance insertion-parts signoff-base signoff-release signoff-density views check-views check-views-bad ci-flow flow-check check-cases equivalence image clean FORCE \
-        unit bench ci signoff lanes link-frame equivalence-netlists rate-tables rate-error \
+        unit bench ci signoff lanes link-frame link-grain equivalence-netlists rate-tables rate-error \
         final-stages constraints grade-designs check-grade-designs signoff-grade signoff-density-grade signoff-release-grade
 all: final
 
@@ -866,6 +866,24 @@ link-frame:
 	  if tail -n 20 $$log | grep -q '^BENCH PASS' && grep -q '^link case slow: PASS' $$log; then \
 	    echo "PASS link-frame: $(LINK_FRAME_STRIPES) stripes at $(GRADE_PERIOD) ns in $$seconds s"; \
 	  else echo "FAIL link-frame: see $$log ($$seconds s)"; exit 1; fi
+
+# WHOLE FRAME OF GRAIN
+# The bench's grain case over all 90 stripes, each with its own phase and a
+# grain amplitude drawn from 16 to 49, at 720p50 input timing and 250 Mb/s.
+# Within the operating limit, no pixel may be refused.
+LINK_GRAIN_STRIPES := 90
+LINK_GRAIN_LOWEST := 16
+
+link-grain:
+	@mkdir -p $(BUILD)/link-grain
+	@start=$$(date +%s); log=$(BUILD)/link-grain/grain.log; \
+	  $(SIM) $(call SIM_OPTIONS,venc_tb,model tb,1ns/1ps,FUNCTIONAL) $(LINK_FRAME_FILES) \
+	    +test=link +case=grain +grain_stripes=$(LINK_GRAIN_STRIPES) +grain_lowest=$(LINK_GRAIN_LOWEST) \
+	    +period_ns=$(GRADE_PERIOD) > $$log 2>&1; \
+	  seconds=$$(( $$(date +%s) - start )); grep -h -E '^link case|^BENCH' $$log; \
+	  if tail -n 20 $$log | grep -q '^BENCH PASS' && grep -q '^link case grain: PASS' $$log; then \
+	    echo "PASS link-grain: $(LINK_GRAIN_STRIPES) stripes at $(GRADE_PERIOD) ns in $$seconds s"; \
+	  else echo "FAIL link-grain: see $$log ($$seconds s)"; exit 1; fi
 
 # TESTBENCH AND SIGN-OFF
 # Each partial run gets a folder of its own, since a run empties its folder.
