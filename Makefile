@@ -1,7 +1,7 @@
 include tools/tools.mk
 
 .PHONY: all synth floorplan place cts route final base eco fill check-fill-masks fill-bound eco-frozen pin-plan port-paths check-eco-frozen check-clock-wires check-spares check-spares-base check-masks scan-ends metal-eco metal-eco-windows metal-eco-compare eco-rtl eco-synth spare-map decap-capacitance insertion-parts signoff-base signoff-release signoff-density views check-views check-views-bad ci-flow flow-check check-cases equivalence image clean FORCE \
-        unit bench ci signoff lanes link-frame link-grain equivalence-netlists rate-tables rate-error \
+        unit bench ci signoff lanes link-frame link-grain equivalence-netlists rate-tables rate-error check-rate check-rate-bad \
         final-stages constraints grade-designs check-grade-designs signoff-grade signoff-density-grade signoff-release-grade
 all: final
 
@@ -826,6 +826,29 @@ rate-tables:
 rate-error:
 	$(SIM) -I model --top rate_tables $(RATE_FILES)
 
+# The model's tables (which the rate controller's unit test holds the RTL to)
+# must be those that the calibration gives, and the running excess on the test
+# pictures must stay within the part of RATE_TARGET left for it.
+RATE_CHECK_MODEL ?= model
+
+check-rate:
+	@mkdir -p $(BUILD)/rate
+	@$(SIM) -I $(RATE_CHECK_MODEL) --top rate_tables $(RATE_CHECK_MODEL)/venc_model_pkg.sv $(filter-out model/%,$(RATE_FILES)) +calibrate \
+	  > $(BUILD)/rate/tables.log 2>&1 || { tail -5 $(BUILD)/rate/tables.log; echo "FAIL rate-tables: the calibration run failed"; exit 1; }
+	@python3 scripts/rate_tables_check.py --model $(RATE_CHECK_MODEL)/venc_model_rate.svh --log $(BUILD)/rate/tables.log
+	@$(SIM) -I $(RATE_CHECK_MODEL) --top rate_tables $(RATE_CHECK_MODEL)/venc_model_pkg.sv $(filter-out model/%,$(RATE_FILES)) \
+	  > $(BUILD)/rate/error.log 2>&1 || { tail -3 $(BUILD)/rate/error.log; echo "FAIL rate-error: see $(BUILD)/rate/error.log"; exit 1; }
+	@echo "PASS rate-error: $$(grep -h '^largest running excess' $(BUILD)/rate/error.log)"
+
+# The same with release 2.1's tables, which must fail
+check-rate-bad:
+	@rm -rf $(BUILD)/rate-bad && mkdir -p $(BUILD)/rate-bad/model
+	@cp model/*.sv model/*.svh $(BUILD)/rate-bad/model/
+	@cp tests/cases/rate_model_release_2_1.svh $(BUILD)/rate-bad/model/venc_model_rate.svh
+	@! $(MAKE) --no-print-directory check-rate RATE_CHECK_MODEL=$(BUILD)/rate-bad/model BUILD=$(BUILD)/rate-bad || \
+	  { echo "FAIL check-rate-bad: release 2.1's tables passed"; exit 1; }
+	@echo "PASS check-rate-bad: release 2.1's tables fail"
+
 # PROJECT CHECKS
 -include checks.mk
 
@@ -896,6 +919,7 @@ ci:
 	signoff run $(GRADE_CONFIG_130) --only lock,design,bench,coverage,mutants -j 8 --out $(BUILD)/signoff-ci
 	signoff run $(GRADE_CONFIG_117_5) --only lock,design,bench -j 8 --out $(BUILD)/signoff-ci-117_5
 	$(MAKE) check-grade-designs
+	$(MAKE) check-rate check-rate-bad
 	$(MAKE) ci-flow
 	$(MAKE) check-cases
 

@@ -38,10 +38,10 @@ module venc_ratectl (
   function automatic logic [7:0] cost_predict(input logic [2:0] level, input logic [3:0] class_index);
     logic [8:0][7:0] row;
     case (level)
-      3'd0:    row = {8'd140, 8'd140, 8'd61, 8'd61, 8'd61, 8'd61, 8'd61, 8'd41, 8'd20};
-      3'd1:    row = {8'd115, 8'd115, 8'd46, 8'd46, 8'd39, 8'd38, 8'd38, 8'd26, 8'd20};
-      3'd2:    row = {8'd102, 8'd102, 8'd38, 8'd38, 8'd32, 8'd29, 8'd29, 8'd21, 8'd19};
-      default: row = {8'd94, 8'd94, 8'd34, 8'd34, 8'd29, 8'd25, 8'd25, 8'd20, 8'd19};
+      3'd0:    row = {8'd142, 8'd142, 8'd131, 8'd117, 8'd101, 8'd84, 8'd69, 8'd47, 8'd22};
+      3'd1:    row = {8'd117, 8'd117, 8'd105, 8'd91, 8'd75, 8'd59, 8'd44, 8'd26, 8'd22};
+      3'd2:    row = {8'd103, 8'd103, 8'd93, 8'd80, 8'd64, 8'd48, 8'd35, 8'd21, 8'd21};
+      default: row = {8'd95, 8'd95, 8'd86, 8'd71, 8'd55, 8'd40, 8'd29, 8'd20, 8'd20};
     endcase
     return row[class_index];
   endfunction
@@ -49,10 +49,10 @@ module venc_ratectl (
   function automatic logic [7:0] cost_transform(input logic [2:0] level, input logic [3:0] class_index);
     logic [8:0][7:0] row;
     case (level)
-      3'd0:    row = {8'd49, 8'd49, 8'd32, 8'd32, 8'd29, 8'd8, 8'd8, 8'd6, 8'd2};
-      3'd1:    row = {8'd39, 8'd39, 8'd26, 8'd26, 8'd23, 8'd6, 8'd6, 8'd5, 8'd2};
-      3'd2:    row = {8'd32, 8'd32, 8'd23, 8'd23, 8'd20, 8'd5, 8'd5, 8'd4, 8'd2};
-      default: row = {8'd26, 8'd26, 8'd19, 8'd19, 8'd17, 8'd5, 8'd5, 8'd4, 8'd2};
+      3'd0:    row = {8'd49, 8'd49, 8'd40, 8'd33, 8'd31, 8'd8, 8'd8, 8'd6, 8'd3};
+      3'd1:    row = {8'd39, 8'd39, 8'd30, 8'd26, 8'd24, 8'd6, 8'd6, 8'd5, 8'd2};
+      3'd2:    row = {8'd32, 8'd32, 8'd23, 8'd23, 8'd21, 8'd5, 8'd5, 8'd4, 8'd2};
+      default: row = {8'd27, 8'd27, 8'd20, 8'd20, 8'd18, 8'd5, 8'd5, 8'd4, 8'd2};
     endcase
     return row[class_index];
   endfunction

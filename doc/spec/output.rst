@@ -289,23 +289,29 @@ and SCALE_STEP, where level L gives NEAR ``min(3, L)`` and scale ``32 + 16 L``.
 ==========  ====================================================
 table       classes 0 to 8
 ==========  ====================================================
-C_p, L = 0  20 41 61 61 61 61 61 140 140
-C_p, L = 1  20 26 38 38 39 46 46 115 115
-C_p, L = 2  19 21 29 29 32 38 38 102 102
-C_p, L = 3  19 20 25 25 29 34 34 94 94
-C_t, L = 0  2 6 8 8 29 32 32 49 49
-C_t, L = 1  2 5 6 6 23 26 26 39 39
-C_t, L = 2  2 4 5 5 20 23 23 32 32
-C_t, L = 3  2 4 5 5 17 19 19 26 26
+C_p, L = 0  22 47 69 84 101 117 131 142 142
+C_p, L = 1  22 26 44 59 75 91 105 117 117
+C_p, L = 2  21 21 35 48 64 80 93 103 103
+C_p, L = 3  20 20 29 40 55 71 86 95 95
+C_t, L = 0  3 6 8 8 31 33 40 49 49
+C_t, L = 1  2 5 6 6 24 26 30 39 39
+C_t, L = 2  2 4 5 5 21 23 23 32 32
+C_t, L = 3  2 4 5 5 18 20 20 27 27
 ==========  ====================================================
 
-The tables come from the model's bits of every MB of the test pictures
-(flat, gradient, noise, edges, checker, tissue and steep ramps, two stripes
-each), coded whole on each path at levels 0 to 3, and averaged by the class of
-each MB's own activity. Each row is then made non-decreasing over the classes,
-so that an unseen picture with more activity is never estimated cheaper. No
-test picture falls in class 3, which takes the value of class 2. The run that
-produces them is ``make rate-tables``.
+The tables come from the model's bits of every MB of the test pictures,
+coded whole on each path at levels 0 to 3 and sorted by the class of each
+MB's own activity. The pictures are the seven kinds (flat, gradient, noise,
+edges, checker, tissue and steep ramps) and grain, which is uniform noise on a
+flat picture at 23 amplitudes from 2 to 128, with half the amplitude on
+chroma, two stripes each. An entry is the average of the seven kinds in its
+class, or the average of any one picture with at least 8 MBs in the class
+where that is larger. Grain costs more than any other content of the same
+activity on the predictive path, and an average over mixed pictures would
+underestimate a stripe of it by more than RBUF can absorb. Each row is then
+made non-decreasing over the classes, so that an unseen picture with more
+activity is never estimated cheaper. The run that produces them is
+``make rate-tables``.
 
 **Rule.** With ``D = floor(RATE_DRAIN / 10)``, the link's drain during the
 reads of one group, the running excess at group boundary ``g`` is
@@ -333,7 +339,7 @@ scale                 SCALE_BASE if FORCE_SCALE, else
 
 With a RATE_TARGET of 0 a stripe gets level 4 unless its estimate stays
 below the drain at every group boundary. 0xFFFFF gives level 0 always,
-because E_g(L) is at most 17,920. Level 4 needs no estimate.
+because E_g(L) is at most 18,176. Level 4 needs no estimate.
 
 **Sequence.** The intake adds each pixel's differences to its sums in the
 cycle after it packs the pixel, and pulses ``measure_done`` two cycles after
@@ -387,10 +393,10 @@ RATE_TARGET, 233 words                                              14,912 bits
 (a) MB 79 of stripe k-1 starts at least 32 slots before MB 0 of stripe k, and
 its last entry leaves ``LAT_TRANSFORM`` + 255 cycles after its start. At most
 117 entries come after the decision, with 4 in the code FIFO and the open
-word. At the largest table cost of 8.75 bits per sample that is 1,123 bits,
+word. At the largest table cost of 8.875 bits per sample that is 1,139 bits,
 and 1,536 are allowed.
 
-(b) From the error run below: 12,282 bits, taken as 12,288.
+(b) From the error run below: 10,170 bits, and 12,288 are kept.
 
 (c) At 720p50 the link drains 53,333 bits in the 213.3 us of a stripe's input
 against RATE_DRAIN = 55,555, which is 2,222 bits a stripe, taken as 2,304.
@@ -405,27 +411,29 @@ next frame.
 **Estimate error.** The run ``make rate-error`` codes the test pictures of the
 testbench (mixed with half the MBs masked, tissue with the central mask, a
 noise stripe before mixed content, the four-stripe noise, flat and gradient
-frame of ``stripe_ends``, and the gradient, edges and steep-ramp pictures of
-``masks``) with the model at levels 0 to 3, and compares E_g(L) with the real
-bits of each group and stripe (840 groups, 84 stripes):
+frame of ``stripe_ends``, the gradient, edges and steep-ramp pictures of
+``masks``, and four stripes of the link case's grain at amplitudes 16, 27, 38
+and 49) with the model at levels 0 to 3, and compares E_g(L) with the real
+bits of each group and stripe (1,000 groups, 100 stripes):
 
 =====================================================  ===========
 figure                                                 value
 =====================================================  ===========
-mean error per group (estimate minus real, relative)   +25.7%
-standard deviation per group                           63.1%
-largest error of one group                             437.5%
-mean error per stripe                                  +18.2%
-largest error of one stripe                            149.4%
-largest running excess of real over estimated bits     12,282 bits
+mean error per group (estimate minus real, relative)   +80.2%
+standard deviation per group                           125.6%
+largest error of one group                             645.6%
+mean error per stripe                                  +56.4%
+largest error of one stripe                            347.0%
+largest running excess of real over estimated bits     10,170 bits
 =====================================================  ===========
 
-The estimate errs mostly on the safe side. The largest errors are
-overestimates of the steep ramps and the edges, whose activity is high but
-which both paths code cheaply. The largest underestimate is the gradient
-picture at level 0 (44% under, 12,282 bits in a stripe), whose smooth steps
-fall in the low classes. The real level can therefore exceed the estimate by
-the 192 words that the target leaves for it.
+The estimate errs mostly on the safe side, which costs some levels but no
+input time. The largest stripe errors are overestimates of the steep ramps,
+whose activity is high but which both paths code cheaply. The largest
+underestimate is the gradient picture at level 0 (36% under, 10,170 bits in
+a stripe), whose smooth steps fall in the low classes. The real level can
+therefore exceed the estimate by less than the 192 words that the target
+leaves for it, which ``make check-rate`` holds.
 
 **Operating limit.** At 720p50 the link carries 2.60 bits per sample during a
 stripe's input (53,333 bits for 20,480 samples). Content that needs more than

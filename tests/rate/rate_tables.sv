@@ -5,10 +5,16 @@ module rate_tables;
   import venc_cases_pkg::*;
 
   // CALIBRATION
-  // Every picture kind coded whole on each path at each level, bits of each MB
-  // against the class of its own activity.
+  // Every picture coded whole on each path at each level, bits of each MB
+  // against the class of its own activity. A table entry is the average of
+  // the picture kinds in that class, or the average of any one picture there
+  // where that is larger, so that the costliest content seen at an activity
+  // sets the estimate rather than the mix of pictures.
+  localparam int CLASS_MBS_MIN = 8;
+
   longint cost_bits [2][4][9];
   longint cost_mbs [2][4][9];
+  int cost_worst [2][4][9];
 
   function automatic void code_frame(int stripes, int level);
     int unsigned words[$];
@@ -41,9 +47,58 @@ module rate_tables;
     return result;
   endfunction
 
+  // Both stripes of the picture in the frame store, coded on each path and level
+  task automatic calibrate_picture(string name, bit pooled);
+    int activity [2][80];
+    for (int stripe = 0; stripe < 2; stripe++)
+      for (int mb = 0; mb < 80; mb++)
+        activity[stripe][mb] = mb_activity(stripe, mb);
+    for (int path = 0; path < 2; path++) begin
+      mask_fill(2, 1'(path));
+      for (int level = 0; level < 4; level++) begin
+        longint bits [9];
+        int mbs [9];
+        string line = "";
+        code_frame(2, level);
+        for (int c = 0; c < 9; c++) begin
+          bits[c] = 0;
+          mbs[c] = 0;
+        end
+        for (int stripe = 0; stripe < 2; stripe++)
+          for (int mb = 0; mb < 80; mb++) begin
+            int c = rate_class(activity[stripe][mb], 1);
+            bits[c] += mb_bits[stripe][mb];
+            mbs[c]++;
+          end
+        for (int c = 0; c < 9; c++) begin
+          if (pooled) begin
+            cost_bits[path][level][c] += bits[c];
+            cost_mbs[path][level][c] += mbs[c];
+          end
+          if (mbs[c] >= CLASS_MBS_MIN) begin
+            int average = int'((bits[c] + 8 * mbs[c]) / (16 * mbs[c]));
+            if (average > cost_worst[path][level][c])
+              cost_worst[path][level][c] = average;
+            line = {line, $sformatf(" %0d:%0d/%0d", c, average, mbs[c])};
+          end
+        end
+        $display("picture %s, %s level %0d:%s", name, path ? "predictive" : "transform", level, line);
+      end
+    end
+  endtask
+
+  // Uniform grain of amplitude A on a flat picture, half of it on chroma
+  function automatic void fill_grain_flat(int stripes, int amplitude, int unsigned seed);
+    noise_seed(seed);
+    for (int line = 0; line < 8 * stripes; line++)
+      for (int column = 0; column < WIDTH; column++)
+        put_pixel(line, column, 128 + noise_range(-amplitude, amplitude),
+                  128 + noise_range(-amplitude / 2, amplitude / 2), 128 + noise_range(-amplitude / 2, amplitude / 2));
+  endfunction
+
   task automatic calibrate();
     picture_t kinds[7] = '{PICTURE_FLAT, PICTURE_GRADIENT, PICTURE_NOISE, PICTURE_EDGES, PICTURE_CHECKER, PICTURE_TISSUE, PICTURE_UP_RIGHT};
-    int activity [2][80];
+    int amplitudes[] = '{2, 3, 4, 5, 6, 7, 8, 10, 12, 14, 16, 19, 23, 27, 32, 38, 45, 54, 64, 76, 91, 108, 128};
     foreach (kinds[k]) begin
       if (kinds[k] == PICTURE_TISSUE)
         fill_picture(kinds[k], 2, 11);
@@ -51,24 +106,18 @@ module rate_tables;
         fill_mixed(2, 5 + k);
       if (k > 0)
         fill_region(kinds[k], 0, 8, 0, 640, 3 + k);
-      for (int stripe = 0; stripe < 2; stripe++)
-        for (int mb = 0; mb < 80; mb++)
-          activity[stripe][mb] = mb_activity(stripe, mb);
-      for (int path = 0; path < 2; path++) begin
-        mask_fill(2, 1'(path));
-        for (int level = 0; level < 4; level++) begin
-          code_frame(2, level);
-          for (int stripe = 0; stripe < 2; stripe++)
-            for (int mb = 0; mb < 80; mb++) begin
-              int c = rate_class(activity[stripe][mb], 1);
-              cost_bits[path][level][c] += mb_bits[stripe][mb];
-              cost_mbs[path][level][c]++;
-            end
-        end
-      end
+      calibrate_picture(kinds[k].name(), 1'b1);
     end
+
+    // Grain puts random detail at every activity, which the kinds above leave
+    // between classes 2 and 6, and costs the most of any content there.
+    foreach (amplitudes[a]) begin
+      fill_grain_flat(2, amplitudes[a], 40 + a);
+      calibrate_picture($sformatf("grain %0d", amplitudes[a]), 1'b0);
+    end
+
     for (int path = 1; path >= 0; path--) begin
-      $display("%s", path ? "predictive" : "transform");
+      $display("%s, picture kinds", path ? "predictive" : "transform");
       for (int level = 0; level < 4; level++) begin
         string line = "";
         for (int c = 0; c < 9; c++)
@@ -87,6 +136,8 @@ module rate_tables;
             int average = int'((cost_bits[path][level][c] + 8 * cost_mbs[path][level][c]) / (16 * cost_mbs[path][level][c]));
             if (average > cost) cost = average;
           end
+          if (cost_worst[path][level][c] > cost)
+            cost = cost_worst[path][level][c];
           line = {line, $sformatf(" %0d", cost)};
         end
         $display("table %s level %0d:%s", path ? "C_p" : "C_t", level, line);
@@ -94,6 +145,8 @@ module rate_tables;
   endtask
 
   // ERROR ON THE TEST PICTURES
+  localparam longint EXCESS_ALLOWED = 12288;    // term (b) of RATE_TARGET
+
   int error_count;
   real group_sum;
   real group_square;
@@ -166,10 +219,16 @@ module rate_tables;
     fill_picture(PICTURE_UP_RIGHT, 3, 34);
     mask_adjacent(3);
     measure_frame("up-right", 3);
+    for (int stripe = 0; stripe < 4; stripe++)
+      fill_grain(stripe, 16 + 11 * stripe, 1.3 * stripe, 35 + stripe);
+    mask_band(4, 36);
+    measure_frame("grain", 4);
     $display("groups: %0d, mean error %+0.1f%%, deviation %0.1f%%, worst %0.1f%%", error_count, 100.0 * group_sum / error_count,
              100.0 * $sqrt(group_square / error_count - (group_sum / error_count) ** 2), 100.0 * group_worst);
     $display("stripes: %0d, mean error %+0.1f%%, worst %0.1f%%", stripes_seen, 100.0 * stripe_sum / stripes_seen, 100.0 * stripe_worst);
     $display("largest running excess of actual over estimated bits at a group boundary: %0d", excess_worst);
+    if (excess_worst > EXCESS_ALLOWED)
+      $error("the running excess %0d exceeds the %0d bits that RATE_TARGET leaves for it", excess_worst, EXCESS_ALLOWED);
   endtask
 
   initial begin
