@@ -155,12 +155,16 @@ module venc_sramtest (
 
   // READ-BACK
   // The 512x64 wrappers capture DOUT at the end of cycle n+1, and tst_dout
-  // takes it one cycle later, so every path here has a full cycle.
-  logic       read;
-  logic       read_first;
-  logic       read_second;
-  logic [3:0] read_sel_first;
-  logic [3:0] read_sel_second;
+  // takes it one cycle later, so every path here has a full cycle. The CTX
+  // macro has no capture register, and a read of the same port in the next
+  // cycle replaces its DOUT before tst_dout loads, so its word is captured
+  // here in the same cycle as the wrappers capture theirs.
+  logic        read;
+  logic        read_first;
+  logic        read_second;
+  logic [3:0]  read_sel_first;
+  logic [3:0]  read_sel_second;
+  logic [31:0] ctx_capture;
   logic [63:0] read_data;
 
   assign read = active && men_q && bist_ren && !scan_en;
@@ -189,6 +193,13 @@ module venc_sramtest (
       read_sel_second <= read_sel_first;
   end
 
+  always_ff @(posedge unit_clk or negedge rst_n) begin
+    if (!rst_n)
+      ctx_capture <= '0;
+    else if (read_first && (read_sel_first == 4'd7 || read_sel_first == 4'd8))
+      ctx_capture <= (read_sel_first == 4'd7) ? ctx_a_dout : ctx_b_dout;
+  end
+
   always_comb begin
     case (read_sel_second)
       4'd0:    read_data = macro_dout[0];
@@ -198,8 +209,8 @@ module venc_sramtest (
       4'd4:    read_data = macro_dout[4];
       4'd5:    read_data = macro_dout[5];
       4'd6:    read_data = macro_dout[6];
-      4'd7:    read_data = {32'd0, ctx_a_dout};
-      4'd8:    read_data = {32'd0, ctx_b_dout};
+      4'd7:    read_data = {32'd0, ctx_capture};
+      4'd8:    read_data = {32'd0, ctx_capture};
       default: read_data = '0;
     endcase
   end

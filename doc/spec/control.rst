@@ -240,10 +240,11 @@ pins of the core during shift.
 **Read-back.** The word read in cycle n is captured into ``tst_dout`` at the
 end of cycle n+2. For the 512x64 macros it is taken from the read capture
 register in each wrapper, which holds DOUT from the end of cycle n+1, so no
-path from a macro's DOUT pins has to cross the die in one cycle. The CTX ports
-have no capture register and feed the read-back mux directly, since their
-clock-to-output time is about half that of the 512x64 macros. The select of
-the mux is pipelined with the read.
+path from a macro's DOUT pins has to cross the die in one cycle. The CTX
+wrappers have no capture register, so the unit captures the read CTX port's
+DOUT itself at the end of cycle n+1. Taken later, the word would already be
+replaced by a read of the same port in cycle n+1. The select of the mux is
+pipelined with the read.
 
 A core reset (``rst_n``) during the test resets the unit at once. BIST_EN and
 BIST_MEN fall together with it, and the other units are in reset too, so no
@@ -269,6 +270,6 @@ status counters                           69      event
 ``status_data``                           32      request
 SRAM test port registers                  145     ``tst_en``, except 2
 SRAM test sequence                        12      counter only
-read-back                                 74      read, except 2
-total                                     630     about 94% behind a load enable
+read-back                                 106     read, except 2
+total                                     662     about 94% behind a load enable
 ========================================  ======  ==============================
