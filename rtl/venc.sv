@@ -1029,6 +1029,18 @@ module venc
     else $error("venc: hold with the line store gate closed");
   a_apb_on : assert property (@(posedge clk) disable iff (!rst_core_n) (sof_error || input_stall || frame_done || stripe_done) |-> apb_on)
     else $error("venc: status event with the register gate closed");
+
+  // An event pulse from a root-gated unit lasts one cycle, also where the
+  // unit's gate closes under it
+  logic [5:0] event_pulses;
+
+  assign event_pulses = {frame_done, stripe_done, word_take, mask_take, measure_done, measure_next};
+
+  for (genvar e = 0; e < 6; e++) begin : g_pulse_check
+    a_one_cycle : assert property (@(posedge clk) disable iff (!rst_core_n) event_pulses[e] |=> !event_pulses[e])
+      else $error("venc: event pulse %0d lasted more than one cycle", e);
+  end
+
   a_sramtest_on : assert property (@(posedge clk) disable iff (!rst_test_n) tst_en |=> sramtest_on)
     else $error("venc: tst_en with the SRAM test gate closed");
   a_rec_on : assert property (@(posedge clk) disable iff (!rst_core_n) rec_men |-> rec_on)

@@ -583,9 +583,22 @@ module venc_intake (
   // ROOT GATE REQUEST
   // A transfer on either port wakes the unit, so its root gate is open in the
   // cycle after, when the port register offers the pixel or mask word. The last
-  // pixel's sum and the measure's end pulse must be clocked in before the gate closes.
-  assign active = pixel_transfer | mask_transfer | main_valid_q | skid_valid_q | mask_in_valid_q
+  // pixel's sum and the measure's end pulse must be clocked in before the gate
+  // closes, and a refused pixel keeps it open for the edge that ends the stall pulse.
+  assign active = pixel_transfer | (pix_valid & ~pix_ready_q) | mask_transfer | main_valid_q | skid_valid_q | mask_in_valid_q
                 | (queue_count_q != 3'd0) | (|entry_full_q) | sof_error_q | input_stall_q
                 | activity_valid_q | line_six_done_q | measure_done_q;
+
+  // CHECKS
+  // Each status and measure pulse follows its condition of the cycle before,
+  // so a root gate that closes under a pulse can't stretch it.
+  a_stall_pulse : assert property (@(posedge clk) disable iff (!rst_n) $past(rst_n) |-> input_stall_q == $past(pix_valid & ~pix_ready_q))
+    else $error("venc_intake: input_stall is not the refused offer of the cycle before");
+  a_sof_pulse : assert property (@(posedge clk) disable iff (!rst_n) $past(rst_n) |-> sof_error_q == $past(pixel_accept & (main_sof_q ^ frame_start)))
+    else $error("venc_intake: sof_error is not the start mismatch of the cycle before");
+  a_line_six_pulse : assert property (@(posedge clk) disable iff (!rst_n) $past(rst_n) |-> line_six_done_q == $past(pixel_accept & line_end & (line_q == 3'd6)))
+    else $error("venc_intake: measure_next is not the end of line 6 of the cycle before");
+  a_measure_pulse : assert property (@(posedge clk) disable iff (!rst_n) $past(rst_n) |-> measure_done_q == $past(line_six_done_q))
+    else $error("venc_intake: measure_done does not follow measure_next");
 
 endmodule
