@@ -207,6 +207,8 @@ export VENC_ECO_BUFFERS = sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8
 export VENC_ECO_HOLD_AIM = 0.12
 export VENC_ECO_HOLD_SETUP = 1.0
 export VENC_ECO_HOLD_CELL = sg13g2_dlygate4sd1_1
+# Layers of the nets that the ECO routes anew
+export VENC_ECO_LAYERS = Metal2-Metal4
 
 # METAL ECO
 # The configuration copies' gates take their clock ahead of the subtree that
