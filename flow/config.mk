@@ -207,6 +207,9 @@ export VENC_ECO_BUFFERS = sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8
 export VENC_ECO_HOLD_AIM = 0.12
 export VENC_ECO_HOLD_SETUP = 1.0
 export VENC_ECO_HOLD_CELL = sg13g2_dlygate4sd1_1
+# Slack that the resets keep from rst_n and apb_presetn in test mode, at the
+# slow corner against one core period
+export VENC_ECO_RESET_AIM = 0.3
 # Layers of the nets that the ECO routes anew
 export VENC_ECO_LAYERS = Metal2-Metal4
 

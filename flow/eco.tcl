@@ -289,8 +289,15 @@ foreach inst $port_buffers {
 }
 
 # DRIVERS NEAR THEIR LIMITS
+# An input near its own limit, such as an SRAM pin with a tighter slew limit
+# than the cells', gets a buffer beside it for itself alone.
 dict for {name text} $near_limits {
   set iterm [$block findITerm $name]
+  if {$iterm ne "NULL" && [$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
+    set box [$iterm getBBox]
+    insert_buffer_at [$iterm getNet] [list $iterm] [$box xCenter] [$box yCenter] "$name at $text"
+    continue
+  }
   if {$iterm eq "NULL" || ![$iterm isOutputSignal]} {
     report_line "left $name: not a cell's output"
     continue
@@ -350,6 +357,58 @@ foreach path $hold_paths {
   incr delayed
 }
 report_line "hold: $delayed delay cells for [llength $hold_paths] endpoints under $hold_aim ns at the fast corner"
+
+# RESET BOUNDS IN TEST MODE
+# In test mode rst_n and apb_presetn reach the flop resets through the
+# synchronizers' bypass, and the shift mode bounds them to one core period.
+# The flow times the functional mode alone, where that path is cut, so the
+# buffers on it were sized for slew only. Each round gives every buffer on a
+# path under the aim the next drive up, with sign-off's extraction.
+set reset_ports [get_ports {rst_n apb_presetn}]
+set_case_analysis 1 [get_ports test_mode]
+set_max_delay [get_property [get_clocks clk] period] -ignore_clock_latency -from $reset_ports
+set reset_aim $::env(VENC_ECO_RESET_AIM)
+set drives {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+for {set round 1} {$round <= 4} {incr round} {
+  set reset_paths [find_timing_paths -from $reset_ports -path_delay max -corner slow -group_path_count 2000 \
+    -endpoint_path_count 1 -slack_max $reset_aim]
+  if {[llength $reset_paths] == 0} {
+    break
+  }
+  set worst [get_property [lindex $reset_paths 0] slack]
+  set upsized {}
+  foreach path $reset_paths {
+    foreach point [get_property $path points] {
+      set iterm [$block findITerm [get_full_name [get_property $point pin]]]
+      if {$iterm eq "NULL" || ![$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set step [lsearch -exact $drives [[$inst getMaster] getName]]
+      if {$step < 0 || $step == [llength $drives] - 1 || [lsearch -exact $upsized $inst] >= 0} {
+        continue
+      }
+      set master [lindex $drives [expr {$step + 1}]]
+      report_line "resized [$inst getName] from [[$inst getMaster] getName] to $master (reset bound, [format %.3f [get_property $path slack]] ns at [get_full_name [get_property $path endpoint]])"
+      $inst swapMaster [$db findMaster $master]
+      lappend upsized $inst
+      lappend resized_cells $inst
+      foreach other [$inst getITerms] {
+        if {[$other getNet] ne "NULL" && [[$other getNet] getSigType] eq "SIGNAL"} {
+          lappend changed_nets [$other getNet]
+        }
+      }
+    }
+  }
+  report_line "reset bound, round $round: [llength $reset_paths] endpoints under $reset_aim ns, worst [format %.3f $worst] ns, [llength $upsized] buffers upsized"
+  if {[llength $upsized] == 0} {
+    break
+  }
+}
+set reset_paths [find_timing_paths -from $reset_ports -path_delay max -corner slow -group_path_count 1 -endpoint_path_count 1]
+report_line "reset bound: worst slack [format %.3f [get_property [lindex $reset_paths 0] slack]] ns from rst_n or apb_presetn in test mode"
+unset_case_analysis [get_ports test_mode]
+set_case_analysis 0 [get_ports test_mode]
 
 # LEGALIZATION
 # Every cell that this ECO did not place or move is locked.
