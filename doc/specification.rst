@@ -696,9 +696,9 @@ reset leaves every gate able to open.
 ==========================  ==========================  ==================================================
 gate                        clock of                    open in the cycle after
 ==========================  ==========================  ==================================================
-``u_root_intake``           ``venc_intake``, except     a pixel or mask transfer, and while the intake
-                            its port registers          holds a pixel, mask word, packed word, mask entry,
-                                                        activity sum or status pulse
+``u_root_intake``           ``venc_intake``, except     a pixel or mask transfer or a refused pixel, and
+                            its port registers          while the intake holds a pixel, mask word, packed
+                                                        word, mask entry, activity sum or status pulse
 ``u_root_linestore``        ``venc_linestore``          its own work (data, mask, schedule, reads in
                                                         flight, words written and not yet read), and while
                                                         any gate from the intake to the rate buffer is open

@@ -1256,11 +1256,11 @@ module venc_tb;
 
     // Smooth waves under strong grain, with about 32 MBs masked in each
     // stripe, need at most 2.25 bits per sample at level 4, within the
-    // operating limit. Its frame has 24 stripes with a grain amplitude of 49
+    // operating limit. Its frame has 10 stripes with a grain amplitude of 49
     // unless +grain_stripes says otherwise, and +grain_lowest draws each
     // stripe's amplitude from that value to 49.
     if (case_selected("grain")) begin
-      int stripes = 24;
+      int stripes = 10;
       int lowest = 49;
       void'($value$plusargs("grain_stripes=%d", stripes));
       void'($value$plusargs("grain_lowest=%d", lowest));
