@@ -211,7 +211,7 @@ ECO_SPEF_SLOW := $(ECO_START)/parasitics/slow_1p08V_125C.spef
 ECO_SPEF_FAST := $(ECO_START)/parasitics/fast_1p32V_m40C.spef
 
 $(STAMPS)/eco.sum: FORCE $(RESULTS)/6_final.gds | $(STAMPS)
-	$(call content_stamp,$(RESULTS)/6_1_fill.odb $(RESULTS)/6_1_fill.sdc $(RESULTS)/6_final.def flow/eco.tcl $(BASE_CONFIG),$(call config_section,ECO))
+	$(call content_stamp,$(RESULTS)/6_1_fill.odb $(RESULTS)/6_1_fill.sdc $(RESULTS)/6_final.def flow/eco.tcl tools/eco_route.tcl $(BASE_CONFIG),$(call config_section,ECO))
 
 $(ECO_RESULTS)/6_final.gds: $(STAMPS)/eco.sum
 	signoff run $(BASE_CONFIG) --only parasitics -j $(THREADS) --out $(ECO_START) > $(ECO_START).log 2>&1 || \
@@ -220,7 +220,7 @@ $(ECO_RESULTS)/6_final.gds: $(STAMPS)/eco.sum
 	$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_eco \
 	  VENC_ECO_START=$(RESULTS)/6_1_fill.odb VENC_ECO_SDC=$(RESULTS)/6_1_fill.sdc \
 	  VENC_ECO_SPEF_SLOW=$(abspath $(ECO_SPEF_SLOW)) VENC_ECO_SPEF_FAST=$(abspath $(ECO_SPEF_FAST)) \
-	  VENC_ECO_REPORT=$(ECO_REPORTS)/6_eco.txt > $(BUILD)/eco.log 2>&1 || { grep -E 'ECO|Error' $(BUILD)/eco.log | tail -20; exit 1; }
+	  VENC_ECO_ROUTE=$(CURDIR)/tools/eco_route.tcl VENC_ECO_REPORT=$(ECO_REPORTS)/6_eco.txt > $(BUILD)/eco.log 2>&1 || { grep -E 'ECO|Error' $(BUILD)/eco.log | tail -20; exit 1; }
 	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds
 	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
 	cat $(ECO_REPORTS)/6_eco.txt

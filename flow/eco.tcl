@@ -445,7 +445,8 @@ foreach net $changed_nets {
 }
 # New wires stay below Metal5. On the upper layers they met the trunks and
 # long wires, which the router then moved, clock nets among them.
-set_net_routing -layers $::env(VENC_ECO_LAYERS) [lmap net $changed_nets { get_nets [$net getName] }]
+source $::env(VENC_ECO_ROUTE)
+eco_route_layers $::env(VENC_ECO_LAYERS) [lmap net $changed_nets { get_nets [$net getName] }]
 global_route -end_incremental
 set route_args [list -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1]
 detailed_route {*}$route_args
