@@ -1,7 +1,7 @@
 include tools/tools.mk
 
 .PHONY: all synth floorplan place cts route final base eco fill check-fill-masks fill-bound eco-frozen pin-plan port-paths check-eco-frozen check-clock-wires check-spares check-spares-base check-masks scan-ends metal-eco metal-eco-windows metal-eco-compare eco-rtl eco-synth spare-map decap-capacitance insertion-parts signoff-base signoff-release signoff-density views check-views check-views-bad ci-flow flow-check check-cases equivalence image clean FORCE \
-        unit bench ci signoff lanes link-frame link-grain equivalence-netlists rate-tables rate-error check-rate check-rate-bad \
+        unit bench ci signoff lanes link-frame link-grain equivalence-netlists rate-tables rate-error rate-probe check-rate check-rate-bad \
         final-stages constraints grade-designs check-grade-designs signoff-grade signoff-density-grade signoff-release-grade
 all: final
 
@@ -825,6 +825,11 @@ rate-tables:
 
 rate-error:
 	$(SIM) -I model --top rate_tables $(RATE_FILES)
+
+# Estimate and coded bits of flat lines at random levels, whose detail the
+# activity, counted along the line, does not see
+rate-probe:
+	$(SIM) -I model --top rate_probe_lines model/venc_model_pkg.sv tests/cases/venc_cases_pkg.sv tests/rate/rate_probe_lines.sv
 
 # The model's tables (which the rate controller's unit test holds the RTL to)
 # must be those that the calibration gives, and the running excess on the test
