@@ -381,26 +381,27 @@ extraction                          insertion,   insertion   least setup  least 
                                     its own      bound       bound,       bound,       bound
                                     (ns)         (ns)        117.5 MHz    130 MHz      (ns)
 ==================================  ===========  ==========  ===========  ===========  ============
-no fill (sign-off)                  1.978        2.043       1.351        0.531        0.121
-floating fill (the flow's)          1.978        2.045       1.349        0.529        0.120
-grounded fill                       1.988        2.061       1.331        0.511        0.114
-grounded fill, TopMetal2 sheet      2.020        2.128       1.259        0.439        0.089
+no fill (sign-off)                  2.135        2.209       1.201        0.381        0.119
+floating fill (the flow's)          2.138        2.212       1.162        0.342        0.118
+grounded fill                       2.140        2.221       1.096        0.276        0.115
+grounded fill, TopMetal2 sheet      2.185        2.286       0.901        0.081        0.090
 ==================================  ===========  ==========  ===========  ===========  ============
 
-These are the figures of release 2.1 (run r44). The least hold bound is that
+These are the figures of release 2.2 (run r46). The least hold bound is that
 of the fast corner in the functional mode, and the same at both grades, and
 the least setup bound that of the slow corner in the functional mode.
-Release 2.0 gave an insertion bound of 2.173 ns and a least hold bound of
-0.084 ns under the sheet (r42), and release 1.5.1's layout 2.778 ns and
-0.037 ns, which fails release 2.0's aims (r41).
+Release 2.1 gave an insertion bound of 2.128 ns and a least hold bound of
+0.089 ns under the sheet (r44), release 2.0 2.173 ns and 0.084 ns (r42), and
+release 1.5.1's layout 2.778 ns and 0.037 ns, which fails release 2.0's aims
+(r41).
 
-*Result.* Release 2.1 gives 37.80, 38.69 and 38.52% on Metal2 to Metal4,
-47.12% on Metal5 and 33.45% on TopMetal1, with every window above the kit's
-minimum (r44, as r42 gave 37.68 to 46.97% on release 2.0's layout). The 40%
-aim is missed on Metal2 to Metal4 by 1.3 to 2.2 points. The clock keep-outs
-are what limits it: a fill of release 2.0's layout without them reaches about
-40.3, 40.4 and 40.7% (r41). The aim was set before the clock keep-outs were
-measured, and the kit's minima hold with 2.5 points or more.
+*Result.* Release 2.2 gives 38.07, 38.79 and 38.01% on Metal2 to Metal4,
+46.66% on Metal5 and 33.61% on TopMetal1, and the kit's density rules pass
+but TM2.c (r46, as r44 gave 37.80 to 38.69% on release 2.1's layout). The
+40% aim is missed on Metal2 to Metal4 by 1.2 to 2.0 points. The clock
+keep-outs are what limits it: a fill of release 2.0's layout without them
+reaches about 40.3, 40.4 and 40.7% (r41). The aim was set before the clock
+keep-outs were measured, and the kit's minima hold with 3.0 points or more.
 
 Spare cells
 ~~~~~~~~~~~
@@ -800,7 +801,10 @@ of ``clk`` take 40% of the grade's period (3.404 ns at 8.51 ns, 3.076 ns at
 
 *Crossings and asynchronous inputs.* Every path between ``clk`` and
 ``apb_pclk`` and every path from ``rst_n`` and ``apb_presetn`` is bounded to
-one ``clk`` period of the grade (7.69 ns at 130 MHz), in both modes.
+one ``clk`` period of the grade (7.69 ns at 130 MHz), in both modes. In test
+mode the resets run through the synchronizers' bypass, a path that
+functional mode cuts and the flow does not time, so the ECO on the routed
+layout times it and upsizes the buffers on any path with less than 0.3 ns.
 
 *Restart after the SRAM test.* The SRAM test unit holds the core reset for
 20 ``clk`` cycles after a test exit, and the core's reset synchronizer
@@ -816,22 +820,22 @@ periods at both grades, and with the restart cut to 12 cycles it sees a
 stale request served at 7.69 ns (13 cycles still pass).
 
 *Results.* Timing of the delivered layout with sign-off's own extraction,
-slow corner, functional mode (run r44):
+slow corner, functional mode (run r46):
 
 ====================================================  ============  ============
 path                                                  at 7.69 ns    at 8.51 ns
 ====================================================  ============  ============
-transform lanes (``u_dct``), the worst                +0.531 ns     +1.351 ns
-CTX SRAM read into the SRAM test unit                 +0.657 ns     +1.477 ns
-line store, REC and RBUF SRAM reads                   +0.697 ns     +1.517 ns
-prediction and quantization                           +0.813 ns     +1.633 ns
-reset tree from the core synchronizer (recovery)      +1.494 ns     +2.314 ns
-bounded crossings and resets                          +4.791 ns     +5.611 ns
-pixel, mask and stream ports                          +1.309 ns     +2.129 ns
-test ports                                            +1.829 ns     +2.321 ns
+prediction and quantization, the worst                +0.381 ns     +1.201 ns
+transform lanes (``u_dct``)                           +0.509 ns     +1.329 ns
+CTX SRAM read into the SRAM test unit's capture       +0.615 ns     +1.435 ns
+line store, REC and RBUF SRAM reads                   +0.684 ns     +1.504 ns
+reset tree from the core synchronizer (recovery)      +1.821 ns     +2.641 ns
+bounded crossings and resets                          +4.998 ns     +5.818 ns
+pixel, mask and stream ports                          +1.647 ns     +2.467 ns
+test ports                                            +1.914 ns     +2.406 ns
 ====================================================  ============  ============
 
-Hold is +0.121 ns at the fast corner at both grades, since neither the
+Hold is +0.119 ns at the fast corner at both grades, since neither the
 layout nor the hold checks change with the period.
 
 *Power.* Dynamic power scales with the clock. Release 2.0's layout would
@@ -848,19 +852,20 @@ Power is given for the standard cells at the typical corner (1.20 V, 25 C)
 with the routed parasitics and the activity of the testbench on the routed
 netlist. The limits are relative to full load, the bench's workload run.
 
-===========  ======================  ==================  ==================
-run          limit                   117.5 MHz (r44)     130 MHz (r44)
-===========  ======================  ==================  ==================
-full load    at most 16.47 mW        13.971 mW           15.436 mW
-720p30       at most 70%, 11.640 mW  7.712 mW, 55.2%     8.049 mW, 52.1%
-idle         at most 15%, 0.822 mW   0.688 mW, 4.9%      0.737 mW, 4.8%
-===========  ======================  ==================  ==================
+===========  ======================  ===========================  ===========================
+run          limit                   117.5 MHz (r46)              130 MHz (r46)
+===========  ======================  ===========================  ===========================
+full load    at most 16.47 mW        14.061 mW                    15.533 mW
+720p30       at most 70%, 11.640 mW  7.774 mW, 55.3%              8.110 mW, 52.2%
+idle         at most 15%, 0.822 mW   0.825 mW, 5.9%, over 0.822   0.886 mW, 5.7%, over 0.822
+===========  ======================  ===========================  ===========================
 
 The full-load limit of 16.47 mW is 85% of release 1.0.1's 19.380 mW, and it
 holds at both grades. Idle and 720p30 may not exceed release 1.0.1's 0.822
-and 11.640 mW. At full load at 130 MHz 6.3 mW is the ``clk`` network above
-the flops (5.0 mW of it the trees below the root gates, 0.36 mW the trunk),
-2.5 mW the flops' clock pins, 2.2 mW the rest of the flops' internal power,
-4.2 mW data nets and logic, 0.13 mW the ``apb_pclk`` network and its flops,
-and 0.10 mW leakage. The trees below the root gates switch whenever a root
+and 11.640 mW, and idle does at both grades (0.472 mW of it the ``clk``
+trunk above the root gates at 130 MHz). At full load at 130 MHz 6.5 mW is
+the ``clk`` network above the flops (5.9 mW of it the trees below the root
+gates, 0.47 mW the trunk), 2.5 mW the flops' clock pins, 2.2 mW the rest of
+the flops' internal power, 4.1 mW data nets and logic, 0.15 mW the
+``apb_pclk`` network and its flops, and 0.10 mW leakage. The trees below the root gates switch whenever a root
 gate is open.
