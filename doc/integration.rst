@@ -10,16 +10,18 @@ grade by the constraints it times the block with (Speed grades). These notes
 give what chip integration needs beyond the interface description.
 
 Figures that come from a layout name their run. The delivered layout is that
-of run r44 (release 2.1), the release run from a clean checkout of commit
-6d2a666. Release 2.1 keeps release 2.0's function, outline, pins and modes
-and is again a full-mask revision: the flow builds every layer anew, closed
-at 7.69 ns, with a clock tree whose roots the builder sizes by their load and
-a buffer beside the ``clk`` pin, so a chip takes all masks of release 2.1 and
-none of an earlier release. Sign-off of r44 gave SIGNOFF PASS at both grades
-with every project check passing, with +0.531 ns of setup at 7.69 ns,
-+1.351 ns at 8.51 ns (slow corner) and +0.121 ns of hold (fast corner) in
-functional mode, and the runs with the release bars (``make
-signoff-release``) passed as well.
+of run r46 (release 2.2), the release run from a clean checkout of commit
+80eeb70. Release 2.2 keeps release 2.1's function, outline, pins, modes and
+grades, with three faults of release 2.1 mended: the SRAM test port's second
+read of a CTX port, the rate controller's cost tables for grainy content,
+and ``STALL_COUNT`` after a core reset. It is again a full-mask revision.
+The flow builds every layer anew, closed at 7.69 ns, so a chip takes all
+masks of release 2.2 and none of an earlier release. Sign-off of r46 gave
+SIGNOFF PASS at both grades, with +0.381 ns of setup at 7.69 ns, +1.201 ns
+at 8.51 ns (slow corner) and +0.119 ns of hold (fast corner) in functional
+mode. Every project check passed but the one on the idle power target,
+which r46 misses at both grades (Power figures). The runs with the release
+bars (``make signoff-release``) were not completed in r46.
 When the layout is redone, the tables marked with a run are the ones to
 replace.
 
@@ -29,12 +31,12 @@ Outline and layers
 ==========================  ================================================  =====
 item                        value                                             run
 ==========================  ================================================  =====
-die                         2241.12 x 1723.68 um, origin at the lower left    r44
-core                        2220.96 x 1701.00 um, at least 10 um inside       r44
-signal routing              Metal2 to TopMetal1                               r44
-signal pins                 Metal3 (west, east) and Metal4 (north, south)     r44
-supply pins                 TopMetal1                                         r44
-obstructions in the LEF     Metal1 to TopMetal1 over the die, open at pins    r44
+die                         2241.12 x 1723.68 um, origin at the lower left    r46
+core                        2220.96 x 1701.00 um, at least 10 um inside       r46
+signal routing              Metal2 to TopMetal1                               r46
+signal pins                 Metal3 (west, east) and Metal4 (north, south)     r46
+supply pins                 TopMetal1                                         r46
+obstructions in the LEF     Metal1 to TopMetal1 over the die, open at pins    r46
 reserved for the chip       TopMetal2 and above
 ==========================  ================================================  =====
 
@@ -64,8 +66,9 @@ on TopVia2 or TopMetal2.
 
 The block's sign-off judges the kit's density rules in a run of their own
 (`make signoff-density`), where every density rule of the layers that the
-block draws passes and TM2.c fails (r44, at both grades), since that run
-can only judge the block alone. The chip must therefore:
+block draws passes and TM2.c fails (r46 at 117.5 MHz), since that run can
+only judge the block alone. The run at 130 MHz, on the same GDS, was stopped
+to free memory for the release bars. The chip must therefore:
 
 - meet TM2.c over the whole die with its own TopMetal2,
 - add no fill inside the block's outline on Metal1 to TopMetal1,
@@ -75,18 +78,18 @@ can only judge the block alone. The chip must therefore:
 
 The block's timing is extracted with nothing above TopMetal1. A chip layer of
 TopMetal2 over the block adds about 25% to the capacitance of the block's
-TopMetal1 wires (120 mm of signal and 20.0 mm of clock wire in r44, the
+TopMetal1 wires (121 mm of signal and 11.5 mm of clock wire in r46, the
 ``clk`` trunk to the root gate bank among them). ``make fill-bound``
 extracts the layout with a grounded TopMetal2 sheet over the whole die and
-all fill grounded (specification, Metal fill). In r44 at 130 MHz the latest
-``clk`` arrival then rises from 1.978 to 2.020 ns, the insertion bound from
-sign-off's extraction is 2.128 ns (limit 2.7 ns), and the least bounds are
-0.439 ns of setup (slow corner) and 0.089 ns of hold (fast corner). The
+all fill grounded (specification, Metal fill). In r46 at 130 MHz the latest
+``clk`` arrival then rises from 2.138 to 2.185 ns, the insertion bound from
+sign-off's extraction is 2.286 ns (limit 2.7 ns), and the least bounds are
+0.081 ns of setup (slow corner) and 0.090 ns of hold (fast corner). The
 parasitics of the views leave the fill out, as sign-off's extraction does.
 The flow's own extraction, which the insertion check and the power figures
 read, counts it as floating metal.
 
-.. list-table:: Density of the delivered layout, run r44
+.. list-table:: Density of the delivered layout, run r46
    :header-rows: 1
    :widths: 16 16 16 16 36
 
@@ -96,44 +99,44 @@ read, counts it as floating metal.
      - least window
      - limits, global and per 800 um window
    * - Activ
-     - 38.04%
+     - 38.06%
      - no fill
-     - 36.67%
+     - 36.71%
      - 35 to 55%, 25 to 65%
    * - GatPoly
-     - 25.22%
+     - 25.18%
      - no fill
-     - 21.83%
+     - 21.86%
      - at least 15%
    * - Metal1
      - 39.80%
      - no fill
-     - 38.85%
+     - 38.87%
      - 35 to 60%, 25 to 75%
    * - Metal2
-     - 15.76%
-     - 37.80%
-     - 27.01%
+     - 15.70%
+     - 38.07%
+     - 26.89%
      - 35 to 60%, 25 to 75%
    * - Metal3
-     - 18.36%
-     - 38.69%
-     - 28.48%
+     - 18.56%
+     - 38.79%
+     - 27.72%
      - 35 to 60%, 25 to 75%
    * - Metal4
-     - 20.38%
-     - 38.52%
-     - 28.27%
+     - 20.83%
+     - 38.01%
+     - 27.58%
      - 35 to 60%, 25 to 75%
    * - Metal5
-     - 9.25%
-     - 47.12%
-     - 31.26%
+     - 9.72%
+     - 46.66%
+     - 31.16%
      - 35 to 60%, 25 to 75%
    * - TopMetal1
-     - 16.58%
-     - 33.45%
-     - 26.21%
+     - 16.31%
+     - 33.61%
+     - 26.69%
      - 25 to 70%
    * - TopMetal2
      - 0%
@@ -141,9 +144,9 @@ read, counts it as floating metal.
      - 0%
      - 25 to 70%
 
-The figures are each layer's share of the die in the merged GDS
-(``scripts/density_figures.py``), so the SRAMs' own shapes count as drawn.
-The least window is that of the kit's 800 um windows at a step of 400 um.
+The figures come from ``scripts/density_figures.py`` on the delivered GDS in
+the density run (r46), with the SRAMs' own shapes counted and 800 um windows
+at a step of 400 um. The drawn share is the density less the fill.
 
 Pins
 ----
@@ -218,11 +221,11 @@ unread), and each output comes from one. The placement
 moves the functional ports' buffers beside their pins, the scan stitching
 places the scan ports' buffers there, and the ECO gives ``test_mode`` one, so
 every port's first cell stands within 40 um of its pin, but for
-``apb_pclk``, whose pin drives the five buffers at the top of its tree, 121
-to 304 um away (run r44).
-``clk`` drives its own buffer beside the pin (run r44, Clocks).
+``apb_pclk``, whose pin drives a clock gate 107 um away and the first
+buffer of its tree 271 um away (run r46).
+``clk`` drives its own buffer beside the pin (run r46, Clocks).
 The scan chains end
-near their pins (see Test), 28 to 379 um away. Where the ECO adds a buffer to an input that had none, the port's diodes
+near their pins (see Test), 23 to 370 um away. Where the ECO adds a buffer to an input that had none, the port's diodes
 move beside the pin with it, so every port net ends within about 30 um of
 its pin.
 
@@ -267,7 +270,7 @@ VDD and VSS come in on vertical TopMetal1 straps that are the block's supply
 pins. Metal5 straps over the SRAM rows join the macros' supply bars to them,
 and via stacks join them to the Metal1 rails of the standard cells.
 
-.. list-table:: Supply pins of run r44
+.. list-table:: Supply pins of run r46
    :header-rows: 1
    :widths: 30 70
 
@@ -301,24 +304,24 @@ Each decap holds one NMOS and one PMOS device, so chip LVS must read the LVS
 netlist ``venc.cdl`` instead, which contains them (Hand-off views, LVS
 netlist).
 
-.. list-table:: Decaps of run r44
+.. list-table:: Decaps of run r46
    :header-rows: 1
    :widths: 40 60
 
    * - item
      - value
    * - ``sg13g2_decap_8``
-     - 106,826 cells, 35.5 fF each at the typical corner
+     - 106,102 cells, 35.5 fF each at the typical corner
    * - ``sg13g2_decap_4``
-     - 7,837 cells, 17.9 fF each
+     - 8,097 cells, 17.9 fF each
    * - area
-     - 1.414 mm2, 37% of the core
+     - 1.406 mm2, 37% of the core
    * - capacitance between VDD and VSS
-     - 3.93 nF typical, 3.74 nF slow, 4.08 nF fast
+     - 3.91 nF typical, 3.72 nF slow, 4.06 nF fast
    * - leakage
      - 0.088 mW at the typical corner, counted in every power figure
    * - fill cells left
-     - 11,506 ``sg13g2_fill_1`` and 9,412 ``sg13g2_fill_2``, in gaps of one to three sites
+     - 11,150 ``sg13g2_fill_1`` and 9,427 ``sg13g2_fill_2``, in gaps of one to three sites
 
 The capacitance per cell comes from an AC analysis of the kit's own cell
 netlist with the kit's transistor models, the cell biased at the corner's
@@ -335,19 +338,18 @@ to those crossings adds to it and must be budgeted by the chip.
 =====================================  ===========================================  =====
 figure                                 value                                        run
 =====================================  ===========================================  =====
-static IR drop, VDD, 130 MHz           0.188% (2.26 mV), in the root gate bank      r44
-static IR drop, VSS, 130 MHz           0.064% (0.77 mV), in the root gate bank      r44
-static IR drop, VDD, 117.5 MHz         0.170% (2.04 mV), in the root gate bank      r44
-static IR drop, VSS, 117.5 MHz         0.058% (0.70 mV), in the root gate bank      r44
+static IR drop, VDD, 130 MHz           0.113% (1.36 mV), in the root gate bank      r46
+static IR drop, VSS, 130 MHz           0.066% (0.80 mV), in the root gate bank      r46
+static IR drop, VDD, 117.5 MHz         0.102% (1.23 mV), in the root gate bank      r46
+static IR drop, VSS, 117.5 MHz         0.060% (0.72 mV), in the root gate bank      r46
 limit, block's share                   3% per rail
 =====================================  ===========================================  =====
 
 The drop is that of each grade's sign-off run, on a 1.20 V supply with the
-19.3 mW (130 MHz) and 17.5 mW (117.5 MHz) that sign-off's power check gives
-for the bench workload at the typical corner. The worst point is the root
-gate driver ``u_root_ctx_driver``, where release 2.0's 0.117% on VDD was at
-``u_root_huffman_driver``. Why the drop rose with less power was not
-analysed, and it stays far under the limit.
+19.5 mW (130 MHz) and 17.7 mW (117.5 MHz) that sign-off's power check gives
+for the bench workload at the typical corner. The worst point on VDD is the
+root gate driver ``u_root_huffman_driver`` at both grades, as it was for
+release 2.0's 0.117%.
 
 Clocks
 ------
@@ -357,11 +359,13 @@ root clock gates at the centre of the spine, around (1120.6, 861.8) um between
 rows B and C. A buffer on the first row beside the pin (its origin 12.4 um
 from the pin's centre) takes ``clk`` and drives the trunk. The flow puts in a
 ``sg13g2_buf_16``, and trunk sizing then makes it as small as the trunk
-allows, an ``sg13g2_buf_8`` in r44. It drives 446 um of wire north to the
-tree's first inverter, which drives 441 um of TopMetal1 up the spine between
-the west and east SRAMs to the trunk buffers around the bank (run r44). The
-pin therefore presents that buffer's input and a few microns of wire,
-0.010 pF in the slow view, at most 0.03 pF by the views check, and the
+allows, which in r46 leaves the ``sg13g2_buf_16``. It drives 29 um of wire
+to the tree's first inverter beside it. That inverter drives 490 um of wire,
+408 um of it on TopMetal1, north up the spine between the west and east
+SRAMs to a second inverter, which drives 512 um on to the trunk buffers
+around the bank (run r46). The pin therefore presents that buffer's input
+and a few microns of wire, 0.018 pF in the slow view, at most 0.03 pF by
+the views check, and the
 trunk's delay does not depend on the chip's clock driver. Release 2.0
 presented the wire itself (0.126 pF, against 0.025 pF in release 1.5.1).
 After the tree is built, each trunk buffer, the pin's included, is made as
@@ -369,7 +373,7 @@ small as its load allows while no trunk sink arrives more than 80 ps later
 or 30 ps earlier than in the tree as built, because the trunk switches in
 every cycle.
 Each root gate drives its unit's subtree through a strong buffer beside it.
-Below the root gates the tree reaches about 620 leaf gates. Each leaf gate is
+Below the root gates the tree reaches about 660 leaf gates. Each leaf gate is
 placed at the centre of a group of at most 64 flops of one enable within a
 half perimeter of 400 um, and drives its own tree to that group. The tree
 builder sizes the root cell of each tree by its load. Release 2.0 had asked
@@ -388,7 +392,7 @@ port registers lie within the port skew given below of that mean. The timing
 views carry the insertion delay as clock tree path arcs on ``clk`` and
 ``apb_pclk``, and their port arcs already include the block's own tree.
 
-.. list-table:: Clock figures of run r44, at both grades
+.. list-table:: Clock figures of run r46, at both grades
    :header-rows: 1
    :widths: 44 14 14 28
 
@@ -397,43 +401,43 @@ views carry the insertion delay as clock tree path arcs on ``clk`` and
      - fast
      - source
    * - ``clk`` mean arrival at the port registers
-     - 1.790 ns
-     - 0.743 ns
-     - sign-off, r44
+     - 1.946 ns
+     - 0.817 ns
+     - sign-off, r46
    * - ``apb_pclk`` mean arrival at the port registers
-     - 0.565 ns
-     - 0.233 ns
-     - sign-off, r44
+     - 0.473 ns
+     - 0.204 ns
+     - sign-off, r46
    * - ``clk`` port skew, largest distance from the mean
-     - 0.147 ns
-     - 0.071 ns
-     - sign-off, r44
+     - 0.115 ns
+     - 0.055 ns
+     - sign-off, r46
    * - ``apb_pclk`` port skew, largest distance from the mean
-     - 0.020 ns
-     - 0.020 ns
-     - sign-off, r44
+     - 0.014 ns
+     - 0.016 ns
+     - sign-off, r46
    * - ``clk`` latest arrival, SRAM clock pins included
-     - 1.978 ns
+     - 2.138 ns
      -
-     - insertion check, r44
+     - insertion check, r46
    * - ``apb_pclk`` latest arrival
-     - 0.609 ns
+     - 0.496 ns
      -
-     - insertion check, r44
+     - insertion check, r46
    * - ``clk`` clock tree path in the view, min and max
-     - 1.229, 1.923 ns
-     - 0.508, 0.788 ns
-     - views of r44
+     - 1.447, 2.073 ns
+     - 0.614, 0.872 ns
+     - views of r46
    * - ``apb_pclk`` clock tree path in the view, min and max
-     - 0.397, 0.501 ns
-     - 0.171, 0.229 ns
-     - views of r44
+     - 0.415, 0.442 ns
+     - 0.178, 0.206 ns
+     - views of r46
 
 The slow corner is 1.08 V and 125 C, the fast corner 1.32 V and -40 C. The
 specification's limit on the insertion delay is 2.7 ns at the slow corner.
 The insertion check takes the latest of the ``clk`` pins of flops and
-SRAMs with the late derate (1.884 ns without it), with the flow's extraction.
-Sign-off's own extraction gives 2.043 ns (``make fill-bound``). The 60 spare
+SRAMs with the late derate (2.036 ns without it), with the flow's extraction.
+Sign-off's own extraction gives 2.209 ns (``make fill-bound``). The 60 spare
 flops and 64 spare clock gates have their clock pins tied low and are not on
 the tree. The clock tree path arcs
 are those of a rising clock with an ideal input slew. They span the earliest
@@ -495,7 +499,7 @@ held at 0 in functional mode.
 With these budgets the block leaves the following slack at its ports in
 functional mode. The chip may spend it on skew between the two trees.
 
-.. list-table:: Worst port slack of run r44, functional mode, sign-off timing
+.. list-table:: Worst port slack of run r46, functional mode, sign-off timing
    :header-rows: 1
    :widths: 16 26 26 26 6
 
@@ -505,35 +509,35 @@ functional mode. The chip may spend it on skew between the two trees.
      - hold, fast, both grades
      - run
    * - ``apb_*``
-     - 22.856 ns (``apb_pwdata[17]``)
-     - 22.856 ns (``apb_pwdata[17]``)
-     - 0.135 ns (``apb_pwdata[6]``)
-     - r44
+     - 22.883 ns (``apb_paddr[4]``)
+     - 22.883 ns (``apb_paddr[4]``)
+     - 0.143 ns (``apb_pwrite``)
+     - r46
    * - ``msk_*``
-     - 2.182 ns (``msk_valid``)
-     - 1.362 ns (``msk_valid``)
-     - 0.135 ns (``msk_data[25]``)
-     - r44
+     - 2.501 ns (``msk_valid``)
+     - 1.681 ns (``msk_valid``)
+     - 0.152 ns (``msk_data[30]``)
+     - r46
    * - ``out_*``
-     - 2.806 ns (``out_ready``)
-     - 1.986 ns (``out_ready``)
-     - 0.192 ns (``out_data[17]``)
-     - r44
+     - 2.647 ns (``out_ready``)
+     - 1.827 ns (``out_ready``)
+     - 0.159 ns (``out_eof``)
+     - r46
    * - ``pix_*``
-     - 2.850 ns (``pix_valid``)
-     - 2.030 ns (``pix_valid``)
-     - 0.200 ns (``pix_data[7]``)
-     - r44
+     - 2.783 ns (``pix_valid``)
+     - 1.963 ns (``pix_valid``)
+     - 0.182 ns (``pix_data[4]``)
+     - r46
    * - ``scan_*``
-     - 3.486 ns (``scan_out[2]``)
-     - 2.994 ns (``scan_out[2]``)
-     - 0.152 ns (``scan_in[1]``)
-     - r44
+     - 3.441 ns (``scan_in[4]``)
+     - 2.949 ns (``scan_in[4]``)
+     - 0.154 ns (``scan_in[7]``)
+     - r46
    * - ``tst_*``
-     - 2.374 ns (``tst_en``)
-     - 1.882 ns (``tst_en``)
-     - 0.150 ns (``tst_din[61]``)
-     - r44
+     - 2.440 ns (``tst_en``)
+     - 1.948 ns (``tst_en``)
+     - 0.153 ns (``tst_din[49]``)
+     - r46
 
 The slacks are those that the views check takes as the block's own, from
 the sign-off parasitics of the same layout (Views check).
@@ -589,7 +593,7 @@ Every flop is a scan flop, on eight chains that shift with ``scan_en`` and
 ``test_mode`` both at 1 and both clocks at 25 MHz. No chain crosses a clock
 domain. Every SRAM enable is held low while ``scan_en`` is 1.
 
-.. list-table:: Scan chains of release 2.1, run r44
+.. list-table:: Scan chains of release 2.2, run r46
    :header-rows: 1
    :widths: 20 30 20 30
 
@@ -597,14 +601,10 @@ domain. Every SRAM enable is held low while ``scan_en`` is 1.
      - ports
      - clock
      - flops
-   * - 0 to 2
+   * - 0 to 6
      - ``scan_in[i]``, ``scan_out[i]``
      - ``clk``
-     - 1,367 each
-   * - 3 to 6
-     - ``scan_in[i]``, ``scan_out[i]``
-     - ``clk``
-     - 1,366 each
+     - 1,371 each
    * - 7
      - ``scan_in[7]``, ``scan_out[7]``
      - ``apb_pclk``
@@ -612,7 +612,7 @@ domain. Every SRAM enable is held low while ``scan_en`` is 1.
    * - all
      -
      -
-     - 9,718
+     - 9,750
 
 Chains 0 to 6 fan out from their scan pins at the east end of the south
 edge, chain 7 from its pins on the north edge beside the APB group (pin plan
@@ -621,83 +621,102 @@ one half of it and comes back on the other, so both its ends are the flops
 of its sector nearest the pins (specification, Scan chain order). Each scan
 port meets its chain through a buffer beside its pin. The table gives the
 distance from each pin to its chain's end flop (``make scan-ends``) in
-releases 1.3 to 1.5.1 (r33), in release 2.0 (r42) and in release 2.1 (r44).
+releases 1.3 to 1.5.1 (r33), in release 2.0 (r42), in release 2.1 (r44)
+and in release 2.2 (r46).
 
 .. list-table:: Pin to chain end, Manhattan distance
    :header-rows: 1
-   :widths: 9 13 13 13 13 13 13 13
+   :widths: 10 10 10 10 10 10 10 10 10 10
 
    * - chain
      - ``scan_in``, 1.5.1
      - ``scan_in``, 2.0
      - ``scan_in``, 2.1
+     - ``scan_in``, 2.2
      - ``scan_out``, 1.5.1
      - ``scan_out``, 2.0
      - ``scan_out``, 2.1
-     - ECO buffers, 2.1
+     - ``scan_out``, 2.2
+     - ECO buffers, 2.2
    * - 0
+     - 370 um
      - 370 um
      - 370 um
      - 370 um
      - 278 um
      - 265 um
      - 265 um
+     - 306 um
      - 0
    * - 1
      - 296 um
      - 274 um
      - 379 um
+     - 89 um
      - 243 um
      - 225 um
      - 233 um
+     - 69 um
      - 0
    * - 2
      - 257 um
      - 225 um
      - 216 um
+     - 146 um
      - 214 um
      - 204 um
      - 217 um
+     - 82 um
      - 0
    * - 3
      - 212 um
      - 177 um
      - 186 um
+     - 71 um
      - 247 um
      - 215 um
      - 233 um
+     - 87 um
      - 0
    * - 4
      - 237 um
      - 231 um
      - 221 um
+     - 209 um
      - 231 um
      - 227 um
      - 229 um
+     - 89 um
      - 0
    * - 5
      - 209 um
      - 204 um
      - 199 um
+     - 80 um
      - 224 um
      - 238 um
      - 229 um
+     - 93 um
      - 0
    * - 6
      - 332 um
      - 344 um
      - 359 um
+     - 100 um
      - 377 um
      - 384 um
      - 343 um
+     - 129 um
      - 0
    * - 7
      - 1,609 um
      - 37 um
      - 28 um
+     - 42 um
      - 1,673 um
      - 23 um
      - 29 um
+     - 23 um
      - 0
 
 Every chain end lies within 400 um of its pin. The ECO adds no buffer to a
@@ -706,7 +725,7 @@ layout gives ``test_mode``. Chain 7's order is new in release 2.0, so the
 chip's patterns for it, and for the other chains, whose order follows each
 full-mask placement, must be made again.
 
-A full load takes 1,367 shift cycles, 54.7 us at 25 MHz. The chains were
+A full load takes 1,371 shift cycles, 54.8 us at 25 MHz. The chains were
 traced in the routed netlist by the project's scan check (``make
 check-own``), which then shifts a pattern through every chain in a
 gate-level simulation of that netlist. Each came out intact after exactly its length, with no SRAM enable
@@ -734,14 +753,14 @@ spare is tied low by a ``sg13g2_tielo`` of its group (nets
 ``spare_X_Y_tie_N``, at most eight loads each), outputs are open, and spare
 flops are held in reset with their clocks low. The groups are fixed and
 dont_touch and never move between layouts of this floorplan. Every register
-lies within 198.5 um of a group (run r44, ``make check-spares-base``).
+lies within 198.5 um of a group (run r46, ``make check-spares-base``).
 
 .. include:: spare_map.rst
 
 The two groups nearest the APB pins, ``spare_1042_1612`` and
 ``spare_1200_1612``, hold six clock gates in all, six ``sg13g2_inv_4``,
 twenty ``sg13g2_inv_2`` and twelve gates for enables beyond the standard
-group (run r44).
+group (run r46).
 
 A metal-only change takes these steps:
 
@@ -761,7 +780,7 @@ Release 1.4 was such a change (release notes, Release 1.4). It put
 ``u_apb``'s ``config_staged`` and ``config_current`` behind two spare clock
 gates of release 1.3's layout and used ten spares. Release 2.0 has those
 gates in its RTL, so all 60 groups of release 2.0 are unused, as are
-those of release 2.1 (run r44). The scripts of such a change stay (``make eco-rtl`` with ``ECO_PATCH``, ``make
+those of releases 2.1 and 2.2 (runs r44 and r46). The scripts of such a change stay (``make eco-rtl`` with ``ECO_PATCH``, ``make
 spare-map``, ``make check-masks``), and ``make check-masks-bad`` runs the
 mask comparison on release 2.0's layout.
 
@@ -830,7 +849,7 @@ DEF, so the bus ports keep their square brackets (``pix_data[15]``).
 - The fill cells are left out, since their subcircuits are empty. The kit
   has no tap or well cells.
 
-.. list-table:: LVS netlist of release 2.1 (layout of run r44)
+.. list-table:: LVS netlist of release 2.2 (layout of run r46)
    :header-rows: 1
    :widths: 20 16 64
 
@@ -838,7 +857,7 @@ DEF, so the bus ports keep their square brackets (``pix_data[15]``).
      - instances
      - cells
    * - logic
-     - 55,294
+     - 55,754
      - every cell with input pins that is not a spare
    * - spares
      - 760
@@ -847,22 +866,22 @@ DEF, so the bus ports keep their square brackets (``pix_data[15]``).
      - 824
      - ``sg13g2_tiehi`` and ``sg13g2_tielo``, 248 of them in the spare groups
    * - diodes
-     - 120
-     - ``sg13g2_antennanp``, two in each spare group, none from the router's
-       antenna repair
+     - 123
+     - ``sg13g2_antennanp``, two in each spare group and three from the
+       router's antenna repair
    * - decaps
-     - 114,663
+     - 114,199
      - ``sg13g2_decap_8`` and ``sg13g2_decap_4``
    * - macros
      - 8
      - the SRAMs
    * - left out
-     - 20,918
+     - 20,577
      - ``sg13g2_fill_1`` and ``sg13g2_fill_2``
 
-The 171,669 instances connect 203,767 signal pins (760 of them open) and
-343,346 supply pins, and the views check passes on them. KLayout's SPICE
-reader reads the file as 171,669 subcircuit instances on 57,651 nets.
+The 171,668 instances connect 204,954 signal pins (760 of them open) and
+343,344 supply pins, and the views check passes on them. KLayout's SPICE
+reader reads the file as 171,668 subcircuit instances on 58,111 nets.
 
 ``make check-views`` checks the views as the chip will use them:
 
@@ -907,9 +926,9 @@ before its obstructions were opened, a Liberty port removed, a Liberty arc
 100 ps late, a ``clk`` pin of 0.126 pF in the slow Liberty, a decap dropped
 from the LVS netlist, a cell's VSS pin on VDD in it, and a fill shape in a
 pin opening of the GDS) and passes only when the check names each fault. In
-r44 it named all nine.
+r46 it named all nine.
 
-.. list-table:: Views check on run r44, worst difference of view from sign-off, at both grades
+.. list-table:: Views check on run r46, worst difference of view from sign-off, at both grades
    :header-rows: 1
    :widths: 22 26 26 26
 
@@ -918,43 +937,43 @@ r44 it named all nine.
      - fast setup, hold
      - run
    * - ``apb_*``
-     - -9.2, +7.4 ps
-     - -6.3, +5.3 ps
-     - r44
+     - -5.7, -4.9 ps
+     - -3.2, -2.5 ps
+     - r46
    * - ``msk_*``
-     - -0.9, -0.6 ps
-     - -0.6, -0.2 ps
-     - r44
+     - -1.6, -0.9 ps
+     - -1.3, -0.8 ps
+     - r46
    * - ``out_*``
-     - -1.3, +0.7 ps
-     - -0.8, +0.4 ps
-     - r44
+     - -1.8, +1.0 ps
+     - -1.5, -0.9 ps
+     - r46
    * - ``pix_*``
-     - +1.4, +0.6 ps
-     - -0.7, +0.4 ps
-     - r44
+     - -1.3, -1.7 ps
+     - -1.3, +1.0 ps
+     - r46
    * - ``scan_*``
-     - -9.2, -7.7 ps
-     - -5.6, -5.3 ps
-     - r44
+     - +4.3, -4.7 ps
+     - -2.4, -2.5 ps
+     - r46
    * - ``tst_*``
-     - -1.3, +0.6 ps
-     - -1.0, +0.5 ps
-     - r44
+     - -1.8, +1.0 ps
+     - -1.3, -1.0 ps
+     - r46
 
 A negative difference means that the view gives less slack than sign-off.
-The views check passes on r44 at both grades, and both give the same worst
+The views check passes on r46 at both grades, and both give the same worst
 differences. The LEF holds the 403 pins of the DEF, its 401 signal pins
-stand at pin plan 2.0 with no obstruction over them, none of the 721,611
+stand at pin plan 2.0 with no obstruction over them, none of the 707,085
 fill shapes lies in a pin opening, and every port of both timing views
-agrees with sign-off within 9.2 ps at the slow corner (``apb_prdata[15]`` and
-``scan_out[7]``) and 6.3 ps at the fast one (``apb_prdata[9]``). In the slow
-view no input presents more than 0.007 pF (``pix_data[14]``) but ``scan_en``
-(0.018 pF), which feeds a buffer tree, and the clocks. ``clk`` presents
-about 0.010 pF, the input of its buffer beside the pin (Clocks), and
+agrees with sign-off within 5.7 ps at the slow corner (``apb_prdata[30]``)
+and 3.2 ps at the fast one (``apb_prdata[1]``). In the slow view no input
+presents more than 0.007 pF (``apb_pwdata[19]``) but ``scan_en``
+(0.010 pF), which feeds a buffer tree, and the clocks. ``clk`` presents
+0.018 pF, the input of its buffer beside the pin (Clocks), and
 ``make check-views`` holds it to 0.03 pF in both views. ``apb_pclk``
-presents 0.070 pF, and its pin drives the five buffers at the top of its
-tree (Pins).
+presents 0.041 pF, and its pin drives a clock gate and the first buffer of
+its tree (Pins).
 
 On the flow's layout of r14 the slow view had missed the 50 ps limit at
 ``scan_in[7]`` (55 ps for setup, 51 ps for hold), because that input's buffer
@@ -968,12 +987,12 @@ Power figures
 ``make power-figures`` gives the power of the three bench runs on the routed
 netlist, with the parasitics of the routed layout, at the typical corner
 (1.20 V, 25 C) and the clock of the grade (``GRADE=117_5`` or ``GRADE=130``).
-The figures below were made on the delivered layout of run r44 (release 2.1,
+The figures below were made on the delivered layout of run r46 (release 2.2,
 with the fill in the flow's extraction) at both grades. They change with
 every layout and must be taken again from the layout that is handed off. The
 standard cells include the decaps' leakage (0.088 mW) and the spares'.
 
-.. list-table:: Power of run r44
+.. list-table:: Power of run r46
    :header-rows: 1
    :widths: 12 16 12 12 16 12 12
 
@@ -986,44 +1005,39 @@ standard cells include the decaps' leakage (0.088 mW) and the spares'.
      - SRAMs, estimate
    * - idle
      - 331.5 to 501.7 us
-     - 0.688 mW
+     - 0.825 mW
      - 0.003 mW
      - 299.7 to 453.5 us
-     - 0.737 mW
+     - 0.886 mW
      - 0.003 mW
    * - 720p30
      - 1.9 to 742.6 us
-     - 7.712 mW
+     - 7.774 mW
      - 1.854 mW
      - 1.9 to 742.6 us
-     - 8.049 mW
+     - 8.110 mW
      - 1.861 mW
    * - full load
      - 1.9 to 524.7 us
-     - 13.971 mW
-     - 4.859 mW
+     - 14.061 mW
+     - 4.813 mW
      - 1.9 to 474.3 us
-     - 15.436 mW
-     - 5.377 mW
+     - 15.533 mW
+     - 5.326 mW
 
-Idle standard-cell power is 4.9% of full load at 117.5 MHz and 4.8% at
-130 MHz, and 720p30 power 55.2% and 52.1%, against the specification's
-limits of 15% and 70%. At both grades idle stays under the target of
-0.822 mW, 720p30 under 11.640 mW and full load under 16.47 mW. Against
-release 2.0 (r42) at 117.5 MHz, full load is 0.906 mW, 720p30 0.529 mW and
-idle 0.090 mW lower. The clock nets and buffers below the root gates take
-0.754 mW less at full load and 0.413 mW less at 720p30, because the tree
-builder now sizes each tree's root cell by its load (Clocks). The ``clk``
-trunk and the root gates, which switch at idle too, take 0.368 mW against
-0.445 mW, and the ``apb_pclk`` trunk 0.062 mW against 0.077 mW. The SRAM
-figures are estimates.
+Idle standard-cell power is 5.9% of full load at 117.5 MHz and 5.7% at
+130 MHz, and 720p30 power 55.3% and 52.2%, against the specification's
+limits of 15% and 70%. At both grades 720p30 stays under the project's
+target of 11.640 mW and full load under 16.47 mW. Idle misses the project's
+target of 0.822 mW at both grades, by 0.003 mW at 117.5 MHz and 0.064 mW at
+130 MHz. The SRAM figures are estimates.
 The kit's SRAM Liberty gives one scalar energy per clock edge for each state
 of the enables, independent of slew and load, and the layout holds the SRAMs
 as abstracts. Each macro clock is gated with its enable, so every clock edge
 is counted as one access and split into reads and writes by the time the read
 and write enables are high. The timing tool's own SRAM figure treats the
 enables as independent of the clock and gives less than a tenth of this
-(at full load in r44, 0.399 mW at 117.5 MHz and 0.441 mW at 130 MHz).
+(at full load in r46, 0.395 mW at 117.5 MHz and 0.437 mW at 130 MHz).
 
 Open items
 ----------
@@ -1037,12 +1051,14 @@ Open items
 - DRC and LVS take the SRAMs as the kit's black boxes. The density figures
   count the SRAMs' shapes as the merged GDS holds them, and TM2.c is left to
   the chip (Density and fill).
-- Release 2.0 is a full-mask revision, so a chip takes every mask of
-  release 2.0. No mask of release 1.3's base layers or of release 1.4's
-  metal-only change carries over, and scan patterns made for an earlier
-  release do not apply.
-- The configuration copies' gates are in the RTL, so release 2.0 uses no
+- Release 2.2 is a full-mask revision, so a chip takes every mask of
+  release 2.2. No mask of an earlier release carries over, and scan
+  patterns made for an earlier release do not apply.
+- The configuration copies' gates are in the RTL, so release 2.2 uses no
   spare cell, and all 60 groups are free for a later metal-only change. The
-  metal-only change stage has not run on release 2.0's layout. Its edit
+  metal-only change stage has not run on release 2.2's layout. Its edit
   script still holds release 1.4's edits, and a later change must bring its
   own.
+- Idle standard-cell power misses the project's target of 0.822 mW at both
+  grades (Power figures).
+- No 720p60 link case has run (Frame rates).
