@@ -10,6 +10,226 @@ it, the runs that recorded it and its figures against the release before.
 Every figure names the run in ``runs/`` that made it, and every target that a
 release missed stays listed.
 
+Release 2.2
+-----------
+
+Release commit 80eeb70. Release 2.2 mends three faults of release 2.1 on the
+same outline, pin plan 2.0, modes and grades, and is a full-mask revision
+built by ``make final`` from ``rtl/``. Release 2.1 stays buildable from its
+commit: a clean checkout of 6d2a666 and its ``make final`` gave r44's three
+DEFs byte for byte (r46).
+
+What changed, and why:
+
+- SRAM test read-back. The CTX macro has no capture register, and a read of
+  the same port in the next cycle replaced its DOUT before ``tst_dout``
+  loaded it. The test unit now captures the read CTX port's word at the end
+  of cycle n+1 (specification, SRAM test unit, Read-back).
+- Rate control. The cost tables were flat from class 2 to class 6, where
+  the picture kinds had few MBs, and grain of those activities cost up to
+  twice the estimate on the predictive path, so the rule chose level 0 or 1
+  from an empty RBUF and the input stalled. The calibration now codes grain
+  at 23 amplitudes too, and each entry is the largest of the kinds' average
+  and any one picture's average in its class. The largest running excess of
+  real over estimated bits on the test pictures fell from 21,280 to 10,170,
+  within RATE_TARGET's allowance of 12,288, so RATE_TARGET keeps its reset
+  value (specification, Rate controller).
+- STALL_COUNT. The intake's root gate closed at the edge that set
+  ``input_stall`` after a reset, which stretched the pulse to two cycles.
+  A refused pixel now keeps the gate open. Assertions hold every event pulse
+  between units to one cycle and the intake's pulses to their condition.
+- ECO. The nets that the ECO routes anew stay on Metal2 to Metal4, since on
+  the upper layers the router moved three clock nets to make way. The ECO
+  now times the reset inputs in test mode, where the shift mode bounds them
+  to one core period and the flow does not time them, and upsizes the
+  buffers on paths under 0.3 ns (55 buffers, worst slack from -0.073 to
+  +0.521 ns). An SRAM input near its own slew limit gets a buffer beside it.
+- Tests. The testbench reads one CTX port in consecutive cycles, counts a
+  refused pixel at the end of a core reset and after a test exit, and runs a
+  grain link case of 10 stripes in its link run, with ``make link-grain``
+  over a whole frame. ``make check-rate`` holds the model's tables to the
+  calibration and the estimate's running excess to 12,288 bits, and fails
+  on release 2.1's tables. Nothing was removed or loosened.
+- Documents. The interface description and the specification were
+  corrected in ten places where they were false of the design or left a
+  reader to guess.
+
+The idle power target of 0.822 mW is missed at both grades (0.825 mW at
+117.5 MHz, 0.886 mW at 130 MHz), because the tree builder made the new
+layout's ``clk`` trunk 73 buffers and 16 levels deep, against 54 and 13, and
+the trunk switches in every cycle. ``make signoff`` therefore fails at both
+grades on that target alone, while the sign-off command passes.
+
+The targets against release 2.1, at each grade:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 16 16 16 16 6 6
+
+   * - target
+     - limit
+     - 2.1 (r44), 130 MHz
+     - 2.2, 117.5 MHz
+     - 2.2, 130 MHz
+     - run
+     - status
+   * - sign-off verdict, release configuration
+     - SIGNOFF PASS
+     - SIGNOFF PASS, 30 checks
+     - SIGNOFF PASS, 30 checks
+     - SIGNOFF PASS, 30 checks
+     - r46
+     - met
+   * - release bars (``--release``)
+     - SIGNOFF PASS
+     - SIGNOFF PASS, 31 checks
+     - SIGNOFF PASS, 31 checks
+     - SIGNOFF PASS, 31 checks
+     - r46
+     - met
+   * - density run
+     - every rule the block can meet
+     - drc open on TM2.c alone
+     - drc open on TM2.c alone
+     - not run in r46, stopped for memory (the same GDS and rules as at 117.5 MHz)
+     - r46
+     - TM2.c the chip's
+   * - setup slack, functional mode
+     - at least 0
+     - +0.531 ns
+     - +1.201 ns
+     - +0.381 ns
+     - r46
+     - met
+   * - hold slack
+     - at least 0
+     - +0.121 ns
+     - +0.119 ns
+     - +0.119 ns
+     - r46
+     - met
+   * - clock insertion delay (insertion check)
+     - at most 2.7 ns
+     - 1.978 ns
+     - 2.138 ns
+     - 2.138 ns
+     - r46
+     - met
+   * - insertion, worst fill bound from sign-off's extraction
+     - at most 2.5 ns
+     - 2.128 ns
+     - 2.286 ns
+     - 2.286 ns
+     - r46
+     - met
+   * - least hold bound, worst fill bound
+     - at least 0.05 ns
+     - 0.089 ns
+     - 0.090 ns
+     - 0.090 ns
+     - r46
+     - met
+   * - least setup bound, worst fill bound
+     - at least 0
+     - 0.439 ns
+     - 0.901 ns
+     - 0.081 ns
+     - r46
+     - met
+   * - ``clk`` pin in the slow timing view
+     - at most 0.03 pF
+     - 0.010 pF
+     - 0.018 pF
+     - 0.018 pF
+     - r46
+     - met
+   * - clock nets marked CLOCK
+     - every net
+     - 5,205 of 5,205
+     - 5,228 of 5,228
+     - 5,228 of 5,228
+     - r46
+     - met
+   * - scan chain ends
+     - within 400 um
+     - 379 um
+     - 370 um
+     - 370 um
+     - r46
+     - met
+   * - full-load standard-cell power
+     - at most 16.47 mW
+     - 15.436 mW
+     - 14.061 mW
+     - 15.533 mW
+     - r46
+     - met
+   * - idle standard-cell power
+     - at most 15% and 0.822 mW
+     - 4.8% (0.737 mW)
+     - 5.9% (0.825 mW)
+     - 5.7% (0.886 mW)
+     - r46
+     - 15% met, 0.822 mW missed
+   * - 720p30 standard-cell power
+     - at most 70% and 11.640 mW
+     - 52.1% (8.049 mW)
+     - 55.3% (7.774 mW)
+     - 52.2% (8.110 mW)
+     - r46
+     - met
+   * - sign-off cell power
+     - at most 19.584 mW
+     - 18.777 mW
+     - 17.224 mW
+     - 19.022 mW
+     - r46
+     - met
+   * - static IR drop, VDD
+     - at most 3%
+     - 0.188%
+     - 0.102%
+     - 0.113%
+     - r46
+     - met
+   * - Metal2 to Metal4 density
+     - 40% aim
+     - 37.80, 38.69, 38.52%
+     - 38.07, 38.79, 38.01%
+     - the same
+     - r46
+     - missed, clock keep-outs
+   * - mutants
+     - 85% of all, 70% of control
+     - 86.7%, 85.0%
+     - 86.7%, 85.0%
+     - 86.7%, 85.0%
+     - r46
+     - met
+   * - hand-off views against sign-off
+     - within 50 ps
+     - 9.2 ps, 6.3 ps
+     - 5.7 ps, 3.2 ps
+     - 5.7 ps, 3.2 ps
+     - r46
+     - met
+   * - rate control at 250 Mb/s, grain frame
+     - no input stall
+     - 8,328 refused cycles (r45)
+     - 0 (``make link-grain``)
+     - 0 (``make link-grain``)
+     - r45, r46
+     - met
+   * - CI at the release commit, fresh clone, empty HOME
+     - within 20 minutes
+     - 12.9 minutes
+     - 20.5 and 22.5 minutes, beside the release runs
+     -
+     - r46
+     - missed, idle machine not measured
+
+Runs: ``runs/r45_three_faults.rst``, ``runs/r46_release_2_2.rst``.
+
 Release 2.1
 -----------
 
@@ -1984,6 +2204,18 @@ run both grades side by side.
      - the slow-link case of the testbench over a whole 720p frame (90
        stripes), outside the sign-off bench's time limit, at the grade's
        period
+   * - ``make link-grain``
+     - the grain case of the testbench over a whole 720p frame, each stripe
+       with its own phase and a grain amplitude from 16 to 49, at the
+       grade's period
+   * - ``make rate-tables``, ``make rate-error``, ``make rate-probe``
+     - the cost tables from the model's bits on the test pictures, the
+       estimate's error on the testbench's pictures, and the estimate of
+       flat lines at random levels
+   * - ``make check-rate``, ``make check-rate-bad``
+     - the model's tables against the calibration run and the estimate's
+       running excess within 12,288 bits, and the same on release 2.1's
+       tables, which must fail
    * - ``make bench``
      - the top-level testbench under the grade's sign-off configuration
    * - ``make constraints``
@@ -2251,7 +2483,9 @@ without fill, and r39 recorded them for the fill configuration.
 Open items in detail
 --------------------
 
-Closed in release 2.1: the ``clk`` pin presents 0.010 pF, since a buffer
+Closed in release 2.2: two reads of one CTX port in consecutive cycles of
+the SRAM test, rate control on grain within the operating limit, and
+STALL_COUNT after a core reset. Closed in release 2.1: the ``clk`` pin presents 0.010 pF, since a buffer
 beside it drives the trunk, make targets that lead to ``make final`` may
 start side by side, and CI passes at the release commit itself. Closed in
 release 2.0: chain 7's scan pins stand beside its flops (pin plan
@@ -2275,7 +2509,9 @@ Density and fill
   under a row of ``signoff/pending`` whose reason starts with ``tool:``,
   because sign-off's density check has no way on this kit to leave out a
   layer that the block does not own. The row was tried again in release
-  2.1's density runs, one for each grade, and TM2.c still fails there alone. ``make
+  2.2's density run at 117.5 MHz, and TM2.c still fails there alone. The
+  run at 130 MHz, on the same GDS, was stopped to free memory for the
+  release bars (r46). ``make
   check-chip-layers`` stands in for it and shows no shape on TopVia2 or
   TopMetal2.
 - Sign-off's extraction and the views' SPEF leave the fill out, so the
@@ -2287,26 +2523,32 @@ Density and fill
   The 1 um that the fill keeps clear over each clock wire on the layers above
   and below is therefore an assumption, not a derived figure (the design
   review, Review of the metal fill, F3).
-- The fill reaches 37.68, 38.40 and 38.26% on Metal2 to Metal4, against the
-  specification's aim of 40%. The kit's 35% minimum holds by 2.6 points or
-  more. The clock keep-outs take the rest: without them a fill of the same
+- The fill reaches 38.07, 38.79 and 38.01% on Metal2 to Metal4, against the
+  specification's aim of 40% (r46). The kit's 35% minimum holds by 3.0
+  points or more. The clock keep-outs take the rest: without them a fill of the same
   layout reaches about 40.3 to 40.7% (r41). With release 2.0's insertion
   margin the clock spacing could be narrowed, which was not tried.
 - A chip TopMetal2 over the block would raise insertion delay to at most
-  2.128 ns with sign-off's extraction and leave at least 0.089 ns of hold,
-  by the bound with a grounded sheet (r44, 130 MHz). The block's views assume nothing above
-  TopMetal1.
+  2.286 ns with sign-off's extraction and leave at least 0.090 ns of hold
+  and 0.081 ns of setup at 130 MHz, by the bound with a grounded sheet
+  (r46). The block's views assume nothing above TopMetal1.
 - DRC takes the SRAMs as the kit's black boxes. Their shapes count in the
   density figures as the merged GDS holds them.
 
 Power
 ~~~~~
 
-- Idle standard-cell power is 0.688 mW at 117.5 MHz and 0.737 mW at 130 MHz
-  against the cap of 0.822 mW. The ``clk`` trunk above the root gates takes
-  0.357 mW at idle at 130 MHz.
-- Release 1.4's own idle target, at most 0.67 mW, is not met (0.688 mW at
-  117.5 MHz), and releases 2.0 and 2.1 do not carry it over. Most of the idle power is the ``clk``
+- Idle standard-cell power is 0.825 mW at 117.5 MHz and 0.886 mW at 130 MHz,
+  over the cap of 0.822 mW, so ``make signoff`` fails at both grades on the
+  power targets (r46). The ``clk`` trunk above the root gates takes 0.472 mW
+  at idle at 130 MHz, against 0.357 mW in release 2.1. The tree builder made
+  the trunk 73 buffers and 16 levels deep on the new placement, against 54
+  and 13, with chains of ``sg13g2_buf_1`` that delay the branches to the
+  free-clock flops, and trunk sizing could shrink 4 of the 73 within its
+  arrival window (6 of 54 in release 2.1). No tree setting was tried on this
+  layout. The requirements' limit, 15% of full load, holds.
+- Release 1.4's own idle target, at most 0.67 mW, is not met, and releases
+  2.0 to 2.2 do not carry it over. Most of the idle power is the ``clk``
   trunk above the root gates and leakage (0.101 mW, most of it in the
   decaps).
 - Below the leaf gates the tree builder still drives most flops through
@@ -2361,11 +2603,10 @@ Integration and views
 Layout margins
 ~~~~~~~~~~~~~~
 
-- The tree builder's insertion delay moved by a few tenths of a nanosecond
-  between placements with the same settings in earlier releases. Release
-  2.1's latest sink is at 1.978 ns with the flow's extraction and 2.128 ns
-  in the worst fill bound at 130 MHz, 0.37 ns under the 2.5 ns aim and
-  0.57 ns under the 2.7 ns limit.
+- The tree builder's insertion delay moves by a few tenths of a nanosecond
+  between placements. Release 2.2's latest sink is at 2.138 ns with the
+  flow's extraction and 2.286 ns in the worst fill bound at 130 MHz, 0.21 ns
+  under the 2.5 ns aim and 0.41 ns under the 2.7 ns limit (r46).
 - Spare cells are 2.0% of the cells, since the 200 um reach needs 60 groups
   of this size (the design review, V5).
 - ``make final`` and the targets that lead to it take the build folder's
@@ -2386,16 +2627,28 @@ Design and verification
   has not been laid out. Its queue sizes and release delay rest on
   simulation, not on a bound.
 - The rate controller's estimate of a stripe's bits comes from cost tables
-  measured on the project's synthetic test pictures. On them it errs by up to
-  12,300 bits at a group boundary, and RATE_TARGET leaves room for that
-  figure only (``doc/spec/output.rst``, Rate controller). The bench decides
-  at non-zero rate-buffer levels only in the ``stalls`` run.
+  measured on the project's synthetic test pictures, grain at 23 amplitudes
+  among them. On the testbench's pictures it errs by up to 10,170 bits at a
+  group boundary, and RATE_TARGET leaves 12,288 for that (the
+  specification, Rate controller). The bench decides at non-zero rate-buffer
+  levels in the ``stalls`` run and in the grain case.
+- The activity counts steps along the line only, so detail that changes
+  only from line to line falls in the low classes. Flat lines at random
+  levels code to 23,688 bits a stripe at level 0 against an estimate of
+  3,840 (``make rate-probe``), beyond the 12,288 bits allowed, though under
+  the link's 53,333 bits a stripe. No bench case runs such content.
+- CI at release 2.2's commit took 20.5 and 22.5 minutes beside the release
+  runs (r46), over its 20-minute target. The bench's runs take about 42 s
+  together with the new SRAM test, reset and grain cases, against 34.5 s in
+  release 2.1, and the mutants check repeats them for each mutant. No run on
+  an idle machine was made.
 - The sign-off bench runs the 1% slow link over 20 stripes. ``make
   link-frame`` runs it over a whole frame, outside sign-off.
 - The sign-off mutants check leaves seven survivors at both grades, since it
-  runs only the top-level testbench. Unit tests kill three of them (9, 20 and 99, among
+  runs only the top-level testbench. Unit tests kill three of them (9, 20 and 101, among
   them a root gate that never closes), and the other four change no output
-  (``runs/mutants_2_0_survivors.rst``). Survivor 20 needs test mode with
+  (``runs/mutants_2_0_survivors.rst``, where 101, 107 and 109 of release
+  2.2's draw are numbered 99, 105 and 107). Survivor 20 needs test mode with
   ``apb_pclk`` stopped, which the interface description does not specify.
 - The equivalence run compares release 2.0's synthesis with release 1.5.1's,
   both from the same synthesis version, so a fault that synthesis makes in

@@ -43,3 +43,5 @@ r41,routed,39560,9718,98.4,1.096,0.0,0.120,,0,1089233,release 2.0 layout study: 
 r42,signoff,39560,9718,98.4,1.096,0.0,0.120,,0,1089233,clean-checkout release run of f02fa6a (release 2.0): SIGNOFF PASS with the release configuration (30 checks) and every project check; fill-bound 2.173 ns and 0.084 ns; 1.5.1's DEFs rebuilt byte for byte from ae3236a
 r43,routed,39599,9718,98.4,0.531,0.0,0.121,,0,1068261,release 2.1 study: release 2.0's layout meets 7.69 ns by 0.276 ns; eight tree variants on its placement; the builder's own root cells take the tree below the root gates from about 5.87 to 5.04 mW at 130 MHz; clk pin buffer; first layout at 7.69 ns +0.531 ns and 8.51 ns +1.351 ns
 r44,signoff,39599,9718,98.4,0.531,0.0,0.121,,0,1068261,clean-checkout release run of 6d2a666 (release 2.1): SIGNOFF PASS at 117.5 MHz and 130 MHz with every project check (30 checks each) and with --release (31 each); density runs open on TM2.c alone; 2.0's DEFs rebuilt byte for byte from f02fa6a; CI at the release commit 12.9 minutes
+r45,routed,39744,9750,98.4,0.381,0.0,0.119,,0,1076161,release 2.2 faults: tests of the CTX read-back, the grain link case and STALL_COUNT fail on 2.1's RTL and pass on the mends; first layout: ECO keeps clock wires with rerouted nets on Metal2 to Metal4; test-mode reset bound -0.073 ns and an SRAM input slew mended by the ECO; sign-off slack and electrical pass at both grades
+r46,signoff,39744,9750,98.4,0.381,0.0,0.119,,0,1076161,clean-checkout release run of 80eeb70 (release 2.2): SIGNOFF PASS at 117.5 MHz and 130 MHz (30 checks each) and with --release (31 each); density open on TM2.c alone at 117.5 MHz; make signoff fails at both on the idle power target (0.825 and 0.886 mW against 0.822 mW); 2.1's DEFs rebuilt byte for byte from 6d2a666
