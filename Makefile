@@ -173,7 +173,7 @@ place: $(RESULTS)/3_place.odb
 
 # CLOCK TREE
 $(STAMPS)/cts.sum: FORCE $(RESULTS)/3_place.odb | $(STAMPS)
-	$(call content_stamp,$(RESULTS)/3_place.odb $(FLOW_SDC) flow/post_cts.tcl flow/clock_pin_buffer.tcl flow/trunk_sizing.tcl,$(call config_section,CLOCK TREE))
+	$(call content_stamp,$(RESULTS)/3_place.odb $(FLOW_SDC) flow/post_cts.tcl flow/clock_pin_buffer.tcl flow/trunk_sizing.tcl flow/scan_enable_branch.tcl,$(call config_section,CLOCK TREE))
 
 $(RESULTS)/4_cts.odb: $(STAMPS)/cts.sum
 	$(ORFS) do-cts

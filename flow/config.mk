@@ -150,13 +150,36 @@ export VENC_CLOCK_PIN_BUFFER = sg13g2_buf_16
 # runs after the tree in its hook instead, with the port budgets' reference
 # pins.
 export SKIP_CTS_REPAIR_TIMING = 1
+# The scan enables of the clk trunk's sinks, which take their clock about a
+# nanosecond ahead of the rest, get a branch of their own from the scan_en
+# port's buffer (flow/scan_enable_branch.tcl): one chain for each group of
+# such pins within the span (um), with a buffer at least every step (um) of
+# the straight way. Without it the way to the root gates ran through the
+# placement's chain of about 30 slew buffers, and repair left -0.97 ns there
+# in one trial (run r47).
+export VENC_SCAN_BRANCH_CELL = sg13g2_buf_8
+export VENC_SCAN_BRANCH_SPAN = 400
+export VENC_SCAN_BRANCH_STEP = 500
 export POST_CTS_TCL = $(VENC_ROOT)/flow/post_cts.tcl
-# Trunk buffers are made smaller where every trunk sink keeps its slew under
-# 0.1 ns and arrives no more than 80 ps later and 30 ps earlier than in the
-# tree as built, since the trunk switches in every cycle even when all gates
-# are shut. With 30 ps late, as until release 1.5.1 when the insertion margin
-# was 0.09 ns, the longer wires of the 1,200 um tree left the trunk at
-# 0.439 mW of idle power; 80 ps took it to 0.399 mW for 9 ps of insertion.
+# Trunk sizing (flow/trunk_sizing.tcl) works on the trunk of each clock named
+# here, from its port to the first gates and the free-clock flops, since the
+# trunk switches in every cycle even when all gates are shut.
+# - On clk it first takes out the buffers that have free-clock flops alone
+#   below them, where those flops then take their clock no earlier than the
+#   earliest register behind the root gates, nor more than the tree's skew
+#   bound earlier than in the tree as built. The tree builder delays them to
+#   the latest register, through chains of single sg13g2_buf_1 (48 of release
+#   2.2's 73 trunk buffers).
+# - It then makes each trunk buffer smaller where every trunk sink keeps its
+#   slew under 0.1 ns and arrives no more than 80 ps later and 30 ps earlier
+#   than in the tree as built (the free-clock flops as early as above). With
+#   30 ps late, as until release 1.5.1 when the insertion margin was 0.09 ns,
+#   the longer wires of the 1,200 um tree left the clk trunk at 0.439 mW of
+#   idle power; 80 ps took it to 0.399 mW for 9 ps of insertion. Until release
+#   2.2 the apb_pclk trunk kept the builder's 16- and 8-drive buffers, 0.090 mW
+#   at idle (run r46).
+export VENC_TRUNK_CLOCKS = clk apb_pclk
+export VENC_TRUNK_FREE_EARLY = 0.5
 export VENC_TRUNK_SLEW = 0.1
 export VENC_TRUNK_LATE = 0.08
 export VENC_TRUNK_EARLY = 0.03

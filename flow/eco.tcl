@@ -361,9 +361,9 @@ report_line "hold: $delayed delay cells for [llength $hold_paths] endpoints unde
 # RESET BOUNDS IN TEST MODE
 # In test mode rst_n and apb_presetn reach the flop resets through the
 # synchronizers' bypass, and the shift mode bounds them to one core period.
-# The flow times the functional mode alone, where that path is cut, so the
-# buffers on it were sized for slew only. Each round gives every buffer on a
-# path under the aim the next drive up, with sign-off's extraction.
+# The flow times that path from the tree on (flow/post_cts.tcl); here it is
+# timed with sign-off's extraction, and each round gives every buffer on a
+# path under the aim the next drive up.
 set reset_ports [get_ports {rst_n apb_presetn}]
 set_case_analysis 1 [get_ports test_mode]
 set_max_delay [get_property [get_clocks clk] period] -ignore_clock_latency -from $reset_ports
