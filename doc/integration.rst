@@ -10,18 +10,19 @@ grade by the constraints it times the block with (Speed grades). These notes
 give what chip integration needs beyond the interface description.
 
 Figures that come from a layout name their run. The delivered layout is that
-of run r46 (release 2.2), the release run from a clean checkout of commit
-80eeb70. Release 2.2 keeps release 2.1's function, outline, pins, modes and
-grades, with three faults of release 2.1 mended: the SRAM test port's second
-read of a CTX port, the rate controller's cost tables for grainy content,
-and ``STALL_COUNT`` after a core reset. It is again a full-mask revision.
-The flow builds every layer anew, closed at 7.69 ns, so a chip takes all
-masks of release 2.2 and none of an earlier release. Sign-off of r46 gave
-SIGNOFF PASS at both grades, with +0.381 ns of setup at 7.69 ns, +1.201 ns
-at 8.51 ns (slow corner) and +0.119 ns of hold (fast corner) in functional
-mode. Every project check passed but the one on the idle power target,
-which r46 misses at both grades (Power figures). The runs with the release
-bars (``make signoff-release``) passed at both grades.
+of run r48 (release 2.2.1), the release run from a clean checkout of commit
+7c9f854. Release 2.2.1 keeps release 2.2's function, outline, pins, modes and
+grades. Its clock trunks are trimmed so that the idle power target holds at
+both grades, ``scan_en`` has a branch of its own to the trunk's sinks, and
+the test-mode reset bound is timed from the clock tree on. It is again a
+full-mask revision: the layers from the clock tree on are new, so a chip
+takes all masks of release 2.2.1 and none of an earlier release. Its
+floorplan and placement are release 2.2's byte for byte (the DEFs of both
+stages are equal), so the tables of those stages keep the run r46 that made
+them. Sign-off of r48 gave SIGNOFF PASS at both grades, with +0.281 ns of
+setup at 7.69 ns, +1.101 ns at 8.51 ns (slow corner) and +0.119 ns of hold
+(fast corner) in functional mode, and every project check passed. The runs
+with the release bars (``make signoff-release``) gave SIGNOFF PASS at 130 MHz (31 checks); the run at 117.5 MHz was still running when these notes were written.
 When the layout is redone, the tables marked with a run are the ones to
 replace.
 
@@ -66,9 +67,9 @@ on TopVia2 or TopMetal2.
 
 The block's sign-off judges the kit's density rules in a run of their own
 (`make signoff-density`), where every density rule of the layers that the
-block draws passes and TM2.c fails (r46 at 117.5 MHz), since that run can
-only judge the block alone. The run at 130 MHz, on the same GDS, was stopped
-to free memory for the release bars. The chip must therefore:
+block draws passes and TM2.c fails (r46 at 117.5 MHz, on release 2.2's
+GDS), since that run can only judge the block alone. It was not run on
+release 2.2.1's GDS. The chip must therefore:
 
 - meet TM2.c over the whole die with its own TopMetal2,
 - add no fill inside the block's outline on Metal1 to TopMetal1,
@@ -78,18 +79,19 @@ to free memory for the release bars. The chip must therefore:
 
 The block's timing is extracted with nothing above TopMetal1. A chip layer of
 TopMetal2 over the block adds about 25% to the capacitance of the block's
-TopMetal1 wires (121 mm of signal and 11.5 mm of clock wire in r46, the
+TopMetal1 wires (128 mm in all in r48, the
 ``clk`` trunk to the root gate bank among them). ``make fill-bound``
 extracts the layout with a grounded TopMetal2 sheet over the whole die and
-all fill grounded (specification, Metal fill). In r46 at 130 MHz the latest
-``clk`` arrival then rises from 2.138 to 2.185 ns, the insertion bound from
-sign-off's extraction is 2.286 ns (limit 2.7 ns), and the least bounds are
-0.081 ns of setup (slow corner) and 0.090 ns of hold (fast corner). The
+all fill grounded (specification, Metal fill). In r48 at 130 MHz the latest
+``clk`` arrival then rises from 2.119 to 2.168 ns with the flow's rules, the
+insertion bound from sign-off's extraction is 2.276 ns (limit 2.7 ns), and
+the least bounds are 0.100 ns of setup (slow corner) and 0.090 ns of hold
+(fast corner). The
 parasitics of the views leave the fill out, as sign-off's extraction does.
 The flow's own extraction, which the insertion check and the power figures
 read, counts it as floating metal.
 
-.. list-table:: Density of the delivered layout, run r46
+.. list-table:: Density of the delivered layout, run r48
    :header-rows: 1
    :widths: 16 16 16 16 36
 
@@ -99,44 +101,44 @@ read, counts it as floating metal.
      - least window
      - limits, global and per 800 um window
    * - Activ
-     - 38.06%
+     - 38.04%
      - no fill
-     - 36.71%
+     - 36.69%
      - 35 to 55%, 25 to 65%
    * - GatPoly
-     - 25.18%
+     - 25.19%
      - no fill
-     - 21.86%
+     - 21.85%
      - at least 15%
    * - Metal1
-     - 39.80%
+     - 39.79%
      - no fill
-     - 38.87%
+     - 38.86%
      - 35 to 60%, 25 to 75%
    * - Metal2
-     - 15.70%
-     - 38.07%
-     - 26.89%
+     - 15.68%
+     - 38.08%
+     - 26.81%
      - 35 to 60%, 25 to 75%
    * - Metal3
-     - 18.56%
-     - 38.79%
-     - 27.72%
+     - 18.47%
+     - 38.91%
+     - 27.85%
      - 35 to 60%, 25 to 75%
    * - Metal4
-     - 20.83%
-     - 38.01%
-     - 27.58%
+     - 20.78%
+     - 38.03%
+     - 27.41%
      - 35 to 60%, 25 to 75%
    * - Metal5
-     - 9.72%
-     - 46.66%
-     - 31.16%
+     - 9.78%
+     - 46.63%
+     - 30.75%
      - 35 to 60%, 25 to 75%
    * - TopMetal1
-     - 16.31%
-     - 33.61%
-     - 26.69%
+     - 16.10%
+     - 33.87%
+     - 26.87%
      - 25 to 70%
    * - TopMetal2
      - 0%
@@ -144,8 +146,8 @@ read, counts it as floating metal.
      - 0%
      - 25 to 70%
 
-The figures come from ``scripts/density_figures.py`` on the delivered GDS in
-the density run (r46), with the SRAMs' own shapes counted and 800 um windows
+The figures come from ``scripts/density_figures.py`` on the delivered GDS
+(r48), with the SRAMs' own shapes counted and 800 um windows
 at a step of 400 um. The drawn share is the density less the fill.
 
 Pins
@@ -222,8 +224,8 @@ moves the functional ports' buffers beside their pins, the scan stitching
 places the scan ports' buffers there, and the ECO gives ``test_mode`` one, so
 every port's first cell stands within 40 um of its pin, but for
 ``apb_pclk``, whose pin drives a clock gate 107 um away and the first
-buffer of its tree 271 um away (run r46).
-``clk`` drives its own buffer beside the pin (run r46, Clocks).
+buffer of its tree 272 um away (run r48).
+``clk`` drives its own buffer beside the pin (run r48, Clocks).
 The scan chains end
 near their pins (see Test), 23 to 370 um away. Where the ECO adds a buffer to an input that had none, the port's diodes
 move beside the pin with it, so every port net ends within about 30 um of
@@ -304,24 +306,24 @@ Each decap holds one NMOS and one PMOS device, so chip LVS must read the LVS
 netlist ``venc.cdl`` instead, which contains them (Hand-off views, LVS
 netlist).
 
-.. list-table:: Decaps of run r46
+.. list-table:: Decaps of run r48
    :header-rows: 1
    :widths: 40 60
 
    * - item
      - value
    * - ``sg13g2_decap_8``
-     - 106,102 cells, 35.5 fF each at the typical corner
+     - 106,374 cells, 35.5 fF each at the typical corner
    * - ``sg13g2_decap_4``
-     - 8,097 cells, 17.9 fF each
+     - 8,126 cells, 17.9 fF each
    * - area
-     - 1.406 mm2, 37% of the core
+     - 1.410 mm2, 37% of the core
    * - capacitance between VDD and VSS
-     - 3.91 nF typical, 3.72 nF slow, 4.06 nF fast
+     - 3.92 nF typical, 3.73 nF slow, 4.07 nF fast
    * - leakage
-     - 0.088 mW at the typical corner, counted in every power figure
+     - 0.089 mW at the typical corner, counted in every power figure
    * - fill cells left
-     - 11,150 ``sg13g2_fill_1`` and 9,427 ``sg13g2_fill_2``, in gaps of one to three sites
+     - 11,378 ``sg13g2_fill_1`` and 9,541 ``sg13g2_fill_2``, in gaps of one to three sites
 
 The capacitance per cell comes from an AC analysis of the kit's own cell
 netlist with the kit's transistor models, the cell biased at the corner's
@@ -338,18 +340,18 @@ to those crossings adds to it and must be budgeted by the chip.
 =====================================  ===========================================  =====
 figure                                 value                                        run
 =====================================  ===========================================  =====
-static IR drop, VDD, 130 MHz           0.113% (1.36 mV), in the root gate bank      r46
-static IR drop, VSS, 130 MHz           0.066% (0.80 mV), in the root gate bank      r46
-static IR drop, VDD, 117.5 MHz         0.102% (1.23 mV), in the root gate bank      r46
-static IR drop, VSS, 117.5 MHz         0.060% (0.72 mV), in the root gate bank      r46
+static IR drop, VDD, 130 MHz           0.106% (1.27 mV), in the root gate bank      r48
+static IR drop, VSS, 130 MHz           0.060% (0.72 mV), in the root gate bank      r48
+static IR drop, VDD, 117.5 MHz         0.096% (1.15 mV), in the root gate bank      r48
+static IR drop, VSS, 117.5 MHz         0.054% (0.65 mV), in the root gate bank      r48
 limit, block's share                   3% per rail
 =====================================  ===========================================  =====
 
 The drop is that of each grade's sign-off run, on a 1.20 V supply with the
-19.5 mW (130 MHz) and 17.7 mW (117.5 MHz) that sign-off's power check gives
+19.5 mW (130 MHz) and 17.6 mW (117.5 MHz) that sign-off's power check gives
 for the bench workload at the typical corner. The worst point on VDD is the
-root gate driver ``u_root_huffman_driver`` at both grades, as it was for
-release 2.0's 0.117%.
+root gate driver ``u_root_golomb_driver`` at 130 MHz and the same cell at
+117.5 MHz (``u_root_huffman_driver`` in release 2.2).
 
 Clocks
 ------
@@ -359,19 +361,22 @@ root clock gates at the centre of the spine, around (1120.6, 861.8) um between
 rows B and C. A buffer on the first row beside the pin (its origin 12.4 um
 from the pin's centre) takes ``clk`` and drives the trunk. The flow puts in a
 ``sg13g2_buf_16``, and trunk sizing then makes it as small as the trunk
-allows, which in r46 leaves the ``sg13g2_buf_16``. It drives 29 um of wire
-to the tree's first inverter beside it. That inverter drives 490 um of wire,
-408 um of it on TopMetal1, north up the spine between the west and east
-SRAMs to a second inverter, which drives 512 um on to the trunk buffers
-around the bank (run r46). The pin therefore presents that buffer's input
+allows, an ``sg13g2_buf_8`` in r48. It drives 31 um of wire
+to the tree's first inverter beside it. That inverter drives 488 um of wire,
+372 um of it on TopMetal1, north up the spine between the west and east
+SRAMs to a second inverter, which drives 510 um on to the trunk buffers
+around the bank (run r48). The pin therefore presents that buffer's input
 and a few microns of wire, 0.018 pF in the slow view, at most 0.03 pF by
 the views check, and the
 trunk's delay does not depend on the chip's clock driver. Release 2.0
 presented the wire itself (0.126 pF, against 0.025 pF in release 1.5.1).
-After the tree is built, each trunk buffer, the pin's included, is made as
-small as its load allows while no trunk sink arrives more than 80 ps later
-or 30 ps earlier than in the tree as built, because the trunk switches in
-every cycle.
+After the tree is built, the trunk buffers with free-clock flops alone
+below them are taken out where those flops then take their clock no
+earlier than the earliest register behind the root gates (10 buffers in
+r48), and each trunk buffer of ``clk`` and ``apb_pclk``, the pin's
+included, is made as small as its load allows while no trunk sink arrives
+more than 80 ps later or 30 ps earlier than in the tree as built, because
+the trunks switch in every cycle.
 Each root gate drives its unit's subtree through a strong buffer beside it.
 Below the root gates the tree reaches about 660 leaf gates. Each leaf gate is
 placed at the centre of a group of at most 64 flops of one enable within a
@@ -392,7 +397,7 @@ port registers lie within the port skew given below of that mean. The timing
 views carry the insertion delay as clock tree path arcs on ``clk`` and
 ``apb_pclk``, and their port arcs already include the block's own tree.
 
-.. list-table:: Clock figures of run r46, at both grades
+.. list-table:: Clock figures of run r48, at both grades
    :header-rows: 1
    :widths: 44 14 14 28
 
@@ -401,43 +406,50 @@ views carry the insertion delay as clock tree path arcs on ``clk`` and
      - fast
      - source
    * - ``clk`` mean arrival at the port registers
-     - 1.946 ns
-     - 0.817 ns
-     - sign-off, r46
+     - 1.936 ns
+     - 0.810 ns
+     - sign-off, r48
    * - ``apb_pclk`` mean arrival at the port registers
-     - 0.473 ns
-     - 0.204 ns
-     - sign-off, r46
+     - 0.495 ns
+     - 0.210 ns
+     - sign-off, r48
    * - ``clk`` port skew, largest distance from the mean
-     - 0.115 ns
-     - 0.055 ns
-     - sign-off, r46
+     - 0.373 ns (``rbuf_on``)
+     - 0.168 ns (``ctx_on``)
+     - sign-off, r48
    * - ``apb_pclk`` port skew, largest distance from the mean
      - 0.014 ns
-     - 0.016 ns
-     - sign-off, r46
+     - 0.011 ns
+     - sign-off, r48
    * - ``clk`` latest arrival, SRAM clock pins included
-     - 2.138 ns
+     - 2.120 ns
      -
-     - insertion check, r46
+     - insertion check, r48
    * - ``apb_pclk`` latest arrival
-     - 0.496 ns
+     - 0.519 ns
      -
-     - insertion check, r46
+     - insertion check, r48
    * - ``clk`` clock tree path in the view, min and max
-     - 1.447, 2.073 ns
-     - 0.614, 0.872 ns
-     - views of r46
+     - 1.441, 2.071 ns
+     - 0.613, 0.864 ns
+     - views of r48
    * - ``apb_pclk`` clock tree path in the view, min and max
-     - 0.415, 0.442 ns
-     - 0.178, 0.206 ns
-     - views of r46
+     - 0.405, 0.459 ns
+     - 0.175, 0.207 ns
+     - views of r48
+
+The ``clk`` port registers with the least arrival are root gate enables on
+the free clock (``rbuf_on``, ``ctx_on`` and their kind), which take
+``tst_en``. From release 2.2.1 on, trunk sizing lets the free-clock flops
+take their clock as early as the earliest register behind the root gates,
+and the ``clk`` port skew rose from 0.115 ns (r46) to 0.373 ns at the slow
+corner. Sign-off bounds it to 0.5 ns in the functional mode.
 
 The slow corner is 1.08 V and 125 C, the fast corner 1.32 V and -40 C. The
 specification's limit on the insertion delay is 2.7 ns at the slow corner.
 The insertion check takes the latest of the ``clk`` pins of flops and
-SRAMs with the late derate (2.036 ns without it), with the flow's extraction.
-Sign-off's own extraction gives 2.209 ns (``make fill-bound``). The 60 spare
+SRAMs with the late derate (2.019 ns without it), with the flow's extraction.
+Sign-off's own extraction gives 2.198 ns (``make fill-bound``). The 60 spare
 flops and 64 spare clock gates have their clock pins tied low and are not on
 the tree. The clock tree path arcs
 are those of a rising clock with an ideal input slew. They span the earliest
@@ -499,7 +511,7 @@ held at 0 in functional mode.
 With these budgets the block leaves the following slack at its ports in
 functional mode. The chip may spend it on skew between the two trees.
 
-.. list-table:: Worst port slack of run r46, functional mode, sign-off timing
+.. list-table:: Worst port slack of run r48, functional mode, sign-off timing
    :header-rows: 1
    :widths: 16 26 26 26 6
 
@@ -509,35 +521,35 @@ functional mode. The chip may spend it on skew between the two trees.
      - hold, fast, both grades
      - run
    * - ``apb_*``
-     - 22.883 ns (``apb_paddr[4]``)
-     - 22.883 ns (``apb_paddr[4]``)
-     - 0.143 ns (``apb_pwrite``)
-     - r46
+     - 22.868 ns (``apb_pwdata[11]``)
+     - 22.868 ns (``apb_pwdata[11]``)
+     - 0.121 ns (``apb_pwdata[15]``)
+     - r48
    * - ``msk_*``
-     - 2.501 ns (``msk_valid``)
-     - 1.681 ns (``msk_valid``)
-     - 0.152 ns (``msk_data[30]``)
-     - r46
+     - 2.497 ns (``msk_valid``)
+     - 1.677 ns (``msk_valid``)
+     - 0.144 ns (``msk_data[24]``)
+     - r48
    * - ``out_*``
-     - 2.647 ns (``out_ready``)
-     - 1.827 ns (``out_ready``)
-     - 0.159 ns (``out_eof``)
-     - r46
+     - 2.713 ns (``out_ready``)
+     - 1.893 ns (``out_ready``)
+     - 0.180 ns (``out_data[8]``)
+     - r48
    * - ``pix_*``
-     - 2.783 ns (``pix_valid``)
-     - 1.963 ns (``pix_valid``)
-     - 0.182 ns (``pix_data[4]``)
-     - r46
+     - 2.812 ns (``pix_valid``)
+     - 1.992 ns (``pix_valid``)
+     - 0.166 ns (``pix_data[5]``)
+     - r48
    * - ``scan_*``
-     - 3.441 ns (``scan_in[4]``)
-     - 2.949 ns (``scan_in[4]``)
-     - 0.154 ns (``scan_in[7]``)
-     - r46
+     - 3.423 ns (``scan_in[0]``)
+     - 2.931 ns (``scan_in[0]``)
+     - 0.153 ns (``scan_in[7]``)
+     - r48
    * - ``tst_*``
-     - 2.440 ns (``tst_en``)
-     - 1.948 ns (``tst_en``)
-     - 0.153 ns (``tst_din[49]``)
-     - r46
+     - 2.249 ns (``tst_en``)
+     - 1.757 ns (``tst_en``)
+     - 0.153 ns (``tst_din[54]``)
+     - r48
 
 The slacks are those that the views check takes as the block's own, from
 the sign-off parasitics of the same layout (Views check).
@@ -753,7 +765,7 @@ spare is tied low by a ``sg13g2_tielo`` of its group (nets
 ``spare_X_Y_tie_N``, at most eight loads each), outputs are open, and spare
 flops are held in reset with their clocks low. The groups are fixed and
 dont_touch and never move between layouts of this floorplan. Every register
-lies within 198.5 um of a group (run r46, ``make check-spares-base``).
+lies within 198.5 um of a group (run r48, ``make check-spares-base``).
 
 .. include:: spare_map.rst
 
@@ -780,7 +792,7 @@ Release 1.4 was such a change (release notes, Release 1.4). It put
 ``u_apb``'s ``config_staged`` and ``config_current`` behind two spare clock
 gates of release 1.3's layout and used ten spares. Release 2.0 has those
 gates in its RTL, so all 60 groups of release 2.0 are unused, as are
-those of releases 2.1 and 2.2 (runs r44 and r46). The scripts of such a change stay (``make eco-rtl`` with ``ECO_PATCH``, ``make
+those of releases 2.1, 2.2 and 2.2.1 (runs r44, r46 and r48). The scripts of such a change stay (``make eco-rtl`` with ``ECO_PATCH``, ``make
 spare-map``, ``make check-masks``), and ``make check-masks-bad`` runs the
 mask comparison on release 2.0's layout.
 
@@ -849,7 +861,7 @@ DEF, so the bus ports keep their square brackets (``pix_data[15]``).
 - The fill cells are left out, since their subcircuits are empty. The kit
   has no tap or well cells.
 
-.. list-table:: LVS netlist of release 2.2 (layout of run r46)
+.. list-table:: LVS netlist of release 2.2.1 (layout of run r48)
    :header-rows: 1
    :widths: 20 16 64
 
@@ -857,7 +869,7 @@ DEF, so the bus ports keep their square brackets (``pix_data[15]``).
      - instances
      - cells
    * - logic
-     - 55,754
+     - 55,603
      - every cell with input pins that is not a spare
    * - spares
      - 760
@@ -870,18 +882,17 @@ DEF, so the bus ports keep their square brackets (``pix_data[15]``).
      - ``sg13g2_antennanp``, two in each spare group and three from the
        router's antenna repair
    * - decaps
-     - 114,199
+     - 114,500
      - ``sg13g2_decap_8`` and ``sg13g2_decap_4``
    * - macros
      - 8
      - the SRAMs
    * - left out
-     - 20,577
+     - 20,919
      - ``sg13g2_fill_1`` and ``sg13g2_fill_2``
 
-The 171,668 instances connect 204,954 signal pins (760 of them open) and
-343,344 supply pins, and the views check passes on them. KLayout's SPICE
-reader reads the file as 171,668 subcircuit instances on 58,111 nets.
+The 171,818 instances connect 204,636 signal pins (760 of them open) and
+343,644 supply pins, and the views check passes on them.
 
 ``make check-views`` checks the views as the chip will use them:
 
@@ -926,9 +937,9 @@ before its obstructions were opened, a Liberty port removed, a Liberty arc
 100 ps late, a ``clk`` pin of 0.126 pF in the slow Liberty, a decap dropped
 from the LVS netlist, a cell's VSS pin on VDD in it, and a fill shape in a
 pin opening of the GDS) and passes only when the check names each fault. In
-r46 it named all nine.
+r48 it named all nine.
 
-.. list-table:: Views check on run r46, worst difference of view from sign-off, at both grades
+.. list-table:: Views check on run r48, worst difference of view from sign-off, at both grades
    :header-rows: 1
    :widths: 22 26 26 26
 
@@ -937,42 +948,42 @@ r46 it named all nine.
      - fast setup, hold
      - run
    * - ``apb_*``
-     - -5.7, -4.9 ps
-     - -3.2, -2.5 ps
-     - r46
+     - -6.2, -5.1 ps
+     - -3.5, -2.8 ps
+     - r48
    * - ``msk_*``
-     - -1.6, -0.9 ps
-     - -1.3, -0.8 ps
-     - r46
+     - -1.2, -0.9 ps
+     - -1.0, +0.5 ps
+     - r48
    * - ``out_*``
-     - -1.8, +1.0 ps
-     - -1.5, -0.9 ps
-     - r46
+     - -1.6, +0.8 ps
+     - -1.1, +0.6 ps
+     - r48
    * - ``pix_*``
-     - -1.3, -1.7 ps
-     - -1.3, +1.0 ps
-     - r46
+     - +0.6, -1.2 ps
+     - +0.6, -0.5 ps
+     - r48
    * - ``scan_*``
-     - +4.3, -4.7 ps
-     - -2.4, -2.5 ps
-     - r46
+     - +4.5, -5.0 ps
+     - -2.6, -2.8 ps
+     - r48
    * - ``tst_*``
-     - -1.8, +1.0 ps
-     - -1.3, -1.0 ps
-     - r46
+     - -1.2, +0.7 ps
+     - -0.9, -0.7 ps
+     - r48
 
 A negative difference means that the view gives less slack than sign-off.
-The views check passes on r46 at both grades, and both give the same worst
-differences. The LEF holds the 403 pins of the DEF, its 401 signal pins
-stand at pin plan 2.0 with no obstruction over them, none of the 707,085
-fill shapes lies in a pin opening, and every port of both timing views
-agrees with sign-off within 5.7 ps at the slow corner (``apb_prdata[30]``)
-and 3.2 ps at the fast one (``apb_prdata[1]``). In the slow view no input
-presents more than 0.007 pF (``apb_pwdata[19]``) but ``scan_en``
-(0.010 pF), which feeds a buffer tree, and the clocks. ``clk`` presents
-0.018 pF, the input of its buffer beside the pin (Clocks), and
+The views check passes on r48 at both grades, and both give the same worst differences. The LEF holds
+the 403 pins of the DEF, its 401 signal pins stand at pin plan 2.0 with no
+obstruction over them, none of the 710,907 fill shapes lies in a pin
+opening, and every port of both timing views agrees with sign-off within
+6.2 ps at the slow corner (``apb_pslverr``) and 3.5 ps at the fast one
+(``apb_prdata[1]``). In the slow view no input presents more than
+0.008 pF (``tst_addr[8]``, 0.0072 pF) but ``scan_en`` (0.018 pF) and
+``test_mode`` (0.010 pF), which feed buffer trees, and the clocks. ``clk``
+presents 0.010 pF, the input of its buffer beside the pin (Clocks), and
 ``make check-views`` holds it to 0.03 pF in both views. ``apb_pclk``
-presents 0.041 pF, and its pin drives a clock gate and the first buffer of
+presents 0.043 pF, and its pin drives a clock gate and the first buffer of
 its tree (Pins).
 
 On the flow's layout of r14 the slow view had missed the 50 ps limit at
@@ -987,12 +998,13 @@ Power figures
 ``make power-figures`` gives the power of the three bench runs on the routed
 netlist, with the parasitics of the routed layout, at the typical corner
 (1.20 V, 25 C) and the clock of the grade (``GRADE=117_5`` or ``GRADE=130``).
-The figures below were made on the delivered layout of run r46 (release 2.2,
-with the fill in the flow's extraction) at both grades. They change with
-every layout and must be taken again from the layout that is handed off. The
-standard cells include the decaps' leakage (0.088 mW) and the spares'.
+The figures below were made on the delivered layout of run r48 (release
+2.2.1, with the fill in the flow's extraction) at both grades. They change
+with every layout and must be taken again from the layout that is handed
+off. The standard cells include the decaps' leakage (0.089 mW) and the
+spares'.
 
-.. list-table:: Power of run r46
+.. list-table:: Power of run r48
    :header-rows: 1
    :widths: 12 16 12 12 16 12 12
 
@@ -1005,39 +1017,39 @@ standard cells include the decaps' leakage (0.088 mW) and the spares'.
      - SRAMs, estimate
    * - idle
      - 331.5 to 501.7 us
-     - 0.825 mW
+     - 0.746 mW
      - 0.003 mW
      - 299.7 to 453.5 us
-     - 0.886 mW
+     - 0.802 mW
      - 0.003 mW
    * - 720p30
      - 1.9 to 742.6 us
-     - 7.774 mW
+     - 7.693 mW
      - 1.854 mW
      - 1.9 to 742.6 us
-     - 8.110 mW
+     - 8.025 mW
      - 1.861 mW
    * - full load
      - 1.9 to 524.7 us
-     - 14.061 mW
+     - 13.972 mW
      - 4.813 mW
      - 1.9 to 474.3 us
-     - 15.533 mW
+     - 15.439 mW
      - 5.326 mW
 
-Idle standard-cell power is 5.9% of full load at 117.5 MHz and 5.7% at
-130 MHz, and 720p30 power 55.3% and 52.2%, against the specification's
-limits of 15% and 70%. At both grades 720p30 stays under the project's
-target of 11.640 mW and full load under 16.47 mW. Idle misses the project's
-target of 0.822 mW at both grades, by 0.003 mW at 117.5 MHz and 0.064 mW at
-130 MHz. The SRAM figures are estimates.
+Idle standard-cell power is 5.3% of full load at 117.5 MHz and 5.2% at
+130 MHz, and 720p30 power 55.1% and 52.0%, against the specification's
+limits of 15% and 70%. At both grades idle stays under the project's target
+of 0.822 mW (by 0.076 mW at 117.5 MHz and 0.020 mW at 130 MHz), 720p30
+under 11.640 mW and full load under 16.47 mW. The SRAM figures are
+estimates.
 The kit's SRAM Liberty gives one scalar energy per clock edge for each state
 of the enables, independent of slew and load, and the layout holds the SRAMs
 as abstracts. Each macro clock is gated with its enable, so every clock edge
 is counted as one access and split into reads and writes by the time the read
 and write enables are high. The timing tool's own SRAM figure treats the
 enables as independent of the clock and gives less than a tenth of this
-(at full load in r46, 0.395 mW at 117.5 MHz and 0.437 mW at 130 MHz).
+(at full load in r48, 0.395 mW at 117.5 MHz and 0.436 mW at 130 MHz).
 
 Open items
 ----------
@@ -1051,14 +1063,16 @@ Open items
 - DRC and LVS take the SRAMs as the kit's black boxes. The density figures
   count the SRAMs' shapes as the merged GDS holds them, and TM2.c is left to
   the chip (Density and fill).
-- Release 2.2 is a full-mask revision, so a chip takes every mask of
-  release 2.2. No mask of an earlier release carries over, and scan
-  patterns made for an earlier release do not apply.
-- The configuration copies' gates are in the RTL, so release 2.2 uses no
+- Release 2.2.1 is a full-mask revision, so a chip takes every mask of
+  release 2.2.1. No mask of an earlier release carries over. Its netlist is
+  release 2.2's from synthesis with a new clock tree and repair, which
+  rebuilt some cones of logic, so scan patterns made for release 2.2 are to
+  be simulated again on release 2.2.1's netlist.
+- The configuration copies' gates are in the RTL, so release 2.2.1 uses no
   spare cell, and all 60 groups are free for a later metal-only change. The
-  metal-only change stage has not run on release 2.2's layout. Its edit
+  metal-only change stage has not run on release 2.2.1's layout. Its edit
   script still holds release 1.4's edits, and a later change must bring its
   own.
-- Idle standard-cell power misses the project's target of 0.822 mW at both
-  grades (Power figures).
+- Idle standard-cell power keeps 0.020 mW of room to the project's target of
+  0.822 mW at 130 MHz (Power figures).
 - No 720p60 link case has run (Frame rates).

@@ -381,24 +381,26 @@ extraction                          insertion,   insertion   least setup  least 
                                     its own      bound       bound,       bound,       bound
                                     (ns)         (ns)        117.5 MHz    130 MHz      (ns)
 ==================================  ===========  ==========  ===========  ===========  ============
-no fill (sign-off)                  2.135        2.209       1.201        0.381        0.119
-floating fill (the flow's)          2.138        2.212       1.162        0.342        0.118
-grounded fill                       2.140        2.221       1.096        0.276        0.115
-grounded fill, TopMetal2 sheet      2.185        2.286       0.901        0.081        0.090
+no fill (sign-off)                  2.119        2.198       1.101        0.281        0.119
+floating fill (the flow's)          2.120        2.201       1.048        0.229        0.119
+grounded fill                       2.123        2.209       0.992        0.172        0.115
+grounded fill, TopMetal2 sheet      2.168        2.276       0.920        0.100        0.090
 ==================================  ===========  ==========  ===========  ===========  ============
 
-These are the figures of release 2.2 (run r46). The least hold bound is that
-of the fast corner in the functional mode, and the same at both grades, and
-the least setup bound that of the slow corner in the functional mode.
-Release 2.1 gave an insertion bound of 2.128 ns and a least hold bound of
-0.089 ns under the sheet (r44), release 2.0 2.173 ns and 0.084 ns (r42), and
+These are the figures of release 2.2.1 (run r48). The least hold bound is
+that of the fast corner in the functional mode, and the same at both grades,
+and the least setup bound that of the slow corner in the functional mode.
+Release 2.2 gave an insertion bound of 2.286 ns and a least setup bound of
+0.081 ns at 130 MHz under the sheet (r46), release 2.1 2.128 ns and a least
+hold bound of 0.089 ns (r44), release 2.0 2.173 ns and 0.084 ns (r42), and
 release 1.5.1's layout 2.778 ns and 0.037 ns, which fails release 2.0's aims
 (r41).
 
-*Result.* Release 2.2 gives 38.07, 38.79 and 38.01% on Metal2 to Metal4,
-46.66% on Metal5 and 33.61% on TopMetal1, and the kit's density rules pass
-but TM2.c (r46, as r44 gave 37.80 to 38.69% on release 2.1's layout). The
-40% aim is missed on Metal2 to Metal4 by 1.2 to 2.0 points. The clock
+*Result.* Release 2.2.1 gives 38.08, 38.91 and 38.03% on Metal2 to Metal4,
+46.63% on Metal5 and 33.87% on TopMetal1 (r48, as r46 gave 38.01 to 38.79%
+on release 2.2's layout, where the kit's density rules passed but TM2.c;
+the density run was not made on release 2.2.1's GDS). The 40% aim is missed
+on Metal2 to Metal4 by 1.1 to 2.0 points. The clock
 keep-outs are what limits it: a fill of release 2.0's layout without them
 reaches about 40.3, 40.4 and 40.7% (r41). The aim was set before the clock
 keep-outs were measured, and the kit's minima hold with 3.0 points or more.
@@ -679,9 +681,25 @@ releases 1.2 to 1.5.1 the long branches (the line store's leaves beside five
 SRAMs, the DCT's) took extra levels and the rest were delayed to match, and
 ``clk`` reached its latest register at 2.57 ns. With 1,200 um it reaches it
 at 2.05 ns at the slow corner with the flow's extraction and 2.08 ns with
-sign-off's, and the clock nets carry 2% less capacitance (run r41). Trunk
-sizing then lets a trunk sink arrive up to 80 ps later than in the tree as
-built, which keeps the trunk's idle power near release 1.5.1's.
+sign-off's, and the clock nets carry 2% less capacitance (run r41).
+
+The trunks of ``clk`` and ``apb_pclk``, from each port to the first gates and
+the free-clock flops, switch in every cycle, also at idle. After the tree is
+built the flow trims them. On ``clk`` it first takes out the buffers that
+have free-clock flops alone below them, where those flops then take their
+clock no earlier than the earliest register behind the root gates and at
+most the tree's skew bound of 0.5 ns earlier than before. The tree builder
+delays them to the latest register, through chains of single buffers. Then
+every trunk buffer of both clocks is made as small as its load allows while
+no trunk sink arrives more than 80 ps later or 30 ps earlier than in the
+tree as built (the free-clock flops as early as above) and every slew stays
+under 0.1 ns. Repair then times every path at the new arrivals (run r47).
+
+The free-clock flops and the root gates take their clock about a nanosecond
+ahead of the mean arrival that the port budgets count from, so ``scan_en``
+has that much less time to their scan enables. Their scan enables get
+chains of buffers of their own from the port's input buffer, one for each
+group of them within 400 um (run r47).
 ``make insertion-parts`` splits every sink's arrival at its gates.
 
 The enable of a root gate is a register on the free clock. It is set in the
@@ -803,8 +821,10 @@ of ``clk`` take 40% of the grade's period (3.404 ns at 8.51 ns, 3.076 ns at
 ``apb_pclk`` and every path from ``rst_n`` and ``apb_presetn`` is bounded to
 one ``clk`` period of the grade (7.69 ns at 130 MHz), in both modes. In test
 mode the resets run through the synchronizers' bypass, a path that
-functional mode cuts and the flow does not time, so the ECO on the routed
-layout times it and upsizes the buffers on any path with less than 0.3 ns.
+functional mode cuts. The flow leaves ``test_mode`` free from the clock tree
+on, so repair sizes the reset trees for that bound as well, and the ECO on
+the routed layout times it again with sign-off's extraction and upsizes the
+buffers on any path with less than 0.3 ns.
 
 *Restart after the SRAM test.* The SRAM test unit holds the core reset for
 20 ``clk`` cycles after a test exit, and the core's reset synchronizer
@@ -820,19 +840,19 @@ periods at both grades, and with the restart cut to 12 cycles it sees a
 stale request served at 7.69 ns (13 cycles still pass).
 
 *Results.* Timing of the delivered layout with sign-off's own extraction,
-slow corner, functional mode (run r46):
+slow corner, functional mode (run r48):
 
 ====================================================  ============  ============
 path                                                  at 7.69 ns    at 8.51 ns
 ====================================================  ============  ============
-prediction and quantization, the worst                +0.381 ns     +1.201 ns
-transform lanes (``u_dct``)                           +0.509 ns     +1.329 ns
-CTX SRAM read into the SRAM test unit's capture       +0.615 ns     +1.435 ns
-line store, REC and RBUF SRAM reads                   +0.684 ns     +1.504 ns
-reset tree from the core synchronizer (recovery)      +1.821 ns     +2.641 ns
-bounded crossings and resets                          +4.998 ns     +5.818 ns
-pixel, mask and stream ports                          +1.647 ns     +2.467 ns
-test ports                                            +1.914 ns     +2.406 ns
+prediction and quantization, the worst                +0.281 ns     +1.101 ns
+transform lanes (``u_dct``)                           +0.504 ns     +1.324 ns
+line store, REC and RBUF SRAM reads                   +0.682 ns     +1.502 ns
+CTX SRAM read into the SRAM test unit's capture       +0.724 ns     +1.544 ns
+reset tree from the core synchronizer (recovery)      +2.448 ns     +3.268 ns
+bounded crossings and resets                          +5.181 ns     +6.001 ns
+pixel, mask and stream ports                          +1.638 ns     +2.458 ns
+test ports                                            +1.717 ns     +2.209 ns
 ====================================================  ============  ============
 
 Hold is +0.119 ns at the fast corner at both grades, since neither the
@@ -853,19 +873,21 @@ with the routed parasitics and the activity of the testbench on the routed
 netlist. The limits are relative to full load, the bench's workload run.
 
 ===========  ======================  ===========================  ===========================
-run          limit                   117.5 MHz (r46)              130 MHz (r46)
+run          limit                   117.5 MHz (r48)              130 MHz (r48)
 ===========  ======================  ===========================  ===========================
-full load    at most 16.47 mW        14.061 mW                    15.533 mW
-720p30       at most 70%, 11.640 mW  7.774 mW, 55.3%              8.110 mW, 52.2%
-idle         at most 15%, 0.822 mW   0.825 mW, 5.9%, over 0.822   0.886 mW, 5.7%, over 0.822
+full load    at most 16.47 mW        13.972 mW                    15.439 mW
+720p30       at most 70%, 11.640 mW  7.693 mW, 55.1%              8.025 mW, 52.0%
+idle         at most 15%, 0.822 mW   0.746 mW, 5.3%               0.802 mW, 5.2%
 ===========  ======================  ===========================  ===========================
 
 The full-load limit of 16.47 mW is 85% of release 1.0.1's 19.380 mW, and it
 holds at both grades. Idle and 720p30 may not exceed release 1.0.1's 0.822
-and 11.640 mW, and idle does at both grades (0.472 mW of it the ``clk``
-trunk above the root gates at 130 MHz). At full load at 130 MHz 6.5 mW is
-the ``clk`` network above the flops (5.9 mW of it the trees below the root
-gates, 0.47 mW the trunk), 2.5 mW the flops' clock pins, 2.2 mW the rest of
-the flops' internal power, 4.1 mW data nets and logic, 0.15 mW the
-``apb_pclk`` network and its flops, and 0.10 mW leakage. The trees below the root gates switch whenever a root
+and 11.640 mW, and both hold at both grades. At idle at 130 MHz the ``clk``
+trunk above the root gates draws 0.424 mW, the ``apb_pclk`` trunk 0.055 mW,
+the free-clock flops' clock pins 0.155 mW and leakage 0.101 mW; release
+2.2's trunks drew 0.472 and 0.090 mW (runs r46, r48). At full load at
+130 MHz 6.4 mW is the ``clk`` network above the flops (5.9 mW of it the
+trees below the root gates, 0.42 mW the trunk), 2.5 mW the flops' clock
+pins, 2.2 mW the rest of the flops' internal power, 4.1 mW data nets and
+logic, 0.12 mW the ``apb_pclk`` network and its flops, and 0.10 mW leakage. The trees below the root gates switch whenever a root
 gate is open.

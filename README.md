@@ -10,49 +10,53 @@ sustains one sample per cycle. It holds eight SRAMs and about 40,000 cells.
 
 <img src="runs/venc_layout.png" alt="layout" width="360">
 
-**Release 2.2** mends three faults of release 2.1 and is a new layout from
-`rtl/` at both grades. Two reads of one CTX port in consecutive cycles of
-the SRAM test now return both words, rate control no longer stalls the
-input on grainy content within the operating limit, and STALL_COUNT counts
-a refused cycle once after a core reset. The rate controller's cost tables
-now cover grain at every activity class. The ECO on the routed layout also
-closes the test-mode reset bound, which the flow does not time. The idle
-power target of 0.822 mW is missed at both grades (below).
+**Release 2.2.1** is release 2.2's RTL on a new layout that meets the idle
+power target of 0.822 mW at both grades (0.746 mW at 117.5 MHz, 0.802 mW at
+130 MHz). After the clock tree is built, the flow now takes out the chains of
+buffers that delayed the free-clock flops to the latest register and sizes
+the `apb_pclk` trunk as well as the `clk` one, both of which switch in every
+cycle. The flow also gives `scan_en` a branch of its own to the early-clocked
+root gates and free-clock flops, and times the test-mode reset bound from the
+tree on, which the ECO had closed alone. Release 2.2 mended three faults of
+release 2.1: two reads of one CTX port in consecutive cycles of the SRAM
+test return both words, rate control no longer stalls the input on grainy
+content within the operating limit, and STALL_COUNT counts a refused cycle
+once after a core reset.
 
 ## Targets
 
 | target | limit | 117.5 MHz | 130 MHz | run | status |
 |---|---|---|---|---|---|
-| setup, slow corner, 5% OCV | slack at least 0 | +1.201 ns (func), +1.280 ns (shift) | +0.381 ns (func), +0.460 ns (shift) | r46 | met |
-| hold, every mode and corner | slack at least 0 | +0.119 ns (func, fast) | +0.119 ns (func, fast) | r46 | met |
-| slack, grounded fill under a grounded TopMetal2 sheet | setup at least 0, hold at least +0.05 ns | setup +0.901 ns, hold +0.090 ns | setup +0.081 ns, hold +0.090 ns | r46 | met |
-| clock insertion delay, slow corner | at most 2.7 ns | 2.138 ns; 2.209 ns with sign-off's extraction | the same | r46 | met |
-| insertion, worst bound of `make fill-bound` | at most 2.5 ns | 2.286 ns | 2.286 ns | r46 | met |
-| `clk` pin in the timing views | at most 0.03 pF | 0.018 pF (slow) | the same | r46 | met |
-| clock nets marked CLOCK in the DEF | every net | 5,228 of 5,228 | the same | r46 | met |
-| port budgets | slack at least 0 at every port | +2.467 ns setup (`msk_valid`) | +1.647 ns setup (`msk_valid`) | r46 | met |
-| outline and pins | 2241.1 x 1723.7 um and pin plan 2.0, frozen | as frozen, 58.8% utilization | the same | r46 | met |
-| layers | Metal1 to TopMetal1 | no shape on TopVia2 or TopMetal2 | the same | r46 | met |
-| scan chain ends | within 400 um of their pins | 23 to 370 um | the same | r46 | met |
-| throughput, bench workload | at least 1.0 sample per cycle | 1.00003 | 1.00003 | r46 | met |
-| rate control at 250 Mb/s | no input stall within the operating limit | 0 stalls over a frame of grain (`make link-grain`) | 0 stalls over a frame of detailed tissue on a 1% slow link and over a frame of grain (`make link-frame`, `make link-grain`) | r46 | met |
-| flops behind a clock gate | at least 90% | 98.4% of 9,750 | the same | r46 | met |
-| full-load standard-cell power | at most 16.47 mW | 14.061 mW | 15.533 mW | r46 | met |
-| sign-off cell power | at most 19.584 mW | 17.224 mW | 19.022 mW | r46 | met |
-| idle standard-cell power | at most 15% of full load and 0.822 mW | 5.9% (0.825 mW) | 5.7% (0.886 mW) | r46 | 15% met, 0.822 mW missed |
-| 720p30 standard-cell power | at most 70% of full load and 11.640 mW | 55.3% (7.774 mW) | 52.2% (8.110 mW) | r46 | met |
-| static IR drop per rail | at most 3% | 0.102% (VDD) | 0.113% (VDD) | r46 | met |
-| DRC (main and extra rules, own fill rules), LVS | clean | clean | clean | r46 | met |
-| density, kit rules | kit minima and maxima | all pass but TM2.c | not run in r46 (the same GDS) | r46 | TM2.c the chip's |
-| Metal2 to Metal4 density | 40% aim | 38.07, 38.79, 38.01% | the same | r46 | missed, clock keep-outs |
-| RTL coverage | 90% lines and branches | 98.7%, 97.8% | 98.7%, 97.8% | r46 | met |
-| mutants | 85% of all, 70% of control | 86.7%, 85.0% | 86.7%, 85.0% | r46 | met |
-| equivalence and crossings | pass | pass | pass | r46 | met |
-| transform lanes | 7 to 12 accepted | not run at 8.51 ns | 7, 8 and 12 pass | r46 | met at 7.69 ns |
-| hand-off views | ports within 50 ps of sign-off | 5.7 ps slow, 3.2 ps fast | the same | r46 | met |
-| spare cells | about 1.5%, within 200 um | 2.0%, farthest 198.5 um | the same | r46 | reach met, 2.0% |
-| cells | at most 66,000 (lock) | 39,744 synthesized | the same | r46 | met |
-| CI at the release commit | within 20 minutes | 20.5 and 22.5 minutes, beside the release runs | | r46 | missed, idle machine not measured |
+| setup, slow corner, 5% OCV | slack at least 0 | +1.101 ns (func), +2.299 ns (shift) | +0.281 ns (func), +1.479 ns (shift) | r48 | met |
+| hold, every mode and corner | slack at least 0 | +0.119 ns (func, fast) | +0.119 ns (func, fast) | r48 | met |
+| slack, grounded fill under a grounded TopMetal2 sheet | setup at least 0, hold at least +0.05 ns | setup +0.920 ns, hold +0.090 ns | setup +0.100 ns, hold +0.090 ns | r48 | met |
+| clock insertion delay, slow corner | at most 2.7 ns | 2.120 ns; 2.198 ns with sign-off's extraction | the same | r48 | met |
+| insertion, worst bound of `make fill-bound` | at most 2.5 ns | 2.276 ns | 2.276 ns | r48 | met |
+| `clk` pin in the timing views | at most 0.03 pF | 0.010 pF (slow) | the same | r48 | met |
+| clock nets marked CLOCK in the DEF | every net | 5,218 of 5,218 | the same | r48 | met |
+| port budgets | slack at least 0 at every port | +2.458 ns setup (`msk_valid`) | +1.638 ns setup (`msk_valid`) | r48 | met |
+| outline and pins | 2241.1 x 1723.7 um and pin plan 2.0, frozen | as frozen, 58.7% utilization | the same | r48 | met |
+| layers | Metal1 to TopMetal1 | no shape on TopVia2 or TopMetal2 | the same | r48 | met |
+| scan chain ends | within 400 um of their pins | 23 to 370 um | the same | r48 | met |
+| throughput, bench workload | at least 1.0 sample per cycle | 1.00003 | 1.00003 | r48 | met |
+| rate control at 250 Mb/s | no input stall within the operating limit | 0 stalls over a frame of grain (`make link-grain`) | 0 stalls over a frame of detailed tissue on a 1% slow link and over a frame of grain (`make link-frame`, `make link-grain`) | r46, RTL unchanged since | met |
+| flops behind a clock gate | at least 90% | 98.4% of 9,750 | the same | r48 | met |
+| full-load standard-cell power | at most 16.47 mW | 13.972 mW | 15.439 mW | r48 | met |
+| sign-off cell power | at most 19.584 mW | 17.141 mW | 18.934 mW | r48 | met |
+| idle standard-cell power | at most 15% of full load and 0.822 mW | 5.3% (0.746 mW) | 5.2% (0.802 mW) | r48 | met |
+| 720p30 standard-cell power | at most 70% of full load and 11.640 mW | 55.1% (7.693 mW) | 52.0% (8.025 mW) | r48 | met |
+| static IR drop per rail | at most 3% | 0.096% (VDD) | 0.106% (VDD) | r48 | met |
+| DRC (main and extra rules, own fill rules), LVS | clean | clean | clean | r48 | met |
+| density, kit rules | kit minima and maxima | not run on r48's GDS; all passed but TM2.c on r46's | the same | r46 | TM2.c the chip's; not judged on r48 |
+| Metal2 to Metal4 density | 40% aim | 38.08, 38.91, 38.03% | the same | r48 | missed, clock keep-outs |
+| RTL coverage | 90% lines and branches | 98.7%, 97.8% | 98.7%, 97.8% | r48 | met |
+| mutants | 85% of all, 70% of control | 86.7%, 85.0% | 86.7%, 85.0% | r48 | met |
+| equivalence and crossings | pass | pass | pass | r48 | met |
+| transform lanes | 7 to 12 accepted | not run at 8.51 ns | 7, 8 and 12 pass | r46, RTL unchanged since | met at 7.69 ns |
+| hand-off views | ports within 50 ps of sign-off | 6.2 ps slow, 3.5 ps fast | 6.2 ps slow, 3.5 ps fast | r48 | met |
+| spare cells | about 1.5%, within 200 um | 2.0%, farthest 198.5 um | the same | r48 | reach met, 2.0% |
+| cells | at most 66,000 (lock) | 39,744 synthesized | the same | r48 | met |
+| CI at the release commit | within 20 minutes | 22.8 minutes, beside the release runs | | r48 | missed, idle machine not measured |
 
 Sign-off times the layout without fill, since its extraction leaves the fill
 out, and `make fill-bound` bounds the fill's effect from sign-off's own
@@ -60,14 +64,12 @@ extraction. The specification estimates about 31,000 cells. The design needs
 eight transform lanes and the plan's storage, and no function was cut or
 padded to approach that figure.
 
-Idle power misses the specification's 0.822 mW at both grades, so `make
-signoff`, which runs the power targets among the project checks, ends in
-FAIL at both grades although the sign-off command passes. The `clk` trunk
-above the root gates switches in every cycle and drew 0.472 mW at idle at
-130 MHz, against 0.357 mW in release 2.1. The clock tree builder made the
-new layout's trunk 73 buffers and 16 levels deep (54 and 13 in release 2.1),
-and the trunk sizing step could shrink only 4 of them (run r46). The
-requirements' idle limit, 15% of full load, holds with 5.7 and 5.9%.
+Release 2.2 missed the idle target at both grades (0.825 and 0.886 mW,
+run r46): its `clk` trunk delayed the 36 free-clock flops to the latest
+register through chains of single buffers, and the `apb_pclk` trunk kept
+the tree builder's 16- and 8-drive buffers. Release 2.2.1 takes 10 of those
+buffers out and sizes both trunks, and the two trunks draw 0.479 mW at idle
+at 130 MHz against 0.562 mW (runs r47, r48).
 
 ## Sign-off
 
@@ -77,10 +79,10 @@ layout (`signoff/venc_delivered.toml`):
 
 | configuration | what it judges | 117.5 MHz | 130 MHz | run |
 |---|---|---|---|---|
-| `signoff/venc_release.toml`, `signoff/venc_130.toml` (`make signoff`) | every check of the block, DRC with the fill, LVS, frozen, power goal | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 30 checks | r46 |
-| the same with `--release` (`make signoff-release`) | the release bars | SIGNOFF PASS, 31 checks | SIGNOFF PASS, 31 checks | r46 |
-| `signoff/venc_release_density.toml`, `signoff/venc_130_density.toml` (`make signoff-density`) | the kit's density rules, drc alone | drc open on TM2.c alone | not run in r46, stopped for memory (the same GDS and rules as at 117.5 MHz) | r46 |
-| the project checks (`make check-own`, part of `make signoff`) | scan, X propagation, gating, insertion, utilization, power and its targets, layers, clock nets | every check passes but the idle power target | the same | r46 |
+| `signoff/venc_release.toml`, `signoff/venc_130.toml` (`make signoff`) | every check of the block, DRC with the fill, LVS, frozen, power goal | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 30 checks | r48 |
+| the same with `--release` (`make signoff-release`) | the release bars | running at the time of this record | SIGNOFF PASS, 31 checks | r48 |
+| `signoff/venc_release_density.toml`, `signoff/venc_130_density.toml` (`make signoff-density`) | the kit's density rules, drc alone | not run on r48's GDS (r46: drc open on TM2.c alone) | not run | r46 |
+| the project checks (`make check-own`, part of `make signoff`) | scan, X propagation, gating, insertion, utilization, power and its targets, layers, clock nets | every check passes | every check passes | r48 |
 
 TM2.c, the kit's TopMetal2 global minimum, can't be met over a block that
 draws no TopMetal2, which the specification gives to the chip. Its rows in
@@ -114,7 +116,8 @@ link to a folder outside the checkout.
 
 | release | commit | delivered layout | how it is rebuilt | records |
 |---|---|---|---|---|
-| 2.2 | 80eeb70 | one flow from `rtl/` with the three faults mended, closed at 7.69 ns, two grades | `make final` on main | r45, r46 |
+| 2.2.1 | 7c9f854 | release 2.2's RTL, with the free-clock flops' delay chains taken out of the `clk` trunk, both trunks sized, a `scan_en` branch to the trunk's sinks and the test-mode resets timed from the tree on | `make final` on main | r47, r48 |
+| 2.2 | 80eeb70 | one flow from `rtl/` with the three faults mended, closed at 7.69 ns, two grades | `make final` at 80eeb70 | r45, r46 |
 | 2.1 | 6d2a666 | one flow from `rtl/`, closed at 7.69 ns, two grades | `make final` at 6d2a666 (r46: its three DEFs byte for byte) | r43, r44 |
 | 2.0 | f02fa6a | one flow from `rtl/`, pin plan 2.0 | `make final` at f02fa6a (r44: its three DEFs byte for byte) | r41, r42 |
 | 1.5.1 | ae3236a | release 1.5's, signed off as a block | `make final` at ae3236a (r42: its three DEFs byte for byte) | r40 |
@@ -131,17 +134,20 @@ Each release's changes and its targets against the one before are in
 The detail and the figures are in `doc/release_notes.rst` (Open items in
 detail).
 
-- Idle power is 0.825 mW at 117.5 MHz and 0.886 mW at 130 MHz, over the 0.822 mW target, from a deeper `clk` trunk (above). `make signoff` fails there alone.
-- CI at the release commit took 20.5 and 22.5 minutes beside the release runs, over its 20-minute target. The bench's runs grew from 34.5 to about 42 s with the new cases, and the mutants check repeats them. No run on an idle machine was made.
-- TM2.c stays open in the density run for the chip, as above. The density run at 130 MHz, on the same GDS, was stopped for memory in r46.
-- Metal2 to Metal4 fill reaches 38.0 to 38.8%, short of the 40% aim. The clock keep-outs limit it.
-- Sign-off's extraction and the views' SPEF leave the fill out. The bound with grounded fill holds, at 130 MHz with 0.081 ns of setup.
+- Idle power keeps 0.020 mW of room to the 0.822 mW target at 130 MHz (0.802 mW) and 0.076 mW at 117.5 MHz.
+- The free-clock flops at the gate bank now take their clock about 0.4 ns earlier than in release 2.2. The root gate enables among them take `tst_en`, so they count as port registers, and `rbuf_on` lies 0.373 ns from the mean arrival that the port budgets count from, against sign-off's bound of 0.5 ns (0.115 ns in release 2.2). The `tst_en` budget keeps +1.717 ns at 130 MHz (integration notes, Clocks).
+- The functional setup slack at 130 MHz is +0.281 ns, against +0.381 ns in release 2.2, on a path inside the predictor.
+- At 117.5 MHz the record run of the sign-off command was killed for memory beside the other release runs and was run again on its own (SIGNOFF PASS), so `make signoff` passed there in two runs, not in one (r48).
+- CI at the release commit took 22.8 minutes beside the release runs, over its 20-minute target. The bench's runs take about 48 s, and the mutants check repeats them for each mutant (844 s of the CI run). No run on an idle machine was made.
+- TM2.c stays open in the density run for the chip, as above. The density configuration was not run on release 2.2.1's GDS; r48 gives the density figures by layer from `scripts/density_figures.py` alone. Its last run is release 2.2's at 117.5 MHz (r46).
+- Metal2 to Metal4 fill reaches 38.0 to 38.9%, short of the 40% aim. The clock keep-outs limit it.
+- Sign-off's extraction and the views' SPEF leave the fill out. The bound with grounded fill under a grounded TopMetal2 sheet holds, at 130 MHz with 0.100 ns of setup.
 - The 1 um that the fill keeps clear over each clock wire is an assumption (review F3).
 - Spare cells are 2.0% of the cells, not about 1.5%, to keep every register within 200 um (review V5).
 - No 720p60 link case has run: the testbench's link cases cover 720p50 and 720p30 timing (review T3).
 - The rate estimate counts steps along the line only. Flat lines at random levels code to 23,688 bits a stripe at level 0 against an estimate of 3,840 (`make rate-probe`), beyond the 12,288 bits that RATE_TARGET leaves for the estimate's error, though still under the link's 53,333. No bench case runs such content.
 - The rate controller's cost tables come from synthetic test pictures, grain among them.
-- Release 1.4's idle target of 0.67 mW is not met, nor is 0.822 mW (above).
+- Release 1.4's idle target of 0.67 mW is not met.
 - Only `make final` and the targets that lead to it take the build lock. The stage targets are for one build at a time (review T6).
 - The pixel wires run 1.4 mm. No chip-level route or LVS of the views was run.
 - The 7-lane build passes the testbench but was not laid out.
