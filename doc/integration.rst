@@ -22,7 +22,7 @@ stages are equal), so the tables of those stages keep the run r46 that made
 them. Sign-off of r48 gave SIGNOFF PASS at both grades, with +0.281 ns of
 setup at 7.69 ns, +1.101 ns at 8.51 ns (slow corner) and +0.119 ns of hold
 (fast corner) in functional mode, and every project check passed. The runs
-with the release bars (``make signoff-release``) gave SIGNOFF PASS at 130 MHz (31 checks); the run at 117.5 MHz was still running when these notes were written.
+with the release bars (``make signoff-release``) gave SIGNOFF PASS at both grades (31 checks each).
 When the layout is redone, the tables marked with a run are the ones to
 replace.
 

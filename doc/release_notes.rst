@@ -77,7 +77,7 @@ The targets against release 2.2, at each grade:
    * - release bars (``--release``)
      - SIGNOFF PASS
      - SIGNOFF PASS, 31 checks
-     - running at the time of this record
+     - SIGNOFF PASS, 31 checks
      - SIGNOFF PASS, 31 checks
      - r48
      - met

@@ -110,7 +110,7 @@ Release bars
 .. code-block:: text
 
    SIGNOFF PASS venc_130-release: 31 passed; not applicable: rebuilt, levels, faults   (130 MHz, 6,003 s, record 21 of 21)
-   (117.5 MHz: the run was still running when this record was written)
+   SIGNOFF PASS venc-release: 31 passed; not applicable: rebuilt, levels, faults   (117.5 MHz, 5,434 s, record 21 of 21)
 
 Project runs
 ~~~~~~~~~~~~

@@ -46,4 +46,4 @@ r44,signoff,39599,9718,98.4,0.531,0.0,0.121,,0,1068261,clean-checkout release ru
 r45,routed,39744,9750,98.4,0.381,0.0,0.119,,0,1076161,release 2.2 faults: tests of the CTX read-back, the grain link case and STALL_COUNT fail on 2.1's RTL and pass on the mends; first layout: ECO keeps clock wires with rerouted nets on Metal2 to Metal4; test-mode reset bound -0.073 ns and an SRAM input slew mended by the ECO; sign-off slack and electrical pass at both grades
 r46,signoff,39744,9750,98.4,0.381,0.0,0.119,,0,1076161,clean-checkout release run of 80eeb70 (release 2.2): SIGNOFF PASS at 117.5 MHz and 130 MHz (30 checks each) and with --release (31 each); density open on TM2.c alone at 117.5 MHz; make signoff fails at both on the idle power target (0.825 and 0.886 mW against 0.822 mW); 2.1's DEFs rebuilt byte for byte from 6d2a666
 r47,routed,39744,9750,98.4,0.281,0.0,0.119,,0,1071668,idle trunk on release 2.2's placement: tree builder asked for early free-clock flops drew more (0.585 mW); trunk sizing takes out 10 free-flop buffers and sizes both trunks (clk 0.475 -> 0.426 mW and apb_pclk 0.092 -> 0.057 mW by estimate); scan_en branch to the trunk's sinks after repair left -0.97 ns; test_mode free from the tree so the ECO upsizes no reset buffer and keeps the clock wires; idle 0.802 mW at 130 MHz and 0.746 mW at 117.5 MHz
-r48,signoff,39744,9750,98.4,0.281,0.0,0.119,,0,1071668,clean-checkout release run of 7c9f854 (release 2.2.1): SIGNOFF PASS at 117.5 MHz and 130 MHz (30 checks each) and every project check, idle 0.746 and 0.802 mW; the record run at 117.5 MHz was killed for memory and run again; release bars at 130 MHz SIGNOFF PASS (31); density configuration not run; CI 22.8 minutes beside the release runs
+r48,signoff,39744,9750,98.4,0.281,0.0,0.119,,0,1071668,clean-checkout release run of 7c9f854 (release 2.2.1): SIGNOFF PASS at 117.5 MHz and 130 MHz (30 checks each) and every project check, idle 0.746 and 0.802 mW; the record run at 117.5 MHz was killed for memory and run again; release bars SIGNOFF PASS at both grades (31 each); density configuration not run; CI 22.8 minutes beside the release runs

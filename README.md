@@ -80,7 +80,7 @@ layout (`signoff/venc_delivered.toml`):
 | configuration | what it judges | 117.5 MHz | 130 MHz | run |
 |---|---|---|---|---|
 | `signoff/venc_release.toml`, `signoff/venc_130.toml` (`make signoff`) | every check of the block, DRC with the fill, LVS, frozen, power goal | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 30 checks | r48 |
-| the same with `--release` (`make signoff-release`) | the release bars | running at the time of this record | SIGNOFF PASS, 31 checks | r48 |
+| the same with `--release` (`make signoff-release`) | the release bars | SIGNOFF PASS, 31 checks | SIGNOFF PASS, 31 checks | r48 |
 | `signoff/venc_release_density.toml`, `signoff/venc_130_density.toml` (`make signoff-density`) | the kit's density rules, drc alone | not run on r48's GDS (r46: drc open on TM2.c alone) | not run | r46 |
 | the project checks (`make check-own`, part of `make signoff`) | scan, X propagation, gating, insertion, utilization, power and its targets, layers, clock nets | every check passes | every check passes | r48 |
 
