@@ -1,7 +1,7 @@
 include tools/tools.mk
 
 .PHONY: all synth floorplan place cts route final base eco fill check-fill-masks fill-bound eco-frozen pin-plan port-paths check-eco-frozen check-clock-wires check-spares check-spares-base check-masks scan-ends metal-eco metal-eco-windows metal-eco-compare eco-rtl eco-synth spare-map decap-capacitance insertion-parts signoff-base signoff-release signoff-density views check-views check-views-bad ci-flow flow-check check-cases equivalence image clean FORCE \
-        unit bench ci signoff lanes link-frame link-grain equivalence-netlists rate-tables rate-error rate-probe check-rate check-rate-bad \
+        unit bench ci signoff lanes link-frame link-grain equivalence-netlists rate-tables rate-error rate-onset rate-probe check-rate check-rate-bad \
         final-stages constraints grade-designs check-grade-designs signoff-grade signoff-density-grade signoff-release-grade
 all: final
 
@@ -826,6 +826,10 @@ rate-tables:
 rate-error:
 	$(SIM) -I model --top rate_tables $(RATE_FILES)
 
+# The same pictures as if each started within a frame, with the factor at 16
+rate-onset:
+	$(SIM) -I model --top rate_tables $(RATE_FILES) +first_factor=16 +excess_allowed=1000000
+
 # Estimate and coded bits of flat lines at random levels, whose detail the
 # activity, counted along the line, does not see
 rate-probe:
@@ -843,7 +847,7 @@ check-rate:
 	@python3 scripts/rate_tables_check.py --model $(RATE_CHECK_MODEL)/venc_model_rate.svh --log $(BUILD)/rate/tables.log
 	@$(SIM) -I $(RATE_CHECK_MODEL) --top rate_tables $(RATE_CHECK_MODEL)/venc_model_pkg.sv $(filter-out model/%,$(RATE_FILES)) \
 	  > $(BUILD)/rate/error.log 2>&1 || { tail -3 $(BUILD)/rate/error.log; echo "FAIL rate-error: see $(BUILD)/rate/error.log"; exit 1; }
-	@echo "PASS rate-error: $$(grep -h '^largest running excess' $(BUILD)/rate/error.log)"
+	@echo "PASS rate-error: $$(grep -h '^excess of the real level over the rule.s bound, all stripes' $(BUILD)/rate/error.log)"
 
 # The same with release 2.1's tables, which must fail
 check-rate-bad:
@@ -912,6 +916,23 @@ link-grain:
 	  if tail -n 20 $$log | grep -q '^BENCH PASS' && grep -q '^link case grain: PASS' $$log; then \
 	    echo "PASS link-grain: $(LINK_GRAIN_STRIPES) stripes at $(GRADE_PERIOD) ns in $$seconds s"; \
 	  else echo "FAIL link-grain: see $$log ($$seconds s)"; exit 1; fi
+
+# GRAIN ON LINE 7
+# The bench's line7 case: 24 stripes, every MB masked, with strong grain on
+# line 7 of each stripe only, at 720p50 input timing and 250 Mb/s. Only the
+# rate controller's feedback sees that cost, and no pixel may be refused.
+LINK_LINE7_STRIPES := 24
+
+.PHONY: link-line7
+link-line7:
+	@mkdir -p $(BUILD)/link-line7
+	@start=$$(date +%s); log=$(BUILD)/link-line7/line7.log; \
+	  $(SIM) $(call SIM_OPTIONS,venc_tb,model tb,1ns/1ps,FUNCTIONAL) $(LINK_FRAME_FILES) \
+	    +test=link +case=line7 +line7_stripes=$(LINK_LINE7_STRIPES) +period_ns=$(GRADE_PERIOD) > $$log 2>&1; \
+	  seconds=$$(( $$(date +%s) - start )); grep -h -E '^link case|^BENCH' $$log; \
+	  if tail -n 20 $$log | grep -q '^BENCH PASS' && grep -q '^link case line7: PASS' $$log; then \
+	    echo "PASS link-line7: $(LINK_LINE7_STRIPES) stripes at $(GRADE_PERIOD) ns in $$seconds s"; \
+	  else echo "FAIL link-line7: see $$log ($$seconds s)"; exit 1; fi
 
 # TESTBENCH AND SIGN-OFF
 # Each partial run gets a folder of its own, since a run empties its folder.

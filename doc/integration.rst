@@ -578,7 +578,10 @@ Frame rates
 
 RATE_DRAIN (interface description, Registers) must be at most the link's
 bits in the time of one stripe's input, blanking included, or the rate
-controller overestimates the drain and RBUF can fill. For a 250 Mb/s link:
+controller overestimates the drain and RBUF can fill. The rate controller's
+feedback prices each stripe at the change of RBUF plus RATE_DRAIN, so a
+RATE_DRAIN below the link's drain shows it less of a stripe's cost, by as
+much as the rule's own drain then leaves in hand. For a 250 Mb/s link:
 
 =============  ===========================  ===================================
 source         RATE_DRAIN                   grades

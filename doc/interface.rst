@@ -120,8 +120,9 @@ a scale of 0 and for RATE_TARGET.
 
 RATE_LEVEL set the step between the levels of the earlier rule, which decided
 each stripe from the bit count of the stripe two before. The rule now decides
-each stripe from the RBUF level and the stripe's own estimated bits, and has
-no such step. The address stays decoded so that software which still writes
+each stripe from the RBUF level and the stripe's own estimated bits, scaled
+by what the RBUF levels at the frame's earlier decisions show, and has no such
+step. The address stays decoded so that software which still writes
 it gets no error: it reads 0 and a write has no effect. The configuration
 copy in the core carries RATE_TARGET in its place.
 

@@ -111,7 +111,10 @@ Each stripe has a NEAR (0 to 3) and a quantizer scale (1 to 255), which
 together form its stripe tag. The rate controller decides the tag of every
 stripe at the stripe's first read from two inputs: the fill level of the rate
 buffer at that moment, and an estimate of the stripe's own bits made from the
-activity of its lines 0 to 6. The rule is in the rate control section. APB
+activity of its lines 0 to 6. The estimate is scaled by a factor that the
+rate buffer's levels at the earlier decisions of the frame give, so that cost
+which the activity does not show is still counted. The rule is in the rate
+control section. APB
 can force either value for every stripe.
 
 The decision depends on when the stream port takes words, so the stream is
@@ -119,7 +122,7 @@ not a function of the video and the registers alone. The header of each
 stripe carries its NEAR, its scale and the level used, and the rest of the
 stripe follows from these bit-exactly. The reference model takes the three
 values from the header, and the rule itself is checked separately against
-the level in the header.
+the level in the header and those of the frame's earlier headers.
 
 Both coding paths take the tag from the data of the stripe. A path switches to
 the new NEAR or scale with the first sample of the stripe that enters it.
@@ -733,7 +736,8 @@ gate                        clock of                    open in the cycle after
 ``u_root_ratebuf``          ``venc_ratebuf``            the packer's gate is open, or RBUF or the output
                                                         holds a word
 ``u_root_ratectl``          ``venc_ratectl``            the intake ends line 6 of a stripe, and while the
-                                                        decision runs or waits for MB 0 of the stripe
+                                                        decision runs or waits for MB 0 of the stripe, and
+                                                        for the 8 cycles of the feedback after it
 ``u_root_apb``              ``venc_apb_core``, except   a synchronized request or its acknowledge is up, or
                             its synchronizers           the intake, line store or packer gate is open
 ``u_root_sramtest``         ``venc_sramtest``, except   ``tst_en`` is high, and until the restart ends

@@ -58,20 +58,27 @@
   endfunction
 
   // ESTIMATE
-  function automatic int rate_estimate(int sums[10][2], bit stripe_mask[80], int group, int level);
+  // A group's bits at q = 16, divided by 16
+  function automatic int rate_units(int sums[10][2], bit stripe_mask[80], int group, int level);
     int masked = 0;
     for (int mb = 8 * group; mb < 8 * group + 8; mb++)
       masked += stripe_mask[mb];
-    return 16 * (masked * rate_cost_predict[level][rate_class(sums[group][1], masked)]
-               + (8 - masked) * rate_cost_transform[level][rate_class(sums[group][0], 8 - masked)]);
+    return masked * rate_cost_predict[level][rate_class(sums[group][1], masked)]
+         + (8 - masked) * rate_cost_transform[level][rate_class(sums[group][0], 8 - masked)];
   endfunction
 
-  // The largest running excess of estimated bits over the drain at a group boundary
-  function automatic longint rate_peak(int sums[10][2], bit stripe_mask[80], int level, int drain, ref longint steps[10]);
+  // The tables' own estimate, with q = 16
+  function automatic int rate_estimate(int sums[10][2], bit stripe_mask[80], int group, int level);
+    return 16 * rate_units(sums, stripe_mask, group, level);
+  endfunction
+
+  // The largest running excess of estimated bits over the drain at a group
+  // boundary, with the stripe's factor in sixteenths
+  function automatic longint rate_peak(int sums[10][2], bit stripe_mask[80], int level, int factor, int drain, ref longint steps[10]);
     longint total = 0;
     longint peak = 0;
     for (int group = 0; group < 10; group++) begin
-      total += rate_estimate(sums, stripe_mask, group, level) - drain / 10;
+      total += longint'(factor) * rate_units(sums, stripe_mask, group, level) - drain / 10;
       steps[group] = total;
       if (group == 0 || total > peak)
         peak = total;
@@ -79,15 +86,82 @@
     return peak;
   endfunction
 
+  // The largest climb of the running excess from an earlier boundary or the
+  // stripe's start, which is what a group leaves in an RBUF that was empty
+  function automatic longint rate_rise(int sums[10][2], bit stripe_mask[80], int level, int factor, int drain);
+    longint total = 0;
+    longint lowest = 0;
+    longint rise = 0;
+    for (int group = 0; group < 10; group++) begin
+      total += longint'(factor) * rate_units(sums, stripe_mask, group, level) - drain / 10;
+      if (group == 0 || total - lowest > rise)
+        rise = total - lowest;
+      if (total < lowest)
+        lowest = total;
+    end
+    return rise;
+  endfunction
+
   // DECISION
   // The smallest level whose running estimate stays within the target from the
-  // level F (in words of RBUF) sampled at the stripe's first read, else the top one.
-  function automatic int rate_decide(int sums[10][2], bit stripe_mask[80], int level_words, int target, int drain);
+  // level F (in words of RBUF) sampled at the stripe's first read, and whose
+  // rise stays within it from empty, else the top one.
+  function automatic int rate_decide(int sums[10][2], bit stripe_mask[80], int level_words, int target, int drain, int factor);
     longint steps[10];
     for (int level = 0; level < 4; level++)
-      if (64 * longint'(level_words) + rate_peak(sums, stripe_mask, level, drain, steps) <= target)
+      if (64 * longint'(level_words) + rate_peak(sums, stripe_mask, level, factor, drain, steps) <= target
+          && rate_rise(sums, stripe_mask, level, factor, drain) <= target)
         return level;
     return 4;
+  endfunction
+
+  // FEEDBACK
+  // What a decision leaves for the factor of the stripes after it
+  typedef struct {
+    int factor;                  // q of the next stripe, in sixteenths
+    int level_words;             // F of the decision
+    int units;                   // U of the decision, at min(3, level)
+  } rate_feedback_t;
+
+  localparam int RATE_FACTOR_UNIT = 16;        // the tables' own estimate
+  localparam int RATE_FACTOR_START = 32;       // a frame's first stripe
+  localparam int RATE_FACTOR_MAX = 127;
+
+  // The stripe's own estimate at the level chosen, with q = 16, divided by 16
+  function automatic int rate_stripe_units(int sums[10][2], bit stripe_mask[80], int level);
+    int total = 0;
+    for (int group = 0; group < 10; group++)
+      total += rate_units(sums, stripe_mask, group, level > 3 ? 3 : level);
+    return total;
+  endfunction
+
+  // The factor of a stripe, whose predecessor's decision left last
+  function automatic int rate_factor(rate_feedback_t last, bit first);
+    return first ? RATE_FACTOR_START : last.factor;
+  endfunction
+
+  // What the decision of a stripe leaves, from its RBUF level in words, the
+  // level chosen and what the decision before left. Where RBUF rose since
+  // then, the stripe before cost 64 x rise + RATE_DRAIN bits. A level that
+  // did not rise leaves the factor to fall by one, because an RBUF that ran
+  // empty drained less than RATE_DRAIN.
+  function automatic rate_feedback_t rate_feedback(rate_feedback_t last, bit first, int sums[10][2], bit stripe_mask[80],
+                                                   int level_words, int level, int drain);
+    rate_feedback_t next;
+    longint real_bits = 64 * (longint'(level_words) - last.level_words) + drain;
+    longint observed = 0;
+    int factor = rate_factor(last, first);
+    next.level_words = level_words;
+    next.units = rate_stripe_units(sums, stripe_mask, level);
+    if (!first && level_words > last.level_words) begin
+      observed = (real_bits + last.units - 1) / last.units;
+      if (observed > RATE_FACTOR_MAX)
+        observed = RATE_FACTOR_MAX;
+    end
+    if (factor - 1 > observed)
+      observed = factor - 1;
+    next.factor = observed < RATE_FACTOR_UNIT ? RATE_FACTOR_UNIT : int'(observed);
+    return next;
   endfunction
 
   function automatic void rate_settings(int level, output int near, output int scale);
@@ -103,18 +177,25 @@
       stripe_mask[mb] = mask[stripe][mb];
   endfunction
 
+  // The feedback that the decisions of the frame have left so far
+  rate_feedback_t rate_state;
+
   // The settings of a stripe: those of its header where the stream gave one,
-  // else the rule with the header's level or an empty RBUF.
+  // else the rule with the header's level or an empty RBUF. Stripes must come
+  // in order from the frame's first.
   function automatic void rate_tag(int stripe, output int near, output int scale, output int level_words);
     int sums[10][2];
     bit stripe_mask[80];
+    int level;
     level_words = header_level.exists(stripe) ? header_level[stripe] : 0;
+    rate_measure(stripe, sums);
+    rate_stripe_mask(stripe, stripe_mask);
+    level = rate_decide(sums, stripe_mask, level_words, rate_target, rate_drain, rate_factor(rate_state, stripe == 0));
+    rate_state = rate_feedback(rate_state, stripe == 0, sums, stripe_mask, level_words, level, rate_drain);
     if (header_near.exists(stripe)) begin
       near = header_near[stripe];
       scale = header_scale[stripe];
       return;
     end
-    rate_measure(stripe, sums);
-    rate_stripe_mask(stripe, stripe_mask);
-    rate_settings(rate_decide(sums, stripe_mask, level_words, rate_target, rate_drain), near, scale);
+    rate_settings(level, near, scale);
   endfunction

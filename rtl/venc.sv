@@ -903,6 +903,7 @@ module venc
     .rst_n            (rst_core_n),
     .scan_en          (scan_en),
     .measure_done     (measure_done),
+    .stripe_first     (mask_first),
     .measure_group    (measure_group),
     .measure_masked   (measure_masked),
     .measure_unmasked (measure_unmasked),

@@ -6,6 +6,7 @@ module venc_ratectl (
 
   // INTAKE
   input  logic        measure_done,
+  input  logic        stripe_first,
   output logic [3:0]  measure_group,
   input  logic [18:0] measure_masked,
   input  logic [18:0] measure_unmasked,
@@ -78,7 +79,23 @@ module venc_ratectl (
   logic store_q;
   logic limits_ready_q;
 
-  assign active = measure_done | stripe_start | dividing_q | issuing_q | (|stage_valid_q) | store_q | limits_ready_q;
+  logic feedback_busy_q;
+
+  assign active = measure_done | stripe_start | dividing_q | issuing_q | (|stage_valid_q) | store_q | limits_ready_q
+                | feedback_busy_q;
+
+  // FEEDBACK FACTOR OF THE STRIPE
+  // In sixteenths, taken at the measure and held through the sequence. A frame starts at twice the tables.
+  logic [6:0] factor_q;
+  logic [6:0] stripe_factor_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stripe_factor_q <= 7'd32;
+    end else if (measure_done) begin
+      stripe_factor_q <= stripe_first ? 7'd32 : factor_q;
+    end
+  end
 
   // DRAIN PER GROUP
   // RATE_DRAIN / 10, four quotient bits per cycle from the top
@@ -226,10 +243,13 @@ module venc_ratectl (
   logic [2:0]  stage2_level_q;
   logic        stage2_first_q;
   logic        stage2_last_q;
-  logic [16:0] stage2_estimate_q;
+  logic [18:0] stage2_estimate_q;
+  logic [11:0] stage2_units_q;
+  logic [11:0] group_units;
 
   assign predict_bits = 12'(stage1_masked_q) * 12'(cost_predict(stage1_level_q, stage1_class_p_q));
   assign transform_bits = 12'(4'd8 - stage1_masked_q) * 12'(cost_transform(stage1_level_q, stage1_class_t_q));
+  assign group_units = predict_bits + transform_bits;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -238,13 +258,15 @@ module venc_ratectl (
       stage2_first_q <= 1'b0;
       stage2_last_q <= 1'b0;
       stage2_estimate_q <= '0;
+      stage2_units_q <= '0;
     end else begin
       stage_valid_q[2] <= stage_valid_q[1];
       if (stage_valid_q[1]) begin
         stage2_level_q <= stage1_level_q;
         stage2_first_q <= stage1_first_q;
         stage2_last_q <= stage1_last_q;
-        stage2_estimate_q <= {1'b0, predict_bits + transform_bits, 4'd0};
+        stage2_estimate_q <= 19'(group_units) * 19'(stripe_factor_q);
+        stage2_units_q <= group_units;
       end
     end
   end
@@ -256,7 +278,9 @@ module venc_ratectl (
   logic               stage3_first_q;
   logic               stage3_last_q;
 
-  assign total_next = (stage2_first_q ? 22'sd0 : total_q) + $signed({5'd0, stage2_estimate_q}) - $signed({2'd0, quotient_q});
+  logic [13:0]        units_total_q;
+
+  assign total_next = (stage2_first_q ? 22'sd0 : total_q) + $signed({3'd0, stage2_estimate_q}) - $signed({2'd0, quotient_q});
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -265,6 +289,7 @@ module venc_ratectl (
       stage3_first_q <= 1'b0;
       stage3_last_q <= 1'b0;
       total_q <= '0;
+      units_total_q <= '0;
     end else begin
       stage_valid_q[3] <= stage_valid_q[2];
       if (stage_valid_q[2]) begin
@@ -272,36 +297,71 @@ module venc_ratectl (
         stage3_first_q <= stage2_first_q;
         stage3_last_q <= stage2_last_q;
         total_q <= total_next;
+        units_total_q <= (stage2_first_q ? 14'd0 : units_total_q) + 14'(stage2_units_q);
       end
     end
   end
 
-  // STAGE 4: PEAK
+  // STAGE 4: PEAK AND RISE
+  // RBUF cannot fall below empty, so the drain of a cheap start is lost to a costly end. The rise is the
+  // largest climb of the running excess from its lowest point before, stripe start included.
   logic signed [21:0] peak_q;
+  logic signed [21:0] low_q;
+  logic signed [22:0] rise_q;
+  logic signed [21:0] low_before;
+  logic signed [22:0] climb;
   logic [2:0]         stage4_level_q;
+
+  assign low_before = stage3_first_q ? 22'sd0 : low_q;
+  assign climb = $signed({total_q[21], total_q}) - $signed({low_before[21], low_before});
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       store_q <= 1'b0;
       stage4_level_q <= '0;
       peak_q <= '0;
+      low_q <= '0;
+      rise_q <= '0;
     end else begin
       store_q <= stage_valid_q[3] & stage3_last_q;
       if (stage_valid_q[3]) begin
         stage4_level_q <= stage3_level_q;
         peak_q <= (stage3_first_q || (total_q > peak_q)) ? total_q : peak_q;
+        low_q <= (total_q < low_before) ? total_q : low_before;
+        rise_q <= (stage3_first_q || (climb > rise_q)) ? climb : rise_q;
+      end
+    end
+  end
+
+  // STRIPE ESTIMATE PER LEVEL
+  // Without the factor, for the feedback of the stripe after the decision
+  logic [13:0] level_units [4];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int i = 0; i < 4; i++) begin
+        level_units[i] <= '0;
+      end
+    end else if (stage_valid_q[3] && stage3_last_q) begin
+      for (int i = 0; i < 4; i++) begin
+        if (stage3_level_q == 3'(i)) begin
+          level_units[i] <= units_total_q;
+        end
       end
     end
   end
 
   // LIMIT ON THE LEVEL IN WORDS
-  // A level fits when 64 x level + peak <= RATE_TARGET, that is level <= floor((RATE_TARGET - peak) / 64).
+  // A level fits when 64 x level + peak <= RATE_TARGET, that is level <= floor((RATE_TARGET - peak) / 64),
+  // and its rise stays within RATE_TARGET.
   logic signed [22:0] room;
   logic signed [16:0] room_words;
+  logic               rise_fits;
   logic signed [10:0] limit [4];
 
   assign room = $signed({3'd0, cfg_rate_target}) - peak_q;
   assign room_words = 17'(room >>> 6);
+  assign rise_fits = rise_q <= $signed({3'd0, cfg_rate_target});
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -311,7 +371,7 @@ module venc_ratectl (
     end else if (store_q) begin
       for (int i = 0; i < 4; i++) begin
         if (stage4_level_q == 3'(i)) begin
-          limit[i] <= (room_words < 0) ? -11'sd1 : (room_words > 17'sd1023) ? 11'sd1023 : 11'(room_words);
+          limit[i] <= (room_words < 0 || !rise_fits) ? -11'sd1 : (room_words > 17'sd1023) ? 11'sd1023 : 11'(room_words);
         end
       end
     end
@@ -385,6 +445,72 @@ module venc_ratectl (
   assign scale_chosen = cfg_force_scale ? cfg_scale_base : scale_ruled;
   assign tag_scale = (scale_chosen == 8'd0) ? 8'd1 : scale_chosen;
   assign tag_level = decision_level_q;
+
+  // FEEDBACK
+  // Where the RBUF level rose since the decision before, the stripe before wrote R = 64 x rise + RATE_DRAIN
+  // bits, and the next factor is at least ceil(R / U) of that stripe. A level that did not rise says
+  // nothing, since RBUF may have run empty. A divider with one quotient bit per cycle finishes long before
+  // the next measure.
+  logic [9:0]         feedback_level_q;
+  logic [13:0]        feedback_units_q;
+  logic [13:0]        chosen_units;
+  logic [20:0]        feedback_bits;
+  logic               level_rose;
+  logic [6:0]         factor_floor;
+  logic [20:0]        remainder_bits_q;
+  logic [20:0]        divisor_q;
+  logic [6:0]         observed_q;
+  logic [2:0]         feedback_step_q;
+  logic [6:0]         observed;
+
+  assign chosen_units = level_units[(chosen_q > 3'd3) ? 2'd3 : chosen_q[1:0]];
+  assign level_rose = decision_level_q > feedback_level_q;
+  assign feedback_bits = {5'd0, decision_level_q - feedback_level_q, 6'd0} + {1'b0, cfg_rate_drain};
+  assign factor_floor = (stripe_factor_q > 7'd16) ? stripe_factor_q - 7'd1 : 7'd16;
+  assign observed = ((remainder_bits_q != '0) && (observed_q != 7'd127)) ? observed_q + 7'd1 : observed_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      feedback_busy_q <= 1'b0;
+      feedback_step_q <= '0;
+      feedback_level_q <= '0;
+      feedback_units_q <= '0;
+      remainder_bits_q <= '0;
+      divisor_q <= '0;
+      observed_q <= '0;
+      factor_q <= 7'd32;
+    end else if (stripe_start) begin
+      feedback_level_q <= decision_level_q;
+      feedback_units_q <= chosen_units;
+      feedback_step_q <= '0;
+      divisor_q <= {1'b0, feedback_units_q, 6'd0};
+      observed_q <= '0;
+      if (stripe_first || !level_rose) begin
+        feedback_busy_q <= 1'b0;
+        factor_q <= factor_floor;
+      end else if (feedback_bits >= {feedback_units_q, 7'd0}) begin
+        feedback_busy_q <= 1'b0;
+        factor_q <= 7'd127;
+      end else begin
+        feedback_busy_q <= 1'b1;
+        remainder_bits_q <= feedback_bits;
+      end
+    end else if (feedback_busy_q) begin
+      feedback_step_q <= feedback_step_q + 3'd1;
+      if (feedback_step_q == 3'd7) begin
+        feedback_busy_q <= 1'b0;
+        factor_q <= (observed > factor_floor) ? observed : factor_floor;
+      end else begin
+        if (remainder_bits_q >= divisor_q) begin
+          remainder_bits_q <= remainder_bits_q - divisor_q;
+          observed_q <= {observed_q[5:0], 1'b1};
+        end else begin
+          observed_q <= {observed_q[5:0], 1'b0};
+        end
+        divisor_q <= {1'b0, divisor_q[20:1]};
+      end
+    end
+  end
 
   // CHECKS
   assert property (@(posedge clk) disable iff (!rst_n) measure_done |-> !limits_ready_q && !dividing_q && !issuing_q)

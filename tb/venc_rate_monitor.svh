@@ -1,11 +1,13 @@
   // RATE MONITOR
   // Every stripe header gives the settings that the rest of the stripe is coded
   // with, and the RBUF level that the controller decided from. The expected
-  // stream follows the header, and the header must follow the model's rule.
+  // stream follows the header, and the header must follow the model's rule,
+  // with the factor from the levels of the frame's headers before it.
   int rate_headers = 0;
   int rate_recoded = 0;
   int rate_levels[5];
   int rate_highest = 0;
+  int rate_factor_highest = 0;
 
   function automatic bit rate_header_word(expected_t item, int number);
     venc_frame frame = frames[item.frame];
@@ -28,6 +30,7 @@
     int level;
     int near;
     int scale;
+    int factor;
 
     // Header word 0: the settings of the stripe
     if (rate_header_word(item, 0)) begin
@@ -46,17 +49,21 @@
       rate_headers++;
       if (level_words > 504)
         fail($sformatf("frame %0d stripe %0d: RBUF level %0d words in the header, above the highest possible 504", item.frame, item.stripe, level_words));
-      frame.rule_tag(item.stripe, level_words, level, near, scale);
+      frame.rule_tag(item.stripe, level_words, level, near, scale, factor);
+      if (factor < 0)
+        fail($sformatf("frame %0d stripe %0d: a header of an earlier stripe of the frame was not seen, so the factor is unknown", item.frame, item.stripe));
       if (near != frame.header_near[item.stripe] || scale != frame.header_scale[item.stripe])
-        fail($sformatf("frame %0d stripe %0d: header NEAR %0d scale %0d at RBUF level %0d, the rule gives level %0d, NEAR %0d, scale %0d",
-                       item.frame, item.stripe, frame.header_near[item.stripe], frame.header_scale[item.stripe], level_words, level, near, scale));
+        fail($sformatf("frame %0d stripe %0d: header NEAR %0d scale %0d at RBUF level %0d, the rule gives level %0d, NEAR %0d, scale %0d with q %0d",
+                       item.frame, item.stripe, frame.header_near[item.stripe], frame.header_scale[item.stripe], level_words, level, near, scale, factor));
       rate_levels[level]++;
       if (level_words > rate_highest)
         rate_highest = level_words;
+      if (factor > rate_factor_highest)
+        rate_factor_highest = factor;
     end
   endfunction
 
   function automatic string rate_summary();
-    return $sformatf("%0d stripe headers follow the rate rule, levels 0 to 4: %0d %0d %0d %0d %0d, highest RBUF level %0d words, %0d frames coded again from a header",
-                     rate_headers, rate_levels[0], rate_levels[1], rate_levels[2], rate_levels[3], rate_levels[4], rate_highest, rate_recoded);
+    return $sformatf("%0d stripe headers follow the rate rule, levels 0 to 4: %0d %0d %0d %0d %0d, highest RBUF level %0d words, highest q %0d, %0d frames coded again from a header",
+                     rate_headers, rate_levels[0], rate_levels[1], rate_levels[2], rate_levels[3], rate_levels[4], rate_highest, rate_factor_highest, rate_recoded);
   endfunction

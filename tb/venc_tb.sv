@@ -373,15 +373,18 @@ module venc_tb;
   int hold_lengths[int];
 
   // VIDEO TIMING
-  // A line starts every line_period_ns and arrives at full rate. A frame of
-  // 720 lines is followed by 30 blank lines.
+  // A line starts every line_period_ns and arrives at full rate, or with
+  // line_spread its pixels come evenly over the line period. A frame of 720
+  // lines is followed by 30 blank lines.
   real line_period_ns = 0.0;
   realtime video_origin = 0;
   longint video_line_base = 0;
+  bit line_spread = 1'b0;
 
   function automatic bit line_open(int index);
     longint line = video_line_base + index / WIDTH;
-    return pixel_mode != PACE_LINES || $realtime >= video_origin + line * line_period_ns * 1ns;
+    real column_ns = line_spread ? (index % WIDTH) * line_period_ns / WIDTH : 0.0;
+    return pixel_mode != PACE_LINES || $realtime >= video_origin + (line * line_period_ns + column_ns) * 1ns;
   endfunction
 
   function automatic void video_frame_done(venc_frame frame);
@@ -639,7 +642,12 @@ module venc_tb;
 
   // The picture and mask of the frame must be in the model's frame store.
   function automatic venc_frame make_frame(string name);
-    venc_frame frame = new(frame_number, name, settings, $urandom());
+    return make_frame_unused(name, $urandom());
+  endfunction
+
+  // The same with the unused bits of each stripe's third mask word given
+  function automatic venc_frame make_frame_unused(string name, int unsigned unused_mask_bits);
+    venc_frame frame = new(frame_number, name, settings, unused_mask_bits);
     $display("frame %0d %s: %0d stripes, %0d words, NEAR/scale%s", frame.number, name, settings.frame_stripes, frame.words.size(), frame.tags());
     frames[frame.number] = frame;
     frame_number++;
@@ -945,9 +953,12 @@ module venc_tb;
     if (mask_word(0, 0) !== 32'h00000001 || mask_word(0, 1) !== 32'h00000002 || mask_word(1, 2) !== 32'h00008001)
       fail("model mask words");
 
+    // The highest target keeps every stripe at level 0, so the headers carry
+    // the base settings whatever the frame's factor.
     fill_mixed(2, 5);
     settings = default_settings();
     settings.frame_stripes = 2;
+    settings.rate_target = 20'hFFFFF;
     apply_settings(settings);
     encode_frame(words, eofs, origins, entries);
     foreach (words[i]) begin
@@ -1142,6 +1153,7 @@ module venc_tb;
   task automatic link_restart();
     wait_drained();
     pixel_mode = PACE_FULL;
+    line_spread = 1'b0;
     ready_mode = READY_ALWAYS;
     core_reset(CORE_RESET_LENGTH);
     #(3 * period_ns + APB_PERIOD);
@@ -1272,6 +1284,31 @@ module venc_tb;
         fill_grain(stripe, $urandom_range(lowest, 49), 2.0 * PI * $urandom_range(0, 999) / 1000.0, $urandom());
       mask_band(stripes, $urandom());
       link_run("grain", make_frame($sformatf("%0d stripes of grain", stripes)), LINE_NS_720P50, 1.0, 1'b0);
+    end
+
+    // Every MB masked, with weak grain on lines 0 to 6 and strong grain on line
+    // 7, whose cost only the rate controller's feedback sees. Each line's
+    // pixels come evenly over the 720p50 line, and each stripe's mask before
+    // its first pixel. The frame has 24 stripes unless +line7_stripes says
+    // otherwise. The case runs only with +case=line7, since the bench's runs
+    // already take the 40 s that the sign-off bench allows them.
+    if (case_name == "line7") begin
+      int stripes = 24;
+      venc_frame frame;
+      void'($value$plusargs("line7_stripes=%d", stripes));
+      link_restart();
+      settings = default_settings();
+      settings.frame_stripes = stripes;
+      write_settings();
+      for (int stripe = 0; stripe < stripes; stripe++)
+        fill_grain_line7(stripe, 24, 2.0 * PI * $urandom_range(0, 999) / 1000.0, $urandom());
+      mask_fill(stripes, 1'b1);
+      frame = make_frame_unused($sformatf("%0d stripes of grain on line 7", stripes), 0);
+      line_spread = 1'b1;
+      mask_timing_start(MASK_EARLY);
+      link_run("line7", frame, LINE_NS_720P50, 1.0, 1'b0);
+      mask_timing = MASK_FREE;
+      case_results.push_back($sformatf("link case line7 decisions, RBUF level:rule level:q by stripe:%s", frame.decisions()));
     end
 
     // Masked noise exceeds the link even at NEAR 3.

@@ -60,6 +60,8 @@ package venc_tb_pkg;
     int header_near[int];       // settings taken from the stream, by stripe
     int header_scale[int];
     int header_level[int];
+    int rule_level[int];        // level and factor of the rule at each header checked
+    int rule_factor[int];
     int activity[90][10][2];    // activity sums of each stripe
     bit stripe_masks[90][80];
 
@@ -141,8 +143,29 @@ package venc_tb_pkg;
       return changed;
     endfunction
 
-    // The settings that the rule gives a stripe, with the registers of that stripe.
-    function automatic void rule_tag(int stripe, int level_words, output int level, output int near, output int scale);
+    // The feedback that the decisions of the stripes before a stripe left,
+    // from the levels in their headers. The factor is -1 where a header is
+    // missing.
+    function automatic rate_feedback_t feedback_before(int stripe);
+      rate_feedback_t state = '{RATE_FACTOR_START, 0, 0};
+      int level;
+      apply_settings(settings);
+      for (int earlier = 0; earlier < stripe; earlier++) begin
+        if (!header_level.exists(earlier)) begin
+          state.factor = -1;
+          return state;
+        end
+        level = rate_decide(activity[earlier], stripe_masks[earlier], header_level[earlier], rate_target, rate_drain, rate_factor(state, earlier == 0));
+        state = rate_feedback(state, earlier == 0, activity[earlier], stripe_masks[earlier], header_level[earlier], level, rate_drain);
+      end
+      return state;
+    endfunction
+
+    // The settings that the rule gives a stripe, with the registers of that
+    // stripe and the factor from the headers before it.
+    function automatic void rule_tag(int stripe, int level_words, output int level, output int near, output int scale, output int factor);
+      rate_feedback_t state = feedback_before(stripe);
+      factor = rate_factor(state, stripe == 0);
       apply_settings(settings);
       for (int earlier = 0; earlier <= stripe; earlier++)
         if (rate_bases.exists(earlier)) begin
@@ -151,8 +174,18 @@ package venc_tb_pkg;
           force_near = rate_bases[earlier][16];
           force_scale = rate_bases[earlier][17];
         end
-      level = rate_decide(activity[stripe], stripe_masks[stripe], level_words, rate_target, rate_drain);
+      level = rate_decide(activity[stripe], stripe_masks[stripe], level_words, rate_target, rate_drain, factor < 0 ? RATE_FACTOR_UNIT : factor);
       rate_settings(level, near, scale);
+      rule_level[stripe] = level;
+      rule_factor[stripe] = factor;
+    endfunction
+
+    // Level in words, rule level and factor of each stripe whose header was checked
+    function automatic string decisions();
+      string text = "";
+      foreach (rule_level[stripe])
+        text = {text, $sformatf(" %0d:%0d:%0d", header_level[stripe], rule_level[stripe], rule_factor[stripe])};
+      return text;
     endfunction
 
     // The code that holds a bit of the frame, found by bisection.

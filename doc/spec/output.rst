@@ -278,12 +278,13 @@ in the group has class 8, which does not matter because it counts 0 MBs.
 
 **Estimate.** The estimated bits of group ``g`` at level ``L`` (0 to 3) are
 
-    E_g(L) = 16 (n_p C_p[L][c_p] + n_t C_t[L][c_t])
+    E_g(L) = q (n_p C_p[L][c_p] + n_t C_t[L][c_t])
 
 where ``n_p`` and ``n_t = 8 - n_p`` are the group's predictive and transform
-MBs, ``c_p`` and ``c_t`` their classes, and ``C_p`` and ``C_t`` the cost
-tables below, in 1/16 bit per sample. ``16 C`` is then the bits of one MB of
-256 samples. The tables hold for the reset values of NEAR_BASE, SCALE_BASE
+MBs, ``c_p`` and ``c_t`` their classes, ``C_p`` and ``C_t`` the cost
+tables below, in 1/16 bit per sample, and ``q`` the stripe's feedback factor
+in sixteenths (16 to 127, feedback below). ``16 C`` is then the bits of one MB
+of 256 samples, and with ``q = 16`` the estimate is the tables' alone. The tables hold for the reset values of NEAR_BASE, SCALE_BASE
 and SCALE_STEP, where level L gives NEAR ``min(3, L)`` and scale ``32 + 16 L``.
 
 ==========  ====================================================
@@ -313,15 +314,57 @@ made non-decreasing over the classes, so that an unseen picture with more
 activity is never estimated cheaper. The run that produces them is
 ``make rate-tables``.
 
+**Feedback.** The activity measure does not see what line 7 of a stripe
+costs, nor what line 0 of the next stripe costs when it is predicted from it,
+nor detail that changes only from line to line. The RBUF level at the
+decisions does see it, so the controller compares each stripe's real bits
+with its estimate and scales the next estimates by the ratio. At the decision
+of stripe ``k`` the controller keeps
+
+- ``F_k``, the RBUF level in words that the decision used (``hdr_level``);
+- ``U_k``, the sum of ``n_p C_p[L][c_p] + n_t C_t[L][c_t]`` over the ten
+  groups at ``L = min(3, L_k)``, where ``L_k`` is the level chosen, so that
+  ``16 U_k`` is the stripe's estimate at its own level with ``q = 16``.
+
+Between the decisions of stripes ``k-1`` and ``k`` the paths write the codes
+of stripe ``k-1`` into RBUF, and while RBUF holds words the link drains about
+RATE_DRAIN bits. Where the level rose, ``F_k > F_(k-1)``, the stripe's real
+bits were thus about
+
+    R = 64 (F_k - F_(k-1)) + RATE_DRAIN
+
+and the observed factor is ``obs = min(127, ceil(R / U_(k-1)))``, the smallest
+number of sixteenths that brings the estimate up to ``R``. Where the level did
+not rise, ``obs = 0``: RBUF may have run empty, the link then drained less
+than RATE_DRAIN and ``R`` would overstate the stripe, which in any case cost
+no more than the link took. At the decision of a frame's first stripe
+(``mask_first``) there is no stripe before it in the frame, and ``obs = 0``
+too. The factor of the next stripe is then
+
+    q_(k+1) = max(obs, q_k - 1, 16)
+
+and the first stripe of a frame uses ``q = 32``. A frame thus starts with the
+estimate doubled, which covers the largest ratio of real to estimated bits
+that the error run below finds where the real bits exceed the drain, and the
+factor falls by 1/16 a stripe towards what the stripes show. A rise that
+follows an empty RBUF, and a link slower than RATE_DRAIN, both count as cost,
+which errs on the safe side. The feedback is the same with FORCE_NEAR or
+FORCE_SCALE set. Every input of the rule is in the stream: the levels in the
+headers, the mask words and the pictures.
+
 **Rule.** With ``D = floor(RATE_DRAIN / 10)``, the link's drain during the
 reads of one group, the running excess at group boundary ``g`` is
 
     P_g(L) = sum over h = 0 to g of (E_h(L) - D)
 
-and the peak is ``peak(L)``, the largest of ``P_0(L)`` to ``P_9(L)``. The
+and the peak is ``peak(L)``, the largest of ``P_0(L)`` to ``P_9(L)``. RBUF
+cannot fall below empty, so the drain of cheap groups is lost to costly groups
+after them once RBUF has run empty. The rise ``rise(L)`` is therefore the
+largest ``P_g(L) - P_h(L)`` over ``h < g``, with ``P_-1(L) = 0``, which is the
+level that group ``g`` leaves when RBUF was empty after group ``h``. The
 chosen level is the smallest L in 0 to 3 for which
 
-    F + peak(L) <= RATE_TARGET
+    F + peak(L) <= RATE_TARGET   and   rise(L) <= RATE_TARGET
 
 where ``F`` is 64 times ``level``, the RBUF level in words, in the cycle
 before the decision cycle that starts MB 0 of the stripe. Where no level
@@ -337,9 +380,9 @@ scale                 SCALE_BASE if FORCE_SCALE, else
 ``hdr_level``         the level F / 64 used
 ====================  =====================================================
 
-With a RATE_TARGET of 0 a stripe gets level 4 unless its estimate stays
-below the drain at every group boundary. 0xFFFFF gives level 0 always,
-because E_g(L) is at most 18,176. Level 4 needs no estimate.
+With a RATE_TARGET of 0 and an empty RBUF a stripe gets level 4 unless the
+estimate of every group is at most the drain. 0xFFFFF gives level 0 wherever ``q``
+is at most 92, because E_g(L) is at most 1,136 q. Level 4 needs no estimate.
 
 **Sequence.** The intake adds each pixel's differences to its sums in the
 cycle after it packs the pixel, and pulses ``measure_done`` two cycles after
@@ -352,7 +395,7 @@ not fit. At the end of each level it stores
 
     limit(L) = floor((RATE_TARGET - peak(L)) / 64)
 
-limited to -1 to 1023. From then on the controller compares ``level`` with
+limited to -1 to 1023, or -1 where ``rise(L)`` exceeds RATE_TARGET. From then on the controller compares ``level`` with
 the four limits (``level <= limit(L)``) in every cycle and registers the
 chosen level with ``level``, which keeps the RBUF level off the path into the
 line store's tag. ``rate_ready`` rises one cycle later, 49 cycles after
@@ -362,9 +405,16 @@ stripe. In the bench's workload run, at full load, MB 0 could start 54 to 70
 cycles after ``measure_done``, so the decision (49 cycles) added no empty slot there.
 Where it adds one, the slot comes out of the read-ahead.
 
+In the decision cycle the controller also starts the feedback of the next
+stripe. A divider that takes one quotient bit per cycle gives ``obs``, and
+``q`` is stored 8 cycles after the decision. The next ``measure_done`` comes
+a stripe later. The sums of the level passes without the factor give ``U``
+of each level, and the rise is kept beside the peak in the last stage.
+
 The controller's root gate opens in the cycle before ``measure_done``, from
 the intake's registered end of line 6, and stays open through the sequence
-and while ``rate_ready`` is 1. It closes once MB 0 of the stripe has started.
+and while ``rate_ready`` is 1. It closes once MB 0 of the stripe has started
+and the feedback is stored.
 
 The sums are read from the intake during line 7, in which they do not change.
 The intake keeps them as two queues of 10 sums each, one per path, that turn
@@ -384,7 +434,7 @@ term                                                                words
 ==================================================================  ======
 RBUF below the almost-full level                                    488
 codes of stripe k-1 still in the paths at the decision (a)          -24
-largest excess of real over estimated bits at a group boundary (b)  -192
+largest excess of the real level over the rule's bound (b)          -192
 link drain during active lines below RATE_DRAIN / 10 at 720p50 (c)  -36
 stripe header and padding, not in the estimate                      -3
 RATE_TARGET, 233 words                                              14,912 bits
@@ -396,7 +446,10 @@ its last entry leaves ``LAT_TRANSFORM`` + 255 cycles after its start. At most
 word. At the largest table cost of 8.875 bits per sample that is 1,139 bits,
 and 1,536 are allowed.
 
-(b) From the error run below: 10,170 bits, and 12,288 are kept.
+(b) The rule bounds ``F + peak(L)`` and ``rise(L)``, and the real level
+peaks at ``F`` plus the real peak, or at the real rise where RBUF ran empty.
+The error run below finds at most 5,268 bits of the real over the estimated
+one, and 12,288 are kept.
 
 (c) At 720p50 the link drains 53,333 bits in the 213.3 us of a stripe's input
 against RATE_DRAIN = 55,555, which is 2,222 bits a stripe, taken as 2,304.
@@ -408,32 +461,51 @@ come faster than the rule assumes. RBUF can then reach almost-full and hold
 the reads, which costs the input nothing, since no pixel arrives until the
 next frame.
 
-**Estimate error.** The run ``make rate-error`` codes the test pictures of the
-testbench (mixed with half the MBs masked, tissue with the central mask, a
-noise stripe before mixed content, the four-stripe noise, flat and gradient
-frame of ``stripe_ends``, the gradient, edges and steep-ramp pictures of
-``masks``, and four stripes of the link case's grain at amplitudes 16, 27, 38
-and 49) with the model at levels 0 to 3, and compares E_g(L) with the real
-bits of each group and stripe (1,000 groups, 100 stripes):
+**Estimate error.** The run ``make rate-error`` codes the test pictures of
+the testbench with the model at levels 0 to 3, each picture as a frame of its
+own with the feedback applied as the rule applies it, and compares E_g(L)
+with the real bits of each group and stripe. The real bits of a stripe stand
+in for the change of RBUF, since the run keeps no RBUF level. The pictures
+are:
 
-=====================================================  ===========
-figure                                                 value
-=====================================================  ===========
-mean error per group (estimate minus real, relative)   +80.2%
-standard deviation per group                           125.6%
-largest error of one group                             645.6%
-mean error per stripe                                  +56.4%
-largest error of one stripe                            347.0%
-largest running excess of real over estimated bits     10,170 bits
-=====================================================  ===========
+- mixed with half the MBs masked, tissue with the central mask, a noise
+  stripe before mixed content, the four-stripe noise, flat and gradient frame
+  of ``stripe_ends``, the gradient, edges and steep-ramp pictures of
+  ``masks``, and four stripes of the link case's grain at amplitudes 16, 27,
+  38 and 49;
+- content whose cost the activity measure does not see, four stripes each,
+  on each path: the smooth waves of the bench's ``line7`` case with grain of
+  amplitude 2 on lines 0 to 6 and 12, 24 or 48 on line 7, and flat lines at
+  random levels.
+
+=================================================================  ===========
+figure (2,280 groups, 228 stripes)                                 value
+=================================================================  ===========
+mean error per group (estimate minus real, relative)               +167.0%
+standard deviation per group                                       201.0%
+largest error of one group                                         1391.3%
+mean error per stripe                                              +146.2%
+largest error of one stripe                                        766.1%
+largest running excess of real over estimated bits                 16,968 bits
+largest excess of the real level over the rule's bound             5,268 bits
+=================================================================  ===========
 
 The estimate errs mostly on the safe side, which costs some levels but no
-input time. The largest stripe errors are overestimates of the steep ramps,
-whose activity is high but which both paths code cheaply. The largest
-underestimate is the gradient picture at level 0 (36% under, 10,170 bits in
-a stripe), whose smooth steps fall in the low classes. The real level can
-therefore exceed the estimate by less than the 192 words that the target
-leaves for it, which ``make check-rate`` holds.
+input time, and the first stripes of a frame, at ``q = 32``, err most. The
+largest running excess is the flat lines on the transform path in the second
+stripe, whose 21,928 bits stay far below the drain. The largest excess over
+the bound is the line-7 grain of amplitude 48 at level 1 in the third stripe,
+where the feedback has raised ``q`` to 31 but not yet to the stripe's own
+ratio. The real level can therefore exceed the bound by less than the 192
+words that the target leaves for it, which ``make check-rate`` holds.
+
+Content whose unseen cost starts within a frame, after the factor has fallen
+to 16, gets no doubled start. ``make rate-onset`` runs the same pictures with
+``q = 16`` in each picture's first stripe. There the line-7 grain exceeds the
+bound by 12,298, 24,387 and 40,886 bits at amplitudes 12, 24 and 48, all at
+level 0 in the second stripe, and only from the third stripe on does the
+feedback bring it within 5,268 bits. All three exceed term (b), so such content
+can stall the input when it starts with RBUF near the target.
 
 **Operating limit.** At 720p50 the link carries 2.60 bits per sample during a
 stripe's input (53,333 bits for 20,480 samples). Content that needs more than

@@ -124,6 +124,23 @@ package venc_cases_pkg;
       end
   endfunction
 
+  // The waves of fill_grain with weak grain on lines 0 to 6 of the stripe and
+  // strong grain on line 7, which the activity measure never reads.
+  function automatic void fill_grain_line7(int stripe, int amplitude, real phase, int unsigned seed);
+    int grain;
+    int luma;
+    int chroma;
+    noise_seed(seed);
+    for (int row = 0; row < 8; row++) begin
+      grain = row == 7 ? amplitude : 2;
+      for (int column = 0; column < WIDTH; column++) begin
+        luma = 128 + int'(50.0 * $sin(0.02 * column + phase)) + noise_range(-grain, grain);
+        chroma = 128 + int'(30.0 * $cos(0.013 * column + phase)) + noise_range(-grain / 2, grain / 2);
+        put_pixel(8 * stripe + row, column, luma, chroma, chroma);
+      end
+    end
+  endfunction
+
   // TAIL-HEAVY BLOCKS
   localparam real PI = 3.14159265358979;
 
@@ -399,6 +416,20 @@ package venc_cases_pkg;
   function automatic logic [15:0] pixel_word(int line, int column);
     byte unsigned chroma = column % 2 == 0 ? pic_cb[line][column / 2] : pic_cr[line][column / 2];
     return {chroma, pic_y[line][column]};
+  endfunction
+
+  // PICTURES THAT THE ACTIVITY MEASURE MISSES
+  // Each line flat at its own random luma and chroma, so every step along a line is 0
+  function automatic void fill_flat_lines(int stripes, int amplitude, int unsigned seed);
+    int luma;
+    int chroma;
+    noise_seed(seed);
+    for (int line = 0; line < 8 * stripes; line++) begin
+      luma = 128 + noise_range(-amplitude, amplitude);
+      chroma = 128 + noise_range(-amplitude / 2, amplitude / 2);
+      for (int column = 0; column < WIDTH; column++)
+        put_pixel(line, column, luma, chroma, chroma);
+    end
   endfunction
 
 endpackage

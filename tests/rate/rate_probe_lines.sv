@@ -4,25 +4,12 @@ module rate_probe_lines;
   import venc_model_pkg::*;
   import venc_cases_pkg::*;
 
-  // LINE NOISE
-  // Each line is flat, with its own luma and chroma drawn at random, so the
-  // activity, which counts steps along a line, is 0.
-  function automatic void fill_line_noise(int stripes, int amplitude, int unsigned seed);
-    noise_seed(seed);
-    for (int line = 0; line < 8 * stripes; line++) begin
-      int luma = 128 + noise_range(-amplitude, amplitude);
-      int chroma = 128 + noise_range(-amplitude / 2, amplitude / 2);
-      for (int column = 0; column < WIDTH; column++)
-        put_pixel(line, column, luma, chroma, chroma);
-    end
-  endfunction
-
   initial begin
     int unsigned words[$];
     bit eofs[$];
     word_origin_t origins[$];
     entry_origin_t entries[$];
-    fill_line_noise(2, 128, 51);
+    fill_flat_lines(2, 128, 51);
     mask_fill(2, 1'b0);
     frame_stripes = 2;
     force_near = 1'b1;

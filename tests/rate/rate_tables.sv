@@ -145,56 +145,193 @@ module rate_tables;
   endtask
 
   // ERROR ON THE TEST PICTURES
-  localparam longint EXCESS_ALLOWED = 12288;    // term (b) of RATE_TARGET
+  longint excess_allowed = 12288;    // term (b) of RATE_TARGET, +excess_allowed=N to change
+  int first_factor = 32;             // +first_factor=16 gives a picture that starts within a frame
 
-  int error_count;
-  real group_sum;
-  real group_square;
-  real group_worst;
-  real stripe_sum;
-  real stripe_worst;
-  longint excess_worst;
-  int stripes_seen;
+  typedef struct {
+    longint bits;
+    string picture;
+    int stripe;                      // -1 until a stripe is seen
+    int level;
+  } worst_t;
+
+  typedef struct {
+    int groups;
+    real group_sum;
+    real group_square;
+    real group_worst;
+    int stripes;
+    real stripe_sum;
+    real stripe_worst;
+    worst_t excess;
+    worst_t peak;
+  } error_figures_t;
+
+  function automatic error_figures_t empty_figures();
+    error_figures_t figures;
+    figures.excess.stripe = -1;
+    figures.peak.stripe = -1;
+    return figures;
+  endfunction
+
+  error_figures_t overall = empty_figures();
+  error_figures_t first_stripes = empty_figures();
+  error_figures_t later_stripes = empty_figures();
+
+  function automatic void add_group(ref error_figures_t figures, input real error);
+    figures.groups++;
+    figures.group_sum += error;
+    figures.group_square += error * error;
+    if ((error < 0 ? -error : error) > figures.group_worst)
+      figures.group_worst = error < 0 ? -error : error;
+  endfunction
+
+  function automatic void add_stripe(ref error_figures_t figures, input real error);
+    figures.stripes++;
+    figures.stripe_sum += error;
+    if ((error < 0 ? -error : error) > figures.stripe_worst)
+      figures.stripe_worst = error < 0 ? -error : error;
+  endfunction
+
+  function automatic void add_worst(ref worst_t worst, input longint bits, input string name, input int stripe, input int level);
+    if (worst.stripe < 0 || bits > worst.bits)
+      worst = '{bits, name, stripe, level};
+  endfunction
+
+  function automatic string group_line(error_figures_t figures);
+    real mean = figures.group_sum / figures.groups;
+    return $sformatf("groups: %0d, mean error %+0.1f%%, deviation %0.1f%%, worst %0.1f%%", figures.groups, 100.0 * mean,
+                     100.0 * $sqrt(figures.group_square / figures.groups - mean ** 2), 100.0 * figures.group_worst);
+  endfunction
+
+  function automatic string stripe_line(error_figures_t figures);
+    return $sformatf("stripes: %0d, mean error %+0.1f%%, worst %0.1f%%", figures.stripes, 100.0 * figures.stripe_sum / figures.stripes,
+                     100.0 * figures.stripe_worst);
+  endfunction
+
+  function automatic string worst_place(worst_t worst, bit named);
+    return $sformatf("%s stripe %0d level %0d", named ? {worst.picture, ","} : "at", worst.stripe, worst.level);
+  endfunction
+
+  // A group's estimate at q = 16, divided by 16
+  function automatic longint group_units(int sums[10][2], bit stripe_mask[80], int group, int level);
+    int masked = 0;
+    for (int mb = 8 * group; mb < 8 * group + 8; mb++)
+      masked += stripe_mask[mb];
+    return masked * rate_cost_predict[level][rate_class(sums[group][1], masked)]
+           + (8 - masked) * rate_cost_transform[level][rate_class(sums[group][0], 8 - masked)];
+  endfunction
+
+  // The controller's feedback with the rise of RBUF over stripe k-1 taken
+  // as the stripe's real bits minus RATE_DRAIN, since this run codes each
+  // level alone and keeps no RBUF level.
+  function automatic int next_factor(longint actual, longint units, int factor);
+    longint observed = 0;
+    if (actual > rate_drain)
+      observed = (actual + units - 1) / units;
+    if (observed > 127)
+      observed = 127;
+    if (factor - 1 > observed)
+      observed = factor - 1;
+    return observed < 16 ? 16 : int'(observed);
+  endfunction
 
   function automatic void measure_frame(string name, int stripes);
+    error_figures_t picture = empty_figures();
+    longint drain = rate_drain / 10;
     for (int level = 0; level < 4; level++) begin
+      longint actual_of [$];
+      longint units_of [$];
+      int factor = first_factor;
       code_frame(stripes, level);
       for (int stripe = 0; stripe < stripes; stripe++) begin
         int sums[10][2];
         bit stripe_mask[80];
         longint actual_total = 0;
         longint estimate_total = 0;
+        longint units_total = 0;
+        longint real_peak = 0;
+        longint estimate_peak = 0;
+        longint real_low = 0;
+        longint estimate_low = 0;
+        longint real_rise = 0;
+        longint estimate_rise = 0;
+        longint real_level;
+        longint estimate_level;
+        real error;
+        if (stripe == 1)
+          factor = next_factor(0, 1, factor);
+        else if (stripe >= 2)
+          factor = next_factor(actual_of[stripe - 2], units_of[stripe - 2], factor);
         rate_measure(stripe, sums);
         rate_stripe_mask(stripe, stripe_mask);
         for (int group = 0; group < 10; group++) begin
           longint actual = 0;
-          longint estimate = rate_estimate(sums, stripe_mask, group, level);
-          real error;
+          longint units = group_units(sums, stripe_mask, group, level);
+          longint estimate = factor * units;
           for (int mb = 8 * group; mb < 8 * group + 8; mb++)
             actual += mb_bits[stripe][mb];
           actual_total += actual;
           estimate_total += estimate;
+          units_total += units;
           error = real'(estimate - actual) / real'(actual);
-          group_sum += error;
-          group_square += error * error;
-          if (error < 0 && -error > group_worst) group_worst = -error;
-          if (error > 0 && error > group_worst) group_worst = error;
-          error_count++;
-          if (actual_total - estimate_total > excess_worst)
-            excess_worst = actual_total - estimate_total;
+          add_group(picture, error);
+          add_group(overall, error);
+          add_worst(picture.excess, actual_total - estimate_total, name, stripe, level);
+          add_worst(overall.excess, actual_total - estimate_total, name, stripe, level);
+          if (stripe < 2)
+            add_worst(first_stripes.excess, actual_total - estimate_total, name, stripe, level);
+          else
+            add_worst(later_stripes.excess, actual_total - estimate_total, name, stripe, level);
+
+          // Peaks and rises over the drain, real and estimated. The real
+          // level peaks at F plus the real peak, or at the real rise where
+          // RBUF ran empty, while the rule bounds the estimated ones.
+          real_level = actual_total - drain * (group + 1);
+          estimate_level = estimate_total - drain * (group + 1);
+          if (group == 0 || real_level > real_peak)
+            real_peak = real_level;
+          if (group == 0 || estimate_level > estimate_peak)
+            estimate_peak = estimate_level;
+          if (group == 0 || real_level - real_low > real_rise)
+            real_rise = real_level - real_low;
+          if (group == 0 || estimate_level - estimate_low > estimate_rise)
+            estimate_rise = estimate_level - estimate_low;
+          if (real_level < real_low)
+            real_low = real_level;
+          if (estimate_level < estimate_low)
+            estimate_low = estimate_level;
         end
-        begin
-          real error = real'(estimate_total - actual_total) / real'(actual_total);
-          stripe_sum += error;
-          if ((error < 0 ? -error : error) > stripe_worst) stripe_worst = error < 0 ? -error : error;
-          stripes_seen++;
-          $display("%s stripe %0d level %0d: estimate %0d, actual %0d bits (%+0.1f%%)", name, stripe, level, estimate_total, actual_total, 100.0 * error);
+        if (real_rise - estimate_rise > real_peak - estimate_peak) begin
+          real_peak = real_rise;
+          estimate_peak = estimate_rise;
         end
+        actual_of.push_back(actual_total);
+        units_of.push_back(units_total);
+        error = real'(estimate_total - actual_total) / real'(actual_total);
+        add_stripe(picture, error);
+        add_stripe(overall, error);
+        add_worst(picture.peak, real_peak - estimate_peak, name, stripe, level);
+        add_worst(overall.peak, real_peak - estimate_peak, name, stripe, level);
+        if (stripe < 2)
+          add_worst(first_stripes.peak, real_peak - estimate_peak, name, stripe, level);
+        else
+          add_worst(later_stripes.peak, real_peak - estimate_peak, name, stripe, level);
+        $display("%s stripe %0d level %0d: estimate %0d, actual %0d bits (%+0.1f%%), q %0d", name, stripe, level, estimate_total,
+                 actual_total, 100.0 * error, factor);
       end
     end
+    $display("%s %s", name, group_line(picture));
+    $display("%s %s", name, stripe_line(picture));
+    $display("%s largest running excess: %0d bits %s", name, picture.excess.bits, worst_place(picture.excess, 1'b0));
+    $display("%s largest excess of the real level over the rule's bound: %0d bits %s", name, picture.peak.bits, worst_place(picture.peak, 1'b0));
   endfunction
 
   task automatic errors();
+    int last_line_amplitudes[] = '{12, 24, 48};
+    void'($value$plusargs("excess_allowed=%d", excess_allowed));
+    void'($value$plusargs("first_factor=%d", first_factor));
+
     fill_mixed(3, 21);
     mask_random(3, 50, 22);
     measure_frame("mixed", 3);
@@ -223,12 +360,37 @@ module rate_tables;
       fill_grain(stripe, 16 + 11 * stripe, 1.3 * stripe, 35 + stripe);
     mask_band(4, 36);
     measure_frame("grain", 4);
-    $display("groups: %0d, mean error %+0.1f%%, deviation %0.1f%%, worst %0.1f%%", error_count, 100.0 * group_sum / error_count,
-             100.0 * $sqrt(group_square / error_count - (group_sum / error_count) ** 2), 100.0 * group_worst);
-    $display("stripes: %0d, mean error %+0.1f%%, worst %0.1f%%", stripes_seen, 100.0 * stripe_sum / stripes_seen, 100.0 * stripe_worst);
-    $display("largest running excess of actual over estimated bits at a group boundary: %0d", excess_worst);
-    if (excess_worst > EXCESS_ALLOWED)
-      $error("the running excess %0d exceeds the %0d bits that RATE_TARGET leaves for it", excess_worst, EXCESS_ALLOWED);
+
+    // Detail that the activity measure does not see, on each path
+    foreach (last_line_amplitudes[a]) begin
+      for (int stripe = 0; stripe < 4; stripe++)
+        fill_grain_line7(stripe, last_line_amplitudes[a], 1.3 * stripe, 61 + 4 * a + stripe);
+      mask_fill(4, 1'b1);
+      measure_frame($sformatf("line 7 grain %0d predictive", last_line_amplitudes[a]), 4);
+      mask_fill(4, 1'b0);
+      measure_frame($sformatf("line 7 grain %0d transform", last_line_amplitudes[a]), 4);
+    end
+    fill_flat_lines(4, 128, 51);
+    mask_fill(4, 1'b1);
+    measure_frame("flat lines predictive", 4);
+    mask_fill(4, 1'b0);
+    measure_frame("flat lines transform", 4);
+
+    $display(group_line(overall));
+    $display(stripe_line(overall));
+    $display("largest running excess of actual over estimated bits at a group boundary: %0d, %s", overall.excess.bits,
+             worst_place(overall.excess, 1'b1));
+    $display("first and second stripes, largest running excess: %0d, %s", first_stripes.excess.bits, worst_place(first_stripes.excess, 1'b1));
+    $display("third stripe on, largest running excess: %0d, %s", later_stripes.excess.bits, worst_place(later_stripes.excess, 1'b1));
+    $display("excess of the real level over the rule's bound, all stripes: %0d, %s", overall.peak.bits, worst_place(overall.peak, 1'b1));
+    $display("excess of the real level over the rule's bound, first and second stripes: %0d, %s", first_stripes.peak.bits, worst_place(first_stripes.peak, 1'b1));
+    $display("excess of the real level over the rule's bound, third stripe on: %0d, %s", later_stripes.peak.bits, worst_place(later_stripes.peak, 1'b1));
+    if (overall.stripes == 0 || later_stripes.excess.stripe < 0)
+      $error("the error run measured no stripe from the third on");
+    if (overall.peak.bits > excess_allowed)
+      $error("the excess %0d of the real level over the rule's bound exceeds the %0d bits allowed for it", overall.peak.bits, excess_allowed);
+    else
+      $display("allowed: %0d bits", excess_allowed);
   endtask
 
   initial begin

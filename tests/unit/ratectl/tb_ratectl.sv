@@ -5,10 +5,12 @@ module tb_ratectl;
 
   localparam int DECISIONS = 400;
   localparam int DECISION_CYCLES = 49;
+  localparam int GATE_CYCLES = 16;           // from the stripe's start, the feedback stored
 
   logic        clk = 1'b0;
   logic        rst_n = 1'b0;
   logic        measure_done = 1'b0;
+  logic        stripe_first = 1'b0;
   logic [3:0]  measure_group;
   logic [18:0] measure_masked;
   logic [18:0] measure_unmasked;
@@ -60,6 +62,7 @@ module tb_ratectl;
     .rst_n            (rst_n),
     .scan_en          (1'b0),
     .measure_done     (measure_done),
+    .stripe_first     (stripe_first),
     .measure_group    (measure_group),
     .measure_masked   (measure_masked),
     .measure_unmasked (measure_unmasked),
@@ -146,6 +149,47 @@ module tb_ratectl;
     end
   endfunction
 
+  // FEEDBACK
+  // The model's feedback from the decisions so far, and the factor of the
+  // stripe being decided
+  rate_feedback_t feedback = '{RATE_FACTOR_START, 0, 0};
+  int factor = RATE_FACTOR_UNIT;
+
+  // Stripes whose feedback reached each case of the rule
+  int rises_seen = 0;                        // the observed factor raised q
+  int equals_seen = 0;
+  int falls_seen = 0;
+  int saturated_seen = 0;
+  int decays_seen = 0;
+  int no_rise_seen = 0;                      // no rise, where R alone would have raised q
+  int restarts_seen = 0;
+  int forced_seen = 0;
+
+  function automatic void count_feedback(bit first, int level_words, rate_feedback_t next);
+    longint change = longint'(level_words) - feedback.level_words;
+    longint real_bits = 64 * change + rate_drain;
+    int decayed = (factor - 1 < RATE_FACTOR_UNIT) ? RATE_FACTOR_UNIT : factor - 1;
+    if (first) begin
+      if (feedback.factor != RATE_FACTOR_START)
+        restarts_seen++;
+      return;
+    end
+    if (change > 0 && next.factor > decayed)
+      rises_seen++;
+    if (change == 0)
+      equals_seen++;
+    if (change < 0)
+      falls_seen++;
+    if (change > 0 && real_bits > longint'(RATE_FACTOR_MAX) * feedback.units)
+      saturated_seen++;
+    if (next.factor == factor - 1 && next.factor > RATE_FACTOR_UNIT)
+      decays_seen++;
+    if (change <= 0 && real_bits > longint'(decayed) * feedback.units)
+      no_rise_seen++;
+    if ((force_near || force_scale) && factor != RATE_FACTOR_UNIT)
+      forced_seen++;
+  endfunction
+
   // One level of RBUF in the decision cycle against the rule
   task automatic check_level(int stripe, int level_words);
     int level;
@@ -153,15 +197,57 @@ module tb_ratectl;
     int scale;
     rbuf_level <= 10'(level_words);
     tick();
-    level = rate_decide(sums, stripe_mask, level_words, rate_target, rate_drain);
+    level = rate_decide(sums, stripe_mask, level_words, rate_target, rate_drain, factor);
     rate_settings(level, near, scale);
     check(tag_near == 2'(near) && tag_scale == 8'(scale) && tag_level == 10'(level_words),
-          $sformatf("decision %0d at level %0d words: NEAR %0d scale %0d level %0d, rule gives level %0d, NEAR %0d scale %0d",
-                    stripe, level_words, tag_near, tag_scale, tag_level, level, near, scale));
+          $sformatf("decision %0d at level %0d words: NEAR %0d scale %0d level %0d, rule gives level %0d, NEAR %0d scale %0d with q %0d",
+                    stripe, level_words, tag_near, tag_scale, tag_level, level, near, scale, factor));
   endtask
+
+  // DIRECTED STRIPES
+  // Two frames of plain content, the second with both FORCE bits: rising,
+  // equal and falling levels, the factor at 127 and its decay, level 4 by the
+  // peak and by the rise, and a frame start after a high factor. The factors
+  // and levels are the rule's, worked out from the cost tables apart from the
+  // model. An equal or falling level leaves q to fall by one, also at stripes
+  // 4, 5 and 12, where R over U would have raised it.
+  typedef enum int {CONTENT_GRAIN, CONTENT_FLAT, CONTENT_MASKED, CONTENT_LATE} content_t;
+
+  localparam int DIRECTED = 23;
+  localparam int DIRECTED_FORCED = 16;       // first stripe of the second frame
+  content_t directed_content[DIRECTED] = '{
+    CONTENT_GRAIN, CONTENT_GRAIN, CONTENT_GRAIN, CONTENT_GRAIN, CONTENT_GRAIN, CONTENT_GRAIN, CONTENT_GRAIN, CONTENT_GRAIN, CONTENT_GRAIN,
+    CONTENT_FLAT, CONTENT_FLAT, CONTENT_FLAT, CONTENT_MASKED, CONTENT_MASKED, CONTENT_MASKED, CONTENT_MASKED,
+    CONTENT_MASKED, CONTENT_MASKED, CONTENT_MASKED, CONTENT_MASKED, CONTENT_MASKED, CONTENT_LATE, CONTENT_LATE};
+  bit directed_first[DIRECTED] = '{1, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 1, 0, 0, 0, 0, 0, 0};
+  int directed_words[DIRECTED] = '{10, 60, 160, 300, 250, 250, 420, 500, 100, 120, 125, 130, 130, 128, 128, 140, 40, 200, 480, 490, 20, 20, 60};
+  int directed_factor[DIRECTED] = '{32, 31, 31, 33, 34, 33, 32, 47, 46, 45, 44, 127, 127, 126, 125, 124, 32, 31, 32, 44, 43, 42, 41};
+  int directed_level[DIRECTED] = '{1, 1, 1, 4, 4, 4, 4, 4, 4, 0, 0, 0, 4, 4, 4, 4, 1, 2, 4, 4, 3, 4, 4};
+
+  // Every MB at one class: class 4 on the transform path, class 0 there, class
+  // 1 on the predictive path, or groups 0 to 4 at class 0 on the transform
+  // path and groups 5 to 9 at class 2 on the predictive path
+  function automatic void directed_case(int index);
+    content_t content = directed_content[index];
+    foreach (stripe_mask[mb])
+      stripe_mask[mb] = content == CONTENT_MASKED || (content == CONTENT_LATE && mb >= 40);
+    for (int g = 0; g < 10; g++) begin
+      sums[g][0] = content == CONTENT_GRAIN ? 20000 : 0;
+      sums[g][1] = content == CONTENT_MASKED ? 1792 : (content == CONTENT_LATE && g >= 5) ? 3584 : 0;
+    end
+    near_base = index >= DIRECTED_FORCED ? 1 : 0;
+    scale_base = index >= DIRECTED_FORCED ? 70 : 32;
+    force_near = index >= DIRECTED_FORCED;
+    force_scale = index >= DIRECTED_FORCED;
+    rate_drain = 55555;
+    rate_target = 14912;
+    scale_step = 16;
+  endfunction
 
   int below_limits[4];
   int above_limits[4];
+  int rise_limits[4];                        // levels that only the rise rules out
+  int gate_cycles_longest = 0;
 
   initial begin
     int cycles;
@@ -178,8 +264,35 @@ module tb_ratectl;
     rst_n <= 1'b1;
     tick();
 
-    for (int d = 0; d < DECISIONS; d++) begin
-      random_case(d);
+    for (int d = 0; d < DECISIONS + DIRECTED; d++) begin
+      bit first;
+      int decision_words;
+      int directed;
+      int level;
+      rate_feedback_t next;
+
+      directed = d - DECISIONS;
+
+      // Frames of random length, and RBUF levels that mostly move a little
+      // from one decision to the next
+      if (directed < 0) begin
+        random_case(d);
+        first = d == 0 || $urandom_range(0, 5) == 0;
+        if ($urandom_range(0, 3) == 0)
+          decision_words = $urandom_range(0, 512);
+        else
+          decision_words = feedback.level_words + $urandom_range(0, 160) - 60;
+        decision_words = decision_words < 0 ? 0 : decision_words > 512 ? 512 : decision_words;
+      end else begin
+        directed_case(directed);
+        first = directed_first[directed];
+        decision_words = directed_words[directed];
+      end
+      factor = rate_factor(feedback, first);
+      if (directed >= 0)
+        check(factor == directed_factor[directed],
+              $sformatf("directed stripe %0d: the model gives q %0d, worked out as %0d", directed, factor, directed_factor[directed]));
+
       cfg_near_base <= 2'(near_base);
       cfg_scale_base <= 8'(scale_base);
       cfg_force_near <= force_near;
@@ -193,6 +306,7 @@ module tb_ratectl;
       check(!rate_ready, $sformatf("decision %0d: rate_ready before the measure", d));
 
       check(!gate_on, $sformatf("decision %0d: the gate is open before the measure", d));
+      stripe_first <= first;
       measure_next <= 1'b1;
       tick();
       measure_next <= 1'b0;
@@ -205,37 +319,44 @@ module tb_ratectl;
         cycles++;
       end
       check(cycles == DECISION_CYCLES, $sformatf("decision %0d ready after %0d cycles, expected %0d", d, cycles, DECISION_CYCLES));
+      check(u_ratectl.stripe_factor_q == 7'(factor),
+            $sformatf("decision %0d: the controller's q is %0d, the model's %0d", d, u_ratectl.stripe_factor_q, factor));
 
       // The first cycle with rate_ready already decides from the level of the cycle before
       begin
         int level;
         int near;
         int scale;
-        level = rate_decide(sums, stripe_mask, int'(rbuf_level), rate_target, rate_drain);
+        level = rate_decide(sums, stripe_mask, int'(rbuf_level), rate_target, rate_drain, factor);
         rate_settings(level, near, scale);
         check(tag_near == 2'(near) && tag_scale == 8'(scale) && tag_level == rbuf_level,
-              $sformatf("decision %0d in its first ready cycle at level %0d words: NEAR %0d scale %0d, rule gives NEAR %0d scale %0d",
-                        d, rbuf_level, tag_near, tag_scale, near, scale));
+              $sformatf("decision %0d in its first ready cycle at level %0d words: NEAR %0d scale %0d, rule gives NEAR %0d scale %0d with q %0d",
+                        d, rbuf_level, tag_near, tag_scale, near, scale, factor));
       end
 
       // Levels on each side of every level's limit, and a few anywhere
       boundaries.delete();
       for (int level = 0; level < 4; level++) begin
         longint peak;
+        longint rise;
         longint limit;
         longint stored;
-        peak = rate_peak(sums, stripe_mask, level, rate_drain, steps);
+        peak = rate_peak(sums, stripe_mask, level, factor, rate_drain, steps);
+        rise = rate_rise(sums, stripe_mask, level, factor, rate_drain);
         limit = (longint'(rate_target) - peak) >>> 6;
-        stored = (limit < 0) ? -1 : (limit > 1023) ? 1023 : limit;
+        stored = (limit < 0 || rise > rate_target) ? -1 : (limit > 1023) ? 1023 : limit;
 
-        // The stored limit is held to -1 to 1023. A negative limit gives the
-        // same decision whatever its value, so only this check sees it.
+        // The stored limit is held to -1 to 1023, and a level whose rise
+        // exceeds the target is stored as -1. A negative limit gives the same
+        // decision whatever its value, so only this check sees it.
         check(longint'(u_ratectl.limit[level]) == stored,
-              $sformatf("decision %0d: limit of level %0d is %0d, rule gives %0d", d, level, u_ratectl.limit[level], stored));
+              $sformatf("decision %0d: limit of level %0d is %0d, rule gives %0d with q %0d", d, level, u_ratectl.limit[level], stored, factor));
         if (limit < 0)
           below_limits[level]++;
         if (limit > 1023)
           above_limits[level]++;
+        if (limit >= 0 && rise > rate_target)
+          rise_limits[level]++;
         for (int offset = -1; offset <= 1; offset++)
           if (limit + offset >= 0 && limit + offset <= 512)
             boundaries.push_back(int'(limit + offset));
@@ -246,17 +367,48 @@ module tb_ratectl;
       foreach (boundaries[i])
         check_level(d, boundaries[i]);
 
+      // The stripe starts at its own level, which the feedback keeps
+      check_level(d, decision_words);
+      level = rate_decide(sums, stripe_mask, decision_words, rate_target, rate_drain, factor);
+      next = rate_feedback(feedback, first, sums, stripe_mask, decision_words, level, rate_drain);
+      if (directed >= 0)
+        check(level == directed_level[directed],
+              $sformatf("directed stripe %0d: the model gives level %0d, worked out as %0d", directed, level, directed_level[directed]));
+      count_feedback(first, decision_words, next);
+      feedback = next;
       stripe_start <= 1'b1;
       tick();
       stripe_start <= 1'b0;
       tick();
       check(!rate_ready, $sformatf("decision %0d: rate_ready stays up after the stripe started", d));
+
+      // Between decisions the intake shows the next stripe's first bit, which
+      // the controller must not take. The gate closes once the feedback is in.
+      stripe_first <= 1'($urandom_range(0, 1));
+      cycles = 2;
+      while (gate_on && cycles < 40) begin
+        tick();
+        cycles++;
+      end
+      check(cycles <= GATE_CYCLES, $sformatf("decision %0d: the gate stays open %0d cycles after the stripe started", d, cycles));
+      if (cycles > gate_cycles_longest)
+        gate_cycles_longest = cycles;
     end
 
     for (int level = 0; level < 4; level++)
       check(below_limits[level] > 0 && above_limits[level] > 0,
             $sformatf("level %0d: %0d limits below 0 and %0d above 1023", level, below_limits[level], above_limits[level]));
-    $display("ratectl: %0d decisions", DECISIONS);
+    for (int level = 0; level < 4; level++)
+      check(rise_limits[level] > 0, $sformatf("level %0d: no limit was ruled out by the rise alone", level));
+    check(rises_seen > 0 && equals_seen > 0 && falls_seen > 0 && saturated_seen > 0 && decays_seen > 0 && no_rise_seen > 0
+          && restarts_seen > 0 && forced_seen > 0,
+          $sformatf("feedback cases: %0d rises, %0d equal, %0d falls, %0d at 127, %0d decays, %0d level did not rise, %0d frame starts, %0d forced",
+                    rises_seen, equals_seen, falls_seen, saturated_seen, decays_seen, no_rise_seen, restarts_seen, forced_seen));
+    $display("ratectl: %0d decisions, %0d of them directed", DECISIONS + DIRECTED, DIRECTED);
+    $display("feedback: %0d rises that raised q, %0d equal levels, %0d falls, %0d at 127, %0d decays, %0d where the level did not rise but R over U was above the decay, %0d frame starts after another factor, %0d with FORCE bits",
+             rises_seen, equals_seen, falls_seen, saturated_seen, decays_seen, no_rise_seen, restarts_seen, forced_seen);
+    $display("limits ruled out by the rise alone at levels 0 to 3: %0d %0d %0d %0d, gate open up to %0d cycles after a start",
+             rise_limits[0], rise_limits[1], rise_limits[2], rise_limits[3], gate_cycles_longest);
     $display("%0d passed, %0d failed", passed, failed);
     $finish;
   end

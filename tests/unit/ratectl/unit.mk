@@ -1,6 +1,6 @@
 # RATE CONTROLLER UNIT TEST
 RATECTL_CELLS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
-RATECTL_BUILD := build/unit-ratectl
+RATECTL_BUILD = $(BUILD)/unit-ratectl
 RATECTL_FILES := model/venc_model_pkg.sv rtl/venc_clock_gate.sv rtl/venc_ratectl.sv tests/unit/ratectl/tb_ratectl.sv \
                  $(RATECTL_CELLS)/sg13g2_stdcell.v $(RATECTL_CELLS)/sg13g2_udp.v
 
