@@ -421,6 +421,69 @@ foreach inst [$block getInsts] {
   }
 }
 detailed_placement
+
+# A pin under a clock net's Metal2 wire makes the router move that wire to
+# reach the pin. Such a cell goes a few sites along its row, and is placed
+# again, until no clock wire crosses its pins.
+set bin_width 10000
+set clock_bins {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || [$net getWire] eq "NULL"} {
+    continue
+  }
+  set shapes [odb::dbWireShapeItr]
+  set shape [odb::dbShape]
+  $shapes begin [$net getWire]
+  while {[$shapes next $shape]} {
+    if {[$shape isVia] || [[$shape getTechLayer] getName] ne "Metal2"} {
+      continue
+    }
+    set rect [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+    for {set bin [expr {[$shape xMin] / $bin_width}]} {$bin <= [$shape xMax] / $bin_width} {incr bin} {
+      dict lappend clock_bins $bin $rect
+    }
+  }
+}
+
+proc clock_wire_over_pins {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set box [$iterm getBBox]
+    for {set bin [expr {[$box xMin] / $::bin_width}]} {$bin <= [$box xMax] / $::bin_width} {incr bin} {
+      if {![dict exists $::clock_bins $bin]} {
+        continue
+      }
+      foreach rect [dict get $::clock_bins $bin] {
+        lassign $rect x0 y0 x1 y1
+        if {$x0 < [$box xMax] && $x1 > [$box xMin] && $y0 < [$box yMax] && $y1 > [$box yMin]} {
+          return 1
+        }
+      }
+    }
+  }
+  return 0
+}
+
+foreach step {2.4 -2.4 4.8 -4.8 7.2 -7.2} {
+  set crossed [lmap inst $own { if {![clock_wire_over_pins $inst]} continue; set inst }]
+  if {[llength $crossed] == 0} {
+    break
+  }
+  foreach inst $crossed {
+    lassign [$inst getLocation] x y
+    report_line "clock wire over the pins of [$inst getName] at [um $x] [um $y], moved by $step um"
+    $inst setLocation [expr {$x + round($step * [$block getDbUnitsPerMicron])}] $y
+  }
+  detailed_placement
+}
+foreach inst $own {
+  if {[clock_wire_over_pins $inst]} {
+    report_line "clock wire over the pins of [$inst getName] still"
+  }
+}
+
 dict for {inst original} $status {
   $inst setPlacementStatus $original
 }

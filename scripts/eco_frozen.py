@@ -4,7 +4,7 @@ import sys
 
 KEEP = ["logic", "ports", "pins", "outline", "clock_tree", "placement"]
 KNOWN = re.compile(r"^(start|before, \w+|near its limit|moved|added|resized|left|placed|rerouted|cells moved"
-                   r"|after, \w+|hold|reset bound)\b")
+                   r"|after, \w+|hold|reset bound|clock wire over)\b")
 
 
 # Cells of the start layout that the ECO moved are exceptions, and so are the
