@@ -2,7 +2,7 @@ Integration notes
 =================
 
 ``venc`` is delivered as one hard macro on IHP SG13G2 with its own supply grid
-up to TopMetal1. It holds eight SRAMs and about 40,000 cells, runs its core
+up to TopMetal1. It holds eight SRAMs and about 41,000 cells, runs its core
 on ``clk`` at either speed grade, 117.5 MHz (8.51 ns) or 130 MHz (7.69 ns),
 and its registers at 25 MHz on ``apb_pclk``, and is tested by full scan and
 through its SRAM test port. One GDS serves both grades, and the chip picks a
@@ -10,19 +10,21 @@ grade by the constraints it times the block with (Speed grades). These notes
 give what chip integration needs beyond the interface description.
 
 Figures that come from a layout name their run. The delivered layout is that
-of run r48 (release 2.2.1), the release run from a clean checkout of commit
-7c9f854. Release 2.2.1 keeps release 2.2's function, outline, pins, modes and
-grades. Its clock trunks are trimmed so that the idle power target holds at
-both grades, ``scan_en`` has a branch of its own to the trunk's sinks, and
-the test-mode reset bound is timed from the clock tree on. It is again a
-full-mask revision: the layers from the clock tree on are new, so a chip
-takes all masks of release 2.2.1 and none of an earlier release. Its
-floorplan and placement are release 2.2's byte for byte (the DEFs of both
-stages are equal), so the tables of those stages keep the run r46 that made
-them. Sign-off of r48 gave SIGNOFF PASS at both grades, with +0.281 ns of
-setup at 7.69 ns, +1.101 ns at 8.51 ns (slow corner) and +0.119 ns of hold
-(fast corner) in functional mode, and every project check passed. The runs
-with the release bars (``make signoff-release``) gave SIGNOFF PASS at both grades (31 checks each).
+of run r50 (release 2.3), the release run from a clean checkout of commit
+90622cd. Release 2.3 keeps release 2.2.1's outline, pins, modes and grades,
+with one change of function: the rate controller scales each stripe's
+estimate by what the RBUF levels at the frame's earlier decisions show
+(specification, Rate controller). The flow is release 2.2.1's but for the
+ECO, which now moves a cell that it places or resizes along its row when a
+clock wire runs over the cell's pins. It is again a full-mask revision: the
+netlist is synthesized and placed anew, so a chip takes all masks of release
+2.3 and none of an earlier release. Sign-off of r50 gave SIGNOFF PASS at both
+grades, with +0.514 ns of setup at 7.69 ns, +1.334 ns at 8.51 ns (slow
+corner) and +0.122 ns of hold (fast corner) in functional mode. Every
+project check passed at 117.5 MHz. At 130 MHz every one passed but the idle
+power target, which r50 misses by 0.001 mW (Power figures), so ``make
+signoff`` fails at that grade. The runs with the release bars (``make
+signoff-release``) gave SIGNOFF PASS at both grades (31 checks each).
 When the layout is redone, the tables marked with a run are the ones to
 replace.
 
@@ -32,12 +34,12 @@ Outline and layers
 ==========================  ================================================  =====
 item                        value                                             run
 ==========================  ================================================  =====
-die                         2241.12 x 1723.68 um, origin at the lower left    r46
-core                        2220.96 x 1701.00 um, at least 10 um inside       r46
-signal routing              Metal2 to TopMetal1                               r46
-signal pins                 Metal3 (west, east) and Metal4 (north, south)     r46
-supply pins                 TopMetal1                                         r46
-obstructions in the LEF     Metal1 to TopMetal1 over the die, open at pins    r46
+die                         2241.12 x 1723.68 um, origin at the lower left    r50
+core                        2220.96 x 1701.00 um, at least 10 um inside       r50
+signal routing              Metal2 to TopMetal1                               r50
+signal pins                 Metal3 (west, east) and Metal4 (north, south)     r50
+supply pins                 TopMetal1                                         r50
+obstructions in the LEF     Metal1 to TopMetal1 over the die, open at pins    r50
 reserved for the chip       TopMetal2 and above
 ==========================  ================================================  =====
 
@@ -68,8 +70,9 @@ on TopVia2 or TopMetal2.
 The block's sign-off judges the kit's density rules in a run of their own
 (`make signoff-density`), where every density rule of the layers that the
 block draws passes and TM2.c fails (r46 at 117.5 MHz, on release 2.2's
-GDS), since that run can only judge the block alone. It was not run on
-release 2.2.1's GDS. The chip must therefore:
+GDS), since that run can only judge the block alone. It was not run again
+on release 2.2.1's GDS (r48) or on release 2.3's (r50). The chip must
+therefore:
 
 - meet TM2.c over the whole die with its own TopMetal2,
 - add no fill inside the block's outline on Metal1 to TopMetal1,
@@ -79,19 +82,19 @@ release 2.2.1's GDS. The chip must therefore:
 
 The block's timing is extracted with nothing above TopMetal1. A chip layer of
 TopMetal2 over the block adds about 25% to the capacitance of the block's
-TopMetal1 wires (128 mm in all in r48, the
+TopMetal1 wires (141 mm in all in r50, the
 ``clk`` trunk to the root gate bank among them). ``make fill-bound``
 extracts the layout with a grounded TopMetal2 sheet over the whole die and
-all fill grounded (specification, Metal fill). In r48 at 130 MHz the latest
-``clk`` arrival then rises from 2.119 to 2.168 ns with the flow's rules, the
-insertion bound from sign-off's extraction is 2.276 ns (limit 2.7 ns), and
-the least bounds are 0.100 ns of setup (slow corner) and 0.090 ns of hold
+all fill grounded (specification, Metal fill). In r50 at 130 MHz the latest
+``clk`` arrival then rises from 2.123 to 2.172 ns with the flow's rules, the
+insertion bound from sign-off's extraction is 2.275 ns (limit 2.7 ns), and
+the least bounds are 0.438 ns of setup (slow corner) and 0.094 ns of hold
 (fast corner). The
 parasitics of the views leave the fill out, as sign-off's extraction does.
 The flow's own extraction, which the insertion check and the power figures
 read, counts it as floating metal.
 
-.. list-table:: Density of the delivered layout, run r48
+.. list-table:: Density of the delivered layout, run r50
    :header-rows: 1
    :widths: 16 16 16 16 36
 
@@ -103,42 +106,42 @@ read, counts it as floating metal.
    * - Activ
      - 38.04%
      - no fill
-     - 36.69%
+     - 36.65%
      - 35 to 55%, 25 to 65%
    * - GatPoly
-     - 25.19%
+     - 25.05%
      - no fill
-     - 21.85%
+     - 22.14%
      - at least 15%
    * - Metal1
-     - 39.79%
+     - 39.77%
      - no fill
-     - 38.86%
+     - 38.80%
      - 35 to 60%, 25 to 75%
    * - Metal2
-     - 15.68%
-     - 38.08%
-     - 26.81%
+     - 15.77%
+     - 37.41%
+     - 27.68%
      - 35 to 60%, 25 to 75%
    * - Metal3
-     - 18.47%
-     - 38.91%
-     - 27.85%
+     - 18.60%
+     - 38.29%
+     - 28.46%
      - 35 to 60%, 25 to 75%
    * - Metal4
-     - 20.78%
-     - 38.03%
-     - 27.41%
+     - 20.47%
+     - 38.04%
+     - 27.97%
      - 35 to 60%, 25 to 75%
    * - Metal5
-     - 9.78%
-     - 46.63%
-     - 30.75%
+     - 9.63%
+     - 46.61%
+     - 31.08%
      - 35 to 60%, 25 to 75%
    * - TopMetal1
-     - 16.10%
-     - 33.87%
-     - 26.87%
+     - 16.65%
+     - 33.59%
+     - 26.61%
      - 25 to 70%
    * - TopMetal2
      - 0%
@@ -147,7 +150,7 @@ read, counts it as floating metal.
      - 25 to 70%
 
 The figures come from ``scripts/density_figures.py`` on the delivered GDS
-(r48), with the SRAMs' own shapes counted and 800 um windows
+(r50), with the SRAMs' own shapes counted and 800 um windows
 at a step of 400 um. The drawn share is the density less the fill.
 
 Pins
@@ -223,11 +226,13 @@ unread), and each output comes from one. The placement
 moves the functional ports' buffers beside their pins, the scan stitching
 places the scan ports' buffers there, and the ECO gives ``test_mode`` one, so
 every port's first cell stands within 40 um of its pin, but for
-``apb_pclk``, whose pin drives a clock gate 107 um away and the first
-buffer of its tree 272 um away (run r48).
-``clk`` drives its own buffer beside the pin (run r48, Clocks).
+``apb_pclk``, whose pin drives a clock gate 102 um away and the first
+buffer of its tree 381 um away (run r50).
+``clk`` drives its own buffer beside the pin (run r50, Clocks).
 The scan chains end
-near their pins (see Test), 23 to 370 um away. Where the ECO adds a buffer to an input that had none, the port's diodes
+near their pins (see Test), 40 to 409 um away in r50. The end of chain 6
+lies 409 um from ``scan_out[6]``, over the 400 um that the specification
+asks. Where the ECO adds a buffer to an input that had none, the port's diodes
 move beside the pin with it, so every port net ends within about 30 um of
 its pin.
 
@@ -272,7 +277,7 @@ VDD and VSS come in on vertical TopMetal1 straps that are the block's supply
 pins. Metal5 straps over the SRAM rows join the macros' supply bars to them,
 and via stacks join them to the Metal1 rails of the standard cells.
 
-.. list-table:: Supply pins of run r46
+.. list-table:: Supply pins of run r50
    :header-rows: 1
    :widths: 30 70
 
@@ -306,24 +311,24 @@ Each decap holds one NMOS and one PMOS device, so chip LVS must read the LVS
 netlist ``venc.cdl`` instead, which contains them (Hand-off views, LVS
 netlist).
 
-.. list-table:: Decaps of run r48
+.. list-table:: Decaps of run r50
    :header-rows: 1
    :widths: 40 60
 
    * - item
      - value
    * - ``sg13g2_decap_8``
-     - 106,374 cells, 35.5 fF each at the typical corner
+     - 104,379 cells, 35.5 fF each at the typical corner
    * - ``sg13g2_decap_4``
-     - 8,126 cells, 17.9 fF each
+     - 8,255 cells, 17.9 fF each
    * - area
-     - 1.410 mm2, 37% of the core
+     - 1.386 mm2, 37% of the core
    * - capacitance between VDD and VSS
-     - 3.92 nF typical, 3.73 nF slow, 4.07 nF fast
+     - 3.85 nF typical, 3.67 nF slow, 4.00 nF fast
    * - leakage
-     - 0.089 mW at the typical corner, counted in every power figure
+     - 0.087 mW at the typical corner, counted in every power figure
    * - fill cells left
-     - 11,378 ``sg13g2_fill_1`` and 9,541 ``sg13g2_fill_2``, in gaps of one to three sites
+     - 11,213 ``sg13g2_fill_1`` and 9,602 ``sg13g2_fill_2``, in gaps of one to three sites
 
 The capacitance per cell comes from an AC analysis of the kit's own cell
 netlist with the kit's transistor models, the cell biased at the corner's
@@ -340,45 +345,46 @@ to those crossings adds to it and must be budgeted by the chip.
 =====================================  ===========================================  =====
 figure                                 value                                        run
 =====================================  ===========================================  =====
-static IR drop, VDD, 130 MHz           0.106% (1.27 mV), in the root gate bank      r48
-static IR drop, VSS, 130 MHz           0.060% (0.72 mV), in the root gate bank      r48
-static IR drop, VDD, 117.5 MHz         0.096% (1.15 mV), in the root gate bank      r48
-static IR drop, VSS, 117.5 MHz         0.054% (0.65 mV), in the root gate bank      r48
+static IR drop, VDD, 130 MHz           0.109% (1.31 mV), in the root gate bank      r50
+static IR drop, VSS, 130 MHz           0.067% (0.81 mV), in the root gate bank      r50
+static IR drop, VDD, 117.5 MHz         0.098% (1.18 mV), in the root gate bank      r50
+static IR drop, VSS, 117.5 MHz         0.061% (0.73 mV), in the root gate bank      r50
 limit, block's share                   3% per rail
 =====================================  ===========================================  =====
 
 The drop is that of each grade's sign-off run, on a 1.20 V supply with the
-19.5 mW (130 MHz) and 17.6 mW (117.5 MHz) that sign-off's power check gives
+19.2 mW (130 MHz) and 17.4 mW (117.5 MHz) that sign-off's power check gives
 for the bench workload at the typical corner. The worst point on VDD is the
-root gate driver ``u_root_golomb_driver`` at 130 MHz and the same cell at
-117.5 MHz (``u_root_huffman_driver`` in release 2.2).
+root gate driver ``u_root_ctx_driver`` at both grades
+(``u_root_golomb_driver`` in release 2.2.1, ``u_root_huffman_driver`` in
+release 2.2).
 
 Clocks
 ------
 
 ``clk`` enters on the south edge at x 1120.80 um, the x of the bank of 20
 root clock gates at the centre of the spine, around (1120.6, 861.8) um between
-rows B and C. A buffer on the first row beside the pin (its origin 12.4 um
+rows B and C. A buffer on the first row beside the pin (its origin 11.6 um
 from the pin's centre) takes ``clk`` and drives the trunk. The flow puts in a
 ``sg13g2_buf_16``, and trunk sizing then makes it as small as the trunk
-allows, an ``sg13g2_buf_8`` in r48. It drives 31 um of wire
-to the tree's first inverter beside it. That inverter drives 488 um of wire,
-372 um of it on TopMetal1, north up the spine between the west and east
-SRAMs to a second inverter, which drives 510 um on to the trunk buffers
-around the bank (run r48). The pin therefore presents that buffer's input
-and a few microns of wire, 0.018 pF in the slow view, at most 0.03 pF by
-the views check, and the
+allows, an ``sg13g2_buf_8`` in r50. It drives 61 um of wire
+to the tree's first inverter on the same row. That inverter drives 511 um of
+wire, 414 um of it on TopMetal1, north up the spine between the west and east
+SRAMs to a second inverter, which drives 461 um on to an inverter in the
+bank that feeds the trunk buffers around it (run r50). The pin therefore
+presents that buffer's input and 16 um of wire, 0.0098 pF in the slow view,
+at most 0.03 pF by the views check, and the
 trunk's delay does not depend on the chip's clock driver. Release 2.0
 presented the wire itself (0.126 pF, against 0.025 pF in release 1.5.1).
 After the tree is built, the trunk buffers with free-clock flops alone
 below them are taken out where those flops then take their clock no
-earlier than the earliest register behind the root gates (10 buffers in
-r48), and each trunk buffer of ``clk`` and ``apb_pclk``, the pin's
+earlier than the earliest register behind the root gates (4 buffers in
+r50, 10 in r48), and each trunk buffer of ``clk`` and ``apb_pclk``, the pin's
 included, is made as small as its load allows while no trunk sink arrives
 more than 80 ps later or 30 ps earlier than in the tree as built, because
 the trunks switch in every cycle.
 Each root gate drives its unit's subtree through a strong buffer beside it.
-Below the root gates the tree reaches about 660 leaf gates. Each leaf gate is
+Below the root gates the tree reaches 636 leaf gates (run r50). Each leaf gate is
 placed at the centre of a group of at most 64 flops of one enable within a
 half perimeter of 400 um, and drives its own tree to that group. The tree
 builder sizes the root cell of each tree by its load. Release 2.0 had asked
@@ -397,7 +403,7 @@ port registers lie within the port skew given below of that mean. The timing
 views carry the insertion delay as clock tree path arcs on ``clk`` and
 ``apb_pclk``, and their port arcs already include the block's own tree.
 
-.. list-table:: Clock figures of run r48, at both grades
+.. list-table:: Clock figures of run r50, at both grades
    :header-rows: 1
    :widths: 44 14 14 28
 
@@ -406,50 +412,51 @@ views carry the insertion delay as clock tree path arcs on ``clk`` and
      - fast
      - source
    * - ``clk`` mean arrival at the port registers
-     - 1.936 ns
-     - 0.810 ns
-     - sign-off, r48
+     - 1.920 ns
+     - 0.808 ns
+     - sign-off, r50
    * - ``apb_pclk`` mean arrival at the port registers
-     - 0.495 ns
+     - 0.497 ns
      - 0.210 ns
-     - sign-off, r48
+     - sign-off, r50
    * - ``clk`` port skew, largest distance from the mean
-     - 0.373 ns (``rbuf_on``)
-     - 0.168 ns (``ctx_on``)
-     - sign-off, r48
+     - 0.154 ns (``u_intake.msk_ready_q``)
+     - 0.080 ns (``ls_on[3]``)
+     - sign-off, r50
    * - ``apb_pclk`` port skew, largest distance from the mean
-     - 0.014 ns
-     - 0.011 ns
-     - sign-off, r48
+     - 0.055 ns
+     - 0.020 ns
+     - sign-off, r50
    * - ``clk`` latest arrival, SRAM clock pins included
-     - 2.120 ns
+     - 2.125 ns
      -
-     - insertion check, r48
+     - insertion check, r50
    * - ``apb_pclk`` latest arrival
-     - 0.519 ns
+     - 0.566 ns
      -
-     - insertion check, r48
+     - insertion check, r50
    * - ``clk`` clock tree path in the view, min and max
-     - 1.441, 2.071 ns
-     - 0.613, 0.864 ns
-     - views of r48
+     - 1.409, 2.072 ns
+     - 0.585, 0.868 ns
+     - views of r50
    * - ``apb_pclk`` clock tree path in the view, min and max
-     - 0.405, 0.459 ns
-     - 0.175, 0.207 ns
-     - views of r48
+     - 0.363, 0.478 ns
+     - 0.166, 0.205 ns
+     - views of r50
 
-The ``clk`` port registers with the least arrival are root gate enables on
-the free clock (``rbuf_on``, ``ctx_on`` and their kind), which take
-``tst_en``. From release 2.2.1 on, trunk sizing lets the free-clock flops
-take their clock as early as the earliest register behind the root gates,
-and the ``clk`` port skew rose from 0.115 ns (r46) to 0.373 ns at the slow
-corner. Sign-off bounds it to 0.5 ns in the functional mode.
+The ``clk`` port registers with the least arrival are free-clock flops: the
+mask port's ``msk_ready`` register at the slow corner, and root gate enables
+such as ``ls_on[3]``, which take ``tst_en``, at the fast corner. From
+release 2.2.1 on, trunk sizing lets the free-clock flops take their clock as
+early as the earliest register behind the root gates. The ``clk`` port skew
+at the slow corner fell from 0.373 ns (r48, ``rbuf_on``) to 0.154 ns (r50).
+Sign-off bounds it to 0.5 ns in the functional mode.
 
 The slow corner is 1.08 V and 125 C, the fast corner 1.32 V and -40 C. The
 specification's limit on the insertion delay is 2.7 ns at the slow corner.
 The insertion check takes the latest of the ``clk`` pins of flops and
-SRAMs with the late derate (2.019 ns without it), with the flow's extraction.
-Sign-off's own extraction gives 2.198 ns (``make fill-bound``). The 60 spare
+SRAMs with the late derate (2.024 ns without it), with the flow's extraction.
+Sign-off's own extraction gives 2.199 ns (``make fill-bound``). The 60 spare
 flops and 64 spare clock gates have their clock pins tied low and are not on
 the tree. The clock tree path arcs
 are those of a rising clock with an ideal input slew. They span the earliest
@@ -511,7 +518,7 @@ held at 0 in functional mode.
 With these budgets the block leaves the following slack at its ports in
 functional mode. The chip may spend it on skew between the two trees.
 
-.. list-table:: Worst port slack of run r48, functional mode, sign-off timing
+.. list-table:: Worst port slack of run r50, functional mode, sign-off timing
    :header-rows: 1
    :widths: 16 26 26 26 6
 
@@ -521,35 +528,35 @@ functional mode. The chip may spend it on skew between the two trees.
      - hold, fast, both grades
      - run
    * - ``apb_*``
-     - 22.868 ns (``apb_pwdata[11]``)
-     - 22.868 ns (``apb_pwdata[11]``)
-     - 0.121 ns (``apb_pwdata[15]``)
-     - r48
+     - 22.840 ns (``apb_prdata[13]``)
+     - 22.840 ns (``apb_prdata[13]``)
+     - 0.141 ns (``apb_paddr[11]``)
+     - r50
    * - ``msk_*``
-     - 2.497 ns (``msk_valid``)
-     - 1.677 ns (``msk_valid``)
-     - 0.144 ns (``msk_data[24]``)
-     - r48
+     - 2.241 ns (``msk_valid``)
+     - 1.421 ns (``msk_valid``)
+     - 0.142 ns (``msk_data[16]``)
+     - r50
    * - ``out_*``
-     - 2.713 ns (``out_ready``)
-     - 1.893 ns (``out_ready``)
-     - 0.180 ns (``out_data[8]``)
-     - r48
+     - 2.719 ns (``out_ready``)
+     - 1.899 ns (``out_ready``)
+     - 0.181 ns (``out_ready``)
+     - r50
    * - ``pix_*``
-     - 2.812 ns (``pix_valid``)
-     - 1.992 ns (``pix_valid``)
-     - 0.166 ns (``pix_data[5]``)
-     - r48
+     - 3.025 ns (``pix_valid``)
+     - 2.205 ns (``pix_valid``)
+     - 0.198 ns (``pix_data[15]``)
+     - r50
    * - ``scan_*``
-     - 3.423 ns (``scan_in[0]``)
-     - 2.931 ns (``scan_in[0]``)
-     - 0.153 ns (``scan_in[7]``)
-     - r48
+     - 3.412 ns (``scan_out[4]``)
+     - 2.920 ns (``scan_out[4]``)
+     - 0.168 ns (``scan_in[7]``)
+     - r50
    * - ``tst_*``
-     - 2.249 ns (``tst_en``)
-     - 1.757 ns (``tst_en``)
-     - 0.153 ns (``tst_din[54]``)
-     - r48
+     - 2.110 ns (``tst_en``)
+     - 1.618 ns (``tst_en``)
+     - 0.138 ns (``tst_en``)
+     - r50
 
 The slacks are those that the views check takes as the block's own, from
 the sign-off parasitics of the same layout (Views check).
@@ -608,7 +615,7 @@ Every flop is a scan flop, on eight chains that shift with ``scan_en`` and
 ``test_mode`` both at 1 and both clocks at 25 MHz. No chain crosses a clock
 domain. Every SRAM enable is held low while ``scan_en`` is 1.
 
-.. list-table:: Scan chains of release 2.2, run r46
+.. list-table:: Scan chains of release 2.3, run r50
    :header-rows: 1
    :widths: 20 30 20 30
 
@@ -619,7 +626,7 @@ domain. Every SRAM enable is held low while ``scan_en`` is 1.
    * - 0 to 6
      - ``scan_in[i]``, ``scan_out[i]``
      - ``clk``
-     - 1,371 each
+     - 1,403 each in chains 0 to 2, 1,402 in chains 3 to 6
    * - 7
      - ``scan_in[7]``, ``scan_out[7]``
      - ``apb_pclk``
@@ -627,7 +634,7 @@ domain. Every SRAM enable is held low while ``scan_en`` is 1.
    * - all
      -
      -
-     - 9,750
+     - 9,970
 
 Chains 0 to 6 fan out from their scan pins at the east end of the south
 edge, chain 7 from its pins on the north edge beside the APB group (pin plan
@@ -636,24 +643,28 @@ one half of it and comes back on the other, so both its ends are the flops
 of its sector nearest the pins (specification, Scan chain order). Each scan
 port meets its chain through a buffer beside its pin. The table gives the
 distance from each pin to its chain's end flop (``make scan-ends``) in
-releases 1.3 to 1.5.1 (r33), in release 2.0 (r42), in release 2.1 (r44)
-and in release 2.2 (r46).
+releases 1.3 to 1.5.1 (r33), in release 2.0 (r42), in release 2.1 (r44),
+in release 2.2 (r46, and the same placement in r48) and in release 2.3
+(r50).
 
 .. list-table:: Pin to chain end, Manhattan distance
    :header-rows: 1
-   :widths: 10 10 10 10 10 10 10 10 10 10
+   :widths: 10 8 8 8 8 8 8 8 8 8 8 10
 
    * - chain
      - ``scan_in``, 1.5.1
      - ``scan_in``, 2.0
      - ``scan_in``, 2.1
      - ``scan_in``, 2.2
+     - ``scan_in``, 2.3
      - ``scan_out``, 1.5.1
      - ``scan_out``, 2.0
      - ``scan_out``, 2.1
      - ``scan_out``, 2.2
-     - ECO buffers, 2.2
+     - ``scan_out``, 2.3
+     - ECO buffers, 2.3
    * - 0
+     - 370 um
      - 370 um
      - 370 um
      - 370 um
@@ -662,85 +673,103 @@ and in release 2.2 (r46).
      - 265 um
      - 265 um
      - 306 um
+     - 294 um
      - 0
    * - 1
      - 296 um
      - 274 um
      - 379 um
      - 89 um
+     - 272 um
      - 243 um
      - 225 um
      - 233 um
      - 69 um
+     - 202 um
      - 0
    * - 2
      - 257 um
      - 225 um
      - 216 um
      - 146 um
+     - 194 um
      - 214 um
      - 204 um
      - 217 um
      - 82 um
+     - 191 um
      - 0
    * - 3
      - 212 um
      - 177 um
      - 186 um
      - 71 um
+     - 193 um
      - 247 um
      - 215 um
      - 233 um
      - 87 um
+     - 238 um
      - 0
    * - 4
      - 237 um
      - 231 um
      - 221 um
      - 209 um
+     - 217 um
      - 231 um
      - 227 um
      - 229 um
      - 89 um
+     - 209 um
      - 0
    * - 5
      - 209 um
      - 204 um
      - 199 um
      - 80 um
+     - 218 um
      - 224 um
      - 238 um
      - 229 um
      - 93 um
+     - 247 um
      - 0
    * - 6
      - 332 um
      - 344 um
      - 359 um
      - 100 um
+     - 321 um
      - 377 um
      - 384 um
      - 343 um
      - 129 um
+     - 409 um
      - 0
    * - 7
      - 1,609 um
      - 37 um
      - 28 um
      - 42 um
+     - 47 um
      - 1,673 um
      - 23 um
      - 29 um
      - 23 um
+     - 40 um
      - 0
 
-Every chain end lies within 400 um of its pin. The ECO adds no buffer to a
+In release 2.3 every chain end but one lies within 400 um of its pin. The
+last flop of chain 6 (``u_sramtest.bist_din[4]``) lies 409 um from
+``scan_out[6]``, over the 400 um that the specification asks (run r50).
+The ECO adds no buffer to a
 scan port, and its only buffer on the scan group is the one that every
 layout gives ``test_mode``. Chain 7's order is new in release 2.0, so the
 chip's patterns for it, and for the other chains, whose order follows each
 full-mask placement, must be made again.
 
-A full load takes 1,371 shift cycles, 54.8 us at 25 MHz. The chains were
+A full load takes 1,403 shift cycles, 56.1 us at 25 MHz. The chains were
 traced in the routed netlist by the project's scan check (``make
 check-own``), which then shifts a pattern through every chain in a
 gate-level simulation of that netlist. Each came out intact after exactly its length, with no SRAM enable
@@ -768,14 +797,14 @@ spare is tied low by a ``sg13g2_tielo`` of its group (nets
 ``spare_X_Y_tie_N``, at most eight loads each), outputs are open, and spare
 flops are held in reset with their clocks low. The groups are fixed and
 dont_touch and never move between layouts of this floorplan. Every register
-lies within 198.5 um of a group (run r48, ``make check-spares-base``).
+lies within 198.5 um of a group (run r50, ``make check-spares-base``).
 
 .. include:: spare_map.rst
 
 The two groups nearest the APB pins, ``spare_1042_1612`` and
 ``spare_1200_1612``, hold six clock gates in all, six ``sg13g2_inv_4``,
 twenty ``sg13g2_inv_2`` and twelve gates for enables beyond the standard
-group (run r46).
+group (run r50).
 
 A metal-only change takes these steps:
 
@@ -795,7 +824,7 @@ Release 1.4 was such a change (release notes, Release 1.4). It put
 ``u_apb``'s ``config_staged`` and ``config_current`` behind two spare clock
 gates of release 1.3's layout and used ten spares. Release 2.0 has those
 gates in its RTL, so all 60 groups of release 2.0 are unused, as are
-those of releases 2.1, 2.2 and 2.2.1 (runs r44, r46 and r48). The scripts of such a change stay (``make eco-rtl`` with ``ECO_PATCH``, ``make
+those of releases 2.1, 2.2, 2.2.1 and 2.3 (runs r44, r46, r48 and r50). The scripts of such a change stay (``make eco-rtl`` with ``ECO_PATCH``, ``make
 spare-map``, ``make check-masks``), and ``make check-masks-bad`` runs the
 mask comparison on release 2.0's layout.
 
@@ -864,7 +893,7 @@ DEF, so the bus ports keep their square brackets (``pix_data[15]``).
 - The fill cells are left out, since their subcircuits are empty. The kit
   has no tap or well cells.
 
-.. list-table:: LVS netlist of release 2.2.1 (layout of run r48)
+.. list-table:: LVS netlist of release 2.3 (layout of run r50)
    :header-rows: 1
    :widths: 20 16 64
 
@@ -872,30 +901,30 @@ DEF, so the bus ports keep their square brackets (``pix_data[15]``).
      - instances
      - cells
    * - logic
-     - 55,603
+     - 56,655
      - every cell with input pins that is not a spare
    * - spares
      - 760
      - the logic cells of the spare groups
    * - ties
-     - 824
+     - 825
      - ``sg13g2_tiehi`` and ``sg13g2_tielo``, 248 of them in the spare groups
    * - diodes
      - 123
      - ``sg13g2_antennanp``, two in each spare group and three from the
        router's antenna repair
    * - decaps
-     - 114,500
+     - 112,634
      - ``sg13g2_decap_8`` and ``sg13g2_decap_4``
    * - macros
      - 8
      - the SRAMs
    * - left out
-     - 20,919
+     - 20,815
      - ``sg13g2_fill_1`` and ``sg13g2_fill_2``
 
-The 171,818 instances connect 204,636 signal pins (760 of them open) and
-343,644 supply pins, and the views check passes on them.
+The 171,005 instances connect 209,356 signal pins (760 of them open) and
+342,018 supply pins, and the views check passes on them (run r50).
 
 ``make check-views`` checks the views as the chip will use them:
 
@@ -940,9 +969,9 @@ before its obstructions were opened, a Liberty port removed, a Liberty arc
 100 ps late, a ``clk`` pin of 0.126 pF in the slow Liberty, a decap dropped
 from the LVS netlist, a cell's VSS pin on VDD in it, and a fill shape in a
 pin opening of the GDS) and passes only when the check names each fault. In
-r48 it named all nine.
+r48 it named all nine. It was not run again on r50.
 
-.. list-table:: Views check on run r48, worst difference of view from sign-off, at both grades
+.. list-table:: Views check on run r50, worst difference of view from sign-off, at both grades
    :header-rows: 1
    :widths: 22 26 26 26
 
@@ -951,42 +980,42 @@ r48 it named all nine.
      - fast setup, hold
      - run
    * - ``apb_*``
-     - -6.2, -5.1 ps
-     - -3.5, -2.8 ps
-     - r48
+     - -9.4, -8.3 ps
+     - -6.2, -5.3 ps
+     - r50
    * - ``msk_*``
-     - -1.2, -0.9 ps
-     - -1.0, +0.5 ps
-     - r48
+     - -1.2, +0.6 ps
+     - -0.9, -0.5 ps
+     - r50
    * - ``out_*``
-     - -1.6, +0.8 ps
-     - -1.1, +0.6 ps
-     - r48
-   * - ``pix_*``
-     - +0.6, -1.2 ps
-     - +0.6, -0.5 ps
-     - r48
-   * - ``scan_*``
-     - +4.5, -5.0 ps
-     - -2.6, -2.8 ps
-     - r48
-   * - ``tst_*``
+     - -1.9, +1.1 ps
      - -1.2, +0.7 ps
-     - -0.9, -0.7 ps
-     - r48
+     - r50
+   * - ``pix_*``
+     - +1.2, -0.7 ps
+     - -0.6, -0.7 ps
+     - r50
+   * - ``scan_*``
+     - -9.3, -8.1 ps
+     - -6.0, -5.3 ps
+     - r50
+   * - ``tst_*``
+     - -1.6, +0.8 ps
+     - -1.0, -0.7 ps
+     - r50
 
 A negative difference means that the view gives less slack than sign-off.
-The views check passes on r48 at both grades, and both give the same worst differences. The LEF holds
+The views check passes on r50 at both grades, and both give the same worst differences. The LEF holds
 the 403 pins of the DEF, its 401 signal pins stand at pin plan 2.0 with no
-obstruction over them, none of the 710,907 fill shapes lies in a pin
+obstruction over them, none of the 705,432 fill shapes lies in a pin
 opening, and every port of both timing views agrees with sign-off within
-6.2 ps at the slow corner (``apb_pslverr``) and 3.5 ps at the fast one
-(``apb_prdata[1]``). In the slow view no input presents more than
-0.008 pF (``tst_addr[8]``, 0.0072 pF) but ``scan_en`` (0.018 pF) and
+9.4 ps at the slow corner (``apb_prdata[20]``) and 6.2 ps at the fast one
+(``apb_prdata[9]``). In the slow view no input presents more than
+0.008 pF (``msk_data[21]``, 0.0071 pF) but ``scan_en`` (0.018 pF) and
 ``test_mode`` (0.010 pF), which feed buffer trees, and the clocks. ``clk``
-presents 0.010 pF, the input of its buffer beside the pin (Clocks), and
+presents 0.0098 pF, the input of its buffer beside the pin (Clocks), and
 ``make check-views`` holds it to 0.03 pF in both views. ``apb_pclk``
-presents 0.043 pF, and its pin drives a clock gate and the first buffer of
+presents 0.064 pF, and its pin drives a clock gate and the first buffer of
 its tree (Pins).
 
 On the flow's layout of r14 the slow view had missed the 50 ps limit at
@@ -1001,13 +1030,13 @@ Power figures
 ``make power-figures`` gives the power of the three bench runs on the routed
 netlist, with the parasitics of the routed layout, at the typical corner
 (1.20 V, 25 C) and the clock of the grade (``GRADE=117_5`` or ``GRADE=130``).
-The figures below were made on the delivered layout of run r48 (release
-2.2.1, with the fill in the flow's extraction) at both grades. They change
+The figures below were made on the delivered layout of run r50 (release
+2.3, with the fill in the flow's extraction) at both grades. They change
 with every layout and must be taken again from the layout that is handed
-off. The standard cells include the decaps' leakage (0.089 mW) and the
+off. The standard cells include the decaps' leakage (0.087 mW) and the
 spares'.
 
-.. list-table:: Power of run r48
+.. list-table:: Power of run r50
    :header-rows: 1
    :widths: 12 16 12 12 16 12 12
 
@@ -1020,39 +1049,39 @@ spares'.
      - SRAMs, estimate
    * - idle
      - 331.5 to 501.7 us
-     - 0.746 mW
+     - 0.765 mW
      - 0.003 mW
      - 299.7 to 453.5 us
-     - 0.802 mW
+     - 0.823 mW
      - 0.003 mW
    * - 720p30
      - 1.9 to 742.6 us
-     - 7.693 mW
-     - 1.854 mW
+     - 7.739 mW
+     - 1.810 mW
      - 1.9 to 742.6 us
-     - 8.025 mW
-     - 1.861 mW
+     - 8.077 mW
+     - 1.817 mW
    * - full load
      - 1.9 to 524.7 us
-     - 13.972 mW
-     - 4.813 mW
+     - 13.865 mW
+     - 4.729 mW
      - 1.9 to 474.3 us
-     - 15.439 mW
-     - 5.326 mW
+     - 15.320 mW
+     - 5.233 mW
 
-Idle standard-cell power is 5.3% of full load at 117.5 MHz and 5.2% at
-130 MHz, and 720p30 power 55.1% and 52.0%, against the specification's
-limits of 15% and 70%. At both grades idle stays under the project's target
-of 0.822 mW (by 0.076 mW at 117.5 MHz and 0.020 mW at 130 MHz), 720p30
-under 11.640 mW and full load under 16.47 mW. The SRAM figures are
-estimates.
+Idle standard-cell power is 5.5% of full load at 117.5 MHz and 5.4% at
+130 MHz, and 720p30 power 55.8% and 52.7%, against the specification's
+limits of 15% and 70%. Idle stays under the project's target of 0.822 mW
+at 117.5 MHz, by 0.057 mW, and misses it at 130 MHz by 0.001 mW. At both
+grades 720p30 stays under 11.640 mW and full load under 16.47 mW. The SRAM
+figures are estimates.
 The kit's SRAM Liberty gives one scalar energy per clock edge for each state
 of the enables, independent of slew and load, and the layout holds the SRAMs
 as abstracts. Each macro clock is gated with its enable, so every clock edge
 is counted as one access and split into reads and writes by the time the read
 and write enables are high. The timing tool's own SRAM figure treats the
 enables as independent of the clock and gives less than a tenth of this
-(at full load in r48, 0.395 mW at 117.5 MHz and 0.436 mW at 130 MHz).
+(at full load in r50, 0.391 mW at 117.5 MHz and 0.432 mW at 130 MHz).
 
 Open items
 ----------
@@ -1066,16 +1095,16 @@ Open items
 - DRC and LVS take the SRAMs as the kit's black boxes. The density figures
   count the SRAMs' shapes as the merged GDS holds them, and TM2.c is left to
   the chip (Density and fill).
-- Release 2.2.1 is a full-mask revision, so a chip takes every mask of
-  release 2.2.1. No mask of an earlier release carries over. Its netlist is
-  release 2.2's from synthesis with a new clock tree and repair, which
-  rebuilt some cones of logic, so scan patterns made for release 2.2 are to
-  be simulated again on release 2.2.1's netlist.
-- The configuration copies' gates are in the RTL, so release 2.2.1 uses no
+- Release 2.3 is a full-mask revision, so a chip takes every mask of
+  release 2.3. No mask of an earlier release carries over. Its netlist is
+  synthesized anew from the changed RTL and placed anew, and every chain's
+  order follows the new placement, so scan patterns must be made again for
+  release 2.3's netlist.
+- The configuration copies' gates are in the RTL, so release 2.3 uses no
   spare cell, and all 60 groups are free for a later metal-only change. The
-  metal-only change stage has not run on release 2.2.1's layout. Its edit
-  script still holds release 1.4's edits, and a later change must bring its
-  own.
-- Idle standard-cell power keeps 0.020 mW of room to the project's target of
-  0.822 mW at 130 MHz (Power figures).
+  metal-only change stage has not run on release 2.2.1's or release 2.3's
+  layout. Its edit script still holds release 1.4's edits, and a later
+  change must bring its own.
+- Idle standard-cell power at 130 MHz is 0.823 mW, 0.001 mW over the
+  project's target of 0.822 mW (Power figures).
 - No 720p60 link case has run (Frame rates).

@@ -10,6 +10,246 @@ it, the runs that recorded it and its figures against the release before.
 Every figure names the run in ``runs/`` that made it, and every target that a
 release missed stays listed.
 
+Release 2.3
+-----------
+
+Release commit 90622cd, with the RTL of 3913c5d. Release 2.3 mends the rate
+controller, which in release 2.2.1 still stalled the input on content within
+the operating limit whose cost the activity measure does not see. It is a
+full-mask revision built by ``make final``, on release 2.2.1's outline, pin
+plan, modes, grades and flow, with one change to the ECO. Release 2.2.1
+stays buildable from its commit 7c9f854.
+
+What changed, and why (runs r49 and r50):
+
+- The activity measure sums lines 0 to 6 of a stripe along each line, so it
+  sees neither line 7, nor what line 0 of the next stripe costs when it is
+  predicted from line 7, nor detail that changes only from line to line. A
+  picture with grain of amplitude 24 on line 7 alone coded to about 80,000
+  bits a stripe at level 0 against an estimate of 60,160, and the bench's
+  ``line7`` case refused 292 to 4,044 pixel cycles on release 2.2.1.
+- The rate controller now scales each stripe's estimate by a factor that the
+  RBUF levels at the frame's earlier decisions give: where the level rose
+  between two decisions, the stripe before cost about 64 times the rise plus
+  RATE_DRAIN, and the next estimate rises to that ratio. The factor falls by
+  1/16 a stripe and each frame starts with the estimate doubled
+  (specification, Entropy coding and output, Rate controller).
+- The rule also bounds the climb of the running excess from its lowest
+  point, because RBUF cannot go below empty.
+- Term (b) of RATE_TARGET now counts the real level over the rule's bound,
+  which the error run puts at 5,268 bits with the feedback, against the
+  12,288 kept, so RATE_TARGET keeps its default.
+- The ECO moves the cells that it places or resizes off pins under clock
+  wires, after a resized buffer's pins made the router move a clock leaf's
+  wire on the first layout.
+
+The price is picture quality where the factor is above 16. Over the bench's
+whole frames at 7.69 ns the headers' levels 0 to 4 count:
+
+==========================  ================  ================
+frame                       release 2.2.1     release 2.3
+==========================  ================  ================
+slow link (``link-frame``)  0 90 0 0 0        0 74 4 4 8
+grain (``link-grain``)      0 45 40 5 0       0 17 24 33 16
+line 7 (``link-line7``)     stalls            0 24 0 0 0
+==========================  ================  ================
+
+Release 2.3's layout misses two targets that release 2.2.1's met. Idle power
+at 130 MHz is 0.823 mW against 0.822 mW, because trunk sizing took out 4 of
+the buffers that delay the free-clock flops on this tree, against 10 on
+release 2.2.1's. The last flop of scan chain 6 lies 409 um from its pin,
+against 400 um. Both come from the new placement that the RTL change
+brought, not from the rate logic itself.
+
+The targets against release 2.2.1, at each grade:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 16 16 16 16 6 6
+
+   * - target
+     - limit
+     - 2.2.1 (r48), 130 MHz
+     - 2.3, 117.5 MHz
+     - 2.3, 130 MHz
+     - run
+     - status
+   * - sign-off verdict, release configuration
+     - SIGNOFF PASS
+     - SIGNOFF PASS, 30 checks
+     - SIGNOFF PASS, 30 checks
+     - SIGNOFF PASS, 30 checks
+     - r50
+     - met
+   * - release bars (``--release``)
+     - SIGNOFF PASS
+     - SIGNOFF PASS, 31 checks
+     - SIGNOFF PASS, 31 checks
+     - SIGNOFF PASS, 31 checks
+     - r50
+     - met
+   * - project checks (``make check-own``)
+     - every check
+     - every check passes
+     - every check passes
+     - all but the idle target
+     - r50
+     - missed at 130 MHz
+   * - no input stall, bench's line-7 frame
+     - 0 refused cycles
+     - 292 to 4,044 refused
+     - 0
+     - 0
+     - r49, r50
+     - met
+   * - setup slack, functional mode
+     - at least 0
+     - +0.281 ns
+     - +1.334 ns
+     - +0.514 ns
+     - r50
+     - met
+   * - setup slack, shift mode
+     - at least 0
+     - +1.479 ns
+     - +2.860 ns
+     - +2.040 ns
+     - r50
+     - met
+   * - hold slack
+     - at least 0
+     - +0.119 ns
+     - +0.122 ns
+     - +0.122 ns
+     - r50
+     - met
+   * - clock insertion delay (insertion check)
+     - at most 2.7 ns
+     - 2.120 ns
+     - 2.125 ns
+     - 2.125 ns
+     - r50
+     - met
+   * - insertion, worst fill bound from sign-off's extraction
+     - at most 2.5 ns
+     - 2.276 ns
+     - 2.275 ns
+     - 2.275 ns
+     - r50
+     - met
+   * - least hold bound, worst fill bound
+     - at least 0.05 ns
+     - 0.090 ns
+     - 0.094 ns
+     - 0.094 ns
+     - r50
+     - met
+   * - least setup bound, worst fill bound
+     - at least 0
+     - +0.100 ns
+     - +1.258 ns
+     - +0.438 ns
+     - r50
+     - met
+   * - ``clk`` port skew, slow corner
+     - at most 0.5 ns
+     - 0.373 ns
+     - 0.154 ns
+     - 0.154 ns
+     - r50
+     - met
+   * - port budgets, worst setup
+     - at least 0
+     - +1.638 ns
+     - +2.164 ns (``tst_en``)
+     - +1.475 ns (``msk_valid``)
+     - r50
+     - met
+   * - scan chain ends
+     - within 400 um
+     - 23 to 370 um
+     - 40 to 409 um
+     - 40 to 409 um
+     - r50
+     - missed, ``scan_out[6]``
+   * - full-load standard-cell power
+     - at most 16.47 mW
+     - 15.439 mW
+     - 13.865 mW
+     - 15.320 mW
+     - r50
+     - met
+   * - idle standard-cell power
+     - at most 0.822 mW
+     - 0.802 mW
+     - 0.765 mW
+     - 0.823 mW
+     - r50
+     - missed at 130 MHz
+   * - ``clk`` trunk above the gates at idle
+     - 
+     - 0.424 mW
+     - 
+     - 0.454 mW
+     - r50
+     - 
+   * - 720p30 standard-cell power
+     - at most 11.640 mW
+     - 8.025 mW
+     - 7.739 mW
+     - 8.077 mW
+     - r50
+     - met
+   * - sign-off cell power
+     - at most 19.584 mW
+     - 18.934 mW
+     - 16.920 mW
+     - 18.690 mW
+     - r50
+     - met
+   * - static IR drop, VDD
+     - at most 3%
+     - 0.106%
+     - 0.098%
+     - 0.109%
+     - r50
+     - met
+   * - cells synthesized
+     - at most 66,000
+     - 39,744
+     - 41,238
+     - 41,238
+     - r50
+     - met
+   * - Metal2 to Metal4 density
+     - 40% aim
+     - 38.08, 38.91, 38.03%
+     - 37.41, 38.29 and 38.04%
+     - the same
+     - r50
+     - missed
+   * - mutants
+     - 85% of all, 70% of control
+     - 86.7%, 85.0%
+     - 86.7%, 85.0%
+     - 86.7%, 85.0%
+     - r50
+     - met
+   * - hand-off views against sign-off
+     - within 50 ps
+     - 6.2 ps, 3.5 ps
+     - 9.4 ps, 6.2 ps
+     - 9.4 ps, 6.2 ps
+     - r50
+     - met
+   * - CI at the release commit, fresh clone, empty HOME
+     - within 20 minutes
+     - 22.8 minutes
+     - 
+     - 26.3 minutes, beside the sign-off runs
+     - r50
+     - missed
+
 Release 2.2.1
 -------------
 
@@ -2429,14 +2669,20 @@ run both grades side by side.
      - the grain case of the testbench over a whole 720p frame, each stripe
        with its own phase and a grain amplitude from 16 to 49, at the
        grade's period
-   * - ``make rate-tables``, ``make rate-error``, ``make rate-probe``
+   * - ``make link-line7``
+     - the line-7 case of the testbench over 24 stripes, every MB masked,
+       with strong grain on line 7 alone, at 720p50 timing into 250 Mb/s and
+       the grade's period
+   * - ``make rate-tables``, ``make rate-error``, ``make rate-onset``,
+       ``make rate-probe``
      - the cost tables from the model's bits on the test pictures, the
-       estimate's error on the testbench's pictures, and the estimate of
-       flat lines at random levels
+       estimate's error on the test pictures with the feedback, the same as
+       if each picture started within a frame, and the estimate of flat lines
+       at random levels
    * - ``make check-rate``, ``make check-rate-bad``
-     - the model's tables against the calibration run and the estimate's
-       running excess within 12,288 bits, and the same on release 2.1's
-       tables, which must fail
+     - the model's tables against the calibration run and the real level's
+       excess over the rule's bound within 12,288 bits, and the same on
+       release 2.1's tables, which must fail
    * - ``make bench``
      - the top-level testbench under the grade's sign-off configuration
    * - ``make constraints``
@@ -2704,7 +2950,11 @@ without fill, and r39 recorded them for the fill configuration.
 Open items in detail
 --------------------
 
-Closed in release 2.2.1: idle power at 0.822 mW at both grades. Closed in
+Closed in release 2.3: rate control on content within the operating limit
+whose cost the activity measure does not see, for content that a frame
+starts with. Reopened in release 2.3: idle power at 0.822 mW at 130 MHz, and
+the scan chain ends within 400 um. Closed in release 2.2.1: idle power at
+0.822 mW at both grades. Closed in
 release 2.2: two reads of one CTX port in consecutive cycles of
 the SRAM test, rate control on grain within the operating limit, and
 STALL_COUNT after a core reset. Closed in release 2.1: the ``clk`` pin presents 0.010 pF, since a buffer
@@ -2732,7 +2982,8 @@ Density and fill
   because sign-off's density check has no way on this kit to leave out a
   layer that the block does not own. The row was last tried in release
   2.2's density run at 117.5 MHz, and TM2.c still failed there alone (r46).
-  The density configuration was not run on release 2.2.1's GDS (r48). ``make
+  The density configuration was not run on release 2.2.1's or release 2.3's
+  GDS (r48, r50), so the row was not tried again. ``make
   check-chip-layers`` stands in for it and shows no shape on TopVia2 or
   TopMetal2.
 - Sign-off's extraction and the views' SPEF leave the fill out, so the
@@ -2744,25 +2995,27 @@ Density and fill
   The 1 um that the fill keeps clear over each clock wire on the layers above
   and below is therefore an assumption, not a derived figure (the design
   review, Review of the metal fill, F3).
-- The fill reaches 38.08, 38.91 and 38.03% on Metal2 to Metal4, against the
-  specification's aim of 40% (r48). The kit's 35% minimum holds by 3.0
+- The fill reaches 37.41, 38.29 and 38.04% on Metal2 to Metal4, against the
+  specification's aim of 40% (r50). The kit's 35% minimum holds by 3.0
   points or more. The clock keep-outs take the rest: without them a fill of the same
   layout reaches about 40.3 to 40.7% (r41). With release 2.0's insertion
   margin the clock spacing could be narrowed, which was not tried.
 - A chip TopMetal2 over the block would raise insertion delay to at most
-  2.276 ns with sign-off's extraction and leave at least 0.090 ns of hold
-  and 0.100 ns of setup at 130 MHz, by the bound with a grounded sheet
-  (r48). The block's views assume nothing above TopMetal1.
+  2.275 ns with sign-off's extraction and leave at least 0.094 ns of hold
+  and 0.438 ns of setup at 130 MHz, by the bound with a grounded sheet
+  (r50). The block's views assume nothing above TopMetal1.
 - DRC takes the SRAMs as the kit's black boxes. Their shapes count in the
   density figures as the merged GDS holds them.
 
 Power
 ~~~~~
 
-- Idle standard-cell power is 0.746 mW at 117.5 MHz and 0.802 mW at 130 MHz,
-  under the cap of 0.822 mW by 0.020 mW at 130 MHz (r48). The ``clk`` trunk
-  above the root gates takes 0.424 mW of it at 130 MHz and the ``apb_pclk``
-  trunk 0.055 mW. The ``clk`` trunk keeps the tree builder's 16 levels and
+- Idle standard-cell power is 0.765 mW at 117.5 MHz and 0.823 mW at 130 MHz,
+  0.001 mW over the cap of 0.822 mW at 130 MHz (r50), which release 2.2.1 met
+  with 0.802 mW. The ``clk`` trunk above the root gates takes 0.454 mW of it
+  at 130 MHz (0.424 mW in release 2.2.1) and the ``apb_pclk`` trunk
+  0.055 mW. On release 2.3's tree trunk sizing took out 4 of the buffers
+  that delay the free-clock flops, against 10 on release 2.2.1's. The ``clk`` trunk keeps the tree builder's 16 levels and
   the chains that reach the intake's clock gates and free-clock flops, which
   trunk sizing leaves because taking them out raises the slew at the
   intake's gates over its aim (r47). The requirements' limit, 15% of full
@@ -2770,8 +3023,8 @@ Power
 - The free-clock flops at the gate bank take their clock up to the tree's
   skew bound earlier than the tree builder made them, down to the earliest
   register behind the root gates. Repair and sign-off time every path at
-  those arrivals, and the ``clk`` port skew rose to 0.373 ns against
-  sign-off's bound of 0.5 ns (r48).
+  those arrivals. The ``clk`` port skew is 0.154 ns against sign-off's bound
+  of 0.5 ns (r50; 0.373 ns in release 2.2.1).
 - Release 1.4's own idle target, at most 0.67 mW, is not met, and releases
   2.0 to 2.2.1 do not carry it over. Most of the idle power is the ``clk``
   trunk above the root gates and leakage (0.101 mW, most of it in the
@@ -2829,13 +3082,17 @@ Layout margins
 ~~~~~~~~~~~~~~
 
 - The tree builder's insertion delay moves by a few tenths of a nanosecond
-  between placements. Release 2.2.1's latest sink is at 2.120 ns with the
-  flow's extraction and 2.276 ns in the worst fill bound at 130 MHz, 0.22 ns
-  under the 2.5 ns aim and 0.42 ns under the 2.7 ns limit (r48).
-- Functional setup at 130 MHz is +0.281 ns (+0.381 ns in release 2.2), on a
-  path inside the predictor where repair left weak cells on long wires
-  (``u_predict.sample_index[6]`` to ``u_predict.f1_d[2]``, r48).
-- Spare cells are 2.0% of the cells, since the 200 um reach needs 60 groups
+  between placements. Release 2.3's latest sink is at 2.125 ns with the
+  flow's extraction and 2.275 ns in the worst fill bound at 130 MHz, 0.22 ns
+  under the 2.5 ns aim and 0.42 ns under the 2.7 ns limit (r50).
+- Functional setup at 130 MHz is +0.514 ns (+0.281 ns in release 2.2.1), on
+  an SRAM read (``u_ls2.u_macro/A_DOUT[51]`` to ``u_ls2.dout[51]``, r50).
+- Scan chains are stitched by location, so their ends move with the
+  placement. On release 2.3's layout the last flop of chain 6
+  (``u_sramtest.bist_din[4]``) lies 409 um from ``scan_out[6]``, over the
+  specification's 400 um, and every other end is within 370 um (r50).
+  ``make scan-ends`` lists the distances but does not judge them.
+- Spare cells are 1.9% of the cells, since the 200 um reach needs 60 groups
   of this size (the design review, V5).
 - ``make final`` and the targets that lead to it take the build folder's
   lock, but the stage targets themselves (``make place``, ``make eco``,
@@ -2856,29 +3113,42 @@ Design and verification
   simulation, not on a bound.
 - The rate controller's estimate of a stripe's bits comes from cost tables
   measured on the project's synthetic test pictures, grain at 23 amplitudes
-  among them. On the testbench's pictures it errs by up to 10,170 bits at a
-  group boundary, and RATE_TARGET leaves 12,288 for that (the
-  specification, Rate controller). The bench decides at non-zero rate-buffer
-  levels in the ``stalls`` run and in the grain case.
-- The activity counts steps along the line only, so detail that changes
-  only from line to line falls in the low classes. Flat lines at random
-  levels code to 23,688 bits a stripe at level 0 against an estimate of
-  3,840 (``make rate-probe``), beyond the 12,288 bits allowed, though under
-  the link's 53,333 bits a stripe. No bench case runs such content.
-- CI at release 2.2.1's commit took 22.8 minutes (1,370 s) beside the
-  release runs (r48), over its 20-minute target, as release 2.2's took 20.5
-  and 22.5 minutes (r46). The bench's runs take about 48 s together at sign-off
+  among them, scaled by the feedback from the RBUF levels. On the test
+  pictures the real level exceeds the rule's bound by up to 5,268 bits, and
+  RATE_TARGET leaves 12,288 for that (the specification, Rate controller).
+  The bench decides at non-zero rate-buffer levels in the ``stalls`` run and
+  in the grain and line-7 cases.
+- The feedback sees a stripe's cost two decisions later, and each frame
+  starts with the estimate doubled. Content whose cost the activity does not
+  see (line 7, and detail that changes only from line to line) and that
+  starts within a frame after the factor has fallen to 16 exceeds the bound
+  by 12,298, 24,387 and 40,886 bits for line-7 grain of amplitude 12, 24 and
+  48 (``make rate-onset``, r49), beyond the 12,288 bits allowed, and can
+  stall the input. Flat lines at random levels, which code to 23,688 bits a
+  stripe at level 0 against an estimate of 3,840 (``make rate-probe``), stay
+  within 1,992 bits of the bound there. No bench case starts such content
+  within a frame.
+- The doubled start and the feedback cost picture quality. Over the bench's
+  whole frames at 7.69 ns, levels 0 to 4 count 0 74 4 4 8 on the slow-link
+  frame and 0 17 24 33 16 on the grain frame, against 0 90 0 0 0 and
+  0 45 40 5 0 in release 2.2.1 (r49, r50).
+- CI at release 2.3's commit took 26.3 minutes (1,580 s) beside the
+  sign-off runs (r50), over its 20-minute target, as release 2.2.1's took
+  22.8 minutes (r48) and release 2.2's 20.5 and 22.5 minutes (r46). The bench's runs take about 48 s together at sign-off
   (34.5 s in release 2.1, before the SRAM test, reset and grain cases), and
   the mutants check repeats them for each mutant. No run on an idle machine
   was made.
 - The sign-off bench runs the 1% slow link over 20 stripes. ``make
   link-frame`` runs it over a whole frame, outside sign-off.
 - The sign-off mutants check leaves seven survivors at both grades, since it
-  runs only the top-level testbench. Unit tests kill three of them (9, 20 and 101, among
-  them a root gate that never closes), and the other four change no output
-  (``runs/mutants_2_0_survivors.rst``, where 101, 107 and 109 of release
-  2.2's draw are numbered 99, 105 and 107). Survivor 20 needs test mode with
-  ``apb_pclk`` stopped, which the interface description does not specify.
+  runs only the top-level testbench. Unit tests kill four of them: 9 and 96,
+  in the rate controller's feedback (bit 8 of the divider's remainder and
+  ``level_rose`` stuck at 0, which its unit test fails with 62 and 873
+  checks, r50), 20 and 102 (a root gate that never closes). The other three
+  change no output (``runs/mutants_2_0_survivors.rst``, where 102 and 108
+  of release 2.3's draw are numbered 99 and 105). Survivor 20 needs test
+  mode with ``apb_pclk`` stopped, which the interface description does not
+  specify.
 - The equivalence run compares release 2.0's synthesis with release 1.5.1's,
   both from the same synthesis version, so a fault that synthesis makes in
   both would pass it. Sign-off's own equivalence check compares the routed

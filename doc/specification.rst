@@ -147,7 +147,7 @@ raise the utilization, not the die.
 =====================  ==========================================
 die                    2241.12 x 1723.68 um (3.863 mm2), 1.3 times as wide as tall
 core                   (10.08, 11.34) to (2231.04, 1712.34) um, 2220.96 x 1701.00 um
-utilization            55.27% at the floorplan, 59.42% after routing (run r14)
+utilization            55.09% at the floorplan, 59.38% after routing (run r50)
 =====================  ==========================================
 
 The SRAMs lie in four rows of two, flush with the west and east core
@@ -258,9 +258,9 @@ The decaps carry no signal and no logic, so they are left out of the
 netlists, like fill cells, and count in leakage power, which every power
 figure includes.
 
-In the delivered layout of release 1.3 (run r33) the rows hold 105,839
-``sg13g2_decap_8`` and 7,611 ``sg13g2_decap_4``, 1.399 mm2 or 37% of the
-core, and 19,327 fill cells of one and two sites. An AC analysis of the
+In the delivered layout of release 2.3 (run r50) the rows hold 104,379
+``sg13g2_decap_8`` and 8,255 ``sg13g2_decap_4``, 1.386 mm2 or 37% of the
+core, and 20,815 fill cells of one and two sites. An AC analysis of the
 kit's own cell netlist with its transistor models, each cell biased at the
 corner's supply (``scripts/decap_capacitance.py``), gives 35.5 fF for a
 ``sg13g2_decap_8`` and 17.9 fF for a ``sg13g2_decap_4`` at the typical corner,
@@ -358,7 +358,8 @@ side. The rules have no coupling to shapes that lie beside and above a wire
 (their diagonal tables are zero), so the 1 um cover halo is an assumption,
 not a derived figure. The clock network is traced from the clock ports and
 from every net marked clock through buffers, inverters and the clock pins of
-gates: 5,205 nets in release 2.1 (6,080 in release 2.0), most of their wire
+gates: 5,266 nets in release 2.3 (run r50), 5,205 in release 2.1 and 6,080
+in release 2.0, most of their wire
 on Metal4 and Metal5, every one marked clock (``make check-clock-nets``). In release 1.5.1 seven of
 them, the metal-only change's new clock nets, were marked signal.
 
@@ -384,29 +385,32 @@ extraction                          insertion,   insertion   least setup  least 
                                     its own      bound       bound,       bound,       bound
                                     (ns)         (ns)        117.5 MHz    130 MHz      (ns)
 ==================================  ===========  ==========  ===========  ===========  ============
-no fill (sign-off)                  2.119        2.198       1.101        0.281        0.119
-floating fill (the flow's)          2.120        2.201       1.048        0.229        0.119
-grounded fill                       2.123        2.209       0.992        0.172        0.115
-grounded fill, TopMetal2 sheet      2.168        2.276       0.920        0.100        0.090
+no fill (sign-off)                  2.123        2.199       1.334        0.514        0.122
+floating fill (the flow's)          2.125        2.202       1.331        0.511        0.121
+grounded fill                       2.132        2.216       1.317        0.497        0.116
+grounded fill, TopMetal2 sheet      2.172        2.275       1.258        0.438        0.094
 ==================================  ===========  ==========  ===========  ===========  ============
 
-These are the figures of release 2.2.1 (run r48). The least hold bound is
+These are the figures of release 2.3 (run r50). The least hold bound is
 that of the fast corner in the functional mode, and the same at both grades,
 and the least setup bound that of the slow corner in the functional mode.
-Release 2.2 gave an insertion bound of 2.286 ns and a least setup bound of
-0.081 ns at 130 MHz under the sheet (r46), release 2.1 2.128 ns and a least
+Release 2.2.1 gave an insertion bound of 2.276 ns, a least setup bound of
+0.100 ns at 130 MHz and a least hold bound of 0.090 ns under the sheet
+(r48). Release 2.2 gave 2.286 ns and a least setup bound of 0.081 ns at
+130 MHz (r46), release 2.1 2.128 ns and a least
 hold bound of 0.089 ns (r44), release 2.0 2.173 ns and 0.084 ns (r42), and
 release 1.5.1's layout 2.778 ns and 0.037 ns, which fails release 2.0's aims
 (r41).
 
-*Result.* Release 2.2.1 gives 38.08, 38.91 and 38.03% on Metal2 to Metal4,
-46.63% on Metal5 and 33.87% on TopMetal1 (r48, as r46 gave 38.01 to 38.79%
-on release 2.2's layout, where the kit's density rules passed but TM2.c;
-the density run was not made on release 2.2.1's GDS). The 40% aim is missed
-on Metal2 to Metal4 by 1.1 to 2.0 points. The clock
+*Result.* Release 2.3 gives 37.41, 38.29 and 38.04% on Metal2 to Metal4,
+46.61% on Metal5 and 33.59% on TopMetal1 (r50). Release 2.2.1 gave 38.03 to
+38.91% on Metal2 to Metal4 (r48). The density run of the sign-off command
+was last made on release 2.2's GDS (r46), where the kit's density rules
+passed but TM2.c, and was not run again on release 2.2.1's or release 2.3's
+GDS. The 40% aim is missed on Metal2 to Metal4 by 1.7 to 2.6 points. The clock
 keep-outs are what limits it: a fill of release 2.0's layout without them
 reaches about 40.3, 40.4 and 40.7% (r41). The aim was set before the clock
-keep-outs were measured, and the kit's minima hold with 3.0 points or more.
+keep-outs were measured, and the kit's minima hold with 2.4 points or more.
 
 Spare cells
 ~~~~~~~~~~~
@@ -462,9 +466,9 @@ left for a change near the APB pins, such as gating the APB registers on
 in ``spare_1491_1431``, 216 um from their centre, against 106 um before.
 
 *Number.* 60 groups of 12 cells and the 40 more cells of the two APB groups
-make 760 spare logic cells, 2.0% of the 37,445 logic cells of the
-synthesized netlist. The groups also hold 120 diodes and 248 tie cells (four
-in each group, eight in the APB groups). A reach of 200 um from every
+make 760 spare logic cells, 1.9% of the 39,115 logic cells of release
+2.3's synthesized netlist (run r50). The groups also hold 120 diodes and
+248 tie cells (four in each group, eight in the APB groups). A reach of 200 um from every
 register needs this many groups of this size, so about 1.5% and 200 um
 can't both hold.
 
@@ -490,7 +494,8 @@ In a band a point lies at most 80 + 111 = 191 um from a group at the band's
 edge, and 143 + 56 = 199 um at its centre line, so every register lies
 within 200 um of a group. With the pitch of 246.8 um of releases 1.3 to 1.5.1
 a band's centre line lay 205 um from the nearest group (run r35). On release
-2.0's placement the farthest register lies 198.5 um from a group. The
+2.3's placement the farthest register lies 198.5 um from a group (run r50),
+as on release 2.0's. The
 floorplan check counts every register farther than 200 um and fails one more
 than 220 um from every group.
 
@@ -553,10 +558,11 @@ it that is not a first stage moves to the end. Each scan port meets its
 chain through a buffer of its own, which the stitching places beside the pin.
 
 Every chain's first and last flops must lie within 400 um of their pins,
-with no ECO buffer on a scan port (``make scan-ends``). In release 2.1 the
-farthest is 379 um (``scan_in[1]``), and chain 7's ends lie 28 and 29 um from
-``scan_in[7]`` and ``scan_out[7]`` (384, 37 and 23 um in release 2.0). Until
-release 1.5.1 chain 7's pins stood
+with no ECO buffer on a scan port (``make scan-ends``). In release 2.3 the
+farthest is 409 um (``scan_out[6]``), over that limit, and chain 7's ends
+lie 47 and 40 um from ``scan_in[7]`` and ``scan_out[7]`` (run r50). Release
+2.2 gave 370, 42 and 23 um (r46), release 2.1 379, 28 and 29 um (r44) and
+release 2.0 384, 37 and 23 um. Until release 1.5.1 chain 7's pins stood
 on the south edge and its ends 1,609 and 1,673 um away.
 
 The RTL is frozen as of the commit that gave every line-store bank its own
@@ -844,30 +850,31 @@ periods at both grades, and with the restart cut to 12 cycles it sees a
 stale request served at 7.69 ns (13 cycles still pass).
 
 *Results.* Timing of the delivered layout with sign-off's own extraction,
-slow corner, functional mode (run r48):
+slow corner, functional mode (run r50):
 
 ====================================================  ============  ============
 path                                                  at 7.69 ns    at 8.51 ns
 ====================================================  ============  ============
-prediction and quantization, the worst                +0.281 ns     +1.101 ns
-transform lanes (``u_dct``)                           +0.504 ns     +1.324 ns
-line store, REC and RBUF SRAM reads                   +0.682 ns     +1.502 ns
-CTX SRAM read into the SRAM test unit's capture       +0.724 ns     +1.544 ns
-reset tree from the core synchronizer (recovery)      +2.448 ns     +3.268 ns
-bounded crossings and resets                          +5.181 ns     +6.001 ns
-pixel, mask and stream ports                          +1.638 ns     +2.458 ns
-test ports                                            +1.717 ns     +2.209 ns
+line store, REC and RBUF SRAM reads, the worst        +0.514 ns     +1.334 ns
+prediction and quantization                           +0.593 ns     +1.413 ns
+transform lanes (``u_dct``)                           +0.701 ns     +1.521 ns
+CTX SRAM read into the SRAM test unit's capture       +0.884 ns     +1.704 ns
+reset tree from the core synchronizer (recovery)      +2.357 ns     +3.177 ns
+bounded crossings and resets                          +5.592 ns     +6.412 ns
+pixel, mask and stream ports                          +1.475 ns     +2.295 ns
+test ports                                            +1.672 ns     +2.164 ns
 ====================================================  ============  ============
 
-Hold is +0.119 ns at the fast corner at both grades, since neither the
+Hold is +0.122 ns at the fast corner at both grades, since neither the
 layout nor the hold checks change with the period.
 
 *Power.* Dynamic power scales with the clock. Release 2.0's layout would
 draw about 16.46 mW at full load at 130 MHz, at the 16.47 mW limit, and
 about 19.89 mW of sign-off's cell power against its 19.584 mW goal. Release
 2.1's clock tree takes 5.04 mW below the root gates at full load at 130 MHz,
-against 5.87 mW for release 2.0's tree at that rate, and every grade meets the
-limits of Power below.
+against 5.87 mW for release 2.0's tree at that rate. Every grade meets the
+limits of Power below but idle at 130 MHz, which release 2.3 misses by
+0.001 mW (run r50).
 
 Power
 -----
@@ -877,21 +884,23 @@ with the routed parasitics and the activity of the testbench on the routed
 netlist. The limits are relative to full load, the bench's workload run.
 
 ===========  ======================  ===========================  ===========================
-run          limit                   117.5 MHz (r48)              130 MHz (r48)
+run          limit                   117.5 MHz (r50)              130 MHz (r50)
 ===========  ======================  ===========================  ===========================
-full load    at most 16.47 mW        13.972 mW                    15.439 mW
-720p30       at most 70%, 11.640 mW  7.693 mW, 55.1%              8.025 mW, 52.0%
-idle         at most 15%, 0.822 mW   0.746 mW, 5.3%               0.802 mW, 5.2%
+full load    at most 16.47 mW        13.865 mW                    15.320 mW
+720p30       at most 70%, 11.640 mW  7.739 mW, 55.8%              8.077 mW, 52.7%
+idle         at most 15%, 0.822 mW   0.765 mW, 5.5%               0.823 mW, 5.4%
 ===========  ======================  ===========================  ===========================
 
 The full-load limit of 16.47 mW is 85% of release 1.0.1's 19.380 mW, and it
 holds at both grades. Idle and 720p30 may not exceed release 1.0.1's 0.822
-and 11.640 mW, and both hold at both grades. At idle at 130 MHz the ``clk``
-trunk above the root gates draws 0.424 mW, the ``apb_pclk`` trunk 0.055 mW,
-the free-clock flops' clock pins 0.155 mW and leakage 0.101 mW; release
-2.2's trunks drew 0.472 and 0.090 mW (runs r46, r48). At full load at
-130 MHz 6.4 mW is the ``clk`` network above the flops (5.9 mW of it the
-trees below the root gates, 0.42 mW the trunk), 2.5 mW the flops' clock
+and 11.640 mW. The 720p30 limit holds at both grades, and the idle limit
+holds at 117.5 MHz but not at 130 MHz, where idle is 0.001 mW over. At idle
+at 130 MHz the ``clk`` trunk above the root gates draws 0.454 mW, the
+``apb_pclk`` trunk 0.055 mW, the free-clock flops' clock pins 0.155 mW and
+leakage 0.100 mW (run r50). Release 2.2.1's trunks drew 0.424 and 0.055 mW
+(r48), and release 2.2's 0.472 and 0.090 mW (r46). At full load at
+130 MHz 6.4 mW is the ``clk`` network above the flops (5.8 mW of it the
+trees below the root gates, 0.45 mW the trunk), 2.4 mW the flops' clock
 pins, 2.2 mW the rest of the flops' internal power, 4.1 mW data nets and
 logic, 0.12 mW the ``apb_pclk`` network and its flops, and 0.10 mW leakage. The trees below the root gates switch whenever a root
 gate is open.

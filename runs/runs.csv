@@ -43,7 +43,9 @@ r41,routed,39560,9718,98.4,1.096,0.0,0.120,,0,1089233,release 2.0 layout study: 
 r42,signoff,39560,9718,98.4,1.096,0.0,0.120,,0,1089233,clean-checkout release run of f02fa6a (release 2.0): SIGNOFF PASS with the release configuration (30 checks) and every project check; fill-bound 2.173 ns and 0.084 ns; 1.5.1's DEFs rebuilt byte for byte from ae3236a
 r43,routed,39599,9718,98.4,0.531,0.0,0.121,,0,1068261,release 2.1 study: release 2.0's layout meets 7.69 ns by 0.276 ns; eight tree variants on its placement; the builder's own root cells take the tree below the root gates from about 5.87 to 5.04 mW at 130 MHz; clk pin buffer; first layout at 7.69 ns +0.531 ns and 8.51 ns +1.351 ns
 r44,signoff,39599,9718,98.4,0.531,0.0,0.121,,0,1068261,clean-checkout release run of 6d2a666 (release 2.1): SIGNOFF PASS at 117.5 MHz and 130 MHz with every project check (30 checks each) and with --release (31 each); density runs open on TM2.c alone; 2.0's DEFs rebuilt byte for byte from f02fa6a; CI at the release commit 12.9 minutes
-r45,routed,39744,9750,98.4,0.381,0.0,0.119,,0,1076161,release 2.2 faults: tests of the CTX read-back, the grain link case and STALL_COUNT fail on 2.1's RTL and pass on the mends; first layout: ECO keeps clock wires with rerouted nets on Metal2 to Metal4; test-mode reset bound -0.073 ns and an SRAM input slew mended by the ECO; sign-off slack and electrical pass at both grades
+r45,routed,39744,9750,98.4,0.381,0.0,0.119,,0,1076161,"release 2.2 faults: tests of the CTX read-back, the grain link case and STALL_COUNT fail on 2.1's RTL and pass on the mends; first layout: ECO keeps clock wires with rerouted nets on Metal2 to Metal4; test-mode reset bound -0.073 ns and an SRAM input slew mended by the ECO; sign-off slack and electrical pass at both grades"
 r46,signoff,39744,9750,98.4,0.381,0.0,0.119,,0,1076161,clean-checkout release run of 80eeb70 (release 2.2): SIGNOFF PASS at 117.5 MHz and 130 MHz (30 checks each) and with --release (31 each); density open on TM2.c alone at 117.5 MHz; make signoff fails at both on the idle power target (0.825 and 0.886 mW against 0.822 mW); 2.1's DEFs rebuilt byte for byte from 6d2a666
 r47,routed,39744,9750,98.4,0.281,0.0,0.119,,0,1071668,idle trunk on release 2.2's placement: tree builder asked for early free-clock flops drew more (0.585 mW); trunk sizing takes out 10 free-flop buffers and sizes both trunks (clk 0.475 -> 0.426 mW and apb_pclk 0.092 -> 0.057 mW by estimate); scan_en branch to the trunk's sinks after repair left -0.97 ns; test_mode free from the tree so the ECO upsizes no reset buffer and keeps the clock wires; idle 0.802 mW at 130 MHz and 0.746 mW at 117.5 MHz
-r48,signoff,39744,9750,98.4,0.281,0.0,0.119,,0,1071668,clean-checkout release run of 7c9f854 (release 2.2.1): SIGNOFF PASS at 117.5 MHz and 130 MHz (30 checks each) and every project check, idle 0.746 and 0.802 mW; the record run at 117.5 MHz was killed for memory and run again; release bars SIGNOFF PASS at both grades (31 each); density configuration not run; CI 22.8 minutes beside the release runs
+r48,signoff,39744,9750,98.4,0.281,0.0,0.119,,0,1071668,"clean-checkout release run of 7c9f854 (release 2.2.1): SIGNOFF PASS at 117.5 MHz and 130 MHz (30 checks each) and every project check, idle 0.746 and 0.802 mW; the record run at 117.5 MHz was killed for memory and run again; release bars SIGNOFF PASS at both grades (31 each); density configuration not run; CI 22.8 minutes beside the release runs"
+r49,routed,41238,9970,98.4,0.514,0.0,0.122,,0,1096150,rate controller feedback from the RBUF levels and the rise bound (RTL 3913c5d): line-7 frame 0 refused cycles at both grades (292 to 4044 on release 2.2.1); first layout stopped at check-clock-wires (a resized buffer's pins under a clock leaf's Metal2 wire); the ECO now moves its cells off pins under clock wires (90622cd) and no clock net changes
+r50,signoff,41238,9970,98.4,0.514,0.0,0.122,,0,1096150,clean-checkout release run of 90622cd (release 2.3): SIGNOFF PASS at 117.5 MHz and 130 MHz (30 checks each); make signoff fails at 130 MHz on the idle target alone (0.823 mW against 0.822 mW); scan_out[6] chain end 409 um against 400; link-line7 link-grain link-frame and lanes pass; release bars SIGNOFF PASS at both grades (31 checks each); density configuration and check-views-bad not run; CI 26.3 minutes beside the sign-off runs

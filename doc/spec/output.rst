@@ -284,8 +284,9 @@ where ``n_p`` and ``n_t = 8 - n_p`` are the group's predictive and transform
 MBs, ``c_p`` and ``c_t`` their classes, ``C_p`` and ``C_t`` the cost
 tables below, in 1/16 bit per sample, and ``q`` the stripe's feedback factor
 in sixteenths (16 to 127, feedback below). ``16 C`` is then the bits of one MB
-of 256 samples, and with ``q = 16`` the estimate is the tables' alone. The tables hold for the reset values of NEAR_BASE, SCALE_BASE
-and SCALE_STEP, where level L gives NEAR ``min(3, L)`` and scale ``32 + 16 L``.
+of 256 samples, and with ``q = 16`` the estimate is the tables' alone. The
+tables hold for the reset values of NEAR_BASE, SCALE_BASE and SCALE_STEP,
+where level L gives NEAR ``min(3, L)`` and scale ``32 + 16 L``.
 
 ==========  ====================================================
 table       classes 0 to 8
@@ -381,8 +382,8 @@ scale                 SCALE_BASE if FORCE_SCALE, else
 ====================  =====================================================
 
 With a RATE_TARGET of 0 and an empty RBUF a stripe gets level 4 unless the
-estimate of every group is at most the drain. 0xFFFFF gives level 0 wherever ``q``
-is at most 92, because E_g(L) is at most 1,136 q. Level 4 needs no estimate.
+estimate of every group is at most the drain. 0xFFFFF gives level 0
+wherever ``q`` is at most 92, because E_g(L) is at most 1,136 q. Level 4 needs no estimate.
 
 **Sequence.** The intake adds each pixel's differences to its sums in the
 cycle after it packs the pixel, and pulses ``measure_done`` two cycles after
@@ -390,13 +391,13 @@ it has packed the last pixel of line 6 of a stripe. The controller then computes
 with a divider that takes 4 quotient bits per cycle, and runs through the
 levels 0 to 3 and, within each, the groups 0 to 9, one group per cycle, with
 a pipeline of five stages (the group's sums and mask bits from the intake,
-class and MB counts, estimate, running excess, peak). Level 4 needs no pass, since it is taken wherever levels 0 to 3 do
+class and MB counts, estimate, running excess, peak and rise). Level 4 needs no pass, since it is taken wherever levels 0 to 3 do
 not fit. At the end of each level it stores
 
     limit(L) = floor((RATE_TARGET - peak(L)) / 64)
 
-limited to -1 to 1023, or -1 where ``rise(L)`` exceeds RATE_TARGET. From then on the controller compares ``level`` with
-the four limits (``level <= limit(L)``) in every cycle and registers the
+limited to -1 to 1023, or -1 where ``rise(L)`` exceeds RATE_TARGET. From
+then on the controller compares ``level`` with the four limits (``level <= limit(L)``) in every cycle and registers the
 chosen level with ``level``, which keeps the RBUF level off the path into the
 line store's tag. ``rate_ready`` rises one cycle later, 49 cycles after
 ``measure_done``. The sequencer starts MB 0 of the stripe only with
@@ -409,7 +410,7 @@ In the decision cycle the controller also starts the feedback of the next
 stripe. A divider that takes one quotient bit per cycle gives ``obs``, and
 ``q`` is stored 8 cycles after the decision. The next ``measure_done`` comes
 a stripe later. The sums of the level passes without the factor give ``U``
-of each level, and the rise is kept beside the peak in the last stage.
+of each level.
 
 The controller's root gate opens in the cycle before ``measure_done``, from
 the intake's registered end of line 6, and stays open through the sequence
