@@ -968,8 +968,8 @@ pin moved by 10 um, a pin plan table with one pin a track away, the abstract
 before its obstructions were opened, a Liberty port removed, a Liberty arc
 100 ps late, a ``clk`` pin of 0.126 pF in the slow Liberty, a decap dropped
 from the LVS netlist, a cell's VSS pin on VDD in it, and a fill shape in a
-pin opening of the GDS) and passes only when the check names each fault. In
-r48 it named all nine. It was not run again on r50.
+pin opening of the GDS) and passes only when the check names each fault. On
+r50's views it named all nine.
 
 .. list-table:: Views check on run r50, worst difference of view from sign-off, at both grades
    :header-rows: 1

@@ -3015,7 +3015,12 @@ Power
   with 0.802 mW. The ``clk`` trunk above the root gates takes 0.454 mW of it
   at 130 MHz (0.424 mW in release 2.2.1) and the ``apb_pclk`` trunk
   0.055 mW. On release 2.3's tree trunk sizing took out 4 of the buffers
-  that delay the free-clock flops, against 10 on release 2.2.1's. The ``clk`` trunk keeps the tree builder's 16 levels and
+  that delay the free-clock flops, against 10 on release 2.2.1's: it takes a
+  buffer out only while the flops below stay within 0.5 ns of their arrival
+  and no earlier than the earliest gated register (1.581 ns here), and the
+  trunk's ``sg13g2_buf_1``, most of them in those chains, switch 0.081 mW
+  at idle. One delay cell in place of each chain might switch less for the
+  same delay; that was not tried. The ``clk`` trunk keeps the tree builder's 16 levels and
   the chains that reach the intake's clock gates and free-clock flops, which
   trunk sizing leaves because taking them out raises the slew at the
   intake's gates over its aim (r47). The requirements' limit, 15% of full

@@ -20,8 +20,9 @@ order:
    make GRADE=130 signoff-release-grade and GRADE=117_5, side by side
 
 ``make check-views-bad`` and the density configuration of the sign-off
-command need memory that the sign-off runs took. They started after the
-release bars, and their results are not in this record.
+command need memory that the sign-off runs took, so they started after the
+release bars. ``make check-views-bad`` named each of the nine faults
+(1,700 s). The density runs had not ended when this record was written.
 
 The layout
 ----------
