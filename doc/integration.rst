@@ -69,9 +69,8 @@ on TopVia2 or TopMetal2.
 
 The block's sign-off judges the kit's density rules in a run of their own
 (`make signoff-density`), where every density rule of the layers that the
-block draws passes and TM2.c fails (r46 at 117.5 MHz, on release 2.2's
-GDS), since that run can only judge the block alone. It was not run again
-on release 2.2.1's GDS (r48) or on release 2.3's (r50). The chip must
+block draws passes and TM2.c fails (r50, on release 2.3's GDS at both
+grades), since that run can only judge the block alone. The chip must
 therefore:
 
 - meet TM2.c over the whole die with its own TopMetal2,

@@ -2980,10 +2980,9 @@ Density and fill
   out. The density configuration (``make signoff-density``) keeps TM2.c open
   under a row of ``signoff/pending`` whose reason starts with ``tool:``,
   because sign-off's density check has no way on this kit to leave out a
-  layer that the block does not own. The row was last tried in release
-  2.2's density run at 117.5 MHz, and TM2.c still failed there alone (r46).
-  The density configuration was not run on release 2.2.1's or release 2.3's
-  GDS (r48, r50), so the row was not tried again. ``make
+  layer that the block does not own. The row was tried again in release
+  2.3's density runs at both grades, and TM2.c still failed there alone
+  (r50); the density configuration was not run on release 2.2.1's GDS. ``make
   check-chip-layers`` stands in for it and shows no shape on TopVia2 or
   TopMetal2.
 - Sign-off's extraction and the views' SPEF leave the fill out, so the

@@ -404,10 +404,9 @@ release 1.5.1's layout 2.778 ns and 0.037 ns, which fails release 2.0's aims
 
 *Result.* Release 2.3 gives 37.41, 38.29 and 38.04% on Metal2 to Metal4,
 46.61% on Metal5 and 33.59% on TopMetal1 (r50). Release 2.2.1 gave 38.03 to
-38.91% on Metal2 to Metal4 (r48). The density run of the sign-off command
-was last made on release 2.2's GDS (r46), where the kit's density rules
-passed but TM2.c, and was not run again on release 2.2.1's or release 2.3's
-GDS. The 40% aim is missed on Metal2 to Metal4 by 1.7 to 2.6 points. The clock
+38.91% on Metal2 to Metal4 (r48). In the density runs of the sign-off
+command on release 2.3's GDS every density rule of the kit passes but TM2.c
+(r50). The 40% aim is missed on Metal2 to Metal4 by 1.7 to 2.6 points. The clock
 keep-outs are what limits it: a fill of release 2.0's layout without them
 reaches about 40.3, 40.4 and 40.7% (r41). The aim was set before the clock
 keep-outs were measured, and the kit's minima hold with 2.4 points or more.

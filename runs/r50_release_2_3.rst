@@ -22,7 +22,7 @@ order:
 ``make check-views-bad`` and the density configuration of the sign-off
 command need memory that the sign-off runs took, so they started after the
 release bars. ``make check-views-bad`` named each of the nine faults
-(1,700 s). The density runs had not ended when this record was written.
+(1,700 s). The density runs follow below.
 
 The layout
 ----------
@@ -149,9 +149,7 @@ Project runs
   target does not judge the distances, so nothing failed.
 - Density figures of the delivered GDS (``scripts/density_figures.py``):
   Metal2 to Metal5 37.41, 38.29, 38.04 and 46.61%, TopMetal1 33.59%, with
-  the least 800 um window at 27.68% (Metal2). The density configuration of
-  the sign-off command was not run on this GDS, so TM2.c and the kit's
-  density rules were not judged in r50.
+  the least 800 um window at 27.68% (Metal2).
 
 CI
 ~~
@@ -174,3 +172,16 @@ Both grades pass the release bars, with the record compared:
 The release bars judge the sign-off command's checks and the record only;
 the idle target is a project check, so they pass at 130 MHz while ``make
 signoff`` fails there.
+
+Density
+~~~~~~~
+
+The density configuration (``make signoff-density``, drc alone) ran at both
+grades after the release bars, to try TM2.c's 'tool:' row again. Every
+density rule of the layers that the block draws passes, and TM2.c still
+fails alone, under its row of ``signoff/pending``:
+
+.. code-block:: text
+
+   OPEN  drc          4 of 5 items passed, 3747 s   (130 MHz; 3775 s at 117.5 MHz)
+           fail rule/TM2.c: 1 of '5.25. TM2.c: Min. global TopMetal2 density [%]: 25.00.' at (1120.56, 861.84) in venc [open: tool: ...]

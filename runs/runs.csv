@@ -48,4 +48,4 @@ r46,signoff,39744,9750,98.4,0.381,0.0,0.119,,0,1076161,clean-checkout release ru
 r47,routed,39744,9750,98.4,0.281,0.0,0.119,,0,1071668,idle trunk on release 2.2's placement: tree builder asked for early free-clock flops drew more (0.585 mW); trunk sizing takes out 10 free-flop buffers and sizes both trunks (clk 0.475 -> 0.426 mW and apb_pclk 0.092 -> 0.057 mW by estimate); scan_en branch to the trunk's sinks after repair left -0.97 ns; test_mode free from the tree so the ECO upsizes no reset buffer and keeps the clock wires; idle 0.802 mW at 130 MHz and 0.746 mW at 117.5 MHz
 r48,signoff,39744,9750,98.4,0.281,0.0,0.119,,0,1071668,"clean-checkout release run of 7c9f854 (release 2.2.1): SIGNOFF PASS at 117.5 MHz and 130 MHz (30 checks each) and every project check, idle 0.746 and 0.802 mW; the record run at 117.5 MHz was killed for memory and run again; release bars SIGNOFF PASS at both grades (31 each); density configuration not run; CI 22.8 minutes beside the release runs"
 r49,routed,41238,9970,98.4,0.514,0.0,0.122,,0,1096150,rate controller feedback from the RBUF levels and the rise bound (RTL 3913c5d): line-7 frame 0 refused cycles at both grades (292 to 4044 on release 2.2.1); first layout stopped at check-clock-wires (a resized buffer's pins under a clock leaf's Metal2 wire); the ECO now moves its cells off pins under clock wires (90622cd) and no clock net changes
-r50,signoff,41238,9970,98.4,0.514,0.0,0.122,,0,1096150,clean-checkout release run of 90622cd (release 2.3): SIGNOFF PASS at 117.5 MHz and 130 MHz (30 checks each); make signoff fails at 130 MHz on the idle target alone (0.823 mW against 0.822 mW); scan_out[6] chain end 409 um against 400; link-line7 link-grain link-frame and lanes pass; release bars SIGNOFF PASS at both grades (31 checks each); density configuration and check-views-bad not run; CI 26.3 minutes beside the sign-off runs
+r50,signoff,41238,9970,98.4,0.514,0.0,0.122,,0,1096150,clean-checkout release run of 90622cd (release 2.3): SIGNOFF PASS at 117.5 MHz and 130 MHz (30 checks each); make signoff fails at 130 MHz on the idle target alone (0.823 mW against 0.822 mW); scan_out[6] chain end 409 um against 400; link-line7 link-grain link-frame and lanes pass; release bars SIGNOFF PASS at both grades (31 checks each); density configuration open on TM2.c alone at both grades; check-views-bad names all nine faults; CI 26.3 minutes beside the sign-off runs

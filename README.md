@@ -45,7 +45,7 @@ end by 9 um (open items).
 | 720p30 standard-cell power | at most 70% of full load and 11.640 mW | 55.8% (7.739 mW) | 52.7% (8.077 mW) | r50 | met |
 | static IR drop per rail | at most 3% | 0.098% (VDD) | 0.109% (VDD) | r50 | met |
 | DRC (main and extra rules, own fill rules), LVS | clean | clean | clean | r50 | met |
-| density, kit rules | kit minima and maxima | not run on r50's GDS; all passed but TM2.c on r46's | the same | r46 | TM2.c the chip's; not judged on r50 |
+| density, kit rules | kit minima and maxima | all pass but TM2.c | all pass but TM2.c | r50 | TM2.c the chip's |
 | Metal2 to Metal4 density | 40% aim | 37.41, 38.29, 38.04% | the same | r50 | missed, clock keep-outs |
 | RTL coverage | 90% lines and branches | 98.6%, 97.7% | 98.6%, 97.7% | r50 | met |
 | mutants | 85% of all, 70% of control | 86.7%, 85.0% | 86.7%, 85.0% | r50 | met |
@@ -72,7 +72,7 @@ layout (`signoff/venc_delivered.toml`):
 |---|---|---|---|---|
 | `signoff/venc_release.toml`, `signoff/venc_130.toml` (`make signoff`) | every check of the block, DRC with the fill, LVS, frozen, power goal | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 30 checks | r50 |
 | the same with `--release` (`make signoff-release`) | the release bars | SIGNOFF PASS, 31 checks | SIGNOFF PASS, 31 checks | r50 |
-| `signoff/venc_release_density.toml`, `signoff/venc_130_density.toml` (`make signoff-density`) | the kit's density rules, drc alone | not run on r50's GDS (r46: drc open on TM2.c alone) | not run | r46 |
+| `signoff/venc_release_density.toml`, `signoff/venc_130_density.toml` (`make signoff-density`) | the kit's density rules, drc alone | drc open on TM2.c alone | drc open on TM2.c alone | r50 |
 | the project checks (`make check-own`, part of `make signoff`) | scan, X propagation, gating, insertion, utilization, power and its targets, layers, clock nets | every check passes | every check but the idle power target passes, so `make signoff` fails at this grade | r50 |
 
 TM2.c, the kit's TopMetal2 global minimum, can't be met over a block that
@@ -132,7 +132,7 @@ detail).
 - The frame's doubled start and the feedback cost picture quality: over the bench's whole frames the slow-link frame codes 16 of 90 stripes above level 1, and the grain frame 49 at level 3 or 4 (release notes, Release 2.3).
 - The mutants check leaves seven survivors at both grades, since it runs only the top-level testbench. Unit tests kill four of them: two new ones in the rate controller's feedback (`level_rose` stuck at 0, and bit 8 of the divider's remainder stuck at 0; 873 and 62 failed checks in its unit test), the `core_alive` synchronizer and the intake's root gate. The other three change no output.
 - CI at the release commit took 26.3 minutes beside the sign-off runs, over its 20-minute target. No run on an idle machine was made.
-- TM2.c stays open in the density run for the chip, as above. The density configuration was not run on release 2.3's GDS, so the 'tool:' row was not tried again; r50 gives the density figures by layer from `scripts/density_figures.py` alone. Its last run is release 2.2's at 117.5 MHz (r46).
+- TM2.c stays open in the density run for the chip, as above. Its 'tool:' row was tried again on release 2.3's GDS at both grades, and TM2.c still fails there alone (r50).
 - Metal2 to Metal4 fill reaches 37.4 to 38.3%, short of the 40% aim. The clock keep-outs limit it.
 - Sign-off's extraction and the views' SPEF leave the fill out. The bound with grounded fill under a grounded TopMetal2 sheet holds, at 130 MHz with 0.438 ns of setup.
 - The 1 um that the fill keeps clear over each clock wire is an assumption (review F3).
