@@ -1,7 +1,7 @@
 include tools/tools.mk
 
 .PHONY: all synth floorplan place cts route final base eco fill check-fill-masks fill-bound eco-frozen pin-plan port-paths check-eco-frozen check-clock-wires check-spares check-spares-base check-masks scan-ends metal-eco metal-eco-windows metal-eco-compare eco-rtl eco-synth spare-map decap-capacitance insertion-parts signoff-base signoff-release signoff-density views check-views check-views-bad ci-flow flow-check check-cases equivalence image clean FORCE \
-        unit bench ci signoff lanes link-frame link-grain equivalence-netlists rate-tables rate-error rate-onset rate-probe check-rate check-rate-bad \
+        unit bench ci signoff lanes link-frame link-grain equivalence-netlists rate-tables rate-error rate-probe check-rate check-rate-bad \
         final-stages constraints grade-designs check-grade-designs signoff-grade signoff-density-grade signoff-release-grade
 all: final
 
@@ -826,10 +826,6 @@ rate-tables:
 rate-error:
 	$(SIM) -I model --top rate_tables $(RATE_FILES)
 
-# The same pictures as if each started within a frame, with the factor at 16
-rate-onset:
-	$(SIM) -I model --top rate_tables $(RATE_FILES) +first_factor=16 +excess_allowed=1000000
-
 # Estimate and coded bits of flat lines at random levels, whose detail the
 # activity, counted along the line, does not see
 rate-probe:
@@ -933,6 +929,24 @@ link-line7:
 	  if tail -n 20 $$log | grep -q '^BENCH PASS' && grep -q '^link case line7: PASS' $$log; then \
 	    echo "PASS link-line7: $(LINK_LINE7_STRIPES) stripes at $(GRADE_PERIOD) ns in $$seconds s"; \
 	  else echo "FAIL link-line7: see $$log ($$seconds s)"; exit 1; fi
+
+# GRAIN ON LINE 7 AFTER FLAT STRIPES
+# The bench's onset case: 24 stripes, every MB masked, flat stripes that keep
+# q at 16 and the line-7 grain from stripe 16 on, at 720p50 input timing and
+# 250 Mb/s. No pixel may be refused. The probe counts the decisions whose RBUF
+# level moved in the decision cycle.
+LINK_ONSET_STRIPES := 24
+
+.PHONY: link-onset
+link-onset:
+	@mkdir -p $(BUILD)/link-onset
+	@start=$$(date +%s); log=$(BUILD)/link-onset/onset.log; \
+	  $(SIM) $(call SIM_OPTIONS,venc_tb decision_probe,model tb,1ns/1ps,FUNCTIONAL) $(LINK_FRAME_FILES) tests/checks/decision_probe.sv \
+	    +test=link +case=onset +onset_stripes=$(LINK_ONSET_STRIPES) +period_ns=$(GRADE_PERIOD) > $$log 2>&1; \
+	  seconds=$$(( $$(date +%s) - start )); grep -h -E '^link case|^BENCH' $$log; \
+	  if tail -n 20 $$log | grep -q '^BENCH PASS' && grep -q '^link case onset: PASS' $$log; then \
+	    echo "PASS link-onset: $(LINK_ONSET_STRIPES) stripes at $(GRADE_PERIOD) ns in $$seconds s"; \
+	  else echo "FAIL link-onset: see $$log ($$seconds s)"; exit 1; fi
 
 # TESTBENCH AND SIGN-OFF
 # Each partial run gets a folder of its own, since a run empties its folder.

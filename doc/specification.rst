@@ -111,11 +111,11 @@ Each stripe has a NEAR (0 to 3) and a quantizer scale (1 to 255), which
 together form its stripe tag. The rate controller decides the tag of every
 stripe at the stripe's first read from two inputs: the fill level of the rate
 buffer at that moment, and an estimate of the stripe's own bits made from the
-activity of its lines 0 to 6. The estimate is scaled by a factor that the
+activity of its lines 0 to 6. On the predictive path it prices the lines that
+the activity does not see at the costliest class, and it is scaled by a factor that the
 rate buffer's levels at the earlier decisions of the frame give, so that cost
 which the activity does not show is still counted. The rule is in the rate
-control section. APB
-can force either value for every stripe.
+control section. APB can force either value for every stripe.
 
 The decision depends on when the stream port takes words, so the stream is
 not a function of the video and the registers alone. The header of each

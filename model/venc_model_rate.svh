@@ -1,11 +1,13 @@
   // RATE CONTROL
-  // Costs in 1/16 bit per sample, by level and activity class. Level 4 needs
-  // none, because the rule takes it wherever levels 0 to 3 do not fit.
+  // Costs in 1/16 bit per sample, by level and activity class, with the
+  // predictive path's lines that the activity does not see at the costliest
+  // class. Level 4 needs none, because the rule takes it wherever levels 0 to 3
+  // do not fit.
   int rate_cost_predict [4][9] = '{
-    '{22, 47, 69, 84, 101, 117, 131, 142, 142},
-    '{22, 26, 44, 59, 75, 91, 105, 117, 117},
-    '{21, 21, 35, 48, 64, 80, 93, 103, 103},
-    '{20, 20, 29, 40, 55, 71, 86, 95, 95}
+    '{52, 71, 88, 99, 112, 124, 134, 142, 142},
+    '{46, 49, 63, 74, 86, 98, 108, 117, 117},
+    '{42, 42, 52, 62, 74, 86, 96, 103, 103},
+    '{39, 39, 46, 54, 65, 77, 89, 95, 95}
   };
   int rate_cost_transform [4][9] = '{
     '{3, 6, 8, 8, 31, 33, 40, 49, 49},
@@ -124,7 +126,7 @@
   } rate_feedback_t;
 
   localparam int RATE_FACTOR_UNIT = 16;        // the tables' own estimate
-  localparam int RATE_FACTOR_START = 32;       // a frame's first stripe
+  localparam int RATE_FACTOR_START = 16;       // a frame's first stripe
   localparam int RATE_FACTOR_MAX = 127;
 
   // The stripe's own estimate at the level chosen, with q = 16, divided by 16

@@ -35,14 +35,15 @@ module venc_ratectl (
 );
 
   // COST TABLES
-  // 1/16 bit per sample, by level 0 to 3 and activity class 0 to 8
+  // 1/16 bit per sample, by level 0 to 3 and activity class 0 to 8, with the predictive path's lines that
+  // the activity does not see at the costliest class
   function automatic logic [7:0] cost_predict(input logic [2:0] level, input logic [3:0] class_index);
     logic [8:0][7:0] row;
     case (level)
-      3'd0:    row = {8'd142, 8'd142, 8'd131, 8'd117, 8'd101, 8'd84, 8'd69, 8'd47, 8'd22};
-      3'd1:    row = {8'd117, 8'd117, 8'd105, 8'd91, 8'd75, 8'd59, 8'd44, 8'd26, 8'd22};
-      3'd2:    row = {8'd103, 8'd103, 8'd93, 8'd80, 8'd64, 8'd48, 8'd35, 8'd21, 8'd21};
-      default: row = {8'd95, 8'd95, 8'd86, 8'd71, 8'd55, 8'd40, 8'd29, 8'd20, 8'd20};
+      3'd0:    row = {8'd142, 8'd142, 8'd134, 8'd124, 8'd112, 8'd99, 8'd88, 8'd71, 8'd52};
+      3'd1:    row = {8'd117, 8'd117, 8'd108, 8'd98, 8'd86, 8'd74, 8'd63, 8'd49, 8'd46};
+      3'd2:    row = {8'd103, 8'd103, 8'd96, 8'd86, 8'd74, 8'd62, 8'd52, 8'd42, 8'd42};
+      default: row = {8'd95, 8'd95, 8'd89, 8'd77, 8'd65, 8'd54, 8'd46, 8'd39, 8'd39};
     endcase
     return row[class_index];
   endfunction
@@ -85,15 +86,15 @@ module venc_ratectl (
                 | feedback_busy_q;
 
   // FEEDBACK FACTOR OF THE STRIPE
-  // In sixteenths, taken at the measure and held through the sequence. A frame starts at twice the tables.
+  // In sixteenths, taken at the measure and held through the sequence. A frame starts at the tables' own.
   logic [6:0] factor_q;
   logic [6:0] stripe_factor_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      stripe_factor_q <= 7'd32;
+      stripe_factor_q <= 7'd16;
     end else if (measure_done) begin
-      stripe_factor_q <= stripe_first ? 7'd32 : factor_q;
+      stripe_factor_q <= stripe_first ? 7'd16 : factor_q;
     end
   end
 
@@ -426,6 +427,22 @@ module venc_ratectl (
     end
   end
 
+  // The line store takes the tag in the decision cycle and starts the stripe one cycle later, when the
+  // registers above have already been loaded again. The feedback takes the level and the choice one cycle
+  // older, which are those of the tag and of the stripe's header.
+  logic [2:0]         taken_chosen_q;
+  logic [9:0]         taken_level_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      taken_chosen_q <= 3'd4;
+      taken_level_q <= '0;
+    end else if (limits_ready_q) begin
+      taken_chosen_q <= chosen_q;
+      taken_level_q <= decision_level_q;
+    end
+  end
+
   always_comb begin
     case (chosen_q)
       3'd1: scale_increment = {2'd0, cfg_scale_step};
@@ -463,9 +480,9 @@ module venc_ratectl (
   logic [2:0]         feedback_step_q;
   logic [6:0]         observed;
 
-  assign chosen_units = level_units[(chosen_q > 3'd3) ? 2'd3 : chosen_q[1:0]];
-  assign level_rose = decision_level_q > feedback_level_q;
-  assign feedback_bits = {5'd0, decision_level_q - feedback_level_q, 6'd0} + {1'b0, cfg_rate_drain};
+  assign chosen_units = level_units[(taken_chosen_q > 3'd3) ? 2'd3 : taken_chosen_q[1:0]];
+  assign level_rose = taken_level_q > feedback_level_q;
+  assign feedback_bits = {5'd0, taken_level_q - feedback_level_q, 6'd0} + {1'b0, cfg_rate_drain};
   assign factor_floor = (stripe_factor_q > 7'd16) ? stripe_factor_q - 7'd1 : 7'd16;
   assign observed = ((remainder_bits_q != '0) && (observed_q != 7'd127)) ? observed_q + 7'd1 : observed_q;
 
@@ -478,9 +495,9 @@ module venc_ratectl (
       remainder_bits_q <= '0;
       divisor_q <= '0;
       observed_q <= '0;
-      factor_q <= 7'd32;
+      factor_q <= 7'd16;
     end else if (stripe_start) begin
-      feedback_level_q <= decision_level_q;
+      feedback_level_q <= taken_level_q;
       feedback_units_q <= chosen_units;
       feedback_step_q <= '0;
       divisor_q <= {1'b0, feedback_units_q, 6'd0};

@@ -67,3 +67,28 @@
     return $sformatf("%0d stripe headers follow the rate rule, levels 0 to 4: %0d %0d %0d %0d %0d, highest RBUF level %0d words, highest q %0d, %0d frames coded again from a header",
                      rate_headers, rate_levels[0], rate_levels[1], rate_levels[2], rate_levels[3], rate_levels[4], rate_highest, rate_factor_highest, rate_recoded);
   endfunction
+
+  // DECISION CYCLES
+  // RBUF can take a write or give a read in the cycle in which the line store
+  // takes a stripe's tag, so the level in that cycle is not the header's. The
+  // ports do not show that cycle, and the sign-off bench may not reach inside
+  // the design. The module decision_probe counts these decisions instead, in
+  // the runs that add it as a second top (make link-onset). Without it the
+  // counts are not judged.
+  bit decision_probe_on = 1'b0;
+  int decision_writes = 0;
+  int decision_reads = 0;
+
+  // With required set, a case must have at least one such decision.
+  function automatic void decision_moves(string name, int writes_before, int reads_before, bit required);
+    int writes = decision_writes - writes_before;
+    int reads = decision_reads - reads_before;
+    if (!decision_probe_on) begin
+      case_results.push_back($sformatf("%s: not counted, the run has no decision probe", name));
+      return;
+    end
+    if (required && writes + reads == 0)
+      fail($sformatf("%s: no decision with an RBUF write or read in its decision cycle", name));
+    case_results.push_back($sformatf("%s: %0d decisions with an RBUF write and %0d with a read in the decision cycle",
+                                     name, writes, reads));
+  endfunction

@@ -1311,6 +1311,43 @@ module venc_tb;
       case_results.push_back($sformatf("link case line7 decisions, RBUF level:rule level:q by stripe:%s", frame.decisions()));
     end
 
+    // Every MB masked, with flat stripes of their own luma and chroma, which
+    // keep q at 16, and the line-7 grain from stripe 16 of 24 on, so that its
+    // unseen cost starts within the frame with no raised q to cover it. Timing
+    // as in the line7 case. +onset_stripe and +onset_amplitude move the first
+    // grain stripe and set the grain on line 7, and +onset_stripes sets the
+    // frame's length. The case runs only with +case=onset.
+    if (case_name == "onset") begin
+      int stripes = 24;
+      int onset = 16;
+      int amplitude = 48;
+      int writes_before;
+      int reads_before;
+      venc_frame frame;
+      void'($value$plusargs("onset_stripes=%d", stripes));
+      void'($value$plusargs("onset_stripe=%d", onset));
+      void'($value$plusargs("onset_amplitude=%d", amplitude));
+      link_restart();
+      settings = default_settings();
+      settings.frame_stripes = stripes;
+      write_settings();
+      for (int stripe = 0; stripe < stripes; stripe++)
+        if (stripe < onset)
+          fill_flat_stripe(stripe, $urandom_range(0, 255), $urandom_range(0, 255));
+        else
+          fill_grain_line7(stripe, amplitude, 2.0 * PI * $urandom_range(0, 999) / 1000.0, $urandom());
+      mask_fill(stripes, 1'b1);
+      frame = make_frame_unused($sformatf("%0d flat stripes, then grain of %0d on line 7", onset, amplitude), 0);
+      line_spread = 1'b1;
+      mask_timing_start(MASK_EARLY);
+      writes_before = decision_writes;
+      reads_before = decision_reads;
+      link_run("onset", frame, LINE_NS_720P50, 1.0, 1'b0);
+      mask_timing = MASK_FREE;
+      decision_moves("link case onset", writes_before, reads_before, 1'b0);
+      case_results.push_back($sformatf("link case onset decisions, RBUF level:rule level:q by stripe:%s", frame.decisions()));
+    end
+
     // Masked noise exceeds the link even at NEAR 3.
     if (case_selected("limit")) begin
       link_restart();
@@ -1417,6 +1454,32 @@ module venc_tb;
   task automatic run_stripe_ends();
     venc_frame frame;
     int unsigned bases[4] = '{32'h3_1401, 32'h3_FF03, 32'h3_0000, 32'h3_4002};
+    int writes_before;
+    int reads_before;
+
+    // Flat lines 0 to 6 and strong grain on line 7, at the finest scale,
+    // keep the packer writing while each stripe is decided, so that RBUF
+    // takes a write or gives a read in some decision cycles. Transform and
+    // masked stripes take turns. The small estimate of a transform stripe
+    // lets a rise of one word raise q far, and the level of the masked stripe
+    // after the next one depends on q. Fixed seeds give the same picture in
+    // every simulator, and the frame comes first after the start-up, so its
+    // decision cycles do not depend on the simulator's random numbers.
+    settings = default_settings();
+    settings.frame_stripes = 6;
+    settings.scale_base = 1;
+    settings.force_scale = 1'b1;
+    write_settings();
+    for (int stripe = 0; stripe < 6; stripe++) begin
+      fill_grain_line7(stripe, 64, 0.7 * stripe, 32'd1000 + stripe);
+      for (int mb = 0; mb < 80; mb++)
+        mask[stripe][mb] = stripe % 2;
+    end
+    writes_before = decision_writes;
+    reads_before = decision_reads;
+    send_frame(make_frame("grain on line 7, transform and masked in turn"));
+    wait_drained();
+    decision_moves("stripe_ends decision cycles", writes_before, reads_before, 1'b1);
 
     // Forced NEAR and scale, written during each stripe's input for that stripe.
     settings = default_settings();

@@ -291,10 +291,10 @@ where level L gives NEAR ``min(3, L)`` and scale ``32 + 16 L``.
 ==========  ====================================================
 table       classes 0 to 8
 ==========  ====================================================
-C_p, L = 0  22 47 69 84 101 117 131 142 142
-C_p, L = 1  22 26 44 59 75 91 105 117 117
-C_p, L = 2  21 21 35 48 64 80 93 103 103
-C_p, L = 3  20 20 29 40 55 71 86 95 95
+C_p, L = 0  52 71 88 99 112 124 134 142 142
+C_p, L = 1  46 49 63 74 86 98 108 117 117
+C_p, L = 2  42 42 52 62 74 86 96 103 103
+C_p, L = 3  39 39 46 54 65 77 89 95 95
 C_t, L = 0  3 6 8 8 31 33 40 49 49
 C_t, L = 1  2 5 6 6 24 26 30 39 39
 C_t, L = 2  2 4 5 5 21 23 23 32 32
@@ -312,15 +312,25 @@ where that is larger. Grain costs more than any other content of the same
 activity on the predictive path, and an average over mixed pictures would
 underestimate a stripe of it by more than RBUF can absorb. Each row is then
 made non-decreasing over the classes, so that an unseen picture with more
-activity is never estimated cheaper. The run that produces them is
+activity is never estimated cheaper.
+
+The class comes from lines 0 to 6. On the predictive path the lines that it
+does not see are therefore estimated at the costliest class, the row's last
+entry ``c_8``: line 7, and line 0, which is predicted from line 7 of the
+stripe before. The entry is
+
+    C_p[L][c] = ceil((6 c_c + 2 c_8) / 8)
+
+where ``c_c`` is the class's own cost from the pictures. Detail on line 7
+costs the transform path little once quantized, so its entries are the
+classes' own costs. The run that produces the tables, and prints both, is
 ``make rate-tables``.
 
-**Feedback.** The activity measure does not see what line 7 of a stripe
-costs, nor what line 0 of the next stripe costs when it is predicted from it,
-nor detail that changes only from line to line. The RBUF level at the
-decisions does see it, so the controller compares each stripe's real bits
-with its estimate and scales the next estimates by the ratio. At the decision
-of stripe ``k`` the controller keeps
+**Feedback.** The activity measure does not see detail that changes only
+from line to line, and the tables can err on content unlike the pictures. The
+RBUF level at the decisions does see it, so the controller compares each
+stripe's real bits with its estimate and scales the next estimates by the
+ratio. At the decision of stripe ``k`` the controller keeps
 
 - ``F_k``, the RBUF level in words that the decision used (``hdr_level``);
 - ``U_k``, the sum of ``n_p C_p[L][c_p] + n_t C_t[L][c_t]`` over the ten
@@ -344,14 +354,12 @@ too. The factor of the next stripe is then
 
     q_(k+1) = max(obs, q_k - 1, 16)
 
-and the first stripe of a frame uses ``q = 32``. A frame thus starts with the
-estimate doubled, which covers the largest ratio of real to estimated bits
-that the error run below finds where the real bits exceed the drain, and the
-factor falls by 1/16 a stripe towards what the stripes show. A rise that
-follows an empty RBUF, and a link slower than RATE_DRAIN, both count as cost,
-which errs on the safe side. The feedback is the same with FORCE_NEAR or
-FORCE_SCALE set. Every input of the rule is in the stream: the levels in the
-headers, the mask words and the pictures.
+and the first stripe of a frame uses ``q = 16``, the tables' own estimate.
+The factor thus falls by 1/16 a stripe towards what the stripes show. A rise
+that follows an empty RBUF, and a link slower than RATE_DRAIN, both count as
+cost, which errs on the safe side. The feedback is the same with FORCE_NEAR
+or FORCE_SCALE set. Every input of the rule is in the stream: the levels in
+the headers, the mask words and the pictures.
 
 **Rule.** With ``D = floor(RATE_DRAIN / 10)``, the link's drain during the
 reads of one group, the running excess at group boundary ``g`` is
@@ -406,9 +414,14 @@ stripe. In the bench's workload run, at full load, MB 0 could start 54 to 70
 cycles after ``measure_done``, so the decision (49 cycles) added no empty slot there.
 Where it adds one, the slot comes out of the read-ahead.
 
-In the decision cycle the controller also starts the feedback of the next
-stripe. A divider that takes one quotient bit per cycle gives ``obs``, and
-``q`` is stored 8 cycles after the decision. The next ``measure_done`` comes
+The controller registers the level and the choice in every cycle while the
+limits are ready, also in the decision cycle itself, in which RBUF may take a
+write or give a read. It therefore keeps a copy one cycle older, which in the
+cycle after the decision cycle (``mask_take``) holds the level and the choice
+that the line store took. There the feedback of the next stripe starts, from
+that copy, so ``F_k`` is the header's level and ``U_k`` is taken at the level
+of the header's tag. A divider that takes one quotient bit per cycle gives
+``obs``, and ``q`` is stored 8 cycles later. The next ``measure_done`` comes
 a stripe later. The sums of the level passes without the factor give ``U``
 of each level.
 
@@ -449,7 +462,7 @@ and 1,536 are allowed.
 
 (b) The rule bounds ``F + peak(L)`` and ``rise(L)``, and the real level
 peaks at ``F`` plus the real peak, or at the real rise where RBUF ran empty.
-The error run below finds at most 5,268 bits of the real over the estimated
+The error run below finds at most 10,166 bits of the real over the estimated
 one, and 12,288 are kept.
 
 (c) At 720p50 the link drains 53,333 bits in the 213.3 us of a stripe's input
@@ -482,31 +495,25 @@ are:
 =================================================================  ===========
 figure (2,280 groups, 228 stripes)                                 value
 =================================================================  ===========
-mean error per group (estimate minus real, relative)               +167.0%
-standard deviation per group                                       201.0%
-largest error of one group                                         1391.3%
-mean error per stripe                                              +146.2%
-largest error of one stripe                                        766.1%
-largest running excess of real over estimated bits                 16,968 bits
-largest excess of the real level over the rule's bound             5,268 bits
+mean error per group (estimate minus real, relative)               +77.3%
+standard deviation per group                                       101.1%
+largest error of one group                                         645.6%
+mean error per stripe                                              +67.1%
+largest error of one stripe                                        357.5%
+largest running excess of real over estimated bits                 19,848 bits
+largest excess of the real level over the rule's bound             10,166 bits
 =================================================================  ===========
 
 The estimate errs mostly on the safe side, which costs some levels but no
-input time, and the first stripes of a frame, at ``q = 32``, err most. The
-largest running excess is the flat lines on the transform path in the second
-stripe, whose 21,928 bits stay far below the drain. The largest excess over
-the bound is the line-7 grain of amplitude 48 at level 1 in the third stripe,
-where the feedback has raised ``q`` to 31 but not yet to the stripe's own
-ratio. The real level can therefore exceed the bound by less than the 192
-words that the target leaves for it, which ``make check-rate`` holds.
-
-Content whose unseen cost starts within a frame, after the factor has fallen
-to 16, gets no doubled start. ``make rate-onset`` runs the same pictures with
-``q = 16`` in each picture's first stripe. There the line-7 grain exceeds the
-bound by 12,298, 24,387 and 40,886 bits at amplitudes 12, 24 and 48, all at
-level 0 in the second stripe, and only from the third stripe on does the
-feedback bring it within 5,268 bits. All three exceed term (b), so such content
-can stall the input when it starts with RBUF near the target.
+input time. The largest running excess is the flat lines on the transform
+path in the second stripe at level 0, whose 23,688 bits stay far below the
+drain. The
+largest excess over the bound is the line-7 grain of amplitude 48 at level 0
+in the second stripe, whose line 0 is predicted from the grain of the first
+stripe's line 7. The real level can therefore exceed the bound by less than
+the 192 words that the target leaves for it, which ``make check-rate`` holds.
+Each picture is run as a frame of its own from ``q = 16``, so its first
+stripes are those of content that starts anywhere in a frame.
 
 **Operating limit.** At 720p50 the link carries 2.60 bits per sample during a
 stripe's input (53,333 bits for 20,480 samples). Content that needs more than

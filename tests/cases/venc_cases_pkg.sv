@@ -141,6 +141,13 @@ package venc_cases_pkg;
     end
   endfunction
 
+  // One luma and one chroma value over the whole stripe
+  function automatic void fill_flat_stripe(int stripe, int luma, int chroma);
+    for (int line = 8 * stripe; line < 8 * stripe + 8; line++)
+      for (int column = 0; column < WIDTH; column++)
+        put_pixel(line, column, luma, chroma, chroma);
+  endfunction
+
   // TAIL-HEAVY BLOCKS
   localparam real PI = 3.14159265358979;
 

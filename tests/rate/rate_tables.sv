@@ -11,6 +11,8 @@ module rate_tables;
   // where that is larger, so that the costliest content seen at an activity
   // sets the estimate rather than the mix of pictures.
   localparam int CLASS_MBS_MIN = 8;
+  localparam int UNSEEN_LINES_PREDICT = 2;     // lines 7 and 0 of 8
+  localparam int UNSEEN_LINES_TRANSFORM = 0;   // the quantizer leaves line 7 little cost
 
   longint cost_bits [2][4][9];
   longint cost_mbs [2][4][9];
@@ -126,11 +128,18 @@ module rate_tables;
       end
     end
 
-    // Each row made non-decreasing over the classes, empty classes from the one below
+    // Each row made non-decreasing over the classes, empty classes from the one below.
+    // The activity of lines 0 to 6 sets the class, and on the predictive path the
+    // lines that it does not see are then taken at the row's last entry, the
+    // costliest class: line 7, and line 0, which is predicted from line 7 of the
+    // stripe before.
     for (int path = 1; path >= 0; path--)
       for (int level = 0; level < 4; level++) begin
         string line = "";
+        string seen_line = "";
         int cost = 0;
+        int seen [9];
+        int unseen = path ? UNSEEN_LINES_PREDICT : UNSEEN_LINES_TRANSFORM;
         for (int c = 0; c < 9; c++) begin
           if (cost_mbs[path][level][c] != 0) begin
             int average = int'((cost_bits[path][level][c] + 8 * cost_mbs[path][level][c]) / (16 * cost_mbs[path][level][c]));
@@ -138,15 +147,19 @@ module rate_tables;
           end
           if (cost_worst[path][level][c] > cost)
             cost = cost_worst[path][level][c];
-          line = {line, $sformatf(" %0d", cost)};
+          seen[c] = cost;
+          seen_line = {seen_line, $sformatf(" %0d", cost)};
         end
+        for (int c = 0; c < 9; c++)
+          line = {line, $sformatf(" %0d", ((8 - unseen) * seen[c] + unseen * seen[8] + 7) / 8)};
+        $display("class costs %s level %0d:%s", path ? "C_p" : "C_t", level, seen_line);
         $display("table %s level %0d:%s", path ? "C_p" : "C_t", level, line);
       end
   endtask
 
   // ERROR ON THE TEST PICTURES
   longint excess_allowed = 12288;    // term (b) of RATE_TARGET, +excess_allowed=N to change
-  int first_factor = 32;             // +first_factor=16 gives a picture that starts within a frame
+  int first_factor = 16;             // q of each picture's first stripe, +first_factor=N to change
 
   typedef struct {
     longint bits;

@@ -165,6 +165,10 @@ module tb_ratectl;
   int restarts_seen = 0;
   int forced_seen = 0;
 
+  // Decisions whose RBUF level moved in the decision cycle
+  int decision_writes = 0;
+  int decision_reads = 0;
+
   function automatic void count_feedback(bit first, int level_words, rate_feedback_t next);
     longint change = longint'(level_words) - feedback.level_words;
     longint real_bits = 64 * change + rate_drain;
@@ -204,13 +208,25 @@ module tb_ratectl;
                     stripe, level_words, tag_near, tag_scale, tag_level, level, near, scale, factor));
   endtask
 
+  // One cycle of RBUF: a write, a read or neither, within 0 to 512 words
+  function automatic int rbuf_step(int level_words);
+    int moved = level_words + $urandom_range(0, 2) - 1;
+    return (moved < 0) ? 0 : (moved > 512) ? 512 : moved;
+  endfunction
+
   // DIRECTED STRIPES
   // Two frames of plain content, the second with both FORCE bits: rising,
   // equal and falling levels, the factor at 127 and its decay, level 4 by the
   // peak and by the rise, and a frame start after a high factor. The factors
   // and levels are the rule's, worked out from the cost tables apart from the
   // model. An equal or falling level leaves q to fall by one, also at stripes
-  // 4, 5 and 12, where R over U would have raised it.
+  // 4 and 5, where R over U would have raised it. A flat stripe on the
+  // transform path has the smallest U, so that the rise after it saturates q
+  // (stripes 11 and 12), and the late content reaches level 4 by the rise
+  // alone only with q from 24 to 33 (stripes 21 and 22). RBUF gives a read in
+  // the decision cycle of stripe 4 and takes a write in that of stripe 12. A
+  // feedback that took the level of the decision cycle would see rises after
+  // them and give stripes 6 and 13 a q of 39 and 127.
   typedef enum int {CONTENT_GRAIN, CONTENT_FLAT, CONTENT_MASKED, CONTENT_LATE} content_t;
 
   localparam int DIRECTED = 23;
@@ -218,11 +234,12 @@ module tb_ratectl;
   content_t directed_content[DIRECTED] = '{
     CONTENT_GRAIN, CONTENT_GRAIN, CONTENT_GRAIN, CONTENT_GRAIN, CONTENT_GRAIN, CONTENT_GRAIN, CONTENT_GRAIN, CONTENT_GRAIN, CONTENT_GRAIN,
     CONTENT_FLAT, CONTENT_FLAT, CONTENT_FLAT, CONTENT_MASKED, CONTENT_MASKED, CONTENT_MASKED, CONTENT_MASKED,
-    CONTENT_MASKED, CONTENT_MASKED, CONTENT_MASKED, CONTENT_MASKED, CONTENT_MASKED, CONTENT_LATE, CONTENT_LATE};
+    CONTENT_MASKED, CONTENT_MASKED, CONTENT_MASKED, CONTENT_MASKED, CONTENT_LATE, CONTENT_LATE, CONTENT_LATE};
   bit directed_first[DIRECTED] = '{1, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 1, 0, 0, 0, 0, 0, 0};
-  int directed_words[DIRECTED] = '{10, 60, 160, 300, 250, 250, 420, 500, 100, 120, 125, 130, 130, 128, 128, 140, 40, 200, 480, 490, 20, 20, 60};
-  int directed_factor[DIRECTED] = '{32, 31, 31, 33, 34, 33, 32, 47, 46, 45, 44, 127, 127, 126, 125, 124, 32, 31, 32, 44, 43, 42, 41};
-  int directed_level[DIRECTED] = '{1, 1, 1, 4, 4, 4, 4, 4, 4, 0, 0, 0, 4, 4, 4, 4, 1, 2, 4, 4, 3, 4, 4};
+  int directed_words[DIRECTED] = '{10, 60, 160, 300, 250, 250, 420, 500, 100, 120, 300, 400, 400, 128, 128, 140, 40, 200, 480, 20, 330, 20, 60};
+  int directed_move[DIRECTED] = '{0, 0, 0, 0, -1, 0, 0, 0, 0, 0, 0, 0, 1, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0};
+  int directed_factor[DIRECTED] = '{16, 16, 24, 25, 27, 26, 25, 40, 43, 42, 41, 127, 127, 126, 125, 124, 16, 16, 17, 22, 21, 25, 24};
+  int directed_level[DIRECTED] = '{0, 0, 0, 4, 3, 2, 4, 4, 3, 0, 0, 4, 4, 4, 4, 4, 1, 2, 4, 3, 4, 4, 4};
 
   // Every MB at one class: class 4 on the transform path, class 0 there, class
   // 1 on the predictive path, or groups 0 to 4 at class 0 on the transform
@@ -269,6 +286,7 @@ module tb_ratectl;
       int decision_words;
       int directed;
       int level;
+      int moved_words;
       rate_feedback_t next;
 
       directed = d - DECISIONS;
@@ -367,7 +385,10 @@ module tb_ratectl;
       foreach (boundaries[i])
         check_level(d, boundaries[i]);
 
-      // The stripe starts at its own level, which the feedback keeps
+      // DECISION CYCLE
+      // The line store takes the tag here and starts the stripe in the next
+      // cycle. RBUF may take a write or give a read in either cycle, and the
+      // feedback must keep the level of the tag and the level chosen from it.
       check_level(d, decision_words);
       level = rate_decide(sums, stripe_mask, decision_words, rate_target, rate_drain, factor);
       next = rate_feedback(feedback, first, sums, stripe_mask, decision_words, level, rate_drain);
@@ -376,6 +397,14 @@ module tb_ratectl;
               $sformatf("directed stripe %0d: the model gives level %0d, worked out as %0d", directed, level, directed_level[directed]));
       count_feedback(first, decision_words, next);
       feedback = next;
+      moved_words = (directed >= 0) ? decision_words + directed_move[directed] : rbuf_step(decision_words);
+      if (moved_words > decision_words)
+        decision_writes++;
+      if (moved_words < decision_words)
+        decision_reads++;
+      rbuf_level <= 10'(moved_words);
+      tick();
+      rbuf_level <= 10'(rbuf_step(moved_words));
       stripe_start <= 1'b1;
       tick();
       stripe_start <= 1'b0;
@@ -404,7 +433,10 @@ module tb_ratectl;
           && restarts_seen > 0 && forced_seen > 0,
           $sformatf("feedback cases: %0d rises, %0d equal, %0d falls, %0d at 127, %0d decays, %0d level did not rise, %0d frame starts, %0d forced",
                     rises_seen, equals_seen, falls_seen, saturated_seen, decays_seen, no_rise_seen, restarts_seen, forced_seen));
+    check(decision_writes > 0 && decision_reads > 0,
+          $sformatf("decision cycles: %0d with an RBUF write and %0d with a read", decision_writes, decision_reads));
     $display("ratectl: %0d decisions, %0d of them directed", DECISIONS + DIRECTED, DIRECTED);
+    $display("decision cycles: %0d with an RBUF write, %0d with a read", decision_writes, decision_reads);
     $display("feedback: %0d rises that raised q, %0d equal levels, %0d falls, %0d at 127, %0d decays, %0d where the level did not rise but R over U was above the decay, %0d frame starts after another factor, %0d with FORCE bits",
              rises_seen, equals_seen, falls_seen, saturated_seen, decays_seen, no_rise_seen, restarts_seen, forced_seen);
     $display("limits ruled out by the rise alone at levels 0 to 3: %0d %0d %0d %0d, gate open up to %0d cycles after a start",
