@@ -3,7 +3,8 @@
         check-insertion-bad check-utilization-bad check-power-bad check-multipliers-bad check-clock-classes \
         check-clock-classes-bad check-power-breakdown check-power-breakdown-bad power-figures check-power-figures \
         check-power-figures-bad check-clock-wires-bad check-eco-frozen-bad check-masks-bad check-fill-masks-bad check-power-targets \
-        check-power-targets-bad check-chip-layers check-chip-layers-bad check-clock-nets check-clock-nets-bad
+        check-power-targets-bad check-chip-layers check-chip-layers-bad check-clock-nets check-clock-nets-bad \
+        check-scan-ends check-scan-ends-bad
 
 ifeq ($(BUILD),)
 $(error checks.mk must be included after the settings of the Makefile)
@@ -64,7 +65,7 @@ endef
 
 check-own: $(CHECK_SDC) check-scan check-xprop check-gating check-insertion check-utilization check-power check-power-figures \
            check-power-targets check-multipliers check-fill-masks \
-           check-chip-layers check-clock-nets
+           check-chip-layers check-clock-nets check-scan-ends
 
 # SNAPSHOT OF THE ROUTED RESULTS
 # The flow may be rewriting its results, so the checks work on copies of one
@@ -104,6 +105,16 @@ check-clock-nets:
 	@mkdir -p $(CHECK_DIR)/clock-nets
 	@$(call check_step,python3 scripts/checks/clock_nets.py --def $(CHECK_DEF) \
 	  $(addprefix --lef ,$(VENC_CELL_LEFS) $(VENC_MACRO_LEFS)) $(addprefix --port ,$(CHECK_CLOCK_PORTS)),$(CHECK_DIR)/clock-nets/clock_nets.log)
+
+# SCAN CHAIN ENDS
+# Every chain's first and last flops within 400 um of their scan ports on the
+# delivered layout (specification, Scan chain order).
+CHECK_SCAN_END_MAX = 400
+
+check-scan-ends:
+	@test -s $(CHECK_DEF) || { echo "FAIL scan-ends: $(CHECK_DEF) is missing, the flow has not reached the end"; exit 1; }
+	@mkdir -p $(CHECK_DIR)/scan-ends
+	@$(call check_step,python3 scripts/scan_ends.py --def $(CHECK_DEF) --limit $(CHECK_SCAN_END_MAX),$(CHECK_DIR)/scan-ends/scan_ends.log)
 
 # SCAN SHIFT
 # The chains are traced in the netlist from each scan input, then shifted in
@@ -274,7 +285,7 @@ endef
 check-own-cases: check-scan-bad check-xprop-bad check-gating-bad check-insertion-bad check-utilization-bad \
                  check-clock-classes-bad check-power-bad check-power-breakdown-bad check-power-figures-bad \
                  check-multipliers-bad check-clock-wires-bad check-eco-frozen-bad check-masks-bad check-fill-masks-bad check-power-targets-bad \
-                 check-chip-layers-bad check-clock-nets-bad
+                 check-chip-layers-bad check-clock-nets-bad check-scan-ends-bad
 
 check-scan-bad:
 	$(call check_fails,check-scan,CHECK_NETLIST=tests/cases/scan_broken_chain.v)
@@ -332,6 +343,11 @@ check-chip-layers-bad:
 	@mkdir -p $(BUILD)/checks-cases
 	@python3 tests/cases/chip_layers_topmetal2/add.py $(CHECK_GDS) $(BUILD)/checks-cases/chip_layers_topmetal2.gds $(TOP)
 	$(call check_fails,check-chip-layers,CHECK_GDS=$(BUILD)/checks-cases/chip_layers_topmetal2.gds)
+
+check-scan-ends-bad:
+	@mkdir -p $(BUILD)/checks-cases
+	@python3 tests/cases/scan_end_far/move.py $(CHECK_DEF) $(BUILD)/checks-cases/scan_end_far.def
+	$(call check_fails,check-scan-ends,CHECK_DEF=$(BUILD)/checks-cases/scan_end_far.def)
 
 # The net between the DCT's root clock gate and its driver is named by the
 # gate bank script, so it keeps its name from one layout run to the next.

@@ -545,24 +545,24 @@ near them. Chains 0 to 6 hold the ``clk`` flops and have their pins at the
 east end of the south edge. Chain 7 holds the ``apb_pclk`` flops (``u_apb``'s
 APB side, 153 flops) and has its pins on the north edge beside the APB group
 (pin plan 2.0). After global placement each domain's scan flops are sorted
-by their angle around the centre of its own chains' pins and cut into sectors
-of equal count, seven on ``clk`` and one on ``apb_pclk``. A chain walks out
-from the pins on one half of its sector, in arcs 20 um deep that run
-alternately across the half, and comes back the same way on the other half.
-Its first and last flops are thus the flops of its sector nearest the pins.
-The first sectors take one flop more where the count does not divide, so the
-chains on ``clk`` differ in length by at most one flop. A chain must not end
-on a synchronizer's first stage, so where one would, the nearest flop before
-it that is not a first stage moves to the end. Each scan port meets its
-chain through a buffer of its own, which the stitching places beside the pin.
+by their angle around the centre of its own chains' pins. The 2N flops of
+the domain nearest that centre, for its N chains, are set aside as the
+chains' ends and taken in pairs in order of angle. The rest is cut into
+sectors of equal count, seven on ``clk`` and one on ``apb_pclk``. A chain
+starts at the first flop of its pair, walks out on one half of its sector,
+in arcs 20 um deep that run alternately across the half, comes back the same
+way on the other half and ends at the second flop of its pair. A sector that
+points into the die can have no flop near the pins, and the pairs keep its
+chain's ends near them all the same. The first sectors take one flop more
+where the count does not divide, so the chains on ``clk`` differ in length
+by at most one flop. A chain must not end on a synchronizer's first stage,
+so where one would, the nearest flop before it that is not a first stage
+moves to the end. Each scan port meets its chain through a buffer of its
+own, which the stitching places beside the pin.
 
 Every chain's first and last flops must lie within 400 um of their pins,
-with no ECO buffer on a scan port (``make scan-ends``). In release 2.3 the
-farthest is 409 um (``scan_out[6]``), over that limit, and chain 7's ends
-lie 47 and 40 um from ``scan_in[7]`` and ``scan_out[7]`` (run r50). Release
-2.2 gave 370, 42 and 23 um (r46), release 2.1 379, 28 and 29 um (r44) and
-release 2.0 384, 37 and 23 um. Until release 1.5.1 chain 7's pins stood
-on the south edge and its ends 1,609 and 1,673 um away.
+with no ECO buffer on a scan port. ``make check-scan-ends``, one of the
+project checks, holds the distance.
 
 The RTL is frozen as of the commit that gave every line-store bank its own
 write-data register. A later RTL change needs a reason from a report, a

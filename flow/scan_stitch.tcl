@@ -105,15 +105,31 @@ proc sectors {flops count} {
   return $result
 }
 
+# CHAIN ENDS
+# A sector's nearest flops can lie far from the pins where the sector points
+# into the die. The 2N flops of the domain nearest the pins are therefore set
+# aside as the chains' ends, taken in pairs in order of angle, and the sectors
+# are cut from the rest.
+proc domain_chains {clock flops count} {
+  set keyed [lmap flop $flops {list [lindex [polar $flop] 1] $flop}]
+  set by_distance [lmap item [lsort -real -index 0 $keyed] {lindex $item 1}]
+  set ends [by_angle [lrange $by_distance 0 [expr {2 * $count - 1}]]]
+  set result {}
+  set index 0
+  foreach sector [sectors [lrange $by_distance [expr {2 * $count}] end] $count] {
+    set first [lindex $ends [expr {2 * $index}]]
+    set last [lindex $ends [expr {2 * $index + 1}]]
+    lappend result [list $clock [concat [list $first] [fold $sector] [list $last]]]
+    incr index
+  }
+  return $result
+}
+
 set chains {}
 set ::scan_centre [pin_centre 0 $::env(VENC_CORE_CHAINS)]
-foreach sector [sectors [dict get $domains clk] $::env(VENC_CORE_CHAINS)] {
-  lappend chains [list clk [fold $sector]]
-}
+lappend chains {*}[domain_chains clk [dict get $domains clk] $::env(VENC_CORE_CHAINS)]
 set ::scan_centre [pin_centre $::env(VENC_CORE_CHAINS) $::env(VENC_APB_CHAINS)]
-foreach sector [sectors [dict get $domains apb_pclk] $::env(VENC_APB_CHAINS)] {
-  lappend chains [list apb_pclk [fold $sector]]
-}
+lappend chains {*}[domain_chains apb_pclk [dict get $domains apb_pclk] $::env(VENC_APB_CHAINS)]
 
 # A chain must not end on a synchronizer's first stage, whose output would
 # then reach a port unsynchronized. The nearest flop before the end that is

@@ -43,6 +43,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="layout", required=True)
     parser.add_argument("--units", type=int, default=1000)
+    parser.add_argument("--limit", type=float, default=400.0, help="largest distance in um from a scan port to its chain end")
     arguments = parser.parse_args()
     components, pins, nets = read_def(arguments.layout)
     net_of = {}
@@ -90,6 +91,13 @@ def main():
     print(f"{'port':12s} {'distance':>9s}  {'chain end':48s} buffers on the way")
     for port, distance, flop, buffers in rows:
         print(f"{port:12s} {distance:7.0f} um  {flop:48s} {' '.join(buffers)}")
+    far = [(port, distance) for port, distance, _, _ in rows if distance > arguments.limit]
+    farthest = max(rows, key=lambda row: row[1])
+    if far:
+        listed = ", ".join(f"{port} {distance:.0f} um" for port, distance in far)
+        print(f"FAIL scan-ends: {len(far)} of {len(rows)} chain ends lie farther than {arguments.limit:.0f} um from their ports: {listed}")
+        sys.exit(1)
+    print(f"PASS scan-ends: {len(rows)} chain ends within {arguments.limit:.0f} um of their ports, farthest {farthest[1]:.0f} um ({farthest[0]})")
 
 
 if __name__ == "__main__":
