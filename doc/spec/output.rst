@@ -437,7 +437,9 @@ added to. After line 6 group 0 is at the head again, and the controller
 selects group ``g`` with ``measure_group``.
 
 Configuration values are taken as follows: RATE_DRAIN and RATE_TARGET during
-the sequence, the base values, steps and force bits in the decision cycle.
+the sequence, RATE_DRAIN once more for the feedback in the cycle after the
+decision cycle, and the base values, steps and force bits in the decision
+cycle.
 
 **Target.** The default of RATE_TARGET keeps the real level below the
 almost-full level, so that the hold and the read-ahead are left for content beyond
