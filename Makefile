@@ -948,6 +948,21 @@ link-onset:
 	    echo "PASS link-onset: $(LINK_ONSET_STRIPES) stripes at $(GRADE_PERIOD) ns in $$seconds s"; \
 	  else echo "FAIL link-onset: see $$log ($$seconds s)"; exit 1; fi
 
+# DECISION CYCLES
+# The bench's stripe_ends run with the probe that sees inside the design, so
+# that its frame of line-7 grain must show decisions whose RBUF level moved
+# in the decision cycle. The sign-off bench runs it without the probe.
+.PHONY: bench-decisions
+bench-decisions:
+	@mkdir -p $(BUILD)/bench-decisions
+	@log=$(BUILD)/bench-decisions/stripe_ends.log; \
+	  $(SIM) $(call SIM_OPTIONS,venc_tb decision_probe,model tb,1ns/1ps,FUNCTIONAL) $(LINK_FRAME_FILES) tests/checks/decision_probe.sv \
+	    +test=stripe_ends +seed=4 +period_ns=$(GRADE_PERIOD) > $$log 2>&1; \
+	  grep -h -E '^stripe_ends decision cycles|^BENCH' $$log; \
+	  if tail -n 20 $$log | grep -q '^BENCH PASS' && grep -q '^stripe_ends decision cycles: [0-9]* decisions with an RBUF write' $$log; then \
+	    echo "PASS bench-decisions at $(GRADE_PERIOD) ns"; \
+	  else echo "FAIL bench-decisions: see $$log"; exit 1; fi
+
 # TESTBENCH AND SIGN-OFF
 # Each partial run gets a folder of its own, since a run empties its folder.
 bench:
