@@ -915,8 +915,8 @@ link-grain:
 
 # GRAIN ON LINE 7
 # The bench's line7 case: 24 stripes, every MB masked, with strong grain on
-# line 7 of each stripe only, at 720p50 input timing and 250 Mb/s. Only the
-# rate controller's feedback sees that cost, and no pixel may be refused.
+# line 7 of each stripe only, at 720p50 input timing and 250 Mb/s. The
+# activity measure does not see that cost, and no pixel may be refused.
 LINK_LINE7_STRIPES := 24
 
 .PHONY: link-line7

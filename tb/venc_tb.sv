@@ -1287,7 +1287,7 @@ module venc_tb;
     end
 
     // Every MB masked, with weak grain on lines 0 to 6 and strong grain on line
-    // 7, whose cost only the rate controller's feedback sees. Each line's
+    // 7, whose cost the activity measure does not see. Each line's
     // pixels come evenly over the 720p50 line, and each stripe's mask before
     // its first pixel. The frame has 24 stripes unless +line7_stripes says
     // otherwise. The case runs only with +case=line7, since the bench's runs
