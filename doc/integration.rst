@@ -10,21 +10,20 @@ grade by the constraints it times the block with (Speed grades). These notes
 give what chip integration needs beyond the interface description.
 
 Figures that come from a layout name their run. The delivered layout is that
-of run r50 (release 2.3), the release run from a clean checkout of commit
-90622cd. Release 2.3 keeps release 2.2.1's outline, pins, modes and grades,
-with one change of function: the rate controller scales each stripe's
-estimate by what the RBUF levels at the frame's earlier decisions show
-(specification, Rate controller). The flow is release 2.2.1's but for the
-ECO, which now moves a cell that it places or resizes along its row when a
-clock wire runs over the cell's pins. It is again a full-mask revision: the
-netlist is synthesized and placed anew, so a chip takes all masks of release
-2.3 and none of an earlier release. Sign-off of r50 gave SIGNOFF PASS at both
-grades, with +0.514 ns of setup at 7.69 ns, +1.334 ns at 8.51 ns (slow
-corner) and +0.122 ns of hold (fast corner) in functional mode. Every
-project check passed at 117.5 MHz. At 130 MHz every one passed but the idle
-power target, which r50 misses by 0.001 mW (Power figures), so ``make
-signoff`` fails at that grade. The runs with the release bars (``make
-signoff-release``) gave SIGNOFF PASS at both grades (31 checks each).
+of run r52 (release 2.4), the release run from a clean checkout of commit
+44996a7. Release 2.4 keeps release 2.3's outline, pins, modes and grades. Its
+rate controller prices the lines that the activity measure does not see at
+the costliest class on the predictive path and takes its feedback from the
+level and tag of each stripe's header (specification, Rate controller). The
+flow is release 2.3's but for the scan stitching, which sets the flops
+nearest each domain's pins aside as the chains' ends. It is again a
+full-mask revision: the netlist is synthesized and placed anew, so a chip
+takes all masks of release 2.4 and none of an earlier release. Sign-off of
+r52 gave SIGNOFF PASS at both grades, with +0.542 ns of setup at 7.69 ns,
++1.362 ns at 8.51 ns (slow corner) and +0.122 ns of hold (fast corner) in
+functional mode, and every project check passed at both grades. The runs
+with the release bars (``make signoff-release``) gave SIGNOFF PASS at both
+grades (31 checks each).
 When the layout is redone, the tables marked with a run are the ones to
 replace.
 
@@ -34,12 +33,12 @@ Outline and layers
 ==========================  ================================================  =====
 item                        value                                             run
 ==========================  ================================================  =====
-die                         2241.12 x 1723.68 um, origin at the lower left    r50
-core                        2220.96 x 1701.00 um, at least 10 um inside       r50
-signal routing              Metal2 to TopMetal1                               r50
-signal pins                 Metal3 (west, east) and Metal4 (north, south)     r50
-supply pins                 TopMetal1                                         r50
-obstructions in the LEF     Metal1 to TopMetal1 over the die, open at pins    r50
+die                         2241.12 x 1723.68 um, origin at the lower left    r52
+core                        2220.96 x 1701.00 um, at least 10 um inside       r52
+signal routing              Metal2 to TopMetal1                               r52
+signal pins                 Metal3 (west, east) and Metal4 (north, south)     r52
+supply pins                 TopMetal1                                         r52
+obstructions in the LEF     Metal1 to TopMetal1 over the die, open at pins    r52
 reserved for the chip       TopMetal2 and above
 ==========================  ================================================  =====
 
@@ -69,8 +68,9 @@ on TopVia2 or TopMetal2.
 
 The block's sign-off judges the kit's density rules in a run of their own
 (`make signoff-density`), where every density rule of the layers that the
-block draws passes and TM2.c fails (r50, on release 2.3's GDS at both
-grades), since that run can only judge the block alone. The chip must
+block draws passed and TM2.c failed on release 2.3's GDS at both grades
+(r50), since that run can only judge the block alone. It was not run on
+release 2.4's GDS. The chip must
 therefore:
 
 - meet TM2.c over the whole die with its own TopMetal2,
@@ -81,19 +81,19 @@ therefore:
 
 The block's timing is extracted with nothing above TopMetal1. A chip layer of
 TopMetal2 over the block adds about 25% to the capacitance of the block's
-TopMetal1 wires (141 mm in all in r50, the
+TopMetal1 wires (138 mm in all in r52, the
 ``clk`` trunk to the root gate bank among them). ``make fill-bound``
 extracts the layout with a grounded TopMetal2 sheet over the whole die and
-all fill grounded (specification, Metal fill). In r50 at 130 MHz the latest
-``clk`` arrival then rises from 2.123 to 2.172 ns with the flow's rules, the
-insertion bound from sign-off's extraction is 2.275 ns (limit 2.7 ns), and
-the least bounds are 0.438 ns of setup (slow corner) and 0.094 ns of hold
+all fill grounded (specification, Metal fill). In r52 at 130 MHz the latest
+``clk`` arrival then rises from 2.108 to 2.148 ns with the flow's rules, the
+insertion bound from sign-off's extraction is 2.249 ns (limit 2.7 ns), and
+the least bounds are 0.463 ns of setup (slow corner) and 0.094 ns of hold
 (fast corner). The
 parasitics of the views leave the fill out, as sign-off's extraction does.
 The flow's own extraction, which the insertion check and the power figures
 read, counts it as floating metal.
 
-.. list-table:: Density of the delivered layout, run r50
+.. list-table:: Density of the delivered layout, run r52
    :header-rows: 1
    :widths: 16 16 16 16 36
 
@@ -103,44 +103,44 @@ read, counts it as floating metal.
      - least window
      - limits, global and per 800 um window
    * - Activ
-     - 38.04%
+     - 38.02%
      - no fill
      - 36.65%
      - 35 to 55%, 25 to 65%
    * - GatPoly
-     - 25.05%
+     - 24.99%
      - no fill
-     - 22.14%
+     - 22.36%
      - at least 15%
    * - Metal1
-     - 39.77%
+     - 39.74%
      - no fill
-     - 38.80%
+     - 38.85%
      - 35 to 60%, 25 to 75%
    * - Metal2
-     - 15.77%
-     - 37.41%
-     - 27.68%
+     - 15.73%
+     - 37.59%
+     - 28.30%
      - 35 to 60%, 25 to 75%
    * - Metal3
-     - 18.60%
-     - 38.29%
-     - 28.46%
+     - 18.59%
+     - 38.51%
+     - 29.23%
      - 35 to 60%, 25 to 75%
    * - Metal4
-     - 20.47%
-     - 38.04%
-     - 27.97%
+     - 20.56%
+     - 37.88%
+     - 27.96%
      - 35 to 60%, 25 to 75%
    * - Metal5
-     - 9.63%
-     - 46.61%
-     - 31.08%
+     - 9.62%
+     - 46.52%
+     - 30.33%
      - 35 to 60%, 25 to 75%
    * - TopMetal1
-     - 16.65%
-     - 33.59%
-     - 26.61%
+     - 16.52%
+     - 33.47%
+     - 26.64%
      - 25 to 70%
    * - TopMetal2
      - 0%
@@ -149,7 +149,7 @@ read, counts it as floating metal.
      - 25 to 70%
 
 The figures come from ``scripts/density_figures.py`` on the delivered GDS
-(r50), with the SRAMs' own shapes counted and 800 um windows
+(r52), with the SRAMs' own shapes counted and 800 um windows
 at a step of 400 um. The drawn share is the density less the fill.
 
 Pins
@@ -225,13 +225,11 @@ unread), and each output comes from one. The placement
 moves the functional ports' buffers beside their pins, the scan stitching
 places the scan ports' buffers there, and the ECO gives ``test_mode`` one, so
 every port's first cell stands within 40 um of its pin, but for
-``apb_pclk``, whose pin drives a clock gate 102 um away and the first
-buffer of its tree 381 um away (run r50).
-``clk`` drives its own buffer beside the pin (run r50, Clocks).
-The scan chains end
-near their pins (see Test), 40 to 409 um away in r50. The end of chain 6
-lies 409 um from ``scan_out[6]``, over the 400 um that the specification
-asks. Where the ECO adds a buffer to an input that had none, the port's diodes
+``apb_pclk``, whose pin drives a clock gate about 97 um away and the first
+buffer of its tree about 368 um away (run r52, pin to cell origin).
+``clk`` drives its own buffer beside the pin (run r52, Clocks).
+The scan chains end near their pins (see Test), 47 to 250 um away in r52.
+Where the ECO adds a buffer to an input that had none, the port's diodes
 move beside the pin with it, so every port net ends within about 30 um of
 its pin.
 
@@ -276,7 +274,7 @@ VDD and VSS come in on vertical TopMetal1 straps that are the block's supply
 pins. Metal5 straps over the SRAM rows join the macros' supply bars to them,
 and via stacks join them to the Metal1 rails of the standard cells.
 
-.. list-table:: Supply pins of run r50
+.. list-table:: Supply pins of run r52
    :header-rows: 1
    :widths: 30 70
 
@@ -310,24 +308,24 @@ Each decap holds one NMOS and one PMOS device, so chip LVS must read the LVS
 netlist ``venc.cdl`` instead, which contains them (Hand-off views, LVS
 netlist).
 
-.. list-table:: Decaps of run r50
+.. list-table:: Decaps of run r52
    :header-rows: 1
    :widths: 40 60
 
    * - item
      - value
    * - ``sg13g2_decap_8``
-     - 104,379 cells, 35.5 fF each at the typical corner
+     - 103,873 cells, 35.5 fF each at the typical corner
    * - ``sg13g2_decap_4``
-     - 8,255 cells, 17.9 fF each
+     - 8,226 cells, 17.9 fF each
    * - area
-     - 1.386 mm2, 37% of the core
+     - 1.379 mm2, 37% of the core
    * - capacitance between VDD and VSS
-     - 3.85 nF typical, 3.67 nF slow, 4.00 nF fast
+     - 3.83 nF typical, 3.65 nF slow, 3.98 nF fast
    * - leakage
      - 0.087 mW at the typical corner, counted in every power figure
    * - fill cells left
-     - 11,213 ``sg13g2_fill_1`` and 9,602 ``sg13g2_fill_2``, in gaps of one to three sites
+     - 11,583 ``sg13g2_fill_1`` and 9,618 ``sg13g2_fill_2``, in gaps of one to three sites
 
 The capacitance per cell comes from an AC analysis of the kit's own cell
 netlist with the kit's transistor models, the cell biased at the corner's
@@ -344,46 +342,43 @@ to those crossings adds to it and must be budgeted by the chip.
 =====================================  ===========================================  =====
 figure                                 value                                        run
 =====================================  ===========================================  =====
-static IR drop, VDD, 130 MHz           0.109% (1.31 mV), in the root gate bank      r50
-static IR drop, VSS, 130 MHz           0.067% (0.81 mV), in the root gate bank      r50
-static IR drop, VDD, 117.5 MHz         0.098% (1.18 mV), in the root gate bank      r50
-static IR drop, VSS, 117.5 MHz         0.061% (0.73 mV), in the root gate bank      r50
+static IR drop, VDD, 130 MHz           0.135% (1.62 mV), in the root gate bank      r52
+static IR drop, VSS, 130 MHz           0.080% (0.96 mV), in the root gate bank      r52
+static IR drop, VDD, 117.5 MHz         0.122% (1.46 mV), in the root gate bank      r52
+static IR drop, VSS, 117.5 MHz         0.072% (0.87 mV), in the root gate bank      r52
 limit, block's share                   3% per rail
 =====================================  ===========================================  =====
 
 The drop is that of each grade's sign-off run, on a 1.20 V supply with the
-19.2 mW (130 MHz) and 17.4 mW (117.5 MHz) that sign-off's power check gives
+19.3 mW (130 MHz) and 17.5 mW (117.5 MHz) that sign-off's power check gives
 for the bench workload at the typical corner. The worst point on VDD is the
-root gate driver ``u_root_ctx_driver`` at both grades
-(``u_root_golomb_driver`` in release 2.2.1, ``u_root_huffman_driver`` in
-release 2.2).
+root gate driver ``u_root_huffman_driver`` and on VSS ``u_root_ratebuf_driver``,
+at both grades.
 
 Clocks
 ------
 
 ``clk`` enters on the south edge at x 1120.80 um, the x of the bank of 20
 root clock gates at the centre of the spine, around (1120.6, 861.8) um between
-rows B and C. A buffer on the first row beside the pin (its origin 11.6 um
-from the pin's centre) takes ``clk`` and drives the trunk. The flow puts in a
+rows B and C. A buffer on the first row beside the pin (its origin about 17 um
+from the pin) takes ``clk`` and drives the trunk. The flow puts in a
 ``sg13g2_buf_16``, and trunk sizing then makes it as small as the trunk
-allows, an ``sg13g2_buf_8`` in r50. It drives 61 um of wire
-to the tree's first inverter on the same row. That inverter drives 511 um of
-wire, 414 um of it on TopMetal1, north up the spine between the west and east
-SRAMs to a second inverter, which drives 461 um on to an inverter in the
-bank that feeds the trunk buffers around it (run r50). The pin therefore
-presents that buffer's input and 16 um of wire, 0.0098 pF in the slow view,
-at most 0.03 pF by the views check, and the
-trunk's delay does not depend on the chip's clock driver. Release 2.0
-presented the wire itself (0.126 pF, against 0.025 pF in release 1.5.1).
+allows, an ``sg13g2_buf_8`` in r52. The trunk runs north up the spine
+between the west and east SRAMs, partly on TopMetal1, to an inverter in the
+bank that feeds the trunk buffers around it. The pin therefore presents that
+buffer's input and a short wire, 0.0100 pF in the slow view, at most
+0.03 pF by the views check, and the trunk's delay does not depend on the
+chip's clock driver. Release 2.0 presented the wire itself (0.126 pF,
+against 0.025 pF in release 1.5.1).
 After the tree is built, the trunk buffers with free-clock flops alone
 below them are taken out where those flops then take their clock no
-earlier than the earliest register behind the root gates (4 buffers in
-r50, 10 in r48), and each trunk buffer of ``clk`` and ``apb_pclk``, the pin's
+earlier than the earliest register behind the root gates (9 buffers in
+r52, 4 in r50), and each trunk buffer of ``clk`` and ``apb_pclk``, the pin's
 included, is made as small as its load allows while no trunk sink arrives
 more than 80 ps later or 30 ps earlier than in the tree as built, because
 the trunks switch in every cycle.
 Each root gate drives its unit's subtree through a strong buffer beside it.
-Below the root gates the tree reaches 636 leaf gates (run r50). Each leaf gate is
+Below the root gates the tree reaches 646 leaf gates (run r52). Each leaf gate is
 placed at the centre of a group of at most 64 flops of one enable within a
 half perimeter of 400 um, and drives its own tree to that group. The tree
 builder sizes the root cell of each tree by its load. Release 2.0 had asked
@@ -402,7 +397,7 @@ port registers lie within the port skew given below of that mean. The timing
 views carry the insertion delay as clock tree path arcs on ``clk`` and
 ``apb_pclk``, and their port arcs already include the block's own tree.
 
-.. list-table:: Clock figures of run r50, at both grades
+.. list-table:: Clock figures of run r52, at both grades
    :header-rows: 1
    :widths: 44 14 14 28
 
@@ -411,51 +406,50 @@ views carry the insertion delay as clock tree path arcs on ``clk`` and
      - fast
      - source
    * - ``clk`` mean arrival at the port registers
-     - 1.920 ns
-     - 0.808 ns
-     - sign-off, r50
+     - 1.915 ns
+     - 0.799 ns
+     - sign-off, r52
    * - ``apb_pclk`` mean arrival at the port registers
-     - 0.497 ns
+     - 0.502 ns
      - 0.210 ns
-     - sign-off, r50
+     - sign-off, r52
    * - ``clk`` port skew, largest distance from the mean
-     - 0.154 ns (``u_intake.msk_ready_q``)
-     - 0.080 ns (``ls_on[3]``)
-     - sign-off, r50
+     - 0.141 ns (``intake_on``)
+     - 0.101 ns (``intake_on``)
+     - sign-off, r52
    * - ``apb_pclk`` port skew, largest distance from the mean
-     - 0.055 ns
-     - 0.020 ns
-     - sign-off, r50
+     - 0.046 ns
+     - 0.013 ns
+     - sign-off, r52
    * - ``clk`` latest arrival, SRAM clock pins included
-     - 2.125 ns
+     - 2.109 ns
      -
-     - insertion check, r50
+     - insertion check, r52
    * - ``apb_pclk`` latest arrival
-     - 0.566 ns
+     - 0.570 ns
      -
-     - insertion check, r50
+     - insertion check, r52
    * - ``clk`` clock tree path in the view, min and max
-     - 1.409, 2.072 ns
-     - 0.585, 0.868 ns
-     - views of r50
+     - 1.405, 2.044 ns
+     - 0.585, 0.858 ns
+     - views of r52
    * - ``apb_pclk`` clock tree path in the view, min and max
-     - 0.363, 0.478 ns
-     - 0.166, 0.205 ns
-     - views of r50
+     - 0.423, 0.494 ns
+     - 0.182, 0.208 ns
+     - views of r52
 
-The ``clk`` port registers with the least arrival are free-clock flops: the
-mask port's ``msk_ready`` register at the slow corner, and root gate enables
-such as ``ls_on[3]``, which take ``tst_en``, at the fast corner. From
-release 2.2.1 on, trunk sizing lets the free-clock flops take their clock as
-early as the earliest register behind the root gates. The ``clk`` port skew
-at the slow corner fell from 0.373 ns (r48, ``rbuf_on``) to 0.154 ns (r50).
+The ``clk`` port register with the least arrival is a free-clock flop, the
+intake's root gate enable ``intake_on``, at every corner. From release 2.2.1
+on, trunk sizing lets the free-clock flops take their clock as early as the
+earliest register behind the root gates. The ``clk`` port skew at the slow
+corner is 0.141 ns in r52 (0.154 ns in r50, 0.373 ns in r48).
 Sign-off bounds it to 0.5 ns in the functional mode.
 
 The slow corner is 1.08 V and 125 C, the fast corner 1.32 V and -40 C. The
 specification's limit on the insertion delay is 2.7 ns at the slow corner.
 The insertion check takes the latest of the ``clk`` pins of flops and
-SRAMs with the late derate (2.024 ns without it), with the flow's extraction.
-Sign-off's own extraction gives 2.199 ns (``make fill-bound``). The 60 spare
+SRAMs with the late derate, with the flow's extraction. Sign-off's own
+extraction gives 2.170 ns (``make fill-bound``, r52). The 60 spare
 flops and 64 spare clock gates have their clock pins tied low and are not on
 the tree. The clock tree path arcs
 are those of a rising clock with an ideal input slew. They span the earliest
@@ -517,7 +511,7 @@ held at 0 in functional mode.
 With these budgets the block leaves the following slack at its ports in
 functional mode. The chip may spend it on skew between the two trees.
 
-.. list-table:: Worst port slack of run r50, functional mode, sign-off timing
+.. list-table:: Worst port slack of run r52, functional mode, sign-off timing
    :header-rows: 1
    :widths: 16 26 26 26 6
 
@@ -527,35 +521,35 @@ functional mode. The chip may spend it on skew between the two trees.
      - hold, fast, both grades
      - run
    * - ``apb_*``
-     - 22.840 ns (``apb_prdata[13]``)
-     - 22.840 ns (``apb_prdata[13]``)
-     - 0.141 ns (``apb_paddr[11]``)
-     - r50
+     - 22.869 ns (``apb_prdata[15]``)
+     - 22.869 ns (``apb_prdata[15]``)
+     - 0.143 ns (``apb_pwdata[5]``)
+     - r52
    * - ``msk_*``
-     - 2.241 ns (``msk_valid``)
-     - 1.421 ns (``msk_valid``)
-     - 0.142 ns (``msk_data[16]``)
-     - r50
+     - 2.132 ns (``msk_valid``)
+     - 1.312 ns (``msk_valid``)
+     - 0.149 ns (``msk_data[5]``)
+     - r52
    * - ``out_*``
-     - 2.719 ns (``out_ready``)
-     - 1.899 ns (``out_ready``)
-     - 0.181 ns (``out_ready``)
-     - r50
+     - 2.621 ns (``out_ready``)
+     - 1.801 ns (``out_ready``)
+     - 0.199 ns (``out_ready``)
+     - r52
    * - ``pix_*``
-     - 3.025 ns (``pix_valid``)
-     - 2.205 ns (``pix_valid``)
-     - 0.198 ns (``pix_data[15]``)
-     - r50
+     - 2.475 ns (``pix_valid``)
+     - 1.655 ns (``pix_valid``)
+     - 0.198 ns (``pix_data[10]``)
+     - r52
    * - ``scan_*``
-     - 3.412 ns (``scan_out[4]``)
-     - 2.920 ns (``scan_out[4]``)
-     - 0.168 ns (``scan_in[7]``)
-     - r50
+     - 2.977 ns (``scan_out[2]``)
+     - 2.485 ns (``scan_out[2]``)
+     - 0.167 ns (``scan_out[7]``)
+     - r52
    * - ``tst_*``
-     - 2.110 ns (``tst_en``)
-     - 1.618 ns (``tst_en``)
-     - 0.138 ns (``tst_en``)
-     - r50
+     - 2.410 ns (``tst_en``)
+     - 1.918 ns (``tst_en``)
+     - 0.164 ns (``tst_din[4]``)
+     - r52
 
 The slacks are those that the views check takes as the block's own, from
 the sign-off parasitics of the same layout (Views check).
@@ -614,7 +608,7 @@ Every flop is a scan flop, on eight chains that shift with ``scan_en`` and
 ``test_mode`` both at 1 and both clocks at 25 MHz. No chain crosses a clock
 domain. Every SRAM enable is held low while ``scan_en`` is 1.
 
-.. list-table:: Scan chains of release 2.3, run r50
+.. list-table:: Scan chains of release 2.4, run r52
    :header-rows: 1
    :widths: 20 30 20 30
 
@@ -625,7 +619,7 @@ domain. Every SRAM enable is held low while ``scan_en`` is 1.
    * - 0 to 6
      - ``scan_in[i]``, ``scan_out[i]``
      - ``clk``
-     - 1,403 each in chains 0 to 2, 1,402 in chains 3 to 6
+     - 1,405 each in chains 0 and 1, 1,404 in chains 2 to 6
    * - 7
      - ``scan_in[7]``, ``scan_out[7]``
      - ``apb_pclk``
@@ -633,142 +627,65 @@ domain. Every SRAM enable is held low while ``scan_en`` is 1.
    * - all
      -
      -
-     - 9,970
+     - 9,983
 
 Chains 0 to 6 fan out from their scan pins at the east end of the south
 edge, chain 7 from its pins on the north edge beside the APB group (pin plan
-2.0). Each chain covers a sector of its domain around its pins, walks out on
-one half of it and comes back on the other, so both its ends are the flops
-of its sector nearest the pins (specification, Scan chain order). Each scan
-port meets its chain through a buffer beside its pin. The table gives the
-distance from each pin to its chain's end flop (``make scan-ends``) in
-releases 1.3 to 1.5.1 (r33), in release 2.0 (r42), in release 2.1 (r44),
-in release 2.2 (r46, and the same placement in r48) and in release 2.3
-(r50).
+2.0). The flops of each domain nearest its pins are set aside as the chains'
+ends, and each chain covers a sector of the rest around its pins, walking out
+on one half of it and coming back on the other (specification, Scan chain
+order). Each scan port meets its chain through a buffer beside its pin. The
+table gives the distance from each pin to its chain's end flop (``make
+check-scan-ends``, which fails above 400 um).
 
-.. list-table:: Pin to chain end, Manhattan distance
+.. list-table:: Pin to chain end, Manhattan distance, run r52
    :header-rows: 1
-   :widths: 10 8 8 8 8 8 8 8 8 8 8 10
+   :widths: 25 25 25 25
 
    * - chain
-     - ``scan_in``, 1.5.1
-     - ``scan_in``, 2.0
-     - ``scan_in``, 2.1
-     - ``scan_in``, 2.2
-     - ``scan_in``, 2.3
-     - ``scan_out``, 1.5.1
-     - ``scan_out``, 2.0
-     - ``scan_out``, 2.1
-     - ``scan_out``, 2.2
-     - ``scan_out``, 2.3
-     - ECO buffers, 2.3
+     - ``scan_in``
+     - ``scan_out``
+     - ECO buffers
    * - 0
-     - 370 um
-     - 370 um
-     - 370 um
-     - 370 um
-     - 370 um
-     - 278 um
-     - 265 um
-     - 265 um
-     - 306 um
-     - 294 um
+     - 183 um
+     - 192 um
      - 0
    * - 1
-     - 296 um
-     - 274 um
-     - 379 um
-     - 89 um
-     - 272 um
-     - 243 um
-     - 225 um
-     - 233 um
-     - 69 um
-     - 202 um
+     - 196 um
+     - 222 um
      - 0
    * - 2
-     - 257 um
-     - 225 um
-     - 216 um
-     - 146 um
-     - 194 um
-     - 214 um
-     - 204 um
-     - 217 um
-     - 82 um
-     - 191 um
+     - 198 um
+     - 232 um
      - 0
    * - 3
-     - 212 um
-     - 177 um
-     - 186 um
-     - 71 um
-     - 193 um
-     - 247 um
-     - 215 um
-     - 233 um
-     - 87 um
-     - 238 um
+     - 195 um
+     - 211 um
      - 0
    * - 4
-     - 237 um
-     - 231 um
-     - 221 um
-     - 209 um
-     - 217 um
-     - 231 um
-     - 227 um
-     - 229 um
-     - 89 um
-     - 209 um
+     - 223 um
+     - 232 um
      - 0
    * - 5
-     - 209 um
-     - 204 um
-     - 199 um
-     - 80 um
-     - 218 um
-     - 224 um
-     - 238 um
-     - 229 um
-     - 93 um
-     - 247 um
+     - 208 um
+     - 228 um
      - 0
    * - 6
-     - 332 um
-     - 344 um
-     - 359 um
-     - 100 um
-     - 321 um
-     - 377 um
-     - 384 um
-     - 343 um
-     - 129 um
-     - 409 um
+     - 221 um
+     - 250 um
      - 0
    * - 7
-     - 1,609 um
-     - 37 um
-     - 28 um
-     - 42 um
+     - 48 um
      - 47 um
-     - 1,673 um
-     - 23 um
-     - 29 um
-     - 23 um
-     - 40 um
      - 0
 
-In release 2.3 every chain end but one lies within 400 um of its pin. The
-last flop of chain 6 (``u_sramtest.bist_din[4]``) lies 409 um from
-``scan_out[6]``, over the 400 um that the specification asks (run r50).
-The ECO adds no buffer to a
+Every chain end lies within 250 um of its pin. The ECO adds no buffer to a
 scan port, and its only buffer on the scan group is the one that every
 layout gives ``test_mode``. Chain 7's order is new in release 2.0, so the
 chip's patterns for it, and for the other chains, whose order follows each
 full-mask placement, must be made again.
 
-A full load takes 1,403 shift cycles, 56.1 us at 25 MHz. The chains were
+A full load takes 1,405 shift cycles, 56.2 us at 25 MHz. The chains were
 traced in the routed netlist by the project's scan check (``make
 check-own``), which then shifts a pattern through every chain in a
 gate-level simulation of that netlist. Each came out intact after exactly its length, with no SRAM enable
@@ -796,14 +713,14 @@ spare is tied low by a ``sg13g2_tielo`` of its group (nets
 ``spare_X_Y_tie_N``, at most eight loads each), outputs are open, and spare
 flops are held in reset with their clocks low. The groups are fixed and
 dont_touch and never move between layouts of this floorplan. Every register
-lies within 198.5 um of a group (run r50, ``make check-spares-base``).
+lies within 198.5 um of a group (run r52, ``make check-spares-base``).
 
 .. include:: spare_map.rst
 
 The two groups nearest the APB pins, ``spare_1042_1612`` and
 ``spare_1200_1612``, hold six clock gates in all, six ``sg13g2_inv_4``,
 twenty ``sg13g2_inv_2`` and twelve gates for enables beyond the standard
-group (run r50).
+group (run r52).
 
 A metal-only change takes these steps:
 
@@ -823,7 +740,7 @@ Release 1.4 was such a change (release notes, Release 1.4). It put
 ``u_apb``'s ``config_staged`` and ``config_current`` behind two spare clock
 gates of release 1.3's layout and used ten spares. Release 2.0 has those
 gates in its RTL, so all 60 groups of release 2.0 are unused, as are
-those of releases 2.1, 2.2, 2.2.1 and 2.3 (runs r44, r46, r48 and r50). The scripts of such a change stay (``make eco-rtl`` with ``ECO_PATCH``, ``make
+those of releases 2.1 to 2.4 (runs r44, r46, r48, r50 and r52). The scripts of such a change stay (``make eco-rtl`` with ``ECO_PATCH``, ``make
 spare-map``, ``make check-masks``), and ``make check-masks-bad`` runs the
 mask comparison on release 2.0's layout.
 
@@ -892,7 +809,7 @@ DEF, so the bus ports keep their square brackets (``pix_data[15]``).
 - The fill cells are left out, since their subcircuits are empty. The kit
   has no tap or well cells.
 
-.. list-table:: LVS netlist of release 2.3 (layout of run r50)
+.. list-table:: LVS netlist of release 2.4 (layout of run r52)
    :header-rows: 1
    :widths: 20 16 64
 
@@ -900,30 +817,30 @@ DEF, so the bus ports keep their square brackets (``pix_data[15]``).
      - instances
      - cells
    * - logic
-     - 56,655
+     - 57,480
      - every cell with input pins that is not a spare
    * - spares
      - 760
      - the logic cells of the spare groups
    * - ties
-     - 825
+     - 824
      - ``sg13g2_tiehi`` and ``sg13g2_tielo``, 248 of them in the spare groups
    * - diodes
-     - 123
-     - ``sg13g2_antennanp``, two in each spare group and three from the
-       router's antenna repair
+     - 120
+     - ``sg13g2_antennanp``, two in each spare group
    * - decaps
-     - 112,634
+     - 112,099
      - ``sg13g2_decap_8`` and ``sg13g2_decap_4``
    * - macros
      - 8
      - the SRAMs
    * - left out
-     - 20,815
+     - 21,201
      - ``sg13g2_fill_1`` and ``sg13g2_fill_2``
 
-The 171,005 instances connect 209,356 signal pins (760 of them open) and
-342,018 supply pins, and the views check passes on them (run r50).
+The 171,291 instances connect 210,969 signal pins (760 of them open) and
+342,590 supply pins, and the views check passes on them
+(run r52).
 
 ``make check-views`` checks the views as the chip will use them:
 
@@ -968,9 +885,9 @@ before its obstructions were opened, a Liberty port removed, a Liberty arc
 100 ps late, a ``clk`` pin of 0.126 pF in the slow Liberty, a decap dropped
 from the LVS netlist, a cell's VSS pin on VDD in it, and a fill shape in a
 pin opening of the GDS) and passes only when the check names each fault. On
-r50's views it named all nine.
+r52's views it named all nine.
 
-.. list-table:: Views check on run r50, worst difference of view from sign-off, at both grades
+.. list-table:: Views check on run r52, worst difference of view from sign-off, at both grades
    :header-rows: 1
    :widths: 22 26 26 26
 
@@ -979,32 +896,32 @@ r50's views it named all nine.
      - fast setup, hold
      - run
    * - ``apb_*``
-     - -9.4, -8.3 ps
-     - -6.2, -5.3 ps
-     - r50
+     - -8.8, -7.2 ps
+     - -4.8, -4.0 ps
+     - r52
    * - ``msk_*``
-     - -1.2, +0.6 ps
-     - -0.9, -0.5 ps
-     - r50
+     - -0.4, -0.4 ps
+     - -0.6, -0.4 ps
+     - r52
    * - ``out_*``
-     - -1.9, +1.1 ps
+     - -1.7, +0.9 ps
      - -1.2, +0.7 ps
-     - r50
+     - r52
    * - ``pix_*``
-     - +1.2, -0.7 ps
-     - -0.6, -0.7 ps
-     - r50
+     - +1.2, -1.1 ps
+     - -0.6, -0.8 ps
+     - r52
    * - ``scan_*``
-     - -9.3, -8.1 ps
-     - -6.0, -5.3 ps
-     - r50
+     - -8.2, -7.1 ps
+     - -4.5, -4.0 ps
+     - r52
    * - ``tst_*``
-     - -1.6, +0.8 ps
-     - -1.0, -0.7 ps
-     - r50
+     - -1.3, +0.7 ps
+     - -1.0, -0.8 ps
+     - r52
 
 A negative difference means that the view gives less slack than sign-off.
-The views check passes on r50 at both grades, and both give the same worst differences. The LEF holds
+The views check passes on r52 at both grades, and both give the same worst differences. The LEF holds
 the 403 pins of the DEF, its 401 signal pins stand at pin plan 2.0 with no
 obstruction over them, none of the 705,432 fill shapes lies in a pin
 opening, and every port of both timing views agrees with sign-off within
@@ -1029,13 +946,13 @@ Power figures
 ``make power-figures`` gives the power of the three bench runs on the routed
 netlist, with the parasitics of the routed layout, at the typical corner
 (1.20 V, 25 C) and the clock of the grade (``GRADE=117_5`` or ``GRADE=130``).
-The figures below were made on the delivered layout of run r50 (release
-2.3, with the fill in the flow's extraction) at both grades. They change
+The figures below were made on the delivered layout of run r52 (release
+2.4, with the fill in the flow's extraction) at both grades. They change
 with every layout and must be taken again from the layout that is handed
 off. The standard cells include the decaps' leakage (0.087 mW) and the
 spares'.
 
-.. list-table:: Power of run r50
+.. list-table:: Power of run r52
    :header-rows: 1
    :widths: 12 16 12 12 16 12 12
 
@@ -1048,30 +965,30 @@ spares'.
      - SRAMs, estimate
    * - idle
      - 331.5 to 501.7 us
-     - 0.765 mW
+     - 0.678 mW
      - 0.003 mW
      - 299.7 to 453.5 us
-     - 0.823 mW
+     - 0.728 mW
      - 0.003 mW
    * - 720p30
      - 1.9 to 742.6 us
-     - 7.739 mW
+     - 7.740 mW
      - 1.810 mW
      - 1.9 to 742.6 us
-     - 8.077 mW
+     - 8.080 mW
      - 1.817 mW
    * - full load
      - 1.9 to 524.7 us
-     - 13.865 mW
-     - 4.729 mW
+     - 14.004 mW
+     - 4.790 mW
      - 1.9 to 474.3 us
-     - 15.320 mW
-     - 5.233 mW
+     - 15.474 mW
+     - 5.301 mW
 
-Idle standard-cell power is 5.5% of full load at 117.5 MHz and 5.4% at
-130 MHz, and 720p30 power 55.8% and 52.7%, against the specification's
+Idle standard-cell power is 4.8% of full load at 117.5 MHz and 4.7% at
+130 MHz, and 720p30 power 55.3% and 52.2%, against the specification's
 limits of 15% and 70%. Idle stays under the project's target of 0.822 mW
-at 117.5 MHz, by 0.057 mW, and misses it at 130 MHz by 0.001 mW. At both
+at both grades, by 0.144 mW at 117.5 MHz and 0.094 mW at 130 MHz. At both
 grades 720p30 stays under 11.640 mW and full load under 16.47 mW. The SRAM
 figures are estimates.
 The kit's SRAM Liberty gives one scalar energy per clock edge for each state
@@ -1080,7 +997,7 @@ as abstracts. Each macro clock is gated with its enable, so every clock edge
 is counted as one access and split into reads and writes by the time the read
 and write enables are high. The timing tool's own SRAM figure treats the
 enables as independent of the clock and gives less than a tenth of this
-(at full load in r50, 0.391 mW at 117.5 MHz and 0.432 mW at 130 MHz).
+(at full load in r52, 0.395 mW at 117.5 MHz and 0.437 mW at 130 MHz).
 
 Open items
 ----------
@@ -1094,16 +1011,14 @@ Open items
 - DRC and LVS take the SRAMs as the kit's black boxes. The density figures
   count the SRAMs' shapes as the merged GDS holds them, and TM2.c is left to
   the chip (Density and fill).
-- Release 2.3 is a full-mask revision, so a chip takes every mask of
-  release 2.3. No mask of an earlier release carries over. Its netlist is
+- Release 2.4 is a full-mask revision, so a chip takes every mask of
+  release 2.4. No mask of an earlier release carries over. Its netlist is
   synthesized anew from the changed RTL and placed anew, and every chain's
   order follows the new placement, so scan patterns must be made again for
-  release 2.3's netlist.
-- The configuration copies' gates are in the RTL, so release 2.3 uses no
+  release 2.4's netlist.
+- The configuration copies' gates are in the RTL, so release 2.4 uses no
   spare cell, and all 60 groups are free for a later metal-only change. The
-  metal-only change stage has not run on release 2.2.1's or release 2.3's
-  layout. Its edit script still holds release 1.4's edits, and a later
+  metal-only change stage has not run on the layouts of releases 2.2.1 to
+  2.4. Its edit script still holds release 1.4's edits, and a later
   change must bring its own.
-- Idle standard-cell power at 130 MHz is 0.823 mW, 0.001 mW over the
-  project's target of 0.822 mW (Power figures).
 - No 720p60 link case has run (Frame rates).

@@ -10,6 +10,243 @@ it, the runs that recorded it and its figures against the release before.
 Every figure names the run in ``runs/`` that made it, and every target that a
 release missed stays listed.
 
+Release 2.4
+-----------
+
+Release commit 44996a7, with the RTL of e67f9dd and the scan stitching of
+5962852. Release 2.4 mends two faults of release 2.3's rate controller and
+wins back the two targets that release 2.3's layout missed. It is a
+full-mask revision built by ``make final``, on release 2.3's outline, pin
+plan, modes, grades and flow, with one change to the scan stitching. Release
+2.3 stays buildable from its commit 90622cd.
+
+What changed, and why (runs r51 and r52):
+
+- The feedback took the RBUF level and the chosen level of the decision
+  cycle, one cycle after those in the stripe's header, so a packer write in
+  that cycle counted as a rise. It now reads a copy one cycle older, which
+  holds what the line store took.
+- The activity measure sees lines 0 to 6 only, and the feedback sees a
+  stripe's cost two decisions later, so line-7 detail that started within a
+  frame, after the factor had fallen to 16, was decided from the tables
+  alone and could stall the input from an empty RBUF. The predictive cost
+  tables now price line 7, and line 0 that is predicted from it, at the
+  costliest class, and every frame starts at ``q = 16``. The error run puts
+  the real level at most 10,166 bits over the rule's bound, within the
+  12,288 that RATE_TARGET keeps (specification, Entropy coding and output,
+  Rate controller).
+- Scan stitching sets the flops nearest each domain's pins aside as the
+  chains' ends, and ``make check-scan-ends``, now a project check, holds
+  every end within 400 um.
+
+The price is picture quality. Over the bench's whole frames the headers'
+levels 0 to 4 count, at both grades:
+
+==========================  ================  ================  ================
+frame                       release 2.2.1     release 2.3       release 2.4
+==========================  ================  ================  ================
+slow link (``link-frame``)  0 90 0 0 0        0 74 4 4 8        0 0 68 22 0
+grain (``link-grain``)      0 45 40 5 0       0 17 24 33 16     0 0 25 39 26
+line 7 (``link-line7``)     stalls            0 24 0 0 0        0 24 0 0 0
+onset (``link-onset``)      not run           header check      16 1 7 0 0
+==========================  ================  ================  ================
+
+On the onset case release 2.3's controller fails the header check at stripe
+16, where its feedback fault had raised q, and with that fault alone mended
+it decides stripe 16 at level 0 and refuses 4,132 pixel cycles at 7.69 ns
+and 2,797 at 8.51 ns (r51).
+
+The targets against release 2.3, at each grade:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 16 16 16 16 6 6
+
+   * - target
+     - limit
+     - 2.3 (r50), 130 MHz
+     - 2.4, 117.5 MHz
+     - 2.4, 130 MHz
+     - run
+     - status
+   * - sign-off verdict, release configuration
+     - SIGNOFF PASS
+     - SIGNOFF PASS, 30 checks
+     - SIGNOFF PASS, 30 checks
+     - SIGNOFF PASS, 30 checks
+     - r52
+     - met
+   * - release bars (``--release``)
+     - SIGNOFF PASS
+     - SIGNOFF PASS, 31 checks
+     - SIGNOFF PASS, 31 checks
+     - SIGNOFF PASS, 31 checks
+     - r52
+     - met
+   * - project checks (``make check-own``)
+     - every check
+     - all but the idle target
+     - every check passes
+     - every check passes
+     - r52
+     - met
+   * - no input stall, bench's onset frame
+     - 0 refused cycles
+     - header check fails; 4,132 refused with the feedback's inputs mended
+     - 0
+     - 0
+     - r51, r52
+     - met
+   * - setup slack, functional mode
+     - at least 0
+     - +0.514 ns
+     - +1.362 ns
+     - +0.542 ns
+     - r52
+     - met
+   * - setup slack, shift mode
+     - at least 0
+     - +2.040 ns
+     - +3.301 ns
+     - +2.481 ns
+     - r52
+     - met
+   * - hold slack
+     - at least 0
+     - +0.122 ns
+     - +0.122 ns
+     - +0.122 ns
+     - r52
+     - met
+   * - clock insertion delay (insertion check)
+     - at most 2.7 ns
+     - 2.125 ns
+     - 2.109 ns
+     - 2.109 ns
+     - r52
+     - met
+   * - insertion, worst fill bound from sign-off's extraction
+     - at most 2.5 ns
+     - 2.275 ns
+     - 2.249 ns
+     - 2.249 ns
+     - r52
+     - met
+   * - least hold bound, worst fill bound
+     - at least 0.05 ns
+     - 0.094 ns
+     - 0.094 ns
+     - 0.094 ns
+     - r52
+     - met
+   * - least setup bound, worst fill bound
+     - at least 0
+     - +0.438 ns
+     - +1.283 ns
+     - +0.463 ns
+     - r52
+     - met
+   * - ``clk`` port skew, slow corner
+     - at most 0.5 ns
+     - 0.154 ns
+     - 0.141 ns
+     - 0.141 ns
+     - r52
+     - met
+   * - port budgets, worst setup
+     - at least 0
+     - +1.475 ns
+     - +2.101 ns (``msk_valid``)
+     - +1.281 ns (``msk_valid``)
+     - r52
+     - met
+   * - scan chain ends
+     - within 400 um
+     - 40 to 409 um
+     - 47 to 250 um
+     - 47 to 250 um
+     - r52
+     - met
+   * - full-load standard-cell power
+     - at most 16.47 mW
+     - 15.320 mW
+     - 14.004 mW
+     - 15.474 mW
+     - r52
+     - met
+   * - idle standard-cell power
+     - at most 0.822 mW
+     - 0.823 mW
+     - 0.678 mW
+     - 0.728 mW
+     - r52
+     - met
+   * - ``clk`` trunk above the gates at idle
+     - 
+     - 0.454 mW
+     - 
+     - 0.360 mW
+     - r52
+     - 
+   * - 720p30 standard-cell power
+     - at most 11.640 mW
+     - 8.077 mW
+     - 7.740 mW
+     - 8.080 mW
+     - r52
+     - met
+   * - sign-off cell power
+     - at most 19.584 mW
+     - 18.690 mW
+     - 17.032 mW
+     - 18.814 mW
+     - r52
+     - met
+   * - static IR drop, VDD
+     - at most 3%
+     - 0.109%
+     - 0.122%
+     - 0.135%
+     - r52
+     - met
+   * - cells synthesized
+     - at most 66,000
+     - 41,238
+     - 41,376
+     - 41,376
+     - r52
+     - met
+   * - Metal2 to Metal4 density
+     - 40% aim
+     - 37.41, 38.29, 38.04%
+     - 37.59, 38.51, 37.88%
+     - the same
+     - r52
+     - missed
+   * - mutants
+     - 85% of all, 70% of control
+     - 86.7%, 85.0%
+     - 86.7%, 85.0%
+     - 86.7%, 85.0%
+     - r52
+     - met
+   * - hand-off views against sign-off
+     - within 50 ps
+     - 9.4 ps, 6.2 ps
+     - 8.8 ps, 4.8 ps
+     - 8.8 ps, 4.8 ps
+     - r52
+     - met
+   * - CI at the release commit, fresh clone, empty HOME
+     - within 20 minutes
+     - 26.3 minutes
+     - 
+     - 35.9 minutes, beside the sign-off runs
+     - r52
+     - missed
+
+Runs: ``runs/r51_rate_unseen_lines.rst``, ``runs/r52_release_2_4.rst``.
+
 Release 2.3
 -----------
 
@@ -2673,12 +2910,18 @@ run both grades side by side.
      - the line-7 case of the testbench over 24 stripes, every MB masked,
        with strong grain on line 7 alone, at 720p50 timing into 250 Mb/s and
        the grade's period
-   * - ``make rate-tables``, ``make rate-error``, ``make rate-onset``,
-       ``make rate-probe``
+   * - ``make link-onset``
+     - the onset case of the testbench over 24 stripes, every MB masked,
+       flat stripes and then strong grain on line 7 from stripe 16, at
+       720p50 timing into 250 Mb/s and the grade's period, with the probe
+       that counts decisions whose RBUF level moved in the decision cycle
+   * - ``make bench-decisions``
+     - the testbench's ``stripe_ends`` run with that probe, which must see
+       such decisions, at the grade's period
+   * - ``make rate-tables``, ``make rate-error``, ``make rate-probe``
      - the cost tables from the model's bits on the test pictures, the
-       estimate's error on the test pictures with the feedback, the same as
-       if each picture started within a frame, and the estimate of flat lines
-       at random levels
+       estimate's error on the test pictures with the feedback from
+       ``q = 16``, and the estimate of flat lines at random levels
    * - ``make check-rate``, ``make check-rate-bad``
      - the model's tables against the calibration run and the real level's
        excess over the rule's bound within 12,288 bits, and the same on
@@ -2728,9 +2971,10 @@ run both grades side by side.
        and routing layers
    * - ``make check-spares-base``
      - the floorplan check's spare sections on the layout after the ECO
-   * - ``make scan-ends``
+   * - ``make scan-ends``, ``make check-scan-ends``
      - each scan port's distance from its pin to its chain's end flop, and
-       the buffers between, on the delivered layout
+       the buffers between, on the delivered layout, failing above 400 um
+       (``make check-scan-ends`` is part of ``make check-own``)
    * - ``make spare-map``
      - writes the spare cell map of the integration notes
        (``doc/spare_map.rst``) from the delivered layout
@@ -2792,8 +3036,8 @@ run both grades side by side.
      - the project's own checks at the grade: scan shift, four-state reset,
        gating with the flops behind a leaf gate, insertion delay,
        utilization, power by clock class and unit with the power figures and
-       targets, multipliers, the fill masks, the chip's layers and the clock
-       nets' marks
+       targets, multipliers, the fill masks, the chip's layers, the clock
+       nets' marks and the scan chain ends
    * - ``make check-clock-nets``
      - every net of the clock network from ``clk`` and ``apb_pclk`` to a
        register or SRAM clock pin is marked CLOCK in the delivered DEF (part
@@ -2950,10 +3194,13 @@ without fill, and r39 recorded them for the fill configuration.
 Open items in detail
 --------------------
 
-Closed in release 2.3: rate control on content within the operating limit
-whose cost the activity measure does not see, for content that a frame
-starts with. Reopened in release 2.3: idle power at 0.822 mW at 130 MHz, and
-the scan chain ends within 400 um. Closed in release 2.2.1: idle power at
+Closed in release 2.4: rate control on content whose unseen cost starts
+within a frame, the feedback's inputs, idle power at 0.822 mW at 130 MHz, and
+the scan chain ends within 400 um. Closed in release 2.3: rate control on
+content within the operating limit whose cost the activity measure does not
+see, for content that a frame starts with. Reopened in release 2.3: idle
+power at 0.822 mW at 130 MHz, and the scan chain ends within 400 um. Closed
+in release 2.2.1: idle power at
 0.822 mW at both grades. Closed in
 release 2.2: two reads of one CTX port in consecutive cycles of
 the SRAM test, rate control on grain within the operating limit, and
@@ -2980,9 +3227,10 @@ Density and fill
   out. The density configuration (``make signoff-density``) keeps TM2.c open
   under a row of ``signoff/pending`` whose reason starts with ``tool:``,
   because sign-off's density check has no way on this kit to leave out a
-  layer that the block does not own. The row was tried again in release
+  layer that the block does not own. The row was last tried in release
   2.3's density runs at both grades, and TM2.c still failed there alone
-  (r50); the density configuration was not run on release 2.2.1's GDS. ``make
+  (r50); the density configuration was not run on the GDS of release 2.2.1
+  or 2.4. ``make
   check-chip-layers`` stands in for it and shows no shape on TopVia2 or
   TopMetal2.
 - Sign-off's extraction and the views' SPEF leave the fill out, so the
@@ -2994,32 +3242,32 @@ Density and fill
   The 1 um that the fill keeps clear over each clock wire on the layers above
   and below is therefore an assumption, not a derived figure (the design
   review, Review of the metal fill, F3).
-- The fill reaches 37.41, 38.29 and 38.04% on Metal2 to Metal4, against the
-  specification's aim of 40% (r50). The kit's 35% minimum holds by 3.0
+- The fill reaches 37.59, 38.51 and 37.88% on Metal2 to Metal4, against the
+  specification's aim of 40% (r52). The kit's 35% minimum holds by 2.5
   points or more. The clock keep-outs take the rest: without them a fill of the same
   layout reaches about 40.3 to 40.7% (r41). With release 2.0's insertion
   margin the clock spacing could be narrowed, which was not tried.
 - A chip TopMetal2 over the block would raise insertion delay to at most
-  2.275 ns with sign-off's extraction and leave at least 0.094 ns of hold
-  and 0.438 ns of setup at 130 MHz, by the bound with a grounded sheet
-  (r50). The block's views assume nothing above TopMetal1.
+  2.249 ns with sign-off's extraction and leave at least 0.094 ns of hold
+  and 0.463 ns of setup at 130 MHz, by the bound with a grounded sheet
+  (r52). The block's views assume nothing above TopMetal1.
 - DRC takes the SRAMs as the kit's black boxes. Their shapes count in the
   density figures as the merged GDS holds them.
 
 Power
 ~~~~~
 
-- Idle standard-cell power is 0.765 mW at 117.5 MHz and 0.823 mW at 130 MHz,
-  0.001 mW over the cap of 0.822 mW at 130 MHz (r50), which release 2.2.1 met
-  with 0.802 mW. The ``clk`` trunk above the root gates takes 0.454 mW of it
-  at 130 MHz (0.424 mW in release 2.2.1) and the ``apb_pclk`` trunk
-  0.055 mW. On release 2.3's tree trunk sizing took out 4 of the buffers
-  that delay the free-clock flops, against 10 on release 2.2.1's: it takes a
-  buffer out only while the flops below stay within 0.5 ns of their arrival
-  and no earlier than the earliest gated register (1.581 ns here), and the
-  trunk's ``sg13g2_buf_1``, most of them in those chains, switch 0.081 mW
-  at idle. One delay cell in place of each chain might switch less for the
-  same delay; that was not tried. The ``clk`` trunk keeps the tree builder's 16 levels and
+- Idle standard-cell power is 0.678 mW at 117.5 MHz and 0.728 mW at 130 MHz
+  (r52), under the cap of 0.822 mW, which release 2.3 missed at 130 MHz with
+  0.823 mW. The ``clk`` trunk above the root gates takes 0.360 mW of it at
+  130 MHz (0.454 mW in release 2.3) and the ``apb_pclk`` trunk 0.051 mW. On
+  release 2.4's tree trunk sizing took out 9 of the buffers that delay the
+  free-clock flops, against 4 on release 2.3's. It takes a buffer out only
+  while the flops below stay within 0.5 ns of their arrival and no earlier
+  than the earliest gated register (1.509 ns here), so how many go depends
+  on the tree that each placement gives, and the idle figure moves with it.
+  One delay cell in place of each chain might switch less for the same
+  delay; that was not tried. The ``clk`` trunk keeps the tree builder's 16 levels and
   the chains that reach the intake's clock gates and free-clock flops, which
   trunk sizing leaves because taking them out raises the slew at the
   intake's gates over its aim (r47). The requirements' limit, 15% of full
@@ -3027,8 +3275,8 @@ Power
 - The free-clock flops at the gate bank take their clock up to the tree's
   skew bound earlier than the tree builder made them, down to the earliest
   register behind the root gates. Repair and sign-off time every path at
-  those arrivals. The ``clk`` port skew is 0.154 ns against sign-off's bound
-  of 0.5 ns (r50; 0.373 ns in release 2.2.1).
+  those arrivals. The ``clk`` port skew is 0.141 ns against sign-off's bound
+  of 0.5 ns (r52; 0.154 ns in release 2.3).
 - Release 1.4's own idle target, at most 0.67 mW, is not met, and releases
   2.0 to 2.2.1 do not carry it over. Most of the idle power is the ``clk``
   trunk above the root gates and leakage (0.101 mW, most of it in the
@@ -3086,16 +3334,14 @@ Layout margins
 ~~~~~~~~~~~~~~
 
 - The tree builder's insertion delay moves by a few tenths of a nanosecond
-  between placements. Release 2.3's latest sink is at 2.125 ns with the
-  flow's extraction and 2.275 ns in the worst fill bound at 130 MHz, 0.22 ns
-  under the 2.5 ns aim and 0.42 ns under the 2.7 ns limit (r50).
-- Functional setup at 130 MHz is +0.514 ns (+0.281 ns in release 2.2.1), on
-  an SRAM read (``u_ls2.u_macro/A_DOUT[51]`` to ``u_ls2.dout[51]``, r50).
-- Scan chains are stitched by location, so their ends move with the
-  placement. On release 2.3's layout the last flop of chain 6
-  (``u_sramtest.bist_din[4]``) lies 409 um from ``scan_out[6]``, over the
-  specification's 400 um, and every other end is within 370 um (r50).
-  ``make scan-ends`` lists the distances but does not judge them.
+  between placements. Release 2.4's latest sink is at 2.109 ns with the
+  flow's extraction and 2.249 ns in the worst fill bound at 130 MHz, 0.25 ns
+  under the 2.5 ns aim and 0.45 ns under the 2.7 ns limit (r52).
+- Functional setup at 130 MHz is +0.542 ns (+0.514 ns in release 2.3), on
+  an SRAM read (``u_ls2.u_macro/A_DOUT[9]`` to ``u_ls2.dout[9]``, r52).
+- Scan chains are stitched by location, and each chain's ends are the flops
+  of its domain nearest the pins, so they stay near the pins whatever the
+  placement. ``make check-scan-ends`` holds them within 400 um.
 - Spare cells are 1.9% of the cells, since the 200 um reach needs 60 groups
   of this size (the design review, V5).
 - ``make final`` and the targets that lead to it take the build folder's
@@ -3117,42 +3363,49 @@ Design and verification
   simulation, not on a bound.
 - The rate controller's estimate of a stripe's bits comes from cost tables
   measured on the project's synthetic test pictures, grain at 23 amplitudes
-  among them, scaled by the feedback from the RBUF levels. On the test
-  pictures the real level exceeds the rule's bound by up to 5,268 bits, and
-  RATE_TARGET leaves 12,288 for that (the specification, Rate controller).
-  The bench decides at non-zero rate-buffer levels in the ``stalls`` run and
-  in the grain and line-7 cases.
-- The feedback sees a stripe's cost two decisions later, and each frame
-  starts with the estimate doubled. Content whose cost the activity does not
-  see (line 7, and detail that changes only from line to line) and that
-  starts within a frame after the factor has fallen to 16 exceeds the bound
-  by 12,298, 24,387 and 40,886 bits for line-7 grain of amplitude 12, 24 and
-  48 (``make rate-onset``, r49), beyond the 12,288 bits allowed, and can
-  stall the input. Flat lines at random levels, which code to 23,688 bits a
-  stripe at level 0 against an estimate of 3,840 (``make rate-probe``), stay
-  within 1,992 bits of the bound there. No bench case starts such content
-  within a frame.
-- The doubled start and the feedback cost picture quality. Over the bench's
-  whole frames at 7.69 ns, levels 0 to 4 count 0 74 4 4 8 on the slow-link
-  frame and 0 17 24 33 16 on the grain frame, against 0 90 0 0 0 and
-  0 45 40 5 0 in release 2.2.1 (r49, r50).
-- CI at release 2.3's commit took 26.3 minutes (1,580 s) beside the
-  sign-off runs (r50), over its 20-minute target, as release 2.2.1's took
-  22.8 minutes (r48) and release 2.2's 20.5 and 22.5 minutes (r46). The bench's runs take about 48 s together at sign-off
-  (34.5 s in release 2.1, before the SRAM test, reset and grain cases), and
-  the mutants check repeats them for each mutant. No run on an idle machine
-  was made.
+  among them, with the predictive path's unseen lines at the costliest
+  class, scaled by the feedback from the RBUF levels. On the test pictures,
+  each started from ``q = 16``, the real level exceeds the rule's bound by up
+  to 10,166 bits, and RATE_TARGET leaves 12,288 for that (the specification,
+  Rate controller).
+- Line-7 grain stronger than the error run's amplitude 48 exceeds the bound
+  by more than term (b) in the error run: 13,803, 16,894 and 20,915 bits at
+  amplitudes 56, 64 and 72, the last near the operating limit. The bench's
+  onset case at those amplitudes refuses no cycle and keeps RBUF at 304 words
+  or below (r51), so there the absence of a stall rests on the bench alone,
+  not on the target's derivation.
+- Detail that changes only from line to line on lines 0 to 6 is still seen by
+  the feedback alone. Flat lines at random levels, which code to 23,688 bits
+  a stripe at level 0 against an estimate of 3,840 (``make rate-probe``),
+  stay within 1,992 bits of the bound. Stronger content of that kind has not
+  been run.
+- The unseen lines' allowance costs picture quality. Over the bench's whole
+  frames at both grades, levels 0 to 4 count 0 0 68 22 0 on the slow-link
+  frame and 0 0 25 39 26 on the grain frame, against 0 74 4 4 8 and
+  0 17 24 33 16 in release 2.3 and 0 90 0 0 0 and 0 45 40 5 0 in release
+  2.2.1 (r51, r52).
+- The sign-off bench may not reach inside the design, so its ``stripe_ends``
+  run reports the decisions whose RBUF level moved in the decision cycle as
+  not counted. ``make bench-decisions`` runs it with the probe and requires
+  them. The rate controller's unit test never takes the tag in the first
+  cycle in which the decision is ready; the top-level bench covers that case.
+- CI at release 2.4's commit took 35.9 minutes (2,151 s) beside the
+  sign-off runs (r52), over its 20-minute target, as release 2.3's took 26.3
+  minutes (r50) and release 2.2.1's 22.8 minutes (r48). The bench's runs
+  take about 62 s together at sign-off (34.5 s in release 2.1, before the
+  SRAM test, reset, grain and decision-cycle cases), and the mutants check
+  repeats them for each mutant. No run on an idle machine was made.
 - The sign-off bench runs the 1% slow link over 20 stripes. ``make
   link-frame`` runs it over a whole frame, outside sign-off.
 - The sign-off mutants check leaves seven survivors at both grades, since it
-  runs only the top-level testbench. Unit tests kill four of them: 9 and 96,
-  in the rate controller's feedback (bit 8 of the divider's remainder and
-  ``level_rose`` stuck at 0, which its unit test fails with 62 and 873
-  checks, r50), 20 and 102 (a root gate that never closes). The other three
-  change no output (``runs/mutants_2_0_survivors.rst``, where 102 and 108
-  of release 2.3's draw are numbered 99 and 105). Survivor 20 needs test
-  mode with ``apb_pclk`` stopped, which the interface description does not
-  specify.
+  runs only the top-level testbench. Unit tests kill three of them: 9, bit 8
+  of the rate controller's divider remainder stuck at 0, which its unit test
+  fails with 83 checks on a copy of the RTL (r52), 20 and 101 (a root gate
+  that never closes). The other four change no output
+  (``runs/mutants_2_0_survivors.rst``, where 101, 107 and 109 of release
+  2.4's draw are numbered 99, 105 and 107). Survivor 20 needs test mode with
+  ``apb_pclk`` stopped, which the interface description does not specify.
+  The feedback's ``level_rose`` stuck at 0 is now killed by the bench.
 - The equivalence run compares release 2.0's synthesis with release 1.5.1's,
   both from the same synthesis version, so a fault that synthesis makes in
   both would pass it. Sign-off's own equivalence check compares the routed

@@ -49,3 +49,5 @@ r47,routed,39744,9750,98.4,0.281,0.0,0.119,,0,1071668,idle trunk on release 2.2'
 r48,signoff,39744,9750,98.4,0.281,0.0,0.119,,0,1071668,"clean-checkout release run of 7c9f854 (release 2.2.1): SIGNOFF PASS at 117.5 MHz and 130 MHz (30 checks each) and every project check, idle 0.746 and 0.802 mW; the record run at 117.5 MHz was killed for memory and run again; release bars SIGNOFF PASS at both grades (31 each); density configuration not run; CI 22.8 minutes beside the release runs"
 r49,routed,41238,9970,98.4,0.514,0.0,0.122,,0,1096150,rate controller feedback from the RBUF levels and the rise bound (RTL 3913c5d): line-7 frame 0 refused cycles at both grades (292 to 4044 on release 2.2.1); first layout stopped at check-clock-wires (a resized buffer's pins under a clock leaf's Metal2 wire); the ECO now moves its cells off pins under clock wires (90622cd) and no clock net changes
 r50,signoff,41238,9970,98.4,0.514,0.0,0.122,,0,1096150,clean-checkout release run of 90622cd (release 2.3): SIGNOFF PASS at 117.5 MHz and 130 MHz (30 checks each); make signoff fails at 130 MHz on the idle target alone (0.823 mW against 0.822 mW); scan_out[6] chain end 409 um against 400; link-line7 link-grain link-frame and lanes pass; release bars SIGNOFF PASS at both grades (31 checks each); density configuration open on TM2.c alone at both grades; check-views-bad names all nine faults; CI 26.3 minutes beside the sign-off runs
+r51,routed,41376,9983,98.4,0.541,0.0,0.107,,0,1102056,"rate controller: feedback from the header's level and tag, predictive lines 7 and 0 at the costliest class, q = 16 at each frame start (RTL e67f9dd); scan chain ends set aside nearest the pins (5962852); error run 10166 bits over the bound; onset case 0 refused cycles (release 2.3 with the feedback's inputs mended: 4132 and 2797); idle 0.728 mW at 130 MHz; chain ends 47 to 250 um; slack from the flow before the ECO"
+r52,signoff,41376,9983,98.4,0.542,0.0,0.122,,0,1102056,clean-checkout release run of 44996a7 (release 2.4): make signoff passes at 117.5 MHz and 130 MHz (30 checks each and every project check); idle 0.678 and 0.728 mW; chain ends 47 to 250 um; link-line7 link-onset link-grain link-frame and lanes pass; release bars SIGNOFF PASS at both grades (31 checks each); check-views-bad names all nine faults; density configuration not run; CI 35.9 minutes beside the sign-off runs

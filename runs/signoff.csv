@@ -79,36 +79,36 @@ venc-release,bench_idle_end_ns,501711
 venc-release,bench_idle_start_ns,331511
 venc-release,bench_last_sample_ns,524722
 venc-release,bench_samples_per_cycle,1.00003
-venc-release,cell_area_um2,1.09615e+06
-venc-release,cell_power_mw,16.9202
+venc-release,cell_area_um2,1.10206e+06
+venc-release,cell_power_mw,17.0319
 venc-release,core_area_um2,3.77785e+06
 venc-release,die_area_um2,3.86297e+06
-venc-release,excepted_endpoints,20556
+venc-release,excepted_endpoints,20582
 venc-release,exceptions,16
-venc-release,hold_slack_ns,0.121711
+venc-release,hold_slack_ns,0.122459
 venc-release,max_delays_ns,8.51
 venc-release,period_ns,8.51
-venc-release,power_mw,17.3897
-venc-release,setup_slack_ns,1.33436
-venc-release,synth_cells,41238
-venc-release,timed_endpoints,63029
-venc-release,wire_length_um,4.23925e+06
+venc-release,power_mw,17.5069
+venc-release,setup_slack_ns,1.36182
+venc-release,synth_cells,41376
+venc-release,timed_endpoints,63116
+venc-release,wire_length_um,4.24195e+06
 venc_130-release,bench_first_sample_ns,1887.9
 venc_130-release,bench_idle_end_ns,453545
 venc_130-release,bench_idle_start_ns,299745
 venc_130-release,bench_last_sample_ns,474338
 venc_130-release,bench_samples_per_cycle,1.00003
-venc_130-release,cell_area_um2,1.09615e+06
-venc_130-release,cell_power_mw,18.6895
+venc_130-release,cell_area_um2,1.10206e+06
+venc_130-release,cell_power_mw,18.8135
 venc_130-release,core_area_um2,3.77785e+06
 venc_130-release,die_area_um2,3.86297e+06
-venc_130-release,excepted_endpoints,20556
+venc_130-release,excepted_endpoints,20582
 venc_130-release,exceptions,16
-venc_130-release,hold_slack_ns,0.121711
+venc_130-release,hold_slack_ns,0.122459
 venc_130-release,max_delays_ns,7.69
 venc_130-release,period_ns,7.69
-venc_130-release,power_mw,19.2084
-venc_130-release,setup_slack_ns,0.51436
-venc_130-release,synth_cells,41238
-venc_130-release,timed_endpoints,63029
-venc_130-release,wire_length_um,4.23925e+06
+venc_130-release,power_mw,19.3386
+venc_130-release,setup_slack_ns,0.541818
+venc_130-release,synth_cells,41376
+venc_130-release,timed_endpoints,63116
+venc_130-release,wire_length_um,4.24195e+06
