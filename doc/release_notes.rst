@@ -241,9 +241,9 @@ The targets against release 2.3, at each grade:
      - within 20 minutes
      - 26.3 minutes
      - 
-     - 35.9 minutes, beside the sign-off runs
+     - 35.9 minutes, beside the sign-off runs; 18.1 minutes on an idle machine at 242a6f3
      - r52
-     - missed
+     - met on an idle machine at 242a6f3
 
 Runs: ``runs/r51_rate_unseen_lines.rst``, ``runs/r52_release_2_4.rst``.
 
@@ -3394,7 +3394,9 @@ Design and verification
   minutes (r50) and release 2.2.1's 22.8 minutes (r48). The bench's runs
   take about 62 s together at sign-off (34.5 s in release 2.1, before the
   SRAM test, reset, grain and decision-cycle cases), and the mutants check
-  repeats them for each mutant. No run on an idle machine was made.
+  repeats them for each mutant. On an idle machine CI took 18.1 minutes
+  (1,088 s) at 242a6f3, which adds tests, comments and records to the
+  release commit (r52).
 - The sign-off bench runs the 1% slow link over 20 stripes. ``make
   link-frame`` runs it over a whole frame, outside sign-off.
 - The sign-off mutants check leaves seven survivors at both grades, since it

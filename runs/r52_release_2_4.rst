@@ -122,7 +122,10 @@ r50: the ``core_alive`` synchronizer (20), the intake's root gate (101) and
 four that change no output (22, 27, 107, 109).
 
 CI from a fresh clone of 44996a7 with an empty HOME passed in 2,151 s
-(35.9 minutes), beside the sign-off runs, over the 20-minute target.
+(35.9 minutes), beside the sign-off runs, over the 20-minute target. After
+every run above had ended, CI from a fresh clone of 242a6f3 (this record's
+commit, which adds tests, comments and records to 44996a7) passed in 1,088 s
+(18.1 minutes) on the idle machine.
 
 Release bars and side checks
 ----------------------------
