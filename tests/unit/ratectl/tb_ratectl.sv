@@ -90,12 +90,16 @@ module tb_ratectl;
   // RESULTS
   int passed = 0;
   int failed = 0;
+  bit first_ready_take = 1'b0;               // the decision under test takes its tag as rate_ready rises
+  int first_ready_failed = 0;
 
   function automatic void check(bit condition, string message);
     if (condition) begin
       passed++;
     end else begin
       failed++;
+      if (first_ready_take)
+        first_ready_failed++;
       if (failed <= 20) $display("FAIL %s", message);
     end
   endfunction
@@ -166,8 +170,10 @@ module tb_ratectl;
   int forced_seen = 0;
 
   // Decisions whose RBUF level moved in the decision cycle
-  int decision_writes = 0;
+  int decision_writes = 0;                   // tag taken after the sweep
   int decision_reads = 0;
+  int first_ready_writes = 0;                // tag taken in the first ready cycle
+  int first_ready_reads = 0;
 
   function automatic void count_feedback(bit first, int level_words, rate_feedback_t next);
     longint change = longint'(level_words) - feedback.level_words;
@@ -195,7 +201,7 @@ module tb_ratectl;
   endfunction
 
   // One level of RBUF in the decision cycle against the rule
-  task automatic check_level(int stripe, int level_words);
+  task automatic check_level(string name, int level_words);
     int level;
     int near;
     int scale;
@@ -204,8 +210,8 @@ module tb_ratectl;
     level = rate_decide(sums, stripe_mask, level_words, rate_target, rate_drain, factor);
     rate_settings(level, near, scale);
     check(tag_near == 2'(near) && tag_scale == 8'(scale) && tag_level == 10'(level_words),
-          $sformatf("decision %0d at level %0d words: NEAR %0d scale %0d level %0d, rule gives level %0d, NEAR %0d scale %0d with q %0d",
-                    stripe, level_words, tag_near, tag_scale, tag_level, level, near, scale, factor));
+          $sformatf("%s at level %0d words: NEAR %0d scale %0d level %0d, rule gives level %0d, NEAR %0d scale %0d with q %0d",
+                    name, level_words, tag_near, tag_scale, tag_level, level, near, scale, factor));
   endtask
 
   // One cycle of RBUF: a write, a read or neither, within 0 to 512 words
@@ -224,13 +230,15 @@ module tb_ratectl;
   // transform path has the smallest U, so that the rise after it saturates q
   // (stripes 11 and 12), and the late content reaches level 4 by the rise
   // alone only with q from 24 to 33 (stripes 21 and 22). RBUF gives a read in
-  // the decision cycle of stripe 4 and takes a write in that of stripe 12. A
-  // feedback that took the level of the decision cycle would see rises after
-  // them and give stripes 6 and 13 a q of 39 and 127.
+  // the decision cycle of stripe 4 and takes a write in that of stripe 12,
+  // which takes its tag in the first ready cycle. A feedback that took the
+  // level of the decision cycle would see rises after them and give stripes 6
+  // and 13 a q of 39 and 127.
   typedef enum int {CONTENT_GRAIN, CONTENT_FLAT, CONTENT_MASKED, CONTENT_LATE} content_t;
 
   localparam int DIRECTED = 23;
   localparam int DIRECTED_FORCED = 16;       // first stripe of the second frame
+  localparam int DIRECTED_FIRST_READY = 12;
   content_t directed_content[DIRECTED] = '{
     CONTENT_GRAIN, CONTENT_GRAIN, CONTENT_GRAIN, CONTENT_GRAIN, CONTENT_GRAIN, CONTENT_GRAIN, CONTENT_GRAIN, CONTENT_GRAIN, CONTENT_GRAIN,
     CONTENT_FLAT, CONTENT_FLAT, CONTENT_FLAT, CONTENT_MASKED, CONTENT_MASKED, CONTENT_MASKED, CONTENT_MASKED,
@@ -287,12 +295,14 @@ module tb_ratectl;
       int directed;
       int level;
       int moved_words;
+      string name;
       rate_feedback_t next;
 
       directed = d - DECISIONS;
 
-      // Frames of random length, and RBUF levels that mostly move a little
-      // from one decision to the next
+      // Frames of random length, RBUF levels that mostly move a little
+      // from one decision to the next, and one tag in four taken in the
+      // first ready cycle
       if (directed < 0) begin
         random_case(d);
         first = d == 0 || $urandom_range(0, 5) == 0;
@@ -301,11 +311,14 @@ module tb_ratectl;
         else
           decision_words = feedback.level_words + $urandom_range(0, 160) - 60;
         decision_words = decision_words < 0 ? 0 : decision_words > 512 ? 512 : decision_words;
+        first_ready_take = $urandom_range(0, 3) == 0;
       end else begin
         directed_case(directed);
         first = directed_first[directed];
         decision_words = directed_words[directed];
+        first_ready_take = directed == DIRECTED_FIRST_READY;
       end
+      name = $sformatf("decision %0d (taken %s)", d, first_ready_take ? "in the first ready cycle" : "after the sweep");
       factor = rate_factor(feedback, first);
       if (directed >= 0)
         check(factor == directed_factor[directed],
@@ -321,9 +334,9 @@ module tb_ratectl;
       foreach (stripe_mask[mb])
         mask_bits[mb] <= stripe_mask[mb];
       tick();
-      check(!rate_ready, $sformatf("decision %0d: rate_ready before the measure", d));
+      check(!rate_ready, $sformatf("%s: rate_ready before the measure", name));
 
-      check(!gate_on, $sformatf("decision %0d: the gate is open before the measure", d));
+      check(!gate_on, $sformatf("%s: the gate is open before the measure", name));
       stripe_first <= first;
       measure_next <= 1'b1;
       tick();
@@ -332,13 +345,19 @@ module tb_ratectl;
       tick();
       measure_done <= 1'b0;
       cycles = 1;
+
+      // A tag taken in the first ready cycle carries the level of the cycle
+      // before it, so RBUF moves through the measure and reaches the
+      // decision's level only in that cycle.
       while (!rate_ready && cycles < 200) begin
+        if (first_ready_take)
+          rbuf_level <= 10'((cycles == DECISION_CYCLES - 1) ? decision_words : rbuf_step(int'(rbuf_level)));
         tick();
         cycles++;
       end
-      check(cycles == DECISION_CYCLES, $sformatf("decision %0d ready after %0d cycles, expected %0d", d, cycles, DECISION_CYCLES));
+      check(cycles == DECISION_CYCLES, $sformatf("%s ready after %0d cycles, expected %0d", name, cycles, DECISION_CYCLES));
       check(u_ratectl.stripe_factor_q == 7'(factor),
-            $sformatf("decision %0d: the controller's q is %0d, the model's %0d", d, u_ratectl.stripe_factor_q, factor));
+            $sformatf("%s: the controller's q is %0d, the model's %0d", name, u_ratectl.stripe_factor_q, factor));
 
       // The first cycle with rate_ready already decides from the level of the cycle before
       begin
@@ -348,11 +367,12 @@ module tb_ratectl;
         level = rate_decide(sums, stripe_mask, int'(rbuf_level), rate_target, rate_drain, factor);
         rate_settings(level, near, scale);
         check(tag_near == 2'(near) && tag_scale == 8'(scale) && tag_level == rbuf_level,
-              $sformatf("decision %0d in its first ready cycle at level %0d words: NEAR %0d scale %0d, rule gives NEAR %0d scale %0d with q %0d",
-                        d, rbuf_level, tag_near, tag_scale, near, scale, factor));
+              $sformatf("%s in its first ready cycle at level %0d words: NEAR %0d scale %0d, rule gives NEAR %0d scale %0d with q %0d",
+                        name, rbuf_level, tag_near, tag_scale, near, scale, factor));
       end
 
-      // Levels on each side of every level's limit, and a few anywhere
+      // Levels on each side of every level's limit, and a few anywhere, unless
+      // the tag is taken before any of them
       boundaries.delete();
       for (int level = 0; level < 4; level++) begin
         longint peak;
@@ -368,7 +388,7 @@ module tb_ratectl;
         // exceeds the target is stored as -1. A negative limit gives the same
         // decision whatever its value, so only this check sees it.
         check(longint'(u_ratectl.limit[level]) == stored,
-              $sformatf("decision %0d: limit of level %0d is %0d, rule gives %0d with q %0d", d, level, u_ratectl.limit[level], stored, factor));
+              $sformatf("%s: limit of level %0d is %0d, rule gives %0d with q %0d", name, level, u_ratectl.limit[level], stored, factor));
         if (limit < 0)
           below_limits[level]++;
         if (limit > 1023)
@@ -379,17 +399,21 @@ module tb_ratectl;
           if (limit + offset >= 0 && limit + offset <= 512)
             boundaries.push_back(int'(limit + offset));
       end
-      boundaries.push_back(0);
-      boundaries.push_back(504);
-      boundaries.push_back($urandom_range(0, 512));
-      foreach (boundaries[i])
-        check_level(d, boundaries[i]);
+      if (!first_ready_take) begin
+        boundaries.push_back(0);
+        boundaries.push_back(504);
+        boundaries.push_back($urandom_range(0, 512));
+        foreach (boundaries[i])
+          check_level(name, boundaries[i]);
+      end
 
       // DECISION CYCLE
-      // The line store takes the tag here and starts the stripe in the next
-      // cycle. RBUF may take a write or give a read in either cycle, and the
-      // feedback must keep the level of the tag and the level chosen from it.
-      check_level(d, decision_words);
+      // The line store takes the tag here, or already in the first ready
+      // cycle, and starts the stripe in the next cycle. RBUF may take a write
+      // or give a read in either cycle, and the feedback must keep the level
+      // of the tag and the level chosen from it.
+      if (!first_ready_take)
+        check_level(name, decision_words);
       level = rate_decide(sums, stripe_mask, decision_words, rate_target, rate_drain, factor);
       next = rate_feedback(feedback, first, sums, stripe_mask, decision_words, level, rate_drain);
       if (directed >= 0)
@@ -398,10 +422,13 @@ module tb_ratectl;
       count_feedback(first, decision_words, next);
       feedback = next;
       moved_words = (directed >= 0) ? decision_words + directed_move[directed] : rbuf_step(decision_words);
-      if (moved_words > decision_words)
-        decision_writes++;
-      if (moved_words < decision_words)
-        decision_reads++;
+      if (first_ready_take) begin
+        first_ready_writes += int'(moved_words > decision_words);
+        first_ready_reads += int'(moved_words < decision_words);
+      end else begin
+        decision_writes += int'(moved_words > decision_words);
+        decision_reads += int'(moved_words < decision_words);
+      end
       rbuf_level <= 10'(moved_words);
       tick();
       rbuf_level <= 10'(rbuf_step(moved_words));
@@ -409,7 +436,10 @@ module tb_ratectl;
       tick();
       stripe_start <= 1'b0;
       tick();
-      check(!rate_ready, $sformatf("decision %0d: rate_ready stays up after the stripe started", d));
+      check(!rate_ready, $sformatf("%s: rate_ready stays up after the stripe started", name));
+      check(u_ratectl.feedback_level_q == 10'(feedback.level_words) && u_ratectl.feedback_units_q == 14'(feedback.units),
+            $sformatf("%s: the feedback keeps level %0d words and U %0d, the tag's are %0d and %0d",
+                      name, u_ratectl.feedback_level_q, u_ratectl.feedback_units_q, feedback.level_words, feedback.units));
 
       // Between decisions the intake shows the next stripe's first bit, which
       // the controller must not take. The gate closes once the feedback is in.
@@ -419,10 +449,15 @@ module tb_ratectl;
         tick();
         cycles++;
       end
-      check(cycles <= GATE_CYCLES, $sformatf("decision %0d: the gate stays open %0d cycles after the stripe started", d, cycles));
+      check(cycles <= GATE_CYCLES, $sformatf("%s: the gate stays open %0d cycles after the stripe started", name, cycles));
       if (cycles > gate_cycles_longest)
         gate_cycles_longest = cycles;
+
+      // The next decision sees q only where it does not start a frame
+      check(u_ratectl.factor_q == 7'(feedback.factor),
+            $sformatf("%s: the controller leaves q %0d for the next stripe, the model %0d", name, u_ratectl.factor_q, feedback.factor));
     end
+    first_ready_take = 1'b0;
 
     for (int level = 0; level < 4; level++)
       check(below_limits[level] > 0 && above_limits[level] > 0,
@@ -434,9 +469,13 @@ module tb_ratectl;
           $sformatf("feedback cases: %0d rises, %0d equal, %0d falls, %0d at 127, %0d decays, %0d level did not rise, %0d frame starts, %0d forced",
                     rises_seen, equals_seen, falls_seen, saturated_seen, decays_seen, no_rise_seen, restarts_seen, forced_seen));
     check(decision_writes > 0 && decision_reads > 0,
-          $sformatf("decision cycles: %0d with an RBUF write and %0d with a read", decision_writes, decision_reads));
+          $sformatf("decision cycles after the sweep: %0d with an RBUF write and %0d with a read", decision_writes, decision_reads));
+    check(first_ready_writes > 0 && first_ready_reads > 0,
+          $sformatf("first ready cycles taken: %0d with an RBUF write and %0d with a read", first_ready_writes, first_ready_reads));
     $display("ratectl: %0d decisions, %0d of them directed", DECISIONS + DIRECTED, DIRECTED);
-    $display("decision cycles: %0d with an RBUF write, %0d with a read", decision_writes, decision_reads);
+    $display("decision cycles after the sweep: %0d with an RBUF write, %0d with a read", decision_writes, decision_reads);
+    $display("first ready cycles taken: %0d with an RBUF write, %0d with a read, %0d failed checks in those decisions",
+             first_ready_writes, first_ready_reads, first_ready_failed);
     $display("feedback: %0d rises that raised q, %0d equal levels, %0d falls, %0d at 127, %0d decays, %0d where the level did not rise but R over U was above the decay, %0d frame starts after another factor, %0d with FORCE bits",
              rises_seen, equals_seen, falls_seen, saturated_seen, decays_seen, no_rise_seen, restarts_seen, forced_seen);
     $display("limits ruled out by the rise alone at levels 0 to 3: %0d %0d %0d %0d, gate open up to %0d cycles after a start",
