@@ -68,9 +68,8 @@ on TopVia2 or TopMetal2.
 
 The block's sign-off judges the kit's density rules in a run of their own
 (`make signoff-density`), where every density rule of the layers that the
-block draws passed and TM2.c failed on release 2.3's GDS at both grades
-(r50), since that run can only judge the block alone. It was not run on
-release 2.4's GDS. The chip must
+block draws passes and TM2.c fails on release 2.4's GDS at both grades
+(r53), since that run can only judge the block alone. The chip must
 therefore:
 
 - meet TM2.c over the whole die with its own TopMetal2,

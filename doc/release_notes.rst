@@ -83,6 +83,13 @@ The targets against release 2.3, at each grade:
      - SIGNOFF PASS, 31 checks
      - r52
      - met
+   * - density run
+     - every rule the block can meet
+     - drc open on TM2.c alone
+     - drc open on TM2.c alone
+     - drc open on TM2.c alone
+     - r53
+     - TM2.c the chip's
    * - project checks (``make check-own``)
      - every check
      - all but the idle target
@@ -241,11 +248,12 @@ The targets against release 2.3, at each grade:
      - within 20 minutes
      - 26.3 minutes
      - 
-     - 35.9 minutes, beside the sign-off runs; 18.1 minutes on an idle machine at 242a6f3
-     - r52
-     - met on an idle machine at 242a6f3
+     - 15.7 minutes on an idle machine; 35.9 minutes beside the sign-off runs (r52)
+     - r53
+     - met on an idle machine
 
-Runs: ``runs/r51_rate_unseen_lines.rst``, ``runs/r52_release_2_4.rst``.
+Runs: ``runs/r51_rate_unseen_lines.rst``, ``runs/r52_release_2_4.rst``,
+``runs/r53_release_2_4_records.rst``.
 
 Release 2.3
 -----------
@@ -3387,22 +3395,21 @@ Design and verification
 - The sign-off bench may not reach inside the design, so its ``stripe_ends``
   run reports the decisions whose RBUF level moved in the decision cycle as
   not counted. ``make bench-decisions`` runs it with the probe and requires
-  them. The rate controller's unit test never takes the tag in the first
-  cycle in which the decision is ready; the top-level bench covers that case.
-- CI at release 2.4's commit took 35.9 minutes (2,151 s) beside the
-  sign-off runs (r52), over its 20-minute target, as release 2.3's took 26.3
-  minutes (r50) and release 2.2.1's 22.8 minutes (r48). The bench's runs
-  take about 62 s together at sign-off (34.5 s in release 2.1, before the
-  SRAM test, reset, grain and decision-cycle cases), and the mutants check
-  repeats them for each mutant. On an idle machine CI took 18.1 minutes
-  (1,088 s) at 242a6f3, which adds tests, comments and records to the
-  release commit (r52).
+  them. The rate controller's unit test takes about one tag in four in the
+  first cycle in which the decision is ready, the rest after a sweep of RBUF
+  levels, with a write or a read in the decision cycle (r53).
+- CI at release 2.4's commit takes 15.7 minutes (941 s) on an idle machine
+  (r53) and took 35.9 minutes (2,151 s) beside the sign-off runs (r52). The
+  bench's runs take about 62 s together at sign-off (34.5 s in release 2.1,
+  before the SRAM test, reset, grain and decision-cycle cases), and the
+  mutants check repeats them for each mutant, so CI beside other heavy runs
+  exceeds its 20-minute target.
 - The sign-off bench runs the 1% slow link over 20 stripes. ``make
   link-frame`` runs it over a whole frame, outside sign-off.
 - The sign-off mutants check leaves seven survivors at both grades, since it
   runs only the top-level testbench. Unit tests kill three of them: 9, bit 8
-  of the rate controller's divider remainder stuck at 0, which its unit test
-  fails with 83 checks on a copy of the RTL (r52), 20 and 101 (a root gate
+  of the rate controller's divider remainder stuck at 0, which fails 98 of
+  its unit test's 8,099 checks on a copy of the RTL (r53), 20 and 101 (a root gate
   that never closes). The other four change no output
   (``runs/mutants_2_0_survivors.rst``, where 101, 107 and 109 of release
   2.4's draw are numbered 99, 105 and 107). Survivor 20 needs test mode with

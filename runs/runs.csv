@@ -51,3 +51,4 @@ r49,routed,41238,9970,98.4,0.514,0.0,0.122,,0,1096150,rate controller feedback f
 r50,signoff,41238,9970,98.4,0.514,0.0,0.122,,0,1096150,clean-checkout release run of 90622cd (release 2.3): SIGNOFF PASS at 117.5 MHz and 130 MHz (30 checks each); make signoff fails at 130 MHz on the idle target alone (0.823 mW against 0.822 mW); scan_out[6] chain end 409 um against 400; link-line7 link-grain link-frame and lanes pass; release bars SIGNOFF PASS at both grades (31 checks each); density configuration open on TM2.c alone at both grades; check-views-bad names all nine faults; CI 26.3 minutes beside the sign-off runs
 r51,routed,41376,9983,98.4,0.541,0.0,0.107,,0,1102056,"rate controller: feedback from the header's level and tag, predictive lines 7 and 0 at the costliest class, q = 16 at each frame start (RTL e67f9dd); scan chain ends set aside nearest the pins (5962852); error run 10166 bits over the bound; onset case 0 refused cycles (release 2.3 with the feedback's inputs mended: 4132 and 2797); idle 0.728 mW at 130 MHz; chain ends 47 to 250 um; slack from the flow before the ECO"
 r52,signoff,41376,9983,98.4,0.542,0.0,0.122,,0,1102056,clean-checkout release run of 44996a7 (release 2.4): make signoff passes at 117.5 MHz and 130 MHz (30 checks each and every project check); idle 0.678 and 0.728 mW; chain ends 47 to 250 um; link-line7 link-onset link-grain link-frame and lanes pass; release bars SIGNOFF PASS at both grades (31 checks each); check-views-bad names all nine faults; density configuration not run; CI 35.9 minutes beside the sign-off runs
+r53,signoff,41376,9983,98.4,0.542,0.0,0.122,,0,1102056,"release 2.4 rebuilt from 4a0a389 on a new machine: its three DEFs byte for byte in 298 s; density configuration at both grades open on TM2.c alone under its tool: row; CI at 44996a7 15.7 minutes on the idle machine; rate controller unit test with tags in the first ready cycle (8099 checks)"

@@ -44,7 +44,7 @@ level 1. The layout meets the idle target and every scan chain end again.
 | 720p30 standard-cell power | at most 70% of full load and 11.640 mW | 55.3% (7.740 mW) | 52.2% (8.080 mW) | r52 | met |
 | static IR drop per rail | at most 3% | 0.122% (VDD) | 0.135% (VDD) | r52 | met |
 | DRC (main and extra rules, own fill rules), LVS | clean | clean | clean | r52 | met |
-| density, kit rules | kit minima and maxima | not run on this layout | not run on this layout | r50 | open: not run on release 2.4's GDS; on release 2.3's all passed but TM2.c, the chip's |
+| density, kit rules | kit minima and maxima | all pass but TM2.c | all pass but TM2.c | r53 | open: TM2.c, the chip's TopMetal2, under its 'tool:' row |
 | Metal2 to Metal4 density | 40% aim | 37.59, 38.51, 37.88% | the same | r52 | missed, clock keep-outs |
 | RTL coverage | 90% lines and branches | 98.6%, 97.8% | 98.6%, 97.8% | r52 | met |
 | mutants | 85% of all, 70% of control | 86.7%, 85.0% | 86.7%, 85.0% | r52 | met |
@@ -53,7 +53,7 @@ level 1. The layout meets the idle target and every scan chain end again.
 | hand-off views | ports within 50 ps of sign-off | 8.8 ps slow, 4.8 ps fast | 8.8 ps slow, 4.8 ps fast | r52 | met |
 | spare cells | about 1.5%, within 200 um | 1.9%, farthest 198.5 um | the same | r52 | reach met, 1.9% |
 | cells | at most 66,000 (lock) | 41,376 synthesized | the same | r52 | met |
-| CI at the release commit | within 20 minutes | 35.9 minutes at 44996a7, beside the sign-off runs; 18.1 minutes at 242a6f3 on an idle machine | | r52 | met on an idle machine at 242a6f3, whose changes since the release commit are tests, comments and records |
+| CI at the release commit | within 20 minutes | 15.7 minutes at 44996a7 on an idle machine; 35.9 minutes beside the sign-off runs (r52) | | r53 | met on an idle machine |
 
 Sign-off times the layout without fill, since its extraction leaves the fill
 out, and `make fill-bound` bounds the fill's effect from sign-off's own
@@ -71,7 +71,7 @@ layout (`signoff/venc_delivered.toml`):
 |---|---|---|---|---|
 | `signoff/venc_release.toml`, `signoff/venc_130.toml` (`make signoff`) | every check of the block, DRC with the fill, LVS, frozen, power goal | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 30 checks | r52 |
 | the same with `--release` (`make signoff-release`) | the release bars | SIGNOFF PASS, 31 checks | SIGNOFF PASS, 31 checks | r52 |
-| `signoff/venc_release_density.toml`, `signoff/venc_130_density.toml` (`make signoff-density`) | the kit's density rules, drc alone | not run on release 2.4's GDS | not run on release 2.4's GDS | r50: drc open on TM2.c alone |
+| `signoff/venc_release_density.toml`, `signoff/venc_130_density.toml` (`make signoff-density`) | the kit's density rules, drc alone | drc open on TM2.c alone | drc open on TM2.c alone | r53 |
 | the project checks (`make check-own`, part of `make signoff`) | scan, X propagation, gating, insertion, utilization, power and its targets, layers, clock nets, scan chain ends | every check passes | every check passes | r52 |
 
 TM2.c, the kit's TopMetal2 global minimum, can't be met over a block that
@@ -107,7 +107,7 @@ link to a folder outside the checkout.
 
 | release | commit | delivered layout | how it is rebuilt | records |
 |---|---|---|---|---|
-| 2.4 | 44996a7 | the rate controller's feedback from the header's level and tag, and the predictive path's unseen lines at the costliest class (RTL of e67f9dd), with scan chain ends set aside nearest the pins (5962852) | `make final` on main | r51, r52 |
+| 2.4 | 44996a7 | the rate controller's feedback from the header's level and tag, and the predictive path's unseen lines at the costliest class (RTL of e67f9dd), with scan chain ends set aside nearest the pins (5962852) | `make final` on main (r53: its three DEFs byte for byte) | r51 to r53 |
 | 2.3 | 90622cd | the rate controller's feedback and rise bound (RTL of 3913c5d), with the ECO moving its cells off pins under clock wires | `make final` at 90622cd | r49, r50 |
 | 2.2.1 | 7c9f854 | release 2.2's RTL, with the free-clock flops' delay chains taken out of the `clk` trunk, both trunks sized, a `scan_en` branch to the trunk's sinks and the test-mode resets timed from the tree on | `make final` at 7c9f854 | r47, r48 |
 | 2.2 | 80eeb70 | one flow from `rtl/` with the three faults mended, closed at 7.69 ns, two grades | `make final` at 80eeb70 | r45, r46 |
@@ -129,10 +129,9 @@ detail).
 
 - The unseen lines' allowance costs picture quality: over the bench's whole frames the slow-link frame codes 68 stripes at level 2 and 22 at level 3, where release 2.3 coded 74 of 90 at level 1, and the grain frame 65 of 90 at level 3 or 4 (release notes, Release 2.4).
 - Line-7 grain stronger than amplitude 48, up to the operating limit, exceeds the rule's bound by more than RATE_TARGET keeps for it in the error run (up to 20,915 bits at amplitude 72). The bench's onset case at amplitudes 56 to 72 refuses no cycle, so there the absence of a stall rests on the bench alone (r51).
-- The sign-off bench may not reach inside the design, so it reports decisions whose rate buffer level moved in the decision cycle as not counted; `make bench-decisions` counts and requires them. The rate controller's unit test never takes the tag in the first cycle in which the decision is ready.
-- The mutants check leaves seven survivors at both grades, since it runs only the top-level testbench. Unit tests kill three of them: bit 8 of the rate controller's divider remainder stuck at 0 (83 failed checks in its unit test), the `core_alive` synchronizer and the intake's root gate. The other four change no output.
-- CI at the release commit took 35.9 minutes beside the sign-off runs, over its 20-minute target. On an idle machine it took 18.1 minutes at 242a6f3, which adds tests, comments and records to the release commit; the release commit itself was not run on an idle machine.
-- The density configuration was not run on release 2.4's GDS: it needs the memory that the sign-off runs take, and it did not fit the session after them. TM2.c stays open for the chip, as above; its 'tool:' row was last tried on release 2.3's GDS at both grades, where TM2.c failed alone (r50).
+- The sign-off bench may not reach inside the design, so it reports decisions whose rate buffer level moved in the decision cycle as not counted; `make bench-decisions` counts and requires them.
+- The mutants check leaves seven survivors at both grades, since it runs only the top-level testbench. Unit tests kill three of them: bit 8 of the rate controller's divider remainder stuck at 0 (98 of its unit test's 8,099 checks fail), the `core_alive` synchronizer and the intake's root gate. The other four change no output.
+- TM2.c stays open for the chip, as above. Its 'tool:' row was tried again on release 2.4's GDS at both grades, where TM2.c failed alone (r53).
 - Metal2 to Metal4 fill reaches 37.6 to 38.5%, short of the 40% aim. The clock keep-outs limit it.
 - Sign-off's extraction and the views' SPEF leave the fill out. The bound with grounded fill under a grounded TopMetal2 sheet holds, at 130 MHz with 0.463 ns of setup.
 - The 1 um that the fill keeps clear over each clock wire is an assumption (review F3).
