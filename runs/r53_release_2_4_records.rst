@@ -30,7 +30,11 @@ CI
 --
 
 ``.ci/run`` from a fresh clone of 44996a7 with an empty HOME passed in
-941 s (15.7 minutes), with no other run on the machine.
+941 s (15.7 minutes), with no other run on the machine. After the density
+runs, CI from a fresh clone of 197dbe9 (this record's commit, which adds the
+unit test's new decisions and these records) passed in 1,030 s (17.2
+minutes), also alone on the machine. ``make unit-ratectl`` at 197dbe9
+passed as below.
 
 Density
 -------
